@@ -1,0 +1,192 @@
+// ============================================================================
+// control_registers.sv  Control, status and error registers
+// ============================================================================
+
+module control_registers (
+  input  logic        clock,
+  input  logic        reset,
+
+  // access from the register crossing
+  input  logic        access,
+  input  logic        access_write,
+  input  logic [5:0]  access_address,
+  input  logic [7:0]  access_write_data,
+  output logic        access_done,
+  output logic [31:0] access_read_data,
+  output logic        access_error,
+
+  // status and error sources
+  input  logic        running,
+  input  logic        step_active,
+  input  logic        bank_ready,
+  input  logic        active_bank,
+  input  logic [7:0]  schedule_pointer,
+  input  logic        late_strobe,
+  input  logic        sample_error,
+
+  // control outputs
+  output logic        start,
+  output logic        stop,
+  output logic [7:0]  schedule_last,
+  output logic [3:0]  antenna_enable,
+  output logic [7:0]  path_enable
+);
+
+  // ==========================================================================
+  // Local reset
+  // ==========================================================================
+
+  logic local_reset;
+
+  always_ff @(posedge clock) begin
+    local_reset <= reset;
+  end
+
+  // ==========================================================================
+  // Address decode
+  // ==========================================================================
+
+  localparam logic [5:0] ADDRESS_CONTROL        = 6'h00;
+  localparam logic [5:0] ADDRESS_SCHEDULE_LAST  = 6'h01;
+  localparam logic [5:0] ADDRESS_ANTENNA_ENABLE = 6'h02;
+  localparam logic [5:0] ADDRESS_PATH_ENABLE    = 6'h03;
+  localparam logic [5:0] ADDRESS_STATUS         = 6'h04;
+  localparam logic [5:0] ADDRESS_ERRORS         = 6'h05;
+
+  logic write_control;
+  logic write_schedule_last;
+  logic write_antenna_enable;
+  logic write_path_enable;
+  logic write_errors;
+  logic address_invalid;
+
+  assign write_control        = access && access_write && (access_address == ADDRESS_CONTROL);
+  assign write_schedule_last  = access && access_write && (access_address == ADDRESS_SCHEDULE_LAST);
+  assign write_antenna_enable = access && access_write && (access_address == ADDRESS_ANTENNA_ENABLE);
+  assign write_path_enable    = access && access_write && (access_address == ADDRESS_PATH_ENABLE);
+  assign write_errors         = access && access_write && (access_address == ADDRESS_ERRORS);
+  assign address_invalid      = (access_address > ADDRESS_ERRORS)
+                             || (access_write && (access_address == ADDRESS_STATUS));
+
+  // ==========================================================================
+  // Schedule control
+  // ==========================================================================
+
+  // STOP wins over START when both bits are written.
+  always_ff @(posedge clock) begin
+    if (local_reset) begin
+      start <= 1'b0;
+      stop  <= 1'b0;
+    end else begin
+      start <= write_control && access_write_data[0] && !access_write_data[1];
+      stop  <= write_control && access_write_data[1];
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (local_reset) begin
+      schedule_last <= 8'h00;
+    end else if (write_schedule_last) begin
+      schedule_last <= access_write_data[7:0];
+    end
+  end
+
+  // ==========================================================================
+  // Enables
+  // ==========================================================================
+
+  always_ff @(posedge clock) begin
+    if (local_reset) begin
+      antenna_enable <= 4'hF;
+    end else if (write_antenna_enable) begin
+      antenna_enable <= access_write_data[3:0];
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (local_reset) begin
+      path_enable <= 8'hFF;
+    end else if (write_path_enable) begin
+      path_enable <= access_write_data[7:0];
+    end
+  end
+
+  // ==========================================================================
+  // Sticky errors
+  // ==========================================================================
+
+  // A new error in the cycle of its clearing write stays set.
+  logic late_strobe_error;
+  logic sample_error_seen;
+
+  always_ff @(posedge clock) begin
+    if (local_reset) begin
+      late_strobe_error <= 1'b0;
+    end else if (late_strobe) begin
+      late_strobe_error <= 1'b1;
+    end else if (write_errors && access_write_data[0]) begin
+      late_strobe_error <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (local_reset) begin
+      sample_error_seen <= 1'b0;
+    end else if (sample_error) begin
+      sample_error_seen <= 1'b1;
+    end else if (write_errors && access_write_data[1]) begin
+      sample_error_seen <= 1'b0;
+    end
+  end
+
+  // ==========================================================================
+  // Read data and response
+  // ==========================================================================
+
+  logic [31:0] read_value;
+
+  always_comb begin
+    read_value = 32'd0;
+    case (access_address)
+      ADDRESS_SCHEDULE_LAST: begin
+        read_value[7:0] = schedule_last;
+      end
+      ADDRESS_ANTENNA_ENABLE: begin
+        read_value[3:0] = antenna_enable;
+      end
+      ADDRESS_PATH_ENABLE: begin
+        read_value[7:0] = path_enable;
+      end
+      ADDRESS_STATUS: begin
+        read_value[0]    = running;
+        read_value[1]    = step_active;
+        read_value[2]    = bank_ready;
+        read_value[3]    = active_bank;
+        read_value[15:8] = schedule_pointer;
+      end
+      ADDRESS_ERRORS: begin
+        read_value[0] = late_strobe_error;
+        read_value[1] = sample_error_seen;
+      end
+      default: begin
+        read_value = 32'd0;
+      end
+    endcase
+  end
+
+  always_ff @(posedge clock) begin
+    if (local_reset) begin
+      access_done <= 1'b0;
+    end else begin
+      access_done <= access;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (access) begin
+      access_error     <= address_invalid;
+      access_read_data <= (access_write || address_invalid) ? 32'd0 : read_value;
+    end
+  end
+
+endmodule
