@@ -1,0 +1,195 @@
+==========================
+Matelasse-CE design review
+==========================
+
+The plan was reviewed before design work against the requirements alone, by
+working concrete cases through it and recomputing its budgets. A second review
+of the plan, with the decisions now in the specification, found DR-15 to
+DR-18, and all four held. Each row of the next table gives the failing case,
+its severity, the fix now in the Matelasse-CE specification or interface, and
+the run or check that covers it. The last column says whether that cover
+exists now, as a run of the testbench, or comes with synthesis or the layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 26 7 27 22 12
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Exists
+   * - DR-01
+     - The schedule is started before any strobe. The engine, gated on step
+       activity, never fills entry 0, so the first strobe meets an
+       incomplete bank. A 100-sample step (800 cycles) also froze a fill
+       that needs up to 1,024 cycles.
+     - high
+     - The engine runs on a separate fill-pending flag, set by START and each
+       swap and cleared by the last coefficient write.
+     - ``swaps`` (start, strobe after the fill, steps shorter than the fill)
+     - now
+   * - DR-02
+     - The synchronized reset clears the step, the coarse gates close, and
+       the registers behind them keep their power-up values. ``dac_valid``
+       is unknown after reset.
+     - high
+     - Each clock gate is held open while its domain's synchronized reset
+       is asserted, and the minimum reset length covers that edge.
+     - four-state simulation, ``reset_core``, ``reset_reg`` and
+       ``reset_both`` from a random start state
+     - reset runs now, four-state simulation later
+   * - DR-03
+     - The last samples of a step stay in the lanes and the combiner and
+       leave at the next strobe as extra ``dac_valid`` pulses, with taps
+       from a refilled bank.
+     - high
+     - A valid bit travels with each sample, a step ends at the input, and
+       the lane and combiner clocks run until the last valid sample has
+       left. A lane disabled at a swap drains the same way.
+     - ``workload``, ``swaps`` (one output for every taken sample across
+       step ends)
+     - now
+   * - DR-04
+     - A core reset alone after the core has committed a path-table high
+       half, before the register side saw done, makes the core commit again
+       with a cleared low half. A register reset alone while a request
+       waits lets the core act on changing holding registers.
+     - high
+     - The core latches the request in its first synchronized cycle and
+       serves only a request edge seen since its reset ended. A
+       core-in-reset level ends open transfers and answers new ones with
+       ``reg_error``. After its reset the register side waits for done low.
+     - ``reset_core``, ``reset_reg``, ``reset_both`` in each cycle of a
+       transfer, and an access in the first cycle after each reset
+     - now
+   * - DR-05
+     - A stored gain of 0x4DBB at phase 0 gives 32768.9, which truncates to
+       0x8000 and inverts the path. A half-turn correction of 0x8000 also
+       wraps.
+     - medium
+     - Two integer guard bits, saturation to the Q1.15 range, and a stated
+       exact gain range.
+     - ``arith`` (full-scale gains, quadrant boundaries)
+     - now
+   * - DR-06
+     - Tap 0 of every lane was slotted before its sample was read, and path
+       1 met the next sample, a delay off by one.
+     - medium
+     - Each lane starts its taps, path-major, in the cycle after its path-0
+       sample register loads. The first lane of a pair is delayed two cycles
+       to match.
+     - ``delays`` (every tap at delays 0, 1 and 255)
+     - now
+   * - DR-07
+     - A ``path_enable`` written after a fill took effect one hop late, and
+       a write during a fill split the lanes.
+     - medium
+     - The enables are shadowed at each swap and travel with the sample. The
+       coefficient word holds no enable.
+     - ``swaps`` (enables changed between hops and during a fill)
+     - now
+   * - DR-08
+     - With path 0 of every lane disabled, the held operands repeated the
+       previous product into each sum, about 500 LSB of error. A lane
+       stopped at a swap kept adding its last sums.
+     - medium
+     - The tap enable travels down the multiplier, and a disabled tap or a
+       stopped lane adds zero. Operands stay still.
+     - ``partial``, ``swaps`` (alternating path mask)
+     - now
+   * - DR-09
+     - At the first sample of a step, a path of delay 1 read the last sample
+       of the previous step.
+     - low
+     - A path contributes zero when its delay is at least the number of
+       samples taken in the step, the current one included.
+     - ``delays`` (steps starting with delays 0, 1 and 2)
+     - now
+   * - DR-10
+     - The register-path budget of 720 ps is 627 ps after skew and clock-path
+       OCV. The SRAM path is 446 ps rather than 550 once OCV applies to the
+       macro, and a gate enable has about 528 ps.
+     - high
+     - The budgets are about 625, 445 and 525 ps (specification, section
+       16), and the RTL is pipelined to them.
+     - placed timing of the trial netlist at SS within 5% of the period,
+       sign-off slack after routing
+     - with the layout
+   * - DR-11
+     - Counted to the last tap's coefficient read, the swap takes 20 to 22
+       cycles, and the plan did not say where it is measured. The engine
+       could also overwrite the released bank while earlier samples still
+       read it.
+     - high
+     - ``swap_cycles`` is counted from the strobe to the ``adc_valid`` of the
+       first sample using the new bank. The bank bit travels with the sample,
+       and the released bank is written only after its last reader is done.
+     - ``workload`` (``FIGURE swap_cycles`` against its goal), ``swaps`` (no
+       output mixes banks)
+     - now
+   * - DR-12
+     - The unit estimates added up to 33.7k to 40.7k cells against 48,000.
+     - medium
+     - The table carries the physical additions and adds up to about 47,800,
+       and the outline is sized from the synthesized area. The size check
+       stays a ceiling of twice the estimate, and the placed count is
+       reported against 48,000.
+     - cell count at the first synthesis, ``NUM_LANES`` decision in the
+       specification, section 19
+     - with synthesis
+   * - DR-13
+     - Four stores in one column with 14 um gaps need 109.2 um of a 101.4 um
+       core, the 42 um hop schedule did not fit the middle band, and the
+       drawing and the text disagreed.
+     - medium
+     - A coordinate table with abutting store pairs flush north and south,
+       the path table and the hop schedule 15 um apart in the middle band,
+       and a drawing that matches.
+     - floorplan check in CI, sign-off placement and macro checks
+     - with the layout
+   * - DR-14
+     - A macro clock-to-output of 240 ps used for hold is 54 ps optimistic
+       against 218 x 0.90 x 0.95 = 186 ps.
+     - low
+     - 252 ps for setup and 186 ps for hold, with figures on macro paths
+       marked as estimates.
+     - sign-off hold at SS and FF on the macro paths
+     - with the layout
+   * - DR-15
+     - With a fixed converter LO the tone sits at a baseband offset, so the
+       history delay rotates it as well and the carrier phase is applied
+       twice.
+     - high
+     - The converter's LO follows each hop, so the tone arrives at 0 Hz and
+       the coefficient phase is the only carrier-phase term.
+     - reference model, ``delays`` and ``arith`` against it
+     - now
+   * - DR-16
+     - A core reset during a register read can return cleared data with
+       ``reg_ack`` and no error, because the response crossing races the
+       core-in-reset crossing.
+     - high
+     - The register side holds the captured response (interface, section 3)
+       and answers ``reg_error`` if it sees the core in reset by the end of
+       the hold.
+     - ``reset_core`` in each cycle of a read
+     - now
+   * - DR-17
+     - Restarting the schedule during a fill can leave the aborted fill's
+       coefficients marked complete.
+     - high
+     - START aborts the running fill. ``bank_ready`` is cleared by reset,
+       START and swap and is set only by the last write of the current fill.
+     - ``swaps`` (START during a fill)
+     - now
+   * - DR-18
+     - A write ended by a core reset was promised no effect, although the
+       table may already hold the new word.
+     - medium
+     - No effect is promised only for requests first made while the core is
+       seen in reset. An open write ended by a core reset may leave the old
+       or the new value.
+     - ``reset_core`` in each cycle of a write
+     - now

@@ -1,0 +1,332 @@
+======================
+Matelasse-CE interface
+======================
+
+1 Ports
+=======
+
+The block has the ports in the next table. Each port is sampled or launched
+on the rising edge of its clock. The budget is the external delay at the port,
+counted from the mean clock arrival at the registers, with a minimum of zero
+for hold. Each input is driven by ``BUFx2_ASAP7_75t_R`` and each output
+drives 4 fF. The edge column names the side of the die.
+
+================  =========  =====  ============  ===============  ======================================
+Name              Direction  Width  Clock         Edge             Budget
+================  =========  =====  ============  ===============  ======================================
+``clk_core``      in         1                    south, west end  888.9 ps period
+``clk_reg``       in         1                    south            10 ns period
+``rst_core_n``    in         1      asynchronous  south            not timed
+``rst_reg_n``     in         1      asynchronous  south            not timed
+``adc_valid``     in         1      ``clk_core``  west             input 311 ps
+``adc_i``         in         12     ``clk_core``  west             input 311 ps
+``adc_q``         in         12     ``clk_core``  west             input 311 ps
+``dac_valid``     out        1      ``clk_core``  east             output 356 ps
+``dac_i``         out        48     ``clk_core``  east             output 356 ps
+``dac_q``         out        48     ``clk_core``  east             output 356 ps
+``timebase_hop``  in         1      ``clk_core``  south            input 489 ps
+``reg_req``       in         1      ``clk_reg``   south            input 5 ns
+``reg_write``     in         1      ``clk_reg``   south            input 5 ns
+``reg_addr``      in         12     ``clk_reg``   south            input 5 ns
+``reg_wdata``     in         32     ``clk_reg``   south            input 5 ns
+``reg_ack``       out        1      ``clk_reg``   south            output 5 ns
+``reg_rdata``     out        32     ``clk_reg``   south            output 5 ns
+``reg_error``     out        1      ``clk_reg``   south            output 5 ns
+``scan_en``       in         1      both          north            0 in ``func``, input 5 ns in ``shift``
+``scan_in``       in         8      both          north            input 5 ns in ``shift``
+``scan_out``      out        8      both          north            output 5 ns in ``shift``
+================  =========  =====  ============  ===============  ======================================
+
+The word formats, the antenna order on ``dac_i`` and ``dac_q`` included, are
+given in the Matelasse-CE specification, section 4. In the RTL ``scan_out`` is
+tied low and ``scan_in`` is unread, and the flow rewires both.
+
+2 Sample and hop ports
+======================
+
+``adc_valid`` is a one-cycle pulse that marks a sample on ``adc_i`` and
+``adc_q``. The slot, step and error rules are given in the Matelasse-CE
+specification, section 6. ``dac_valid`` is a one-cycle pulse with the four
+antenna outputs, and its latency and the hold and zero rules of the data are
+given in the same section.
+
+A strobe on ``timebase_hop`` is a rising edge. Its outcome and the swap timing
+are given in the Matelasse-CE specification, section 7.3.
+
+3 Register port handshake
+=========================
+
+The register port is a four-phase request and acknowledge handshake on
+``clk_reg``. The host raises ``reg_req`` with ``reg_addr``, ``reg_write`` and
+``reg_wdata`` and holds all four until it sees ``reg_ack`` high. It then drops
+``reg_req``, and it raises the next request only after ``reg_ack`` is low. The
+block raises ``reg_ack`` with ``reg_rdata`` and ``reg_error`` valid, holds them
+while ``reg_req`` stays high and drops ``reg_ack`` after it sees ``reg_req``
+low.
+
+A transfer runs through the steps of the next table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 78
+
+   * - Step
+     - Domain
+     - Event
+   * - 1
+     - ``clk_reg``
+     - The register side is idle, samples ``reg_req`` high and sees the
+       done level low. If it sees the core in reset, it answers at once with
+       ``reg_ack`` and ``reg_error`` and the request has no effect. Otherwise
+       it loads address, write flag and data into its holding registers and
+       raises the request level.
+   * - 2
+     - ``clk_core``
+     - The request level passes two synchronizer stages. In the first cycle
+       that the synchronized level is high, the core latches the holding
+       registers, provided that it saw the level rise after its reset
+       ended.
+   * - 3
+     - ``clk_core``
+     - The core does the access. A table access waits for a cycle that the
+       engine or the sequencer leaves free. The core loads its response
+       registers (read data and error) and raises the done level.
+   * - 4
+     - ``clk_reg``
+     - The done level passes two synchronizer stages. The register side
+       captures the response and drops the request level.
+   * - 5
+     - ``clk_reg``
+     - The register side holds the captured response for 3 ``clk_reg``
+       cycles.
+   * - 6
+     - ``clk_reg``
+     - ``reg_ack`` rises with ``reg_rdata`` and ``reg_error``. If the
+       register side saw the core in reset at any time from step 1 to the
+       end of the hold, ``reg_error`` is set and ``reg_rdata`` is zero.
+   * - 7
+     - ``clk_core``
+     - The core sees the request level fall and drops the done level.
+   * - 8
+     - ``clk_reg``
+     - The register side sees ``reg_req`` low, drops ``reg_ack`` and
+       accepts the next request once it sees the done level low.
+
+The hold of step 5 covers the race between the response and the core-in-reset
+level. A core reset that clears the response before it is captured is seen by
+the register side within the hold, so ``reg_ack`` without ``reg_error`` always
+carries a response from before the reset.
+
+With neither reset asserted, ``reg_ack`` rises within 128 ``clk_reg`` cycles of
+the edge that samples ``reg_req``, any wait for the engine or the sequencer
+included. ``reg_rdata`` and ``reg_error`` are valid only while ``reg_ack`` is
+high, and both are zero after the register reset.
+
+4 Registers
+===========
+
+The register map uses word addresses on ``reg_addr``, with 32-bit data, as the
+next table lists.
+
+=================  ==================  ======  ========  ===============================================
+Address            Name                Access  Reset     Contents
+=================  ==================  ======  ========  ===============================================
+0x000              CONTROL             W       reads 0   schedule commands
+0x001              SCHEDULE_LAST       RW      0x00      [7:0] index of the last schedule entry
+0x002              ANTENNA_ENABLE      RW      0xF       [3:0] one bit per antenna
+0x003              PATH_ENABLE         RW      0xFF      [7:0] one bit per path
+0x004              STATUS              R       0         schedule and engine state
+0x005              ERRORS              R, W1C  0         sticky error bits
+0x006 to 0x03F     reserved                              ``reg_error``
+0x400 to 0x4FF     SCHEDULE            RW      kept      hop schedule word n = ``reg_addr[7:0]``
+0x800 to 0x8FF     PATH_TABLE          RW      kept      half of path-table word w = ``reg_addr[7:1]``
+other                                                    ``reg_error``
+=================  ==================  ======  ========  ===============================================
+
+An access to a reserved or unlisted address, and a write to STATUS, ends with
+``reg_error`` and has no effect. A read of CONTROL returns zero without error.
+Unused bits read as zero and are ignored on write. ``reg_rdata`` is zero for
+writes and for errors. Table contents after power-up are unknown. The use of
+ANTENNA_ENABLE and PATH_ENABLE at each bank swap is given in the Matelasse-CE
+specification, section 6.3.
+
+The CONTROL fields are listed below.
+
+=====  ======  ================================================================
+Bit    Name    Write 1
+=====  ======  ================================================================
+0      START   start or restart the schedule at entry 0
+1      STOP    stop the schedule after the current step
+=====  ======  ================================================================
+
+The STATUS fields are listed below.
+
+=======  ==============  ===========================================================
+Bits     Name            Meaning
+=======  ==============  ===========================================================
+0        running         the schedule runs
+1        step_active     a step is active at the input
+2        bank_ready      the fill of the idle bank is complete
+3        active_bank     the bank that the lanes read
+15:8     pointer         the entry being filled, which plays at the next swap
+=======  ==============  ===========================================================
+
+The ERRORS fields are listed below. Each bit is set by its error and stays set
+until a write with a 1 in that bit clears it. A 0 leaves the bit unchanged.
+
+=====  ==============  ===========================================================
+Bit    Name            Set by
+=====  ==============  ===========================================================
+0      LATE_STROBE     a strobe that finds the idle bank incomplete
+1      SAMPLE_ERROR    ``adc_valid`` off its slot, missing in a step, or too early
+=====  ==============  ===========================================================
+
+The table words are laid out as follows. Their formats are given in the
+Matelasse-CE specification, section 4.
+
+===========================  =====  ===============================================
+Address                      Bits   Contents
+===========================  =====  ===============================================
+SCHEDULE n                   31:0   the whole schedule word, bits 15:9 as written
+PATH_TABLE, even address     31:0   low half of word w, gain I 31:16, gain Q 15:0
+PATH_TABLE, odd address      31:0   high half of word w, the delay
+===========================  =====  ===============================================
+
+5 Table access
+==============
+
+A write to SCHEDULE replaces the whole word, and a read returns it.
+
+The path table has 64-bit words and takes them in two halves. A low-half write
+only loads the staging register. A high-half write commits {``reg_wdata``,
+staged low half} to word w of its address, in one SRAM write. A read of
+either half returns that half of the SRAM word, and the staging register cannot
+be read. A staged low half keeps no link to its address. It stays staged until
+the next low-half write or a core reset, which clears it to zero.
+
+Because one staging register serves all words, the host must write the low
+half and then the high half of each word, with no other low-half write between
+them. Two hosts on one port are not supported.
+
+6 Clock crossings
+=================
+
+The two clocks are asynchronous. Each signal that crosses between them uses
+one of the schemes in the next table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - Signal
+     - Direction
+     - Scheme
+   * - Request level
+     - ``clk_reg`` to ``clk_core``
+     - two-stage synchronizer
+   * - Address, write flag, write data
+     - ``clk_reg`` to ``clk_core``
+     - holding registers, stable while the request level is high, latched
+       once after the synchronized level rises
+   * - Done level
+     - ``clk_core`` to ``clk_reg``
+     - two-stage synchronizer
+   * - Read data, error
+     - ``clk_core`` to ``clk_reg``
+     - response registers, stable while the done level is high, captured
+       after the synchronized level rises
+   * - Core-in-reset level
+     - ``clk_core`` to ``clk_reg``
+     - two-stage synchronizer, taken from the output of the core's reset
+       synchronizer
+   * - ``rst_core_n``, ``rst_reg_n``
+     - pin to its domain
+     - reset synchronizer, two stages and an output register
+
+The levels and the qualified buses are constrained to a data-path delay of at
+most one ``clk_core`` period (888.9 ps). A qualified bus then settles before
+its level has passed the two synchronizer stages. The reset pins are not timed
+into the first synchronizer stage, because they are asynchronous.
+
+7 Resets at the ports
+=====================
+
+Each reset is synchronized in its domain. Its outputs reach their reset
+values by the sixth edge of their clock after the pin falls, and the
+synchronized reset ends by the fourth edge after the pin rises. The minimum
+length and what each reset clears are given in the Matelasse-CE specification,
+section 11.
+
+While the core is in reset, ``dac_valid`` is low, ``dac_i`` and ``dac_q`` are
+zero, and samples and strobes are ignored. The register side sees the core in
+reset from no later than the fifth ``clk_reg`` edge after ``rst_core_n`` falls
+to no later than the fifth edge after it rises. A request first made while the
+register side sees the core in reset ends with ``reg_error`` and has no effect.
+A transfer that is open when the register side first sees the core in reset
+ends with ``reg_error``. For a write, the location may then hold the old or the
+new value and must be written again. An access made in the first cycles after
+``rst_core_n`` rises can therefore end with ``reg_error`` and no effect, and
+the host repeats it. A request made five ``clk_reg`` cycles or more after the
+pin rises is served.
+
+While the register side is in reset, ``reg_ack`` stays low and no request is
+accepted. The core finishes an access that it has already latched, and the
+rest of the core is not affected. A request that the host still holds when the
+register reset ends is served as a new transfer, once the register side sees
+the done level low. A write held through the reset can therefore take effect
+twice, the second time as if written again.
+
+After either reset ``dac_valid``, ``reg_ack`` and ``reg_error`` are low and
+none of them is unknown.
+
+8 Concurrent requests
+=====================
+
+Where two requests can meet on one address or resource, the outcome is the one
+in the next table, or the order is free as stated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Meeting
+     - Outcome
+   * - A register write to a path-table word that the fill reads
+     - The order is free. The tap uses the old or the new word, whole.
+   * - A register read of the path table during a fill
+     - The read waits for a free cycle and returns the SRAM word. The fill
+       is not slowed.
+   * - A register write to the schedule word that the sequencer reads for
+       the next entry
+     - The order is free. The entry uses the old or the new word, whole.
+       The sequencer has priority on the hop schedule.
+   * - A low half staged and not committed
+     - The table and the fill see the old word.
+   * - Low halves for two words before a high half
+     - The later low half is committed with the next high half, to the
+       high half's word. Two hosts are not supported.
+   * - A strobe during a fill
+     - A late strobe. The fill goes on and LATE_STROBE is set.
+   * - START during a fill
+     - The fill is aborted and its pending writes are discarded.
+       ``bank_ready`` is cleared and the fill of entry 0 starts afresh into
+       the idle bank. Coefficients already written are overwritten.
+   * - START soon after a swap
+     - The fill of entry 0 waits for the release of the old bank, as any
+       fill after a swap does (Matelasse-CE specification, section 7.2).
+   * - START and STOP in one write
+     - STOP wins, and the write acts as STOP alone.
+   * - START or STOP taking effect in the cycle that samples a strobe
+     - The order is free. The strobe either acts as it would have one
+       cycle earlier, before the command, or it is ignored. LATE_STROBE is
+       set only if the strobe acts and finds the idle bank incomplete.
+   * - A write to ANTENNA_ENABLE or PATH_ENABLE in the cycle of a swap
+     - The order is free. The swap shadows the old or the new value.
+   * - A write to ERRORS that clears a bit in the cycle that the same error
+       occurs again
+     - The new error wins, and the bit stays set.
+   * - A read of STATUS or ERRORS
+     - The value of one cycle. An event during the transfer may or may not
+       show.
+   * - A write ended by a core reset
+     - The location holds the old or the new value (section 7).

@@ -1,0 +1,743 @@
+==========================
+Matelasse-CE specification
+==========================
+
+1 Design
+========
+
+Matelasse-CE plays the reflector of a Bluetooth channel-sounding exchange in the
+test instrument. It takes the device's tone as one complex baseband stream of
+12-bit I/Q samples at 140.625 MS/s and returns four antenna streams at the same
+rate. Each antenna stream is the sum of eight paths. A path delays the input by
+a whole number of samples (0 to 255, up to 1.81 µs), rotates it by the carrier
+phase of its delay on that antenna and scales it by its gain for that antenna.
+The device then measures the emulated round-trip phase, multipath and angle.
+
+The core clock runs at 1.125 GHz, eight cycles per sample. Four tap lanes each
+do one complex multiply per cycle, so a lane covers two paths on all four
+antennas in one sample period and the block covers 32 taps per sample. A
+coefficient engine computes the 32 coefficients of the next hop into an idle bank
+while the lanes read the active one. The hop sequencer swaps the banks on the
+hop strobe of the timebase. A register port on a 100 MHz clock loads the hop
+schedule and the path table.
+
+The converter's local oscillator follows each hop, so the device's tone arrives
+at 0 Hz in baseband. The coefficient phase is then the only carrier-phase term,
+and the history delay adds none.
+
+The block is one per chip and is implemented flat on ASAP7 as the single level
+``matelasse``, with about 48,000 placed cells and eight SRAM macros.
+
+2 Level, clocks and modes
+=========================
+
+The names in the following table are fixed, because the sign-off limits use
+them.
+
+=====================  ===============  =================================================
+Item                   Name             Value
+=====================  ===============  =================================================
+Level and top module   ``matelasse``    flat, one sign-off configuration
+Core clock             ``clk_core``     888.9 ps (1.125 GHz) at SS, 0.63 V, 100 C
+Register clock         ``clk_reg``      10 ns (100 MHz), asynchronous to ``clk_core``
+Core reset             ``rst_core_n``   active low, asynchronous at the pin
+Register reset         ``rst_reg_n``    active low, asynchronous at the pin
+Functional mode        ``func``         ``scan_en`` = 0 by case analysis
+Scan shift mode        ``shift``        ``scan_en`` = 1, both clocks at 10 ns
+=====================  ===============  =================================================
+
+Clock uncertainty is 27 ps for setup and 8 ps for hold in both modes, and cells
+and nets carry a 5% OCV derate. Setup is met at SS. Hold is met at SS and FF.
+
+Each reset passes through a reset synchronizer in its domain and is then applied
+synchronously, because the scan flip-flop of the kit has no reset pin. Section 11
+gives what each reset does.
+
+3 Units
+=======
+
+The RTL has one module per file. The next table lists the units in data-flow
+order with the planned share of the cells.
+
+======================  ==================================  =====  =====================================================  ============
+Unit                    Module                              Clock  Contents                                               Cells (est.)
+======================  ==================================  =====  =====================================================  ============
+Input port              ``input_port``                      core   sample register, slot counter, samples-in-step count   0.4k
+History buffer          ``sample_history`` (x2)             core   ``sram_256x32``, delay registers for both banks        0.5k each
+Hop sequencer           ``hop_sequencer``                   core   schedule SRAM, pointer, step length, bank select       2k
+Coefficient engine      ``coefficient_engine``, ``cordic``  core   path-table SRAM, phase multiplier, CORDIC              8k
+Tap lane                ``tap_lane`` (x4)                   core   coefficient store, complex multiplier, lane sums       6k each
+Antenna combiner        ``antenna_combiner``                core   lane sums, rounding, saturation, output register       3k
+Register port           ``register_port``                   reg    handshake, request and response holding registers      0.4k
+Control                 ``control_registers``,              core   control and status registers, table arbitration        2k
+                        ``table_access``
+Physical additions                                          both   clock tree, clock gates, hold and repair buffers       7k
+Wrappers                ``sram_256x32``, ``sram_128x64``,          one kit cell or macro each
+                        ``regfile_32x46``, ``clock_gate``,
+                        ``synchronizer``,
+                        ``reset_synchronizer``
+======================  ==================================  =====  =====================================================  ============
+
+The estimates add up to about 47,800 placed cells. The top parameter
+``NUM_LANES`` sets the number of tap lanes, 4 as planned, with 3 to 5 accepted.
+Each lane adds two paths. Trial synthesis counts the cells at 4 lanes. If the
+placed count lies further from 48,000 than the count of one lane, the parameter
+moves one step, and the path table, the history copies and the throughput
+figures follow it (five lanes need 160 path-table words and a third history
+copy). Otherwise it stays at 4 and the planned size is corrected here. The
+sign-off size check holds the synthesized count under 96,000. Section 19
+records the decision.
+
+Taps are numbered in engine order. Tap t (0 to 31) is path p = t >> 2 on
+antenna a = t & 3. Lane k serves paths 2k and 2k+1, and within the lane the
+local tap index is u = 4 (p & 1) + a, so a lane takes path 2k on antennas 0 to
+3 and then path 2k+1.
+
+4 Formats
+=========
+
+Samples, gains, coefficients and sums are two's complement. Channels, indices,
+lengths, delays, F and P are unsigned. The next table gives the word formats.
+
+=======================  =========  ==============================================================
+Word                     Bits       Format
+=======================  =========  ==============================================================
+Input sample             12 + 12    ``adc_i``, ``adc_q``
+Antenna output           48 + 48    antenna a in ``dac_i``, ``dac_q`` bits 12a+11:12a
+History word             32         I in 23:12, Q in 11:0, bits 31:24 zero
+Hop schedule word        32         channel 6:0, snapshot 8:7, 15:9 stored only,
+                                    step length in samples 31:16
+Path-table word          64         delay 63:32 (unsigned 8.24 samples), gain I 31:16 and
+                                    gain Q 15:0 (Q1.15, stored as the gain divided by K)
+Path-table address       7          {snapshot[1:0], path[2:0], antenna[1:0]}
+Coefficient word         46         coefficient I 31:16 and Q 15:0 (Q1.15), 45:32 zero
+Coefficient address      5          {0, bank, u[2:0]}, 16 of the 32 words used
+Carrier word F           31         unsigned 5.26 turns per sample
+Phase P                  16         unsigned fraction of a turn
+=======================  =========  ==============================================================
+
+The sample delay d of path p is the integer part of its antenna-0 delay, bits
+63:56 of word {snapshot, p, 0}. Each antenna's full delay sets the phase of its tap, so
+the angle is emulated by true time delay at the carrier frequency of the hop.
+
+5 Arithmetic
+============
+
+5.1 Carrier frequency and phase
+-------------------------------
+
+The channel ch (0 to 127) of a schedule entry gives the carrier (2402 + ch) MHz.
+The carrier in turns per sample, rounded to 26 fractional bits, is::
+
+    F(ch) = floor(((2402 + ch) * 2^30 + 1125) / 2250)
+
+No ties occur. F(0) is 1,146,279,049 and F(127) is 1,206,885,810. The RTL holds
+the 128 values in a constant table built at elaboration.
+
+For a tap with delay word D (path-table bits 63:32) the phase is the top 16
+fractional bits of F x D, truncated::
+
+    P = (F * D >> 34) mod 2^16
+
+Only the low 50 bits of the product are needed.
+
+5.2 CORDIC
+----------
+
+The engine rotates the stored gain (GI, GQ) by minus the phase P. The rotation
+runs in four steps.
+
+1. Quadrant correction from q = P[15:14] into 18-bit x and y. For q = 0, 1, 2
+   and 3, (x, y) is (GI, GQ), (GQ, -GI), (-GI, -GQ) and (-GQ, GI).
+2. The residual angle z is 20 bits in units of 2^-20 turn,
+   z = -{P[13:0], 4'b0000}, so z lies in (-2^18, 0].
+3. Sixteen iterations i = 0 to 15, with ``>>>`` an arithmetic shift (floor)::
+
+       if z < 0:  x' = x + (y >>> i);  y' = y - (x >>> i);  z' = z + A[i]
+       else:      x' = x - (y >>> i);  y' = y + (x >>> i);  z' = z - A[i]
+
+4. Each of x and y is saturated to [-32768, 32767] and taken as the Q1.15
+   coefficient (CI, CQ).
+
+The arctangent table holds A[i] = round(atan(2^-i) / (2 pi) x 2^20), as listed
+below.
+
+====  ========  ====  ========  ====  ========  ====  ========
+i     A[i]      i     A[i]      i     A[i]      i     A[i]
+====  ========  ====  ========  ====  ========  ====  ========
+0     131072    4     10417     8     652       12    41
+1     77376     5     5213      9     326       13    20
+2     40884     6     2607      10    163       14    10
+3     20753     7     1304      11    81        15    5
+====  ========  ====  ========  ====  ========  ====  ========
+
+The two guard bits keep x and y from overflowing for any 16-bit gain, so the
+only loss is the truncation of the shifts and the final saturation. The CORDIC
+gain K is 1.64676, and the host stores each gain divided by K.
+
+.. The value below is the reference model's figure from its sweep over all
+   phases. Replace it whenever the model's sweep is rerun.
+
+.. |gain_limit| replace:: 19,895
+
+A stored gain is exact when sqrt(GI^2 + GQ^2) is at most |gain_limit|. Such a
+gain gives no saturation at any phase, so its coefficients are the plain
+CORDIC result. This limit is the figure of the reference model. A larger stored gain
+is legal, and its coefficients saturate at some phases.
+
+5.3 Tap products and sums
+-------------------------
+
+A sample s = (SI, SQ) and a coefficient c = (CI, CQ) give the 29-bit exact
+product::
+
+    PI = SI * CI - SQ * CQ
+    PQ = SI * CQ + SQ * CI
+
+A disabled tap contributes zero. Each lane keeps a 30-bit sum of its two paths
+for each antenna. The combiner adds the four lane sums of each antenna into an
+exact 32-bit sum S.
+
+5.4 Rounding and saturation
+---------------------------
+
+Each antenna output is S / 2^15 rounded half to even and then saturated to
+[-2048, 2047]. The rounding is::
+
+    q = S >>> 15
+    r = S[14:0]
+    if r > 0x4000, or r == 0x4000 and q is odd:  q = q + 1
+
+6 Sample schedule
+=================
+
+6.1 Slots
+---------
+
+A sample period is slots 0 to 7 of a slot counter. Each history copy serves one
+lane pair (copy A lanes 0 and 1, copy B lanes 2 and 3) and is single-ported, so
+its slots are shared as the following table shows.
+
+==========  ==========================================  ==============================
+Slot        History copy                                Read for
+==========  ==========================================  ==============================
+0           write of the new sample (both copies)
+1, 2        read                                        first lane of the pair, paths 0 and 1
+3, 4        read                                        second lane of the pair, paths 0 and 1
+5 to 7      idle
+==========  ==========================================  ==============================
+
+A lane takes its eight taps one a cycle in the order of u, starting in the cycle
+after its path-0 sample register loads. The first lane of a pair starts two
+cycles before the second, and its sums are delayed two cycles to match.
+
+While no step is active, each ``adc_valid`` aligns the slot counter, and that
+cycle is slot 0. In a step, the first ``adc_valid`` of the step aligns it too.
+After that, within the step, the following rules apply.
+
+* ``adc_valid`` in slot 0 takes the sample.
+* ``adc_valid`` in another slot is ignored and sets SAMPLE_ERROR.
+* No ``adc_valid`` in slot 0 takes no sample and sets SAMPLE_ERROR. The step's
+  remaining count is unchanged, and the counter keeps its alignment.
+
+The first sample of a step is taken only if at least 8 cycles have passed since
+the previous taken sample. An earlier ``adc_valid`` is ignored and sets
+SAMPLE_ERROR, and the next ``adc_valid`` is again the first of the step. This keeps
+two samples apart in the pipeline when the converter's phase changes at a step
+boundary. Outside a step ``adc_valid`` is ignored, without error.
+
+6.2 Steps
+---------
+
+A step starts at a bank swap with the length L of its schedule entry. Each taken
+sample decrements the remaining count, and the step ends when the count reaches
+zero. A swap during a step ends that step and starts the next one. A step with L
+= 0 takes no sample. A step ends at the input, so samples taken before its end
+finish and reach ``dac_valid``.
+
+The input port counts the samples taken in the step, the current one included,
+as n (saturating at 256). Path p with sample delay d contributes zero to a
+sample when d >= n, so input from before the step reads as zero. The history
+write pointer advances on taken samples only, and path p reads the word at the
+current sample's write pointer minus d (mod 256).
+
+6.3 Tap enables
+---------------
+
+The control registers ``antenna_enable[3:0]`` and ``path_enable[7:0]`` are
+copied into shadow registers at each bank swap and apply to all samples of the
+new step. The tap of path p on antenna a is enabled for a sample when the
+sample is valid, ``path_enable[p]`` and ``antenna_enable[a]`` are set, and
+d < n.
+
+A disabled tap loads no operand register, so its multiplier inputs stay still,
+and it adds zero. A disabled antenna therefore outputs zero while ``dac_valid``
+still pulses. A lane whose two paths are both disabled in the shadowed
+``path_enable`` is stopped by its coarse clock gate once its last valid sample
+has drained, and contributes zero.
+
+6.4 Output
+----------
+
+``dac_valid`` pulses once for each taken sample, and all four antennas update
+together with the pulse. ``dac_i`` and ``dac_q`` hold between pulses. If
+``dac_valid`` is sampled high at edge m and not again at edges m+1 to m+8, both
+buses read zero from edge m+9 until the next pulse. They are zero after reset.
+
+6.5 Latency and throughput
+--------------------------
+
+If ``adc_valid`` is sampled high at ``clk_core`` edge n and the sample is taken,
+``dac_valid`` is high in the cycle after edge n+19, so a testbench sampling at
+the same edges sees it at edge n+20. The latency is therefore 20 cycles, the
+same for all taps and antennas, within the 24 cycles that the requirements
+allow. The block sustains one sample every 8 cycles with 32 taps per sample. The
+workload prints ``FIGURE cycles_per_sample``, ``FIGURE taps_per_sample``,
+``FIGURE latency_cycles`` and ``FIGURE swap_cycles``.
+
+7 Hop schedule, coefficient engine and bank swap
+================================================
+
+7.1 Schedule control
+--------------------
+
+The host loads the tables, sets the enables and writes START. The schedule then
+runs from entry 0, and the engine fills the idle bank for it. The schedule
+pointer names the entry being filled, which plays at the next swap. At a swap it
+advances to the next entry and returns to 0 after SCHEDULE_LAST. The pointer is
+read at each swap, so SCHEDULE_LAST must be written only while the schedule is
+stopped or with a value not below the pointer. Otherwise the entries that follow
+are not specified.
+
+START restarts the schedule at entry 0, whether it is running or not. It aborts
+a running fill, discards its pending writes, clears ``bank_ready`` and
+begins the fill of entry 0 into the idle bank. A step already running goes on
+with the active bank until it ends or until the next swap. STOP ends the
+schedule. The current step runs to its end, strobes are then ignored, and a
+fill already pending finishes.
+
+7.2 Fill
+--------
+
+The engine runs on a separate ``fill_pending`` flag, which START and each swap set
+and the last coefficient write of the fill clears. It therefore works whether or not
+a step is active. ``bank_ready`` is cleared by reset, START and each swap, and
+only the last coefficient write of the current fill sets it.
+
+For each tap t the engine reads path-table word {snapshot, p, a}, forms the
+phase with the channel of the entry being filled, rotates the gain and writes
+the coefficient to lane p >> 1 at address {0, idle bank, u}. For a = 0 it also
+writes the sample delay of path p into its history copy's delay register for
+the idle bank. The engine is pipelined and has priority on the path table, so
+register accesses do not slow a fill.
+
+After a swap the engine writes the released bank only once 16 cycles have
+passed since the swap. By then the last sample that used that bank has read its
+last coefficient and delay register.
+
+7.3 Bank swap
+-------------
+
+A strobe is a rising edge of ``timebase_hop``, high at one sampling edge and low
+at the edge before. While the schedule runs, a strobe acts as follows.
+
+* With ``bank_ready`` set, the banks swap. The active bank toggles, a step
+  starts with the entry that was filled, ``antenna_enable`` and
+  ``path_enable`` are shadowed, the pointer advances and the fill of the new
+  entry starts.
+* With ``bank_ready`` clear, the strobe is late. Nothing swaps, no step starts,
+  the pointer stays, the fill goes on, and LATE_STROBE is set.
+
+Strobes are ignored while the schedule is stopped.
+
+Let s be the edge that samples the strobe. The swap takes place at edge E,
+which is s+1 or s+2 and is fixed by the implementation (section 19). A sample
+whose ``adc_valid`` is sampled at edge E or earlier belongs to the old step and
+bank. A sample sampled at edge E+1 or later uses the new bank and the enables
+shadowed at that swap. The
+bank bit and the enables travel with each sample, and each lane holds a
+registered copy, so the swap reaches all 32 taps on one sample.
+
+``swap_cycles`` counts the edges from s to the edge that samples the
+``adc_valid`` of the first sample using the new bank. It is at most 10 with
+samples every 8 cycles, within the 16 cycles that the requirements allow.
+
+7.4 Minimum strobe interval
+---------------------------
+
+The minimum interval between strobes is 1,024 ``clk_core`` cycles. A strobe
+sampled at least that long after the strobe of the previous swap, or after
+``reg_ack`` of the START write rises, always finds ``bank_ready`` set, whatever
+the register traffic. A strobe that comes sooner swaps if the fill has ended
+and is a late strobe otherwise.
+
+8 Memories
+==========
+
+Each macro sits behind a wrapper and has a simulation model with the pins of
+its LEF. The model registers read data on the clock edge, returns the old word
+on a write cycle, replaces the whole word on a write and holds its output when
+not reading. The next table lists the eight instances.
+
+==========================  =====================  =====  =========================================
+Instance                    Macro                  Ports  Contents
+==========================  =====================  =====  =========================================
+History A, B                ``fakeram7_256x32``    1RW    256 samples for one lane pair
+Hop schedule                ``fakeram7_256x32``    1RW    256 schedule words
+Path table                  ``fakeram7_128x64``    1RW    four snapshots of 8 paths x 4 antennas
+Coefficient stores 0 to 3   ``fakeregfile_32x46``  1R1W   two banks of the lane's eight taps
+==========================  =====================  =====  =========================================
+
+The macros' Liberty is typical only and is derated by 10% on top of the 5% OCV,
+so the clock-to-output is taken as 252 ps for setup and 186 ps for hold at all
+corners. Each macro output is registered next to its pins before any logic.
+Figures on macro paths are estimates.
+
+9 Ports and registers
+=====================
+
+The ports, their budgets, the register map, the register-port handshake, the
+clock crossings and the outcome of requests that meet on one resource are given
+in the Matelasse-CE interface, sections 1 to 8.
+
+10 Errors
+=========
+
+The following table gives the outcome of each error. The error bits are
+in the ERRORS register (Matelasse-CE interface, section 4).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Error
+     - Outcome
+   * - Strobe before the idle bank is complete
+     - Late strobe (section 7.3). Nothing swaps, the current step goes on,
+       the fill completes, and the next strobe swaps as usual. LATE_STROBE
+       is set.
+   * - ``adc_valid`` off its slot within a step
+     - The sample is ignored and SAMPLE_ERROR is set (section 6.1).
+   * - ``adc_valid`` missing in slot 0 within a step
+     - No sample is taken, no ``dac_valid`` follows, the remaining count is
+       unchanged and SAMPLE_ERROR is set.
+   * - First sample of a step less than 8 cycles after the previous sample
+     - The sample is ignored and SAMPLE_ERROR is set.
+   * - Unmapped address, or a write to STATUS
+     - ``reg_ack`` with ``reg_error``, no effect, ``reg_rdata`` zero.
+   * - Access first made while the register side sees the core in reset
+     - ``reg_ack`` with ``reg_error``, no effect, ``reg_rdata`` zero.
+   * - Read ended by a core reset
+     - ``reg_ack`` with ``reg_error`` and ``reg_rdata`` zero.
+   * - Write ended by a core reset
+     - ``reg_ack`` with ``reg_error``. The location may hold the old or the
+       new value and must be written again.
+   * - Transfer open when ``rst_reg_n`` is asserted
+     - The transfer gets no ``reg_ack``. The core finishes an access it has
+       already latched.
+
+Strobes while the schedule is stopped (section 7.3) and ``adc_valid`` outside a
+step (section 6.1) are ignored and are not errors.
+
+11 Resets
+=========
+
+11.1 Each reset alone
+---------------------
+
+The core reset ``rst_core_n`` returns the core to its reset state. It clears
+the schedule (stopped, pointer 0, active bank 0), the step, ``bank_ready``,
+``fill_pending`` and the engine, the valid bits of the pipeline, the output
+register, the control registers to their reset values, ERRORS, the path-table
+staging register and the core side of the register crossing. The tables, the
+coefficient stores and the history keep their contents. While the core is in
+reset, samples and strobes are ignored, and the register side answers transfers
+with ``reg_error``.
+
+The register reset ``rst_reg_n`` returns the register side to idle, with
+``reg_ack`` low and any open transfer dropped. The core finishes an access it
+has already latched and drops its done level when the request falls. The
+schedule, the pipeline and the outputs of the core go on unchanged. After its
+reset the register side accepts a request only once it sees the done level low.
+
+Both resets together do both of these. No port accepts a transfer while the
+logic behind it is in reset. Each clock gate is held open while its domain's
+synchronized reset is asserted, so the synchronous reset reaches all
+flip-flops. The port-level timing is given in the Matelasse-CE interface,
+section 7.
+
+11.2 Minimum length
+-------------------
+
+Each reset must be asserted for at least 40 ns, alone or together with the
+other. This is 4 ``clk_reg`` cycles and 45 ``clk_core`` cycles, and it covers
+every clock, pipeline and handshake for the following reasons.
+
+* A window of 40 ns holds four ``clk_reg`` edges at any phase, and at most one
+  of them falls near a transition of the pin. At least three edges therefore
+  sample the pin low cleanly, and the synchronized register reset lasts at
+  least three cycles. The register side needs two (one local reset stage and
+  the clearing edge), so one cycle is spare.
+* In the core, at least 44 edges sample the pin low. The core needs three
+  cycles, one for the clock gates to open, one for a local reset stage and one
+  to clear. The valid bits are cleared directly, so no pipeline has to drain.
+* The core-in-reset level then stays high for at least 44 ``clk_core`` cycles
+  (39 ns), well over one ``clk_reg`` period, so the register side's two-stage
+  synchronizer always catches it and ends an open transfer with
+  ``reg_error``.
+* A request that was high through a core reset is not served, because the
+  core acts only on a request edge seen since its reset ended. The done level
+  is cleared by the core reset, and the register side waits for it to be low
+  after its reset. Neither rule depends on the length of the reset.
+* The response hold of the register side (Matelasse-CE interface, section 3)
+  is longer than the time the core-in-reset level needs to cross, so a
+  response captured after the core reset took effect is always answered with
+  ``reg_error``.
+
+12 Idle and clock gating
+========================
+
+The block is idle when no step is active, the pipeline has drained and no fill
+is pending. The lanes, the combiner, the history path and the engine are then
+stopped by their coarse clock gates, the history is not written, and
+``dac_valid`` stays low with the data at zero. The input port, the hop
+sequencer and the control registers keep running so that they see samples,
+strobes and register accesses. The engine clock also runs while a register
+access uses the path table. The register clock domain is small and runs free.
+
+At least 85% of flip-flops sit behind clock gates. There is one coarse gate for
+each lane, the combiner, the engine and the history path. Fine gates for each
+pipeline stage are inferred from the enables. A lane and the combiner stay
+clocked until the last valid sample has left the output register. Each gate
+takes ``scan_en`` as its test enable.
+
+Standard-cell power at idle must be at most 15% of full load, and at partial
+load (antennas 0 and 1, paths 0 to 3) at most 45%.
+
+13 Floorplan
+============
+
+13.1 Outline
+------------
+
+The outline is a rectangle, 3:2 east to west, sized from the synthesized
+area at 52% starting utilization. With A_cells the synthesized standard-cell
+area and A_macros the macro area, the core is::
+
+    A_macros = 3 x 351.12 + 361.15 + 4 x 102.14 = 1,823.1 um2
+    A_core   = (A_cells + A_macros) / 0.52
+    W        = sqrt(1.5 x A_core)      east to west, to a whole site (0.054 um)
+    H        = W / 1.5                 north to south, to a whole row (0.270 um)
+
+The planned 6,200 um2 of cells gives a core of 152.1 um by 101.4 um.
+The figures of this section are given at that size, and section 19 records the
+synthesized area and the final outline. The die is the core with an equal
+margin on all sides for the pins.
+
+13.2 Placement
+--------------
+
+Data flows from west to east, and the floorplan follows it, as the drawing
+shows.
+
+::
+
+     north: scan_in, scan_out, scan_en
+     +--------+----+-------------------------------------------+----------+
+     | HIST A |    |CS0| lane 0                                |          |
+     | (MY)   |    |CS1| lane 1                                | antenna  |
+     +--------+    +---+---------------------------------------+ combiner |
+     | input  |     engine     [PATH TABLE]  control  [HOP SCH] | rounding | east:
+     west: adc|                 hop sequencer                  | output   | dac_*
+     +--------+    +---+---------------------------------------+ register |
+     | HIST B |    |CS2| lane 2                                |          |
+     | (MY)   |    |CS3| lane 3        register port (clk_reg) |          |
+     +--------+----+---+---------------------------------------+----------+
+     clk_core    south: reg_*, timebase_hop, rst_*, clk_reg
+
+The next table places each macro, in um from the core's southwest corner, with
+its value at the planned size in parentheses. A gap of 15.6 um separates the
+history copies from the stores and the path table from the hop schedule, and
+x_P is the x of the path table. The scripts derive all positions from the outline
+and the macros' sizes by query.
+
+===================  ===========  ==========================  =================================  ===================================
+Macro                Orientation  x                           y                                  Pins face
+===================  ===========  ==========================  =================================  ===================================
+History A            MY           0                           H - 42.0 (59.4), flush north       east, input register, lanes 0 and 1
+History B            MY           0                           0, flush south                     east, lanes 2 and 3
+Coefficient store 0  MY           8.36 + 15.6 (24.0)          H - 16.8 (84.6), flush north       east, lane 0
+Coefficient store 1  MY           8.36 + 15.6 (24.0)          H - 33.6 (67.8), abutting store 0  east, lane 1
+Coefficient store 2  MY           8.36 + 15.6 (24.0)          16.8, abutting store 3             east, lane 2
+Coefficient store 3  MY           8.36 + 15.6 (24.0)          0, flush south                     east, lane 3
+Path table           R0           0.49 W (74.5)               (H - 21.6) / 2 (39.9)              west, the engine
+Hop schedule         R0           x_P + 16.72 + 15.6 (106.8)  (H - 42.0) / 2 (29.7)              west, hop sequencer, table access
+===================  ===========  ==========================  =================================  ===================================
+
+Each coefficient store sits at the west end of its lane with its pins toward
+the multiplier, because the store-to-multiplier path is the tightest at the
+SLVT cap. The engine sits between the lane pairs next to the store column, so
+its writes to the four stores are short. Macros abut, or keep at least 14 um
+from an edge and from each other, in orientations R0 or MY only. The pin edge
+of each macro keeps room for about five hold buffers a pin. The combiner column
+starts near x = W - 22.
+
+The input pins lie on the west edge between the two history macros. The
+antenna streams lie on the east edge, the register port, the timebase, the
+resets and ``clk_reg`` on the south edge, with ``clk_core`` at its west end,
+and the scan ports on the north edge. Signals are routed on M1 to M7.
+
+14 Power grid
+=============
+
+The supply mesh uses M8 (horizontal) and M9 (vertical), with VDD and VSS
+straps alternating, and its M9 straps are the supply pins of the block. The
+standard cells' M1 rails, doubled on M2, connect to the mesh through via
+stacks. The macros' M4 supply pins are reached by straps over the macros.
+
+The static drop must be at most 2% on each rail (12.6 mV at 0.63 V). The block
+is flat, so the whole budget belongs to this level. The analysis takes 4 mW for each
+single-port macro, 3 mW for each 1R1W macro and the standard-cell power of the
+full-load run. The macros alone draw 28 mW, about 44 mA at 0.63 V.
+
+15 Clocking
+===========
+
+``clk_core`` enters at the southwest corner, far from most loads. A trunk on
+the upper signal layers carries it to the middle of the core, where an H-tree
+feeds the two lane bands and the east column. The coarse gates sit on the
+trunk's taps at the top of the H-tree, so that idle stops most of the tree as
+well as the registers. Fine gates sit below them, close to their registers.
+``clk_reg`` enters on the south edge and feeds a small separate tree near the
+register port.
+
+At SS the insertion delay must be at most 350 ps and the skew at most 80 ps at
+each sink of each clock, flip-flops, gates and macro clock pins included. The
+insertion cap and the gating pull in opposite directions, because each gate
+adds a stage. The next table gives the planned split of the 350 ps for a
+register behind a coarse and a fine gate, with low-threshold gates.
+
+==========================================  ===============
+Stage                                       Delay (ps)
+==========================================  ===============
+Pin to coarse gate clock pin (trunk)        165
+Coarse gate                                 60
+Lower H-tree levels                         55
+Fine gate and leaf buffer                   60
+Total, with 10 ps spare                     340
+==========================================  ===============
+
+A coarse gate's clock therefore arrives about 175 ps before that of its
+launching registers, which shortens the enable path of the gate (section 16).
+
+16 Timing budgets
+=================
+
+The RTL is pipelined to three budgets for logic and wire at SS, counted before
+the 5% data derate. The next table derives them from the period. The clock OCV
+term is 5% of about 260 ps on each of the launch and capture branches below
+their common point. The setup term includes the scan multiplexer, and the
+gate's early clock takes the place of the skew.
+
+========================================  ==============  ==========  ==============
+Term (ps)                                 Register path   SRAM path   Gate enable
+========================================  ==============  ==========  ==============
+Period                                    888.9           888.9       888.9
+Setup uncertainty                         -27             -27         -27
+Skew, or the gate's early clock           -80             -80         -175
+Clock OCV below the split                 -26             -26         -26
+Launch clock-to-output, derated           -66             -252        -66
+Setup of the capture register or gate     -34             -34         -43
+Left for the derated data path            655.9           469.9       551.9
+Budget, divided by 1.05                   625             445         525
+========================================  ==============  ==========  ==============
+
+The SRAM budget rests on the derated macro figure of section 8 and is an
+estimate. The enable path of a gate loses its wire as well. Each input port
+goes straight to a flip-flop and each output port comes from one, so the port
+budgets (Matelasse-CE interface, section 1) are spent on wire and buffers
+alone. SLVT cells may make up at most 25% of the cells.
+
+17 Scan
+=======
+
+All flip-flops are scan flip-flops. Eight chains are stitched by location
+after global placement. Chains 0 to 6 hold the ``clk_core`` flip-flops, and
+chain 7 holds the ``clk_reg`` flip-flops, so no chain crosses a clock domain and
+no lockup latch is needed. Chain k runs from ``scan_in[k]`` to
+``scan_out[k]``, and the seven core chains are balanced. In the RTL the scan
+outputs are tied low and the scan inputs are unread, and the flow rewires them.
+
+``scan_en`` is the test enable of each clock gate and gets a buffer tree. In
+``shift`` both clocks run at 10 ns and the resets are held deasserted.
+
+18 Test plan
+============
+
+The self-checking testbench is written from this specification by another
+author than the RTL's and compares all outputs with the bit-exact reference
+model. It has the runs named in the next table, and the rest of the targets are
+measured by sign-off or by project scripts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Requirement
+     - Run or check
+   * - Throughput of 8 cycles and 32 taps a sample, latency, ``swap_cycles``
+     - ``workload`` (its four FIGURE lines and the locked goals)
+   * - Full-load activity for power
+     - ``workload``
+   * - Partial load (antennas 0 and 1, paths 0 to 3), operands held still
+     - ``partial`` (power run)
+   * - Idle, clocks stopped, outputs at zero
+     - ``idle`` (power run)
+   * - Each reset alone and together at 40 ns, in mid-traffic, in each cycle
+       of a register transfer, an access in the first cycle after the reset
+     - ``reset_core``, ``reset_reg``, ``reset_both``
+   * - Delays 0, 1, 2 and 255, the pre-step zero rule
+     - ``delays``
+   * - Bank swap, back-to-back swaps, short steps, a late strobe, START
+       during a fill, enables changed between hops
+     - ``swaps``
+   * - Formats, CORDIC at full-scale gains and quadrant boundaries, rounding
+       and saturation
+     - ``arith``
+   * - Register map, errors, path-table halves, register accesses against
+       the engine and the sequencer
+     - ``registers``
+   * - ``adc_valid`` off its slot or missing within a step
+     - ``samples``
+   * - No control output unknown after reset
+     - four-state simulation (project script)
+   * - All scan chains shift
+     - scan shift simulation (project script)
+   * - Insertion delay, skew, SLVT share, gated flip-flops, power ratios
+     - project scripts on the routed design and the three power runs
+   * - Timing in both modes, port budgets, IR drop, DRC, LVS, equivalence,
+       clock crossings
+     - sign-off
+   * - Outline, keep-outs, pin sides, macro orientation, chains, layers
+     - floorplan check in CI
+
+19 Implementation figures
+=========================
+
+The figures that the implementation fixes are recorded in the next table as
+they are measured.
+
+=========================================  ==================
+Figure                                     Value
+=========================================  ==================
+``NUM_LANES`` decision                     to be measured
+Synthesized cell count                     to be measured
+Placed cell count                          to be measured
+Synthesized standard-cell area (um2)       to be measured
+Core outline W x H (um)                    to be measured
+Flip-flops, and the share behind gates     to be measured
+SLVT share of cells                        to be measured
+Fill time after a swap (cycles)            to be measured
+Swap edge E after the strobe edge s        to be measured
+Scan chain lengths                         to be measured
+=========================================  ==================
