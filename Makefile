@@ -1,0 +1,128 @@
+# ============================================================================
+# Makefile  Build of matelasse from RTL through placement
+# ============================================================================
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+BUILD     ?= build
+FLOW_HOME ?= /opt/orfs/flow
+export BUILD FLOW_HOME
+
+include tools/tools.mk
+
+TOP := matelasse
+
+# RTL as design.json lists it, less the macros' simulation models.
+RTL_FILES ?= $(filter-out macros/%,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null))
+ifeq ($(strip $(RTL_FILES)),)
+RTL_FILES := $(sort $(wildcard rtl/*.sv))
+endif
+
+FUNC_SDC    := constraints/matelasse_func.sdc
+SDC_FILES   := $(wildcard constraints/*.sdc)
+SETTINGS    := flow/settings.tcl
+SYNTH_DIR   := $(BUILD)/synth
+LAYOUT_DIR  := $(BUILD)/layout
+LOG_DIR     := $(BUILD)/logs
+STAMP_DIR   := $(BUILD)/stamps
+NETLIST     := $(SYNTH_DIR)/$(TOP).v
+
+.PHONY: all synth floorplan pdn place ci-flow eqcheck check-floorplan check-floorplan-faults cts route finish clean FORCE
+all: place
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+
+# A stage reruns when the content of one of its inputs changes. Its stamp
+# holds their checksums and is rewritten only when one of them differs.
+define stamp
+$(STAMP_DIR)/$(1).md5: $(2) FORCE
+	@mkdir -p $$(@D)
+	@md5sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+$(eval $(call stamp,synth,tools/synth.tcl tools/tools.mk $(SDC_FILES) $(RTL_FILES)))
+
+$(NETLIST): $(STAMP_DIR)/synth.md5
+	@mkdir -p $(SYNTH_DIR) $(LOG_DIR)
+	$(SYNTHESIZE) $(SYNTH_DIR) $(FUNC_SDC) $(RTL_FILES) > $(LOG_DIR)/synth.log 2>&1 \
+	    || { tail -20 $(LOG_DIR)/synth.log; exit 1; }
+
+synth: $(NETLIST)
+
+# ----------------------------------------------------------------------------
+# Layout stages
+# ----------------------------------------------------------------------------
+
+# $(call layout_stage,DATABASE,SCRIPT,INPUTS); every stage reads the constraints.
+define layout_stage
+$(eval $(call stamp,$(1),flow/$(2).tcl $(SETTINGS) $(SDC_FILES) $(3)))
+$(LAYOUT_DIR)/$(1).odb: $(STAMP_DIR)/$(1).md5
+	@mkdir -p $(LAYOUT_DIR) $(LOG_DIR)
+	$(LAYOUT) $(LOG_DIR)/$(1).log flow/$(2).tcl > /dev/null || { tail -20 $(LOG_DIR)/$(1).log; exit 1; }
+endef
+
+$(eval $(call layout_stage,1_floorplan,floorplan,$(NETLIST)))
+$(eval $(call layout_stage,2_pdn,pdn,$(LAYOUT_DIR)/1_floorplan.odb))
+$(eval $(call layout_stage,3_scan,scan_swap,$(LAYOUT_DIR)/2_pdn.odb))
+$(eval $(call layout_stage,4_global_place,global_place,$(LAYOUT_DIR)/3_scan.odb))
+$(eval $(call layout_stage,5_scan_stitch,scan_stitch,$(LAYOUT_DIR)/4_global_place.odb))
+$(eval $(call layout_stage,6_place,detail_place,$(LAYOUT_DIR)/5_scan_stitch.odb))
+
+floorplan: $(LAYOUT_DIR)/1_floorplan.odb
+pdn:       $(LAYOUT_DIR)/2_pdn.odb
+place:     $(LAYOUT_DIR)/6_place.odb check-floorplan
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+$(eval $(call stamp,ci_checks,flow/ci_checks.tcl $(SETTINGS) $(SDC_FILES) $(LAYOUT_DIR)/5_scan_stitch.odb))
+$(STAMP_DIR)/ci_checks.pass: $(STAMP_DIR)/ci_checks.md5
+	$(LAYOUT) $(LOG_DIR)/ci_checks.log flow/ci_checks.tcl > /dev/null || { grep FAULT $(LOG_DIR)/ci_checks.log; exit 1; }
+	touch $@
+
+ci-flow: $(STAMP_DIR)/ci_checks.pass
+
+# The netlist of the flow through global placement against the RTL.
+$(eval $(call stamp,equivalence,$(EQUIVALENCE_JOB) tools/tools.mk $(RTL_FILES) $(LAYOUT_DIR)/5_scan_stitch.odb))
+$(STAMP_DIR)/equivalence.pass: $(STAMP_DIR)/equivalence.md5
+	$(call EQUIVALENCE,$(realpath $(BUILD))/equivalence,$(realpath $(LAYOUT_DIR))/5_scan_stitch.v,$(SYNTH_DIR)/hints,$(RTL_FILES))
+	touch $@
+
+eqcheck: $(STAMP_DIR)/equivalence.pass
+
+$(eval $(call stamp,check_floorplan,scripts/check_floorplan.tcl $(SETTINGS) $(LAYOUT_DIR)/6_place.odb))
+$(STAMP_DIR)/check_floorplan.pass: $(STAMP_DIR)/check_floorplan.md5
+	$(LAYOUT) $(LOG_DIR)/check_floorplan.log scripts/check_floorplan.tcl > /dev/null || { grep FAULT $(LOG_DIR)/check_floorplan.log; exit 1; }
+	touch $@
+
+check-floorplan: $(STAMP_DIR)/check_floorplan.pass
+
+# The check must fail on a copy of the placed design with known faults.
+check-floorplan-faults: $(LAYOUT_DIR)/6_place.odb
+	$(LAYOUT) $(LOG_DIR)/floorplan_faults.log tests/cases/floorplan_faults.tcl > /dev/null
+	! CHECK_DB=$(LAYOUT_DIR)/floorplan_faults.odb $(LAYOUT) $(LOG_DIR)/check_floorplan_faults.log \
+	    scripts/check_floorplan.tcl > /dev/null
+	grep FAULT $(LOG_DIR)/check_floorplan_faults.log
+
+# ----------------------------------------------------------------------------
+# Later stages
+# ----------------------------------------------------------------------------
+
+cts route finish:
+	@echo "$@: this stage has no script yet" >&2
+	@exit 1
+
+clean:
+	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(LOG_DIR) $(STAMP_DIR) $(BUILD)/equivalence
+
+FORCE:
