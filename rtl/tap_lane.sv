@@ -1,0 +1,414 @@
+// ============================================================================
+// tap_lane.sv  Complex multiplier lane for two paths
+// ============================================================================
+
+module tap_lane #(
+  parameter int LANE = 0
+) (
+  input  logic         clock,
+  input  logic         write_clock,
+  input  logic         reset,
+  input  logic         scan_enable,
+
+  input  logic         lane_start,
+  input  logic         lane_bank,
+  input  logic [7:0]   lane_tap_enable,
+  input  logic [1:0]   lane_path_read,
+  input  logic [23:0]  history_data,
+
+  input  logic         coef_write_enable,
+  input  logic [4:0]   coef_write_address,
+  input  logic [31:0]  coef_write_data,
+
+  output logic [29:0]  lane_sum_i,
+  output logic [29:0]  lane_sum_q
+);
+
+  localparam bit       FIRST_OF_PAIR = (LANE % 2) == 0;
+  localparam bit [3:0] RUN_CYCLES    = 4'd14;
+
+  // ==========================================================================
+  // Lane clock gate
+  // ==========================================================================
+
+  // The gate opens on the start pulse and stays open until the last lane sum
+  // has loaded, 14 edges after the first gated edge.
+  logic       gated_clock;
+  logic [3:0] run_count;
+  logic       clock_enable;
+
+  assign clock_enable = reset | lane_start | (run_count != 4'd0);
+
+  clock_gate lane_clock_gate (
+    .clock       (clock),
+    .enable      (clock_enable),
+    .test_enable (scan_enable),
+    .gated_clock (gated_clock)
+  );
+
+  always_ff @(posedge gated_clock) begin
+    if (reset) begin
+      run_count <= 4'd0;
+    end else if (lane_start) begin
+      run_count <= RUN_CYCLES;
+    end else if (run_count != 4'd0) begin
+      run_count <= run_count - 4'd1;
+    end
+  end
+
+  // Start delay line, bit k high k+1 cycles after the start pulse
+  logic [3:0] start_delay;
+
+  always_ff @(posedge gated_clock) begin
+    if (reset) begin
+      start_delay <= 4'd0;
+    end else begin
+      start_delay <= {start_delay[2:0], lane_start};
+    end
+  end
+
+  // ==========================================================================
+  // Sample registers
+  // ==========================================================================
+
+  logic [23:0] path0_sample;
+  logic [23:0] path1_sample;
+  logic [23:0] path1_operand_source;
+  logic        path0_load;
+  logic        path1_load;
+
+  always_ff @(posedge gated_clock) begin
+    if (path0_load) begin
+      path0_sample <= history_data;
+    end
+    if (path1_load) begin
+      path1_sample <= history_data;
+    end
+  end
+
+  generate
+    if (FIRST_OF_PAIR) begin : first_lane
+      // Both lanes of a pair run their taps in the same cycles, although this
+      // lane's samples are read two cycles earlier. The path-1 sample is
+      // copied into a second register two cycles after it loads, which holds
+      // it until the last tap.
+      logic [23:0] path1_matched;
+
+      assign path0_load = start_delay[0] & lane_path_read[0];
+      assign path1_load = start_delay[1] & lane_path_read[1];
+
+      always_ff @(posedge gated_clock) begin
+        if (start_delay[3] & lane_path_read[1]) begin
+          path1_matched <= path1_sample;
+        end
+      end
+
+      assign path1_operand_source = path1_matched;
+    end else begin : second_lane
+      assign path0_load           = start_delay[2] & lane_path_read[0];
+      assign path1_load           = start_delay[3] & lane_path_read[1];
+      assign path1_operand_source = path1_sample;
+    end
+  endgenerate
+
+  // ==========================================================================
+  // Tap sequencer
+  // ==========================================================================
+
+  logic       context_bank;
+  logic [7:0] context_tap_enable;
+  logic       sequencing;
+  logic [2:0] tap_index;
+
+  always_ff @(posedge gated_clock) begin
+    if (reset) begin
+      context_bank       <= 1'b0;
+      context_tap_enable <= 8'd0;
+    end else if (lane_start) begin
+      context_bank       <= lane_bank;
+      context_tap_enable <= lane_tap_enable;
+    end
+  end
+
+  always_ff @(posedge gated_clock) begin
+    if (reset) begin
+      sequencing <= 1'b0;
+      tap_index  <= 3'd0;
+    end else if (lane_start) begin
+      sequencing <= 1'b1;
+      tap_index  <= 3'd0;
+    end else if (sequencing) begin
+      sequencing <= tap_index != 3'd7;
+      tap_index  <= tap_index + 3'd1;
+    end
+  end
+
+  // ==========================================================================
+  // Coefficient store
+  // ==========================================================================
+
+  // Address stage
+  logic       address_slot;
+  logic       address_enable;
+  logic       address_bank;
+  logic [2:0] address_tap;
+
+  always_ff @(posedge gated_clock) begin
+    if (reset) begin
+      address_slot   <= 1'b0;
+      address_enable <= 1'b0;
+    end else begin
+      address_slot   <= sequencing;
+      address_enable <= sequencing & context_tap_enable[tap_index];
+    end
+  end
+
+  always_ff @(posedge gated_clock) begin
+    if (sequencing) begin
+      address_bank <= context_bank;
+      address_tap  <= tap_index;
+    end
+  end
+
+  // Bits 45:32 of the word are written as zero and not read.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [45:0] coefficient_word;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  regfile_32x46 coefficient_store (
+    .read_clock    (gated_clock),
+    .read_enable   (address_enable),
+    .read_address  ({1'b0, address_bank, address_tap}),
+    .read_data     (coefficient_word),
+    .write_clock   (write_clock),
+    .write_enable  (coef_write_enable),
+    .write_address (coef_write_address),
+    .write_data    ({14'd0, coef_write_data})
+  );
+
+  // Read stage
+  logic       read_slot;
+  logic       read_enable;
+  logic [2:0] read_tap;
+
+  always_ff @(posedge gated_clock) begin
+    if (reset) begin
+      read_slot   <= 1'b0;
+      read_enable <= 1'b0;
+    end else begin
+      read_slot   <= address_slot;
+      read_enable <= address_enable;
+    end
+  end
+
+  always_ff @(posedge gated_clock) begin
+    if (address_slot) begin
+      read_tap <= address_tap;
+    end
+  end
+
+  // ==========================================================================
+  // Operand registers
+  // ==========================================================================
+
+  // The path sample registers serve as the sample operands. A select bit,
+  // loaded with the coefficient by enabled taps only, picks the path, so a
+  // disabled tap leaves the multiplier inputs as they are.
+  logic                operand_slot;
+  logic                operand_enable;
+  logic [2:0]          operand_tap;
+  logic                operand_path;
+  logic signed [15:0]  coefficient_i;
+  logic signed [15:0]  coefficient_q;
+
+  always_ff @(posedge gated_clock) begin
+    if (reset) begin
+      operand_slot   <= 1'b0;
+      operand_enable <= 1'b0;
+    end else begin
+      operand_slot   <= read_slot;
+      operand_enable <= read_enable;
+    end
+  end
+
+  always_ff @(posedge gated_clock) begin
+    if (read_slot) begin
+      operand_tap <= read_tap;
+    end
+  end
+
+  always_ff @(posedge gated_clock) begin
+    if (read_enable) begin
+      operand_path  <= read_tap[2];
+      coefficient_i <= coefficient_word[31:16];
+      coefficient_q <= coefficient_word[15:0];
+    end
+  end
+
+  logic [23:0]         sample_selected;
+  logic signed [11:0]  sample_i;
+  logic signed [11:0]  sample_q;
+
+  assign sample_selected = operand_path ? path1_operand_source : path0_sample;
+  assign sample_i        = sample_selected[23:12];
+  assign sample_q        = sample_selected[11:0];
+
+  // ==========================================================================
+  // Complex multiplier
+  // ==========================================================================
+
+  // Stage 1, partial products against each coefficient byte
+  logic signed [8:0]  coefficient_i_low;
+  logic signed [8:0]  coefficient_q_low;
+  logic signed [7:0]  coefficient_i_high;
+  logic signed [7:0]  coefficient_q_high;
+
+  assign coefficient_i_low  = {1'b0, coefficient_i[7:0]};
+  assign coefficient_q_low  = {1'b0, coefficient_q[7:0]};
+  assign coefficient_i_high = coefficient_i[15:8];
+  assign coefficient_q_high = coefficient_q[15:8];
+
+  logic               partial_slot;
+  logic               partial_enable;
+  logic [2:0]         partial_tap;
+  logic signed [19:0] ii_high;
+  logic signed [19:0] ii_low;
+  logic signed [19:0] qq_high;
+  logic signed [19:0] qq_low;
+  logic signed [19:0] iq_high;
+  logic signed [19:0] iq_low;
+  logic signed [19:0] qi_high;
+  logic signed [19:0] qi_low;
+
+  always_ff @(posedge gated_clock) begin
+    if (reset) begin
+      partial_slot   <= 1'b0;
+      partial_enable <= 1'b0;
+    end else begin
+      partial_slot   <= operand_slot;
+      partial_enable <= operand_enable;
+    end
+  end
+
+  always_ff @(posedge gated_clock) begin
+    if (operand_slot) begin
+      partial_tap <= operand_tap;
+    end
+  end
+
+  always_ff @(posedge gated_clock) begin
+    if (operand_enable) begin
+      ii_high <= sample_i * coefficient_i_high;
+      ii_low  <= sample_i * coefficient_i_low;
+      qq_high <= sample_q * coefficient_q_high;
+      qq_low  <= sample_q * coefficient_q_low;
+      iq_high <= sample_i * coefficient_q_high;
+      iq_low  <= sample_i * coefficient_q_low;
+      qi_high <= sample_q * coefficient_i_high;
+      qi_low  <= sample_q * coefficient_i_low;
+    end
+  end
+
+  // Stage 2, final add of each real product
+  logic               real_slot;
+  logic               real_enable;
+  logic [2:0]         real_tap;
+  logic signed [28:0] ii_product;
+  logic signed [28:0] qq_product;
+  logic signed [28:0] iq_product;
+  logic signed [28:0] qi_product;
+
+  always_ff @(posedge gated_clock) begin
+    if (reset) begin
+      real_slot   <= 1'b0;
+      real_enable <= 1'b0;
+    end else begin
+      real_slot   <= partial_slot;
+      real_enable <= partial_enable;
+    end
+  end
+
+  always_ff @(posedge gated_clock) begin
+    if (partial_slot) begin
+      real_tap <= partial_tap;
+    end
+  end
+
+  always_ff @(posedge gated_clock) begin
+    if (partial_enable) begin
+      ii_product <= (29'(ii_high) <<< 8) + 29'(ii_low);
+      qq_product <= (29'(qq_high) <<< 8) + 29'(qq_low);
+      iq_product <= (29'(iq_high) <<< 8) + 29'(iq_low);
+      qi_product <= (29'(qi_high) <<< 8) + 29'(qi_low);
+    end
+  end
+
+  // Stage 3, complex combine
+  logic               product_slot;
+  logic               product_enable;
+  logic [2:0]         product_tap;
+  logic signed [28:0] product_i;
+  logic signed [28:0] product_q;
+
+  always_ff @(posedge gated_clock) begin
+    if (reset) begin
+      product_slot   <= 1'b0;
+      product_enable <= 1'b0;
+    end else begin
+      product_slot   <= real_slot;
+      product_enable <= real_enable;
+    end
+  end
+
+  always_ff @(posedge gated_clock) begin
+    if (real_slot) begin
+      product_tap <= real_tap;
+    end
+  end
+
+  always_ff @(posedge gated_clock) begin
+    if (real_enable) begin
+      product_i <= ii_product - qq_product;
+      product_q <= iq_product + qi_product;
+    end
+  end
+
+  // ==========================================================================
+  // Lane sums
+  // ==========================================================================
+
+  // Path-0 products wait for path 1 of the same antenna. The full sum of
+  // each antenna then leaves in its own cycle, antenna 0 first. A disabled
+  // tap adds zero, and every slot loads so that no old product remains.
+  logic signed [28:0] path0_product_i [4];
+  logic signed [28:0] path0_product_q [4];
+  logic signed [28:0] addend_i;
+  logic signed [28:0] addend_q;
+  logic [3:0]         hold_load;
+
+  assign addend_i = product_enable ? product_i : 29'sd0;
+  assign addend_q = product_enable ? product_q : 29'sd0;
+
+  always_comb begin
+    for (int antenna = 0; antenna < 4; antenna++) begin
+      hold_load[antenna] = product_slot & ~product_tap[2] & (product_tap[1:0] == antenna[1:0]);
+    end
+  end
+
+  always_ff @(posedge gated_clock) begin
+    for (int antenna = 0; antenna < 4; antenna++) begin
+      if (hold_load[antenna]) begin
+        path0_product_i[antenna] <= addend_i;
+        path0_product_q[antenna] <= addend_q;
+      end
+    end
+  end
+
+  always_ff @(posedge gated_clock) begin
+    if (product_slot & product_tap[2]) begin
+      lane_sum_i <= 30'(path0_product_i[product_tap[1:0]]) + 30'(addend_i);
+      lane_sum_q <= 30'(path0_product_q[product_tap[1:0]]) + 30'(addend_q);
+    end
+  end
+
+endmodule
