@@ -1,0 +1,2085 @@
+// ============================================================================
+// matelasse_tb.sv  Self-checking testbench of the reflector top
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module matelasse_tb;
+
+  import matelasse_model_pkg::*;
+
+  // ==========================================================================
+  // Constants
+  // ==========================================================================
+
+  localparam int    LATENCY          = 20;
+  localparam int    SAMPLE_PERIOD    = 8;
+  localparam int    STROBE_INTERVAL  = 1024;
+  localparam int    LATE_MARGIN      = 40;
+  localparam int    RESET_CORE_SKIP  = 6;
+  localparam int    RESET_RELEASE    = 8;
+  localparam real   RESET_LENGTH_NS  = 40.0;
+  localparam real   REG_PERIOD_NS    = 10.0;
+  localparam int    REG_TIMEOUT      = 128;
+
+  localparam logic [11:0] ADDR_CONTROL        = 12'h000;
+  localparam logic [11:0] ADDR_SCHEDULE_LAST  = 12'h001;
+  localparam logic [11:0] ADDR_ANTENNA_ENABLE = 12'h002;
+  localparam logic [11:0] ADDR_PATH_ENABLE    = 12'h003;
+  localparam logic [11:0] ADDR_STATUS         = 12'h004;
+  localparam logic [11:0] ADDR_ERRORS         = 12'h005;
+  localparam logic [11:0] ADDR_SCHEDULE       = 12'h400;
+  localparam logic [11:0] ADDR_PATH_TABLE     = 12'h800;
+
+  // ==========================================================================
+  // Ports of the block
+  // ==========================================================================
+
+  logic        clk_core;
+  logic        clk_reg;
+  logic        rst_core_n;
+  logic        rst_reg_n;
+  logic        adc_valid;
+  logic [11:0] adc_i;
+  logic [11:0] adc_q;
+  logic        dac_valid;
+  logic [47:0] dac_i;
+  logic [47:0] dac_q;
+  logic        timebase_hop;
+  logic        reg_req;
+  logic        reg_write;
+  logic [11:0] reg_addr;
+  logic [31:0] reg_wdata;
+  logic        reg_ack;
+  logic [31:0] reg_rdata;
+  logic        reg_error;
+  logic        scan_en;
+  logic [7:0]  scan_in;
+  logic [7:0]  scan_out;
+
+  matelasse dut (
+    .clk_core     (clk_core),
+    .clk_reg      (clk_reg),
+    .rst_core_n   (rst_core_n),
+    .rst_reg_n    (rst_reg_n),
+    .adc_valid    (adc_valid),
+    .adc_i        (adc_i),
+    .adc_q        (adc_q),
+    .dac_valid    (dac_valid),
+    .dac_i        (dac_i),
+    .dac_q        (dac_q),
+    .timebase_hop (timebase_hop),
+    .reg_req      (reg_req),
+    .reg_write    (reg_write),
+    .reg_addr     (reg_addr),
+    .reg_wdata    (reg_wdata),
+    .reg_ack      (reg_ack),
+    .reg_rdata    (reg_rdata),
+    .reg_error    (reg_error),
+    .scan_en      (scan_en),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out)
+  );
+
+  // ==========================================================================
+  // Run settings and clocks
+  // ==========================================================================
+
+  string test_name   = "workload";
+  bit    verbose     = 1'b0;
+  int    seed        = 1;
+  real   core_period = 0.8889;
+  real   reg_offset  = 0.0;
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    verbose = $test$plusargs("verbose");
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("period_ns=%f", core_period))
+      core_period = 0.8889;
+    void'($urandom(seed * 7919 + test_name.len() * 104729 + test_name.getc(0) * 31 + test_name.getc(1)));
+    reg_offset = real'($urandom % 10000) / 1000.0;
+  end
+
+  initial begin
+    clk_core = 1'b0;
+    #0.1;
+    forever #(core_period / 2.0) clk_core = ~clk_core;
+  end
+
+  initial begin
+    clk_reg = 1'b0;
+    #0.2;
+    #(reg_offset);
+    forever #(REG_PERIOD_NS / 2.0) clk_reg = ~clk_reg;
+  end
+
+  // ==========================================================================
+  // Error reporting
+  // ==========================================================================
+
+  int error_count = 0;
+
+  function automatic void fail(string message);
+    error_count++;
+    if (error_count <= 30)
+      $display("[%0t] ERROR %s", $time, message);
+    if (error_count == 60) begin
+      $display("BENCH FAIL (%0d errors)", error_count);
+      $error("bench failed");
+      $finish;
+    end
+  endfunction
+
+  function automatic void expect_equal(longint seen, longint wanted, string what);
+    if (seen != wanted)
+      fail($sformatf("%s: seen 0x%0h, expected 0x%0h", what, seen, wanted));
+  endfunction
+
+  // ==========================================================================
+  // Predicted state of the block
+  // ==========================================================================
+
+  class fill_record;
+    bank_t       bank [2];
+    int          count;
+    bit          alive [2];
+    int          length;
+    int          entry;
+    logic [31:0] word;
+
+    function new();
+      count    = 1;
+      alive[0] = 1'b1;
+      alive[1] = 1'b0;
+      length   = 0;
+      entry    = 0;
+      word     = '0;
+    endfunction
+  endclass
+
+  class expectation;
+    output_t     value [2];
+    fill_record  fill;
+    longint      sample_edge;
+    int          taps;
+  endclass
+
+  // tables and registers as written
+  logic [63:0] path_table     [128];
+  logic [31:0] schedule_table [256];
+  logic [31:0] staged_low;
+  logic [7:0]  schedule_last;
+  logic [3:0]  antenna_enable;
+  logic [7:0]  path_enable;
+  bit          late_strobe_error;
+  bit          sample_error;
+
+  // sequencer and engine
+  bit          running;
+  int          pointer;
+  bit          active_bank;
+  fill_record  pending_fill;
+  longint      ready_at;
+  longint      not_ready_until;
+  longint      last_swap_strobe;
+  bit          swap_pending;
+  longint      swap_edge;
+  int          swap_delay;
+  bit          calibrating;
+
+  // input port and step
+  bit          step_active;
+  bit          first_pending;
+  int          remaining;
+  longint      slot_origin;
+  longint      last_taken_edge;
+  fill_record  step_fill;
+  logic [3:0]  step_antenna_enable;
+  logic [7:0]  step_path_enable;
+  longint      step_start_edge;
+  longint      step_first_sample;
+  longint      status_change_edge;
+  sample_model samples;
+
+  // core edges, reset window and expected outputs
+  longint      edge_count;
+  bit          core_reset_seen;
+  longint      core_ready_edge;
+  longint      check_from_edge;
+  bit          hop_previous;
+  expectation  expected [longint];
+  longint      taken_edges [$];
+
+  // figures
+  int          latency_max;
+  int          latency_min;
+  longint      output_count;
+  longint      last_pulse_edge;
+  output_t     last_pulse_value;
+  int          swap_cycles_max;
+  longint      last_strobe_edge;
+  bit          measure_swap;
+  bit          measure_window;
+  longint      window_first_edge;
+  longint      window_last_edge;
+  longint      window_outputs;
+  longint      window_taps;
+  int          window_full_taps;
+  int          window_taps_max;
+
+  // sample source
+  bit          source_on;
+  int          source_spacing;
+  int          source_counter;
+  int          source_queue_i [$];
+  int          source_queue_q [$];
+  int          source_skip;
+  int          source_off_slot;
+
+  initial begin
+    for (int i = 0; i < 128; i++)
+      path_table[i] = '0;
+    for (int i = 0; i < 256; i++)
+      schedule_table[i] = '0;
+    staged_low         = '0;
+    samples            = new();
+    pending_fill       = new();
+    step_fill          = new();
+    swap_delay         = -1;
+    calibrating        = 1'b0;
+    edge_count         = 0;
+    core_reset_seen    = 1'b0;
+    core_ready_edge    = 1 << 30;
+    check_from_edge    = 1 << 30;
+    hop_previous       = 1'b0;
+    latency_max        = 0;
+    latency_min        = 1 << 30;
+    output_count       = 0;
+    last_pulse_edge    = -100;
+    last_pulse_value.dac_i = '0;
+    last_pulse_value.dac_q = '0;
+    swap_cycles_max    = 0;
+    last_strobe_edge   = -1;
+    measure_swap       = 1'b0;
+    measure_window     = 1'b0;
+    window_first_edge  = -1;
+    window_last_edge   = -1;
+    window_outputs     = 0;
+    window_taps        = 0;
+    window_full_taps   = 0;
+    window_taps_max    = 0;
+    source_on          = 1'b0;
+    source_spacing     = SAMPLE_PERIOD;
+    source_counter     = 0;
+    source_skip        = 0;
+    source_off_slot    = 0;
+    last_swap_strobe   = -1;
+    reset_core_state();
+  end
+
+  function automatic void reset_core_state();
+    schedule_last       = 8'd0;
+    antenna_enable      = 4'hF;
+    path_enable         = 8'hFF;
+    late_strobe_error   = 1'b0;
+    sample_error        = 1'b0;
+    running             = 1'b0;
+    pointer             = 0;
+    active_bank         = 1'b0;
+    ready_at            = 1 << 40;
+    not_ready_until     = 0;
+    swap_pending        = 1'b0;
+    swap_edge           = 0;
+    step_active         = 1'b0;
+    first_pending       = 1'b0;
+    remaining           = 0;
+    slot_origin         = 0;
+    last_taken_edge     = -100;
+    step_antenna_enable = 4'hF;
+    step_path_enable    = 8'hFF;
+    step_start_edge     = 0;
+    step_first_sample   = -1;
+    status_change_edge  = 0;
+    staged_low          = '0;
+    samples.reset();
+    expected.delete();
+    taken_edges.delete();
+  endfunction
+
+  // ==========================================================================
+  // Bank fills
+  // ==========================================================================
+
+  function automatic fill_record make_fill(int entry);
+    fill_record fill;
+    fill         = new();
+    fill.entry   = entry;
+    fill.word    = schedule_table[entry];
+    fill.length  = int'(fill.word[31:16]);
+    fill.bank[0] = fill_bank(fill.word, path_table);
+    return fill;
+  endfunction
+
+  // A second outcome of a fill, for a table write that meets it
+  function automatic void add_alternative(fill_record fill, logic [31:0] word, logic [63:0] table_copy [128]);
+    fill.bank[1]  = fill_bank(word, table_copy);
+    fill.alive[1] = 1'b1;
+    fill.count    = 2;
+  endfunction
+
+  // ==========================================================================
+  // Core-side prediction, one call per clk_core edge
+  // ==========================================================================
+
+  task automatic predict_edge(longint e);
+    bit          strobe;
+    expectation  item;
+    output_t     value;
+
+    // core reset
+    if (!rst_core_n) begin
+      if (!core_reset_seen) begin
+        core_reset_seen = 1'b1;
+        reset_core_state();
+        check_from_edge = e + RESET_CORE_SKIP;
+      end
+      core_ready_edge = e + RESET_RELEASE;
+      hop_previous    = timebase_hop;
+      return;
+    end
+    core_reset_seen = 1'b0;
+    if (e < core_ready_edge) begin
+      if (adc_valid)
+        fail($sformatf("bench: adc_valid driven at edge %0d, inside the reset release", e));
+      hop_previous = timebase_hop;
+      return;
+    end
+
+    // swap in effect from this edge
+    if (swap_pending && e == swap_edge) begin
+      swap_pending        = 1'b0;
+      active_bank         = ~active_bank;
+      step_fill           = pending_fill;
+      step_antenna_enable = antenna_enable;
+      step_path_enable    = path_enable;
+      remaining           = pending_fill.length;
+      step_active         = (remaining > 0);
+      first_pending       = 1'b1;
+      step_start_edge     = e;
+      step_first_sample   = -1;
+      samples.start_step();
+      status_change_edge  = e;
+      if (verbose)
+        $display("bench: swap at edge %0d, entry %0d, length %0d", e, pending_fill.entry, remaining);
+      pointer             = (pointer + 1) % (int'(schedule_last) + 1);
+      pending_fill        = make_fill(pointer);
+      not_ready_until     = last_swap_strobe + LATE_MARGIN;
+      ready_at            = last_swap_strobe + STROBE_INTERVAL;
+    end
+
+    // hop strobe
+    strobe       = timebase_hop && !hop_previous;
+    hop_previous = timebase_hop;
+    if (strobe && running) begin
+      if (e >= ready_at) begin
+        if (swap_delay < 0 && !calibrating)
+          fail("bench: swap without a measured swap delay");
+        swap_pending     = 1'b1;
+        swap_edge        = e + (calibrating ? 1 : swap_delay + 1);
+        last_swap_strobe = e;
+        last_strobe_edge = e;
+        ready_at         = 1 << 40;
+      end else if (e < not_ready_until) begin
+        late_strobe_error = 1'b1;
+      end else begin
+        fail($sformatf("bench: strobe at edge %0d with the bank state unknown", e));
+      end
+    end
+
+    // sample slot
+    if (step_active) begin
+      if (first_pending) begin
+        if (adc_valid && e - last_taken_edge < SAMPLE_PERIOD) begin
+          note_sample_error(e, "too early");
+        end else if (adc_valid) begin
+          first_pending = 1'b0;
+          slot_origin   = e;
+          take_sample(e);
+        end
+      end else if ((e - slot_origin) % SAMPLE_PERIOD == 0) begin
+        if (adc_valid)
+          take_sample(e);
+        else
+          note_sample_error(e, "missing");
+      end else if (adc_valid) begin
+        note_sample_error(e, "off its slot");
+      end
+    end
+  endtask
+
+  function automatic void note_sample_error(longint e, string what);
+    sample_error = 1'b1;
+    if (verbose)
+      $display("bench: sample %s at edge %0d", what, e);
+  endfunction
+
+  task automatic take_sample(longint e);
+    expectation item;
+    last_taken_edge = e;
+    if (step_first_sample < 0) begin
+      step_first_sample = e;
+      if (measure_swap && last_strobe_edge >= 0 && step_start_edge > last_strobe_edge
+          && e - last_strobe_edge > swap_cycles_max)
+        swap_cycles_max = int'(e - last_strobe_edge);
+    end
+    item             = new();
+    item.fill        = step_fill;
+    item.sample_edge = e;
+    samples.store(sign12(adc_i), sign12(adc_q));
+    for (int c = 0; c < step_fill.count; c++)
+      item.value[c] = samples.combine(step_fill.bank[c], step_antenna_enable, step_path_enable);
+    item.taps = samples.active_taps(step_fill.bank[0], step_antenna_enable, step_path_enable);
+    samples.advance();
+    expected[e + LATENCY] = item;
+    taken_edges.push_back(e);
+    remaining--;
+    if (remaining == 0) begin
+      step_active        = 1'b0;
+      status_change_edge = e;
+    end
+  endtask
+
+  always @(posedge clk_core) begin
+    edge_count++;
+    predict_edge(edge_count);
+  end
+
+  // ==========================================================================
+  // Output checks, on the values that the next edge samples
+  // ==========================================================================
+
+  always @(negedge clk_core) begin
+    longint     e;
+    expectation item;
+    bit         match [2];
+    bit         any;
+    output_t    hold;
+
+    e = edge_count + 1;
+    if (e >= check_from_edge) begin
+      if ($isunknown(dac_valid))
+        fail($sformatf("dac_valid unknown at edge %0d", e));
+      if (expected.exists(e)) begin
+        item = expected[e];
+        expected.delete(e);
+        if (dac_valid !== 1'b1) begin
+          fail($sformatf("edge %0d: dac_valid low, expected the output of the sample at edge %0d",
+                         e, item.sample_edge));
+        end else begin
+          any = 1'b0;
+          for (int c = 0; c < 2; c++) begin
+            match[c] = (c < item.fill.count) && item.fill.alive[c]
+                       && dac_i === item.value[c].dac_i && dac_q === item.value[c].dac_q;
+            any |= match[c];
+          end
+          if (!any) begin
+            fail($sformatf("edge %0d (sample edge %0d, entry %0d): dac_i %h dac_q %h, expected %h %h",
+                           e, item.sample_edge, item.fill.entry, dac_i, dac_q,
+                           item.value[0].dac_i, item.value[0].dac_q));
+          end else begin
+            for (int c = 0; c < item.fill.count; c++)
+              item.fill.alive[c] = match[c];
+          end
+        end
+        count_output(e, item.taps);
+        last_pulse_edge  = e;
+        last_pulse_value.dac_i = dac_i;
+        last_pulse_value.dac_q = dac_q;
+      end else begin
+        if (dac_valid !== 1'b0)
+          fail($sformatf("edge %0d: dac_valid high with no sample due", e));
+        if (e - last_pulse_edge <= SAMPLE_PERIOD)
+          hold = last_pulse_value;
+        else begin
+          hold.dac_i = '0;
+          hold.dac_q = '0;
+        end
+        if (dac_i !== hold.dac_i || dac_q !== hold.dac_q)
+          fail($sformatf("edge %0d: dac data %h %h between pulses, expected %h %h (last pulse at %0d)",
+                         e, dac_i, dac_q, hold.dac_i, hold.dac_q, last_pulse_edge));
+      end
+    end else begin
+      expected.delete(e);
+      last_pulse_edge = -100;
+    end
+  end
+
+  // Latency from the sample's own edge, measured on every pulse
+  function automatic void count_output(longint e, int taps);
+    longint sample_edge;
+    int     latency;
+    if (taken_edges.size() == 0) begin
+      fail($sformatf("edge %0d: output with no taken sample", e));
+      return;
+    end
+    sample_edge = taken_edges.pop_front();
+    latency     = int'(e - sample_edge);
+    if (latency > latency_max)
+      latency_max = latency;
+    if (latency < latency_min)
+      latency_min = latency;
+    output_count++;
+    if (measure_window) begin
+      if (window_first_edge < 0)
+        window_first_edge = e;
+      else if (verbose && e - window_last_edge != SAMPLE_PERIOD)
+        $display("bench: %0d cycles between outputs at edge %0d", e - window_last_edge, e);
+      window_last_edge = e;
+      window_outputs++;
+      if (taps == NUM_TAPS)
+        window_full_taps++;
+      if (taps > window_taps_max)
+        window_taps_max = taps;
+      window_taps += taps;
+    end
+  endfunction
+
+  // ==========================================================================
+  // Register-side checks
+  // ==========================================================================
+
+  int reg_low_cycles     = 0;
+  int reg_release_cycles = 100;
+  bit host_open          = 1'b0;
+  bit powered            = 1'b0;
+  bit ack_previous       = 1'b0;
+
+  always @(negedge clk_reg) begin
+    if (!rst_reg_n) begin
+      reg_low_cycles++;
+      reg_release_cycles = 0;
+    end else begin
+      if (reg_release_cycles < 100)
+        reg_release_cycles++;
+      if (reg_release_cycles > 3)
+        reg_low_cycles = 0;
+    end
+    if (powered) begin
+      if ($isunknown({reg_ack, reg_error}))
+        fail("reg_ack or reg_error unknown after reset");
+      if (reg_low_cycles >= 6 && reg_ack !== 1'b0)
+        fail("reg_ack high while the register side is in reset");
+      if (reg_ack === 1'b1 && !ack_previous && !host_open && !(reg_low_cycles >= 1 && reg_low_cycles <= 5))
+        fail($sformatf("reg_ack raised with no transfer open (%0d register cycles in reset, %0d since release)",
+                       reg_low_cycles, reg_release_cycles));
+    end
+    ack_previous = (reg_ack === 1'b1);
+  end
+
+  // ==========================================================================
+  // Sample source
+  // ==========================================================================
+
+  function automatic logic [11:0] random_sample();
+    case ($urandom % 16)
+      0:       return 12'h7FF;
+      1:       return 12'h800;
+      2:       return 12'h801;
+      default: return 12'($urandom);
+    endcase
+  endfunction
+
+  always @(negedge clk_core) begin
+    if (source_on) begin
+      if (source_counter == 0) begin
+        source_counter = source_spacing - 1;
+        if (source_skip > 0) begin
+          source_skip--;
+          adc_valid = 1'b0;
+        end else begin
+          adc_valid = 1'b1;
+          if (source_queue_i.size() > 0) begin
+            adc_i = 12'(source_queue_i.pop_front());
+            adc_q = 12'(source_queue_q.pop_front());
+          end else begin
+            adc_i = random_sample();
+            adc_q = random_sample();
+          end
+        end
+      end else begin
+        source_counter--;
+        adc_valid = 1'b0;
+        if (source_off_slot > 0 && source_counter == 3) begin
+          source_off_slot--;
+          adc_valid = 1'b1;
+        end
+        adc_i = 12'($urandom);
+        adc_q = 12'($urandom);
+      end
+    end
+  end
+
+  task automatic core_cycles(int count);
+    repeat (count) @(negedge clk_core);
+  endtask
+
+  task automatic start_source(int spacing = SAMPLE_PERIOD);
+    @(negedge clk_core);
+    source_spacing = spacing;
+    source_counter = 0;
+    source_on      = 1'b1;
+  endtask
+
+  // Restart in step with the slot counter of the running step
+  task automatic resume_source();
+    @(negedge clk_core);
+    while (((edge_count + 1 - slot_origin) % SAMPLE_PERIOD) != 0)
+      @(negedge clk_core);
+    source_spacing = SAMPLE_PERIOD;
+    source_counter = 0;
+    source_on      = 1'b1;
+  endtask
+
+  task automatic stop_source();
+    @(negedge clk_core);
+    source_on = 1'b0;
+    adc_valid = 1'b0;
+  endtask
+
+  // Strobe timed so that its rising edge is sampled in the next cycle
+  task automatic strobe_hop(int high_cycles = 4);
+    @(negedge clk_core);
+    timebase_hop = 1'b1;
+    repeat (high_cycles) @(negedge clk_core);
+    timebase_hop = 1'b0;
+  endtask
+
+  // ==========================================================================
+  // Register port host
+  // ==========================================================================
+
+  // One process performs every transfer, so that callers stay small
+  bit          host_request         = 1'b0;
+  bit          host_request_write   = 1'b0;
+  bit          host_request_apply   = 1'b0;
+  logic [11:0] host_request_address = '0;
+  logic [31:0] host_request_data    = '0;
+  logic [31:0] host_response_data   = '0;
+  bit          host_response_error  = 1'b0;
+  longint      host_ack_edge        = 0;
+
+  initial begin
+    int count;
+    forever begin
+      wait (host_request);
+      @(negedge clk_reg);
+      reg_addr  = host_request_address;
+      reg_write = host_request_write;
+      reg_wdata = host_request_data;
+      reg_req   = 1'b1;
+      host_open = 1'b1;
+      count     = 0;
+      while (reg_ack !== 1'b1) begin
+        @(negedge clk_reg);
+        count++;
+        if (count > REG_TIMEOUT) begin
+          fail($sformatf("register %s 0x%03h: no reg_ack", host_request_write ? "write" : "read",
+                         host_request_address));
+          break;
+        end
+      end
+      host_ack_edge       = edge_count;
+      host_response_data  = reg_rdata;
+      host_response_error = reg_error;
+      reg_req             = 1'b0;
+      count               = 0;
+      while (reg_ack !== 1'b0) begin
+        @(negedge clk_reg);
+        count++;
+        if (count > REG_TIMEOUT) begin
+          fail($sformatf("register 0x%03h: reg_ack stuck high", host_request_address));
+          break;
+        end
+      end
+      host_open = 1'b0;
+      reg_addr  = 12'($urandom);
+      reg_wdata = $urandom;
+      reg_write = 1'($urandom);
+      if (host_request_write && host_response_data !== 32'd0)
+        fail($sformatf("register write 0x%03h: reg_rdata 0x%08h, expected 0",
+                       host_request_address, host_response_data));
+      if (host_response_error && host_response_data !== 32'd0)
+        fail($sformatf("register 0x%03h: reg_rdata 0x%08h with reg_error",
+                       host_request_address, host_response_data));
+      if (host_request_apply && host_request_write && !host_response_error)
+        apply_write(host_request_address, host_request_data);
+      host_request = 1'b0;
+    end
+  end
+
+  task automatic reg_access(input bit write, input logic [11:0] address, input logic [31:0] data,
+                            output logic [31:0] read_data, output bit error);
+    host_request_write   = write;
+    host_request_address = address;
+    host_request_data    = data;
+    host_request_apply   = 1'b0;
+    host_request         = 1'b1;
+    wait (!host_request);
+    read_data = host_response_data;
+    error     = host_response_error;
+  endtask
+
+  // Write with the outcome checked and the prediction updated
+  task automatic write_register(logic [11:0] address, logic [31:0] data, bit error_expected = 1'b0);
+    bit error;
+    host_request_write   = 1'b1;
+    host_request_address = address;
+    host_request_data    = data;
+    host_request_apply   = 1'b1;
+    host_request         = 1'b1;
+    wait (!host_request);
+    error = host_response_error;
+    if (error !== error_expected)
+      fail($sformatf("register write 0x%03h: reg_error %0d, expected %0d", address, error, error_expected));
+  endtask
+
+  task automatic read_register(logic [11:0] address, output logic [31:0] data, input bit error_expected = 1'b0);
+    bit error;
+    reg_access(1'b0, address, 32'd0, data, error);
+    if (error !== error_expected)
+      fail($sformatf("register read 0x%03h: reg_error %0d, expected %0d", address, error, error_expected));
+  endtask
+
+  task automatic check_register(logic [11:0] address, logic [31:0] wanted, string what);
+    logic [31:0] data;
+    read_register(address, data);
+    expect_equal(data, wanted, what);
+  endtask
+
+  function automatic void apply_write(logic [11:0] address, logic [31:0] data);
+    if (address == ADDR_CONTROL) begin
+      if (data[1]) begin
+        running = 1'b0;
+      end else if (data[0]) begin
+        running         = 1'b1;
+        pointer         = 0;
+        pending_fill    = make_fill(0);
+        ready_at        = host_ack_edge + STROBE_INTERVAL + 1;
+        not_ready_until = 0;
+      end
+    end else if (address == ADDR_SCHEDULE_LAST) begin
+      schedule_last = data[7:0];
+    end else if (address == ADDR_ANTENNA_ENABLE) begin
+      antenna_enable = data[3:0];
+    end else if (address == ADDR_PATH_ENABLE) begin
+      path_enable = data[7:0];
+    end else if (address == ADDR_ERRORS) begin
+      if (data[0])
+        late_strobe_error = 1'b0;
+      if (data[1])
+        sample_error = 1'b0;
+    end else if (address[11:8] == 4'h4) begin
+      schedule_table[address[7:0]] = data;
+    end else if (address[11:8] == 4'h8) begin
+      if (!address[0])
+        staged_low = data;
+      else
+        path_table[address[7:1]] = {data, staged_low};
+    end
+  endfunction
+
+  task automatic write_path_word(int word, logic [63:0] value);
+    write_register(ADDR_PATH_TABLE | 12'(word << 1), value[31:0]);
+    write_register(ADDR_PATH_TABLE | 12'(word << 1) | 12'd1, value[63:32]);
+  endtask
+
+  // A field that the prediction changed during the read is not compared
+  task automatic check_status(bit check_ready = 1'b1);
+    logic [31:0] data;
+    longint      start_edge;
+    start_edge = edge_count;
+    read_register(ADDR_STATUS, data);
+    if (status_change_edge >= start_edge) begin
+      expect_equal(data[0], running, "STATUS running");
+      return;
+    end
+    expect_equal(data[0], running, "STATUS running");
+    expect_equal(data[1], step_active, "STATUS step_active");
+    if (check_ready && edge_count >= ready_at)
+      expect_equal(data[2], 1, "STATUS bank_ready");
+    if (check_ready && edge_count < not_ready_until)
+      expect_equal(data[2], 0, "STATUS bank_ready");
+    expect_equal(data[3], active_bank, "STATUS active_bank");
+    expect_equal(data[15:8], pointer, "STATUS pointer");
+    expect_equal({data[31:16], data[7:4]}, 0, "STATUS unused bits");
+  endtask
+
+  task automatic check_errors(bit clear = 1'b1);
+    logic [31:0] data;
+    read_register(ADDR_ERRORS, data);
+    expect_equal(data, {30'd0, sample_error, late_strobe_error}, "ERRORS");
+    if (clear && data != 0)
+      write_register(ADDR_ERRORS, 32'h3);
+  endtask
+
+  // ==========================================================================
+  // Table contents
+  // ==========================================================================
+
+  // Delay word that gives a chosen phase on a channel, with a whole delay on top
+  function automatic logic [31:0] delay_for_phase(int channel, int phase, int whole);
+    /*verilator no_inline_task*/
+    longint unsigned frequency;
+    longint          offset;
+    logic [31:0]     delay;
+    frequency = carrier_word(channel);
+    offset    = longint'((phase - carrier_phase(frequency, 32'(whole) << 24)) & 16'hFFFF);
+    offset    = ((offset << 34) + longint'(frequency) - 1) / longint'(frequency);
+    for (int step = -24; step <= 24; step++) begin
+      delay = (32'(whole) << 24) + 32'(offset + step);
+      if (carrier_phase(frequency, delay) == phase)
+        return delay;
+    end
+    $display("bench: no delay word for phase %0d", phase);
+    return delay;
+  endfunction
+
+  function automatic logic [31:0] random_gain(int limit = GAIN_EXACT);
+    /*verilator no_inline_task*/
+    int gain_i;
+    int gain_q;
+    do begin
+      gain_i = int'($urandom % (2 * limit + 1)) - limit;
+      gain_q = int'($urandom % (2 * limit + 1)) - limit;
+    end while (gain_i * gain_i + gain_q * gain_q > limit * limit);
+    return {16'(gain_i), 16'(gain_q)};
+  endfunction
+
+  // One snapshot with the given delays and random gains in the exact range
+  task automatic load_snapshot(int snapshot, int delays [8], int gain_limit = GAIN_EXACT);
+    logic [31:0] delay_word;
+    for (int path = 0; path < NUM_PATHS; path++)
+      for (int antenna = 0; antenna < NUM_ANTENNAS; antenna++) begin
+        delay_word = {8'(delays[path]), 24'($urandom)};
+        if (antenna != 0)
+          delay_word = delay_word + 32'($urandom % 32'h0004_0000);
+        write_path_word(table_address(snapshot, path, antenna), {delay_word, random_gain(gain_limit)});
+      end
+  endtask
+
+  function automatic logic [31:0] schedule_word(int channel, int snapshot, int length);
+    /*verilator no_inline_task*/
+    return {16'(length), 7'($urandom), 2'(snapshot), 7'(channel)};
+  endfunction
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  task automatic reset_both(real length_ns = RESET_LENGTH_NS);
+    rst_core_n = 1'b0;
+    rst_reg_n  = 1'b0;
+    #(length_ns);
+    rst_core_n = 1'b1;
+    rst_reg_n  = 1'b1;
+    core_cycles(RESET_RELEASE + 4);
+    repeat (4) @(negedge clk_reg);
+  endtask
+
+  // ==========================================================================
+  // Schedule start and swap-delay measurement
+  // ==========================================================================
+
+  task automatic wait_ready();
+    while (edge_count < ready_at)
+      @(negedge clk_core);
+  endtask
+
+  // Entry 0 must be a one-sample step. adc_valid is driven in every cycle across
+  // the strobe, and the single output shows which cycle the new step took.
+  task automatic measure_swap_delay();
+    longint     strobe_edge;
+    int         candidate_i [16];
+    int         candidate_q [16];
+    output_t    candidate [16];
+    bank_t      bank;
+    int         found;
+    longint     pulse_edge;
+    sample_model probe;
+
+    bank  = pending_fill.bank[0];
+    probe = new();
+    for (int k = 0; k < 16; k++) begin
+      candidate_i[k] = 1900 - 230 * k;
+      candidate_q[k] = -1700 + 210 * k;
+      probe.start_step();
+      candidate[k] = probe.take(candidate_i[k], candidate_q[k], bank, antenna_enable, path_enable);
+    end
+    for (int k = 0; k < 16; k++)
+      for (int j = 0; j < k; j++)
+        if (candidate[k] == candidate[j])
+          fail("bench: swap-delay probe outputs are not distinct");
+
+    calibrating = 1'b1;
+    @(negedge clk_core);
+    timebase_hop = 1'b1;
+    strobe_edge  = edge_count + 1;
+    for (int k = 0; k < 16; k++) begin
+      adc_valid = 1'b1;
+      adc_i     = 12'(candidate_i[k]);
+      adc_q     = 12'(candidate_q[k]);
+      @(negedge clk_core);
+      if (k == 3)
+        timebase_hop = 1'b0;
+    end
+    adc_valid = 1'b0;
+    check_from_edge = 1 << 30;
+    found = -1;
+    pulse_edge = -100;
+    for (int wait_cycles = 0; wait_cycles < 60; wait_cycles++) begin
+      @(negedge clk_core);
+      if (dac_valid === 1'b1) begin
+        pulse_edge = edge_count + 1;
+        for (int k = 0; k < 16; k++)
+          if (dac_i === candidate[k].dac_i && dac_q === candidate[k].dac_q)
+            found = k;
+        if (found < 0)
+          fail($sformatf("swap probe: output %h %h matches no probe sample", dac_i, dac_q));
+        else if (edge_count + 1 - (strobe_edge + found) != LATENCY)
+          fail($sformatf("swap probe: output at edge %0d for the sample at edge %0d",
+                         edge_count + 1, strobe_edge + found));
+        else if (found == 0)
+          fail("swap probe: the sample at the strobe edge used the new bank");
+        break;
+      end
+    end
+    core_cycles(30);
+    calibrating = 1'b0;
+    if (found < 0) begin
+      fail("swap probe: no output");
+      swap_delay = 0;
+    end else begin
+      swap_delay = (found > 0) ? found - 1 : 0;
+      $display("bench: first new-step sample %0d cycles after the strobe edge", found);
+    end
+
+    // the prediction took the sample after the strobe edge, so its history word is corrected
+    samples.history_i[(samples.write_pointer + 255) % 256] = candidate_i[found < 0 ? 0 : found];
+    samples.history_q[(samples.write_pointer + 255) % 256] = candidate_q[found < 0 ? 0 : found];
+    expected.delete();
+    taken_edges.delete();
+    last_pulse_edge = pulse_edge;
+    last_pulse_value = candidate[found < 0 ? 0 : found];
+    check_from_edge = edge_count + 1;
+  endtask
+
+  // Load entry 0 as a probe step, start, and measure the swap delay
+  task automatic start_schedule(int last_entry);
+    write_register(ADDR_SCHEDULE_LAST, 32'(last_entry));
+    write_register(ADDR_CONTROL, 32'h1);
+    wait_ready();
+    if (swap_delay < 0 && schedule_table[0][31:16] == 16'd1)
+      measure_swap_delay();
+  endtask
+
+  // ==========================================================================
+  // Run end
+  // ==========================================================================
+
+  task automatic drain();
+    core_cycles(LATENCY + 2 * SAMPLE_PERIOD + 4);
+    if (expected.size() != 0)
+      fail($sformatf("%0d expected outputs never seen", expected.size()));
+  endtask
+
+  task automatic finish_run();
+    drain();
+    if (error_count == 0) begin
+      $display("bench: %0d outputs checked, latency %0d to %0d cycles", output_count, latency_min, latency_max);
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL (%0d errors)", error_count);
+      $error("bench failed");
+    end
+    $finish;
+  endtask
+
+  initial begin
+    #(3_000_000.0);
+    fail("watchdog: run did not finish");
+    $display("BENCH FAIL (watchdog)");
+    $error("bench failed");
+    $finish;
+  end
+
+  // ==========================================================================
+  // Common set-up
+  // ==========================================================================
+
+  int delays_short [8] = '{0, 1, 2, 3, 5, 8, 13, 15};
+  int delays_mixed [8] = '{0, 255, 1, 2, 200, 0, 64, 7};
+
+  task automatic power_up();
+    rst_core_n   = 1'b0;
+    rst_reg_n    = 1'b0;
+    adc_valid    = 1'b0;
+    adc_i        = '0;
+    adc_q        = '0;
+    timebase_hop = 1'b0;
+    reg_req      = 1'b0;
+    reg_write    = 1'b0;
+    reg_addr     = '0;
+    reg_wdata    = '0;
+    scan_en      = 1'b0;
+    scan_in      = '0;
+    #(100.0);
+    rst_core_n = 1'b1;
+    rst_reg_n  = 1'b1;
+    core_cycles(RESET_RELEASE + 4);
+    repeat (4) @(negedge clk_reg);
+    powered = 1'b1;
+  endtask
+
+  // Raise the strobe so that the edge sampling it lies at a chosen slot
+  task automatic strobe_at_slot(int slot, int high_cycles = 4);
+    @(negedge clk_core);
+    while (((edge_count + 1 - slot_origin) % SAMPLE_PERIOD) != slot)
+      @(negedge clk_core);
+    timebase_hop = 1'b1;
+    repeat (high_cycles) @(negedge clk_core);
+    timebase_hop = 1'b0;
+  endtask
+
+  // Back-to-back steps under sustained traffic, the strobe moving through the slots
+  task automatic sustained_steps(int step_count, int extra_cycles = 0);
+    for (int step = 0; step < step_count; step++) begin
+      wait_ready();
+      core_cycles(extra_cycles);
+      strobe_at_slot(step % SAMPLE_PERIOD);
+    end
+  endtask
+
+  task automatic wait_step_end();
+    int count;
+    count = 0;
+    while ((step_active || swap_pending) && count < 20000) begin
+      @(negedge clk_core);
+      count++;
+    end
+    if (count >= 20000)
+      fail($sformatf("bench: step did not end, %0d samples left, source %0d", remaining, source_on));
+  endtask
+
+  // ==========================================================================
+  // Workload, partial and idle
+  // ==========================================================================
+
+  real power_from_ns;
+
+  task automatic print_power_window();
+    $display("FIGURE power_from_ns %0.1f", power_from_ns);
+    $display("FIGURE power_to_ns %0.1f", $realtime);
+  endtask
+
+  task automatic test_workload(bit partial);
+    int delays [8];
+    int snapshots;
+
+    snapshots = partial ? 2 : 4;
+    for (int snapshot = 0; snapshot < snapshots; snapshot++) begin
+      for (int path = 0; path < NUM_PATHS; path++)
+        delays[path] = (path == 0) ? 0 : int'($urandom % 16);
+      load_snapshot(snapshot, delays);
+    end
+    write_register(ADDR_SCHEDULE, schedule_word($urandom % 128, 0, 1));
+    for (int entry = 1; entry < 8; entry++)
+      write_register(ADDR_SCHEDULE | 12'(entry),
+                     schedule_word($urandom % 128, entry % snapshots, 140));
+    if (partial) begin
+      write_register(ADDR_ANTENNA_ENABLE, 32'h3);
+      write_register(ADDR_PATH_ENABLE, 32'h0F);
+    end
+    start_schedule(7);
+    check_errors();
+    write_register(ADDR_SCHEDULE, schedule_word($urandom % 128, 0, 140));
+
+    measure_swap = 1'b1;
+    power_from_ns = $realtime;
+    start_source();
+    sustained_steps(1);
+    core_cycles(100);
+    measure_window = 1'b1;
+    sustained_steps(15);
+    wait_step_end();
+    measure_window = 1'b0;
+    stop_source();
+    drain();
+    check_status();
+    check_errors();
+
+    if (!partial) begin
+      $display("FIGURE cycles_per_sample %0.3f",
+               real'(window_last_edge - window_first_edge) / real'(window_outputs - 1));
+      $display("FIGURE taps_per_sample %0d", window_taps_max);
+      $display("bench: %0d of %0d outputs with every tap in use, %0.2f taps per output on average",
+               window_full_taps, window_outputs, real'(window_taps) / real'(window_outputs));
+    end
+    $display("FIGURE latency_cycles %0d", latency_max);
+    $display("FIGURE swap_cycles %0d", swap_cycles_max);
+    print_power_window();
+  endtask
+
+  task automatic test_idle();
+    load_snapshot(0, delays_short);
+    write_register(ADDR_SCHEDULE, schedule_word(40, 0, 1));
+    write_register(ADDR_SCHEDULE | 12'd1, schedule_word(77, 0, 16));
+    start_schedule(1);
+    start_source();
+    wait_ready();
+    strobe_at_slot(2);
+    wait_step_end();
+    drain();
+    check_status();
+    power_from_ns = $realtime;
+    core_cycles(6000);
+    stop_source();
+    check_status();
+    check_errors();
+    print_power_window();
+  endtask
+
+  // ==========================================================================
+  // Delays and the pre-step zero rule
+  // ==========================================================================
+
+  task automatic test_delays();
+    int edge_delays [8] = '{0, 1, 2, 255, 254, 0, 128, 3};
+    load_snapshot(0, edge_delays);
+    load_snapshot(1, delays_mixed);
+    write_register(ADDR_SCHEDULE,         schedule_word(0, 0, 1));
+    write_register(ADDR_SCHEDULE | 12'd1, schedule_word(127, 0, 300));
+    write_register(ADDR_SCHEDULE | 12'd2, schedule_word(64, 1, 6));
+    write_register(ADDR_SCHEDULE | 12'd3, schedule_word(5, 0, 40));
+    write_register(ADDR_SCHEDULE | 12'd4, schedule_word(90, 1, 270));
+    start_schedule(4);
+    start_source();
+    core_cycles(20);
+
+    // delay 255 reaching back to the first sample of a long step
+    wait_ready();
+    strobe_at_slot(5);
+    wait_step_end();
+
+    // short steps right after, the zero rule at each step start
+    for (int step = 0; step < 3; step++) begin
+      wait_ready();
+      strobe_at_slot(step);
+    end
+    wait_step_end();
+    stop_source();
+    drain();
+    check_errors();
+    $display("FIGURE latency_cycles %0d", latency_max);
+  endtask
+
+  // ==========================================================================
+  // Swaps, short steps, late strobe, restart and enables
+  // ==========================================================================
+
+  task automatic test_swaps();
+    logic [31:0] data;
+    longint      strobe_edge;
+
+    load_snapshot(0, delays_short);
+    load_snapshot(1, delays_mixed);
+    write_register(ADDR_SCHEDULE,         schedule_word(3, 0, 1));
+    write_register(ADDR_SCHEDULE | 12'd1, schedule_word(100, 1, 200));
+    write_register(ADDR_SCHEDULE | 12'd2, schedule_word(20, 0, 3));
+    write_register(ADDR_SCHEDULE | 12'd3, schedule_word(21, 1, 1));
+    write_register(ADDR_SCHEDULE | 12'd4, schedule_word(22, 0, 0));
+    write_register(ADDR_SCHEDULE | 12'd5, schedule_word(126, 1, 150));
+    start_schedule(5);
+    measure_swap = 1'b1;
+    start_source();
+    core_cycles(10);
+
+    // back to back at the minimum interval, through every slot
+    for (int step = 0; step < 8; step++) begin
+      wait_ready();
+      strobe_at_slot(step);
+    end
+    check_errors();
+
+    // one strobe exactly 1,024 cycles after the last
+    while (edge_count + 1 < ready_at)
+      @(negedge clk_core);
+    timebase_hop = 1'b1;
+    repeat (4) @(negedge clk_core);
+    timebase_hop = 1'b0;
+    check_errors();
+
+    // late strobe right after a swap
+    wait_ready();
+    strobe_at_slot(3);
+    core_cycles(LATE_MARGIN / 2 - 4);
+    strobe_hop(2);
+    core_cycles(300);
+    check_status(1'b0);
+    check_errors();
+    if (!late_strobe_error && error_count == 0)
+      $display("bench: late strobe recorded and cleared");
+
+    // enables written during the fill apply from the next swap
+    wait_ready();
+    strobe_at_slot(6);
+    write_register(ADDR_ANTENNA_ENABLE, 32'h5);
+    write_register(ADDR_PATH_ENABLE, 32'hA5);
+    wait_ready();
+    strobe_at_slot(1);
+    core_cycles(600);
+    write_register(ADDR_ANTENNA_ENABLE, 32'hE);
+    write_register(ADDR_PATH_ENABLE, 32'h3C);
+    wait_ready();
+    strobe_at_slot(4);
+    core_cycles(400);
+    write_register(ADDR_ANTENNA_ENABLE, 32'hF);
+    write_register(ADDR_PATH_ENABLE, 32'hFF);
+
+    // a longer schedule written while running, above the pointer
+    write_register(ADDR_SCHEDULE | 12'd6, schedule_word(60, 1, 20));
+    write_register(ADDR_SCHEDULE_LAST, 32'd6);
+    for (int step = 0; step < 4; step++) begin
+      wait_ready();
+      strobe_at_slot(step + 2);
+    end
+
+    // START during the fill that the swap began
+    wait_ready();
+    fork
+      strobe_at_slot(0);
+      begin
+        @(posedge timebase_hop);
+        write_register(ADDR_CONTROL, 32'h1);
+      end
+    join
+    check_status(1'b0);
+    wait_ready();
+    check_status();
+    strobe_at_slot(2);
+    wait_ready();
+    strobe_at_slot(7);
+
+    // strobe ignored after STOP, the step runs to its end
+    core_cycles(200);
+    check_status();
+    write_register(ADDR_CONTROL, 32'h3);
+    check_status();
+    wait_ready();
+    core_cycles(100);
+    strobe_hop();
+    core_cycles(20);
+    check_status();
+    wait_step_end();
+    stop_source();
+    drain();
+    check_status();
+    check_errors();
+    $display("FIGURE latency_cycles %0d", latency_max);
+    $display("FIGURE swap_cycles %0d", swap_cycles_max);
+  endtask
+
+  // ==========================================================================
+  // Samples off their slot and missing
+  // ==========================================================================
+
+  task automatic test_samples();
+    load_snapshot(0, delays_short);
+    write_register(ADDR_SCHEDULE,         schedule_word(9, 0, 1));
+    write_register(ADDR_SCHEDULE | 12'd1, schedule_word(50, 0, 200));
+    write_register(ADDR_SCHEDULE | 12'd2, schedule_word(51, 0, 30));
+    write_register(ADDR_SCHEDULE | 12'd3, schedule_word(52, 0, 25));
+    start_schedule(3);
+    write_register(ADDR_SCHEDULE, schedule_word(53, 0, 35));
+
+    // adc_valid in every cycle outside a step is ignored
+    @(negedge clk_core);
+    for (int k = 0; k < 200; k++) begin
+      adc_valid = 1'b1;
+      adc_i     = random_sample();
+      adc_q     = random_sample();
+      @(negedge clk_core);
+    end
+    adc_valid = 1'b0;
+    check_errors();
+
+    // one sample off its slot, then one missing
+    start_source();
+    wait_ready();
+    strobe_at_slot(0);
+    core_cycles(120);
+    source_off_slot = 1;
+    core_cycles(40);
+    check_errors();
+    source_skip = 1;
+    core_cycles(40);
+    check_errors();
+
+    // the new step's first sample too soon after the old step's last
+    wait_ready();
+    strobe_at_slot(7);
+    source_off_slot = 1;
+    core_cycles(40);
+    check_errors();
+    wait_step_end();
+
+    // the converter changes phase between steps
+    stop_source();
+    core_cycles(5);
+    start_source();
+    wait_ready();
+    strobe_at_slot(3);
+    core_cycles(50);
+
+    // every cycle valid inside a step: the slot-0 ones are taken
+    stop_source();
+    @(negedge clk_core);
+    for (int k = 0; k < 64; k++) begin
+      adc_valid = 1'b1;
+      adc_i     = random_sample();
+      adc_q     = random_sample();
+      @(negedge clk_core);
+    end
+    adc_valid = 1'b0;
+    resume_source();
+    wait_step_end();
+    stop_source();
+    drain();
+    check_errors();
+
+    // a step whose samples stop early stays active and keeps its count
+    start_source();
+    wait_ready();
+    strobe_at_slot(6);
+    core_cycles(100);
+    stop_source();
+    core_cycles(80);
+    check_status();
+    check_errors();
+    resume_source();
+    wait_step_end();
+    stop_source();
+    drain();
+    check_status();
+    $display("FIGURE latency_cycles %0d", latency_max);
+  endtask
+
+  // ==========================================================================
+  // Rounding, saturation and CORDIC cases
+  // ==========================================================================
+
+  // Known answers from an independent computation of the same rules
+  task automatic check_model_answers();
+    int x;
+    int y;
+    expect_equal(carrier_word(0),   64'd1146279049, "model F(0)");
+    expect_equal(carrier_word(127), 64'd1206885810, "model F(127)");
+    expect_equal(carrier_phase(carrier_word(55), 32'h9A3B_7C11), 49009, "model phase, channel 55");
+    expect_equal(carrier_phase(carrier_word(127), 32'hFFFF_FFFF), 59244, "model phase, channel 127");
+    expect_equal(carrier_phase(carrier_word(0), 32'h0100_0000), 5301, "model phase, channel 0");
+    cordic_raw(12345, -6789, 40000, x, y);
+    expect_equal({x, y}, {-32'sd8489, 32'sd21590}, "model CORDIC, quadrant 2");
+    cordic_raw(-32768, -32768, 32768, x, y);
+    expect_equal({x, y}, {32'sd53960, 32'sd53960}, "model CORDIC, full scale");
+    cordic_raw(32767, 0, 16384, x, y);
+    expect_equal({x, y}, {-32'sd3, -32'sd53958}, "model CORDIC, quarter turn");
+    cordic_raw(-20000, 15000, 65535, x, y);
+    expect_equal({x, y}, {-32'sd32938, 32'sd24697}, "model CORDIC, last phase");
+    expect_equal(round_output(-64'sh14000), -2, "model rounding -2.5");
+    expect_equal(round_output(64'sh1C000), 4, "model rounding 3.5");
+    expect_equal(round_output(-64'sh1C000), -4, "model rounding -3.5");
+    cordic_raw(19895, 0, 33, x, y);
+    if (x <= 32767)
+      fail($sformatf("model: gain 19895 at phase 33 gives %0d, expected above 32767", x));
+    cordic_raw(-13624, -14494, 41293, x, y);
+    if (x >= -32768 && x <= 32767 && y >= -32768 && y <= 32767)
+      fail("model: gain (-13624, -14494) at phase 41293 does not saturate");
+    expect_equal(round_output(64'sh4000), 0, "model rounding 0.5");
+    expect_equal(round_output(64'shC000), 2, "model rounding 1.5");
+    expect_equal(round_output(-64'sh4000), 0, "model rounding -0.5");
+    expect_equal(round_output(-64'shC000), -2, "model rounding -1.5");
+    expect_equal(round_output(64'sh4001), 1, "model rounding above 0.5");
+    expect_equal(round_output(64'sh7FFFFFFF), 2047, "model saturation high");
+    expect_equal(round_output(-64'sh80000000), -2048, "model saturation low");
+
+    // exact gain range on the axes, every phase
+    for (int axis = 0; axis < 4; axis++)
+      for (int phase = 0; phase < 65536; phase++) begin
+        int gain_i;
+        int gain_q;
+        gain_i = (axis == 0) ? GAIN_EXACT_AXIS : (axis == 1) ? -GAIN_EXACT_AXIS : 0;
+        gain_q = (axis == 2) ? GAIN_EXACT_AXIS : (axis == 3) ? -GAIN_EXACT_AXIS : 0;
+        cordic_raw(gain_i, gain_q, phase, x, y);
+        if (x > 32767 || x < -32768 || y > 32767 || y < -32768)
+          fail($sformatf("model: gain %0d %0d saturates at phase %0d", gain_i, gain_q, phase));
+      end
+  endtask
+
+  // Samples that put the antenna-0 sum on a chosen remainder
+  function automatic bit find_rounding_sample(bank_t bank, bit use_q, int remainder, bit odd,
+                                              output int sample_i, output int sample_q);
+    /*verilator no_inline_task*/
+    longint sum;
+    for (int attempt = 0; attempt < 400000; attempt++) begin
+      sample_i = sign12(12'($urandom));
+      sample_q = sign12(12'($urandom));
+      if (use_q)
+        sum = longint'(sample_i) * bank.coef_q[0] + longint'(sample_q) * bank.coef_i[0];
+      else
+        sum = longint'(sample_i) * bank.coef_i[0] - longint'(sample_q) * bank.coef_q[0];
+      if ((sum & 64'h7FFF) == remainder && ((sum >>> 15) & 1) == odd)
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  task automatic test_arith();
+    int          phases [12] = '{0, 1, 16383, 16384, 16385, 32767, 32768, 32769, 49151, 49152, 65535, 33};
+    int          gains  [10][2] = '{'{32767, 0}, '{-32768, 0}, '{0, 32767}, '{0, -32768},
+                                    '{32767, 32767}, '{-32768, -32768}, '{32767, -32768},
+                                    '{19894, 0}, '{19895, 0}, '{-13624, -14494}};
+    int          channel;
+    int          sample_i;
+    int          sample_q;
+    bank_t       bank;
+    logic [31:0] word;
+    int          remainders [4] = '{16'h4000, 16'h4000, 16'h3FFF, 16'h4001};
+    int          ties;
+
+    check_model_answers();
+
+    // snapshot 0 with full-scale gains at quadrant boundaries, all delays 0
+    channel = 37;
+    for (int tap = 0; tap < NUM_TAPS; tap++) begin
+      int phase;
+      int gain;
+      phase = phases[tap % 12];
+      gain  = tap % 10;
+      case (tap)
+        0: begin phase = 0;     gain = 7; end
+        1: begin phase = 33;    gain = 8; end
+        2: begin phase = 33;    gain = 7; end
+        3: begin phase = 41293; gain = 9; end
+        default: ;
+      endcase
+      word = delay_for_phase(channel, phase, 0);
+      write_path_word(table_address(0, tap >> 2, tap & 3),
+                      {word, 16'(gains[gain][0]), 16'(gains[gain][1])});
+    end
+
+    // snapshot 1 with one path carrying the gain, so one sample sets the remainder
+    for (int tap = 0; tap < NUM_TAPS; tap++) begin
+      word = delay_for_phase(channel, int'($urandom % 65536), (tap >> 2) == 0 ? 0 : 3);
+      write_path_word(table_address(1, tap >> 2, tap & 3),
+                      {word, (tap >> 2) == 0 ? random_gain() : 32'd0});
+    end
+
+    write_register(ADDR_SCHEDULE,         schedule_word(channel, 0, 1));
+    write_register(ADDR_SCHEDULE | 12'd1, schedule_word(channel, 0, 120));
+    write_register(ADDR_SCHEDULE | 12'd2, schedule_word(channel, 1, 40));
+    start_schedule(2);
+
+    // full-scale samples into saturating sums
+    for (int k = 0; k < 120; k++) begin
+      case (k % 4)
+        0: begin source_queue_i.push_back(2047);  source_queue_q.push_back(2047);  end
+        1: begin source_queue_i.push_back(-2048); source_queue_q.push_back(-2048); end
+        2: begin source_queue_i.push_back(-2048); source_queue_q.push_back(2047);  end
+        default: begin
+          source_queue_i.push_back(sign12(random_sample()));
+          source_queue_q.push_back(sign12(random_sample()));
+        end
+      endcase
+    end
+    start_source();
+    wait_ready();
+    strobe_at_slot(0);
+    wait_step_end();
+
+    // ties and near-ties, on I and on Q
+    bank = fill_bank(schedule_table[2], path_table);
+    ties = 0;
+    for (int k = 0; k < 40; k++) begin
+      if (find_rounding_sample(bank, k[3], remainders[k % 4], k % 4 == 1 || k[4], sample_i, sample_q)
+          && remainders[k % 4] == 16'h4000)
+        ties++;
+      source_queue_i.push_back(sample_i);
+      source_queue_q.push_back(sample_q);
+    end
+    if (ties < 8)
+      fail($sformatf("bench: only %0d rounding ties found", ties));
+    $display("bench: %0d samples on an exact rounding tie", ties);
+    wait_ready();
+    strobe_at_slot(1);
+    wait_step_end();
+    stop_source();
+    drain();
+    check_errors();
+    $display("FIGURE latency_cycles %0d", latency_max);
+  endtask
+
+  // ==========================================================================
+  // Register map, errors and table access
+  // ==========================================================================
+
+  task automatic test_registers();
+    logic [31:0] data;
+    logic [63:0] old_word;
+    logic [63:0] new_word;
+    logic [63:0] table_copy [128];
+    logic [31:0] old_entry;
+    logic [31:0] new_entry;
+    int          race_entry;
+    int          written [8];
+    int          unmapped [12] = '{12'h006, 12'h007, 12'h03F, 12'h040, 12'h100, 12'h3FF,
+                                   12'h500, 12'h7FF, 12'h900, 12'hA00, 12'hC00, 12'hFFF};
+
+    // reset values
+    check_register(ADDR_CONTROL,        32'h0,  "CONTROL");
+    check_register(ADDR_SCHEDULE_LAST,  32'h0,  "SCHEDULE_LAST reset");
+    check_register(ADDR_ANTENNA_ENABLE, 32'hF,  "ANTENNA_ENABLE reset");
+    check_register(ADDR_PATH_ENABLE,    32'hFF, "PATH_ENABLE reset");
+    check_register(ADDR_ERRORS,         32'h0,  "ERRORS reset");
+    check_status();
+
+    // field widths
+    write_register(ADDR_SCHEDULE_LAST,  32'hFFFF_FFFF);
+    write_register(ADDR_ANTENNA_ENABLE, 32'hFFFF_FFFF);
+    write_register(ADDR_PATH_ENABLE,    32'hFFFF_FFFF);
+    check_register(ADDR_SCHEDULE_LAST,  32'hFF, "SCHEDULE_LAST width");
+    check_register(ADDR_ANTENNA_ENABLE, 32'hF,  "ANTENNA_ENABLE width");
+    check_register(ADDR_PATH_ENABLE,    32'hFF, "PATH_ENABLE width");
+    write_register(ADDR_SCHEDULE_LAST,  32'h5A5A_5A00 | 32'h3C);
+    write_register(ADDR_ANTENNA_ENABLE, 32'h0000_0006);
+    write_register(ADDR_PATH_ENABLE,    32'h1234_5681);
+    check_register(ADDR_SCHEDULE_LAST,  32'h3C, "SCHEDULE_LAST");
+    check_register(ADDR_ANTENNA_ENABLE, 32'h6,  "ANTENNA_ENABLE");
+    check_register(ADDR_PATH_ENABLE,    32'h81, "PATH_ENABLE");
+
+    // status write and unmapped addresses, with no effect
+    write_register(ADDR_STATUS, 32'hFFFF_FFFF, 1'b1);
+    for (int k = 0; k < 12; k++) begin
+      read_register(12'(unmapped[k]), data, 1'b1);
+      write_register(12'(unmapped[k]), $urandom, 1'b1);
+    end
+    check_register(ADDR_SCHEDULE_LAST,  32'h3C, "SCHEDULE_LAST after errors");
+    check_register(ADDR_PATH_ENABLE,    32'h81, "PATH_ENABLE after errors");
+    write_register(ADDR_ANTENNA_ENABLE, 32'hF);
+    write_register(ADDR_PATH_ENABLE,    32'hFF);
+    write_register(ADDR_SCHEDULE_LAST,  32'h0);
+
+    // hop schedule, every bit stored
+    for (int k = 0; k < 8; k++) begin
+      written[k] = (k == 0) ? 255 : (k == 1) ? 128 : 8 + int'($urandom % 100);
+      write_register(ADDR_SCHEDULE | 12'(written[k]), $urandom);
+    end
+    for (int k = 0; k < 8; k++)
+      check_register(ADDR_SCHEDULE | 12'(written[k]), schedule_table[written[k]],
+                     $sformatf("SCHEDULE[%0d]", written[k]));
+
+    // path-table halves
+    load_snapshot(0, delays_short);
+    load_snapshot(2, delays_mixed);
+    old_word = path_table[70];
+    write_register(ADDR_PATH_TABLE | 12'(70 << 1), 32'hCAFE_F00D);
+    check_register(ADDR_PATH_TABLE | 12'(70 << 1),         old_word[31:0],  "path low before commit");
+    check_register(ADDR_PATH_TABLE | 12'(70 << 1) | 12'd1, old_word[63:32], "path high before commit");
+    write_register(ADDR_PATH_TABLE | 12'(71 << 1) | 12'd1, 32'h1357_9BDF);
+    check_register(ADDR_PATH_TABLE | 12'(71 << 1),         32'hCAFE_F00D,   "path low committed");
+    check_register(ADDR_PATH_TABLE | 12'(71 << 1) | 12'd1, 32'h1357_9BDF,   "path high committed");
+    check_register(ADDR_PATH_TABLE | 12'(70 << 1),         old_word[31:0],  "other word untouched");
+    for (int k = 0; k < 6; k++) begin
+      int word;
+      word = int'($urandom % 32) + (k[1] ? 64 : 0);
+      check_register(ADDR_PATH_TABLE | 12'(word << 1) | 12'(k & 1),
+                     k[0] ? path_table[word][63:32] : path_table[word][31:0], "path word");
+    end
+    load_snapshot(2, delays_mixed);
+
+    // a path-table write that meets a fill
+    write_register(ADDR_SCHEDULE,         schedule_word(11, 0, 1));
+    write_register(ADDR_SCHEDULE | 12'd1, schedule_word(12, 2, 100));
+    write_register(ADDR_SCHEDULE | 12'd2, schedule_word(13, 0, 50));
+    start_schedule(2);
+    start_source();
+    wait_ready();
+    table_copy = path_table;
+    new_word   = {path_table[table_address(2, 5, 1)][63:32] + 32'h0080_0000, random_gain()};
+    table_copy[table_address(2, 5, 1)] = new_word;
+    fork
+      strobe_at_slot(2);
+      begin
+        repeat (2) @(negedge clk_reg);
+        write_register(ADDR_PATH_TABLE | 12'(table_address(2, 5, 1) << 1), new_word[31:0]);
+        write_register(ADDR_PATH_TABLE | 12'(table_address(2, 5, 1) << 1) | 12'd1, new_word[63:32]);
+      end
+    join
+    add_alternative(pending_fill, pending_fill.word, table_copy);
+    $display("bench: path-table write during a fill, entry %0d", pending_fill.entry);
+
+    // a hop-schedule write that meets the sequencer's read of that entry
+    wait_ready();
+    race_entry = (pointer + 1) % (int'(schedule_last) + 1);
+    old_entry  = schedule_table[race_entry];
+    new_entry  = {old_entry[31:16], 7'd0, (old_entry[8:7] == 2'd2) ? 2'd0 : 2'd2, 7'd99};
+    fork
+      strobe_at_slot(5);
+      begin
+        @(posedge timebase_hop);
+        write_register(ADDR_SCHEDULE | 12'(race_entry), new_entry);
+      end
+    join
+    if (pending_fill.entry == race_entry) begin
+      pending_fill.word = old_entry;
+      add_alternative(pending_fill, new_entry, path_table);
+    end else begin
+      fail("bench: the schedule write did not meet the entry it aimed at");
+    end
+    check_register(ADDR_SCHEDULE | 12'(race_entry), new_entry, "schedule entry after the race");
+
+    // path-table reads during a fill, which must still end in time
+    wait_ready();
+    strobe_at_slot(4);
+    for (int k = 0; k < 12; k++) begin
+      int word;
+      word = int'($urandom % 32) + (k[0] ? 64 : 0);
+      check_register(ADDR_PATH_TABLE | 12'(word << 1) | 12'(k[1]),
+                     k[1] ? path_table[word][63:32] : path_table[word][31:0], "path word during a fill");
+    end
+    while (edge_count + 1 < ready_at)
+      @(negedge clk_core);
+    timebase_hop = 1'b1;
+    repeat (4) @(negedge clk_core);
+    timebase_hop = 1'b0;
+
+    // late strobe and sample error, cleared one at a time
+    while (pending_fill.length < 50) begin
+      wait_ready();
+      strobe_at_slot(0);
+    end
+    wait_ready();
+    strobe_at_slot(3);
+    core_cycles(20);
+    strobe_hop(2);
+    core_cycles(60);
+    source_off_slot = 1;
+    core_cycles(40);
+    read_register(ADDR_ERRORS, data);
+    expect_equal(data, 32'h3, "ERRORS both set");
+    expect_equal({sample_error, late_strobe_error}, 2'b11, "bench: predicted errors");
+    write_register(ADDR_ERRORS, 32'h1);
+    check_register(ADDR_ERRORS, 32'h2, "ERRORS after clearing LATE_STROBE");
+    write_register(ADDR_ERRORS, 32'h2);
+    check_register(ADDR_ERRORS, 32'h0, "ERRORS after clearing SAMPLE_ERROR");
+    wait_step_end();
+    stop_source();
+    drain();
+    check_status();
+  endtask
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  // Transfer with a reset asserted a number of register cycles after reg_req rises
+  int transfer_cycles   = 12;
+  int transfers_served  = 0;
+  int transfers_failed  = 0;
+  int transfers_dropped = 0;
+
+  task automatic measure_transfer();
+    int          count;
+    logic [31:0] data;
+    @(negedge clk_reg);
+    reg_addr  = ADDR_SCHEDULE_LAST;
+    reg_write = 1'b0;
+    reg_req   = 1'b1;
+    host_open = 1'b1;
+    count     = 0;
+    while (reg_ack !== 1'b1 && count < REG_TIMEOUT) begin
+      @(negedge clk_reg);
+      count++;
+    end
+    reg_req = 1'b0;
+    while (reg_ack !== 1'b0 && count < REG_TIMEOUT) begin
+      @(negedge clk_reg);
+      count++;
+    end
+    host_open       = 1'b0;
+    transfer_cycles = count;
+    $display("bench: a register transfer takes %0d register cycles", count);
+  endtask
+
+  // Setup for traffic with a fill pending
+  task automatic reset_traffic_setup();
+    load_snapshot(0, delays_short);
+    write_register(ADDR_SCHEDULE,         schedule_word(17, 0, 1));
+    write_register(ADDR_SCHEDULE | 12'd1, schedule_word(18, 0, 300));
+    write_register(ADDR_SCHEDULE | 12'd2, schedule_word(19, 0, 300));
+    write_register(ADDR_SCHEDULE | 12'd3, 32'h0);
+    start_schedule(2);
+    write_register(ADDR_SCHEDULE, schedule_word(16, 0, 300));
+  endtask
+
+  task automatic run_some_traffic();
+    write_register(ADDR_SCHEDULE_LAST, 32'd2);
+    write_register(ADDR_CONTROL, 32'h1);
+    start_source();
+    wait_ready();
+    strobe_at_slot($urandom % 8);
+    core_cycles(300);
+  endtask
+
+  // Register transfer hit by a reset, on schedule entry 3
+  task automatic transfer_under_reset(bit core, bit reg_side, int cycle, bit write);
+    logic [31:0] new_entry;
+    logic [31:0] data;
+    bit          acked;
+    bit          error;
+    realtime     reset_time;
+    realtime     ack_time;
+    int          count;
+
+    new_entry = $urandom;
+    @(negedge clk_reg);
+    reg_addr  = ADDR_SCHEDULE | 12'd3;
+    reg_write = write;
+    reg_wdata = new_entry;
+    reg_req   = 1'b1;
+    host_open = 1'b1;
+    acked     = 1'b0;
+    count     = 0;
+    reset_time = 0;
+    ack_time   = 0;
+    fork
+      begin
+        repeat (cycle) @(negedge clk_reg);
+        #(real'($urandom % 4000) / 1000.0);
+        reset_time = $realtime;
+        if (core)
+          rst_core_n = 1'b0;
+        if (reg_side)
+          rst_reg_n = 1'b0;
+        #(RESET_LENGTH_NS);
+        rst_core_n = 1'b1;
+        rst_reg_n  = 1'b1;
+      end
+      begin
+        while (count < REG_TIMEOUT) begin
+          @(negedge clk_reg);
+          count++;
+          if (reg_side && !rst_reg_n && !acked) begin
+            reg_req   = 1'b0;
+            host_open = 1'b0;
+            break;
+          end
+          if (!acked && reg_ack === 1'b1) begin
+            acked    = 1'b1;
+            ack_time = $realtime;
+            data     = reg_rdata;
+            error    = reg_error;
+            reg_req  = 1'b0;
+          end
+          if (acked && reg_ack === 1'b0)
+            break;
+        end
+        host_open = 1'b0;
+      end
+    join
+
+    // outcome
+    if (!acked)
+      transfers_dropped++;
+    else if (error)
+      transfers_failed++;
+    else
+      transfers_served++;
+    if (!reg_side && !acked)
+      fail($sformatf("transfer hit by the core reset at cycle %0d never ended", cycle));
+    if (acked && core && !reg_side && ack_time > reset_time + 5.0 * REG_PERIOD_NS && !error)
+      fail($sformatf("transfer hit by the core reset at cycle %0d ended without reg_error", cycle));
+    if (acked && !error && !write)
+      expect_equal(data, schedule_table[3], "read under reset");
+    if (acked && reset_time > 0 && ack_time < reset_time && error)
+      fail($sformatf("transfer that ended before the reset at cycle %0d gave reg_error", cycle));
+
+    // settle, then the written location holds the old or the new word
+    core_cycles(RESET_RELEASE + 8);
+    repeat (6) @(negedge clk_reg);
+    read_register(ADDR_SCHEDULE | 12'd3, data);
+    if (data !== schedule_table[3] && !(write && data === new_entry))
+      fail($sformatf("schedule entry after a reset at cycle %0d: 0x%08h, expected 0x%08h or 0x%08h",
+                     cycle, data, schedule_table[3], new_entry));
+    write_register(ADDR_SCHEDULE | 12'd3, $urandom);
+  endtask
+
+  // An access in the first register cycle after the reset ends
+  task automatic access_after_reset(bit core, bit reg_side);
+    logic [31:0] data;
+    logic [31:0] entry;
+    bit          error;
+    realtime     release_time;
+    entry = $urandom;
+    @(negedge clk_reg);
+    #(real'($urandom % 9000) / 1000.0);
+    if (core)
+      rst_core_n = 1'b0;
+    if (reg_side)
+      rst_reg_n = 1'b0;
+    #(RESET_LENGTH_NS);
+    rst_core_n   = 1'b1;
+    rst_reg_n    = 1'b1;
+    release_time = $realtime;
+    reg_access(1'b1, ADDR_SCHEDULE | 12'd3, entry, data, error);
+    if (reg_side && !core && error)
+      fail("write in the first cycle after the register reset gave reg_error");
+    if (!error)
+      schedule_table[3] = entry;
+    reg_access(1'b0, ADDR_SCHEDULE | 12'd3, 32'd0, data, error);
+    if (error && !core)
+      fail("read right after the register reset gave reg_error");
+    if (!error)
+      expect_equal(data, schedule_table[3], "schedule entry written right after the reset");
+    while ($realtime < release_time + 5.0 * REG_PERIOD_NS)
+      @(negedge clk_reg);
+    check_register(ADDR_SCHEDULE | 12'd3, schedule_table[3], "schedule entry after the reset");
+  endtask
+
+  // A request that the host holds through the register reset is served afterwards
+  task automatic held_through_reset(bit core);
+    logic [31:0] new_entry;
+    logic [31:0] data;
+    bit          error;
+    int          count;
+    new_entry = $urandom;
+    @(negedge clk_reg);
+    reg_addr  = ADDR_SCHEDULE | 12'd3;
+    reg_write = 1'b1;
+    reg_wdata = new_entry;
+    reg_req   = 1'b1;
+    host_open = 1'b1;
+    repeat (1 + $urandom % 4) @(negedge clk_reg);
+    if (reg_ack === 1'b1) begin
+      reg_req = 1'b0;
+      while (reg_ack === 1'b1)
+        @(negedge clk_reg);
+      reg_req = 1'b1;
+    end
+    #(real'($urandom % 9000) / 1000.0);
+    rst_reg_n = 1'b0;
+    if (core)
+      rst_core_n = 1'b0;
+    #(RESET_LENGTH_NS);
+    rst_reg_n  = 1'b1;
+    rst_core_n = 1'b1;
+    count = 0;
+    while (reg_ack !== 1'b1 && count < REG_TIMEOUT) begin
+      @(negedge clk_reg);
+      count++;
+    end
+    if (count >= REG_TIMEOUT)
+      fail("request held through the register reset was never served");
+    error   = reg_error;
+    reg_req = 1'b0;
+    while (reg_ack !== 1'b0 && count < 2 * REG_TIMEOUT) begin
+      @(negedge clk_reg);
+      count++;
+    end
+    host_open = 1'b0;
+    if (error && !core)
+      fail("request held through the register reset ended with reg_error");
+    repeat (6) @(negedge clk_reg);
+    read_register(ADDR_SCHEDULE | 12'd3, data);
+    if (data !== new_entry && !(error && data === schedule_table[3]))
+      fail($sformatf("schedule entry after a request held through the reset: 0x%08h, expected 0x%08h",
+                     data, new_entry));
+    schedule_table[3] = data;
+  endtask
+
+  task automatic check_core_reset_values();
+    check_register(ADDR_SCHEDULE_LAST,  32'h0,  "SCHEDULE_LAST after core reset");
+    check_register(ADDR_ANTENNA_ENABLE, 32'hF,  "ANTENNA_ENABLE after core reset");
+    check_register(ADDR_PATH_ENABLE,    32'hFF, "PATH_ENABLE after core reset");
+    check_register(ADDR_ERRORS,         32'h0,  "ERRORS after core reset");
+    check_status();
+    for (int k = 0; k < 4; k++)
+      check_register(ADDR_PATH_TABLE | 12'(k << 3) | 12'd1, path_table[k << 2][63:32], "path table kept");
+    check_register(ADDR_SCHEDULE | 12'd1, schedule_table[1], "schedule kept");
+
+    // the staged low half is cleared to zero
+    write_register(ADDR_PATH_TABLE | 12'(100 << 1) | 12'd1, 32'h0102_0304);
+    check_register(ADDR_PATH_TABLE | 12'(100 << 1), 32'h0, "staged low half after core reset");
+  endtask
+
+  task automatic reset_in_traffic(bit core, bit reg_side);
+    run_some_traffic();
+    write_register(ADDR_ANTENNA_ENABLE, 32'h7);
+    source_off_slot = 1;
+    core_cycles(20);
+    wait_ready();
+    strobe_at_slot(3);
+    core_cycles(10 + $urandom % 30);
+    if (core)
+      rst_core_n = 1'b0;
+    if (reg_side)
+      rst_reg_n = 1'b0;
+    #(RESET_LENGTH_NS * 0.6);
+
+    // samples, strobes and transfers inside the core reset
+    fork
+      if (core)
+        strobe_hop(3);
+      if (core && !reg_side) begin
+        logic [31:0] data;
+        bit          error;
+        reg_access(1'b1, ADDR_SCHEDULE_LAST, 32'h5, data, error);
+        if (!error)
+          fail("write during the core reset did not give reg_error");
+      end
+      begin
+        #(RESET_LENGTH_NS * 0.4);
+        stop_source();
+        rst_core_n = 1'b1;
+        rst_reg_n  = 1'b1;
+      end
+    join
+    core_cycles(RESET_RELEASE + 40);
+    repeat (6) @(negedge clk_reg);
+    if (core) begin
+      check_core_reset_values();
+    end else begin
+      check_register(ADDR_ANTENNA_ENABLE, 32'h7, "ANTENNA_ENABLE kept over the register reset");
+      check_status();
+      write_register(ADDR_ANTENNA_ENABLE, 32'hF);
+    end
+  endtask
+
+  task automatic test_reset_common(bit core, bit reg_side);
+    reset_traffic_setup();
+    measure_transfer();
+
+    // mid-traffic, with a fill pending and a sample error set
+    reset_in_traffic(core, reg_side);
+
+    // traffic again after the reset, then every cycle of a transfer
+    for (int cycle = 0; cycle <= transfer_cycles + 2; cycle++)
+      transfer_under_reset(core, reg_side, cycle, cycle % 3 != 1);
+
+    $display("bench: transfers hit by a reset: %0d served, %0d with reg_error, %0d dropped",
+             transfers_served, transfers_failed, transfers_dropped);
+
+    // the first cycle after the reset
+    for (int k = 0; k < 4; k++)
+      access_after_reset(core, reg_side);
+    if (reg_side)
+      for (int k = 0; k < 4; k++)
+        held_through_reset(core);
+
+    // the block works after it all
+    if (!core)
+      stop_source();
+    write_register(ADDR_SCHEDULE_LAST, 32'd2);
+    write_register(ADDR_CONTROL, 32'h1);
+    start_source();
+    wait_ready();
+    strobe_at_slot(4);
+    core_cycles(500);
+    stop_source();
+    drain();
+    check_errors();
+    $display("FIGURE latency_cycles %0d", latency_max);
+  endtask
+
+
+  bit test_started = 1'b0;
+
+  initial begin
+    power_up();
+    $display("bench: test %s, seed %0d, core period %0.4f ns, register clock offset %0.3f ns",
+             test_name, seed, core_period, reg_offset);
+    if (!(test_name inside {"workload", "partial", "idle", "reset_core", "reset_reg", "reset_both",
+                            "delays", "swaps", "arith", "registers", "samples"})) begin
+      fail($sformatf("unknown test %s", test_name));
+      finish_run();
+    end
+    test_started = 1'b1;
+  end
+
+  // Each run in a process of its own keeps the simulator's build small
+  initial begin
+    wait (test_started);
+    if (test_name == "workload" || test_name == "partial") begin
+      test_workload(test_name == "partial");
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "idle") begin
+      test_idle();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "reset_core" || test_name == "reset_reg" || test_name == "reset_both") begin
+      test_reset_common(test_name != "reset_reg", test_name != "reset_core");
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "delays") begin
+      test_delays();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "swaps") begin
+      test_swaps();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "arith") begin
+      test_arith();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "registers") begin
+      test_registers();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "samples") begin
+      test_samples();
+      finish_run();
+    end
+  end
+
+endmodule
