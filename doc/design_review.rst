@@ -3,12 +3,15 @@ Matelasse-CE design review
 ==========================
 
 The plan was reviewed before design work against the requirements alone, by
-working concrete cases through it and recomputing its budgets. A second review
-of the plan, with the decisions now in the specification, found DR-15 to
-DR-18, and all four held. Each row of the next table gives the failing case,
-its severity, the fix now in the Matelasse-CE specification or interface, and
-the run or check that covers it. The last column says whether that cover
-exists now, as a run of the testbench, or comes with synthesis or the layout.
+working concrete cases through it and recomputing its budgets. DR-15 to DR-18
+are later faults of the plan, each with a worked failing case, that the
+specification fixes. The change to five lanes that the sizing rule called for
+was reviewed in the same way. DR-19 gives the outcome, and DR-20 a fault of
+the floorplan that this review found and that holds at four lanes as well.
+Each row of the next table gives the failing case, its severity, the fix now in
+the Matelasse-CE specification, interface or floorplan script, and the run or
+check that covers it. The last column says which of these covers exist now and
+which come later.
 
 .. list-table::
    :header-rows: 1
@@ -39,7 +42,8 @@ exists now, as a run of the testbench, or comes with synthesis or the layout.
        is asserted, and the minimum reset length covers that edge.
      - four-state simulation, ``reset_core``, ``reset_reg`` and
        ``reset_both`` from a random start state
-     - reset runs now, four-state simulation later
+     - reset runs now; random start state and four-state simulation
+       later
    * - DR-03
      - The last samples of a step stay in the lanes and the combiner and
        leave at the next strobe as extra ``dac_valid`` pulses, with taps
@@ -77,9 +81,9 @@ exists now, as a run of the testbench, or comes with synthesis or the layout.
      - Tap 0 of every lane was slotted before its sample was read, and path
        1 met the next sample, a delay off by one.
      - medium
-     - Each lane starts its taps, path-major, in the cycle after its path-0
-       sample register loads. The first lane of a pair is delayed two cycles
-       to match.
+     - Each lane takes its taps, path-major, after its samples are read.
+       Both lanes of a pair run their taps in the same cycles, and the first
+       lane holds its path-1 sample in a delay-match register.
      - ``delays`` (every tap at delays 0, 1 and 255)
      - now
    * - DR-07
@@ -138,7 +142,7 @@ exists now, as a run of the testbench, or comes with synthesis or the layout.
        reported against 48,000.
      - cell count at the first synthesis, ``NUM_LANES`` decision in the
        specification, section 19
-     - with synthesis
+     - trial placement run R01 now
    * - DR-13
      - Four stores in one column with 14 um gaps need 109.2 um of a 101.4 um
        core, the 42 um hop schedule did not fit the middle band, and the
@@ -148,7 +152,8 @@ exists now, as a run of the testbench, or comes with synthesis or the layout.
        the path table and the hop schedule 15 um apart in the middle band,
        and a drawing that matches.
      - floorplan check in CI, sign-off placement and macro checks
-     - with the layout
+     - floorplan check passed on run R01, not yet in the CI run; sign-off
+       later
    * - DR-14
      - A macro clock-to-output of 240 ps used for hold is 54 ps optimistic
        against 218 x 0.90 x 0.95 = 186 ps.
@@ -183,7 +188,8 @@ exists now, as a run of the testbench, or comes with synthesis or the layout.
      - START aborts the running fill. ``bank_ready`` is cleared by reset,
        START and swap and is set only by the last write of the current fill.
      - ``swaps`` (START during a fill)
-     - now
+     - now, except a START between the last write of a fill and the next
+       strobe
    * - DR-18
      - A write ended by a core reset was promised no effect, although the
        table may already hold the new word.
@@ -193,3 +199,25 @@ exists now, as a run of the testbench, or comes with synthesis or the layout.
        or the new value.
      - ``reset_core`` in each cycle of a write
      - now
+   * - DR-19
+     - Five lanes, as the sizing rule asks at 26,237 placed cells, need
+       eleven macros against the eight of the requirements. The third
+       history copy, the second path-table macro and the fifth store have no
+       legal place in the planned floorplan under the 14 um rule. At five
+       lanes the placed count is still about 16,500 cells short of 48,000,
+       so the rule is still not met.
+     - high
+     - Change withdrawn. Four lanes are kept, and the planned size is
+       corrected to the measured count (specification, section 19).
+     - trial placement, floorplan check
+     - trial placement run R01, and the floorplan check passed on it
+   * - DR-20
+     - Two 42 um history macros in the west column need 98 um of core
+       height with the 14 um rule, and the core at 52% is about 86 um high
+       (86.13 um in run R01).
+     - high
+     - The floorplan script places history copy B outside the west column,
+       flush south and east of the column of copy A (specification, section
+       13.2).
+     - floorplan check in CI
+     - floorplan check passed on run R01, not yet in the CI run

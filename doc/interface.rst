@@ -89,8 +89,9 @@ A transfer runs through the steps of the next table.
    * - 3
      - ``clk_core``
      - The core does the access. A table access waits for a cycle that the
-       engine or the sequencer leaves free. The core loads its response
-       registers (read data and error) and raises the done level.
+       engine or the sequencer leaves free (Matelasse-CE specification,
+       section 7.2, gives the wait on the path table). The core loads its
+       response registers (read data and error) and raises the done level.
    * - 4
      - ``clk_reg``
      - The done level passes two synchronizer stages. The register side
@@ -251,11 +252,11 @@ into the first synchronizer stage, because they are asynchronous.
 7 Resets at the ports
 =====================
 
-Each reset is synchronized in its domain. Its outputs reach their reset
-values by the sixth edge of their clock after the pin falls, and the
-synchronized reset ends by the fourth edge after the pin rises. The minimum
-length and what each reset clears are given in the Matelasse-CE specification,
-section 11.
+Each reset is synchronized in its domain and then applied. The outputs of
+its domain reach their reset values by the sixth edge of their clock after the
+pin falls, and the synchronized reset ends by the fourth edge after the pin
+rises. The minimum length and what each reset clears are given in the
+Matelasse-CE specification, section 11.
 
 While the core is in reset, ``dac_valid`` is low, ``dac_i`` and ``dac_q`` are
 zero, and samples and strobes are ignored. The register side sees the core in
@@ -269,12 +270,15 @@ new value and must be written again. An access made in the first cycles after
 the host repeats it. A request made five ``clk_reg`` cycles or more after the
 pin rises is served.
 
-While the register side is in reset, ``reg_ack`` stays low and no request is
-accepted. The core finishes an access that it has already latched, and the
-rest of the core is not affected. A request that the host still holds when the
-register reset ends is served as a new transfer, once the register side sees
-the done level low. A write held through the reset can therefore take effect
-twice, the second time as if written again.
+The register-port outputs (``reg_ack``, ``reg_error`` and ``reg_rdata``)
+follow the same rule, so a transfer that is open when ``rst_reg_n`` falls can
+still see ``reg_ack`` in the first five ``clk_reg`` edges. From the sixth edge
+until the reset ends, ``reg_ack`` stays low and no request is accepted. The
+core finishes an access that it has already latched, and the rest of the core
+is not affected. A request that the host still holds when the register reset
+ends is served as a new transfer, once the register side sees the done level
+low. A write held through the reset can therefore take effect twice, the
+second time as if written again.
 
 After either reset ``dac_valid``, ``reg_ack`` and ``reg_error`` are low and
 none of them is unknown.

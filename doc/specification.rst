@@ -26,7 +26,9 @@ at 0 Hz in baseband. The coefficient phase is then the only carrier-phase term,
 and the history delay adds none.
 
 The block is one per chip and is implemented flat on ASAP7 as the single level
-``matelasse``, with about 48,000 placed cells and eight SRAM macros.
+``matelasse``, with eight SRAM macros. The requirements give about 48,000
+placed cells. The planned size is the count measured at four lanes (section
+19).
 
 2 Level, clocks and modes
 =========================
@@ -57,16 +59,17 @@ gives what each reset does.
 =======
 
 The RTL has one module per file. The next table lists the units in data-flow
-order with the planned share of the cells.
+order with the planned share of the cells and, where trial placement run R01
+gives it, the measured count.
 
-======================  ==================================  =====  =====================================================  ============
-Unit                    Module                              Clock  Contents                                               Cells (est.)
-======================  ==================================  =====  =====================================================  ============
+======================  ==================================  =====  =====================================================  ============  ============
+Unit                    Module                              Clock  Contents                                               Cells (est.)  Cells (R01)
+======================  ==================================  =====  =====================================================  ============  ============
 Input port              ``input_port``                      core   sample register, slot counter, samples-in-step count   0.4k
 History buffer          ``sample_history`` (x2)             core   ``sram_256x32``, delay registers for both banks        0.5k each
 Hop sequencer           ``hop_sequencer``                   core   schedule SRAM, pointer, step length, bank select       2k
 Coefficient engine      ``coefficient_engine``, ``cordic``  core   path-table SRAM, phase multiplier, CORDIC              8k
-Tap lane                ``tap_lane`` (x4)                   core   coefficient store, complex multiplier, lane sums       6k each
+Tap lane                ``tap_lane`` (x4)                   core   coefficient store, complex multiplier, lane sums       6k each       3.55k each
 Antenna combiner        ``antenna_combiner``                core   lane sums, rounding, saturation, output register       3k
 Register port           ``register_port``                   reg    handshake, request and response holding registers      0.4k
 Control                 ``control_registers``,              core   control and status registers, table arbitration        2k
@@ -76,17 +79,12 @@ Wrappers                ``sram_256x32``, ``sram_128x64``,          one kit cell 
                         ``regfile_32x46``, ``clock_gate``,
                         ``synchronizer``,
                         ``reset_synchronizer``
-======================  ==================================  =====  =====================================================  ============
+Total                                                                                                                     47.8k         26.2k placed
+======================  ==================================  =====  =====================================================  ============  ============
 
-The estimates add up to about 47,800 placed cells. The top parameter
-``NUM_LANES`` sets the number of tap lanes, 4 as planned, with 3 to 5 accepted.
-Each lane adds two paths. Trial synthesis counts the cells at 4 lanes. If the
-placed count lies further from 48,000 than the count of one lane, the parameter
-moves one step, and the path table, the history copies and the throughput
-figures follow it (five lanes need 160 path-table words and a third history
-copy). Otherwise it stays at 4 and the planned size is corrected here. The
-sign-off size check holds the synthesized count under 96,000. Section 19
-records the decision.
+The top parameter ``NUM_LANES`` sets the number of tap lanes and is 4. Each
+lane serves two paths. Section 19 gives the sizing decision. The sign-off size
+check holds the synthesized count under 96,000.
 
 Taps are numbered in engine order. Tap t (0 to 31) is path p = t >> 2 on
 antenna a = t & 3. Lane k serves paths 2k and 2k+1, and within the lane the
@@ -175,15 +173,14 @@ The two guard bits keep x and y from overflowing for any 16-bit gain, so the
 only loss is the truncation of the shifts and the final saturation. The CORDIC
 gain K is 1.64676, and the host stores each gain divided by K.
 
-.. The value below is the reference model's figure from its sweep over all
-   phases. Replace it whenever the model's sweep is rerun.
-
-.. |gain_limit| replace:: 19,895
-
-A stored gain is exact when sqrt(GI^2 + GQ^2) is at most |gain_limit|. Such a
-gain gives no saturation at any phase, so its coefficients are the plain
-CORDIC result. This limit is the figure of the reference model. A larger stored gain
-is legal, and its coefficients saturate at some phases.
+A stored gain is exact when sqrt(GI^2 + GQ^2) is at most 19,891 LSB. Such a
+gain saturates at no phase, so its coefficients are the plain CORDIC result.
+The limit is the largest magnitude that the reference model's sweep over all
+phases finds free of saturation. The smallest saturating magnitude is
+19,891.94, at (-13624, -14494) and phase 41293. A gain on an axis is exact up
+to 19,894, and (19895, 0) saturates at phase 33. The ``arith`` run checks
+these three cases. A larger stored gain is legal, and its coefficients
+saturate at some phases.
 
 5.3 Tap products and sums
 -------------------------
@@ -227,9 +224,12 @@ Slot        History copy                                Read for
 5 to 7      idle
 ==========  ==========================================  ==============================
 
-A lane takes its eight taps one a cycle in the order of u, starting in the cycle
-after its path-0 sample register loads. The first lane of a pair starts two
-cycles before the second, and its sums are delayed two cycles to match.
+The SRAM access of slot k is made at edge k+1, counting the edge that takes
+the sample as edge 0 (section 6.5). Each read loads a sample register in its lane one cycle later. A lane
+takes its eight taps one a cycle in the order of u. Both lanes of a pair run
+their taps in the same cycles, although the first lane's samples are read two
+cycles earlier, so the first lane holds its path-1 sample in a delay-match
+register until its last tap.
 
 While no step is active, each ``adc_valid`` aligns the slot counter, and that
 cycle is slot 0. In a step, the first ``adc_valid`` of the step aligns it too.
@@ -295,6 +295,29 @@ allow. The block sustains one sample every 8 cycles with 32 taps per sample. The
 workload prints ``FIGURE cycles_per_sample``, ``FIGURE taps_per_sample``,
 ``FIGURE latency_cycles`` and ``FIGURE swap_cycles``.
 
+The next table gives the edge at which each stage of the pipeline loads,
+counted from the edge that takes the sample (edge 0), with u the local tap and
+a the antenna.
+
+==============  ===============================================================
+Edge            Register loaded
+==============  ===============================================================
+0               input register, with the bank bit and the shadowed enables
+1               history write in both copies, per-lane copies of the context
+2               tap sequencer start and lane context, all lanes
+2, 3            history reads for the first lane of the pair, paths 0 and 1
+3, 4            sample registers of the first lane, paths 0 and 1
+4, 5            history reads for the second lane, paths 0 and 1
+5, 6            sample registers of the second lane, paths 0 and 1
+6               delay-match register of the first lane, path 1
+5+u             coefficient operand and path select of tap u, both lanes
+6+u to 8+u      multiplier stages (partial products, final add, complex combine)
+13+a            lane sum of antenna a
+14+a, 15+a      combiner sums of antenna a, for each lane pair and then in all
+16 to 18        rounded antennas 0 to 2, held for the output register
+19              output register of all four antennas and ``dac_valid``
+==============  ===============================================================
+
 7 Hop schedule, coefficient engine and bank swap
 ================================================
 
@@ -328,12 +351,19 @@ For each tap t the engine reads path-table word {snapshot, p, a}, forms the
 phase with the channel of the entry being filled, rotates the gain and writes
 the coefficient to lane p >> 1 at address {0, idle bank, u}. For a = 0 it also
 writes the sample delay of path p into its history copy's delay register for
-the idle bank. The engine is pipelined and has priority on the path table, so
-register accesses do not slow a fill.
+the idle bank. The engine issues one path-table read a cycle and is pipelined.
+The last coefficient write of a fill is issued 56 cycles after the edge that
+samples the fill start.
 
-After a swap the engine writes the released bank only once 16 cycles have
-passed since the swap. By then the last sample that used that bank has read its
-last coefficient and delay register.
+After a swap the engine issues its first write to the released bank 16 edges
+after the edge that samples the swap (edge E of section 7.3). By then the last
+sample that used that bank has read its last coefficient and delay register.
+The last write of a fill after a swap is therefore issued 67 cycles after
+edge E.
+
+The engine has priority on the path table, so register accesses do not slow a
+fill. A register access to the path table takes 3 ``clk_core`` cycles when
+the table is free and at most 35 when it meets the 32 issues of a fill.
 
 7.3 Bank swap
 -------------
@@ -350,13 +380,13 @@ at the edge before. While the schedule runs, a strobe acts as follows.
 
 Strobes are ignored while the schedule is stopped.
 
-Let s be the edge that samples the strobe. The swap takes place at edge E,
-which is s+1 or s+2 and is fixed by the implementation (section 19). A sample
-whose ``adc_valid`` is sampled at edge E or earlier belongs to the old step and
-bank. A sample sampled at edge E+1 or later uses the new bank and the enables
-shadowed at that swap. The
-bank bit and the enables travel with each sample, and each lane holds a
-registered copy, so the swap reaches all 32 taps on one sample.
+Let s be the edge that samples the strobe. The swap takes place at edge
+E = s+2, where the input port samples the swap pulse, and the testbench
+measures this edge in each of its runs. A sample whose ``adc_valid`` is sampled
+at edge E or earlier belongs to the old step and bank. A sample sampled at edge
+E+1 or later uses the new bank and the enables shadowed at that swap. The bank
+bit and the enables travel with each sample, and each lane holds a registered
+copy, so the swap reaches all 32 taps on one sample.
 
 ``swap_cycles`` counts the edges from s to the edge that samples the
 ``adc_valid`` of the first sample using the new bank. It is at most 10 with
@@ -368,8 +398,9 @@ samples every 8 cycles, within the 16 cycles that the requirements allow.
 The minimum interval between strobes is 1,024 ``clk_core`` cycles. A strobe
 sampled at least that long after the strobe of the previous swap, or after
 ``reg_ack`` of the START write rises, always finds ``bank_ready`` set, whatever
-the register traffic. A strobe that comes sooner swaps if the fill has ended
-and is a late strobe otherwise.
+the register traffic. The fill needs 56 cycles from its start and 67 after a
+swap (section 7.2), so the interval holds with a wide margin. A strobe that
+comes sooner swaps if the fill has ended and is a late strobe otherwise.
 
 8 Memories
 ==========
@@ -432,9 +463,12 @@ in the ERRORS register (Matelasse-CE interface, section 4).
    * - Write ended by a core reset
      - ``reg_ack`` with ``reg_error``. The location may hold the old or the
        new value and must be written again.
-   * - Transfer open when ``rst_reg_n`` is asserted
-     - The transfer gets no ``reg_ack``. The core finishes an access it has
-       already latched.
+   * - Transfer open when ``rst_reg_n`` falls
+     - The reset is synchronized and then applied, so the transfer can still
+       see ``reg_ack`` until the reset takes effect, at the latest by the
+       edge that the Matelasse-CE interface, section 7, gives. After that no
+       transfer is accepted until the reset ends. The core finishes an
+       access it has already latched.
 
 Strobes while the schedule is stopped (section 7.3) and ``adc_valid`` outside a
 step (section 6.1) are ignored and are not errors.
@@ -529,10 +563,10 @@ area and A_macros the macro area, the core is::
     W        = sqrt(1.5 x A_core)      east to west, to a whole site (0.054 um)
     H        = W / 1.5                 north to south, to a whole row (0.270 um)
 
-The planned 6,200 um2 of cells gives a core of 152.1 um by 101.4 um.
-The figures of this section are given at that size, and section 19 records the
-synthesized area and the final outline. The die is the core with an equal
-margin on all sides for the pins.
+The netlist of trial placement run R01 has 3,963 um2 of cells, which gives a
+core of 129.22 um by 86.13 um. The figures of this section are given at that
+outline, and the scripts derive them again from each new netlist. The die is
+the core with an equal margin on all sides for the pins.
 
 13.2 Placement
 --------------
@@ -543,49 +577,56 @@ shows.
 ::
 
      north: scan_in, scan_out, scan_en
-     +--------+----+-------------------------------------------+----------+
-     | HIST A |    |CS0| lane 0                                |          |
-     | (MY)   |    |CS1| lane 1                                | antenna  |
-     +--------+    +---+---------------------------------------+ combiner |
-     | input  |     engine     [PATH TABLE]  control  [HOP SCH] | rounding | east:
-     west: adc|                 hop sequencer                  | output   | dac_*
-     +--------+    +---+---------------------------------------+ register |
-     | HIST B |    |CS2| lane 2                                |          |
-     | (MY)   |    |CS3| lane 3        register port (clk_reg) |          |
-     +--------+----+---+---------------------------------------+----------+
+     +--------+--------+---+------------------------------------+----------+
+     | HIST A |        |CS0| lane 0                             |          |
+     | (MY)   |        |CS1| lane 1                             | antenna  |
+     +--------+        +---+------------------------------------+ combiner |
+     | input     engine     [PATH TABLE]  control  [HOP SCH]    | rounding | east:
+     west: adc           hop sequencer                          | output   | dac_*
+     |        +--------+---+------------------------------------+ register |
+     |        | HIST B |CS2| lane 2                             |          |
+     |        | (MY)   |CS3| lane 3     register port (clk_reg) |          |
+     +--------+--------+---+------------------------------------+----------+
      clk_core    south: reg_*, timebase_hop, rst_*, clk_reg
 
-The next table places each macro, in um from the core's southwest corner, with
-its value at the planned size in parentheses. A gap of 15.6 um separates the
-history copies from the stores and the path table from the hop schedule, and
-x_P is the x of the path table. The scripts derive all positions from the outline
-and the macros' sizes by query.
+Two history macros in one column need a core height of at least 98 um with
+the 14 um rule, or 99.6 um with the 15.6 um pin channel. A lower core, such as
+that of run R01, has history copy B placed flush south, one channel east of the
+column of copy A, and the macros east of it move by the same amount. The next
+table places each macro, in um from the core's southwest corner, with its value
+in run R01 in parentheses. x_B is the x of history B, x_S that of the stores
+and x_P that of the path table. The scripts derive all positions from the
+outline and the macros' sizes by query.
 
-===================  ===========  ==========================  =================================  ===================================
-Macro                Orientation  x                           y                                  Pins face
-===================  ===========  ==========================  =================================  ===================================
-History A            MY           0                           H - 42.0 (59.4), flush north       east, input register, lanes 0 and 1
-History B            MY           0                           0, flush south                     east, lanes 2 and 3
-Coefficient store 0  MY           8.36 + 15.6 (24.0)          H - 16.8 (84.6), flush north       east, lane 0
-Coefficient store 1  MY           8.36 + 15.6 (24.0)          H - 33.6 (67.8), abutting store 0  east, lane 1
-Coefficient store 2  MY           8.36 + 15.6 (24.0)          16.8, abutting store 3             east, lane 2
-Coefficient store 3  MY           8.36 + 15.6 (24.0)          0, flush south                     east, lane 3
-Path table           R0           0.49 W (74.5)               (H - 21.6) / 2 (39.9)              west, the engine
-Hop schedule         R0           x_P + 16.72 + 15.6 (106.8)  (H - 42.0) / 2 (29.7)              west, hop sequencer, table access
-===================  ===========  ==========================  =================================  ===================================
+===================  ===========  =============================  ====================================  ===================================
+Macro                Orientation  x                              y                                     Pins face
+===================  ===========  =============================  ====================================  ===================================
+History A            MY           0                              H - 42.0 (44.11), flush north         east, input register, lanes 0 and 1
+History B            MY           0, or 8.36 + 15.6 when H is    0, flush south                        east, lanes 2 and 3
+                                  below 99.6 (23.96)
+Coefficient store 0  MY           x_B + 8.36 + 15.6 (47.92)      H - 16.8 (69.31), flush north         east, lane 0
+Coefficient store 1  MY           x_S (47.92)                    H - 33.6 (52.51), abutting store 0    east, lane 1
+Coefficient store 2  MY           x_S (47.92)                    16.8, abutting store 3                east, lane 2
+Coefficient store 3  MY           x_S (47.92)                    0, flush south                        east, lane 3
+Path table           R0           0.49 W, or x_S + 6.08 + 15.6   (H - 21.6) / 2 (32.30)                west, the engine
+                                  if larger (69.61)
+Hop schedule         R0           x_P + 16.72 + 15.6 (101.93)    (H - 42.0) / 2 (22.08)                west, hop sequencer, table access
+===================  ===========  =============================  ====================================  ===================================
 
 Each coefficient store sits at the west end of its lane with its pins toward
 the multiplier, because the store-to-multiplier path is the tightest at the
 SLVT cap. The engine sits between the lane pairs next to the store column, so
 its writes to the four stores are short. Macros abut, or keep at least 14 um
 from an edge and from each other, in orientations R0 or MY only. The pin edge
-of each macro keeps room for about five hold buffers a pin. The combiner column
-starts near x = W - 22.
+of each macro keeps a 15.6 um channel, with room for about five hold buffers a
+pin. The combiner column lies east of the hop schedule, which keeps at least
+one channel from the east edge.
 
-The input pins lie on the west edge between the two history macros. The
-antenna streams lie on the east edge, the register port, the timebase, the
-resets and ``clk_reg`` on the south edge, with ``clk_core`` at its west end,
-and the scan ports on the north edge. Signals are routed on M1 to M7.
+The input pins lie on the west edge below history A, and above history B when
+both stand in the west column. The antenna streams lie on the east edge, the
+register port, the timebase, the resets and ``clk_reg`` on the south edge, with
+``clk_core`` at its west end, and the scan ports on the north edge. Signals are
+routed on M1 to M7.
 
 14 Power grid
 =============
@@ -721,23 +762,49 @@ measured by sign-off or by project scripts.
    * - Outline, keep-outs, pin sides, macro orientation, chains, layers
      - floorplan check in CI
 
+The runs do not yet aim at a START between the last write of a fill and the
+next strobe, two strobes closer together than a swap takes, the meetings whose
+order the Matelasse-CE interface, section 8, leaves free, the wait of a
+register access behind a fill, or scan mode. The four-state simulation, the
+scan shift simulation and the project scripts on the routed design are not
+yet written.
+
 19 Implementation figures
 =========================
 
-The figures that the implementation fixes are recorded in the next table as
-they are measured.
+The next table records the figures that the implementation has fixed so far,
+each with the run or source that gave it. Trial placement run R01, with its
+synthesis, was made at four lanes on the RTL before the last changes to the
+engine and the sample pipeline.
 
-=========================================  ==================
-Figure                                     Value
-=========================================  ==================
-``NUM_LANES`` decision                     to be measured
-Synthesized cell count                     to be measured
-Placed cell count                          to be measured
-Synthesized standard-cell area (um2)       to be measured
-Core outline W x H (um)                    to be measured
-Flip-flops, and the share behind gates     to be measured
-SLVT share of cells                        to be measured
-Fill time after a swap (cycles)            to be measured
-Swap edge E after the strobe edge s        to be measured
-Scan chain lengths                         to be measured
-=========================================  ==================
+=========================================  ==============================================  ==============================
+Figure                                     Value                                           Source
+=========================================  ==============================================  ==============================
+``NUM_LANES``                              4                                               decision below
+Synthesized cells                          24,964, of them 5,622 registers                 run R01, synthesis
+Inferred clock gates                       859                                             run R01, synthesis
+Standard-cell and macro area (um2)         3,963 and 1,823                                 run R01, floorplan
+Core outline W x H (um)                    129.22 x 86.13                                  run R01, floorplan
+Placed cells                               26,237, and 2,290 tap and end cells             run R01, placement
+Utilization after placement                57.4%                                           run R01, placement
+Cells of one tap lane                      about 3,550                                     run R01, synthesis
+Share of flip-flops behind gates           to be measured                                  final layout
+SLVT share of cells                        to be measured                                  final layout
+Scan chain lengths                         to be measured                                  final layout
+Last write of a fill after its start       56 cycles                                       RTL (section 7.2)
+Last write of a fill after the swap edge   67 cycles                                       RTL (section 7.2)
+Wait of a path-table register access       at most 35 cycles                               RTL (section 7.2)
+Swap edge E after the strobe edge s        s+2                                             every testbench run
+=========================================  ==============================================  ==============================
+
+The sizing rule of the plan moves ``NUM_LANES`` one step when the placed count
+lies further from 48,000 than the count of one lane. At 26,237 placed cells the
+gap is 21,763 cells, about six lanes, so the rule asks for five lanes. Five
+lanes need eleven macros, with a third history copy, a fifth coefficient store
+and a second path-table macro for 160 words. The requirements give eight SRAM
+macros, a history copy for each lane pair (two in all) and a 128x64 path table.
+Five lanes would also leave the placed count about 16,500 cells short of
+48,000, so no lane count from 3 to 5 reaches the planned size. The design therefore keeps four lanes,
+and the planned size is corrected to the measured count. The 48,000 cells
+remain the figure of the requirements, and the README reports the placed
+count against it.
