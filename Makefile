@@ -118,6 +118,38 @@ check-floorplan-faults: $(LAYOUT_DIR)/6_place.odb
 # Later stages
 # ----------------------------------------------------------------------------
 
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+# The test command of the README. Each step runs even when an earlier one
+# failed, and the last line counts the passed and failed steps.
+SIGNOFF_CONFIG := signoff/matelasse.toml
+CI_STEPS := ci-function ci-layout ci-equivalence ci-early ci-floorplan-faults
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); echo "CI step $$step failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/function
+
+ci-layout: place ci-flow
+
+ci-equivalence: eqcheck
+
+ci-early: ci-flow
+	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/5_scan_stitch.def -j 4 --out $(BUILD)/signoff/early
+
+ci-floorplan-faults: check-floorplan-faults
+
+.PHONY: ci $(CI_STEPS)
+
 cts route finish:
 	@echo "$@: this stage has no script yet" >&2
 	@exit 1
