@@ -189,6 +189,12 @@ module matelasse_tb;
   longint      swap_edge;
   int          swap_delay;
   bit          calibrating;
+  bit          strobe_race;
+  longint      last_hop_edge;
+  longint      race_strobe_edge;
+  bit          enable_race;
+  logic [3:0]  race_antenna_enable [2];
+  logic [7:0]  race_path_enable [2];
 
   // input port and step
   bit          step_active;
@@ -250,6 +256,9 @@ module matelasse_tb;
     step_fill          = new();
     swap_delay         = -1;
     calibrating        = 1'b0;
+    strobe_race        = 1'b0;
+    race_strobe_edge   = -1;
+    enable_race        = 1'b0;
     edge_count         = 0;
     core_reset_seen    = 1'b0;
     core_ready_edge    = 1 << 30;
@@ -330,6 +339,32 @@ module matelasse_tb;
     fill.count    = 2;
   endfunction
 
+  // A disabled tap adds exactly what a zero coefficient adds, so the two
+  // shadowed values of an enable race become two banks with all taps on.
+  function automatic bank_t masked_bank(bank_t bank, logic [3:0] antennas, logic [7:0] paths);
+    bank_t result;
+    result = bank;
+    for (int tap = 0; tap < NUM_TAPS; tap++)
+      if (!(antennas[tap & 3] && paths[tap >> 2])) begin
+        result.coef_i[tap] = 0;
+        result.coef_q[tap] = 0;
+      end
+    return result;
+  endfunction
+
+  function automatic fill_record enable_alternatives(fill_record fill);
+    fill_record result;
+    result          = new();
+    result.entry    = fill.entry;
+    result.word     = fill.word;
+    result.length   = fill.length;
+    result.count    = 2;
+    result.alive[1] = 1'b1;
+    for (int c = 0; c < 2; c++)
+      result.bank[c] = masked_bank(fill.bank[0], race_antenna_enable[c], race_path_enable[c]);
+    return result;
+  endfunction
+
   // ==========================================================================
   // Core-side prediction, one call per clk_core edge
   // ==========================================================================
@@ -365,6 +400,11 @@ module matelasse_tb;
       step_fill           = pending_fill;
       step_antenna_enable = antenna_enable;
       step_path_enable    = path_enable;
+      if (enable_race) begin
+        step_fill           = enable_alternatives(pending_fill);
+        step_antenna_enable = 4'hF;
+        step_path_enable    = 8'hFF;
+      end
       remaining           = pending_fill.length;
       step_active         = (remaining > 0);
       first_pending       = 1'b1;
@@ -383,8 +423,14 @@ module matelasse_tb;
     // hop strobe
     strobe       = timebase_hop && !hop_previous;
     hop_previous = timebase_hop;
-    if (strobe && running) begin
-      if (e >= ready_at) begin
+    if (strobe)
+      last_hop_edge = e;
+    if (strobe && strobe_race) begin
+      race_strobe_edge = e;
+    end else if (strobe && running) begin
+      if (swap_pending) begin
+        late_strobe_error = 1'b1;
+      end else if (e >= ready_at) begin
         if (swap_delay < 0 && !calibrating)
           fail("bench: swap without a measured swap delay");
         swap_pending     = 1'b1;
@@ -420,8 +466,11 @@ module matelasse_tb;
     end
   endtask
 
+  longint last_sample_error_edge = -1;
+
   function automatic void note_sample_error(longint e, string what);
     sample_error = 1'b1;
+    last_sample_error_edge = e;
     if (verbose)
       $display("bench: sample %s at edge %0d", what, e);
   endfunction
@@ -551,6 +600,21 @@ module matelasse_tb;
   // Register-side checks
   // ==========================================================================
 
+  int reg_edges_since_fall = 1000;
+
+  always @(negedge rst_reg_n)
+    reg_edges_since_fall = 0;
+
+  always @(posedge clk_reg)
+    if (reg_edges_since_fall < 1000)
+      reg_edges_since_fall++;
+
+  always @(negedge clk_reg)
+    if (powered && (reg_edges_since_fall == 6 || (reg_edges_since_fall > 6 && rst_reg_n === 1'b0))
+        && {reg_ack, reg_error, reg_rdata} !== 34'd0)
+      fail($sformatf("register side %0d edges into its reset: reg_ack %b reg_error %b reg_rdata 0x%08h",
+                     reg_edges_since_fall, reg_ack, reg_error, reg_rdata));
+
   int reg_low_cycles     = 0;
   int reg_release_cycles = 100;
   bit host_open          = 1'b0;
@@ -670,6 +734,7 @@ module matelasse_tb;
   logic [31:0] host_response_data   = '0;
   bit          host_response_error  = 1'b0;
   longint      host_ack_edge        = 0;
+  longint      host_sync_edge       = 0;
 
   initial begin
     int count;
@@ -681,6 +746,13 @@ module matelasse_tb;
       reg_wdata = host_request_data;
       reg_req   = 1'b1;
       host_open = 1'b1;
+      // first clk_core edge that can see the request level
+      fork
+        begin
+          #(REG_PERIOD_NS / 2.0 + 0.001);
+          host_sync_edge = edge_count + 1;
+        end
+      join_none
       count     = 0;
       while (reg_ack !== 1'b1) begin
         @(negedge clk_reg);
@@ -964,6 +1036,8 @@ module matelasse_tb;
     end else begin
       swap_delay = (found > 0) ? found - 1 : 0;
       $display("bench: first new-step sample %0d cycles after the strobe edge", found);
+      if (found < 2 || found > 3)
+        fail($sformatf("swap probe: first new-step sample %0d cycles after the strobe edge, expected 2 or 3", found));
     end
 
     // the prediction took the sample after the strobe edge, so its history word is corrected
@@ -1287,6 +1361,7 @@ module matelasse_tb;
     drain();
     check_status();
     check_errors();
+    test_swap_races();
     $display("FIGURE latency_cycles %0d", latency_max);
     $display("FIGURE swap_cycles %0d", swap_cycles_max);
   endtask
@@ -1527,6 +1602,8 @@ module matelasse_tb;
     stop_source();
     drain();
     check_errors();
+    carrier_phase_once();
+    check_errors();
     $display("FIGURE latency_cycles %0d", latency_max);
   endtask
 
@@ -1683,9 +1760,7 @@ module matelasse_tb;
     check_register(ADDR_ERRORS, 32'h2, "ERRORS after clearing LATE_STROBE");
     write_register(ADDR_ERRORS, 32'h2);
     check_register(ADDR_ERRORS, 32'h0, "ERRORS after clearing SAMPLE_ERROR");
-    wait_step_end();
-    stop_source();
-    drain();
+    errors_clear_race();
     check_status();
   endtask
 
@@ -1986,6 +2061,18 @@ module matelasse_tb;
     if (reg_side)
       for (int k = 0; k < 4; k++)
         held_through_reset(core);
+    if (reg_side)
+      for (int k = 0; k < 4; k++)
+        ack_high_at_register_reset(core);
+
+    // core reset against reads, path-table commits, new requests and strobes
+    if (core && !reg_side) begin
+      stop_source();
+      reads_under_core_reset();
+      table_writes_under_core_reset();
+      requests_in_core_reset();
+      strobe_after_core_reset();
+    end
 
     // the block works after it all
     if (!core)
@@ -2002,6 +2089,708 @@ module matelasse_tb;
     $display("FIGURE latency_cycles %0d", latency_max);
   endtask
 
+  // ==========================================================================
+  // Carrier phase of a delayed path
+  // ==========================================================================
+
+  // The carrier word is computed here without the model, so that a rotation
+  // that the model and the block share is still caught.
+  function automatic longint unsigned plain_carrier(int channel);
+    return (longint'(2402 + channel) * 64'd1073741824 + 64'd1125) / 64'd2250;
+  endfunction
+
+  function automatic real turns_of(logic [11:0] value_i, logic [11:0] value_q);
+    real angle;
+    angle = $atan2(real'(sign12(value_q)), real'(sign12(value_i))) / (2.0 * 3.14159265358979);
+    return angle - $floor(angle);
+  endfunction
+
+  task automatic next_outputs(int count, output logic [47:0] value_i, output logic [47:0] value_q);
+    int seen;
+    seen = 0;
+    while (seen < count) begin
+      @(negedge clk_core);
+      if (dac_valid === 1'b1)
+        seen++;
+    end
+    value_i = dac_i;
+    value_q = dac_q;
+  endtask
+
+  // A 0 Hz tone through one path of delay 10.0 on channels 0 and 10: the
+  // outputs turn by the coefficient phase difference only, once.
+  task automatic carrier_phase_once();
+    logic [31:0]     delay_word;
+    longint unsigned phase [2];
+    logic [47:0]     value_i [2];
+    logic [47:0]     value_q [2];
+    real             wanted;
+    real             seen;
+    real             error;
+    real             magnitude;
+
+    delay_word = 32'h0A00_0000;
+    for (int tap = 0; tap < NUM_TAPS; tap++)
+      write_path_word(table_address(2, tap >> 2, tap & 3),
+                      (tap >> 2) == 0 ? {delay_word, 16'sd17000, 16'sd6000} : 64'd0);
+    write_register(ADDR_CONTROL, 32'h2);
+    write_register(ADDR_SCHEDULE,         schedule_word(0, 2, 40));
+    write_register(ADDR_SCHEDULE | 12'd1, schedule_word(10, 2, 40));
+    write_register(ADDR_SCHEDULE_LAST, 32'd1);
+    for (int k = 0; k < 1000; k++) begin
+      source_queue_i.push_back(1500);
+      source_queue_q.push_back(-900);
+    end
+    write_register(ADDR_CONTROL, 32'h1);
+    start_source();
+    for (int step = 0; step < 2; step++) begin
+      phase[step] = (plain_carrier(step * 10) * longint'(delay_word) >> 34) & 64'hFFFF;
+      wait_ready();
+      strobe_at_slot(3);
+      next_outputs(25, value_i[step], value_q[step]);
+    end
+    wait_step_end();
+    stop_source();
+    drain();
+    source_queue_i.delete();
+    source_queue_q.delete();
+
+    // rotation by minus the phase, so the outputs turn by -(P10 - P0)
+    wanted = -real'(longint'(phase[1]) - longint'(phase[0])) / 65536.0;
+    wanted = wanted - $floor(wanted);
+    $display("bench: coefficient phases %0d and %0d, difference %0.4f turn, output turn expected %0.4f",
+             phase[0], phase[1], 1.0 - wanted, wanted);
+    for (int antenna = 0; antenna < NUM_ANTENNAS; antenna++) begin
+      magnitude = $sqrt(real'(sign12(value_i[0][12*antenna +: 12])) ** 2
+                        + real'(sign12(value_q[0][12*antenna +: 12])) ** 2);
+      seen  = turns_of(value_i[1][12*antenna +: 12], value_q[1][12*antenna +: 12])
+            - turns_of(value_i[0][12*antenna +: 12], value_q[0][12*antenna +: 12]);
+      seen  = seen - $floor(seen);
+      error = seen - wanted;
+      error = error - $floor(error + 0.5);
+      if (magnitude < 1000.0 || error > 0.001 || error < -0.001)
+        fail($sformatf("antenna %0d: output turned by %0.4f turn between channels 0 and 10 (magnitude %0.0f), expected %0.4f",
+                       antenna, seen, magnitude, wanted));
+      else if (antenna == 0)
+        $display("bench: antenna outputs turned by %0.4f turn", seen);
+    end
+  endtask
+
+  // ==========================================================================
+  // Core reset against register transfers
+  // ==========================================================================
+
+  int reset_reads_served  = 0;
+  int reset_reads_failed  = 0;
+  int reset_writes_served = 0;
+  int reset_writes_failed = 0;
+
+  // Host side of one transfer with rst_core_n pulsed at a chosen time after reg_req rises
+  task automatic transfer_with_core_reset(bit write, logic [11:0] address, logic [31:0] data, real reset_ns,
+                                          output bit acked, output bit error, output logic [31:0] read_data,
+                                          output realtime reset_time, output realtime ack_time);
+    int count;
+    @(negedge clk_reg);
+    reg_addr  = address;
+    reg_write = write;
+    reg_wdata = data;
+    reg_req   = 1'b1;
+    host_open = 1'b1;
+    acked     = 1'b0;
+    error     = 1'b0;
+    read_data = '0;
+    ack_time  = 0;
+    count     = 0;
+    fork
+      begin
+        #(reset_ns);
+        reset_time = $realtime;
+        rst_core_n = 1'b0;
+        #(RESET_LENGTH_NS);
+        rst_core_n = 1'b1;
+      end
+      begin
+        while (count < REG_TIMEOUT && !(acked && reg_ack === 1'b0)) begin
+          @(negedge clk_reg);
+          count++;
+          if (!acked && reg_ack === 1'b1) begin
+            acked     = 1'b1;
+            ack_time  = $realtime;
+            read_data = reg_rdata;
+            error     = reg_error;
+            reg_req   = 1'b0;
+          end
+        end
+        host_open = 1'b0;
+      end
+    join
+    if (!acked)
+      fail($sformatf("register 0x%03h hit by a core reset %0.1f ns after reg_req: no reg_ack", address, reset_ns));
+    else if (error && read_data !== 32'd0)
+      fail($sformatf("register 0x%03h: reg_rdata 0x%08h with reg_error", address, read_data));
+    else if (!error && ack_time > reset_time + 5.0 * REG_PERIOD_NS)
+      fail($sformatf("register 0x%03h hit by a core reset %0.1f ns after reg_req: reg_ack %0.1f ns after the reset without reg_error",
+                     address, reset_ns, ack_time - reset_time));
+    core_cycles(RESET_RELEASE + 8);
+    repeat (6) @(negedge clk_reg);
+  endtask
+
+  // Reads swept over the whole transfer, response window included
+  task automatic reads_under_core_reset();
+    logic [11:0] address;
+    logic [31:0] wanted;
+    logic [31:0] data;
+    bit          acked;
+    bit          error;
+    realtime     reset_time;
+    realtime     ack_time;
+    int          span_ns;
+
+    write_register(ADDR_SCHEDULE | 12'd5, 32'h9C3A_61E5);
+    span_ns = (transfer_cycles + 2) * 10;
+    for (int step = 0; step <= span_ns; step++) begin
+      case (step % 4)
+        0: begin
+          address = ADDR_SCHEDULE_LAST;
+          wanted  = 32'(1 + $urandom % 255);
+          write_register(address, wanted);
+        end
+        1: begin
+          address = ADDR_PATH_ENABLE;
+          wanted  = 32'($urandom % 255);
+          write_register(address, wanted);
+        end
+        2: begin
+          address = ADDR_SCHEDULE | 12'd5;
+          wanted  = schedule_table[5];
+        end
+        default: begin
+          address = ADDR_PATH_TABLE | 12'(9 << 1) | 12'd1;
+          wanted  = path_table[9][63:32];
+        end
+      endcase
+      transfer_with_core_reset(1'b0, address, 32'd0, real'(step) + real'($urandom % 1000) / 1000.0,
+                               acked, error, data, reset_time, ack_time);
+      if (acked && !error) begin
+        reset_reads_served++;
+        expect_equal(data, wanted, $sformatf("read 0x%03h with a core reset %0d ns after reg_req", address, step));
+      end else if (acked) begin
+        reset_reads_failed++;
+      end
+    end
+    $display("bench: reads hit by a core reset: %0d served, %0d with reg_error", reset_reads_served, reset_reads_failed);
+  endtask
+
+  // High-half commits swept over the transfer: the word is old or new, whole
+  task automatic table_writes_under_core_reset();
+    int          word;
+    logic [63:0] old_word;
+    logic [63:0] new_word;
+    logic [63:0] seen;
+    logic [31:0] data;
+    bit          acked;
+    bit          error;
+    realtime     reset_time;
+    realtime     ack_time;
+    int          span_ns;
+
+    for (int k = 0; k < 8; k++)
+      write_path_word(40 + k, {$urandom, $urandom});
+    span_ns = (transfer_cycles + 2) * 10;
+    for (int step = 0; step <= span_ns; step += 2) begin
+      word     = 40 + (step / 2) % 8;
+      old_word = path_table[word];
+      new_word = ~old_word ^ {$urandom % 32'h100, $urandom % 32'h100};
+      write_register(ADDR_PATH_TABLE | 12'(word << 1), new_word[31:0]);
+      transfer_with_core_reset(1'b1, ADDR_PATH_TABLE | 12'(word << 1) | 12'd1, new_word[63:32],
+                               real'(step) + real'($urandom % 2000) / 1000.0, acked, error, data,
+                               reset_time, ack_time);
+      read_register(ADDR_PATH_TABLE | 12'(word << 1), data);
+      seen[31:0] = data;
+      read_register(ADDR_PATH_TABLE | 12'(word << 1) | 12'd1, data);
+      seen[63:32] = data;
+      if (acked && !error) begin
+        reset_writes_served++;
+        expect_equal(seen, new_word, $sformatf("path word %0d written with a core reset %0d ns after reg_req", word, step));
+      end else begin
+        reset_writes_failed++;
+        if (seen !== old_word && seen !== new_word)
+          fail($sformatf("path word %0d after a write ended by a core reset %0d ns after reg_req: %h, expected %h or %h",
+                         word, step, seen, old_word, new_word));
+      end
+      path_table[word] = seen;
+    end
+    $display("bench: path-table commits hit by a core reset: %0d served, %0d with reg_error",
+             reset_writes_served, reset_writes_failed);
+  endtask
+
+  // Requests first made while the register side sees the core in reset
+  task automatic requests_in_core_reset();
+    logic [31:0] entry;
+    logic [63:0] kept;
+    logic [31:0] data;
+    bit          error;
+    realtime     fall_time;
+    real         length_ns;
+    int          count;
+
+    entry     = schedule_table[5];
+    kept      = path_table[50];
+    length_ns = 400.0;
+    stop_source();
+    @(negedge clk_reg);
+    #(real'($urandom % 9000) / 1000.0);
+    fall_time  = $realtime;
+    rst_core_n = 1'b0;
+    fork
+      begin
+        #(length_ns);
+        rst_core_n = 1'b1;
+      end
+      begin
+        repeat (7) @(negedge clk_reg);
+        count = 0;
+        while ($realtime + REG_PERIOD_NS + 2.0 < fall_time + length_ns) begin
+          case (count % 7)
+            0: reg_access(1'b1, ADDR_SCHEDULE | 12'd5, ~entry, data, error);
+            1: reg_access(1'b1, ADDR_PATH_TABLE | 12'(50 << 1), 32'hDEAD_BEEF, data, error);
+            2: reg_access(1'b1, ADDR_PATH_TABLE | 12'(50 << 1) | 12'd1, 32'h0BAD_CAFE, data, error);
+            3: reg_access(1'b1, ADDR_SCHEDULE_LAST, 32'h77, data, error);
+            4: reg_access(1'b0, ADDR_SCHEDULE | 12'd5, 32'd0, data, error);
+            5: reg_access(1'b1, ADDR_CONTROL, 32'h1, data, error);
+            default: reg_access(1'b0, ADDR_PATH_TABLE | 12'(50 << 1), 32'd0, data, error);
+          endcase
+          if (!error)
+            fail($sformatf("request %0d made %0.1f ns into the core reset ended without reg_error",
+                           count, $realtime - fall_time));
+          count++;
+        end
+        if (count < 7)
+          fail($sformatf("bench: only %0d requests inside the core reset", count));
+      end
+    join
+    core_cycles(RESET_RELEASE + 8);
+    repeat (6) @(negedge clk_reg);
+
+    // none of them had an effect
+    check_register(ADDR_SCHEDULE | 12'd5, entry, "schedule word after writes inside the core reset");
+    check_register(ADDR_PATH_TABLE | 12'(50 << 1), kept[31:0], "path low half after writes inside the core reset");
+    check_register(ADDR_PATH_TABLE | 12'(50 << 1) | 12'd1, kept[63:32], "path high half after writes inside the core reset");
+    check_register(ADDR_SCHEDULE_LAST, 32'h0, "SCHEDULE_LAST after a write inside the core reset");
+    check_status();
+    write_register(ADDR_PATH_TABLE | 12'(51 << 1) | 12'd1, 32'h0506_0708);
+    check_register(ADDR_PATH_TABLE | 12'(51 << 1), 32'h0, "staged low half after a write inside the core reset");
+  endtask
+
+  // A strobe after a core reset and before any START neither swaps nor starts a step
+  task automatic strobe_after_core_reset();
+    write_register(ADDR_SCHEDULE_LAST, 32'd2);
+    write_register(ADDR_CONTROL, 32'h1);
+    wait_ready();
+    check_status();
+    @(negedge clk_reg);
+    #(real'($urandom % 9000) / 1000.0);
+    rst_core_n = 1'b0;
+    #(RESET_LENGTH_NS);
+    rst_core_n = 1'b1;
+    core_cycles(RESET_RELEASE + 4);
+    start_source();
+    core_cycles(20);
+    strobe_hop(1);
+    core_cycles(60);
+    strobe_hop(30);
+    core_cycles(300);
+    check_status();
+    check_errors(1'b0);
+    stop_source();
+    drain();
+  endtask
+
+  // A reset while reg_ack is high drops it, and the request still held is served again
+  task automatic ack_high_at_register_reset(bit core);
+    logic [31:0] data;
+    bit          error;
+    int          count;
+    @(negedge clk_reg);
+    reg_addr  = ADDR_SCHEDULE | 12'd3;
+    reg_write = 1'b0;
+    reg_req   = 1'b1;
+    host_open = 1'b1;
+    count     = 0;
+    while (reg_ack !== 1'b1 && count < REG_TIMEOUT) begin
+      @(negedge clk_reg);
+      count++;
+    end
+    repeat (1 + $urandom % 3) @(negedge clk_reg);
+    #(real'($urandom % 9000) / 1000.0);
+    rst_reg_n = 1'b0;
+    if (core)
+      rst_core_n = 1'b0;
+    #(RESET_LENGTH_NS);
+    rst_reg_n  = 1'b1;
+    rst_core_n = 1'b1;
+    count = 0;
+    while (reg_ack !== 1'b0 && count < 10) begin
+      @(negedge clk_reg);
+      count++;
+    end
+    if (reg_ack !== 1'b0)
+      fail("reg_ack stayed high through the register reset");
+    count = 0;
+    while (reg_ack !== 1'b1 && count < REG_TIMEOUT) begin
+      @(negedge clk_reg);
+      count++;
+    end
+    data  = reg_rdata;
+    error = reg_error;
+    if (reg_ack !== 1'b1)
+      fail("request held through the register reset was not served again");
+    else if (!error)
+      expect_equal(data, schedule_table[3], "read held through the register reset");
+    else if (!core)
+      fail("read held through the register reset ended with reg_error");
+    reg_req = 1'b0;
+    count = 0;
+    while (reg_ack !== 1'b0 && count < REG_TIMEOUT) begin
+      @(negedge clk_reg);
+      count++;
+    end
+    host_open = 1'b0;
+    core_cycles(RESET_RELEASE + 8);
+    repeat (6) @(negedge clk_reg);
+  endtask
+
+  // ==========================================================================
+  // Races with the strobe
+  // ==========================================================================
+
+  // START or STOP that takes effect near a strobe: the strobe acts as before
+  // the command, is ignored, or after START finds the bank incomplete.
+  int race_outcomes [3] = '{0, 0, 0};
+  int outcome_order [6][64];
+
+  // Outcomes by the position of the strobe edge against the request's first
+  // core edge: one outcome for each position, in the allowed order
+  function automatic void record_order(int list, int position, int outcome, string what);
+    if (position < -20 || position > 43) begin
+      fail($sformatf("bench: %s at position %0d, outside the record", what, position));
+      return;
+    end
+    if (outcome_order[list][position + 20] >= 0 && outcome_order[list][position + 20] != outcome)
+      fail($sformatf("%s: outcomes %0d and %0d at the same position %0d", what, outcome_order[list][position + 20], outcome, position));
+    outcome_order[list][position + 20] = outcome;
+  endfunction
+
+  function automatic void check_order(int list, int once, string what);
+    int last;
+    int count;
+    string pattern;
+    last     = -1;
+    count    = 0;
+    pattern  = "";
+    for (int k = 0; k < 64; k++)
+      if (outcome_order[list][k] >= 0) begin
+        pattern = {pattern, $sformatf("%0d", outcome_order[list][k])};
+        if (outcome_order[list][k] < last)
+          fail($sformatf("%s: outcome %0d after outcome %0d at position %0d", what, outcome_order[list][k], last, k - 20));
+        if (outcome_order[list][k] == once)
+          count++;
+        last = outcome_order[list][k];
+      end
+    if (count > 1)
+      fail($sformatf("%s: outcome %0d at %0d positions, expected one cycle at most", what, once, count));
+    $display("bench: %s outcomes by position: %s", what, pattern);
+  endfunction
+
+  task automatic command_strobe_race(bit stop_command, int offset);
+    fill_record  played;
+    int          old_pointer;
+    bit          old_bank;
+    logic [31:0] status;
+    logic [31:0] errors;
+    int          outcome;
+    bit          swapped;
+    longint      sync_edge;
+
+    wait_step_end();
+    stop_source();
+    wait_ready();
+    played      = pending_fill;
+    old_pointer = pointer;
+    old_bank    = active_bank;
+    strobe_race      = 1'b1;
+    race_strobe_edge = -1;
+    @(negedge clk_reg);
+    fork
+      write_register(ADDR_CONTROL, stop_command ? 32'h2 : 32'h1);
+      begin
+        #(1.5 * REG_PERIOD_NS + real'(offset) * core_period + 0.05);
+        timebase_hop = 1'b1;
+        core_cycles(3);
+        timebase_hop = 1'b0;
+      end
+    join
+    sync_edge = host_sync_edge;
+    core_cycles(20);
+    strobe_race = 1'b0;
+    read_register(ADDR_STATUS, status);
+    read_register(ADDR_ERRORS, errors);
+
+    // classify
+    swapped = status[3] != old_bank;
+    outcome = -1;
+    if (swapped && !errors[0] && status[1] == (played.length > 0))
+      outcome = 0;
+    else if (!swapped && !errors[0] && !status[1])
+      outcome = 1;
+    else if (!stop_command && !swapped && errors[0] && !status[1])
+      outcome = 2;
+    if (race_strobe_edge < 0)
+      fail("bench: race strobe not sampled");
+    if (outcome < 0) begin
+      fail($sformatf("%s with a strobe %0d cycles later: STATUS 0x%08h, ERRORS 0x%08h, no allowed outcome",
+                     stop_command ? "STOP" : "START", offset, status, errors));
+      return;
+    end
+    race_outcomes[outcome]++;
+    record_order(int'(stop_command), int'(race_strobe_edge - sync_edge), outcome,
+                 stop_command ? "STOP and strobe" : "START and strobe");
+    if (verbose)
+      $display("bench: %s race at offset %0d, position %0d, outcome %0d", stop_command ? "STOP" : "START", offset,
+               race_strobe_edge - sync_edge, outcome);
+
+    // the bench follows the outcome seen
+    if (outcome == 0) begin
+      active_bank         = ~active_bank;
+      step_fill           = played;
+      step_antenna_enable = antenna_enable;
+      step_path_enable    = path_enable;
+      remaining           = played.length;
+      step_active         = (remaining > 0);
+      first_pending       = 1'b1;
+      step_start_edge     = edge_count;
+      step_first_sample   = -1;
+      samples.start_step();
+      status_change_edge  = race_strobe_edge;
+      last_swap_strobe    = race_strobe_edge;
+      if (stop_command) begin
+        pointer         = (old_pointer + 1) % (int'(schedule_last) + 1);
+        pending_fill    = make_fill(pointer);
+        ready_at        = race_strobe_edge + STROBE_INTERVAL;
+        not_ready_until = race_strobe_edge + LATE_MARGIN;
+      end
+    end else if (outcome == 2) begin
+      late_strobe_error = 1'b1;
+    end
+    check_status(1'b0);
+    check_errors();
+
+    // the next steps play what the outcome left
+    if (stop_command)
+      write_register(ADDR_CONTROL, 32'h1);
+    start_source();
+    wait_ready();
+    strobe_at_slot((offset + 16) % 8);
+    wait_step_end();
+    check_status();
+  endtask
+
+  // An enable write that meets the swap: the step uses the old or the new value, whole
+  int enable_outcomes [2] = '{0, 0};
+
+  longint strobe_edge_seen;
+
+  task automatic enable_swap_race(int offset, int kind);
+    logic [11:0] address;
+    logic [31:0] value;
+    fill_record  record;
+    longint      sync_edge;
+
+    wait_step_end();
+    wait_ready();
+    for (int c = 0; c < 2; c++) begin
+      race_antenna_enable[c] = antenna_enable;
+      race_path_enable[c]    = path_enable;
+    end
+    if (kind == 0) begin
+      address = ADDR_ANTENNA_ENABLE;
+      value   = (antenna_enable == 4'hF) ? 32'h6 : 32'hF;
+      race_antenna_enable[1] = value[3:0];
+    end else begin
+      address = ADDR_PATH_ENABLE;
+      value   = (path_enable != 8'hFF) ? 32'hFF : (kind == 1) ? 32'h5A : 32'h0F;
+      race_path_enable[1] = value[7:0];
+    end
+    enable_race      = 1'b1;
+    @(negedge clk_reg);
+    fork
+      write_register(address, value);
+      begin
+        #(1.5 * REG_PERIOD_NS + real'(offset) * core_period + 0.05);
+        timebase_hop = 1'b1;
+        core_cycles(3);
+        timebase_hop = 1'b0;
+      end
+    join
+    sync_edge = host_sync_edge;
+    core_cycles(20);
+    enable_race      = 1'b0;
+    strobe_edge_seen = last_hop_edge;
+    record = step_fill;
+    wait_step_end();
+    core_cycles(LATENCY + 10);
+    if (record.alive[0] && !record.alive[1]) begin
+      enable_outcomes[0]++;
+      record_order(2 + kind, int'(strobe_edge_seen - sync_edge), 0, "enable write and swap");
+    end else if (record.alive[1] && !record.alive[0]) begin
+      enable_outcomes[1]++;
+      record_order(2 + kind, int'(strobe_edge_seen - sync_edge), 1, "enable write and swap");
+    end
+  endtask
+
+  // The swap figure is left to the regular strobes, because the races below
+  // place strobes the outcome of which the bench learns only afterwards.
+  task automatic test_swap_races();
+    measure_swap = 1'b0;
+    write_register(ADDR_SCHEDULE,         schedule_word(33, 1, 12));
+    write_register(ADDR_SCHEDULE | 12'd1, schedule_word(70, 0, 10));
+    write_register(ADDR_SCHEDULE | 12'd2, schedule_word(101, 1, 14));
+    write_register(ADDR_SCHEDULE_LAST, 32'd2);
+    write_register(ADDR_CONTROL, 32'h1);
+    start_source();
+
+    // a second strobe before and at the swap of the first is late
+    for (int gap = 1; gap <= 4; gap++) begin
+      wait_ready();
+      @(negedge clk_core);
+      timebase_hop = 1'b1;
+      @(negedge clk_core);
+      timebase_hop = 1'b0;
+      repeat (gap) @(negedge clk_core);
+      timebase_hop = 1'b1;
+      repeat (2) @(negedge clk_core);
+      timebase_hop = 1'b0;
+      core_cycles(200);
+      check_status(1'b0);
+      if (!late_strobe_error)
+        fail("bench: second strobe not predicted late");
+      check_errors();
+    end
+
+    // START at every stage of the fill that a swap began, and a second START
+    // into the fill of entry 0
+    for (int delay = 0; delay < 176; delay += 8) begin
+      wait_step_end();
+      wait_ready();
+      strobe_at_slot(delay % 8, 1 + delay % 3);
+      core_cycles(delay);
+      write_register(ADDR_CONTROL, 32'h1);
+      if (delay % 24 == 16) begin
+        core_cycles(delay / 2);
+        write_register(ADDR_CONTROL, 32'h1);
+      end
+      check_status(1'b0);
+      wait_ready();
+      strobe_at_slot((delay / 8) % 8);
+      core_cycles(20);
+      check_status();
+    end
+
+    // START and STOP near a strobe
+    for (int k = 0; k < 64; k++) begin
+      for (int list = 0; list < 6; list++)
+        outcome_order[list][k] = -1;
+    end
+    for (int offset = -2; offset <= 16; offset++)
+      command_strobe_race(1'b0, offset);
+    for (int offset = -2; offset <= 16; offset++)
+      command_strobe_race(1'b1, offset);
+    check_order(0, 1, "START and strobe");
+    check_order(1, 2, "STOP and strobe");
+    $display("bench: command races: %0d swapped first, %0d ignored, %0d late", race_outcomes[0],
+             race_outcomes[1], race_outcomes[2]);
+    if (race_outcomes[0] == 0 || race_outcomes[1] + race_outcomes[2] == 0)
+      fail("bench: the command races did not span the strobe");
+
+    // enable writes near a swap
+    for (int kind = 0; kind < 3; kind++)
+      for (int offset = -2; offset <= 14; offset++)
+        enable_swap_race(offset, kind);
+    for (int kind = 0; kind < 3; kind++)
+      check_order(2 + kind, 2, "enable write and swap");
+    $display("bench: enable races: %0d old value shadowed, %0d new", enable_outcomes[0], enable_outcomes[1]);
+    if (enable_outcomes[0] == 0 || enable_outcomes[1] == 0)
+      fail("bench: the enable races did not span the swap");
+    write_register(ADDR_ANTENNA_ENABLE, 32'hF);
+    write_register(ADDR_PATH_ENABLE, 32'hFF);
+    write_register(ADDR_CONTROL, 32'h2);
+    wait_step_end();
+    stop_source();
+    drain();
+    check_errors();
+  endtask
+
+  // ==========================================================================
+  // ERRORS cleared in the cycle that the error recurs
+  // ==========================================================================
+
+  task automatic errors_clear_race();
+    logic [31:0] data;
+    int          position;
+    bit          seen [2];
+    longint      sync_edge;
+
+    write_register(ADDR_CONTROL, 32'h2);
+    wait_step_end();
+    write_register(ADDR_SCHEDULE,         schedule_word(44, 0, 6000));
+    write_register(ADDR_SCHEDULE | 12'd1, schedule_word(45, 0, 20));
+    write_register(ADDR_SCHEDULE_LAST, 32'd1);
+    write_register(ADDR_CONTROL, 32'h1);
+    start_source();
+    wait_ready();
+    strobe_at_slot(0);
+    core_cycles(100);
+    check_errors();
+    for (int k = 0; k < 64; k++)
+      outcome_order[5][k] = -1;
+    seen = '{1'b0, 1'b0};
+    for (int k = 0; k < 48; k++) begin
+      @(negedge clk_reg);
+      fork
+        write_register(ADDR_ERRORS, 32'h2);
+        begin
+          core_cycles(k);
+          source_off_slot = 1;
+        end
+      join
+      sync_edge = host_sync_edge;
+      core_cycles(16);
+      read_register(ADDR_ERRORS, data);
+      position = int'(last_sample_error_edge - sync_edge);
+      if (data[0])
+        fail("ERRORS: LATE_STROBE set by a sample error");
+      if (position > 0 && last_sample_error_edge > host_ack_edge && !data[1])
+        fail($sformatf("ERRORS: sample error %0d cycles after reg_req and after reg_ack, cleared", position));
+      if (position < 0 && data[1])
+        fail($sformatf("ERRORS: sample error %0d cycles before reg_req, not cleared", -position));
+      record_order(5, position, int'(data[1]), "ERRORS clear and sample error");
+      seen[data[1]] = 1'b1;
+      sample_error = data[1];
+      if (data[1])
+        write_register(ADDR_ERRORS, 32'h2);
+      core_cycles(20);
+      check_errors(1'b0);
+    end
+    check_order(5, 2, "ERRORS clear and sample error");
+    if (!seen[0] || !seen[1])
+      fail("bench: the ERRORS clears did not meet the sample errors");
+    wait_ready();
+    strobe_at_slot(2);
+    write_register(ADDR_CONTROL, 32'h2);
+    wait_step_end();
+    stop_source();
+    drain();
+  endtask
 
   bit test_started = 1'b0;
 
