@@ -107,16 +107,35 @@ $(STAMP_DIR)/check_floorplan.pass: $(STAMP_DIR)/check_floorplan.md5
 
 check-floorplan: $(STAMP_DIR)/check_floorplan.pass
 
-# The check must fail on a copy of the placed design with known faults.
+# The check must fail on a copy of the placed design with known faults, and
+# report each of them.
+FLOORPLAN_FAULTS := \
+    'path_table.u_macro is R180' \
+    '5.00 um, neither abutting nor 14 um' \
+    'history_memory.u_macro is R0' \
+    'adc_valid is on the north edge' \
+    'dac_valid is on the west edge' \
+    'dac_valid stands in front of' \
+    'breaks after' \
+    'supply stripes on M3 to M7' \
+    'starting utilization'
+
 check-floorplan-faults: $(LAYOUT_DIR)/6_place.odb
 	$(LAYOUT) $(LOG_DIR)/floorplan_faults.log tests/cases/floorplan_faults.tcl > /dev/null
 	! CHECK_DB=$(LAYOUT_DIR)/floorplan_faults.odb $(LAYOUT) $(LOG_DIR)/check_floorplan_faults.log \
 	    scripts/check_floorplan.tcl > /dev/null
 	grep FAULT $(LOG_DIR)/check_floorplan_faults.log
+	@for fault in $(FLOORPLAN_FAULTS); do \
+	    grep -q -F "$$fault" $(LOG_DIR)/check_floorplan_faults.log || { echo "fault not found: $$fault"; exit 1; }; \
+	done
 
 # ----------------------------------------------------------------------------
-# Later stages
+# Clock tree, routing and finishing
 # ----------------------------------------------------------------------------
+
+$(eval $(call layout_stage,7_cts,cts,$(LAYOUT_DIR)/6_place.odb))
+
+cts: $(LAYOUT_DIR)/7_cts.odb
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -149,10 +168,6 @@ ci-early: ci-flow
 ci-floorplan-faults: check-floorplan-faults
 
 .PHONY: ci $(CI_STEPS)
-
-cts route finish:
-	@echo "$@: this stage has no script yet" >&2
-	@exit 1
 
 clean:
 	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(LOG_DIR) $(STAMP_DIR) $(BUILD)/equivalence

@@ -65,19 +65,17 @@ odb::dbDoubleProperty_create $block start_macro_area $macro_area
 # Macros
 # ----------------------------------------------------------------------------
 
-# Instances of one macro in the order of their names, copy 0 or lane 0 first.
-proc macros_of {master {pattern *}} {
-    set found {}
-    foreach inst [$::block getInsts] {
-        if {[[$inst getMaster] getName] eq $master && [string match $pattern [$inst getName]]} {
-            dict set found [$inst getName] $inst
-        }
-    }
-    lmap name [lsort -dictionary [dict keys $found]] { dict get $found $name }
-}
-
 proc width_of {inst}  { expr {double([[$inst getMaster] getWidth]) / $::dbu} }
 proc height_of {inst} { expr {double([[$inst getMaster] getHeight]) / $::dbu} }
+proc box_um {inst} {
+    set box [$inst getBBox]
+    lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
+        expr {double($value) / $::dbu - $::core_margin}
+    }
+}
+proc bottom_of {inst} { lindex [box_um $inst] 1 }
+proc right_of {inst}  { lindex [box_um $inst] 2 }
+proc top_of {inst}    { lindex [box_um $inst] 3 }
 
 # place_macro puts the pins on their tracks, which can move a macro a few
 # nanometres past the core edge; such a macro is stepped back inside.
@@ -98,48 +96,55 @@ proc put_macro {inst x y orientation} {
     $inst setPlacementStatus FIRM
 }
 
-set histories [macros_of fakeram7_256x32 $history_pattern]
-set schedule  [macros_of fakeram7_256x32 $schedule_pattern]
-set stores    [macros_of fakeregfile_32x46]
-set table     [macros_of fakeram7_128x64]
-if {[llength $histories] != 2 || [llength $schedule] != 1 || [llength $stores] != 4 || [llength $table] != 1} {
-    error "floorplan: expected 2 history, 1 schedule, 4 store and 1 path-table macros"
+foreach {role master pattern count orientation} $macro_roles {
+    set found [llength [macros_of $role]]
+    if {$found != $count} {
+        error "floorplan: $found $role macros ($master $pattern), expected $count"
+    }
+    set orient($role) $orientation
 }
+lassign [macros_of history] history_0 history_1
+lassign [macros_of store]   store_0 store_1 store_2 store_3
+set table    [macros_of table]
+set schedule [macros_of schedule]
 
-# History copies flush west, copy 0 (lanes 0 and 1) north and copy 1 south,
-# mirrored so that their pins face the lanes. A core too short for both and
-# a channel between them in one column puts copy 1 a channel east of copy 0
-# instead, and the macros east of it follow.
-set history_width  [width_of [lindex $histories 0]]
-set history_height [height_of [lindex $histories 0]]
+proc site_ceil {value} { expr {ceil($value / $::site_width - 1e-6) * $::site_width} }
+
+# History copies flush west, copy 0 (lanes 0 and 1) north and copy 1 (lanes
+# 2 and 3) south. Two copies in one column need two macro heights and a
+# channel, so a lower core puts copy 1 flush south one channel east of the
+# column of copy 0, and the macros east of it follow.
+set history_width  [width_of $history_0]
+set history_height [height_of $history_0]
 if {$core_height >= 2 * $history_height + $macro_channel} {
-    set history_shift 0.0
+    set history_x 0.0
 } else {
-    set history_shift [expr {$history_width + $macro_channel}]
-    puts [format "floorplan: core %.2f um high, history copy 1 moves %.2f um east" $core_height $history_shift]
+    set history_x [site_ceil [expr {$history_width + $macro_channel}]]
+    puts [format "floorplan: core %.2f um high, history copy 1 moves %.2f um east" $core_height $history_x]
 }
-put_macro [lindex $histories 0] 0 [expr {$core_height - $history_height}] MY
-put_macro [lindex $histories 1] $history_shift 0 MY
+put_macro $history_0 0          [expr {$core_height - $history_height}] $orient(history)
+put_macro $history_1 $history_x 0                                       $orient(history)
 
-# Coefficient stores in abutting pairs at the west end of their lanes.
-set store_x      [expr {$history_shift + $history_width + $macro_channel}]
-set store_width  [width_of [lindex $stores 0]]
-set store_height [height_of [lindex $stores 0]]
-proc bottom_of {inst} { expr {double([[$inst getBBox] yMin]) / $::dbu - $::core_margin} }
-proc top_of {inst}    { expr {double([[$inst getBBox] yMax]) / $::dbu - $::core_margin} }
-put_macro [lindex $stores 0] $store_x [expr {$core_height - $store_height}]                 MY
-put_macro [lindex $stores 1] $store_x [expr {[bottom_of [lindex $stores 0]] - $store_height}] MY
-put_macro [lindex $stores 3] $store_x 0                                                    MY
-put_macro [lindex $stores 2] $store_x [top_of [lindex $stores 3]]                          MY
+# Coefficient stores in abutting pairs at the west end of their lanes, one
+# pin channel east of history copy 1.
+set store_x      [site_ceil [expr {[right_of $history_1] + $macro_channel}]]
+set store_height [height_of $store_0]
+put_macro $store_0 $store_x [expr {$core_height - $store_height}]        $orient(store)
+put_macro $store_1 $store_x [expr {[bottom_of $store_0] - $store_height}] $orient(store)
+put_macro $store_3 $store_x 0                                            $orient(store)
+put_macro $store_2 $store_x [top_of $store_3]                            $orient(store)
+if {[bottom_of $store_1] - [top_of $store_2] < $macro_gap} {
+    error [format "floorplan: core %.2f um high, too low for both store pairs" $core_height]
+}
 
 # Path table and hop schedule in the middle band, pins west toward the
 # engine and the hop sequencer.
-set table_x [expr {max($core_width * $path_table_share, $store_x + $store_width + $macro_channel)}]
-set table_x [expr {ceil($table_x / $site_width) * $site_width}]
-put_macro $table $table_x [expr {($core_height - [height_of $table]) / 2}] R0
-set schedule_x [expr {$table_x + [width_of $table] + $macro_channel}]
-put_macro $schedule $schedule_x [expr {($core_height - [height_of $schedule]) / 2}] R0
-if {$schedule_x + [width_of $schedule] + $macro_channel > $core_width} {
+set store_right [tcl::mathfunc::max {*}[lmap store [macros_of store] { right_of $store }]]
+set table_x [site_ceil [expr {max($core_width * $path_table_share, $store_right + $macro_channel)}]]
+put_macro $table $table_x [expr {($core_height - [height_of $table]) / 2}] $orient(table)
+set schedule_x [site_ceil [expr {[right_of $table] + $macro_channel}]]
+put_macro $schedule $schedule_x [expr {($core_height - [height_of $schedule]) / 2}] $orient(schedule)
+if {[right_of $schedule] + $macro_channel > $core_width} {
     error "floorplan: the hop schedule leaves no combiner column east of it"
 }
 
@@ -159,41 +164,42 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 proc port_names {patterns} {
     lsort -dictionary [lmap port [get_ports $patterns] { get_name $port }]
 }
-proc box_um {inst} {
-    set box [$inst getBBox]
-    lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {double($value) / $::dbu} }
+proc die_um {value} { expr {$value + $::core_margin} }
+
+# No pin stands in front of a macro that abuts the core edge, where its wire
+# would have to pass around the macro.
+set exclusions {}
+set edge_near 0.05
+foreach inst [concat {*}[lmap {role master pattern count orientation} $macro_roles { macros_of $role }]] {
+    lassign [box_um $inst] west south east north
+    set along_y [format "%.3f-%.3f" [die_um [expr {$south - $macro_halo}]] [die_um [expr {$north + $macro_halo}]]]
+    set along_x [format "%.3f-%.3f" [die_um [expr {$west - $macro_halo}]] [die_um [expr {$east + $macro_halo}]]]
+    if {$west < $edge_near}                  { lappend exclusions -exclude left:$along_y }
+    if {$east > $core_width - $edge_near}    { lappend exclusions -exclude right:$along_y }
+    if {$south < $edge_near}                 { lappend exclusions -exclude bottom:$along_x }
+    if {$north > $core_height - $edge_near}  { lappend exclusions -exclude top:$along_x }
 }
 
-# Input samples on the west edge, below history copy 0 and above copy 1
-# where that stands in the same column.
-if {$history_shift == 0} {
-    lassign [box_um [lindex $histories 1]] - - - adc_low
-} else {
-    set adc_low $core_margin
-}
-lassign [box_um [lindex $histories 0]] - adc_high - -
-set_io_pin_constraint -region left:${adc_low}-${adc_high} \
-    -pin_names [port_names {adc_valid adc_i[*] adc_q[*]}]
-
-# Antenna streams on the east edge.
+# Input samples on the west edge below history copy 0, beside the input
+# port, and antenna streams on the east edge beside the combiner column.
+set_io_pin_constraint -region left:*  -pin_names [port_names {adc_valid adc_i[*] adc_q[*]}]
 set_io_pin_constraint -region right:* -pin_names [port_names {dac_valid dac_i[*] dac_q[*]}]
 
 # Scan on the north edge.
 set_io_pin_constraint -region top:* -pin_names [port_names {scan_en scan_in[*] scan_out[*]}]
 
-# Core clock at the southwest end of the south edge, east of history copy 1
+# Core clock at the west end of the south edge, east of history copy 1
 # where that stands in the corner, and the rest of the south group beyond it.
-if {$history_shift == 0} {
-    lassign [box_um [lindex $histories 1]] - - clock_x -
-    set clock_x [expr {$clock_x + $macro_halo + 1.0}]
+if {$history_x == 0} {
+    set clock_x [die_um [expr {[right_of $history_1] + $macro_halo + 1.0}]]
 } else {
-    set clock_x [expr {$core_margin + 1.0}]
+    set clock_x [die_um 1.0]
 }
 place_pin -pin_name clk_core -layer $pin_ver_layer -location [list $clock_x 0] -force_to_die_boundary
-set south_low [expr {$clock_x + 2.0}]
-set_io_pin_constraint -region bottom:${south_low}-[expr {$die_width - $core_margin}] \
+set_io_pin_constraint -region bottom:[expr {$clock_x + 2.0}]-[die_um $core_width] \
     -pin_names [port_names {clk_reg rst_core_n rst_reg_n timebase_hop reg_*}]
 
-place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer -corner_avoidance $core_margin
+place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer -corner_avoidance $core_margin \
+    {*}$exclusions
 
 write_db $layout_dir/1_floorplan.odb

@@ -37,6 +37,7 @@ set macro_masters {fakeram7_256x32 fakeram7_128x64 fakeregfile_32x46}
 set macro_lefs [lmap master $macro_masters { string cat $lef_dir/$master.lef }]
 
 set slow_libs {}
+set fast_libs {}
 foreach vt {LVT RVT SLVT} {
     lappend slow_libs \
         $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib \
@@ -44,6 +45,12 @@ foreach vt {LVT RVT SLVT} {
         $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz \
         $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz \
         $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
+    lappend fast_libs \
+        $lib_dir/asap7sc7p5t_SEQ_${vt}_FF_nldm_220123.lib \
+        $lib_dir/asap7sc7p5t_INVBUF_${vt}_FF_nldm_220122.lib.gz \
+        $lib_dir/asap7sc7p5t_SIMPLE_${vt}_FF_nldm_211120.lib.gz \
+        $lib_dir/asap7sc7p5t_AO_${vt}_FF_nldm_211120.lib.gz \
+        $lib_dir/asap7sc7p5t_OA_${vt}_FF_nldm_211120.lib.gz
 }
 set macro_libs [lmap master $macro_masters { string cat $lib_dir/$master.lib }]
 
@@ -66,13 +73,22 @@ set start_utilization 0.52
 set aspect_ratio      1.5
 set core_margin       2.16
 
-# Macros that do not abut keep 14 um apart. The channel in front of a pin
-# edge is wider, since it also holds about five hold buffers for each pin.
+# Macros abut or keep 14 um from each other and from the core edges. The
+# channel in front of a pin edge is wider, since it also holds about five
+# hold buffers for each pin.
+set macro_gap         14.0
 set macro_channel     15.6
 set macro_halo        1.0
-set history_pattern   *u_history*
-set schedule_pattern  *u_hop_sequencer*
 set path_table_share  0.49
+
+# Macros by role: master, instance pattern, count and orientation. The kit
+# puts every macro pin on the west edge, so MY turns the pins east.
+set macro_roles {
+    history   fakeram7_256x32   *u_history*       2  MY
+    schedule  fakeram7_256x32   *u_hop_sequencer* 1  R0
+    table     fakeram7_128x64   *u_path_table*    1  R0
+    store     fakeregfile_32x46 *u_lane*          4  MY
+}
 
 set pin_hor_layer     M4
 set pin_ver_layer     M5
@@ -84,6 +100,11 @@ set clock_layers      M4-M7
 # ----------------------------------------------------------------------------
 
 set rail_width        0.018
+set mesh_width        1.600
+set mesh_pitch_m8     10.800
+set mesh_pitch_m9     21.600
+set mesh_offset_m8    2.000
+set mesh_offset_m9    4.000
 set grid_pin_layer    M9
 
 # ----------------------------------------------------------------------------
@@ -103,6 +124,34 @@ set place_density     0.60
 set port_buffer       BUFx3_ASAP7_75t_L
 
 # ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# Clock wires are estimated on M5, whose resistance is far below the
+# platform's default clock wire. The tree is built of strong LVT buffers.
+set clock_wire_layer  M5
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_buffers     {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_skew_bound  40.0
+set insertion_limit   350.0
+set skew_limit        80.0
+set macro_clock_pins  {clk rclk wclk}
+
+# Hold is repaired at SS and FF with a margin, and setup with a small
+# reserve for the routed wires.
+set hold_margin       10.0
+set setup_margin      5.0
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+set route_threads     8
+set filler_masters    {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L
+                       DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L
+                       DECAPx10_ASAP7_75t_L}
+
+# ----------------------------------------------------------------------------
 # Common steps
 # ----------------------------------------------------------------------------
 
@@ -112,11 +161,38 @@ proc read_kit {} {
     }
 }
 
-proc load_stage {name} {
-    read_kit
+# Both corners, for the stages behind the clock tree that repair hold.
+proc read_kit_corners {} {
+    define_corners ss ff
+    foreach lib [concat $::slow_libs $::macro_libs] {
+        read_liberty -corner ss $lib
+    }
+    foreach lib [concat $::fast_libs $::macro_libs] {
+        read_liberty -corner ff $lib
+    }
+}
+
+proc load_stage {name {corners slow}} {
+    if {$corners eq "both"} { read_kit_corners } else { read_kit }
     read_db $::layout_dir/$name.odb
     read_sdc $::func_sdc
     source $::platform_dir/setRC.tcl
     set_routing_layers -signal $::signal_layers -clock $::clock_layers
     set_dont_use $::layout_dont_use
+}
+
+# Instances of one macro role in the order of their names, so that copy 0
+# and lane 0 come first.
+proc macros_of {role} {
+    foreach {name master pattern count orientation} $::macro_roles {
+        if {$name ne $role} continue
+        set found [dict create]
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {[[$inst getMaster] getName] eq $master && [string match $pattern [$inst getName]]} {
+                dict set found [$inst getName] $inst
+            }
+        }
+        return [lmap key [lsort -dictionary [dict keys $found]] { dict get $found $key }]
+    }
+    error "no macro role $role"
 }

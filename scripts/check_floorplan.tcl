@@ -41,25 +41,24 @@ if {abs(double([$core dx]) / [$core dy] - $aspect_ratio) > 0.02} {
 # Macros
 # ----------------------------------------------------------------------------
 
-set expected_orientation [dict create \
-    fakeram7_128x64   R0 \
-    fakeregfile_32x46 MY]
+# Every role has its count of macros, each in its orientation, so that the
+# pins face the logic.
 set macros {}
+foreach {role master pattern count orientation} $macro_roles {
+    set found [macros_of $role]
+    if {[llength $found] != $count} {
+        fault "[llength $found] $role macros ($master $pattern), expected $count"
+    }
+    foreach inst $found {
+        lappend macros $inst
+        if {[$inst getOrient] ne $orientation} {
+            fault "[$inst getName] is [$inst getOrient], its pins should face the logic ($orientation)"
+        }
+    }
+}
 foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {![[$inst getMaster] isBlock]} continue
-    lappend macros $inst
-    set orientation [$inst getOrient]
-    if {$orientation ni {R0 MY}} {
-        fault "[$inst getName] is oriented $orientation"
-    }
-    if {$master eq "fakeram7_256x32"} {
-        set wanted [expr {[string match $history_pattern [$inst getName]] ? "MY" : "R0"}]
-    } else {
-        set wanted [dict get $expected_orientation $master]
-    }
-    if {$orientation ne $wanted} {
-        fault "[$inst getName] is $orientation, its pins should face the logic ($wanted)"
+    if {[[$inst getMaster] isBlock] && $inst ni $macros} {
+        fault "[$inst getName] ([[$inst getMaster] getName]) has no role in the floorplan"
     }
 }
 
@@ -67,8 +66,8 @@ foreach inst [$block getInsts] {
 # macros stand on their pins' tracks, so abutting allows under one M4 pitch.
 proc gap {low high} { expr {$high - $low} }
 proc check_clearance {name gap_um} {
-    if {$gap_um > 0.05 && $gap_um < 14.0} {
-        fault [format "%s: %.2f um, neither abutting nor 14 um" $name $gap_um]
+    if {$gap_um > 0.05 && $gap_um < $::macro_gap} {
+        fault [format "%s: %.2f um, neither abutting nor %.0f um" $name $gap_um $::macro_gap]
     }
 }
 foreach inst $macros {
@@ -78,6 +77,7 @@ foreach inst $macros {
         east  [um [gap [$box xMax] [$core xMax]]] \
         south [um [gap [$core yMin] [$box yMin]]] \
         north [um [gap [$box yMax] [$core yMax]]]] {
+        if {$distance < -0.001} { fault "[$inst getName] leaves the core on the $side" }
         check_clearance "[$inst getName] to the $side core edge" [expr {abs($distance)}]
     }
 }
@@ -96,6 +96,26 @@ for {set i 0} {$i < [llength $macros]} {incr i} {
             continue
         }
         check_clearance "[[lindex $macros $i] getName] to [[lindex $macros $j] getName]" [expr {max($dx, $dy)}]
+    }
+}
+
+# The channel in front of a pin edge holds no other macro, so that its hold
+# buffers have room.
+foreach inst $macros {
+    set box [$inst getBBox]
+    set channel [expr {round(($macro_channel - 0.05) * $dbu)}]
+    if {[$inst getOrient] eq "MY"} {
+        set front [list [$box xMax] [expr {[$box xMax] + $channel}]]
+    } else {
+        set front [list [expr {[$box xMin] - $channel}] [$box xMin]]
+    }
+    foreach other $macros {
+        if {$other eq $inst} continue
+        set other_box [$other getBBox]
+        if {[$other_box xMax] > [lindex $front 0] && [$other_box xMin] < [lindex $front 1] &&
+            [$other_box yMax] > [$box yMin] && [$other_box yMin] < [$box yMax]} {
+            fault "[$other getName] stands in the pin channel of [$inst getName]"
+        }
     }
 }
 
@@ -143,18 +163,30 @@ set side_of_group {
     clk_*        south
     scan_*       north
 }
-set histories [lsort [lmap inst $macros {
-    expr {[string match $history_pattern [$inst getName]] ? $inst : [continue]}
-}]]
-# The input window on the west edge runs from the south edge, or from a
-# history copy there, up to the copy in the northwest corner.
-set adc_low  [$core yMin]
-set adc_high [$core yMax]
-foreach inst $histories {
-    set box [$inst getBBox]
-    if {[$box xMin] > [$core xMin]} continue
-    if {[$box yMin] > [$core yMin]} { set adc_high [$box yMin] } else { set adc_low [$box yMax] }
+
+# A pin may not stand in front of a macro that abuts its edge, where its
+# wire would have to cross the macro.
+proc blocked_by_macro {bterm side} {
+    set core [$::block getCoreArea]
+    set box  [$bterm getBBox]
+    set near [expr {round(0.05 * $::dbu)}]
+    foreach inst $::macros {
+        set keep [$inst getBBox]
+        switch $side {
+            west  { set edge [expr {[$keep xMin] - [$core xMin]}]; set along {yMin yMax} }
+            east  { set edge [expr {[$core xMax] - [$keep xMax]}]; set along {yMin yMax} }
+            south { set edge [expr {[$keep yMin] - [$core yMin]}]; set along {xMin xMax} }
+            north { set edge [expr {[$core yMax] - [$keep yMax]}]; set along {xMin xMax} }
+            default { return "" }
+        }
+        lassign $along low high
+        if {$edge <= $near && [$box $high] > [$keep $low] && [$box $low] < [$keep $high]} {
+            return [$inst getName]
+        }
+    }
+    return ""
 }
+
 set south_west 1e12
 foreach bterm [$block getBTerms] {
     set name [$bterm getName]
@@ -167,8 +199,9 @@ foreach bterm [$block getBTerms] {
         fault "$name is on the $side edge, not $wanted"
     }
     set box [$bterm getBBox]
-    if {[string match adc_* $name] && ([$box yMin] < $adc_low || [$box yMax] > $adc_high)} {
-        fault "$name is not between the history copies"
+    set blocker [blocked_by_macro $bterm $side]
+    if {$blocker ne ""} {
+        fault "$name stands in front of $blocker"
     }
     if {$side eq "south" && $name ne "clk_core"} {
         set south_west [expr {min($south_west, [$box xMin])}]
@@ -189,6 +222,18 @@ if {[$clock_box xMin] > $south_west} {
 # Layers
 # ----------------------------------------------------------------------------
 
+proc over_macro {shape} {
+    set halo [expr {round($::macro_halo * $::dbu)}]
+    foreach inst $::macros {
+        set keep [$inst getBBox]
+        if {[$shape xMin] >= [$keep xMin] - $halo && [$shape xMax] <= [$keep xMax] + $halo &&
+            [$shape yMin] >= [$keep yMin] - $halo && [$shape yMax] <= [$keep yMax] + $halo} {
+            return 1
+        }
+    }
+    return 0
+}
+
 regexp {^M([0-9]+)-M([0-9]+)$} $signal_layers -> low high
 if {$low < 1 || $high > 7} {
     fault "signal routing layers $signal_layers reach beyond M1-M7"
@@ -204,6 +249,35 @@ foreach net {VDD VSS} {
     set levels [lsort -integer -unique $levels]
     if {8 ni $levels || 9 ni $levels} {
         fault "$net has no mesh on M8 and M9 (layers $levels)"
+    }
+
+    # Outside the macros, M3 to M7 carry via pads and the short straps with
+    # which the grid joins rails between macros. A stripe longer than half
+    # the core is allowed only on M7 under an M9 strap of its net.
+    set m9_spans {}
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach shape [$swire getWires] {
+            if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] == 9} {
+                lappend m9_spans [list [$shape xMin] [$shape xMax]]
+            }
+        }
+    }
+    set stripes 0
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach shape [$swire getWires] {
+            if {[$shape isVia]} continue
+            set level [[$shape getTechLayer] getRoutingLevel]
+            if {$level < 3 || $level > 7 || [over_macro $shape]} continue
+            if {max([$shape getDX], [$shape getDY]) <= min([$core dx], [$core dy]) / 2} continue
+            set covered 0
+            foreach span $m9_spans {
+                if {[$shape xMin] >= [lindex $span 0] && [$shape xMax] <= [lindex $span 1]} { set covered 1 }
+            }
+            if {$level < 7 || !$covered} { incr stripes }
+        }
+    }
+    if {$stripes} {
+        fault "$net has $stripes supply stripes on M3 to M7 outside the macros and the via stacks"
     }
     set pin_levels {}
     foreach bterm [[$block findNet $net] getBTerms] {

@@ -8,32 +8,54 @@ source [file join [file dirname [info script]] .. .. flow settings.tcl]
 read_db $layout_dir/6_place.odb
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
+set core  [$block getCoreArea]
+set die   [$block getDieArea]
 
 proc first_inst {test} {
     foreach inst [$::block getInsts] {
         if {[apply [list inst $test] $inst]} { return $inst }
     }
 }
+proc move_macro {inst x y orientation} {
+    $inst setPlacementStatus PLACED
+    $inst setOrient $orientation
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+}
 
 # Path table turned over, so that its pins face away from the engine.
-set table [first_inst {expr {[[$inst getMaster] getName] eq "fakeram7_128x64"}}]
-$table setPlacementStatus PLACED
-$table setOrient R180
-$table setPlacementStatus FIRM
+set table [macros_of table]
+move_macro $table {*}[$table getLocation] R180
 
-# Hop schedule pushed to 5 um from the path table.
-set schedule [first_inst {string match $::schedule_pattern [$inst getName]}]
-$schedule setPlacementStatus PLACED
-$schedule setLocation [expr {[[$table getBBox] xMax] + 5 * $dbu}] [lindex [$schedule getLocation] 1]
-$schedule setPlacementStatus FIRM
+# Hop schedule pushed to 5 um east of the path table.
+set schedule [macros_of schedule]
+move_macro $schedule [expr {[[$table getBBox] xMax] + 5 * $dbu}] [lindex [$schedule getLocation] 1] R0
+
+# History copy 1 in R0, its pins toward the copy west of it.
+set history_1 [lindex [macros_of history] 1]
+move_macro $history_1 {*}[$history_1 getLocation] R0
 
 # An input sample pin on the north edge.
-set die [$block getDieArea]
 place_pin -pin_name adc_valid -layer $pin_ver_layer -force_to_die_boundary \
     -location [list [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}] [expr {double([$die yMax]) / $dbu}]]
+
+# An antenna stream pin on the west edge, in front of history copy 0.
+set history_0 [lindex [macros_of history] 0]
+place_pin -pin_name dac_valid -layer $pin_hor_layer -force_to_die_boundary \
+    -location [list 0 [expr {([[$history_0 getBBox] yMin] + [[$history_0 getBBox] yMax]) / 2.0 / $dbu}]]
 
 # One scan chain cut open.
 set flop [first_inst {expr {[string match SDFH* [[$inst getMaster] getName]] && [[$inst findITerm SI] getNet] ne "NULL"}}]
 [$flop findITerm SI] disconnect
+
+# A supply stripe on M5 over the whole core height.
+set stripe [odb::dbSWire_create [$block findNet VDD] ROUTED]
+set x [expr {([$core xMin] + [$core xMax]) / 2}]
+odb::dbSBox_create $stripe [[[ord::get_db] getTech] findLayer M5] \
+    [expr {$x - 60}] [$core yMin] [expr {$x + 60}] [$core yMax] STRIPE
+
+# Outline sized for more cells than synthesis gave.
+set cell_area [odb::dbDoubleProperty_find $block start_cell_area]
+$cell_area setValue [expr {[$cell_area getValue] * 1.10}]
 
 write_db $layout_dir/floorplan_faults.odb
