@@ -202,8 +202,9 @@ which come later.
    * - DR-19
      - Five lanes, as the sizing rule asks at 26,237 placed cells, need
        eleven macros against the eight of the requirements. The third
-       history copy, the second path-table macro and the fifth store have no
-       legal place in the planned floorplan under the 14 um rule. At five
+       history copy, the second path-table macro and the fifth store do not
+       fit the planned floorplan as drawn; a trial floorplan found another
+       legal place for all eleven, so the macro count decides. At five
        lanes the placed count is still about 16,500 cells short of 48,000,
        so the rule is still not met.
      - high

@@ -7,7 +7,8 @@ design  = "design.json"
 patience = 3
 
 [vars]
-build = "build"
+build    = "build"
+workload = "test=workload"
 
 [files]
 synth = "$build/synth/matelasse.v"
@@ -57,5 +58,5 @@ reason = "scan chains are stitched by location after global placement"
 # ----------------------------------------------------------------------------
 
 [power]
-workload = "test=workload"
+workload = "$workload"
 mode     = "func"
