@@ -18,7 +18,7 @@ records.
 
 | Target | Requirement | Measured | Run | Commit |
 |---|---|---|---|---|
-| Setup at SS, 888.9 ps | slack >= 0 | +1.1 ps placed, ideal clocks | R02 | 6e258b4 |
+| Setup at SS, 888.9 ps | slack >= 0 | WNS +1.1 ps, TNS 0, placed, ideal clocks | R02 | 6e258b4 |
 | Hold at SS / FF | slack >= 0 | +28.2 ps placed at SS, ideal clocks; FF not run | R02 | 6e258b4 |
 | Cycles per sample | <= 8 | 8 | bench, workload | 82182fd |
 | Taps per sample | >= 32 | 32 | bench, workload | 82182fd |
