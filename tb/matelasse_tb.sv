@@ -2334,6 +2334,10 @@ module matelasse_tb;
     real         length_ns;
     int          count;
 
+    // A netlist run starts its memories at random, so the word gets a known
+    // value first.
+    write_path_word(50, 64'h1357_9BDF_2468_ACE0);
+    write_register(ADDR_SCHEDULE | 12'd5, schedule_table[5]);
     entry     = schedule_table[5];
     kept      = path_table[50];
     length_ns = 400.0;
