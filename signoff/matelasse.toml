@@ -60,3 +60,29 @@ reason = "scan chains are stitched by location after global placement"
 [power]
 workload = "$workload"
 mode     = "func"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_reg_n"]
+to     = ["u_core_reset.u_sync.stage_1", "u_register_reset.u_sync.stage_1"]
+modes  = ["func"]
+reason = "both resets are asynchronous at the pins and enter through their own reset synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_register_port.request_level", "u_table_access.done_level", "u_core_reset.reset_register"]
+reason = "request and done levels of the four-phase register handshake, and the core-in-reset level, each through two stages"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_register_port.request_address", "u_register_port.request_write", "u_register_port.request_write_data"]
+reason = "held on clk_reg while the request level is high; the core latches them in its first cycle of synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_table_access.response_read_data", "u_table_access.response_error"]
+reason = "held on clk_core while the done level is high; the register side captures them once it sees done synchronized"
