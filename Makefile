@@ -135,7 +135,36 @@ check-floorplan-faults: $(LAYOUT_DIR)/6_place.odb
 
 $(eval $(call layout_stage,7_cts,cts,$(LAYOUT_DIR)/6_place.odb))
 
-cts: $(LAYOUT_DIR)/7_cts.odb
+$(eval $(call layout_stage,8_route,route,$(LAYOUT_DIR)/7_cts.odb))
+
+$(eval $(call layout_stage,9_finish,finish,$(LAYOUT_DIR)/8_route.odb))
+
+FINAL_DIR := $(BUILD)/final
+$(FINAL_DIR)/$(TOP).def: $(LAYOUT_DIR)/9_finish.odb ;
+
+# The GDS is streamed from the final DEF with the platform's layer map, and
+# takes the cells' layouts from the kit. The kit has no layout for the
+# SRAM macros, which stay empty cells.
+PYTHON_EXE   ?= python3
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+MACROS       := fakeram7_256x32 fakeram7_128x64 fakeregfile_32x46
+STREAM_LEFS  := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+STREAM_GDS   := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+                $(wildcard $(foreach macro,$(MACROS),$(PLATFORM_DIR)/gds/$(macro).gds))
+
+$(eval $(call stamp,gds,flow/merge_gds.py $(FINAL_DIR)/$(TOP).def))
+$(FINAL_DIR)/$(TOP).gds: $(STAMP_DIR)/gds.md5
+	$(PYTHON_EXE) flow/merge_gds.py --technology $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    $(addprefix --lef ,$(STREAM_LEFS)) $(addprefix --gds ,$(STREAM_GDS)) \
+	    --allow-empty 'fakeram7_*' --allow-empty 'fakeregfile_*' --top $(TOP) \
+	    $(FINAL_DIR)/$(TOP).def $@ > $(LOG_DIR)/merge_gds.log 2>&1 || { tail -5 $(LOG_DIR)/merge_gds.log; exit 1; }
+	tail -1 $(LOG_DIR)/merge_gds.log
+
+cts:    $(LAYOUT_DIR)/7_cts.odb
+route:  $(LAYOUT_DIR)/8_route.odb
+finish: $(FINAL_DIR)/$(TOP).gds
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -170,6 +199,6 @@ ci-floorplan-faults: check-floorplan-faults
 .PHONY: ci $(CI_STEPS)
 
 clean:
-	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(LOG_DIR) $(STAMP_DIR) $(BUILD)/equivalence
+	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(LOG_DIR) $(STAMP_DIR) $(BUILD)/equivalence $(BUILD)/final
 
 FORCE:

@@ -99,10 +99,13 @@ set clock_layers      M4-M7
 # Power grid
 # ----------------------------------------------------------------------------
 
+# Each net's M9 straps, and the M7 stacks under them, repeat every 10.8 um.
+# At 21.6 um the rows between history copy 0 and the stores, fed from one
+# side only, dropped 2.07% on VDD.
 set rail_width        0.018
 set mesh_width        1.600
 set mesh_pitch_m8     10.800
-set mesh_pitch_m9     21.600
+set mesh_pitch_m9     10.800
 set mesh_offset_m8    2.000
 set mesh_offset_m9    4.000
 set grid_pin_layer    M9
@@ -135,7 +138,6 @@ set clock_buffers     {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 set clock_skew_bound  40.0
 set insertion_limit   350.0
 set skew_limit        80.0
-set macro_clock_pins  {clk rclk wclk}
 
 # Hold is repaired at SS and FF with a margin, and setup with a small
 # reserve for the routed wires.
@@ -146,10 +148,20 @@ set setup_margin      5.0
 # Routing
 # ----------------------------------------------------------------------------
 
+set route_adjustment  0.25
 set route_threads     8
-set filler_masters    {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L
-                       DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L
-                       DECAPx10_ASAP7_75t_L}
+
+# ----------------------------------------------------------------------------
+# Finishing
+# ----------------------------------------------------------------------------
+
+# Fillers of every Vt, since a gap takes the implant of the cells beside it.
+set filler_masters {}
+foreach vt {L R SL} {
+    foreach filler {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+        lappend filler_masters ${filler}_ASAP7_75t_$vt
+    }
+}
 
 # ----------------------------------------------------------------------------
 # Common steps
