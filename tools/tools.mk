@@ -53,3 +53,6 @@ define EQUIVALENCE
 	cd $(1) && $(EQCHECK) --config job.yaml > run.log 2>&1 || { tail -5 run.log; exit 1; }
 	tail -1 $(1)/run.log
 endef
+
+# gate-level runs of the own checks
+GATE_SIM_FLAGS := --threads 4
