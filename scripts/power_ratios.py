@@ -1,0 +1,93 @@
+#!/usr/bin/env python3
+# ============================================================================
+# power_ratios.py  Standard-cell power of idle and partial runs against full
+# ============================================================================
+
+import argparse
+import json
+import math
+import sys
+from pathlib import Path
+
+LIMITS_PCT = {"idle": 15.0, "partial": 45.0}
+RUN_TESTS = {"full": "test=workload", "partial": "test=partial", "idle": "test=idle"}
+
+
+class ReportError(Exception):
+    pass
+
+
+def figure(figures, name, path):
+    value = figures.get(name)
+    if isinstance(value, dict):
+        value = value.get("value")
+    if isinstance(value, bool) or not isinstance(value, (int, float)) or not math.isfinite(value):
+        raise ReportError(f"{path}: no figure {name}")
+    return float(value)
+
+
+def cell_power(path, test):
+    """Total less macro power of one sign-off report, in mW."""
+    try:
+        report = json.loads(Path(path).read_text())
+    except (OSError, ValueError) as error:
+        raise ReportError(f"{path}: {error}")
+    power = report.get("checks", {}).get("power") if isinstance(report, dict) else None
+    if not isinstance(power, dict):
+        raise ReportError(f"{path}: the report holds no power check")
+    if power.get("status") != "pass":
+        raise ReportError(f"{path}: the power check did not pass ({power.get('status')})")
+    runs = [item.get("text", "") for item in power.get("items", []) if item.get("name") == "total"]
+    if not runs or f"run {test}," not in runs[0]:
+        raise ReportError(f"{path}: the power check did not measure the run {test} ({runs[0] if runs else 'no total'})")
+    figures = power.get("figures") or report.get("figures", {})
+    total = figure(figures, "power_mw", path)
+    macro = figure(figures, "macro_power_mw", path)
+    if total <= 0.0 or macro < 0.0 or macro > total:
+        raise ReportError(f"{path}: power {total} mW and macro power {macro} mW do not fit")
+    return total, macro, total - macro
+
+
+def main():
+    parser = argparse.ArgumentParser(description="power ratios of the idle and partial runs")
+    parser.add_argument("--full", required=True, help="report.json of the full-load run")
+    parser.add_argument("--partial", required=True, help="report.json of the partial-load run")
+    parser.add_argument("--idle", required=True, help="report.json of the idle run")
+    args = parser.parse_args()
+
+    paths = {"full": args.full, "partial": args.partial, "idle": args.idle}
+    if len({Path(path).resolve() for path in paths.values()}) != 3:
+        print("FAIL: the three runs must have reports of their own")
+        return 1
+
+    cells = {}
+    for run, path in paths.items():
+        total, macro, cells[run] = cell_power(path, RUN_TESTS[run])
+        print(f"{run:8s} power {total:9.4f} mW  macro {macro:9.4f} mW  cells {cells[run]:9.4f} mW")
+        print(f"FIGURE power_{run}_cells_mw {cells[run]:.4f}")
+    if cells["full"] <= 0.0:
+        raise ReportError("standard-cell power of the full-load run is not positive")
+
+    faults = 0
+    for run, limit in LIMITS_PCT.items():
+        ratio = 100.0 * cells[run] / cells["full"]
+        print(f"FIGURE power_{run}_to_full_pct {ratio:.2f}")
+        if ratio > limit:
+            print(f"FAULT: {run} standard-cell power is {ratio:.2f} % of full load, over {limit:.0f} %")
+            faults += 1
+    if faults:
+        print("FAIL: power ratios")
+        return 1
+    print("PASS: power ratios")
+    return 0
+
+
+if __name__ == "__main__":
+    try:
+        sys.exit(main())
+    except ReportError as error:
+        print(f"FAIL: {error}")
+        sys.exit(1)
+    except Exception as error:  # a crash is a failure, never a pass
+        print(f"FAIL: {type(error).__name__}: {error}")
+        sys.exit(2)

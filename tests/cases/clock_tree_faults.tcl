@@ -1,0 +1,33 @@
+# ============================================================================
+# clock_tree_faults.tcl  Clock tree with one sink delayed past the limits
+# ============================================================================
+# FAULT_LAYOUT names a layout with its tree built and not yet routed, since
+# the new buffers have no wires, and FAULT_OUTPUT the database to write.
+
+read_db $::env(FAULT_LAYOUT)
+set block [ord::get_db_block]
+set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+
+# Register behind dac_valid, back through the port buffers
+set flop [[[[$block findBTerm dac_valid] getNet] getFirstOutput] getInst]
+while {[$flop findITerm CLK] eq "NULL"} {
+    set flop [[[[$flop findITerm A] getNet] getFirstOutput] getInst]
+}
+
+# Twelve buffers in front of its clock pin
+set clock_pin [$flop findITerm CLK]
+set net [$clock_pin getNet]
+$clock_pin disconnect
+for {set index 0} {$index < 12} {incr index} {
+    set buffer [odb::dbInst_create $block $buffer_master clock_fault_buffer_$index]
+    $buffer setLocation {*}[$flop getLocation]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block clock_fault_net_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+}
+$clock_pin connect $net
+global_connect
+
+write_db $::env(FAULT_OUTPUT)
