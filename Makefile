@@ -29,7 +29,7 @@ LOG_DIR     := $(BUILD)/logs
 STAMP_DIR   := $(BUILD)/stamps
 NETLIST     := $(SYNTH_DIR)/$(TOP).v
 
-.PHONY: all synth floorplan pdn place ci-flow eqcheck check-floorplan check-floorplan-faults cts route finish clean FORCE
+.PHONY: all synth floorplan pdn place ci-flow equivalence check-floorplan check-floorplan-faults cts route finish clean FORCE
 all: place
 
 # ----------------------------------------------------------------------------
@@ -98,7 +98,7 @@ $(STAMP_DIR)/equivalence.pass: $(STAMP_DIR)/equivalence.md5
 	$(call EQUIVALENCE,$(realpath $(BUILD))/equivalence,$(realpath $(LAYOUT_DIR))/5_scan_stitch.v,$(SYNTH_DIR)/hints,$(RTL_FILES))
 	touch $@
 
-eqcheck: $(STAMP_DIR)/equivalence.pass
+equivalence: $(STAMP_DIR)/equivalence.pass
 
 $(eval $(call stamp,check_floorplan,scripts/check_floorplan.tcl $(SETTINGS) $(LAYOUT_DIR)/6_place.odb))
 $(STAMP_DIR)/check_floorplan.pass: $(STAMP_DIR)/check_floorplan.md5
@@ -167,6 +167,101 @@ route:  $(LAYOUT_DIR)/8_route.odb
 finish: $(FINAL_DIR)/$(TOP).gds
 
 # ----------------------------------------------------------------------------
+# Own sign-off scripts
+# ----------------------------------------------------------------------------
+
+FINAL_DEF      ?= $(FINAL_DIR)/$(TOP).def
+FINAL_NETLIST  ?= $(FINAL_DIR)/$(TOP).v
+FINAL_SPEF_DIR ?=
+CHECK_DIR      := $(BUILD)/checks
+FAULT_DIR      := $(CHECK_DIR)/faults
+POWER_RUNS     := workload partial idle
+export SIMULATE GATE_SIM_FLAGS
+
+.PHONY: check-clock-tree check-cell-shares check-scan-shift check-control-x check-power-ratios check-own
+.PHONY: check-own-faults signoff
+
+$(FINAL_NETLIST): $(FINAL_DIR)/$(TOP).def ;
+
+# Insertion delay and skew at SS and FF, in each mode, one corner a run
+check-clock-tree: $(FINAL_DEF)
+	@mkdir -p $(CHECK_DIR)
+	@failed=0; for mode in func shift; do for corner in SS FF; do \
+	    log=$(CHECK_DIR)/clock_tree_$${mode}_$$corner.log; \
+	    CHECK_LAYOUT=$(FINAL_DEF) CHECK_SPEF=$(if $(FINAL_SPEF_DIR),$(FINAL_SPEF_DIR)/$$corner.spef) CHECK_MODE=$$mode CHECK_CORNER=$$corner \
+	        CHECK_REPORT=$(CHECK_DIR)/clock_sinks_$${mode}_$$corner.tsv \
+	        $(LAYOUT) $$log scripts/clock_tree_check.tcl > /dev/null || failed=1; \
+	    grep -E '^(FIGURE|FAULT|FAIL|PASS)|Error' $$log; \
+	done; done; test $$failed -eq 0
+
+check-cell-shares: $(FINAL_DEF)
+	@mkdir -p $(CHECK_DIR)
+	CHECK_LAYOUT=$(FINAL_DEF) $(LAYOUT) $(CHECK_DIR)/cell_shares.log scripts/cell_shares.tcl > /dev/null \
+	    || { grep -E 'FAULT|Error' $(CHECK_DIR)/cell_shares.log; exit 1; }
+	grep FIGURE $(CHECK_DIR)/cell_shares.log
+
+check-scan-shift: $(FINAL_NETLIST)
+	python3 scripts/scan_shift.py $(FINAL_NETLIST) --out $(CHECK_DIR)/scan_shift
+
+check-control-x: $(FINAL_NETLIST)
+	python3 scripts/control_x_check.py $(FINAL_NETLIST) --out $(CHECK_DIR)/control_x
+
+# Power of the full, partial and idle runs, one sign-off power run each
+check-power-ratios: $(FINAL_DEF)
+	for run in $(POWER_RUNS); do \
+	    signoff run $(SIGNOFF_CONFIG) --only power -D build=$(BUILD) -D workload=test=$$run -j 4 \
+	        --out $(BUILD)/signoff/power_$$run || exit 1; \
+	done
+	python3 scripts/power_ratios.py --full $(BUILD)/signoff/power_workload/report.json \
+	    --partial $(BUILD)/signoff/power_partial/report.json --idle $(BUILD)/signoff/power_idle/report.json
+
+# Every own check runs, and the target fails if any of them failed.
+OWN_CHECKS := check-clock-tree check-cell-shares check-scan-shift check-control-x check-power-ratios
+check-own:
+	@failed=0; for check in $(OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check || { failed=1; echo "own check $$check failed"; }; \
+	done; test $$failed -eq 0
+
+# Each script must fail on its own bad input. The layout cases start from
+# the tree before routing, since the edits leave new nets without wires.
+check-own-faults: $(LAYOUT_DIR)/7_cts.odb $(LAYOUT_DIR)/5_scan_stitch.odb
+	@mkdir -p $(FAULT_DIR)
+	FAULT_LAYOUT=$(LAYOUT_DIR)/7_cts.odb FAULT_OUTPUT=$(FAULT_DIR)/clock_tree_faults.odb \
+	    $(LAYOUT) $(FAULT_DIR)/clock_tree_faults.log tests/cases/clock_tree_faults.tcl > /dev/null
+	! CHECK_LAYOUT=$(FAULT_DIR)/clock_tree_faults.odb $(LAYOUT) $(FAULT_DIR)/clock_tree_check.log \
+	    scripts/clock_tree_check.tcl > /dev/null
+	grep FAULT $(FAULT_DIR)/clock_tree_check.log
+	! CHECK_LAYOUT=$(LAYOUT_DIR)/7_cts.odb CHECK_SDC=tests/cases/clock_slew_limit.sdc $(LAYOUT) \
+	    $(FAULT_DIR)/clock_slew_check.log scripts/clock_tree_check.tcl > /dev/null
+	grep -m 3 'FAULT.*slew' $(FAULT_DIR)/clock_slew_check.log
+	FAULT_LAYOUT=$(LAYOUT_DIR)/7_cts.odb FAULT_OUTPUT=$(FAULT_DIR)/cell_share_faults.odb \
+	    $(LAYOUT) $(FAULT_DIR)/cell_share_faults.log tests/cases/cell_share_faults.tcl > /dev/null
+	! CHECK_LAYOUT=$(FAULT_DIR)/cell_share_faults.odb $(LAYOUT) $(FAULT_DIR)/cell_shares.log \
+	    scripts/cell_shares.tcl > /dev/null
+	grep FAULT $(FAULT_DIR)/cell_shares.log
+	python3 tests/cases/scan_chain_faults.py $(LAYOUT_DIR)/5_scan_stitch.v $(FAULT_DIR)/scan_chain_faults.v
+	! python3 scripts/scan_shift.py $(FAULT_DIR)/scan_chain_faults.v --out $(FAULT_DIR)/scan_shift
+	python3 tests/cases/control_x_faults.py $(LAYOUT_DIR)/5_scan_stitch.v $(FAULT_DIR)/control_x_faults.v
+	! python3 scripts/control_x_check.py $(FAULT_DIR)/control_x_faults.v --out $(FAULT_DIR)/control_x
+	! python3 scripts/power_ratios.py --full tests/cases/power_full.json \
+	    --partial tests/cases/power_partial.json --idle tests/cases/power_idle_over.json
+	! python3 scripts/power_ratios.py --full tests/cases/power_full.json \
+	    --partial tests/cases/power_partial.json --idle tests/cases/power_idle_no_macro.json
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# From a clean build to GDS, then the sign-off command and the own scripts.
+# Both always run; the target fails if either failed.
+signoff: finish
+	@failed=0; \
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j 8 --out $(BUILD)/signoff/matelasse || failed=1; \
+	$(MAKE) --no-print-directory check-own || failed=1; \
+	$(MAKE) --no-print-directory check-own-faults || failed=1; \
+	test $$failed -eq 0
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
@@ -189,7 +284,7 @@ ci-function:
 
 ci-layout: place ci-flow
 
-ci-equivalence: eqcheck
+ci-equivalence: equivalence
 
 ci-early: ci-flow
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/5_scan_stitch.def -j 4 --out $(BUILD)/signoff/early

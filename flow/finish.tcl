@@ -66,3 +66,13 @@ set final_dir $build_dir/final
 file mkdir $final_dir
 write_db  $layout_dir/9_finish.odb
 write_def $final_dir/matelasse.def
+
+# The netlist of the own checks (scan shift, four-state reset run) leaves
+# out the cells that carry no logic.
+set no_logic [list {*}$filler_masters $tap_master]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "ENDCAP"} {
+        lappend no_logic [[$inst getMaster] getName]
+    }
+}
+write_verilog -remove_cells [lsort -unique $no_logic] $final_dir/matelasse.v
