@@ -21,8 +21,7 @@ set_wire_rc -clock -layer $clock_wire_layer
 clock_tree_synthesis \
     -root_buf $clock_root_buffer \
     -buf_list $clock_buffers \
-    -no_inverters \
-    -max_skew $clock_skew_bound
+    {*}$cts_tool_options
 
 estimate_parasitics -placement
 

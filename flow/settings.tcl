@@ -138,6 +138,7 @@ set clock_buffers     {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 set clock_skew_bound  40.0
 set insertion_limit   350.0
 set skew_limit        80.0
+source $project_dir/tools/layout_options.tcl
 
 # Hold is repaired at SS and FF with a margin, and setup with a small
 # reserve for the routed wires.
