@@ -42,8 +42,9 @@ which come later.
        is asserted, and the minimum reset length covers that edge.
      - four-state simulation, ``reset_core``, ``reset_reg`` and
        ``reset_both`` from a random start state
-     - reset runs now; random start state and four-state simulation
-       later
+     - reset runs now, from random starts at gate level (sign-off
+       gatesim, run R03); four-state run of the final netlist (own check,
+       run R03)
    * - DR-03
      - The last samples of a step stay in the lanes and the combiner and
        leave at the next strobe as extra ``dac_valid`` pulses, with taps
@@ -120,7 +121,7 @@ which come later.
        16), and the RTL is pipelined to them.
      - placed timing of the trial netlist at SS within 5% of the period,
        sign-off slack after routing
-     - with the layout
+     - placement run R02 (+1.1 ps); sign-off slack of run R03 (+27.6 ps)
    * - DR-11
      - Counted to the last tap's coefficient read, the swap takes 20 to 22
        cycles, and the plan did not say where it is measured. The engine
@@ -152,8 +153,8 @@ which come later.
        the path table and the hop schedule 15 um apart in the middle band,
        and a drawing that matches.
      - floorplan check in CI, sign-off placement and macro checks
-     - floorplan check passed on run R01, not yet in the CI run; sign-off
-       later
+     - floorplan check in the CI run; sign-off placement and macro checks
+       passed in run R03
    * - DR-14
      - A macro clock-to-output of 240 ps used for hold is 54 ps optimistic
        against 218 x 0.90 x 0.95 = 186 ps.
@@ -161,7 +162,7 @@ which come later.
      - 252 ps for setup and 186 ps for hold, with figures on macro paths
        marked as estimates.
      - sign-off hold at SS and FF on the macro paths
-     - with the layout
+     - sign-off slack of run R03 (hold +8.3 ps at FF)
    * - DR-15
      - With a fixed converter LO the tone sits at a baseband offset, so the
        history delay rotates it as well and the carrier phase is applied
@@ -188,8 +189,8 @@ which come later.
      - START aborts the running fill. ``bank_ready`` is cleared by reset,
        START and swap and is set only by the last write of the current fill.
      - ``swaps`` (START during a fill)
-     - now, except a START between the last write of a fill and the next
-       strobe
+     - now, with START swept from 0 to 168 cycles after a swap, across
+       the fill's last write
    * - DR-18
      - A write ended by a core reset was promised no effect, although the
        table may already hold the new word.
@@ -221,4 +222,4 @@ which come later.
        flush south and east of the column of copy A (specification, section
        13.2).
      - floorplan check in CI
-     - floorplan check passed on run R01, not yet in the CI run
+     - floorplan check in the CI run, passed on runs R02 and R03

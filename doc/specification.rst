@@ -788,13 +788,15 @@ Core outline W x H (um)                    129.22 x 86.13                       
 Placed cells                               26,237, and 2,290 tap and end cells             run R01, placement
 Utilization after placement                57.4%                                           run R01, placement
 Cells of one tap lane                      about 3,550                                     run R01, synthesis
-Share of flip-flops behind gates           to be measured                                  final layout
-SLVT share of cells                        to be measured                                  final layout
-Scan chain lengths                         to be measured                                  final layout
+Share of flip-flops behind gates           98.97% (5,564 of 5,622)                         run R03, own check
+SLVT share of cells                        7.47%                                           run R03, own check
+Scan chain lengths                         6 x 790 and 791 on clk_core, 91 on clk_reg      run R03, own check
 Last write of a fill after its start       56 cycles                                       RTL (section 7.2)
 Last write of a fill after the swap edge   67 cycles                                       RTL (section 7.2)
 Wait of a path-table register access       at most 35 cycles                               RTL (section 7.2)
 Swap edge E after the strobe edge s        s+2                                             every testbench run
+Placed cells after the tree and repair     28,090                                          run R03, sign-off
+Utilization of the routed layout           59.2%                                           run R03, sign-off
 =========================================  ==============================================  ==============================
 
 The sizing rule of the plan moves ``NUM_LANES`` one step when the placed count
@@ -808,3 +810,7 @@ Five lanes would also leave the placed count about 16,500 cells short of
 and the planned size is corrected to the measured count. The 48,000 cells
 remain the figure of the requirements, and the README reports the placed
 count against it.
+
+The RTL is frozen at the commit that gave run R03 its netlist. A later change
+of the RTL needs a reason from a report, a review or a failing test, which its
+commit gives.
