@@ -7,33 +7,47 @@ baseband at 140.625 MS/s and returns four antenna streams, each the sum of
 eight delayed, rotated and scaled paths. The block is one flat level,
 `matelasse`, on ASAP7 at 1.125 GHz, with eight SRAM macros.
 
-![Placed layout](doc/images/placed.png)
+![Routed layout](doc/images/routed.png)
 
-**Status: not signed off.** The design is placed (run R02), with the clock tree, routing, GDS and the full sign-off run still to come; signoff/pending lists what is open. The placed count is about 26,000 cells against the requirements' 48,000, and the design keeps four lanes and eight macros (specification, section 19).
+**Status: not signed off as a hand-off.** The routed layout of run R03 gives
+SIGNOFF PASS from the sign-off command in both modes at SS, TT and FF, and
+every own check passes except one: standard-cell power at partial load is
+59.5% of full load, against at most 45%. signoff/pending lists it with the
+placed count, which stays far below the requirements' 48,000 cells (four
+lanes and eight macros are kept, specification section 19). The RTL is
+frozen at commit 59189d6; a later RTL change needs a reason from a report,
+a review or a failing test. The hand-off views beyond the GDS, final DEF
+and netlist (LEF, Liberty for each corner, SPEF, SDC as a view) are not built
+yet.
 
 ## Targets and results
 
-The figures below come from the runs named in the table; runs/ holds their
-records.
+The figures come from run R03 (flow of commit b457bd6 on the RTL of commit
+59189d6) unless the row says otherwise; runs/ holds the run records and
+runs/signoff.csv the recorded sign-off figures.
 
-| Target | Requirement | Measured | Run | Commit |
-|---|---|---|---|---|
-| Setup at SS, 888.9 ps | slack >= 0 | WNS +1.1 ps, TNS 0, placed, ideal clocks | R02 | 6e258b4 |
-| Hold at SS / FF | slack >= 0 | +28.2 ps placed at SS, ideal clocks; FF not run | R02 | 6e258b4 |
-| Cycles per sample | <= 8 | 8 | bench, workload | 82182fd |
-| Taps per sample | >= 32 | 32 | bench, workload | 82182fd |
-| Latency at zero delay | <= 24 cycles, one figure | 20 on every output | bench, all runs | 82182fd |
-| Bank swap | <= 16 cycles | 10 | bench, workload | 82182fd |
-| Port budgets (311, 356, 489 ps, 5 ns) | as written | constrained; early sign-off sdc passes; slack not yet routed | R02 | 6e258b4 |
-| Insertion delay / skew | <= 350 / 80 ps | not yet built | | |
-| SLVT cells | <= 25% | 11.2% placed | R02 | 6e258b4 |
-| Flip-flops behind clock gates | >= 85% | 95.7% behind inferred gates alone (5,378 of 5,622) | R02 synthesis | 6e258b4 |
-| Static IR drop | <= 2% per rail | not yet analysed | | |
-| Idle / partial power | <= 15% / <= 45% of full | not yet measured | | |
-| Synthesized cells | <= 96,000 (ceiling) | 24,989 | R02 | 6e258b4 |
-| Placed cells | about 48,000 | 26,236 (plus 2,290 taps), not met | R02 | 6e258b4 |
-| Tap lanes | 3 to 5, 4 planned | 4 | | 59189d6 |
-| Die and utilization | 3:2 core at 52% start | core 129.3 x 86.1 um, die 133.6 x 90.5 um; 57.4% placed | R02 | 6e258b4 |
+| Target | Requirement | Measured | Run |
+|---|---|---|---|
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | R03 |
+| Setup, func, SS / TT / FF | slack >= 0 | +27.6 / +235.0 / +270.2 ps | R03 |
+| Hold, func, SS / TT / FF | slack >= 0 | +23.6 / +15.0 / +8.3 ps | R03 |
+| Setup and hold, shift, SS / FF | slack >= 0 | setup +4,485 ps, hold +8.3 ps at FF | R03 |
+| Port budgets (311, 356, 489 ps, 5 ns) | as written | met (sign-off sdc and slack) | R03 |
+| Insertion delay, clk_core, SS | <= 350 ps | 249.1 to 281.8 ps | R03, own check |
+| Skew, clk_core, SS / FF | <= 80 ps | 32.6 / 19.4 ps (69.1 ps early against late at SS) | R03, own check |
+| SLVT cells | <= 25% | 7.47% | R03, own check |
+| Flip-flops behind clock gates | >= 85% | 98.97% | R03, own check |
+| Static IR drop | <= 2% per rail | 0.91% VDD, 1.06% VSS | R03 |
+| Idle power | <= 15% of full | 13.4% (0.79 of 5.89 mW) | R03, own check |
+| Partial-load power | <= 45% of full | 59.5% (3.50 of 5.89 mW), not met | R03, own check |
+| Cycles per sample / taps per sample | <= 8 / >= 32 | 8 / 32 | bench, workload |
+| Latency at zero delay | <= 24 cycles, one figure | 20 on every output | bench |
+| Bank swap | <= 16 cycles | 10 | bench, workload |
+| Coverage, lines / branches | >= 90% | 99.8% / 99.2% | R03 |
+| Synthesized cells | <= 96,000 (ceiling) | 24,981 | R03 |
+| Placed cells | about 48,000 | 28,090 with the tree and repair (26,236 at placement, R02), not met | R03 |
+| Tap lanes | 3 to 5, 4 planned | 4 | |
+| Die, core, utilization | 3:2 core at 52% start | die 133.6 x 90.5 um, core 129.3 x 86.1 um, 59.2% routed | R03 |
 
 ## Use
 
@@ -45,9 +59,10 @@ It runs the sign-off command's function checks (lock, design, bench,
 coverage, mutants), the flow through placement with its checks, the
 equivalence of the stitched netlist with the RTL, the early sign-off on the
 placed DEF and the floorplan check on a database with planted faults, and
-ends with a count of passed and failed steps. `make place` builds through
-detailed placement; `make signoff` is the full sign-off run (see
-doc/specification.rst, section 19, for what is still open).
+ends with a count of passed and failed steps; it takes about 15 minutes.
+`make finish` builds from RTL to GDS (about 80 s on four threads), and
+`make signoff` rebuilds to GDS, runs the sign-off command and every own
+check with its bad-input cases (about 35 minutes).
 
 ## Tools
 
