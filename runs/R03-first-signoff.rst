@@ -93,11 +93,14 @@ Standard-cell power at partial load (antennas 0 and 1, paths 0 to 3) is
 59.5% of full load (3.50 of 5.89 mW, from three sign-off power runs at TT
 on the bench's workload, partial and idle runs), against at most 45%. Idle
 is 13.4% and passes. An earlier look at the instance power of the first
-layout put each active lane's flip-flops at 0.39 mW in the partial run
-against 0.46 mW at full load, though half of their taps are disabled, and
-the clock network at 1.28 of 1.64 mW. This points at the active lanes'
-register clocks running in every cycle whatever the tap enables; it has
-not been traced further. The miss stands in signoff/pending.
+layout (run R03a) put each active lane's flip-flops at 0.39 mW in the
+partial run against 0.46 mW at full load, though half of their taps are
+disabled, the clock network at 1.28 of 1.64 mW, and the combiner and
+engine no lower than at full load. The lanes' datapath registers load only
+on enabled taps, so the cost more likely lies in the clock pins of the
+fine gates and flip-flops of the two active lanes, which their coarse gates
+keep clocked in every cycle of a sample. This has not been traced to the
+instance level. The miss stands in signoff/pending.
 
 The placed count of 28,090 cells lies far below the requirements' 48,000
 (specification, section 19). Macro power and every figure on a macro path
