@@ -762,12 +762,21 @@ measured by sign-off or by project scripts.
    * - Outline, keep-outs, pin sides, macro orientation, chains, layers
      - floorplan check in CI
 
-The runs do not yet aim at a START between the last write of a fill and the
-next strobe, two strobes closer together than a swap takes, the meetings whose
-order the Matelasse-CE interface, section 8, leaves free, the wait of a
-register access behind a fill, or scan mode. The four-state simulation, the
-scan shift simulation and the project scripts on the routed design are not
-yet written.
+The runs do not aim at the wait of a register access behind a fill, which one
+host cannot make long, nor at scan mode, which the scan shift simulation
+covers. From the ports, clearing an ERRORS bit in the cycle in which the
+error recurs cannot be told from clearing it one cycle later, so that
+priority is not shown by the bench.
+
+Six mutants of the sign-off command's draw survive every run (run R03). Each
+was tried in a copy of the RTL and changes no port in any run, so no test
+from the ports can catch it: a lost reset of the step's sample depth and of
+the table-access decode flag, which the next swap or the control registers'
+own reset cover; two lane slot flags stuck at 1, which only reload the lane
+sum in cycles that the combiner never reads; the sequencer's fill-expected
+flag stuck at 1, whose extra fill-done pulses other conditions already
+block; and the history read enable stuck at 1, which costs power only (the
+history memory then reads in every cycle).
 
 19 Implementation figures
 =========================
