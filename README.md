@@ -22,32 +22,36 @@ yet.
 
 ## Targets and results
 
-The figures come from run R03 (flow of commit b457bd6 on the RTL of commit
-59189d6) unless the row says otherwise; runs/ holds the run records and
-runs/signoff.csv the recorded sign-off figures.
+The figures come from run R03 (the flow of commit b457bd6 on the RTL of
+commit 59189d6) or from the bench runs of the sign-off command; runs/ holds
+the run records and runs/signoff.csv the recorded sign-off figures. Power is
+at TT on the bench's workload, partial and idle runs, with the macros'
+power an estimate.
 
-| Target | Requirement | Measured | Run |
-|---|---|---|---|
-| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | R03 |
-| Setup, func, SS / TT / FF | slack >= 0 | +27.6 / +235.0 / +270.2 ps | R03 |
-| Hold, func, SS / TT / FF | slack >= 0 | +23.6 / +15.0 / +8.3 ps | R03 |
-| Setup and hold, shift, SS / FF | slack >= 0 | setup +4,485 ps, hold +8.3 ps at FF | R03 |
-| Port budgets (311, 356, 489 ps, 5 ns) | as written | met (sign-off sdc and slack) | R03 |
-| Insertion delay, clk_core, SS | <= 350 ps | 249.1 to 281.8 ps | R03, own check |
-| Skew, clk_core, SS / FF | <= 80 ps | 32.6 / 19.4 ps (69.1 ps early against late at SS) | R03, own check |
-| SLVT cells | <= 25% | 7.47% | R03, own check |
-| Flip-flops behind clock gates | >= 85% | 98.97% | R03, own check |
-| Static IR drop | <= 2% per rail | 0.91% VDD, 1.06% VSS | R03 |
-| Idle power | <= 15% of full | 13.4% (0.79 of 5.89 mW) | R03, own check |
-| Partial-load power | <= 45% of full | 59.5% (3.50 of 5.89 mW), not met | R03, own check |
-| Cycles per sample / taps per sample | <= 8 / >= 32 | 8 / 32 | bench, workload |
-| Latency at zero delay | <= 24 cycles, one figure | 20 on every output | bench |
-| Bank swap | <= 16 cycles | 10 | bench, workload |
-| Coverage, lines / branches | >= 90% | 99.8% / 99.2% | R03 |
-| Synthesized cells | <= 96,000 (ceiling) | 24,981 | R03 |
-| Placed cells | about 48,000 | 28,090 with the tree and repair (26,236 at placement, R02), not met | R03 |
-| Tap lanes | 3 to 5, 4 planned | 4 | |
-| Die, core, utilization | 3:2 core at 52% start | die 133.6 x 90.5 um, core 129.3 x 86.1 um, 59.2% routed | R03 |
+| Target | Requirement | Measured | Run | Commit |
+| --- | --- | --- | --- | --- |
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | R03 | b457bd6 |
+| Setup, func, SS / TT / FF | slack >= 0 | +27.6 / +235.0 / +270.2 ps | R03 | b457bd6 |
+| Hold, func, SS / TT / FF | slack >= 0 | +23.6 / +15.0 / +8.3 ps | R03 | b457bd6 |
+| Setup, shift, SS / TT / FF | slack >= 0 | +4,485 / +4,653 / +4,742 ps | R03 | b457bd6 |
+| Hold, shift, SS / TT / FF | slack >= 0 | +23.6 / +15.0 / +8.3 ps | R03 | b457bd6 |
+| Port budgets (311, 356, 489 ps, 5 ns) | as written | met (sign-off sdc and slack) | R03 | b457bd6 |
+| Insertion delay, clk_core, SS | <= 350 ps | 249.1 to 281.8 ps | R03, own check | b457bd6 |
+| Skew, clk_core, SS / FF | <= 80 ps | 32.6 / 19.4 ps (69.1 ps early against late at SS) | R03, own check | b457bd6 |
+| SLVT cells | <= 25% | 7.47% | R03, own check | b457bd6 |
+| Flip-flops behind clock gates | >= 85% | 98.97% | R03, own check | b457bd6 |
+| Static IR drop | <= 2% per rail | 0.91% VDD, 1.06% VSS | R03 | b457bd6 |
+| Standard-cell power, full load | | 5.89 mW (total 44.37 mW with macros, at TT) | R03 | b457bd6 |
+| Idle power | <= 15% of full | 13.4% (0.79 of 5.89 mW) | R03, own check | b457bd6 |
+| Partial-load power | <= 45% of full | 59.5% (3.50 of 5.89 mW), not met | R03, own check | b457bd6 |
+| Cycles per sample / taps per sample | <= 8 / >= 32 | 8 / 32 | R03, bench workload | b457bd6 |
+| Latency at zero delay | <= 24 cycles, one figure | 20 on every output | R03, bench | b457bd6 |
+| Bank swap | <= 16 cycles | 10 | R03, bench workload | b457bd6 |
+| Coverage, lines / branches | >= 90% | 99.8% / 99.2% | R03 | b457bd6 |
+| Synthesized cells | <= 96,000 (ceiling) | 24,981 | R03 | b457bd6 |
+| Placed cells | about 48,000 | 28,090 with the tree and repair (26,236 at placement, R02), not met | R03 | b457bd6 |
+| Tap lanes | 3 to 5, 4 planned | 4 |  | 59189d6 |
+| Die, core, utilization | 3:2 core at 52% start | die 133.6 x 90.5 um, core 129.3 x 86.1 um, 59.2% routed | R03 | b457bd6 |
 
 ## Use
 
