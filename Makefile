@@ -201,10 +201,10 @@ check-cell-shares: $(FINAL_DEF)
 	grep FIGURE $(CHECK_DIR)/cell_shares.log
 
 check-scan-shift: $(FINAL_NETLIST)
-	python3 scripts/scan_shift.py $(FINAL_NETLIST) --out $(CHECK_DIR)/scan_shift
+	python3 scripts/scan_shift.py $(abspath $(FINAL_NETLIST)) --out $(abspath $(CHECK_DIR))/scan_shift
 
 check-control-x: $(FINAL_NETLIST)
-	python3 scripts/control_x_check.py $(FINAL_NETLIST) --out $(CHECK_DIR)/control_x
+	python3 scripts/control_x_check.py $(abspath $(FINAL_NETLIST)) --out $(abspath $(CHECK_DIR))/control_x
 
 # Power of the full, partial and idle runs, one sign-off power run each
 check-power-ratios: $(FINAL_DEF)
@@ -240,9 +240,9 @@ check-own-faults: $(LAYOUT_DIR)/7_cts.odb $(LAYOUT_DIR)/5_scan_stitch.odb
 	    scripts/cell_shares.tcl > /dev/null
 	grep FAULT $(FAULT_DIR)/cell_shares.log
 	python3 tests/cases/scan_chain_faults.py $(LAYOUT_DIR)/5_scan_stitch.v $(FAULT_DIR)/scan_chain_faults.v
-	! python3 scripts/scan_shift.py $(FAULT_DIR)/scan_chain_faults.v --out $(FAULT_DIR)/scan_shift
+	! python3 scripts/scan_shift.py $(abspath $(FAULT_DIR))/scan_chain_faults.v --out $(abspath $(FAULT_DIR))/scan_shift
 	python3 tests/cases/control_x_faults.py $(LAYOUT_DIR)/5_scan_stitch.v $(FAULT_DIR)/control_x_faults.v
-	! python3 scripts/control_x_check.py $(FAULT_DIR)/control_x_faults.v --out $(FAULT_DIR)/control_x
+	! python3 scripts/control_x_check.py $(abspath $(FAULT_DIR))/control_x_faults.v --out $(abspath $(FAULT_DIR))/control_x
 	! python3 scripts/power_ratios.py --full tests/cases/power_full.json \
 	    --partial tests/cases/power_partial.json --idle tests/cases/power_idle_over.json
 	! python3 scripts/power_ratios.py --full tests/cases/power_full.json \

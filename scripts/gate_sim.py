@@ -174,7 +174,9 @@ def simulate(run_dir, files, top, plusargs, log_path):
     if not command:
         raise CheckError("SIMULATE is empty")
     flags = shlex.split(make_variable("GATE_SIM_FLAGS"))
-    file_list = Path(run_dir) / "files.f"
+    # The simulator runs in run_dir, so every path it is given is absolute.
+    run_dir = Path(run_dir).resolve()
+    file_list = run_dir / "files.f"
     file_list.write_text("".join(f"{Path(name).resolve()}\n" for name in files))
     full = command + flags + ["-f", str(file_list), "--top", top] + list(plusargs)
     with open(log_path, "w") as log:
