@@ -68,6 +68,20 @@ Line / branch coverage                   99.8% / 99.2%        99.8% / 99.2%
 Mutants caught (all / control)           90% / 85%            90% / 85%
 =======================================  ===================  ===================
 
+A ``make signoff`` from a clean checkout of commit 8d46de5, whose flow and
+RTL equal those of b457bd6, rebuilt the layout to GDS and gave the same
+verdict, now with the record check comparing its figures with
+runs/signoff.csv:
+
+.. code-block:: text
+
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS matelasse: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+In that checkout the scan-shift and four-state checks could not read their
+files, since the simulator was given paths relative to another folder;
+commit ac0f329 passes absolute paths, and both then passed there.
+
 Own checks
 ==========
 
