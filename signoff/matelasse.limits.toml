@@ -107,3 +107,8 @@ max    = 24.0
 [[goal]]
 figure = "bench_max_swap_cycles"
 max    = 16.0
+
+# outline at 52% starting utilization, fixed at RTL freeze (133.596 x 90.450 um die)
+[[goal]]
+figure = "die_area_um2"
+max    = 12084.0
