@@ -14,6 +14,7 @@ module matelasse_tb;
 
   localparam int    LATENCY          = 20;
   localparam int    SAMPLE_PERIOD    = 8;
+  localparam int    NUM_SNAPSHOTS    = 4;
   localparam int    STROBE_INTERVAL  = 1024;
   localparam int    LATE_MARGIN      = 40;
   localparam int    RESET_CORE_SKIP  = 6;
@@ -245,6 +246,12 @@ module matelasse_tb;
   int          source_skip;
   int          source_off_slot;
 
+  // own sample generator of the power windows
+  bit          source_private;
+  int unsigned source_state;
+  int unsigned source_checksum;
+  int          source_window_samples;
+
   initial begin
     for (int i = 0; i < 128; i++)
       path_table[i] = '0;
@@ -285,6 +292,10 @@ module matelasse_tb;
     source_counter     = 0;
     source_skip        = 0;
     source_off_slot    = 0;
+    source_private     = 1'b0;
+    source_state       = 32'd1;
+    source_checksum    = 32'd0;
+    source_window_samples = 0;
     last_swap_strobe   = -1;
     reset_core_state();
   end
@@ -647,12 +658,24 @@ module matelasse_tb;
   // Sample source
   // ==========================================================================
 
+  // The power windows take their samples from a generator of their own, so
+  // that the full and partial runs see the same input whatever the
+  // simulator's random streams.
+  function automatic int unsigned source_draw();
+    if (!source_private)
+      return $urandom;
+    source_state = source_state ^ (source_state << 13);
+    source_state = source_state ^ (source_state >> 17);
+    source_state = source_state ^ (source_state << 5);
+    return source_state;
+  endfunction
+
   function automatic logic [11:0] random_sample();
-    case ($urandom % 16)
+    case (source_draw() % 16)
       0:       return 12'h7FF;
       1:       return 12'h800;
       2:       return 12'h801;
-      default: return 12'($urandom);
+      default: return 12'(source_draw());
     endcase
   endfunction
 
@@ -672,6 +695,10 @@ module matelasse_tb;
             adc_i = random_sample();
             adc_q = random_sample();
           end
+          if (source_private) begin
+            source_checksum = source_checksum * 32'd31 + {8'd0, adc_i, adc_q};
+            source_window_samples++;
+          end
         end
       end else begin
         source_counter--;
@@ -680,8 +707,8 @@ module matelasse_tb;
           source_off_slot--;
           adc_valid = 1'b1;
         end
-        adc_i = 12'($urandom);
-        adc_q = 12'($urandom);
+        adc_i = 12'(source_draw());
+        adc_q = 12'(source_draw());
       end
     end
   end
@@ -1153,17 +1180,29 @@ module matelasse_tb;
 
   real power_from_ns;
 
+  task automatic start_power_window();
+    source_private        = 1'b1;
+    source_state          = 32'h2545_F491;
+    source_checksum       = 32'd0;
+    source_window_samples = 0;
+    power_from_ns         = $realtime;
+  endtask
+
   task automatic print_power_window();
     $display("FIGURE power_from_ns %0.1f", power_from_ns);
     $display("FIGURE power_to_ns %0.1f", $realtime);
+    $display("bench: power window of %0d input samples, checksum %08h",
+             source_window_samples, source_checksum);
+    source_private = 1'b0;
   endtask
 
+  // The full and partial runs load the same tables and schedule, drawn from
+  // a seed that leaves out the run's name, and differ only in the enables.
   task automatic test_workload(bit partial);
     int delays [8];
-    int snapshots;
 
-    snapshots = partial ? 2 : 4;
-    for (int snapshot = 0; snapshot < snapshots; snapshot++) begin
+    void'($urandom(seed * 7919 + 1));
+    for (int snapshot = 0; snapshot < NUM_SNAPSHOTS; snapshot++) begin
       for (int path = 0; path < NUM_PATHS; path++)
         delays[path] = (path == 0) ? 0 : int'($urandom % 16);
       load_snapshot(snapshot, delays);
@@ -1171,17 +1210,15 @@ module matelasse_tb;
     write_register(ADDR_SCHEDULE, schedule_word($urandom % 128, 0, 1));
     for (int entry = 1; entry < 8; entry++)
       write_register(ADDR_SCHEDULE | 12'(entry),
-                     schedule_word($urandom % 128, entry % snapshots, 140));
-    if (partial) begin
-      write_register(ADDR_ANTENNA_ENABLE, 32'h3);
-      write_register(ADDR_PATH_ENABLE, 32'h0F);
-    end
+                     schedule_word($urandom % 128, entry % NUM_SNAPSHOTS, 140));
+    write_register(ADDR_ANTENNA_ENABLE, partial ? 32'h3 : 32'hF);
+    write_register(ADDR_PATH_ENABLE, partial ? 32'h0F : 32'hFF);
     start_schedule(7);
     check_errors();
     write_register(ADDR_SCHEDULE, schedule_word($urandom % 128, 0, 140));
 
     measure_swap = 1'b1;
-    power_from_ns = $realtime;
+    start_power_window();
     start_source();
     sustained_steps(1);
     core_cycles(100);
@@ -1217,7 +1254,7 @@ module matelasse_tb;
     wait_step_end();
     drain();
     check_status();
-    power_from_ns = $realtime;
+    start_power_window();
     core_cycles(6000);
     stop_source();
     check_status();
