@@ -57,9 +57,14 @@ reason = "scan chains are stitched by location after global placement"
 # Power
 # ----------------------------------------------------------------------------
 
+# Each power run is read over its own window, which the bench prints: the
+# steps of the full and partial runs, and the drained idle time. Table
+# loading through the register port lies outside every window.
 [power]
 workload = "$workload"
 mode     = "func"
+from_ns  = "power_from_ns"
+to_ns    = "power_to_ns"
 
 # ----------------------------------------------------------------------------
 # Crossings
