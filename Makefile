@@ -179,7 +179,7 @@ POWER_RUNS     := workload partial idle
 export SIMULATE GATE_SIM_FLAGS
 
 .PHONY: check-clock-tree check-cell-shares check-scan-shift check-control-x check-power-ratios check-own
-.PHONY: check-own-faults signoff
+.PHONY: check-own-faults power-trace signoff
 
 $(FINAL_NETLIST): $(FINAL_DIR)/$(TOP).def ;
 
@@ -214,6 +214,16 @@ check-power-ratios: $(FINAL_DEF)
 	done
 	python3 scripts/power_ratios.py --full $(BUILD)/signoff/power_workload/report.json \
 	    --partial $(BUILD)/signoff/power_partial/report.json --idle $(BUILD)/signoff/power_idle/report.json
+
+# Instance power of the three runs by unit and clock-tree level, after
+# check-power-ratios
+power-trace: $(FINAL_DEF)
+	@mkdir -p $(CHECK_DIR)
+	CHECK_LAYOUT=$(FINAL_DEF) CHECK_REPORT=$(CHECK_DIR)/power_pins.tsv \
+	    $(LAYOUT) $(CHECK_DIR)/power_pins.log scripts/power_netlist.tcl > /dev/null
+	python3 scripts/power_trace.py --pins $(CHECK_DIR)/power_pins.tsv \
+	    $(foreach run,$(POWER_RUNS),--run $(run)=$(BUILD)/signoff/power_$(run)/power/instances.tsv) \
+	    --out $(CHECK_DIR)/power_trace.tsv
 
 # Every own check runs, and the target fails if any of them failed.
 OWN_CHECKS := check-clock-tree check-cell-shares check-scan-shift check-control-x check-power-ratios
