@@ -62,7 +62,10 @@ read_rtl -top matelasse $rtl_files
 link_design matelasse
 read_sdc -read_dir /opt/signoff $sdc_file
 
-set_clock_gating -cells ICGx1_ASAP7_75t_L
+# Up to 32 bits share a fine gate. Left to itself, synthesis split the
+# enables into gates of about seven bits, whose clock pins and the trees
+# feeding them toggled in every cycle of a step (run R04).
+set_clock_gating -cells ICGx1_ASAP7_75t_L -max_bits 32
 
 # ----------------------------------------------------------------------------
 # Synthesis
