@@ -167,6 +167,57 @@ route:  $(LAYOUT_DIR)/8_route.odb
 finish: $(FINAL_DIR)/$(TOP).gds
 
 # ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+VIEW_DIR     := $(BUILD)/views
+VIEW_CORNERS := SS TT FF
+
+# $(call timing_view,CORNER): Liberty model and SPEF of one corner, each
+# corner in a session of its own.
+define timing_view
+$(eval $(call stamp,timing_model_$(1),flow/timing_model.tcl $(SETTINGS) $(SDC_FILES) $(LAYOUT_DIR)/9_finish.odb))
+$(VIEW_DIR)/$(TOP)_$(1).lib: $(STAMP_DIR)/timing_model_$(1).md5
+	@mkdir -p $(VIEW_DIR) $(LOG_DIR)
+	VIEW_CORNER=$(1) $(LAYOUT) $(LOG_DIR)/timing_model_$(1).log flow/timing_model.tcl > /dev/null \
+	    || { tail -20 $(LOG_DIR)/timing_model_$(1).log; exit 1; }
+$(VIEW_DIR)/$(TOP)_$(1).spef: $(VIEW_DIR)/$(TOP)_$(1).lib ;
+endef
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call timing_view,$(corner))))
+
+$(eval $(call stamp,views,flow/views.tcl scripts/check_abstract.tcl $(SETTINGS) $(SDC_FILES) \
+    $(LAYOUT_DIR)/9_finish.odb $(FINAL_DIR)/$(TOP).gds $(VIEW_DIR)/$(TOP)_SS.spef))
+$(VIEW_DIR)/$(TOP).lef: $(STAMP_DIR)/views.md5
+	@mkdir -p $(VIEW_DIR) $(LOG_DIR)
+	$(LAYOUT) $(LOG_DIR)/views.log flow/views.tcl > /dev/null || { tail -20 $(LOG_DIR)/views.log; exit 1; }
+	$(LAYOUT) $(LOG_DIR)/check_abstract.log scripts/check_abstract.tcl > /dev/null \
+	    || { grep -E 'FAULT|Error' $(LOG_DIR)/check_abstract.log; rm -f $@; exit 1; }
+
+VIEWS := $(addprefix $(VIEW_DIR)/$(TOP),.gds .lef .v _physical.v _func.sdc _shift.sdc \
+    $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef))
+$(filter-out %.lef %.lib %.spef,$(VIEWS)): $(VIEW_DIR)/$(TOP).lef ;
+
+views: $(VIEWS)
+	@for view in $(VIEWS); do test -s $$view || { echo "view $$view is missing or empty"; exit 1; }; done
+	@ls -l $(VIEWS)
+
+# Setup, hold and clock-to-output of a few ports, from the model beside the
+# flat layout at each corner
+ARC_DIR := $(BUILD)/checks/boundary_arcs
+boundary-arcs: views
+	@mkdir -p $(ARC_DIR)
+	@for corner in $(VIEW_CORNERS); do for source in flat model; do \
+	    ARC_CORNER=$$corner ARC_SOURCE=$$source $(LAYOUT) $(ARC_DIR)/$${source}_$$corner.log \
+	        scripts/boundary_arcs.tcl > /dev/null || { tail -20 $(ARC_DIR)/$${source}_$$corner.log; exit 1; }; \
+	done; done
+	@{ echo "Boundary arcs (ps) of $(LAYOUT_DIR)/9_finish.odb, commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD || echo ' with changes')"; \
+	   printf '%-6s %-14s %-20s %9s %9s %9s\n' corner port check model flat difference; \
+	   cat $(foreach corner,$(VIEW_CORNERS),$(ARC_DIR)/table_$(corner).txt); } > $(ARC_DIR)/table.txt
+	@cat $(ARC_DIR)/table.txt
+
+.PHONY: views boundary-arcs
+
+# ----------------------------------------------------------------------------
 # Own sign-off scripts
 # ----------------------------------------------------------------------------
 
@@ -234,7 +285,15 @@ check-own:
 
 # Each script must fail on its own bad input. The layout cases start from
 # the tree before routing, since the edits leave new nets without wires.
-check-own-faults: $(LAYOUT_DIR)/7_cts.odb $(LAYOUT_DIR)/5_scan_stitch.odb
+ABSTRACT_FAULTS := \
+    'M3 is not blocked' \
+    'M6 is not blocked' \
+    'VDD has a shape on M8' \
+    'adc_valid at (1.000' \
+    'no pin dac_valid' \
+    'outline is 132596'
+
+check-own-faults: $(LAYOUT_DIR)/7_cts.odb $(LAYOUT_DIR)/5_scan_stitch.odb $(VIEW_DIR)/$(TOP).lef
 	@mkdir -p $(FAULT_DIR)
 	FAULT_LAYOUT=$(LAYOUT_DIR)/7_cts.odb FAULT_OUTPUT=$(FAULT_DIR)/clock_tree_faults.odb \
 	    $(LAYOUT) $(FAULT_DIR)/clock_tree_faults.log tests/cases/clock_tree_faults.tcl > /dev/null
@@ -257,6 +316,12 @@ check-own-faults: $(LAYOUT_DIR)/7_cts.odb $(LAYOUT_DIR)/5_scan_stitch.odb
 	    --partial tests/cases/power_partial.json --idle tests/cases/power_idle_over.json
 	! python3 scripts/power_ratios.py --full tests/cases/power_full.json \
 	    --partial tests/cases/power_partial.json --idle tests/cases/power_idle_no_macro.json
+	python3 tests/cases/abstract_faults.py $(VIEW_DIR)/$(TOP).lef $(FAULT_DIR)/abstract_faults.lef
+	! CHECK_LEF=$(FAULT_DIR)/abstract_faults.lef $(LAYOUT) $(FAULT_DIR)/check_abstract.log \
+	    scripts/check_abstract.tcl > /dev/null
+	@for fault in $(ABSTRACT_FAULTS); do \
+	    grep -q -F "$$fault" $(FAULT_DIR)/check_abstract.log || { echo "fault not found: $$fault"; exit 1; }; \
+	done
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -264,7 +329,7 @@ check-own-faults: $(LAYOUT_DIR)/7_cts.odb $(LAYOUT_DIR)/5_scan_stitch.odb
 
 # From a clean build to GDS, then the sign-off command and the own scripts.
 # Both always run; the target fails if either failed.
-signoff: finish
+signoff: finish views
 	@failed=0; \
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j 8 --out $(BUILD)/signoff/matelasse || failed=1; \
 	$(MAKE) --no-print-directory check-own || failed=1; \
@@ -304,6 +369,7 @@ ci-floorplan-faults: check-floorplan-faults
 .PHONY: ci $(CI_STEPS)
 
 clean:
-	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(LOG_DIR) $(STAMP_DIR) $(BUILD)/equivalence $(BUILD)/final
+	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(LOG_DIR) $(STAMP_DIR) $(BUILD)/equivalence $(BUILD)/final \
+	    $(VIEW_DIR) $(BUILD)/timing_model
 
 FORCE:
