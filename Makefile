@@ -29,7 +29,7 @@ LOG_DIR     := $(BUILD)/logs
 STAMP_DIR   := $(BUILD)/stamps
 NETLIST     := $(SYNTH_DIR)/$(TOP).v
 
-.PHONY: all synth floorplan pdn place ci-flow equivalence check-floorplan check-floorplan-faults cts route finish clean FORCE
+.PHONY: all synth floorplan pdn place ci-flow equivalence check-floorplan check-floorplan-faults cts route eco finish clean FORCE
 all: place
 
 # ----------------------------------------------------------------------------
@@ -137,7 +137,10 @@ $(eval $(call layout_stage,7_cts,cts,$(LAYOUT_DIR)/6_place.odb))
 
 $(eval $(call layout_stage,8_route,route,$(LAYOUT_DIR)/7_cts.odb))
 
-$(eval $(call layout_stage,9_finish,finish,$(LAYOUT_DIR)/8_route.odb))
+# Repairs on the extracted wires, where a check still fails.
+$(eval $(call layout_stage,8_eco,eco,$(LAYOUT_DIR)/8_route.odb))
+
+$(eval $(call layout_stage,9_finish,finish,$(LAYOUT_DIR)/8_eco.odb))
 
 FINAL_DIR := $(BUILD)/final
 $(FINAL_DIR)/$(TOP).def: $(LAYOUT_DIR)/9_finish.odb ;
@@ -164,6 +167,7 @@ $(FINAL_DIR)/$(TOP).gds: $(STAMP_DIR)/gds.md5
 
 cts:    $(LAYOUT_DIR)/7_cts.odb
 route:  $(LAYOUT_DIR)/8_route.odb
+eco:    $(LAYOUT_DIR)/8_eco.odb
 finish: $(FINAL_DIR)/$(TOP).gds
 
 # ----------------------------------------------------------------------------

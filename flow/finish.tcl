@@ -5,7 +5,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 
 read_kit
-read_db $layout_dir/8_route.odb
+read_db $layout_dir/8_eco.odb
 
 set block [ord::get_db_block]
 

@@ -54,6 +54,8 @@ foreach vt {LVT RVT SLVT} {
 }
 set macro_libs [lmap master $macro_masters { string cat $lib_dir/$master.lib }]
 
+set extraction_rules $platform_dir/rcx_patterns.rules
+
 set site       asap7sc7p5t
 set tap_master TAPCELL_ASAP7_75t_L
 

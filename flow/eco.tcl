@@ -1,0 +1,249 @@
+# ============================================================================
+# eco.tcl  Timing repair on the extracted routed design
+# ============================================================================
+
+source [file join [file dirname [info script]] settings.tcl]
+
+set ::clock_tree_built 1
+load_stage 8_route both
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Procedures
+# ----------------------------------------------------------------------------
+
+# The rules hold one model, so both corners take the same extraction. Each
+# corner reads the file on its own, since one read for all corners has left
+# hold at FF off sign-off's.
+proc read_extraction {spef} {
+    extract_parasitics -ext_model_file $::extraction_rules
+    write_spef $spef
+    foreach corner {ss ff} {
+        read_spef -corner $corner $spef
+    }
+}
+
+# Slacks in ps at one corner
+proc slack_of {corner check} {
+    sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] $check]
+}
+
+proc tns_of {corner check} {
+    sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene $corner] $check]
+}
+
+proc limit_violators {} {
+    list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]
+}
+
+proc check_fails {check} {
+    switch $check {
+        design  { expr {[tcl::mathop::+ {*}[limit_violators]] > 0} }
+        setup   { expr {min([slack_of ss max], [slack_of ff max]) < 0} }
+        hold    { expr {min([slack_of ss min], [slack_of ff min]) < 0} }
+    }
+}
+
+proc report_slacks {when} {
+    foreach {check corner} {max ss min ff min ss} {
+        set name [expr {$check eq "max" ? "setup" : "hold"}]
+        puts [format "eco %-6s %-5s %s  WNS %8.2f ps  TNS %9.2f ps" $when $name $corner \
+            [slack_of $corner $check] [tns_of $corner $check]]
+    }
+    puts [format "eco %-6s violators  slew %d  capacitance %d  fanout %d" $when {*}[limit_violators]]
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+
+# Master, origin and orientation of every cell but fillers and taps.
+proc cell_states {} {
+    set states [dict create]
+    foreach inst [$::block getInsts] {
+        if {[[$inst getMaster] getType] in {CORE_WELLTAP ENDCAP CORE_SPACER}} continue
+        dict set states [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+    return $states
+}
+
+# Pins of every signal net, by instance and terminal.
+proc net_pins {} {
+    set pins [dict create]
+    foreach net [$::block getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        set names [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]
+        lappend names {*}[lmap bterm [$net getBTerms] { $bterm getName }]
+        dict set pins [$net getName] [lsort $names]
+    }
+    return $pins
+}
+
+# Added, resized, moved and removed cells between two states.
+proc changed_cells {before after} {
+    set added   {}
+    set resized {}
+    set moved   {}
+    dict for {name state} $after {
+        if {![dict exists $before $name]} {
+            lappend added $name
+        } elseif {[lindex [dict get $before $name] 0] ne [lindex $state 0]} {
+            lappend resized $name
+        } elseif {[dict get $before $name] ne $state} {
+            lappend moved $name
+        }
+    }
+    set removed [lmap name [dict keys $before] { if {[dict exists $after $name]} continue; set name }]
+    list $added $resized $moved $removed
+}
+
+# ----------------------------------------------------------------------------
+# Slacks before
+# ----------------------------------------------------------------------------
+
+read_extraction $layout_dir/8_route.spef
+report_slacks before
+
+# State before the repair
+set cells_before [cell_states]
+set pins_before  [net_pins]
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# The repairs see the design with scan_en free, as in the earlier stages,
+# so that the scan paths get hold buffers too. With scan_en held at 0 the
+# timer here has read a full adder's arc 15 ps faster than sign-off, and
+# shown a hold miss that sign-off did not see.
+unset_case_analysis [get_ports scan_en]
+puts [format "eco: scan_en free, setup WNS %.2f ps, hold WNS %.2f ps" \
+    [expr {min([slack_of ss max], [slack_of ff max])}] [expr {min([slack_of ss min], [slack_of ff min])}]]
+
+# Each repair runs only where its check fails.
+set repairs {}
+foreach check {design setup hold} {
+    if {![check_fails $check]} continue
+    if {![llength $repairs]} {
+        global_route -start_incremental
+    }
+    lappend repairs $check
+    switch $check {
+        design { repair_design }
+        setup  { repair_timing -setup -setup_margin $setup_margin }
+        hold   { repair_timing -hold -hold_margin $hold_margin }
+    }
+}
+set repair_list [expr {[llength $repairs] ? [join $repairs {, }] : {none}}]
+puts "eco: repairs $repair_list"
+
+# ----------------------------------------------------------------------------
+# Legal placement
+# ----------------------------------------------------------------------------
+
+# Cells that the repair left as they were are locked, so that only new,
+# resized and moved cells are legalized.
+lassign [changed_cells $cells_before [cell_states]] added resized moved removed
+set changed [dict create]
+foreach name [concat $added $resized $moved] {
+    dict set changed $name 1
+}
+if {[dict size $changed]} {
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[dict exists $changed [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+    lassign [changed_cells $cells_before [cell_states]] added resized moved removed
+}
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# A net is routed again when its pins changed or one of its cells did.
+set pins_after [net_pins]
+set touched [dict create]
+dict for {name pins} $pins_after {
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+        dict set touched $name 1
+    }
+}
+foreach name [concat $added $resized $moved] {
+    foreach iterm [[$block findInst $name] getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+            dict set touched [$net getName] 1
+        }
+    }
+}
+set rerouted [lsort [dict keys $touched]]
+
+if {[llength $rerouted]} {
+    foreach name $rerouted {
+        set wire [[$block findNet $name] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    global_route -end_incremental -congestion_report_file $layout_dir/8_eco_congestion.rpt
+
+    set_thread_count $route_threads
+    detailed_route -output_drc $layout_dir/8_eco_drc.rpt
+    set_thread_count 4
+
+    check_antennas -report_file $layout_dir/8_eco_antenna.rpt
+} elseif {[llength $repairs]} {
+    global_route -end_incremental
+}
+
+write_db  $layout_dir/8_eco.odb
+write_def $layout_dir/8_eco.def
+
+# ----------------------------------------------------------------------------
+# Change log
+# ----------------------------------------------------------------------------
+
+set cells_after [cell_states]
+set log [open $layout_dir/8_eco_changes.txt w]
+puts $log "repairs        $repair_list"
+foreach {kind names} [list "cells added" $added "cells resized" $resized "cells moved" $moved \
+        "cells removed" $removed "nets rerouted" $rerouted] {
+    puts $log [format "%-14s %d" $kind [llength $names]]
+}
+puts $log ""
+foreach name [lsort $added] {
+    puts $log "added     $name [lindex [dict get $cells_after $name] 0]"
+}
+foreach name [lsort $resized] {
+    puts $log "resized   $name [lindex [dict get $cells_before $name] 0] -> [lindex [dict get $cells_after $name] 0]"
+}
+foreach name [lsort $moved] {
+    puts $log "moved     $name"
+}
+foreach name [lsort $removed] {
+    puts $log "removed   $name [lindex [dict get $cells_before $name] 0]"
+}
+foreach name $rerouted {
+    puts $log "rerouted  $name"
+}
+close $log
+puts [format "eco: %d cells added, %d resized, %d moved, %d removed, %d nets rerouted" \
+    [llength $added] [llength $resized] [llength $moved] [llength $removed] [llength $rerouted]]
+
+# ----------------------------------------------------------------------------
+# Slacks after
+# ----------------------------------------------------------------------------
+
+read_sdc $func_sdc
+read_extraction $layout_dir/8_eco.spef
+report_slacks after
+report_design_area
+foreach corner {ss ff} {
+    puts "timing at $corner"
+    report_checks -path_delay max -scenes $corner -group_path_count 3 -format end
+    report_checks -path_delay min -scenes $corner -group_path_count 3 -format end
+}
