@@ -13,12 +13,16 @@ R01    none        placement        +25.9       0        +28.3     -         -  
 R02    6e258b4     placement        +1.1        0        +28.2     -         -    6,369      R02-placement.rst
 R03a   none        sign-off         +30.2       0        +8.2      0         0    6,599      R03-first-signoff.rst
 R03    b457bd6     sign-off         +27.6       0        +8.3      0         0    6,590      R03-first-signoff.rst
+R04    bc0a5a3     power trace      +27.6       0        +8.3      0         0    6,590      R04-power-trace.rst
+R05    f1223d2     slack, power     +29.3       0        +7.6      0         0    6,531      R05-fine-gates.rst
 =====  ==========  ===============  ==========  =======  ========  ========  ===  =========  ==========================
 
 R01 was run on working files before the pipeline's last timing changes and
 is kept only for its cell count, which set the lane count. R03a is the first
 routed layout, on working files that differ from R03 only in the M9 pitch;
-it failed the static drop. From R03 on, slacks are sign-off's (extracted,
+it failed the static drop. R04 measured the layout of R03 again, with
+the power runs read over their windows. R05 ran sign-off's slack, clock,
+electrical and power checks only. From R03 on, slacks are sign-off's (extracted,
 worst of SS and FF for hold), and overflow is global routing's on the real
 capacity.
 
