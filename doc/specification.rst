@@ -271,10 +271,15 @@ sample is valid, ``path_enable[p]`` and ``antenna_enable[a]`` are set, and
 d < n.
 
 A disabled tap loads no operand register, so its multiplier inputs stay still,
-and it adds zero. A disabled antenna therefore outputs zero while ``dac_valid``
-still pulses. A lane whose two paths are both disabled in the shadowed
-``path_enable`` is stopped by its coarse clock gate once its last valid sample
-has drained, and contributes zero.
+and it adds zero. An antenna is active in a lane for a sample when one of the
+lane's two taps on it is enabled. A lane that runs with no tap enabled, because
+its paths reach back before the step, takes every antenna as active and sums
+zero. The combiner adds a lane's sum for antenna a only when the lane runs and
+bit a of the shadowed ``antenna_enable`` is set. A disabled antenna outputs
+zero while ``dac_valid`` still pulses, because the output register forces its
+fields of ``dac_i`` and ``dac_q`` to zero. A lane whose two paths are both
+disabled in the shadowed ``path_enable`` is stopped by its coarse clock gate
+once its last valid sample has drained, and contributes zero.
 
 6.4 Output
 ----------
@@ -544,6 +549,22 @@ each lane, the combiner, the engine and the history path. Fine gates for each
 pipeline stage are inferred from the enables. A lane and the combiner stay
 clocked until the last valid sample has left the output register. Each gate
 takes ``scan_en`` as its test enable.
+
+While a lane and the combiner run, the registers that serve an inactive antenna
+(section 6.3) hold their values, so their fine gates stay closed. The next
+table lists them. The held combiner registers keep older sums, which is why
+the output register forces the fields of a disabled antenna to zero.
+
+==================  ================================================  ========================================
+Unit                Registers held for antenna a                      Condition
+==================  ================================================  ========================================
+Tap lane            ``path0_product_i[a]``, ``path0_product_q[a]``    neither tap of antenna a in the lane is
+                                                                      enabled, and another tap of the lane is
+Tap lane            ``lane_sum_i``, ``lane_sum_q`` in the cycle of a  as above
+Antenna combiner    ``pair_i``, ``pair_q``, ``total_i``, ``total_q``  bit a of the sample's shadowed
+                    in the cycles of a                                ``antenna_enable`` is clear
+Antenna combiner    field a of ``early_i``, ``early_q`` (a < 3)       as above
+==================  ================================================  ========================================
 
 Standard-cell power at idle must be at most 15% of full load, and at partial
 load (antennas 0 and 1, paths 0 to 3) at most 45%.

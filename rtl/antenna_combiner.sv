@@ -10,6 +10,7 @@ module antenna_combiner #(
   input  logic                       scan_enable,
 
   input  logic                       sample_valid,
+  input  logic [3:0]                 sample_antenna_enable,
   input  logic [2*NUM_LANES-1:0]     sample_path_enable,
   input  logic [30*NUM_LANES-1:0]    lane_sum_i,
   input  logic [30*NUM_LANES-1:0]    lane_sum_q,
@@ -69,7 +70,7 @@ module antenna_combiner #(
   end
 
   // ==========================================================================
-  // Valid delay line and lane masks
+  // Valid delay line, lane and antenna masks
   // ==========================================================================
 
   // Bit k is high in the cycle after the sample's edge k.
@@ -83,12 +84,15 @@ module antenna_combiner #(
     end
   end
 
-  // Samples are at least eight cycles apart, so the lane mask moves one
-  // stage every eight cycles and arrives in time for the lane sums.
+  // Samples are at least eight cycles apart, so the masks move one stage
+  // every eight cycles and arrive in time for the lane sums.
   logic [NUM_LANES-1:0] lane_active;
   logic [NUM_LANES-1:0] mask_early;
   logic [NUM_LANES-1:0] mask_middle;
   logic [NUM_LANES-1:0] mask_late;
+  logic [3:0]           antenna_early;
+  logic [3:0]           antenna_middle;
+  logic [3:0]           antenna_late;
 
   always_comb begin
     for (int lane = 0; lane < NUM_LANES; lane++) begin
@@ -101,13 +105,16 @@ module antenna_combiner #(
 
   always_ff @(posedge gated_clock) begin
     if (sample_valid) begin
-      mask_early <= lane_active;
+      mask_early    <= lane_active;
+      antenna_early <= sample_antenna_enable;
     end
     if (valid_delay[8]) begin
-      mask_middle <= mask_early;
+      mask_middle    <= mask_early;
+      antenna_middle <= antenna_early;
     end
     if (valid_delay[12]) begin
-      mask_late <= mask_middle;
+      mask_late    <= mask_middle;
+      antenna_late <= antenna_middle;
     end
   end
 
@@ -117,7 +124,8 @@ module antenna_combiner #(
 
   // The lanes deliver antenna a in the cycle after edge 13+a. Each antenna
   // passes through pair sums, total and rounding on consecutive edges, and a
-  // stopped lane is replaced by zero.
+  // stopped lane is replaced by zero. A disabled antenna loads none of these
+  // registers, so the stale lane sums of its cycle are never added.
   logic signed [29:0]           lane_i [NUM_LANES];
   logic signed [29:0]           lane_q [NUM_LANES];
   logic signed [PAIR_WIDTH-1:0] next_pair_i [2];
@@ -144,8 +152,8 @@ module antenna_combiner #(
     end
   end
 
-  assign pair_load  = valid_delay[13] | valid_delay[14] | valid_delay[15] | valid_delay[16];
-  assign total_load = valid_delay[14] | valid_delay[15] | valid_delay[16] | valid_delay[17];
+  assign pair_load  = (valid_delay[16:13] & antenna_late) != 4'd0;
+  assign total_load = (valid_delay[17:14] & antenna_late) != 4'd0;
 
   always_ff @(posedge gated_clock) begin
     if (pair_load) begin
@@ -195,7 +203,7 @@ module antenna_combiner #(
   // Antennas 0 to 2 wait here for antenna 3.
   always_ff @(posedge gated_clock) begin
     for (int antenna = 0; antenna < 3; antenna++) begin
-      if (valid_delay[15+antenna]) begin
+      if (valid_delay[15+antenna] & antenna_late[antenna]) begin
         early_i[12*antenna +: 12] <= rounded_i;
         early_q[12*antenna +: 12] <= rounded_q;
       end
@@ -208,7 +216,16 @@ module antenna_combiner #(
 
   // Without a new sample within eight cycles of the last pulse the outputs
   // read zero from the ninth cycle on. A pulse in that cycle takes precedence.
-  logic [3:0] hold_count;
+  // The fields of a disabled antenna are forced to zero, since its pair sums,
+  // total and early register hold older values.
+  logic [3:0]  hold_count;
+  logic [47:0] field_mask;
+
+  always_comb begin
+    for (int antenna = 0; antenna < 4; antenna++) begin
+      field_mask[12*antenna +: 12] = {12{antenna_late[antenna]}};
+    end
+  end
 
   always_ff @(posedge gated_clock) begin
     if (reset) begin
@@ -218,8 +235,8 @@ module antenna_combiner #(
       hold_count <= 4'd0;
     end else if (valid_delay[LAST_EDGE]) begin
       dac_valid  <= 1'b1;
-      dac_i      <= {rounded_i, early_i};
-      dac_q      <= {rounded_q, early_q};
+      dac_i      <= {rounded_i, early_i} & field_mask;
+      dac_q      <= {rounded_q, early_q} & field_mask;
       hold_count <= HOLD_CYCLES;
     end else begin
       dac_valid  <= 1'b0;

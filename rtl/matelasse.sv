@@ -383,16 +383,17 @@ module matelasse #(
   antenna_combiner #(
     .NUM_LANES (NUM_LANES)
   ) u_combiner (
-    .clock              (clk_core),
-    .reset              (core_reset),
-    .scan_enable        (scan_en),
-    .sample_valid       (sample_valid),
-    .sample_path_enable (sample_path_enable[2*NUM_LANES-1:0]),
-    .lane_sum_i         (lane_sum_i),
-    .lane_sum_q         (lane_sum_q),
-    .dac_valid          (dac_valid),
-    .dac_i              (dac_i),
-    .dac_q              (dac_q)
+    .clock                 (clk_core),
+    .reset                 (core_reset),
+    .scan_enable           (scan_en),
+    .sample_valid          (sample_valid),
+    .sample_antenna_enable (sample_antenna_enable),
+    .sample_path_enable    (sample_path_enable[2*NUM_LANES-1:0]),
+    .lane_sum_i            (lane_sum_i),
+    .lane_sum_q            (lane_sum_q),
+    .dac_valid             (dac_valid),
+    .dac_i                 (dac_i),
+    .dac_q                 (dac_q)
   );
 
 endmodule

@@ -130,6 +130,14 @@ module tap_lane #(
     end
   end
 
+  // An antenna is active when one of its two taps is enabled. A lane started
+  // with no tap enabled, because its paths reach back before the step, takes
+  // every antenna as active and loads zero sums, since the combiner counts
+  // such a lane on every enabled antenna.
+  logic [3:0] antenna_active;
+
+  assign antenna_active = context_tap_enable[3:0] | context_tap_enable[7:4] | {4{context_tap_enable == 8'd0}};
+
   always_ff @(posedge gated_clock) begin
     if (reset) begin
       sequencing <= 1'b0;
@@ -152,6 +160,7 @@ module tap_lane #(
   logic       address_enable;
   logic       address_bank;
   logic [2:0] address_tap;
+  logic       address_active;
 
   always_ff @(posedge gated_clock) begin
     if (reset) begin
@@ -165,8 +174,9 @@ module tap_lane #(
 
   always_ff @(posedge gated_clock) begin
     if (sequencing) begin
-      address_bank <= context_bank;
-      address_tap  <= tap_index;
+      address_bank   <= context_bank;
+      address_tap    <= tap_index;
+      address_active <= antenna_active[tap_index[1:0]];
     end
   end
 
@@ -190,6 +200,7 @@ module tap_lane #(
   logic       read_slot;
   logic       read_enable;
   logic [2:0] read_tap;
+  logic       read_active;
 
   always_ff @(posedge gated_clock) begin
     if (reset) begin
@@ -203,7 +214,8 @@ module tap_lane #(
 
   always_ff @(posedge gated_clock) begin
     if (address_slot) begin
-      read_tap <= address_tap;
+      read_tap    <= address_tap;
+      read_active <= address_active;
     end
   end
 
@@ -217,6 +229,7 @@ module tap_lane #(
   logic                operand_slot;
   logic                operand_enable;
   logic [2:0]          operand_tap;
+  logic                operand_active;
   logic                operand_path;
   logic signed [15:0]  coefficient_i;
   logic signed [15:0]  coefficient_q;
@@ -233,7 +246,8 @@ module tap_lane #(
 
   always_ff @(posedge gated_clock) begin
     if (read_slot) begin
-      operand_tap <= read_tap;
+      operand_tap    <= read_tap;
+      operand_active <= read_active;
     end
   end
 
@@ -271,6 +285,7 @@ module tap_lane #(
   logic               partial_slot;
   logic               partial_enable;
   logic [2:0]         partial_tap;
+  logic               partial_active;
   logic signed [19:0] ii_high;
   logic signed [19:0] ii_low;
   logic signed [19:0] qq_high;
@@ -292,7 +307,8 @@ module tap_lane #(
 
   always_ff @(posedge gated_clock) begin
     if (operand_slot) begin
-      partial_tap <= operand_tap;
+      partial_tap    <= operand_tap;
+      partial_active <= operand_active;
     end
   end
 
@@ -313,6 +329,7 @@ module tap_lane #(
   logic               real_slot;
   logic               real_enable;
   logic [2:0]         real_tap;
+  logic               real_active;
   logic signed [28:0] ii_product;
   logic signed [28:0] qq_product;
   logic signed [28:0] iq_product;
@@ -330,7 +347,8 @@ module tap_lane #(
 
   always_ff @(posedge gated_clock) begin
     if (partial_slot) begin
-      real_tap <= partial_tap;
+      real_tap    <= partial_tap;
+      real_active <= partial_active;
     end
   end
 
@@ -347,6 +365,7 @@ module tap_lane #(
   logic               product_slot;
   logic               product_enable;
   logic [2:0]         product_tap;
+  logic               product_active;
   logic signed [28:0] product_i;
   logic signed [28:0] product_q;
 
@@ -362,7 +381,8 @@ module tap_lane #(
 
   always_ff @(posedge gated_clock) begin
     if (real_slot) begin
-      product_tap <= real_tap;
+      product_tap    <= real_tap;
+      product_active <= real_active;
     end
   end
 
@@ -379,7 +399,8 @@ module tap_lane #(
 
   // Path-0 products wait for path 1 of the same antenna. The full sum of
   // each antenna then leaves in its own cycle, antenna 0 first. A disabled
-  // tap adds zero, and every slot loads so that no old product remains.
+  // tap of an active antenna adds zero. The registers of an inactive antenna
+  // hold, and the combiner leaves out its sum.
   logic signed [28:0] path0_product_i [4];
   logic signed [28:0] path0_product_q [4];
   logic signed [28:0] addend_i;
@@ -391,7 +412,7 @@ module tap_lane #(
 
   always_comb begin
     for (int antenna = 0; antenna < 4; antenna++) begin
-      hold_load[antenna] = product_slot & ~product_tap[2] & (product_tap[1:0] == antenna[1:0]);
+      hold_load[antenna] = product_slot & product_active & ~product_tap[2] & (product_tap[1:0] == antenna[1:0]);
     end
   end
 
@@ -405,7 +426,7 @@ module tap_lane #(
   end
 
   always_ff @(posedge gated_clock) begin
-    if (product_slot & product_tap[2]) begin
+    if (product_slot & product_active & product_tap[2]) begin
       lane_sum_i <= 30'(path0_product_i[product_tap[1:0]]) + 30'(addend_i);
       lane_sum_q <= 30'(path0_product_q[product_tap[1:0]]) + 30'(addend_q);
     end
