@@ -270,11 +270,15 @@ new step. The tap of path p on antenna a is enabled for a sample when the
 sample is valid, ``path_enable[p]`` and ``antenna_enable[a]`` are set, and
 d < n.
 
-A disabled tap loads no operand register, so its multiplier inputs stay still,
-and it adds zero. An antenna is active in a lane for a sample when one of the
-lane's two taps on it is enabled. A lane that runs with no tap enabled, because
-its paths reach back before the step, takes every antenna as active and sums
-zero. The combiner adds a lane's sum for antenna a only when the lane runs and
+A disabled tap loads no operand register and adds zero. Its coefficient and
+the multiplier's pipeline registers stay still. The sample input of the
+multiplier is the path sample register chosen by the last enabled tap, so it
+changes in a disabled tap's cycle when that register loads the lane's next
+sample (16 cycles in the partial-load power run). An antenna is active in a
+lane for a sample when one of the lane's two taps on it is enabled. A lane
+that runs with no tap enabled, for any reason (its paths reach back before
+the step, or every antenna is disabled), takes every antenna as active and
+sums zero. The combiner adds a lane's sum for antenna a only when the lane runs and
 bit a of the shadowed ``antenna_enable`` is set. A disabled antenna outputs
 zero while ``dac_valid`` still pulses, because the output register forces its
 fields of ``dac_i`` and ``dac_q`` to zero. A lane whose two paths are both
@@ -546,13 +550,13 @@ access uses the path table. The register clock domain is small and runs free.
 
 At least 85% of flip-flops sit behind clock gates. There is one coarse gate for
 each lane, the combiner, the engine and the history path. Fine gates for each
-pipeline stage are inferred from the enables. A lane and the combiner stay
+pipeline stage are inferred from the enables, one for each set of at most 32
+register bits that share an enable. A lane and the combiner stay
 clocked until the last valid sample has left the output register. Each gate
 takes ``scan_en`` as its test enable.
 
-While a lane and the combiner run, the registers that serve an inactive antenna
-(section 6.3) hold their values, so their fine gates stay closed. The next
-table lists them. The held combiner registers keep older sums, which is why
+While a lane and the combiner run, the registers in the next table hold their
+values under the condition given, so their fine gates stay closed. The held combiner registers keep older sums, which is why
 the output register forces the fields of a disabled antenna to zero.
 
 ==================  ================================================  ========================================
