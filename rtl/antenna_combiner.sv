@@ -250,4 +250,7 @@ module antenna_combiner #(
     end
   end
 
+  // Outputs hold between pulses or read zero
+  output_hold : assert property (@(posedge clock) disable iff (reset) !dac_valid |-> ($stable(dac_i) && $stable(dac_q)) || (dac_i == 48'd0 && dac_q == 48'd0));
+
 endmodule

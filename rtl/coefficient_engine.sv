@@ -239,6 +239,11 @@ module coefficient_engine #(
     .read_data    (memory_read_data)
   );
 
+  // Path-table accesses, by a pending fill or an open register access, and
+  // writes by the register port alone
+  path_table_slots : assert property (@(posedge clock) disable iff (reset) clock_enable && memory_enable |-> $past(fill_pending || table_request));
+  path_table_write : assert property (@(posedge clock) disable iff (reset) clock_enable && memory_write |-> $past(table_request && table_write));
+
   // Read tracking
   always_ff @(posedge engine_clock) begin
     if (reset) begin

@@ -192,6 +192,11 @@ module hop_sequencer (
     .read_data    (memory_read_data)
   );
 
+  // Schedule accesses, the entry read after a start or a swap and register
+  // accesses in the cycles it leaves free
+  schedule_slots    : assert property (@(posedge clock) disable iff (reset) memory_enable |-> $past(start) || swap || schedule_request);
+  schedule_priority : assert property (@(posedge clock) disable iff (reset) $past(start) || swap |-> !register_access);
+
   always_ff @(posedge clock) begin
     if (register_access_issued) begin
       schedule_read_data <= memory_read_data;

@@ -123,6 +123,9 @@ module input_port (
     end
   end
 
+  // Step cleared by the core reset
+  step_cleared : assert property (@(posedge clock) disable iff (reset) $past(reset) |-> !step_active && remaining == 16'd0 && step_depth == 8'd0);
+
   always_ff @(posedge clock) begin
     if (reset) begin
       step_bank           <= 1'b0;

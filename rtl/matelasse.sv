@@ -396,4 +396,10 @@ module matelasse #(
     .dac_q                 (dac_q)
   );
 
+  // A disabled antenna reads zero at the pulse of each sample, 19 edges
+  // after the sample leaves the input register.
+  for (genvar antenna = 0; antenna < 4; antenna++) begin : antenna_checks
+    antenna_zero : assert property (@(posedge clk_core) disable iff (core_reset) $past(sample_valid && !sample_antenna_enable[antenna], 19) |-> {dac_i[12*antenna +: 12], dac_q[12*antenna +: 12]} == 24'd0);
+  end
+
 endmodule

@@ -130,6 +130,11 @@ module sample_history #(
     end
   end
 
+  // Stopped lanes get no start
+  for (genvar lane = 0; lane < 2; lane++) begin : lane_checks
+    lane_stopped : assert property (@(posedge clock) disable iff (reset) lane_start[lane] |-> path_enable[2*lane +: 2] != 2'd0);
+  end
+
   // ==========================================================================
   // Read schedule
   // ==========================================================================
@@ -192,5 +197,10 @@ module sample_history #(
   );
 
   assign history_data = memory_read_data[23:0];
+
+  // Memory slots, the write at edge 1 and the reads at edges 2 to 5
+  history_write : assert property (@(posedge clock) disable iff (reset) sample_write |-> sample_valid);
+  history_read  : assert property (@(posedge clock) disable iff (reset) read_enable |->
+    $past(sample_valid, 1) || $past(sample_valid, 2) || $past(sample_valid, 3) || $past(sample_valid, 4));
 
 endmodule

@@ -104,10 +104,19 @@ module tap_lane #(
       end
 
       assign path1_operand_source = path1_matched;
+
+      // Sample registers of paths without an enabled tap
+      path0_still   : assert property (@(posedge clock) disable iff (reset) $changed(path0_sample) |-> $past(lane_start && (lane_tap_enable[3:0] != 4'd0), 2));
+      path1_still   : assert property (@(posedge clock) disable iff (reset) $changed(path1_sample) |-> $past(lane_start && (lane_tap_enable[7:4] != 4'd0), 3));
+      matched_still : assert property (@(posedge clock) disable iff (reset) $changed(path1_matched) |-> $past(lane_start && (lane_tap_enable[7:4] != 4'd0), 5));
     end else begin : second_lane
       assign path0_load           = start_delay[2] & lane_path_read[0];
       assign path1_load           = start_delay[3] & lane_path_read[1];
       assign path1_operand_source = path1_sample;
+
+      // Sample registers of paths without an enabled tap
+      path0_still : assert property (@(posedge clock) disable iff (reset) $changed(path0_sample) |-> $past(lane_start && (lane_tap_enable[3:0] != 4'd0), 4));
+      path1_still : assert property (@(posedge clock) disable iff (reset) $changed(path1_sample) |-> $past(lane_start && (lane_tap_enable[7:4] != 4'd0), 5));
     end
   endgenerate
 
@@ -431,5 +440,43 @@ module tap_lane #(
       lane_sum_q <= 30'(path0_product_q[product_tap[1:0]]) + 30'(addend_q);
     end
   end
+
+  // ==========================================================================
+  // Held operands and stopped lane
+  // ==========================================================================
+
+  // Tap u of a sample reads the store at edge 2+u after its start pulse is
+  // sampled, and only if the tap is enabled. Each later stage of the tap
+  // loads one edge after the one before, so every operand and product
+  // register is tied to that read.
+  store_read : assert property (@(posedge clock) disable iff (reset) address_enable |->
+    $past(lane_start && lane_tap_enable[0], 2) || $past(lane_start && lane_tap_enable[1], 3) ||
+    $past(lane_start && lane_tap_enable[2], 4) || $past(lane_start && lane_tap_enable[3], 5) ||
+    $past(lane_start && lane_tap_enable[4], 6) || $past(lane_start && lane_tap_enable[5], 7) ||
+    $past(lane_start && lane_tap_enable[6], 8) || $past(lane_start && lane_tap_enable[7], 9));
+
+  operand_still : assert property (@(posedge clock) disable iff (reset) $changed({operand_path, coefficient_i, coefficient_q}) |-> $past(address_enable, 2));
+  partial_still : assert property (@(posedge clock) disable iff (reset) $changed({ii_high, ii_low, qq_high, qq_low, iq_high, iq_low, qi_high, qi_low}) |-> $past(address_enable, 3));
+  real_still    : assert property (@(posedge clock) disable iff (reset) $changed({ii_product, qq_product, iq_product, qi_product}) |-> $past(address_enable, 4));
+  product_still : assert property (@(posedge clock) disable iff (reset) $changed({product_i, product_q}) |-> $past(address_enable, 5));
+
+  // Lane sums load only at edges 11 to 14 after the start pulse.
+  sum_slots : assert property (@(posedge clock) disable iff (reset) $changed({lane_sum_i, lane_sum_q}) |->
+    $past(lane_start, 12) || $past(lane_start, 13) || $past(lane_start, 14) || $past(lane_start, 15));
+
+  // A lane without a start pulse in the last 15 edges has drained and holds
+  // every register.
+  lane_still : assert property (@(posedge clock) disable iff (reset) $changed({
+      run_count, start_delay, path0_sample, path1_sample, context_bank, context_tap_enable, sequencing, tap_index,
+      address_slot, address_enable, address_bank, address_tap, coefficient_word, read_slot, read_enable, read_tap,
+      operand_slot, operand_enable, operand_tap, operand_path, coefficient_i, coefficient_q,
+      partial_slot, partial_enable, partial_tap, ii_high, ii_low, qq_high, qq_low, iq_high, iq_low, qi_high, qi_low,
+      real_slot, real_enable, real_tap, ii_product, qq_product, iq_product, qi_product,
+      product_slot, product_enable, product_tap, product_i, product_q,
+      path0_product_i[0], path0_product_i[1], path0_product_i[2], path0_product_i[3],
+      path0_product_q[0], path0_product_q[1], path0_product_q[2], path0_product_q[3], lane_sum_i, lane_sum_q}) |->
+    $past(lane_start, 1) || $past(lane_start, 2) || $past(lane_start, 3) || $past(lane_start, 4) || $past(lane_start, 5) ||
+    $past(lane_start, 6) || $past(lane_start, 7) || $past(lane_start, 8) || $past(lane_start, 9) || $past(lane_start, 10) ||
+    $past(lane_start, 11) || $past(lane_start, 12) || $past(lane_start, 13) || $past(lane_start, 14) || $past(lane_start, 15));
 
 endmodule
