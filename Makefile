@@ -287,7 +287,8 @@ check-own:
 	    $(MAKE) --no-print-directory $$check || { failed=1; echo "own check $$check failed"; }; \
 	done; test $$failed -eq 0
 
-# Each script must fail on its own bad input. The layout cases start from
+# Each script must fail on its own bad input, and each RTL assertion must
+# fire on its planted fault. The layout cases start from
 # the tree before routing, since the edits leave new nets without wires.
 ABSTRACT_FAULTS := \
     'M3 is not blocked' \
@@ -320,6 +321,8 @@ check-own-faults: $(LAYOUT_DIR)/7_cts.odb $(LAYOUT_DIR)/5_scan_stitch.odb $(VIEW
 	    --partial tests/cases/power_partial.json --idle tests/cases/power_idle_over.json
 	! python3 scripts/power_ratios.py --full tests/cases/power_full.json \
 	    --partial tests/cases/power_partial.json --idle tests/cases/power_idle_no_macro.json
+	python3 scripts/assertion_faults.py --cases tests/cases/assertion_faults.tsv \
+	    --out $(abspath $(FAULT_DIR))/assertions --jobs 3
 	python3 tests/cases/abstract_faults.py $(VIEW_DIR)/$(TOP).lef $(FAULT_DIR)/abstract_faults.lef
 	! CHECK_LEF=$(FAULT_DIR)/abstract_faults.lef $(LAYOUT) $(FAULT_DIR)/check_abstract.log \
 	    scripts/check_abstract.tcl > /dev/null
