@@ -7,7 +7,8 @@ working concrete cases through it and recomputing its budgets. DR-15 to DR-18
 are later faults of the plan, each with a worked failing case, that the
 specification fixes. The change to five lanes that the sizing rule called for
 was reviewed in the same way. DR-19 gives the outcome, and DR-20 a fault of
-the floorplan that this review found and that holds at four lanes as well.
+the floorplan that this review found and that holds at four lanes as well. DR-21 is the
+review of a later RTL change that holds the registers of disabled antennas.
 Each row of the next table gives the failing case, its severity, the fix now in
 the Matelasse-CE specification, interface or floorplan script, and the run or
 check that covers it. The last column says which of these covers exist now and
@@ -223,3 +224,21 @@ which come later.
        13.2).
      - floorplan check in CI
      - floorplan check in the CI run, passed on runs R02 and R03
+   * - DR-21
+     - The change that holds the registers of a disabled antenna in the
+       lanes and the combiner (run R06) was reviewed against the
+       specification alone, with a cycle model of the masks over 3,000
+       random sequences and the cases of an enable change at a swap with
+       samples in flight, the pre-step zero rule, a lane with no enabled
+       tap, all antennas disabled, a core reset within a step and the
+       output's clear after nine cycles. No port output changed. The
+       specification's figures of section 19 predated the change, and two
+       sentences of sections 6.3 and 12 named the condition of a held
+       register less generally than the RTL applies it.
+     - medium
+     - Sections 6.3 and 12 now give the conditions as the RTL applies them,
+       and section 19 takes its figures from the sign-off run of the
+       changed RTL.
+     - every bench run, the ``antenna_zero`` and ``output_hold``
+       assertions, equivalence through global placement
+     - now
