@@ -757,6 +757,10 @@ measured by sign-off or by project scripts.
      - ``workload``
    * - Partial load (antennas 0 and 1, paths 0 to 3), operands held still
      - ``partial`` (power run)
+   * - Operands of disabled taps and lanes held still, memories used only
+       in their slots, disabled antennas at zero
+     - RTL assertions in every run, each with a planted fault (project
+       script)
    * - Idle, clocks stopped, outputs at zero
      - ``idle`` (power run)
    * - Each reset alone and together at 40 ns, in mid-traffic, in each cycle
@@ -793,15 +797,19 @@ covers. From the ports, clearing an ERRORS bit in the cycle in which the
 error recurs cannot be told from clearing it one cycle later, so that
 priority is not shown by the bench.
 
-Six mutants of the sign-off command's draw survive every run (run R03). Each
-was tried in a copy of the RTL and changes no port in any run, so no test
-from the ports can catch it: a lost reset of the step's sample depth and of
-the table-access decode flag, which the next swap or the control registers'
-own reset cover; two lane slot flags stuck at 1, which only reload the lane
-sum in cycles that the combiner never reads; the sequencer's fill-expected
-flag stuck at 1, whose extra fill-done pulses other conditions already
-block; and the history read enable stuck at 1, which costs power only (the
-history memory then reads in every cycle).
+Six mutants of the sign-off command's draw survive every run (runs R03 and
+R06). Each changes no port in any run, so no test from the ports can catch
+it. The RTL assertions catch four of them, each shown by its planted fault
+in tests/cases/assertion_faults.tsv: the history read enable stuck at 1
+(``history_read``), which makes the history memory read in every cycle; two
+lane slot flags stuck at 1 (``sum_slots``), which reload the lane sum in
+cycles that the combiner never reads; and a lost reset of the step's sample
+depth (``step_cleared``). The sign-off command's mutant check simulates the
+RTL without its assertions, so these four still count as survivors there.
+Two remain that neither a port nor a stated rule can tell apart: a lost
+reset of the table-access decode flag, which differs only while the reset
+is asserted, and the sequencer's fill-expected flag stuck at 1, whose extra
+fill-done pulses other conditions already block.
 
 19 Implementation figures
 =========================
