@@ -61,6 +61,7 @@ clock root tree (0.36 against 0.43 mW), not with this change.
 Not checked
 ===========
 
-The layout of this run was routed at four threads and is not the one
-signed off; run R07 rebuilds it at the flow's eight. The clock-tree and
-cell-share checks and the rest of sign-off were not run on it.
+The layout of this run was routed at four threads. Rebuilt at the flow's
+eight threads for run R07 from commit a22106c, it gave the same DEF
+(md5 f7d6fc08), so run R07 signs off this layout. The clock-tree and
+cell-share checks and the rest of sign-off were run in R07, not here.

@@ -1,20 +1,20 @@
 name,figure,value
 matelasse,bench_cycles_per_sample,8
 matelasse,bench_latency_cycles,20
-matelasse,bench_power_from_ns,25200.8
-matelasse,bench_power_to_ns,40860.8
+matelasse,bench_power_from_ns,25380.8
+matelasse,bench_power_to_ns,41040.8
 matelasse,bench_swap_cycles,10
 matelasse,bench_taps_per_sample,32
-matelasse,cell_area_um2,4700.5
-matelasse,core_area_um2,11134.5
-matelasse,die_area_um2,12083.8
+matelasse,cell_area_um2,4649.59
+matelasse,core_area_um2,10866.3
+matelasse,die_area_um2,11804.3
 matelasse,excepted_endpoints,348
 matelasse,exceptions,10
-matelasse,hold_slack_ns,0.008266
+matelasse,hold_slack_ns,0.007933
 matelasse,max_delays_ns,10.8889
 matelasse,period_ns,0.8889
-matelasse,power_mw,44.3684
-matelasse,setup_slack_ns,0.027557
-matelasse,synth_cells,24981
-matelasse,timed_endpoints,25154
-matelasse,wire_length_um,135736
+matelasse,power_mw,61.7338
+matelasse,setup_slack_ns,0.025186
+matelasse,synth_cells,24463
+matelasse,timed_endpoints,24108
+matelasse,wire_length_um,141435
