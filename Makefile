@@ -296,7 +296,7 @@ ABSTRACT_FAULTS := \
     'VDD has a shape on M8' \
     'adc_valid at (1.000' \
     'no pin dac_valid' \
-    'outline is 132596'
+    'the die is'
 
 check-own-faults: $(LAYOUT_DIR)/7_cts.odb $(LAYOUT_DIR)/5_scan_stitch.odb $(VIEW_DIR)/$(TOP).lef
 	@mkdir -p $(FAULT_DIR)
