@@ -15,16 +15,18 @@ R03a   none        sign-off         +30.2       0        +8.2      0         0  
 R03    b457bd6     sign-off         +27.6       0        +8.3      0         0    6,590      R03-first-signoff.rst
 R04    bc0a5a3     power trace      +27.6       0        +8.3      0         0    6,590      R04-power-trace.rst
 R05    f1223d2     slack, power     +29.3       0        +7.6      0         0    6,531      R05-fine-gates.rst
+R06    8f9ae73     slack, power     +25.2       0        +7.9      0         0    6,539      R06-antenna-hold.rst
+R07    a22106c     sign-off         +25.2       0        +7.9      0         0    6,539      R07-closure-signoff.rst
 =====  ==========  ===============  ==========  =======  ========  ========  ===  =========  ==========================
 
 R01 was run on working files before the pipeline's last timing changes and
 is kept only for its cell count, which set the lane count. R03a is the first
 routed layout, on working files that differ from R03 only in the M9 pitch;
 it failed the static drop. R04 measured the layout of R03 again, with
-the power runs read over their windows. R05 ran sign-off's slack, clock,
-electrical and power checks only. From R03 on, slacks are sign-off's (extracted,
+the power runs read over their windows. R05 and R06 ran sign-off's slack,
+clock, electrical and power checks only, and R06's layout equals R07's. From R03 on, slacks are sign-off's (extracted,
 worst of SS and FF for hold), and overflow is global routing's on the real
 capacity.
 
-runs/signoff.csv is written by the sign-off command's ``--record`` option in
-run R03 and is not edited by hand.
+runs/signoff.csv is written by the sign-off command's ``--record`` option,
+last in run R07, and is not edited by hand.

@@ -1,0 +1,407 @@
+==============================
+Matelasse-CE integration notes
+==============================
+
+1 Design
+========
+
+Matelasse-CE is the carrier-phase angle emulator of the channel-sounding test
+instrument. It takes one stream of 12-bit I/Q samples from the converter
+interface and returns four antenna streams, each the sum of eight delayed,
+rotated and scaled paths. The block is one per chip and is delivered as a
+hard macro, routed flat on ASAP7 with its eight SRAM macros inside. It runs
+``clk_core`` at 1.125 GHz and the register port on ``clk_reg`` at 100 MHz,
+and the two clocks are asynchronous. The function is given in the
+Matelasse-CE specification, and the ports, registers and handshake in the
+Matelasse-CE interface.
+
+Measured figures stand in tables, each of which names the run and commit
+that gave it, with the make target and the report it was read from.
+
+2 Outline and pins
+==================
+
+The outline is a rectangle, 3:2 east to west, sized from the synthesized
+area at 52% starting utilization (Matelasse-CE specification, section 13.1).
+The core is inset by an equal margin on every side, which holds the pins.
+The abstract has class BLOCK with its origin at the southwest corner of the
+die. The next table gives its size.
+
+===========  ===================  ==============================================
+Figure       Value                Source
+===========  ===================  ==============================================
+Die          132.084 x 89.370 um  SIZE in ``build/views/matelasse.lef``
+Die area     11,804 um2           the same SIZE, against a goal of 12,084 um2
+Core         127.764 x 85.050 um  ``build/logs/1_floorplan.log``
+Core margin  2.160 um             ``build/logs/1_floorplan.log``
+===========  ===================  ==============================================
+
+Figures from run R07, commit a22106c (``make views``).
+
+Signal pins lie on the die edge, on M4 on the west and east edges and on M5
+on the north and south edges. Each interface keeps to one edge, and no pin
+stands in front of a macro that abuts the core edge. ``clk_core`` stands
+alone at the west end of the south edge, beside its source at the southwest
+corner. The next table gives the span of each group along its edge, in um
+from the southwest corner of the die (y on the west and east edges, x on
+the north and south edges).
+
+===============  ==========================================  =====  =====  ===================
+Group            Ports                                       Edge   Layer  Span (um)
+===============  ==========================================  =====  =====  ===================
+Input samples    ``adc_valid``, ``adc_i``, ``adc_q``         west   M4     39.468 to 44.076
+Antenna streams  ``dac_valid``, ``dac_i``, ``dac_q``         east   M4     45.036 to 65.772
+Core clock       ``clk_core``                                south  M5     3.180
+Core reset       ``rst_core_n``                              south  M5     49.068
+Register port    ``reg_*``, ``clk_reg``, ``rst_reg_n``,      south  M5     57.228 to 73.068
+                 ``timebase_hop``
+Scan             ``scan_en``, ``scan_in``, ``scan_out``      north  M5     11.532 to 129.804
+===============  ==========================================  =====  =====  ===================
+
+Figures from run R07, commit a22106c (``make views``, ``build/views/matelasse.lef``).
+
+The abstract blocks M1 to M9 over the whole outline. The top therefore
+routes nothing across the block and reaches it only at its pins.
+
+3 Supplies
+==========
+
+The block has one supply pair, VDD and VSS. Its mesh runs on M8
+(horizontal) and M9 (vertical) with VDD and VSS straps alternating, and the
+M9 straps are the supply pins (Matelasse-CE specification, section 14).
+They run the height of the core, and the top connects its supply onto them.
+The next table gives the pins, with x as the west edge of strap k.
+
+===================  ============================================
+Figure               Value
+===================  ============================================
+VDD pins             12 straps on M9, x = 5.36 + 10.8 k, k = 0 to 11
+VSS pins             11 straps on M9, x = 10.76 + 10.8 k, k = 0 to 10
+Strap width          1.600 um
+Pitch of each net    10.800 um
+Strap extent in y    2.151 to 87.219 um
+===================  ============================================
+
+Figures from run R07, commit a22106c (``make views``, ``build/views/matelasse.lef``).
+
+The static drop must stay within 2% of the supply on each rail. Sign-off
+analyses it at TT with the total power of the full-load run (section 10), in
+which each macro carries 4 mW (single port) or 3 mW (1R1W) beside its
+Liberty power. The analysis took the M9 straps at the pitch above and fed
+each net with an ideal supply over the whole of every M9 pin, not at bump
+positions. The drop of the top from its bumps to these pins adds to the
+figures in the next table.
+
+=====  =========  ==========================  ==========  =================================================
+Rail   Drop (mV)  Drop (% of 0.70 V at TT)    Limit (%)   Worst place (um)
+=====  =========  ==========================  ==========  =================================================
+VDD    9.80       1.401                       2           cell ``_40028_`` (48.492, 35.910)
+VSS    7.43       1.062                       2           coefficient store of lane 1 (53.152, 61.344)
+=====  =========  ==========================  ==========  =================================================
+
+Figures from run R07, commit a22106c (``make signoff``, ir items of ``build/signoff/matelasse/report.json``).
+
+4 Clocks
+========
+
+``clk_core`` enters at the southwest corner. A trunk on the upper signal
+layers carries it to the middle of the core, where an H-tree feeds the lane
+bands and the east column, with the coarse clock gates on the trunk's taps.
+``clk_reg`` enters on the south edge and feeds a small tree beside the
+register port. The converter interface shares ``clk_core``, and the top
+balances its converter registers against the insertion delay of the block.
+
+The Liberty models see the clock pin driven with a sharp edge. The next table
+gives the insertion delay of ``clk_core`` in that case, from the pin to the
+earliest sink at the early derate and to the latest sink at the late derate.
+
+======  ==========  =========  ===========
+Corner  Early (ps)  Late (ps)  Spread (ps)
+======  ==========  =========  ===========
+SS      177.3       247.5      70.3
+TT      133.4       187.6      54.1
+FF      109.1       154.0      45.0
+======  ==========  =========  ===========
+
+Figures from run R07, commit a22106c (``make views``, ``report_clock_latency`` in ``build/logs/timing_model_{SS,TT,FF}.log``).
+
+Behind the ``BUFx2_ASAP7_75t_R`` driver that the constraints assume, the
+insertion delay at SS must be at most 350 ps and the skew at most 80 ps at
+each sink, clock gates and macro clock pins included. The next table gives
+both at the late derate, with the spread from the earliest early arrival
+beside them.
+
+======  =====  =============  ============  =========  ======================
+Corner  Sinks  Earliest (ps)  Latest (ps)   Skew (ps)  Skew with derates (ps)
+======  =====  =============  ============  =========  ======================
+SS      5,579  246.5          289.6         43.1       76.8
+FF      5,579  142.8          171.5         28.7       47.6
+======  =====  =============  ============  =========  ======================
+
+Figures from run R07, commit a22106c (``make check-clock-tree``, ``build/checks/clock_tree_func_{SS,FF}.log``).
+
+5 Port budgets
+==============
+
+Each budget is the external delay at the pin, counted from the mean arrival
+of the port's clock at the block's registers rather than from the clock pin,
+with a minimum of zero for hold. Each input is driven by
+``BUFx2_ASAP7_75t_R`` and each output drives 4 fF. The next table gives the
+budgets of the Matelasse-CE interface, section 1, as the constraints set
+them.
+
+=========================================  ============  ======  =============
+Ports                                      Clock         Mode    Budget
+=========================================  ============  ======  =============
+``adc_valid``, ``adc_i``, ``adc_q``        ``clk_core``  func    input 311 ps
+``dac_valid``, ``dac_i``, ``dac_q``        ``clk_core``  func    output 356 ps
+``timebase_hop``                           ``clk_core``  func    input 489 ps
+``reg_req``, ``reg_write``, ``reg_addr``,  ``clk_reg``   func    input 5 ns
+``reg_wdata``
+``reg_ack``, ``reg_rdata``, ``reg_error``  ``clk_reg``   func    output 5 ns
+every port                                 both          shift   5 ns
+``rst_core_n``, ``rst_reg_n``              none          both    asynchronous
+=========================================  ============  ======  =============
+
+In the SDC views each budget is set against the clock pin of the register
+whose arrival lies nearest the mean over SS, TT and FF (``-reference_pin``),
+and a top that times the netlist of the block flat reads the budgets as the
+block was closed. With the Liberty model the top times the same ports from
+the clock pin, and the arcs of the model (section 9) already hold the
+insertion delay. The next table gives the reference registers and their
+latency.
+
+============  ==============================================================  =======  =======
+Clock         Reference register (clock pin)                                  SS (ps)  FF (ps)
+============  ==============================================================  =======  =======
+``clk_core``  ``u_coefficient_engine.u_cordic.stage[6][25]$_DFFE_PP_/CLK``    278.8    162.9
+``clk_reg``   ``u_register_port.request_write_data[29]$_DFFE_PP_/CLK``        111.2    59.0
+============  ==============================================================  =======  =======
+
+Figures from run R07, commit a22106c (``make views``, ``build/views/matelasse_func.sdc``, and ``make check-clock-tree``, ``build/checks/clock_sinks_func_{SS,FF}.tsv``).
+
+6 Resets
+========
+
+Both resets are active low and asynchronous at the pins. Each passes a reset
+synchronizer in its own domain and is then applied synchronously, and both
+clocks must run while a reset is asserted. No port accepts a transfer while
+the logic behind it is in reset. The next table gives their timing at the
+pins (Matelasse-CE specification, section 11, and Matelasse-CE interface,
+section 7).
+
+==============  ==============  ========================  ========================
+Reset           Minimum length  Outputs at reset by       Reset ends by
+==============  ==============  ========================  ========================
+``rst_core_n``  40 ns           sixth ``clk_core`` edge   fourth ``clk_core`` edge
+                                after the pin falls       after the pin rises
+``rst_reg_n``   40 ns           sixth ``clk_reg`` edge    fourth ``clk_reg`` edge
+                                after the pin falls       after the pin rises
+==============  ==============  ========================  ========================
+
+The minimum length holds for each reset alone and for both together, and
+covers 4 ``clk_reg`` and 45 ``clk_core`` cycles. The core reset clears the schedule, the engine, the pipeline, the output
+register, the control registers, ERRORS and the staged low half of the path
+table. It keeps the hop schedule, the path table, the coefficient stores and
+the history. The register side sees the core in reset until no later than
+the fifth ``clk_reg`` edge after ``rst_core_n`` rises. A request made before
+then can end with ``reg_error`` and no effect, and a request made five
+``clk_reg`` cycles or more after the pin rises is served. After a core reset
+the register port is used in this order:
+
+#. Wait five ``clk_reg`` cycles after ``rst_core_n`` rises.
+#. Repeat any write that ended with ``reg_error``. A path-table word whose
+   low half was staged before the reset is written again, low half first.
+#. Write SCHEDULE_LAST, ANTENNA_ENABLE and PATH_ENABLE where they differ
+   from their reset values.
+#. Write START. A hop strobe 1,024 ``clk_core`` cycles or more after
+   ``reg_ack`` of that write rises always finds the first bank ready
+   (Matelasse-CE specification, section 7.4).
+
+After power-up the table contents are unknown. Both resets are asserted
+together, and the host loads the hop schedule and every path-table word
+(low half, then high half) before step 3.
+
+The register reset leaves the core running. A transfer that is open when
+``rst_reg_n`` falls can still see ``reg_ack`` in the first five ``clk_reg``
+edges, and from the sixth edge until the reset ends no request is accepted.
+After the reset the register side accepts a request once it sees the core's
+done level low, which needs no action from the host. A request still held
+when the reset ends is served as a new transfer, and a write held through
+the reset can therefore take effect twice.
+
+7 Scan
+======
+
+All flip-flops are scan flip-flops. Eight chains are stitched by location
+after global placement, and chain k runs from ``scan_in[k]`` to
+``scan_out[k]``. Chains 0 to 6 hold the ``clk_core`` flip-flops and chain 7
+the ``clk_reg`` flip-flops, so no chain crosses a clock domain and none
+needs a lockup latch. The next table gives the chains.
+
+=======  ============  ==========
+Chain    Clock         Flip-flops
+=======  ============  ==========
+0 to 2   ``clk_core``  795 each
+3        ``clk_core``  796
+4, 5     ``clk_core``  795 each
+6        ``clk_core``  796
+7        ``clk_reg``   91
+=======  ============  ==========
+
+Figures from run R07, commit a22106c (``make finish``, ``build/logs/5_scan_stitch.log``).
+
+Shift mode is entered with both resets held deasserted and ``scan_en`` at
+1, which selects the scan input of each flip-flop and opens each clock gate
+through its test enable. Both clocks then run at 10 ns, and all ports have
+a budget of 5 ns. In functional mode ``scan_en`` must be held at 0, as
+the functional constraints assume by case analysis.
+
+8 Views
+=======
+
+``make views`` builds the views into ``build/views`` from the finished
+layout, and each file is also a make target of its own. The Liberty model
+and the SPEF of each corner are written in a session of their own. The
+corners are SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C). The
+next table lists the views with what each leaves out or changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 16 36
+
+   * - View
+     - File
+     - Corners, modes
+     - Left out or changed
+   * - GDS
+     - ``matelasse.gds``
+     -
+     - The SRAM macros stay abstract cells with no layout, since the kit
+       has none.
+   * - LEF abstract
+     - ``matelasse.lef``
+     -
+     - All but the pins. M1 to M9 are blocked over the whole outline.
+   * - Netlist
+     - ``matelasse.v``
+     -
+     - Fillers, decaps, taps and end caps.
+   * - Physical netlist
+     - ``matelasse_physical.v``
+     -
+     - Nothing. It keeps supplies and physical cells for LVS at the top.
+   * - Liberty model
+     - ``matelasse_SS.lib``, ``matelasse_TT.lib``, ``matelasse_FF.lib``
+     - SS, TT, FF, func
+     - The derate on the clock-to-output arcs, exceptions with ``-through``
+       or ``-to``, and the shift mode.
+   * - SPEF
+     - ``matelasse_SS.spef``, ``matelasse_TT.spef``, ``matelasse_FF.spef``
+     - SS, TT, FF
+     - RC by corner. The kit has one set of extraction rules, and the
+       three files hold the same parasitics.
+   * - SDC
+     - ``matelasse_func.sdc``, ``matelasse_shift.sdc``
+     - func, shift
+     - Ideal clocks. The clocks are propagated, and each budget is tied to
+       its reference register (section 5).
+
+The clock-to-output arcs of the Liberty model carry no derate. The top
+applies its own 5% cell derate to the instance of the block, as to its own
+cells, and none to the setup and hold checks of the model, which already
+hold the derates.
+The model also leaves out the exceptions with ``-through`` or ``-to``. Of
+those that reach a port this is only the bound of one core period on the
+paths to ``scan_out`` in functional mode, where the model can be tighter
+than the block. Shift mode at the top is timed on the netlist with its SPEF
+and the shift SDC view. The SDC views keep the ``set_driving_cell`` lines of
+the constraints, which name the SS library.
+
+9 Boundary arcs
+===============
+
+``make boundary-arcs`` times six ports at each corner twice, once on the
+Liberty model in a harness and once on the flat layout with its SPEF. Each
+port is timed against the edge at its clock pin without uncertainty, and
+the figures read as the setup, hold and clock-to-output of the model. The
+model side carries the 5% cell derate of the top (section 8). The next
+table gives the model figure beside the flat figure at each corner.
+
+================  ====================  ================  ================  ================
+Port              Check (ps)            SS, model / flat  TT, model / flat  FF, model / flat
+================  ====================  ================  ================  ================
+``adc_i[0]``      setup                 -69.5 / -69.5     -69.1 / -69.0     -64.8 / -64.8
+``adc_i[0]``      hold                  144.7 / 144.7     118.7 / 118.7     105.5 / 105.5
+``adc_valid``     setup                 105.6 / 105.6     65.1 / 65.1       43.8 / 43.8
+``adc_valid``     hold                  143.7 / 143.7     113.8 / 113.8     100.3 / 100.3
+``dac_i[0]``      clock-to-output, max  368.9 / 368.8     267.5 / 267.5     211.1 / 211.0
+``dac_i[0]``      clock-to-output, min  309.7 / 309.7     226.7 / 226.7     179.6 / 179.6
+``dac_valid``     clock-to-output, max  360.1 / 359.9     262.9 / 262.7     208.2 / 208.0
+``dac_valid``     clock-to-output, min  307.9 / 307.9     225.7 / 225.8     178.8 / 178.9
+``reg_addr[0]``   setup                 13.1 / 13.1       4.5 / 4.5         1.0 / 1.0
+``reg_addr[0]``   hold                  27.4 / 27.4       26.4 / 26.4       25.2 / 25.2
+``reg_rdata[0]``  clock-to-output, max  195.8 / 195.5     138.1 / 138.0     106.2 / 106.1
+``reg_rdata[0]``  clock-to-output, min  165.1 / 165.1     118.1 / 118.1     90.8 / 90.8
+================  ====================  ================  ================  ================
+
+Figures from run R07, commit a22106c (``make boundary-arcs``, ``build/checks/boundary_arcs/table.txt``).
+
+10 Power
+========
+
+Power is measured at TT on the final netlist with its extracted parasitics,
+over the window that each testbench run prints. The full-load run
+(``workload``) enables all four antennas and eight paths. The partial run
+(``partial``) enables antennas 0 and 1 and paths 0 to 3, and loads the same
+tables, schedule and input samples from the same seed. The idle run
+(``idle``) measures after a step has ended and the pipeline has drained,
+with no step active. The limits apply to standard-cell power, the total less
+the macro power. Macro power is an estimate, because the SRAM views are
+typical only and abstract. The next table gives the three runs and the two
+ratios against full load.
+
+=======  =======================  ==========  ===================  =====================  =========  =========
+Run      Window (ns)              Total (mW)  Standard cells (mW)  Macros, estimate (mW)  Ratio (%)  Limit (%)
+=======  =======================  ==========  ===================  =====================  =========  =========
+Full     25,380.8 to 41,040.8     61.72       13.62                48.10
+Partial  25,389.0 to 41,049.0     45.93       5.39                 40.54                  39.56      45
+Idle     8,305.7 to 13,805.7      32.69       0.63                 32.06                  4.59       15
+=======  =======================  ==========  ===================  =====================  =========  =========
+
+Figures from run R07, commit a22106c (``make check-power-ratios``, ``build/signoff/power_{workload,partial,idle}/report.json`` and the output of ``scripts/power_ratios.py``).
+
+11 Known limits
+===============
+
+The SRAM macros have typical-only Liberty and no layout in the kit.
+Figures on macro paths, the macro power and the static drop rest on those
+views and are estimates. Sign-off takes the macros in DRC and LVS as black
+boxes with their LEF pins, and in the GDS they are empty cells, which the
+merge at the top must accept or fill.
+
+The kit has no DRC deck beyond the flow's, and sign-off runs that deck on a
+share of the die's windows, as the next table gives.
+
+====================================================  ==================
+Figure                                                Value
+====================================================  ==================
+Windows in the die                                    126
+Windows checked, default draw                         36
+Rules run                                             258
+Markers judged                                        0
+Markers not judged, in rules that stock blocks break  40,076 in 15 rules
+====================================================  ==================
+
+Figures from run R07, commit a22106c (``make signoff``, drc items of ``build/signoff/matelasse/report.json``).
+
+The static drop was analysed with the supplies fed along the whole of each
+M9 pin (section 3), not at bump positions. The block is not signed off
+while rows stand in the pending list, and the next table gives those rows.
+
+=======================  ==========================================================
+Row                      Open item
+=======================  ==========================================================
+``power_partial_ratio``  standard-cell power at partial load against at most 45%
+``placed_cells``         placed count against the 48,000 cells of the requirements
+=======================  ==========================================================
