@@ -364,9 +364,9 @@ ratios against full load.
 =======  =======================  ==========  ===================  =====================  =========  =========
 Run      Window (ns)              Total (mW)  Standard cells (mW)  Macros, estimate (mW)  Ratio (%)  Limit (%)
 =======  =======================  ==========  ===================  =====================  =========  =========
-Full     25,380.8 to 41,040.8     61.72       13.62                48.10
-Partial  25,389.0 to 41,049.0     45.93       5.39                 40.54                  39.56      45
-Idle     8,305.7 to 13,805.7      32.69       0.63                 32.06                  4.59       15
+Full     25,380.8 to 41,040.8     61.73       13.60                48.13
+Partial  25,389.0 to 41,049.0     45.68       5.13                 40.55                  37.71      45
+Idle     8,305.7 to 13,805.7      32.62       0.56                 32.06                  4.11       15
 =======  =======================  ==========  ===================  =====================  =========  =========
 
 Figures from run R07, commit a22106c (``make check-power-ratios``, ``build/signoff/power_{workload,partial,idle}/report.json`` and the output of ``scripts/power_ratios.py``).
@@ -396,12 +396,14 @@ Markers not judged, in rules that stock blocks break  40,076 in 15 rules
 Figures from run R07, commit a22106c (``make signoff``, drc items of ``build/signoff/matelasse/report.json``).
 
 The static drop was analysed with the supplies fed along the whole of each
-M9 pin (section 3), not at bump positions. The block is not signed off
-while rows stand in the pending list, and the next table gives those rows.
+M9 pin (section 3), not at bump positions.
 
-=======================  ==========================================================
-Row                      Open item
-=======================  ==========================================================
-``power_partial_ratio``  standard-cell power at partial load against at most 45%
-``placed_cells``         placed count against the 48,000 cells of the requirements
-=======================  ==========================================================
+Hold at FF is the tightest margin inside the block, +7.9 ps in sign-off
+(between two lane registers). The models hold the register port's input
+hold at the pin (``reg_addr[0]`` 25.2 ps at FF, section 9). With an ideal
+input edge and a minimum input delay of zero, as the models were written,
+that path keeps +1.9 ps at FF; behind the driver of the constraints it keeps
+more. A top that drives the register port faster than
+``BUFx2_ASAP7_75t_R`` should check that hold with the models.
+
+The pending list of the sign-off configuration is empty.
