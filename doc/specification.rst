@@ -229,7 +229,9 @@ the sample as edge 0 (section 6.5). Each read loads a sample register in its lan
 takes its eight taps one a cycle in the order of u. Both lanes of a pair run
 their taps in the same cycles, although the first lane's samples are read two
 cycles earlier, so the first lane holds its path-1 sample in a delay-match
-register until its last tap.
+register until its last tap. Tap 0 of the second lane loads its sample
+operand in the edge that loads its path-0 sample register, so it takes the
+sample from the memory output.
 
 While no step is active, each ``adc_valid`` aligns the slot counter, and that
 cycle is slot 0. In a step, the first ``adc_valid`` of the step aligns it too.
@@ -270,20 +272,18 @@ new step. The tap of path p on antenna a is enabled for a sample when the
 sample is valid, ``path_enable[p]`` and ``antenna_enable[a]`` are set, and
 d < n.
 
-A disabled tap loads no operand register and adds zero. Its coefficient and
-the multiplier's pipeline registers stay still. The sample input of the
-multiplier is the path sample register chosen by the last enabled tap, so it
-changes in a disabled tap's cycle when that register loads the lane's next
-sample (16 cycles in the partial-load power run). An antenna is active in a
-lane for a sample when one of the lane's two taps on it is enabled. A lane
-that runs with no tap enabled, for any reason (its paths reach back before
-the step, or every antenna is disabled), takes every antenna as active and
-sums zero. The combiner adds a lane's sum for antenna a only when the lane runs and
-bit a of the shadowed ``antenna_enable`` is set. A disabled antenna outputs
-zero while ``dac_valid`` still pulses, because the output register forces its
-fields of ``dac_i`` and ``dac_q`` to zero. A lane whose two paths are both
-disabled in the shadowed ``path_enable`` is stopped by its coarse clock gate
-once its last valid sample has drained, and contributes zero.
+A disabled tap loads no operand register, so both inputs of the multiplier (the
+sample operand and the coefficient) and its pipeline registers stay still, and
+the tap adds zero. An antenna is active in a lane for a sample when one of the
+lane's two taps on it is enabled. A lane that runs with no tap enabled, for any
+reason (its paths reach back before the step, or every antenna is disabled),
+takes every antenna as active and sums zero. The combiner adds a lane's sum for
+antenna a only when the lane runs and bit a of the shadowed ``antenna_enable``
+is set. A disabled antenna outputs zero while ``dac_valid`` still pulses,
+because the output register forces its fields of ``dac_i`` and ``dac_q`` to
+zero. A lane whose two paths are both disabled in the shadowed ``path_enable``
+is stopped by its coarse clock gate once its last valid sample has drained, and
+contributes zero.
 
 6.4 Output
 ----------
@@ -319,7 +319,7 @@ Edge            Register loaded
 4, 5            history reads for the second lane, paths 0 and 1
 5, 6            sample registers of the second lane, paths 0 and 1
 6               delay-match register of the first lane, path 1
-5+u             coefficient operand and path select of tap u, both lanes
+5+u             sample and coefficient operands of tap u, both lanes
 6+u to 8+u      multiplier stages (partial products, final add, complex combine)
 13+a            lane sum of antenna a
 14+a, 15+a      combiner sums of antenna a, for each lane pair and then in all
@@ -430,7 +430,9 @@ Coefficient stores 0 to 3   ``fakeregfile_32x46``  1R1W   two banks of the lane'
 
 The macros' Liberty is typical only and is derated by 10% on top of the 5% OCV,
 so the clock-to-output is taken as 252 ps for setup and 186 ps for hold at all
-corners. Each macro output is registered next to its pins before any logic.
+corners. Each macro output is registered next to its pins before any logic,
+except that the history output also reaches the sample operand of tap 0 in
+the second lane of its pair through a multiplexer (section 6.1).
 Figures on macro paths are estimates.
 
 9 Ports and registers

@@ -73,6 +73,7 @@ module tap_lane #(
 
   logic [23:0] path0_sample;
   logic [23:0] path1_sample;
+  logic [23:0] path0_operand_source;
   logic [23:0] path1_operand_source;
   logic        path0_load;
   logic        path1_load;
@@ -103,6 +104,7 @@ module tap_lane #(
         end
       end
 
+      assign path0_operand_source = path0_sample;
       assign path1_operand_source = path1_matched;
 
       // Sample registers of paths without an enabled tap
@@ -112,6 +114,10 @@ module tap_lane #(
     end else begin : second_lane
       assign path0_load           = start_delay[2] & lane_path_read[0];
       assign path1_load           = start_delay[3] & lane_path_read[1];
+
+      // Tap 0 loads its operand in the edge that loads the path-0 sample, so
+      // it takes the sample from the memory output instead of the register.
+      assign path0_operand_source = path0_load ? history_data : path0_sample;
       assign path1_operand_source = path1_sample;
 
       // Sample registers of paths without an enabled tap
@@ -232,14 +238,13 @@ module tap_lane #(
   // Operand registers
   // ==========================================================================
 
-  // The path sample registers serve as the sample operands. A select bit,
-  // loaded with the coefficient by enabled taps only, picks the path, so a
+  // Only an enabled tap loads the sample and coefficient operands, so a
   // disabled tap leaves the multiplier inputs as they are.
   logic                operand_slot;
   logic                operand_enable;
   logic [2:0]          operand_tap;
   logic                operand_active;
-  logic                operand_path;
+  logic [23:0]         operand_sample;
   logic signed [15:0]  coefficient_i;
   logic signed [15:0]  coefficient_q;
 
@@ -262,19 +267,17 @@ module tap_lane #(
 
   always_ff @(posedge gated_clock) begin
     if (read_enable) begin
-      operand_path  <= read_tap[2];
-      coefficient_i <= coefficient_word[31:16];
-      coefficient_q <= coefficient_word[15:0];
+      operand_sample <= read_tap[2] ? path1_operand_source : path0_operand_source;
+      coefficient_i  <= coefficient_word[31:16];
+      coefficient_q  <= coefficient_word[15:0];
     end
   end
 
-  logic [23:0]         sample_selected;
   logic signed [11:0]  sample_i;
   logic signed [11:0]  sample_q;
 
-  assign sample_selected = operand_path ? path1_operand_source : path0_sample;
-  assign sample_i        = sample_selected[23:12];
-  assign sample_q        = sample_selected[11:0];
+  assign sample_i = operand_sample[23:12];
+  assign sample_q = operand_sample[11:0];
 
   // ==========================================================================
   // Complex multiplier
@@ -455,7 +458,8 @@ module tap_lane #(
     $past(lane_start && lane_tap_enable[4], 6) || $past(lane_start && lane_tap_enable[5], 7) ||
     $past(lane_start && lane_tap_enable[6], 8) || $past(lane_start && lane_tap_enable[7], 9));
 
-  operand_still : assert property (@(posedge clock) disable iff (reset) $changed({operand_path, coefficient_i, coefficient_q}) |-> $past(address_enable, 2));
+  operand_still : assert property (@(posedge clock) disable iff (reset) $changed({operand_sample, coefficient_i, coefficient_q}) |-> $past(address_enable, 2));
+  input_still   : assert property (@(posedge clock) disable iff (reset) $changed({operand_sample, coefficient_i, coefficient_q}) |-> $past(read_enable));
   partial_still : assert property (@(posedge clock) disable iff (reset) $changed({ii_high, ii_low, qq_high, qq_low, iq_high, iq_low, qi_high, qi_low}) |-> $past(address_enable, 3));
   real_still    : assert property (@(posedge clock) disable iff (reset) $changed({ii_product, qq_product, iq_product, qi_product}) |-> $past(address_enable, 4));
   product_still : assert property (@(posedge clock) disable iff (reset) $changed({product_i, product_q}) |-> $past(address_enable, 5));
@@ -468,11 +472,12 @@ module tap_lane #(
   // every register.
   lane_still : assert property (@(posedge clock) disable iff (reset) $changed({
       run_count, start_delay, path0_sample, path1_sample, context_bank, context_tap_enable, sequencing, tap_index,
-      address_slot, address_enable, address_bank, address_tap, coefficient_word, read_slot, read_enable, read_tap,
-      operand_slot, operand_enable, operand_tap, operand_path, coefficient_i, coefficient_q,
-      partial_slot, partial_enable, partial_tap, ii_high, ii_low, qq_high, qq_low, iq_high, iq_low, qi_high, qi_low,
-      real_slot, real_enable, real_tap, ii_product, qq_product, iq_product, qi_product,
-      product_slot, product_enable, product_tap, product_i, product_q,
+      address_slot, address_enable, address_bank, address_tap, address_active, coefficient_word,
+      read_slot, read_enable, read_tap, read_active,
+      operand_slot, operand_enable, operand_tap, operand_active, operand_sample, coefficient_i, coefficient_q,
+      partial_slot, partial_enable, partial_tap, partial_active, ii_high, ii_low, qq_high, qq_low, iq_high, iq_low, qi_high, qi_low,
+      real_slot, real_enable, real_tap, real_active, ii_product, qq_product, iq_product, qi_product,
+      product_slot, product_enable, product_tap, product_active, product_i, product_q,
       path0_product_i[0], path0_product_i[1], path0_product_i[2], path0_product_i[3],
       path0_product_q[0], path0_product_q[1], path0_product_q[2], path0_product_q[3], lane_sum_i, lane_sum_q}) |->
     $past(lane_start, 1) || $past(lane_start, 2) || $past(lane_start, 3) || $past(lane_start, 4) || $past(lane_start, 5) ||
