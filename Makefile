@@ -261,12 +261,14 @@ check-scan-shift: $(FINAL_NETLIST)
 check-control-x: $(FINAL_NETLIST)
 	python3 scripts/control_x_check.py $(abspath $(FINAL_NETLIST)) --out $(abspath $(CHECK_DIR))/control_x
 
-# Power of the full, partial and idle runs, one sign-off power run each
+# Power of the full, partial and idle runs, one sign-off power run each,
+# side by side
 check-power-ratios: $(FINAL_DEF)
-	for run in $(POWER_RUNS); do \
+	@mkdir -p $(BUILD)/signoff; pids=""; for run in $(POWER_RUNS); do \
 	    signoff run $(SIGNOFF_CONFIG) --only power -D build=$(BUILD) -D workload=test=$$run -j 4 \
-	        --out $(BUILD)/signoff/power_$$run || exit 1; \
-	done
+	        --out $(BUILD)/signoff/power_$$run > $(BUILD)/signoff/power_$$run.log 2>&1 & pids="$$pids $$!"; \
+	done; failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
+	tail -n 2 $(foreach run,$(POWER_RUNS),$(BUILD)/signoff/power_$(run).log); test $$failed -eq 0
 	python3 scripts/power_ratios.py --full $(BUILD)/signoff/power_workload/report.json \
 	    --partial $(BUILD)/signoff/power_partial/report.json --idle $(BUILD)/signoff/power_idle/report.json
 
