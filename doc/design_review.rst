@@ -7,8 +7,9 @@ working concrete cases through it and recomputing its budgets. DR-15 to DR-18
 are later faults of the plan, each with a worked failing case, that the
 specification fixes. The change to five lanes that the sizing rule called for
 was reviewed in the same way. DR-19 gives the outcome, and DR-20 a fault of
-the floorplan that this review found and that holds at four lanes as well. DR-21 is the
-review of a later RTL change that holds the registers of disabled antennas.
+the floorplan that this review found and that holds at four lanes as well. DR-21 and DR-22
+are the reviews of two later RTL changes, which hold the registers of
+disabled antennas and the sample operand of disabled taps.
 Each row of the next table gives the failing case, its severity, the fix now in
 the Matelasse-CE specification, interface or floorplan script, and the run or
 check that covers it. The last column says which of these covers exist now and
@@ -240,5 +241,23 @@ which come later.
        and section 19 takes its figures from the sign-off run of the
        changed RTL.
      - every bench run, the ``antenna_zero`` and ``output_hold``
+       assertions, equivalence through global placement
+     - now
+   * - DR-22
+     - The change that registers each lane's sample operand with its
+       coefficient, so that a disabled tap holds both multiplier inputs
+       (run R08), was reviewed against the specification alone, with an
+       edge model of both lane kinds over 3,000 random enable patterns
+       and sample gaps of 8 to 28 cycles. The second lane's tap 0 loads in
+       the edge that loads its path-0 sample register; without the bypass
+       from the memory output the model found 61,250 wrong operands, and
+       with it none. No port output changed. The first lane's
+       delay-matching register for path 1 is no longer needed for its
+       stated reason, since tap 7 loads its operand in the same edge that
+       reloads the path-1 register; it costs area and power only.
+     - low
+     - None. The delay-matching register is kept; removing it would change
+       the slot description of section 6.1 and its assertion.
+     - every bench run, the ``input_still`` and ``operand_still``
        assertions, equivalence through global placement
      - now
