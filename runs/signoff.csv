@@ -5,16 +5,16 @@ matelasse,bench_power_from_ns,25380.8
 matelasse,bench_power_to_ns,41040.8
 matelasse,bench_swap_cycles,10
 matelasse,bench_taps_per_sample,32
-matelasse,cell_area_um2,4649.59
+matelasse,cell_area_um2,4677.58
 matelasse,core_area_um2,10866.3
 matelasse,die_area_um2,11804.3
 matelasse,excepted_endpoints,348
 matelasse,exceptions,10
-matelasse,hold_slack_ns,0.007933
+matelasse,hold_slack_ns,0.00697
 matelasse,max_delays_ns,10.8889
 matelasse,period_ns,0.8889
-matelasse,power_mw,61.7338
-matelasse,setup_slack_ns,0.025186
-matelasse,synth_cells,24463
-matelasse,timed_endpoints,24108
-matelasse,wire_length_um,141435
+matelasse,power_mw,61.9455
+matelasse,setup_slack_ns,0.025455
+matelasse,synth_cells,24225
+matelasse,timed_endpoints,24476
+matelasse,wire_length_um,144081
