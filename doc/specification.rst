@@ -592,8 +592,10 @@ area and A_macros the macro area, the core is::
 
 The netlist of trial placement run R01 has 3,963 um2 of cells, which gives a
 core of 129.22 um by 86.13 um. The figures of this section are given at that
-outline, and the scripts derive them again from each new netlist. The die is
-the core with an equal margin on all sides for the pins.
+outline, and the scripts derive them again from each new netlist; the
+signed-off netlist of run R08 has 3,834 um2 of cells and a core of 127.764
+um by 85.050 um. The die is the core with an equal margin on all sides for
+the pins.
 
 13.2 Placement
 --------------
@@ -799,8 +801,8 @@ covers. From the ports, clearing an ERRORS bit in the cycle in which the
 error recurs cannot be told from clearing it one cycle later, so that
 priority is not shown by the bench.
 
-Six mutants of the sign-off command's draw survive every run (runs R03 and
-R06). Each changes no port in any run, so no test from the ports can catch
+Six mutants of the sign-off command's draw survive every run (runs R03, R07
+and R08). Each changes no port in any run, so no test from the ports can catch
 it. The RTL assertions catch four of them, each shown by its planted fault
 in tests/cases/assertion_faults.tsv: the history read enable stuck at 1
 (``history_read``), which makes the history memory read in every cycle; two
@@ -816,31 +818,33 @@ fill-done pulses other conditions already block.
 19 Implementation figures
 =========================
 
-The next table records the figures that the implementation has fixed so far,
-each with the run or source that gave it. Trial placement run R01, with its
+The next table records the figures that the implementation has fixed, each
+with the run or source that gave it. Trial placement run R01, with its
 synthesis, was made at four lanes on the RTL before the last changes to the
-engine and the sample pipeline.
+engine and the sample pipeline, and gave the lane decision below. The other
+figures are those of the signed-off layout of run R08.
 
 =========================================  ==============================================  ==============================
 Figure                                     Value                                           Source
 =========================================  ==============================================  ==============================
 ``NUM_LANES``                              4                                               decision below
-Synthesized cells                          24,964, of them 5,622 registers                 run R01, synthesis
-Inferred clock gates                       859                                             run R01, synthesis
-Standard-cell and macro area (um2)         3,963 and 1,823                                 run R01, floorplan
-Core outline W x H (um)                    129.22 x 86.13                                  run R01, floorplan
-Placed cells                               26,237, and 2,290 tap and end cells             run R01, placement
-Utilization after placement                57.4%                                           run R01, placement
+Synthesized cells at the trial             24,964, of them 5,622 registers                 run R01, synthesis
+Placed cells at the trial                  26,237, and 2,290 tap and end cells             run R01, placement
 Cells of one tap lane                      about 3,550                                     run R01, synthesis
-Share of flip-flops behind gates           98.97% (5,564 of 5,622)                         run R03, own check
-SLVT share of cells                        7.47%                                           run R03, own check
-Scan chain lengths                         6 x 790 and 791 on clk_core, 91 on clk_reg      run R03, own check
+Synthesized cells                          24,225, of them 5,750 registers                 run R08, sign-off
+Inferred clock gates                       273, at most 32 bits each                       run R08, synthesis
+Standard-cell and macro area (um2)         4,678 and 1,823                                 run R08, sign-off
+Core outline W x H (um)                    127.764 x 85.050                                run R08, floorplan
+Die outline W x H (um)                     132.084 x 89.370 (11,804 um2)                   run R08, sign-off
+Placed cells after the tree and repair     28,272                                          run R08, sign-off
+Utilization of the routed layout           60.4%                                           run R08, sign-off
+Share of flip-flops behind gates           98.99% (5,692 of 5,750)                         run R08, own check
+SLVT share of cells                        7.74%                                           run R08, own check
+Scan chain lengths                         808 x 4 and 809 x 3 on clk_core, 91 on clk_reg  run R08, scan stitch
 Last write of a fill after its start       56 cycles                                       RTL (section 7.2)
 Last write of a fill after the swap edge   67 cycles                                       RTL (section 7.2)
 Wait of a path-table register access       at most 35 cycles                               RTL (section 7.2)
 Swap edge E after the strobe edge s        s+2                                             every testbench run
-Placed cells after the tree and repair     28,090                                          run R03, sign-off
-Utilization of the routed layout           59.2%                                           run R03, sign-off
 =========================================  ==============================================  ==============================
 
 The sizing rule of the plan moves ``NUM_LANES`` one step when the placed count
@@ -855,6 +859,9 @@ and the planned size is corrected to the measured count. The 48,000 cells
 remain the figure of the requirements, and the README reports the placed
 count against it.
 
-The RTL is frozen at the commit that gave run R03 its netlist. A later change
-of the RTL needs a reason from a report, a review or a failing test, which its
+The RTL was frozen at the commit that gave run R03 its netlist. Two later
+changes, each with its reason from the power trace or an assertion and its
+review (design review, DR-21 and DR-22), hold the registers of disabled
+antennas and the sample operand of disabled taps. A further change of the
+RTL needs a reason from a report, a review or a failing test, which its
 commit gives.
