@@ -36,7 +36,7 @@ Core         127.764 x 85.050 um  ``build/logs/1_floorplan.log``
 Core margin  2.160 um             ``build/logs/1_floorplan.log``
 ===========  ===================  ==============================================
 
-Figures from run R07, commit a22106c (``make views``).
+Figures from run R08, commit 715dc6e (``make views``).
 
 Signal pins lie on the die edge, on M4 on the west and east edges and on M5
 on the north and south edges. Each interface keeps to one edge, and no pin
@@ -49,16 +49,16 @@ the north and south edges).
 ===============  ==========================================  =====  =====  ===================
 Group            Ports                                       Edge   Layer  Span (um)
 ===============  ==========================================  =====  =====  ===================
-Input samples    ``adc_valid``, ``adc_i``, ``adc_q``         west   M4     39.468 to 44.076
-Antenna streams  ``dac_valid``, ``dac_i``, ``dac_q``         east   M4     45.036 to 65.772
+Input samples    ``adc_valid``, ``adc_i``, ``adc_q``         west   M4     34.860 to 44.076
+Antenna streams  ``dac_valid``, ``dac_i``, ``dac_q``         east   M4     58.668 to 74.508
 Core clock       ``clk_core``                                south  M5     3.180
-Core reset       ``rst_core_n``                              south  M5     49.068
-Register port    ``reg_*``, ``clk_reg``, ``rst_reg_n``,      south  M5     57.228 to 73.068
+Core reset       ``rst_core_n``                              south  M5     61.164
+Register port    ``reg_*``, ``clk_reg``, ``rst_reg_n``,      south  M5     88.332 to 98.892
                  ``timebase_hop``
 Scan             ``scan_en``, ``scan_in``, ``scan_out``      north  M5     11.532 to 129.804
 ===============  ==========================================  =====  =====  ===================
 
-Figures from run R07, commit a22106c (``make views``, ``build/views/matelasse.lef``).
+Figures from run R08, commit 715dc6e (``make views``, ``build/views/matelasse.lef``).
 
 The abstract blocks M1 to M9 over the whole outline. The top therefore
 routes nothing across the block and reaches it only at its pins.
@@ -82,7 +82,7 @@ Pitch of each net    10.800 um
 Strap extent in y    2.151 to 87.219 um
 ===================  ============================================
 
-Figures from run R07, commit a22106c (``make views``, ``build/views/matelasse.lef``).
+Figures from run R08, commit 715dc6e (``make views``, ``build/views/matelasse.lef``).
 
 The static drop must stay within 2% of the supply on each rail. Sign-off
 analyses it at TT with the total power of the full-load run (section 10), in
@@ -95,11 +95,11 @@ figures in the next table.
 =====  =========  ==========================  ==========  =================================================
 Rail   Drop (mV)  Drop (% of 0.70 V at TT)    Limit (%)   Worst place (um)
 =====  =========  ==========================  ==========  =================================================
-VDD    9.80       1.401                       2           cell ``_40028_`` (48.492, 35.910)
-VSS    7.43       1.062                       2           coefficient store of lane 1 (53.152, 61.344)
+VDD    9.01       1.288                       2           coefficient store of lane 2 (53.152, 27.504)
+VSS    7.44       1.063                       2           coefficient store of lane 1 (53.152, 61.344)
 =====  =========  ==========================  ==========  =================================================
 
-Figures from run R07, commit a22106c (``make signoff``, ir items of ``build/signoff/matelasse/report.json``).
+Figures from run R08, commit 715dc6e (``make signoff``, ir items of ``build/signoff/matelasse/report.json``).
 
 4 Clocks
 ========
@@ -118,12 +118,12 @@ earliest sink at the early derate and to the latest sink at the late derate.
 ======  ==========  =========  ===========
 Corner  Early (ps)  Late (ps)  Spread (ps)
 ======  ==========  =========  ===========
-SS      177.3       247.5      70.3
-TT      133.4       187.6      54.1
-FF      109.1       154.0      45.0
+SS      178.3       247.1      68.8
+TT      134.6       187.4      52.8
+FF      110.1       154.0      43.9
 ======  ==========  =========  ===========
 
-Figures from run R07, commit a22106c (``make views``, ``report_clock_latency`` in ``build/logs/timing_model_{SS,TT,FF}.log``).
+Figures from run R08, commit 715dc6e (``make views``, ``report_clock_latency`` in ``build/logs/timing_model_{SS,TT,FF}.log``).
 
 Behind the ``BUFx2_ASAP7_75t_R`` driver that the constraints assume, the
 insertion delay at SS must be at most 350 ps and the skew at most 80 ps at
@@ -134,11 +134,11 @@ beside them.
 ======  =====  =============  ============  =========  ======================
 Corner  Sinks  Earliest (ps)  Latest (ps)   Skew (ps)  Skew with derates (ps)
 ======  =====  =============  ============  =========  ======================
-SS      5,579  246.5          289.6         43.1       76.8
-FF      5,579  142.8          171.5         28.7       47.6
+SS      5,671  247.2          285.9         38.7       75.1
+FF      5,671  143.8          170.2         26.4       46.4
 ======  =====  =============  ============  =========  ======================
 
-Figures from run R07, commit a22106c (``make check-clock-tree``, ``build/checks/clock_tree_func_{SS,FF}.log``).
+Figures from run R08, commit 715dc6e (``make check-clock-tree``, ``build/checks/clock_tree_func_{SS,FF}.log``).
 
 5 Port budgets
 ==============
@@ -174,11 +174,11 @@ latency.
 ============  ==============================================================  =======  =======
 Clock         Reference register (clock pin)                                  SS (ps)  FF (ps)
 ============  ==============================================================  =======  =======
-``clk_core``  ``u_coefficient_engine.u_cordic.stage[6][25]$_DFFE_PP_/CLK``    278.8    162.9
-``clk_reg``   ``u_register_port.request_write_data[29]$_DFFE_PP_/CLK``        111.2    59.0
+``clk_core``  ``lanes[1].u_lane.qq_product[24]$_DFFE_PP_/CLK``                272.9    160.2
+``clk_reg``   ``u_register_port.request_write_data[24]$_DFFE_PP_/CLK``        101.9    54.4
 ============  ==============================================================  =======  =======
 
-Figures from run R07, commit a22106c (``make views``, ``build/views/matelasse_func.sdc``, and ``make check-clock-tree``, ``build/checks/clock_sinks_func_{SS,FF}.tsv``).
+Figures from run R08, commit 715dc6e (``make views``, ``build/views/matelasse_func.sdc``, and ``make check-clock-tree``, ``build/checks/clock_sinks_func_{SS,FF}.tsv``).
 
 6 Resets
 ========
@@ -242,14 +242,16 @@ needs a lockup latch. The next table gives the chains.
 =======  ============  ==========
 Chain    Clock         Flip-flops
 =======  ============  ==========
-0 to 2   ``clk_core``  795 each
-3        ``clk_core``  796
-4, 5     ``clk_core``  795 each
-6        ``clk_core``  796
+0, 1     ``clk_core``  808 each
+2        ``clk_core``  809
+3        ``clk_core``  808
+4        ``clk_core``  809
+5        ``clk_core``  808
+6        ``clk_core``  809
 7        ``clk_reg``   91
 =======  ============  ==========
 
-Figures from run R07, commit a22106c (``make finish``, ``build/logs/5_scan_stitch.log``).
+Figures from run R08, commit 715dc6e (``make finish``, ``build/logs/5_scan_stitch.log``).
 
 Shift mode is entered with both resets held deasserted and ``scan_en`` at
 1, which selects the scan input of each flip-flop and opens each clock gate
@@ -331,21 +333,21 @@ table gives the model figure beside the flat figure at each corner.
 ================  ====================  ================  ================  ================
 Port              Check (ps)            SS, model / flat  TT, model / flat  FF, model / flat
 ================  ====================  ================  ================  ================
-``adc_i[0]``      setup                 -69.5 / -69.5     -69.1 / -69.0     -64.8 / -64.8
-``adc_i[0]``      hold                  144.7 / 144.7     118.7 / 118.7     105.5 / 105.5
-``adc_valid``     setup                 105.6 / 105.6     65.1 / 65.1       43.8 / 43.8
-``adc_valid``     hold                  143.7 / 143.7     113.8 / 113.8     100.3 / 100.3
-``dac_i[0]``      clock-to-output, max  368.9 / 368.8     267.5 / 267.5     211.1 / 211.0
-``dac_i[0]``      clock-to-output, min  309.7 / 309.7     226.7 / 226.7     179.6 / 179.6
-``dac_valid``     clock-to-output, max  360.1 / 359.9     262.9 / 262.7     208.2 / 208.0
-``dac_valid``     clock-to-output, min  307.9 / 307.9     225.7 / 225.8     178.8 / 178.9
-``reg_addr[0]``   setup                 13.1 / 13.1       4.5 / 4.5         1.0 / 1.0
-``reg_addr[0]``   hold                  27.4 / 27.4       26.4 / 26.4       25.2 / 25.2
-``reg_rdata[0]``  clock-to-output, max  195.8 / 195.5     138.1 / 138.0     106.2 / 106.1
-``reg_rdata[0]``  clock-to-output, min  165.1 / 165.1     118.1 / 118.1     90.8 / 90.8
+``adc_i[0]``      setup                 -37.2 / -37.2     -48.5 / -48.5     -50.8 / -50.8
+``adc_i[0]``      hold                  118.6 / 118.6     101.3 / 101.3     93.5 / 93.5
+``adc_valid``     setup                 124.6 / 124.6     79.2 / 79.2       55.9 / 55.9
+``adc_valid``     hold                  126.8 / 126.8     97.6 / 97.6       87.2 / 87.2
+``dac_i[0]``      clock-to-output, max  348.9 / 348.7     255.2 / 255.0     202.5 / 202.4
+``dac_i[0]``      clock-to-output, min  292.6 / 292.6     215.8 / 215.9     171.8 / 171.9
+``dac_valid``     clock-to-output, max  335.5 / 335.3     246.3 / 246.0     196.0 / 195.9
+``dac_valid``     clock-to-output, min  284.6 / 284.6     210.3 / 210.4     167.8 / 167.8
+``reg_addr[0]``   setup                 22.3 / 22.3       11.5 / 11.5       7.7 / 7.7
+``reg_addr[0]``   hold                  18.1 / 18.1       19.2 / 19.2       18.4 / 18.4
+``reg_rdata[0]``  clock-to-output, max  189.3 / 189.0     133.4 / 133.3     102.4 / 102.2
+``reg_rdata[0]``  clock-to-output, min  159.3 / 159.3     113.4 / 113.5     86.8 / 86.8
 ================  ====================  ================  ================  ================
 
-Figures from run R07, commit a22106c (``make boundary-arcs``, ``build/checks/boundary_arcs/table.txt``).
+Figures from run R08, commit 715dc6e (``make boundary-arcs``, ``build/checks/boundary_arcs/table.txt``).
 
 10 Power
 ========
@@ -364,12 +366,12 @@ ratios against full load.
 =======  =======================  ==========  ===================  =====================  =========  =========
 Run      Window (ns)              Total (mW)  Standard cells (mW)  Macros, estimate (mW)  Ratio (%)  Limit (%)
 =======  =======================  ==========  ===================  =====================  =========  =========
-Full     25,380.8 to 41,040.8     61.73       13.60                48.13
-Partial  25,389.0 to 41,049.0     45.68       5.13                 40.55                  37.71      45
-Idle     8,305.7 to 13,805.7      32.62       0.56                 32.06                  4.11       15
+Full     25,380.8 to 41,040.8     61.95       13.82                48.12
+Partial  25,389.0 to 41,049.0     45.72       5.19                 40.53                  37.54      45
+Idle     8,305.7 to 13,805.7      32.61       0.55                 32.06                  3.97       15
 =======  =======================  ==========  ===================  =====================  =========  =========
 
-Figures from run R07, commit a22106c (``make check-power-ratios``, ``build/signoff/power_{workload,partial,idle}/report.json`` and the output of ``scripts/power_ratios.py``).
+Figures from run R08, commit 715dc6e (``make check-power-ratios``, ``build/signoff/power_{workload,partial,idle}/report.json`` and the output of ``scripts/power_ratios.py``).
 
 11 Known limits
 ===============
@@ -390,20 +392,22 @@ Windows in the die                                    126
 Windows checked, default draw                         36
 Rules run                                             258
 Markers judged                                        0
-Markers not judged, in rules that stock blocks break  40,076 in 15 rules
+Markers not judged, in rules that stock blocks break  39,619 in 14 rules
 ====================================================  ==================
 
-Figures from run R07, commit a22106c (``make signoff``, drc items of ``build/signoff/matelasse/report.json``).
+Figures from run R08, commit 715dc6e (``make signoff``, drc items of ``build/signoff/matelasse/report.json``).
 
 The static drop was analysed with the supplies fed along the whole of each
 M9 pin (section 3), not at bump positions.
 
-Hold at FF is the tightest margin inside the block, +7.9 ps in sign-off
-(between two lane registers). The models hold the register port's input
-hold at the pin (``reg_addr[0]`` 25.2 ps at FF, section 9). With an ideal
-input edge and a minimum input delay of zero, as the models were written,
-that path keeps +1.9 ps at FF; behind the driver of the constraints it keeps
-more. A top that drives the register port faster than
-``BUFx2_ASAP7_75t_R`` should check that hold with the models.
+Hold at FF is the tightest margin inside the block, +7.0 ps in sign-off,
+from the engine's coefficient register into the write data of a
+coefficient store (a macro pin, so the figure is an estimate). The models
+hold the register port's input hold at the pins (``reg_addr[0]`` in
+section 9). With an ideal input edge and a minimum input delay of zero, as
+the models were written, the tightest of those inputs (``reg_wdata[27]``)
+keeps +3.4 ps at FF; behind the driver of the constraints it keeps more.
+A top that drives the register port faster than ``BUFx2_ASAP7_75t_R``
+should check that hold with the models.
 
 The pending list of the sign-off configuration is empty.

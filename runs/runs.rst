@@ -17,6 +17,7 @@ R04    bc0a5a3     power trace      +27.6       0        +8.3      0         0  
 R05    f1223d2     slack, power     +29.3       0        +7.6      0         0    6,531      R05-fine-gates.rst
 R06    8f9ae73     slack, power     +25.2       0        +7.9      0         0    6,539      R06-antenna-hold.rst
 R07    a22106c     sign-off         +25.2       0        +7.9      0         0    6,539      R07-closure-signoff.rst
+R08    715dc6e     sign-off         +25.5       0        +7.0      0         0    6,567      R08-operand-register.rst
 =====  ==========  ===============  ==========  =======  ========  ========  ===  =========  ==========================
 
 R01 was run on working files before the pipeline's last timing changes and
@@ -29,4 +30,4 @@ worst of SS and FF for hold), and overflow is global routing's on the real
 capacity.
 
 runs/signoff.csv is written by the sign-off command's ``--record`` option,
-last in run R07, and is not edited by hand.
+last in run R08, and is not edited by hand.

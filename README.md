@@ -5,53 +5,85 @@ channel-sounding test instrument. It plays the reflector in a
 channel-sounding exchange: it takes the device's tone as 12-bit complex
 baseband at 140.625 MS/s and returns four antenna streams, each the sum of
 eight delayed, rotated and scaled paths. The block is one flat level,
-`matelasse`, on ASAP7 at 1.125 GHz, with eight SRAM macros.
+`matelasse`, on ASAP7 at 1.125 GHz, with eight SRAM macros, and is handed
+to chip integration as a hard macro.
 
-![Routed layout](doc/images/routed.png)
+<img src="doc/images/routed.png" alt="Routed layout" width="480">
 
-**Status: not signed off as a hand-off.** The routed layout of run R03 gives
-SIGNOFF PASS from the sign-off command in both modes at SS, TT and FF, and
-every own check passes except one: standard-cell power at partial load is
-59.5% of full load, against at most 45%. signoff/pending lists it with the
-placed count, which stays far below the requirements' 48,000 cells (four
-lanes and eight macros are kept, specification section 19). The RTL is
-frozen at commit 59189d6; a later RTL change needs a reason from a report,
-a review or a failing test. The hand-off views beyond the GDS, final DEF
-and netlist (LEF, Liberty for each corner, SPEF, SDC as a view) are not built
-yet.
+**Signed off.** A whole run of the sign-off command on a clean clone of
+commit 715dc6e gave SIGNOFF PASS in both modes at SS, TT and FF, and every
+own check and every bad-input case passed (run R08). signoff/pending is
+empty. The integration notes (doc/integration.rst) give
+the outline, pins, supplies, clocks, budgets, views and power for the chip
+team.
 
 ## Targets and results
 
-The figures come from run R03 (the flow of commit b457bd6 on the RTL of
-commit 59189d6) or from the bench runs of the sign-off command; runs/ holds
-the run records and runs/signoff.csv the recorded sign-off figures. Power is
-at TT on the bench's workload, partial and idle runs, with the macros'
-power an estimate.
+The figures come from run R08 on the layout of commit 715dc6e; runs/
+holds the run records and runs/signoff.csv the recorded sign-off figures.
+Power is at TT over each bench run's window, with the macros' power an
+estimate (typical-only, abstract macro views).
 
 | Target | Requirement | Measured | Run | Commit |
 | --- | --- | --- | --- | --- |
-| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | R03 | b457bd6 |
-| Setup, func, SS / TT / FF | slack >= 0 | +27.6 / +235.0 / +270.2 ps | R03 | b457bd6 |
-| Hold, func, SS / TT / FF | slack >= 0 | +23.6 / +15.0 / +8.3 ps | R03 | b457bd6 |
-| Setup, shift, SS / TT / FF | slack >= 0 | +4,485 / +4,653 / +4,742 ps | R03 | b457bd6 |
-| Hold, shift, SS / TT / FF | slack >= 0 | +23.6 / +15.0 / +8.3 ps | R03 | b457bd6 |
-| Port budgets (311, 356, 489 ps, 5 ns) | as written | met (sign-off sdc and slack) | R03 | b457bd6 |
-| Insertion delay, clk_core, SS | <= 350 ps | 249.1 to 281.8 ps | R03, own check | b457bd6 |
-| Skew, clk_core, SS / FF | <= 80 ps | 32.6 / 19.4 ps (69.1 ps early against late at SS) | R03, own check | b457bd6 |
-| SLVT cells | <= 25% | 7.47% | R03, own check | b457bd6 |
-| Flip-flops behind clock gates | >= 85% | 98.97% | R03, own check | b457bd6 |
-| Static IR drop | <= 2% per rail | 0.91% VDD, 1.06% VSS | R03 | b457bd6 |
-| Standard-cell power, full load | | 5.89 mW (total 44.37 mW with macros, at TT) | R03 | b457bd6 |
-| Idle power | <= 15% of full | 13.4% (0.79 of 5.89 mW) | R03, own check | b457bd6 |
-| Partial-load power | <= 45% of full | 59.5% (3.50 of 5.89 mW), not met | R03, own check | b457bd6 |
-| Cycles per sample / taps per sample | <= 8 / >= 32 | 8 / 32 | R03, bench workload | b457bd6 |
-| Latency at zero delay | <= 24 cycles, one figure | 20 on every output | R03, bench | b457bd6 |
-| Bank swap | <= 16 cycles | 10 | R03, bench workload | b457bd6 |
-| Coverage, lines / branches | >= 90% | 99.8% / 99.2% | R03 | b457bd6 |
-| Synthesized cells | <= 96,000 (ceiling) | 24,981 | R03 | b457bd6 |
-| Placed cells | about 48,000 | 28,090 with the tree and repair (26,236 at placement, R02), not met | R03 | b457bd6 |
-| Tap lanes | 3 to 5, 4 planned | 4 |  | 59189d6 |
-| Die, core, utilization | 3:2 core at 52% start | die 133.6 x 90.5 um, core 129.3 x 86.1 um, 59.2% routed | R03 | b457bd6 |
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS | R08 | 715dc6e |
+| Setup, func, SS / TT / FF | slack >= 0 | +25.5 / +218.2 / +261.7 ps | R08 | 715dc6e |
+| Hold, func, SS / TT / FF | slack >= 0 | +26.7 / +15.4 / +7.0 ps | R08 | 715dc6e |
+| Setup, shift, SS / TT / FF | slack >= 0 | +4,512.1 / +4,669.9 / +4,754.2 ps | R08 | 715dc6e |
+| Hold, shift, SS / TT / FF | slack >= 0 | +26.7 / +15.4 / +7.0 ps | R08 | 715dc6e |
+| Port budgets (311, 356, 489 ps, 5 ns) | as written | met (sign-off sdc and slack); port skew 10.0 ps | R08 | 715dc6e |
+| Insertion delay, clk_core, SS / FF | <= 350 ps | 247.2 to 285.9 / 143.8 to 170.2 ps | R08, own check | 715dc6e |
+| Skew, clk_core, SS / FF | <= 80 ps | 38.7 / 26.4 ps (75.1 ps early against late at SS) | R08, own check | 715dc6e |
+| SLVT cells | <= 25% | 7.74% | R08, own check | 715dc6e |
+| Flip-flops behind clock gates | >= 85% | 98.99% (5,692 of 5,750) | R08, own check | 715dc6e |
+| Static IR drop | <= 2% per rail | 1.29% worst rail | R08 | 715dc6e |
+| Idle power | <= 15% of full | 3.97% | R08, own check | 715dc6e |
+| Partial-load power | <= 45% of full | 37.54% | R08, own check | 715dc6e |
+| Operands of disabled lanes and taps held still | held | RTL assertions pass in every bench run | R08, bench | 715dc6e |
+| Cycles per sample / taps per sample | <= 8 / >= 32 | 8 / 32 | R08, bench | 715dc6e |
+| Latency at zero delay | <= 24 cycles, one figure | 20 on every output | R08, bench | 715dc6e |
+| Bank swap | <= 16 cycles | 10 | R08, bench | 715dc6e |
+| Coverage, lines / branches | >= 90% | 99.8% / 99.2% | R08 | 715dc6e |
+| Mutants, all / control | >= 85% / >= 70% | 90% / 85% | R08 | 715dc6e |
+| Die area (outline goal) | <= 12,084 um2 | 11,804 um2 (132.084 x 89.370 um) | R08 | 715dc6e |
+| Synthesized cells | <= 96,000 (ceiling) | 24,225 | R08 | 715dc6e |
+| Placed cells | about 48,000 (estimate) | 28,272 with the tree and repair; see below | R08 | 715dc6e |
+| Utilization | 52% at start | 60.4% routed | R08 | 715dc6e |
+
+## Power
+
+The three power runs load the same tables and schedule; the full and
+partial runs also see the same 2,176 input samples and differ only in the
+enables. Standard-cell power is the total less the macro power.
+
+| Run | Enables | Window (ns) | Total | Standard cells | Macros (estimate) | Ratio to full | Limit |
+| --- | --- | --- | --- | --- | --- | --- | --- |
+| Full | all antennas, all paths | 25,380.8 to 41,040.8 | 61.95 mW | 13.82 mW | 48.12 mW |  |  |
+| Partial | antennas 0 and 1, paths 0 to 3 | 25,389.0 to 41,049.0 | 45.72 mW | 5.19 mW | 40.53 mW | 37.5% | 45% |
+| Idle | no step active | 8,305.7 to 13,805.7 | 32.61 mW | 0.55 mW | 32.06 mW | 4.0% | 15% |
+
+## What is closed and what is open
+
+Closed: function (bench, coverage, mutants, equivalence), timing in both
+modes at SS, TT and FF with the port budgets, clock tree, IR drop, DRC and
+LVS as the sign-off command checks them, the outline goal, both power
+ratios, the hand-off views (`make views`: GDS, LEF, Liberty at SS, TT and
+FF, netlists, SPEF, SDC) and the integration notes.
+
+Open or limited, as the records state:
+
+- The placed count (28,272 cells) lies far below the requirements'
+  estimate of about 48,000. Four lanes and eight macros are kept, since
+  five lanes would need eleven macros and still fall about 16,500 cells
+  short (specification, section 19).
+- Macro power, the static drop and every figure on a macro path rest on
+  typical-only, abstract macro views and are estimates; the macros stay
+  empty cells in the GDS.
+- The DRC deck ran on 36 of the die's 126 windows; the static drop was
+  analysed with the supplies fed at their M9 pins, not at bump positions.
+- Two mutants of the sign-off command's draw survive that no port or
+  stated rule can tell apart, and four more are caught only by RTL
+  assertions, which that check leaves out (specification, section 18).
 
 ## Use
 
@@ -63,10 +95,13 @@ It runs the sign-off command's function checks (lock, design, bench,
 coverage, mutants), the flow through placement with its checks, the
 equivalence of the stitched netlist with the RTL, the early sign-off on the
 placed DEF and the floorplan check on a database with planted faults, and
-ends with a count of passed and failed steps; it takes about 15 minutes.
-`make finish` builds from RTL to GDS (about 80 s on four threads), and
-`make signoff` rebuilds to GDS, runs the sign-off command and every own
-check with its bad-input cases (about 35 minutes).
+ends with a count of passed and failed steps; it took 10 minutes in a fresh
+clone with an empty HOME.
+`make finish` builds from RTL to GDS (about 90 s on four threads), `make
+views` the hand-off views, and `make signoff` rebuilds everything, runs the
+sign-off command, every own check and every bad-input case (about 45
+minutes at eight threads). `make power-trace` splits the power runs by unit and clock-tree
+level, and `make boundary-arcs` sets the Liberty models beside flat timing.
 
 ## Tools
 
@@ -80,15 +115,15 @@ OpenROAD serve the sign-off command, pictures and the GDS merge.
 
 | Folder | Contents |
 |---|---|
-| rtl/ | SystemVerilog RTL, one module per file |
+| rtl/ | SystemVerilog RTL, one module per file, with its assertions |
 | macros/ | simulation models of the SRAM and register-file macros |
 | model/ | bit-exact reference model |
 | tb/ | self-checking testbench |
 | constraints/ | SDC for the functional and scan-shift modes |
 | tools/ | tool commands, synthesis script, equivalence job |
-| flow/ | layout scripts, one per stage |
-| scripts/ | the project's own checks |
+| flow/ | layout scripts, one per stage, the ECO stage and the views |
+| scripts/ | the project's own checks and the power trace |
 | signoff/ | sign-off configuration, locked limits, open items |
-| doc/ | specification, interface, design review |
+| doc/ | specification, interface, design review, integration notes |
 | runs/ | table of runs and run records |
 | tests/ | cases for the project's own checks |
