@@ -18,6 +18,7 @@ R05    f1223d2     slack, power     +29.3       0        +7.6      0         0  
 R06    8f9ae73     slack, power     +25.2       0        +7.9      0         0    6,539      R06-antenna-hold.rst
 R07    a22106c     sign-off         +25.2       0        +7.9      0         0    6,539      R07-closure-signoff.rst
 R08    715dc6e     sign-off         +25.5       0        +7.0      0         0    6,567      R08-operand-register.rst
+R09    370db6d     release          +25.5       0        +7.0      0         0    6,567      R09-release.rst
 =====  ==========  ===============  ==========  =======  ========  ========  ===  =========  ==========================
 
 R01 was run on working files before the pipeline's last timing changes and

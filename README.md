@@ -10,17 +10,20 @@ to chip integration as a hard macro.
 
 <img src="doc/images/routed.png" alt="Routed layout" width="480">
 
-**Signed off.** A whole run of the sign-off command on a clean clone of
-commit 715dc6e gave SIGNOFF PASS in both modes at SS, TT and FF, and every
-own check and every bad-input case passed (run R08). signoff/pending is
-empty. The integration notes (doc/integration.rst) give
+**Release 1.0 is commit 370db6d, and it is signed off.** From a clean
+checkout of that commit, `make signoff` gave SIGNOFF PASS from the sign-off
+command in both modes at SS, TT and FF, every own script and every
+bad-input case passed, and `signoff run signoff/matelasse.toml --release`
+passed (run R09). signoff/pending is empty. Later commits change documents
+and run records only. The integration notes (doc/integration.rst) give
 the outline, pins, supplies, clocks, budgets, views and power for the chip
 team.
 
 ## Targets and results
 
-The figures come from run R08 on the layout of commit 715dc6e; runs/
-holds the run records and runs/signoff.csv the recorded sign-off figures.
+The figures come from run R08 on the layout of commit 715dc6e, which the
+release run R09 rebuilt to the same DEF and the same figures; runs/ holds
+the run records and runs/signoff.csv the recorded sign-off figures.
 Power is at TT over each bench run's window, with the macros' power an
 estimate (typical-only, abstract macro views).
 
@@ -52,7 +55,8 @@ estimate (typical-only, abstract macro views).
 
 ## Power
 
-The three power runs load the same tables and schedule; the full and
+The next table gives the three sign-off power runs at TT of run R08
+(commit 715dc6e). They load the same tables and schedule; the full and
 partial runs also see the same 2,176 input samples and differ only in the
 enables. Standard-cell power is the total less the macro power.
 
@@ -95,8 +99,8 @@ It runs the sign-off command's function checks (lock, design, bench,
 coverage, mutants), the flow through placement with its checks, the
 equivalence of the stitched netlist with the RTL, the early sign-off on the
 placed DEF and the floorplan check on a database with planted faults, and
-ends with a count of passed and failed steps; it took 10 minutes in a fresh
-clone with an empty HOME.
+ends with a count of passed and failed steps; in a fresh clone with an
+empty HOME it took 10 to 12 minutes beside a sign-off run (run R09).
 `make finish` builds from RTL to GDS (about 90 s on four threads), `make
 views` the hand-off views, and `make signoff` rebuilds everything, runs the
 sign-off command, every own check and every bad-input case (about 45
