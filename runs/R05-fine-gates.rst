@@ -1,6 +1,6 @@
-==================================
+================================
 R05  Fewer and larger fine gates
-==================================
+================================
 
 The trace of run R04 put a third of the partial-load power of lanes 0 and 1
 in their clock network: the tree below each coarse gate and the clock pins

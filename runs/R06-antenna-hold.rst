@@ -1,6 +1,6 @@
-=========================================
+========================================
 R06  Registers of disabled antennas held
-=========================================
+========================================
 
 The trace of run R04 showed the lanes' path-0 products and lane sums, and
 the combiner's pair sums, totals and early outputs, loading zeros for the

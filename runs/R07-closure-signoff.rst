@@ -1,6 +1,6 @@
-==============================================
+===============================================
 R07  Sign-off of the closed layout with the ECO
-==============================================
+===============================================
 
 A fresh clone of commit a22106c, beside a copy of the locked limits, ran
 ``make finish views``, then a whole run of the sign-off command with

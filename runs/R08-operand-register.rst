@@ -1,6 +1,6 @@
-===========================================================
+============================================================
 R08  Sample operand registered, sign-off of the final layout
-===========================================================
+============================================================
 
 An assertion probe on the layout of run R07's RTL showed the multiplier's
 sample input changing in a disabled tap's cycle: the select bit that
