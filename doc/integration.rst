@@ -397,6 +397,10 @@ Markers not judged, in rules that stock blocks break  39,619 in 14 rules
 
 Figures from run R08, commit 715dc6e (``make signoff``, drc items of ``build/signoff/matelasse/report.json``).
 
+Three more draws of the deck on the release layout, with other seeds,
+passed with no judged marker as well (run R09); how far the four draws
+overlap was not counted.
+
 The static drop was analysed with the supplies fed along the whole of each
 M9 pin (section 3), not at bump positions.
 

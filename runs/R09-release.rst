@@ -74,11 +74,30 @@ The CI run shared the machine with the release run. On commit a87b313, beside
 the sign-off run of R08, the same command took 9 min 55 s. It was not timed
 on an idle machine.
 
+More DRC windows
+================
+
+The sign-off command checks 36 of the die's 126 windows in each draw. Three
+more draws on the release layout (``signoff run --only drc --seed N`` for N =
+2, 3 and 4) passed, each with no judged marker:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 624 s
+           note: 41582 markers lie in 15 rules that stock blocks break too, and are not judged
+   PASS  drc          3 of 3 items passed, 636 s
+           note: 43382 markers lie in 14 rules that stock blocks break too, and are not judged
+   PASS  drc          3 of 3 items passed, 638 s
+           note: 38482 markers lie in 14 rules that stock blocks break too, and are not judged
+
+How far the four draws overlap was not counted, so the share of the die
+that they cover together is not known.
+
 Not checked
 ===========
 
 What run R08 lists stands: macro figures are estimates on typical-only,
-abstract views, the DRC deck ran on 36 of the die's 126 windows, and the
+abstract views, each DRC draw covers 36 of the die's 126 windows, and the
 static drop was fed at the M9 pins. The hand-off views were built and
 checked by ``make views`` (the abstract check and each file's presence);
 they were not read into a chip top.

@@ -83,8 +83,10 @@ Open or limited, as the records state:
 - Macro power, the static drop and every figure on a macro path rest on
   typical-only, abstract macro views and are estimates; the macros stay
   empty cells in the GDS.
-- The DRC deck ran on 36 of the die's 126 windows; the static drop was
-  analysed with the supplies fed at their M9 pins, not at bump positions.
+- Each DRC draw of the sign-off command covers 36 of the die's 126
+  windows; the standard draw and three more (run R09) passed, and their
+  overlap was not counted. The static drop was analysed with the supplies
+  fed at their M9 pins, not at bump positions.
 - Two mutants of the sign-off command's draw survive that no port or
   stated rule can tell apart, and four more are caught only by RTL
   assertions, which that check leaves out (specification, section 18).
