@@ -118,6 +118,13 @@ level. A core reset that clears the response before it is captured is seen by
 the register side within the hold, so ``reg_ack`` without ``reg_error`` always
 carries a response from before the reset.
 
+A write to one of the registers at addresses 0x000 to 0x005 takes effect at
+the fourth ``clk_core`` edge after the edge at which the first synchronizer
+stage first samples the request level high. In a simulation in which no
+``clk_core`` edge coincides with a ``clk_reg`` edge, that first edge is the
+first ``clk_core`` edge after the ``clk_reg`` edge that samples ``reg_req``
+high in step 1.
+
 With neither reset asserted, ``reg_ack`` rises within 128 ``clk_reg`` cycles of
 the edge that samples ``reg_req``, any wait for the engine or the sequencer
 included. ``reg_rdata`` and ``reg_error`` are valid only while ``reg_ack`` is
@@ -180,7 +187,18 @@ Bit    Name            Set by
 =====  ==============  ===========================================================
 0      LATE_STROBE     a strobe that finds the idle bank incomplete
 1      SAMPLE_ERROR    ``adc_valid`` off its slot, missing in a step, or too early
+5:2    SATURATED       bit 2+a: the output of antenna a saturated in a taken
+                       sample (from release 1.1)
 =====  ==============  ===========================================================
+
+Each SATURATED bit is set when a taken sample finds its antenna enabled in the
+shadowed ``antenna_enable`` and the saturation of the Matelasse-CE
+specification, section 5.4, changed the antenna's I or Q output. A disabled
+antenna sets nothing, even where its held sums once saturated. The bit is set
+at the edge that ends the cycle in which ``dac_valid`` is high. A write with a
+1 in bit 2+a clears bit 2+a alone. A saturation at the edge at which a
+clearing write takes effect leaves the bit set. The core reset clears all
+four. In release 1.0 bits 5:2 read as zero.
 
 The table words are laid out as follows. Their formats are given in the
 Matelasse-CE specification, section 4.

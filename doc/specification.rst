@@ -205,6 +205,20 @@ Each antenna output is S / 2^15 rounded half to even and then saturated to
     r = S[14:0]
     if r > 0x4000, or r == 0x4000 and q is odd:  q = q + 1
 
+From release 1.1 the block reports each antenna output that the saturation
+changed. For a taken sample, antenna a saturates when it is enabled in the
+sample's shadowed ``antenna_enable`` and the rounded q of its I sum or of its Q
+sum lies outside [-2048, 2047]. A sum that rounds to exactly 2047 or -2048 does
+not saturate. At the upper end S = 0x3FFBFFF rounds to 2047 and does not
+saturate, while 0x3FFC000 (2047.5 x 2^15) rounds to the even 2048 and does.
+At the lower end S = -0x4004000 (-2048.5 x 2^15) rounds to the even -2048 and
+does not saturate, while -0x4004001 rounds to -2049 and does. A disabled
+antenna never saturates, whatever its gains. Its combiner registers hold the
+sums of an earlier sample, which may have saturated, and these must not be
+reported. The SATURATED bit of the antenna in ERRORS is set
+at edge n+20 for the sample taken at edge n, the edge that ends the cycle in
+which ``dac_valid`` is high (section 6.5 and section 10).
+
 6 Sample schedule
 =================
 
@@ -325,6 +339,7 @@ Edge            Register loaded
 14+a, 15+a      combiner sums of antenna a, for each lane pair and then in all
 16 to 18        rounded antennas 0 to 2, held for the output register
 19              output register of all four antennas and ``dac_valid``
+20              SATURATED bits of ERRORS (from release 1.1)
 ==============  ===============================================================
 
 7 Hop schedule, coefficient engine and bank swap
@@ -474,6 +489,10 @@ in the ERRORS register (Matelasse-CE interface, section 4).
    * - Write ended by a core reset
      - ``reg_ack`` with ``reg_error``. The location may hold the old or the
        new value and must be written again.
+   * - Antenna output saturated (from release 1.1)
+     - The output carries the saturated value (section 5.4), and the
+       antenna's SATURATED bit is set at edge n+20 for the sample taken at
+       edge n. Latency, throughput and the other outputs are unchanged.
    * - Transfer open when ``rst_reg_n`` falls
      - The reset is synchronized and then applied, so the transfer can still
        see ``reg_ack`` until the reset takes effect, at the latest by the
