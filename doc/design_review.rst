@@ -9,7 +9,9 @@ specification fixes. The change to five lanes that the sizing rule called for
 was reviewed in the same way. DR-19 gives the outcome, and DR-20 a fault of
 the floorplan that this review found and that holds at four lanes as well. DR-21 and DR-22
 are the reviews of two later RTL changes, which hold the registers of
-disabled antennas and the sample operand of disabled taps.
+disabled antennas and the sample operand of disabled taps. DR-23 to DR-28 come
+from the review of the SATURATED bits of release 1.1, which worked cases
+through the requirements, the specification and the change alone.
 Each row of the next table gives the failing case, its severity, the fix now in
 the Matelasse-CE specification, interface or floorplan script, and the run or
 check that covers it. The last column says which of these covers exist now and
@@ -260,4 +262,71 @@ which come later.
        the slot description of section 6.1 and its assertion.
      - every bench run, the ``input_still`` and ``operand_still``
        assertions, equivalence through global placement
+     - now
+   * - DR-23
+     - The write-timing rule counted from "the ``clk_reg`` edge that samples
+       ``reg_req`` high in step 1", which could mean the pin's first
+       sampling edge or the edge at which the step-1 conditions hold; a
+       write re-served after a register reset starts at an edge that the
+       ports do not show, so its clear cannot be placed against a
+       saturation.
+     - medium
+     - Interface section 3 counts from the ``clk_reg`` edge that first
+       samples the pin high while the register side is idle and sees the
+       done level low, and says that a re-served transfer's edge is not
+       shown at the ports.
+     - ``saturation`` run (clear placed at W-1, W and W+1)
+     - with release 1.1
+   * - DR-24
+     - In a timed netlist run the request level can reach the first
+       synchronizer stage after the first ``clk_core`` edge that follows
+       the ``clk_reg`` edge (700 ps of clock insertion, clock-to-output and
+       wire against a core edge 540 ps after it), so the write acts one
+       edge later than the zero-delay rule.
+     - medium
+     - The rule is stated for zero-delay simulation, which is what the
+       sign-off bench runs, and the interface allows one edge either way
+       with delays.
+     - ``saturation`` run on RTL and on both netlists (zero delay)
+     - with release 1.1
+   * - DR-25
+     - Section 18 still said that clearing an ERRORS bit in the cycle of a
+       recurring error cannot be shown from the ports. With the write
+       timing fixed, a clear-first design reads 0 where the specification
+       requires 1 (clear at W, saturating sample at W-20), and no run named
+       the new bits.
+     - medium
+     - Section 18 limits that sentence to LATE_STROBE and SAMPLE_ERROR and
+       lists the ``saturation`` run with its cases.
+     - ``saturation`` run
+     - with release 1.1
+   * - DR-26
+     - The change added flip-flops to a fully scanned, balanced layout
+       without saying how they are scanned, and section 19's register
+       count, chain lengths and gated share were not marked as those of
+       release 1.0.
+     - medium
+     - Section 17 makes every new flip-flop a scan flip-flop in the chain
+       of its clock neighbour, and section 19 gives the release 1.1
+       figures beside those of 1.0.
+     - scan shift simulation on the ECO netlist, own clock-gating check
+     - with release 1.1
+   * - DR-27
+     - A write to ANTENNA_ENABLE taking effect at edge W = E-1, E or E+1
+       around a swap at edge E: "in the cycle of a swap" did not say which
+       of these is free, so two designs could differ in the antenna's
+       fields and its SATURATED bit.
+     - low
+     - Interface section 8 gives the new value for W up to E-1, the old
+       value from E+1, and a free order at W = E.
+     - ``swaps`` run (enables changed between hops)
+     - now
+   * - DR-28
+     - "A write to one of the registers at addresses 0x000 to 0x005 takes
+       effect" included STATUS, whose write has no effect, and "first
+       samples high" could be read as the first transfer after reset.
+     - low
+     - Interface section 3 names the five writable registers and counts in
+       each transfer.
+     - text only
      - now

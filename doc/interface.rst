@@ -118,12 +118,17 @@ level. A core reset that clears the response before it is captured is seen by
 the register side within the hold, so ``reg_ack`` without ``reg_error`` always
 carries a response from before the reset.
 
-A write to one of the registers at addresses 0x000 to 0x005 takes effect at
-the fourth ``clk_core`` edge after the edge at which the first synchronizer
-stage first samples the request level high. In a simulation in which no
-``clk_core`` edge coincides with a ``clk_reg`` edge, that first edge is the
-first ``clk_core`` edge after the ``clk_reg`` edge that samples ``reg_req``
-high in step 1.
+In each transfer, a write to CONTROL, SCHEDULE_LAST, ANTENNA_ENABLE,
+PATH_ENABLE or ERRORS takes effect at the fourth ``clk_core`` edge after the
+edge at which the first synchronizer stage first samples that transfer's
+request level high. The register side raises the level at the ``clk_reg``
+edge that first samples the ``reg_req`` pin high while it is idle and sees
+the done level low. In a zero-delay simulation in which no ``clk_core`` edge
+coincides with a ``clk_reg`` edge, the first stage therefore samples the level
+at the first ``clk_core`` edge after that ``clk_reg`` edge. With delays, the
+crossing can move the effect by one ``clk_core`` edge either way. A transfer
+served again after a register reset starts at an edge that the ports do not
+show.
 
 With neither reset asserted, ``reg_ack`` rises within 128 ``clk_reg`` cycles of
 the edge that samples ``reg_req``, any wait for the engine or the sequencer
@@ -343,7 +348,9 @@ in the next table, or the order is free as stated.
        cycle earlier, before the command, or it is ignored. LATE_STROBE is
        set only if the strobe acts and finds the idle bank incomplete.
    * - A write to ANTENNA_ENABLE or PATH_ENABLE in the cycle of a swap
-     - The order is free. The swap shadows the old or the new value.
+     - With the swap at edge E and the write taking effect at edge W (section
+       3), the swap shadows the new value for W up to E-1 and the old value
+       for W from E+1. At W = E the order is free.
    * - A write to ERRORS that clears a bit in the cycle that the same error
        occurs again
      - The new error wins, and the bit stays set.

@@ -757,6 +757,12 @@ no lockup latch is needed. Chain k runs from ``scan_in[k]`` to
 ``scan_out[k]``, and the seven core chains are balanced. In the RTL the scan
 outputs are tied low and the scan inputs are unread, and the flow rewires them.
 
+The eleven flip-flops that release 1.1 adds are scan flip-flops too. The ECO
+puts each one into the chain of the register beside which it is clocked,
+just ahead of that register, so the chains of release 1.1 are longer by
+the flip-flops they received and no longer balanced to one flip-flop
+(section 19).
+
 ``scan_en`` is the test enable of each clock gate and gets a buffer tree. In
 ``shift`` both clocks run at 10 ns and the resets are held deasserted.
 
@@ -802,6 +808,13 @@ measured by sign-off or by project scripts.
      - ``registers``
    * - ``adc_valid`` off its slot or missing within a step
      - ``samples``
+   * - SATURATED bits from I and Q of each antenna at both signs, sums at the
+       rounding boundaries, disabled antennas with held saturating sums and
+       full-scale gains, clearing each bit alone, a saturation at the edge
+       of the clearing write and one edge before and after it, the core
+       reset in mid-traffic, a saturation in the sample of a bank swap
+       (from release 1.1)
+     - ``saturation``
    * - No control output unknown after reset
      - four-state simulation (project script)
    * - All scan chains shift
@@ -816,9 +829,11 @@ measured by sign-off or by project scripts.
 
 The runs do not aim at the wait of a register access behind a fill, which one
 host cannot make long, nor at scan mode, which the scan shift simulation
-covers. From the ports, clearing an ERRORS bit in the cycle in which the
-error recurs cannot be told from clearing it one cycle later, so that
-priority is not shown by the bench.
+covers. From the ports, clearing LATE_STROBE or SAMPLE_ERROR in the cycle
+in which the error recurs cannot be told from clearing it one cycle later,
+so that priority is not shown for those bits. For SATURATED the bench places
+the sample and the clearing write from the write timing of the Matelasse-CE
+interface, section 3, and shows the priority (from release 1.1).
 
 Six mutants of the sign-off command's draw survive every run (runs R03, R07
 and R08). Each changes no port in any run, so no test from the ports can catch
