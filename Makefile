@@ -157,13 +157,18 @@ STREAM_LEFS  := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 STREAM_GDS   := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
                 $(wildcard $(foreach macro,$(MACROS),$(PLATFORM_DIR)/gds/$(macro).gds))
 
-$(eval $(call stamp,gds,flow/merge_gds.py $(FINAL_DIR)/$(TOP).def))
-$(FINAL_DIR)/$(TOP).gds: $(STAMP_DIR)/gds.md5
+# $(call merge_gds,DEF,GDS,LOG)
+define merge_gds
 	$(PYTHON_EXE) flow/merge_gds.py --technology $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	    $(addprefix --lef ,$(STREAM_LEFS)) $(addprefix --gds ,$(STREAM_GDS)) \
 	    --allow-empty 'fakeram7_*' --allow-empty 'fakeregfile_*' --top $(TOP) \
-	    $(FINAL_DIR)/$(TOP).def $@ > $(LOG_DIR)/merge_gds.log 2>&1 || { tail -5 $(LOG_DIR)/merge_gds.log; exit 1; }
-	tail -1 $(LOG_DIR)/merge_gds.log
+	    $(1) $(2) > $(3) 2>&1 || { tail -5 $(3); exit 1; }
+	tail -1 $(3)
+endef
+
+$(eval $(call stamp,gds,flow/merge_gds.py $(FINAL_DIR)/$(TOP).def))
+$(FINAL_DIR)/$(TOP).gds: $(STAMP_DIR)/gds.md5
+	$(call merge_gds,$(FINAL_DIR)/$(TOP).def,$@,$(LOG_DIR)/merge_gds.log)
 
 cts:    $(LAYOUT_DIR)/7_cts.odb
 route:  $(LAYOUT_DIR)/8_route.odb
@@ -177,29 +182,38 @@ finish: $(FINAL_DIR)/$(TOP).gds
 VIEW_DIR     := $(BUILD)/views
 VIEW_CORNERS := SS TT FF
 
-# $(call timing_view,CORNER): Liberty model and SPEF of one corner, each
-# corner in a session of its own.
+# $(call timing_view,CORNER,BUILD_DIR,STAMP_PREFIX): Liberty model and SPEF
+# of one corner, each corner in a session of its own.
 define timing_view
-$(eval $(call stamp,timing_model_$(1),flow/timing_model.tcl $(SETTINGS) $(SDC_FILES) $(LAYOUT_DIR)/9_finish.odb))
-$(VIEW_DIR)/$(TOP)_$(1).lib: $(STAMP_DIR)/timing_model_$(1).md5
-	@mkdir -p $(VIEW_DIR) $(LOG_DIR)
-	VIEW_CORNER=$(1) $(LAYOUT) $(LOG_DIR)/timing_model_$(1).log flow/timing_model.tcl > /dev/null \
-	    || { tail -20 $(LOG_DIR)/timing_model_$(1).log; exit 1; }
-$(VIEW_DIR)/$(TOP)_$(1).spef: $(VIEW_DIR)/$(TOP)_$(1).lib ;
+$(eval $(call stamp,$(3)timing_model_$(1),flow/timing_model.tcl $(SETTINGS) $(SDC_FILES) $(2)/layout/9_finish.odb))
+$(2)/views/$(TOP)_$(1).lib: $(STAMP_DIR)/$(3)timing_model_$(1).md5
+	@mkdir -p $(2)/views $(2)/logs
+	BUILD=$(2) VIEW_CORNER=$(1) $(LAYOUT) $(2)/logs/timing_model_$(1).log flow/timing_model.tcl > /dev/null \
+	    || { tail -20 $(2)/logs/timing_model_$(1).log; exit 1; }
+$(2)/views/$(TOP)_$(1).spef: $(2)/views/$(TOP)_$(1).lib ;
 endef
-$(foreach corner,$(VIEW_CORNERS),$(eval $(call timing_view,$(corner))))
 
-$(eval $(call stamp,views,flow/views.tcl scripts/check_abstract.tcl $(SETTINGS) $(SDC_FILES) \
-    $(LAYOUT_DIR)/9_finish.odb $(FINAL_DIR)/$(TOP).gds $(VIEW_DIR)/$(TOP)_SS.spef))
-$(VIEW_DIR)/$(TOP).lef: $(STAMP_DIR)/views.md5
-	@mkdir -p $(VIEW_DIR) $(LOG_DIR)
-	$(LAYOUT) $(LOG_DIR)/views.log flow/views.tcl > /dev/null || { tail -20 $(LOG_DIR)/views.log; exit 1; }
-	$(LAYOUT) $(LOG_DIR)/check_abstract.log scripts/check_abstract.tcl > /dev/null \
-	    || { grep -E 'FAULT|Error' $(LOG_DIR)/check_abstract.log; rm -f $@; exit 1; }
-
-VIEWS := $(addprefix $(VIEW_DIR)/$(TOP),.gds .lef .v _physical.v _func.sdc _shift.sdc \
+views_of = $(addprefix $(1)/views/$(TOP),.gds .lef .v _physical.v _func.sdc _shift.sdc \
     $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef))
-$(filter-out %.lef %.lib %.spef,$(VIEWS)): $(VIEW_DIR)/$(TOP).lef ;
+
+view_inputs = flow/views.tcl scripts/check_abstract.tcl $(SETTINGS) $(SDC_FILES) \
+    $(1)/layout/9_finish.odb $(1)/final/$(TOP).gds $(1)/views/$(TOP)_SS.spef
+
+# $(call view_set,BUILD_DIR,STAMP_PREFIX): every view of the finished
+# database in BUILD_DIR, with the abstract checked against the layout
+define view_set
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call timing_view,$(corner),$(1),$(2))))
+$(eval $(call stamp,$(2)views,$(call view_inputs,$(1))))
+$(1)/views/$(TOP).lef: $(STAMP_DIR)/$(2)views.md5
+	@mkdir -p $(1)/views $(1)/logs
+	BUILD=$(1) $(LAYOUT) $(1)/logs/views.log flow/views.tcl > /dev/null || { tail -20 $(1)/logs/views.log; exit 1; }
+	BUILD=$(1) $(LAYOUT) $(1)/logs/check_abstract.log scripts/check_abstract.tcl > /dev/null \
+	    || { grep -E 'FAULT|Error' $(1)/logs/check_abstract.log; rm -f $$@; exit 1; }
+$(filter-out %.lef %.lib %.spef,$(call views_of,$(1))): $(1)/views/$(TOP).lef ;
+endef
+
+$(eval $(call view_set,$(BUILD),))
+VIEWS := $(call views_of,$(BUILD))
 
 views: $(VIEWS)
 	@for view in $(VIEWS); do test -s $$view || { echo "view $$view is missing or empty"; exit 1; }; done
@@ -230,13 +244,14 @@ FINAL_NETLIST  ?= $(FINAL_DIR)/$(TOP).v
 FINAL_SPEF_DIR ?=
 CHECK_DIR      := $(BUILD)/checks
 FAULT_DIR      := $(CHECK_DIR)/faults
+SIGNOFF_DIR    := $(BUILD)/signoff
 POWER_RUNS     := workload partial idle
 export SIMULATE GATE_SIM_FLAGS
 
 .PHONY: check-clock-tree check-cell-shares check-scan-shift check-control-x check-power-ratios check-own
 .PHONY: check-own-faults power-trace signoff
 
-$(FINAL_NETLIST): $(FINAL_DIR)/$(TOP).def ;
+$(FINAL_NETLIST): $(FINAL_DEF) ;
 
 # Insertion delay and skew at SS and FF, in each mode, one corner a run
 check-clock-tree: $(FINAL_DEF)
@@ -264,13 +279,13 @@ check-control-x: $(FINAL_NETLIST)
 # Power of the full, partial and idle runs, one sign-off power run each,
 # side by side
 check-power-ratios: $(FINAL_DEF)
-	@mkdir -p $(BUILD)/signoff; pids=""; for run in $(POWER_RUNS); do \
+	@mkdir -p $(SIGNOFF_DIR); pids=""; for run in $(POWER_RUNS); do \
 	    signoff run $(SIGNOFF_CONFIG) --only power -D build=$(BUILD) -D workload=test=$$run -j 4 \
-	        --out $(BUILD)/signoff/power_$$run > $(BUILD)/signoff/power_$$run.log 2>&1 & pids="$$pids $$!"; \
+	        --out $(SIGNOFF_DIR)/power_$$run > $(SIGNOFF_DIR)/power_$$run.log 2>&1 & pids="$$pids $$!"; \
 	done; failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
-	tail -n 2 $(foreach run,$(POWER_RUNS),$(BUILD)/signoff/power_$(run).log); test $$failed -eq 0
-	python3 scripts/power_ratios.py --full $(BUILD)/signoff/power_workload/report.json \
-	    --partial $(BUILD)/signoff/power_partial/report.json --idle $(BUILD)/signoff/power_idle/report.json
+	tail -n 2 $(foreach run,$(POWER_RUNS),$(SIGNOFF_DIR)/power_$(run).log); test $$failed -eq 0
+	python3 scripts/power_ratios.py --full $(SIGNOFF_DIR)/power_workload/report.json \
+	    --partial $(SIGNOFF_DIR)/power_partial/report.json --idle $(SIGNOFF_DIR)/power_idle/report.json
 
 # Instance power of the three runs by unit and clock-tree level, after
 # check-power-ratios
@@ -279,7 +294,7 @@ power-trace: $(FINAL_DEF)
 	CHECK_LAYOUT=$(FINAL_DEF) CHECK_REPORT=$(CHECK_DIR)/power_pins.tsv \
 	    $(LAYOUT) $(CHECK_DIR)/power_pins.log scripts/power_netlist.tcl > /dev/null
 	python3 scripts/power_trace.py --pins $(CHECK_DIR)/power_pins.tsv \
-	    $(foreach run,$(POWER_RUNS),--run $(run)=$(BUILD)/signoff/power_$(run)/power/instances.tsv) \
+	    $(foreach run,$(POWER_RUNS),--run $(run)=$(SIGNOFF_DIR)/power_$(run)/power/instances.tsv) \
 	    --out $(CHECK_DIR)/power_trace.tsv
 
 # Every own check runs, and the target fails if any of them failed.
