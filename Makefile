@@ -348,6 +348,91 @@ check-own-faults: $(LAYOUT_DIR)/7_cts.odb $(LAYOUT_DIR)/5_scan_stitch.odb $(VIEW
 	done
 
 # ----------------------------------------------------------------------------
+# ECO of release 1.1
+# ----------------------------------------------------------------------------
+
+# The change is a set of patches in eco/, applied to a copy of the RTL,
+# model, testbench and macro models, and a stage that edits the routed
+# database of release 1.0. The 1.0 sources and scripts stay as they are.
+ECO_BUILD          := $(BUILD)/eco
+ECO_SOURCE         := $(ECO_BUILD)/source
+ECO_PATCHES        := $(sort $(wildcard eco/*.patch))
+ECO_STAGE          := eco/saturation.tcl
+ECO_START          := $(LAYOUT_DIR)/8_eco.odb
+ECO_NETLIST        := $(ECO_BUILD)/synth/$(TOP).v
+ECO_LAYOUT_DIR     := $(ECO_BUILD)/layout
+ECO_FINAL_DIR      := $(ECO_BUILD)/final
+ECO_LOG_DIR        := $(ECO_BUILD)/logs
+
+.PHONY: eco-source eco-synth eco-layout eco-finish eco-views
+
+# Patched copy
+ECO_COPIED := rtl model tb macros scripts tests/cases design.json tools/tools.mk
+$(eval $(call stamp,eco_source,$(shell find $(ECO_COPIED) -type f -not -path '*/__pycache__/*' | sort) $(ECO_PATCHES) flow/eco_design.py))
+$(ECO_SOURCE)/design.json: $(STAMP_DIR)/eco_source.md5
+	rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)
+	cp -r --parents $(ECO_COPIED) $(ECO_SOURCE)/
+	find $(ECO_SOURCE) -name __pycache__ -prune -exec rm -rf {} +
+	@for patch in $(ECO_PATCHES); do \
+	    echo "patch -p1 < $$patch"; \
+	    patch -d $(ECO_SOURCE) -p1 --forward --fuzz=0 --reject-file=- --no-backup-if-mismatch --silent \
+	        --input=$(CURDIR)/$$patch < /dev/null || { echo "$$patch does not apply"; exit 1; }; \
+	done
+	python3 flow/eco_design.py $(ECO_SOURCE) > $(ECO_BUILD)/design.json
+
+eco-source: $(ECO_SOURCE)/design.json
+
+# Synthesis of the patched RTL, with the script and constraints of 1.0.
+# The file list is read from the copy when the recipe runs.
+ECO_RTL_FILES = $(addprefix $(ECO_SOURCE)/,$(filter-out macros/%,$(shell python3 -c \
+    'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_SOURCE)/design.json)))
+
+$(STAMP_DIR)/eco_synth.md5: tools/synth.tcl tools/tools.mk $(SDC_FILES) $(ECO_SOURCE)/design.json FORCE
+	@mkdir -p $(@D)
+	@md5sum tools/synth.tcl tools/tools.mk $(SDC_FILES) $(ECO_RTL_FILES) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_NETLIST): $(STAMP_DIR)/eco_synth.md5
+	@mkdir -p $(@D) $(ECO_LOG_DIR)
+	$(SYNTHESIZE) $(@D) $(FUNC_SDC) $(ECO_RTL_FILES) > $(ECO_LOG_DIR)/synth.log 2>&1 \
+	    || { tail -20 $(ECO_LOG_DIR)/synth.log; exit 1; }
+
+eco-synth: $(ECO_NETLIST)
+
+# ECO stage on the routed 1.0 database, then the fillers of 1.0
+$(eval $(call stamp,eco_8_eco,$(ECO_STAGE) $(SETTINGS) $(SDC_FILES) $(ECO_START) $(ECO_NETLIST)))
+$(ECO_LAYOUT_DIR)/8_eco.odb: $(STAMP_DIR)/eco_8_eco.md5
+	@mkdir -p $(ECO_LAYOUT_DIR) $(ECO_LOG_DIR)
+	BUILD=$(ECO_BUILD) ECO_START=$(ECO_START) $(LAYOUT) $(ECO_LOG_DIR)/8_eco.log $(ECO_STAGE) > /dev/null \
+	    || { tail -20 $(ECO_LOG_DIR)/8_eco.log; exit 1; }
+	@for output in 8_eco.def 8_eco_changes.txt; do \
+	    test -s $(ECO_LAYOUT_DIR)/$$output || { echo "the ECO stage wrote no $$output"; rm -f $@; exit 1; }; \
+	done
+$(ECO_LAYOUT_DIR)/8_eco.def $(ECO_LAYOUT_DIR)/8_eco_changes.txt: $(ECO_LAYOUT_DIR)/8_eco.odb ;
+
+$(eval $(call stamp,eco_9_finish,flow/finish.tcl $(SETTINGS) $(SDC_FILES) $(ECO_LAYOUT_DIR)/8_eco.odb))
+$(ECO_LAYOUT_DIR)/9_finish.odb: $(STAMP_DIR)/eco_9_finish.md5
+	@mkdir -p $(ECO_LOG_DIR)
+	BUILD=$(ECO_BUILD) $(LAYOUT) $(ECO_LOG_DIR)/9_finish.log flow/finish.tcl > /dev/null \
+	    || { tail -20 $(ECO_LOG_DIR)/9_finish.log; exit 1; }
+$(ECO_FINAL_DIR)/$(TOP).def: $(ECO_LAYOUT_DIR)/9_finish.odb ;
+
+$(eval $(call stamp,eco_gds,flow/merge_gds.py $(ECO_FINAL_DIR)/$(TOP).def))
+$(ECO_FINAL_DIR)/$(TOP).gds: $(STAMP_DIR)/eco_gds.md5
+	$(call merge_gds,$(ECO_FINAL_DIR)/$(TOP).def,$@,$(ECO_LOG_DIR)/merge_gds.log)
+
+eco-layout: $(ECO_LAYOUT_DIR)/8_eco.odb
+eco-finish: $(ECO_FINAL_DIR)/$(TOP).gds
+
+# Views of release 1.1
+$(eval $(call view_set,$(ECO_BUILD),eco_))
+ECO_VIEWS := $(call views_of,$(ECO_BUILD))
+
+eco-views: $(ECO_VIEWS)
+	@for view in $(ECO_VIEWS); do test -s $$view || { echo "view $$view is missing or empty"; exit 1; }; done
+	@ls -l $(ECO_VIEWS)
+
+# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 
@@ -394,6 +479,6 @@ ci-floorplan-faults: check-floorplan-faults
 
 clean:
 	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(LOG_DIR) $(STAMP_DIR) $(BUILD)/equivalence $(BUILD)/final \
-	    $(VIEW_DIR) $(BUILD)/timing_model
+	    $(VIEW_DIR) $(BUILD)/timing_model $(ECO_BUILD)
 
 FORCE:
