@@ -362,9 +362,12 @@ ECO_START          := $(LAYOUT_DIR)/8_eco.odb
 ECO_NETLIST        := $(ECO_BUILD)/synth/$(TOP).v
 ECO_LAYOUT_DIR     := $(ECO_BUILD)/layout
 ECO_FINAL_DIR      := $(ECO_BUILD)/final
+ECO_VIEW_DIR       := $(ECO_BUILD)/views
 ECO_LOG_DIR        := $(ECO_BUILD)/logs
+ECO_CHECK_DIR      := $(ECO_BUILD)/checks
+ECO_SIGNOFF_CONFIG := signoff/matelasse_eco.toml
 
-.PHONY: eco-source eco-synth eco-layout eco-finish eco-views
+.PHONY: eco-source eco-synth eco-layout eco-finish eco-views check-eco-abstract check-eco-abstract-fault
 
 # Patched copy
 ECO_COPIED := rtl model tb macros scripts tests/cases design.json tools/tools.mk
@@ -428,9 +431,30 @@ eco-finish: $(ECO_FINAL_DIR)/$(TOP).gds
 $(eval $(call view_set,$(ECO_BUILD),eco_))
 ECO_VIEWS := $(call views_of,$(ECO_BUILD))
 
-eco-views: $(ECO_VIEWS)
+eco-views: $(ECO_VIEWS) check-eco-abstract
 	@for view in $(ECO_VIEWS); do test -s $$view || { echo "view $$view is missing or empty"; exit 1; }; done
 	@ls -l $(ECO_VIEWS)
+
+# The ECO keeps the outline and every pin, so the 1.1 abstract must equal
+# the 1.0 one line for line. The diff names the pin above each change.
+# $(call same_abstract,LEF,OTHER_LEF,DIFF)
+define same_abstract
+diff -u -F '^ *PIN ' $(1) $(2) > $(3) || { head -40 $(3); echo "FAIL: $(2) differs from $(1)"; exit 1; }
+endef
+
+check-eco-abstract: $(VIEW_DIR)/$(TOP).lef $(ECO_VIEW_DIR)/$(TOP).lef
+	@mkdir -p $(ECO_CHECK_DIR)
+	@$(call same_abstract,$(VIEW_DIR)/$(TOP).lef,$(ECO_VIEW_DIR)/$(TOP).lef,$(ECO_CHECK_DIR)/abstract.diff)
+	@echo "PASS: the 1.1 abstract equals 1.0, $$(grep -c '^ *PIN ' $<) pins"
+
+# A copy of the 1.1 abstract with one pin shape moved must fail the check,
+# which must name that pin.
+MOVED_PIN := adc_valid
+check-eco-abstract-fault: $(VIEW_DIR)/$(TOP).lef $(ECO_VIEW_DIR)/$(TOP).lef
+	@mkdir -p $(ECO_CHECK_DIR)/faults
+	python3 tests/cases/moved_pin.py $(ECO_VIEW_DIR)/$(TOP).lef $(ECO_CHECK_DIR)/faults/moved_pin.lef $(MOVED_PIN)
+	! ( $(call same_abstract,$(VIEW_DIR)/$(TOP).lef,$(ECO_CHECK_DIR)/faults/moved_pin.lef,$(ECO_CHECK_DIR)/faults/moved_pin.diff) )
+	grep -E '^@@ .* PIN $(MOVED_PIN)$$' $(ECO_CHECK_DIR)/faults/moved_pin.diff
 
 # ----------------------------------------------------------------------------
 # Sign-off
