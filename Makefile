@@ -368,6 +368,7 @@ ECO_CHECK_DIR      := $(ECO_BUILD)/checks
 ECO_SIGNOFF_CONFIG := signoff/matelasse_eco.toml
 
 .PHONY: eco-source eco-synth eco-layout eco-finish eco-views check-eco-abstract check-eco-abstract-fault
+.PHONY: eco-check-own eco-check-own-faults
 
 # Patched copy
 ECO_COPIED := rtl model tb macros scripts tests/cases design.json tools/tools.mk
@@ -456,17 +457,40 @@ check-eco-abstract-fault: $(VIEW_DIR)/$(TOP).lef $(ECO_VIEW_DIR)/$(TOP).lef
 	! ( $(call same_abstract,$(VIEW_DIR)/$(TOP).lef,$(ECO_CHECK_DIR)/faults/moved_pin.lef,$(ECO_CHECK_DIR)/faults/moved_pin.diff) )
 	grep -E '^@@ .* PIN $(MOVED_PIN)$$' $(ECO_CHECK_DIR)/faults/moved_pin.diff
 
+# Own checks of 1.0 on the 1.1 layout and netlist, with the power runs of
+# the ECO configuration
+ECO_CHECK_SETTINGS = FINAL_DEF=$(ECO_FINAL_DIR)/$(TOP).def FINAL_NETLIST=$(ECO_FINAL_DIR)/$(TOP).v \
+    CHECK_DIR=$(ECO_CHECK_DIR) SIGNOFF_DIR=$(ECO_BUILD)/signoff SIGNOFF_CONFIG=$(ECO_SIGNOFF_CONFIG)
+
+eco-check-own: $(ECO_FINAL_DIR)/$(TOP).def
+	$(MAKE) --no-print-directory check-own $(ECO_CHECK_SETTINGS)
+
+# The assertion faults run from the copy's own scripts, which take the RTL
+# and testbench of the copy that holds them.
+eco-check-own-faults: $(ECO_SOURCE)/design.json check-eco-abstract-fault
+	python3 $(ECO_SOURCE)/scripts/assertion_faults.py --cases $(ECO_SOURCE)/tests/cases/assertion_faults.tsv \
+	    --out $(abspath $(ECO_CHECK_DIR))/faults/assertions --jobs 3
+
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# From a clean build to GDS, then the sign-off command and the own scripts.
-# Both always run; the target fails if either failed.
-signoff: finish views
-	@failed=0; \
-	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j 8 --out $(BUILD)/signoff/matelasse || failed=1; \
-	$(MAKE) --no-print-directory check-own || failed=1; \
-	$(MAKE) --no-print-directory check-own-faults || failed=1; \
+# From a clean build to GDS of release 1.0 and of the ECO, then both
+# sign-off configurations side by side and the own scripts on both
+# layouts. Everything runs; the target fails if anything failed.
+signoff: finish views eco-finish eco-views
+	@mkdir -p $(SIGNOFF_DIR); failed=0; \
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j 6 --out $(SIGNOFF_DIR)/matelasse \
+	    > $(SIGNOFF_DIR)/matelasse.log 2>&1 & release=$$!; \
+	signoff run $(ECO_SIGNOFF_CONFIG) -D build=$(BUILD) -j 6 --out $(SIGNOFF_DIR)/matelasse_eco \
+	    > $(SIGNOFF_DIR)/matelasse_eco.log 2>&1 & eco=$$!; \
+	wait $$release || failed=1; wait $$eco || failed=1; \
+	for log in $(SIGNOFF_DIR)/matelasse.log $(SIGNOFF_DIR)/matelasse_eco.log; do \
+	    echo "$$log"; grep -E '^(FAIL|ERROR|OPEN|SIGNOFF) ' $$log || tail -n 5 $$log; \
+	done; \
+	for check in check-own check-own-faults eco-check-own eco-check-own-faults; do \
+	    $(MAKE) --no-print-directory $$check || { failed=1; echo "$$check failed"; }; \
+	done; \
 	test $$failed -eq 0
 
 # ----------------------------------------------------------------------------
