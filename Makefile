@@ -502,17 +502,29 @@ signoff: finish views eco-finish eco-views
 SIGNOFF_CONFIG := signoff/matelasse.toml
 CI_STEPS := ci-function ci-layout ci-equivalence ci-early ci-floorplan-faults
 
+# The ECO's function step runs beside the others, and its output follows
+# theirs.
+CI_SIDE_STEP := ci-eco-function
+
 ci:
-	@passed=0; failed=0; \
+	@mkdir -p $(BUILD); passed=0; failed=0; \
+	$(MAKE) --no-print-directory $(CI_SIDE_STEP) > $(BUILD)/$(CI_SIDE_STEP).log 2>&1 & side=$$!; \
 	for step in $(CI_STEPS); do \
 	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 	    else failed=$$((failed + 1)); echo "CI step $$step failed"; fi; \
 	done; \
+	status=0; wait $$side || status=$$?; cat $(BUILD)/$(CI_SIDE_STEP).log; \
+	if [ $$status -eq 0 ]; then passed=$$((passed + 1)); \
+	else failed=$$((failed + 1)); echo "CI step $(CI_SIDE_STEP) failed"; fi; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/function
+
+ci-eco-function: eco-source
+	signoff run $(ECO_SIGNOFF_CONFIG) -D build=$(BUILD) --only lock,design,bench,mutants -j 4 \
+	    --out $(BUILD)/signoff/eco_function
 
 ci-layout: place ci-flow
 
@@ -523,7 +535,7 @@ ci-early: ci-flow
 
 ci-floorplan-faults: check-floorplan-faults
 
-.PHONY: ci $(CI_STEPS)
+.PHONY: ci $(CI_STEPS) $(CI_SIDE_STEP)
 
 clean:
 	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(LOG_DIR) $(STAMP_DIR) $(BUILD)/equivalence $(BUILD)/final \
