@@ -101,13 +101,26 @@ It runs the sign-off command's function checks (lock, design, bench,
 coverage, mutants), the flow through placement with its checks, the
 equivalence of the stitched netlist with the RTL, the early sign-off on the
 placed DEF and the floorplan check on a database with planted faults, and
-ends with a count of passed and failed steps; in a fresh clone with an
-empty HOME it took 10 to 12 minutes beside a sign-off run (run R09).
+ends with a count of passed and failed steps. Beside these it runs the lock,
+design, bench and mutant checks of the release 1.1 ECO on its patched copy.
+In a fresh clone with an empty HOME it took about 13 minutes.
 `make finish` builds from RTL to GDS (about 90 s on four threads), `make
-views` the hand-off views, and `make signoff` rebuilds everything, runs the
-sign-off command, every own check and every bad-input case (about 45
-minutes at eight threads). `make power-trace` splits the power runs by unit and clock-tree
-level, and `make boundary-arcs` sets the Liberty models beside flat timing.
+views` the hand-off views, and `make signoff` rebuilds everything, release
+1.0 and its ECO, runs both sign-off configurations side by side, every own
+check on both layouts and every bad-input case (about 41 minutes at six jobs
+for each configuration). `make power-trace` splits the power runs
+by unit and clock-tree level, and `make boundary-arcs` sets the Liberty
+models beside flat timing.
+
+Release 1.1 is an ECO on the routed database of release 1.0, whose RTL,
+testbench and scripts stay as they are. Its RTL and testbench changes are
+patches in eco/, which make applies to a copy in build/eco/source, and the
+ECO stage eco/saturation.tcl edits the 1.0 database after synthesis of the
+patched RTL. `make eco-finish` builds the 1.1 layout and GDS in build/eco,
+and `make eco-views` its hand-off views, whose LEF must equal the 1.0 LEF.
+signoff/matelasse_eco.toml signs it off with the same limits, the outline,
+ports and pins of 1.0 frozen, and bounds on the cells and nets that the ECO
+changes.
 
 ## Tools
 
@@ -126,10 +139,11 @@ OpenROAD serve the sign-off command, pictures and the GDS merge.
 | model/ | bit-exact reference model |
 | tb/ | self-checking testbench |
 | constraints/ | SDC for the functional and scan-shift modes |
+| eco/ | patches and ECO stage of release 1.1 |
 | tools/ | tool commands, synthesis script, equivalence job |
 | flow/ | layout scripts, one per stage, the ECO stage and the views |
 | scripts/ | the project's own checks and the power trace |
-| signoff/ | sign-off configuration, locked limits, open items |
+| signoff/ | sign-off configurations of 1.0 and its ECO, locked limits, open items |
 | doc/ | specification, interface, design review, integration notes |
 | runs/ | table of runs and run records |
 | tests/ | cases for the project's own checks |
