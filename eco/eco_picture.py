@@ -36,7 +36,7 @@ def main():
         for line in Path(path).read_text().splitlines():
             fields = line.split()
             if fields and fields[0] == "added":
-                added.add(fields[1])
+                added.add(fields[1].replace("\\", ""))
 
     width = args.width
     scale = width / (die[2] - die[0])

@@ -42,7 +42,10 @@ proc new_net {name} {
     return $net
 }
 
+# Bus bits in cell names are escaped, as the netlist reader stores them, so
+# that the netlist and parasitics written from the layout name them alike.
 proc new_cell {master name} {
+    set name [string map {[ \\[ ] \\]} $name]
     set master_object [$::db findMaster $master]
     if {$master_object eq "NULL"} { error "saturation: no master $master" }
     if {[$::block findInst $name] ne "NULL"} { error "saturation: cell $name exists" }
@@ -118,6 +121,7 @@ foreach {name master pins} $patch_gates {
 # just ahead of it, so that the chain grows by one.
 set scan_master SDFHx1_ASAP7_75t_L
 set chain_inserts {}
+set flop_siblings [dict create]
 foreach {name pins sibling} $patch_registers {
     set flop [new_cell $scan_master $name]
     join_pin $flop D   [patch_net [dict get $pins D]]
@@ -131,6 +135,7 @@ foreach {name pins sibling} $patch_registers {
     join_pin $flop SI $scan_net
     $sibling_si connect [patch_net [dict get $pins QN]]
     lappend chain_inserts "$name ahead of $sibling"
+    dict set flop_siblings [$flop getName] $sibling
 }
 
 # ----------------------------------------------------------------------------
@@ -188,15 +193,23 @@ global_connect
 # Placement
 # ----------------------------------------------------------------------------
 
-# Each new cell starts at the mean of the drivers of its inputs and the loads
-# of its output, frozen cells first, and the legalizer then moves only the
-# new cells into free sites beside them. Clock and scan pins do not count.
+# Each new flip-flop starts on its sibling, so that the clock leaf that they
+# share keeps its extent. Each new gate starts at the mean of the drivers of
+# its inputs and the loads of its output, frozen cells first. The legalizer
+# then moves only the new cells into free sites beside them. Clock and scan
+# pins do not count.
 set new_names [dict create]
 foreach name $added_cells {
     dict set new_names $name 1
 }
+dict for {name sibling} $flop_siblings {
+    set inst [$block findInst $name]
+    $inst setLocation {*}[[find_inst $sibling] getLocation]
+    $inst setPlacementStatus PLACED
+}
 for {set round 0} {$round < 4} {incr round} {
     foreach name $added_cells {
+        if {[dict exists $flop_siblings $name]} continue
         set inst [$block findInst $name]
         set xs {}
         set ys {}
