@@ -403,15 +403,28 @@ $(ECO_NETLIST): $(STAMP_DIR)/eco_synth.md5
 
 eco-synth: $(ECO_NETLIST)
 
-# ECO stage on the routed 1.0 database, then the fillers of 1.0
-$(eval $(call stamp,eco_8_eco,$(ECO_STAGE) $(SETTINGS) $(SDC_FILES) $(ECO_START) $(ECO_NETLIST)))
-$(ECO_LAYOUT_DIR)/8_eco.odb: $(STAMP_DIR)/eco_8_eco.md5
+# Cell table of the registers that the patched netlist adds, with their
+# cones, against the netlist of the routed 1.0 layout
+ECO_CELLS := $(ECO_BUILD)/synth/patch_cells.tcl
+$(eval $(call stamp,eco_cells,eco/patch_cells.py $(ECO_NETLIST) $(FINAL_DIR)/$(TOP).v))
+$(ECO_CELLS): $(STAMP_DIR)/eco_cells.md5
+	python3 eco/patch_cells.py $(ECO_NETLIST) $(FINAL_DIR)/$(TOP).v --out $@
+
+# ECO stage on the routed 1.0 database, then the repair stage and the
+# fillers of 1.0. The ECO stage writes a routed database in place of the
+# router's, so the repair stage reads it as it reads the router's in 1.0.
+$(eval $(call stamp,eco_8_route,$(ECO_STAGE) $(SETTINGS) $(SDC_FILES) $(ECO_START) $(ECO_CELLS)))
+$(ECO_LAYOUT_DIR)/8_route.odb: $(STAMP_DIR)/eco_8_route.md5
 	@mkdir -p $(ECO_LAYOUT_DIR) $(ECO_LOG_DIR)
-	BUILD=$(ECO_BUILD) ECO_START=$(ECO_START) $(LAYOUT) $(ECO_LOG_DIR)/8_eco.log $(ECO_STAGE) > /dev/null \
+	BUILD=$(ECO_BUILD) ECO_START=$(ECO_START) ECO_CELLS=$(ECO_CELLS) $(LAYOUT) $(ECO_LOG_DIR)/8_route.log \
+	    $(ECO_STAGE) > /dev/null || { tail -20 $(ECO_LOG_DIR)/8_route.log; exit 1; }
+	grep '^saturation:' $(ECO_LOG_DIR)/8_route.log
+
+$(eval $(call stamp,eco_8_eco,flow/eco.tcl $(SETTINGS) $(SDC_FILES) $(ECO_LAYOUT_DIR)/8_route.odb))
+$(ECO_LAYOUT_DIR)/8_eco.odb: $(STAMP_DIR)/eco_8_eco.md5
+	BUILD=$(ECO_BUILD) $(LAYOUT) $(ECO_LOG_DIR)/8_eco.log flow/eco.tcl > /dev/null \
 	    || { tail -20 $(ECO_LOG_DIR)/8_eco.log; exit 1; }
-	@for output in 8_eco.def 8_eco_changes.txt; do \
-	    test -s $(ECO_LAYOUT_DIR)/$$output || { echo "the ECO stage wrote no $$output"; rm -f $@; exit 1; }; \
-	done
+	grep '^eco' $(ECO_LOG_DIR)/8_eco.log | head -12
 $(ECO_LAYOUT_DIR)/8_eco.def $(ECO_LAYOUT_DIR)/8_eco_changes.txt: $(ECO_LAYOUT_DIR)/8_eco.odb ;
 
 $(eval $(call stamp,eco_9_finish,flow/finish.tcl $(SETTINGS) $(SDC_FILES) $(ECO_LAYOUT_DIR)/8_eco.odb))
@@ -426,6 +439,7 @@ $(ECO_FINAL_DIR)/$(TOP).gds: $(STAMP_DIR)/eco_gds.md5
 	$(call merge_gds,$(ECO_FINAL_DIR)/$(TOP).def,$@,$(ECO_LOG_DIR)/merge_gds.log)
 
 eco-layout: $(ECO_LAYOUT_DIR)/8_eco.odb
+eco-route: $(ECO_LAYOUT_DIR)/8_route.odb
 eco-finish: $(ECO_FINAL_DIR)/$(TOP).gds
 
 # Views of release 1.1
