@@ -72,9 +72,20 @@ proc net_pins {} {
     return $pins
 }
 
+# Master, origin and orientation of every cell but fillers and taps
+proc cell_states {} {
+    set states [dict create]
+    foreach inst [$::block getInsts] {
+        if {[[$inst getMaster] getType] in {CORE_WELLTAP ENDCAP CORE_SPACER}} continue
+        dict set states [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+    return $states
+}
+
 set added_cells {}
 set added_nets  {}
-set pins_before [net_pins]
+set pins_before  [net_pins]
+set cells_before [cell_states]
 global_route -start_incremental
 
 # ----------------------------------------------------------------------------
@@ -285,8 +296,26 @@ write_def $layout_dir/8_route.def
 # Change log
 # ----------------------------------------------------------------------------
 
+# Cells of the start that changed master or place, or are gone
+set cells_after [cell_states]
+set resized {}
+set moved   {}
+set removed {}
+dict for {name state} $cells_before {
+    if {![dict exists $cells_after $name]} {
+        lappend removed $name
+    } elseif {[lindex [dict get $cells_after $name] 0] ne [lindex $state 0]} {
+        lappend resized $name
+    } elseif {[dict get $cells_after $name] ne $state} {
+        lappend moved $name
+    }
+}
+
 set log [open $layout_dir/8_route_changes.txt w]
 puts $log [format "%-20s %d" "cells added" [llength $added_cells]]
+puts $log [format "%-20s %d" "cells resized" [llength $resized]]
+puts $log [format "%-20s %d" "cells moved" [llength $moved]]
+puts $log [format "%-20s %d" "cells removed" [llength $removed]]
 puts $log [format "%-20s %d" "nets added" [llength $added_nets]]
 puts $log [format "%-20s %d" "nets routed again" [llength $touched]]
 puts $log [format "%-20s %d" "chain inserts" [llength $chain_inserts]]
@@ -295,6 +324,15 @@ foreach name $added_cells {
     set inst [$block findInst $name]
     puts $log [format "added     %-52s %-22s %s" $name [[$inst getMaster] getName] [$inst getLocation]]
 }
+foreach name $resized {
+    puts $log "resized   $name"
+}
+foreach name $moved {
+    puts $log "moved     $name"
+}
+foreach name $removed {
+    puts $log "removed   $name"
+}
 foreach insert $chain_inserts {
     puts $log "scan      $insert"
 }
@@ -302,5 +340,6 @@ foreach name [lsort $touched] {
     puts $log "rerouted  $name"
 }
 close $log
-puts [format "saturation: %d cells and %d nets added, %d nets routed again, %d chain inserts" \
-    [llength $added_cells] [llength $added_nets] [llength $touched] [llength $chain_inserts]]
+puts [format "saturation: %d cells added, %d resized, %d moved, %d removed, %d nets added, %d nets routed again, %d chain inserts" \
+    [llength $added_cells] [llength $resized] [llength $moved] [llength $removed] [llength $added_nets] \
+    [llength $touched] [llength $chain_inserts]]
