@@ -367,7 +367,7 @@ ECO_LOG_DIR        := $(ECO_BUILD)/logs
 ECO_CHECK_DIR      := $(ECO_BUILD)/checks
 ECO_SIGNOFF_CONFIG := signoff/matelasse_eco.toml
 
-.PHONY: eco-source eco-synth eco-layout eco-finish eco-views check-eco-abstract check-eco-abstract-fault
+.PHONY: eco-source eco-synth eco-layout eco-route eco-picture eco-boundary-arcs eco-finish eco-views check-eco-abstract check-eco-abstract-fault
 .PHONY: eco-check-own eco-check-own-faults
 
 # Patched copy
@@ -437,6 +437,25 @@ $(ECO_FINAL_DIR)/$(TOP).def: $(ECO_LAYOUT_DIR)/9_finish.odb ;
 $(eval $(call stamp,eco_gds,flow/merge_gds.py $(ECO_FINAL_DIR)/$(TOP).def))
 $(ECO_FINAL_DIR)/$(TOP).gds: $(STAMP_DIR)/eco_gds.md5
 	$(call merge_gds,$(ECO_FINAL_DIR)/$(TOP).def,$@,$(ECO_LOG_DIR)/merge_gds.log)
+
+# Boundary arcs of the 1.1 views beside flat timing of the ECO layout
+ECO_ARC_DIR := $(ECO_BUILD)/checks/boundary_arcs
+eco-boundary-arcs: eco-views
+	@mkdir -p $(ECO_ARC_DIR)
+	@for corner in $(VIEW_CORNERS); do for source in flat model; do \
+	    BUILD=$(ECO_BUILD) ARC_CORNER=$$corner ARC_SOURCE=$$source $(LAYOUT) $(ECO_ARC_DIR)/$${source}_$$corner.log \
+	        scripts/boundary_arcs.tcl > /dev/null || { tail -20 $(ECO_ARC_DIR)/$${source}_$$corner.log; exit 1; }; \
+	done; done
+	@{ echo "Boundary arcs (ps) of $(ECO_LAYOUT_DIR)/9_finish.odb, commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD || echo ' with changes')"; \
+	   printf '%-6s %-14s %-20s %9s %9s %9s\n' corner port check model flat difference; \
+	   cat $(foreach corner,$(VIEW_CORNERS),$(ECO_ARC_DIR)/table_$(corner).txt); } > $(ECO_ARC_DIR)/table.txt
+	@cat $(ECO_ARC_DIR)/table.txt
+
+# Picture of the ECO layout with its added cells marked, for the README
+eco-picture: $(ECO_FINAL_DIR)/$(TOP).def
+	$(PYTHON_EXE) eco/eco_picture.py $< --changes $(ECO_LAYOUT_DIR)/8_route_changes.txt \
+	    --changes $(ECO_LAYOUT_DIR)/8_eco_changes.txt \
+	    $(foreach macro,$(MACROS),--lef $(PLATFORM_DIR)/lef/$(macro).lef) --out doc/images/eco.png
 
 eco-layout: $(ECO_LAYOUT_DIR)/8_eco.odb
 eco-route: $(ECO_LAYOUT_DIR)/8_route.odb
