@@ -19,6 +19,8 @@ R06    8f9ae73     slack, power     +25.2       0        +7.9      0         0  
 R07    a22106c     sign-off         +25.2       0        +7.9      0         0    6,539      R07-closure-signoff.rst
 R08    715dc6e     sign-off         +25.5       0        +7.0      0         0    6,567      R08-operand-register.rst
 R09    370db6d     release          +25.5       0        +7.0      0         0    6,567      R09-release.rst
+R10    none        sign-off         +25.5       0        +7.0      0         0    6,579      R10-eco-estimate.rst
+R11    8e55363     sign-off         +25.5       0        +7.0      0         0    6,579      R11-eco-signoff.rst
 =====  ==========  ===============  ==========  =======  ========  ========  ===  =========  ==========================
 
 R01 was run on working files before the pipeline's last timing changes and
@@ -26,7 +28,10 @@ is kept only for its cell count, which set the lane count. R03a is the first
 routed layout, on working files that differ from R03 only in the M9 pitch;
 it failed the static drop. R04 measured the layout of R03 again, with
 the power runs read over their windows. R05 and R06 ran sign-off's slack,
-clock, electrical and power checks only, and R06's layout equals R07's. From R03 on, slacks are sign-off's (extracted,
+clock, electrical and power checks only, and R06's layout equals R07's.
+R10 and R11 are the ECO of release 1.1 on the routed layout of R09; R10 ran
+on working files in a scratch folder and failed its parasitics and bench
+checks, and R11 is the ECO configuration's recorded sign-off. From R03 on, slacks are sign-off's (extracted,
 worst of SS and FF for hold), and overflow is global routing's on the real
 capacity.
 
