@@ -415,3 +415,148 @@ A top that drives the register port faster than ``BUFx2_ASAP7_75t_R``
 should check that hold with the models.
 
 The pending list of the sign-off configuration is empty.
+
+12 Release 1.1
+==============
+
+Release 1.1 adds the SATURATED bits 5:2 of ERRORS (Matelasse-CE interface,
+section 4). Each bit is set when the saturation changed an enabled antenna's
+I or Q output in a taken sample, at the edge after the cycle in which
+``dac_valid`` is high, and is cleared by a write of 1 or by the core reset.
+No port, other register, latency, throughput or output value changes.
+
+12.1 What changes for the top
+-----------------------------
+
+The change was made as an ECO on the routed layout of release 1.0. The
+outline, ports, pin shapes and pin order are those of 1.0, and the 1.1 LEF
+abstract equals the 1.0 LEF (``make eco-views`` compares them and fails on
+any difference). A top built on the 1.0 abstract keeps it. The next table
+gives the views that change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - View
+     - Change in release 1.1
+   * - GDS
+     - New cells in the combiner column in the east and beside the control
+       registers in the south, with their wires on M1 to M7. The supply
+       mesh and the pins are unchanged.
+   * - LEF abstract
+     - None.
+   * - Netlists
+     - 107 cells added (eleven scan flip-flops and 96 gates), none removed
+       or resized.
+   * - Liberty models
+     - Rewritten from the ECO layout. The arcs of ``dac_valid`` move by up
+       to 3.2 ps (section 12.3), since four flip-flops joined its clock leaf.
+   * - SPEF
+     - Rewritten from the ECO layout.
+   * - SDC views
+     - The ``clk_core`` budgets are set against
+       ``u_coefficient_engine.memory_write_data[35]$_DFFE_PP_/CLK``
+       (270.8 ps at SS, 158.8 ps at FF), the register nearest the mean
+       arrival in the ECO layout, in place of the 1.0 reference (section 5),
+       which arrives 2.1 ps later at SS.
+
+Figures from run R11 (``make eco-views``, ``build/eco/views``, and ``make
+eco-check-own``, ``build/eco/checks/clock_sinks_func_{SS,FF}.tsv``).
+
+12.2 Clocks and scan
+--------------------
+
+The next table gives the insertion delay of ``clk_core`` in the Liberty
+models of release 1.1, as in section 4.
+
+======  ==========  =========  ===========
+Corner  Early (ps)  Late (ps)  Spread (ps)
+======  ==========  =========  ===========
+SS      178.2       247.4      69.2
+TT      134.5       187.4      52.9
+FF      110.1       154.0      43.9
+======  ==========  =========  ===========
+
+Figures from run R11 (``make eco-views``, ``report_clock_latency`` in ``build/eco/logs/timing_model_{SS,TT,FF}.log``).
+
+The next table gives the insertion delay and skew behind the driver of the
+constraints, as in section 4.
+
+======  =====  =============  ============  =========  ======================
+Corner  Sinks  Earliest (ps)  Latest (ps)   Skew (ps)  Skew with derates (ps)
+======  =====  =============  ============  =========  ======================
+SS      5,682  247.1          286.2         39.1       75.4
+FF      5,682  143.7          170.2         26.5       46.4
+======  =====  =============  ============  =========  ======================
+
+Figures from run R11 (``make eco-check-own``, ``build/eco/checks/clock_tree_func_{SS,FF}.log``).
+
+Each new flip-flop is a scan flip-flop in the chain of the register whose
+clock leaf it shares, just ahead of that register. The next table gives the
+chains of release 1.1.
+
+=======  ============  ==========
+Chain    Clock         Flip-flops
+=======  ============  ==========
+0, 1     ``clk_core``  808 each
+2        ``clk_core``  809
+3        ``clk_core``  808
+4        ``clk_core``  813
+5        ``clk_core``  808
+6        ``clk_core``  816
+7        ``clk_reg``   91
+=======  ============  ==========
+
+Figures from run R11 (``make eco-check-own``, ``build/eco/checks/scan_shift``).
+
+12.3 Boundary arcs
+------------------
+
+The next table gives the arcs of section 9 for release 1.1.
+
+================  ====================  ================  ================  ================
+Port              Check (ps)            SS, model / flat  TT, model / flat  FF, model / flat
+================  ====================  ================  ================  ================
+``adc_i[0]``      setup                 -37.2 / -37.2     -48.5 / -48.5     -50.8 / -50.8
+``adc_i[0]``      hold                  118.7 / 118.7     101.3 / 101.3     93.5 / 93.5
+``adc_valid``     setup                 124.6 / 124.6     79.2 / 79.2       55.9 / 55.9
+``adc_valid``     hold                  126.9 / 126.9     97.7 / 97.7       87.3 / 87.3
+``dac_i[0]``      clock-to-output, max  348.8 / 348.7     255.2 / 254.9     202.5 / 202.3
+``dac_i[0]``      clock-to-output, min  292.6 / 292.6     215.8 / 215.8     171.8 / 171.8
+``dac_valid``     clock-to-output, max  338.7 / 338.5     248.7 / 248.4     197.9 / 197.8
+``dac_valid``     clock-to-output, min  287.1 / 287.1     212.1 / 212.2     169.3 / 169.4
+``reg_addr[0]``   setup                 22.3 / 22.3       11.5 / 11.5       7.7 / 7.7
+``reg_addr[0]``   hold                  18.1 / 18.1       19.2 / 19.2       18.4 / 18.4
+``reg_rdata[0]``  clock-to-output, max  189.3 / 189.0     133.4 / 133.3     102.4 / 102.2
+``reg_rdata[0]``  clock-to-output, min  159.3 / 159.3     113.4 / 113.5     86.8 / 86.9
+================  ====================  ================  ================  ================
+
+Figures from run R11 (``make eco-boundary-arcs``, ``build/eco/checks/boundary_arcs/table.txt``).
+
+12.4 Power
+----------
+
+The power runs of release 1.1 are those of section 10, with the same
+windows, tables and input samples, on the ECO layout. The next table gives
+them.
+
+=======  =======================  ==========  ===================  =====================  =========  =========
+Run      Window (ns)              Total (mW)  Standard cells (mW)  Macros, estimate (mW)  Ratio (%)  Limit (%)
+=======  =======================  ==========  ===================  =====================  =========  =========
+Full     25,380.8 to 41,040.8     61.98       13.85                48.12
+Partial  25,389.0 to 41,049.0     45.74       5.21                 40.53                  37.62      45
+Idle     8,305.7 to 13,805.7      32.62       0.56                 32.06                  4.01       15
+=======  =======================  ==========  ===================  =====================  =========  =========
+
+Figures from run R11 (``make eco-check-own``, ``build/eco/signoff/power_{workload,partial,idle}/report.json`` and the output of ``scripts/power_ratios.py``).
+
+12.5 Known limits of release 1.1
+--------------------------------
+
+The layout of release 1.0 holds no spare cells, so the ECO placed new cells
+in free sites and changed the base layers where they stand. It is an
+all-layer ECO. A change after a freeze of the base layers would need spare
+cells placed beforehand, and this block has none. The figures of section 11
+hold for release 1.1 as well, with those of the sign-off run R11 in place of
+R08 where they differ.

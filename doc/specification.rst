@@ -849,6 +849,16 @@ reset of the table-access decode flag, which differs only while the reset
 is asserted, and the sequencer's fill-expected flag stuck at 1, whose extra
 fill-done pulses other conditions already block.
 
+On the patched RTL of release 1.1 the same draw catches 27 of 30 mutants
+and 17 of 20 in control logic (run R11). Its one mutant in the new logic,
+in the rounding of the saturation flag, is caught by the ``saturation``
+run, and the survivors are the six above. Two further draws with other
+seeds were run outside sign-off: the second caught 27 of 30 and 16 of 20,
+and the third only 24 of 30, below the bar of 26, with 17 of 20 in control
+logic, and every survivor in logic that release 1.0 already holds (tap lanes, the
+history clock gate, the sequencer and the engine). Those survivors have no
+test yet.
+
 19 Implementation figures
 =========================
 
@@ -892,6 +902,21 @@ Five lanes would also leave the placed count about 16,500 cells short of
 and the planned size is corrected to the measured count. The 48,000 cells
 remain the figure of the requirements, and the README reports the placed
 count against it.
+
+Release 1.1 is an ECO on the routed layout of run R08, and its figures come
+from sign-off run R11 of the ECO layout. The next table gives those that
+differ from release 1.0.
+
+=========================================  ==============================================  ==============================
+Figure                                     Value in release 1.1                            Source
+=========================================  ==============================================  ==============================
+Synthesized cells of the patched RTL       24,604, of them 5,761 registers                 run R11, synthesis
+Cells added by the ECO                     107 (11 flip-flops, 96 gates), none removed     run R11, sign-off
+Placed cells after the ECO                 28,379                                          run R11, own check
+Share of flip-flops behind gates           98.92% (5,699 of 5,761)                         run R11, own check
+Scan chain lengths                         808 x 4, 809, 813 and 816 on clk_core, 91 on    run R11, scan shift
+                                           clk_reg
+=========================================  ==============================================  ==============================
 
 The RTL was frozen at the commit that gave run R03 its netlist. Two later
 changes, each with its reason from the power trace or an assertion and its

@@ -10,73 +10,103 @@ to chip integration as a hard macro.
 
 <img src="doc/images/routed.png" alt="Routed layout" width="480">
 
+**Release 1.1** adds the SATURATED bits 5:2 of ERRORS, one per antenna
+(Matelasse-CE interface, section 4), as an ECO on the routed layout of
+release 1.0, with the outline, ports, pin shapes and pin order of 1.0 and a
+LEF abstract equal to the 1.0 LEF. Run R11 signed off its layout with SIGNOFF PASS from
+the ECO's sign-off configuration (signoff/matelasse_eco.toml), and every
+own script passed on it; signoff/pending is empty.
+
 **Release 1.0 is commit 370db6d, and it is signed off.** From a clean
-checkout of that commit, `make signoff` gave SIGNOFF PASS from the sign-off
-command in both modes at SS, TT and FF, every own script and every
-bad-input case passed, and `signoff run signoff/matelasse.toml --release`
-passed (run R09). signoff/pending is empty. Later commits change documents
-and run records only. The integration notes (doc/integration.rst) give
-the outline, pins, supplies, clocks, budgets, views and power for the chip
-team.
+checkout of that commit, `make signoff` gave SIGNOFF PASS in both modes at
+SS, TT and FF, every own script and every bad-input case passed, and
+`signoff run signoff/matelasse.toml --release` passed (run R09). Its RTL,
+testbench, model and scripts are unchanged in release 1.1, and `make`
+still rebuilds its layout to the same DEF. The integration notes
+(doc/integration.rst) give the outline, pins, supplies, clocks, budgets,
+views and power for the chip team, and section 12 there what release 1.1
+changes for the top.
 
 ## Targets and results
 
-The figures come from run R08 on the layout of commit 715dc6e, which the
-release run R09 rebuilt to the same DEF and the same figures; runs/ holds
-the run records and runs/signoff.csv the recorded sign-off figures.
+The 1.1 figures come from run R11 on the ECO layout of commit 8e55363, and
+the 1.0 figures from run R08 on the layout of commit 715dc6e, which the
+release run R09 rebuilt to the same DEF. runs/ holds the run records and
+runs/signoff.csv the recorded sign-off figures of both configurations.
 Power is at TT over each bench run's window, with the macros' power an
 estimate (typical-only, abstract macro views).
 
-| Target | Requirement | Measured | Run | Commit |
-| --- | --- | --- | --- | --- |
-| Sign-off command | SIGNOFF PASS | SIGNOFF PASS | R08 | 715dc6e |
-| Setup, func, SS / TT / FF | slack >= 0 | +25.5 / +218.2 / +261.7 ps | R08 | 715dc6e |
-| Hold, func, SS / TT / FF | slack >= 0 | +26.7 / +15.4 / +7.0 ps | R08 | 715dc6e |
-| Setup, shift, SS / TT / FF | slack >= 0 | +4,512.1 / +4,669.9 / +4,754.2 ps | R08 | 715dc6e |
-| Hold, shift, SS / TT / FF | slack >= 0 | +26.7 / +15.4 / +7.0 ps | R08 | 715dc6e |
-| Port budgets (311, 356, 489 ps, 5 ns) | as written | met (sign-off sdc and slack); port skew 10.0 ps | R08 | 715dc6e |
-| Insertion delay, clk_core, SS / FF | <= 350 ps | 247.2 to 285.9 / 143.8 to 170.2 ps | R08, own check | 715dc6e |
-| Skew, clk_core, SS / FF | <= 80 ps | 38.7 / 26.4 ps (75.1 ps early against late at SS) | R08, own check | 715dc6e |
-| SLVT cells | <= 25% | 7.74% | R08, own check | 715dc6e |
-| Flip-flops behind clock gates | >= 85% | 98.99% (5,692 of 5,750) | R08, own check | 715dc6e |
-| Static IR drop | <= 2% per rail | 1.29% worst rail | R08 | 715dc6e |
-| Idle power | <= 15% of full | 3.97% | R08, own check | 715dc6e |
-| Partial-load power | <= 45% of full | 37.54% | R08, own check | 715dc6e |
-| Operands of disabled lanes and taps held still | held | RTL assertions pass in every bench run | R08, bench | 715dc6e |
-| Cycles per sample / taps per sample | <= 8 / >= 32 | 8 / 32 | R08, bench | 715dc6e |
-| Latency at zero delay | <= 24 cycles, one figure | 20 on every output | R08, bench | 715dc6e |
-| Bank swap | <= 16 cycles | 10 | R08, bench | 715dc6e |
-| Coverage, lines / branches | >= 90% | 99.8% / 99.2% | R08 | 715dc6e |
-| Mutants, all / control | >= 85% / >= 70% | 90% / 85% | R08 | 715dc6e |
-| Die area (outline goal) | <= 12,084 um2 | 11,804 um2 (132.084 x 89.370 um) | R08 | 715dc6e |
-| Synthesized cells | <= 96,000 (ceiling) | 24,225 | R08 | 715dc6e |
-| Placed cells | about 48,000 (estimate) | 28,272 with the tree and repair; see below | R08 | 715dc6e |
-| Utilization | 52% at start | 60.4% routed | R08 | 715dc6e |
+| Target | Requirement | Release 1.1 (R11) | Release 1.0 (R08) |
+| --- | --- | --- | --- |
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS (matelasse-eco) | SIGNOFF PASS (matelasse) |
+| Setup, func, SS / TT / FF | slack >= 0 | +25.5 / +218.3 / +261.8 ps | +25.5 / +218.2 / +261.7 ps |
+| Hold, func, SS / TT / FF | slack >= 0 | +26.7 / +15.4 / +7.0 ps | +26.7 / +15.4 / +7.0 ps |
+| Setup, shift, SS / TT / FF | slack >= 0 | +4,512.1 / +4,669.8 / +4,754.2 ps | +4,512.1 / +4,669.9 / +4,754.2 ps |
+| Hold, shift, SS / TT / FF | slack >= 0 | +26.7 / +15.4 / +7.0 ps | +26.7 / +15.4 / +7.0 ps |
+| Port budgets (311, 356, 489 ps, 5 ns) | as written | met; port skew 8.4 ps | met; port skew 10.0 ps |
+| Insertion delay, clk_core, SS / FF | <= 350 ps | 247.1 to 286.2 / 143.7 to 170.2 ps | 247.2 to 285.9 / 143.8 to 170.2 ps |
+| Skew, clk_core, SS / FF | <= 80 ps | 39.1 / 26.5 ps (75.4 ps early against late at SS) | 38.7 / 26.4 ps (75.1 ps) |
+| SLVT cells | <= 25% | 7.74% | 7.74% |
+| Flip-flops behind clock gates | >= 85% | 98.92% (5,699 of 5,761) | 98.99% (5,692 of 5,750) |
+| Static IR drop | <= 2% per rail | 1.29% worst rail | 1.29% worst rail |
+| Idle power | <= 15% of full | 4.01% | 3.97% |
+| Partial-load power | <= 45% of full | 37.62% | 37.54% |
+| Operands of disabled lanes and taps held still | held | RTL assertions pass in every bench run | same |
+| Cycles per sample / taps per sample | <= 8 / >= 32 | 8 / 32 | 8 / 32 |
+| Latency at zero delay | <= 24 cycles, one figure | 20 on every output | 20 |
+| Bank swap | <= 16 cycles | 10 | 10 |
+| Coverage, lines / branches | >= 90% | 99.8% / 99.2% | 99.8% / 99.2% |
+| Mutants, all / control | >= 85% / >= 70% | 90% / 85% | 90% / 85% |
+| Die area (outline goal) | <= 12,084 um2 | 11,804 um2 (132.084 x 89.370 um), kept | 11,804 um2 |
+| Synthesized cells | <= 96,000 (ceiling) | 24,604 | 24,225 |
+| Placed cells | about 48,000 (estimate) | 28,379; see below | 28,272 |
+| Utilization | 52% at start | 60.5% routed | 60.4% routed |
+
+The ECO's own targets are goals of its sign-off configuration on the
+frozen figures, measured against the routed 1.0 database before fill.
+
+| ECO figure | Target | Release 1.1 (R11) |
+| --- | --- | --- |
+| Cells added | <= 300 | 107 (11 scan flip-flops, 96 gates) |
+| Cells removed | <= 50 | 0 |
+| Cells resized | <= 300 | 0 |
+| Cells moved | <= 300 | 0 |
+| Nets rerouted | <= 1,500 | 188 |
+| Ports, pin shapes, pin order, outline | kept | kept (frozen check); 1.1 LEF equals 1.0 LEF |
+
+<img src="doc/images/eco.png" alt="ECO layout with the added cells marked" width="480">
+
+The picture above shows the 1.1 layout with its 107 added cells in red, in
+the combiner column in the east and beside the control registers in the
+south (`make eco-picture` draws it from the ECO's DEF and change logs).
 
 ## Power
 
-The next table gives the three sign-off power runs at TT of run R08
-(commit 715dc6e). They load the same tables and schedule; the full and
-partial runs also see the same 2,176 input samples and differ only in the
-enables. Standard-cell power is the total less the macro power.
+The next table gives the three sign-off power runs at TT of run R11 on the
+1.1 layout, with release 1.0 (run R08) in brackets. They load the same
+tables and schedule; the full and partial runs also see the same 2,176
+input samples and differ only in the enables. Standard-cell power is the
+total less the macro power.
 
 | Run | Enables | Window (ns) | Total | Standard cells | Macros (estimate) | Ratio to full | Limit |
 | --- | --- | --- | --- | --- | --- | --- | --- |
-| Full | all antennas, all paths | 25,380.8 to 41,040.8 | 61.95 mW | 13.82 mW | 48.12 mW |  |  |
-| Partial | antennas 0 and 1, paths 0 to 3 | 25,389.0 to 41,049.0 | 45.72 mW | 5.19 mW | 40.53 mW | 37.5% | 45% |
-| Idle | no step active | 8,305.7 to 13,805.7 | 32.61 mW | 0.55 mW | 32.06 mW | 4.0% | 15% |
+| Full | all antennas, all paths | 25,380.8 to 41,040.8 | 61.98 mW (61.95) | 13.85 mW (13.82) | 48.12 mW |  |  |
+| Partial | antennas 0 and 1, paths 0 to 3 | 25,389.0 to 41,049.0 | 45.74 mW (45.72) | 5.21 mW (5.19) | 40.53 mW | 37.6% (37.5%) | 45% |
+| Idle | no step active | 8,305.7 to 13,805.7 | 32.62 mW (32.61) | 0.56 mW (0.55) | 32.06 mW | 4.0% (4.0%) | 15% |
 
 ## What is closed and what is open
 
-Closed: function (bench, coverage, mutants, equivalence), timing in both
-modes at SS, TT and FF with the port budgets, clock tree, IR drop, DRC and
-LVS as the sign-off command checks them, the outline goal, both power
-ratios, the hand-off views (`make views`: GDS, LEF, Liberty at SS, TT and
-FF, netlists, SPEF, SDC) and the integration notes.
+Closed in both releases: function (bench, coverage, mutants, equivalence),
+timing in both modes at SS, TT and FF with the port budgets, clock tree, IR
+drop, DRC and LVS as the sign-off command checks them, the outline goal,
+both power ratios, the hand-off views (`make views` and `make eco-views`:
+GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC) and the
+integration notes. Closed in release 1.1: the SATURATED bits with their
+tests, the ECO's frozen targets, and the 1.1 abstract held equal to 1.0.
 
 Open or limited, as the records state:
 
-- The placed count (28,272 cells) lies far below the requirements'
+- The placed count (28,379 cells in 1.1) lies far below the requirements'
   estimate of about 48,000. Four lanes and eight macros are kept, since
   five lanes would need eleven macros and still fall about 16,500 cells
   short (specification, section 19).
@@ -84,12 +114,17 @@ Open or limited, as the records state:
   typical-only, abstract macro views and are estimates; the macros stay
   empty cells in the GDS.
 - Each DRC draw of the sign-off command covers 36 of the die's 126
-  windows; the standard draw and three more (run R09) passed, and their
-  overlap was not counted. The static drop was analysed with the supplies
-  fed at their M9 pins, not at bump positions.
+  windows; the standard draw and three more (run R09) passed on 1.0, and
+  their overlap was not counted. The static drop was analysed with the
+  supplies fed at their M9 pins, not at bump positions.
 - Two mutants of the sign-off command's draw survive that no port or
   stated rule can tell apart, and four more are caught only by RTL
   assertions, which that check leaves out (specification, section 18).
+  A third draw with another seed, run outside sign-off on the 1.1 RTL,
+  caught only 24 of 30, all its survivors in logic of release 1.0.
+- The 1.0 layout holds no spare cells, so the 1.1 ECO changed the base
+  layers where its cells stand (an all-layer ECO); a change after a
+  base-layer freeze would need spares.
 
 ## Use
 
