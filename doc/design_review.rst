@@ -275,7 +275,8 @@ which come later.
        samples the pin high while the register side is idle and sees the
        done level low, and says that a re-served transfer's edge is not
        shown at the ports.
-     - ``saturation`` run (clear placed at W-1, W and W+1)
+     - ``saturation`` run (saturation at the edge of the clearing write,
+       and one edge before it)
      - with release 1.1
    * - DR-24
      - In a timed netlist run the request level can reach the first
@@ -319,7 +320,8 @@ which come later.
      - low
      - Interface section 8 gives the new value for W up to E-1, the old
        value from E+1, and a free order at W = E.
-     - ``swaps`` run (enables changed between hops)
+     - text only; the ``swaps`` run changes the enables between hops, not
+       at the swap edge
      - now
    * - DR-28
      - "A write to one of the registers at addresses 0x000 to 0x005 takes

@@ -811,9 +811,9 @@ measured by sign-off or by project scripts.
    * - SATURATED bits from I and Q of each antenna at both signs, sums at the
        rounding boundaries, disabled antennas with held saturating sums and
        full-scale gains, clearing each bit alone, a saturation at the edge
-       of the clearing write and one edge before and after it, the core
-       reset in mid-traffic, a saturation in the sample of a bank swap
-       (from release 1.1)
+       of the clearing write and one edge before it, the core reset in
+       mid-traffic, a saturation in the sample of a bank swap (from
+       release 1.1)
      - ``saturation``
    * - No control output unknown after reset
      - four-state simulation (project script)
