@@ -148,14 +148,18 @@ by unit and clock-tree level, and `make boundary-arcs` sets the Liberty
 models beside flat timing.
 
 Release 1.1 is an ECO on the routed database of release 1.0, whose RTL,
-testbench and scripts stay as they are. Its RTL and testbench changes are
-patches in eco/, which make applies to a copy in build/eco/source, and the
-ECO stage eco/saturation.tcl edits the 1.0 database after synthesis of the
-patched RTL. `make eco-finish` builds the 1.1 layout and GDS in build/eco,
-and `make eco-views` its hand-off views, whose LEF must equal the 1.0 LEF.
-signoff/matelasse_eco.toml signs it off with the same limits, the outline,
-ports and pins of 1.0 frozen, and bounds on the cells and nets that the ECO
-changes.
+testbench and scripts stay as they are. Its RTL, model, testbench and
+assertion-case changes are patches in eco/, which make applies to a copy in
+build/eco/source. After synthesis of the patched RTL, eco/patch_cells.py
+takes the cells of every register that the patched netlist adds, with its
+fan-in cone, and the ECO stage eco/saturation.tcl builds them in the 1.0
+database, routes the nets that it touched and hands the result to the 1.0
+repair and finishing stages. `make eco-finish` builds the 1.1 layout and
+GDS in build/eco, `make eco-views` its hand-off views, whose LEF must equal
+the 1.0 LEF, `make eco-boundary-arcs` its arc table and `make eco-picture`
+the picture above. signoff/matelasse_eco.toml signs it off with the same
+limits, the outline, ports and pins of 1.0 frozen, and bounds on the cells
+and nets that the ECO changes.
 
 ## Tools
 
