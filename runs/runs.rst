@@ -21,6 +21,7 @@ R08    715dc6e     sign-off         +25.5       0        +7.0      0         0  
 R09    370db6d     release          +25.5       0        +7.0      0         0    6,567      R09-release.rst
 R10    none        sign-off         +25.5       0        +7.0      0         0    6,579      R10-eco-estimate.rst
 R11    8e55363     sign-off         +25.5       0        +7.0      0         0    6,579      R11-eco-signoff.rst
+R12    92b0e13     release          +25.5       0        +7.0      0         0    6,579      R12-release-1.1.rst
 =====  ==========  ===============  ==========  =======  ========  ========  ===  =========  ==========================
 
 R01 was run on working files before the pipeline's last timing changes and
@@ -29,9 +30,10 @@ routed layout, on working files that differ from R03 only in the M9 pitch;
 it failed the static drop. R04 measured the layout of R03 again, with
 the power runs read over their windows. R05 and R06 ran sign-off's slack,
 clock, electrical and power checks only, and R06's layout equals R07's.
-R10 and R11 are the ECO of release 1.1 on the routed layout of R09; R10 ran
+R10 to R12 are the ECO of release 1.1 on the routed layout of R09; R10 ran
 on working files in a scratch folder and failed its parasitics and bench
-checks, and R11 is the ECO configuration's recorded sign-off. From R03 on, slacks are sign-off's (extracted,
+checks, R11 is the ECO configuration's recorded sign-off, and R12 the
+release run of both configurations from a clean checkout. From R03 on, slacks are sign-off's (extracted,
 worst of SS and FF for hold), and overflow is global routing's on the real
 capacity.
 

@@ -10,12 +10,17 @@ to chip integration as a hard macro.
 
 <img src="doc/images/routed.png" alt="Routed layout" width="480">
 
-**Release 1.1** adds the SATURATED bits 5:2 of ERRORS, one per antenna
-(Matelasse-CE interface, section 4), as an ECO on the routed layout of
-release 1.0, with the outline, ports, pin shapes and pin order of 1.0 and a
-LEF abstract equal to the 1.0 LEF. Run R11 signed off its layout with SIGNOFF PASS from
-the ECO's sign-off configuration (signoff/matelasse_eco.toml), and every
-own script passed on it; signoff/pending is empty.
+**Release 1.1 is commit 92b0e13, and it is signed off.** It adds the
+SATURATED bits 5:2 of ERRORS, one per antenna (Matelasse-CE interface,
+section 4), as an ECO on the routed layout of release 1.0, with the
+outline, ports, pin shapes and pin order of 1.0 and a LEF abstract equal to
+the 1.0 LEF. From a clean checkout of that commit, `make signoff` gave
+SIGNOFF PASS for release 1.0 (signoff/matelasse.toml) and for the ECO
+(signoff/matelasse_eco.toml), every own script passed on both layouts and
+every bad-input case failed as it must, and `signoff run
+signoff/matelasse_eco.toml --release` passed (run R12). signoff/pending is
+empty. Later commits change documents, run records and the CI entry
+point's package list only.
 
 **Release 1.0 is commit 370db6d, and it is signed off.** From a clean
 checkout of that commit, `make signoff` gave SIGNOFF PASS in both modes at
@@ -29,7 +34,8 @@ changes for the top.
 
 ## Targets and results
 
-The 1.1 figures come from run R11 on the ECO layout of commit 8e55363, and
+The 1.1 figures come from run R11 on the ECO layout of commit 8e55363, which
+the release run R12 rebuilt to the same DEF and the same figures, and
 the 1.0 figures from run R08 on the layout of commit 715dc6e, which the
 release run R09 rebuilt to the same DEF. runs/ holds the run records and
 runs/signoff.csv the recorded sign-off figures of both configurations.
@@ -138,12 +144,13 @@ equivalence of the stitched netlist with the RTL, the early sign-off on the
 placed DEF and the floorplan check on a database with planted faults, and
 ends with a count of passed and failed steps. Beside these it runs the lock,
 design, bench and mutant checks of the release 1.1 ECO on its patched copy.
-In a fresh clone with an empty HOME it took about 13 minutes.
+In a fresh clone with an empty HOME it took 15 min 50 s beside the
+release run's sign-off checks (run R12).
 `make finish` builds from RTL to GDS (about 90 s on four threads), `make
 views` the hand-off views, and `make signoff` rebuilds everything, release
 1.0 and its ECO, runs both sign-off configurations side by side, every own
-check on both layouts and every bad-input case (about 41 minutes at six jobs
-for each configuration). `make power-trace` splits the power runs
+check on both layouts and every bad-input case (59 minutes in run R12, at
+six jobs for each configuration). `make power-trace` splits the power runs
 by unit and clock-tree level, and `make boundary-arcs` sets the Liberty
 models beside flat timing.
 
