@@ -49,7 +49,8 @@
       "+test=swaps",
       "+test=arith",
       "+test=registers",
-      "+test=samples"
+      "+test=samples",
+      "+test=saturation"
     ]
   },
   "spec": "doc/specification.rst",

@@ -28,6 +28,7 @@ package matelasse_model_pkg;
   typedef struct {
     logic [47:0] dac_i;
     logic [47:0] dac_q;
+    logic [3:0]  saturated;
   } output_t;
 
   // ==========================================================================
@@ -115,7 +116,8 @@ package matelasse_model_pkg;
   // Rounding and output
   // ==========================================================================
 
-  function automatic int round_output(longint sum);
+  // Rounded quotient before the saturation
+  function automatic longint round_sum(longint sum);
     /*verilator no_inline_task*/
     longint quotient;
     longint remainder;
@@ -123,6 +125,20 @@ package matelasse_model_pkg;
     remainder = sum & 64'h7FFF;
     if (remainder > 64'h4000 || (remainder == 64'h4000 && quotient[0]))
       quotient = quotient + 1;
+    return quotient;
+  endfunction
+
+  function automatic bit output_saturates(longint sum);
+    /*verilator no_inline_task*/
+    longint quotient;
+    quotient = round_sum(sum);
+    return quotient > 2047 || quotient < -2048;
+  endfunction
+
+  function automatic int round_output(longint sum);
+    /*verilator no_inline_task*/
+    longint quotient;
+    quotient = round_sum(sum);
     if (quotient > 2047)
       quotient = 2047;
     if (quotient < -2048)
@@ -240,8 +256,9 @@ package matelasse_model_pkg;
       int      delayed_i;
       int      delayed_q;
 
-      result.dac_i = '0;
-      result.dac_q = '0;
+      result.dac_i     = '0;
+      result.dac_q     = '0;
+      result.saturated = '0;
       for (int antenna = 0; antenna < NUM_ANTENNAS; antenna++) begin
         sum_i = 0;
         sum_q = 0;
@@ -257,6 +274,10 @@ package matelasse_model_pkg;
         end
         result.dac_i[12*antenna +: 12] = 12'(round_output(sum_i));
         result.dac_q[12*antenna +: 12] = 12'(round_output(sum_q));
+
+        // saturation of an enabled antenna
+        if (antenna_enable[antenna] && (output_saturates(sum_i) || output_saturates(sum_q)))
+          result.saturated[antenna] = 1'b1;
       end
       return result;
     endfunction

@@ -23,6 +23,7 @@ module control_registers (
   input  logic [7:0]  schedule_pointer,
   input  logic        late_strobe,
   input  logic        sample_error,
+  input  logic [3:0]  antenna_saturated,
 
   // control outputs
   output logic        start,
@@ -139,6 +140,21 @@ module control_registers (
     end
   end
 
+  // One flag per antenna output that the clamp changed
+  logic [3:0] saturated_seen;
+
+  always_ff @(posedge clock) begin
+    for (int antenna = 0; antenna < 4; antenna++) begin
+      if (local_reset) begin
+        saturated_seen[antenna] <= 1'b0;
+      end else if (antenna_saturated[antenna]) begin
+        saturated_seen[antenna] <= 1'b1;
+      end else if (write_errors && access_write_data[2+antenna]) begin
+        saturated_seen[antenna] <= 1'b0;
+      end
+    end
+  end
+
   // ==========================================================================
   // Read data and response
   // ==========================================================================
@@ -165,8 +181,9 @@ module control_registers (
         read_value[15:8] = schedule_pointer;
       end
       ADDRESS_ERRORS: begin
-        read_value[0] = late_strobe_error;
-        read_value[1] = sample_error_seen;
+        read_value[0]   = late_strobe_error;
+        read_value[1]   = sample_error_seen;
+        read_value[5:2] = saturated_seen;
       end
       default: begin
         read_value = 32'd0;

@@ -159,6 +159,7 @@ module matelasse #(
   logic [7:0] schedule_last;
   logic [3:0] antenna_enable;
   logic [7:0] path_enable;
+  logic [3:0] dac_saturated;
 
   control_registers u_control_registers (
     .clock             (clk_core),
@@ -177,6 +178,7 @@ module matelasse #(
     .schedule_pointer  (schedule_pointer),
     .late_strobe       (late_strobe),
     .sample_error      (sample_error),
+    .antenna_saturated (dac_saturated),
     .start             (start),
     .stop              (stop),
     .schedule_last     (schedule_last),
@@ -393,7 +395,8 @@ module matelasse #(
     .lane_sum_q            (lane_sum_q),
     .dac_valid             (dac_valid),
     .dac_i                 (dac_i),
-    .dac_q                 (dac_q)
+    .dac_q                 (dac_q),
+    .dac_saturated         (dac_saturated)
   );
 
   // A disabled antenna reads zero at the pulse of each sample, 19 edges
