@@ -7,6 +7,7 @@ source [file join [file dirname [info script]] settings.tcl]
 set ::clock_tree_built 1
 load_stage 8_route both
 set block [ord::get_db_block]
+source $project_dir/eco/change_log.tcl
 
 # ----------------------------------------------------------------------------
 # Procedures
@@ -52,46 +53,6 @@ proc report_slacks {when} {
     }
     puts [format "eco %-6s violators  slew %d  capacitance %d  fanout %d" $when {*}[limit_violators]]
     report_check_types -max_slew -max_capacitance -max_fanout -violators
-}
-
-# Master, origin and orientation of every cell but fillers and taps.
-proc cell_states {} {
-    set states [dict create]
-    foreach inst [$::block getInsts] {
-        if {[[$inst getMaster] getType] in {CORE_WELLTAP ENDCAP CORE_SPACER}} continue
-        dict set states [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-    }
-    return $states
-}
-
-# Pins of every signal net, by instance and terminal.
-proc net_pins {} {
-    set pins [dict create]
-    foreach net [$::block getNets] {
-        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-        set names [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]
-        lappend names {*}[lmap bterm [$net getBTerms] { $bterm getName }]
-        dict set pins [$net getName] [lsort $names]
-    }
-    return $pins
-}
-
-# Added, resized, moved and removed cells between two states.
-proc changed_cells {before after} {
-    set added   {}
-    set resized {}
-    set moved   {}
-    dict for {name state} $after {
-        if {![dict exists $before $name]} {
-            lappend added $name
-        } elseif {[lindex [dict get $before $name] 0] ne [lindex $state 0]} {
-            lappend resized $name
-        } elseif {[dict get $before $name] ne $state} {
-            lappend moved $name
-        }
-    }
-    set removed [lmap name [dict keys $before] { if {[dict exists $after $name]} continue; set name }]
-    list $added $resized $moved $removed
 }
 
 # ----------------------------------------------------------------------------
@@ -164,23 +125,7 @@ if {[dict size $changed]} {
 # Routing
 # ----------------------------------------------------------------------------
 
-# A net is routed again when its pins changed or one of its cells did.
-set pins_after [net_pins]
-set touched [dict create]
-dict for {name pins} $pins_after {
-    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
-        dict set touched $name 1
-    }
-}
-foreach name [concat $added $resized $moved] {
-    foreach iterm [[$block findInst $name] getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
-            dict set touched [$net getName] 1
-        }
-    }
-}
-set rerouted [lsort [dict keys $touched]]
+set rerouted [touched_nets $pins_before [concat $added $resized $moved]]
 
 if {[llength $rerouted]} {
     foreach name $rerouted {
@@ -207,30 +152,8 @@ write_def $layout_dir/8_eco.def
 # Change log
 # ----------------------------------------------------------------------------
 
-set cells_after [cell_states]
-set log [open $layout_dir/8_eco_changes.txt w]
-puts $log "repairs        $repair_list"
-foreach {kind names} [list "cells added" $added "cells resized" $resized "cells moved" $moved \
-        "cells removed" $removed "nets rerouted" $rerouted] {
-    puts $log [format "%-14s %d" $kind [llength $names]]
-}
-puts $log ""
-foreach name [lsort $added] {
-    puts $log "added     $name [lindex [dict get $cells_after $name] 0]"
-}
-foreach name [lsort $resized] {
-    puts $log "resized   $name [lindex [dict get $cells_before $name] 0] -> [lindex [dict get $cells_after $name] 0]"
-}
-foreach name [lsort $moved] {
-    puts $log "moved     $name"
-}
-foreach name [lsort $removed] {
-    puts $log "removed   $name [lindex [dict get $cells_before $name] 0]"
-}
-foreach name $rerouted {
-    puts $log "rerouted  $name"
-}
-close $log
+write_change_log $layout_dir/8_eco_changes.txt $cells_before [cell_states] $rerouted \
+    [list "repairs        $repair_list"]
 puts [format "eco: %d cells added, %d resized, %d moved, %d removed, %d nets rerouted" \
     [llength $added] [llength $resized] [llength $moved] [llength $removed] [llength $rerouted]]
 
