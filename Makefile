@@ -70,7 +70,7 @@ $(LAYOUT_DIR)/$(1).odb: $(STAMP_DIR)/$(1).md5
 	$(LAYOUT) $(LOG_DIR)/$(1).log flow/$(2).tcl > /dev/null || { tail -20 $(LOG_DIR)/$(1).log; exit 1; }
 endef
 
-$(eval $(call layout_stage,1_floorplan,floorplan,$(NETLIST)))
+$(eval $(call layout_stage,1_floorplan,floorplan,flow/abstract_1.0.txt $(NETLIST)))
 $(eval $(call layout_stage,2_pdn,pdn,$(LAYOUT_DIR)/1_floorplan.odb))
 $(eval $(call layout_stage,3_scan,scan_swap,$(LAYOUT_DIR)/2_pdn.odb))
 $(eval $(call layout_stage,4_global_place,global_place,$(LAYOUT_DIR)/3_scan.odb))
@@ -138,7 +138,7 @@ $(eval $(call layout_stage,7_cts,cts,$(LAYOUT_DIR)/6_place.odb))
 $(eval $(call layout_stage,8_route,route,$(LAYOUT_DIR)/7_cts.odb))
 
 # Repairs on the extracted wires, where a check still fails.
-$(eval $(call layout_stage,8_eco,eco,$(LAYOUT_DIR)/8_route.odb))
+$(eval $(call layout_stage,8_eco,eco,eco/change_log.tcl $(LAYOUT_DIR)/8_route.odb))
 
 $(eval $(call layout_stage,9_finish,finish,$(LAYOUT_DIR)/8_eco.odb))
 
@@ -215,7 +215,7 @@ endef
 $(eval $(call view_set,$(BUILD),))
 VIEWS := $(call views_of,$(BUILD))
 
-views: $(VIEWS)
+views: $(VIEWS) check-abstract-reference
 	@for view in $(VIEWS); do test -s $$view || { echo "view $$view is missing or empty"; exit 1; }; done
 	@ls -l $(VIEWS)
 
@@ -315,7 +315,7 @@ ABSTRACT_FAULTS := \
     'no pin dac_valid' \
     'the die is'
 
-check-own-faults: $(LAYOUT_DIR)/7_cts.odb $(LAYOUT_DIR)/5_scan_stitch.odb $(VIEW_DIR)/$(TOP).lef
+check-own-faults: $(LAYOUT_DIR)/7_cts.odb $(LAYOUT_DIR)/5_scan_stitch.odb $(VIEW_DIR)/$(TOP).lef check-abstract-reference-fault
 	@mkdir -p $(FAULT_DIR)
 	FAULT_LAYOUT=$(LAYOUT_DIR)/7_cts.odb FAULT_OUTPUT=$(FAULT_DIR)/clock_tree_faults.odb \
 	    $(LAYOUT) $(FAULT_DIR)/clock_tree_faults.log tests/cases/clock_tree_faults.tcl > /dev/null
@@ -348,180 +348,42 @@ check-own-faults: $(LAYOUT_DIR)/7_cts.odb $(LAYOUT_DIR)/5_scan_stitch.odb $(VIEW
 	done
 
 # ----------------------------------------------------------------------------
-# ECO of release 1.1
+# Abstract against release 1.0
 # ----------------------------------------------------------------------------
 
-# The change is a set of patches in eco/, applied to a copy of the RTL,
-# model, testbench and macro models, and a stage that edits the routed
-# database of release 1.0. The 1.0 sources and scripts stay as they are.
-ECO_BUILD          := $(BUILD)/eco
-ECO_SOURCE         := $(ECO_BUILD)/source
-ECO_PATCHES        := $(sort $(wildcard eco/*.patch))
-ECO_STAGE          := eco/saturation.tcl
-ECO_START          := $(LAYOUT_DIR)/8_eco.odb
-ECO_NETLIST        := $(ECO_BUILD)/synth/$(TOP).v
-ECO_LAYOUT_DIR     := $(ECO_BUILD)/layout
-ECO_FINAL_DIR      := $(ECO_BUILD)/final
-ECO_VIEW_DIR       := $(ECO_BUILD)/views
-ECO_LOG_DIR        := $(ECO_BUILD)/logs
-ECO_CHECK_DIR      := $(ECO_BUILD)/checks
-ECO_SIGNOFF_CONFIG := signoff/matelasse_eco.toml
+# The top was laid out against the abstract of release 1.0, so the LEF of a
+# later release must equal it shape for shape. The reference is the table
+# that the same script wrote from the 1.0 LEF, from which the floorplan
+# also places the pins.
+ABSTRACT_REFERENCE := flow/abstract_1.0.txt
+MOVED_PIN          := adc_valid
 
-.PHONY: eco-source eco-synth eco-layout eco-route eco-picture eco-boundary-arcs eco-finish eco-views check-eco-abstract check-eco-abstract-fault
-.PHONY: eco-check-own eco-check-own-faults
+.PHONY: check-abstract-reference check-abstract-reference-fault
 
-# Patched copy
-ECO_COPIED := rtl model tb macros scripts tests/cases design.json tools/tools.mk
-$(eval $(call stamp,eco_source,$(shell find $(ECO_COPIED) -type f -not -path '*/__pycache__/*' | sort) $(ECO_PATCHES) flow/eco_design.py))
-$(ECO_SOURCE)/design.json: $(STAMP_DIR)/eco_source.md5
-	rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)
-	cp -r --parents $(ECO_COPIED) $(ECO_SOURCE)/
-	find $(ECO_SOURCE) -name __pycache__ -prune -exec rm -rf {} +
-	@for patch in $(ECO_PATCHES); do \
-	    echo "patch -p1 < $$patch"; \
-	    patch -d $(ECO_SOURCE) -p1 --forward --fuzz=0 --reject-file=- --no-backup-if-mismatch --silent \
-	        --input=$(CURDIR)/$$patch < /dev/null || { echo "$$patch does not apply"; exit 1; }; \
-	done
-	python3 flow/eco_design.py $(ECO_SOURCE) > $(ECO_BUILD)/design.json
+check-abstract-reference: $(VIEW_DIR)/$(TOP).lef
+	python3 scripts/abstract_table.py $< --reference $(ABSTRACT_REFERENCE)
 
-eco-source: $(ECO_SOURCE)/design.json
-
-# Synthesis of the patched RTL, with the script and constraints of 1.0.
-# The file list is read from the copy when the recipe runs.
-ECO_RTL_FILES = $(addprefix $(ECO_SOURCE)/,$(filter-out macros/%,$(shell python3 -c \
-    'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_SOURCE)/design.json)))
-
-$(STAMP_DIR)/eco_synth.md5: tools/synth.tcl tools/tools.mk $(SDC_FILES) $(ECO_SOURCE)/design.json FORCE
-	@mkdir -p $(@D)
-	@md5sum tools/synth.tcl tools/tools.mk $(SDC_FILES) $(ECO_RTL_FILES) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-
-$(ECO_NETLIST): $(STAMP_DIR)/eco_synth.md5
-	@mkdir -p $(@D) $(ECO_LOG_DIR)
-	$(SYNTHESIZE) $(@D) $(FUNC_SDC) $(ECO_RTL_FILES) > $(ECO_LOG_DIR)/synth.log 2>&1 \
-	    || { tail -20 $(ECO_LOG_DIR)/synth.log; exit 1; }
-
-eco-synth: $(ECO_NETLIST)
-
-# Cell table of the registers that the patched netlist adds, with their
-# cones, against the netlist of the routed 1.0 layout
-ECO_CELLS := $(ECO_BUILD)/synth/patch_cells.tcl
-$(eval $(call stamp,eco_cells,eco/patch_cells.py $(ECO_NETLIST) $(FINAL_DIR)/$(TOP).v))
-$(ECO_CELLS): $(STAMP_DIR)/eco_cells.md5
-	python3 eco/patch_cells.py $(ECO_NETLIST) $(FINAL_DIR)/$(TOP).v --out $@
-
-# ECO stage on the routed 1.0 database, then the repair stage and the
-# fillers of 1.0. The ECO stage writes a routed database in place of the
-# router's, so the repair stage reads it as it reads the router's in 1.0.
-$(eval $(call stamp,eco_8_route,$(ECO_STAGE) $(SETTINGS) $(SDC_FILES) $(ECO_START) $(ECO_CELLS)))
-$(ECO_LAYOUT_DIR)/8_route.odb: $(STAMP_DIR)/eco_8_route.md5
-	@mkdir -p $(ECO_LAYOUT_DIR) $(ECO_LOG_DIR)
-	BUILD=$(ECO_BUILD) ECO_START=$(ECO_START) ECO_CELLS=$(ECO_CELLS) $(LAYOUT) $(ECO_LOG_DIR)/8_route.log \
-	    $(ECO_STAGE) > /dev/null || { tail -20 $(ECO_LOG_DIR)/8_route.log; exit 1; }
-	grep '^saturation:' $(ECO_LOG_DIR)/8_route.log
-
-$(eval $(call stamp,eco_8_eco,flow/eco.tcl $(SETTINGS) $(SDC_FILES) $(ECO_LAYOUT_DIR)/8_route.odb))
-$(ECO_LAYOUT_DIR)/8_eco.odb: $(STAMP_DIR)/eco_8_eco.md5
-	BUILD=$(ECO_BUILD) $(LAYOUT) $(ECO_LOG_DIR)/8_eco.log flow/eco.tcl > /dev/null \
-	    || { tail -20 $(ECO_LOG_DIR)/8_eco.log; exit 1; }
-	grep '^eco' $(ECO_LOG_DIR)/8_eco.log | head -12
-$(ECO_LAYOUT_DIR)/8_eco.def $(ECO_LAYOUT_DIR)/8_eco_changes.txt: $(ECO_LAYOUT_DIR)/8_eco.odb ;
-
-$(eval $(call stamp,eco_9_finish,flow/finish.tcl $(SETTINGS) $(SDC_FILES) $(ECO_LAYOUT_DIR)/8_eco.odb))
-$(ECO_LAYOUT_DIR)/9_finish.odb: $(STAMP_DIR)/eco_9_finish.md5
-	@mkdir -p $(ECO_LOG_DIR)
-	BUILD=$(ECO_BUILD) $(LAYOUT) $(ECO_LOG_DIR)/9_finish.log flow/finish.tcl > /dev/null \
-	    || { tail -20 $(ECO_LOG_DIR)/9_finish.log; exit 1; }
-$(ECO_FINAL_DIR)/$(TOP).def: $(ECO_LAYOUT_DIR)/9_finish.odb ;
-
-$(eval $(call stamp,eco_gds,flow/merge_gds.py $(ECO_FINAL_DIR)/$(TOP).def))
-$(ECO_FINAL_DIR)/$(TOP).gds: $(STAMP_DIR)/eco_gds.md5
-	$(call merge_gds,$(ECO_FINAL_DIR)/$(TOP).def,$@,$(ECO_LOG_DIR)/merge_gds.log)
-
-# Boundary arcs of the 1.1 views beside flat timing of the ECO layout
-ECO_ARC_DIR := $(ECO_BUILD)/checks/boundary_arcs
-eco-boundary-arcs: eco-views
-	@mkdir -p $(ECO_ARC_DIR)
-	@for corner in $(VIEW_CORNERS); do for source in flat model; do \
-	    BUILD=$(ECO_BUILD) ARC_CORNER=$$corner ARC_SOURCE=$$source $(LAYOUT) $(ECO_ARC_DIR)/$${source}_$$corner.log \
-	        scripts/boundary_arcs.tcl > /dev/null || { tail -20 $(ECO_ARC_DIR)/$${source}_$$corner.log; exit 1; }; \
-	done; done
-	@{ echo "Boundary arcs (ps) of $(ECO_LAYOUT_DIR)/9_finish.odb, commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD || echo ' with changes')"; \
-	   printf '%-6s %-14s %-20s %9s %9s %9s\n' corner port check model flat difference; \
-	   cat $(foreach corner,$(VIEW_CORNERS),$(ECO_ARC_DIR)/table_$(corner).txt); } > $(ECO_ARC_DIR)/table.txt
-	@cat $(ECO_ARC_DIR)/table.txt
-
-# Picture of the ECO layout with its added cells marked, for the README
-eco-picture: $(ECO_FINAL_DIR)/$(TOP).def
-	$(PYTHON_EXE) eco/eco_picture.py $< --changes $(ECO_LAYOUT_DIR)/8_route_changes.txt \
-	    --changes $(ECO_LAYOUT_DIR)/8_eco_changes.txt \
-	    $(foreach macro,$(MACROS),--lef $(PLATFORM_DIR)/lef/$(macro).lef) --out doc/images/eco.png
-
-eco-layout: $(ECO_LAYOUT_DIR)/8_eco.odb
-eco-route: $(ECO_LAYOUT_DIR)/8_route.odb
-eco-finish: $(ECO_FINAL_DIR)/$(TOP).gds
-
-# Views of release 1.1
-$(eval $(call view_set,$(ECO_BUILD),eco_))
-ECO_VIEWS := $(call views_of,$(ECO_BUILD))
-
-eco-views: $(ECO_VIEWS) check-eco-abstract
-	@for view in $(ECO_VIEWS); do test -s $$view || { echo "view $$view is missing or empty"; exit 1; }; done
-	@ls -l $(ECO_VIEWS)
-
-# The ECO keeps the outline and every pin, so the 1.1 abstract must equal
-# the 1.0 one line for line. The diff names the pin above each change.
-# $(call same_abstract,LEF,OTHER_LEF,DIFF)
-define same_abstract
-diff -u -F '^ *PIN ' $(1) $(2) > $(3) || { head -40 $(3); echo "FAIL: $(2) differs from $(1)"; exit 1; }
-endef
-
-check-eco-abstract: $(VIEW_DIR)/$(TOP).lef $(ECO_VIEW_DIR)/$(TOP).lef
-	@mkdir -p $(ECO_CHECK_DIR)
-	@$(call same_abstract,$(VIEW_DIR)/$(TOP).lef,$(ECO_VIEW_DIR)/$(TOP).lef,$(ECO_CHECK_DIR)/abstract.diff)
-	@echo "PASS: the 1.1 abstract equals 1.0, $$(grep -c '^ *PIN ' $<) pins"
-
-# A copy of the 1.1 abstract with one pin shape moved must fail the check,
-# which must name that pin.
-MOVED_PIN := adc_valid
-check-eco-abstract-fault: $(VIEW_DIR)/$(TOP).lef $(ECO_VIEW_DIR)/$(TOP).lef
-	@mkdir -p $(ECO_CHECK_DIR)/faults
-	python3 tests/cases/moved_pin.py $(ECO_VIEW_DIR)/$(TOP).lef $(ECO_CHECK_DIR)/faults/moved_pin.lef $(MOVED_PIN)
-	! ( $(call same_abstract,$(VIEW_DIR)/$(TOP).lef,$(ECO_CHECK_DIR)/faults/moved_pin.lef,$(ECO_CHECK_DIR)/faults/moved_pin.diff) )
-	grep -E '^@@ .* PIN $(MOVED_PIN)$$' $(ECO_CHECK_DIR)/faults/moved_pin.diff
-
-# Own checks of 1.0 on the 1.1 layout and netlist, with the power runs of
-# the ECO configuration
-ECO_CHECK_SETTINGS = FINAL_DEF=$(ECO_FINAL_DIR)/$(TOP).def FINAL_NETLIST=$(ECO_FINAL_DIR)/$(TOP).v \
-    CHECK_DIR=$(ECO_CHECK_DIR) SIGNOFF_DIR=$(ECO_BUILD)/signoff SIGNOFF_CONFIG=$(ECO_SIGNOFF_CONFIG)
-
-eco-check-own: $(ECO_FINAL_DIR)/$(TOP).def
-	$(MAKE) --no-print-directory check-own $(ECO_CHECK_SETTINGS)
-
-# The assertion faults run from the copy's own scripts, which take the RTL
-# and testbench of the copy that holds them.
-eco-check-own-faults: $(ECO_SOURCE)/design.json check-eco-abstract-fault
-	python3 $(ECO_SOURCE)/scripts/assertion_faults.py --cases $(ECO_SOURCE)/tests/cases/assertion_faults.tsv \
-	    --out $(abspath $(ECO_CHECK_DIR))/faults/assertions --jobs 3
+# A copy with one pin shape moved must fail the comparison, which must
+# name that pin.
+check-abstract-reference-fault: $(VIEW_DIR)/$(TOP).lef
+	@mkdir -p $(FAULT_DIR)
+	python3 tests/cases/moved_pin.py $< $(FAULT_DIR)/moved_pin.lef $(MOVED_PIN)
+	! python3 scripts/abstract_table.py $(FAULT_DIR)/moved_pin.lef --reference $(ABSTRACT_REFERENCE) \
+	    > $(FAULT_DIR)/moved_pin.log
+	grep -E '^FAIL: .*pins changed: $(MOVED_PIN)$$' $(FAULT_DIR)/moved_pin.log
 
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# From a clean build to GDS of release 1.0 and of the ECO, then both
-# sign-off configurations side by side and the own scripts on both
-# layouts. Everything runs; the target fails if anything failed.
-signoff: finish views eco-finish eco-views
+# From a clean build to GDS and the views, then the sign-off command and
+# every own script. Everything runs; the target fails if anything failed.
+signoff: finish views
 	@mkdir -p $(SIGNOFF_DIR); failed=0; \
-	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j 6 --out $(SIGNOFF_DIR)/matelasse \
-	    > $(SIGNOFF_DIR)/matelasse.log 2>&1 & release=$$!; \
-	signoff run $(ECO_SIGNOFF_CONFIG) -D build=$(BUILD) -j 6 --out $(SIGNOFF_DIR)/matelasse_eco \
-	    > $(SIGNOFF_DIR)/matelasse_eco.log 2>&1 & eco=$$!; \
-	wait $$release || failed=1; wait $$eco || failed=1; \
-	for log in $(SIGNOFF_DIR)/matelasse.log $(SIGNOFF_DIR)/matelasse_eco.log; do \
-	    echo "$$log"; grep -E '^(FAIL|ERROR|OPEN|SIGNOFF) ' $$log || tail -n 5 $$log; \
-	done; \
-	for check in check-own check-own-faults eco-check-own eco-check-own-faults; do \
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j 8 --out $(SIGNOFF_DIR)/matelasse \
+	    > $(SIGNOFF_DIR)/matelasse.log 2>&1 || failed=1; \
+	grep -E '^(FAIL|ERROR|OPEN|SIGNOFF) ' $(SIGNOFF_DIR)/matelasse.log || tail -n 5 $(SIGNOFF_DIR)/matelasse.log; \
+	for check in check-own check-own-faults; do \
 	    $(MAKE) --no-print-directory $$check || { failed=1; echo "$$check failed"; }; \
 	done; \
 	test $$failed -eq 0
@@ -535,29 +397,17 @@ signoff: finish views eco-finish eco-views
 SIGNOFF_CONFIG := signoff/matelasse.toml
 CI_STEPS := ci-function ci-layout ci-equivalence ci-early ci-floorplan-faults
 
-# The ECO's function step runs beside the others, and its output follows
-# theirs.
-CI_SIDE_STEP := ci-eco-function
-
 ci:
 	@mkdir -p $(BUILD); passed=0; failed=0; \
-	$(MAKE) --no-print-directory $(CI_SIDE_STEP) > $(BUILD)/$(CI_SIDE_STEP).log 2>&1 & side=$$!; \
 	for step in $(CI_STEPS); do \
 	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 	    else failed=$$((failed + 1)); echo "CI step $$step failed"; fi; \
 	done; \
-	status=0; wait $$side || status=$$?; cat $(BUILD)/$(CI_SIDE_STEP).log; \
-	if [ $$status -eq 0 ]; then passed=$$((passed + 1)); \
-	else failed=$$((failed + 1)); echo "CI step $(CI_SIDE_STEP) failed"; fi; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/function
-
-ci-eco-function: eco-source
-	signoff run $(ECO_SIGNOFF_CONFIG) -D build=$(BUILD) --only lock,design,bench,mutants -j 4 \
-	    --out $(BUILD)/signoff/eco_function
 
 ci-layout: place ci-flow
 
@@ -568,10 +418,10 @@ ci-early: ci-flow
 
 ci-floorplan-faults: check-floorplan-faults
 
-.PHONY: ci $(CI_STEPS) $(CI_SIDE_STEP)
+.PHONY: ci $(CI_STEPS)
 
 clean:
 	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(LOG_DIR) $(STAMP_DIR) $(BUILD)/equivalence $(BUILD)/final \
-	    $(VIEW_DIR) $(BUILD)/timing_model $(ECO_BUILD)
+	    $(VIEW_DIR) $(BUILD)/timing_model
 
 FORCE:

@@ -21,7 +21,7 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
 # ----------------------------------------------------------------------------
-# Outline from the synthesized area
+# Outline
 # ----------------------------------------------------------------------------
 
 set cell_area  0.0
@@ -41,16 +41,14 @@ foreach lib [[ord::get_db] getLibs] {
     if {$found ne "NULL"} { set site_master $found }
 }
 set site_width [expr {double([$site_master getWidth]) / $dbu}]
-set row_height [expr {double([$site_master getHeight]) / $dbu}]
 
-set core_area   [expr {($cell_area + $macro_area) / $start_utilization}]
-set core_width  [expr {ceil(sqrt($core_area * $aspect_ratio) / $site_width) * $site_width}]
-set core_height [expr {round($core_area / $core_width / $row_height) * $row_height}]
+lassign $core_size core_width core_height
 set die_width   [expr {$core_width + 2 * $core_margin}]
 set die_height  [expr {$core_height + 2 * $core_margin}]
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um" \
-    $cell_area $macro_area $core_width $core_height $die_width $die_height]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um, start utilization %.3f" \
+    $cell_area $macro_area $core_width $core_height $die_width $die_height $utilization]
 
 initialize_floorplan -site $site \
     -die_area  [list 0 0 $die_width $die_height] \
@@ -161,45 +159,33 @@ tapcell -distance 25 -tapcell_master $tap_master -endcap_master $tap_master \
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-proc port_names {patterns} {
-    lsort -dictionary [lmap port [get_ports $patterns] { get_name $port }]
+# Every signal pin keeps its shape of release 1.0, against which the top
+# was laid out. The table was written from the 1.0 LEF, whose pins
+# place_pins had put on the edges that section 13 of the specification
+# gives.
+set placed [dict create]
+set table [open $project_dir/flow/abstract_1.0.txt]
+foreach line [split [read $table] "\n"] {
+    lassign $line kind name direction use layer x_low y_low x_high y_high
+    if {$kind ne "pin" || $use ne "SIGNAL"} continue
+    if {[dict exists $placed $name]} {
+        error "pin $name has more than one shape in the table"
+    }
+    if {[$block findBTerm $name] eq "NULL"} {
+        error "pin $name of the table is not a port of the design"
+    }
+    place_pin -pin_name $name -layer $layer \
+        -location [list [expr {($x_low + $x_high) / 2}] [expr {($y_low + $y_high) / 2}]] \
+        -pin_size [list [expr {$x_high - $x_low}] [expr {$y_high - $y_low}]]
+    dict set placed $name 1
 }
-proc die_um {value} { expr {$value + $::core_margin} }
-
-# No pin stands in front of a macro that abuts the core edge, where its wire
-# would have to pass around the macro.
-set exclusions {}
-set edge_near 0.05
-foreach inst [concat {*}[lmap {role master pattern count orientation} $macro_roles { macros_of $role }]] {
-    lassign [box_um $inst] west south east north
-    set along_y [format "%.3f-%.3f" [die_um [expr {$south - $macro_halo}]] [die_um [expr {$north + $macro_halo}]]]
-    set along_x [format "%.3f-%.3f" [die_um [expr {$west - $macro_halo}]] [die_um [expr {$east + $macro_halo}]]]
-    if {$west < $edge_near}                  { lappend exclusions -exclude left:$along_y }
-    if {$east > $core_width - $edge_near}    { lappend exclusions -exclude right:$along_y }
-    if {$south < $edge_near}                 { lappend exclusions -exclude bottom:$along_x }
-    if {$north > $core_height - $edge_near}  { lappend exclusions -exclude top:$along_x }
+close $table
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    if {![dict exists $placed [$bterm getName]]} {
+        error "port [$bterm getName] has no pin in the table"
+    }
 }
-
-# Input samples on the west edge below history copy 0, beside the input
-# port, and antenna streams on the east edge beside the combiner column.
-set_io_pin_constraint -region left:*  -pin_names [port_names {adc_valid adc_i[*] adc_q[*]}]
-set_io_pin_constraint -region right:* -pin_names [port_names {dac_valid dac_i[*] dac_q[*]}]
-
-# Scan on the north edge.
-set_io_pin_constraint -region top:* -pin_names [port_names {scan_en scan_in[*] scan_out[*]}]
-
-# Core clock at the west end of the south edge, east of history copy 1
-# where that stands in the corner, and the rest of the south group beyond it.
-if {$history_x == 0} {
-    set clock_x [die_um [expr {[right_of $history_1] + $macro_halo + 1.0}]]
-} else {
-    set clock_x [die_um 1.0]
-}
-place_pin -pin_name clk_core -layer $pin_ver_layer -location [list $clock_x 0] -force_to_die_boundary
-set_io_pin_constraint -region bottom:[expr {$clock_x + 2.0}]-[die_um $core_width] \
-    -pin_names [port_names {clk_reg rst_core_n rst_reg_n timebase_hop reg_*}]
-
-place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer -corner_avoidance $core_margin \
-    {*}$exclusions
+puts "floorplan: [dict size $placed] pins placed from the 1.0 table"
 
 write_db $layout_dir/1_floorplan.odb

@@ -71,8 +71,12 @@ set layout_dont_use {
 # Floorplan
 # ----------------------------------------------------------------------------
 
+# The core of release 1.0 is kept, so that the outline and pins of the
+# abstract stay as the top has them. At the 1.0 freeze it was sized from
+# the synthesized area at 52% starting utilization, 3:2 east to west.
 set start_utilization 0.52
 set aspect_ratio      1.5
+set core_size         {127.764 85.050}
 set core_margin       2.16
 
 # Macros abut or keep 14 um from each other and from the core edges. The
