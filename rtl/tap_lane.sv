@@ -89,28 +89,19 @@ module tap_lane #(
 
   generate
     if (FIRST_OF_PAIR) begin : first_lane
-      // Both lanes of a pair run their taps in the same cycles, although this
-      // lane's samples are read two cycles earlier. The path-1 sample is
-      // copied into a second register two cycles after it loads, which holds
-      // it until the last tap.
-      logic [23:0] path1_matched;
-
+      // This lane's samples are read two cycles before those of the second
+      // lane, but its taps run in the same cycles. With samples 8 cycles
+      // apart the path-1 register reloads in the edge that loads the operand
+      // of tap 7, which therefore still takes the sample before the reload.
       assign path0_load = start_delay[0] & lane_path_read[0];
       assign path1_load = start_delay[1] & lane_path_read[1];
 
-      always_ff @(posedge gated_clock) begin
-        if (start_delay[3] & lane_path_read[1]) begin
-          path1_matched <= path1_sample;
-        end
-      end
-
       assign path0_operand_source = path0_sample;
-      assign path1_operand_source = path1_matched;
+      assign path1_operand_source = path1_sample;
 
       // Sample registers of paths without an enabled tap
-      path0_still   : assert property (@(posedge clock) disable iff (reset) $changed(path0_sample) |-> $past(lane_start && (lane_tap_enable[3:0] != 4'd0), 2));
-      path1_still   : assert property (@(posedge clock) disable iff (reset) $changed(path1_sample) |-> $past(lane_start && (lane_tap_enable[7:4] != 4'd0), 3));
-      matched_still : assert property (@(posedge clock) disable iff (reset) $changed(path1_matched) |-> $past(lane_start && (lane_tap_enable[7:4] != 4'd0), 5));
+      path0_still : assert property (@(posedge clock) disable iff (reset) $changed(path0_sample) |-> $past(lane_start && (lane_tap_enable[3:0] != 4'd0), 2));
+      path1_still : assert property (@(posedge clock) disable iff (reset) $changed(path1_sample) |-> $past(lane_start && (lane_tap_enable[7:4] != 4'd0), 3));
     end else begin : second_lane
       assign path0_load           = start_delay[2] & lane_path_read[0];
       assign path1_load           = start_delay[3] & lane_path_read[1];
