@@ -11,7 +11,9 @@ the floorplan that this review found and that holds at four lanes as well. DR-21
 are the reviews of two later RTL changes, which hold the registers of
 disabled antennas and the sample operand of disabled taps. DR-23 to DR-28 come
 from the review of the SATURATED bits of release 1.1, which worked cases
-through the requirements, the specification and the change alone.
+through the requirements, the specification and the change alone. DR-29 is
+the review of the release 1.2 change that removes the first lane's
+delay-match register for path 1.
 Each row of the next table gives the failing case, its severity, the fix now in
 the Matelasse-CE specification, interface or floorplan script, and the run or
 check that covers it. The last column says which of these covers exist now and
@@ -88,7 +90,8 @@ which come later.
      - medium
      - Each lane takes its taps, path-major, after its samples are read.
        Both lanes of a pair run their taps in the same cycles, and the first
-       lane holds its path-1 sample in a delay-match register.
+       lane held its path-1 sample in a delay-match register up to release
+       1.1 (DR-29).
      - ``delays`` (every tap at delays 0, 1 and 255)
      - now
    * - DR-07
@@ -258,8 +261,8 @@ which come later.
        stated reason, since tap 7 loads its operand in the same edge that
        reloads the path-1 register; it costs area and power only.
      - low
-     - None. The delay-matching register is kept; removing it would change
-       the slot description of section 6.1 and its assertion.
+     - None at the time, and the register was kept. Release 1.2 removes it
+       (DR-29).
      - every bench run, the ``input_still`` and ``operand_still``
        assertions, equivalence through global placement
      - now
@@ -332,3 +335,33 @@ which come later.
        each transfer.
      - text only
      - now
+   * - DR-29
+     - The first lane of each pair (lanes 0 and 2, one generate branch)
+       copies its path-1 sample into a delay-match register at edge 6 and
+       takes the operands of taps 4 to 7 from the copy at edges 9 to 12.
+       Worked edge by edge from the slot table, with samples 8 cycles
+       apart the path-1 register reloads at edge 12, the edge at which tap
+       7 loads its operand from the value before the edge, so the copy
+       equals the register at every operand load. Larger gaps, disabled
+       taps and paths (neither register loads), a core reset at any edge
+       of a sample (the tap sequencer and start delay clear together), a
+       bank swap and a lane stopped at a swap (the bank and enables travel
+       in the lane context and the lane clock runs to edge 16) change
+       none of this, and copy B runs the same schedule as copy A. On the
+       release 1.1 RTL an assertion in all 12 bench runs found the two
+       equal at about 77,000 path-1 operand loads, 18,000 of them in the
+       edge of a reload, and a property check of one lane, run outside the
+       project, proved them equal for every input with starts at least 8
+       cycles apart and found a failing trace when the reload comes one
+       edge earlier. The register costs 48 flip-flops and 2 clock gates.
+     - low
+     - Release 1.2 removes the register and its ``matched_still``
+       assertion from both first lanes, and taps 4 to 7 take the path-1
+       sample register (specification, sections 6.1, 6.5 and 19). The
+       reload at the operand edge leaves no cycle to spare, which section
+       6.1 states.
+     - every bench run against the model (``workload`` at 8-cycle spacing,
+       ``delays``, ``swaps``, ``reset_core``), the ``path1_still``
+       assertion with its planted faults, synthesis counts
+     - bench and planted faults now; layout, sign-off and power of
+       release 1.2 not run

@@ -240,12 +240,32 @@ Slot        History copy                                Read for
 
 The SRAM access of slot k is made at edge k+1, counting the edge that takes
 the sample as edge 0 (section 6.5). Each read loads a sample register in its lane one cycle later. A lane
-takes its eight taps one a cycle in the order of u. Both lanes of a pair run
-their taps in the same cycles, although the first lane's samples are read two
-cycles earlier, so the first lane holds its path-1 sample in a delay-match
-register until its last tap. Tap 0 of the second lane loads its sample
-operand in the edge that loads its path-0 sample register, so it takes the
-sample from the memory output.
+takes its eight taps one a cycle in the order of u, and tap u loads its
+sample operand at edge 5+u. Both lanes of a pair run their taps in the same
+cycles, although the first lane's samples are read two cycles earlier. Tap 0
+of the second lane loads its sample operand in the edge that loads its path-0
+sample register, so it takes the sample from the memory output.
+
+Each sample register must hold its sample until the last tap of its path has
+loaded its operand. The path-1 register of the first lane has no cycle to
+spare. It loads at edge 4, and when the next sample is taken 8 cycles later
+it reloads at edge 12, the edge at which tap 7 loads its operand. Tap 7
+takes the value from before that edge, which is still its own sample.
+Samples are never taken closer than 8 cycles apart, and a larger gap only
+moves the reload later. A core reset clears the tap sequencer with the start
+delay, so no operand is loaded from a sample register after the reset until
+a new sample has loaded it. The other sample registers reload at least two
+edges after their last tap.
+
+From release 1.2 the first lane of each pair (lanes 0 and 2) has no
+delay-match register for path 1, and taps 4 to 7 take their operand from
+the path-1 sample register. Releases 1.0 and 1.1 copied the path-1 sample
+into such a register at edge 6 and held it to edge 14. It was needed while
+the first multiplier stage read the sample registers directly at edge 6+u,
+which for tap 7 is one edge after the reload. Since the sample operand has
+been registered with the coefficient, before release 1.0, the copy has
+always equalled the register it copied whenever an operand was loaded from
+it (design review, DR-22 and DR-29).
 
 While no step is active, each ``adc_valid`` aligns the slot counter, and that
 cycle is slot 0. In a step, the first ``adc_valid`` of the step aligns it too.
@@ -332,7 +352,6 @@ Edge            Register loaded
 3, 4            sample registers of the first lane, paths 0 and 1
 4, 5            history reads for the second lane, paths 0 and 1
 5, 6            sample registers of the second lane, paths 0 and 1
-6               delay-match register of the first lane, path 1
 5+u             sample and coefficient operands of tap u, both lanes
 6+u to 8+u      multiplier stages (partial products, final add, complex combine)
 13+a            lane sum of antenna a
@@ -918,9 +937,31 @@ Scan chain lengths                         808 x 4, 809, 813 and 816 on clk_core
                                            clk_reg
 =========================================  ==============================================  ==============================
 
+Release 1.2 removes the delay-match register for path 1 from lanes 0 and 2
+(section 6.1). The next table gives its figures from synthesis of the RTL
+alone, beside the same synthesis of the release 1.1 RTL in one build
+folder. That RTL is the same as the patched copy of run R11, which gave 8
+cells fewer from a build of its own. No layout or sign-off run has been made of release 1.2, so every other
+figure of this section is still that of release 1.0 or 1.1, and the power
+saving is not measured.
+
+=========================================  ======================  ======================  ==============================
+Figure                                     Release 1.1 RTL         Release 1.2             Source
+=========================================  ======================  ======================  ==============================
+Synthesized cells                          24,612                  24,442                  synthesis
+Registers                                  5,761                   5,709                   synthesis
+Inferred clock gates                       273                     271                     synthesis
+Standard-cell area (um2)                   5,573.2                 5,547.0                 synthesis
+=========================================  ======================  ======================  ==============================
+
+The 52 registers are the 24 bits of the copy in each of the two lanes and
+the two last bits of each lane's start delay, which only the copy read. The
+two clock gates are those that the copy had to itself.
+
 The RTL was frozen at the commit that gave run R03 its netlist. Two later
 changes, each with its reason from the power trace or an assertion and its
 review (design review, DR-21 and DR-22), hold the registers of disabled
-antennas and the sample operand of disabled taps. A further change of the
-RTL needs a reason from a report, a review or a failing test, which its
-commit gives.
+antennas and the sample operand of disabled taps. The change of release 1.2
+rests on the finding of run R08 and its review (design review, DR-29). A
+further change of the RTL needs a reason from a report, a review or a
+failing test, which its commit gives.
