@@ -676,6 +676,131 @@ register port, the timebase, the resets and ``clk_reg`` on the south edge, with
 ``clk_core`` at its west end, and the scan ports on the north edge. Signals are
 routed on M1 to M7.
 
+13.3 Spare cells (release 1.2)
+------------------------------
+
+Release 1.2 is the base of the tape-out, and every later fix must be made
+on the metal and via layers alone. The layout therefore holds clusters of
+spare cells, placed after detailed placement and before the clock tree,
+which a later change can wire up without moving a cell.
+
+The mix is sized from the change of release 1.1, which added 11 flip-flops
+and 96 gates in two places. The saturation flags of the antenna combiner in
+the east took 7 flip-flops and 59 gates, and the SATURATED bits of ERRORS
+with their read path in the control registers in the south took 4
+flip-flops and 37 gates. By kind the gates were 27 inverters, 34 two-input
+AND, OR, NAND and NOR gates, 16 wider OR, AND and NOR gates, 17 AND-OR and
+OR-AND gates and 2 XNOR gates. The changes expected later are of the same
+sort: register fields and decodes in the control registers, flags and small
+compares in the combiner, and per-lane enables. Each cluster holds the cells
+of the next table, in about the proportions of release 1.1, with the XNOR
+weighted up for compares.
+
+=========================  =====  ==================  ==============================
+Cell                       Count  Inputs tied high    Typical use
+=========================  =====  ==================  ==============================
+``SDFHx1_ASAP7_75t_L``     2      none                register bit, flag
+``INVx1_ASAP7_75t_R``      3      none                inversion, buffer as a pair
+``NAND2x1_ASAP7_75t_R``    1      A, B                decode
+``NOR2x1_ASAP7_75t_R``     1      none                decode
+``AND2x2_ASAP7_75t_R``     1      A, B                enable
+``OR2x2_ASAP7_75t_R``      2      none                flag merge
+``OR3x1_ASAP7_75t_R``      1      none                flag merge
+``OR4x1_ASAP7_75t_R``      1      none                flag merge, decode
+``AO21x1_ASAP7_75t_R``     1      A1, A2              set and hold of a flag
+``OA21x2_ASAP7_75t_R``     1      B                   gated flag
+``AO22x1_ASAP7_75t_R``     1      A1, A2, B1, B2      two-way select of a field
+``XNOR2x1_ASAP7_75t_R``    1      none                compare bit
+``TIEHIx1_ASAP7_75t_R``    1                          ties of the cluster
+``TIELOx1_ASAP7_75t_R``    3                          ties of the cluster
+=========================  =====  ==================  ==============================
+
+The flip-flop is the scan flip-flop of the flow, in LVT, since the flow
+places no flip-flop of another threshold. The gates are RVT, like most of
+the function's cells, because a metal-only change cannot alter a threshold.
+The clusters around the combiner's flag registers and around the ERRORS
+bits hold about as many cells of each kind as the 1.1 change took there,
+with the wider and AND-OR gates standing in for two-input gates where a
+kind runs short.
+
+The clusters stand on a regular grid, one at the centre of each tile of 8
+columns and 5 rows of the core::
+
+    pitch x  = W / 8 = 127.764 / 8 = 15.971 um
+    pitch y  = H / 5 =  85.050 / 5 = 17.010 um
+    distance = (15.971 + 17.010) / 2 = 16.49 um
+
+A point of a tile lies at most that Manhattan distance from the tile's
+centre, so without macros every cell lies within 16.49 um of a cluster. Ten
+of the 40 grid points fall on a macro or its 1 um halo: three on history
+copy 0, three on history copy 1, one on the path table and three on the hop
+schedule. Their clusters are placed on the nearest free sites, at the
+macro's edge, so that the holes which the macros cut into the grid move to
+their edges. With each cluster at its grid point or at that edge, the worst
+distance over the cells of the layout without spares is 16.45 um, and the
+3.5 um to the bar of 20 um covers the spread of a cluster over its free
+sites. A grid of 7 by 5 tiles (18.252 by 17.010 um, 17.63 um without
+macros) loses two points to history copy 1, and the cells at that macro's
+southeast corner then lie 19.84 um from a cluster, too close to the bar.
+
+The spares must take between 1.5% and 3% of the placed cells, and every
+placed standard cell must lie within 20 um (Manhattan) of a complete
+cluster, one that holds at least one spare flip-flop and a gate of every
+kind of the mix. The placed cells are counted as the cell-share check
+counts them, every placed cell but taps, fillers, decaps and macros, less
+the spare and tie cells, which never count toward the function. A cell's
+distance runs from its centre to the centre of the bounding box of a
+cluster's spare cells. The 40 clusters of 16 give 640 spare cells, 2.26% of
+the 28,369 placed cells of the layout without spares, and the 160 tie cells
+bring them to 2.82%.
+
+Each input of a spare is tied to the value that does not control its term,
+the inputs of an AND term high and all others low. A spare used with fewer
+inputs than it has then keeps the rest on their tie nets. CLK, D, SE and SI
+of a spare flip-flop are tied low, so it is on no scan chain and no clock
+tree. Every cluster has its own tie cells, and each tie cell drives at most
+12 inputs of its cluster on a net of its own. A tie net therefore stays
+within its cluster, and none is shared between clusters. Outputs are left
+open.
+
+The names share the prefix ``spare_``, as the next table gives, with i the
+column from the west (0 to 7) and j the row from the south (0 to 4).
+
+==================  ==============================================================
+Object              Name
+==================  ==============================================================
+Cluster             ``spare_x<i>y<j>``
+Spare flip-flop     ``spare_x<i>y<j>_flop_<n>``
+Spare gate          ``spare_x<i>y<j>_gate_<n>``
+Tie cell            ``spare_x<i>y<j>_tie_high_<n>``, ``spare_x<i>y<j>_tie_low_<n>``
+Tie net             ``spare_x<i>y<j>_high_<n>``, ``spare_x<i>y<j>_low_<n>``
+==================  ==============================================================
+
+Every spare and tie cell is FIXED and dont_touch, and every tie net is
+dont_touch, so that no later stage moves, resizes or buffers them. The
+spare stage writes a table of every spare with its master, place,
+orientation and the tie net of each input, and the spare check holds the
+layout of each later stage and the final DEF to that table.
+
+Spare flip-flops are counted apart from the function's. The gated-flop
+share of section 12 and the SLVT share of section 16 are judged without
+the spares, and the cell-share check also reports both with the spares
+counted, the spare flip-flops as ungated. A tied clock pin is no clock
+sink, so the clock-tree check leaves the spare flip-flops out of its sinks
+and reports their number. The scan figures hold the function's flip-flops,
+and the scan shift check reports the spare flip-flops apart, each with its
+clock tied.
+
+A metal-only change takes its cells from the complete clusters nearest the
+logic it changes. Each used input is cut from its tie net and wired to its
+function net, and the output is wired to its loads, since every cell stays
+where it is. A spare flip-flop takes its clock from a clock-tree leaf or a
+clock gate of its domain nearby. If it is to be scanned, SE and SI are
+wired to ``scan_en`` and into the chain of a neighbour, and otherwise they
+stay tied and the flip-flop is counted as unscanned. The used spares leave
+the spare table of that release, and the spare check then judges the
+remaining clusters.
+
 14 Power grid
 =============
 
