@@ -29,7 +29,7 @@ LOG_DIR     := $(BUILD)/logs
 STAMP_DIR   := $(BUILD)/stamps
 NETLIST     := $(SYNTH_DIR)/$(TOP).v
 
-.PHONY: all synth floorplan pdn place ci-flow equivalence check-floorplan check-floorplan-faults cts route eco finish clean FORCE
+.PHONY: all synth floorplan pdn place ci-flow equivalence check-floorplan check-floorplan-faults spares cts route eco finish clean FORCE
 all: place
 
 # ----------------------------------------------------------------------------
@@ -76,6 +76,10 @@ $(eval $(call layout_stage,3_scan,scan_swap,$(LAYOUT_DIR)/2_pdn.odb))
 $(eval $(call layout_stage,4_global_place,global_place,$(LAYOUT_DIR)/3_scan.odb))
 $(eval $(call layout_stage,5_scan_stitch,scan_stitch,$(LAYOUT_DIR)/4_global_place.odb))
 $(eval $(call layout_stage,6_place,detail_place,$(LAYOUT_DIR)/5_scan_stitch.odb))
+
+# Spare-cell clusters, placed before the clock tree and held as they are
+# from there on
+$(eval $(call layout_stage,6_spares,spares,$(LAYOUT_DIR)/6_place.odb))
 
 floorplan: $(LAYOUT_DIR)/1_floorplan.odb
 pdn:       $(LAYOUT_DIR)/2_pdn.odb
@@ -133,7 +137,7 @@ check-floorplan-faults: $(LAYOUT_DIR)/6_place.odb
 # Clock tree, routing and finishing
 # ----------------------------------------------------------------------------
 
-$(eval $(call layout_stage,7_cts,cts,$(LAYOUT_DIR)/6_place.odb))
+$(eval $(call layout_stage,7_cts,cts,$(LAYOUT_DIR)/6_spares.odb))
 
 $(eval $(call layout_stage,8_route,route,$(LAYOUT_DIR)/7_cts.odb))
 
@@ -170,6 +174,7 @@ $(eval $(call stamp,gds,flow/merge_gds.py $(FINAL_DIR)/$(TOP).def))
 $(FINAL_DIR)/$(TOP).gds: $(STAMP_DIR)/gds.md5
 	$(call merge_gds,$(FINAL_DIR)/$(TOP).def,$@,$(LOG_DIR)/merge_gds.log)
 
+spares: $(LAYOUT_DIR)/6_spares.odb
 cts:    $(LAYOUT_DIR)/7_cts.odb
 route:  $(LAYOUT_DIR)/8_route.odb
 eco:    $(LAYOUT_DIR)/8_eco.odb

@@ -4,7 +4,7 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 
-load_stage 6_place both
+load_stage 6_spares both
 set_wire_rc -clock -layer $clock_wire_layer
 
 # ----------------------------------------------------------------------------
@@ -18,6 +18,8 @@ set_wire_rc -clock -layer $clock_wire_layer
 # its own register tree. Taken off for the build and hung on the nearest
 # register leaf after it, history copy 0 ended 73 um from that leaf and
 # beyond the insertion limit.
+# The spare flops keep their dont_touch through the build, since their
+# clock pins are tied and the builder never reaches them.
 clock_tree_synthesis \
     -root_buf $clock_root_buffer \
     -buf_list $clock_buffers \

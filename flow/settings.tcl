@@ -133,6 +133,37 @@ set place_density     0.60
 set port_buffer       BUFx3_ASAP7_75t_L
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# One cluster at the centre of each tile of the core, 8 columns by 5 rows,
+# so that no cell lies more than 16.5 um (Manhattan) from a cluster with
+# the macros in place.
+set spare_prefix      spare_
+set spare_pitch       {15.9705 17.010}
+
+# The scan flop in LVT, and gates by master and count with the inputs of
+# their AND terms, which are tied high; every other input is tied low.
+set spare_flop        SDFHx1_ASAP7_75t_L
+set spare_flop_count  2
+set spare_gates {
+    INVx1_ASAP7_75t_R     3  {}
+    NAND2x1_ASAP7_75t_R   1  {A B}
+    NOR2x1_ASAP7_75t_R    1  {}
+    AND2x2_ASAP7_75t_R    1  {A B}
+    OR2x2_ASAP7_75t_R     2  {}
+    OR3x1_ASAP7_75t_R     1  {}
+    OR4x1_ASAP7_75t_R     1  {}
+    AO21x1_ASAP7_75t_R    1  {A1 A2}
+    OA21x2_ASAP7_75t_R    1  {B}
+    AO22x1_ASAP7_75t_R    1  {A1 A2 B1 B2}
+    XNOR2x1_ASAP7_75t_R   1  {}
+}
+set spare_tie_high    TIEHIx1_ASAP7_75t_R
+set spare_tie_low     TIELOx1_ASAP7_75t_R
+set spare_tie_fanout  12
+
+# ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
 
