@@ -253,7 +253,7 @@ SIGNOFF_DIR    := $(BUILD)/signoff
 POWER_RUNS     := workload partial idle
 export SIMULATE GATE_SIM_FLAGS
 
-.PHONY: check-clock-tree check-cell-shares check-scan-shift check-control-x check-power-ratios check-own
+.PHONY: check-clock-tree check-cell-shares check-scan-shift check-control-x check-power-ratios check-spares check-own
 .PHONY: check-own-faults power-trace signoff
 
 $(FINAL_NETLIST): $(FINAL_DEF) ;
@@ -281,6 +281,18 @@ check-scan-shift: $(FINAL_NETLIST)
 check-control-x: $(FINAL_NETLIST)
 	python3 scripts/control_x_check.py $(abspath $(FINAL_NETLIST)) --out $(abspath $(CHECK_DIR))/control_x
 
+# Share, distance and ties of the spare cells on the final DEF, and every
+# spare as the spare stage placed it in each later stage
+SPARE_TABLE      := $(LAYOUT_DIR)/6_spares.txt
+SPARE_STAGE_DEFS := $(addprefix $(LAYOUT_DIR)/,6_spares.def 7_cts.def 8_route.def 8_eco.def)
+SPARE_CHECK       = python3 scripts/spare_check.py --table $(SPARE_TABLE) $(addprefix --lef ,$(STREAM_LEFS))
+
+check-spares: $(FINAL_DEF)
+	@mkdir -p $(CHECK_DIR)
+	$(SPARE_CHECK) $(FINAL_DEF) $(SPARE_STAGE_DEFS) > $(CHECK_DIR)/spares.log \
+	    || { grep -E '^(FIGURE|FAULT|FAIL)' $(CHECK_DIR)/spares.log; exit 1; }
+	grep -E '^(spare check|FIGURE|worst|PASS)' $(CHECK_DIR)/spares.log
+
 # Power of the full, partial and idle runs, one sign-off power run each,
 # side by side
 check-power-ratios: $(FINAL_DEF)
@@ -303,7 +315,7 @@ power-trace: $(FINAL_DEF)
 	    --out $(CHECK_DIR)/power_trace.tsv
 
 # Every own check runs, and the target fails if any of them failed.
-OWN_CHECKS := check-clock-tree check-cell-shares check-scan-shift check-control-x check-power-ratios
+OWN_CHECKS := check-clock-tree check-cell-shares check-scan-shift check-control-x check-spares check-power-ratios
 check-own:
 	@failed=0; for check in $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check || { failed=1; echo "own check $$check failed"; }; \
@@ -320,7 +332,8 @@ ABSTRACT_FAULTS := \
     'no pin dac_valid' \
     'the die is'
 
-check-own-faults: $(LAYOUT_DIR)/7_cts.odb $(LAYOUT_DIR)/5_scan_stitch.odb $(VIEW_DIR)/$(TOP).lef check-abstract-reference-fault
+check-own-faults: $(LAYOUT_DIR)/7_cts.odb $(LAYOUT_DIR)/5_scan_stitch.odb $(VIEW_DIR)/$(TOP).lef $(FINAL_DEF) \
+    check-abstract-reference-fault
 	@mkdir -p $(FAULT_DIR)
 	FAULT_LAYOUT=$(LAYOUT_DIR)/7_cts.odb FAULT_OUTPUT=$(FAULT_DIR)/clock_tree_faults.odb \
 	    $(LAYOUT) $(FAULT_DIR)/clock_tree_faults.log tests/cases/clock_tree_faults.tcl > /dev/null
@@ -351,6 +364,11 @@ check-own-faults: $(LAYOUT_DIR)/7_cts.odb $(LAYOUT_DIR)/5_scan_stitch.odb $(VIEW
 	@for fault in $(ABSTRACT_FAULTS); do \
 	    grep -q -F "$$fault" $(FAULT_DIR)/check_abstract.log || { echo "fault not found: $$fault"; exit 1; }; \
 	done
+	python3 tests/cases/spare_faults.py $(FINAL_DEF) $(SPARE_TABLE) $(FAULT_DIR)
+	! $(SPARE_CHECK) $(FAULT_DIR)/spare_cluster_removed.def > $(FAULT_DIR)/spare_cluster_removed.log
+	grep -E '^FAULT: spare distance .* is over 20 um' $(FAULT_DIR)/spare_cluster_removed.log
+	! $(SPARE_CHECK) $(FAULT_DIR)/spare_input_floating.def > $(FAULT_DIR)/spare_input_floating.log
+	grep -F 'FAULT: floating input spare_x0y0_flop_0/CLK' $(FAULT_DIR)/spare_input_floating.log
 
 # ----------------------------------------------------------------------------
 # Abstract against release 1.0

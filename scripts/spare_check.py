@@ -1,0 +1,312 @@
+#!/usr/bin/env python3
+# ============================================================================
+# spare_check.py  Spare share, cluster distance and ties of a layout
+# ============================================================================
+
+import argparse
+import re
+import sys
+from pathlib import Path
+
+SHARE_LOW_PCT = 1.5
+SHARE_HIGH_PCT = 3.0
+DISTANCE_LIMIT_UM = 20.0
+NO_FUNCTION = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+
+
+class CheckError(Exception):
+    pass
+
+
+# ----------------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------------
+
+def read_lefs(paths):
+    """Size, class and signal pin directions of every LEF macro."""
+    masters = {}
+    macro = re.compile(r"^MACRO (\S+)\s*$(.*?)^END \1\s*$", re.M | re.S)
+    pin = re.compile(r"^\s*PIN (\S+)\s*$(.*?)^\s*END \1\s*$", re.M | re.S)
+    for path in paths:
+        text = Path(path).read_text()
+        for name, body in macro.findall(text):
+            size = re.search(r"^\s*SIZE ([\d.]+) BY ([\d.]+)", body, re.M)
+            kind = re.search(r"^\s*CLASS ([^;]+);", body, re.M)
+            pins = {}
+            for pin_name, pin_body in pin.findall(body):
+                use = re.search(r"^\s*USE (\w+)", pin_body, re.M)
+                if use and use.group(1) in ("POWER", "GROUND"):
+                    continue
+                direction = re.search(r"^\s*DIRECTION (\w+)", pin_body, re.M)
+                pins[pin_name] = direction.group(1) if direction else "INPUT"
+            masters[name] = {
+                "size": (float(size.group(1)), float(size.group(2))) if size else (0.0, 0.0),
+                "class": kind.group(1).strip() if kind else "",
+                "pins": pins,
+            }
+    if not masters:
+        raise CheckError("no LEF macros read")
+    return masters
+
+
+def read_table(path):
+    """Name prefix and rows of the spare stage's table by cell name."""
+    rows = {}
+    prefix = None
+    for line in Path(path).read_text().splitlines():
+        fields = line.split()
+        if fields[:2] == ["#", "prefix"] and len(fields) == 3:
+            prefix = fields[2]
+        if not fields or fields[0].startswith("#") or fields[0] == "name":
+            continue
+        if len(fields) < 7:
+            raise CheckError(f"short line in {path}: {line}")
+        name, cluster, kind, master, x, y, orient = fields[:7]
+        pins = dict(item.split("=", 1) for item in fields[7:])
+        rows[name] = {"cluster": cluster, "kind": kind, "master": master,
+                      "x": float(x), "y": float(y), "orient": orient, "pins": pins}
+    if not rows or not prefix:
+        raise CheckError(f"{path} lists no spares or no name prefix")
+    return prefix, rows
+
+
+def unescape(name):
+    return name.replace("\\", "")
+
+
+def read_def(path, prefix):
+    """Units, components, and the nets of every pin of a cell that starts
+    with the prefix, with all pins of those nets."""
+    text = Path(path).read_text()
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M)
+    if not units or "\nCOMPONENTS" not in text or "\nNETS" not in text:
+        raise CheckError(f"{path} is no complete DEF")
+    units = int(units.group(1))
+
+    components = {}
+    section = text[text.index("\nCOMPONENTS"):text.index("\nEND COMPONENTS")]
+    for statement in section.split(";")[1:]:
+        match = re.match(r"\s*-\s+(\S+)\s+(\S+)", statement)
+        if not match:
+            continue
+        place = re.search(r"\+\s+(PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)", statement)
+        components[unescape(match.group(1))] = {
+            "master": match.group(2),
+            "status": place.group(1) if place else "UNPLACED",
+            "x": int(place.group(2)) if place else 0,
+            "y": int(place.group(3)) if place else 0,
+            "orient": place.group(4) if place else "",
+        }
+
+    pin_nets = {}
+    net_pins = {}
+    section = text[text.index("\nNETS"):text.index("\nEND NETS")]
+    for statement in re.split(r"^\s*-\s+", section, flags=re.M)[1:]:
+        head = re.split(r"\s\+\s", statement, maxsplit=1)[0]
+        name = unescape(head.split()[0])
+        pins = [(unescape(inst), pin) for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)]
+        if not any(inst.startswith(prefix) for inst, _ in pins):
+            continue
+        net_pins[name] = pins
+        for inst, pin in pins:
+            pin_nets[(inst, pin)] = name
+    return units, components, pin_nets, net_pins
+
+
+# ----------------------------------------------------------------------------
+# Check of one layout
+# ----------------------------------------------------------------------------
+
+def check(path, table, masters, prefix):
+    units, components, pin_nets, net_pins = read_def(path, prefix)
+    faults = []
+
+    def centre(name):
+        component = components[name]
+        width, height = masters[component["master"]]["size"]
+        return component["x"] / units + width / 2, component["y"] / units + height / 2
+
+    # Cells of the function, counted as the cell-share check counts them
+    function = []
+    unplaced = 0
+    for name, component in components.items():
+        master = masters.get(component["master"])
+        if master is None:
+            raise CheckError(f"{path}: no LEF for {component['master']} of {name}")
+        if master["class"].startswith(("BLOCK", "CORE WELLTAP", "CORE SPACER", "ENDCAP")):
+            continue
+        if NO_FUNCTION.match(component["master"]) or name.startswith(prefix):
+            continue
+        if component["status"] == "UNPLACED":
+            unplaced += 1
+            continue
+        function.append(name)
+    if unplaced:
+        faults.append(f"{unplaced} cells of the function are not placed")
+    if not function:
+        raise CheckError(f"{path} has no placed cells of the function")
+
+    # Each spare and tie cell against the table
+    inst_pins = {}
+    for (inst, pin), net in pin_nets.items():
+        inst_pins.setdefault(inst, {})[pin] = net
+    changes = 0
+    missing = {}
+    for name, row in table.items():
+        component = components.get(name)
+        if component is None:
+            missing.setdefault(row["cluster"], []).append(name)
+            continue
+        place = (round(row["x"] * units), round(row["y"] * units))
+        found = []
+        if component["master"] != row["master"]:
+            found.append(f"master {component['master']}, not {row['master']}")
+        if (component["x"], component["y"]) != place:
+            found.append(f"at {component['x'] / units:.3f} {component['y'] / units:.3f}, "
+                         f"not {row['x']:.3f} {row['y']:.3f}")
+        if component["orient"] != row["orient"]:
+            found.append(f"orientation {component['orient']}, not {row['orient']}")
+        if component["status"] not in ("FIXED", "FIRM"):
+            found.append(f"{component['status']}, not FIXED")
+        pins = inst_pins.get(name, {})
+        for pin in sorted(set(pins) | set(row["pins"])):
+            if pins.get(pin) != row["pins"].get(pin):
+                found.append(f"pin {pin} on {pins.get(pin, 'no net')}, not {row['pins'].get(pin, 'no net')}")
+        if found:
+            changes += 1
+            faults.append(f"{name} changed: {'; '.join(found)}")
+    for cluster, names in sorted(missing.items()):
+        changes += len(names)
+        faults.append(f"{len(names)} cells of {cluster} in the table are missing, {names[0]} first")
+    for name in sorted(set(components) - set(table)):
+        if name.startswith(prefix):
+            changes += 1
+            faults.append(f"{name} is not in the spare table")
+
+    # Inputs that no tie cell of their own cluster drives
+    floating = 0
+    for name, row in table.items():
+        if row["kind"] == "tie" or name not in components:
+            continue
+        for pin, direction in sorted(masters[components[name]["master"]]["pins"].items()):
+            if direction != "INPUT":
+                continue
+            net = pin_nets.get((name, pin))
+            if net is None:
+                cause = "on no net"
+            else:
+                drivers = [inst for inst, driver_pin in net_pins[net] if inst in components
+                           and masters[components[inst]["master"]]["pins"].get(driver_pin) == "OUTPUT"]
+                own = [inst for inst in drivers if table.get(inst, {}).get("kind") == "tie"
+                       and table[inst]["cluster"] == row["cluster"]]
+                if len(drivers) == 1 and own:
+                    continue
+                cause = f"net {net} has {', '.join(drivers) or 'no driver'}, no tie cell of {row['cluster']} alone"
+            floating += 1
+            faults.append(f"floating input {name}/{pin}: {cause}")
+
+    # Complete clusters hold a flop and every gate master of the mix, each
+    # in its place of the table.
+    mix = {row["master"] for row in table.values() if row["kind"] == "gate"}
+    present = {}
+    for name, row in table.items():
+        component = components.get(name)
+        if row["kind"] == "tie" or component is None or component["master"] != row["master"]:
+            continue
+        if (component["x"], component["y"]) != (round(row["x"] * units), round(row["y"] * units)):
+            continue
+        present.setdefault(row["cluster"], []).append(name)
+    clusters = {}
+    for cluster, names in present.items():
+        kinds = {table[name]["master"] for name in names if table[name]["kind"] == "gate"}
+        if mix <= kinds and any(table[name]["kind"] == "flop" for name in names):
+            boxes = []
+            for name in names:
+                component = components[name]
+                width, height = masters[component["master"]]["size"]
+                x, y = component["x"] / units, component["y"] / units
+                boxes.append((x, y, x + width, y + height))
+            clusters[cluster] = ((min(box[0] for box in boxes) + max(box[2] for box in boxes)) / 2,
+                                 (min(box[1] for box in boxes) + max(box[3] for box in boxes)) / 2)
+    all_clusters = {row["cluster"] for row in table.values()}
+    for cluster in sorted(all_clusters - set(clusters)):
+        faults.append(f"cluster {cluster} is not complete")
+
+    # Distance of each cell of the function to the nearest complete cluster
+    worst = (0.0, None, None)
+    if clusters:
+        points = list(clusters.items())
+        for name in function:
+            x, y = centre(name)
+            distance, cluster = min((abs(x - cx) + abs(y - cy), cluster) for cluster, (cx, cy) in points)
+            if distance > worst[0]:
+                worst = (distance, name, cluster)
+    else:
+        worst = (float("inf"), None, None)
+        faults.append("no cluster is complete")
+
+    spare_cells = sum(1 for name, row in table.items() if row["kind"] != "tie" and name in components)
+    spare_flops = sum(1 for name, row in table.items() if row["kind"] == "flop" and name in components)
+    tie_cells = sum(1 for name, row in table.items() if row["kind"] == "tie" and name in components)
+    share = 100.0 * spare_cells / len(function)
+    share_with_ties = 100.0 * (spare_cells + tie_cells) / len(function)
+
+    print(f"spare check: {path}")
+    print(f"FIGURE spare_cells {spare_cells}")
+    print(f"FIGURE spare_flops {spare_flops}")
+    print(f"FIGURE spare_tie_cells {tie_cells}")
+    print(f"FIGURE spare_function_cells {len(function)}")
+    print(f"FIGURE spare_share_pct {share:.2f}")
+    print(f"FIGURE spare_share_with_ties_pct {share_with_ties:.2f}")
+    print(f"FIGURE spare_clusters_complete {len(clusters)}")
+    print(f"FIGURE spare_distance_um {worst[0]:.2f}")
+    print(f"FIGURE spare_floating_inputs {floating}")
+    print(f"FIGURE spare_changes {changes}")
+    if worst[1]:
+        x, y = centre(worst[1])
+        print(f"worst cell {worst[1]} at {x:.2f} {y:.2f}, nearest complete cluster {worst[2]}")
+
+    if not SHARE_LOW_PCT <= share <= SHARE_HIGH_PCT:
+        faults.append(f"spare share {share:.2f} % is outside {SHARE_LOW_PCT} to {SHARE_HIGH_PCT} %")
+    if worst[0] > DISTANCE_LIMIT_UM:
+        where = f": cell {worst[1]}, nearest complete cluster {worst[2]}" if worst[1] else ""
+        faults.append(f"spare distance {worst[0]:.2f} um is over {DISTANCE_LIMIT_UM:g} um{where}")
+    for fault in faults[:40]:
+        print(f"FAULT: {fault}")
+    if len(faults) > 40:
+        print(f"FAULT: {len(faults) - 40} more faults")
+    if faults:
+        print(f"FAIL: spare check of {path}, {len(faults)} faults")
+        return False
+    print(f"PASS: spare check of {path}")
+    return True
+
+
+def main():
+    parser = argparse.ArgumentParser(description="spare share, distance and ties of each layout")
+    parser.add_argument("layouts", nargs="+", help="DEF of a stage or the final DEF")
+    parser.add_argument("--table", required=True, help="table of the spare stage")
+    parser.add_argument("--lef", action="append", required=True, help="LEF of the technology, cells or macros")
+    args = parser.parse_args()
+
+    for path in [args.table, *args.layouts, *args.lef]:
+        if not Path(path).is_file():
+            raise CheckError(f"no file {path}")
+    masters = read_lefs(args.lef)
+    prefix, table = read_table(args.table)
+    for name, row in table.items():
+        if row["master"] not in masters:
+            raise CheckError(f"no LEF for {row['master']} of {name}")
+    results = [check(path, table, masters, prefix) for path in args.layouts]
+    return 0 if all(results) else 1
+
+
+if __name__ == "__main__":
+    try:
+        sys.exit(main())
+    except CheckError as error:
+        print(f"FAIL: {error}")
+        sys.exit(1)
+    except Exception as error:  # a crash is a failure, never a pass
+        print(f"FAIL: {type(error).__name__}: {error}")
+        sys.exit(2)
