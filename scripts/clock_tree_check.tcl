@@ -160,20 +160,34 @@ foreach clock [all_clocks] {
 }
 if {"clk_core" ni $clocks} { fault "the constraints define no clk_core" }
 
-# Every register clock pin must hang on some clock's tree.
+# Every register clock pin must hang on some clock's tree. A spare flop's
+# clock pin is tied to a tie cell of its cluster and is no clock sink, so it
+# is counted apart.
 set reached [dict create]
 foreach name $clocks {
     foreach sink $sinks($name) { dict set reached [get_full_name [lindex $sink 0]] $name }
 }
+proc tied_spare {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![string match ${::spare_prefix}* [[$iterm getInst] getName]]} { return 0 }
+    set driver [$net getFirstOutput]
+    expr {$driver ne "NULL" && [string match TIE* [[[$driver getInst] getMaster] getName]]}
+}
 set stray 0
+set spare_flops 0
 foreach pin [all_registers -clock_pins] {
-    set inst [[sta::sta_to_db_pin $pin] getInst]
+    set iterm [sta::sta_to_db_pin $pin]
+    set inst [$iterm getInst]
     if {[string match ICG* [[$inst getMaster] getName]]} continue
-    if {![dict exists $reached [get_full_name $pin]]} {
-        if {[incr stray] <= 5} { fault "[get_full_name $pin] is on no clock tree" }
+    if {[dict exists $reached [get_full_name $pin]]} continue
+    if {[tied_spare $iterm]} {
+        incr spare_flops
+    } elseif {[incr stray] <= 5} {
+        fault "[get_full_name $pin] is on no clock tree"
     }
 }
 if {$stray > 5} { fault "[expr {$stray - 5}] more register clock pins are on no clock tree" }
+puts "FIGURE spare_flops_${tag} $spare_flops"
 
 # ----------------------------------------------------------------------------
 # Latency, skew and slew

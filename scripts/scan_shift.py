@@ -15,6 +15,7 @@ from gate_sim import (PROJECT, MACRO_MODELS, CheckError, Netlist, cell_models, m
 
 HARNESS = PROJECT / "scripts" / "scan_shift_tb.sv"
 SHIFT_SDC = PROJECT / "constraints" / "matelasse_shift.sdc"
+SETTINGS = PROJECT / "flow" / "settings.tcl"
 CLOCK_PORTS = ("clk_core", "clk_reg")
 
 
@@ -101,6 +102,20 @@ def clock_root(netlist, cell, pin="CLK"):
     return None
 
 
+def spare_prefix():
+    match = re.search(r"^\s*set\s+spare_prefix\s+(\S+)", SETTINGS.read_text(), re.M)
+    if not match:
+        raise CheckError(f"{SETTINGS} sets no spare_prefix")
+    return match.group(1)
+
+
+def tied(netlist, cell, pin):
+    """Whether a pin hangs on a tie cell."""
+    net = netlist.pin_net(cell, pin)
+    driver = netlist.drivers.get(net, (None, None))[0] if net else None
+    return driver not in (None, "port") and netlist.master(driver).startswith("TIE")
+
+
 def shift_periods():
     text = SHIFT_SDC.read_text()
     periods = {}
@@ -137,7 +152,12 @@ def main():
         raise CheckError(f"expected 8 scan_in and 8 scan_out ports, found {chain_count} scan_in")
     chains = [trace_chain(netlist, chain) for chain in range(chain_count)]
 
+    # A spare flop has its clock tied, so it is no clock sink and stands on
+    # no chain; it is counted apart.
     scan_flops = {cell for cell, (master, _) in netlist.cells.items() if is_scan_flop(master)}
+    prefix = spare_prefix()
+    spare_flops = {cell for cell in scan_flops if cell.startswith(prefix) and tied(netlist, cell, "CLK")}
+    scan_flops -= spare_flops
     plain_flops = sorted(cell for cell, (master, _) in netlist.cells.items() if master.startswith("DFF"))
     chained = {flop for flops, _ in chains for flop in flops}
     unchained = sorted(scan_flops - chained)
@@ -157,6 +177,7 @@ def main():
                      f"+on_reg{chain}={int(clock == 'clk_reg')}"]
     print(f"FIGURE scan_flops {len(scan_flops)}")
     print(f"FIGURE scan_flops_unchained {len(unchained)}")
+    print(f"FIGURE spare_flops {len(spare_flops)}")
     print(f"FIGURE plain_flops {len(plain_flops)}")
     if unchained:
         faults.append(f"{len(unchained)} scan flops lie on no chain, {unchained[0]} first")

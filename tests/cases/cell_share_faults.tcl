@@ -7,11 +7,11 @@ read_db $::env(FAULT_LAYOUT)
 set block [ord::get_db_block]
 set db    [ord::get_db]
 
-# Every other LVT cell turned SLVT
+# Every other LVT cell turned SLVT, the dont_touch spares aside
 set swapped 0
 foreach inst [$block getInsts] {
     set name [[$inst getMaster] getName]
-    if {![regexp {^(.*_ASAP7_75t)_L$} $name -> stem] || [string match TAPCELL* $name]} continue
+    if {![regexp {^(.*_ASAP7_75t)_L$} $name -> stem] || [string match TAPCELL* $name] || [$inst isDoNotTouch]} continue
     set master [$db findMaster ${stem}_SL]
     if {$master eq "NULL" || [incr parity] % 2} continue
     $inst swapMaster $master
