@@ -371,6 +371,27 @@ check-own-faults: $(LAYOUT_DIR)/7_cts.odb $(LAYOUT_DIR)/5_scan_stitch.odb $(VIEW
 	grep -F 'FAULT: floating input spare_x0y0_flop_0/CLK' $(FAULT_DIR)/spare_input_floating.log
 
 # ----------------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------------
+
+MACRO_LEFS := $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+
+.PHONY: picture spare-picture
+
+# The routed layout for the README, and the same layout with its spare
+# clusters marked
+picture: $(FINAL_DEF)
+	@mkdir -p doc/images
+	DEF=$(FINAL_DEF) PNG=doc/images/routed.png QT_QPA_PLATFORM=offscreen \
+	    openroad -exit -no_splash scripts/layout_picture.tcl > $(LOG_DIR)/picture.log 2>&1 \
+	    || { tail -5 $(LOG_DIR)/picture.log; exit 1; }
+
+spare-picture: $(FINAL_DEF)
+	@mkdir -p doc/images
+	$(PYTHON_EXE) scripts/spare_picture.py $(FINAL_DEF) --table $(SPARE_TABLE) \
+	    $(addprefix --lef ,$(MACRO_LEFS)) --out doc/images/spares.png
+
+# ----------------------------------------------------------------------------
 # Abstract against release 1.0
 # ----------------------------------------------------------------------------
 

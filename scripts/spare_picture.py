@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# eco_picture.py  ECO layout with its added cells marked
+# spare_picture.py  Final layout with its spare clusters marked
 # ============================================================================
 
 import argparse
@@ -13,13 +13,17 @@ BACKGROUND = 0xFF101418
 CORE_CELL  = 0xFF5A6470
 MACRO      = 0xFF2E6FA8
 OUTLINE    = 0xFFC8C8C8
-ADDED      = 0xFFFF3030
+SPARE_FLOP = 0xFFFF3030
+SPARE_GATE = 0xFFFFB000
+TIE        = 0xFF40D0FF
+CLUSTER    = 0xFFF0F040
+BOX_MARGIN = 1.5
 
 
 def main():
-    parser = argparse.ArgumentParser(description="PNG of a DEF with the ECO's added cells marked")
+    parser = argparse.ArgumentParser(description="PNG of a DEF with its spare clusters marked")
     parser.add_argument("def_file")
-    parser.add_argument("--changes", action="append", required=True, help="change log of a stage")
+    parser.add_argument("--table", required=True, help="table of the spare stage")
     parser.add_argument("--out", required=True)
     parser.add_argument("--lef", action="append", required=True, help="LEF of a macro")
     parser.add_argument("--width", type=int, default=720)
@@ -31,12 +35,11 @@ def main():
     components = text[text.index("\nCOMPONENTS"):text.index("\nEND COMPONENTS")]
     cells = re.findall(r"^\s*- (\S+) (\S+) [^;]*?\+ (?:PLACED|FIXED|FIRMPLACED) \( (-?\d+) (-?\d+) \)", components, re.M)
 
-    added = set()
-    for path in args.changes:
-        for line in Path(path).read_text().splitlines():
-            fields = line.split()
-            if fields and fields[0] == "added":
-                added.add(fields[1].replace("\\", ""))
+    spares = {}
+    for line in Path(args.table).read_text().splitlines():
+        fields = line.split()
+        if len(fields) >= 7 and not fields[0].startswith("#") and fields[0] != "name":
+            spares[fields[0]] = (fields[1], fields[2])
 
     width = args.width
     scale = width / (die[2] - die[0])
@@ -58,15 +61,11 @@ def main():
         lef = Path(path).read_text()
         for master, box_width, box_height in re.findall(r"^MACRO (\S+).*?^\s*SIZE ([\d.]+) BY ([\d.]+)", lef, re.M | re.S):
             macro_sizes[master] = (float(box_width), float(box_height))
-    marked = 0
     for name, master, x, y in cells:
-        x, y = int(x), int(y)
-        name = name.replace("\\", "")
-        if master in macro_sizes:
+        if master in macro_sizes or master.startswith(("FILLER", "DECAP", "TAPCELL")):
             continue
-        if master.startswith(("FILLER", "DECAP", "TAPCELL")):
-            continue
-        point(x, y, CORE_CELL)
+        if name not in spares:
+            point(int(x), int(y), CORE_CELL)
     for name, master, x, y in cells:
         if master in macro_sizes:
             box_width, box_height = macro_sizes[master]
@@ -74,12 +73,34 @@ def main():
             for column in range(int(box_width * units * scale)):
                 for row in range(int(box_height * units * scale)):
                     point(x0 + column / scale, y0 + row / scale, MACRO)
+
+    # Spares, then a box round each cluster
+    boxes = {}
+    marked = 0
     for name, master, x, y in cells:
-        if name.replace("\\", "") in added:
-            point(int(x), int(y), ADDED, size=5)
-            marked += 1
-    if marked != len(added):
-        raise SystemExit(f"eco_picture: {len(added)} cells in the logs, {marked} in the DEF")
+        if name not in spares:
+            continue
+        cluster, kind = spares[name]
+        x, y = int(x), int(y)
+        point(x, y, {"flop": SPARE_FLOP, "gate": SPARE_GATE}.get(kind, TIE), size=3 if kind != "tie" else 2)
+        low_x, low_y, high_x, high_y = boxes.get(cluster, (x, y, x, y))
+        boxes[cluster] = (min(low_x, x), min(low_y, y), max(high_x, x), max(high_y, y))
+        marked += 1
+    if marked != len(spares):
+        raise SystemExit(f"spare_picture: {len(spares)} cells in the table, {marked} in the DEF")
+    margin = BOX_MARGIN * units
+    for low_x, low_y, high_x, high_y in boxes.values():
+        low_x, low_y, high_x, high_y = low_x - margin, low_y - margin, high_x + margin, high_y + margin
+        steps = int((high_x - low_x) * scale) + 1
+        for step in range(steps + 1):
+            x = low_x + step / scale
+            point(x, low_y, CLUSTER)
+            point(x, high_y, CLUSTER)
+        steps = int((high_y - low_y) * scale) + 1
+        for step in range(steps + 1):
+            y = low_y + step / scale
+            point(low_x, y, CLUSTER)
+            point(high_x, y, CLUSTER)
 
     for column in range(width):
         picture.set_pixel(column, 0, OUTLINE)
@@ -88,7 +109,7 @@ def main():
         picture.set_pixel(0, row, OUTLINE)
         picture.set_pixel(width - 1, row, OUTLINE)
     picture.write_png(args.out)
-    print(f"eco_picture: {marked} added cells marked in {args.out}")
+    print(f"spare_picture: {marked} spare and tie cells in {len(boxes)} clusters marked in {args.out}")
 
 
 if __name__ == "__main__":
