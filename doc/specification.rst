@@ -718,17 +718,20 @@ Cell                       Count  Inputs tied high    Typical use
 The flip-flop is the scan flip-flop of the flow, in LVT, since the flow
 places no flip-flop of another threshold. The gates are RVT, like most of
 the function's cells, because a metal-only change cannot alter a threshold.
-The clusters around the combiner's flag registers and around the ERRORS
-bits hold about as many cells of each kind as the 1.1 change took there,
-with the wider and AND-OR gates standing in for two-input gates where a
-kind runs short.
+Five clusters lie within 10 um of the cells that the 1.1 change added to
+the combiner, and four within 10 um of those it added to the control
+registers. They hold 10 flip-flops and 70 gates, and 8 flip-flops and 56
+gates, against the 7 and 59, and 4 and 37, that the change took there.
+Where one kind runs short (the combiner took 13 OR2 gates, and its five
+clusters hold 10), a wider gate stands in, with its unused inputs left on
+their tie nets.
 
 The clusters stand on a regular grid, one at the centre of each tile of 8
 columns and 5 rows of the core::
 
-    pitch x  = W / 8 = 127.764 / 8 = 15.971 um
+    pitch x  = W / 8 = 127.764 / 8 = 15.9705 um
     pitch y  = H / 5 =  85.050 / 5 = 17.010 um
-    distance = (15.971 + 17.010) / 2 = 16.49 um
+    distance = (15.9705 + 17.010) / 2 = 16.49 um
 
 A point of a tile lies at most that Manhattan distance from the tile's
 centre, so without macros every cell lies within 16.49 um of a cluster. Ten
@@ -752,7 +755,8 @@ the spare and tie cells, which never count toward the function. A cell's
 distance runs from its centre to the centre of the bounding box of a
 cluster's spare cells. The 40 clusters of 16 give 640 spare cells, 2.26% of
 the 28,369 placed cells of the layout without spares, and the 160 tie cells
-bring them to 2.82%.
+bring them to 2.82%. On the final layout of run R13 the share is 2.26% and
+the worst distance 16.79 um.
 
 Each input of a spare is tied to the value that does not control its term,
 the inputs of an AND term high and all others low. A spare used with fewer
