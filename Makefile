@@ -29,7 +29,7 @@ LOG_DIR     := $(BUILD)/logs
 STAMP_DIR   := $(BUILD)/stamps
 NETLIST     := $(SYNTH_DIR)/$(TOP).v
 
-.PHONY: all synth floorplan pdn place ci-flow equivalence check-floorplan check-floorplan-faults cts route eco finish clean FORCE
+.PHONY: all synth floorplan pdn place ci-flow equivalence check-floorplan check-floorplan-faults spares cts route eco finish clean FORCE
 all: place
 
 # ----------------------------------------------------------------------------
@@ -76,6 +76,10 @@ $(eval $(call layout_stage,3_scan,scan_swap,$(LAYOUT_DIR)/2_pdn.odb))
 $(eval $(call layout_stage,4_global_place,global_place,$(LAYOUT_DIR)/3_scan.odb))
 $(eval $(call layout_stage,5_scan_stitch,scan_stitch,$(LAYOUT_DIR)/4_global_place.odb))
 $(eval $(call layout_stage,6_place,detail_place,$(LAYOUT_DIR)/5_scan_stitch.odb))
+
+# Spare-cell clusters, placed before the clock tree and held as they are
+# from there on
+$(eval $(call layout_stage,6_spares,spares,$(LAYOUT_DIR)/6_place.odb))
 
 floorplan: $(LAYOUT_DIR)/1_floorplan.odb
 pdn:       $(LAYOUT_DIR)/2_pdn.odb
@@ -133,7 +137,7 @@ check-floorplan-faults: $(LAYOUT_DIR)/6_place.odb
 # Clock tree, routing and finishing
 # ----------------------------------------------------------------------------
 
-$(eval $(call layout_stage,7_cts,cts,$(LAYOUT_DIR)/6_place.odb))
+$(eval $(call layout_stage,7_cts,cts,$(LAYOUT_DIR)/6_spares.odb))
 
 $(eval $(call layout_stage,8_route,route,$(LAYOUT_DIR)/7_cts.odb))
 
@@ -170,6 +174,7 @@ $(eval $(call stamp,gds,flow/merge_gds.py $(FINAL_DIR)/$(TOP).def))
 $(FINAL_DIR)/$(TOP).gds: $(STAMP_DIR)/gds.md5
 	$(call merge_gds,$(FINAL_DIR)/$(TOP).def,$@,$(LOG_DIR)/merge_gds.log)
 
+spares: $(LAYOUT_DIR)/6_spares.odb
 cts:    $(LAYOUT_DIR)/7_cts.odb
 route:  $(LAYOUT_DIR)/8_route.odb
 eco:    $(LAYOUT_DIR)/8_eco.odb
@@ -248,7 +253,7 @@ SIGNOFF_DIR    := $(BUILD)/signoff
 POWER_RUNS     := workload partial idle
 export SIMULATE GATE_SIM_FLAGS
 
-.PHONY: check-clock-tree check-cell-shares check-scan-shift check-control-x check-power-ratios check-own
+.PHONY: check-clock-tree check-cell-shares check-scan-shift check-control-x check-power-ratios check-spares check-own
 .PHONY: check-own-faults power-trace signoff
 
 $(FINAL_NETLIST): $(FINAL_DEF) ;
@@ -276,6 +281,18 @@ check-scan-shift: $(FINAL_NETLIST)
 check-control-x: $(FINAL_NETLIST)
 	python3 scripts/control_x_check.py $(abspath $(FINAL_NETLIST)) --out $(abspath $(CHECK_DIR))/control_x
 
+# Share, distance and ties of the spare cells on the final DEF, and every
+# spare as the spare stage placed it in each later stage
+SPARE_TABLE      := $(LAYOUT_DIR)/6_spares.txt
+SPARE_STAGE_DEFS := $(addprefix $(LAYOUT_DIR)/,6_spares.def 7_cts.def 8_route.def 8_eco.def)
+SPARE_CHECK       = python3 scripts/spare_check.py --table $(SPARE_TABLE) $(addprefix --lef ,$(STREAM_LEFS))
+
+check-spares: $(FINAL_DEF)
+	@mkdir -p $(CHECK_DIR)
+	$(SPARE_CHECK) $(FINAL_DEF) $(SPARE_STAGE_DEFS) > $(CHECK_DIR)/spares.log \
+	    || { grep -E '^(FIGURE|FAULT|FAIL)' $(CHECK_DIR)/spares.log; exit 1; }
+	grep -E '^(spare check|FIGURE|worst|PASS)' $(CHECK_DIR)/spares.log
+
 # Power of the full, partial and idle runs, one sign-off power run each,
 # side by side
 check-power-ratios: $(FINAL_DEF)
@@ -298,7 +315,7 @@ power-trace: $(FINAL_DEF)
 	    --out $(CHECK_DIR)/power_trace.tsv
 
 # Every own check runs, and the target fails if any of them failed.
-OWN_CHECKS := check-clock-tree check-cell-shares check-scan-shift check-control-x check-power-ratios
+OWN_CHECKS := check-clock-tree check-cell-shares check-scan-shift check-control-x check-spares check-power-ratios
 check-own:
 	@failed=0; for check in $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check || { failed=1; echo "own check $$check failed"; }; \
@@ -315,7 +332,8 @@ ABSTRACT_FAULTS := \
     'no pin dac_valid' \
     'the die is'
 
-check-own-faults: $(LAYOUT_DIR)/7_cts.odb $(LAYOUT_DIR)/5_scan_stitch.odb $(VIEW_DIR)/$(TOP).lef check-abstract-reference-fault
+check-own-faults: $(LAYOUT_DIR)/7_cts.odb $(LAYOUT_DIR)/5_scan_stitch.odb $(VIEW_DIR)/$(TOP).lef $(FINAL_DEF) \
+    check-abstract-reference-fault
 	@mkdir -p $(FAULT_DIR)
 	FAULT_LAYOUT=$(LAYOUT_DIR)/7_cts.odb FAULT_OUTPUT=$(FAULT_DIR)/clock_tree_faults.odb \
 	    $(LAYOUT) $(FAULT_DIR)/clock_tree_faults.log tests/cases/clock_tree_faults.tcl > /dev/null
@@ -346,6 +364,32 @@ check-own-faults: $(LAYOUT_DIR)/7_cts.odb $(LAYOUT_DIR)/5_scan_stitch.odb $(VIEW
 	@for fault in $(ABSTRACT_FAULTS); do \
 	    grep -q -F "$$fault" $(FAULT_DIR)/check_abstract.log || { echo "fault not found: $$fault"; exit 1; }; \
 	done
+	python3 tests/cases/spare_faults.py $(FINAL_DEF) $(SPARE_TABLE) $(FAULT_DIR)
+	! $(SPARE_CHECK) $(FAULT_DIR)/spare_cluster_removed.def > $(FAULT_DIR)/spare_cluster_removed.log
+	grep -E '^FAULT: spare distance .* is over 20 um' $(FAULT_DIR)/spare_cluster_removed.log
+	! $(SPARE_CHECK) $(FAULT_DIR)/spare_input_floating.def > $(FAULT_DIR)/spare_input_floating.log
+	grep -F 'FAULT: floating input spare_x0y0_flop_0/CLK' $(FAULT_DIR)/spare_input_floating.log
+
+# ----------------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------------
+
+MACRO_LEFS := $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+
+.PHONY: picture spare-picture
+
+# The routed layout for the README, and the same layout with its spare
+# clusters marked
+picture: $(FINAL_DEF)
+	@mkdir -p doc/images
+	DEF=$(FINAL_DEF) PNG=doc/images/routed.png QT_QPA_PLATFORM=offscreen \
+	    openroad -exit -no_splash scripts/layout_picture.tcl > $(LOG_DIR)/picture.log 2>&1 \
+	    || { tail -5 $(LOG_DIR)/picture.log; exit 1; }
+
+spare-picture: $(FINAL_DEF)
+	@mkdir -p doc/images
+	$(PYTHON_EXE) scripts/spare_picture.py $(FINAL_DEF) --table $(SPARE_TABLE) \
+	    $(addprefix --lef ,$(MACRO_LEFS)) --out doc/images/spares.png
 
 # ----------------------------------------------------------------------------
 # Abstract against release 1.0
