@@ -1431,6 +1431,82 @@ module matelasse_tb;
   // Delays and the pre-step zero rule
   // ==========================================================================
 
+  // One path at a time, all at delay 0, with zero samples around one
+  // impulse: each antenna's field carries the impulse through tap (p, a)
+  // alone, and only at edge n+20 for the impulse taken at edge n.
+  task automatic tap_latency();
+    real         angle;
+    int          gain_i;
+    int          gain_q;
+    int          impulse_i;
+    int          impulse_q;
+    longint      at_edge;
+    bank_t       bank;
+    int          tap;
+    logic [11:0] wanted_i;
+    logic [11:0] wanted_q;
+    int          checked;
+
+    for (int path = 0; path < NUM_PATHS; path++)
+      for (int antenna = 0; antenna < NUM_ANTENNAS; antenna++) begin
+        angle  = real'($urandom % 3600) * 3.14159265358979 / 1800.0;
+        gain_i = int'(15000.0 * $cos(angle));
+        gain_q = int'(15000.0 * $sin(angle));
+        write_path_word(table_address(3, path, antenna), {8'd0, 24'($urandom), 16'(gain_i), 16'(gain_q)});
+      end
+    for (int entry = 0; entry < 8; entry++)
+      write_register(ADDR_SCHEDULE | 12'(entry), schedule_word(11 * entry + 6, 3, 6));
+    write_register(ADDR_SCHEDULE_LAST, 32'd7);
+    write_register(ADDR_CONTROL, 32'h1);
+
+    source_zero = 1'b1;
+    start_source();
+    checked = 0;
+    for (int path = 0; path < NUM_PATHS; path++) begin
+      write_register(ADDR_PATH_ENABLE, 32'(1 << path));
+      wait_ready();
+      strobe_at_slot(path);
+      wait_first_sample();
+      bank      = step_fill.bank[0];
+      impulse_i = 1200 + 100 * path;
+      impulse_q = -700 - 50 * path;
+      at_edge   = source_edge(2);
+      plan_sample(at_edge, impulse_i, impulse_q);
+
+      // the output before, at and after the impulse's edge
+      wait_edge(at_edge + LATENCY - 2);
+      if (dac_valid !== 1'b0 || dac_i !== 48'd0 || dac_q !== 48'd0)
+        fail($sformatf("path %0d: edge %0d before the impulse's output: dac_valid %b, dac_i %h, dac_q %h",
+                       path, at_edge + LATENCY - 1, dac_valid, dac_i, dac_q));
+      @(negedge clk_core);
+      if (dac_valid !== 1'b1)
+        fail($sformatf("path %0d: dac_valid low at edge %0d, 20 edges after the impulse", path, at_edge + LATENCY));
+      for (int antenna = 0; antenna < NUM_ANTENNAS; antenna++) begin
+        tap      = path * NUM_ANTENNAS + antenna;
+        wanted_i = 12'(round_output(longint'(impulse_i) * bank.coef_i[tap] - longint'(impulse_q) * bank.coef_q[tap]));
+        wanted_q = 12'(round_output(longint'(impulse_i) * bank.coef_q[tap] + longint'(impulse_q) * bank.coef_i[tap]));
+        if ({wanted_i, wanted_q} == 24'd0)
+          fail($sformatf("bench: tap %0d gives no output for its impulse", tap));
+        if (dac_i[12*antenna +: 12] !== wanted_i || dac_q[12*antenna +: 12] !== wanted_q)
+          fail($sformatf("path %0d antenna %0d: %h %h at edge %0d, 20 edges after the impulse, expected %h %h",
+                         path, antenna, dac_i[12*antenna +: 12], dac_q[12*antenna +: 12], at_edge + LATENCY,
+                         wanted_i, wanted_q));
+        else
+          checked++;
+      end
+      wait_edge(at_edge + LATENCY + SAMPLE_PERIOD - 1);
+      if (dac_valid !== 1'b1 || dac_i !== 48'd0 || dac_q !== 48'd0)
+        fail($sformatf("path %0d: output of the sample after the impulse, at edge %0d: dac_valid %b, dac_i %h, dac_q %h",
+                       path, at_edge + LATENCY + SAMPLE_PERIOD, dac_valid, dac_i, dac_q));
+      wait_step_end();
+    end
+    stop_source();
+    source_zero = 1'b0;
+    drain();
+    write_register(ADDR_PATH_ENABLE, 32'hFF);
+    $display("bench: impulse at 20 edges on %0d of %0d taps", checked, NUM_TAPS);
+  endtask
+
   task automatic test_delays();
     int edge_delays [8] = '{0, 1, 2, 255, 254, 0, 128, 3};
     load_snapshot(0, edge_delays);
@@ -1457,6 +1533,9 @@ module matelasse_tb;
     wait_step_end();
     stop_source();
     drain();
+    check_errors();
+
+    tap_latency();
     check_errors();
     $display("FIGURE latency_cycles %0d", latency_max);
   endtask
