@@ -201,6 +201,9 @@ module matelasse_tb;
   bit          enable_race;
   logic [3:0]  race_antenna_enable [2];
   logic [7:0]  race_path_enable [2];
+  bit          enable_write_path;
+  longint      enable_write_edge;
+  logic [7:0]  enable_write_value;
 
   // input port and step
   bit          step_active;
@@ -275,6 +278,7 @@ module matelasse_tb;
     strobe_race        = 1'b0;
     race_strobe_edge   = -1;
     enable_race        = 1'b0;
+    enable_write_edge  = -1;
     edge_count         = 0;
     core_reset_seen    = 1'b0;
     core_ready_edge    = 1 << 30;
@@ -524,6 +528,24 @@ module matelasse_tb;
         step_fill           = enable_alternatives(pending_fill);
         step_antenna_enable = 4'hF;
         step_path_enable    = 8'hFF;
+      end
+
+      // An enable write placed against this swap, whose edge E is e-1: the
+      // new value up to E-1, either value at E, the old one after
+      if (enable_write_edge >= 0) begin
+        race_antenna_enable[0] = antenna_enable;
+        race_path_enable[0]    = path_enable;
+        race_antenna_enable[1] = enable_write_path ? antenna_enable : enable_write_value[3:0];
+        race_path_enable[1]    = enable_write_path ? enable_write_value : path_enable;
+        if (enable_write_edge < e - 1) begin
+          step_antenna_enable = race_antenna_enable[1];
+          step_path_enable    = race_path_enable[1];
+        end else if (enable_write_edge == e - 1) begin
+          step_fill           = enable_alternatives(pending_fill);
+          step_antenna_enable = 4'hF;
+          step_path_enable    = 8'hFF;
+        end
+        enable_write_edge = -1;
       end
       remaining           = pending_fill.length;
       step_active         = (remaining > 0);
@@ -3434,6 +3456,84 @@ module matelasse_tb;
     end
   endtask
 
+  // An enable write placed by the write-timing rule so that it takes effect
+  // at edge W = E - lead, around a swap at edge E. The bench allows the new
+  // value for W up to E-1, either value for W = E and the old value after.
+  int enable_write_outcomes [2][4][2];
+
+  task automatic enable_write_at_swap(bit path_register, int lead, logic [7:0] value);
+    longint     period_ps;
+    longint     offset_ps;
+    longint     reg_period_ps;
+    longint     sync_edge;
+    longint     strobe_edge;
+    int         cycles;
+    fill_record record;
+    logic [7:0] old_value;
+    bit         shadowed_new;
+    string      what;
+
+    wait_step_end();
+    wait_ready();
+    what      = path_register ? "PATH_ENABLE" : "ANTENNA_ENABLE";
+    old_value = path_register ? path_enable : {4'd0, antenna_enable};
+    repeat (2) @(negedge clk_reg);
+
+    // reg_req rises at the clk_reg falling edge cycles periods from now
+    reg_period_ps = longint'(REG_PERIOD_NS * 1000.0);
+    period_ps     = core_edge_ps[edge_count % EDGE_RECORD] - core_edge_ps[(edge_count - 1) % EDGE_RECORD];
+    cycles        = 0;
+    for (int k = 2; k < 40 && cycles == 0; k++) begin
+      offset_ps   = time_ps() + longint'(k) * reg_period_ps + reg_period_ps / 2
+                  - core_edge_ps[edge_count % EDGE_RECORD];
+      sync_edge   = edge_count + offset_ps / period_ps + 1;
+      strobe_edge = sync_edge + WRITE_EDGES + lead - 2;
+      if (offset_ps % period_ps > 10 && offset_ps % period_ps < period_ps - 10)
+        cycles = k;
+    end
+    if (cycles == 0) begin
+      fail($sformatf("bench: no register cycle places the %s write", what));
+      return;
+    end
+
+    enable_write_path  = path_register;
+    enable_write_edge  = sync_edge + WRITE_EDGES;
+    enable_write_value = value;
+    fork
+      begin
+        repeat (cycles - 1) @(negedge clk_reg);
+        write_register(path_register ? ADDR_PATH_ENABLE : ADDR_ANTENNA_ENABLE, 32'(value));
+      end
+      begin
+        while (edge_count + 1 < strobe_edge)
+          @(negedge clk_core);
+        timebase_hop = 1'b1;
+        core_cycles(4);
+        timebase_hop = 1'b0;
+      end
+    join
+    record = step_fill;
+    if (host_sync_edge != sync_edge || !host_sync_exact)
+      fail($sformatf("bench: %s write first seen at edge %0d, planned for %0d", what, host_sync_edge, sync_edge));
+    if (last_hop_edge != strobe_edge || enable_write_edge >= 0)
+      fail($sformatf("bench: strobe at edge %0d did not swap against the %s write planned for edge %0d",
+                     strobe_edge, what, sync_edge + WRITE_EDGES));
+    wait_step_end();
+    core_cycles(LATENCY + 10);
+
+    // The outputs were checked against the allowed values, so only the free
+    // case is left to classify.
+    if (lead == 0 && record.alive[0] == record.alive[1]) begin
+      fail($sformatf("bench: the outputs after the swap cannot tell the old %s from the new", what));
+      return;
+    end
+    shadowed_new = (lead > 0) || (lead == 0 && record.alive[1]);
+    enable_write_outcomes[path_register][2 - lead][shadowed_new]++;
+    if (verbose)
+      $display("bench: %s 0x%h to 0x%h at W = E%s%0d, the swap shadowed the %s value", what, old_value, value,
+               lead > 0 ? "-" : "+", lead > 0 ? lead : -lead, shadowed_new ? "new" : "old");
+  endtask
+
   // The swap figure is left to the regular strobes, because the races below
   // place strobes the outcome of which the bench learns only afterwards.
   task automatic test_swap_races();
@@ -3507,6 +3607,30 @@ module matelasse_tb;
     $display("bench: enable races: %0d old value shadowed, %0d new", enable_outcomes[0], enable_outcomes[1]);
     if (enable_outcomes[0] == 0 || enable_outcomes[1] == 0)
       fail("bench: the enable races did not span the swap");
+
+    // enable writes taking effect two edges before, at and one edge after a
+    // swap, with every antenna change leaving some antenna on
+    begin
+      int         leads [3] = '{2, 0, -1};
+      logic [3:0] antenna_values [3] = '{4'h6, 4'h9, 4'hF};
+      logic [7:0] path_values [3] = '{8'hF2, 8'hF7, 8'hFE};
+      string      name;
+      foreach (enable_write_outcomes[kind, position, outcome])
+        enable_write_outcomes[kind][position][outcome] = 0;
+      write_register(ADDR_ANTENNA_ENABLE, 32'hF);
+      write_register(ADDR_PATH_ENABLE, 32'hFF);
+      for (int k = 0; k < 3; k++) begin
+        enable_write_at_swap(1'b0, leads[k], {4'd0, antenna_values[k]});
+        enable_write_at_swap(1'b1, leads[k], path_values[k]);
+      end
+      for (int kind = 0; kind < 2; kind++) begin
+        name = kind ? "PATH_ENABLE" : "ANTENNA_ENABLE";
+        $display("bench: %s at W = E-2, E, E+1: new value %0d, %0d, %0d times, old value %0d, %0d, %0d times", name,
+                 enable_write_outcomes[kind][0][1], enable_write_outcomes[kind][2][1], enable_write_outcomes[kind][3][1],
+                 enable_write_outcomes[kind][0][0], enable_write_outcomes[kind][2][0], enable_write_outcomes[kind][3][0]);
+      end
+    end
+
     write_register(ADDR_ANTENNA_ENABLE, 32'hF);
     write_register(ADDR_PATH_ENABLE, 32'hFF);
     write_register(ADDR_CONTROL, 32'h2);
