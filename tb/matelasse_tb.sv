@@ -2416,6 +2416,65 @@ module matelasse_tb;
   // Register map, errors and table access
   // ==========================================================================
 
+  // Path-table reads placed by the write-timing rule, so that the edge W at
+  // which a control write would take effect moves from E-7 to E+25 around a
+  // swap at edge E. They cross the release wait and the first path-table
+  // reads of the fill that the swap starts, and one of them is accepted in
+  // the cycle just before the engine's first read. Each must return its own
+  // word.
+  task automatic table_reads_at_fill_start();
+    longint      period_ps;
+    longint      offset_ps;
+    longint      reg_period_ps;
+    longint      sync_edge;
+    longint      strobe_edge;
+    int          cycles;
+    int          word;
+    logic [31:0] data;
+
+    for (int lead = -8; lead <= 24; lead++) begin
+      wait_step_end();
+      wait_ready();
+      word = (37 * (lead + 8) + 5) % 128;
+      if (word % 32 == 0)
+        word++;
+      repeat (2) @(negedge clk_reg);
+      reg_period_ps = longint'(REG_PERIOD_NS * 1000.0);
+      period_ps     = core_edge_ps[edge_count % EDGE_RECORD] - core_edge_ps[(edge_count - 1) % EDGE_RECORD];
+      cycles        = 0;
+      for (int k = 2; k < 40 && cycles == 0; k++) begin
+        offset_ps   = time_ps() + longint'(k) * reg_period_ps + reg_period_ps / 2
+                    - core_edge_ps[edge_count % EDGE_RECORD];
+        sync_edge   = edge_count + offset_ps / period_ps + 1;
+        strobe_edge = sync_edge + WRITE_EDGES - 19 + lead;
+        if (offset_ps % period_ps > 10 && offset_ps % period_ps < period_ps - 10
+            && strobe_edge > edge_count + 2)
+          cycles = k;
+      end
+      if (cycles == 0) begin
+        fail("bench: no register cycle places the path-table read");
+        return;
+      end
+      fork
+        begin
+          repeat (cycles - 1) @(negedge clk_reg);
+          read_register(ADDR_PATH_TABLE | 12'(word << 1) | 12'(lead & 1), data);
+          expect_equal(data, (lead & 1) ? path_table[word][63:32] : path_table[word][31:0],
+                       $sformatf("path-table read at W = E%s%0d", lead > 17 ? "-" : "+", lead > 17 ? lead - 17 : 17 - lead));
+        end
+        begin
+          while (edge_count + 1 < strobe_edge)
+            @(negedge clk_core);
+          timebase_hop = 1'b1;
+          core_cycles(4);
+          timebase_hop = 1'b0;
+        end
+      join
+      if (host_sync_edge != sync_edge || !host_sync_exact)
+        fail($sformatf("bench: path-table read first seen at edge %0d, planned for %0d", host_sync_edge, sync_edge));
+    end
+  endtask
+
   task automatic test_registers();
     logic [31:0] data;
     logic [63:0] old_word;
@@ -2545,6 +2604,8 @@ module matelasse_tb;
     timebase_hop = 1'b1;
     repeat (4) @(negedge clk_core);
     timebase_hop = 1'b0;
+
+    table_reads_at_fill_start();
 
     // late strobe and sample error, cleared one at a time
     while (pending_fill.length < 50) begin
