@@ -243,6 +243,10 @@ module hop_sequencer (
     end
   end
 
+  // Outside the cycles of a start, every done pulse finds the flag set
+  fill_awaited : assert property (@(posedge clock) disable iff (reset)
+    fill_done && !start && !fill_start && !entry_read_pending && !entry_read_issued |-> fill_expected);
+
   always_ff @(posedge clock) begin
     if (local_reset) begin
       bank_ready <= 1'b0;

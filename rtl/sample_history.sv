@@ -198,6 +198,11 @@ module sample_history #(
 
   assign history_data = memory_read_data[23:0];
 
+  // Registers behind the history gate change only at edges that it passes
+  history_still : assert property (@(posedge clock) disable iff (reset) $changed({
+      lane_start, lane_bank, lane_tap_enable, lane_path_read, read_phase, read_enable, read_address}) |->
+    $past(clock_enable));
+
   // Memory slots, the write at edge 1 and the reads at edges 2 to 5
   history_write : assert property (@(posedge clock) disable iff (reset) sample_write |-> sample_valid);
   history_read  : assert property (@(posedge clock) disable iff (reset) read_enable |->

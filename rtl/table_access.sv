@@ -195,6 +195,10 @@ module table_access (
     end
   end
 
+  // The requests are low from the first edge after the local reset, so no
+  // target sees an access while its own reset is asserted.
+  access_cleared : assert property (@(posedge clock) local_reset |=> !control_access && !schedule_request && !table_request);
+
   // The staged low half is cleared by reset, so a high-half write that finds
   // no low-half write since the reset commits zero in the low half.
   always_ff @(posedge clock) begin

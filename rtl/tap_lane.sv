@@ -459,6 +459,14 @@ module tap_lane #(
   sum_slots : assert property (@(posedge clock) disable iff (reset) $changed({lane_sum_i, lane_sum_q}) |->
     $past(lane_start, 12) || $past(lane_start, 13) || $past(lane_start, 14) || $past(lane_start, 15));
 
+  // The slot of antenna a loads the lane sums only when one of the lane's
+  // two taps on a is enabled, or when no tap of the lane is.
+  sum_held : assert property (@(posedge clock) disable iff (reset) $changed({lane_sum_i, lane_sum_q}) |->
+    $past(lane_start && (lane_tap_enable[0] || lane_tap_enable[4] || lane_tap_enable == 8'd0), 12) ||
+    $past(lane_start && (lane_tap_enable[1] || lane_tap_enable[5] || lane_tap_enable == 8'd0), 13) ||
+    $past(lane_start && (lane_tap_enable[2] || lane_tap_enable[6] || lane_tap_enable == 8'd0), 14) ||
+    $past(lane_start && (lane_tap_enable[3] || lane_tap_enable[7] || lane_tap_enable == 8'd0), 15));
+
   // A lane without a start pulse in the last 15 edges has drained and holds
   // every register.
   lane_still : assert property (@(posedge clock) disable iff (reset) $changed({
