@@ -3520,7 +3520,7 @@ module matelasse_tb;
   // An enable write placed by the write-timing rule so that it takes effect
   // at edge W = E - lead, around a swap at edge E. The bench allows the new
   // value for W up to E-1, either value for W = E and the old value after.
-  int enable_write_outcomes [2][4][2];
+  int enable_write_outcomes [2][2];
 
   task automatic enable_write_at_swap(bit path_register, int lead, logic [7:0] value);
     longint     period_ps;
@@ -3582,17 +3582,23 @@ module matelasse_tb;
     wait_step_end();
     core_cycles(LATENCY + 10);
 
-    // The outputs were checked against the allowed values, so only the free
+    // The outputs were checked against the value allowed, so only the free
     // case is left to classify.
-    if (lead == 0 && record.alive[0] == record.alive[1]) begin
+    if (lead != 0) begin
+      if (verbose)
+        $display("bench: %s 0x%h to 0x%h at W = E%s%0d, outputs checked against the %s value", what, old_value,
+                 value, lead > 0 ? "-" : "+", lead > 0 ? lead : -lead, lead > 0 ? "new" : "old");
+      return;
+    end
+    if (record.alive[0] == record.alive[1]) begin
       fail($sformatf("bench: the outputs after the swap cannot tell the old %s from the new", what));
       return;
     end
-    shadowed_new = (lead > 0) || (lead == 0 && record.alive[1]);
-    enable_write_outcomes[path_register][2 - lead][shadowed_new]++;
+    shadowed_new = record.alive[1];
+    enable_write_outcomes[path_register][shadowed_new]++;
     if (verbose)
-      $display("bench: %s 0x%h to 0x%h at W = E%s%0d, the swap shadowed the %s value", what, old_value, value,
-               lead > 0 ? "-" : "+", lead > 0 ? lead : -lead, shadowed_new ? "new" : "old");
+      $display("bench: %s 0x%h to 0x%h at W = E, the swap shadowed the %s value", what, old_value, value,
+               shadowed_new ? "new" : "old");
   endtask
 
   // The swap figure is left to the regular strobes, because the races below
@@ -3676,8 +3682,8 @@ module matelasse_tb;
       logic [3:0] antenna_values [3] = '{4'h6, 4'h9, 4'hF};
       logic [7:0] path_values [3] = '{8'hF2, 8'hF7, 8'hFE};
       string      name;
-      foreach (enable_write_outcomes[kind, position, outcome])
-        enable_write_outcomes[kind][position][outcome] = 0;
+      foreach (enable_write_outcomes[kind, outcome])
+        enable_write_outcomes[kind][outcome] = 0;
       write_register(ADDR_ANTENNA_ENABLE, 32'hF);
       write_register(ADDR_PATH_ENABLE, 32'hFF);
       for (int k = 0; k < 3; k++) begin
@@ -3686,9 +3692,8 @@ module matelasse_tb;
       end
       for (int kind = 0; kind < 2; kind++) begin
         name = kind ? "PATH_ENABLE" : "ANTENNA_ENABLE";
-        $display("bench: %s at W = E-2, E, E+1: new value %0d, %0d, %0d times, old value %0d, %0d, %0d times", name,
-                 enable_write_outcomes[kind][0][1], enable_write_outcomes[kind][2][1], enable_write_outcomes[kind][3][1],
-                 enable_write_outcomes[kind][0][0], enable_write_outcomes[kind][2][0], enable_write_outcomes[kind][3][0]);
+        $display("bench: %s written to take effect at the swap edge: old value shadowed %0d times, new %0d",
+                 name, enable_write_outcomes[kind][0], enable_write_outcomes[kind][1]);
       end
     end
 
