@@ -323,8 +323,9 @@ which come later.
      - low
      - Interface section 8 gives the new value for W up to E-1, the old
        value from E+1, and a free order at W = E.
-     - text only; the ``swaps`` run changes the enables between hops, not
-       at the swap edge
+     - ``swaps`` (ANTENNA_ENABLE and PATH_ENABLE writes placed by the
+       write-timing rule to take effect at W = E-2, E and E+1, with the
+       first outputs of the new step checked against the value allowed)
      - now
    * - DR-28
      - "A write to one of the registers at addresses 0x000 to 0x005 takes

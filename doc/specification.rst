@@ -805,8 +805,10 @@ measured by sign-off or by project scripts.
      - ``workload``
    * - Partial load (antennas 0 and 1, paths 0 to 3), operands held still
      - ``partial`` (power run)
-   * - Operands of disabled taps and lanes held still, memories used only
-       in their slots, disabled antennas at zero
+   * - Operands of disabled taps and lanes held still, lane sums of
+       antennas without an enabled tap held, history registers held while
+       their gate is closed, memories used only in their slots, requests
+       cleared by the core reset, disabled antennas at zero
      - RTL assertions in every run, each with a planted fault (project
        script)
    * - Idle, clocks stopped, outputs at zero
@@ -814,16 +816,22 @@ measured by sign-off or by project scripts.
    * - Each reset alone and together at 40 ns, in mid-traffic, in each cycle
        of a register transfer, an access in the first cycle after the reset
      - ``reset_core``, ``reset_reg``, ``reset_both``
-   * - Delays 0, 1, 2 and 255, the pre-step zero rule
+   * - Delays 0, 1, 2 and 255, the pre-step zero rule, the latency of
+       each of the 32 taps (one path at a time at delay 0, an impulse
+       that each antenna field must carry at edge n+20 and at no other
+       output)
      - ``delays``
    * - Bank swap, back-to-back swaps, short steps, a late strobe, START
-       during a fill, enables changed between hops
+       during a fill, enables changed between hops, ANTENNA_ENABLE and
+       PATH_ENABLE writes that take effect at W = E-2, E and E+1 around
+       the swap edge E (Matelasse-CE interface, section 8)
      - ``swaps``
    * - Formats, CORDIC at full-scale gains and quadrant boundaries, rounding
        and saturation
      - ``arith``
    * - Register map, errors, path-table halves, register accesses against
-       the engine and the sequencer
+       the engine and the sequencer, path-table reads across the release
+       wait and the first reads of a fill
      - ``registers``
    * - ``adc_valid`` off its slot or missing within a step
      - ``samples``
@@ -854,29 +862,100 @@ so that priority is not shown for those bits. For SATURATED the bench places
 the sample and the clearing write from the write timing of the Matelasse-CE
 interface, section 3, and shows the priority (from release 1.1).
 
-Six mutants of the sign-off command's draw survive every run (runs R03, R07
-and R08). Each changes no port in any run, so no test from the ports can catch
-it. The RTL assertions catch four of them, each shown by its planted fault
-in tests/cases/assertion_faults.tsv: the history read enable stuck at 1
-(``history_read``), which makes the history memory read in every cycle; two
-lane slot flags stuck at 1 (``sum_slots``), which reload the lane sum in
-cycles that the combiner never reads; and a lost reset of the step's sample
-depth (``step_cleared``). The sign-off command's mutant check simulates the
-RTL without its assertions, so these four still count as survivors there.
-Two remain that neither a port nor a stated rule can tell apart: a lost
-reset of the table-access decode flag, which differs only while the reset
-is asserted, and the sequencer's fill-expected flag stuck at 1, whose extra
-fill-done pulses other conditions already block.
+The mutant check of the sign-off command draws 30 mutants over all modules
+and 20 more in control logic, and must catch 26 and 14 of them. A second
+draw with seed 3 was run beside it for review. The next table gives both
+draws on the release 1.2 RTL, before and after the tap-latency case of
+``delays``, the placed enable writes of ``swaps``, the placed path-table
+reads of ``registers`` and the assertions of this section. On the release
+1.1 RTL the two draws gave 27 of 30 and 17 of 20, and 24 of 30 and 17 of
+20.
 
-On the patched RTL of release 1.1 the same draw catches 27 of 30 mutants
-and 17 of 20 in control logic (run R11). Its one mutant in the new logic,
-in the rounding of the saturation flag, is caught by the ``saturation``
-run, and the survivors are the six above. Two further draws with other
-seeds were run outside sign-off: the second caught 27 of 30 and 16 of 20,
-and the third only 24 of 30, below the bar of 26, with 17 of 20 in control
-logic, and every survivor in logic that release 1.0 already holds (tap lanes, the
-history clock gate, the sequencer and the engine). Those survivors have no
-test yet.
+==========  =====  ======================  ======================  ==========
+Draw        Seed   Before the cases        After the cases         Bar
+==========  =====  ======================  ======================  ==========
+Sign-off    none   27 of 30, 17 of 20      27 of 30, 17 of 20      26, 14
+Review      3      24 of 30, 16 of 20      25 of 30, 18 of 20      26, 14
+==========  =====  ======================  ======================  ==========
+
+The review draw stays below the bar of 26 over all modules, because its
+five remaining survivors there change no port. One of its control mutants,
+the lane-sum condition of lane 1 stuck at 1, is proved equivalent in some
+runs and left undecided after its minute in others, so that count can move
+by one.
+
+The next table gives each survivor of either draw and its fate. Where a
+survivor changes no port, an RTL assertion states the rule that it breaks,
+and its planted fault in tests/cases/assertion_faults.tsv shows the
+assertion firing while every bench check still passes. The mutant check
+simulates the RTL without its assertions, so these mutants still count as
+survivors there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - Mutant
+     - Draw
+     - Fate
+   * - Lost reset of the step's sample depth (input port)
+     - both
+     - No port. After a core reset no step is active, and the swap that
+       starts the next step clears the depth before a sample is taken.
+       Assertion ``step_cleared``.
+   * - Lost reset of the control access flag (table access)
+     - sign-off
+     - No port. The flag differs only while the core reset is asserted,
+       when the control registers' own reset wins, and the next access
+       loads the response again before it is read. Assertion
+       ``access_cleared``.
+   * - Slot flag stuck at 1 in the multiplier pipeline (operand stage of
+       lane 2, final-add stage of lane 0, product stage of lane 0)
+     - sign-off, review
+     - No port. In sustained traffic the flags are high in every cycle
+       anyway, and otherwise the lane sum reloads only after the combiner
+       has taken it. Assertion ``sum_slots``.
+   * - History read enable stuck at 1 (copy A)
+     - sign-off
+     - No port. The memory reads in every cycle, and the lanes load only
+       in their slots. Assertion ``history_read``.
+   * - Fill-expected flag of the sequencer stuck at 1
+     - sign-off
+     - Equivalent. Outside the cycles of a START every fill-done pulse
+       already finds the flag set, and in those cycles START wins over the
+       pulse in ``bank_ready``. Assertion ``fill_awaited`` states that
+       invariant, which the mutant cannot break.
+   * - History clock gate enable stuck at 1 (copy A)
+     - review
+     - No port. While copy A has no enabled path, only its read address
+       changes, and it is formed again before the next read. Assertion
+       ``history_still``.
+   * - Tap sequencer that never stops (lane 0 stuck at 1, and the stop
+       test of lane 3 with bit 2 of the tap index stuck at 0)
+     - review
+     - No port. The taps after the eighth are cut off by the next start
+       in sustained traffic, or frozen by the lane gate and overwritten by
+       the next sample's taps before any lane sum that the combiner
+       reads. Assertion ``store_read``.
+   * - Read-stage enable reset to 1 (lane 2)
+     - review
+     - No port. After a reset the lane's first edge loads the multiplier
+       once without a slot flag, and that product is never added.
+       Assertion ``partial_still``.
+   * - Antenna-active flag of the product stage stuck at 1 (lane 1)
+     - review
+     - No port. The lane sum of an antenna without an enabled tap loads
+       zero instead of holding, and the combiner leaves that antenna out.
+       Assertion ``sum_held``.
+   * - Path-table read data loaded in every engine cycle
+     - review
+     - Caught by ``registers``: a read accepted in the cycle before the
+       engine's first read of a fill returned the fill's word.
+   * - Shadow of PATH_ENABLE taken one edge early (strobe condition
+       inverted)
+     - review
+     - Caught by ``swaps``: a PATH_ENABLE write that takes effect at
+       W = E-2 was not shadowed.
 
 19 Implementation figures
 =========================
