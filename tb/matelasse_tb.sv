@@ -3675,18 +3675,18 @@ module matelasse_tb;
     if (enable_outcomes[0] == 0 || enable_outcomes[1] == 0)
       fail("bench: the enable races did not span the swap");
 
-    // enable writes taking effect two edges before, at and one edge after a
-    // swap, with every antenna change leaving some antenna on
+    // enable writes taking effect two edges and one edge before, at and one
+    // edge after a swap, with every antenna change leaving some antenna on
     begin
-      int         leads [3] = '{2, 0, -1};
-      logic [3:0] antenna_values [3] = '{4'h6, 4'h9, 4'hF};
-      logic [7:0] path_values [3] = '{8'hF2, 8'hF7, 8'hFE};
+      int         leads [4] = '{2, 1, 0, -1};
+      logic [3:0] antenna_values [4] = '{4'h6, 4'h9, 4'h3, 4'hF};
+      logic [7:0] path_values [4] = '{8'hF2, 8'hF7, 8'hFE, 8'hF3};
       string      name;
       foreach (enable_write_outcomes[kind, outcome])
         enable_write_outcomes[kind][outcome] = 0;
       write_register(ADDR_ANTENNA_ENABLE, 32'hF);
       write_register(ADDR_PATH_ENABLE, 32'hFF);
-      for (int k = 0; k < 3; k++) begin
+      for (int k = 0; k < 4; k++) begin
         enable_write_at_swap(1'b0, leads[k], {4'd0, antenna_values[k]});
         enable_write_at_swap(1'b1, leads[k], path_values[k]);
       end
