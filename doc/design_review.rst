@@ -324,9 +324,11 @@ which come later.
      - Interface section 8 gives the new value for W up to E-1, the old
        value from E+1, and a free order at W = E.
      - ``swaps`` (ANTENNA_ENABLE and PATH_ENABLE writes placed by the
-       write-timing rule to take effect at W = E-2, E and E+1, with the
-       first outputs of the new step checked against the value allowed)
-     - now
+       write-timing rule to take effect at W = E-2, E-1, E and E+1, with
+       the first outputs of the new step checked against the value
+       allowed)
+     - now; fails at W = E-1, where the RTL shadows the old value
+       (specification, section 18)
    * - DR-28
      - "A write to one of the registers at addresses 0x000 to 0x005 takes
        effect" included STATUS, whose write has no effect, and "first

@@ -823,8 +823,8 @@ measured by sign-off or by project scripts.
      - ``delays``
    * - Bank swap, back-to-back swaps, short steps, a late strobe, START
        during a fill, enables changed between hops, ANTENNA_ENABLE and
-       PATH_ENABLE writes that take effect at W = E-2, E and E+1 around
-       the swap edge E (Matelasse-CE interface, section 8)
+       PATH_ENABLE writes that take effect at W = E-2, E-1, E and E+1
+       around the swap edge E (Matelasse-CE interface, section 8)
      - ``swaps``
    * - Formats, CORDIC at full-scale gains and quadrant boundaries, rounding
        and saturation
@@ -861,6 +861,16 @@ in which the error recurs cannot be told from clearing it one cycle later,
 so that priority is not shown for those bits. For SATURATED the bench places
 the sample and the clearing write from the write timing of the Matelasse-CE
 interface, section 3, and shows the priority (from release 1.1).
+
+The ``swaps`` run fails at W = E-1, for both enable registers. The
+Matelasse-CE interface, section 8, requires the new value there, but the
+hop sequencer copies ANTENNA_ENABLE and PATH_ENABLE at edge E-1, the edge
+after the strobe edge s, and the input port takes that copy at E. A write
+that takes effect at E-1 is therefore first shadowed at the next swap. The
+RTL shadows the new value for W up to E-2 and the old value from E-1 on.
+Either the input port takes the enables from the control registers at E,
+or the interface moves the free edge to E-1. Until one of them changes, the
+case fails and the mutant figures below come from the runs without it.
 
 The mutant check of the sign-off command draws 30 mutants over all modules
 and 20 more in control logic, and must catch 26 and 14 of them. A second
