@@ -201,6 +201,9 @@ module matelasse_tb;
   bit          enable_race;
   logic [3:0]  race_antenna_enable [2];
   logic [7:0]  race_path_enable [2];
+  bit          enable_write_path;
+  longint      enable_write_edge;
+  logic [7:0]  enable_write_value;
 
   // input port and step
   bit          step_active;
@@ -275,6 +278,7 @@ module matelasse_tb;
     strobe_race        = 1'b0;
     race_strobe_edge   = -1;
     enable_race        = 1'b0;
+    enable_write_edge  = -1;
     edge_count         = 0;
     core_reset_seen    = 1'b0;
     core_ready_edge    = 1 << 30;
@@ -524,6 +528,24 @@ module matelasse_tb;
         step_fill           = enable_alternatives(pending_fill);
         step_antenna_enable = 4'hF;
         step_path_enable    = 8'hFF;
+      end
+
+      // An enable write placed against this swap, whose edge E is e-1: the
+      // new value up to E-1, either value at E, the old one after
+      if (enable_write_edge >= 0) begin
+        race_antenna_enable[0] = antenna_enable;
+        race_path_enable[0]    = path_enable;
+        race_antenna_enable[1] = enable_write_path ? antenna_enable : enable_write_value[3:0];
+        race_path_enable[1]    = enable_write_path ? enable_write_value : path_enable;
+        if (enable_write_edge < e - 1) begin
+          step_antenna_enable = race_antenna_enable[1];
+          step_path_enable    = race_path_enable[1];
+        end else if (enable_write_edge == e - 1) begin
+          step_fill           = enable_alternatives(pending_fill);
+          step_antenna_enable = 4'hF;
+          step_path_enable    = 8'hFF;
+        end
+        enable_write_edge = -1;
       end
       remaining           = pending_fill.length;
       step_active         = (remaining > 0);
@@ -1431,6 +1453,82 @@ module matelasse_tb;
   // Delays and the pre-step zero rule
   // ==========================================================================
 
+  // One path at a time, all at delay 0, with zero samples around one
+  // impulse: each antenna's field carries the impulse through tap (p, a)
+  // alone, and only at edge n+20 for the impulse taken at edge n.
+  task automatic tap_latency();
+    real         angle;
+    int          gain_i;
+    int          gain_q;
+    int          impulse_i;
+    int          impulse_q;
+    longint      at_edge;
+    bank_t       bank;
+    int          tap;
+    logic [11:0] wanted_i;
+    logic [11:0] wanted_q;
+    int          checked;
+
+    for (int path = 0; path < NUM_PATHS; path++)
+      for (int antenna = 0; antenna < NUM_ANTENNAS; antenna++) begin
+        angle  = real'($urandom % 3600) * 3.14159265358979 / 1800.0;
+        gain_i = int'(15000.0 * $cos(angle));
+        gain_q = int'(15000.0 * $sin(angle));
+        write_path_word(table_address(3, path, antenna), {8'd0, 24'($urandom), 16'(gain_i), 16'(gain_q)});
+      end
+    for (int entry = 0; entry < 8; entry++)
+      write_register(ADDR_SCHEDULE | 12'(entry), schedule_word(11 * entry + 6, 3, 6));
+    write_register(ADDR_SCHEDULE_LAST, 32'd7);
+    write_register(ADDR_CONTROL, 32'h1);
+
+    source_zero = 1'b1;
+    start_source();
+    checked = 0;
+    for (int path = 0; path < NUM_PATHS; path++) begin
+      write_register(ADDR_PATH_ENABLE, 32'(1 << path));
+      wait_ready();
+      strobe_at_slot(path);
+      wait_first_sample();
+      bank      = step_fill.bank[0];
+      impulse_i = 1200 + 100 * path;
+      impulse_q = -700 - 50 * path;
+      at_edge   = source_edge(2);
+      plan_sample(at_edge, impulse_i, impulse_q);
+
+      // the output before, at and after the impulse's edge
+      wait_edge(at_edge + LATENCY - 2);
+      if (dac_valid !== 1'b0 || dac_i !== 48'd0 || dac_q !== 48'd0)
+        fail($sformatf("path %0d: edge %0d before the impulse's output: dac_valid %b, dac_i %h, dac_q %h",
+                       path, at_edge + LATENCY - 1, dac_valid, dac_i, dac_q));
+      @(negedge clk_core);
+      if (dac_valid !== 1'b1)
+        fail($sformatf("path %0d: dac_valid low at edge %0d, 20 edges after the impulse", path, at_edge + LATENCY));
+      for (int antenna = 0; antenna < NUM_ANTENNAS; antenna++) begin
+        tap      = path * NUM_ANTENNAS + antenna;
+        wanted_i = 12'(round_output(longint'(impulse_i) * bank.coef_i[tap] - longint'(impulse_q) * bank.coef_q[tap]));
+        wanted_q = 12'(round_output(longint'(impulse_i) * bank.coef_q[tap] + longint'(impulse_q) * bank.coef_i[tap]));
+        if ({wanted_i, wanted_q} == 24'd0)
+          fail($sformatf("bench: tap %0d gives no output for its impulse", tap));
+        if (dac_i[12*antenna +: 12] !== wanted_i || dac_q[12*antenna +: 12] !== wanted_q)
+          fail($sformatf("path %0d antenna %0d: %h %h at edge %0d, 20 edges after the impulse, expected %h %h",
+                         path, antenna, dac_i[12*antenna +: 12], dac_q[12*antenna +: 12], at_edge + LATENCY,
+                         wanted_i, wanted_q));
+        else
+          checked++;
+      end
+      wait_edge(at_edge + LATENCY + SAMPLE_PERIOD - 1);
+      if (dac_valid !== 1'b1 || dac_i !== 48'd0 || dac_q !== 48'd0)
+        fail($sformatf("path %0d: output of the sample after the impulse, at edge %0d: dac_valid %b, dac_i %h, dac_q %h",
+                       path, at_edge + LATENCY + SAMPLE_PERIOD, dac_valid, dac_i, dac_q));
+      wait_step_end();
+    end
+    stop_source();
+    source_zero = 1'b0;
+    drain();
+    write_register(ADDR_PATH_ENABLE, 32'hFF);
+    $display("bench: impulse at 20 edges on %0d of %0d taps", checked, NUM_TAPS);
+  endtask
+
   task automatic test_delays();
     int edge_delays [8] = '{0, 1, 2, 255, 254, 0, 128, 3};
     load_snapshot(0, edge_delays);
@@ -1457,6 +1555,9 @@ module matelasse_tb;
     wait_step_end();
     stop_source();
     drain();
+    check_errors();
+
+    tap_latency();
     check_errors();
     $display("FIGURE latency_cycles %0d", latency_max);
   endtask
@@ -2315,6 +2416,65 @@ module matelasse_tb;
   // Register map, errors and table access
   // ==========================================================================
 
+  // Path-table reads placed by the write-timing rule, so that the edge W at
+  // which a control write would take effect moves from E-7 to E+25 around a
+  // swap at edge E. They cross the release wait and the first path-table
+  // reads of the fill that the swap starts, and one of them is accepted in
+  // the cycle just before the engine's first read. Each must return its own
+  // word.
+  task automatic table_reads_at_fill_start();
+    longint      period_ps;
+    longint      offset_ps;
+    longint      reg_period_ps;
+    longint      sync_edge;
+    longint      strobe_edge;
+    int          cycles;
+    int          word;
+    logic [31:0] data;
+
+    for (int lead = -8; lead <= 24; lead++) begin
+      wait_step_end();
+      wait_ready();
+      word = (37 * (lead + 8) + 5) % 128;
+      if (word % 32 == 0)
+        word++;
+      repeat (2) @(negedge clk_reg);
+      reg_period_ps = longint'(REG_PERIOD_NS * 1000.0);
+      period_ps     = core_edge_ps[edge_count % EDGE_RECORD] - core_edge_ps[(edge_count - 1) % EDGE_RECORD];
+      cycles        = 0;
+      for (int k = 2; k < 40 && cycles == 0; k++) begin
+        offset_ps   = time_ps() + longint'(k) * reg_period_ps + reg_period_ps / 2
+                    - core_edge_ps[edge_count % EDGE_RECORD];
+        sync_edge   = edge_count + offset_ps / period_ps + 1;
+        strobe_edge = sync_edge + WRITE_EDGES - 19 + lead;
+        if (offset_ps % period_ps > 10 && offset_ps % period_ps < period_ps - 10
+            && strobe_edge > edge_count + 2)
+          cycles = k;
+      end
+      if (cycles == 0) begin
+        fail("bench: no register cycle places the path-table read");
+        return;
+      end
+      fork
+        begin
+          repeat (cycles - 1) @(negedge clk_reg);
+          read_register(ADDR_PATH_TABLE | 12'(word << 1) | 12'(lead & 1), data);
+          expect_equal(data, (lead & 1) ? path_table[word][63:32] : path_table[word][31:0],
+                       $sformatf("path-table read at W = E%s%0d", lead > 17 ? "-" : "+", lead > 17 ? lead - 17 : 17 - lead));
+        end
+        begin
+          while (edge_count + 1 < strobe_edge)
+            @(negedge clk_core);
+          timebase_hop = 1'b1;
+          core_cycles(4);
+          timebase_hop = 1'b0;
+        end
+      join
+      if (host_sync_edge != sync_edge || !host_sync_exact)
+        fail($sformatf("bench: path-table read first seen at edge %0d, planned for %0d", host_sync_edge, sync_edge));
+    end
+  endtask
+
   task automatic test_registers();
     logic [31:0] data;
     logic [63:0] old_word;
@@ -2444,6 +2604,8 @@ module matelasse_tb;
     timebase_hop = 1'b1;
     repeat (4) @(negedge clk_core);
     timebase_hop = 1'b0;
+
+    table_reads_at_fill_start();
 
     // late strobe and sample error, cleared one at a time
     while (pending_fill.length < 50) begin
@@ -3355,6 +3517,90 @@ module matelasse_tb;
     end
   endtask
 
+  // An enable write placed by the write-timing rule so that it takes effect
+  // at edge W = E - lead, around a swap at edge E. The bench allows the new
+  // value for W up to E-1, either value for W = E and the old value after.
+  int enable_write_outcomes [2][2];
+
+  task automatic enable_write_at_swap(bit path_register, int lead, logic [7:0] value);
+    longint     period_ps;
+    longint     offset_ps;
+    longint     reg_period_ps;
+    longint     sync_edge;
+    longint     strobe_edge;
+    int         cycles;
+    fill_record record;
+    logic [7:0] old_value;
+    bit         shadowed_new;
+    string      what;
+
+    wait_step_end();
+    wait_ready();
+    what      = path_register ? "PATH_ENABLE" : "ANTENNA_ENABLE";
+    old_value = path_register ? path_enable : {4'd0, antenna_enable};
+    repeat (2) @(negedge clk_reg);
+
+    // reg_req rises at the clk_reg falling edge cycles periods from now
+    reg_period_ps = longint'(REG_PERIOD_NS * 1000.0);
+    period_ps     = core_edge_ps[edge_count % EDGE_RECORD] - core_edge_ps[(edge_count - 1) % EDGE_RECORD];
+    cycles        = 0;
+    for (int k = 2; k < 40 && cycles == 0; k++) begin
+      offset_ps   = time_ps() + longint'(k) * reg_period_ps + reg_period_ps / 2
+                  - core_edge_ps[edge_count % EDGE_RECORD];
+      sync_edge   = edge_count + offset_ps / period_ps + 1;
+      strobe_edge = sync_edge + WRITE_EDGES + lead - 2;
+      if (offset_ps % period_ps > 10 && offset_ps % period_ps < period_ps - 10)
+        cycles = k;
+    end
+    if (cycles == 0) begin
+      fail($sformatf("bench: no register cycle places the %s write", what));
+      return;
+    end
+
+    enable_write_path  = path_register;
+    enable_write_edge  = sync_edge + WRITE_EDGES;
+    enable_write_value = value;
+    fork
+      begin
+        repeat (cycles - 1) @(negedge clk_reg);
+        write_register(path_register ? ADDR_PATH_ENABLE : ADDR_ANTENNA_ENABLE, 32'(value));
+      end
+      begin
+        while (edge_count + 1 < strobe_edge)
+          @(negedge clk_core);
+        timebase_hop = 1'b1;
+        core_cycles(4);
+        timebase_hop = 1'b0;
+      end
+    join
+    record = step_fill;
+    if (host_sync_edge != sync_edge || !host_sync_exact)
+      fail($sformatf("bench: %s write first seen at edge %0d, planned for %0d", what, host_sync_edge, sync_edge));
+    if (last_hop_edge != strobe_edge || enable_write_edge >= 0)
+      fail($sformatf("bench: strobe at edge %0d did not swap against the %s write planned for edge %0d",
+                     strobe_edge, what, sync_edge + WRITE_EDGES));
+    wait_step_end();
+    core_cycles(LATENCY + 10);
+
+    // The outputs were checked against the value allowed, so only the free
+    // case is left to classify.
+    if (lead != 0) begin
+      if (verbose)
+        $display("bench: %s 0x%h to 0x%h at W = E%s%0d, outputs checked against the %s value", what, old_value,
+                 value, lead > 0 ? "-" : "+", lead > 0 ? lead : -lead, lead > 0 ? "new" : "old");
+      return;
+    end
+    if (record.alive[0] == record.alive[1]) begin
+      fail($sformatf("bench: the outputs after the swap cannot tell the old %s from the new", what));
+      return;
+    end
+    shadowed_new = record.alive[1];
+    enable_write_outcomes[path_register][shadowed_new]++;
+    if (verbose)
+      $display("bench: %s 0x%h to 0x%h at W = E, the swap shadowed the %s value", what, old_value, value,
+               shadowed_new ? "new" : "old");
+  endtask
+
   // The swap figure is left to the regular strobes, because the races below
   // place strobes the outcome of which the bench learns only afterwards.
   task automatic test_swap_races();
@@ -3428,6 +3674,29 @@ module matelasse_tb;
     $display("bench: enable races: %0d old value shadowed, %0d new", enable_outcomes[0], enable_outcomes[1]);
     if (enable_outcomes[0] == 0 || enable_outcomes[1] == 0)
       fail("bench: the enable races did not span the swap");
+
+    // enable writes taking effect two edges and one edge before, at and one
+    // edge after a swap, with every antenna change leaving some antenna on
+    begin
+      int         leads [4] = '{2, 1, 0, -1};
+      logic [3:0] antenna_values [4] = '{4'h6, 4'h9, 4'h3, 4'hF};
+      logic [7:0] path_values [4] = '{8'hF2, 8'hF7, 8'hFE, 8'hF3};
+      string      name;
+      foreach (enable_write_outcomes[kind, outcome])
+        enable_write_outcomes[kind][outcome] = 0;
+      write_register(ADDR_ANTENNA_ENABLE, 32'hF);
+      write_register(ADDR_PATH_ENABLE, 32'hFF);
+      for (int k = 0; k < 4; k++) begin
+        enable_write_at_swap(1'b0, leads[k], {4'd0, antenna_values[k]});
+        enable_write_at_swap(1'b1, leads[k], path_values[k]);
+      end
+      for (int kind = 0; kind < 2; kind++) begin
+        name = kind ? "PATH_ENABLE" : "ANTENNA_ENABLE";
+        $display("bench: %s written to take effect at the swap edge: old value shadowed %0d times, new %0d",
+                 name, enable_write_outcomes[kind][0], enable_write_outcomes[kind][1]);
+      end
+    end
+
     write_register(ADDR_ANTENNA_ENABLE, 32'hF);
     write_register(ADDR_PATH_ENABLE, 32'hFF);
     write_register(ADDR_CONTROL, 32'h2);
