@@ -321,14 +321,14 @@ which come later.
        of these is free, so two designs could differ in the antenna's
        fields and its SATURATED bit.
      - low
-     - Interface section 8 gives the new value for W up to E-1, the old
-       value from E+1, and a free order at W = E.
+     - Interface section 8 gave the new value for W up to E-1, the old
+       value from E+1, and a free order at W = E. Release 1.2 corrects the
+       edge (DR-39): the new value for W up to E-2, the old from E-1 on.
      - ``swaps`` (ANTENNA_ENABLE and PATH_ENABLE writes placed by the
        write-timing rule to take effect at W = E-2, E-1, E and E+1, with
        the first outputs of the new step checked against the value
        allowed)
-     - now; fails at W = E-1, where the RTL shadows the old value
-       (specification, section 18)
+     - now
    * - DR-28
      - "A write to one of the registers at addresses 0x000 to 0x005 takes
        effect" included STATUS, whose write has no effect, and "first

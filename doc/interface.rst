@@ -349,8 +349,9 @@ in the next table, or the order is free as stated.
        set only if the strobe acts and finds the idle bank incomplete.
    * - A write to ANTENNA_ENABLE or PATH_ENABLE in the cycle of a swap
      - With the swap at edge E and the write taking effect at edge W (section
-       3), the swap shadows the new value for W up to E-1 and the old value
-       for W from E+1. At W = E the order is free.
+       3), the swap shadows the new value for W up to E-2 and the old value
+       for W from E-1 on (corrected in release 1.2; every release behaves
+       so).
    * - A write to ERRORS that clears a bit in the cycle that the same error
        occurs again
      - The new error wins, and the bit stays set.

@@ -427,7 +427,9 @@ Let s be the edge that samples the strobe. The swap takes place at edge
 E = s+2, where the input port samples the swap pulse, and the testbench
 measures this edge in each of its runs. A sample whose ``adc_valid`` is sampled
 at edge E or earlier belongs to the old step and bank. A sample sampled at edge
-E+1 or later uses the new bank and the enables shadowed at that swap. The bank
+E+1 or later uses the new bank and the enables shadowed at that swap. The
+enables are copied at edge s+1 = E-1, so a write that takes effect at E-1 or
+later applies from the next swap (Matelasse-CE interface, section 8). The bank
 bit and the enables travel with each sample, and each lane holds a registered
 copy, so the swap reaches all 32 taps on one sample.
 
@@ -991,15 +993,14 @@ so that priority is not shown for those bits. For SATURATED the bench places
 the sample and the clearing write from the write timing of the Matelasse-CE
 interface, section 3, and shows the priority (from release 1.1).
 
-The ``swaps`` run fails at W = E-1, for both enable registers. The
-Matelasse-CE interface, section 8, requires the new value there, but the
+The placed enable writes of ``swaps`` showed that the 1.1 text of the
+Matelasse-CE interface, section 8, gave the new value for a write that takes
+effect at W = E-1, where the RTL of every release shadows the old one. The
 hop sequencer copies ANTENNA_ENABLE and PATH_ENABLE at edge E-1, the edge
-after the strobe edge s, and the input port takes that copy at E. A write
-that takes effect at E-1 is therefore first shadowed at the next swap. The
-RTL shadows the new value for W up to E-2 and the old value from E-1 on.
-Either the input port takes the enables from the control registers at E,
-or the interface moves the free edge to E-1. Until one of them changes, the
-case fails and the mutant figures below come from the runs without it.
+after the strobe edge s, and the input port takes that copy at E, so a write
+that takes effect at E-1 or later waits for the next swap. The RTL is kept,
+and the interface now gives the new value for W up to E-2 and the old value
+from E-1 on (release 1.2, DR-39). The bench accepts exactly that.
 
 The mutant check of the sign-off command draws 30 mutants over all modules
 and 20 more in control logic, and must catch 26 and 14 of them. A second

@@ -531,19 +531,11 @@ module matelasse_tb;
       end
 
       // An enable write placed against this swap, whose edge E is e-1: the
-      // new value up to E-1, either value at E, the old one after
+      // new value up to E-2, the old one from E-1 on
       if (enable_write_edge >= 0) begin
-        race_antenna_enable[0] = antenna_enable;
-        race_path_enable[0]    = path_enable;
-        race_antenna_enable[1] = enable_write_path ? antenna_enable : enable_write_value[3:0];
-        race_path_enable[1]    = enable_write_path ? enable_write_value : path_enable;
-        if (enable_write_edge < e - 1) begin
-          step_antenna_enable = race_antenna_enable[1];
-          step_path_enable    = race_path_enable[1];
-        end else if (enable_write_edge == e - 1) begin
-          step_fill           = enable_alternatives(pending_fill);
-          step_antenna_enable = 4'hF;
-          step_path_enable    = 8'hFF;
+        if (enable_write_edge < e - 2) begin
+          step_antenna_enable = enable_write_path ? antenna_enable : enable_write_value[3:0];
+          step_path_enable    = enable_write_path ? enable_write_value : path_enable;
         end
         enable_write_edge = -1;
       end
@@ -3519,8 +3511,7 @@ module matelasse_tb;
 
   // An enable write placed by the write-timing rule so that it takes effect
   // at edge W = E - lead, around a swap at edge E. The bench allows the new
-  // value for W up to E-1, either value for W = E and the old value after.
-  int enable_write_outcomes [2][2];
+  // value for W up to E-2 and the old value from E-1 on.
 
   task automatic enable_write_at_swap(bit path_register, int lead, logic [7:0] value);
     longint     period_ps;
@@ -3529,9 +3520,7 @@ module matelasse_tb;
     longint     sync_edge;
     longint     strobe_edge;
     int         cycles;
-    fill_record record;
     logic [7:0] old_value;
-    bit         shadowed_new;
     string      what;
 
     wait_step_end();
@@ -3573,7 +3562,6 @@ module matelasse_tb;
         timebase_hop = 1'b0;
       end
     join
-    record = step_fill;
     if (host_sync_edge != sync_edge || !host_sync_exact)
       fail($sformatf("bench: %s write first seen at edge %0d, planned for %0d", what, host_sync_edge, sync_edge));
     if (last_hop_edge != strobe_edge || enable_write_edge >= 0)
@@ -3582,23 +3570,9 @@ module matelasse_tb;
     wait_step_end();
     core_cycles(LATENCY + 10);
 
-    // The outputs were checked against the value allowed, so only the free
-    // case is left to classify.
-    if (lead != 0) begin
-      if (verbose)
-        $display("bench: %s 0x%h to 0x%h at W = E%s%0d, outputs checked against the %s value", what, old_value,
-                 value, lead > 0 ? "-" : "+", lead > 0 ? lead : -lead, lead > 0 ? "new" : "old");
-      return;
-    end
-    if (record.alive[0] == record.alive[1]) begin
-      fail($sformatf("bench: the outputs after the swap cannot tell the old %s from the new", what));
-      return;
-    end
-    shadowed_new = record.alive[1];
-    enable_write_outcomes[path_register][shadowed_new]++;
     if (verbose)
-      $display("bench: %s 0x%h to 0x%h at W = E, the swap shadowed the %s value", what, old_value, value,
-               shadowed_new ? "new" : "old");
+      $display("bench: %s 0x%h to 0x%h at W = E%s%0d, outputs checked against the %s value", what, old_value,
+               value, lead >= 0 ? "-" : "+", lead >= 0 ? lead : -lead, lead >= 2 ? "new" : "old");
   endtask
 
   // The swap figure is left to the regular strobes, because the races below
@@ -3681,19 +3655,11 @@ module matelasse_tb;
       int         leads [4] = '{2, 1, 0, -1};
       logic [3:0] antenna_values [4] = '{4'h6, 4'h9, 4'h3, 4'hF};
       logic [7:0] path_values [4] = '{8'hF2, 8'hF7, 8'hFE, 8'hF3};
-      string      name;
-      foreach (enable_write_outcomes[kind, outcome])
-        enable_write_outcomes[kind][outcome] = 0;
       write_register(ADDR_ANTENNA_ENABLE, 32'hF);
       write_register(ADDR_PATH_ENABLE, 32'hFF);
       for (int k = 0; k < 4; k++) begin
         enable_write_at_swap(1'b0, leads[k], {4'd0, antenna_values[k]});
         enable_write_at_swap(1'b1, leads[k], path_values[k]);
-      end
-      for (int kind = 0; kind < 2; kind++) begin
-        name = kind ? "PATH_ENABLE" : "ANTENNA_ENABLE";
-        $display("bench: %s written to take effect at the swap edge: old value shadowed %0d times, new %0d",
-                 name, enable_write_outcomes[kind][0], enable_write_outcomes[kind][1]);
       end
     end
 
