@@ -136,9 +136,8 @@ set port_buffer       BUFx3_ASAP7_75t_L
 # Spare cells
 # ----------------------------------------------------------------------------
 
-# One cluster at the centre of each tile of the core, 8 columns by 5 rows,
-# so that no cell lies more than 16.5 um (Manhattan) from a cluster with
-# the macros in place.
+# One cluster at the centre of each tile of the core, 8 columns by 5 rows.
+# The clusters that fall on a macro or its halo move to its edge.
 set spare_prefix      spare_
 set spare_pitch       {15.9705 17.010}
 
@@ -159,6 +158,12 @@ set spare_gates {
     AO22x1_ASAP7_75t_R    1  {A1 A2 B1 B2}
     XNOR2x1_ASAP7_75t_R   1  {}
 }
+
+# Extra flops by column. The combiner column (7) takes one more in each
+# cluster for the flags of the combiner; its 33 tie-low inputs still fit
+# the three tie-low cells.
+set spare_extra_flops {7 1}
+
 set spare_tie_high    TIEHIx1_ASAP7_75t_R
 set spare_tie_low     TIELOx1_ASAP7_75t_R
 set spare_tie_fanout  12

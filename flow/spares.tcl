@@ -146,14 +146,11 @@ lassign [lmap pitch $spare_pitch { expr {$pitch * $dbu} }] pitch_x pitch_y
 set columns [expr {int(floor(([$core xMax] - [$core xMin]) / $pitch_x + 1e-6))}]
 set rows    [expr {int(floor(([$core yMax] - [$core yMin]) / $pitch_y + 1e-6))}]
 
-set mix {}
-for {set n 0} {$n < $spare_flop_count} {incr n} {
-    lappend mix flop_$n $spare_flop {}
-}
+set gates {}
 set gate 0
 foreach {master count high_pins} $spare_gates {
     for {set n 0} {$n < $count} {incr n} {
-        lappend mix gate_$gate $master $high_pins
+        lappend gates gate_$gate $master $high_pins
         incr gate
     }
 }
@@ -165,6 +162,15 @@ set tie_nets {}
 for {set column 0} {$column < $columns} {incr column} {
     for {set row 0} {$row < $rows} {incr row} {
         set cluster ${spare_prefix}x${column}y$row
+        set flop_count $spare_flop_count
+        if {[dict exists $spare_extra_flops $column]} {
+            incr flop_count [dict get $spare_extra_flops $column]
+        }
+        set mix {}
+        for {set n 0} {$n < $flop_count} {incr n} {
+            lappend mix flop_$n $spare_flop {}
+        }
+        lappend mix {*}$gates
         set grid_x [expr {[$core xMin] + ($column + 0.5) * $pitch_x}]
         set grid_y [expr {[$core yMin] + ($row + 0.5) * $pitch_y}]
 
