@@ -282,16 +282,17 @@ check-control-x: $(FINAL_NETLIST)
 	python3 scripts/control_x_check.py $(abspath $(FINAL_NETLIST)) --out $(abspath $(CHECK_DIR))/control_x
 
 # Share, distance and ties of the spare cells on the final DEF, and every
-# spare as the spare stage placed it in each later stage
+# spare as the spare stage placed it in each later stage, whose share is
+# only reported
 SPARE_TABLE      := $(LAYOUT_DIR)/6_spares.txt
 SPARE_STAGE_DEFS := $(addprefix $(LAYOUT_DIR)/,6_spares.def 7_cts.def 8_route.def 8_eco.def)
 SPARE_CHECK       = python3 scripts/spare_check.py --table $(SPARE_TABLE) $(addprefix --lef ,$(STREAM_LEFS))
 
 check-spares: $(FINAL_DEF)
 	@mkdir -p $(CHECK_DIR)
-	$(SPARE_CHECK) $(FINAL_DEF) $(SPARE_STAGE_DEFS) > $(CHECK_DIR)/spares.log \
-	    || { grep -E '^(FIGURE|FAULT|FAIL)' $(CHECK_DIR)/spares.log; exit 1; }
-	grep -E '^(spare check|FIGURE|worst|PASS)' $(CHECK_DIR)/spares.log
+	$(SPARE_CHECK) $(FINAL_DEF) $(addprefix --stage ,$(SPARE_STAGE_DEFS)) > $(CHECK_DIR)/spares.log \
+	    || { grep -E '^(FIGURE|REPORT|FAULT|FAIL)' $(CHECK_DIR)/spares.log; exit 1; }
+	grep -E '^(spare check|FIGURE|REPORT|worst|safe|PASS)' $(CHECK_DIR)/spares.log
 
 # Power of the full, partial and idle runs, one sign-off power run each,
 # side by side
@@ -324,6 +325,9 @@ check-own:
 # Each script must fail on its own bad input, and each RTL assertion must
 # fire on its planted fault. The layout cases start from
 # the tree before routing, since the edits leave new nets without wires.
+# A fix that uses the XNOR2 of spare_x7y2 must pass the spare check with
+# the cells beyond 20 um reported once that spare is listed as used, and
+# fail while it is not.
 ABSTRACT_FAULTS := \
     'M3 is not blocked' \
     'M6 is not blocked' \
@@ -369,6 +373,12 @@ check-own-faults: $(LAYOUT_DIR)/7_cts.odb $(LAYOUT_DIR)/5_scan_stitch.odb $(VIEW
 	grep -E '^FAULT: spare distance .* is over 20 um' $(FAULT_DIR)/spare_cluster_removed.log
 	! $(SPARE_CHECK) $(FAULT_DIR)/spare_input_floating.def > $(FAULT_DIR)/spare_input_floating.log
 	grep -F 'FAULT: floating input spare_x0y0_flop_0/CLK' $(FAULT_DIR)/spare_input_floating.log
+	! $(SPARE_CHECK) $(FAULT_DIR)/spare_share_excess.def > $(FAULT_DIR)/spare_share_excess.log
+	grep -E '^FAULT: spare share with tie cells .* is over 3 %' $(FAULT_DIR)/spare_share_excess.log
+	$(SPARE_CHECK) --used $(FAULT_DIR)/spare_used.txt $(FAULT_DIR)/spare_xnor_used.def > $(FAULT_DIR)/spare_xnor_used.log
+	grep -E '^REPORT: spare distance .* is over 20 um' $(FAULT_DIR)/spare_xnor_used.log
+	! $(SPARE_CHECK) $(FAULT_DIR)/spare_xnor_used.def > $(FAULT_DIR)/spare_xnor_unlisted.log
+	grep -F 'FAULT: spare_x7y2_gate_13 changed' $(FAULT_DIR)/spare_xnor_unlisted.log
 
 # ----------------------------------------------------------------------------
 # Pictures

@@ -117,14 +117,34 @@ def read_def(path, prefix):
 # Check of one layout
 # ----------------------------------------------------------------------------
 
-def check(path, table, masters, prefix):
+def read_used(path, table):
+    """Spares that a metal-only change has wired up, one name a line."""
+    used = set()
+    for line in Path(path).read_text().splitlines():
+        name = line.split("#", 1)[0].strip()
+        if not name:
+            continue
+        if name not in table:
+            raise CheckError(f"{path}: {name} is not in the spare table")
+        if table[name]["kind"] == "tie":
+            raise CheckError(f"{path}: {name} is a tie cell, not a spare")
+        used.add(name)
+    return used
+
+
+def check(path, table, masters, prefix, final, used):
     units, components, pin_nets, net_pins = read_def(path, prefix)
     faults = []
+    reports = []
 
     def centre(name):
         component = components[name]
         width, height = masters[component["master"]]["size"]
         return component["x"] / units + width / 2, component["y"] / units + height / 2
+
+    def area(name):
+        width, height = masters[components[name]["master"]]["size"]
+        return width * height
 
     # Cells of the function, counted as the cell-share check counts them
     function = []
@@ -135,7 +155,7 @@ def check(path, table, masters, prefix):
             raise CheckError(f"{path}: no LEF for {component['master']} of {name}")
         if master["class"].startswith(("BLOCK", "CORE WELLTAP", "CORE SPACER", "ENDCAP")):
             continue
-        if NO_FUNCTION.match(component["master"]) or name.startswith(prefix):
+        if NO_FUNCTION.match(component["master"]) or (name.startswith(prefix) and name not in used):
             continue
         if component["status"] == "UNPLACED":
             unplaced += 1
@@ -146,7 +166,9 @@ def check(path, table, masters, prefix):
     if not function:
         raise CheckError(f"{path} has no placed cells of the function")
 
-    # Each spare and tie cell against the table
+    # Each spare and tie cell against the table. A used spare keeps its
+    # master and place, since the change is metal-only, and its pins are
+    # free.
     inst_pins = {}
     for (inst, pin), net in pin_nets.items():
         inst_pins.setdefault(inst, {})[pin] = net
@@ -169,7 +191,7 @@ def check(path, table, masters, prefix):
         if component["status"] not in ("FIXED", "FIRM"):
             found.append(f"{component['status']}, not FIXED")
         pins = inst_pins.get(name, {})
-        for pin in sorted(set(pins) | set(row["pins"])):
+        for pin in sorted(set(pins) | set(row["pins"])) if name not in used else []:
             if pins.get(pin) != row["pins"].get(pin):
                 found.append(f"pin {pin} on {pins.get(pin, 'no net')}, not {row['pins'].get(pin, 'no net')}")
         if found:
@@ -178,15 +200,15 @@ def check(path, table, masters, prefix):
     for cluster, names in sorted(missing.items()):
         changes += len(names)
         faults.append(f"{len(names)} cells of {cluster} in the table are missing, {names[0]} first")
-    for name in sorted(set(components) - set(table)):
-        if name.startswith(prefix):
-            changes += 1
-            faults.append(f"{name} is not in the spare table")
+    unknown = sorted(name for name in set(components) - set(table) if name.startswith(prefix))
+    if unknown:
+        changes += len(unknown)
+        faults.append(f"{len(unknown)} cells with the prefix are not in the spare table, {unknown[0]} first")
 
     # Inputs that no tie cell of their own cluster drives
     floating = 0
     for name, row in table.items():
-        if row["kind"] == "tie" or name not in components:
+        if row["kind"] == "tie" or name not in components or name in used:
             continue
         for pin, direction in sorted(masters[components[name]["master"]]["pins"].items()):
             if direction != "INPUT":
@@ -205,13 +227,13 @@ def check(path, table, masters, prefix):
             floating += 1
             faults.append(f"floating input {name}/{pin}: {cause}")
 
-    # Complete clusters hold a flop and every gate master of the mix, each
-    # in its place of the table.
+    # Complete clusters hold an unused flop and every gate master of the
+    # mix unused, each in its place of the table.
     mix = {row["master"] for row in table.values() if row["kind"] == "gate"}
     present = {}
     for name, row in table.items():
         component = components.get(name)
-        if row["kind"] == "tie" or component is None or component["master"] != row["master"]:
+        if row["kind"] == "tie" or name in used or component is None or component["master"] != row["master"]:
             continue
         if (component["x"], component["y"]) != (round(row["x"] * units), round(row["y"] * units)):
             continue
@@ -230,28 +252,55 @@ def check(path, table, masters, prefix):
                                  (min(box[1] for box in boxes) + max(box[3] for box in boxes)) / 2)
     all_clusters = {row["cluster"] for row in table.values()}
     for cluster in sorted(all_clusters - set(clusters)):
-        faults.append(f"cluster {cluster} is not complete")
+        short = sorted(row["master"] for name, row in table.items()
+                       if row["cluster"] == cluster and name in used)
+        if short:
+            reports.append(f"cluster {cluster} is not complete, {', '.join(short)} used")
+        else:
+            faults.append(f"cluster {cluster} is not complete")
 
-    # Distance of each cell of the function to the nearest complete cluster
+    # Distance of each cell of the function to the nearest complete cluster,
+    # and the clusters that are the only one within the bar of some cell
     worst = (0.0, None, None)
+    beyond = []
+    needed = set()
     if clusters:
         points = list(clusters.items())
         for name in function:
             x, y = centre(name)
-            distance, cluster = min((abs(x - cx) + abs(y - cy), cluster) for cluster, (cx, cy) in points)
+            distances = [(abs(x - cx) + abs(y - cy), cluster) for cluster, (cx, cy) in points]
+            distance, cluster = min(distances)
             if distance > worst[0]:
                 worst = (distance, name, cluster)
+            if distance > DISTANCE_LIMIT_UM:
+                beyond.append(name)
+                continue
+            within = [cluster for distance, cluster in distances if distance <= DISTANCE_LIMIT_UM]
+            if len(within) == 1:
+                needed.add(within[0])
     else:
         worst = (float("inf"), None, None)
         faults.append("no cluster is complete")
+    safe = sorted(set(clusters) - needed)
+    beyond_area = sum(area(name) for name in beyond)
 
-    spare_cells = sum(1 for name, row in table.items() if row["kind"] != "tie" and name in components)
-    spare_flops = sum(1 for name, row in table.items() if row["kind"] == "flop" and name in components)
-    tie_cells = sum(1 for name, row in table.items() if row["kind"] == "tie" and name in components)
+    # Every cell with the prefix counts, so that a cell outside the table
+    # is no way round the bar.
+    spare_cells = spare_flops = tie_cells = 0
+    for name, component in components.items():
+        if not name.startswith(prefix) or name in used:
+            continue
+        if table.get(name, {}).get("kind") == "tie" or component["master"].startswith("TIE"):
+            tie_cells += 1
+            continue
+        spare_cells += 1
+        spare_flops += component["master"].startswith(("SDF", "DFF"))
     share = 100.0 * spare_cells / len(function)
     share_with_ties = 100.0 * (spare_cells + tie_cells) / len(function)
 
-    print(f"spare check: {path}")
+    judged = final and not used
+    print(f"spare check: {path}, {'final layout' if final else 'stage layout'}"
+          f"{f', {len(used)} spares used' if used else ''}")
     print(f"FIGURE spare_cells {spare_cells}")
     print(f"FIGURE spare_flops {spare_flops}")
     print(f"FIGURE spare_tie_cells {tie_cells}")
@@ -259,18 +308,42 @@ def check(path, table, masters, prefix):
     print(f"FIGURE spare_share_pct {share:.2f}")
     print(f"FIGURE spare_share_with_ties_pct {share_with_ties:.2f}")
     print(f"FIGURE spare_clusters_complete {len(clusters)}")
+    print(f"FIGURE spare_clusters_safe {len(safe)}")
     print(f"FIGURE spare_distance_um {worst[0]:.2f}")
+    print(f"FIGURE spare_cells_beyond_bar {len(beyond)}")
+    print(f"FIGURE spare_area_beyond_bar_um2 {beyond_area:.1f}")
     print(f"FIGURE spare_floating_inputs {floating}")
     print(f"FIGURE spare_changes {changes}")
     if worst[1]:
         x, y = centre(worst[1])
         print(f"worst cell {worst[1]} at {x:.2f} {y:.2f}, nearest complete cluster {worst[2]}")
+    print(f"safe clusters, each of which can lose a kind with every cell still within "
+          f"{DISTANCE_LIMIT_UM:g} um: {' '.join(safe) or 'none'}")
 
-    if not SHARE_LOW_PCT <= share <= SHARE_HIGH_PCT:
-        faults.append(f"spare share {share:.2f} % is outside {SHARE_LOW_PCT} to {SHARE_HIGH_PCT} %")
+    # The share bars hold the final layout of the base, the spares alone
+    # against the floor and with their tie cells against the ceiling. A
+    # stage before the tree has fewer cells, and a later release fewer
+    # unused spares, so both are reported there.
+    bars = []
+    if share < SHARE_LOW_PCT:
+        bars.append(f"spare share {share:.2f} % is under {SHARE_LOW_PCT} %")
+    if share_with_ties > SHARE_HIGH_PCT:
+        bars.append(f"spare share with tie cells {share_with_ties:.2f} % is over {SHARE_HIGH_PCT:g} %")
+    if not judged:
+        reports.extend(bars)
+        bars = []
+
+    # The distance bar holds every layout of the base. Once spares are used
+    # the cells beyond it are reported, and a change takes its next spares
+    # from the safe clusters where it can.
     if worst[0] > DISTANCE_LIMIT_UM:
         where = f": cell {worst[1]}, nearest complete cluster {worst[2]}" if worst[1] else ""
-        faults.append(f"spare distance {worst[0]:.2f} um is over {DISTANCE_LIMIT_UM:g} um{where}")
+        text = (f"spare distance {worst[0]:.2f} um is over {DISTANCE_LIMIT_UM:g} um{where}, "
+                f"{len(beyond)} cells ({beyond_area:.1f} um2) beyond it")
+        (reports if used else bars).append(text)
+    faults = bars + faults
+    for report in reports:
+        print(f"REPORT: {report}")
     for fault in faults[:40]:
         print(f"FAULT: {fault}")
     if len(faults) > 40:
@@ -284,12 +357,14 @@ def check(path, table, masters, prefix):
 
 def main():
     parser = argparse.ArgumentParser(description="spare share, distance and ties of each layout")
-    parser.add_argument("layouts", nargs="+", help="DEF of a stage or the final DEF")
+    parser.add_argument("layouts", nargs="+", help="final DEF")
+    parser.add_argument("--stage", action="append", default=[], help="DEF of a stage after the spare stage")
     parser.add_argument("--table", required=True, help="table of the spare stage")
+    parser.add_argument("--used", help="spares that a metal-only change has wired up, one a line")
     parser.add_argument("--lef", action="append", required=True, help="LEF of the technology, cells or macros")
     args = parser.parse_args()
 
-    for path in [args.table, *args.layouts, *args.lef]:
+    for path in [args.table, *args.layouts, *args.stage, *args.lef, *([args.used] if args.used else [])]:
         if not Path(path).is_file():
             raise CheckError(f"no file {path}")
     masters = read_lefs(args.lef)
@@ -297,7 +372,9 @@ def main():
     for name, row in table.items():
         if row["master"] not in masters:
             raise CheckError(f"no LEF for {row['master']} of {name}")
-    results = [check(path, table, masters, prefix) for path in args.layouts]
+    used = read_used(args.used, table) if args.used else set()
+    results = [check(path, table, masters, prefix, True, used) for path in args.layouts]
+    results += [check(path, table, masters, prefix, False, used) for path in args.stage]
     return 0 if all(results) else 1
 
 

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# spare_faults.py  Layouts with a spare cluster removed or an input floating
+# spare_faults.py  Spare check inputs with faults, and a used spare
 # ============================================================================
 
 import argparse
@@ -26,6 +26,19 @@ def drop_statements(section, keep):
     return ";".join([header] + kept + [tail]), len(statements) - len(kept)
 
 
+def move_pin(text, inst, pin, net):
+    """Text with a pin taken off its net and put on another, whose
+    statement starts with its name."""
+    old = f"( {inst} {pin} )"
+    if text.count(old) != 1:
+        sys.exit(f"spare_faults: {old} is not on exactly one net")
+    text = text.replace(old, "", 1)
+    head = re.search(rf"^(\s*-\s+{re.escape(net)})\s", text, re.M)
+    if head is None:
+        sys.exit(f"spare_faults: no net {net}")
+    return text[:head.end(1)] + f" {old}" + text[head.end(1):]
+
+
 def main():
     parser = argparse.ArgumentParser(description="spare check inputs with known faults")
     parser.add_argument("def_file", help="final DEF")
@@ -40,6 +53,8 @@ def main():
     grid = {name: (float(x), float(y)) for name, x, y in
             re.findall(r"^# cluster (\S+), grid point (\S+) (\S+)", table, re.M)}
     flops = re.findall(r"^(\S+_flop_\d+)\s", table, re.M)
+    rows = {fields[0]: fields for fields in (line.split() for line in table.splitlines())
+            if len(fields) >= 7 and not fields[0].startswith("#")}
     if not grid or not flops:
         sys.exit("spare_faults: the table lists no clusters or flops")
 
@@ -69,6 +84,41 @@ def main():
         sys.exit(f"spare_faults: {pin} is not on exactly one net")
     (out_dir / "spare_input_floating.def").write_text(text.replace(pin, "", 1))
     print(f"spare_faults: {flop}/CLK left floating")
+
+    # Every cell of the first four clusters is copied in place, 64 spare
+    # and 16 tie cells, which takes the share with tie cells over 3% and
+    # leaves the spares alone near 2.5%.
+    copied = sorted(grid)[:4]
+    head, components, rest = sections(text, "COMPONENTS")
+    header, body = components.split(";", 1)
+    copies = []
+    for statement in body.split(";")[:-1]:
+        match = re.match(r"\s*-\s+(\S+)", statement)
+        if match and any(match.group(1).startswith(f"{cluster}_") for cluster in copied):
+            copies.append(statement.replace(match.group(1), f"{match.group(1)}_copy", 1))
+    count = int(re.search(r"(\d+)\s*$", header).group(1))
+    header = re.sub(r"\d+\s*$", f"{count + len(copies)} ", header)
+    components = ";".join([header, *copies, body])
+    (out_dir / "spare_share_excess.def").write_text(head + components + rest)
+    print(f"spare_faults: {len(copies)} cells of {', '.join(copied)} copied")
+
+    # A fix uses the XNOR2 of spare_x7y2 as a compare of two combiner flags.
+    # Its cluster then lacks that kind, and the cells that only it covered
+    # lie beyond 20 um of a complete cluster.
+    gate = next(name for name, fields in rows.items()
+                if fields[1] == "spare_x7y2" and fields[3].startswith("XNOR2"))
+    outputs = re.findall(r"^\s*-\s+(\S+)\s+\(\s*\S+\s+\S+\s*\)\s+\(\s*\\?u_combiner\.\S+\s+QN\s*\)", text, re.M)
+    if len(outputs) < 2:
+        sys.exit("spare_faults: fewer than two combiner flop outputs")
+    fixed = move_pin(text, gate, "A", outputs[0])
+    fixed = move_pin(fixed, gate, "B", outputs[1])
+    head, nets, rest = sections(fixed, "NETS")
+    count = int(re.search(r"^NETS (\d+)", nets.lstrip("\n")).group(1))
+    nets = re.sub(r"^(\s*NETS )\d+", rf"\g<1>{count + 1}", nets, count=1)
+    nets = nets.replace(";", f";\n    - fix_compare ( {gate} Y ) + USE SIGNAL ;", 1)
+    (out_dir / "spare_xnor_used.def").write_text(head + nets + rest)
+    (out_dir / "spare_used.txt").write_text(f"{gate}\n")
+    print(f"spare_faults: {gate} used on {outputs[0]} and {outputs[1]}, output on fix_compare")
 
 
 if __name__ == "__main__":
