@@ -379,6 +379,10 @@ check-own-faults: $(LAYOUT_DIR)/7_cts.odb $(LAYOUT_DIR)/5_scan_stitch.odb $(VIEW
 	grep -E '^REPORT: spare distance .* is over 20 um' $(FAULT_DIR)/spare_xnor_used.log
 	! $(SPARE_CHECK) $(FAULT_DIR)/spare_xnor_used.def > $(FAULT_DIR)/spare_xnor_unlisted.log
 	grep -F 'FAULT: spare_x7y2_gate_13 changed' $(FAULT_DIR)/spare_xnor_unlisted.log
+	python3 tests/cases/spare_scan_fault.py $(FINAL_NETLIST) $(FAULT_DIR)/spare_scan_fault.v
+	! python3 scripts/scan_shift.py $(abspath $(FAULT_DIR))/spare_scan_fault.v \
+	    --out $(abspath $(FAULT_DIR))/spare_scan_shift > $(FAULT_DIR)/spare_scan_shift.log
+	grep -F 'FAULT: spare flop spare_x7y2_flop_0 is clocked' $(FAULT_DIR)/spare_scan_shift.log
 
 # ----------------------------------------------------------------------------
 # Pictures

@@ -153,7 +153,8 @@ def main():
     chains = [trace_chain(netlist, chain) for chain in range(chain_count)]
 
     # A spare flop has its clock tied, so it is no clock sink and stands on
-    # no chain; it is counted apart.
+    # no chain; it is counted apart. Once a change clocks it, it must be
+    # stitched like any other flop.
     scan_flops = {cell for cell, (master, _) in netlist.cells.items() if is_scan_flop(master)}
     prefix = spare_prefix()
     spare_flops = {cell for cell in scan_flops if cell.startswith(prefix) and tied(netlist, cell, "CLK")}
@@ -179,6 +180,11 @@ def main():
     print(f"FIGURE scan_flops_unchained {len(unchained)}")
     print(f"FIGURE spare_flops {len(spare_flops)}")
     print(f"FIGURE plain_flops {len(plain_flops)}")
+    used_spares = [flop for flop in unchained if flop.startswith(prefix)]
+    for flop in used_spares:
+        root = clock_root(netlist, flop) or "no clock port"
+        faults.append(f"spare flop {flop} is clocked ({netlist.pin_net(flop, 'CLK')}, from {root}) "
+                      f"and lies on no chain")
     if unchained:
         faults.append(f"{len(unchained)} scan flops lie on no chain, {unchained[0]} first")
     if plain_flops:
