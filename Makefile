@@ -347,6 +347,12 @@ check-own-faults: $(LAYOUT_DIR)/7_cts.odb $(LAYOUT_DIR)/5_scan_stitch.odb $(VIEW
 	! CHECK_LAYOUT=$(LAYOUT_DIR)/7_cts.odb CHECK_SDC=tests/cases/clock_slew_limit.sdc $(LAYOUT) \
 	    $(FAULT_DIR)/clock_slew_check.log scripts/clock_tree_check.tcl > /dev/null
 	grep -m 3 'FAULT.*slew' $(FAULT_DIR)/clock_slew_check.log
+	FAULT_LAYOUT=$(LAYOUT_DIR)/7_cts.odb FAULT_OUTPUT=$(FAULT_DIR)/spare_clock_fault.odb \
+	    $(LAYOUT) $(FAULT_DIR)/spare_clock_fault.log tests/cases/spare_clock_fault.tcl > /dev/null
+	! CHECK_LAYOUT=$(FAULT_DIR)/spare_clock_fault.odb $(LAYOUT) $(FAULT_DIR)/spare_clock_check.log \
+	    scripts/clock_tree_check.tcl > /dev/null
+	grep -E '^FAULT: clk_core skew .* is over 80 ps' $(FAULT_DIR)/spare_clock_check.log
+	grep -F 'earliest spare_x7y2_flop_0/CLK' $(FAULT_DIR)/spare_clock_check.log
 	FAULT_LAYOUT=$(LAYOUT_DIR)/7_cts.odb FAULT_OUTPUT=$(FAULT_DIR)/cell_share_faults.odb \
 	    $(LAYOUT) $(FAULT_DIR)/cell_share_faults.log tests/cases/cell_share_faults.tcl > /dev/null
 	! CHECK_LAYOUT=$(FAULT_DIR)/cell_share_faults.odb $(LAYOUT) $(FAULT_DIR)/cell_shares.log \
