@@ -713,37 +713,33 @@ OR-AND gates and 2 XNOR gates. The changes expected later are of the same
 sort: register fields and decodes in the control registers, flags and small
 compares in the combiner, and per-lane enables. Each cluster holds the cells
 of the next table, in about the proportions of release 1.1, with the XNOR
-weighted up for compares.
+weighted up for compares. The five clusters of the combiner column (column
+7) hold a third flip-flop for the combiner's flags.
 
-=========================  =====  ==================  ==============================
-Cell                       Count  Inputs tied high    Typical use
-=========================  =====  ==================  ==============================
-``SDFHx1_ASAP7_75t_L``     2      none                register bit, flag
-``INVx1_ASAP7_75t_R``      3      none                inversion, buffer as a pair
-``NAND2x1_ASAP7_75t_R``    1      A, B                decode
-``NOR2x1_ASAP7_75t_R``     1      none                decode
-``AND2x2_ASAP7_75t_R``     1      A, B                enable
-``OR2x2_ASAP7_75t_R``      2      none                flag merge
-``OR3x1_ASAP7_75t_R``      1      none                flag merge
-``OR4x1_ASAP7_75t_R``      1      none                flag merge, decode
-``AO21x1_ASAP7_75t_R``     1      A1, A2              set and hold of a flag
-``OA21x2_ASAP7_75t_R``     1      B                   gated flag
-``AO22x1_ASAP7_75t_R``     1      A1, A2, B1, B2      two-way select of a field
-``XNOR2x1_ASAP7_75t_R``    1      none                compare bit
-``TIEHIx1_ASAP7_75t_R``    1                          ties of the cluster
-``TIELOx1_ASAP7_75t_R``    3                          ties of the cluster
-=========================  =====  ==================  ==============================
+=========================  =================  ==================  ==============================
+Cell                       Count              Inputs tied high    Typical use
+=========================  =================  ==================  ==============================
+``SDFHx1_ASAP7_75t_L``     2 (3 in column 7)  none                register bit, flag
+``INVx1_ASAP7_75t_R``      3                  none                inversion, buffer as a pair
+``NAND2x1_ASAP7_75t_R``    1                  A, B                decode, reset of a flip-flop
+``NOR2x1_ASAP7_75t_R``     1                  none                decode
+``AND2x2_ASAP7_75t_R``     1                  A, B                enable
+``OR2x2_ASAP7_75t_R``      2                  none                flag merge
+``OR3x1_ASAP7_75t_R``      1                  none                flag merge
+``OR4x1_ASAP7_75t_R``      1                  none                flag merge, decode
+``AO21x1_ASAP7_75t_R``     1                  A1, A2              set and hold of a flag
+``OA21x2_ASAP7_75t_R``     1                  B                   gated flag
+``AO22x1_ASAP7_75t_R``     1                  A1, A2, B1, B2      two-way select of a field
+``XNOR2x1_ASAP7_75t_R``    1                  none                compare bit
+``TIEHIx1_ASAP7_75t_R``    1                                      ties of the cluster
+``TIELOx1_ASAP7_75t_R``    3                                      ties of the cluster
+=========================  =================  ==================  ==============================
 
 The flip-flop is the scan flip-flop of the flow, in LVT, since the flow
-places no flip-flop of another threshold. The gates are RVT, like most of
-the function's cells, because a metal-only change cannot alter a threshold.
-Five clusters lie within 10 um of the cells that the 1.1 change added to
-the combiner, and four within 10 um of those it added to the control
-registers. They hold 10 flip-flops and 70 gates, and 8 flip-flops and 56
-gates, against the 7 and 59, and 4 and 37, that the change took there.
-Where one kind runs short (the combiner took 13 OR2 gates, and its five
-clusters hold 10), a wider gate stands in, with its unused inputs left on
-their tie nets.
+places no flip-flop of another threshold. It has one output, QN, and no
+reset pin, so QN is the inverse of D while SE is low. The gates are RVT,
+like most of the function's cells, because a metal-only change cannot
+alter a threshold.
 
 The clusters stand on a regular grid, one at the centre of each tile of 8
 columns and 5 rows of the core::
@@ -754,35 +750,75 @@ columns and 5 rows of the core::
 
 A point of a tile lies at most that Manhattan distance from the tile's
 centre, so without macros every cell lies within 16.49 um of a cluster. Ten
-of the 40 grid points fall on a macro or its 1 um halo: three on history
-copy 0, three on history copy 1, one on the path table and three on the hop
-schedule. Their clusters are placed on the nearest free sites, at the
-macro's edge, so that the holes which the macros cut into the grid move to
-their edges. With each cluster at its grid point or at that edge, the worst
-distance over the cells of the layout without spares is 16.45 um, and the
-3.5 um to the bar of 20 um covers the spread of a cluster over its free
-sites. A grid of 7 by 5 tiles (18.252 by 17.010 um, 17.63 um without
-macros) loses two points to history copy 1, and the cells at that macro's
-southeast corner then lie 19.84 um from a cluster, too close to the bar.
+of the 40 grid points fall on a macro or its 1 um halo: three on History A,
+three on History B, one on the path table and three on the hop schedule.
+Their clusters are placed on the nearest free sites, at the macro's edge,
+so that the holes which the macros cut into the grid move to their edges.
+With each cluster at its grid point or at that edge, the farthest cell
+position lies against the east halo of the hop schedule, midway between
+rows 2 and 3 (111.4, 50.9 um from the core's southwest corner), 16.8 um
+from the grid points of x7y2 and x7y3. The 3.2 um left to the bar of 20 um
+covers the spread of a cluster over its free sites.
 
-The spares must take between 1.5% and 3% of the placed cells, and every
+A grid of 7 by 5 tiles (18.252 by 17.010 um, 17.63 um without macros) was
+rejected. Its second column (x = 27.38 um) lies on History B in all three
+lower rows, since the halo reaches y = 43.0 um. With those three clusters
+at the macro's west edge, the cells at its southeast corner lie 19.8 um
+from a cluster, and with them left out, 20.45 um (at 33.6, 16.9 um). Either
+way no room is left for the spread of a cluster.
+
+Two bars hold the final routed layout of release 1.2. The spares must take
+between 1.5% and 3% of the placed cells, the spare cells alone against the
+floor and the spare and tie cells together against the ceiling. Every
 placed standard cell must lie within 20 um (Manhattan) of a complete
-cluster, one that holds at least one spare flip-flop and a gate of every
-kind of the mix. The placed cells are counted as the cell-share check
-counts them, every placed cell but taps, fillers, decaps and macros, less
-the spare and tie cells, which never count toward the function. A cell's
-distance runs from its centre to the centre of the bounding box of a
-cluster's spare cells. The 40 clusters of 16 give 640 spare cells, 2.26% of
-the 28,369 placed cells of the layout without spares, and the 160 tie cells
-bring them to 2.82%. On the final layout of run R13 the share is 2.26% and
-the worst distance 16.79 um.
+cluster, one that holds at least one unused spare flip-flop and an unused
+gate of every kind of the mix. The placed cells are counted as the
+cell-share check counts them, every placed cell but taps, fillers, decaps
+and macros, less the spare and tie cells, which never count toward the
+function. A cell's distance runs from its centre to the centre of the
+bounding box of a cluster's spare cells. The share is judged on the final
+layout alone, because the stages before the clock tree and its repair hold
+fewer cells (25,786 after the spare stage, where the share with the tie
+cells is 3.12%), and the spare check only reports it there. The distance
+bar holds from the spare stage on.
+
+The next table gives the figures of the final layout of release 1.2 (run
+R13).
+
+==============================  ==============================================
+Figure                          Value
+==============================  ==============================================
+Spare cells                     645 (85 flip-flops, 560 gates)
+Tie cells                       160
+Placed cells of the function    28,101
+Share of the spare cells        2.30%
+Share with the tie cells        2.86% (805 cells, 38 below the bar)
+Complete clusters               40
+Worst distance                  17.47 um
+Safe clusters                   22
+==============================  ==============================================
+
+The worst distance lies above the 16.8 um of the grid points because the
+cluster centres sit off them, by 2.5 and 2.8 um for x1y4 and x2y4 beside
+the worst cell (31.9, 69.5 um). A safe cluster is one that can lose a kind
+while every cell still lies within 20 um of a complete cluster. On this
+layout these are x0y3, x0y4, x1y1 to x1y3, x2y1 to x2y3, x3y1 to x3y3, x4y0
+to x4y4, x5y1 to x5y3 and x6y1 to x6y3, and the spare check lists them for
+every layout.
 
 Each input of a spare is tied to the value that does not control its term,
 the inputs of an AND term high and all others low. A spare used with fewer
-inputs than it has then keeps the rest on their tie nets. CLK, D, SE and SI
-of a spare flip-flop are tied low, so it is on no scan chain and no clock
-tree. Every cluster has its own tie cells, and each tie cell drives at most
-12 inputs of its cluster on a net of its own. A tie net therefore stays
+inputs than it has then keeps the rest on their tie nets. Where a whole
+term of an AND-OR or OR-AND spare goes unused, its tied inputs would fix
+the output, so one input of that term moves to the cluster's tie net of
+the opposite value: A1 of an AO21 used as a buffer of B and B1 of an AO22
+used as an AND2 of A1 and A2 go to a tie-low net, and A1 of an OA21 used
+as a buffer of B goes to the tie-high net. The three tie-low cells drive
+29 of their 36 inputs (33 in column 7) and the tie-high cell 11 of its
+12, which leaves room for these moves. CLK, D, SE and SI of a spare
+flip-flop are tied low, so it is on no scan chain and no clock tree.
+Every cluster has its own tie cells, and each tie cell drives at most 12
+inputs of its cluster on a net of its own. A tie net therefore stays
 within its cluster, and none is shared between clusters. Outputs are left
 open.
 
@@ -815,14 +851,65 @@ and the scan shift check reports the spare flip-flops apart, each with its
 clock tied.
 
 A metal-only change takes its cells from the complete clusters nearest the
-logic it changes. Each used input is cut from its tie net and wired to its
-function net, and the output is wired to its loads, since every cell stays
-where it is. A spare flip-flop takes its clock from a clock-tree leaf or a
-clock gate of its domain nearby. If it is to be scanned, SE and SI are
-wired to ``scan_en`` and into the chain of a neighbour, and otherwise they
-stay tied and the flip-flop is counted as unscanned. The used spares leave
-the spare table of that release, and the spare check then judges the
-remaining clusters.
+logic it changes, and from the safe clusters first where its wires allow.
+Each used input is cut from its tie net and wired to its function net, and
+the output is wired to its loads, since every cell stays where it is. The
+change releases dont_touch on each used cell and on its tie nets, and the
+incremental route must keep the remaining loads of each tie net
+connected, which LVS of the changed layout shows. The PDK's LEF carries no
+antenna data and no diode cell, so the router's antenna check is empty on
+this kit and judges none of the new wires.
+
+A combiner change of the size of release 1.1 (7 flip-flops and 59 gates)
+cannot be held within 20 um. From the middle of the combiner column (119.5,
+42.5 um) four clusters (x7y1 to x7y3 and x6y2) lie within 20 um, with 11
+flip-flops and 56 gates, and from its east edge only x7y2, so such a change
+draws on 4 to 6 clusters, with wires of up to about 42 um. Such a wire adds
+about 7.3 fF, which costs about 25 ps behind an AND2x2 and 47 ps behind a
+NAND2x1 at SS, and about 5 ps more in the wire itself, against the register
+budget of 625 ps (section 16). Four clusters (x5y2, x5y3, x6y2 and x6y3)
+lie 8.1 to 19.8 um from the SATURATED bits of ERRORS in the control
+registers, with 8 flip-flops and 56 gates against the 4 and 37 that release
+1.1 took there.
+
+A used flip-flop takes its next value through the cluster's NAND2 with the
+synchronized reset of its domain, D = NAND2(next, reset_n), which gives
+QN = next and clears it to 0 while reset_n is low. A flip-flop without a
+reset takes D from an inverter, and one that needs an enable of its own
+takes a hold multiplexer (the AO22, with an inverter for the enable) in
+front of D, because the mix holds no clock gate.
+
+The clock of a used flip-flop comes from the output of a fine gate or a
+leaf buffer at the level of its neighbouring registers, never from a coarse
+gate or from the trunk and H-tree above it. Wired to the output of the
+combiner's coarse gate, a spare flip-flop of x7y2 received its clock at
+195.2 ps against 311.8 ps for the latest sink, a skew of 116.7 ps (a
+planted case at the clock-tree stage, SS). The leaf is chosen by its
+measured insertion delay plus the delay of the added load, about 0.14 fF of
+clock wire a um and 0.46 fF of pin. At SS an ICGx1 leaf moves its whole
+group by about 5.2 ps a fF, an ICGx2 by 2.6, an ICGx3 by 1.8 and an ICGx8DC
+by 0.8, so a 25 um stub (4.1 fF) takes an ICGx1 group about 21 ps later. A
+stub of more than about 10 um, which would move an ICGx1 group by more than
+the 10 ps reserve of section 15, therefore goes on an ICGx3 or stronger
+leaf. The insertion and skew check is rerun on the changed layout, where it
+counts each used flip-flop as a sink.
+
+A used flip-flop is always stitched into a chain of its clock, because
+the block is fully scanned. SE goes to a nearby ``scan_en`` buffer net, SI
+to the QN of a neighbour on the chain, and the spare's QN to the SI of
+that neighbour's old successor, all on metal. The scan shift check fails
+on any clocked flip-flop that lies on no chain.
+
+The bars of this section are bars on the release 1.2 base. Nine of the
+twelve kinds have one cell in each cluster, so the first use of such a
+kind outside the safe clusters leaves cells beyond 20 um. Using the XNOR2
+of x7y2, for example, leaves 71 cells (13.3 um2) beyond the bar, the
+farthest 24.54 um from a complete cluster. Doubling those kinds in the
+edge clusters would take the share with the tie cells over 3.5%. A
+later release therefore lists its used spares, and the spare check, given
+that list, holds the unused spares to the table, keeps each used one at
+its master and place, and reports the share and the cells beyond 20 um
+rather than failing on them.
 
 14 Power grid
 =============
@@ -904,6 +991,8 @@ chain 7 holds the ``clk_reg`` flip-flops, so no chain crosses a clock domain and
 no lockup latch is needed. Chain k runs from ``scan_in[k]`` to
 ``scan_out[k]``, and the seven core chains are balanced. In the RTL the scan
 outputs are tied low and the scan inputs are unread, and the flow rewires them.
+The spare flip-flops of section 13.3 stand on no chain until a change uses
+them.
 
 The eleven flip-flops that release 1.1 adds are scan flip-flops too. The ECO
 puts each one into the chain of the register beside which it is clocked,
