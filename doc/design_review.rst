@@ -14,6 +14,9 @@ from the review of the SATURATED bits of release 1.1, which worked cases
 through the requirements, the specification and the change alone. DR-29 is
 the review of the release 1.2 change that removes the first lane's
 delay-match register for path 1.
+DR-30 onwards come from the review of the spare plan of release 1.2, which
+worked cases through the requirements, the plan and the specification
+alone.
 Each row of the next table gives the failing case, its severity, the fix now in
 the Matelasse-CE specification, interface or floorplan script, and the run or
 check that covers it. The last column says which of these covers exist now and
@@ -365,3 +368,166 @@ which come later.
        assertion with its planted faults, synthesis counts
      - bench and planted faults now; layout, sign-off and power of
        release 1.2 not run
+   * - DR-30
+     - Nine of the twelve kinds have one cell in each cluster, and a used
+       spare leaves its cluster incomplete. Using the XNOR2 of x7y2 leaves
+       a cell at the east edge (127.7, 42.5 um) 24.9 um from x7y1 and
+       x7y3. Removing each cluster in turn, 21 of the 40 (rows 0 and 4,
+       column 7, x0y1 and x0y2) leave cells beyond 20 um, worst 32.3 um
+       at x7y0 and x7y4. Doubling the single kinds in the edge clusters
+       would take 1,005 cells, 3.54%.
+     - high
+     - The 20 um bar is a bar on the release 1.2 base. A later release
+       lists its used spares, and the spare check holds the unused ones
+       to the table, keeps each used one at its master and place, and
+       reports the share and the cells beyond 20 um. A change draws
+       first from the safe clusters, which the check lists (22 on the
+       final layout of run R13, where 18 clusters uncover cells). The mix
+       is unchanged (specification, section 13.3).
+     - planted change that uses the XNOR2 of spare_x7y2: the check
+       passes with 71 cells (13.3 um2) reported beyond 20 um, worst
+       24.54 um, and fails while the spare is not listed (own fault
+       checks)
+     - now
+   * - DR-31
+     - A used spare flip-flop clocked from a coarse gate, on a trunk tap
+       near the core centre, sees its clock about 115 ps before its
+       neighbours behind fine gates (225 against 340 ps), a skew of about
+       112 ps against 80, and a hold path to a neighbour about 44 ps short
+       at SS. The three inverters of a cluster cannot make up the delay.
+     - medium
+     - The clock of a used flip-flop comes from a fine gate or leaf buffer
+       at the level of its neighbours, never a coarse gate or the trunk
+       and H-tree. A flip-flop with an enable of its own takes a hold
+       multiplexer (AO22 and an inverter), since the mix holds no clock
+       gate.
+     - planted case: spare_x7y2_flop_0 on the output of the combiner's
+       coarse gate at the clock-tree stage arrives at 195.2 ps against
+       311.8 ps, skew 116.7 ps, and the clock-tree check fails with that
+       flop as the earliest sink (own fault checks); the check on the
+       changed layout
+     - planted case now; changed layout with the first change
+   * - DR-32
+     - The extra load on a leaf can use up the 10 ps reserve of the
+       insertion budget. A 25 um stub and the clock pin add about 4.1 fF,
+       and an ICGx1 or ICGx2 leaf at 5.1 ps a fF moves its whole group by
+       about 21 ps, to 361 ps on the plan's 340 ps (estimate).
+     - medium
+     - The leaf is chosen by its measured insertion delay plus the delay
+       of the added load, a stub of more than about 10 um goes on an
+       ICGx3 or stronger leaf, and the insertion and skew check is rerun
+       with the new sink. From the kit's SS Liberty the gates add 5.2
+       (ICGx1), 2.6 (ICGx2), 1.8 (ICGx3) and 0.8 ps a fF (ICGx8DC).
+     - clock-tree check on the changed layout, which counts a wired spare
+       flip-flop as a sink; in a trial at the clock-tree stage a spare on
+       an ICGx8DC combiner leaf 18.5 um away moved that group by 3.0 ps,
+       and the skew stayed at 34.1 ps
+     - check now; changed layout with the first change
+   * - DR-33
+     - No point of the combiner column (x 111.3 to 127.8 um) has more
+       than three clusters within 20 um (6 flip-flops and 42 gates)
+       against the 7 flip-flops and 59 gates of the 1.1 change. From the
+       east edge (127.5, 42.5 um) the nearest clusters lie at 7.7, 24.7,
+       24.8, 28.1, 39.7 and 41.7 um, so 7 flip-flops need four clusters
+       and 59 gates five. The stated five clusters within 10 um did not
+       hold.
+     - medium
+     - The claim is dropped. Section 13.3 states that a combiner change
+       of the 1.1 size draws on 4 to 6 clusters with wires of up to
+       about 42 um (7.3 fF, about 25 to 47 ps and 5 ps of wire at SS
+       against the 625 ps budget). Each cluster of column 7 holds a
+       third flip-flop, so 11 flip-flops lie within 20 um of the middle
+       of the column (four clusters on the layout, three of them at 19.1
+       to 19.6 um), for 805 spare and tie cells.
+     - spare check on the final layout: 2.86% with the tie cells, 33 of
+       36 tie-low inputs used in column 7 (run R13)
+     - now
+   * - DR-34
+     - Section 13.3 let a used flip-flop keep SE and SI tied and count as
+       unscanned, which breaks the full scan of the requirements.
+     - medium
+     - Every used spare flip-flop is stitched on metal (SE to a nearby
+       ``scan_en`` buffer net, SI from a neighbour's QN, its QN to that
+       neighbour's old successor). The scan shift check, which already
+       failed on a clocked flop on no chain, now names each such spare.
+     - planted netlist with the clock of spare_x7y2_flop_0 on a combiner
+       leaf net: the scan shift check fails with that flop named (own
+       fault checks)
+     - now
+   * - DR-35
+     - Tied-high AND inputs stick AND-OR spares used as narrower gates.
+       An AO22 used as an AND2 (B1 and B2 still high) gives 1, an AO21
+       used with B alone gives 1, and an OA21 used with B alone gives 0.
+     - low
+     - When a whole term goes unused, one of its inputs moves to the
+       cluster's tie net of the opposite value (tie-low 29 of 36, or 33
+       of 36 in column 7, and tie-high 11 of 12 leave room).
+     - equivalence of the changed netlist with the patched RTL
+     - with the first change
+   * - DR-36
+     - The spare flip-flop has only a QN output and no reset pin, so
+       every used one needs an inversion and a synchronous reset term.
+       Release 1.1 used 27 inverters for its 11 flip-flops.
+     - low
+     - Section 13.3 states the QN output and the pattern D =
+       NAND2(next, reset_n), which gives QN = next and clears it to 0.
+       A second NAND2 in place of an inverter is not taken, since its
+       tied-high inputs need a second tie-high cell in every cluster,
+       845 cells or 3.01% of the final layout's cells.
+     - equivalence of the changed netlist with the patched RTL, and the
+       bench reset runs on it
+     - with the first change
+   * - DR-37
+     - The share bar said neither at which stage it is judged nor whether
+       the tie cells count. The spares alone were 2.26% and 2.82% with
+       the tie cells on the final 28,369 cells, but before the tree there
+       are about 25,860 cells, and 800 of them would be 3.09%.
+     - low
+     - The share is judged on the final routed layout, the spare cells
+       alone against 1.5% and with the tie cells against 3%. The spare
+       check prints both, reports the share of the earlier stages (3.12%
+       with the tie cells after the spare stage) and counts every cell
+       with the spare prefix.
+     - planted DEF with 80 cells of four clusters copied: 3.15% with the
+       tie cells (2.52% alone) fails the check (own fault checks)
+     - now
+   * - DR-38
+     - Two distance figures were off. A cell against the hop schedule's
+       east halo (111.36, 50.9 um) lies 16.8 um from x7y2 and x7y3, not
+       16.45, so the margin is 3.2 um. In the rejected 7 by 5 grid the
+       column at x = 27.38 um meets History B at all three of y = 8.5,
+       25.5 and 42.5 um, and the worst cell lies 20.45 um from a cluster
+       at (33.6, 16.9 um), not 19.84. Section 13.3 also named History A
+       and B as copies 0 and 1.
+     - low
+     - Section 13.3 gives 16.8 um and the 3.2 um margin, the three lost
+       points with 19.8 um (clusters at the macro's west edge) and 20.45
+       um (left out), and History A and B.
+     - text; the spare check measures 17.47 um on the final layout (run
+       R13)
+     - now
+   * - DR-39
+     - Worked and held: the tie values and output levels (every output
+       static and known, partial uses correct apart from DR-35); the
+       distance with all clusters present (16.49 um within a tile, 16.8
+       um with the moved clusters, 16.3 and 16.4 um at the corners); the
+       clusters at macro pin faces (7 of 10 moved clusters, 2.16 um2
+       each against 655 um2 channels, pins on M4 and ties on M1 and M2);
+       an 8-bit control-register field (6 clusters within 23.2 um, with
+       12 flip-flops, 84 gates and 18 inverters against about 8 and 30);
+       the gated, SLVT and scan figures (97.6% gated with the spares as
+       ungated, 97.46% on the final layout, chains summing to the
+       function's flip-flops); idle power (about 0.13 uW of leakage,
+       under 1%, and 0.3 uW in each power run of run R13); antennas (no antenna data or
+       diode cell in the kit); the metal-only steps (release of
+       dont_touch, reconnection of the remaining tie loads, LVS of the
+       changed layout); the clock tree builder and the four-state run
+       (a tied clock pin is unreachable from the source, and an unknown
+       QN drives nothing). Open: how sign-off timing and equivalence
+       treat 85 registers with a constant clock.
+     - none
+     - Section 13.3 now states the antenna and metal-only points.
+     - route stage of run R13 (no DRC or antenna violation), own
+       cell-share, scan and clock-tree checks; equivalence and sign-off
+       timing of the layout with spares not run
+     - now, apart from the open point
