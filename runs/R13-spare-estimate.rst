@@ -177,3 +177,79 @@ Its placed count of 29,169 holds the 800 spare and tie cells. The rest of
 sign-off was not run on this layout: the bench, equivalence (whose netlist
 now holds 80 flops that the RTL lacks), DRC, LVS, the static drop and the
 release checks.
+
+Review of the spare plan
+========================
+
+The spare plan was then reviewed against the requirements, the plan and
+the specification alone (design review, DR-30 to DR-39). Its findings
+changed the rules of section 13.3 of the specification, the spare and
+scan shift checks, and the mix in one place: each cluster of the combiner column (column 7)
+now holds a third flip-flop, so that 11 flip-flops lie within 20 um of the
+middle of that column, against 8 before. Doubling the kinds that have one
+cell in each cluster was not taken, since it would take the share with
+the tie cells over 3.5%.
+
+The head now holds the release 1.2 RTL, so the comparison is made on it,
+between commit 11af5cf with 640 spare cells and the new mix, each built
+with ``make finish`` in a build folder of its own. The build of 11af5cf
+gave the same repair slacks in two runs.
+
+==========================================  =================  =================
+Figure                                      11af5cf            Third flip-flop
+==========================================  =================  =================
+Spare cells, tie cells                      640, 160           645, 160
+Spare flip-flops                            80                 85
+Placed cells of the function                28,120             28,101
+Spare share                                 2.28%              2.30%
+Share with the tie cells                    2.84%              2.86%
+Worst distance, safe clusters               17.52 um, 22       17.47 um, 22
+Design area                                 6,621 um2          6,619 um2
+Hold buffers of the clock-tree stage        1,621              1,623
+Wire length, vias                           139,024 um,        139,383 um,
+                                            265,730            265,578
+Setup WNS at SS, flow                       +17.56 ps          +19.59 ps
+Hold WNS at FF, flow                        +8.05 ps           +6.99 ps
+Hold WNS at SS, flow                        +23.12 ps          +22.67 ps
+``clk_core`` latency and skew at SS         282.9, 35.2 ps     282.4, 35.9 ps
+SLVT share                                  8.25%              9.04%
+Gated flip-flops with the spares            97.55%             97.46%
+==========================================  =================  =================
+
+The slacks moved by about 2 ps, because the clock tree and its repair were
+built again around five more fixed cells, and the repair took 220 more
+SLVT cells on the way, far below the cap of 25%. The spare check of the
+final layout gave:
+
+.. code-block:: text
+
+   FIGURE spare_cells 645
+   FIGURE spare_share_pct 2.30
+   FIGURE spare_share_with_ties_pct 2.86
+   FIGURE spare_clusters_safe 22
+   FIGURE spare_distance_um 17.47
+   REPORT: spare share with tie cells 3.12 % is over 3 %
+   PASS: spare check of build/layout/6_spares.def
+
+The last two lines are those of the spare stage's own layout, whose 25,786
+cells the share is no longer judged on. ``make finish views check-spares
+check-own check-own-faults`` ran in 11 min and passed. The
+power ratios were 4.18% idle and 38.34% at partial load. Every planted
+fault failed its check as it must, and the new cases named their causes:
+
+.. code-block:: text
+
+   FAULT: clk_core skew 116.7 ps is over 80 ps
+     earliest spare_x7y2_flop_0/CLK
+   FAULT: spare share with tie cells 3.15 % is over 3 %
+   REPORT: spare distance 24.54 um is over 20 um: cell _33484_, nearest complete cluster
+   spare_x7y3, 71 cells (13.3 um2) beyond it
+   FAULT: spare_x7y2_gate_13 changed: pin A on _00141_, not spare_x7y2_low_2; ...
+   FAULT: spare flop spare_x7y2_flop_0 is clocked (_06172_, from clk_core) and lies on no chain
+
+The check with the XNOR2 of spare_x7y2 listed as used passed, as the rule
+for a later release asks, and failed without the list. In a trial outside
+the fault cases, the same spare flip-flop on an ICGx8DC leaf of the
+combiner 18.5 um away moved that leaf's group by 3.0 ps at the clock-tree
+stage, and the skew stayed at 34.1 ps. Sign-off was not run on this
+layout, and no power run was made at 11af5cf.
