@@ -282,16 +282,17 @@ check-control-x: $(FINAL_NETLIST)
 	python3 scripts/control_x_check.py $(abspath $(FINAL_NETLIST)) --out $(abspath $(CHECK_DIR))/control_x
 
 # Share, distance and ties of the spare cells on the final DEF, and every
-# spare as the spare stage placed it in each later stage
+# spare as the spare stage placed it in each later stage, whose share is
+# only reported
 SPARE_TABLE      := $(LAYOUT_DIR)/6_spares.txt
 SPARE_STAGE_DEFS := $(addprefix $(LAYOUT_DIR)/,6_spares.def 7_cts.def 8_route.def 8_eco.def)
 SPARE_CHECK       = python3 scripts/spare_check.py --table $(SPARE_TABLE) $(addprefix --lef ,$(STREAM_LEFS))
 
 check-spares: $(FINAL_DEF)
 	@mkdir -p $(CHECK_DIR)
-	$(SPARE_CHECK) $(FINAL_DEF) $(SPARE_STAGE_DEFS) > $(CHECK_DIR)/spares.log \
-	    || { grep -E '^(FIGURE|FAULT|FAIL)' $(CHECK_DIR)/spares.log; exit 1; }
-	grep -E '^(spare check|FIGURE|worst|PASS)' $(CHECK_DIR)/spares.log
+	$(SPARE_CHECK) $(FINAL_DEF) $(addprefix --stage ,$(SPARE_STAGE_DEFS)) > $(CHECK_DIR)/spares.log \
+	    || { grep -E '^(FIGURE|REPORT|FAULT|FAIL)' $(CHECK_DIR)/spares.log; exit 1; }
+	grep -E '^(spare check|FIGURE|REPORT|worst|safe|PASS)' $(CHECK_DIR)/spares.log
 
 # Power of the full, partial and idle runs, one sign-off power run each,
 # side by side
@@ -324,6 +325,9 @@ check-own:
 # Each script must fail on its own bad input, and each RTL assertion must
 # fire on its planted fault. The layout cases start from
 # the tree before routing, since the edits leave new nets without wires.
+# A fix that uses the XNOR2 of spare_x7y2 must pass the spare check with
+# the cells beyond 20 um reported once that spare is listed as used, and
+# fail while it is not.
 ABSTRACT_FAULTS := \
     'M3 is not blocked' \
     'M6 is not blocked' \
@@ -343,6 +347,12 @@ check-own-faults: $(LAYOUT_DIR)/7_cts.odb $(LAYOUT_DIR)/5_scan_stitch.odb $(VIEW
 	! CHECK_LAYOUT=$(LAYOUT_DIR)/7_cts.odb CHECK_SDC=tests/cases/clock_slew_limit.sdc $(LAYOUT) \
 	    $(FAULT_DIR)/clock_slew_check.log scripts/clock_tree_check.tcl > /dev/null
 	grep -m 3 'FAULT.*slew' $(FAULT_DIR)/clock_slew_check.log
+	FAULT_LAYOUT=$(LAYOUT_DIR)/7_cts.odb FAULT_OUTPUT=$(FAULT_DIR)/spare_clock_fault.odb \
+	    $(LAYOUT) $(FAULT_DIR)/spare_clock_fault.log tests/cases/spare_clock_fault.tcl > /dev/null
+	! CHECK_LAYOUT=$(FAULT_DIR)/spare_clock_fault.odb $(LAYOUT) $(FAULT_DIR)/spare_clock_check.log \
+	    scripts/clock_tree_check.tcl > /dev/null
+	grep -E '^FAULT: clk_core skew .* is over 80 ps' $(FAULT_DIR)/spare_clock_check.log
+	grep -F 'earliest spare_x7y2_flop_0/CLK' $(FAULT_DIR)/spare_clock_check.log
 	FAULT_LAYOUT=$(LAYOUT_DIR)/7_cts.odb FAULT_OUTPUT=$(FAULT_DIR)/cell_share_faults.odb \
 	    $(LAYOUT) $(FAULT_DIR)/cell_share_faults.log tests/cases/cell_share_faults.tcl > /dev/null
 	! CHECK_LAYOUT=$(FAULT_DIR)/cell_share_faults.odb $(LAYOUT) $(FAULT_DIR)/cell_shares.log \
@@ -369,6 +379,16 @@ check-own-faults: $(LAYOUT_DIR)/7_cts.odb $(LAYOUT_DIR)/5_scan_stitch.odb $(VIEW
 	grep -E '^FAULT: spare distance .* is over 20 um' $(FAULT_DIR)/spare_cluster_removed.log
 	! $(SPARE_CHECK) $(FAULT_DIR)/spare_input_floating.def > $(FAULT_DIR)/spare_input_floating.log
 	grep -F 'FAULT: floating input spare_x0y0_flop_0/CLK' $(FAULT_DIR)/spare_input_floating.log
+	! $(SPARE_CHECK) $(FAULT_DIR)/spare_share_excess.def > $(FAULT_DIR)/spare_share_excess.log
+	grep -E '^FAULT: spare share with tie cells .* is over 3 %' $(FAULT_DIR)/spare_share_excess.log
+	$(SPARE_CHECK) --used $(FAULT_DIR)/spare_used.txt $(FAULT_DIR)/spare_xnor_used.def > $(FAULT_DIR)/spare_xnor_used.log
+	grep -E '^REPORT: spare distance .* is over 20 um' $(FAULT_DIR)/spare_xnor_used.log
+	! $(SPARE_CHECK) $(FAULT_DIR)/spare_xnor_used.def > $(FAULT_DIR)/spare_xnor_unlisted.log
+	grep -F 'FAULT: spare_x7y2_gate_13 changed' $(FAULT_DIR)/spare_xnor_unlisted.log
+	python3 tests/cases/spare_scan_fault.py $(FINAL_NETLIST) $(FAULT_DIR)/spare_scan_fault.v
+	! python3 scripts/scan_shift.py $(abspath $(FAULT_DIR))/spare_scan_fault.v \
+	    --out $(abspath $(FAULT_DIR))/spare_scan_shift > $(FAULT_DIR)/spare_scan_shift.log
+	grep -F 'FAULT: spare flop spare_x7y2_flop_0 is clocked' $(FAULT_DIR)/spare_scan_shift.log
 
 # ----------------------------------------------------------------------------
 # Pictures
