@@ -14,9 +14,10 @@ from the review of the SATURATED bits of release 1.1, which worked cases
 through the requirements, the specification and the change alone. DR-29 is
 the review of the release 1.2 change that removes the first lane's
 delay-match register for path 1.
-DR-30 onwards come from the review of the spare plan of release 1.2, which
+DR-30 to DR-39 come from the review of the spare plan of release 1.2, which
 worked cases through the requirements, the plan and the specification
-alone.
+alone. DR-40 is a fault of the interface that the placed enable writes of
+release 1.2 found.
 Each row of the next table gives the failing case, its severity, the fix now in
 the Matelasse-CE specification, interface or floorplan script, and the run or
 check that covers it. The last column says which of these covers exist now and
@@ -326,7 +327,7 @@ which come later.
      - low
      - Interface section 8 gave the new value for W up to E-1, the old
        value from E+1, and a free order at W = E. Release 1.2 corrects the
-       edge (DR-39): the new value for W up to E-2, the old from E-1 on.
+       edge (DR-40): the new value for W up to E-2, the old from E-1 on.
      - ``swaps`` (ANTENNA_ENABLE and PATH_ENABLE writes placed by the
        write-timing rule to take effect at W = E-2, E-1, E and E+1, with
        the first outputs of the new step checked against the value
@@ -534,3 +535,17 @@ which come later.
        cell-share, scan and clock-tree checks; equivalence and sign-off
        timing of the layout with spares not run
      - now, apart from the open point
+   * - DR-40
+     - A write to ANTENNA_ENABLE or PATH_ENABLE placed by the write-timing
+       rule to take effect at W = E-1 before a swap at edge E: interface
+       section 8 gave the new value, but the sequencer copies the enables
+       at s+1 = E-1 and the input port takes that copy at E, so the RTL of
+       every release shadows the old value. The ``swaps`` run failed with
+       22 output errors, all at the two W = E-1 writes.
+     - medium
+     - The RTL is kept, since releases 1.0 and 1.1 behave the same. The
+       interface gives the new value for W up to E-2 and the old value
+       from E-1 on, and specification section 7.3 the edge of the copy.
+     - ``swaps`` (writes at W = E-2, E-1, E and E+1, outputs checked
+       against the one value allowed)
+     - now

@@ -1089,7 +1089,7 @@ hop sequencer copies ANTENNA_ENABLE and PATH_ENABLE at edge E-1, the edge
 after the strobe edge s, and the input port takes that copy at E, so a write
 that takes effect at E-1 or later waits for the next swap. The RTL is kept,
 and the interface now gives the new value for W up to E-2 and the old value
-from E-1 on (release 1.2, DR-39). The bench accepts exactly that.
+from E-1 on (release 1.2, DR-40). The bench accepts exactly that.
 
 The mutant check of the sign-off command draws 30 mutants over all modules
 and 20 more in control logic, and must catch 26 and 14 of them. A second
