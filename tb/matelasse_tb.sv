@@ -2427,9 +2427,13 @@ module matelasse_tb;
     for (int lead = -8; lead <= 24; lead++) begin
       wait_step_end();
       wait_ready();
-      word = (37 * (lead + 8) + 5) % 128;
+      // snapshots 0 and 2, which this run has loaded, since an unloaded
+      // word holds whatever the memory powered up with
+      word = (37 * (lead + 8) + 5) % 64;
       if (word % 32 == 0)
         word++;
+      if (word >= 32)
+        word += 32;
       repeat (2) @(negedge clk_reg);
       reg_period_ps = longint'(REG_PERIOD_NS * 1000.0);
       period_ps     = core_edge_ps[edge_count % EDGE_RECORD] - core_edge_ps[(edge_count - 1) % EDGE_RECORD];
