@@ -13,7 +13,8 @@ hard macro, routed flat on ASAP7 with its eight SRAM macros inside. It runs
 ``clk_core`` at 1.125 GHz and the register port on ``clk_reg`` at 100 MHz,
 and the two clocks are asynchronous. The function is given in the
 Matelasse-CE specification, and the ports, registers and handshake in the
-Matelasse-CE interface.
+Matelasse-CE interface. These notes describe release 1.2, which keeps the
+abstract of release 1.0 (section 12).
 
 Measured figures stand in tables, each of which names the run and commit
 that gave it, with the make target and the report it was read from.
@@ -253,6 +254,9 @@ Chain    Clock         Flip-flops
 
 Figures from run R08, commit 715dc6e (``make finish``, ``build/logs/5_scan_stitch.log``).
 
+The spare flip-flops of section 13 lie on no chain until a change uses
+them.
+
 Shift mode is entered with both resets held deasserted and ``scan_en`` at
 1, which selects the scan input of each flip-flop and opens each clock gate
 through its test enable. Both clocks then run at 10 ns, and all ports have
@@ -288,7 +292,8 @@ next table lists the views with what each leaves out or changes.
    * - Netlist
      - ``matelasse.v``
      -
-     - Fillers, decaps, taps and end caps.
+     - Fillers, decaps, taps and end caps. The spare and tie cells of
+       section 13 are kept.
    * - Physical netlist
      - ``matelasse_physical.v``
      -
@@ -397,12 +402,15 @@ Markers not judged, in rules that stock blocks break  39,619 in 14 rules
 
 Figures from run R08, commit 715dc6e (``make signoff``, drc items of ``build/signoff/matelasse/report.json``).
 
-Three more draws of the deck on the release layout, with other seeds,
-passed with no judged marker as well (run R09); how far the four draws
-overlap was not counted.
+Three more draws of the deck on the layout of release 1.0, with other
+seeds, passed with no judged marker as well (run R09). How far the four
+draws overlap was not counted.
 
 The static drop was analysed with the supplies fed along the whole of each
 M9 pin (section 3), not at bump positions.
+
+The kit's LEF carries no antenna data and no diode cell, so the router's
+antenna check judges no wire on this kit.
 
 Hold at FF is the tightest margin inside the block, +7.0 ps in sign-off,
 from the engine's coefficient register into the write data of a
@@ -410,153 +418,232 @@ coefficient store (a macro pin, so the figure is an estimate). The models
 hold the register port's input hold at the pins (``reg_addr[0]`` in
 section 9). With an ideal input edge and a minimum input delay of zero, as
 the models were written, the tightest of those inputs (``reg_wdata[27]``)
-keeps +3.4 ps at FF; behind the driver of the constraints it keeps more.
+keeps +3.4 ps at FF. Behind the driver of the constraints it keeps more.
 A top that drives the register port faster than ``BUFx2_ASAP7_75t_R``
 should check that hold with the models.
 
+The share and distance bars of the spare cells (section 13) hold on the
+base layout of release 1.2 alone. Nine of the twelve kinds of gate have
+one cell in each cluster, so the first use of such a kind outside the safe
+clusters leaves cells more than 20 um from a complete cluster, which a
+later release reports rather than repairs.
+
 The pending list of the sign-off configuration is empty.
 
-12 Release 1.1
-==============
+12 Releases
+===========
+
+Every release has the outline, the signal pins with their shapes and
+order, and the supply pins of release 1.0. The LEF abstract of each later
+release equals the 1.0 LEF, which ``make views`` compares with a table of
+the 1.0 abstract and fails on any difference, so a top laid out on the 1.0
+abstract keeps it. The next table gives how each release was built.
+
+=======  ==========================================  ===============================  ====================
+Release  Layout                                      Function at the ports            Sign-off run, commit
+=======  ==========================================  ===============================  ====================
+1.0      base layout from RTL                        bits 5:2 of ERRORS read zero     R08, 715dc6e
+1.1      all-layer ECO on the routed layout of 1.0   adds the SATURATED bits          R11, 8e55363
+1.2      new base layout from RTL, with spare cells  that of release 1.1              R14, 94b6b15
+=======  ==========================================  ===============================  ====================
+
+12.1 Release 1.1
+----------------
 
 Release 1.1 adds the SATURATED bits 5:2 of ERRORS (Matelasse-CE interface,
-section 4). Each bit is set when the saturation changed an enabled antenna's
-I or Q output in a taken sample, at the edge after the cycle in which
-``dac_valid`` is high, and is cleared by a write of 1 or by the core reset.
-No port, other register, latency, throughput or output value changes.
+section 4). Each bit is set when the saturation changed an enabled
+antenna's I or Q output in a taken sample, and is cleared by a write of 1
+or by the core reset. No port, other register, latency, throughput or
+output value changes. The change was made as an ECO on the routed layout
+of release 1.0, which placed 107 cells (eleven scan flip-flops and 96
+gates) in free sites and changed the base layers where they stand. Its
+Liberty models, netlists, SPEF and SDC views were written again from that
+layout, and its LEF equals the 1.0 LEF. The integration notes of release
+1.1 (commit 92b0e13) give its figures from sign-off run R11.
 
-12.1 What changes for the top
------------------------------
+12.2 Release 1.2
+----------------
 
-The change was made as an ECO on the routed layout of release 1.0. The
-outline, ports, pin shapes and pin order are those of 1.0, and the 1.1 LEF
-abstract equals the 1.0 LEF (``make eco-views`` compares them and fails on
-any difference). A top built on the 1.0 abstract keeps it. The next table
-gives the views that change.
+Release 1.2 is a new base layout, built from RTL and not as an ECO. Its
+RTL holds the SATURATED bits, so the block behaves at its ports as release
+1.1 does. It removes the delay-match register for path 1 from the first
+lane of each pair (Matelasse-CE design review, DR-29), which changes no
+output, and it places 40 clusters of spare cells for metal-only changes
+after the base layers are frozen (section 13).
+
+The Matelasse-CE interface, section 8, now gives the old enable value for
+a write to ANTENNA_ENABLE or PATH_ENABLE that takes effect at W = E-1
+before a swap at edge E, where the earlier text gave the new value
+(DR-40). Only the document changed, and every release behaves so. A write
+must take effect at E-2 or earlier to apply from the swap at E.
+
+The next table gives the views of release 1.2 against those of release
+1.1.
 
 .. list-table::
    :header-rows: 1
    :widths: 22 78
 
    * - View
-     - Change in release 1.1
+     - Change in release 1.2
    * - GDS
-     - New cells in the combiner column in the east and beside the control
-       registers in the south, with their wires on M1 to M7. The supply
-       mesh and the pins are unchanged.
+     - A new layout, in which every cell is placed and routed again and
+       the spare and tie cells stand in 40 clusters. The supply mesh and
+       the pins are those of release 1.0.
    * - LEF abstract
-     - None.
+     - None. It equals the 1.0 LEF.
    * - Netlists
-     - 107 cells added (eleven scan flip-flops and 96 gates), none removed
-       or resized.
+     - Written from the new layout. They hold the 645 spare and 160 tie
+       cells, whose names begin with ``spare_``, and the 85 spare
+       flip-flops are registers that the RTL does not have (section 13.5).
    * - Liberty models
-     - Rewritten from the ECO layout. The arcs of ``dac_valid`` move by up
-       to 3.2 ps (section 12.3), since four flip-flops joined its clock leaf.
+     - Written from the new layout, with the insertion delay of section 4
+       and the arcs of section 9.
    * - SPEF
-     - Rewritten from the ECO layout.
+     - Written from the new layout.
    * - SDC views
-     - The ``clk_core`` budgets are set against
-       ``u_coefficient_engine.memory_write_data[35]$_DFFE_PP_/CLK``
-       (270.8 ps at SS, 158.8 ps at FF), the register nearest the mean
-       arrival in the ECO layout, in place of the 1.0 reference (section 5),
-       which arrives 2.1 ps later at SS.
+     - The budgets are set against the reference registers of section 5,
+       which are those nearest the mean arrival in the new layout.
 
-Figures from run R11 (``make eco-views``, ``build/eco/views``, and ``make
-eco-check-own``, ``build/eco/checks/clock_sinks_func_{SS,FF}.tsv``).
+13 Spare cells
+==============
 
-12.2 Clocks and scan
---------------------
+Every fix after release 1.2 is to be made on the metal and via layers
+alone. The layout therefore holds 40 clusters of spare cells, placed after
+detailed placement and before the clock tree, which a later change can
+wire up without moving a cell. The Matelasse-CE specification, section
+13.3, gives the rules for their use.
 
-The next table gives the insertion delay of ``clk_core`` in the Liberty
-models of release 1.1, as in section 4.
+13.1 Mix
+--------
 
-======  ==========  =========  ===========
-Corner  Early (ps)  Late (ps)  Spread (ps)
-======  ==========  =========  ===========
-SS      178.2       247.4      69.2
-TT      134.5       187.4      52.9
-FF      110.1       154.0      43.9
-======  ==========  =========  ===========
+The mix is sized from the change of release 1.1, with the XNOR2 weighted up
+for compares. The five clusters of the east column (column 7), beside the
+antenna combiner, hold a third flip-flop for its flags. The next table
+gives the cells of a cluster and of the whole layout, with the inputs that
+are tied high.
 
-Figures from run R11 (``make eco-views``, ``report_clock_latency`` in ``build/eco/logs/timing_model_{SS,TT,FF}.log``).
+=========================  ===================  ======  ================
+Cell                       In a cluster         In all  Inputs tied high
+=========================  ===================  ======  ================
+``SDFHx1_ASAP7_75t_L``     2 (3 in column 7)    85      none
+``INVx1_ASAP7_75t_R``      3                    120     none
+``NAND2x1_ASAP7_75t_R``    1                    40      A, B
+``NOR2x1_ASAP7_75t_R``     1                    40      none
+``AND2x2_ASAP7_75t_R``     1                    40      A, B
+``OR2x2_ASAP7_75t_R``      2                    80      none
+``OR3x1_ASAP7_75t_R``      1                    40      none
+``OR4x1_ASAP7_75t_R``      1                    40      none
+``AO21x1_ASAP7_75t_R``     1                    40      A1, A2
+``OA21x2_ASAP7_75t_R``     1                    40      B
+``AO22x1_ASAP7_75t_R``     1                    40      A1, A2, B1, B2
+``XNOR2x1_ASAP7_75t_R``    1                    40      none
+Spare cells                16 (17 in column 7)  645
+``TIEHIx1_ASAP7_75t_R``    1                    40
+``TIELOx1_ASAP7_75t_R``    3                    120
+=========================  ===================  ======  ================
 
-The next table gives the insertion delay and skew behind the driver of the
-constraints, as in section 4.
+Figures from run R14, commit 94b6b15 (``make finish``, ``build/layout/6_spares.txt``).
 
-======  =====  =============  ============  =========  ======================
-Corner  Sinks  Earliest (ps)  Latest (ps)   Skew (ps)  Skew with derates (ps)
-======  =====  =============  ============  =========  ======================
-SS      5,682  247.1          286.2         39.1       75.4
-FF      5,682  143.7          170.2         26.5       46.4
-======  =====  =============  ============  =========  ======================
+The flip-flop is the scan flip-flop of the flow, in LVT. It has one output,
+QN, and no reset pin. The gates are RVT, because a metal-only change
+cannot alter a threshold.
 
-Figures from run R11 (``make eco-check-own``, ``build/eco/checks/clock_tree_func_{SS,FF}.log``).
+13.2 Positions
+--------------
 
-Each new flip-flop is a scan flip-flop in the chain of the register whose
-clock leaf it shares, just ahead of that register. The next table gives the
-chains of release 1.1.
+The clusters stand on a grid of 8 columns and 5 rows, one at the centre of
+each tile of the core, at a pitch of 15.9705 um east to west and 17.010 um
+north to south. In um from the southwest corner of the die, the grid point
+of cluster x<i>y<j> lies at x = 10.145 + 15.9705 i and y = 10.665 +
+17.010 j. Ten grid points fall on a macro or its halo, x0y2 to x0y4 on
+History A, x1y0 to x1y2 on History B, x4y2 on the path table and x6y1 to
+x6y3 on the hop schedule, and their clusters stand on free sites at the
+macro's edge. Every cluster lies within 5.906 um of its grid point (x4y2
+the farthest), and its cells span at most 3.834 um east to west and 4.860
+um north to south. The next table gives the centre of the bounding box of
+each cluster's spare and tie cells, in um from the southwest corner of the
+die.
 
-=======  ============  ==========
-Chain    Clock         Flip-flops
-=======  ============  ==========
-0, 1     ``clk_core``  808 each
-2        ``clk_core``  809
-3        ``clk_core``  808
-4        ``clk_core``  813
-5        ``clk_core``  808
-6        ``clk_core``  816
-7        ``clk_reg``   91
-=======  ============  ==========
+=====  ===========  ===========  ===========  ===========  ===========  ===========  ===========  ===========
+Row j  i = 0        i = 1        i = 2        i = 3        i = 4        i = 5        i = 6        i = 7
+=====  ===========  ===========  ===========  ===========  ===========  ===========  ===========  ===========
+4      12.7, 78.7   25.8, 80.9   44.5, 79.1   58.8, 80.1   74.2, 78.8   90.6, 77.6   105.9, 78.4  121.8, 78.7
+3      12.5, 61.6   26.2, 61.4   41.8, 61.8   58.4, 60.9   74.2, 62.2   89.9, 60.5   102.0, 60.1  123.7, 61.7
+2      10.2, 43.3   23.5, 43.3   41.7, 44.8   58.0, 45.2   68.3, 44.5   92.8, 44.3   102.2, 44.8  122.3, 44.5
+1      10.3, 27.9   23.2, 27.8   41.6, 30.0   58.6, 25.4   73.9, 26.1   89.4, 26.3   102.0, 27.5  120.4, 26.6
+0      9.8, 10.1    22.7, 10.5   41.8, 11.3   58.9, 10.8   75.7, 10.9   89.4, 10.3   105.8, 10.9  124.3, 11.2
+=====  ===========  ===========  ===========  ===========  ===========  ===========  ===========  ===========
 
-Figures from run R11 (``make eco-check-own``, ``build/eco/checks/scan_shift``).
+Figures from run R14, commit 94b6b15 (``make finish``, ``build/logs/6_spares.log``).
 
-12.3 Boundary arcs
-------------------
+13.3 Ties and names
+-------------------
 
-The next table gives the arcs of section 9 for release 1.1.
+Each input of a spare is tied to the value that does not control its term,
+the inputs of an AND term high and all others low. CLK, D, SE and SI of a
+spare flip-flop are tied low, so it lies on no chain and no clock tree.
+Each tie cell drives at most 12 inputs of its own cluster on a net of its
+own, so no tie net leaves its cluster, and every output is left open.
+Every spare and tie cell is FIXED and dont_touch, and so is every tie net.
+The spare stage writes a table of every spare with its master, place,
+orientation and the tie net of each input (``build/layout/6_spares.txt``),
+and the spare check holds every later layout to it.
 
-================  ====================  ================  ================  ================
-Port              Check (ps)            SS, model / flat  TT, model / flat  FF, model / flat
-================  ====================  ================  ================  ================
-``adc_i[0]``      setup                 -37.2 / -37.2     -48.5 / -48.5     -50.8 / -50.8
-``adc_i[0]``      hold                  118.7 / 118.7     101.3 / 101.3     93.5 / 93.5
-``adc_valid``     setup                 124.6 / 124.6     79.2 / 79.2       55.9 / 55.9
-``adc_valid``     hold                  126.9 / 126.9     97.7 / 97.7       87.3 / 87.3
-``dac_i[0]``      clock-to-output, max  348.8 / 348.7     255.2 / 254.9     202.5 / 202.3
-``dac_i[0]``      clock-to-output, min  292.6 / 292.6     215.8 / 215.8     171.8 / 171.8
-``dac_valid``     clock-to-output, max  338.7 / 338.5     248.7 / 248.4     197.9 / 197.8
-``dac_valid``     clock-to-output, min  287.1 / 287.1     212.1 / 212.2     169.3 / 169.4
-``reg_addr[0]``   setup                 22.3 / 22.3       11.5 / 11.5       7.7 / 7.7
-``reg_addr[0]``   hold                  18.1 / 18.1       19.2 / 19.2       18.4 / 18.4
-``reg_rdata[0]``  clock-to-output, max  189.3 / 189.0     133.4 / 133.3     102.4 / 102.2
-``reg_rdata[0]``  clock-to-output, min  159.3 / 159.3     113.4 / 113.5     86.8 / 86.9
-================  ====================  ================  ================  ================
+The names share the prefix ``spare_``, as the next table gives, with i the
+column from the west (0 to 7) and j the row from the south (0 to 4).
 
-Figures from run R11 (``make eco-boundary-arcs``, ``build/eco/checks/boundary_arcs/table.txt``).
+==================  ==============================================================
+Object              Name
+==================  ==============================================================
+Cluster             ``spare_x<i>y<j>``
+Spare flip-flop     ``spare_x<i>y<j>_flop_<n>``
+Spare gate          ``spare_x<i>y<j>_gate_<n>``
+Tie cell            ``spare_x<i>y<j>_tie_high_<n>``, ``spare_x<i>y<j>_tie_low_<n>``
+Tie net             ``spare_x<i>y<j>_high_<n>``, ``spare_x<i>y<j>_low_<n>``
+==================  ==============================================================
 
-12.4 Power
-----------
+13.4 Use in a metal-only change
+-------------------------------
 
-The power runs of release 1.1 are those of section 10, with the same
-windows, tables and input samples, on the ECO layout. The next table gives
-them.
+A metal-only change takes its cells from the complete clusters nearest the
+logic that it changes, from the safe clusters first where its wires allow.
+Each used input is cut from its tie net and wired to its function net, the
+output is wired to its loads, and dont_touch is released on the used cells
+and their tie nets. A used flip-flop takes its clock from a fine gate or a
+leaf buffer at the level of its neighbouring registers, its reset through
+the cluster's NAND2, and it is stitched into a chain of its clock. The
+Matelasse-CE specification, section 13.3, gives these rules in full, with
+the choice of the clock leaf and the tie inputs that move when a term of
+an AND-OR or OR-AND gate goes unused.
 
-=======  =======================  ==========  ===================  =====================  =========  =========
-Run      Window (ns)              Total (mW)  Standard cells (mW)  Macros, estimate (mW)  Ratio (%)  Limit (%)
-=======  =======================  ==========  ===================  =====================  =========  =========
-Full     25,380.8 to 41,040.8     61.98       13.85                48.12
-Partial  25,389.0 to 41,049.0     45.74       5.21                 40.53                  37.62      45
-Idle     8,305.7 to 13,805.7      32.62       0.56                 32.06                  4.01       15
-=======  =======================  ==========  ===================  =====================  =========  =========
+For the top, such a change keeps the abstract, the pins and the base
+layers of the GDS. The metal and via layers of the GDS change, and the
+netlists, SPEF, Liberty models and SDC views are written again.
 
-Figures from run R11 (``make eco-check-own``, ``build/eco/signoff/power_{workload,partial,idle}/report.json`` and the output of ``scripts/power_ratios.py``).
+13.5 Counting
+-------------
 
-12.5 Known limits of release 1.1
---------------------------------
+Spare and tie cells never count toward the function. The placed count of
+the function is every placed cell but taps, fillers, decaps and macros,
+less the spare and tie cells. The gated-flop share and the SLVT share are
+judged without the spares and also reported with them, the spare
+flip-flops counted as ungated. A tied clock pin is no clock sink, so the
+insertion and skew figures of section 4 leave the spare flip-flops out,
+and the chains of section 7 hold the function's flip-flops alone. The next
+table gives the figures of the final layout.
 
-The layout of release 1.0 holds no spare cells, so the ECO placed new cells
-in free sites and changed the base layers where they stand. It is an
-all-layer ECO. A change after a freeze of the base layers would need spare
-cells placed beforehand, and this block has none. The figures of section 11
-hold for release 1.1 as well, with those of the sign-off run R11 in place of
-R08 where they differ.
+==============================  ==============================================
+Figure                          Value
+==============================  ==============================================
+Spare cells                     645 (85 flip-flops, 560 gates)
+Tie cells                       160
+Placed cells of the function    28,101
+Share of the spare cells        2.30% (bar at least 1.5%)
+Share with the tie cells        2.86% (bar at most 3%)
+Complete clusters               40
+Worst distance to a cluster     17.47 um (bar 20 um)
+Safe clusters                   22
+==============================  ==============================================
+
+Figures from run R13 (``make check-spares``, ``build/checks/spares.log``).
