@@ -17,7 +17,7 @@ Matelasse-CE interface. These notes describe release 1.2, which keeps the
 abstract of release 1.0 (section 12).
 
 Measured figures stand in tables, each of which names the run and commit
-that gave it, with the make target and the report it was read from.
+that gave it, with the command and the report it was read from.
 
 2 Outline and pins
 ==================
@@ -37,7 +37,7 @@ Core         127.764 x 85.050 um  ``build/logs/1_floorplan.log``
 Core margin  2.160 um             ``build/logs/1_floorplan.log``
 ===========  ===================  ==============================================
 
-Figures from run R08, commit 715dc6e (``make views``).
+Figures from run R14, commit 94b6b15 (``make finish views``).
 
 Signal pins lie on the die edge, on M4 on the west and east edges and on M5
 on the north and south edges. Each interface keeps to one edge, and no pin
@@ -59,7 +59,7 @@ Register port    ``reg_*``, ``clk_reg``, ``rst_reg_n``,      south  M5     88.33
 Scan             ``scan_en``, ``scan_in``, ``scan_out``      north  M5     11.532 to 129.804
 ===============  ==========================================  =====  =====  ===================
 
-Figures from run R08, commit 715dc6e (``make views``, ``build/views/matelasse.lef``).
+Figures from run R14, commit 94b6b15 (``make views``, ``build/views/matelasse.lef``).
 
 The abstract blocks M1 to M9 over the whole outline. The top therefore
 routes nothing across the block and reaches it only at its pins.
@@ -83,7 +83,7 @@ Pitch of each net    10.800 um
 Strap extent in y    2.151 to 87.219 um
 ===================  ============================================
 
-Figures from run R08, commit 715dc6e (``make views``, ``build/views/matelasse.lef``).
+Figures from run R14, commit 94b6b15 (``make views``, ``build/views/matelasse.lef``).
 
 The static drop must stay within 2% of the supply on each rail. Sign-off
 analyses it at TT with the total power of the full-load run (section 10), in
@@ -93,14 +93,14 @@ each net with an ideal supply over the whole of every M9 pin, not at bump
 positions. The drop of the top from its bumps to these pins adds to the
 figures in the next table.
 
-=====  =========  ==========================  ==========  =================================================
-Rail   Drop (mV)  Drop (% of 0.70 V at TT)    Limit (%)   Worst place (um)
-=====  =========  ==========================  ==========  =================================================
-VDD    9.01       1.288                       2           coefficient store of lane 2 (53.152, 27.504)
-VSS    7.44       1.063                       2           coefficient store of lane 1 (53.152, 61.344)
-=====  =========  ==========================  ==========  =================================================
+=====  =========  ========================  =========  ======================================================================
+Rail   Drop (mV)  Drop (% of 0.70 V at TT)  Limit (%)  Worst place (um)
+=====  =========  ========================  =========  ======================================================================
+VDD    10.27      1.467                     2          first clock buffer behind the coarse gate of lane 3 (24.192, 31.050)
+VSS    8.70       1.243                     2          leaf clock buffer behind the coarse gate of lane 2 (57.834, 34.560)
+=====  =========  ========================  =========  ======================================================================
 
-Figures from run R08, commit 715dc6e (``make signoff``, ir items of ``build/signoff/matelasse/report.json``).
+Figures from run R14, commit 94b6b15 (``signoff run signoff/matelasse.toml``, ir items of ``build/signoff/matelasse/report.json``).
 
 4 Clocks
 ========
@@ -119,12 +119,12 @@ earliest sink at the early derate and to the latest sink at the late derate.
 ======  ==========  =========  ===========
 Corner  Early (ps)  Late (ps)  Spread (ps)
 ======  ==========  =========  ===========
-SS      178.3       247.1      68.8
-TT      134.6       187.4      52.8
-FF      110.1       154.0      43.9
+SS      171.5       234.3      62.9
+TT      130.9       178.6      47.8
+FF      107.9       149.2      41.3
 ======  ==========  =========  ===========
 
-Figures from run R08, commit 715dc6e (``make views``, ``report_clock_latency`` in ``build/logs/timing_model_{SS,TT,FF}.log``).
+Figures from run R14, commit 94b6b15 (``make views``, ``report_clock_latency`` in ``build/logs/timing_model_{SS,TT,FF}.log``).
 
 Behind the ``BUFx2_ASAP7_75t_R`` driver that the constraints assume, the
 insertion delay at SS must be at most 350 ps and the skew at most 80 ps at
@@ -135,11 +135,11 @@ beside them.
 ======  =====  =============  ============  =========  ======================
 Corner  Sinks  Earliest (ps)  Latest (ps)   Skew (ps)  Skew with derates (ps)
 ======  =====  =============  ============  =========  ======================
-SS      5,671  247.2          285.9         38.7       75.1
-FF      5,671  143.8          170.2         26.4       46.4
+SS      5,630  246.5          282.4         35.9       70.0
+FF      5,630  144.3          168.8         24.5       44.1
 ======  =====  =============  ============  =========  ======================
 
-Figures from run R08, commit 715dc6e (``make check-clock-tree``, ``build/checks/clock_tree_func_{SS,FF}.log``).
+Figures from run R14, commit 94b6b15 (``make check-own``, ``build/checks/clock_tree_func_{SS,FF}.log``).
 
 5 Port budgets
 ==============
@@ -175,11 +175,11 @@ latency.
 ============  ==============================================================  =======  =======
 Clock         Reference register (clock pin)                                  SS (ps)  FF (ps)
 ============  ==============================================================  =======  =======
-``clk_core``  ``lanes[1].u_lane.qq_product[24]$_DFFE_PP_/CLK``                272.9    160.2
-``clk_reg``   ``u_register_port.request_write_data[24]$_DFFE_PP_/CLK``        101.9    54.4
+``clk_core``  ``lanes[1].u_lane.path0_product_q[1][14]$_DFFE_PP_/CLK``        272.2    159.9
+``clk_reg``   ``u_register_reset.reset_register$_DFF_P_/CLK``                 113.3    60.9
 ============  ==============================================================  =======  =======
 
-Figures from run R08, commit 715dc6e (``make views``, ``build/views/matelasse_func.sdc``, and ``make check-clock-tree``, ``build/checks/clock_sinks_func_{SS,FF}.tsv``).
+Figures from run R14, commit 94b6b15 (``make views``, ``build/views/matelasse_func.sdc``, and ``make check-own``, ``build/checks/clock_sinks_func_{SS,FF}.tsv``).
 
 6 Resets
 ========
@@ -240,19 +240,15 @@ after global placement, and chain k runs from ``scan_in[k]`` to
 the ``clk_reg`` flip-flops, so no chain crosses a clock domain and none
 needs a lockup latch. The next table gives the chains.
 
-=======  ============  ==========
-Chain    Clock         Flip-flops
-=======  ============  ==========
-0, 1     ``clk_core``  808 each
-2        ``clk_core``  809
-3        ``clk_core``  808
-4        ``clk_core``  809
-5        ``clk_core``  808
-6        ``clk_core``  809
-7        ``clk_reg``   91
-=======  ============  ==========
+==========  ============  ==========
+Chain       Clock         Flip-flops
+==========  ============  ==========
+0, 2, 4     ``clk_core``  802 each
+1, 3, 5, 6  ``clk_core``  803 each
+7           ``clk_reg``   91
+==========  ============  ==========
 
-Figures from run R08, commit 715dc6e (``make finish``, ``build/logs/5_scan_stitch.log``).
+Figures from run R14, commit 94b6b15 (``make finish``, ``build/logs/5_scan_stitch.log``).
 
 The spare flip-flops of section 13 lie on no chain until a change uses
 them.
@@ -338,21 +334,21 @@ table gives the model figure beside the flat figure at each corner.
 ================  ====================  ================  ================  ================
 Port              Check (ps)            SS, model / flat  TT, model / flat  FF, model / flat
 ================  ====================  ================  ================  ================
-``adc_i[0]``      setup                 -37.2 / -37.2     -48.5 / -48.5     -50.8 / -50.8
-``adc_i[0]``      hold                  118.6 / 118.6     101.3 / 101.3     93.5 / 93.5
-``adc_valid``     setup                 124.6 / 124.6     79.2 / 79.2       55.9 / 55.9
-``adc_valid``     hold                  126.8 / 126.8     97.6 / 97.6       87.2 / 87.2
-``dac_i[0]``      clock-to-output, max  348.9 / 348.7     255.2 / 255.0     202.5 / 202.4
-``dac_i[0]``      clock-to-output, min  292.6 / 292.6     215.8 / 215.9     171.8 / 171.9
-``dac_valid``     clock-to-output, max  335.5 / 335.3     246.3 / 246.0     196.0 / 195.9
-``dac_valid``     clock-to-output, min  284.6 / 284.6     210.3 / 210.4     167.8 / 167.8
-``reg_addr[0]``   setup                 22.3 / 22.3       11.5 / 11.5       7.7 / 7.7
-``reg_addr[0]``   hold                  18.1 / 18.1       19.2 / 19.2       18.4 / 18.4
-``reg_rdata[0]``  clock-to-output, max  189.3 / 189.0     133.4 / 133.3     102.4 / 102.2
-``reg_rdata[0]``  clock-to-output, min  159.3 / 159.3     113.4 / 113.5     86.8 / 86.8
+``adc_i[0]``      setup                 -24.5 / -24.5     -39.9 / -39.9     -43.6 / -43.6
+``adc_i[0]``      hold                  106.0 / 106.0     90.1 / 90.1       85.7 / 85.7
+``adc_valid``     setup                 148.1 / 148.1     95.5 / 95.5       69.4 / 69.4
+``adc_valid``     hold                  120.9 / 120.9     94.7 / 94.7       83.2 / 83.2
+``dac_i[0]``      clock-to-output, max  340.3 / 340.0     252.1 / 251.8     203.4 / 203.2
+``dac_i[0]``      clock-to-output, min  286.0 / 286.0     213.5 / 213.6     172.4 / 172.5
+``dac_valid``     clock-to-output, max  337.0 / 336.7     250.6 / 250.3     202.9 / 202.6
+``dac_valid``     clock-to-output, min  285.6 / 285.6     213.9 / 214.0     172.7 / 172.8
+``reg_addr[0]``   setup                 18.5 / 18.5       9.0 / 9.0         5.1 / 5.1
+``reg_addr[0]``   hold                  22.8 / 22.8       22.6 / 22.6       21.5 / 21.5
+``reg_rdata[0]``  clock-to-output, max  199.6 / 199.4     141.4 / 141.2     108.0 / 107.9
+``reg_rdata[0]``  clock-to-output, min  170.8 / 170.8     121.5 / 121.5     93.0 / 93.0
 ================  ====================  ================  ================  ================
 
-Figures from run R08, commit 715dc6e (``make boundary-arcs``, ``build/checks/boundary_arcs/table.txt``).
+Figures from run R14, commit 94b6b15 (``make boundary-arcs``, ``build/checks/boundary_arcs/table.txt``).
 
 10 Power
 ========
@@ -371,12 +367,16 @@ ratios against full load.
 =======  =======================  ==========  ===================  =====================  =========  =========
 Run      Window (ns)              Total (mW)  Standard cells (mW)  Macros, estimate (mW)  Ratio (%)  Limit (%)
 =======  =======================  ==========  ===================  =====================  =========  =========
-Full     25,380.8 to 41,040.8     61.95       13.82                48.12
-Partial  25,389.0 to 41,049.0     45.72       5.19                 40.53                  37.54      45
-Idle     8,305.7 to 13,805.7      32.61       0.55                 32.06                  3.97       15
+Full     25,380.8 to 41,040.8     61.81       13.70                48.11
+Partial  25,389.0 to 41,049.0     45.80       5.25                 40.54                  38.34      45
+Idle     8,305.7 to 13,805.7      32.63       0.57                 32.06                  4.18       15
 =======  =======================  ==========  ===================  =====================  =========  =========
 
-Figures from run R08, commit 715dc6e (``make check-power-ratios``, ``build/signoff/power_{workload,partial,idle}/report.json`` and the output of ``scripts/power_ratios.py``).
+Figures from run R14, commit 94b6b15 (``make check-own``, ``build/signoff/power_{workload,partial,idle}/report.json`` and the output of ``scripts/power_ratios.py``).
+
+In run R14 the spare and tie cells draw 0.30 uW in each of the three runs,
+as the instance table of each run gives
+(``build/signoff/power_{workload,partial,idle}/power/instances.tsv``).
 
 11 Known limits
 ===============
@@ -397,14 +397,14 @@ Windows in the die                                    126
 Windows checked, default draw                         36
 Rules run                                             258
 Markers judged                                        0
-Markers not judged, in rules that stock blocks break  39,619 in 14 rules
+Markers not judged, in rules that stock blocks break  39,475 in 15 rules
 ====================================================  ==================
 
-Figures from run R08, commit 715dc6e (``make signoff``, drc items of ``build/signoff/matelasse/report.json``).
+Figures from run R14, commit 94b6b15 (``signoff run signoff/matelasse.toml``, drc items of ``build/signoff/matelasse/report.json``).
 
-Three more draws of the deck on the layout of release 1.0, with other
-seeds, passed with no judged marker as well (run R09). How far the four
-draws overlap was not counted.
+Only the default draw was run on the layout of release 1.2. On the layout
+of release 1.0 three more draws with other seeds passed with no judged
+marker as well (run R09), and how far the draws overlap was not counted.
 
 The static drop was analysed with the supplies fed along the whole of each
 M9 pin (section 3), not at bump positions.
@@ -412,15 +412,19 @@ M9 pin (section 3), not at bump positions.
 The kit's LEF carries no antenna data and no diode cell, so the router's
 antenna check judges no wire on this kit.
 
-Hold at FF is the tightest margin inside the block, +7.0 ps in sign-off,
-from the engine's coefficient register into the write data of a
-coefficient store (a macro pin, so the figure is an estimate). The models
-hold the register port's input hold at the pins (``reg_addr[0]`` in
-section 9). With an ideal input edge and a minimum input delay of zero, as
-the models were written, the tightest of those inputs (``reg_wdata[27]``)
-keeps +3.4 ps at FF. Behind the driver of the constraints it keeps more.
-A top that drives the register port faster than ``BUFx2_ASAP7_75t_R``
-should check that hold with the models.
+Hold at FF is the tightest margin inside the block, +6.5 ps in sign-off,
+on the scan wire from ``lanes[0].u_lane.iq_product[2]`` into the scan
+input of ``lanes[0].u_lane.qi_product[5]``. The two registers sit behind
+different fine gates, and the slack is set by their clock arrivals alone
+(run R14, commit 94b6b15, slack items of
+``build/signoff/matelasse/report.json``). The models hold the register
+port's input hold at the pins (``reg_addr[0]`` in section 9). With an
+ideal input edge and a minimum input delay of zero, as the models were
+written, the tightest of those inputs on the layout of release 1.0
+(``reg_wdata[27]``) kept +3.4 ps at FF (run R08, commit 715dc6e). No
+figure of that kind was taken from run R14. Behind the driver of the
+constraints the hold keeps more. A top that drives the register port
+faster than ``BUFx2_ASAP7_75t_R`` should check that hold with the models.
 
 The share and distance bars of the spare cells (section 13) hold on the
 base layout of release 1.2 alone. Nine of the twelve kinds of gate have
@@ -428,7 +432,14 @@ one cell in each cluster, so the first use of such a kind outside the safe
 clusters leaves cells more than 20 um from a complete cluster, which a
 later release reports rather than repairs.
 
-The pending list of the sign-off configuration is empty.
+Sign-off run R14 of release 1.2 gave SIGNOFF FAIL in one check, the
+simulation of the netlists. Its ``registers`` run failed 16 path-table
+reads on the synthesized and the final netlist alike, each of a word that
+the run had not loaded. Such a word holds what the memory held at
+power-up, which the netlist runs fill at random or with ones, while the
+RTL's memory starts at zero. The RTL bench passed, and every other check
+of the command passed. Release 1.2 is not signed off by run R14. The
+pending list of the sign-off configuration is empty.
 
 12 Releases
 ===========
@@ -469,7 +480,8 @@ RTL holds the SATURATED bits, so the block behaves at its ports as release
 1.1 does. It removes the delay-match register for path 1 from the first
 lane of each pair (Matelasse-CE design review, DR-29), which changes no
 output, and it places 40 clusters of spare cells for metal-only changes
-after the base layers are frozen (section 13).
+after the base layers are frozen (section 13). Its sign-off run R14
+failed in one check, which section 11 describes.
 
 The Matelasse-CE interface, section 8, now gives the old enable value for
 a write to ANTENNA_ENABLE or PATH_ENABLE that takes effect at W = E-1
@@ -488,22 +500,30 @@ The next table gives the views of release 1.2 against those of release
      - Change in release 1.2
    * - GDS
      - A new layout, in which every cell is placed and routed again and
-       the spare and tie cells stand in 40 clusters. The supply mesh and
-       the pins are those of release 1.0.
+       the spare and tie cells stand in 40 clusters. The signal and
+       supply pins are those of release 1.0.
    * - LEF abstract
      - None. It equals the 1.0 LEF.
    * - Netlists
-     - Written from the new layout. They hold the 645 spare and 160 tie
-       cells, whose names begin with ``spare_``, and the 85 spare
-       flip-flops are registers that the RTL does not have (section 13.5).
+     - Written from the new layout, with 28,101 placed cells of the
+       function against 28,379 in release 1.1. They also hold the 645
+       spare and 160 tie cells, whose names begin with ``spare_``, and the
+       85 spare flip-flops are registers that the RTL does not have
+       (section 13.5).
    * - Liberty models
-     - Written from the new layout, with the insertion delay of section 4
-       and the arcs of section 9.
+     - Written from the new layout. The latest insertion delay at SS is
+       234.3 ps against 247.4 ps in release 1.1 (section 4), and the arcs
+       of section 9 move by up to 23.5 ps (setup of ``adc_valid`` at SS).
    * - SPEF
      - Written from the new layout.
    * - SDC views
-     - The budgets are set against the reference registers of section 5,
-       which are those nearest the mean arrival in the new layout.
+     - The ``clk_core`` budgets are set against
+       ``lanes[1].u_lane.path0_product_q[1][14]$_DFFE_PP_/CLK`` and the
+       ``clk_reg`` budgets against
+       ``u_register_reset.reset_register$_DFF_P_/CLK``, the registers
+       nearest the mean arrival in the new layout (section 5).
+
+Figures from run R14, commit 94b6b15 (``make finish views``, ``build/views``), against those of sign-off run R11 of release 1.1.
 
 13 Spare cells
 ==============
@@ -608,6 +628,10 @@ Tie net             ``spare_x<i>y<j>_high_<n>``, ``spare_x<i>y<j>_low_<n>``
 
 A metal-only change takes its cells from the complete clusters nearest the
 logic that it changes, from the safe clusters first where its wires allow.
+A safe cluster can lose a kind while every cell still lies within 20 um of
+a complete cluster. On the final layout of run R14 these are x0y3, x0y4,
+x1y1 to x1y3, x2y1 to x2y3, x3y1 to x3y3, x4y0 to x4y4, x5y1 to x5y3 and
+x6y1 to x6y3, and the spare check lists them for every layout.
 Each used input is cut from its tie net and wired to its function net, the
 output is wired to its loads, and dont_touch is released on the used cells
 and their tie nets. A used flip-flop takes its clock from a fine gate or a
@@ -633,17 +657,29 @@ insertion and skew figures of section 4 leave the spare flip-flops out,
 and the chains of section 7 hold the function's flip-flops alone. The next
 table gives the figures of the final layout.
 
-==============================  ==============================================
-Figure                          Value
-==============================  ==============================================
-Spare cells                     645 (85 flip-flops, 560 gates)
-Tie cells                       160
-Placed cells of the function    28,101
-Share of the spare cells        2.30% (bar at least 1.5%)
-Share with the tie cells        2.86% (bar at most 3%)
-Complete clusters               40
-Worst distance to a cluster     17.47 um (bar 20 um)
-Safe clusters                   22
-==============================  ==============================================
+=========================================  ==================================================
+Figure                                     Value
+=========================================  ==================================================
+Spare cells                                645 (85 flip-flops, 560 gates)
+Tie cells                                  160
+Placed cells of the function               28,101
+Placed cells with the spare and tie cells  28,906
+Share of the spare cells                   2.30% (at least 1.5%)
+Share with the tie cells                   2.86% (at most 3%)
+Complete clusters                          40
+Worst distance to a complete cluster       17.47 um (at most 20 um), cell ``_45852_`` at
+                                           (34.07, 71.69 um) from x1y4
+Safe clusters                              22
+Flip-flops behind clock gates              98.91% (5,647 of 5,709), 97.46% with the spares
+SLVT share of cells                        9.04%, 8.79% with the spares
+Sinks of ``clk_core``                      5,630, and 85 spare flip-flops left out
+Flip-flops on the chains                   5,709, and 85 spare flip-flops on no chain
+=========================================  ==================================================
 
-Figures from run R13 (``make check-spares``, ``build/checks/spares.log``).
+Figures from run R14, commit 94b6b15 (``make check-own``, ``build/checks/spares.log``, ``build/checks/cell_shares.log`` and ``build/checks/clock_tree_func_SS.log``, with the placed count of ``build/signoff/matelasse/report.json``).
+
+The spare check found no spare changed from the spare table in the layouts
+of the clock-tree, routing and repair stages and in the final DEF. Sign-off
+run R14 passed equivalence of the final netlist with the synthesized one,
+timing in both modes and its constraint checks with the spare cells in
+place.
