@@ -391,6 +391,48 @@ check-own-faults: $(LAYOUT_DIR)/7_cts.odb $(LAYOUT_DIR)/5_scan_stitch.odb $(VIEW
 	grep -F 'FAULT: spare flop spare_x7y2_flop_0 is clocked' $(FAULT_DIR)/spare_scan_shift.log
 
 # ----------------------------------------------------------------------------
+# Proofs
+# ----------------------------------------------------------------------------
+
+FORMAL_DIR        := $(BUILD)/formal
+LANE_SUM_PROOF    := formal/tap_lane_sum_mutant.sby
+LANE_SUM_SOURCES  := $(LANE_SUM_PROOF) formal/tap_lane_mutant.py formal/*.sv rtl/tap_lane.sv \
+                     rtl/sample_history.sv rtl/antenna_combiner.sv rtl/clock_gate.sv \
+                     rtl/regfile_32x46.sv rtl/sram_256x32.sv
+LANE_SUM_MUTANT   := product_tap[2]
+LANE_SUM_FAULT    ?= product_slot & product_active & product_tap[2] & product_enable
+
+.PHONY: proof-lane-sum proof-lane-sum-outputs proof-lane-sum-fault
+
+# $(call lane_sum_proof,TASK,CONDITION,RUN_DIR): a copy of lane 1 that also
+# loads the mutant's lane sums on CONDITION, and the proof's TASK on it
+define lane_sum_proof
+	@mkdir -p $(3)
+	python3 formal/tap_lane_mutant.py rtl/tap_lane.sv $(3)/tap_lane_mutant.sv --condition '$(2)'
+	cd formal && LANE_SUM_MUTANT=$(abspath $(3))/tap_lane_mutant.sv \
+	    sby -f -d $(abspath $(3))/$(1) $(notdir $(LANE_SUM_PROOF)) $(1) > $(abspath $(3))/$(1).log 2>&1 || true
+	grep -E 'summary|DONE' $(3)/$(1).log
+endef
+
+# The lane sums that the combiner takes must equal the mutant's.
+proof-lane-sum: $(LANE_SUM_SOURCES)
+	$(call lane_sum_proof,reads,$(LANE_SUM_MUTANT),$(FORMAL_DIR)/lane_sum)
+	grep -q 'DONE (PASS' $(FORMAL_DIR)/lane_sum/reads.log
+
+# The lane's own outputs differ from the mutant's, in cycles that the
+# combiner does not read.
+proof-lane-sum-outputs: $(LANE_SUM_SOURCES)
+	$(call lane_sum_proof,outputs,$(LANE_SUM_MUTANT),$(FORMAL_DIR)/lane_sum)
+	grep -q 'DONE (FAIL' $(FORMAL_DIR)/lane_sum/outputs.log
+
+# A sum that is not loaded when the path-1 tap of its antenna is disabled
+# reaches the combiner stale, so it must give a counterexample.
+proof-lane-sum-fault: $(LANE_SUM_SOURCES)
+	$(call lane_sum_proof,reads,$(LANE_SUM_FAULT),$(FORMAL_DIR)/lane_sum_fault)
+	grep -q 'DONE (FAIL' $(FORMAL_DIR)/lane_sum_fault/reads.log
+	grep -q 'failed assertion tap_lane_sum_reads.sums_taken_equal' $(FORMAL_DIR)/lane_sum_fault/reads.log
+
+# ----------------------------------------------------------------------------
 # Pictures
 # ----------------------------------------------------------------------------
 
