@@ -1176,6 +1176,13 @@ survivors there.
      - No port. The lane sum of an antenna without an enabled tap loads
        zero instead of holding, and the combiner leaves that antenna out.
        Assertion ``sum_held``.
+   * - Lane-sum load condition stuck at 1 (lane 1)
+     - review
+     - Equivalent where the combiner takes the sums
+       (``make proof-lane-sum``). The mutant also loads the lane sums in
+       reset, between samples and in the cycle of an antenna without an
+       enabled tap, but the proof shows them equal to the original's at
+       every edge at which the combiner adds them.
    * - Path-table read data loaded in every engine cycle
      - review
      - Caught by ``registers``: a read accepted in the cycle before the
