@@ -22,6 +22,9 @@ R09    370db6d     release          +25.5       0        +7.0      0         0  
 R10    none        sign-off         +25.5       0        +7.0      0         0    6,579      R10-eco-estimate.rst
 R11    8e55363     sign-off         +25.5       0        +7.0      0         0    6,579      R11-eco-signoff.rst
 R12    92b0e13     release          +25.5       0        +7.0      0         0    6,579      R12-release-1.1.rst
+R13    f392417     sign-off checks  +26.1       0        +6.8      0         0    6,619      R13-spare-estimate.rst
+R14a   94b6b15     sign-off         +27.2       0        +6.5      0         0    6,619      R14-release-1.2-signoff.rst
+R14    6ba2edc     sign-off         +27.2       0        +6.5      0         0    6,619      R14-release-1.2-signoff.rst
 =====  ==========  ===============  ==========  =======  ========  ========  ===  =========  ==========================
 
 R01 was run on working files before the pipeline's last timing changes and
@@ -33,9 +36,15 @@ clock, electrical and power checks only, and R06's layout equals R07's.
 R10 to R12 are the ECO of release 1.1 on the routed layout of R09; R10 ran
 on working files in a scratch folder and failed its parasitics and bench
 checks, R11 is the ECO configuration's recorded sign-off, and R12 the
-release run of both configurations from a clean checkout. From R03 on, slacks are sign-off's (extracted,
+release run of both configurations from a clean checkout. R13 to R15 are
+release 1.2, built from RTL with spare cells. R13 holds the spare estimate
+and trials, whose slacks are sign-off's slack check on the layout before
+the combiner column's clusters got their third flip-flop. R14a is a whole
+sign-off run that failed the gate-level bench on one case, R14 the
+recorded sign-off of the same layout after the bench fix, and R15 the
+release run from a clean checkout. From R03 on, slacks are sign-off's (extracted,
 worst of SS and FF for hold), and overflow is global routing's on the real
 capacity.
 
 runs/signoff.csv is written by the sign-off command's ``--record`` option,
-last in run R08, and is not edited by hand.
+last in run R14, and is not edited by hand.

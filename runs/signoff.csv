@@ -5,19 +5,19 @@ matelasse,bench_power_from_ns,25380.8
 matelasse,bench_power_to_ns,41040.8
 matelasse,bench_swap_cycles,10
 matelasse,bench_taps_per_sample,32
-matelasse,cell_area_um2,4677.58
+matelasse,cell_area_um2,4729.13
 matelasse,core_area_um2,10866.3
 matelasse,die_area_um2,11804.3
 matelasse,excepted_endpoints,348
 matelasse,exceptions,10
-matelasse,hold_slack_ns,0.00697
+matelasse,hold_slack_ns,0.006497
 matelasse,max_delays_ns,10.8889
 matelasse,period_ns,0.8889
-matelasse,power_mw,61.9455
-matelasse,setup_slack_ns,0.025455
-matelasse,synth_cells,24225
-matelasse,timed_endpoints,24476
-matelasse,wire_length_um,144081
+matelasse,power_mw,61.8085
+matelasse,setup_slack_ns,0.027247
+matelasse,synth_cells,24434
+matelasse,timed_endpoints,24308
+matelasse,wire_length_um,139383
 matelasse-eco,bench_cycles_per_sample,8
 matelasse-eco,bench_latency_cycles,20
 matelasse-eco,bench_power_from_ns,25380.8
