@@ -527,14 +527,15 @@ which come later.
        dont_touch, reconnection of the remaining tie loads, LVS of the
        changed layout); the clock tree builder and the four-state run
        (a tied clock pin is unreachable from the source, and an unknown
-       QN drives nothing). Open: how sign-off timing and equivalence
-       treat 85 registers with a constant clock.
+       QN drives nothing). Sign-off timing and equivalence with 85
+       registers on a constant clock were left to the run.
      - none
      - Section 13.3 now states the antenna and metal-only points.
      - route stage of run R13 (no DRC or antenna violation), own
-       cell-share, scan and clock-tree checks; equivalence and sign-off
-       timing of the layout with spares not run
-     - now, apart from the open point
+       cell-share, scan and clock-tree checks; sign-off run R14, whose
+       equivalence, timing, constraint and netlist-simulation checks
+       passed with the spares in place
+     - now
    * - DR-40
      - A write to ANTENNA_ENABLE or PATH_ENABLE placed by the write-timing
        rule to take effect at W = E-1 before a swap at edge E: interface

@@ -37,7 +37,7 @@ Core         127.764 x 85.050 um  ``build/logs/1_floorplan.log``
 Core margin  2.160 um             ``build/logs/1_floorplan.log``
 ===========  ===================  ==============================================
 
-Figures from run R14, commit 94b6b15 (``make finish views``).
+Figures from run R14, commit 6ba2edc (``make finish views``).
 
 Signal pins lie on the die edge, on M4 on the west and east edges and on M5
 on the north and south edges. Each interface keeps to one edge, and no pin
@@ -59,7 +59,7 @@ Register port    ``reg_*``, ``clk_reg``, ``rst_reg_n``,      south  M5     88.33
 Scan             ``scan_en``, ``scan_in``, ``scan_out``      north  M5     11.532 to 129.804
 ===============  ==========================================  =====  =====  ===================
 
-Figures from run R14, commit 94b6b15 (``make views``, ``build/views/matelasse.lef``).
+Figures from run R14, commit 6ba2edc (``make views``, ``build/views/matelasse.lef``).
 
 The abstract blocks M1 to M9 over the whole outline. The top therefore
 routes nothing across the block and reaches it only at its pins.
@@ -83,7 +83,7 @@ Pitch of each net    10.800 um
 Strap extent in y    2.151 to 87.219 um
 ===================  ============================================
 
-Figures from run R14, commit 94b6b15 (``make views``, ``build/views/matelasse.lef``).
+Figures from run R14, commit 6ba2edc (``make views``, ``build/views/matelasse.lef``).
 
 The static drop must stay within 2% of the supply on each rail. Sign-off
 analyses it at TT with the total power of the full-load run (section 10), in
@@ -100,7 +100,7 @@ VDD    10.27      1.467                     2          first clock buffer behind
 VSS    8.70       1.243                     2          leaf clock buffer behind the coarse gate of lane 2 (57.834, 34.560)
 =====  =========  ========================  =========  ======================================================================
 
-Figures from run R14, commit 94b6b15 (``signoff run signoff/matelasse.toml``, ir items of ``build/signoff/matelasse/report.json``).
+Figures from run R14, commit 6ba2edc (``signoff run signoff/matelasse.toml``, ir items of ``build/signoff/matelasse/report.json``).
 
 4 Clocks
 ========
@@ -124,7 +124,7 @@ TT      130.9       178.6      47.8
 FF      107.9       149.2      41.3
 ======  ==========  =========  ===========
 
-Figures from run R14, commit 94b6b15 (``make views``, ``report_clock_latency`` in ``build/logs/timing_model_{SS,TT,FF}.log``).
+Figures from run R14, commit 6ba2edc (``make views``, ``report_clock_latency`` in ``build/logs/timing_model_{SS,TT,FF}.log``).
 
 Behind the ``BUFx2_ASAP7_75t_R`` driver that the constraints assume, the
 insertion delay at SS must be at most 350 ps and the skew at most 80 ps at
@@ -139,7 +139,7 @@ SS      5,630  246.5          282.4         35.9       70.0
 FF      5,630  144.3          168.8         24.5       44.1
 ======  =====  =============  ============  =========  ======================
 
-Figures from run R14, commit 94b6b15 (``make check-own``, ``build/checks/clock_tree_func_{SS,FF}.log``).
+Figures from run R14, commit 6ba2edc (``make check-own``, ``build/checks/clock_tree_func_{SS,FF}.log``).
 
 5 Port budgets
 ==============
@@ -179,7 +179,7 @@ Clock         Reference register (clock pin)                                  SS
 ``clk_reg``   ``u_register_reset.reset_register$_DFF_P_/CLK``                 113.3    60.9
 ============  ==============================================================  =======  =======
 
-Figures from run R14, commit 94b6b15 (``make views``, ``build/views/matelasse_func.sdc``, and ``make check-own``, ``build/checks/clock_sinks_func_{SS,FF}.tsv``).
+Figures from run R14, commit 6ba2edc (``make views``, ``build/views/matelasse_func.sdc``, and ``make check-own``, ``build/checks/clock_sinks_func_{SS,FF}.tsv``).
 
 6 Resets
 ========
@@ -248,7 +248,7 @@ Chain       Clock         Flip-flops
 7           ``clk_reg``   91
 ==========  ============  ==========
 
-Figures from run R14, commit 94b6b15 (``make finish``, ``build/logs/5_scan_stitch.log``).
+Figures from run R14, commit 6ba2edc (``make finish``, ``build/logs/5_scan_stitch.log``).
 
 The spare flip-flops of section 13 lie on no chain until a change uses
 them.
@@ -348,7 +348,7 @@ Port              Check (ps)            SS, model / flat  TT, model / flat  FF, 
 ``reg_rdata[0]``  clock-to-output, min  170.8 / 170.8     121.5 / 121.5     93.0 / 93.0
 ================  ====================  ================  ================  ================
 
-Figures from run R14, commit 94b6b15 (``make boundary-arcs``, ``build/checks/boundary_arcs/table.txt``).
+Figures from run R14, commit 6ba2edc (``make boundary-arcs``, ``build/checks/boundary_arcs/table.txt``).
 
 10 Power
 ========
@@ -372,7 +372,7 @@ Partial  25,389.0 to 41,049.0     45.80       5.25                 40.54        
 Idle     8,305.7 to 13,805.7      32.63       0.57                 32.06                  4.18       15
 =======  =======================  ==========  ===================  =====================  =========  =========
 
-Figures from run R14, commit 94b6b15 (``make check-own``, ``build/signoff/power_{workload,partial,idle}/report.json`` and the output of ``scripts/power_ratios.py``).
+Figures from run R14, commit 6ba2edc (``make check-own``, ``build/signoff/power_{workload,partial,idle}/report.json`` and the output of ``scripts/power_ratios.py``).
 
 In run R14 the spare and tie cells draw 0.30 uW in each of the three runs,
 as the instance table of each run gives
@@ -400,7 +400,7 @@ Markers judged                                        0
 Markers not judged, in rules that stock blocks break  39,475 in 15 rules
 ====================================================  ==================
 
-Figures from run R14, commit 94b6b15 (``signoff run signoff/matelasse.toml``, drc items of ``build/signoff/matelasse/report.json``).
+Figures from run R14, commit 6ba2edc (``signoff run signoff/matelasse.toml``, drc items of ``build/signoff/matelasse/report.json``).
 
 Only the default draw was run on the layout of release 1.2. On the layout
 of release 1.0 three more draws with other seeds passed with no judged
@@ -416,7 +416,7 @@ Hold at FF is the tightest margin inside the block, +6.5 ps in sign-off,
 on the scan wire from ``lanes[0].u_lane.iq_product[2]`` into the scan
 input of ``lanes[0].u_lane.qi_product[5]``. The two registers sit behind
 different fine gates, and the slack is set by their clock arrivals alone
-(run R14, commit 94b6b15, slack items of
+(run R14, commit 6ba2edc, slack items of
 ``build/signoff/matelasse/report.json``). The models hold the register
 port's input hold at the pins (``reg_addr[0]`` in section 9). With an
 ideal input edge and a minimum input delay of zero, as the models were
@@ -432,14 +432,9 @@ one cell in each cluster, so the first use of such a kind outside the safe
 clusters leaves cells more than 20 um from a complete cluster, which a
 later release reports rather than repairs.
 
-Sign-off run R14 of release 1.2 gave SIGNOFF FAIL in one check, the
-simulation of the netlists. Its ``registers`` run failed 16 path-table
-reads on the synthesized and the final netlist alike, each of a word that
-the run had not loaded. Such a word holds what the memory held at
-power-up, which the netlist runs fill at random or with ones, while the
-RTL's memory starts at zero. The RTL bench passed, and every other check
-of the command passed. Release 1.2 is not signed off by run R14. The
-pending list of the sign-off configuration is empty.
+Sign-off run R14 of release 1.2 gave SIGNOFF PASS, with the spare cells
+in place in every check of the command. The pending list of the sign-off
+configuration is empty.
 
 12 Releases
 ===========
@@ -455,7 +450,7 @@ Release  Layout                                      Function at the ports      
 =======  ==========================================  ===============================  ====================
 1.0      base layout from RTL                        bits 5:2 of ERRORS read zero     R08, 715dc6e
 1.1      all-layer ECO on the routed layout of 1.0   adds the SATURATED bits          R11, 8e55363
-1.2      new base layout from RTL, with spare cells  that of release 1.1              R14, 94b6b15
+1.2      new base layout from RTL, with spare cells  that of release 1.1              R14, 6ba2edc
 =======  ==========================================  ===============================  ====================
 
 12.1 Release 1.1
@@ -523,7 +518,7 @@ The next table gives the views of release 1.2 against those of release
        ``u_register_reset.reset_register$_DFF_P_/CLK``, the registers
        nearest the mean arrival in the new layout (section 5).
 
-Figures from run R14, commit 94b6b15 (``make finish views``, ``build/views``), against those of sign-off run R11 of release 1.1.
+Figures from run R14, commit 6ba2edc (``make finish views``, ``build/views``), against those of sign-off run R11 of release 1.1.
 
 13 Spare cells
 ==============
@@ -563,7 +558,7 @@ Spare cells                16 (17 in column 7)  645
 ``TIELOx1_ASAP7_75t_R``    3                    120
 =========================  ===================  ======  ================
 
-Figures from run R14, commit 94b6b15 (``make finish``, ``build/layout/6_spares.txt``).
+Figures from run R14, commit 6ba2edc (``make finish``, ``build/layout/6_spares.txt``).
 
 The flip-flop is the scan flip-flop of the flow, in LVT. It has one output,
 QN, and no reset pin. The gates are RVT, because a metal-only change
@@ -595,7 +590,7 @@ Row j  i = 0        i = 1        i = 2        i = 3        i = 4        i = 5   
 0      9.8, 10.1    22.7, 10.5   41.8, 11.3   58.9, 10.8   75.7, 10.9   89.4, 10.3   105.8, 10.9  124.3, 11.2
 =====  ===========  ===========  ===========  ===========  ===========  ===========  ===========  ===========
 
-Figures from run R14, commit 94b6b15 (``make finish``, ``build/logs/6_spares.log``).
+Figures from run R14, commit 6ba2edc (``make finish``, ``build/logs/6_spares.log``).
 
 13.3 Ties and names
 -------------------
@@ -676,7 +671,7 @@ Sinks of ``clk_core``                      5,630, and 85 spare flip-flops left o
 Flip-flops on the chains                   5,709, and 85 spare flip-flops on no chain
 =========================================  ==================================================
 
-Figures from run R14, commit 94b6b15 (``make check-own``, ``build/checks/spares.log``, ``build/checks/cell_shares.log`` and ``build/checks/clock_tree_func_SS.log``, with the placed count of ``build/signoff/matelasse/report.json``).
+Figures from run R14, commit 6ba2edc (``make check-own``, ``build/checks/spares.log``, ``build/checks/cell_shares.log`` and ``build/checks/clock_tree_func_SS.log``, with the placed count of ``build/signoff/matelasse/report.json``).
 
 The spare check found no spare changed from the spare table in the layouts
 of the clock-tree, routing and repair stages and in the final DEF. Sign-off

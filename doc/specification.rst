@@ -1252,26 +1252,32 @@ Scan chain lengths                         808 x 4, 809, 813 and 816 on clk_core
                                            clk_reg
 =========================================  ==============================================  ==============================
 
-Release 1.2 removes the delay-match register for path 1 from lanes 0 and 2
-(section 6.1). The next table gives its figures from synthesis of the RTL
-alone, beside the same synthesis of the release 1.1 RTL in one build
-folder. That RTL is the same as the patched copy of run R11, which gave 8
-cells fewer from a build of its own. No layout or sign-off run has been made of release 1.2, so every other
-figure of this section is still that of release 1.0 or 1.1, and the power
-saving is not measured.
+Release 1.2 is a new base layout from RTL. It removes the delay-match
+register for path 1 from lanes 0 and 2 (section 6.1) and places spare
+cells (section 13.3), and its figures come from sign-off run R14. The next
+table gives those that differ from release 1.0. The placed count, the
+gated share and the SLVT share leave the spare and tie cells out.
 
-=========================================  ======================  ======================  ==============================
-Figure                                     Release 1.1 RTL         Release 1.2             Source
-=========================================  ======================  ======================  ==============================
-Synthesized cells                          24,612                  24,442                  synthesis
-Registers                                  5,761                   5,709                   synthesis
-Inferred clock gates                       273                     271                     synthesis
-Standard-cell area (um2)                   5,573.2                 5,547.0                 synthesis
-=========================================  ======================  ======================  ==============================
+=========================================  ==============================================  ==============================
+Figure                                     Value in release 1.2                            Source
+=========================================  ==============================================  ==============================
+Synthesized cells                          24,434, of them 5,709 registers                 run R14, sign-off
+Inferred clock gates                       271                                             run R14, synthesis
+Standard-cell and macro area (um2)         4,729 and 1,823, the spares included            run R14, sign-off
+Placed cells after the tree and repair     28,101                                          run R14, own check
+Spare cells and tie cells                  645 (85 flip-flops, 560 gates) and 160          run R14, spare check
+Share of the spare cells                   2.30%, 2.86% with the tie cells                 run R14, spare check
+Worst distance to a complete cluster       17.47 um                                        run R14, spare check
+Utilization of the routed layout           60.9%, the spares included                      run R14, sign-off
+Share of flip-flops behind gates           98.91% (5,647 of 5,709), 97.46% with spares     run R14, own check
+SLVT share of cells                        9.04%, 8.79% with the spares                    run R14, own check
+Scan chain lengths                         802 x 3, 803 x 4 on clk_core, 91 on clk_reg     run R14, scan shift
+=========================================  ==============================================  ==============================
 
-The 52 registers are the 24 bits of the copy in each of the two lanes and
-the two last bits of each lane's start delay, which only the copy read. The
-two clock gates are those that the copy had to itself.
+The 52 registers fewer than in release 1.1 are the 24 bits of the copy in
+each of the two lanes and the two last bits of each lane's start delay,
+which only the copy read. The two clock gates fewer are those that the
+copy had to itself.
 
 The RTL was frozen at the commit that gave run R03 its netlist. Two later
 changes, each with its reason from the power trace or an assertion and its
