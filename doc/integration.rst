@@ -476,7 +476,8 @@ RTL holds the SATURATED bits, so the block behaves at its ports as release
 lane of each pair (Matelasse-CE design review, DR-29), which changes no
 output, and it places 40 clusters of spare cells for metal-only changes
 after the base layers are frozen (section 13). Its sign-off run R14
-passed.
+passed, and the release run R15 rebuilt the same layout from a clean
+checkout of the release commit 1f78e19 and passed with ``--release``.
 
 The Matelasse-CE interface, section 8, now gives the old enable value for
 a write to ANTENNA_ENABLE or PATH_ENABLE that takes effect at W = E-1

@@ -25,6 +25,7 @@ R12    92b0e13     release          +25.5       0        +7.0      0         0  
 R13    f392417     sign-off checks  +26.1       0        +6.8      0         0    6,619      R13-spare-estimate.rst
 R14a   94b6b15     sign-off         +27.2       0        +6.5      0         0    6,619      R14-release-1.2-signoff.rst
 R14    6ba2edc     sign-off         +27.2       0        +6.5      0         0    6,619      R14-release-1.2-signoff.rst
+R15    1f78e19     release          +27.2       0        +6.5      0         0    6,619      R15-release-1.2.rst
 =====  ==========  ===============  ==========  =======  ========  ========  ===  =========  ==========================
 
 R01 was run on working files before the pipeline's last timing changes and

@@ -16,11 +16,12 @@ pins of release 1.0, and its LEF equals the 1.0 LEF. Its RTL holds the
 SATURATED bits of release 1.1, drops the first lanes' path-1 delay-match
 register (specification, section 6.1), and the layout holds 40 clusters
 of spare cells for changes on the metal layers alone after the base-layer
-freeze. The recorded sign-off run R14 gave SIGNOFF PASS in both modes at
-SS, TT and FF, and every own script passed with every bad-input case
-failing as it must. The release run R15 repeats `make signoff` and
-`signoff run signoff/matelasse.toml --release` from a clean checkout of
-the release commit. signoff/pending is empty.
+freeze. **Release 1.2 is commit 1f78e19.** From a clean checkout of that
+commit, `make signoff` gave SIGNOFF PASS in both modes at SS, TT and FF,
+every own script passed and every bad-input case failed as it must, and
+`signoff run signoff/matelasse.toml --release` passed (run R15, which
+rebuilt the final DEF of the recorded sign-off run R14). signoff/pending
+is empty. Later commits change documents and run records only.
 
 ## Releases
 
@@ -31,13 +32,14 @@ which also runs the sign-off command and every own script.
 | --- | --- | --- | --- | --- |
 | 1.0 | 370db6d | first layout, from RTL | R08, release run R09 | checkout 370db6d, `make signoff` |
 | 1.1 | 92b0e13 | SATURATED bits as an all-layer ECO on the routed 1.0 layout, abstract of 1.0 | R11, release run R12 | checkout 92b0e13, `make signoff` (builds 1.0 and the ECO) |
-| 1.2 | this commit | tape-out base from RTL with the 1.1 function and spare cells, abstract of 1.0 | R14, release run R15 | `make signoff` in a clean checkout |
+| 1.2 | 1f78e19 | tape-out base from RTL with the 1.1 function and spare cells, abstract of 1.0 | R14, release run R15 | checkout 1f78e19, `make signoff` |
 
 ## Targets and results
 
 The 1.2 figures come from run R14 on the layout of commit 6ba2edc (final
-DEF md5 e358fec8), which the release run R15 rebuilds from a clean
-checkout. The 1.1 figures come from run R11 and the 1.0 figures from
+DEF md5 e358fec8), which the release run R15 rebuilt from a clean
+checkout of commit 1f78e19 to the same DEF and the same figures. The 1.1
+figures come from run R11 and the 1.0 figures from
 run R08. runs/ holds the run records and runs/signoff.csv the recorded
 sign-off figures. Power is at TT over each bench run's window, with the
 macros' power an estimate (typical-only, abstract macro views). Spare and
@@ -156,16 +158,16 @@ It runs the sign-off command's function checks (lock, design, bench,
 coverage, mutants), the flow through placement with its checks, the
 equivalence of the stitched netlist with the RTL, the early sign-off on the
 placed DEF and the floorplan check on a database with planted faults, and
-ends with a count of passed and failed steps. In a fresh clone with an
-empty HOME it took 15 min 50 s for release 1.1 (run R12); run R15 times it
-for release 1.2.
+ends with a count of passed and failed steps. In a fresh clone of commit
+1f78e19 with an empty HOME it took 10 min 58 s beside the release run
+(run R15).
 
 `make finish` builds from RTL to GDS (under three minutes on four threads),
 `make views` the hand-off views and checks the LEF against the table of
 the 1.0 abstract (flow/abstract_1.0.txt, from which the floorplan also
 places the pins), and `make signoff` rebuilds everything, runs the sign-off
-command, every own script and every bad-input case (about 45 minutes at
-eight jobs). `make check-spares` runs the spare check alone, `make picture` and
+command, every own script and every bad-input case (32 min 21 s in run
+R15, at eight jobs). `make check-spares` runs the spare check alone, `make picture` and
 `make spare-picture` draw the two pictures above, `make power-trace`
 splits the power runs by unit and clock-tree level, and `make
 boundary-arcs` sets the Liberty models beside flat timing.
