@@ -26,7 +26,9 @@ is empty. Later commits change documents and run records only.
 ## Releases
 
 Each release is rebuilt from a checkout of its commit with `make signoff`,
-which also runs the sign-off command and every own script.
+which also runs the sign-off command and every own script. The release
+runs R09, R12 and R15 did so from clean checkouts; releases 1.0 and 1.1
+were not rebuilt again for release 1.2.
 
 | Release | Commit | What it is | Sign-off run | Rebuild |
 | --- | --- | --- | --- | --- |
