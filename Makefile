@@ -479,6 +479,67 @@ check-abstract-reference-fault: $(VIEW_DIR)/$(TOP).lef
 	grep -E '^FAIL: .*pins changed: $(MOVED_PIN)$$' $(FAULT_DIR)/moved_pin.log
 
 # ----------------------------------------------------------------------------
+# Release 1.3 on the 1.2 base
+# ----------------------------------------------------------------------------
+
+# The base layers of release 1.2 are taped out, so release 1.3 is a change
+# on its routed layout in metal alone. The source tree holds release 1.2,
+# whose final DEF is the base. The 1.3 function is a set of patches in eco/,
+# applied to a copy of the RTL, model and testbench.
+BASE_DEF_MD5       := e358fec8
+ECO_BUILD          := $(BUILD)/eco
+ECO_SOURCE         := $(ECO_BUILD)/source
+ECO_PATCHES        := $(sort $(wildcard eco/*.patch))
+ECO_NETLIST        := $(ECO_BUILD)/synth/$(TOP).v
+ECO_LAYOUT_DIR     := $(ECO_BUILD)/layout
+ECO_FINAL_DIR      := $(ECO_BUILD)/final
+ECO_VIEW_DIR       := $(ECO_BUILD)/views
+ECO_LOG_DIR        := $(ECO_BUILD)/logs
+ECO_CHECK_DIR      := $(ECO_BUILD)/checks
+ECO_SIGNOFF_CONFIG := signoff/matelasse_eco.toml
+
+.PHONY: check-base eco-source eco-synth eco-cells
+
+# The base must be the taped-out layout of release 1.2.
+check-base: $(FINAL_DEF)
+	@md5=$$(md5sum $(FINAL_DEF) | cut -c1-8); \
+	if [ "$$md5" = "$(BASE_DEF_MD5)" ]; then echo "PASS: base DEF md5 begins $$md5"; \
+	else echo "FAIL: base DEF md5 begins $$md5, not $(BASE_DEF_MD5)"; exit 1; fi
+
+# Patched copy
+ECO_COPIED := rtl model tb macros scripts tests/cases design.json tools/tools.mk
+$(eval $(call stamp,eco_source,$(shell find $(ECO_COPIED) -type f -not -path '*/__pycache__/*' | sort) $(ECO_PATCHES) eco/eco_design.py))
+$(ECO_SOURCE)/design.json: $(STAMP_DIR)/eco_source.md5
+	rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)
+	cp -r --parents $(ECO_COPIED) $(ECO_SOURCE)/
+	find $(ECO_SOURCE) -name __pycache__ -prune -exec rm -rf {} +
+	@for patch in $(ECO_PATCHES); do \
+	    echo "patch -p1 < $$patch"; \
+	    patch -d $(ECO_SOURCE) -p1 --forward --fuzz=0 --reject-file=- --no-backup-if-mismatch --silent \
+	        --input=$(CURDIR)/$$patch < /dev/null || { echo "$$patch does not apply"; exit 1; }; \
+	done
+	python3 eco/eco_design.py $(ECO_SOURCE) > $(ECO_BUILD)/design.json
+
+eco-source: $(ECO_SOURCE)/design.json
+
+# Synthesis of the patched RTL with the script and constraints of the base.
+# The file list is read from the copy when the recipe runs.
+ECO_RTL_FILES = $(addprefix $(ECO_SOURCE)/,$(filter-out macros/%,$(shell python3 -c \
+    'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_SOURCE)/design.json)))
+
+$(STAMP_DIR)/eco_synth.md5: tools/synth.tcl tools/tools.mk $(SDC_FILES) $(ECO_SOURCE)/design.json FORCE
+	@mkdir -p $(@D)
+	@md5sum tools/synth.tcl tools/tools.mk $(SDC_FILES) $(ECO_RTL_FILES) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_NETLIST): $(STAMP_DIR)/eco_synth.md5
+	@mkdir -p $(@D) $(ECO_LOG_DIR)
+	$(SYNTHESIZE) $(@D) $(FUNC_SDC) $(ECO_RTL_FILES) > $(ECO_LOG_DIR)/synth.log 2>&1 \
+	    || { tail -20 $(ECO_LOG_DIR)/synth.log; exit 1; }
+
+eco-synth: $(ECO_NETLIST)
+
+# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 

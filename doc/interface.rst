@@ -150,14 +150,16 @@ Address            Name                Access  Reset     Contents
 0x003              PATH_ENABLE         RW      0xFF      [7:0] one bit per path
 0x004              STATUS              R       0         schedule and engine state
 0x005              ERRORS              R, W1C  0         sticky error bits
-0x006 to 0x03F     reserved                              ``reg_error``
+0x006              ERROR_ADDRESS       R       0         first failed access (from release 1.3)
+0x007 to 0x03F     reserved                              ``reg_error``
 0x400 to 0x4FF     SCHEDULE            RW      kept      hop schedule word n = ``reg_addr[7:0]``
 0x800 to 0x8FF     PATH_TABLE          RW      kept      half of path-table word w = ``reg_addr[7:1]``
 other                                                    ``reg_error``
 =================  ==================  ======  ========  ===============================================
 
-An access to a reserved or unlisted address, and a write to STATUS, ends with
-``reg_error`` and has no effect. A read of CONTROL returns zero without error.
+An access to a reserved or unlisted address, a write to STATUS and a write to
+ERROR_ADDRESS end with ``reg_error`` and have no effect other than the capture
+of the failed access described below. A read of CONTROL returns zero without error.
 Unused bits read as zero and are ignored on write. ``reg_rdata`` is zero for
 writes and for errors. Table contents after power-up are unknown. The use of
 ANTENNA_ENABLE and PATH_ENABLE at each bank swap is given in the Matelasse-CE
@@ -194,6 +196,8 @@ Bit    Name            Set by
 1      SAMPLE_ERROR    ``adc_valid`` off its slot, missing in a step, or too early
 5:2    SATURATED       bit 2+a: the output of antenna a saturated in a taken
                        sample (from release 1.1)
+6      ACCESS_ERROR    an access that the core ended with ``reg_error`` (from
+                       release 1.3)
 =====  ==============  ===========================================================
 
 Each SATURATED bit is set when a taken sample finds its antenna enabled in the
@@ -204,6 +208,37 @@ at the edge that ends the cycle in which ``dac_valid`` is high. A write with a
 1 in bit 2+a clears bit 2+a alone. A saturation at the edge at which a
 clearing write takes effect leaves the bit set. The core reset clears all
 four. In release 1.0 bits 5:2 read as zero.
+
+ACCESS_ERROR is set by every access that the core ends with ``reg_error``: an
+access to a reserved or unlisted address, a write to STATUS and a write to
+ERROR_ADDRESS. It is set at the ``clk_core`` edge at which the core loads its
+response (step 3 of section 3), before ``reg_ack`` rises, so a read of ERRORS
+in the next transfer returns it. A write with a 1 in bit 6 clears it, and the
+core reset clears it. An access that ends with ``reg_error`` because the
+register side sees the core in reset (section 7) sets nothing, since the core
+either never served it or is reset while it ends.
+
+ERROR_ADDRESS holds the first failed access since ACCESS_ERROR was last clear,
+as the next table gives.
+
+=====  ==========  ==============================================================
+Bits   Name        Contents
+=====  ==========  ==============================================================
+11:0   address     ``reg_addr`` of the first access that set ACCESS_ERROR
+12     write       ``reg_write`` of that access, 1 for a write
+=====  ==========  ==============================================================
+
+A failed access that finds ACCESS_ERROR already set leaves ERROR_ADDRESS
+unchanged, so the register keeps the first failure until bit 6 is cleared.
+While ACCESS_ERROR is clear, ERROR_ADDRESS reads as zero. It is therefore zero
+after the core reset and after a clearing write, until the next failed access
+sets the flag and loads both fields at once. A read of ERROR_ADDRESS ends
+without error, and a write to it ends with ``reg_error``. That write is itself
+a failed access, which is captured (address 0x006, bit 12 set) if ACCESS_ERROR
+was clear.
+
+Releases 1.0 to 1.2 have no ERROR_ADDRESS. There an access to 0x006 ends with
+``reg_error`` like any reserved address, and bit 6 of ERRORS reads as zero.
 
 The table words are laid out as follows. Their formats are given in the
 Matelasse-CE specification, section 4.
@@ -355,6 +390,15 @@ in the next table, or the order is free as stated.
    * - A write to ERRORS that clears a bit in the cycle that the same error
        occurs again
      - The new error wins, and the bit stays set.
+   * - A failed access and a write that clears ACCESS_ERROR
+     - They cannot meet, because the core serves one transfer at a time.
+       A failed access after the clearing write sets the flag again and is
+       captured.
+   * - A failed access and a core reset
+     - If the reset reaches the core after the edge of step 3, the flag is
+       set and then cleared by the reset, and the host sees ``reg_error``
+       from the reset. Either way ACCESS_ERROR and ERROR_ADDRESS read as
+       zero after the reset.
    * - A read of STATUS or ERRORS
      - The value of one cycle. An event during the transfer may or may not
        show.
