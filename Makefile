@@ -285,12 +285,14 @@ check-control-x: $(FINAL_NETLIST)
 # spare as the spare stage placed it in each later stage, whose share is
 # only reported
 SPARE_TABLE      := $(LAYOUT_DIR)/6_spares.txt
-SPARE_STAGE_DEFS := $(addprefix $(LAYOUT_DIR)/,6_spares.def 7_cts.def 8_route.def 8_eco.def)
+SPARE_STAGE_DEFS ?= $(addprefix $(LAYOUT_DIR)/,6_spares.def 7_cts.def 8_route.def 8_eco.def)
+SPARE_USED       ?=
 SPARE_CHECK       = python3 scripts/spare_check.py --table $(SPARE_TABLE) $(addprefix --lef ,$(STREAM_LEFS))
 
 check-spares: $(FINAL_DEF)
 	@mkdir -p $(CHECK_DIR)
-	$(SPARE_CHECK) $(FINAL_DEF) $(addprefix --stage ,$(SPARE_STAGE_DEFS)) > $(CHECK_DIR)/spares.log \
+	$(SPARE_CHECK) $(FINAL_DEF) $(addprefix --stage ,$(SPARE_STAGE_DEFS)) $(addprefix --used ,$(SPARE_USED)) \
+	    > $(CHECK_DIR)/spares.log \
 	    || { grep -E '^(FIGURE|REPORT|FAULT|FAIL)' $(CHECK_DIR)/spares.log; exit 1; }
 	grep -E '^(spare check|FIGURE|REPORT|worst|safe|PASS)' $(CHECK_DIR)/spares.log
 
@@ -538,6 +540,106 @@ $(ECO_NETLIST): $(STAMP_DIR)/eco_synth.md5
 	    || { tail -20 $(ECO_LOG_DIR)/synth.log; exit 1; }
 
 eco-synth: $(ECO_NETLIST)
+
+# Spare map of the change, written from the base DEF. The committed table
+# drives the layout stages, and the generator must reproduce it.
+ECO_MAP        := eco/spare_map.tsv
+ECO_START      := $(LAYOUT_DIR)/9_finish.odb
+ECO_MAP_BUILT  := $(ECO_BUILD)/spare_map.tsv
+ECO_ESTIMATE   := $(ECO_BUILD)/estimate.txt
+ECO_SPARE_USED := $(ECO_BUILD)/spare_used.txt
+
+.PHONY: eco-map check-eco-map eco-connect eco-route eco-finish
+
+$(eval $(call stamp,eco_map,eco/spare_map.py $(FINAL_DEF) $(SPARE_TABLE)))
+$(ECO_MAP_BUILT): $(STAMP_DIR)/eco_map.md5
+	@mkdir -p $(@D)
+	python3 eco/spare_map.py $(FINAL_DEF) --spares $(SPARE_TABLE) --out $@ --estimate $(ECO_ESTIMATE)
+
+eco-map: $(ECO_MAP_BUILT)
+
+check-eco-map: $(ECO_MAP_BUILT)
+	@diff -u $(ECO_MAP) $(ECO_MAP_BUILT) > $(ECO_BUILD)/spare_map.diff \
+	    || { head -20 $(ECO_BUILD)/spare_map.diff; echo "FAIL: $(ECO_MAP) is not what eco/spare_map.py writes"; exit 1; }
+	@echo "PASS: $(ECO_MAP) is what eco/spare_map.py writes from $(FINAL_DEF)"
+
+$(ECO_SPARE_USED): $(ECO_MAP)
+	@mkdir -p $(@D)
+	awk '$$3 ~ /^spare_/ { print $$3 }' $(ECO_MAP) > $@
+
+# Spares wired on the routed base, the changed nets routed below M6 with
+# every other wire held, and the final views of the change
+$(eval $(call stamp,eco_10_connect,eco/connect.tcl $(SETTINGS) $(ECO_START) $(ECO_MAP)))
+$(ECO_LAYOUT_DIR)/10_connect.def: $(STAMP_DIR)/eco_10_connect.md5
+	@mkdir -p $(ECO_LAYOUT_DIR) $(ECO_LOG_DIR)
+	BUILD=$(ECO_BUILD) ECO_START=$(ECO_START) ECO_MAP=$(ECO_MAP) $(LAYOUT) $(ECO_LOG_DIR)/10_connect.log \
+	    eco/connect.tcl > /dev/null || { tail -20 $(ECO_LOG_DIR)/10_connect.log; exit 1; }
+	grep '^connect:' $(ECO_LOG_DIR)/10_connect.log
+$(ECO_LAYOUT_DIR)/10_connect_nets.txt: $(ECO_LAYOUT_DIR)/10_connect.def ;
+
+$(eval $(call stamp,eco_11_route,eco/route.tcl eco/splice.py $(SETTINGS) $(ECO_LAYOUT_DIR)/10_connect.def $(ECO_LAYOUT_DIR)/10_connect_nets.txt))
+$(ECO_LAYOUT_DIR)/11_route.def: $(STAMP_DIR)/eco_11_route.md5
+	BUILD=$(ECO_BUILD) $(LAYOUT) $(ECO_LOG_DIR)/11_route.log eco/route.tcl > /dev/null \
+	    || { tail -20 $(ECO_LOG_DIR)/11_route.log; exit 1; }
+	grep -E '^route:|Number of violations' $(ECO_LOG_DIR)/11_route.log | tail -2
+	@test ! -s $(ECO_LAYOUT_DIR)/11_route_drc.rpt || { echo "FAIL: the router left violations"; exit 1; }
+	python3 eco/splice.py $(ECO_LAYOUT_DIR)/10_connect.def $(ECO_LAYOUT_DIR)/11_route_scratch.def \
+	    $(ECO_LAYOUT_DIR)/10_connect_nets.txt --out $@
+
+$(eval $(call stamp,eco_12_finish,eco/finish.tcl $(SETTINGS) $(ECO_LAYOUT_DIR)/11_route.def))
+$(ECO_LAYOUT_DIR)/9_finish.odb: $(STAMP_DIR)/eco_12_finish.md5
+	BUILD=$(ECO_BUILD) $(LAYOUT) $(ECO_LOG_DIR)/12_finish.log eco/finish.tcl > /dev/null \
+	    || { tail -20 $(ECO_LOG_DIR)/12_finish.log; exit 1; }
+$(ECO_FINAL_DIR)/$(TOP).def $(ECO_FINAL_DIR)/$(TOP).v: $(ECO_LAYOUT_DIR)/9_finish.odb ;
+
+$(eval $(call stamp,eco_gds,flow/merge_gds.py $(ECO_FINAL_DIR)/$(TOP).def))
+$(ECO_FINAL_DIR)/$(TOP).gds: $(STAMP_DIR)/eco_gds.md5
+	$(call merge_gds,$(ECO_FINAL_DIR)/$(TOP).def,$@,$(ECO_LOG_DIR)/merge_gds.log)
+
+eco-connect: $(ECO_LAYOUT_DIR)/10_connect.def
+eco-route:   $(ECO_LAYOUT_DIR)/11_route.def
+eco-finish:  $(ECO_FINAL_DIR)/$(TOP).gds
+
+# Views of release 1.3. The abstract must still equal the 1.0 one.
+$(eval $(call view_set,$(ECO_BUILD),eco_))
+ECO_VIEWS := $(call views_of,$(ECO_BUILD))
+
+.PHONY: eco-views check-eco-abstract eco-boundary-arcs eco-picture eco-check-own eco-check-own-faults
+
+eco-views: $(ECO_VIEWS) check-eco-abstract
+	@for view in $(ECO_VIEWS); do test -s $$view || { echo "view $$view is missing or empty"; exit 1; }; done
+	@ls -l $(ECO_VIEWS)
+
+check-eco-abstract: $(ECO_VIEW_DIR)/$(TOP).lef
+	python3 scripts/abstract_table.py $< --reference $(ABSTRACT_REFERENCE)
+
+# Boundary arcs of the 1.3 views beside flat timing of the changed layout
+ECO_ARC_DIR := $(ECO_BUILD)/checks/boundary_arcs
+eco-boundary-arcs: eco-views
+	@mkdir -p $(ECO_ARC_DIR)
+	@for corner in $(VIEW_CORNERS); do for source in flat model; do \
+	    BUILD=$(ECO_BUILD) ARC_CORNER=$$corner ARC_SOURCE=$$source $(LAYOUT) $(ECO_ARC_DIR)/$${source}_$$corner.log \
+	        scripts/boundary_arcs.tcl > /dev/null || { tail -20 $(ECO_ARC_DIR)/$${source}_$$corner.log; exit 1; }; \
+	done; done
+	@{ echo "Boundary arcs (ps) of $(ECO_LAYOUT_DIR)/9_finish.odb, commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD || echo ' with changes')"; \
+	   printf '%-6s %-14s %-20s %9s %9s %9s\n' corner port check model flat difference; \
+	   cat $(foreach corner,$(VIEW_CORNERS),$(ECO_ARC_DIR)/table_$(corner).txt); } > $(ECO_ARC_DIR)/table.txt
+	@cat $(ECO_ARC_DIR)/table.txt
+
+# Own checks of the base on the 1.3 layout and netlist, with the power runs
+# of the change's configuration and its used spares listed
+ECO_CHECK_SETTINGS = FINAL_DEF=$(ECO_FINAL_DIR)/$(TOP).def FINAL_NETLIST=$(ECO_FINAL_DIR)/$(TOP).v \
+    CHECK_DIR=$(ECO_CHECK_DIR) SIGNOFF_DIR=$(ECO_BUILD)/signoff SIGNOFF_CONFIG=$(ECO_SIGNOFF_CONFIG) \
+    SPARE_USED=$(ECO_SPARE_USED) SPARE_STAGE_DEFS=
+
+eco-check-own: $(ECO_FINAL_DIR)/$(TOP).def $(ECO_SPARE_USED) check-base check-eco-map
+	$(MAKE) --no-print-directory check-own $(ECO_CHECK_SETTINGS)
+
+# The assertion faults run from the copy's own scripts, which take the RTL
+# and testbench of the copy that holds them.
+eco-check-own-faults: $(ECO_SOURCE)/design.json
+	python3 $(ECO_SOURCE)/scripts/assertion_faults.py --cases $(ECO_SOURCE)/tests/cases/assertion_faults.tsv \
+	    --out $(abspath $(ECO_CHECK_DIR))/faults/assertions --jobs 3
 
 # ----------------------------------------------------------------------------
 # Sign-off

@@ -30,7 +30,7 @@ diff -ru a/rtl/control_registers.sv b/rtl/control_registers.sv
  
    // ==========================================================================
    // Schedule control
-@@ -156,6 +160,34 @@
+@@ -156,6 +160,33 @@
    end
  
    // ==========================================================================
@@ -52,11 +52,10 @@ diff -ru a/rtl/control_registers.sv b/rtl/control_registers.sv
 +    end
 +  end
 +
-+  // The address follows every access while the flag is clear and is frozen
-+  // by the failure that sets it. It has no reset, because it reads as zero
-+  // until the flag is set.
++  // The address has no reset, because it reads as zero until the flag is
++  // set, and the failure that sets the flag loads it.
 +  always_ff @(posedge clock) begin
-+    if (!access_error_seen) begin
++    if (access_failed && !access_error_seen) begin
 +      error_address <= {access_write, failed_address};
 +    end
 +  end
@@ -65,7 +64,7 @@ diff -ru a/rtl/control_registers.sv b/rtl/control_registers.sv
    // Read data and response
    // ==========================================================================
  
-@@ -184,6 +216,10 @@
+@@ -184,6 +215,10 @@
          read_value[0]   = late_strobe_error;
          read_value[1]   = sample_error_seen;
          read_value[5:2] = saturated_seen;

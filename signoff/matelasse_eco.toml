@@ -25,8 +25,14 @@ gds   = "$build/eco/final/matelasse.gds"
 start  = "$build/final/matelasse.def"
 keep   = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
 layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
-except = []
-reason = "release 1.3 is made on the metal and via layers up to M5 of the routed release 1.2 layout, whose base layers are taped out; the used spare flip-flops join the clock tree as new sinks"
+except = [
+    "spare_x4y2_flop_0", "spare_x4y2_flop_1", "spare_x5y1_flop_0",
+    "spare_x5y1_flop_1", "spare_x5y2_flop_0", "spare_x5y2_flop_1",
+    "spare_x5y3_flop_0", "spare_x5y3_flop_1", "spare_x6y1_flop_0",
+    "spare_x6y1_flop_1", "spare_x6y2_flop_0", "spare_x6y2_flop_1",
+    "spare_x6y3_flop_0", "spare_x6y3_flop_1",
+]
+reason = "release 1.3 is made on the metal and via layers up to M5 of the routed release 1.2 layout, whose base layers are taped out; the fourteen spare flip-flops that the change uses join free-running leaves of clk_core as new sinks, and no other cell of the tree changes"
 
 [[goal]]
 figure = "cells_added"
@@ -46,4 +52,4 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 400
+max    = 200
