@@ -501,8 +501,10 @@ in the ERRORS register (Matelasse-CE interface, section 4).
        unchanged and SAMPLE_ERROR is set.
    * - First sample of a step less than 8 cycles after the previous sample
      - The sample is ignored and SAMPLE_ERROR is set.
-   * - Unmapped address, or a write to STATUS
-     - ``reg_ack`` with ``reg_error``, no effect, ``reg_rdata`` zero.
+   * - Unmapped address, or a write to STATUS or ERROR_ADDRESS
+     - ``reg_ack`` with ``reg_error``, no effect, ``reg_rdata`` zero. From
+       release 1.3 ACCESS_ERROR is set, and ERROR_ADDRESS takes the access
+       if the flag was clear (Matelasse-CE interface, section 4).
    * - Access first made while the register side sees the core in reset
      - ``reg_ack`` with ``reg_error``, no effect, ``reg_rdata`` zero.
    * - Read ended by a core reset
@@ -912,6 +914,105 @@ later release therefore lists its used spares, and the spare check, given
 that list, holds the unused spares to the table, keeps each used one at
 its master and place, and reports the share and the cells beyond 20 um
 rather than failing on them.
+
+13.4 Metal-only change of release 1.3
+-------------------------------------
+
+Release 1.3 adds ACCESS_ERROR and ERROR_ADDRESS (Matelasse-CE interface,
+section 4) to the routed layout of release 1.2, whose base layers are taped
+out. The change uses the spare cells of section 13.3 and nothing else. It
+touches the metal and via layers up to M5 and holds V5 to M9. No cell is
+added, removed, moved or resized, and the tie cells keep their places while
+their nets change.
+
+The source tree keeps release 1.2, so that make rebuilds the base layout
+from RTL, and its final DEF is checked against the md5 of release 1.2. The
+1.3 RTL, model and testbench are patches that make applies to a copy of the
+source. The copy is synthesized to give the netlist that the equivalence
+check compares with the changed layout. This order keeps the taped-out base
+reproducible from its own scripts, and the change cannot reach the base
+layers because no stage of the base reads the patches.
+
+The change adds two registers and alters two. Written on the nets of the
+1.2 layout, with F the flag, E the address register, a the access address
+and w the write flag of the access, the logic is the following.
+
+=======================  ========================================================
+Register                 Next value
+=======================  ========================================================
+F (new)                  (failed or (F and not clear)) and not reset
+E[11:0], E[12] (new)     a and w where failed and not F, else E
+access_error             invalid of 1.2 and not (address 0x006 and not w)
+access_read_data[12:0]   1.2 value or (F and address 0x006 and not w and E),
+                         and in bit 6 also (F and address 0x005 and not w)
+=======================  ========================================================
+
+Here failed is the response state with the error of the access, the term
+that loads ``response_error``, and clear is the write to ERRORS with bit 6
+set. E has no reset, because ERROR_ADDRESS reads as zero while F is clear.
+The 1.2 read data is zero for an access to 0x006, which 1.2 treats as an
+unmapped address, so the OR leaves every other address unchanged.
+
+Each bit of E takes one spare flip-flop and three or four gates. A bit of
+the first form holds its value through an OA21 and a NAND2 on a local
+complement of the capture enable and reads through a NOR2 and an OR2. A
+bit of the second form holds through an AO22 and reads through an AO21, both
+on an inverter of its output. A cluster holds one bit of each form, which
+spends its single-kind gates. The flag and the decodes of 0x005 and 0x006
+take the OR3, OR4, AND2, XNOR2 and leftover OR2 of the same clusters. An
+XNOR2 with its second input left on its tie-low net serves as an inverter.
+The next table gives the clusters.
+
+===============  ==================  ===========  =====  ================================
+Cluster          Bits                Clock leaf   Cells  Other logic
+===============  ==================  ===========  =====  ================================
+``x5y1``         E[0], E[1]          leaf 24      15     capture enable, decode of 0x006
+``x6y1``         E[2], E[3]          leaf 23      14     decode of 0x005, access_error
+``x5y2``         F, E[12]            leaf 23      11     failed, flag hold, read select
+``x6y2``         E[4], E[5]          leaf 25      13     clear, flag read select
+``x6y3``         E[6], E[7]          leaf 21      10     ERRORS bit 6 merge
+``x5y3``         E[9], E[11]         leaf 21      11
+``x4y2``         E[8], E[10]         leaf 24      11
+===============  ==================  ===========  =====  ================================
+
+All seven are safe clusters of section 13.3. They are the clusters nearest
+the register block that lie within 30 um of a free-running leaf of
+``clk_core``. x5y0, x6y0 and x7y1 are nearer the address register but are
+not safe, and x7y2 is not safe either. The spare map, which make writes from
+the base DEF and compares with its committed copy, gives each function
+cell, the spare that takes it, its cluster and every wired pin.
+
+The flip-flops take their clock from the free-running leaves of ``clk_core``
+(the BUFx8 leaf buffers 21, 23, 24 and 25 of the control registers), because
+the flag must see every failed access, the clearing write and the reset, and
+the gated leaves of the block are off in idle and between accesses. The
+stubs are 3.7 to 29.9 um long, on leaves that drive 5 to 9 flip-flops. F
+takes the synchronized reset of the control registers through its OA21,
+so the core reset clears it. Each cluster's pair joins the scan chain at
+the nearest functional flip-flop of ``clk_core`` whose output net lies below
+M6 (that flip-flop's output drives the first spare's SI, the second spare's
+QN drives the old successor's SI, and both take that flip-flop's scan
+enable net). Seven chains thus grow by two each.
+
+Every net that the change loads, cuts or moves lies on M5 or below in the
+base, which the map's generator checks. The nets are routed again in a
+session that holds every other net as fixed special wiring and routes only
+the changed nets on M2 to M5. Their new wiring is then put into the
+connected DEF, so every other wire stays as it was.
+
+The estimate before the run (run R16) is the following. It counts 85 cells
+(14 flip-flops and 71 gates by the kinds of the first table of section
+13.3), 85 new nets with 820 um of half perimeter, 52 existing nets that gain
+or lose a pin, and 28 tie nets whose loads change, of which 7 lose all loads
+and keep only their tie cell. That makes 165 nets routed again, against a
+goal of at most 200. The masks that change are M1 to M5 and V1 to V4. The
+longest new path runs from the response state through the capture enable,
+which drives 14 pins in seven clusters, to the hold gates of E, about
+six gates and 150 um of wire, so it is expected to keep over 400 ps of the
+888.9 ps period at SS. The shortest new paths are the hold loops of E and
+the scan hops between the two spares of a cluster on one leaf, expected at
+about +10 ps of hold at FF. The leaves gain 2 to 4 sinks each, which moves
+their groups by a few ps and leaves the skew bar of section 15 far off.
 
 14 Power grid
 =============
