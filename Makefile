@@ -575,22 +575,23 @@ $(ECO_LAYOUT_DIR)/10_connect.def: $(STAMP_DIR)/eco_10_connect.md5
 	BUILD=$(ECO_BUILD) ECO_START=$(ECO_START) ECO_MAP=$(ECO_MAP) $(LAYOUT) $(ECO_LOG_DIR)/10_connect.log \
 	    eco/connect.tcl > /dev/null || { tail -20 $(ECO_LOG_DIR)/10_connect.log; exit 1; }
 	grep '^connect:' $(ECO_LOG_DIR)/10_connect.log
-$(ECO_LAYOUT_DIR)/10_connect_nets.txt: $(ECO_LAYOUT_DIR)/10_connect.def ;
+$(ECO_LAYOUT_DIR)/10_connect_nets.txt $(ECO_LAYOUT_DIR)/10_connect_pins.txt: $(ECO_LAYOUT_DIR)/10_connect.def ;
 
-$(eval $(call stamp,eco_11_route,eco/route.tcl eco/splice.py $(SETTINGS) $(ECO_LAYOUT_DIR)/10_connect.def $(ECO_LAYOUT_DIR)/10_connect_nets.txt))
+$(eval $(call stamp,eco_11_route,eco/route.tcl eco/splice.py $(SETTINGS) $(ECO_LAYOUT_DIR)/10_connect.def $(ECO_LAYOUT_DIR)/10_connect_nets.txt $(ECO_LAYOUT_DIR)/10_connect_pins.txt))
 $(ECO_LAYOUT_DIR)/11_route.def: $(STAMP_DIR)/eco_11_route.md5
 	BUILD=$(ECO_BUILD) $(LAYOUT) $(ECO_LOG_DIR)/11_route.log eco/route.tcl > /dev/null \
 	    || { tail -20 $(ECO_LOG_DIR)/11_route.log; exit 1; }
 	grep -E '^route:|Number of violations' $(ECO_LOG_DIR)/11_route.log | tail -2
 	@test ! -s $(ECO_LAYOUT_DIR)/11_route_drc.rpt || { echo "FAIL: the router left violations"; exit 1; }
 	python3 eco/splice.py $(ECO_LAYOUT_DIR)/10_connect.def $(ECO_LAYOUT_DIR)/11_route_scratch.def \
-	    $(ECO_LAYOUT_DIR)/10_connect_nets.txt --out $@
+	    $(ECO_LAYOUT_DIR)/10_connect_nets.txt --pin-order $(ECO_LAYOUT_DIR)/10_connect_pins.txt --out $@
 
 $(eval $(call stamp,eco_12_finish,eco/finish.tcl $(SETTINGS) $(ECO_LAYOUT_DIR)/11_route.def))
 $(ECO_LAYOUT_DIR)/9_finish.odb: $(STAMP_DIR)/eco_12_finish.md5
 	BUILD=$(ECO_BUILD) $(LAYOUT) $(ECO_LOG_DIR)/12_finish.log eco/finish.tcl > /dev/null \
 	    || { tail -20 $(ECO_LOG_DIR)/12_finish.log; exit 1; }
-$(ECO_FINAL_DIR)/$(TOP).def $(ECO_FINAL_DIR)/$(TOP).v: $(ECO_LAYOUT_DIR)/9_finish.odb ;
+$(ECO_FINAL_DIR)/$(TOP).def: $(ECO_LAYOUT_DIR)/9_finish.odb ;
+$(ECO_FINAL_DIR)/$(TOP).v: $(ECO_FINAL_DIR)/$(TOP).def
 
 $(eval $(call stamp,eco_gds,flow/merge_gds.py $(ECO_FINAL_DIR)/$(TOP).def))
 $(ECO_FINAL_DIR)/$(TOP).gds: $(STAMP_DIR)/eco_gds.md5
@@ -626,6 +627,12 @@ eco-boundary-arcs: eco-views
 	   cat $(foreach corner,$(VIEW_CORNERS),$(ECO_ARC_DIR)/table_$(corner).txt); } > $(ECO_ARC_DIR)/table.txt
 	@cat $(ECO_ARC_DIR)/table.txt
 
+# The 1.3 layout with its used spares and spent clusters marked
+eco-picture: $(ECO_FINAL_DIR)/$(TOP).def $(ECO_SPARE_USED)
+	@mkdir -p doc/images
+	$(PYTHON_EXE) scripts/spare_picture.py $(ECO_FINAL_DIR)/$(TOP).def --table $(SPARE_TABLE) \
+	    --used $(ECO_SPARE_USED) $(addprefix --lef ,$(MACRO_LEFS)) --out doc/images/eco_spares.png
+
 # Own checks of the base on the 1.3 layout and netlist, with the power runs
 # of the change's configuration and its used spares listed
 ECO_CHECK_SETTINGS = FINAL_DEF=$(ECO_FINAL_DIR)/$(TOP).def FINAL_NETLIST=$(ECO_FINAL_DIR)/$(TOP).v \
@@ -645,14 +652,20 @@ eco-check-own-faults: $(ECO_SOURCE)/design.json
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# From a clean build to GDS and the views, then the sign-off command and
-# every own script. Everything runs; the target fails if anything failed.
-signoff: finish views
+# From a clean build to GDS and the views of the base and of release 1.3,
+# then both sign-off configurations side by side and the own scripts on both
+# layouts. Everything runs; the target fails if anything failed.
+signoff: finish views eco-finish eco-views
 	@mkdir -p $(SIGNOFF_DIR); failed=0; \
-	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j 8 --out $(SIGNOFF_DIR)/matelasse \
-	    > $(SIGNOFF_DIR)/matelasse.log 2>&1 || failed=1; \
-	grep -E '^(FAIL|ERROR|OPEN|SIGNOFF) ' $(SIGNOFF_DIR)/matelasse.log || tail -n 5 $(SIGNOFF_DIR)/matelasse.log; \
-	for check in check-own check-own-faults; do \
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j 6 --out $(SIGNOFF_DIR)/matelasse \
+	    > $(SIGNOFF_DIR)/matelasse.log 2>&1 & base=$$!; \
+	signoff run $(ECO_SIGNOFF_CONFIG) -D build=$(BUILD) -j 6 --out $(SIGNOFF_DIR)/matelasse_eco \
+	    > $(SIGNOFF_DIR)/matelasse_eco.log 2>&1 & eco=$$!; \
+	wait $$base || failed=1; wait $$eco || failed=1; \
+	for log in $(SIGNOFF_DIR)/matelasse.log $(SIGNOFF_DIR)/matelasse_eco.log; do \
+	    echo "$$log"; grep -E '^(FAIL|ERROR|OPEN|SIGNOFF) ' $$log || tail -n 5 $$log; \
+	done; \
+	for check in check-base check-eco-map check-own check-own-faults eco-check-own eco-check-own-faults; do \
 	    $(MAKE) --no-print-directory $$check || { failed=1; echo "$$check failed"; }; \
 	done; \
 	test $$failed -eq 0
@@ -666,17 +679,29 @@ signoff: finish views
 SIGNOFF_CONFIG := signoff/matelasse.toml
 CI_STEPS := ci-function ci-layout ci-equivalence ci-early ci-floorplan-faults
 
+# The function step of release 1.3 runs beside the others, on the patched
+# copy, and its output follows theirs.
+CI_SIDE_STEP := ci-eco-function
+
 ci:
 	@mkdir -p $(BUILD); passed=0; failed=0; \
+	$(MAKE) --no-print-directory $(CI_SIDE_STEP) > $(BUILD)/$(CI_SIDE_STEP).log 2>&1 & side=$$!; \
 	for step in $(CI_STEPS); do \
 	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 	    else failed=$$((failed + 1)); echo "CI step $$step failed"; fi; \
 	done; \
+	status=0; wait $$side || status=$$?; cat $(BUILD)/$(CI_SIDE_STEP).log; \
+	if [ $$status -eq 0 ]; then passed=$$((passed + 1)); \
+	else failed=$$((failed + 1)); echo "CI step $(CI_SIDE_STEP) failed"; fi; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/function
+
+ci-eco-function: eco-source
+	signoff run $(ECO_SIGNOFF_CONFIG) -D build=$(BUILD) --only lock,design,bench,coverage,mutants -j 4 \
+	    --out $(BUILD)/signoff/eco_function
 
 ci-layout: place ci-flow
 
@@ -687,7 +712,7 @@ ci-early: ci-flow
 
 ci-floorplan-faults: check-floorplan-faults
 
-.PHONY: ci $(CI_STEPS)
+.PHONY: ci $(CI_STEPS) $(CI_SIDE_STEP)
 
 clean:
 	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(LOG_DIR) $(STAMP_DIR) $(BUILD)/equivalence $(BUILD)/final \

@@ -395,10 +395,17 @@ in the next table, or the order is free as stated.
        A failed access after the clearing write sets the flag again and is
        captured.
    * - A failed access and a core reset
-     - If the reset reaches the core after the edge of step 3, the flag is
-       set and then cleared by the reset, and the host sees ``reg_error``
-       from the reset. Either way ACCESS_ERROR and ERROR_ADDRESS read as
-       zero after the reset.
+     - If the reset reaches the core before the edge of step 3, the access
+       is not served and sets nothing. If it reaches the core after that
+       edge, the flag is set and then cleared by the reset. The host sees
+       ``reg_error`` in both cases, from the reset or from the access
+       itself, and ACCESS_ERROR and ERROR_ADDRESS read as zero after the
+       reset.
+   * - A failed access whose transfer is dropped by a register reset
+     - The order is free. The core may have served the access before the
+       register side dropped it (section 7), so ACCESS_ERROR and
+       ERROR_ADDRESS may or may not hold it, although the host saw no
+       ``reg_error``.
    * - A read of STATUS or ERRORS
      - The value of one cycle. An event during the transfer may or may not
        show.

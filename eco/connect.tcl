@@ -155,6 +155,15 @@ foreach name [lsort $changed] {
 }
 close $list
 
+# The pins in the order of the base database, which the splice gives the
+# routed DEF, so that the abstract written from it lists them as the base
+# abstract does
+set list [open $layout_dir/10_connect_pins.txt w]
+foreach bterm [$block getBTerms] {
+    puts $list [$bterm getName]
+}
+close $list
+
 write_db  $layout_dir/10_connect.odb
 write_def $layout_dir/10_connect.def
 puts [format "connect: %d spares wired, %d pins moved, %d nets added, %d tie nets emptied, %d nets to route" \

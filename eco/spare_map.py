@@ -71,17 +71,17 @@ cell("access_error_seen.next", "OA21", "spare_x5y2", "access_error_seen.next",
      A1="access_failed", A2="flag_kept", B="reset_n")
 cell("access_error_seen", "FLOP",  "spare_x5y2", "access_error_seen_n", D="access_error_seen.next")
 
-# Decode of ERROR_ADDRESS and ERRORS reads
-cell("address_5_3",       "OR3",   "spare_x5y1", "address_5_3", A="address_5", B="address_4", C="address_3")
+# Decode of ERROR_ADDRESS and ERRORS reads. Address bits 5:3 and the write
+# flag go through one OR4 and the low bits of each address through an OR3,
+# side by side, to keep the read select within three gates of the address
+# register (run R16 lost 10.6 ps on a chain of five).
+cell("high_or_write",     "OR4",   "spare_x5y1", "high_or_write", A="address_5", B="address_4", C="address_3", D="write")
 cell("address_1_n",       "INV",   "spare_x5y1", "address_1_n_copy", A="address_1")
-cell("not_error_address", "OR4",   "spare_x5y1", "not_error_address",
-     A="address_5_3", B="address_0", C="address_2_n", D="address_1_n_copy")
-cell("not_errors",        "OR4",   "spare_x6y1", "not_errors",
-     A="address_5_3", B="address_1", C="address_2_n", D="address_0_n")
-cell("not_read_6",        "OR2",   "spare_x5y1", "not_read_6", A="not_error_address", B="write")
-cell("not_read_5",        "OR2",   "spare_x6y1", "not_read_5", A="not_errors", B="write")
+cell("low_not_6",         "OR3",   "spare_x5y1", "low_not_6", A="address_0", B="address_2_n", C="address_1_n_copy")
+cell("low_not_5",         "OR3",   "spare_x6y1", "low_not_5", A="address_1", B="address_2_n", C="address_0_n")
+cell("not_read_6",        "OR2",   "spare_x5y1", "not_read_6", A="high_or_write", B="low_not_6")
+cell("not_read_5",        "OR2",   "spare_x6y1", "not_read_5", A="high_or_write", B="low_not_5")
 cell("select_n",          "OR2",   "spare_x5y2", "select_n", A="not_read_6", B="access_error_seen_n")
-cell("select",            "XNOR2", "spare_x5y2", "select", A="select_n")
 cell("flag_read_n",       "OR2",   "spare_x6y2", "flag_read_n", A="not_read_5", B="access_error_seen_n")
 cell("flag_read",         "XNOR2", "spare_x6y1", "flag_read", A="flag_read_n")
 cell("access_error.next", "AND2",  "spare_x6y1", "access_error.next",
@@ -100,6 +100,14 @@ PLACES = [
     (12, "spare_x5y2", "y"),
 ]
 local_enables = set()
+
+# The read select of the second form is a local inverter of select_n, an
+# XNOR2 where the cluster's inverters are spent, so that no weak gate drives
+# the select across the clusters.
+SELECT_KIND = {
+    "spare_x4y2": "XNOR2", "spare_x5y1": "XNOR2", "spare_x5y2": "INV", "spare_x5y3": "XNOR2",
+    "spare_x6y1": "INV", "spare_x6y2": "INV", "spare_x6y3": "INV",
+}
 for bit, cluster, kind in PLACES:
     name = f"error_address[{bit}]"
     stored_n = f"error_address_{bit}_n"
@@ -107,6 +115,7 @@ for bit, cluster, kind in PLACES:
     if bit == 12:
         NETS["address_write"] = NETS["write"]
     enable_n = f"capture_n.{cluster}"
+    select = f"select.{cluster}"
     if cluster not in local_enables:
         local_enables.add(cluster)
         cell(f"capture_n.{cluster}", "INV", cluster, enable_n, A="capture")
@@ -128,8 +137,9 @@ for bit, cluster, kind in PLACES:
         cell(f"{name}.stored", "INV", cluster, f"{name}.stored", A=stored_n)
         cell(f"{name}.next", "AO22", cluster, f"{name}.next",
              A1="capture", A2=source, B1=enable_n, B2=f"{name}.stored")
+        cell(select, SELECT_KIND[cluster], cluster, select, A="select_n")
         cell(f"access_read_data[{bit}].next", "AO21", cluster, f"access_read_data[{bit}].next",
-             A1="select", A2=f"{name}.stored", B=old)
+             A1=select, A2=f"{name}.stored", B=old)
     cell(name, "FLOP", cluster, stored_n, D=f"{name}.next")
 
 MASTERS = {

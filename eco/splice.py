@@ -33,11 +33,24 @@ def pins(statement):
     return sorted(re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head))
 
 
+def order_pins(text, names):
+    """The PINS section with its statements in the order of names."""
+    start = text.index("\nPINS ")
+    body_start = text.index("\n", start + 1) + 1
+    end = text.index("\nEND PINS")
+    parts = [part for part in re.split(r"(?m)^(?=\s*- )", text[body_start:end + 1]) if part.strip()]
+    pins = {part.split()[1].replace("\\", ""): part for part in parts}
+    if sorted(pins) != sorted(names):
+        sys.exit("splice: the pin order does not name the pins of the DEF")
+    return text[:body_start] + "".join(pins[name] for name in names) + text[end + 1:]
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("connected", help="DEF with the changed nets unrouted")
     parser.add_argument("routed", help="DEF of the scratch session")
     parser.add_argument("nets", help="list of the changed nets")
+    parser.add_argument("--pin-order", help="pin names in the order that the PINS section must take")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -63,7 +76,10 @@ def main():
             print(f"splice: {error}", file=sys.stderr)
         sys.exit(1)
 
-    Path(args.out).write_text(head + "".join(nets[name] for name in order) + tail)
+    text = head + "".join(nets[name] for name in order) + tail
+    if args.pin_order:
+        text = order_pins(text, Path(args.pin_order).read_text().split())
+    Path(args.out).write_text(text)
     print(f"splice: {len(changed)} nets replaced, {len(unrouted)} of them without wires "
           f"({', '.join(unrouted) if unrouted else 'none'})")
 

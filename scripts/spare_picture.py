@@ -17,6 +17,8 @@ SPARE_FLOP = 0xFFFF3030
 SPARE_GATE = 0xFFFFB000
 TIE        = 0xFF40D0FF
 CLUSTER    = 0xFFF0F040
+USED       = 0xFF40FF60
+SPENT      = 0xFFFF40FF
 BOX_MARGIN = 1.5
 
 
@@ -27,6 +29,7 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--lef", action="append", required=True, help="LEF of a macro")
     parser.add_argument("--width", type=int, default=720)
+    parser.add_argument("--used", help="list of the spares that a change uses, marked apart with their clusters")
     args = parser.parse_args()
 
     text = Path(args.def_file).read_text()
@@ -40,6 +43,14 @@ def main():
         fields = line.split()
         if len(fields) >= 7 and not fields[0].startswith("#") and fields[0] != "name":
             spares[fields[0]] = (fields[1], fields[2])
+
+    used = set()
+    if args.used:
+        used = {line.split()[0] for line in Path(args.used).read_text().splitlines() if line.strip()}
+        unknown = used - set(spares)
+        if unknown:
+            raise SystemExit(f"spare_picture: {len(unknown)} used cells are not spares, {sorted(unknown)[0]} first")
+    spent = {spares[name][0] for name in used}
 
     width = args.width
     scale = width / (die[2] - die[0])
@@ -82,25 +93,27 @@ def main():
             continue
         cluster, kind = spares[name]
         x, y = int(x), int(y)
-        point(x, y, {"flop": SPARE_FLOP, "gate": SPARE_GATE}.get(kind, TIE), size=3 if kind != "tie" else 2)
+        colour = USED if name in used else {"flop": SPARE_FLOP, "gate": SPARE_GATE}.get(kind, TIE)
+        point(x, y, colour, size=3 if kind != "tie" else 2)
         low_x, low_y, high_x, high_y = boxes.get(cluster, (x, y, x, y))
         boxes[cluster] = (min(low_x, x), min(low_y, y), max(high_x, x), max(high_y, y))
         marked += 1
     if marked != len(spares):
         raise SystemExit(f"spare_picture: {len(spares)} cells in the table, {marked} in the DEF")
     margin = BOX_MARGIN * units
-    for low_x, low_y, high_x, high_y in boxes.values():
+    for cluster, (low_x, low_y, high_x, high_y) in boxes.items():
+        edge = SPENT if cluster in spent else CLUSTER
         low_x, low_y, high_x, high_y = low_x - margin, low_y - margin, high_x + margin, high_y + margin
         steps = int((high_x - low_x) * scale) + 1
         for step in range(steps + 1):
             x = low_x + step / scale
-            point(x, low_y, CLUSTER)
-            point(x, high_y, CLUSTER)
+            point(x, low_y, edge)
+            point(x, high_y, edge)
         steps = int((high_y - low_y) * scale) + 1
         for step in range(steps + 1):
             y = low_y + step / scale
-            point(low_x, y, CLUSTER)
-            point(high_x, y, CLUSTER)
+            point(low_x, y, edge)
+            point(high_x, y, edge)
 
     for column in range(width):
         picture.set_pixel(column, 0, OUTLINE)
@@ -109,7 +122,8 @@ def main():
         picture.set_pixel(0, row, OUTLINE)
         picture.set_pixel(width - 1, row, OUTLINE)
     picture.write_png(args.out)
-    print(f"spare_picture: {marked} spare and tie cells in {len(boxes)} clusters marked in {args.out}")
+    print(f"spare_picture: {marked} spare and tie cells in {len(boxes)} clusters marked in {args.out}, "
+          f"{len(used)} used in {len(spent)} clusters")
 
 
 if __name__ == "__main__":
