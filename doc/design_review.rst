@@ -17,7 +17,9 @@ delay-match register for path 1.
 DR-30 to DR-39 come from the review of the spare plan of release 1.2, which
 worked cases through the requirements, the plan and the specification
 alone. DR-40 is a fault of the interface that the placed enable writes of
-release 1.2 found.
+release 1.2 found. DR-41 to DR-49 come from the review of the metal-only
+change of release 1.3, which worked cases through the requirements, the
+specification and the interface alone, before the recorded run.
 Each row of the next table gives the failing case, its severity, the fix now in
 the Matelasse-CE specification, interface or floorplan script, and the run or
 check that covers it. The last column says which of these covers exist now and
@@ -549,4 +551,107 @@ which come later.
        from E-1 on, and specification section 7.3 the edge of the copy.
      - ``swaps`` (writes at W = E-2, E-1, E and E+1, outputs checked
        against the one value allowed)
+     - now
+   * - DR-41
+     - The seven clusters of the change are each safe alone, but together
+       they spend every complete cluster around the control registers.
+       A cell at (88, 42.5 um) then lies 31.8 um from the nearest complete
+       cluster (x7y2), and the whole channel between the path table and
+       the hop schedule lies beyond 20 um, so the next change in the
+       control registers starts about 30 um from its spares.
+     - medium
+     - None in this layout, since the 14 flip-flops need seven clusters
+       within reach of the six free-running leaves, which all lie in that
+       channel. Specification sections 13.3 and 13.4 state the hole and
+       correct the mix for the next base (more flip-flops and second
+       copies of the single kinds in the clusters of the register block).
+     - spare check with the used list on the 1.3 DEF (run R16b: 1,695
+       cells beyond 20 um, worst 33.45 um, reported)
+     - now
+   * - DR-42
+     - A used pair joined to the chain behind the nearest functional
+       flip-flop of another leaf: the direct QN to SI hop misses hold by
+       the skew between the leaves (about 10 ps at FF).
+     - medium
+     - Each pair follows a flip-flop of its own free-running leaf, chosen
+       by the map's generator, so the hop and the old successor's hop
+       keep their launch clock.
+     - run R16a missed hold by 14.1 ps at FF on
+       ``spare_x5y1_flop_0/SI``; run R16b and the sign-off run pass hold
+     - now
+   * - DR-43
+     - The estimate names only the capture-enable path. The read-data
+       bits of the clusters west of the path table and the select net
+       across seven clusters lengthen 1.2 paths into
+       ``access_read_data`` that the estimate does not cover.
+     - medium
+     - The decode of 0x005 and 0x006 was cut to three gates behind the
+       address register, with a local select inverter in each cluster.
+       The record gives the measured slack of every new endpoint.
+     - run R16a lost 10.6 ps on ``access_address[4]`` to
+       ``access_read_data[10]`` (+16.6 ps); run R16b and the sign-off run
+       keep +27.2 ps at SS, the new endpoints at +205.5 ps or more
+     - now
+   * - DR-44
+     - The synthesized 1.3 reference puts a clock gate on E, while the
+       layout holds E through a multiplexer on a free-running leaf, and
+       the used flip-flops keep their spare names.
+     - medium
+     - None needed. The equivalence check takes clock gates as enables
+       and matches renamed registers.
+     - sign-off equivalence (runs R16a, R16b and the sign-off run)
+     - now
+   * - DR-45
+     - A failed access whose transfer a register reset drops: the core may
+       have served it, so ERROR_ADDRESS can hold an access for which the
+       host never saw ``reg_error``. The core-reset row of interface
+       section 8 also lacked the case of a reset before step 3.
+     - low
+     - Interface section 8 gives both rows, the first as an order that is
+       free.
+     - text only; the bench does not place a register reset inside a
+       failed access
+     - now
+   * - DR-46
+     - Chain growth cannot be read from the splice rule. Clusters near
+       one another can pick one chain, or one splice point.
+     - low
+     - The spare map gives each pair's predecessor, successor and scan
+       enable net, the generator never takes one flip-flop twice, and the
+       record gives the chain lengths from the scan check.
+     - own scan shift check on the 1.3 netlist
+     - now
+   * - DR-47
+     - Checks that recognise spares by name would count a used spare as a
+       spare, which gives a gated share of 98.91% where 98.67% is true, and
+       a scan check would expect chains two flip-flops short.
+     - low
+     - None needed. The cell-share, scan and clock-tree checks take a
+       spare apart only while its inputs are tied, so a used spare counts
+       as a function cell and a sink.
+     - own checks on the 1.3 layout (gated 98.67%, every chain shifted)
+     - now
+   * - DR-48
+     - The source of a and w is not named. Taken from the register side's
+       holding registers, E would cross from ``clk_reg`` unsynchronized.
+     - low
+     - Section 13.4 names the core's latched access registers on
+       ``clk_core``.
+     - sign-off crossing check on the 1.3 layout
+     - now
+   * - DR-49
+     - Worked and held: the equations against interface section 4 (each
+       kind of failed access, the first-failure rule, clear and recapture,
+       reads of 0x006 with the flag clear and set, the write to 0x006,
+       ERRORS bit 6, writes reading zero, other reads unchanged); the
+       reset value (F cleared through its OA21, E masked by F, no unknown
+       at the outputs); the races with a clearing write and a core reset;
+       free-running leaves rather than gated ones; the capture-enable
+       setup; the gated, SLVT and spare shares; antennas and emptied tie
+       nets (the kit has no antenna data); the held masks, given the
+       generator's layer check; idle power (14 flip-flops, tens of uW).
+     - none
+     - none
+     - bench cases of the 1.3 copy, sign-off run of the change, own
+       power-ratio check on the 1.3 layout
      - now

@@ -953,46 +953,61 @@ set. E has no reset, because ERROR_ADDRESS reads as zero while F is clear.
 The 1.2 read data is zero for an access to 0x006, which 1.2 treats as an
 unmapped address, so the OR leaves every other address unchanged.
 
-Each bit of E takes one spare flip-flop and three or four gates. A bit of
+Each bit of E takes one spare flip-flop and four or five gates. A bit of
 the first form holds its value through an OA21 and a NAND2 on a local
 complement of the capture enable and reads through a NOR2 and an OR2. A
 bit of the second form holds through an AO22 and reads through an AO21, both
-on an inverter of its output. A cluster holds one bit of each form, which
-spends its single-kind gates. The flag and the decodes of 0x005 and 0x006
-take the OR3, OR4, AND2, XNOR2 and leftover OR2 of the same clusters. An
-XNOR2 with its second input left on its tie-low net serves as an inverter.
-The next table gives the clusters.
+on an inverter of its output, and its AO21 takes a local inverter of the
+read select. A cluster holds one bit of each form, which spends its
+single-kind gates. The flag and the decodes of 0x005 and 0x006 take the
+OR3, OR4, AND2, XNOR2 and leftover OR2 of the same clusters. Address bits
+5:3 and the write flag share one OR4, and the low bits of each address go
+through an OR3 beside it, so that the read select stands three gates behind
+the address register. An XNOR2 with its second input left on its tie-low
+net serves as an inverter where a cluster's inverters are spent. The next
+table gives the clusters.
 
 ===============  ==================  ===========  =====  ================================
 Cluster          Bits                Clock leaf   Cells  Other logic
 ===============  ==================  ===========  =====  ================================
-``x5y1``         E[0], E[1]          leaf 24      15     capture enable, decode of 0x006
-``x6y1``         E[2], E[3]          leaf 23      14     decode of 0x005, access_error
+``x5y1``         E[0], E[1]          leaf 23      16     capture enable, decode of 0x006
+``x6y1``         E[2], E[3]          leaf 25      15     decode of 0x005, access_error
 ``x5y2``         F, E[12]            leaf 23      11     failed, flag hold, read select
-``x6y2``         E[4], E[5]          leaf 25      13     clear, flag read select
-``x6y3``         E[6], E[7]          leaf 21      10     ERRORS bit 6 merge
-``x5y3``         E[9], E[11]         leaf 21      11
-``x4y2``         E[8], E[10]         leaf 24      11
+``x6y2``         E[4], E[5]          leaf 25      14     clear, flag read select
+``x6y3``         E[6], E[7]          leaf 21      11     ERRORS bit 6 merge
+``x5y3``         E[9], E[11]         leaf 21      12
+``x4y2``         E[8], E[10]         leaf 24      12
 ===============  ==================  ===========  =====  ================================
 
-All seven are safe clusters of section 13.3. They are the clusters nearest
-the register block that lie within 30 um of a free-running leaf of
-``clk_core``. x5y0, x6y0 and x7y1 are nearer the address register but are
-not safe, and x7y2 is not safe either. The spare map, which make writes from
-the base DEF and compares with its committed copy, gives each function
-cell, the spare that takes it, its cluster and every wired pin.
+Each of the seven is a safe cluster of section 13.3 when taken alone. They
+are the clusters nearest the register block that lie within 30 um of a
+free-running leaf of ``clk_core``. x5y0, x6y0 and x7y1 are nearer the
+address register but are not safe, and x7y2 is not safe either. Together,
+however, the seven spend every complete cluster around the control
+registers, so the channel between the path table and the hop schedule is
+left beyond 20 um of a complete cluster (DR-41). The spare check of the 1.3
+layout reports 1,697 cells (288.5 um2) beyond the bar, the farthest 33.45 um
+from a complete cluster, and 33 complete and 12 safe clusters left. The
+spare map, which make writes from the base DEF and compares with its
+committed copy, gives each function cell, the spare that takes it, its
+cluster and every wired pin.
 
 The flip-flops take their clock from the free-running leaves of ``clk_core``
 (the BUFx8 leaf buffers 21, 23, 24 and 25 of the control registers), because
 the flag must see every failed access, the clearing write and the reset, and
 the gated leaves of the block are off in idle and between accesses. The
-stubs are 3.7 to 29.9 um long, on leaves that drive 5 to 9 flip-flops. F
-takes the synchronized reset of the control registers through its OA21,
-so the core reset clears it. Each cluster's pair joins the scan chain at
-the nearest functional flip-flop of ``clk_core`` whose output net lies below
-M6 (that flip-flop's output drives the first spare's SI, the second spare's
-QN drives the old successor's SI, and both take that flip-flop's scan
-enable net). Seven chains thus grow by two each.
+stubs are 3.7 to 29.9 um long, and each leaf takes at most one pair on a
+stub of more than 20 um. F takes the synchronized reset of the control
+registers through its OA21, so the core reset clears it. The address and
+write flag are those that the core latches from the register side (step 2
+of interface section 3), on ``clk_core``, so the change adds no crossing.
+Each cluster's pair joins the scan chain behind a functional flip-flop of
+its own leaf whose output net lies below M6. That flip-flop's output drives
+the first spare's SI, the second spare's QN drives the old successor's SI,
+and both take that flip-flop's scan enable net. The spare map gives each
+splice point, and the generator takes no flip-flop twice. Chain 4 grows
+from 802 to 806 flip-flops and chain 5 from 803 to 813, because most
+flip-flops of the free-running leaves stand on those two chains.
 
 Every net that the change loads, cuts or moves lies on M5 or below in the
 base, which the map's generator checks. The nets are routed again in a
@@ -1000,19 +1015,25 @@ session that holds every other net as fixed special wiring and routes only
 the changed nets on M2 to M5. Their new wiring is then put into the
 connected DEF, so every other wire stays as it was.
 
-The estimate before the run (run R16) is the following. It counts 85 cells
-(14 flip-flops and 71 gates by the kinds of the first table of section
-13.3), 85 new nets with 820 um of half perimeter, 52 existing nets that gain
-or lose a pin, and 28 tie nets whose loads change, of which 7 lose all loads
-and keep only their tie cell. That makes 165 nets routed again, against a
-goal of at most 200. The masks that change are M1 to M5 and V1 to V4. The
-longest new path runs from the response state through the capture enable,
-which drives 14 pins in seven clusters, to the hold gates of E, about
-six gates and 150 um of wire, so it is expected to keep over 400 ps of the
-888.9 ps period at SS. The shortest new paths are the hold loops of E and
-the scan hops between the two spares of a cluster on one leaf, expected at
-about +10 ps of hold at FF. The leaves gain 2 to 4 sinks each, which moves
-their groups by a few ps and leaves the skew bar of section 15 far off.
+The estimate before the first run (run R16) counted 85 cells (14
+flip-flops and 71 gates), 85 new nets with 820 um of half perimeter, 52
+existing nets that gain or lose a pin and 28 tie nets whose loads change, so
+165 nets routed again against a goal of at most 200, and M1 to M5 and V1 to
+V4 as the changed masks. It expected the new paths to keep over 400 ps at SS
+and about +10 ps of hold at FF. The first trial kept +16.6 ps on the read
+select path, whose weak gates at SS took about three times the delay that
+the estimate allowed, and missed hold by 14.1 ps on a scan hop across two
+leaves (DR-42, DR-43). The change now takes 91 cells (14 flip-flops and 77
+gates) and routes 168 nets. Its new endpoints keep at least +192 ps of
+setup at SS and +16.5 ps of hold at FF (run R16c), and the worst paths of
+the block are those of release 1.2.
+
+A change in the register block of the same size needs about 14
+flip-flops, and the next base should therefore hold four flip-flops and
+second copies of the AO21, AO22, OA21, NAND2 and NOR2 in each cluster
+within 20 um of the control registers (x5y1 to x5y3 and x6y1 to x6y3), and
+a free-running leaf of ``clk_core`` beside each, so that such a change can
+stay within three clusters and leave a complete cluster in reach.
 
 14 Power grid
 =============

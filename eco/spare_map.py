@@ -35,13 +35,15 @@ for bit in range(12):
     NETS[f"address_{bit}_n"] = ADDRESS.format(bit) + "/QN"
     NETS[f"address_{bit}"] = ADDRESS.format(bit) + "/QN:inverted"
 
-# Free-running leaves of clk_core, all routed below M6
+# Free-running leaves of clk_core, all routed below M6. Each leaf takes at
+# most one pair on a long stub, since two pairs on leaf 24 moved its group
+# by 10.6 ps (run R16b).
 LEAVES = {
     "spare_x4y2": "clknet_leaf_24_clk_core",
-    "spare_x5y1": "clknet_leaf_24_clk_core",
+    "spare_x5y1": "clknet_leaf_23_clk_core",
     "spare_x5y2": "clknet_leaf_23_clk_core",
     "spare_x5y3": "clknet_leaf_21_clk_core",
-    "spare_x6y1": "clknet_leaf_23_clk_core",
+    "spare_x6y1": "clknet_leaf_25_clk_core",
     "spare_x6y2": "clknet_leaf_25_clk_core",
     "spare_x6y3": "clknet_leaf_21_clk_core",
 }
