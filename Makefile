@@ -549,12 +549,22 @@ ECO_MAP_BUILT  := $(ECO_BUILD)/spare_map.tsv
 ECO_ESTIMATE   := $(ECO_BUILD)/estimate.txt
 ECO_SPARE_USED := $(ECO_BUILD)/spare_used.txt
 
-.PHONY: eco-map check-eco-map eco-connect eco-route eco-finish
+.PHONY: eco-cones eco-map check-eco-map eco-connect eco-route eco-finish
 
-$(eval $(call stamp,eco_map,eco/spare_map.py $(FINAL_DEF) $(SPARE_TABLE)))
+eco-cones: $(ECO_CONES)
+
+# New registers of the synthesized 1.3 RTL and registers that read more,
+# against the netlist of the routed base
+ECO_CONES := $(ECO_BUILD)/cones.txt
+$(eval $(call stamp,eco_cones,eco/patch_cells.py $(ECO_NETLIST) $(FINAL_DIR)/$(TOP).v))
+$(ECO_CONES): $(STAMP_DIR)/eco_cones.md5
+	python3 eco/patch_cells.py --report $(ECO_NETLIST) $(FINAL_DIR)/$(TOP).v --out $@
+
+$(eval $(call stamp,eco_map,eco/spare_map.py $(FINAL_DEF) $(SPARE_TABLE) $(ECO_CONES)))
 $(ECO_MAP_BUILT): $(STAMP_DIR)/eco_map.md5
 	@mkdir -p $(@D)
-	python3 eco/spare_map.py $(FINAL_DEF) --spares $(SPARE_TABLE) --out $@ --estimate $(ECO_ESTIMATE)
+	python3 eco/spare_map.py $(FINAL_DEF) --spares $(SPARE_TABLE) --cones $(ECO_CONES) \
+	    --out $@ --estimate $(ECO_ESTIMATE)
 
 eco-map: $(ECO_MAP_BUILT)
 
@@ -643,10 +653,19 @@ eco-check-own: $(ECO_FINAL_DIR)/$(TOP).def $(ECO_SPARE_USED) check-base check-ec
 	$(MAKE) --no-print-directory check-own $(ECO_CHECK_SETTINGS)
 
 # The assertion faults run from the copy's own scripts, which take the RTL
-# and testbench of the copy that holds them.
-eco-check-own-faults: $(ECO_SOURCE)/design.json
+# and testbench of the copy that holds them. The base check must fail on
+# the changed DEF, and the map's generator on a cone report that names a
+# register the map lacks.
+eco-check-own-faults: $(ECO_SOURCE)/design.json $(ECO_CONES) $(ECO_FINAL_DIR)/$(TOP).def
+	@mkdir -p $(ECO_CHECK_DIR)/faults
 	python3 $(ECO_SOURCE)/scripts/assertion_faults.py --cases $(ECO_SOURCE)/tests/cases/assertion_faults.tsv \
 	    --out $(abspath $(ECO_CHECK_DIR))/faults/assertions --jobs 3
+	! $(MAKE) --no-print-directory check-base FINAL_DEF=$(ECO_FINAL_DIR)/$(TOP).def > $(ECO_CHECK_DIR)/faults/base.log
+	grep -E '^FAIL: base DEF md5 begins' $(ECO_CHECK_DIR)/faults/base.log
+	sed 's/error_address\[3\]/error_address[13]/' $(ECO_CONES) > $(ECO_CHECK_DIR)/faults/cones.txt
+	! python3 eco/spare_map.py $(FINAL_DEF) --spares $(SPARE_TABLE) --cones $(ECO_CHECK_DIR)/faults/cones.txt \
+	    --out $(ECO_CHECK_DIR)/faults/spare_map.tsv 2> $(ECO_CHECK_DIR)/faults/spare_map.log
+	grep -F "flip-flops differ from the new registers" $(ECO_CHECK_DIR)/faults/spare_map.log
 
 # ----------------------------------------------------------------------------
 # Sign-off

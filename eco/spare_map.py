@@ -144,6 +144,9 @@ for bit, cluster, kind in PLACES:
              A1=select, A2=f"{name}.stored", B=old)
     cell(name, "FLOP", cluster, stored_n, D=f"{name}.next")
 
+# Registers whose next state changes with the same support
+SAME_SUPPORT = {"u_control_registers.access_error"}
+
 MASTERS = {
     "FLOP": "SDFHx1_ASAP7_75t_L", "INV": "INVx1_ASAP7_75t_R", "NAND2": "NAND2x1_ASAP7_75t_R",
     "NOR2": "NOR2x1_ASAP7_75t_R", "AND2": "AND2x2_ASAP7_75t_R", "OR2": "OR2x2_ASAP7_75t_R",
@@ -214,6 +217,7 @@ def main():
     parser.add_argument("--out", required=True, help="spare map to write")
     parser.add_argument("--estimate", help="estimate to write")
     parser.add_argument("--top-layer", default="M5", help="highest layer that a rerouted net may use")
+    parser.add_argument("--cones", help="new and changed registers from eco/patch_cells.py --report")
     args = parser.parse_args()
 
     places, pin_net, net_pins, net_layers = read_def(args.def_file)
@@ -341,6 +345,32 @@ def main():
         for (function, spare, _, _, _, si_net) in scan_rows[-len(members):]:
             row = next(row for row in rows if row[2] == spare)
             row[4]["SI"] = si_net
+
+    # The registers of the map must be those that the cone extraction finds
+    # in the synthesized 1.3 RTL: its new registers are the used
+    # flip-flops, and each register that reads more takes a new D. The
+    # access_error decode changes with the same support, so the extraction
+    # cannot see it, and equivalence holds it instead.
+    if args.cones:
+        new_registers = set()
+        changed_registers = set()
+        for line in Path(args.cones).read_text().splitlines():
+            fields = line.split()
+            if fields and fields[0] == "new":
+                new_registers.add(fields[1])
+            elif fields and fields[0] == "changed":
+                changed_registers.add(fields[1])
+        flops = {f"u_control_registers.{function}" for function, kind, *_ in rows if kind == "FLOP"}
+        if flops != new_registers:
+            errors.append(f"the map's flip-flops differ from the new registers: "
+                          f"{sorted(flops ^ new_registers)}")
+        moved = {reference.rsplit("/", 1)[0].split("$")[0] for reference, _, _ in moves
+                 if reference.endswith("/D")}
+        if not changed_registers <= moved:
+            errors.append(f"registers that read more keep their D: {sorted(changed_registers - moved)}")
+        unexpected = moved - changed_registers - SAME_SUPPORT
+        if unexpected:
+            errors.append(f"D moved on registers that the extraction does not find: {sorted(unexpected)}")
 
     # Every existing net that the change loads or cuts must lie below the
     # held layers, since it is routed again.
