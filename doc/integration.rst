@@ -451,6 +451,7 @@ Release  Layout                                      Function at the ports      
 1.0      base layout from RTL                        bits 5:2 of ERRORS read zero     R08, 715dc6e
 1.1      all-layer ECO on the routed layout of 1.0   adds the SATURATED bits          R11, 8e55363
 1.2      new base layout from RTL, with spare cells  that of release 1.1              R14, 6ba2edc
+1.3      metal-only change on the routed 1.2 layout  adds ACCESS_ERROR, ERROR_ADDRESS R17, RELEASE13
 =======  ==========================================  ===============================  ====================
 
 12.1 Release 1.1
@@ -520,6 +521,62 @@ The next table gives the views of release 1.2 against those of release
        nearest the mean arrival in the new layout (section 5).
 
 Figures from run R14, commit 6ba2edc (``make finish views``, ``build/views``), against those of sign-off run R11 of release 1.1.
+
+12.3 Release 1.3
+----------------
+
+Release 1.3 adds ERRORS bit 6, ACCESS_ERROR, and the read-only register
+ERROR_ADDRESS at 0x006, which holds the address and direction of the first
+access that the core ended with ``reg_error`` since the flag was last clear
+(Matelasse-CE interface, section 4). Reserved addresses now start at 0x007.
+A read of 0x006 ends without error, and a write to it ends with
+``reg_error``. In releases 1.0 to 1.2 any access to 0x006 ends with
+``reg_error`` and bit 6 of ERRORS reads as zero, so host software that
+reads ERROR_ADDRESS must first know the release. No port, other register,
+latency, throughput or output value changes.
+
+The change was made on the routed layout of release 1.2 with its spare
+cells alone, and its base layers are those of release 1.2 (Matelasse-CE
+specification, section 13.4). No cell was added, removed, moved or
+resized. It uses 91 spare cells (14 flip-flops and 77 gates) in the seven
+clusters x4y2, x5y1 to x5y3 and x6y1 to x6y3 around the control registers,
+and routes 168 nets again. The next table gives the masks.
+
+===================  ==========================================================
+Layers               In release 1.3
+===================  ==========================================================
+Base layers          unchanged, every cell and filler in its 1.2 place
+M1 to M5, V1 to V4   changed where the 168 nets run
+V5 to M9             unchanged, held by sign-off's frozen check
+===================  ==========================================================
+
+The next table gives the views of release 1.3 against those of release
+1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - View
+     - Change in release 1.3
+   * - GDS
+     - The metal and via layers up to M5 change. The base layers and the
+       layers from V5 up are those of release 1.2.
+   * - LEF abstract
+     - None. It equals the 1.0 LEF.
+   * - Netlists
+     - Written from the changed layout. The 91 used spares keep their
+       ``spare_`` names, and 14 of them are the registers
+       ``access_error_seen`` and ``error_address[12:0]`` of the RTL
+       (section 13.5).
+   * - Liberty models
+     - Written from the changed layout. The arcs of section 9 move by at
+       most 0.3 ps.
+   * - SPEF
+     - Written from the changed layout.
+   * - SDC views
+     - Unchanged in content, since the constraints are those of release
+       1.2.
 
 13 Spare cells
 ==============
@@ -632,7 +689,7 @@ Each used input is cut from its tie net and wired to its function net, the
 output is wired to its loads, and dont_touch is released on the used cells
 and their tie nets. A used flip-flop takes its clock from a fine gate or a
 leaf buffer at the level of its neighbouring registers, its reset through
-the cluster's NAND2, and it is stitched into a chain of its clock. The
+an AND term of the cluster, and it is stitched into a chain of its clock. The
 Matelasse-CE specification, section 13.3, gives these rules in full, with
 the choice of the clock leaf and the tie inputs that move when a term of
 an AND-OR or OR-AND gate goes unused.
@@ -679,3 +736,31 @@ of the clock-tree, routing and repair stages and in the final DEF. Sign-off
 run R14 passed equivalence of the final netlist with the synthesized one,
 timing in both modes and its constraint checks with the spare cells in
 place.
+
+In release 1.3 a used spare counts as a cell of the function, since its
+inputs no longer hang on tie nets. Its 14 flip-flops stand on free-running
+leaves of ``clk_core``, so they count as sinks, as flip-flops on chains 4
+and 5, and as ungated in the gated share. The next table gives the figures
+of the 1.3 layout beside those above.
+
+=========================================  ==================================================
+Figure                                     Release 1.3
+=========================================  ==================================================
+Spare cells left                           554 (71 flip-flops, 483 gates)
+Placed cells of the function               28,192, the 91 used spares included
+Share of the spare cells                   1.97%, 2.53% with the tie cells
+Complete clusters                          33
+Worst distance to a complete cluster       33.45 um, 1,697 cells beyond 20 um (reported)
+Safe clusters                              12
+Flip-flops behind clock gates              98.67% (5,647 of 5,723), 97.46% with the spares
+Sinks of ``clk_core``                      5,644, and 71 spare flip-flops left out
+Flip-flops on the chains                   5,723, and 71 spare flip-flops on no chain
+=========================================  ==================================================
+
+Figures from run R17 (``make eco-check-own``, ``build/eco/checks``).
+
+The channel between the path table and the hop schedule, where the control
+registers stand, is left without a complete cluster within 20 um, so a
+later change there has to draw on clusters about 30 um away, and the next
+base should hold more flip-flops in that channel (Matelasse-CE
+specification, section 13.4).

@@ -876,12 +876,15 @@ lie 8.1 to 19.8 um from the SATURATED bits of ERRORS in the control
 registers, with 8 flip-flops and 56 gates against the 4 and 37 that release
 1.1 took there.
 
-A used flip-flop takes its next value through the cluster's NAND2 with the
-synchronized reset of its domain, D = NAND2(next, reset_n), which gives
-QN = next and clears it to 0 while reset_n is low. A flip-flop without a
-reset takes D from an inverter, and one that needs an enable of its own
-takes a hold multiplexer (the AO22, with an inverter for the enable) in
-front of D, because the mix holds no clock gate.
+A used flip-flop holds the value of its register, not the complement, so
+that the equivalence check pairs it with the register of the synthesized
+RTL, and D is the register's next value with QN its complement (corrected
+in release 1.3, where the first form of this rule, D = NAND2(next,
+reset_n), would have stored the complement). The synchronized reset of its
+domain enters through an AND term, the AND2 or the B input of the OA21, D
+= next and reset_n. A flip-flop that needs an enable of its own takes a
+hold multiplexer (the AO22, or an OA21 with a NAND2) in front of D, because
+the mix holds no clock gate.
 
 The clock of a used flip-flop comes from the output of a fine gate or a
 leaf buffer at the level of its neighbouring registers, never from a coarse

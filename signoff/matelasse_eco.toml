@@ -34,6 +34,7 @@ except = [
 ]
 reason = "release 1.3 is made on the metal and via layers up to M5 of the routed release 1.2 layout, whose base layers are taped out; the fourteen spare flip-flops that the change uses join free-running leaves of clk_core as new sinks, and no other cell of the tree changes"
 
+# A metal-only change adds, removes, moves and resizes no cell.
 [[goal]]
 figure = "cells_added"
 max    = 0
@@ -50,6 +51,8 @@ max    = 0
 figure = "cells_moved"
 max    = 0
 
+# The estimate of run R16 counted 165 nets routed again, and the goal
+# leaves a margin of 35 for the stubs and splices that the router adds.
 [[goal]]
 figure = "nets_rerouted"
 max    = 200
