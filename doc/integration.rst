@@ -451,7 +451,7 @@ Release  Layout                                      Function at the ports      
 1.0      base layout from RTL                        bits 5:2 of ERRORS read zero     R08, 715dc6e
 1.1      all-layer ECO on the routed layout of 1.0   adds the SATURATED bits          R11, 8e55363
 1.2      new base layout from RTL, with spare cells  that of release 1.1              R14, 6ba2edc
-1.3      metal-only change on the routed 1.2 layout  adds ACCESS_ERROR, ERROR_ADDRESS R17, RELEASE13
+1.3      metal-only change on the routed 1.2 layout  adds ERROR_ADDRESS, bit 6       R17, 3d5a406
 =======  ==========================================  ===============================  ====================
 
 12.1 Release 1.1

@@ -1178,6 +1178,14 @@ measured by sign-off or by project scripts.
        the engine and the sequencer, path-table reads across the release
        wait and the first reads of a fill
      - ``registers``
+   * - ACCESS_ERROR and ERROR_ADDRESS: each kind of failed access alone, the
+       first failure kept over later ones, clearing and recapture, reads
+       and writes of 0x006, values after the core reset and accesses
+       refused in it, a reset swept across a failed access, failed accesses
+       and reads in each sample slot of a running schedule with every
+       output, latency and swap figure equal to the run without them, and
+       a wrap of the schedule pointer (from release 1.3)
+     - ``registers`` of the 1.3 copy
    * - ``adc_valid`` off its slot or missing within a step
      - ``samples``
    * - SATURATED bits from I and Q of each antenna at both signs, sums at the
@@ -1231,6 +1239,15 @@ Draw        Seed   Before the cases        After the cases         Bar
 Sign-off    none   27 of 30, 17 of 20      27 of 30, 17 of 20      26, 14
 Review      3      24 of 30, 16 of 20      25 of 30, 18 of 20      26, 14
 ==========  =====  ======================  ======================  ==========
+
+On the release 1.3 RTL the sign-off draw first caught 26 of 30 and 17 of
+20. Its new survivor dropped bits 15:13 of the STATUS pointer, which no
+run had advanced past entry 31, and a wrap of the pointer through 34
+entries in ``registers`` now catches it, so the draw catches 27 of 30 and
+17 of 20 with the six survivors of release 1.2 (mutants 7, 17 and 19 over
+all modules, 92, 98 and 105 in control logic). The review draw was not run
+on the 1.3 RTL. Coverage on the 1.3 RTL is 99.78% of lines and 99.19% of
+branches, as on release 1.2.
 
 The review draw stays below the bar of 26 over all modules, because its
 five remaining survivors there change no port. One of its control mutants,
@@ -1397,6 +1414,27 @@ Utilization of the routed layout           60.9%, the spares included           
 Share of flip-flops behind gates           98.91% (5,647 of 5,709), 97.46% with spares     run R14, own check
 SLVT share of cells                        9.04%, 8.79% with the spares                    run R14, own check
 Scan chain lengths                         802 x 3, 803 x 4 on clk_core, 91 on clk_reg     run R14, scan shift
+=========================================  ==============================================  ==============================
+
+Release 1.3 is the metal-only change of section 13.4 on the routed layout
+of release 1.2, and its figures come from sign-off run R17 of the changed
+layout. The next table gives those that differ from release 1.2. A used
+spare counts as a cell of the function.
+
+=========================================  ==============================================  ==============================
+Figure                                     Value in release 1.3                            Source
+=========================================  ==============================================  ==============================
+Synthesized cells of the patched RTL       24,101, of them 5,723 registers                 run R17, sign-off
+Spare cells used                           91 (14 flip-flops, 77 gates) in 7 clusters      run R17, spare map
+Cells added, removed, moved, resized       0, 0, 0, 0                                      run R17, sign-off
+Nets routed again                          168 (goal at most 200)                          run R17, sign-off
+Placed cells of the function               28,192, the used spares included                run R17, own check
+Spare cells left                           554 (71 flip-flops, 483 gates)                  run R17, spare check
+Share of the spare cells                   1.97%, 2.53% with the tie cells                 run R17, spare check
+Worst distance to a complete cluster       33.45 um, 1,697 cells beyond 20 um (reported)   run R17, spare check
+Share of flip-flops behind gates           98.67% (5,647 of 5,723), 97.46% with spares     run R17, own check
+Scan chain lengths                         802 x 2, 803 x 3, 806 and 813 on clk_core, 91   run R17, scan shift
+                                           on clk_reg
 =========================================  ==============================================  ==============================
 
 The 52 registers fewer than in release 1.1 are the 24 bits of the copy in

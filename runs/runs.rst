@@ -26,6 +26,10 @@ R13    f392417     sign-off checks  +26.1       0        +6.8      0         0  
 R14a   94b6b15     sign-off         +27.2       0        +6.5      0         0    6,619      R14-release-1.2-signoff.rst
 R14    6ba2edc     sign-off         +27.2       0        +6.5      0         0    6,619      R14-release-1.2-signoff.rst
 R15    1f78e19     release          +27.2       0        +6.5      0         0    6,619      R15-release-1.2.rst
+R16a   none        sign-off checks  +16.6       0        -14.1     0         0    6,619      R16-access-error-estimate.rst
+R16b   none        sign-off checks  +27.2       0        +6.5      0         0    6,619      R16-access-error-estimate.rst
+R16c   none        sign-off checks  +27.2       0        +6.5      0         0    6,619      R16-access-error-estimate.rst
+R17    3d5a406     sign-off         +27.2       0        +6.5      0         0    6,619      R17-release-1.3-signoff.rst
 =====  ==========  ===============  ==========  =======  ========  ========  ===  =========  ==========================
 
 R01 was run on working files before the pipeline's last timing changes and
@@ -43,9 +47,14 @@ and trials, whose slacks are sign-off's slack check on the layout before
 the combiner column's clusters got their third flip-flop. R14a is a whole
 sign-off run that failed the gate-level bench on one case, R14 the
 recorded sign-off of the same layout after the bench fix, and R15 the
-release run from a clean checkout. From R03 on, slacks are sign-off's (extracted,
+release run from a clean checkout. R16 and R17 are release 1.3, a
+metal-only change on the routed layout of R14 with its spare cells, whose
+area is therefore that of R14. R16 holds the estimate and three trials on
+working files, each a sign-off run without the function checks, and R17
+the recorded sign-off of both configurations with every own script. From R03 on, slacks are sign-off's (extracted,
 worst of SS and FF for hold), and overflow is global routing's on the real
 capacity.
 
 runs/signoff.csv is written by the sign-off command's ``--record`` option,
-last in run R14, and is not edited by hand.
+for ``matelasse`` last in run R14 and for ``matelasse-eco`` in run R17, and
+is not edited by hand.

@@ -24,16 +24,16 @@ matelasse-eco,bench_power_from_ns,25380.8
 matelasse-eco,bench_power_to_ns,41040.8
 matelasse-eco,bench_swap_cycles,10
 matelasse-eco,bench_taps_per_sample,32
-matelasse-eco,cell_area_um2,4689.7
+matelasse-eco,cell_area_um2,4729.13
 matelasse-eco,core_area_um2,10866.3
 matelasse-eco,die_area_um2,11804.3
 matelasse-eco,excepted_endpoints,348
 matelasse-eco,exceptions,10
-matelasse-eco,hold_slack_ns,0.006971
+matelasse-eco,hold_slack_ns,0.006497
 matelasse-eco,max_delays_ns,10.8889
 matelasse-eco,period_ns,0.8889
-matelasse-eco,power_mw,61.9762
-matelasse-eco,setup_slack_ns,0.025455
-matelasse-eco,synth_cells,24604
-matelasse-eco,timed_endpoints,24520
-matelasse-eco,wire_length_um,145226
+matelasse-eco,power_mw,61.8421
+matelasse-eco,setup_slack_ns,0.027247
+matelasse-eco,synth_cells,24101
+matelasse-eco,timed_endpoints,24364
+matelasse-eco,wire_length_um,141322
