@@ -579,7 +579,7 @@ $(ECO_SPARE_USED): $(ECO_MAP)
 
 # Spares wired on the routed base, the changed nets routed below M6 with
 # every other wire held, and the final views of the change
-$(eval $(call stamp,eco_10_connect,eco/connect.tcl $(SETTINGS) $(ECO_START) $(ECO_MAP)))
+$(eval $(call stamp,eco_10_connect,eco/connect.tcl eco/change_log.tcl $(SETTINGS) $(ECO_START) $(ECO_MAP)))
 $(ECO_LAYOUT_DIR)/10_connect.def: $(STAMP_DIR)/eco_10_connect.md5
 	@mkdir -p $(ECO_LAYOUT_DIR) $(ECO_LOG_DIR)
 	BUILD=$(ECO_BUILD) ECO_START=$(ECO_START) ECO_MAP=$(ECO_MAP) $(LAYOUT) $(ECO_LOG_DIR)/10_connect.log \

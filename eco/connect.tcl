@@ -12,6 +12,7 @@ read_kit
 read_db $::env(ECO_START)
 
 set block [ord::get_db_block]
+source [file join [file dirname [info script]] change_log.tcl]
 
 # ----------------------------------------------------------------------------
 # Procedures
@@ -39,27 +40,6 @@ proc table_net {name} {
     set net [odb::dbNet_create $::block $name]
     lappend ::added_nets $name
     return $net
-}
-
-# Pins of every signal net
-proc net_pins {} {
-    set pins [dict create]
-    foreach net [$::block getNets] {
-        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-        set names [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]
-        lappend names {*}[lmap bterm [$net getBTerms] { $bterm getName }]
-        dict set pins [$net getName] [lsort $names]
-    }
-    return $pins
-}
-
-# Master, origin and orientation of every cell
-proc cell_states {} {
-    set states [dict create]
-    foreach inst [$::block getInsts] {
-        dict set states [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-    }
-    return $states
 }
 
 set added_nets   {}
@@ -145,8 +125,10 @@ foreach name $changed {
 }
 
 # No cell may change in a metal-only change.
-if {[cell_states] ne $cells_before} {
-    error "connect: a cell changed master, place or orientation"
+lassign [changed_cells $cells_before [cell_states]] cells_added cells_resized cells_moved cells_removed
+if {[llength [concat $cells_added $cells_resized $cells_moved $cells_removed]]} {
+    error "connect: cells changed: [llength $cells_added] added, [llength $cells_resized] resized,\
+        [llength $cells_moved] moved, [llength $cells_removed] removed"
 }
 
 set list [open $layout_dir/10_connect_nets.txt w]
