@@ -674,7 +674,7 @@ eco-check-own-faults: $(ECO_SOURCE)/design.json $(ECO_CONES) $(ECO_FINAL_DIR)/$(
 # From a clean build to GDS and the views of the base and of release 1.3,
 # then both sign-off configurations side by side and the own scripts on both
 # layouts. Everything runs; the target fails if anything failed.
-signoff: finish views eco-finish eco-views
+signoff: finish views eco-synth eco-finish eco-views
 	@mkdir -p $(SIGNOFF_DIR); failed=0; \
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j 6 --out $(SIGNOFF_DIR)/matelasse \
 	    > $(SIGNOFF_DIR)/matelasse.log 2>&1 & base=$$!; \
