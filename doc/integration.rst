@@ -540,7 +540,10 @@ cells alone, and its base layers are those of release 1.2 (Matelasse-CE
 specification, section 13.4). No cell was added, removed, moved or
 resized. It uses 91 spare cells (14 flip-flops and 77 gates) in the seven
 clusters x4y2, x5y1 to x5y3 and x6y1 to x6y3 around the control registers,
-and routes 168 nets again. The next table gives the masks.
+and routes 168 nets again. Its sign-off run R17 passed, and the release
+run R18 rebuilt the same layout from a clean checkout of the release
+commit 25a3799 and passed with ``--release``. The next table gives the
+masks.
 
 ===================  ==========================================================
 Layers               In release 1.3

@@ -30,6 +30,8 @@ R16a   none        sign-off checks  +16.6       0        -14.1     0         0  
 R16b   none        sign-off checks  +27.2       0        +6.5      0         0    6,619      R16-access-error-estimate.rst
 R16c   none        sign-off checks  +27.2       0        +6.5      0         0    6,619      R16-access-error-estimate.rst
 R17    3d5a406     sign-off         +27.2       0        +6.5      0         0    6,619      R17-release-1.3-signoff.rst
+R18a   79a0849     release          -           -        -         -         -    -          R18-release-1.3.rst
+R18    25a3799     release          +27.2       0        +6.5      0         0    6,619      R18-release-1.3.rst
 =====  ==========  ===============  ==========  =======  ========  ========  ===  =========  ==========================
 
 R01 was run on working files before the pipeline's last timing changes and
@@ -51,7 +53,10 @@ release run from a clean checkout. R16 and R17 are release 1.3, a
 metal-only change on the routed layout of R14 with its spare cells, whose
 area is therefore that of R14. R16 holds the estimate and three trials on
 working files, each a sign-off run without the function checks, and R17
-the recorded sign-off of both configurations with every own script. From R03 on, slacks are sign-off's (extracted,
+the recorded sign-off of both configurations with every own script. R18a
+is a release attempt that stopped in the change's sign-off on a missing
+prerequisite of ``make signoff``, and R18 the release run from a clean
+checkout. From R03 on, slacks are sign-off's (extracted,
 worst of SS and FF for hold), and overflow is global routing's on the real
 capacity.
 

@@ -17,13 +17,13 @@ direction of the first access that ended with `reg_error` (interface,
 section 4). The change wires 91 spare cells of release 1.2 in place and
 reroutes 168 nets on M1 to M5, with V5 to M9, the base layers, the
 outline, the pins and the LEF of release 1.0 unchanged (specification,
-section 13.4). **Release 1.3 is this commit.** Its recorded sign-off run
-R17 gave SIGNOFF PASS for `matelasse` (the 1.2 base, final DEF md5 e358fec8) and
-for `matelasse-eco` (release 1.3) in both modes at SS, TT and FF, and every
-own script passed on both layouts with every bad-input case failing as it
-must. The release run R18 repeats `make signoff` and `signoff run
-signoff/matelasse_eco.toml --release` from a clean checkout of this
-commit. signoff/pending is empty.
+section 13.4). **Release 1.3 is commit 25a3799.** From a clean checkout of that
+commit, `make signoff` gave SIGNOFF PASS for `matelasse` (the 1.2 base,
+final DEF md5 e358fec8) and for `matelasse-eco` (release 1.3, final DEF md5
+3cae5007) in both modes at SS, TT and FF, every own script passed on both
+layouts and every bad-input case failed as it must, and `signoff run
+signoff/matelasse_eco.toml --release` passed (run R18, which rebuilt the
+final DEFs of the recorded sign-off run R17). signoff/pending is empty.
 
 The source tree holds release 1.2, whose RTL and scripts rebuild the base
 layout. The 1.3 RTL, model and testbench are patches in eco/ that make
@@ -36,23 +36,23 @@ eco/splice.py, eco/finish.tcl).
 
 Each release is rebuilt from a checkout of its commit with `make signoff`,
 which also runs the sign-off command and every own script. The release
-runs R09, R12 and R15 did so from clean checkouts, and R18 does so for
-release 1.3. Releases 1.0 to 1.2 were not rebuilt again for release 1.3,
-but `make signoff` of 1.3 rebuilds the 1.2 layout from RTL and checks its
-final DEF against the md5 of release 1.2.
+runs R09, R12, R15 and R18 did so from clean checkouts. Releases 1.0 to
+1.2 were not rebuilt again for release 1.3, but `make signoff` of 1.3
+rebuilds the 1.2 layout from RTL and checks its final DEF against the md5
+of release 1.2.
 
 | Release | Commit | What it is | Sign-off run | Rebuild |
 | --- | --- | --- | --- | --- |
 | 1.0 | 370db6d | first layout, from RTL | R08, release run R09 | checkout 370db6d, `make signoff` |
 | 1.1 | 92b0e13 | SATURATED bits as an all-layer ECO on the routed 1.0 layout, abstract of 1.0 | R11, release run R12 | checkout 92b0e13, `make signoff` (builds 1.0 and the ECO) |
 | 1.2 | 1f78e19 | tape-out base from RTL with the 1.1 function and spare cells, abstract of 1.0 | R14, release run R15 | checkout 1f78e19, `make signoff` |
-| 1.3 | this commit | ACCESS_ERROR and ERROR_ADDRESS in metal alone on the 1.2 base, with its spare cells | R17, release run R18 | `make signoff` in a clean checkout (builds 1.2 and the change) |
+| 1.3 | 25a3799 | ACCESS_ERROR and ERROR_ADDRESS in metal alone on the 1.2 base, with its spare cells | R17, release run R18 | checkout 25a3799, `make signoff` (builds 1.2 and the change) |
 
 ## Targets and results
 
 The 1.3 figures come from the recorded sign-off run R17 (commit 3d5a406) on
-the changed layout, which the release run R18 rebuilds from a clean
-checkout of this commit. The 1.2 figures come from
+the changed layout, which the release run R18 rebuilt from a clean
+checkout of commit 25a3799 to the same DEF and figures. The 1.2 figures come from
 run R14 on the base layout (final DEF md5 e358fec8), and the figures of
 releases 1.0 and 1.1 stand in the README of commit 1f78e19 and in runs/.
 runs/signoff.csv holds the recorded sign-off figures of both
@@ -189,9 +189,9 @@ coverage, mutants) on the source and, beside them, on the patched 1.3
 copy, the flow through placement with its checks, the equivalence of the
 stitched netlist with the RTL, the early sign-off on the placed DEF and
 the floorplan check on a database with planted faults, and ends with a
-count of passed and failed steps. In a fresh clone with an empty HOME it
-took 10 min 58 s for release 1.2 (run R15); run R18 times it for release
-1.3, whose patched copy adds a function step beside the others.
+count of passed and failed steps. In a fresh clone of commit 79a0849 with
+an empty HOME it gave 6 passed, 0 failed in 12 min 46 s beside a release
+attempt (run R18).
 
 `make finish` builds the 1.2 base from RTL to GDS (under three minutes on
 four threads), `make views` its hand-off views and checks the LEF against
@@ -209,9 +209,9 @@ views and checks the 1.3 LEF against the 1.0 abstract, and `make
 eco-check-own` runs the own scripts on the 1.3 layout with the used spares
 listed. `make signoff` rebuilds everything, runs both sign-off
 configurations side by side, every own script on both layouts and every
-bad-input case (47 minutes in run R17, at 6 and 8 jobs). `make picture`, `make spare-picture` and `make
-eco-picture` draw the pictures, `make power-trace` splits the power runs
-by unit and clock-tree level, and `make boundary-arcs` and `make
+bad-input case (44 min 30 s in run R18, at six jobs each). `make
+picture`, `make spare-picture` and `make eco-picture` draw the pictures,
+`make power-trace` splits the power runs by unit and clock-tree level, and `make boundary-arcs` and `make
 eco-boundary-arcs` set the Liberty models beside flat timing.
 
 The spare stage (flow/spares.tcl) runs after detailed placement and
