@@ -109,7 +109,9 @@ CI
 .. code-block:: text
 
    6 passed, 0 failed
-   CI rc 0 after 766 s
+   CI rc 0 after 766 s          (commit 79a0849, beside the first attempt)
+   6 passed, 0 failed
+   CI rc 0 after 652 s          (commit c06156b, alone)
 
 Not run: the review draw of mutants (seed 3) on the 1.3 RTL, DRC draws
 other than the standard one, and ``--release`` of the base configuration,

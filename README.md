@@ -189,9 +189,9 @@ coverage, mutants) on the source and, beside them, on the patched 1.3
 copy, the flow through placement with its checks, the equivalence of the
 stitched netlist with the RTL, the early sign-off on the placed DEF and
 the floorplan check on a database with planted faults, and ends with a
-count of passed and failed steps. In a fresh clone of commit 79a0849 with
-an empty HOME it gave 6 passed, 0 failed in 12 min 46 s beside a release
-attempt (run R18).
+count of passed and failed steps. In a fresh clone with an empty HOME it
+gave 6 passed, 0 failed in 12 min 46 s on commit 79a0849 beside a release
+attempt, and in 10 min 52 s alone on commit c06156b (run R18).
 
 `make finish` builds the 1.2 base from RTL to GDS (under three minutes on
 four threads), `make views` its hand-off views and checks the LEF against
