@@ -307,15 +307,15 @@ check-power-ratios: $(FINAL_DEF)
 	python3 scripts/power_ratios.py --full $(SIGNOFF_DIR)/power_workload/report.json \
 	    --partial $(SIGNOFF_DIR)/power_partial/report.json --idle $(SIGNOFF_DIR)/power_idle/report.json
 
-# Instance power of the three runs by unit and clock-tree level, after
-# check-power-ratios
+# Instance power of the three runs by unit and clock-tree level, and by cell
+# class, drive and threshold voltage, after check-power-ratios
 power-trace: $(FINAL_DEF)
 	@mkdir -p $(CHECK_DIR)
 	CHECK_LAYOUT=$(FINAL_DEF) CHECK_REPORT=$(CHECK_DIR)/power_pins.tsv \
 	    $(LAYOUT) $(CHECK_DIR)/power_pins.log scripts/power_netlist.tcl > /dev/null
 	python3 scripts/power_trace.py --pins $(CHECK_DIR)/power_pins.tsv \
 	    $(foreach run,$(POWER_RUNS),--run $(run)=$(SIGNOFF_DIR)/power_$(run)/power/instances.tsv) \
-	    --out $(CHECK_DIR)/power_trace.tsv
+	    --out $(CHECK_DIR)/power_trace.tsv --classes $(CHECK_DIR)/power_classes.tsv
 
 # Every own check runs, and the target fails if any of them failed.
 OWN_CHECKS := check-clock-tree check-cell-shares check-scan-shift check-control-x check-spares check-power-ratios

@@ -283,4 +283,53 @@ package matelasse_model_pkg;
     endfunction
   endclass
 
+  // ==========================================================================
+  // Failed register accesses
+  // ==========================================================================
+
+  localparam logic [11:0] ADDRESS_STATUS        = 12'h004;
+  localparam logic [11:0] ADDRESS_ERRORS        = 12'h005;
+  localparam logic [11:0] ADDRESS_ERROR_ADDRESS = 12'h006;
+  localparam int          ACCESS_ERROR_BIT      = 6;
+
+  // An access that the core serves and ends with reg_error
+  function automatic bit access_fails(bit write, logic [11:0] address);
+    if (address[11:8] == 4'h4 || address[11:8] == 4'h8)
+      return 1'b0;
+    if (address > ADDRESS_ERROR_ADDRESS)
+      return 1'b1;
+    return write && (address == ADDRESS_STATUS || address == ADDRESS_ERROR_ADDRESS);
+  endfunction
+
+  // ACCESS_ERROR of ERRORS and the first failed access behind it
+  class access_error_model;
+    bit          flag;
+    logic [12:0] first;
+
+    function new();
+      reset();
+    endfunction
+
+    function void reset();
+      flag  = 1'b0;
+      first = '0;
+    endfunction
+
+    // One access as the core ends it. Transfers are served one at a time,
+    // so a failure and a clearing write never meet.
+    function void serve(bit write, logic [11:0] address, logic [31:0] data);
+      if (access_fails(write, address)) begin
+        if (!flag)
+          first = {write, address};
+        flag = 1'b1;
+      end else if (write && address == ADDRESS_ERRORS && data[ACCESS_ERROR_BIT]) begin
+        flag = 1'b0;
+      end
+    endfunction
+
+    function logic [31:0] error_address();
+      return flag ? {19'd0, first} : 32'd0;
+    endfunction
+  endclass
+
 endpackage

@@ -114,6 +114,9 @@ module matelasse #(
   logic        table_grant;
   logic [63:0] table_read_data;
 
+  logic        access_failed;
+  logic [11:0] failed_address;
+
   table_access u_table_access (
     .clock              (clk_core),
     .reset              (core_reset),
@@ -124,6 +127,8 @@ module matelasse #(
     .done_level         (done_level),
     .response_read_data (response_read_data),
     .response_error     (response_error),
+    .access_failed      (access_failed),
+    .failed_address     (failed_address),
     .access_write       (access_write),
     .access_write_data  (access_write_data),
     .control_access     (control_access),
@@ -179,6 +184,8 @@ module matelasse #(
     .late_strobe       (late_strobe),
     .sample_error      (sample_error),
     .antenna_saturated (dac_saturated),
+    .access_failed     (access_failed),
+    .failed_address    (failed_address),
     .start             (start),
     .stop              (stop),
     .schedule_last     (schedule_last),

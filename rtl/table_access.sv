@@ -15,6 +15,10 @@ module table_access (
   output logic [31:0] response_read_data,
   output logic        response_error,
 
+  // failed access for ERROR_ADDRESS
+  output logic        access_failed,
+  output logic [11:0] failed_address,
+
   // shared access fields
   output logic        access_write,
   output logic [31:0] access_write_data,
@@ -232,9 +236,15 @@ module table_access (
     end
   end
 
+  logic failing;
+
+  assign failing        = address_error || (select_control && control_error);
+  assign access_failed  = (state == RESPOND) && failing;
+  assign failed_address = access_address;
+
   always_ff @(posedge clock) begin
     if (state == RESPOND) begin
-      response_error     <= address_error || (select_control && control_error);
+      response_error     <= failing;
       response_read_data <= ({32{select_control}} & control_read_data)
                          | ({32{select_schedule}} & schedule_read_data)
                          | ({32{select_table_low}} & table_read_data[31:0])

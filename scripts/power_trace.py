@@ -150,16 +150,50 @@ def assign_logic(masters, drivers, loads, outputs, levels, units):
     return owner
 
 
+COMPONENTS = ["internal_w", "switching_w", "leakage_w", "total_w"]
+
+
 def read_power(path):
+    """Internal, switching, leakage and total power of every instance."""
     power = {}
     with open(path) as table:
         reader = csv.reader(table, delimiter="\t")
         header = next(reader)
-        if header[:2] != ["instance", "cell"] or header[-1] != "total_w":
+        if header != ["instance", "cell"] + COMPONENTS:
             raise ValueError(f"{path}: unexpected header {header}")
         for row in reader:
-            power[row[0].replace("\\", "")] = float(row[-1])
+            power[row[0].replace("\\", "")] = [float(value) for value in row[2:]]
     return power
+
+
+def cell_class(master, level):
+    """Class, drive strength and threshold voltage of a standard cell."""
+    match = re.match(r"^(.*?)_ASAP7_75t_(L|R|SL)$", master)
+    if not match:
+        return None
+    name, flavor = match.groups()
+    vt = {"L": "LVT", "R": "RVT", "SL": "SLVT"}[flavor]
+    drive = re.search(r"x(\d*p?\d+)(f|DC)?$", name)
+    drive = (drive.group(1).replace("p", ".") + (drive.group(2) or "")) if drive else "-"
+    if drive.startswith("."):
+        drive = "0" + drive
+    if level in ("coarse gate",):
+        kind = "coarse gates"
+    elif level == "fine gates":
+        kind = "fine gates"
+    elif level is not None:
+        kind = "clock buffers"
+    elif re.match(r"^(SDF|DFF|DHL|DLL)", name):
+        kind = "flip-flops"
+    elif re.match(r"^(TIE|ICG)", name):
+        kind = "ties" if name.startswith("TIE") else "fine gates"
+    elif re.match(r"^(BUF|HB)", name):
+        kind = "data buffers"
+    elif name.startswith("INV"):
+        kind = "inverters"
+    else:
+        kind = "logic"
+    return kind, drive, vt, re.sub(r"x(\d*p?\d+)(f|DC)?$", "", name)
 
 
 def main():
@@ -168,6 +202,7 @@ def main():
     parser.add_argument("--run", action="append", required=True, metavar="NAME=INSTANCES_TSV",
                         help="a power run's instances.tsv, the full-load run first")
     parser.add_argument("--out", required=True, help="table of every unit and level (TSV)")
+    parser.add_argument("--classes", help="table of cell classes, drives and threshold voltages (TSV)")
     args = parser.parse_args()
 
     masters, drivers, loads, outputs, _ = load_pins(args.pins)
@@ -199,7 +234,7 @@ def main():
             if inst not in power:
                 missing += 1
                 continue
-            table[(unit, group)][index] += power[inst]
+            table[(unit, group)][index] += power[inst][3]
     if missing:
         print(f"FAIL: {missing} instance powers missing from the runs")
         return 1
@@ -240,7 +275,57 @@ def main():
 
     show("unit", lambda unit, group: unit)
     show("group", lambda unit, group: group)
+    if args.classes:
+        write_classes(args.classes, masters, levels, runs)
     return 0
+
+
+def write_classes(path, masters, levels, runs):
+    """Power components of the first run, and the total of every run, by
+    cell class, base cell, drive strength and threshold voltage."""
+    rows = defaultdict(lambda: [0, [0.0] * 4, [0.0] * len(runs)])
+    for inst, master in masters.items():
+        if inst == "PORT" or PHYSICAL.match(master) or master.startswith("fake"):
+            continue
+        key = cell_class(master, levels.get(inst))
+        if key is None:
+            raise ValueError(f"{inst}: master {master} is no kit cell")
+        row = rows[key]
+        row[0] += 1
+        row[1] = [a + b for a, b in zip(row[1], runs[0][1][inst])]
+        row[2] = [a + power[inst][3] for a, (_, power) in zip(row[2], runs)]
+    names = [name for name, _ in runs]
+    with open(path, "w") as out:
+        out.write("class\tcell\tdrive\tvt\tcells\t" + "\t".join(
+            f"{names[0]}_{component.replace('_w', '_mw')}" for component in COMPONENTS) + "\t" +
+            "\t".join(f"{name}_mw" for name in names[1:]) + "\n")
+        for key in sorted(rows, key=lambda key: -rows[key][1][3]):
+            kind, drive, vt, cell = key
+            count, components, totals = rows[key]
+            out.write(f"{kind}\t{cell}\t{drive}\t{vt}\t{count}\t" +
+                      "\t".join(f"{1e3 * value:.4f}" for value in components) + "\t" +
+                      "\t".join(f"{1e3 * value:.4f}" for value in totals[1:]) + "\n")
+
+    def show(title, index):
+        sums = defaultdict(lambda: [0, [0.0] * 4, [0.0] * len(runs)])
+        for key, (count, components, totals) in rows.items():
+            label = index(key)
+            sums[label][0] += count
+            sums[label][1] = [a + b for a, b in zip(sums[label][1], components)]
+            sums[label][2] = [a + b for a, b in zip(sums[label][2], totals)]
+        print(f"{title:22s}{'cells':>8s}{'internal':>10s}{'switching':>10s}{'leakage':>10s}"
+              + "".join(f"{name:>11s}" for name in names))
+        for label in sorted(sums, key=lambda label: -sums[label][1][3]):
+            count, components, totals = sums[label]
+            print(f"{label:22s}{count:8d}" + "".join(f"{1e3 * v:10.4f}" for v in components[:3])
+                  + "".join(f"{1e3 * v:11.4f}" for v in totals))
+        print()
+
+    show("class", lambda key: key[0])
+    show("class and vt", lambda key: f"{key[0]} {key[2]}")
+    show("flip-flop cell", lambda key: f"{key[3]}x{key[1]} {key[2]}" if key[0] == "flip-flops" else "other")
+    show("clock cell", lambda key: f"{key[0]} {key[3]}x{key[1]}" if key[0] in (
+        "clock buffers", "fine gates", "coarse gates") else "other")
 
 
 if __name__ == "__main__":
