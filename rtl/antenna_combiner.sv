@@ -113,7 +113,7 @@ module antenna_combiner #(
       mask_middle    <= mask_early;
       antenna_middle <= antenna_early;
     end
-    if (valid_delay[12]) begin
+    if (valid_delay[11]) begin
       mask_late    <= mask_middle;
       antenna_late <= antenna_middle;
     end
@@ -123,7 +123,7 @@ module antenna_combiner #(
   // Antenna sums
   // ==========================================================================
 
-  // The lanes deliver antenna a in the cycle after edge 13+a. Each antenna
+  // The lanes deliver antenna a in the cycle after edge 12+a. Each antenna
   // passes through pair sums, total and rounding on consecutive edges, and a
   // stopped lane is replaced by zero. A disabled antenna loads none of these
   // registers, so the stale lane sums of its cycle are never added.
@@ -153,8 +153,8 @@ module antenna_combiner #(
     end
   end
 
-  assign pair_load  = (valid_delay[16:13] & antenna_late) != 4'd0;
-  assign total_load = (valid_delay[17:14] & antenna_late) != 4'd0;
+  assign pair_load  = (valid_delay[15:12] & antenna_late) != 4'd0;
+  assign total_load = (valid_delay[16:13] & antenna_late) != 4'd0;
 
   always_ff @(posedge gated_clock) begin
     if (pair_load) begin
@@ -209,18 +209,18 @@ module antenna_combiner #(
   logic [11:0] rounded_i;
   logic [11:0] rounded_q;
   logic        saturated;
-  logic [35:0] early_i;
-  logic [35:0] early_q;
-  logic [2:0]  early_saturated;
+  logic [47:0] early_i;
+  logic [47:0] early_q;
+  logic [3:0]  early_saturated;
 
   assign rounded_i = round_saturate(total_i);
   assign rounded_q = round_saturate(total_q);
   assign saturated = saturates(total_i) | saturates(total_q);
 
-  // Antennas 0 to 2 wait here for antenna 3.
+  // Every antenna waits here for the output register.
   always_ff @(posedge gated_clock) begin
-    for (int antenna = 0; antenna < 3; antenna++) begin
-      if (valid_delay[15+antenna] & antenna_late[antenna]) begin
+    for (int antenna = 0; antenna < 4; antenna++) begin
+      if (valid_delay[14+antenna] & antenna_late[antenna]) begin
         early_i[12*antenna +: 12] <= rounded_i;
         early_q[12*antenna +: 12] <= rounded_q;
         early_saturated[antenna]  <= saturated;
@@ -254,9 +254,9 @@ module antenna_combiner #(
       hold_count    <= 4'd0;
     end else if (valid_delay[LAST_EDGE]) begin
       dac_valid     <= 1'b1;
-      dac_i         <= {rounded_i, early_i} & field_mask;
-      dac_q         <= {rounded_q, early_q} & field_mask;
-      dac_saturated <= {saturated, early_saturated} & antenna_late;
+      dac_i         <= early_i & field_mask;
+      dac_q         <= early_q & field_mask;
+      dac_saturated <= early_saturated & antenna_late;
       hold_count    <= HOLD_CYCLES;
     end else begin
       dac_valid     <= 1'b0;

@@ -25,14 +25,14 @@ module tap_lane #(
 );
 
   localparam bit       FIRST_OF_PAIR = (LANE % 2) == 0;
-  localparam bit [3:0] RUN_CYCLES    = 4'd14;
+  localparam bit [3:0] RUN_CYCLES    = 4'd13;
 
   // ==========================================================================
   // Lane clock gate
   // ==========================================================================
 
   // The gate opens on the start pulse and stays open until the last lane sum
-  // has loaded, 14 edges after the first gated edge.
+  // has loaded, 13 edges after the first gated edge.
   logic       gated_clock;
   logic [3:0] run_count;
   logic       clock_enable;
@@ -328,43 +328,7 @@ module tap_lane #(
     end
   end
 
-  // Stage 2, final add of each real product
-  logic               real_slot;
-  logic               real_enable;
-  logic [2:0]         real_tap;
-  logic               real_active;
-  logic signed [28:0] ii_product;
-  logic signed [28:0] qq_product;
-  logic signed [28:0] iq_product;
-  logic signed [28:0] qi_product;
-
-  always_ff @(posedge gated_clock) begin
-    if (reset) begin
-      real_slot   <= 1'b0;
-      real_enable <= 1'b0;
-    end else begin
-      real_slot   <= partial_slot;
-      real_enable <= partial_enable;
-    end
-  end
-
-  always_ff @(posedge gated_clock) begin
-    if (partial_slot) begin
-      real_tap    <= partial_tap;
-      real_active <= partial_active;
-    end
-  end
-
-  always_ff @(posedge gated_clock) begin
-    if (partial_enable) begin
-      ii_product <= (29'(ii_high) <<< 8) + 29'(ii_low);
-      qq_product <= (29'(qq_high) <<< 8) + 29'(qq_low);
-      iq_product <= (29'(iq_high) <<< 8) + 29'(iq_low);
-      qi_product <= (29'(qi_high) <<< 8) + 29'(qi_low);
-    end
-  end
-
-  // Stage 3, complex combine
+  // Stage 2, final add of the real products and complex combine in one
   logic               product_slot;
   logic               product_enable;
   logic [2:0]         product_tap;
@@ -377,22 +341,22 @@ module tap_lane #(
       product_slot   <= 1'b0;
       product_enable <= 1'b0;
     end else begin
-      product_slot   <= real_slot;
-      product_enable <= real_enable;
+      product_slot   <= partial_slot;
+      product_enable <= partial_enable;
     end
   end
 
   always_ff @(posedge gated_clock) begin
-    if (real_slot) begin
-      product_tap    <= real_tap;
-      product_active <= real_active;
+    if (partial_slot) begin
+      product_tap    <= partial_tap;
+      product_active <= partial_active;
     end
   end
 
   always_ff @(posedge gated_clock) begin
-    if (real_enable) begin
-      product_i <= ii_product - qq_product;
-      product_q <= iq_product + qi_product;
+    if (partial_enable) begin
+      product_i <= (29'(ii_high) <<< 8) + 29'(ii_low) - (29'(qq_high) <<< 8) - 29'(qq_low);
+      product_q <= (29'(iq_high) <<< 8) + 29'(iq_low) + (29'(qi_high) <<< 8) + 29'(qi_low);
     end
   end
 
@@ -452,22 +416,21 @@ module tap_lane #(
   operand_still : assert property (@(posedge clock) disable iff (reset) $changed({operand_sample, coefficient_i, coefficient_q}) |-> $past(address_enable, 2));
   input_still   : assert property (@(posedge clock) disable iff (reset) $changed({operand_sample, coefficient_i, coefficient_q}) |-> $past(read_enable));
   partial_still : assert property (@(posedge clock) disable iff (reset) $changed({ii_high, ii_low, qq_high, qq_low, iq_high, iq_low, qi_high, qi_low}) |-> $past(address_enable, 3));
-  real_still    : assert property (@(posedge clock) disable iff (reset) $changed({ii_product, qq_product, iq_product, qi_product}) |-> $past(address_enable, 4));
-  product_still : assert property (@(posedge clock) disable iff (reset) $changed({product_i, product_q}) |-> $past(address_enable, 5));
+  product_still : assert property (@(posedge clock) disable iff (reset) $changed({product_i, product_q}) |-> $past(address_enable, 4));
 
-  // Lane sums load only at edges 11 to 14 after the start pulse.
+  // Lane sums load only at edges 10 to 13 after the start pulse.
   sum_slots : assert property (@(posedge clock) disable iff (reset) $changed({lane_sum_i, lane_sum_q}) |->
-    $past(lane_start, 12) || $past(lane_start, 13) || $past(lane_start, 14) || $past(lane_start, 15));
+    $past(lane_start, 11) || $past(lane_start, 12) || $past(lane_start, 13) || $past(lane_start, 14));
 
   // The slot of antenna a loads the lane sums only when one of the lane's
   // two taps on a is enabled, or when no tap of the lane is.
   sum_held : assert property (@(posedge clock) disable iff (reset) $changed({lane_sum_i, lane_sum_q}) |->
-    $past(lane_start && (lane_tap_enable[0] || lane_tap_enable[4] || lane_tap_enable == 8'd0), 12) ||
-    $past(lane_start && (lane_tap_enable[1] || lane_tap_enable[5] || lane_tap_enable == 8'd0), 13) ||
-    $past(lane_start && (lane_tap_enable[2] || lane_tap_enable[6] || lane_tap_enable == 8'd0), 14) ||
-    $past(lane_start && (lane_tap_enable[3] || lane_tap_enable[7] || lane_tap_enable == 8'd0), 15));
+    $past(lane_start && (lane_tap_enable[0] || lane_tap_enable[4] || lane_tap_enable == 8'd0), 11) ||
+    $past(lane_start && (lane_tap_enable[1] || lane_tap_enable[5] || lane_tap_enable == 8'd0), 12) ||
+    $past(lane_start && (lane_tap_enable[2] || lane_tap_enable[6] || lane_tap_enable == 8'd0), 13) ||
+    $past(lane_start && (lane_tap_enable[3] || lane_tap_enable[7] || lane_tap_enable == 8'd0), 14));
 
-  // A lane without a start pulse in the last 15 edges has drained and holds
+  // A lane without a start pulse in the last 14 edges has drained and holds
   // every register.
   lane_still : assert property (@(posedge clock) disable iff (reset) $changed({
       run_count, start_delay, path0_sample, path1_sample, context_bank, context_tap_enable, sequencing, tap_index,
@@ -475,12 +438,11 @@ module tap_lane #(
       read_slot, read_enable, read_tap, read_active,
       operand_slot, operand_enable, operand_tap, operand_active, operand_sample, coefficient_i, coefficient_q,
       partial_slot, partial_enable, partial_tap, partial_active, ii_high, ii_low, qq_high, qq_low, iq_high, iq_low, qi_high, qi_low,
-      real_slot, real_enable, real_tap, real_active, ii_product, qq_product, iq_product, qi_product,
       product_slot, product_enable, product_tap, product_active, product_i, product_q,
       path0_product_i[0], path0_product_i[1], path0_product_i[2], path0_product_i[3],
       path0_product_q[0], path0_product_q[1], path0_product_q[2], path0_product_q[3], lane_sum_i, lane_sum_q}) |->
     $past(lane_start, 1) || $past(lane_start, 2) || $past(lane_start, 3) || $past(lane_start, 4) || $past(lane_start, 5) ||
     $past(lane_start, 6) || $past(lane_start, 7) || $past(lane_start, 8) || $past(lane_start, 9) || $past(lane_start, 10) ||
-    $past(lane_start, 11) || $past(lane_start, 12) || $past(lane_start, 13) || $past(lane_start, 14) || $past(lane_start, 15));
+    $past(lane_start, 11) || $past(lane_start, 12) || $past(lane_start, 13) || $past(lane_start, 14));
 
 endmodule
