@@ -60,11 +60,13 @@ set site       asap7sc7p5t
 set tap_master TAPCELL_ASAP7_75t_L
 
 # Cells that layout may not add: tiny drives, the flops without a scan twin,
-# and flops and clock gates of other Vts than LVT. The detailed placement
+# flops and clock gates of other Vts than LVT, and the DC clock gates, whose
+# clock pin loads 6.2 fF against 2.3 fF for ICGx1 to ICGx5 and toggles in
+# every cycle that the branch above runs (run R19). The detailed placement
 # report gives the SLVT share against its 25% cap.
 set layout_dont_use {
     *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_*
-    DFF*_R SDF*_R ICG*_R DFF*_SL SDF*_SL ICG*_SL
+    DFF*_R SDF*_R ICG*_R DFF*_SL SDF*_SL ICG*_SL ICG*DC_*
 }
 
 # ----------------------------------------------------------------------------
