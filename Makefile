@@ -364,8 +364,13 @@ check-own-faults: $(LAYOUT_DIR)/7_cts.odb $(LAYOUT_DIR)/5_scan_stitch.odb $(VIEW
 	! python3 scripts/scan_shift.py $(abspath $(FAULT_DIR))/scan_chain_faults.v --out $(abspath $(FAULT_DIR))/scan_shift
 	python3 tests/cases/control_x_faults.py $(LAYOUT_DIR)/5_scan_stitch.v $(FAULT_DIR)/control_x_faults.v
 	! python3 scripts/control_x_check.py $(abspath $(FAULT_DIR))/control_x_faults.v --out $(abspath $(FAULT_DIR))/control_x
+	python3 scripts/power_ratios.py --full tests/cases/power_full.json \
+	    --partial tests/cases/power_partial.json --idle tests/cases/power_idle.json
 	! python3 scripts/power_ratios.py --full tests/cases/power_full.json \
 	    --partial tests/cases/power_partial.json --idle tests/cases/power_idle_over.json
+	! python3 scripts/power_ratios.py --full tests/cases/power_full_over.json \
+	    --partial tests/cases/power_partial.json --idle tests/cases/power_idle.json > $(FAULT_DIR)/power_full_over.log
+	grep -F 'FAULT: full-load standard-cell power is 12.5000 mW, over 12.37 mW' $(FAULT_DIR)/power_full_over.log
 	! python3 scripts/power_ratios.py --full tests/cases/power_full.json \
 	    --partial tests/cases/power_partial.json --idle tests/cases/power_idle_no_macro.json
 	python3 scripts/assertion_faults.py --cases tests/cases/assertion_faults.tsv \

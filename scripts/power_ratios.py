@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# power_ratios.py  Standard-cell power of idle and partial runs against full
+# power_ratios.py  Standard-cell power at full load, and idle and partial
 # ============================================================================
 
 import argparse
@@ -10,6 +10,9 @@ import sys
 from pathlib import Path
 
 LIMITS_PCT = {"idle": 15.0, "partial": 45.0}
+
+# Release 1.4 target: 10% below the 13.74 mW of release 1.3
+FULL_LIMIT_MW = 12.37
 RUN_TESTS = {"full": "test=workload", "partial": "test=partial", "idle": "test=idle"}
 
 
@@ -49,7 +52,7 @@ def cell_power(path, test):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="power ratios of the idle and partial runs")
+    parser = argparse.ArgumentParser(description="full-load power and the ratios of the idle and partial runs")
     parser.add_argument("--full", required=True, help="report.json of the full-load run")
     parser.add_argument("--partial", required=True, help="report.json of the partial-load run")
     parser.add_argument("--idle", required=True, help="report.json of the idle run")
@@ -69,6 +72,9 @@ def main():
         raise ReportError("standard-cell power of the full-load run is not positive")
 
     faults = 0
+    if cells["full"] > FULL_LIMIT_MW:
+        print(f"FAULT: full-load standard-cell power is {cells['full']:.4f} mW, over {FULL_LIMIT_MW} mW")
+        faults += 1
     for run, limit in LIMITS_PCT.items():
         ratio = 100.0 * cells[run] / cells["full"]
         print(f"FIGURE power_{run}_to_full_pct {ratio:.2f}")
@@ -76,9 +82,9 @@ def main():
             print(f"FAULT: {run} standard-cell power is {ratio:.2f} % of full load, over {limit:.0f} %")
             faults += 1
     if faults:
-        print("FAIL: power ratios")
+        print("FAIL: power at full load and power ratios")
         return 1
-    print("PASS: power ratios")
+    print("PASS: power at full load and power ratios")
     return 0
 
 
