@@ -502,16 +502,18 @@ in the ERRORS register (Matelasse-CE interface, section 4).
    * - First sample of a step less than 8 cycles after the previous sample
      - The sample is ignored and SAMPLE_ERROR is set.
    * - Unmapped address, or a write to STATUS or ERROR_ADDRESS
-     - ``reg_ack`` with ``reg_error``, no effect, ``reg_rdata`` zero. From
-       release 1.3 ACCESS_ERROR is set, and ERROR_ADDRESS takes the access
-       if the flag was clear (Matelasse-CE interface, section 4).
+     - ``reg_ack`` with ``reg_error``, no effect, ``reg_rdata`` zero.
+       ACCESS_ERROR is set, and ERROR_ADDRESS takes the access if the flag
+       was clear (from release 1.3, Matelasse-CE interface, section 4).
    * - Access first made while the register side sees the core in reset
      - ``reg_ack`` with ``reg_error``, no effect, ``reg_rdata`` zero.
+       ACCESS_ERROR is not set.
    * - Read ended by a core reset
-     - ``reg_ack`` with ``reg_error`` and ``reg_rdata`` zero.
+     - ``reg_ack`` with ``reg_error`` and ``reg_rdata`` zero. The reset
+       clears ACCESS_ERROR.
    * - Write ended by a core reset
      - ``reg_ack`` with ``reg_error``. The location may hold the old or the
-       new value and must be written again.
+       new value and must be written again. The reset clears ACCESS_ERROR.
    * - Antenna output saturated (from release 1.1)
      - The output carries the saturated value (section 5.4), and the
        antenna's SATURATED bit is set at edge n+20 for the sample taken at
@@ -536,10 +538,11 @@ The core reset ``rst_core_n`` returns the core to its reset state. It clears
 the schedule (stopped, pointer 0, active bank 0), the step, ``bank_ready``,
 ``fill_pending`` and the engine, the valid bits of the pipeline, the output
 register, the control registers to their reset values, ERRORS, the path-table
-staging register and the core side of the register crossing. The tables, the
-coefficient stores and the history keep their contents. While the core is in
-reset, samples and strobes are ignored, and the register side answers transfers
-with ``reg_error``.
+staging register and the core side of the register crossing. ERROR_ADDRESS has
+no reset of its own and reads as zero until a failed access sets ACCESS_ERROR
+again. The tables, the coefficient stores and the history keep their contents.
+While the core is in reset, samples and strobes are ignored, and the register
+side answers transfers with ``reg_error``.
 
 The register reset ``rst_reg_n`` returns the register side to idle, with
 ``reg_ack`` low and any open transfer dropped. The core finishes an access it
@@ -1185,7 +1188,7 @@ measured by sign-off or by project scripts.
        and reads in each sample slot of a running schedule with every
        output, latency and swap figure equal to the run without them, and
        a wrap of the schedule pointer (from release 1.3)
-     - ``registers`` of the 1.3 copy
+     - ``registers``
    * - ``adc_valid`` off its slot or missing within a step
      - ``samples``
    * - SATURATED bits from I and Q of each antenna at both signs, sums at the
@@ -1424,7 +1427,7 @@ spare counts as a cell of the function.
 =========================================  ==============================================  ==============================
 Figure                                     Value in release 1.3                            Source
 =========================================  ==============================================  ==============================
-Synthesized cells of the patched RTL       24,101, of them 5,723 registers                 run R17, sign-off
+Synthesized cells of the 1.3 RTL           24,101, of them 5,723 registers                 run R17, sign-off
 Spare cells used                           91 (14 flip-flops, 77 gates) in 7 clusters      run R17, spare map
 Cells added, removed, moved, resized       0, 0, 0, 0                                      run R17, sign-off
 Nets routed again                          168 (goal at most 200)                          run R17, sign-off
