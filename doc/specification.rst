@@ -921,125 +921,127 @@ that list, holds the unused spares to the table, keeps each used one at
 its master and place, and reports the share and the cells beyond 20 um
 rather than failing on them.
 
-13.4 Metal-only change of release 1.3
--------------------------------------
+13.4 Metal-only changes
+-----------------------
 
-Release 1.3 adds ACCESS_ERROR and ERROR_ADDRESS (Matelasse-CE interface,
-section 4) to the routed layout of release 1.2, whose base layers are taped
-out. The change uses the spare cells of section 13.3 and nothing else. It
-touches the metal and via layers up to M5 and holds V5 to M9. No cell is
-added, removed, moved or resized, and the tie cells keep their places while
-their nets change.
+A change to a release whose base layers are taped out is made on its
+routed layout with the spare cells of section 13.3 and nothing else. No
+cell is added, removed, moved or resized, the changed nets are routed on
+M5 and below, and V5 to M9 are held. The tie cells keep their places
+while their nets change.
 
-The source tree keeps release 1.2, so that make rebuilds the base layout
-from RTL, and its final DEF is checked against the md5 of release 1.2. The
-1.3 RTL, model and testbench are patches that make applies to a copy of the
-source. The copy is synthesized to give the netlist that the equivalence
-check compares with the changed layout. This order keeps the taped-out base
-reproducible from its own scripts, and the change cannot reach the base
-layers because no stage of the base reads the patches.
+Release 1.3 was made in this way on the routed layout of release 1.2. It
+added ACCESS_ERROR and ERROR_ADDRESS (Matelasse-CE interface, section 4)
+with 91 spares (14 flip-flops and 77 gates) in the clusters x4y2, x5y1 to
+x5y3 and x6y1 to x6y3, and routed 168 nets again against a goal of at most
+200. Its flip-flops were clocked from the free-running leaves 21, 23, 24
+and 25 of ``clk_core`` and took the address and write flag that the core
+latches on ``clk_core`` (step 2 of interface section 3), so the change
+added no crossing. At its commit 25a3799 the source tree held release 1.2,
+and the 1.3 RTL, model and testbench were patches that make applied to a
+copy of the source. A checkout of that commit therefore rebuilds the 1.2
+base from RTL, holds its final DEF to the md5 of release 1.2 (e358fec8)
+and then builds the change, as run R18 did. Section 19 gives its figures.
+Release 1.4 is a new base from RTL whose source holds the 1.3 function.
 
-The change adds two registers and alters two. Written on the nets of the
-1.2 layout, with F the flag, E the address register, a the access address
-and w the write flag of the access, the logic is the following.
-
-=======================  ========================================================
-Register                 Next value
-=======================  ========================================================
-F (new)                  (failed or (F and not clear)) and not reset
-E[11:0], E[12] (new)     a and w where failed and not F, else E
-access_error             invalid of 1.2 and not (address 0x006 and not w)
-access_read_data[12:0]   1.2 value or (F and address 0x006 and not w and E),
-                         and in bit 6 also (F and address 0x005 and not w)
-=======================  ========================================================
-
-Here failed is the response state with the error of the access, the term
-that loads ``response_error``, and clear is the write to ERRORS with bit 6
-set. E has no reset, because ERROR_ADDRESS reads as zero while F is clear.
-The 1.2 read data is zero for an access to 0x006, which 1.2 treats as an
-unmapped address, so the OR leaves every other address unchanged.
-
-Each bit of E takes one spare flip-flop and four or five gates. A bit of
-the first form holds its value through an OA21 and a NAND2 on a local
-complement of the capture enable and reads through a NOR2 and an OR2. A
-bit of the second form holds through an AO22 and reads through an AO21, both
-on an inverter of its output, and its AO21 takes a local inverter of the
-read select. A cluster holds one bit of each form, which spends its
-single-kind gates. The flag and the decodes of 0x005 and 0x006 take the
-OR3, OR4, AND2, XNOR2 and leftover OR2 of the same clusters. Address bits
-5:3 and the write flag share one OR4, and the low bits of each address go
-through an OR3 beside it, so that the read select stands three gates behind
-the address register. An XNOR2 with its second input left on its tie-low
-net serves as an inverter where a cluster's inverters are spent. The next
-table gives the clusters.
-
-===============  ==================  ===========  =====  ================================
-Cluster          Bits                Clock leaf   Cells  Other logic
-===============  ==================  ===========  =====  ================================
-``x5y1``         E[0], E[1]          leaf 23      16     capture enable, decode of 0x006
-``x6y1``         E[2], E[3]          leaf 25      15     decode of 0x005, access_error
-``x5y2``         F, E[12]            leaf 23      11     failed, flag hold, read select
-``x6y2``         E[4], E[5]          leaf 25      14     clear, flag read select
-``x6y3``         E[6], E[7]          leaf 21      11     ERRORS bit 6 merge
-``x5y3``         E[9], E[11]         leaf 21      12
-``x4y2``         E[8], E[10]         leaf 24      12
-===============  ==================  ===========  =====  ================================
-
-Each of the seven is a safe cluster of section 13.3 when taken alone. They
-are the clusters nearest the register block that lie within 30 um of a
-free-running leaf of ``clk_core``. x5y0, x6y0 and x7y1 are nearer the
-address register but are not safe, and x7y2 is not safe either. Together,
-however, the seven spend every complete cluster around the control
-registers, so the channel between the path table and the hop schedule is
-left beyond 20 um of a complete cluster (DR-41). The spare check of the 1.3
-layout reports 1,697 cells (288.5 um2) beyond the bar, the farthest 33.45 um
-from a complete cluster, and 33 complete and 12 safe clusters left. The
-spare map, which make writes from the base DEF and compares with its
-committed copy, gives each function cell, the spare that takes it, its
-cluster and every wired pin.
-
-The flip-flops take their clock from the free-running leaves of ``clk_core``
-(the BUFx8 leaf buffers 21, 23, 24 and 25 of the control registers), because
-the flag must see every failed access, the clearing write and the reset, and
-the gated leaves of the block are off in idle and between accesses. The
-stubs are 3.7 to 29.9 um long, and each leaf takes at most one pair on a
-stub of more than 20 um. F takes the synchronized reset of the control
-registers through its OA21, so the core reset clears it. The address and
-write flag are those that the core latches from the register side (step 2
-of interface section 3), on ``clk_core``, so the change adds no crossing.
-Each cluster's pair joins the scan chain behind a functional flip-flop of
-its own leaf whose output net lies below M6. That flip-flop's output drives
-the first spare's SI, the second spare's QN drives the old successor's SI,
-and both take that flip-flop's scan enable net. The spare map gives each
-splice point, and the generator takes no flip-flop twice. Chain 4 grows
-from 802 to 806 flip-flops and chain 5 from 803 to 813, because most
-flip-flops of the free-running leaves stand on those two chains.
-
-Every net that the change loads, cuts or moves lies on M5 or below in the
-base, which the map's generator checks. The nets are routed again in a
-session that holds every other net as fixed special wiring and routes only
-the changed nets on M2 to M5. Their new wiring is then put into the
-connected DEF, so every other wire stays as it was.
-
-The estimate before the first run (run R16) counted 85 cells (14
-flip-flops and 71 gates), 85 new nets with 820 um of half perimeter, 52
-existing nets that gain or lose a pin and 28 tie nets whose loads change, so
-165 nets routed again against a goal of at most 200, and M1 to M5 and V1 to
-V4 as the changed masks. It expected the new paths to keep over 400 ps at SS
-and about +10 ps of hold at FF. The first trial kept +16.6 ps on the read
-select path, whose weak gates at SS took about three times the delay that
-the estimate allowed, and missed hold by 14.1 ps on a scan hop across two
-leaves (DR-42, DR-43). The change now takes 91 cells (14 flip-flops and 77
-gates) and routes 168 nets. Its new endpoints keep at least +192 ps of
-setup at SS and +16.5 ps of hold at FF (run R16c), and the worst paths of
-the block are those of release 1.2.
-
-A change in the register block of the same size needs about 14
-flip-flops, and the next base should therefore hold four flip-flops and
+The seven clusters of release 1.3 spent every complete cluster around the
+control registers and left 1,697 cells beyond 20 um of one, the farthest
+33.45 um away (DR-41). A change of that size in the register block needs
+about 14 flip-flops, so the next base should hold four flip-flops and
 second copies of the AO21, AO22, OA21, NAND2 and NOR2 in each cluster
-within 20 um of the control registers (x5y1 to x5y3 and x6y1 to x6y3), and
-a free-running leaf of ``clk_core`` beside each, so that such a change can
-stay within three clusters and leave a complete cluster in reach.
+within 20 um of the control registers (x5y1 to x5y3 and x6y1 to x6y3),
+with a free-running leaf of ``clk_core`` beside each.
+
+The next change is made on the routed layout of release 1.4 with the
+scripts in eco/. The 1.4 base is rebuilt by make from its source and
+scripts, and the base check holds its final DEF to the md5 of release 1.4,
+so that the change starts from the taped-out layout. The changed RTL is
+synthesized with the script and constraints of the base, and the
+equivalence check compares that netlist with the changed layout. No stage
+of the base reads the change, so the change cannot reach the base layers.
+The stages in the next table carry the change onto the base, each from the
+output of the one before.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 60
+
+   * - Stage
+     - Script
+     - Work
+   * - Cone extraction
+     - ``eco/patch_cells.py``
+     - Compares the synthesized netlist of the changed RTL with the
+       netlist of the routed 1.4 base, and reports every register that
+       the base lacks with its fan-in cone and every register of the base
+       that reads more.
+   * - Spare map
+     - ``eco/spare_map.py``
+     - Holds the logic of the change written on the nets of the 1.4 final
+       DEF in the kinds of the mix, and maps each of its cells onto a spare
+       of the spare table. It writes the spare, the cluster and every wired
+       pin of each cell, the base pins that move to a new net and the
+       splice point of each used flip-flop, with an estimate. It fails
+       where its flip-flops differ from the new registers of the cone
+       report, where a cluster has no free cell of a kind, and where a net
+       that the change loads, cuts or moves runs above M5 in the base.
+       make compares the map with its committed copy.
+   * - Connect
+     - ``eco/connect.tcl``
+     - Reads the routed database of the 1.4 base, cuts each used input
+       from its tie net, releases dont_touch on the used cells and their
+       tie nets, and wires the spares and moved pins of the map. It takes
+       the cell and net states from eco/change_log.tcl, fails if a cell
+       was added, removed, moved or resized, and removes and lists the
+       wires of every changed net.
+   * - Route
+     - ``eco/route.tcl``
+     - Routes the changed nets alone on M2 to M5 in a scratch session that
+       holds every other net as fixed special wiring, because the router
+       moves wires of nets that it was not asked to route, even where
+       they are fixed.
+   * - Splice
+     - ``eco/splice.py``
+     - Puts the routed changed nets into the connected DEF in the base's
+       pin order, so every other wire stays as it was.
+   * - Finish
+     - ``eco/finish.tcl``
+     - Writes the final database, DEF and netlist of the change. The GDS
+       is merged from that DEF.
+
+The logic in eco/spare_map.py belongs to one change, because it names
+the nets of one base layout, so each change writes its own. The changed layout is signed
+off with the locked limits in a configuration of its own. Its frozen
+table holds the ports, the pins and their order, the outline, the base
+layers, the clock tree and V5 to M9, and its goals allow no cell to be
+added, removed, moved or resized and bound the nets routed again.
+
+Release 1.3 showed three points that the next change keeps.
+
+* A flip-flop that must see events while the gated leaves are off takes a
+  free-running leaf, as the flag of release 1.3 did. On its stubs of 3.7
+  to 29.9 um each leaf took at most one pair on a stub of more than 20 um.
+* Each pair of used flip-flops joins the scan chain behind a functional
+  flip-flop of its own leaf whose output net lies below M6. That
+  flip-flop's output drives the first spare's SI, the second spare's QN
+  drives the old successor's SI, and both take that flip-flop's scan
+  enable net. The map gives each splice point, and its generator takes no
+  flip-flop twice (DR-46). A hop across two leaves missed hold by 14.1 ps
+  at FF in the first trial (DR-42). Chains 4 and 5 grew from 802 to 806
+  and from 803 to 813 flip-flops.
+* The weak spare gates took about three times the delay at SS that the
+  first 1.3 estimate allowed, so the estimate of a change should time
+  every path that its cells lengthen, not only those into its new
+  registers. The first 1.3 trial kept +16.6 ps on the read select path
+  until the decode was cut to three gates behind the address register
+  (DR-43).
+
+The estimate before the first 1.3 run (run R16) counted 85 cells, 85 new
+nets with 820 um of half perimeter, 52 existing nets that gain or lose a
+pin and 28 tie nets whose loads change, so 165 nets routed again. The
+change ended at 91 cells and 168 nets, with its new endpoints at +192 ps
+of setup or more at SS and +16.5 ps of hold or more at FF (run R16c), and
+the worst paths of the block were those of release 1.2.
 
 14 Power grid
 =============
