@@ -36,17 +36,43 @@ eco/splice.py, eco/finish.tcl).
 
 Each release is rebuilt from a checkout of its commit with `make signoff`,
 which also runs the sign-off command and every own script. The release
-runs R09, R12, R15 and R18 did so from clean checkouts. Releases 1.0 to
-1.2 were not rebuilt again for release 1.3, but `make signoff` of 1.3
-rebuilds the 1.2 layout from RTL and checks its final DEF against the md5
-of release 1.2.
+runs R09, R12, R15 and R18 did so from clean checkouts beside the locked
+limits of their time, and each gave SIGNOFF PASS for every sign-off
+configuration of its commit. Releases 1.0 to 1.2 were not rebuilt again
+for release 1.3, but `make signoff` of 1.3 rebuilds the 1.2 layout from
+RTL and checks its final DEF against the md5 of release 1.2.
 
-| Release | Commit | What it is | Sign-off run | Rebuild |
-| --- | --- | --- | --- | --- |
-| 1.0 | 370db6d | first layout, from RTL | R08, release run R09 | checkout 370db6d, `make signoff` |
-| 1.1 | 92b0e13 | SATURATED bits as an all-layer ECO on the routed 1.0 layout, abstract of 1.0 | R11, release run R12 | checkout 92b0e13, `make signoff` (builds 1.0 and the ECO) |
-| 1.2 | 1f78e19 | tape-out base from RTL with the 1.1 function and spare cells, abstract of 1.0 | R14, release run R15 | checkout 1f78e19, `make signoff` |
-| 1.3 | 25a3799 | ACCESS_ERROR and ERROR_ADDRESS in metal alone on the 1.2 base, with its spare cells | R17, release run R18 | checkout 25a3799, `make signoff` (builds 1.2 and the change) |
+The lock of release 1.4 holds the testbench and the reference model
+beside the limits. Every earlier commit carries an older testbench and
+model (1.0 and 1.1 those of 1.0, 1.2 and 1.3 those of 1.2), and its limits
+equal the locked ones. The last column of the next table gives the lock
+check of a clean checkout of each commit against the 1.4 lock.
+
+| Release | Commit | What it is | Sign-off with the lock of its time | Rebuild | Against the 1.4 lock |
+| --- | --- | --- | --- | --- | --- |
+| 1.0 | 370db6d | first layout, from RTL | R08, release run R09: SIGNOFF PASS, lock passed (2 of 2 items) | checkout 370db6d, `make signoff` | LOCK FAIL, so SIGNOFF FAIL |
+| 1.1 | 92b0e13 | SATURATED bits as an all-layer ECO on the routed 1.0 layout, abstract of 1.0 | R11, release run R12: SIGNOFF PASS for both configurations, lock of `matelasse-eco` passed (1 of 1) | checkout 92b0e13, `make signoff` (builds 1.0 and the ECO) | LOCK FAIL, so SIGNOFF FAIL for both configurations |
+| 1.2 | 1f78e19 | tape-out base from RTL with the 1.1 function and spare cells, abstract of 1.0 | R14, release run R15: SIGNOFF PASS, lock passed | checkout 1f78e19, `make signoff` | LOCK FAIL, so SIGNOFF FAIL |
+| 1.3 | 25a3799 | ACCESS_ERROR and ERROR_ADDRESS in metal alone on the 1.2 base, with its spare cells | R17, release run R18: SIGNOFF PASS for both configurations, lock passed | checkout 25a3799, `make signoff` (builds 1.2 and the change) | LOCK FAIL, so SIGNOFF FAIL for both configurations |
+
+On each of the four commits `signoff lock` gave the first three of the
+following lines and `signoff run signoff/matelasse.toml --only lock` the
+last two. On 92b0e13 and 25a3799 signoff/matelasse_eco.toml gave `FAIL
+lock 1 of 2 items passed`, with the same files line, and `SIGNOFF FAIL
+matelasse-eco (not signed off)`.
+
+    fail files: 2 of 3 locked files are missing or changed: model/matelasse_model.sv, tb/matelasse_tb.sv
+    pass pending: 0 pending rows are not on the locked list
+    LOCK FAIL
+    FAIL  lock         2 of 3 items passed, 0 s
+    SIGNOFF FAIL matelasse (not signed off): 0 passed; failed: lock; not run: design, bench, ...
+
+The lock is part of every full sign-off run, so `make signoff` on any of
+these commits would now end in SIGNOFF FAIL and exit non-zero. The full
+runs were not repeated against the 1.4 lock. With the locked limits alone
+as the lock, as in the release runs, `signoff lock` passes on all four
+commits (`pass files: 0 of 1 locked files are missing or changed`), so an
+earlier release is signed off again against that lock, not the 1.4 one.
 
 ## Targets and results
 
