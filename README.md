@@ -23,7 +23,7 @@ final DEF md5 e358fec8) and for `matelasse-eco` (release 1.3, final DEF md5
 3cae5007) in both modes at SS, TT and FF, every own script passed on both
 layouts and every bad-input case failed as it must, and `signoff run
 signoff/matelasse_eco.toml --release` passed (run R18, which rebuilt the
-final DEFs of the recorded sign-off run R17). signoff/pending is empty.
+final DEFs of the recorded sign-off run R17). tb/pending is empty.
 
 The source tree holds release 1.2, whose RTL and scripts rebuild the base
 layout. The 1.3 RTL, model and testbench are patches in eco/ that make
@@ -263,13 +263,13 @@ OpenROAD serve the sign-off command, pictures and the GDS merge.
 | rtl/ | SystemVerilog RTL, one module per file, with its assertions |
 | macros/ | simulation models of the SRAM and register-file macros |
 | model/ | bit-exact reference model |
-| tb/ | self-checking testbench |
+| tb/ | self-checking testbench, open items (tb/pending) |
 | constraints/ | SDC for the functional and scan-shift modes |
 | eco/ | patches of the 1.3 copy, cone extraction, spare map and its generator, the stages of the metal-only change |
 | tools/ | tool commands, synthesis script, equivalence job |
 | flow/ | layout scripts, one per stage, the views and the 1.0 abstract table |
 | scripts/ | the project's own checks and the power trace |
-| signoff/ | sign-off configurations of the base and of release 1.3, locked limits, open items |
+| signoff/ | sign-off configurations of the base and of release 1.3, locked limits |
 | doc/ | specification, interface, design review, integration notes |
 | runs/ | table of runs and run records |
 | formal/ | proof of a surviving mutant's equivalence at the combiner |
