@@ -25,12 +25,15 @@ layouts and every bad-input case failed as it must, and `signoff run
 signoff/matelasse_eco.toml --release` passed (run R18, which rebuilt the
 final DEFs of the recorded sign-off run R17). tb/pending is empty.
 
-The source tree holds release 1.2, whose RTL and scripts rebuild the base
-layout. The 1.3 RTL, model and testbench are patches in eco/ that make
-applies to a copy, and the change itself is the spare map
-(eco/spare_map.tsv, written and checked by eco/spare_map.py) and three
-stages on the routed base (eco/connect.tcl, eco/route.tcl with
-eco/splice.py, eco/finish.tcl).
+The source tree now holds the 1.3 function in its RTL, beside the locked
+testbench and reference model, and is the source of release 1.4, a new
+base from RTL. At commit 25a3799 the source held release 1.2, and the 1.3
+RTL, model and testbench were patches in eco/ that make applied to a copy.
+The change itself was the spare map (eco/spare_map.tsv, written and
+checked by eco/spare_map.py) and three stages on the routed base
+(eco/connect.tcl, eco/route.tcl with eco/splice.py, eco/finish.tcl),
+which serve the next change on the 1.4 base (specification, section
+13.4).
 
 ## Releases
 
@@ -265,7 +268,7 @@ OpenROAD serve the sign-off command, pictures and the GDS merge.
 | model/ | bit-exact reference model |
 | tb/ | self-checking testbench, open items (tb/pending) |
 | constraints/ | SDC for the functional and scan-shift modes |
-| eco/ | patches of the 1.3 copy, cone extraction, spare map and its generator, the stages of the metal-only change |
+| eco/ | cone extraction, spare map and its generator, the stages of the metal-only change |
 | tools/ | tool commands, synthesis script, equivalence job |
 | flow/ | layout scripts, one per stage, the views and the 1.0 abstract table |
 | scripts/ | the project's own checks and the power trace |
