@@ -8,6 +8,23 @@ load_stage 6_spares both
 set_wire_rc -clock -layer $clock_wire_layer
 
 # ----------------------------------------------------------------------------
+# Clock gates
+# ----------------------------------------------------------------------------
+
+# Every clock gate takes the strongest plain ICG before the trees are built,
+# so that it drives its up to 32 flops itself. Left at ICGx1 or ICGx2, each
+# got a BUFx24 behind it, 1.1 mW at full load (run R20a).
+set gate_master [[ord::get_db] findMaster $clock_gate_master]
+set gates_sized 0
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match ICG* $master] || $master eq $clock_gate_master} continue
+    $inst swapMaster $gate_master
+    incr gates_sized
+}
+puts "clock gates sized to $clock_gate_master: $gates_sized"
+
+# ----------------------------------------------------------------------------
 # Trees
 # ----------------------------------------------------------------------------
 

@@ -60,13 +60,15 @@ set site       asap7sc7p5t
 set tap_master TAPCELL_ASAP7_75t_L
 
 # Cells that layout may not add: tiny drives, the flops without a scan twin,
-# flops and clock gates of other Vts than LVT, and the DC clock gates, whose
-# clock pin loads 6.2 fF against 2.3 fF for ICGx1 to ICGx5 and toggles in
-# every cycle that the branch above runs (run R19). The detailed placement
-# report gives the SLVT share against its 25% cap.
+# flops and clock gates of other Vts than LVT, and every clock gate but
+# ICGx5. The DC gates' clock pin loads 6.2 fF against 2.3 fF and toggles in
+# every cycle that the branch above runs (run R19), and a weaker gate gets a
+# buffer behind it (run R20). The detailed placement report gives the SLVT
+# share against its 25% cap.
 set layout_dont_use {
     *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_*
-    DFF*_R SDF*_R ICG*_R DFF*_SL SDF*_SL ICG*_SL ICG*DC_*
+    DFF*_R SDF*_R ICG*_R DFF*_SL SDF*_SL ICG*_SL
+    ICG*DC_* ICGx1_* ICGx2_* ICGx3_* ICGx4_*
 }
 
 # ----------------------------------------------------------------------------
@@ -176,9 +178,14 @@ set spare_tie_fanout  12
 
 # Clock wires are estimated on M5, whose resistance is far below the
 # platform's default clock wire. The tree is built of strong LVT buffers.
+# The leaves aim at a slew of 70 ps at the registers, which an ICGx5 meets
+# at 32 flops (60 ps at 23 fF and SS); at the default aim of 37.5 ps every
+# gate took a buffer behind it (run R20).
 set clock_wire_layer  M5
 set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_buffers     {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_gate_master ICGx5_ASAP7_75t_L
+set clock_leaf_slew   70.0
 set clock_skew_bound  40.0
 set insertion_limit   350.0
 set skew_limit        80.0
