@@ -238,6 +238,9 @@ module antenna_combiner #(
   // total and early register hold older values.
   logic [3:0]  hold_count;
   logic [47:0] field_mask;
+  logic        output_load;
+  logic [47:0] output_i;
+  logic [47:0] output_q;
 
   always_comb begin
     for (int antenna = 0; antenna < 4; antenna++) begin
@@ -248,26 +251,31 @@ module antenna_combiner #(
   always_ff @(posedge gated_clock) begin
     if (reset) begin
       dac_valid     <= 1'b0;
-      dac_i         <= 48'd0;
-      dac_q         <= 48'd0;
       dac_saturated <= 4'd0;
       hold_count    <= 4'd0;
     end else if (valid_delay[LAST_EDGE]) begin
       dac_valid     <= 1'b1;
-      dac_i         <= early_i & field_mask;
-      dac_q         <= early_q & field_mask;
       dac_saturated <= early_saturated & antenna_late;
       hold_count    <= HOLD_CYCLES;
     end else begin
       dac_valid     <= 1'b0;
       dac_saturated <= 4'd0;
-      if (hold_count == 4'd1) begin
-        dac_i <= 48'd0;
-        dac_q <= 48'd0;
-      end
       if (hold_count != 4'd0) begin
         hold_count <= hold_count - 4'd1;
       end
+    end
+  end
+
+  // The data fields load only with a pulse, a clear or the reset, so their
+  // fine gate stays closed between samples.
+  assign output_load = reset | valid_delay[LAST_EDGE] | (hold_count == 4'd1);
+  assign output_i    = (valid_delay[LAST_EDGE] & ~reset) ? early_i & field_mask : 48'd0;
+  assign output_q    = (valid_delay[LAST_EDGE] & ~reset) ? early_q & field_mask : 48'd0;
+
+  always_ff @(posedge gated_clock) begin
+    if (output_load) begin
+      dac_i <= output_i;
+      dac_q <= output_q;
     end
   end
 

@@ -256,9 +256,26 @@ module tap_lane #(
     end
   end
 
+  // The four taps of a path share one sample, so the sample operand loads
+  // on the first enabled tap of each path alone.
+  logic sample_held;
+  logic sample_load;
+
+  assign sample_load = read_enable & ~(sample_held & (read_tap[1:0] != 2'd0));
+
   always_ff @(posedge gated_clock) begin
-    if (read_enable) begin
+    if (reset) begin
+      sample_held <= 1'b0;
+    end else if (read_slot) begin
+      sample_held <= (read_tap[1:0] != 2'd3) & (sample_load | (sample_held & (read_tap[1:0] != 2'd0)));
+    end
+  end
+
+  always_ff @(posedge gated_clock) begin
+    if (sample_load) begin
       operand_sample <= read_tap[2] ? path1_operand_source : path0_operand_source;
+    end
+    if (read_enable) begin
       coefficient_i  <= coefficient_word[31:16];
       coefficient_q  <= coefficient_word[15:0];
     end
@@ -435,7 +452,7 @@ module tap_lane #(
   lane_still : assert property (@(posedge clock) disable iff (reset) $changed({
       run_count, start_delay, path0_sample, path1_sample, context_bank, context_tap_enable, sequencing, tap_index,
       address_slot, address_enable, address_bank, address_tap, address_active, coefficient_word,
-      read_slot, read_enable, read_tap, read_active,
+      read_slot, read_enable, read_tap, read_active, sample_held,
       operand_slot, operand_enable, operand_tap, operand_active, operand_sample, coefficient_i, coefficient_q,
       partial_slot, partial_enable, partial_tap, partial_active, ii_high, ii_low, qq_high, qq_low, iq_high, iq_low, qi_high, qi_low,
       product_slot, product_enable, product_tap, product_active, product_i, product_q,
