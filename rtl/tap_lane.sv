@@ -291,7 +291,7 @@ module tap_lane #(
   // Complex multiplier
   // ==========================================================================
 
-  // Stage 1, partial products against each coefficient byte
+  // Stage 1, complex partial products against each coefficient byte
   logic signed [8:0]  coefficient_i_low;
   logic signed [8:0]  coefficient_q_low;
   logic signed [7:0]  coefficient_i_high;
@@ -306,14 +306,10 @@ module tap_lane #(
   logic               partial_enable;
   logic [2:0]         partial_tap;
   logic               partial_active;
-  logic signed [19:0] ii_high;
-  logic signed [19:0] ii_low;
-  logic signed [19:0] qq_high;
-  logic signed [19:0] qq_low;
-  logic signed [19:0] iq_high;
-  logic signed [19:0] iq_low;
-  logic signed [19:0] qi_high;
-  logic signed [19:0] qi_low;
+  logic signed [20:0] partial_i_high;
+  logic signed [20:0] partial_i_low;
+  logic signed [20:0] partial_q_high;
+  logic signed [20:0] partial_q_low;
 
   always_ff @(posedge gated_clock) begin
     if (reset) begin
@@ -334,14 +330,10 @@ module tap_lane #(
 
   always_ff @(posedge gated_clock) begin
     if (operand_enable) begin
-      ii_high <= sample_i * coefficient_i_high;
-      ii_low  <= sample_i * coefficient_i_low;
-      qq_high <= sample_q * coefficient_q_high;
-      qq_low  <= sample_q * coefficient_q_low;
-      iq_high <= sample_i * coefficient_q_high;
-      iq_low  <= sample_i * coefficient_q_low;
-      qi_high <= sample_q * coefficient_i_high;
-      qi_low  <= sample_q * coefficient_i_low;
+      partial_i_high <= 21'(sample_i * coefficient_i_high) - 21'(sample_q * coefficient_q_high);
+      partial_i_low  <= 21'(sample_i * coefficient_i_low) - 21'(sample_q * coefficient_q_low);
+      partial_q_high <= 21'(sample_i * coefficient_q_high) + 21'(sample_q * coefficient_i_high);
+      partial_q_low  <= 21'(sample_i * coefficient_q_low) + 21'(sample_q * coefficient_i_low);
     end
   end
 
@@ -372,8 +364,8 @@ module tap_lane #(
 
   always_ff @(posedge gated_clock) begin
     if (partial_enable) begin
-      product_i <= (29'(ii_high) <<< 8) + 29'(ii_low) - (29'(qq_high) <<< 8) - 29'(qq_low);
-      product_q <= (29'(iq_high) <<< 8) + 29'(iq_low) + (29'(qi_high) <<< 8) + 29'(qi_low);
+      product_i <= (29'(partial_i_high) <<< 8) + 29'(partial_i_low);
+      product_q <= (29'(partial_q_high) <<< 8) + 29'(partial_q_low);
     end
   end
 
@@ -432,7 +424,7 @@ module tap_lane #(
 
   operand_still : assert property (@(posedge clock) disable iff (reset) $changed({operand_sample, coefficient_i, coefficient_q}) |-> $past(address_enable, 2));
   input_still   : assert property (@(posedge clock) disable iff (reset) $changed({operand_sample, coefficient_i, coefficient_q}) |-> $past(read_enable));
-  partial_still : assert property (@(posedge clock) disable iff (reset) $changed({ii_high, ii_low, qq_high, qq_low, iq_high, iq_low, qi_high, qi_low}) |-> $past(address_enable, 3));
+  partial_still : assert property (@(posedge clock) disable iff (reset) $changed({partial_i_high, partial_i_low, partial_q_high, partial_q_low}) |-> $past(address_enable, 3));
   product_still : assert property (@(posedge clock) disable iff (reset) $changed({product_i, product_q}) |-> $past(address_enable, 4));
 
   // Lane sums load only at edges 10 to 13 after the start pulse.
@@ -454,7 +446,7 @@ module tap_lane #(
       address_slot, address_enable, address_bank, address_tap, address_active, coefficient_word,
       read_slot, read_enable, read_tap, read_active, sample_held,
       operand_slot, operand_enable, operand_tap, operand_active, operand_sample, coefficient_i, coefficient_q,
-      partial_slot, partial_enable, partial_tap, partial_active, ii_high, ii_low, qq_high, qq_low, iq_high, iq_low, qi_high, qi_low,
+      partial_slot, partial_enable, partial_tap, partial_active, partial_i_high, partial_i_low, partial_q_high, partial_q_low,
       product_slot, product_enable, product_tap, product_active, product_i, product_q,
       path0_product_i[0], path0_product_i[1], path0_product_i[2], path0_product_i[3],
       path0_product_q[0], path0_product_q[1], path0_product_q[2], path0_product_q[3], lane_sum_i, lane_sum_q}) |->
