@@ -191,6 +191,12 @@ product::
     PI = SI * CI - SQ * CQ
     PQ = SI * CQ + SQ * CI
 
+The lane forms each part in two stages. The first sums the partial products
+of both parts for each coefficient byte, SI * CIh - SQ * CQh and
+SI * CIl - SQ * CQl for PI and the like for PQ (CIh the signed high byte,
+CIl the low byte without sign), and the second adds the high sum, shifted
+left by 8, to the low one. Both stages are exact.
+
 A disabled tap contributes zero. Each lane keeps a 30-bit sum of its two paths
 for each antenna. The combiner adds the four lane sums of each antenna into an
 exact 32-bit sum S.
@@ -353,10 +359,11 @@ Edge            Register loaded
 4, 5            history reads for the second lane, paths 0 and 1
 5, 6            sample registers of the second lane, paths 0 and 1
 5+u             sample and coefficient operands of tap u, both lanes
-6+u to 8+u      multiplier stages (partial products, final add, complex combine)
-13+a            lane sum of antenna a
-14+a, 15+a      combiner sums of antenna a, for each lane pair and then in all
-16 to 18        rounded antennas 0 to 2, held for the output register
+6+u, 7+u        multiplier stages (the real and imaginary sums of the partial
+                products for each coefficient byte, then the final add)
+12+a            lane sum of antenna a
+13+a, 14+a      combiner sums of antenna a, for each lane pair and then in all
+15 to 18        rounded antennas 0 to 3, held for the output register
 19              output register of all four antennas and ``dac_valid``
 20              SATURATED bits of ERRORS (from release 1.1)
 ==============  ===============================================================
@@ -598,8 +605,9 @@ access uses the path table. The register clock domain is small and runs free.
 At least 85% of flip-flops sit behind clock gates. There is one coarse gate for
 each lane, the combiner, the engine and the history path. Fine gates for each
 pipeline stage are inferred from the enables, one for each set of at most 32
-register bits that share an enable. A lane and the combiner stay
-clocked until the last valid sample has left the output register. Each gate
+register bits that share an enable. A lane stays clocked until its last
+lane sum has loaded, 13 edges after its start, and the combiner until the
+last valid sample has left the output register. Each gate
 takes ``scan_en`` as its test enable.
 
 While a lane and the combiner run, the registers in the next table hold their
@@ -614,7 +622,7 @@ Tap lane            ``path0_product_i[a]``, ``path0_product_q[a]``    neither ta
 Tap lane            ``lane_sum_i``, ``lane_sum_q`` in the cycle of a  as above
 Antenna combiner    ``pair_i``, ``pair_q``, ``total_i``, ``total_q``  bit a of the sample's shadowed
                     in the cycles of a                                ``antenna_enable`` is clear
-Antenna combiner    field a of ``early_i``, ``early_q`` (a < 3)       as above
+Antenna combiner    field a of ``early_i``, ``early_q``               as above
 ==================  ================================================  ========================================
 
 Standard-cell power at idle must be at most 15% of full load, and at partial
