@@ -19,7 +19,11 @@ worked cases through the requirements, the plan and the specification
 alone. DR-40 is a fault of the interface that the placed enable writes of
 release 1.2 found. DR-41 to DR-49 come from the review of the metal-only
 change of release 1.3, which worked cases through the requirements, the
-specification and the interface alone, before the recorded run.
+specification and the interface alone, before the recorded run. DR-50 to
+DR-57 come from the review of the power plan of release 1.4, which worked
+cases through the requirements, the specification, the power trace of the
+1.3 layout and the plan with its estimate (run R19) alone, while the first
+run of the plan was made.
 Each row of the next table gives the failing case, its severity, the fix now in
 the Matelasse-CE specification, interface or floorplan script, and the run or
 check that covers it. The last column says which of these covers exist now and
@@ -654,4 +658,78 @@ which come later.
      - none
      - bench cases of the 1.3 copy, sign-off run of the change, own
        power-ratio check on the 1.3 layout
+     - now
+   * - DR-50
+     - Barring the DC clock gates spends skew: the tree-stage trial of
+       the plan gave 74.8 ps of plain skew against 69.9 ps, and worked
+       with 5% OCV below the split points that implies a derated skew at
+       SS near 85 ps, over the 80 ps limit.
+     - high
+     - Every gate is ICGx5, held there by the dont-use list, and the
+       leaves aim at 70 ps, so no gate needs a buffer behind it. The
+       derated skew is measured on each layout, not derived.
+     - own clock-tree check at SS and FF in both modes (run R20b, 73.0 ps
+       derated at SS; recorded run R21)
+     - now
+   * - DR-51
+     - A new base built from a source that still held release 1.2 would
+       lose ACCESS_ERROR and ERROR_ADDRESS, and the 13.74 mW baseline
+       would no longer compare like with like.
+     - high
+     - The RTL holds the 1.3 function (commit e06fa4f), the testbench
+       and model are the locked 1.3 files, and specification section
+       13.4 tells release 1.3 as history. The review read the
+       specification before that section was rewritten.
+     - locked bench (``registers`` cases) on the 1.4 RTL and netlists
+     - now
+   * - DR-52
+     - A smaller netlist would move the outline, since section 13.1
+       derives it from the synthesized area, and with it the pins and the
+       abstract.
+     - medium
+     - None needed. The floorplan keeps the core of release 1.0, so the
+       die, pins and rows stay as they are whatever the netlist.
+     - abstract check against the 1.0 table, floorplan check
+     - now
+   * - DR-53
+     - Scan hops are timed in ``shift`` alone, and downsizing a cell on a
+       flip-flop's output or a wider spread of the leaves makes a hop to
+       the next scan input faster, so hold at FF in ``shift`` can miss.
+     - medium
+     - Every repair stage runs with ``scan_en`` free, so the hops get
+       hold buffers, and sign-off times hold in both modes at FF.
+       Power recovery by downsizing (F4) was not needed.
+     - sign-off hold at FF in ``shift``, own scan shift check
+     - now
+   * - DR-54
+     - F2's saving at partial load was read at the full-load rate. In
+       the partial run lanes 0 and 1 run half their taps, and the
+       real-product registers load only for enabled taps.
+     - low
+     - The estimate is replaced by measurement.
+     - partial-load power of each run (run R20)
+     - now
+   * - DR-55
+     - F1 and F2 both count the real-product stage's fine gates, about
+       0.05 mW, so the estimate of the two together was too good.
+     - low
+     - The saving is measured by power runs of each layout.
+     - run R20a to R20d
+     - now
+   * - DR-56
+     - F4's 0.2 to 0.3 mW is not in the class table: logic above drive 2
+       draws 0.04 mW, and the cells that could shrink draw about 0.7 mW.
+     - low
+     - F4 is re-estimated at about 0.1 mW and was not used.
+     - none needed
+     - now
+   * - DR-57
+     - The documents and assertions of the lane and combiner follow the
+       old pipeline: the held early fields for a < 3, the clocking rule,
+       the edge table, the planted faults of the removed stage.
+     - low
+     - Specification sections 5.3, 6.5 and 12 give the new stages and
+       edges, the lane assertions moved one edge, and each planted fault
+       was rewritten for the new registers.
+     - planted assertion faults (make check-own-faults), locked bench
      - now
