@@ -164,13 +164,31 @@ set spare_gates {
 }
 
 # Extra flops by column. The combiner column (7) takes one more in each
-# cluster for the flags of the combiner; its 33 tie-low inputs still fit
-# the three tie-low cells.
+# cluster for the flags of the combiner.
 set spare_extra_flops {7 1}
 
+# A cluster whose plain mix lies within reach of a control-register flop,
+# centre to centre, also takes the flops up to four and a second copy of
+# each gate below. The reach is 1 um beyond the spare check's 20 um, since
+# the legalizer moves the registers after the tree.
+set spare_control_cells  u_control_registers.*
+set spare_control_reach  21.0
+set spare_control_flops  4
+set spare_control_gates {
+    NAND2x1_ASAP7_75t_R   1  {A B}
+    NOR2x1_ASAP7_75t_R    1  {}
+    AO21x1_ASAP7_75t_R    1  {A1 A2}
+    OA21x2_ASAP7_75t_R    1  {B}
+    AO22x1_ASAP7_75t_R    1  {A1 A2 B1 B2}
+}
+
+# At 16 inputs a tie cell, a cluster of the plain mix takes one tie-high
+# and two tie-low cells, with room on each for the inputs that a partly
+# used AND-OR or OR-AND spare moves across. At 12 the larger clusters took
+# the share with the tie cells over 3%.
 set spare_tie_high    TIEHIx1_ASAP7_75t_R
 set spare_tie_low     TIELOx1_ASAP7_75t_R
-set spare_tie_fanout  12
+set spare_tie_fanout  16
 
 # ----------------------------------------------------------------------------
 # Clock tree

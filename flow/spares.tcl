@@ -154,6 +154,42 @@ foreach {master count high_pins} $spare_gates {
         incr gate
     }
 }
+set control_gates {}
+foreach {master count high_pins} $spare_control_gates {
+    for {set n 0} {$n < $count} {incr n} {
+        lappend control_gates gate_$gate $master $high_pins
+        incr gate
+    }
+}
+
+# Control registers by the centres of their flops
+set control_points {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match $spare_control_cells [$inst getName]] && [string match {[SD][DF]F*} $master]} {
+        lappend control_points [centre $inst]
+    }
+}
+if {![llength $control_points]} { error "spares: no flop matches $spare_control_cells" }
+
+proc control_distance {members} {
+    set x_low 1e18; set y_low 1e18; set x_high -1e18; set y_high -1e18
+    foreach inst $members {
+        set box [$inst getBBox]
+        set x_low  [expr {min($x_low, [$box xMin])}]
+        set y_low  [expr {min($y_low, [$box yMin])}]
+        set x_high [expr {max($x_high, [$box xMax])}]
+        set y_high [expr {max($y_high, [$box yMax])}]
+    }
+    set x [expr {($x_low + $x_high) / 2.0}]
+    set y [expr {($y_low + $y_high) / 2.0}]
+    set nearest 1e18
+    foreach point $::control_points {
+        lassign $point px py
+        set nearest [expr {min($nearest, abs($px - $x) + abs($py - $y))}]
+    }
+    expr {$nearest / $::dbu}
+}
 
 set clusters {}
 set spares   {}
@@ -175,19 +211,32 @@ for {set column 0} {$column < $columns} {incr column} {
         set grid_y [expr {[$core yMin] + ($row + 0.5) * $pitch_y}]
 
         # The first flop takes the free place nearest the grid point, which
-        # is off a macro, and the other cells gather round it.
+        # is off a macro, and the other cells gather round it. A cluster of
+        # the plain mix near the control registers then takes the extra
+        # cells round the same point.
         set anchor [list $grid_x $grid_y]
         set members {}
         set pins [dict create high {} low {}]
         set cluster_ties {}
-        foreach {suffix master high_pins} $mix {
-            set inst [place_spare ${cluster}_$suffix $master {*}$anchor]
-            if {![llength $members]} { set anchor [centre $inst] }
-            lappend members $inst
-            foreach iterm [$inst getITerms] {
-                if {![$iterm isInputSignal]} continue
-                set level [expr {[[$iterm getMTerm] getName] in $high_pins ? "high" : "low"}]
-                dict lappend pins $level [list {*}[centre $inst] $iterm]
+        set control 0
+        while {[llength $mix]} {
+            foreach {suffix master high_pins} $mix {
+                set inst [place_spare ${cluster}_$suffix $master {*}$anchor]
+                if {![llength $members]} { set anchor [centre $inst] }
+                lappend members $inst
+                foreach iterm [$inst getITerms] {
+                    if {![$iterm isInputSignal]} continue
+                    set level [expr {[[$iterm getMTerm] getName] in $high_pins ? "high" : "low"}]
+                    dict lappend pins $level [list {*}[centre $inst] $iterm]
+                }
+            }
+            set mix {}
+            if {!$control && [control_distance $members] <= $spare_control_reach} {
+                set control 1
+                for {set n $flop_count} {$n < max($flop_count, $spare_control_flops)} {incr n} {
+                    lappend mix flop_$n $spare_flop {}
+                }
+                lappend mix {*}$control_gates
             }
         }
 
@@ -215,7 +264,7 @@ for {set column 0} {$column < $columns} {incr column} {
         }
         lappend spares {*}$members
         lappend ties {*}$cluster_ties
-        lappend clusters [list $cluster $grid_x $grid_y $members $cluster_ties]
+        lappend clusters [list $cluster $grid_x $grid_y $members $cluster_ties $control]
     }
 }
 
@@ -242,7 +291,7 @@ puts $table [format $columns_format name cluster kind master x y orient pins]
 set offset_worst 0.0
 set spread_worst 0.0
 foreach entry $clusters {
-    lassign $entry cluster grid_x grid_y members cluster_ties
+    lassign $entry cluster grid_x grid_y members cluster_ties control
     set x_low 1e18; set y_low 1e18; set x_high -1e18; set y_high -1e18
     foreach inst $members {
         set box [$inst getBBox]
@@ -259,6 +308,9 @@ foreach entry $clusters {
         [um $grid_x] [um $grid_y] [um $x_low] [um $y_low] [um $x_high] [um $y_high] [um $offset]]
 
     puts $table "# cluster $cluster, grid point [um $grid_x] [um $grid_y]"
+    if {$control} {
+        puts $table "# control-register mix in $cluster"
+    }
     foreach inst [concat $members $cluster_ties] {
         regexp {_(flop|gate|tie)_} [$inst getName] -> kind
         set pins {}
@@ -274,9 +326,11 @@ foreach entry $clusters {
 close $table
 
 set flops [llength [lsearch -all -glob [lmap inst $spares { $inst getName }] *_flop_*]]
+set control_clusters [lmap entry $clusters { expr {[lindex $entry 5] ? [lindex $entry 0] : [continue]} }]
 puts [format "spares: %d clusters on a %d x %d grid of %s x %s um, %d spare cells (%d flops, %d gates), %d tie cells and nets, cluster centres within %s um of their grid points and at most %s um across (width and height)" \
     [llength $clusters] $columns $rows [um $pitch_x] [um $pitch_y] [llength $spares] $flops \
     [expr {[llength $spares] - $flops}] [llength $ties] [um $offset_worst] [um $spread_worst]]
+puts "spares: control-register mix in [llength $control_clusters] clusters: $control_clusters"
 report_design_area
 
 write_db  $layout_dir/6_spares.odb
