@@ -42,6 +42,117 @@ clock_tree_synthesis \
     -buf_list $clock_buffers \
     {*}$cts_tool_options
 
+# ----------------------------------------------------------------------------
+# Free-running leaves beside the control-register clusters
+# ----------------------------------------------------------------------------
+
+# A later metal-only change in the control registers clocks its spare flops
+# from a free-running leaf, on the chain of one of that leaf's flops. Where
+# the built tree has no cell of such a leaf within reach of a cluster, the
+# sinks of the nearest leaf that lie closer to the cluster than to their
+# buffer move to a new buffer of the same master beside the cluster.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+proc centre {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
+}
+
+proc distance {point inst} {
+    lassign $point x y
+    lassign [centre $inst] cx cy
+    expr {(abs($cx - $x) + abs($cy - $y)) / $::dbu}
+}
+
+# Leaves reached from the clock pin through buffers alone, each with its
+# buffer and the flops of the function that it clocks
+proc free_running_leaves {net} {
+    set leaves {}
+    set flops {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst   [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match BUF* $master]} {
+            set output [$inst findITerm Y]
+            if {[$output getNet] ne "NULL"} {
+                lappend leaves {*}[free_running_leaves [$output getNet]]
+            }
+        } elseif {[string match {[SD][DF]F*} $master] && [[$iterm getMTerm] getName] eq "CLK"
+                  && ![string match ${::spare_prefix}* [$inst getName]]} {
+            lappend flops $inst
+        }
+    }
+    if {[llength $flops]} {
+        set driver [[$net getFirstOutput] getInst]
+        lappend leaves [list $net $driver $flops]
+    }
+    return $leaves
+}
+
+set control_clusters {}
+set table [open $layout_dir/6_spares.txt]
+while {[gets $table line] >= 0} {
+    if {[regexp {^# control-register mix in (\S+)} $line -> cluster]} { lappend control_clusters $cluster }
+}
+close $table
+
+set clock_net [[$block findBTerm clk_core] getNet]
+set added_leaves 0
+foreach cluster $control_clusters {
+    set x_low 1e18; set y_low 1e18; set x_high -1e18; set y_high -1e18
+    foreach inst [$block getInsts] {
+        if {![string match ${cluster}_flop_* [$inst getName]] && ![string match ${cluster}_gate_* [$inst getName]]} continue
+        set box [$inst getBBox]
+        set x_low  [expr {min($x_low, [$box xMin])}]
+        set y_low  [expr {min($y_low, [$box yMin])}]
+        set x_high [expr {max($x_high, [$box xMax])}]
+        set y_high [expr {max($y_high, [$box yMax])}]
+    }
+    set point [list [expr {($x_low + $x_high) / 2.0}] [expr {($y_low + $y_high) / 2.0}]]
+
+    set nearest {1e18}
+    foreach leaf [free_running_leaves $clock_net] {
+        lassign $leaf net driver flops
+        foreach inst [list $driver {*}$flops] {
+            set reach [distance $point $inst]
+            if {$reach < [lindex $nearest 0]} { set nearest [list $reach $net $driver $flops] }
+        }
+    }
+    lassign $nearest reach net driver flops
+    if {$reach <= $spare_leaf_reach} {
+        puts [format "leaf: %s has %s at %.2f um" $cluster [$net getName] $reach]
+        continue
+    }
+
+    set name [string range $cluster [string length $spare_prefix] end]
+    set buffer [odb::dbInst_create $block [$driver getMaster] clkbuf_leaf_${name}_clk_core]
+    set leaf_net [odb::dbNet_create $block clknet_leaf_${name}_clk_core]
+    $leaf_net setSigType CLOCK
+    [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+    [$buffer findITerm Y] connect $leaf_net
+    $buffer setLocation [expr {round([lindex $point 0])}] [expr {round([lindex $point 1])}]
+    $buffer setPlacementStatus PLACED
+
+    set moved {}
+    foreach inst $flops {
+        if {[distance $point $inst] < [distance [centre $driver] $inst]} { lappend moved $inst }
+    }
+    if {![llength $moved]} {
+        set moved [lindex [lsort -real -index 0 [lmap inst $flops { list [distance $point $inst] $inst }]] 0 1]
+    }
+    foreach inst $moved {
+        set clock_pin [$inst findITerm CLK]
+        $clock_pin disconnect
+        $clock_pin connect $leaf_net
+    }
+    incr added_leaves
+    puts [format "leaf: %s had %s at %.2f um, %d of its %d flops moved to %s" $cluster [$net getName] \
+        $reach [llength $moved] [llength $flops] [$leaf_net getName]]
+}
+puts "leaf: $added_leaves free-running leaves added beside [llength $control_clusters] control-register clusters"
+
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------

@@ -209,6 +209,11 @@ set insertion_limit   350.0
 set skew_limit        80.0
 source $project_dir/tools/layout_options.tcl
 
+# Each control-register cluster gets a cell of a free-running leaf of
+# clk_core within this distance, 2 um inside the spare check's bar of 10 um
+# for the moves of the legalizer.
+set spare_leaf_reach  8.0
+
 # Hold is repaired at SS and FF with a margin, and setup with a small
 # reserve for the routed wires.
 set hold_margin       10.0
