@@ -294,7 +294,7 @@ check-spares: $(FINAL_DEF)
 	$(SPARE_CHECK) $(FINAL_DEF) $(addprefix --stage ,$(SPARE_STAGE_DEFS)) $(addprefix --used ,$(SPARE_USED)) \
 	    > $(CHECK_DIR)/spares.log \
 	    || { grep -E '^(FIGURE|REPORT|FAULT|FAIL)' $(CHECK_DIR)/spares.log; exit 1; }
-	grep -E '^(spare check|FIGURE|REPORT|worst|safe|PASS)' $(CHECK_DIR)/spares.log
+	grep -E '^(spare check|FIGURE|REPORT|worst|safe|control|PASS)' $(CHECK_DIR)/spares.log
 
 # Power of the full, partial and idle runs, one sign-off power run each,
 # side by side
@@ -329,7 +329,8 @@ check-own:
 # the tree before routing, since the edits leave new nets without wires.
 # A fix that uses the XNOR2 of spare_x7y2 must pass the spare check with
 # the cells beyond 20 um reported once that spare is listed as used, and
-# fail while it is not.
+# fail while it is not. A control-register cluster of the plain mix, and
+# one whose nearby leaves hang on a clock gate, must fail it.
 ABSTRACT_FAULTS := \
     'M3 is not blocked' \
     'M6 is not blocked' \
@@ -392,6 +393,11 @@ check-own-faults: $(LAYOUT_DIR)/7_cts.odb $(LAYOUT_DIR)/5_scan_stitch.odb $(VIEW
 	grep -E '^REPORT: spare distance .* is over 20 um' $(FAULT_DIR)/spare_xnor_used.log
 	! $(SPARE_CHECK) $(FAULT_DIR)/spare_xnor_used.def > $(FAULT_DIR)/spare_xnor_unlisted.log
 	grep -F 'FAULT: spare_x7y2_gate_13 changed' $(FAULT_DIR)/spare_xnor_unlisted.log
+	! $(SPARE_CHECK) --table $(FAULT_DIR)/spare_control_mix.txt $(FAULT_DIR)/spare_control_mix.def \
+	    > $(FAULT_DIR)/spare_control_mix.log
+	grep -E '^FAULT: control-register cluster \S+ holds 2 flip-flops, 1 AO21' $(FAULT_DIR)/spare_control_mix.log
+	! $(SPARE_CHECK) $(FAULT_DIR)/spare_leaf_gated.def > $(FAULT_DIR)/spare_leaf_gated.log
+	grep -E '^FAULT: no free-running leaf of clk_core within 10 um of ' $(FAULT_DIR)/spare_leaf_gated.log
 	python3 tests/cases/spare_scan_fault.py $(FINAL_NETLIST) $(FAULT_DIR)/spare_scan_fault.v
 	! python3 scripts/scan_shift.py $(abspath $(FAULT_DIR))/spare_scan_fault.v \
 	    --out $(abspath $(FAULT_DIR))/spare_scan_shift > $(FAULT_DIR)/spare_scan_shift.log

@@ -6,12 +6,23 @@
 import argparse
 import re
 import sys
+from collections import Counter
 from pathlib import Path
 
 SHARE_LOW_PCT = 1.5
 SHARE_HIGH_PCT = 3.0
 DISTANCE_LIMIT_UM = 20.0
 NO_FUNCTION = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+FLOP = re.compile(r"^(SDF|DFF)")
+
+# Clusters near the control registers hold the larger mix, with a
+# free-running leaf of the core clock beside them.
+CONTROL_PREFIX = "u_control_registers."
+CONTROL_REACH_UM = 20.0
+CONTROL_FLOPS = 4
+CONTROL_GATES = {"AO21": 2, "AO22": 2, "OA21": 2, "NAND2": 2, "NOR2": 2}
+LEAF_CLOCK = "clk_core"
+LEAF_REACH_UM = 10.0
 
 
 class CheckError(Exception):
@@ -100,17 +111,62 @@ def read_def(path, prefix):
 
     pin_nets = {}
     net_pins = {}
+    all_pins = {}
     section = text[text.index("\nNETS"):text.index("\nEND NETS")]
     for statement in re.split(r"^\s*-\s+", section, flags=re.M)[1:]:
         head = re.split(r"\s\+\s", statement, maxsplit=1)[0]
         name = unescape(head.split()[0])
         pins = [(unescape(inst), pin) for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)]
+        all_pins[name] = pins
         if not any(inst.startswith(prefix) for inst, _ in pins):
             continue
         net_pins[name] = pins
         for inst, pin in pins:
             pin_nets[(inst, pin)] = name
-    return units, components, pin_nets, net_pins
+    return units, components, pin_nets, net_pins, all_pins
+
+
+def free_running_leaves(components, all_pins, masters, prefix):
+    """Nets of the core clock's tree, reached from its port through buffers
+    alone, that clock flops of the function, with the cells on each. None
+    where no tree is built."""
+    driven = {}
+    for net, pins in all_pins.items():
+        for inst, pin in pins:
+            driven.setdefault(inst, {})[pin] = net
+    root = next((net for net, pins in all_pins.items() if ("PIN", LEAF_CLOCK) in pins), None)
+    if root is None:
+        raise CheckError(f"no net on the port {LEAF_CLOCK}")
+    leaves = {}
+    buffers = 0
+    pending = [root]
+    seen = set()
+    while pending:
+        net = pending.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        cells = []
+        flops = 0
+        for inst, pin in all_pins[net]:
+            component = components.get(inst)
+            if component is None:
+                continue
+            master = component["master"]
+            direction = masters.get(master, {}).get("pins", {}).get(pin)
+            if direction == "OUTPUT":
+                cells.append(inst)
+            elif master.startswith(("BUF", "HB", "INV", "CKINV")):
+                outputs = [driven[inst][out] for out, kind in masters[master]["pins"].items()
+                           if kind == "OUTPUT" and out in driven.get(inst, {})]
+                pending.extend(outputs)
+                buffers += 1
+            elif FLOP.match(master) and pin == "CLK" and not inst.startswith(prefix):
+                cells.append(inst)
+                flops += 1
+        if flops:
+            leaves[net] = cells
+    return leaves if buffers else None
 
 
 # ----------------------------------------------------------------------------
@@ -133,7 +189,7 @@ def read_used(path, table):
 
 
 def check(path, table, masters, prefix, final, used):
-    units, components, pin_nets, net_pins = read_def(path, prefix)
+    units, components, pin_nets, net_pins, all_pins = read_def(path, prefix)
     faults = []
     reports = []
 
@@ -284,6 +340,55 @@ def check(path, table, masters, prefix, final, used):
     safe = sorted(set(clusters) - needed)
     beyond_area = sum(area(name) for name in beyond)
 
+    # Clusters within reach of a control register, each with its mix of
+    # unused spares and the nearest cell of a free-running leaf
+    control = [centre(name) for name, component in components.items()
+               if name.startswith(CONTROL_PREFIX) and FLOP.match(component["master"])
+               and component["status"] != "UNPLACED"]
+    if not control:
+        faults.append(f"no placed flop of the control registers ({CONTROL_PREFIX}*)")
+    leaves = free_running_leaves(components, all_pins, masters, prefix)
+    spans = {}
+    for name, row in table.items():
+        if row["kind"] == "tie":
+            continue
+        width, height = masters[row["master"]]["size"]
+        low_x, low_y, high_x, high_y = spans.get(row["cluster"], (1e18, 1e18, -1e18, -1e18))
+        spans[row["cluster"]] = (min(low_x, row["x"]), min(low_y, row["y"]),
+                                 max(high_x, row["x"] + width), max(high_y, row["y"] + height))
+    control_lines = []
+    leaf_worst = 0.0
+    for cluster, (low_x, low_y, high_x, high_y) in sorted(spans.items()):
+        cx, cy = (low_x + high_x) / 2, (low_y + high_y) / 2
+        reach = min((abs(cx - x) + abs(cy - y) for x, y in control), default=float("inf"))
+        if reach > CONTROL_REACH_UM:
+            continue
+        names = [name for name in present.get(cluster, []) if table[name]["kind"] != "tie"]
+        flops = sum(table[name]["kind"] == "flop" for name in names)
+        kinds = Counter(table[name]["master"].split("x", 1)[0] for name in names
+                        if table[name]["kind"] == "gate")
+        short = [f"{kinds[kind]} {kind}" for kind, count in CONTROL_GATES.items() if kinds[kind] < count]
+        if flops < CONTROL_FLOPS:
+            short.insert(0, f"{flops} flip-flops")
+        line = f"control cluster {cluster} {reach:.2f} um from the control registers: {flops} flip-flops"
+        if short:
+            text = (f"control-register cluster {cluster} holds {', '.join(short)}, not {CONTROL_FLOPS} "
+                    f"flip-flops and {min(CONTROL_GATES.values())} of each of {', '.join(CONTROL_GATES)}")
+            (reports if any(table[name]["cluster"] == cluster for name in used) else faults).append(text)
+        if leaves is None:
+            control_lines.append(f"{line}, leaves not checked before the clock tree")
+            continue
+        nearest = (float("inf"), None)
+        for net, cells in leaves.items():
+            for inst in cells:
+                x, y = centre(inst)
+                nearest = min(nearest, (abs(cx - x) + abs(cy - y), net))
+        leaf_worst = max(leaf_worst, nearest[0])
+        control_lines.append(f"{line}, free-running leaf {nearest[1]} at {nearest[0]:.2f} um")
+        if nearest[0] > LEAF_REACH_UM:
+            faults.append(f"no free-running leaf of {LEAF_CLOCK} within {LEAF_REACH_UM:g} um of {cluster}, "
+                          f"the nearest is {nearest[1]} at {nearest[0]:.2f} um")
+
     # Every cell with the prefix counts, so that a cell outside the table
     # is no way round the bar.
     spare_cells = spare_flops = tie_cells = 0
@@ -314,6 +419,11 @@ def check(path, table, masters, prefix, final, used):
     print(f"FIGURE spare_area_beyond_bar_um2 {beyond_area:.1f}")
     print(f"FIGURE spare_floating_inputs {floating}")
     print(f"FIGURE spare_changes {changes}")
+    print(f"FIGURE spare_control_clusters {len(control_lines)}")
+    if leaves is not None:
+        print(f"FIGURE spare_control_leaf_um {leaf_worst:.2f}")
+    for line in control_lines:
+        print(line)
     if worst[1]:
         x, y = centre(worst[1])
         print(f"worst cell {worst[1]} at {x:.2f} {y:.2f}, nearest complete cluster {worst[2]}")

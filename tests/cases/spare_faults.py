@@ -39,6 +39,48 @@ def move_pin(text, inst, pin, net):
     return text[:head.end(1)] + f" {old}" + text[head.end(1):]
 
 
+def read_layout(text):
+    """Components by name with master and origin in um, and the pins of
+    every net, with the names as the DEF writes them."""
+    units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M).group(1))
+    components = {}
+    head, section, rest = sections(text, "COMPONENTS")
+    for statement in section.split(";")[1:]:
+        match = re.match(r"\s*-\s+(\S+)\s+(\S+)", statement)
+        place = re.search(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", statement)
+        if match and place:
+            components[match.group(1)] = (match.group(2), int(place.group(1)) / units,
+                                          int(place.group(2)) / units)
+    nets = {}
+    head, section, rest = sections(text, "NETS")
+    for statement in re.split(r"^\s*-\s+", section, flags=re.M)[1:]:
+        net_head = re.split(r"\s\+\s", statement, maxsplit=1)[0]
+        nets[net_head.split()[0]] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", net_head)
+    return components, nets
+
+
+def free_leaves(components, nets, clock):
+    """Leaf nets that the clock reaches through buffers alone, with their
+    buffers."""
+    inputs = {}
+    outputs = {}
+    for net, pins in nets.items():
+        for inst, pin in pins:
+            (outputs if pin == "Y" else inputs).setdefault(inst, net)
+    root = next(net for net, pins in nets.items() if ("PIN", clock) in pins)
+    leaves = {}
+    pending = [root]
+    while pending:
+        net = pending.pop()
+        for inst, pin in nets[net]:
+            master = components.get(inst, ("",))[0]
+            if master.startswith("BUF") and pin == "A" and inst in outputs:
+                pending.append(outputs[inst])
+            elif master.startswith(("SDF", "DFF")) and pin == "CLK":
+                leaves.setdefault(net, set()).add(inst)
+    return {net: cells | {inst for inst, pin in nets[net] if pin == "Y"} for net, cells in leaves.items()}
+
+
 def main():
     parser = argparse.ArgumentParser(description="spare check inputs with known faults")
     parser.add_argument("def_file", help="final DEF")
@@ -86,8 +128,8 @@ def main():
     print(f"spare_faults: {flop}/CLK left floating")
 
     # Every cell of the first four clusters is copied in place, 64 spare
-    # and 16 tie cells, which takes the share with tie cells over 3% and
-    # leaves the spares alone near 2.5%.
+    # and 12 tie cells, which takes the share with tie cells over 3% and
+    # leaves the spares alone near 2.7%.
     copied = sorted(grid)[:4]
     head, components, rest = sections(text, "COMPONENTS")
     header, body = components.split(";", 1)
@@ -119,6 +161,59 @@ def main():
     (out_dir / "spare_xnor_used.def").write_text(head + nets + rest)
     (out_dir / "spare_used.txt").write_text(f"{gate}\n")
     print(f"spare_faults: {gate} used on {outputs[0]} and {outputs[1]}, output on fix_compare")
+
+    # The first cluster of the control-register mix loses its extra cells,
+    # the third and fourth flop and the second copy of each gate, in the
+    # layout and the table alike.
+    control = re.findall(r"^# control-register mix in (\S+)", table, re.M)
+    if not control:
+        sys.exit("spare_faults: the table lists no cluster of the control-register mix")
+    cluster = control[0]
+    seen = set()
+    extra = []
+    for name, fields in rows.items():
+        if fields[1] != cluster or fields[2] == "tie":
+            continue
+        if fields[2] == "flop" and int(name.rsplit("_", 1)[1]) >= 2:
+            extra.append(name)
+        elif fields[3].startswith(("AO21", "AO22", "OA21", "NAND2", "NOR2")):
+            if fields[3] in seen:
+                extra.append(name)
+            seen.add(fields[3])
+    head, components, rest = sections(text, "COMPONENTS")
+    components, removed = drop_statements(
+        components, lambda statement: not re.match(r"\s*-\s+(\S+)", statement)
+        or re.match(r"\s*-\s+(\S+)", statement).group(1) not in extra)
+    plain = head + components + rest
+    for name in extra:
+        plain = re.sub(rf"\(\s*{re.escape(name)}\s+\S+\s*\)\s*", "", plain)
+    (out_dir / "spare_control_mix.def").write_text(plain)
+    (out_dir / "spare_control_mix.txt").write_text(
+        "\n".join(line for line in table.splitlines() if line.split()[:1] not in ([name] for name in extra)) + "\n")
+    print(f"spare_faults: {removed} extra cells of {cluster} removed, {', '.join(extra[:3])} first")
+
+    # Every free-running leaf with a cell within 13 um of the same cluster
+    # is hung on the combiner's coarse gate, so that no leaf beside the
+    # cluster runs free. The margin covers the cells' size, since this
+    # script takes their origins.
+    cells, nets = read_layout(text)
+    members = [(float(fields[4]), float(fields[5])) for fields in rows.values()
+               if fields[1] == cluster and fields[2] != "tie"]
+    cx = (min(x for x, _ in members) + max(x for x, _ in members)) / 2
+    cy = (min(y for _, y in members) + max(y for _, y in members)) / 2
+    gate_output = next(net for net, pins in nets.items() if ("u_combiner.combiner_clock_gate.u_cell", "GCLK") in pins)
+    gated = text
+    hung = []
+    for net, leaf_cells in sorted(free_leaves(cells, nets, "clk_core").items()):
+        if min(abs(cells[inst][1] - cx) + abs(cells[inst][2] - cy) for inst in leaf_cells) > 13.0:
+            continue
+        driver = next(inst for inst, pin in nets[net] if pin == "Y")
+        gated = move_pin(gated, driver, "A", gate_output)
+        hung.append(net)
+    if not hung:
+        sys.exit(f"spare_faults: no free-running leaf lies near {cluster}")
+    (out_dir / "spare_leaf_gated.def").write_text(gated)
+    print(f"spare_faults: {', '.join(hung)} hung on {gate_output}, the output of the combiner's coarse gate")
 
 
 if __name__ == "__main__":
