@@ -1,11 +1,25 @@
 #!/usr/bin/env python3
 # ============================================================================
-# spare_map.py  Release 1.3 logic mapped onto the 1.2 spares
+# spare_map.py  Logic of a metal-only change mapped onto the spares
 # ============================================================================
-"""Writes the spare map of release 1.3 and its estimate.
+"""Writes the spare map of a metal-only change and its estimate.
 
-The logic below is the change between the 1.2 and 1.3 RTL, written on the
-nets of the routed 1.2 layout in the kinds that the spare clusters hold.
+The change's logic comes from a file written on the nets of the routed base
+in the kinds that the spare clusters hold. Each line is one of:
+
+    net   NAME PIN                  an existing net by a pin that it drives
+                                    or loads, INST/PIN, with :inverted for
+                                    the output of an inverter on it
+    same  REGISTER                  a register whose next state changes with
+                                    the same support
+    leaf  CLUSTER NET               the clock leaf of a cluster's flip-flops,
+                                    if not the nearest free-running one
+    cell  FUNCTION KIND CLUSTER OUTPUT PIN=SOURCE ...
+
+A source names a net of a net line, the output of another cell line, or
+"old:INST/PIN" for the net that INST/PIN has in the base, which then moves to
+the cell's output. Unlisted inputs keep their ties. The function of a
+flip-flop is the name of its register.
 """
 
 import argparse
@@ -13,139 +27,6 @@ import re
 import sys
 from collections import Counter
 from pathlib import Path
-
-# ----------------------------------------------------------------------------
-# Nets of the 1.2 layout
-# ----------------------------------------------------------------------------
-
-# An existing net is named by a pin that it drives or loads, a register's
-# QN where there is one. A name ending in _n is the complement.
-ADDRESS = "u_table_access.access_address[{}]$_DFFE_PP_"
-READ    = "u_control_registers.access_read_data[{}]$_DFFE_PP_"
-
-NETS = {
-    "respond":      "_27915_/Y",                                  # state == RESPOND, enable of the response
-    "failing":      "_38616_/Y",                                  # D of response_error, ahead of its hold buffer
-    "write_errors": "_38349_/Y",                                  # write to ERRORS in its control cycle
-    "data_6_n":     "u_table_access.access_write_data[6]$_DFFE_PP_/QN",
-    "write":        "u_table_access.access_write$_DFFE_PP_/QN:inverted",
-    "reset_n":      "u_control_registers.local_reset$_DFF_P_/QN",
-}
-for bit in range(12):
-    NETS[f"address_{bit}_n"] = ADDRESS.format(bit) + "/QN"
-    NETS[f"address_{bit}"] = ADDRESS.format(bit) + "/QN:inverted"
-
-# Free-running leaves of clk_core, all routed below M6. Each leaf takes at
-# most one pair on a long stub, since two pairs on leaf 24 moved its group
-# by 10.6 ps (run R16b).
-LEAVES = {
-    "spare_x4y2": "clknet_leaf_24_clk_core",
-    "spare_x5y1": "clknet_leaf_23_clk_core",
-    "spare_x5y2": "clknet_leaf_23_clk_core",
-    "spare_x5y3": "clknet_leaf_21_clk_core",
-    "spare_x6y1": "clknet_leaf_25_clk_core",
-    "spare_x6y2": "clknet_leaf_25_clk_core",
-    "spare_x6y3": "clknet_leaf_21_clk_core",
-}
-
-# ----------------------------------------------------------------------------
-# Logic
-# ----------------------------------------------------------------------------
-
-# Each row: function, kind, cluster, output, inputs by pin. An input names a
-# key of NETS, a new net (the output of another row), "low" for the cell's
-# own tie-low net, or "old:INST/PIN" for the net that INST/PIN has in 1.2,
-# which then moves to the row's output. Unlisted inputs keep their ties.
-LOGIC = []
-
-
-def cell(function, kind, cluster, output, **inputs):
-    LOGIC.append((function, kind, cluster, output, inputs))
-
-
-# Flag and capture enable
-cell("access_failed",     "AND2",  "spare_x5y2", "access_failed", A="respond", B="failing")
-cell("capture",           "AND2",  "spare_x5y1", "capture", A="access_failed", B="access_error_seen_n")
-cell("write_data_6",      "XNOR2", "spare_x6y2", "write_data_6", A="data_6_n")
-cell("clear_access_error", "AND2", "spare_x6y2", "clear_access_error", A="write_errors", B="write_data_6")
-cell("flag_kept",         "NOR2",  "spare_x5y2", "flag_kept", A="access_error_seen_n", B="clear_access_error")
-cell("access_error_seen.next", "OA21", "spare_x5y2", "access_error_seen.next",
-     A1="access_failed", A2="flag_kept", B="reset_n")
-cell("access_error_seen", "FLOP",  "spare_x5y2", "access_error_seen_n", D="access_error_seen.next")
-
-# Decode of ERROR_ADDRESS and ERRORS reads. Address bits 5:3 and the write
-# flag go through one OR4 and the low bits of each address through an OR3,
-# side by side, to keep the read select within three gates of the address
-# register (run R16 lost 10.6 ps on a chain of five).
-cell("high_or_write",     "OR4",   "spare_x5y1", "high_or_write", A="address_5", B="address_4", C="address_3", D="write")
-cell("address_1_n",       "INV",   "spare_x5y1", "address_1_n_copy", A="address_1")
-cell("low_not_6",         "OR3",   "spare_x5y1", "low_not_6", A="address_0", B="address_2_n", C="address_1_n_copy")
-cell("low_not_5",         "OR3",   "spare_x6y1", "low_not_5", A="address_1", B="address_2_n", C="address_0_n")
-cell("not_read_6",        "OR2",   "spare_x5y1", "not_read_6", A="high_or_write", B="low_not_6")
-cell("not_read_5",        "OR2",   "spare_x6y1", "not_read_5", A="high_or_write", B="low_not_5")
-cell("select_n",          "OR2",   "spare_x5y2", "select_n", A="not_read_6", B="access_error_seen_n")
-cell("flag_read_n",       "OR2",   "spare_x6y2", "flag_read_n", A="not_read_5", B="access_error_seen_n")
-cell("flag_read",         "XNOR2", "spare_x6y1", "flag_read", A="flag_read_n")
-cell("access_error.next", "AND2",  "spare_x6y1", "access_error.next",
-     A="old:u_control_registers.access_error$_DFFE_PP_/D", B="not_read_6")
-
-# Bits of ERROR_ADDRESS, two a cluster. Type x holds with OA21 and NAND2 and
-# reads with NOR2 and OR2, type y holds with AO22 and reads with AO21, both
-# on a local complement of the capture enable.
-PLACES = [
-    (0,  "spare_x5y1", "x"), (1,  "spare_x5y1", "y"),
-    (2,  "spare_x6y1", "x"), (3,  "spare_x6y1", "y"),
-    (4,  "spare_x6y2", "x"), (5,  "spare_x6y2", "y"),
-    (6,  "spare_x6y3", "x"), (7,  "spare_x6y3", "y"),
-    (8,  "spare_x4y2", "x"), (10, "spare_x4y2", "y"),
-    (9,  "spare_x5y3", "x"), (11, "spare_x5y3", "y"),
-    (12, "spare_x5y2", "y"),
-]
-local_enables = set()
-
-# The read select of the second form is a local inverter of select_n, an
-# XNOR2 where the cluster's inverters are spent, so that no weak gate drives
-# the select across the clusters.
-SELECT_KIND = {
-    "spare_x4y2": "XNOR2", "spare_x5y1": "XNOR2", "spare_x5y2": "INV", "spare_x5y3": "XNOR2",
-    "spare_x6y1": "INV", "spare_x6y2": "INV", "spare_x6y3": "INV",
-}
-for bit, cluster, kind in PLACES:
-    name = f"error_address[{bit}]"
-    stored_n = f"error_address_{bit}_n"
-    source = "address_write" if bit == 12 else f"address_{bit}"
-    if bit == 12:
-        NETS["address_write"] = NETS["write"]
-    enable_n = f"capture_n.{cluster}"
-    select = f"select.{cluster}"
-    if cluster not in local_enables:
-        local_enables.add(cluster)
-        cell(f"capture_n.{cluster}", "INV", cluster, enable_n, A="capture")
-    if bit in (8, 9):
-        cell(f"{name}.address", "INV", cluster, f"address_{bit}.copy", A=f"address_{bit}_n")
-        source = f"address_{bit}.copy"
-    old = "old:" + READ.format(bit) + "/D"
-    if kind == "x":
-        cell(f"{name}.held", "NAND2", cluster, f"{name}.held", A=enable_n, B=stored_n)
-        cell(f"{name}.next", "OA21", cluster, f"{name}.next", A1=enable_n, A2=source, B=f"{name}.held")
-        cell(f"{name}.read_n", "NOR2", cluster, f"{name}.read", A="select_n", B=stored_n)
-        if bit == 6:
-            cell(f"access_read_data[{bit}].next", "OR3", cluster, f"access_read_data[{bit}].next",
-                 A=old, B=f"{name}.read", C="flag_read")
-        else:
-            cell(f"access_read_data[{bit}].next", "OR2", cluster, f"access_read_data[{bit}].next",
-                 A=old, B=f"{name}.read")
-    else:
-        cell(f"{name}.stored", "INV", cluster, f"{name}.stored", A=stored_n)
-        cell(f"{name}.next", "AO22", cluster, f"{name}.next",
-             A1="capture", A2=source, B1=enable_n, B2=f"{name}.stored")
-        cell(select, SELECT_KIND[cluster], cluster, select, A="select_n")
-        cell(f"access_read_data[{bit}].next", "AO21", cluster, f"access_read_data[{bit}].next",
-             A1=select, A2=f"{name}.stored", B=old)
-    cell(name, "FLOP", cluster, stored_n, D=f"{name}.next")
-
-# Registers whose next state changes with the same support
-SAME_SUPPORT = {"u_control_registers.access_error"}
 
 MASTERS = {
     "FLOP": "SDFHx1_ASAP7_75t_L", "INV": "INVx1_ASAP7_75t_R", "NAND2": "NAND2x1_ASAP7_75t_R",
@@ -202,6 +83,55 @@ def read_spares(path):
     return spares
 
 
+def read_logic(path):
+    """Nets, registers of the same support, clock leaves and cells of a
+    change."""
+    nets = {}
+    same = set()
+    leaves = {}
+    cells = []
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        fields = line.split("#", 1)[0].split()
+        if not fields:
+            continue
+        if fields[0] == "net" and len(fields) == 3:
+            nets[fields[1]] = fields[2]
+        elif fields[0] == "same" and len(fields) == 2:
+            same.add(fields[1])
+        elif fields[0] == "leaf" and len(fields) == 3:
+            leaves[fields[1]] = fields[2]
+        elif fields[0] == "cell" and len(fields) >= 5 and all("=" in item for item in fields[5:]):
+            function, kind, cluster, output = fields[1:5]
+            if kind not in MASTERS:
+                sys.exit(f"spare_map: {path}:{number}: no spare kind {kind}")
+            cells.append((function, kind, cluster, output, dict(item.split("=", 1) for item in fields[5:])))
+        else:
+            sys.exit(f"spare_map: {path}:{number}: cannot read: {line}")
+    if not cells:
+        sys.exit(f"spare_map: {path} holds no cell")
+    return nets, same, leaves, cells
+
+
+def free_running_leaves(places, net_pins, clock):
+    """Leaf nets that the clock reaches from its pin through buffers alone,
+    each with the places of its buffer and its flip-flops."""
+    outputs = {(inst, pin): net for net, pins in net_pins.items() for inst, pin in pins if pin == "Y"}
+    root = next((net for net, pins in net_pins.items() if ("PIN", clock) in pins), None)
+    leaves = {}
+    pending = [root] if root else []
+    while pending:
+        net = pending.pop()
+        for inst, pin in net_pins[net]:
+            master = places.get(inst, ("",))[0]
+            if master.startswith("BUF") and pin == "A" and (inst, "Y") in outputs:
+                pending.append(outputs[(inst, "Y")])
+            elif master.startswith(("SDF", "DFF")) and pin == "CLK" and not inst.startswith("spare_"):
+                leaves.setdefault(net, []).append(inst)
+    for net in leaves:
+        leaves[net] += [inst for inst, pin in net_pins[net] if pin == "Y"]
+    return leaves
+
+
 # ----------------------------------------------------------------------------
 # Mapping
 # ----------------------------------------------------------------------------
@@ -214,6 +144,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("def_file", help="final DEF of the base")
     parser.add_argument("--spares", required=True, help="table of the spare stage")
+    parser.add_argument("--logic", required=True, help="logic of the change")
+    parser.add_argument("--clock", default="clk_core", help="clock of the spare flip-flops")
     parser.add_argument("--out", required=True, help="spare map to write")
     parser.add_argument("--estimate", help="estimate to write")
     parser.add_argument("--top-layer", default="M5", help="highest layer that a rerouted net may use")
@@ -222,6 +154,7 @@ def main():
 
     places, pin_net, net_pins, net_layers = read_def(args.def_file)
     spares = read_spares(args.spares)
+    named_nets, same_support, leaves, logic = read_logic(args.logic)
     top = int(args.top_layer[1:])
     errors = []
 
@@ -258,12 +191,12 @@ def main():
 
     # Every output net of the logic
     outputs = {}
-    for function, kind, cluster, output, inputs in LOGIC:
+    for function, kind, cluster, output, inputs in logic:
         outputs[output] = function
     rows = []
     moves = []
     used = {}
-    for function, kind, cluster, output, inputs in LOGIC:
+    for function, kind, cluster, output, inputs in logic:
         master = MASTERS[kind]
         choices = free.get((cluster, master), [])
         if not choices:
@@ -280,8 +213,8 @@ def main():
                 moves.append((source[4:], net_name(output), net))
             elif source in outputs:
                 net = net_name(source)
-            elif source in NETS:
-                net = existing(NETS[source])
+            elif source in named_nets:
+                net = existing(named_nets[source])
             else:
                 errors.append(f"unknown net {source} ({function})")
                 net = "?"
@@ -305,7 +238,20 @@ def main():
     for cluster, members in sorted(by_cluster.items()):
         x = sum(spares[spare]["x"] for _, spare in members) / len(members)
         y = sum(spares[spare]["y"] for _, spare in members) / len(members)
-        leaf = LEAVES[cluster]
+        leaf = leaves.get(cluster)
+        if leaf is None:
+            # The nearest free-running leaf, by its buffer or a flop
+            nearest = None
+            for net, cells in free_running_leaves(places, net_pins, args.clock).items():
+                for inst in cells:
+                    _, px, py = places[inst]
+                    distance = abs(px - x) + abs(py - y)
+                    if nearest is None or distance < nearest[0]:
+                        nearest = (distance, net)
+            if nearest is None:
+                errors.append(f"no free-running leaf of {args.clock} for {cluster}")
+                continue
+            leaf = nearest[1]
 
         # The nearest functional flop on the same leaf, whose output net and
         # scan enable stay below the held layers. A neighbour on another
@@ -347,10 +293,11 @@ def main():
             row[4]["SI"] = si_net
 
     # The registers of the map must be those that the cone extraction finds
-    # in the synthesized 1.3 RTL: its new registers are the used
-    # flip-flops, and each register that reads more takes a new D. The
-    # access_error decode changes with the same support, so the extraction
-    # cannot see it, and equivalence holds it instead.
+    # in the synthesized RTL of the change: its new registers are the used
+    # flip-flops, and each register that reads more takes a new D. A
+    # register whose next state changes with the same support is listed in
+    # the logic, since the extraction cannot see it, and equivalence holds
+    # it instead.
     if args.cones:
         new_registers = set()
         changed_registers = set()
@@ -360,7 +307,7 @@ def main():
                 new_registers.add(fields[1])
             elif fields and fields[0] == "changed":
                 changed_registers.add(fields[1])
-        flops = {f"u_control_registers.{function}" for function, kind, *_ in rows if kind == "FLOP"}
+        flops = {function for function, kind, *_ in rows if kind == "FLOP"}
         if flops != new_registers:
             errors.append(f"the map's flip-flops differ from the new registers: "
                           f"{sorted(flops ^ new_registers)}")
@@ -368,7 +315,7 @@ def main():
                  if reference.endswith("/D")}
         if not changed_registers <= moved:
             errors.append(f"registers that read more keep their D: {sorted(changed_registers - moved)}")
-        unexpected = moved - changed_registers - SAME_SUPPORT
+        unexpected = moved - changed_registers - same_support
         if unexpected:
             errors.append(f"D moved on registers that the extraction does not find: {sorted(unexpected)}")
 
@@ -391,9 +338,9 @@ def main():
         sys.exit(1)
 
     # Table
-    lines = ["# generated by eco/spare_map.py from the final DEF of release 1.2; do not edit",
+    lines = [f"# generated by eco/spare_map.py from {args.def_file} and {args.logic}; do not edit",
              "# cell rows: function, kind, spare, cluster, then each wired pin as PIN=net",
-             "# move rows: a pin of the 1.2 layout, its new net and its 1.2 net",
+             "# move rows: a pin of the base, its new net and its net in the base",
              f"{'#function':<36} {'kind':<6} {'spare':<22} {'cluster':<11} pins"]
     for function, kind, spare, cluster, pins in rows:
         wired = " ".join(f"{pin}={net}" for pin, net in sorted(pins.items()))
@@ -418,7 +365,7 @@ def main():
                 members.setdefault(net, []).append(spare)
         for reference, net, old in moves:
             members.setdefault(net, []).append(reference.rsplit("/", 1)[0])
-        report = ["Estimate of the release 1.3 change on the 1.2 base", ""]
+        report = [f"Estimate of the change in {args.logic} on {args.def_file}", ""]
         kinds = Counter((cluster, kind) for _, kind, _, cluster, _ in rows)
         clusters = sorted({cluster for _, _, _, cluster, _ in rows})
         kind_names = sorted({kind for _, kind, _, _, _ in rows})
