@@ -340,7 +340,7 @@ ABSTRACT_FAULTS := \
     'the die is'
 
 check-own-faults: $(LAYOUT_DIR)/7_cts.odb $(LAYOUT_DIR)/5_scan_stitch.odb $(VIEW_DIR)/$(TOP).lef $(FINAL_DEF) \
-    check-abstract-reference-fault
+    check-abstract-reference-fault check-eco-faults
 	@mkdir -p $(FAULT_DIR)
 	FAULT_LAYOUT=$(LAYOUT_DIR)/7_cts.odb FAULT_OUTPUT=$(FAULT_DIR)/clock_tree_faults.odb \
 	    $(LAYOUT) $(FAULT_DIR)/clock_tree_faults.log tests/cases/clock_tree_faults.tcl > /dev/null
@@ -492,210 +492,70 @@ check-abstract-reference-fault: $(VIEW_DIR)/$(TOP).lef
 	grep -E '^FAIL: .*pins changed: $(MOVED_PIN)$$' $(FAULT_DIR)/moved_pin.log
 
 # ----------------------------------------------------------------------------
-# Release 1.3 on the 1.2 base
+# Metal-only changes on the 1.4 base
 # ----------------------------------------------------------------------------
 
-# The base layers of release 1.2 are taped out, so release 1.3 is a change
-# on its routed layout in metal alone. The source tree holds release 1.2,
-# whose final DEF is the base. The 1.3 function is a set of patches in eco/,
-# applied to a copy of the RTL, model and testbench.
-BASE_DEF_MD5       := e358fec8
-ECO_BUILD          := $(BUILD)/eco
-ECO_SOURCE         := $(ECO_BUILD)/source
-ECO_PATCHES        := $(sort $(wildcard eco/*.patch))
-ECO_NETLIST        := $(ECO_BUILD)/synth/$(TOP).v
-ECO_LAYOUT_DIR     := $(ECO_BUILD)/layout
-ECO_FINAL_DIR      := $(ECO_BUILD)/final
-ECO_VIEW_DIR       := $(ECO_BUILD)/views
-ECO_LOG_DIR        := $(ECO_BUILD)/logs
-ECO_CHECK_DIR      := $(ECO_BUILD)/checks
-ECO_SIGNOFF_CONFIG := signoff/matelasse_eco.toml
+# Release 1.4 is the base of the next metal-only change, and a change starts
+# from its final DEF. The md5 below is that of a trial build of this source,
+# to be replaced by the md5 of the final 1.4 layout.
+BASE_DEF_MD5 := 414ff2e8
+ECO_BUILD    := $(BUILD)/eco
 
-.PHONY: check-base eco-source eco-synth eco-cells
+.PHONY: check-base eco-cones eco-map check-eco-map check-eco-faults
 
-# The base must be the taped-out layout of release 1.2.
 check-base: $(FINAL_DEF)
 	@md5=$$(md5sum $(FINAL_DEF) | cut -c1-8); \
 	if [ "$$md5" = "$(BASE_DEF_MD5)" ]; then echo "PASS: base DEF md5 begins $$md5"; \
 	else echo "FAIL: base DEF md5 begins $$md5, not $(BASE_DEF_MD5)"; exit 1; fi
 
-# Patched copy
-ECO_COPIED := rtl model tb macros scripts tests/cases design.json tools/tools.mk
-$(eval $(call stamp,eco_source,$(shell find $(ECO_COPIED) -type f -not -path '*/__pycache__/*' | sort) $(ECO_PATCHES) eco/eco_design.py))
-$(ECO_SOURCE)/design.json: $(STAMP_DIR)/eco_source.md5
-	rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)
-	cp -r --parents $(ECO_COPIED) $(ECO_SOURCE)/
-	find $(ECO_SOURCE) -name __pycache__ -prune -exec rm -rf {} +
-	@for patch in $(ECO_PATCHES); do \
-	    echo "patch -p1 < $$patch"; \
-	    patch -d $(ECO_SOURCE) -p1 --forward --fuzz=0 --reject-file=- --no-backup-if-mismatch --silent \
-	        --input=$(CURDIR)/$$patch < /dev/null || { echo "$$patch does not apply"; exit 1; }; \
-	done
-	python3 eco/eco_design.py $(ECO_SOURCE) > $(ECO_BUILD)/design.json
+# New registers of a change and registers that read more, from the
+# synthesized netlist of its RTL against the netlist of the base
+ECO_NETLIST ?=
+ECO_CONES   ?= $(ECO_BUILD)/cones.txt
+eco-cones: $(FINAL_NETLIST)
+	@test -n "$(ECO_NETLIST)" || { echo "FAIL: ECO_NETLIST must name the synthesized netlist of the change"; exit 1; }
+	@mkdir -p $(ECO_BUILD)
+	python3 eco/patch_cells.py --report $(ECO_NETLIST) $(FINAL_NETLIST) --out $(ECO_CONES)
 
-eco-source: $(ECO_SOURCE)/design.json
+# Spare map of a change from the final DEF and the spare table of the base.
+# The test change of three control-register bits is the default, and its
+# map must come out clean.
+ECO_LOGIC     ?= tests/cases/spare_map_logic.txt
+ECO_MAP_CONES ?= tests/cases/spare_map_cones.txt
+ECO_MAP       := $(ECO_BUILD)/spare_map.tsv
+ECO_ESTIMATE  := $(ECO_BUILD)/estimate.txt
+SPARE_MAP      = python3 eco/spare_map.py $(FINAL_DEF) --spares $(SPARE_TABLE) --logic $(ECO_LOGIC)
 
-# Synthesis of the patched RTL with the script and constraints of the base.
-# The file list is read from the copy when the recipe runs.
-ECO_RTL_FILES = $(addprefix $(ECO_SOURCE)/,$(filter-out macros/%,$(shell python3 -c \
-    'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_SOURCE)/design.json)))
+eco-map: $(FINAL_DEF)
+	@mkdir -p $(ECO_BUILD)
+	$(SPARE_MAP) --cones $(ECO_MAP_CONES) --out $(ECO_MAP) --estimate $(ECO_ESTIMATE)
 
-$(STAMP_DIR)/eco_synth.md5: tools/synth.tcl tools/tools.mk $(SDC_FILES) $(ECO_SOURCE)/design.json FORCE
-	@mkdir -p $(@D)
-	@md5sum tools/synth.tcl tools/tools.mk $(SDC_FILES) $(ECO_RTL_FILES) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+check-eco-map: eco-map
+	@echo "PASS: eco/spare_map.py maps $(ECO_LOGIC) onto the spares of $(FINAL_DEF)"
 
-$(ECO_NETLIST): $(STAMP_DIR)/eco_synth.md5
-	@mkdir -p $(@D) $(ECO_LOG_DIR)
-	$(SYNTHESIZE) $(@D) $(FUNC_SDC) $(ECO_RTL_FILES) > $(ECO_LOG_DIR)/synth.log 2>&1 \
-	    || { tail -20 $(ECO_LOG_DIR)/synth.log; exit 1; }
-
-eco-synth: $(ECO_NETLIST)
-
-# Spare map of the change, written from the base DEF. The committed table
-# drives the layout stages, and the generator must reproduce it.
-ECO_MAP        := eco/spare_map.tsv
-ECO_START      := $(LAYOUT_DIR)/9_finish.odb
-ECO_MAP_BUILT  := $(ECO_BUILD)/spare_map.tsv
-ECO_ESTIMATE   := $(ECO_BUILD)/estimate.txt
-ECO_SPARE_USED := $(ECO_BUILD)/spare_used.txt
-
-.PHONY: eco-cones eco-map check-eco-map eco-connect eco-route eco-finish
-
-eco-cones: $(ECO_CONES)
-
-# New registers of the synthesized 1.3 RTL and registers that read more,
-# against the netlist of the routed base
-ECO_CONES := $(ECO_BUILD)/cones.txt
-$(eval $(call stamp,eco_cones,eco/patch_cells.py $(ECO_NETLIST) $(FINAL_DIR)/$(TOP).v))
-$(ECO_CONES): $(STAMP_DIR)/eco_cones.md5
-	python3 eco/patch_cells.py --report $(ECO_NETLIST) $(FINAL_DIR)/$(TOP).v --out $@
-
-$(eval $(call stamp,eco_map,eco/spare_map.py $(FINAL_DEF) $(SPARE_TABLE) $(ECO_CONES)))
-$(ECO_MAP_BUILT): $(STAMP_DIR)/eco_map.md5
-	@mkdir -p $(@D)
-	python3 eco/spare_map.py $(FINAL_DEF) --spares $(SPARE_TABLE) --cones $(ECO_CONES) \
-	    --out $@ --estimate $(ECO_ESTIMATE)
-
-eco-map: $(ECO_MAP_BUILT)
-
-check-eco-map: $(ECO_MAP_BUILT)
-	@diff -u $(ECO_MAP) $(ECO_MAP_BUILT) > $(ECO_BUILD)/spare_map.diff \
-	    || { head -20 $(ECO_BUILD)/spare_map.diff; echo "FAIL: $(ECO_MAP) is not what eco/spare_map.py writes"; exit 1; }
-	@echo "PASS: $(ECO_MAP) is what eco/spare_map.py writes from $(FINAL_DEF)"
-
-$(ECO_SPARE_USED): $(ECO_MAP)
-	@mkdir -p $(@D)
-	awk '$$3 ~ /^spare_/ { print $$3 }' $(ECO_MAP) > $@
-
-# Spares wired on the routed base, the changed nets routed below M6 with
-# every other wire held, and the final views of the change
-$(eval $(call stamp,eco_10_connect,eco/connect.tcl eco/change_log.tcl $(SETTINGS) $(ECO_START) $(ECO_MAP)))
-$(ECO_LAYOUT_DIR)/10_connect.def: $(STAMP_DIR)/eco_10_connect.md5
-	@mkdir -p $(ECO_LAYOUT_DIR) $(ECO_LOG_DIR)
-	BUILD=$(ECO_BUILD) ECO_START=$(ECO_START) ECO_MAP=$(ECO_MAP) $(LAYOUT) $(ECO_LOG_DIR)/10_connect.log \
-	    eco/connect.tcl > /dev/null || { tail -20 $(ECO_LOG_DIR)/10_connect.log; exit 1; }
-	grep '^connect:' $(ECO_LOG_DIR)/10_connect.log
-$(ECO_LAYOUT_DIR)/10_connect_nets.txt $(ECO_LAYOUT_DIR)/10_connect_pins.txt: $(ECO_LAYOUT_DIR)/10_connect.def ;
-
-$(eval $(call stamp,eco_11_route,eco/route.tcl eco/splice.py $(SETTINGS) $(ECO_LAYOUT_DIR)/10_connect.def $(ECO_LAYOUT_DIR)/10_connect_nets.txt $(ECO_LAYOUT_DIR)/10_connect_pins.txt))
-$(ECO_LAYOUT_DIR)/11_route.def: $(STAMP_DIR)/eco_11_route.md5
-	BUILD=$(ECO_BUILD) $(LAYOUT) $(ECO_LOG_DIR)/11_route.log eco/route.tcl > /dev/null \
-	    || { tail -20 $(ECO_LOG_DIR)/11_route.log; exit 1; }
-	grep -E '^route:|Number of violations' $(ECO_LOG_DIR)/11_route.log | tail -2
-	@test ! -s $(ECO_LAYOUT_DIR)/11_route_drc.rpt || { echo "FAIL: the router left violations"; exit 1; }
-	python3 eco/splice.py $(ECO_LAYOUT_DIR)/10_connect.def $(ECO_LAYOUT_DIR)/11_route_scratch.def \
-	    $(ECO_LAYOUT_DIR)/10_connect_nets.txt --pin-order $(ECO_LAYOUT_DIR)/10_connect_pins.txt --out $@
-
-$(eval $(call stamp,eco_12_finish,eco/finish.tcl $(SETTINGS) $(ECO_LAYOUT_DIR)/11_route.def))
-$(ECO_LAYOUT_DIR)/9_finish.odb: $(STAMP_DIR)/eco_12_finish.md5
-	BUILD=$(ECO_BUILD) $(LAYOUT) $(ECO_LOG_DIR)/12_finish.log eco/finish.tcl > /dev/null \
-	    || { tail -20 $(ECO_LOG_DIR)/12_finish.log; exit 1; }
-$(ECO_FINAL_DIR)/$(TOP).def: $(ECO_LAYOUT_DIR)/9_finish.odb ;
-$(ECO_FINAL_DIR)/$(TOP).v: $(ECO_FINAL_DIR)/$(TOP).def
-
-$(eval $(call stamp,eco_gds,flow/merge_gds.py $(ECO_FINAL_DIR)/$(TOP).def))
-$(ECO_FINAL_DIR)/$(TOP).gds: $(STAMP_DIR)/eco_gds.md5
-	$(call merge_gds,$(ECO_FINAL_DIR)/$(TOP).def,$@,$(ECO_LOG_DIR)/merge_gds.log)
-
-eco-connect: $(ECO_LAYOUT_DIR)/10_connect.def
-eco-route:   $(ECO_LAYOUT_DIR)/11_route.def
-eco-finish:  $(ECO_FINAL_DIR)/$(TOP).gds
-
-# Views of release 1.3. The abstract must still equal the 1.0 one.
-$(eval $(call view_set,$(ECO_BUILD),eco_))
-ECO_VIEWS := $(call views_of,$(ECO_BUILD))
-
-.PHONY: eco-views check-eco-abstract eco-boundary-arcs eco-picture eco-check-own eco-check-own-faults
-
-eco-views: $(ECO_VIEWS) check-eco-abstract
-	@for view in $(ECO_VIEWS); do test -s $$view || { echo "view $$view is missing or empty"; exit 1; }; done
-	@ls -l $(ECO_VIEWS)
-
-check-eco-abstract: $(ECO_VIEW_DIR)/$(TOP).lef
-	python3 scripts/abstract_table.py $< --reference $(ABSTRACT_REFERENCE)
-
-# Boundary arcs of the 1.3 views beside flat timing of the changed layout
-ECO_ARC_DIR := $(ECO_BUILD)/checks/boundary_arcs
-eco-boundary-arcs: eco-views
-	@mkdir -p $(ECO_ARC_DIR)
-	@for corner in $(VIEW_CORNERS); do for source in flat model; do \
-	    BUILD=$(ECO_BUILD) ARC_CORNER=$$corner ARC_SOURCE=$$source $(LAYOUT) $(ECO_ARC_DIR)/$${source}_$$corner.log \
-	        scripts/boundary_arcs.tcl > /dev/null || { tail -20 $(ECO_ARC_DIR)/$${source}_$$corner.log; exit 1; }; \
-	done; done
-	@{ echo "Boundary arcs (ps) of $(ECO_LAYOUT_DIR)/9_finish.odb, commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD || echo ' with changes')"; \
-	   printf '%-6s %-14s %-20s %9s %9s %9s\n' corner port check model flat difference; \
-	   cat $(foreach corner,$(VIEW_CORNERS),$(ECO_ARC_DIR)/table_$(corner).txt); } > $(ECO_ARC_DIR)/table.txt
-	@cat $(ECO_ARC_DIR)/table.txt
-
-# The 1.3 layout with its used spares and spent clusters marked
-eco-picture: $(ECO_FINAL_DIR)/$(TOP).def $(ECO_SPARE_USED)
-	@mkdir -p doc/images
-	$(PYTHON_EXE) scripts/spare_picture.py $(ECO_FINAL_DIR)/$(TOP).def --table $(SPARE_TABLE) \
-	    --used $(ECO_SPARE_USED) $(addprefix --lef ,$(MACRO_LEFS)) --out doc/images/eco_spares.png
-
-# Own checks of the base on the 1.3 layout and netlist, with the power runs
-# of the change's configuration and its used spares listed
-ECO_CHECK_SETTINGS = FINAL_DEF=$(ECO_FINAL_DIR)/$(TOP).def FINAL_NETLIST=$(ECO_FINAL_DIR)/$(TOP).v \
-    CHECK_DIR=$(ECO_CHECK_DIR) SIGNOFF_DIR=$(ECO_BUILD)/signoff SIGNOFF_CONFIG=$(ECO_SIGNOFF_CONFIG) \
-    SPARE_USED=$(ECO_SPARE_USED) SPARE_STAGE_DEFS=
-
-eco-check-own: $(ECO_FINAL_DIR)/$(TOP).def $(ECO_SPARE_USED) check-base check-eco-map
-	$(MAKE) --no-print-directory check-own $(ECO_CHECK_SETTINGS)
-
-# The assertion faults run from the copy's own scripts, which take the RTL
-# and testbench of the copy that holds them. The base check must fail on
-# the changed DEF, and the map's generator on a cone report that names a
-# register the map lacks.
-eco-check-own-faults: $(ECO_SOURCE)/design.json $(ECO_CONES) $(ECO_FINAL_DIR)/$(TOP).def
-	@mkdir -p $(ECO_CHECK_DIR)/faults
-	python3 $(ECO_SOURCE)/scripts/assertion_faults.py --cases $(ECO_SOURCE)/tests/cases/assertion_faults.tsv \
-	    --out $(abspath $(ECO_CHECK_DIR))/faults/assertions --jobs 3
-	! $(MAKE) --no-print-directory check-base FINAL_DEF=$(ECO_FINAL_DIR)/$(TOP).def > $(ECO_CHECK_DIR)/faults/base.log
-	grep -E '^FAIL: base DEF md5 begins' $(ECO_CHECK_DIR)/faults/base.log
-	sed 's/error_address\[3\]/error_address[13]/' $(ECO_CONES) > $(ECO_CHECK_DIR)/faults/cones.txt
-	! python3 eco/spare_map.py $(FINAL_DEF) --spares $(SPARE_TABLE) --cones $(ECO_CHECK_DIR)/faults/cones.txt \
-	    --out $(ECO_CHECK_DIR)/faults/spare_map.tsv 2> $(ECO_CHECK_DIR)/faults/spare_map.log
-	grep -F "flip-flops differ from the new registers" $(ECO_CHECK_DIR)/faults/spare_map.log
+# The base check must fail on a changed DEF, and the map's generator on a
+# cone report that names a register the map lacks.
+check-eco-faults: $(FINAL_DEF)
+	@mkdir -p $(FAULT_DIR)
+	sed '0,/^COMPONENTS /s/^COMPONENTS .*/&\n# changed/' $(FINAL_DEF) > $(FAULT_DIR)/base_changed.def
+	! $(MAKE) --no-print-directory check-base FINAL_DEF=$(FAULT_DIR)/base_changed.def > $(FAULT_DIR)/base.log
+	grep -E '^FAIL: base DEF md5 begins' $(FAULT_DIR)/base.log
+	! $(SPARE_MAP) --cones tests/cases/spare_map_cones_fault.txt --out $(FAULT_DIR)/spare_map.tsv \
+	    2> $(FAULT_DIR)/spare_map.log
+	grep -F "flip-flops differ from the new registers" $(FAULT_DIR)/spare_map.log
 
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# From a clean build to GDS and the views of the base and of release 1.3,
-# then both sign-off configurations side by side and the own scripts on both
-# layouts. Everything runs; the target fails if anything failed.
-signoff: finish views eco-synth eco-finish eco-views
+# From a clean build to GDS and the views, then the sign-off command and the
+# own scripts. Everything runs; the target fails if anything failed.
+signoff: finish views
 	@mkdir -p $(SIGNOFF_DIR); failed=0; \
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j 6 --out $(SIGNOFF_DIR)/matelasse \
-	    > $(SIGNOFF_DIR)/matelasse.log 2>&1 & base=$$!; \
-	signoff run $(ECO_SIGNOFF_CONFIG) -D build=$(BUILD) -j 6 --out $(SIGNOFF_DIR)/matelasse_eco \
-	    > $(SIGNOFF_DIR)/matelasse_eco.log 2>&1 & eco=$$!; \
-	wait $$base || failed=1; wait $$eco || failed=1; \
-	for log in $(SIGNOFF_DIR)/matelasse.log $(SIGNOFF_DIR)/matelasse_eco.log; do \
-	    echo "$$log"; grep -E '^(FAIL|ERROR|OPEN|SIGNOFF) ' $$log || tail -n 5 $$log; \
-	done; \
-	for check in check-base check-eco-map check-own check-own-faults eco-check-own eco-check-own-faults; do \
+	    > $(SIGNOFF_DIR)/matelasse.log 2>&1 || failed=1; \
+	grep -E '^(FAIL|ERROR|OPEN|SIGNOFF) ' $(SIGNOFF_DIR)/matelasse.log || tail -n 5 $(SIGNOFF_DIR)/matelasse.log; \
+	for check in check-base check-eco-map check-own check-own-faults; do \
 	    $(MAKE) --no-print-directory $$check || { failed=1; echo "$$check failed"; }; \
 	done; \
 	test $$failed -eq 0
@@ -709,29 +569,17 @@ signoff: finish views eco-synth eco-finish eco-views
 SIGNOFF_CONFIG := signoff/matelasse.toml
 CI_STEPS := ci-function ci-layout ci-equivalence ci-early ci-floorplan-faults
 
-# The function step of release 1.3 runs beside the others, on the patched
-# copy, and its output follows theirs.
-CI_SIDE_STEP := ci-eco-function
-
 ci:
 	@mkdir -p $(BUILD); passed=0; failed=0; \
-	$(MAKE) --no-print-directory $(CI_SIDE_STEP) > $(BUILD)/$(CI_SIDE_STEP).log 2>&1 & side=$$!; \
 	for step in $(CI_STEPS); do \
 	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 	    else failed=$$((failed + 1)); echo "CI step $$step failed"; fi; \
 	done; \
-	status=0; wait $$side || status=$$?; cat $(BUILD)/$(CI_SIDE_STEP).log; \
-	if [ $$status -eq 0 ]; then passed=$$((passed + 1)); \
-	else failed=$$((failed + 1)); echo "CI step $(CI_SIDE_STEP) failed"; fi; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/function
-
-ci-eco-function: eco-source
-	signoff run $(ECO_SIGNOFF_CONFIG) -D build=$(BUILD) --only lock,design,bench,coverage,mutants -j 4 \
-	    --out $(BUILD)/signoff/eco_function
 
 ci-layout: place ci-flow
 
@@ -742,7 +590,7 @@ ci-early: ci-flow
 
 ci-floorplan-faults: check-floorplan-faults
 
-.PHONY: ci $(CI_STEPS) $(CI_SIDE_STEP)
+.PHONY: ci $(CI_STEPS)
 
 clean:
 	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(LOG_DIR) $(STAMP_DIR) $(BUILD)/equivalence $(BUILD)/final \

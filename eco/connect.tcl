@@ -1,5 +1,5 @@
 # ============================================================================
-# connect.tcl  Spare cells of release 1.2 wired to the 1.3 logic
+# connect.tcl  Spare cells of the base wired to the logic of a change
 # ============================================================================
 
 source [file join [file dirname [info script]] .. flow settings.tcl]
@@ -30,7 +30,7 @@ proc find_iterm {name pin} {
     return $iterm
 }
 
-# A net of the table is a new net (eco_ prefix) or one of the 1.2 layout.
+# A net of the table is a new net (eco_ prefix) or one of the base.
 proc table_net {name} {
     set net [$::block findNet $name]
     if {$net ne "NULL"} {

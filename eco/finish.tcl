@@ -1,5 +1,5 @@
 # ============================================================================
-# finish.tcl  Final database, DEF and netlist of release 1.3
+# finish.tcl  Final database, DEF and netlist of a metal-only change
 # ============================================================================
 
 source [file join [file dirname [info script]] .. flow settings.tcl]
