@@ -130,7 +130,7 @@ section 19). The count never includes the spare and tie cells.
 <img src="doc/images/eco_spares.png" alt="Release 1.3 layout with the used spares and spent clusters marked" width="480">
 
 The picture shows the 1.3 layout with its 40 spare clusters boxed
-(`make eco-picture`): the 91 spares that release 1.3 uses are green and
+(`make eco-picture` of commit 25a3799): the 91 spares that release 1.3 uses are green and
 the seven clusters that it spends are boxed in magenta, around the control
 registers between the path table and the hop schedule. The clusters stand
 on a grid of 8 by 5 tiles, 15.971 by 17.010 um (specification, section
@@ -175,7 +175,7 @@ md5), timing in both modes at SS, TT and FF with the port budgets, clock
 tree, IR drop, DRC and LVS as the sign-off command checks them, both power
 ratios, scan shift with the used flip-flops on their chains, the four-state
 check, the LEF held equal to the 1.0 abstract, the hand-off views of the
-change (`make eco-views`) and the integration notes. Release 1.2 stays
+change (`make eco-views` of commit 25a3799) and the integration notes. Release 1.2 stays
 closed as its base, and releases 1.0 and 1.1 as their runs recorded them.
 
 Open or limited, as the records state:
@@ -214,34 +214,34 @@ The test command, which CI runs, is:
     make ci
 
 It runs the sign-off command's function checks (lock, design, bench,
-coverage, mutants) on the source and, beside them, on the patched 1.3
-copy, the flow through placement with its checks, the equivalence of the
-stitched netlist with the RTL, the early sign-off on the placed DEF and
-the floorplan check on a database with planted faults, and ends with a
-count of passed and failed steps. In a fresh clone with an empty HOME it
-gave 6 passed, 0 failed in 12 min 46 s on commit 79a0849 beside a release
-attempt, and in 10 min 52 s alone on commit c06156b (run R18).
+coverage, mutants) on the source, the flow through placement with its
+checks, the equivalence of the stitched netlist with the RTL, the early
+sign-off on the placed DEF and the floorplan check on a database with
+planted faults, and ends with a count of passed and failed steps. In a
+fresh clone with an empty HOME it gave 6 passed, 0 failed in 12 min 46 s
+on commit 79a0849 beside a release attempt, and in 10 min 52 s alone on
+commit c06156b (run R18), when a sixth step also ran the function checks
+on the patched 1.3 copy.
 
-`make finish` builds the 1.2 base from RTL to GDS (under three minutes on
+`make finish` builds the layout from RTL to GDS (under three minutes on
 four threads), `make views` its hand-off views and checks the LEF against
 the table of the 1.0 abstract (flow/abstract_1.0.txt, from which the
 floorplan also places the pins), and `make check-base` holds its final DEF
-to the md5 of release 1.2. `make eco-finish` builds release 1.3 on that
-base: it applies the patches of eco/ to a copy of the source, synthesizes
-the copy, extracts its new and changed registers (eco/patch_cells.py
---report), wires the spares of the spare map on the routed base
-(eco/connect.tcl), routes the changed nets on M2 to M5 with every other
-wire held (eco/route.tcl, eco/splice.py) and writes the final DEF, netlist
-and GDS (eco/finish.tcl). `make check-eco-map` checks that eco/spare_map.py
-still writes the committed spare map, `make eco-views` writes the 1.3
-views and checks the 1.3 LEF against the 1.0 abstract, and `make
-eco-check-own` runs the own scripts on the 1.3 layout with the used spares
-listed. `make signoff` rebuilds everything, runs both sign-off
-configurations side by side, every own script on both layouts and every
-bad-input case (44 min 30 s in run R18, at six jobs each). `make
-picture`, `make spare-picture` and `make eco-picture` draw the pictures,
-`make power-trace` splits the power runs by unit and clock-tree level, and `make boundary-arcs` and `make
-eco-boundary-arcs` set the Liberty models beside flat timing.
+to the md5 in the Makefile's BASE_DEF_MD5, the base of the next metal-only
+change. For such a change, `make eco-cones ECO_NETLIST=NETLIST` extracts
+the new and changed registers of its synthesized RTL (eco/patch_cells.py
+--report), and `make eco-map` maps its logic onto the spares of the final
+DEF (eco/spare_map.py, with the logic and cone report named by ECO_LOGIC
+and ECO_MAP_CONES). By default it maps the test change of three
+control-register bits in tests/cases, which `make check-eco-map` requires
+to map cleanly. The stages that wire the map on the routed base
+(eco/connect.tcl, eco/route.tcl with eco/splice.py, eco/finish.tcl) stay
+for that change. Release 1.3 is rebuilt with `make eco-finish` from its
+own commit. `make signoff` rebuilds everything, runs the sign-off command,
+every own script and every bad-input case. `make picture` and `make
+spare-picture` draw the pictures, `make power-trace` splits the power runs
+by unit and clock-tree level, and `make boundary-arcs` sets the Liberty
+models beside flat timing.
 
 The spare stage (flow/spares.tcl) runs after detailed placement and
 before the clock tree of the base. It finds free sites by query, places
