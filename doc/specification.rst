@@ -710,13 +710,15 @@ register port, the timebase, the resets and ``clk_reg`` on the south edge, with
 ``clk_core`` at its west end, and the scan ports on the north edge. Signals are
 routed on M1 to M7.
 
-13.3 Spare cells (release 1.2)
-------------------------------
+13.3 Spare cells
+----------------
 
-Release 1.2 is the base of the tape-out, and every later fix must be made
-on the metal and via layers alone. The layout therefore holds clusters of
-spare cells, placed after detailed placement and before the clock tree,
-which a later change can wire up without moving a cell.
+Release 1.4 is a new base, built from RTL with the function of release
+1.3, and every later fix to it must be made on the metal and via layers
+alone. The layout therefore holds clusters of spare cells, placed after
+detailed placement and before the clock tree, which a later change can
+wire up without moving a cell. Release 1.2, the base of release 1.3, held
+the plain mix in every cluster.
 
 The mix is sized from the change of release 1.1, which added 11 flip-flops
 and 96 gates in two places. The saturation flags of the antenna combiner in
@@ -726,29 +728,49 @@ flip-flops and 37 gates. By kind the gates were 27 inverters, 34 two-input
 AND, OR, NAND and NOR gates, 16 wider OR, AND and NOR gates, 17 AND-OR and
 OR-AND gates and 2 XNOR gates. The changes expected later are of the same
 sort: register fields and decodes in the control registers, flags and small
-compares in the combiner, and per-lane enables. Each cluster holds the cells
-of the next table, in about the proportions of release 1.1, with the XNOR
-weighted up for compares. The five clusters of the combiner column (column
+compares in the combiner, and per-lane enables. Each cluster holds at
+least the plain mix of the table below, in about the proportions of
+release 1.1, with the XNOR weighted up for compares. The five clusters of the combiner column (column
 7) hold a third flip-flop for the combiner's flags.
 
-=========================  =================  ==================  ==============================
-Cell                       Count              Inputs tied high    Typical use
-=========================  =================  ==================  ==============================
-``SDFHx1_ASAP7_75t_L``     2 (3 in column 7)  none                register bit, flag
-``INVx1_ASAP7_75t_R``      3                  none                inversion, buffer as a pair
-``NAND2x1_ASAP7_75t_R``    1                  A, B                decode, reset of a flip-flop
-``NOR2x1_ASAP7_75t_R``     1                  none                decode
-``AND2x2_ASAP7_75t_R``     1                  A, B                enable
-``OR2x2_ASAP7_75t_R``      2                  none                flag merge
-``OR3x1_ASAP7_75t_R``      1                  none                flag merge
-``OR4x1_ASAP7_75t_R``      1                  none                flag merge, decode
-``AO21x1_ASAP7_75t_R``     1                  A1, A2              set and hold of a flag
-``OA21x2_ASAP7_75t_R``     1                  B                   gated flag
-``AO22x1_ASAP7_75t_R``     1                  A1, A2, B1, B2      two-way select of a field
-``XNOR2x1_ASAP7_75t_R``    1                  none                compare bit
-``TIEHIx1_ASAP7_75t_R``    1                                      ties of the cluster
-``TIELOx1_ASAP7_75t_R``    3                                      ties of the cluster
-=========================  =================  ==================  ==============================
+Release 1.3 took 14 flip-flops and 77 gates in the control registers. Two
+bits of ERROR_ADDRESS spent the single AO21, AO22, OA21, NAND2 and NOR2 of
+a cluster, so the change spent seven clusters and left the channel between
+the path table and the hop schedule without a complete cluster (section
+13.4, DR-41). Every cluster whose plain mix lies within 20 um of a control
+register therefore holds four flip-flops and a second copy of each of these
+five kinds, the control-register mix of the next table, so that a change in
+the register block spends fewer clusters there and leaves a complete
+cluster in reach.
+
+=========================  =================  =====================  ==================  ==============================
+Cell                       Plain mix          Control-register mix   Inputs tied high    Typical use
+=========================  =================  =====================  ==================  ==============================
+``SDFHx1_ASAP7_75t_L``     2 (3 in column 7)  4                      none                register bit, flag
+``INVx1_ASAP7_75t_R``      3                  3                      none                inversion, buffer as a pair
+``NAND2x1_ASAP7_75t_R``    1                  2                      A, B                decode, reset of a flip-flop
+``NOR2x1_ASAP7_75t_R``     1                  2                      none                decode
+``AND2x2_ASAP7_75t_R``     1                  1                      A, B                enable
+``OR2x2_ASAP7_75t_R``      2                  2                      none                flag merge
+``OR3x1_ASAP7_75t_R``      1                  1                      none                flag merge
+``OR4x1_ASAP7_75t_R``      1                  1                      none                flag merge, decode
+``AO21x1_ASAP7_75t_R``     1                  2                      A1, A2              set and hold of a flag
+``OA21x2_ASAP7_75t_R``     1                  2                      B                   gated flag
+``AO22x1_ASAP7_75t_R``     1                  2                      A1, A2, B1, B2      two-way select of a field
+``XNOR2x1_ASAP7_75t_R``    1                  1                      none                compare bit
+``TIEHIx1_ASAP7_75t_R``    1                  2                                          ties of the cluster
+``TIELOx1_ASAP7_75t_R``    2 (3 in column 7)  3                                          ties of the cluster
+=========================  =================  =====================  ==================  ==============================
+
+A control register is a flip-flop of ``u_control_registers``, and the
+distance runs from its centre to the centre of the bounding box of the
+cluster's spare cells. The spare stage places the plain mix of each
+cluster first and adds the extra cells round the same point where that
+distance is at most 21 um, 1 um beyond the bar, because the legalizer moves
+the registers after the tree. The extra flip-flops are ``flop_2`` and
+``flop_3`` and the extra gates ``gate_14`` to ``gate_18``, so the plain
+cells keep their names, and the table of spares marks each cluster of the
+control-register mix.
 
 The flip-flop is the scan flip-flop of the flow, in LVT, since the flow
 places no flip-flop of another threshold. It has one output, QN, and no
@@ -782,7 +804,7 @@ at the macro's west edge, the cells at its southeast corner lie 19.8 um
 from a cluster, and with them left out, 20.45 um (at 33.6, 16.9 um). Either
 way no room is left for the spread of a cluster.
 
-Two bars hold the final routed layout of release 1.2. The spares must take
+Four bars hold the final routed layout of the base. The spares must take
 between 1.5% and 3% of the placed cells, the spare cells alone against the
 floor and the spare and tie cells together against the ceiling. Every
 placed standard cell must lie within 20 um (Manhattan) of a complete
@@ -797,29 +819,68 @@ fewer cells (25,786 after the spare stage, where the share with the tie
 cells is 3.12%), and the spare check only reports it there. The distance
 bar holds from the spare stage on.
 
+Every cluster that lies within 20 um of a control register must hold at
+least four unused spare flip-flops and two unused copies of each of AO21,
+AO22, OA21, NAND2 and NOR2, from the spare stage on. From the clock tree
+on, a cell of a free-running leaf of ``clk_core`` must also lie within 10
+um of the cluster's centre, either the leaf's buffer or a flip-flop of the
+function that it clocks. A free-running leaf is a net that ``clk_core``
+reaches from its pin through buffers alone, with no clock gate on the way.
+The bar of 10 um is the longest stub that the clock rule below allows on
+any leaf.
+
 The next table gives the figures of the final layout of release 1.2 (run
-R13).
+R13) and of a trial build of the 1.4 source, whose layout is not yet final.
 
-==============================  ==============================================
-Figure                          Value
-==============================  ==============================================
-Spare cells                     645 (85 flip-flops, 560 gates)
-Tie cells                       160
-Placed cells of the function    28,101
-Share of the spare cells        2.30%
-Share with the tie cells        2.86% (805 cells, 38 below the bar)
-Complete clusters               40
-Worst distance                  17.47 um
-Safe clusters                   22
-==============================  ==============================================
+================================  ===================================  ============================================
+Figure                            Release 1.2                          Release 1.4, trial build
+================================  ===================================  ============================================
+Spare cells                       645 (85 flip-flops, 560 gates)       687 (97 flip-flops, 590 gates)
+Tie cells                         160                                  137
+Placed cells of the function      28,101                               27,880
+Share of the spare cells          2.30%                                2.46%
+Share with the tie cells          2.86% (805 cells, 38 below the bar)  2.96% (824 cells, 12 below the bar)
+Complete clusters                 40                                   40
+Worst distance                    17.47 um                             16.52 um
+Safe clusters                     22                                   24
+Control-register clusters                                              6, 2.27 to 19.63 um from a control register
+Nearest free-running leaf                                              1.03 to 4.43 um
+================================  ===================================  ============================================
 
-The worst distance lies above the 16.8 um of the grid points because the
-cluster centres sit off them, by 2.5 and 2.8 um for x1y4 and x2y4 beside
-the worst cell (31.9, 69.5 um). A safe cluster is one that can lose a kind
-while every cell still lies within 20 um of a complete cluster. On this
-layout these are x0y3, x0y4, x1y1 to x1y3, x2y1 to x2y3, x3y1 to x3y3, x4y0
-to x4y4, x5y1 to x5y3 and x6y1 to x6y3, and the spare check lists them for
-every layout.
+At 12 inputs a tie cell, as in release 1.2, the control-register mix would
+have taken the share with the tie cells of the trial build to 3.08% (859
+cells), so each tie cell now drives up to 16 inputs. On release 1.2 the
+worst distance lay above the 16.8 um of the grid points because the cluster
+centres sit off them, by 2.5 and 2.8 um for x1y4 and x2y4 beside the worst
+cell (31.9, 69.5 um). On the trial build the worst cell is a port buffer at
+the south edge (97.8, 2.3 um), 16.52 um from x5y0. A safe cluster is one
+that can lose a kind while every cell still lies within 20 um of a
+complete cluster. On the trial build these are x0y1 to x0y4, x1y1 to x1y3,
+x2y1 to x2y4, x3y1 to x3y3, x4y1 to x4y3, x5y1 to x5y3, x6y1 to x6y3 and
+x7y4, and the spare check lists them for every layout. Its
+control-register clusters are x5y1 to x5y3 and x6y1 to x6y3, as section
+13.4 asked.
+
+A later change in the control registers clocks its spare flip-flops from a
+free-running leaf and stitches them behind a flip-flop of the same leaf,
+so that no scan hop crosses leaves (DR-42). After the tree is built, the
+clock-tree stage looks for a cell of a free-running leaf within 8 um of
+each control-register cluster, 2 um inside the bar for the legalizer.
+Where there is none, the flip-flops of the nearest free-running leaf that
+lie closer to the cluster than to that leaf's buffer move to a new buffer
+of the same master beside the cluster, on the same parent net, and the
+timing repair and legalization that follow take it in. The buffer is
+``clkbuf_leaf_x<i>y<j>_clk_core`` and its net
+``clknet_leaf_x<i>y<j>_clk_core``. The stage added three such leaves on
+the trial build, for x5y3, x6y1 and x6y3, each a BUFx8 with one or two
+flip-flops, and the tree kept 241.0 to 272.5 ps of insertion delay with a
+skew of 31.5 ps at SS and 139.9 to 161.2 ps with 21.3 ps at FF (functional
+mode, extracted wires). The three buffers draw 17.1 uW at TT with the
+clock's own activity, 13.1 uW of it their internal power and the rest the
+switching of their nets, whose pins and part of whose wire the old leaves
+drove before. The added clock power is therefore about 13 to 17 uW, and it
+runs in idle as well. The extra spare flip-flops keep their clocks tied
+and draw no clock power.
 
 Each input of a spare is tied to the value that does not control its term,
 the inputs of an AND term high and all others low. A spare used with fewer
@@ -828,12 +889,16 @@ term of an AND-OR or OR-AND spare goes unused, its tied inputs would fix
 the output, so one input of that term moves to the cluster's tie net of
 the opposite value: A1 of an AO21 used as a buffer of B and B1 of an AO22
 used as an AND2 of A1 and A2 go to a tie-low net, and A1 of an OA21 used
-as a buffer of B goes to the tie-high net. The three tie-low cells drive
-29 of their 36 inputs (33 in column 7) and the tie-high cell 11 of its
-12, which leaves room for these moves. CLK, D, SE and SI of a spare
-flip-flop are tied low, so it is on no scan chain and no clock tree.
-Every cluster has its own tie cells, and each tie cell drives at most 12
-inputs of its cluster on a net of its own. A tie net therefore stays
+as a buffer of B goes to the tie-high net. In a cluster of the plain mix
+the two tie-low cells drive 29 of their 32 inputs and the tie-high cell 11
+of its 16, in column 7 the three tie-low cells drive 33 of 48, and in a
+control-register cluster the tie-low cells drive 42 of 48 and the tie-high
+cells 20 of 32. This leaves room for these moves, at most two to a tie-low
+net and one to a tie-high net in the plain mix and four and two in the
+control-register mix. CLK, D, SE and SI of a spare flip-flop are tied low,
+so it is on no scan chain and no clock tree. Every cluster has its own tie
+cells, and each tie cell drives at most 16 inputs of its cluster on a net
+of its own. A tie net therefore stays
 within its cluster, and none is shared between clusters. Outputs are left
 open.
 
@@ -918,16 +983,16 @@ to the QN of a neighbour on the chain, and the spare's QN to the SI of
 that neighbour's old successor, all on metal. The scan shift check fails
 on any clocked flip-flop that lies on no chain.
 
-The bars of this section are bars on the release 1.2 base. Nine of the
-twelve kinds have one cell in each cluster, so the first use of such a
-kind outside the safe clusters leaves cells beyond 20 um. Using the XNOR2
-of x7y2, for example, leaves 71 cells (13.3 um2) beyond the bar, the
-farthest 24.54 um from a complete cluster. Doubling those kinds in the
+The bars of this section are bars on the base. Nine of the twelve kinds
+have one cell in each cluster of the plain mix, so the first use of such a
+kind outside the safe clusters leaves cells beyond 20 um. On release 1.2,
+using the XNOR2 of x7y2, for example, left 71 cells (13.3 um2) beyond the
+bar, the farthest 24.54 um from a complete cluster. Doubling those kinds in the
 edge clusters would take the share with the tie cells over 3.5%. A
 later release therefore lists its used spares, and the spare check, given
 that list, holds the unused spares to the table, keeps each used one at
-its master and place, and reports the share and the cells beyond 20 um
-rather than failing on them.
+its master and place, and reports the share, the cells beyond 20 um and a
+control-register cluster short of its mix rather than failing on them.
 
 13.4 Metal-only changes
 -----------------------
