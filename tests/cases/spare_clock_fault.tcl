@@ -1,5 +1,5 @@
 # ============================================================================
-# spare_clock_fault.tcl  Spare flop clocked from a coarse clock gate
+# spare_clock_fault.tcl  Spare flop clocked from the clock pin's net
 # ============================================================================
 # FAULT_LAYOUT names a layout with its tree built and not yet routed, and
 # FAULT_OUTPUT the database to write.
@@ -7,11 +7,13 @@
 read_db $::env(FAULT_LAYOUT)
 set block [ord::get_db_block]
 
-# The combiner's coarse gate sits on a trunk tap, a level above the fine
-# gates that clock the registers beside spare_x7y2.
+# The clock pin's own net, ahead of the root buffer, reaches the flop about
+# 250 ps before the registers beside spare_x7y2. A coarse gate's output no
+# longer serves: with every gate an ICGx5 it lies within 80 ps of the
+# latest sink.
 set flop [$block findInst spare_x7y2_flop_0]
-set gate [$block findInst u_combiner.combiner_clock_gate.u_cell]
-if {$flop eq "NULL" || $gate eq "NULL"} { error "no spare_x7y2_flop_0 or no combiner clock gate" }
+set port [$block findBTerm clk_core]
+if {$flop eq "NULL" || $port eq "NULL"} { error "no spare_x7y2_flop_0 or no port clk_core" }
 
 # The fix releases dont_touch on the used flop and its tie net.
 set clock_pin [$flop findITerm CLK]
@@ -19,7 +21,7 @@ set tie_net [$clock_pin getNet]
 $flop setDoNotTouch 0
 $tie_net setDoNotTouch 0
 $clock_pin disconnect
-$clock_pin connect [[$gate findITerm GCLK] getNet]
-puts "spare_clock_fault: [$flop getName]/CLK moved from [$tie_net getName] to [[[$gate findITerm GCLK] getNet] getName]"
+$clock_pin connect [$port getNet]
+puts "spare_clock_fault: [$flop getName]/CLK moved from [$tie_net getName] to [[$port getNet] getName]"
 
 write_db $::env(FAULT_OUTPUT)
