@@ -496,9 +496,8 @@ check-abstract-reference-fault: $(VIEW_DIR)/$(TOP).lef
 # ----------------------------------------------------------------------------
 
 # Release 1.4 is the base of the next metal-only change, and a change starts
-# from its final DEF. The md5 below is that of a trial build of this source,
-# to be replaced by the md5 of the final 1.4 layout.
-BASE_DEF_MD5 := 414ff2e8
+# from its final DEF, whose md5 this is.
+BASE_DEF_MD5 := d529fd00
 ECO_BUILD    := $(BUILD)/eco
 
 .PHONY: check-base eco-cones eco-map check-eco-map check-eco-faults
