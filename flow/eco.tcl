@@ -41,7 +41,7 @@ proc check_fails {check} {
     switch $check {
         design  { expr {[tcl::mathop::+ {*}[limit_violators]] > 0} }
         setup   { expr {min([slack_of ss max], [slack_of ff max]) < 0} }
-        hold    { expr {min([slack_of ss min], [slack_of ff min]) < 0} }
+        hold    { expr {min([slack_of ss min], [slack_of ff min]) < $::eco_hold_floor} }
     }
 }
 
@@ -78,7 +78,8 @@ unset_case_analysis [get_ports scan_en]
 puts [format "eco: scan_en free, setup WNS %.2f ps, hold WNS %.2f ps" \
     [expr {min([slack_of ss max], [slack_of ff max])}] [expr {min([slack_of ss min], [slack_of ff min])}]]
 
-# Each repair runs only where its check fails.
+# Each repair runs only where its check fails, hold where it is under its
+# floor.
 set repairs {}
 foreach check {design setup hold} {
     if {![check_fails $check]} continue

@@ -150,11 +150,11 @@ set spare_pitch       {15.9705 17.010}
 set spare_flop        SDFHx1_ASAP7_75t_L
 set spare_flop_count  2
 set spare_gates {
-    INVx1_ASAP7_75t_R     3  {}
+    INVx1_ASAP7_75t_R     2  {}
     NAND2x1_ASAP7_75t_R   1  {A B}
     NOR2x1_ASAP7_75t_R    1  {}
     AND2x2_ASAP7_75t_R    1  {A B}
-    OR2x2_ASAP7_75t_R     2  {}
+    OR2x2_ASAP7_75t_R     1  {}
     OR3x1_ASAP7_75t_R     1  {}
     OR4x1_ASAP7_75t_R     1  {}
     AO21x1_ASAP7_75t_R    1  {A1 A2}
@@ -170,11 +170,15 @@ set spare_extra_flops {7 1}
 # A cluster whose plain mix lies within reach of a control-register flop,
 # centre to centre, also takes the flops up to four and a second copy of
 # each gate below. The reach is 1 um beyond the spare check's 20 um, since
-# the legalizer moves the registers after the tree.
+# the legalizer moves the registers after the tree. The plain mix lost an
+# inverter and an OR2 when the power recovery of release 1.4 took the share
+# with the tie cells over 3% (run R21a), and these clusters keep them.
 set spare_control_cells  u_control_registers.*
 set spare_control_reach  21.0
 set spare_control_flops  4
 set spare_control_gates {
+    INVx1_ASAP7_75t_R     1  {}
+    OR2x2_ASAP7_75t_R     1  {}
     NAND2x1_ASAP7_75t_R   1  {A B}
     NOR2x1_ASAP7_75t_R    1  {}
     AO21x1_ASAP7_75t_R    1  {A1 A2}
@@ -218,6 +222,11 @@ set spare_leaf_reach  8.0
 # reserve for the routed wires.
 set hold_margin       10.0
 set setup_margin      5.0
+
+# The repair on extracted wires also runs where hold at FF is under +7 ps:
+# the target margin of release 1.4 is +5 ps, and the flow's timer has read
+# up to 0.4 ps more than sign-off's (runs R20d, R21a).
+set eco_hold_floor    7.0
 
 # ----------------------------------------------------------------------------
 # Routing
