@@ -422,6 +422,14 @@ module tap_lane #(
     $past(lane_start && lane_tap_enable[4], 6) || $past(lane_start && lane_tap_enable[5], 7) ||
     $past(lane_start && lane_tap_enable[6], 8) || $past(lane_start && lane_tap_enable[7], 9));
 
+  // Every enabled tap multiplies the sample of its own path, whether its
+  // operand loaded or held from an earlier tap of the path.
+  sample_source : assert property (@(posedge clock) disable iff (reset) operand_enable |->
+    operand_sample == $past(read_tap[2] ? path1_operand_source : path0_operand_source));
+
+  // The product flags load only in the edge after a partial-product slot.
+  product_flags : assert property (@(posedge clock) disable iff (reset) $changed({product_tap, product_active}) |-> $past(partial_slot));
+
   operand_still : assert property (@(posedge clock) disable iff (reset) $changed({operand_sample, coefficient_i, coefficient_q}) |-> $past(address_enable, 2));
   input_still   : assert property (@(posedge clock) disable iff (reset) $changed({operand_sample, coefficient_i, coefficient_q}) |-> $past(read_enable));
   partial_still : assert property (@(posedge clock) disable iff (reset) $changed({partial_i_high, partial_i_low, partial_q_high, partial_q_low}) |-> $past(address_enable, 3));
