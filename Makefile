@@ -392,7 +392,7 @@ check-own-faults: $(LAYOUT_DIR)/7_cts.odb $(LAYOUT_DIR)/5_scan_stitch.odb $(VIEW
 	$(SPARE_CHECK) --used $(FAULT_DIR)/spare_used.txt $(FAULT_DIR)/spare_xnor_used.def > $(FAULT_DIR)/spare_xnor_used.log
 	grep -E '^REPORT: spare distance .* is over 20 um' $(FAULT_DIR)/spare_xnor_used.log
 	! $(SPARE_CHECK) $(FAULT_DIR)/spare_xnor_used.def > $(FAULT_DIR)/spare_xnor_unlisted.log
-	grep -F 'FAULT: spare_x7y2_gate_13 changed' $(FAULT_DIR)/spare_xnor_unlisted.log
+	grep -F 'FAULT: spare_x7y2_gate_11 changed' $(FAULT_DIR)/spare_xnor_unlisted.log
 	! $(SPARE_CHECK) --table $(FAULT_DIR)/spare_control_mix.txt $(FAULT_DIR)/spare_control_mix.def \
 	    > $(FAULT_DIR)/spare_control_mix.log
 	grep -E '^FAULT: control-register cluster \S+ holds 2 flip-flops, 1 AO21' $(FAULT_DIR)/spare_control_mix.log
@@ -497,7 +497,7 @@ check-abstract-reference-fault: $(VIEW_DIR)/$(TOP).lef
 
 # Release 1.4 is the base of the next metal-only change, and a change starts
 # from its final DEF, whose md5 this is.
-BASE_DEF_MD5 := d529fd00
+BASE_DEF_MD5 := 98f6a5cc
 ECO_BUILD    := $(BUILD)/eco
 
 .PHONY: check-base eco-cones eco-map check-eco-map check-eco-faults
