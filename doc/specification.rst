@@ -247,7 +247,10 @@ Slot        History copy                                Read for
 The SRAM access of slot k is made at edge k+1, counting the edge that takes
 the sample as edge 0 (section 6.5). Each read loads a sample register in its lane one cycle later. A lane
 takes its eight taps one a cycle in the order of u, and tap u loads its
-sample operand at edge 5+u. Both lanes of a pair run their taps in the same
+coefficient operand at edge 5+u. The four taps of a path share one sample,
+so the sample operand loads only at the first enabled tap of each path,
+at edge 5+u of that tap, and holds for the others (from release 1.4).
+Both lanes of a pair run their taps in the same
 cycles, although the first lane's samples are read two cycles earlier. Tap 0
 of the second lane loads its sample operand in the edge that loads its path-0
 sample register, so it takes the sample from the memory output.
@@ -255,8 +258,9 @@ sample register, so it takes the sample from the memory output.
 Each sample register must hold its sample until the last tap of its path has
 loaded its operand. The path-1 register of the first lane has no cycle to
 spare. It loads at edge 4, and when the next sample is taken 8 cycles later
-it reloads at edge 12, the edge at which tap 7 loads its operand. Tap 7
-takes the value from before that edge, which is still its own sample.
+it reloads at edge 12, the edge of tap 7. Where tap 7 is the first enabled
+tap of path 1 it takes the value from before that edge, which is still its
+own sample.
 Samples are never taken closer than 8 cycles apart, and a larger gap only
 moves the reload later. A core reset clears the tap sequencer with the start
 delay, so no operand is loaded from a sample register after the reset until
@@ -358,7 +362,8 @@ Edge            Register loaded
 3, 4            sample registers of the first lane, paths 0 and 1
 4, 5            history reads for the second lane, paths 0 and 1
 5, 6            sample registers of the second lane, paths 0 and 1
-5+u             sample and coefficient operands of tap u, both lanes
+5+u             coefficient operand of tap u, both lanes, and the sample
+                operand at the first enabled tap of each path
 6+u, 7+u        multiplier stages (the real and imaginary sums of the partial
                 products for each coefficient byte, then the final add)
 12+a            lane sum of antenna a
@@ -615,7 +620,7 @@ values under the condition given, so their fine gates stay closed. The held comb
 the output register forces the fields of a disabled antenna to zero.
 
 ==================  ================================================  ========================================
-Unit                Registers held for antenna a                      Condition
+Unit                Registers held                                    Condition
 ==================  ================================================  ========================================
 Tap lane            ``path0_product_i[a]``, ``path0_product_q[a]``    neither tap of antenna a in the lane is
                                                                       enabled, and another tap of the lane is
@@ -623,6 +628,9 @@ Tap lane            ``lane_sum_i``, ``lane_sum_q`` in the cycle of a  as above
 Antenna combiner    ``pair_i``, ``pair_q``, ``total_i``, ``total_q``  bit a of the sample's shadowed
                     in the cycles of a                                ``antenna_enable`` is clear
 Antenna combiner    field a of ``early_i``, ``early_q``               as above
+Tap lane            ``operand_sample``                                a later enabled tap of the same path
+Antenna combiner    ``dac_i``, ``dac_q``                              every cycle but the pulse, the clear
+                                                                      after the hold time and the reset
 ==================  ================================================  ========================================
 
 Standard-cell power at idle must be at most 15% of full load, and at partial
@@ -1327,6 +1335,14 @@ all modules, 92, 98 and 105 in control logic). The review draw was not run
 on the 1.3 RTL. Coverage on the 1.3 RTL is 99.78% of lines and 99.19% of
 branches, as on release 1.2.
 
+On the release 1.4 RTL the sign-off draw catches 27 of 30 and 17 of 20,
+with survivors 7, 17 and 19 over all modules and 96, 98 and 108 in control
+logic, and the review draw catches 25 of 30 and 19 of 20, with survivors
+5, 10, 21, 24 and 31 over all modules and 108 in control logic. Two of
+them are new with the shorter lane pipeline: the load condition of the
+product stage's flags stuck at 1 and the reset value of a lane's run
+count. Coverage on the 1.4 RTL is 99.78% of lines and 99.20% of branches.
+
 The review draw stays below the bar of 26 over all modules, because its
 five remaining survivors there change no port. One of its control mutants,
 the lane-sum condition of lane 1 stuck at 1, is proved equivalent in some
@@ -1359,7 +1375,8 @@ survivors there.
        loads the response again before it is read. Assertion
        ``access_cleared``.
    * - Slot flag stuck at 1 in the multiplier pipeline (operand stage of
-       lane 2, final-add stage of lane 0, product stage of lane 0)
+       lane 2, product stage of lane 0; the final-add stage of lane 0 in
+       releases up to 1.3)
      - sign-off, review
      - No port. In sustained traffic the flags are high in every cycle
        anyway, and otherwise the lane sum reloads only after the combiner
@@ -1386,6 +1403,21 @@ survivors there.
        in sustained traffic, or frozen by the lane gate and overwritten by
        the next sample's taps before any lane sum that the combiner
        reads. Assertion ``store_read``.
+   * - Load condition of the product stage's tap and antenna flags stuck
+       at 1 (lane 2, release 1.4)
+     - sign-off
+     - Equivalent. The flags take the partial stage's flags, which change
+       only in the edge of an operand slot, and the product stage loads
+       them in the next edge in both versions. Assertion
+       ``product_flags`` states that invariant, which the mutant cannot
+       break.
+   * - Reset value of a lane's run count with bit 2 set (lane 2, release
+       1.4)
+     - review
+     - No port. The lane gate stays open for four edges after the reset
+       while the run count counts down, and no other register of the
+       drained lane changes. Assertion ``lane_still``, which takes the run
+       count among the registers that must hold.
    * - Read-stage enable reset to 1 (lane 2)
      - review
      - No port. After a reset the lane's first edge loads the multiplier
