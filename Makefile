@@ -327,7 +327,7 @@ check-own:
 # Each script must fail on its own bad input, and each RTL assertion must
 # fire on its planted fault. The layout cases start from
 # the tree before routing, since the edits leave new nets without wires.
-# A fix that uses the XNOR2 of spare_x7y2 must pass the spare check with
+# A fix that uses the XNOR2 of spare_x7y3 must pass the spare check with
 # the cells beyond 20 um reported once that spare is listed as used, and
 # fail while it is not. A control-register cluster of the plain mix, and
 # one whose nearby leaves hang on a clock gate, must fail it.
@@ -392,7 +392,7 @@ check-own-faults: $(LAYOUT_DIR)/7_cts.odb $(LAYOUT_DIR)/5_scan_stitch.odb $(VIEW
 	$(SPARE_CHECK) --used $(FAULT_DIR)/spare_used.txt $(FAULT_DIR)/spare_xnor_used.def > $(FAULT_DIR)/spare_xnor_used.log
 	grep -E '^REPORT: spare distance .* is over 20 um' $(FAULT_DIR)/spare_xnor_used.log
 	! $(SPARE_CHECK) $(FAULT_DIR)/spare_xnor_used.def > $(FAULT_DIR)/spare_xnor_unlisted.log
-	grep -F 'FAULT: spare_x7y2_gate_11 changed' $(FAULT_DIR)/spare_xnor_unlisted.log
+	grep -F 'FAULT: spare_x7y3_gate_11 changed' $(FAULT_DIR)/spare_xnor_unlisted.log
 	! $(SPARE_CHECK) --table $(FAULT_DIR)/spare_control_mix.txt $(FAULT_DIR)/spare_control_mix.def \
 	    > $(FAULT_DIR)/spare_control_mix.log
 	grep -E '^FAULT: control-register cluster \S+ holds 2 flip-flops, 1 AO21' $(FAULT_DIR)/spare_control_mix.log

@@ -100,24 +100,27 @@ def main():
     if not grid or not flops:
         sys.exit("spare_faults: the table lists no clusters or flops")
 
-    # The cluster in the southeast corner goes. A corner cluster has
-    # neighbours on two sides only, so the cells in its corner then lie one
-    # and a half pitches one way and half a pitch the other from the next
-    # clusters, about 32 um at the corner itself, and the distance bar must
-    # break. The hole of an inner cluster would be covered by its four
-    # neighbours to within 16.5 um.
-    cluster = max(grid, key=lambda name: grid[name][0] - grid[name][1])
-    prefix = f"{cluster}_"
+    # The four clusters of the southeast corner go. The cells in that corner
+    # then lie two pitches or more from the next clusters, over 30 um, and
+    # the distance bar must break. One corner cluster alone no longer served
+    # on the 1.4 layout, whose corner holds few cells, so that its
+    # neighbours covered it. The hole of an inner cluster would be covered by
+    # its four neighbours to within 16.5 um.
+    corner = max(grid, key=lambda name: grid[name][0] - grid[name][1])
+    column, row = map(int, re.match(r".*x(\d+)y(\d+)$", corner).groups())
+    clusters = [name for name in grid
+                if re.match(rf".*x({column}|{column - 1})y({row}|{row + 1})$", name)]
+    pattern = "|".join(re.escape(f"{name}_") for name in clusters)
     head, components, rest = sections(text, "COMPONENTS")
     components, removed = drop_statements(
-        components, lambda statement: not re.match(rf"\s*-\s+{re.escape(prefix)}", statement))
+        components, lambda statement: not re.match(rf"\s*-\s+({pattern})", statement))
     text_removed = head + components + rest
     head, nets, rest = sections(text_removed, "NETS")
     nets, tie_nets = drop_statements(
-        nets, lambda statement: not re.match(rf"\s*-\s+{re.escape(prefix)}", statement))
-    nets = re.sub(rf"\(\s*{re.escape(prefix)}\S+\s+\S+\s*\)\s*", "", nets)
+        nets, lambda statement: not re.match(rf"\s*-\s+({pattern})", statement))
+    nets = re.sub(rf"\(\s*({pattern})\S+\s+\S+\s*\)\s*", "", nets)
     (out_dir / "spare_cluster_removed.def").write_text(head + nets + rest)
-    print(f"spare_faults: {cluster} removed, {removed} cells and {tie_nets} tie nets")
+    print(f"spare_faults: {', '.join(sorted(clusters))} removed, {removed} cells and {tie_nets} tie nets")
 
     # The clock pin of the first spare flop is taken off its tie net.
     flop = flops[0]
@@ -144,11 +147,12 @@ def main():
     (out_dir / "spare_share_excess.def").write_text(head + components + rest)
     print(f"spare_faults: {len(copies)} cells of {', '.join(copied)} copied")
 
-    # A fix uses the XNOR2 of spare_x7y2 as a compare of two combiner flags.
+    # A fix uses the XNOR2 of spare_x7y3 as a compare of two combiner flags.
     # Its cluster then lacks that kind, and the cells that only it covered
-    # lie beyond 20 um of a complete cluster.
+    # lie beyond 20 um of a complete cluster. On the 1.4 layout spare_x7y2,
+    # the cluster of earlier releases, is safe, so its neighbours cover it.
     gate = next(name for name, fields in rows.items()
-                if fields[1] == "spare_x7y2" and fields[3].startswith("XNOR2"))
+                if fields[1] == "spare_x7y3" and fields[3].startswith("XNOR2"))
     outputs = re.findall(r"^\s*-\s+(\S+)\s+\(\s*\S+\s+\S+\s*\)\s+\(\s*\\?u_combiner\.\S+\s+QN\s*\)", text, re.M)
     if len(outputs) < 2:
         sys.exit("spare_faults: fewer than two combiner flop outputs")
