@@ -23,7 +23,11 @@ specification and the interface alone, before the recorded run. DR-50 to
 DR-57 come from the review of the power plan of release 1.4, which worked
 cases through the requirements, the specification, the power trace of the
 1.3 layout and the plan with its estimate (run R19) alone, while the first
-run of the plan was made.
+run of the plan was made. DR-58 to DR-62 come from the review of the three
+RTL changes that the runs of R20 added to the plan (the sample operand
+loaded once a path, the gated output data and the complex partial sums),
+which worked cases through the requirements, the specification and the
+run records alone.
 Each row of the next table gives the failing case, its severity, the fix now in
 the Matelasse-CE specification, interface or floorplan script, and the run or
 check that covers it. The last column says which of these covers exist now and
@@ -732,4 +736,50 @@ which come later.
        edges, the lane assertions moved one edge, and each planted fault
        was rewritten for the new registers.
      - planted assertion faults (make check-own-faults), locked bench
+     - now
+   * - DR-58
+     - A sample operand that loads only at taps 0 and 4, or a bypass
+       taken at the first load rather than at tap 0, gives a stale sample
+       to taps 1 to 3 when antenna 0 is off, and the partial run keeps
+       antenna 0 on.
+     - medium
+     - Assertion ``sample_source`` holds the operand of every enabled tap
+       to its path's sample. The locked bench's ``swaps`` run enables
+       antennas 1 to 3 alone with paths 2 to 5 (0xE and 0x3C), where a
+       planted fault that loads only at taps 0 and 4 fails the bench and
+       fires the assertion.
+     - planted fault ``sample_first_only`` (make check-own-faults)
+     - now
+   * - DR-59
+     - The one-load rule was not in the specification, and a mutant that
+       ignores its flag loads the same sample at every tap, so no port or
+       register value can tell it apart.
+     - low
+     - Specification sections 6.1, 6.5 and 12 give the rule. Such a
+       mutant changes power alone and is equivalent; neither draw on the
+       1.4 RTL drew one.
+     - mutant draws on the 1.4 RTL (runs R21 and the review draw)
+     - now
+   * - DR-60
+     - Output data that loads at a reset edge in the cycle of a pulse
+       would show the sample's values with ``dac_valid`` low for a cycle.
+     - low
+     - None needed. The data loads zero whenever the reset is asserted,
+       which takes priority over the pulse.
+     - four-state check after reset, ``reset_core`` run of the bench
+     - now
+   * - DR-61
+     - Activity without cell delays counts no glitches, so merging the
+       adds into fewer stages trades registers for glitch power that no
+       figure shows, and the silicon saving is smaller than measured.
+     - low
+     - Stated with the figures (run R20, README).
+     - none: no run with delay-annotated activity was made
+     - not covered
+   * - DR-62
+     - Run c of R20 has no sign-off slack figure, and the runs list no
+       bench, mutant, coverage or share figures.
+     - low
+     - The recorded run R21 gives every check on the final layout.
+     - sign-off run R21
      - now

@@ -749,17 +749,20 @@ the path table and the hop schedule without a complete cluster (section
 register therefore holds four flip-flops and a second copy of each of these
 five kinds, the control-register mix of the next table, so that a change in
 the register block spends fewer clusters there and leaves a complete
-cluster in reach.
+cluster in reach. The power recovery of release 1.4 took the function to
+26,402 placed cells, and with them the share of the spare and tie cells
+over its 3% bar (3.18%, run R21a), so the plain mix gave up one inverter
+and one OR2 of release 1.2, which the control-register clusters keep.
 
 =========================  =================  =====================  ==================  ==============================
 Cell                       Plain mix          Control-register mix   Inputs tied high    Typical use
 =========================  =================  =====================  ==================  ==============================
 ``SDFHx1_ASAP7_75t_L``     2 (3 in column 7)  4                      none                register bit, flag
-``INVx1_ASAP7_75t_R``      3                  3                      none                inversion, buffer as a pair
+``INVx1_ASAP7_75t_R``      2                  3                      none                inversion, buffer as a pair
 ``NAND2x1_ASAP7_75t_R``    1                  2                      A, B                decode, reset of a flip-flop
 ``NOR2x1_ASAP7_75t_R``     1                  2                      none                decode
 ``AND2x2_ASAP7_75t_R``     1                  1                      A, B                enable
-``OR2x2_ASAP7_75t_R``      2                  2                      none                flag merge
+``OR2x2_ASAP7_75t_R``      1                  2                      none                flag merge
 ``OR3x1_ASAP7_75t_R``      1                  1                      none                flag merge
 ``OR4x1_ASAP7_75t_R``      1                  1                      none                flag merge, decode
 ``AO21x1_ASAP7_75t_R``     1                  2                      A1, A2              set and hold of a flag
@@ -776,7 +779,7 @@ cluster's spare cells. The spare stage places the plain mix of each
 cluster first and adds the extra cells round the same point where that
 distance is at most 21 um, 1 um beyond the bar, because the legalizer moves
 the registers after the tree. The extra flip-flops are ``flop_2`` and
-``flop_3`` and the extra gates ``gate_14`` to ``gate_18``, so the plain
+``flop_3`` and the extra gates ``gate_12`` to ``gate_18``, so the plain
 cells keep their names, and the table of spares marks each cluster of the
 control-register mix.
 
@@ -823,8 +826,8 @@ and macros, less the spare and tie cells, which never count toward the
 function. A cell's distance runs from its centre to the centre of the
 bounding box of a cluster's spare cells. The share is judged on the final
 layout alone, because the stages before the clock tree and its repair hold
-fewer cells (25,786 after the spare stage, where the share with the tie
-cells is 3.12%), and the spare check only reports it there. The distance
+fewer cells (23,586 after the spare stage of release 1.4, where the share
+with the tie cells is 3.18%), and the spare check only reports it there. The distance
 bar holds from the spare stage on.
 
 Every cluster that lies within 20 um of a control register must hold at
@@ -837,37 +840,36 @@ reaches from its pin through buffers alone, with no clock gate on the way.
 The bar of 10 um is the longest stub that the clock rule below allows on
 any leaf.
 
-The next table gives the figures of the final layout of release 1.2 (run
-R13) and of a trial build of the 1.4 source, whose layout is not yet final.
+The next table gives the figures of the final layouts of release 1.2 (run
+R14) and release 1.4 (run R21).
 
 ================================  ===================================  ============================================
-Figure                            Release 1.2                          Release 1.4, trial build
+Figure                            Release 1.2                          Release 1.4
 ================================  ===================================  ============================================
-Spare cells                       645 (85 flip-flops, 560 gates)       687 (97 flip-flops, 590 gates)
-Tie cells                         160                                  137
-Placed cells of the function      28,101                               27,880
-Share of the spare cells          2.30%                                2.46%
-Share with the tie cells          2.86% (805 cells, 38 below the bar)  2.96% (824 cells, 12 below the bar)
+Spare cells                       645 (85 flip-flops, 560 gates)       619 (97 flip-flops, 522 gates)
+Tie cells                         160                                  132
+Placed cells of the function      28,101                               26,402
+Share of the spare cells          2.30%                                2.34%
+Share with the tie cells          2.86% (805 cells, 38 below the bar)  2.84% (751 cells, 41 below the bar)
 Complete clusters                 40                                   40
-Worst distance                    17.47 um                             16.52 um
-Safe clusters                     22                                   24
-Control-register clusters                                              6, 2.27 to 19.63 um from a control register
-Nearest free-running leaf                                              1.03 to 4.43 um
+Worst distance                    17.47 um                             17.52 um
+Safe clusters                     22                                   23
+Control-register clusters                                              6, 0.27 to 15.74 um from a control register
+Nearest free-running leaf                                              1.00 to 4.45 um
 ================================  ===================================  ============================================
 
-At 12 inputs a tie cell, as in release 1.2, the control-register mix would
-have taken the share with the tie cells of the trial build to 3.08% (859
-cells), so each tie cell now drives up to 16 inputs. On release 1.2 the
-worst distance lay above the 16.8 um of the grid points because the cluster
+Each tie cell drives up to 16 inputs, against 12 in release 1.2, so that
+the control-register mix fits under the bar. On release 1.2 the worst
+distance lay above the 16.8 um of the grid points because the cluster
 centres sit off them, by 2.5 and 2.8 um for x1y4 and x2y4 beside the worst
-cell (31.9, 69.5 um). On the trial build the worst cell is a port buffer at
-the south edge (97.8, 2.3 um), 16.52 um from x5y0. A safe cluster is one
+cell (31.9, 69.5 um). On release 1.4 the worst cell is a port buffer at
+the south edge (98.7, 2.3 um), 17.52 um from x5y0. A safe cluster is one
 that can lose a kind while every cell still lies within 20 um of a
-complete cluster. On the trial build these are x0y1 to x0y4, x1y1 to x1y3,
-x2y1 to x2y4, x3y1 to x3y3, x4y1 to x4y3, x5y1 to x5y3, x6y1 to x6y3 and
-x7y4, and the spare check lists them for every layout. Its
-control-register clusters are x5y1 to x5y3 and x6y1 to x6y3, as section
-13.4 asked.
+complete cluster, and the spare check lists them for every layout. The
+control-register clusters of release 1.4 are x4y1, x5y0 to x5y2, x6y1 and
+x6y2, where the placement of the 1.4 netlist put the control registers;
+section 13.4 had expected x5y1 to x5y3 and x6y1 to x6y3 from the 1.2
+placement.
 
 A later change in the control registers clocks its spare flip-flops from a
 free-running leaf and stitches them behind a flip-flop of the same leaf,
@@ -879,16 +881,15 @@ lie closer to the cluster than to that leaf's buffer move to a new buffer
 of the same master beside the cluster, on the same parent net, and the
 timing repair and legalization that follow take it in. The buffer is
 ``clkbuf_leaf_x<i>y<j>_clk_core`` and its net
-``clknet_leaf_x<i>y<j>_clk_core``. The stage added three such leaves on
-the trial build, for x5y3, x6y1 and x6y3, each a BUFx8 with one or two
-flip-flops, and the tree kept 241.0 to 272.5 ps of insertion delay with a
-skew of 31.5 ps at SS and 139.9 to 161.2 ps with 21.3 ps at FF (functional
-mode, extracted wires). The three buffers draw 17.1 uW at TT with the
-clock's own activity, 13.1 uW of it their internal power and the rest the
-switching of their nets, whose pins and part of whose wire the old leaves
-drove before. The added clock power is therefore about 13 to 17 uW, and it
-runs in idle as well. The extra spare flip-flops keep their clocks tied
-and draw no clock power.
+``clknet_leaf_x<i>y<j>_clk_core``. On the final 1.4 layout (run R21) the
+stage added two such leaves, for x5y0 and x6y1, each a BUFx8 with one or
+two flip-flops, and the tree kept 263.4 to 292.2 ps of insertion delay with
+a skew of 28.8 ps at SS and 151.5 to 177.7 ps with 26.2 ps at FF. On a
+trial build with three such leaves, the three buffers drew 17.1 uW at TT,
+13.1 uW of it their internal power and the rest the switching of their
+nets, whose pins and part of whose wire the old leaves drove before, so an
+added leaf costs about 5 uW, idle included. The extra spare flip-flops keep
+their clocks tied and draw no clock power.
 
 Each input of a spare is tied to the value that does not control its term,
 the inputs of an AND term high and all others low. A spare used with fewer
@@ -1552,10 +1553,37 @@ each of the two lanes and the two last bits of each lane's start delay,
 which only the copy read. The two clock gates fewer are those that the
 copy had to itself.
 
+Release 1.4 is a new base layout from RTL that holds the function of
+release 1.3 and recovers power at full load (run R20): the lane pipeline
+loses its real-product stage, the first stage registers four complex
+partial sums in place of eight partial products, the sample operand loads
+once a path, the output data has a gate of its own, and every clock gate
+is an ICGx5. Its figures come from sign-off run R21. The next table gives
+those that differ from release 1.2; the placed count, the gated share and
+the SLVT share leave the spare and tie cells out.
+
+=========================================  ==============================================  ==============================
+Figure                                     Value in release 1.4                            Source
+=========================================  ==============================================  ==============================
+Synthesized cells                          22,254, of them 4,960 registers                 run R21, sign-off
+Inferred clock gates                       228, at most 32 bits each                       run R21, synthesis
+Standard-cell and macro area (um2)         4,300 and 1,823, the spares included            run R21, sign-off
+Placed cells after the tree and repair     26,402                                          run R21, own check
+Spare cells and tie cells                  619 (97 flip-flops, 522 gates) and 132          run R21, spare check
+Share of the spare cells                   2.34%, 2.84% with the tie cells                 run R21, spare check
+Worst distance to a complete cluster       17.52 um                                        run R21, spare check
+Utilization of the routed layout           57.0%, the spares included                      run R21, sign-off
+Share of flip-flops behind gates           98.61% (4,891 of 4,960), 96.72% with spares     run R21, own check
+SLVT share of cells                        10.47%, 10.18% with the spares                  run R21, own check
+Scan chain lengths                         695 x 3, 696 x 4 on clk_core, 91 on clk_reg     run R21, scan shift
+=========================================  ==============================================  ==============================
+
 The RTL was frozen at the commit that gave run R03 its netlist. Two later
 changes, each with its reason from the power trace or an assertion and its
 review (design review, DR-21 and DR-22), hold the registers of disabled
 antennas and the sample operand of disabled taps. The change of release 1.2
-rests on the finding of run R08 and its review (design review, DR-29). A
+rests on the finding of run R08 and its review (design review, DR-29).
+The changes of release 1.4 rest on the power trace of run R19 and the
+per-register trace of run R20, with their reviews (DR-50 to DR-62). A
 further change of the RTL needs a reason from a report, a review or a
 failing test, which its commit gives.
