@@ -30,9 +30,15 @@ set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set cell_area  [[odb::dbDoubleProperty_find $block start_cell_area] getValue]
 set macro_area [[odb::dbDoubleProperty_find $block start_macro_area] getValue]
 set start [expr {($cell_area + $macro_area) / $core_area}]
-if {abs($start - $start_utilization) > 0.01} {
-    fault [format "starting utilization %.3f, target %.2f" $start $start_utilization]
+
+# The core is the one of release 1.0, sized from its netlist at the target,
+# and the abstract keeps it. A later netlist must still fit it at the
+# target; a smaller one, as after the power recovery of release 1.4, starts
+# below it.
+if {$start > $start_utilization + 0.01} {
+    fault [format "starting utilization %.3f, over the target %.2f of the kept core" $start $start_utilization]
 }
+puts [format "floorplan: start utilization %.3f in the core of release 1.0, target %.2f" $start $start_utilization]
 if {abs(double([$core dx]) / [$core dy] - $aspect_ratio) > 0.02} {
     fault [format "core aspect %.3f, target %.2f" [expr {double([$core dx]) / [$core dy]}] $aspect_ratio]
 }

@@ -54,8 +54,8 @@ set x [expr {([$core xMin] + [$core xMax]) / 2}]
 odb::dbSBox_create $stripe [[[ord::get_db] getTech] findLayer M5] \
     [expr {$x - 60}] [$core yMin] [expr {$x + 60}] [$core yMax] STRIPE
 
-# Outline sized for more cells than synthesis gave.
+# A netlist too large for the kept core.
 set cell_area [odb::dbDoubleProperty_find $block start_cell_area]
-$cell_area setValue [expr {[$cell_area getValue] * 1.10}]
+$cell_area setValue [expr {[$cell_area getValue] * 1.25}]
 
 write_db $layout_dir/floorplan_faults.odb
