@@ -691,9 +691,13 @@ which come later.
        derives it from the synthesized area, and with it the pins and the
        abstract.
      - medium
-     - None needed. The floorplan keeps the core of release 1.0, so the
-       die, pins and rows stay as they are whatever the netlist.
-     - abstract check against the 1.0 table, floorplan check
+     - The floorplan keeps the core of release 1.0, so the die, pins and
+       rows stay as they are, and the floorplan check holds the start
+       utilization at no more than the target in that core, where the 1.4
+       netlist starts at 48.8%. The check had held it within 1% of 52%
+       and failed on the 1.4 netlist.
+     - abstract check against the 1.0 table, floorplan check and its
+       planted fault
      - now
    * - DR-53
      - Scan hops are timed in ``shift`` alone, and downsizing a cell on a

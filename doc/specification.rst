@@ -655,8 +655,11 @@ The netlist of trial placement run R01 has 3,963 um2 of cells, which gives a
 core of 129.22 um by 86.13 um. The figures of this section are given at that
 outline, and the scripts derive them again from each new netlist; the
 signed-off netlist of run R08 has 3,834 um2 of cells and a core of 127.764
-um by 85.050 um. The die is the core with an equal margin on all sides for
-the pins.
+um by 85.050 um. That core was frozen with the abstract of release 1.0,
+and later releases keep it, so a later netlist must fit it at no more
+than 53% and may start below 52%. The netlist of release 1.4 has 3,485 um2
+of cells after its power recovery and starts at 48.8% (run R21). The die is
+the core with an equal margin on all sides for the pins.
 
 13.2 Placement
 --------------
