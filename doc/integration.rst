@@ -13,8 +13,8 @@ hard macro, routed flat on ASAP7 with its eight SRAM macros inside. It runs
 ``clk_core`` at 1.125 GHz and the register port on ``clk_reg`` at 100 MHz,
 and the two clocks are asynchronous. The function is given in the
 Matelasse-CE specification, and the ports, registers and handshake in the
-Matelasse-CE interface. These notes describe release 1.2, which keeps the
-abstract of release 1.0 (section 12).
+Matelasse-CE interface. These notes describe release 1.4, a new base
+layout from RTL, which keeps the abstract of release 1.0 (section 12).
 
 Measured figures stand in tables, each of which names the run and commit
 that gave it, with the command and the report it was read from.
@@ -23,7 +23,9 @@ that gave it, with the command and the report it was read from.
 ==================
 
 The outline is a rectangle, 3:2 east to west, sized from the synthesized
-area at 52% starting utilization (Matelasse-CE specification, section 13.1).
+area of release 1.0 at 52% starting utilization and kept since
+(Matelasse-CE specification, section 13.1). The netlist of release 1.4
+starts at 48.8% in it.
 The core is inset by an equal margin on every side, which holds the pins.
 The abstract has class BLOCK with its origin at the southwest corner of the
 die. The next table gives its size.
@@ -37,7 +39,7 @@ Core         127.764 x 85.050 um  ``build/logs/1_floorplan.log``
 Core margin  2.160 um             ``build/logs/1_floorplan.log``
 ===========  ===================  ==============================================
 
-Figures from run R14, commit 6ba2edc (``make finish views``).
+Figures from run R21, commit bf80050 (``make finish views``), unchanged since release 1.0.
 
 Signal pins lie on the die edge, on M4 on the west and east edges and on M5
 on the north and south edges. Each interface keeps to one edge, and no pin
@@ -59,7 +61,7 @@ Register port    ``reg_*``, ``clk_reg``, ``rst_reg_n``,      south  M5     88.33
 Scan             ``scan_en``, ``scan_in``, ``scan_out``      north  M5     11.532 to 129.804
 ===============  ==========================================  =====  =====  ===================
 
-Figures from run R14, commit 6ba2edc (``make views``, ``build/views/matelasse.lef``).
+Figures from run R21, commit bf80050 (``make views``, ``build/views/matelasse.lef``), unchanged since release 1.0.
 
 The abstract blocks M1 to M9 over the whole outline. The top therefore
 routes nothing across the block and reaches it only at its pins.
@@ -83,7 +85,7 @@ Pitch of each net    10.800 um
 Strap extent in y    2.151 to 87.219 um
 ===================  ============================================
 
-Figures from run R14, commit 6ba2edc (``make views``, ``build/views/matelasse.lef``).
+Figures from run R21, commit bf80050 (``make views``, ``build/views/matelasse.lef``), unchanged since release 1.0.
 
 The static drop must stay within 2% of the supply on each rail. Sign-off
 analyses it at TT with the total power of the full-load run (section 10), in
@@ -96,11 +98,18 @@ figures in the next table.
 =====  =========  ========================  =========  ======================================================================
 Rail   Drop (mV)  Drop (% of 0.70 V at TT)  Limit (%)  Worst place (um)
 =====  =========  ========================  =========  ======================================================================
-VDD    10.27      1.467                     2          first clock buffer behind the coarse gate of lane 3 (24.192, 31.050)
-VSS    8.70       1.243                     2          leaf clock buffer behind the coarse gate of lane 2 (57.834, 34.560)
+VDD    10.38      1.482                     2          flip-flop ``lanes[2].u_lane.read_tap[0]`` beside coefficient store 2 (48.141, 30.510)
+VSS    8.89       1.270                     2          leaf clock buffer behind the coarse gate of lane 1 (57.834, 69.120)
 =====  =========  ========================  =========  ======================================================================
 
-Figures from run R14, commit 6ba2edc (``signoff run signoff/matelasse.toml``, ir items of ``build/signoff/matelasse/report.json``).
+Figures from run R21, commit bf80050 (``signoff run signoff/matelasse.toml``, ir items of ``build/signoff/matelasse/report.json``).
+
+In releases 1.2 and 1.3 the worst place of VDD was the first clock buffer
+behind the coarse gate of lane 3 (24.192, 31.050), a BUFx24 at the west
+edge of History B, in rows that the macro cuts and that draw their current
+from the mesh through the strap crossings alone. The 1.4 tree has no clock
+buffer there, and the worst place lies in the same band of rows at the west
+edge of coefficient store 2.
 
 4 Clocks
 ========
@@ -119,12 +128,12 @@ earliest sink at the early derate and to the latest sink at the late derate.
 ======  ==========  =========  ===========
 Corner  Early (ps)  Late (ps)  Spread (ps)
 ======  ==========  =========  ===========
-SS      171.5       234.3      62.9
-TT      130.9       178.6      47.8
-FF      107.9       149.2      41.3
+SS      189.9       252.1      62.2
+TT      142.1       193.4      51.3
+FF      115.2       161.0      45.8
 ======  ==========  =========  ===========
 
-Figures from run R14, commit 6ba2edc (``make views``, ``report_clock_latency`` in ``build/logs/timing_model_{SS,TT,FF}.log``).
+Figures from run R21, commit bf80050 (``make views``, ``report_clock_latency`` in ``build/logs/timing_model_{SS,TT,FF}.log``).
 
 Behind the ``BUFx2_ASAP7_75t_R`` driver that the constraints assume, the
 insertion delay at SS must be at most 350 ps and the skew at most 80 ps at
@@ -135,11 +144,15 @@ beside them.
 ======  =====  =============  ============  =========  ======================
 Corner  Sinks  Earliest (ps)  Latest (ps)   Skew (ps)  Skew with derates (ps)
 ======  =====  =============  ============  =========  ======================
-SS      5,630  246.5          282.4         35.9       70.0
-FF      5,630  144.3          168.8         24.5       44.1
+SS      4,881  263.4          292.2         28.8       68.5
+FF      4,881  151.5          177.7         26.2       48.4
 ======  =====  =============  ============  =========  ======================
 
-Figures from run R14, commit 6ba2edc (``make check-own``, ``build/checks/clock_tree_func_{SS,FF}.log``).
+Figures from run R21, commit bf80050 (``make check-own``, ``build/checks/clock_tree_func_{SS,FF}.log``).
+
+Every clock gate is an ICGx5 that drives its up to 32 flip-flops itself, and
+the leaves aim at a slew of 70 ps at the registers. The largest slew in the
+``clk_core`` tree is 88.3 ps at SS (run R21).
 
 5 Port budgets
 ==============
@@ -175,11 +188,11 @@ latency.
 ============  ==============================================================  =======  =======
 Clock         Reference register (clock pin)                                  SS (ps)  FF (ps)
 ============  ==============================================================  =======  =======
-``clk_core``  ``lanes[1].u_lane.path0_product_q[1][14]$_DFFE_PP_/CLK``        272.2    159.9
-``clk_reg``   ``u_register_reset.reset_register$_DFF_P_/CLK``                 113.3    60.9
+``clk_core``  ``u_combiner.hold_count[1]$_SDFFE_PP0P_/CLK``                   279.4    163.3
+``clk_reg``   ``u_register_port.request_write_data[10]$_DFFE_PP_/CLK``         109.8    58.6
 ============  ==============================================================  =======  =======
 
-Figures from run R14, commit 6ba2edc (``make views``, ``build/views/matelasse_func.sdc``, and ``make check-own``, ``build/checks/clock_sinks_func_{SS,FF}.tsv``).
+Figures from run R21, commit bf80050 (``make views``, ``build/views/matelasse_func.sdc``, and ``make check-own``, ``build/checks/clock_sinks_func_{SS,FF}.tsv``).
 
 6 Resets
 ========
@@ -243,12 +256,12 @@ needs a lockup latch. The next table gives the chains.
 ==========  ============  ==========
 Chain       Clock         Flip-flops
 ==========  ============  ==========
-0, 2, 4     ``clk_core``  802 each
-1, 3, 5, 6  ``clk_core``  803 each
+0, 2, 4     ``clk_core``  695 each
+1, 3, 5, 6  ``clk_core``  696 each
 7           ``clk_reg``   91
 ==========  ============  ==========
 
-Figures from run R14, commit 6ba2edc (``make finish``, ``build/logs/5_scan_stitch.log``).
+Figures from run R21, commit bf80050 (``make finish``, ``build/logs/5_scan_stitch.log``).
 
 The spare flip-flops of section 13 lie on no chain until a change uses
 them.
@@ -334,21 +347,21 @@ table gives the model figure beside the flat figure at each corner.
 ================  ====================  ================  ================  ================
 Port              Check (ps)            SS, model / flat  TT, model / flat  FF, model / flat
 ================  ====================  ================  ================  ================
-``adc_i[0]``      setup                 -24.5 / -24.5     -39.9 / -39.9     -43.6 / -43.6
-``adc_i[0]``      hold                  106.0 / 106.0     90.1 / 90.1       85.7 / 85.7
-``adc_valid``     setup                 148.1 / 148.1     95.5 / 95.5       69.4 / 69.4
-``adc_valid``     hold                  120.9 / 120.9     94.7 / 94.7       83.2 / 83.2
-``dac_i[0]``      clock-to-output, max  340.3 / 340.0     252.1 / 251.8     203.4 / 203.2
-``dac_i[0]``      clock-to-output, min  286.0 / 286.0     213.5 / 213.6     172.4 / 172.5
-``dac_valid``     clock-to-output, max  337.0 / 336.7     250.6 / 250.3     202.9 / 202.6
-``dac_valid``     clock-to-output, min  285.6 / 285.6     213.9 / 214.0     172.7 / 172.8
-``reg_addr[0]``   setup                 18.5 / 18.5       9.0 / 9.0         5.1 / 5.1
-``reg_addr[0]``   hold                  22.8 / 22.8       22.6 / 22.6       21.5 / 21.5
-``reg_rdata[0]``  clock-to-output, max  199.6 / 199.4     141.4 / 141.2     108.0 / 107.9
-``reg_rdata[0]``  clock-to-output, min  170.8 / 170.8     121.5 / 121.5     93.0 / 93.0
+``adc_i[0]``      setup                 -53.3 / -53.3     -60.2 / -60.2     -60.1 / -60.0
+``adc_i[0]``      hold                  134.5 / 134.5     112.8 / 112.7     102.6 / 102.6
+``adc_valid``     setup                 145.3 / 145.3     97.5 / 97.5       71.7 / 71.7
+``adc_valid``     hold                  143.8 / 143.8     110.0 / 110.0     95.9 / 96.0
+``dac_i[0]``      clock-to-output, max  370.9 / 370.7     271.3 / 271.1     214.7 / 214.5
+``dac_i[0]``      clock-to-output, min  316.0 / 316.1     231.9 / 232.0     184.1 / 184.2
+``dac_valid``     clock-to-output, max  374.6 / 374.3     272.5 / 272.4     215.2 / 215.1
+``dac_valid``     clock-to-output, min  319.7 / 319.7     234.7 / 234.8     185.4 / 185.5
+``reg_addr[0]``   setup                 12.1 / 12.1       4.2 / 4.2         1.5 / 1.5
+``reg_addr[0]``   hold                  29.0 / 29.0       27.3 / 27.3       25.0 / 25.0
+``reg_rdata[0]``  clock-to-output, max  195.5 / 195.3     138.3 / 138.1     106.4 / 106.2
+``reg_rdata[0]``  clock-to-output, min  165.3 / 165.3     118.1 / 118.1     90.9 / 90.9
 ================  ====================  ================  ================  ================
 
-Figures from run R14, commit 6ba2edc (``make boundary-arcs``, ``build/checks/boundary_arcs/table.txt``).
+Figures from run R21, commit bf80050 (``make boundary-arcs``, ``build/checks/boundary_arcs/table.txt``). The arcs moved by up to 37.6 ps against releases 1.2 and 1.3 (``dac_valid`` clock-to-output, max, at SS), since the tree and the lane pipeline changed, so a top must take the 1.4 models.
 
 10 Power
 ========
@@ -367,15 +380,20 @@ ratios against full load.
 =======  =======================  ==========  ===================  =====================  =========  =========
 Run      Window (ns)              Total (mW)  Standard cells (mW)  Macros, estimate (mW)  Ratio (%)  Limit (%)
 =======  =======================  ==========  ===================  =====================  =========  =========
-Full     25,380.8 to 41,040.8     61.81       13.70                48.11
-Partial  25,389.0 to 41,049.0     45.80       5.25                 40.54                  38.34      45
-Idle     8,305.7 to 13,805.7      32.63       0.57                 32.06                  4.18       15
+Full     25,380.8 to 41,040.8     59.27       11.16                48.10
+Partial  25,389.0 to 41,049.0     45.06       4.53                 40.53                  40.61      45
+Idle     8,305.7 to 13,805.7      32.61       0.55                 32.06                  4.93       15
 =======  =======================  ==========  ===================  =====================  =========  =========
 
-Figures from run R14, commit 6ba2edc (``make check-own``, ``build/signoff/power_{workload,partial,idle}/report.json`` and the output of ``scripts/power_ratios.py``).
+Figures from run R21, commit bf80050 (``make check-own``, ``build/signoff/power_{workload,partial,idle}/report.json`` and the output of ``scripts/power_ratios.py``).
 
-In run R14 the spare and tie cells draw 0.30 uW in each of the three runs,
-as the instance table of each run gives
+Release 1.4 holds standard-cell power at full load to at most 12.37 mW, 10%
+below the 13.74 mW of release 1.3, and its 11.16 mW lie 18.8% below. The
+activity comes from runs without cell delays, so glitch power, which the
+shorter lane pipeline may raise, is in none of these figures. In run R21
+the spare and tie cells draw 0.33 uW and the two free-running leaves added
+beside the control-register clusters 10.5 uW in each of the three runs, as
+the instance table of each run gives
 (``build/signoff/power_{workload,partial,idle}/power/instances.tsv``).
 
 11 Known limits
@@ -397,12 +415,12 @@ Windows in the die                                    126
 Windows checked, default draw                         36
 Rules run                                             258
 Markers judged                                        0
-Markers not judged, in rules that stock blocks break  39,475 in 15 rules
+Markers not judged, in rules that stock blocks break  38,673
 ====================================================  ==================
 
-Figures from run R14, commit 6ba2edc (``signoff run signoff/matelasse.toml``, drc items of ``build/signoff/matelasse/report.json``).
+Figures from run R21, commit bf80050 (``signoff run signoff/matelasse.toml``, drc items of ``build/signoff/matelasse/report.json``).
 
-Only the default draw was run on the layout of release 1.2. On the layout
+Only the default draw was run on the layouts of releases 1.2 and 1.4. On the layout
 of release 1.0 three more draws with other seeds passed with no judged
 marker as well (run R09), and how far the draws overlap was not counted.
 
@@ -412,29 +430,29 @@ M9 pin (section 3), not at bump positions.
 The kit's LEF carries no antenna data and no diode cell, so the router's
 antenna check judges no wire on this kit.
 
-Hold at FF is the tightest margin inside the block, +6.5 ps in sign-off,
-on the scan wire from ``lanes[0].u_lane.iq_product[2]`` into the scan
-input of ``lanes[0].u_lane.qi_product[5]``. The two registers sit behind
-different fine gates, and the slack is set by their clock arrivals alone
-(run R14, commit 6ba2edc, slack items of
-``build/signoff/matelasse/report.json``). The models hold the register
+Hold at FF is the tightest margin inside the block, +10.7 ps in sign-off
+(run R21, commit bf80050, slack items of
+``build/signoff/matelasse/report.json``), after the repair on extracted
+wires, which runs where the flow reads less than +7 ps at FF. Before that
+repair the scan wires between the lanes' product registers behind
+different fine gates kept +5.7 ps (run R21a). The models hold the register
 port's input hold at the pins (``reg_addr[0]`` in section 9). With an
 ideal input edge and a minimum input delay of zero, as the models were
 written, the tightest of those inputs on the layout of release 1.0
 (``reg_wdata[27]``) kept +3.4 ps at FF (run R08, commit 715dc6e). No
-figure of that kind was taken from run R14. Behind the driver of the
+figure of that kind was taken from runs R14 or R21. Behind the driver of the
 constraints the hold keeps more. A top that drives the register port
 faster than ``BUFx2_ASAP7_75t_R`` should check that hold with the models.
 
 The share and distance bars of the spare cells (section 13) hold on the
-base layout of release 1.2 alone. Nine of the twelve kinds of gate have
-one cell in each cluster, so the first use of such a kind outside the safe
-clusters leaves cells more than 20 um from a complete cluster, which a
+base layout of release 1.4 alone. Every kind of gate but the inverter has
+one cell in each plain cluster, so the first use of such a kind outside the
+safe clusters leaves cells more than 20 um from a complete cluster, which a
 later release reports rather than repairs.
 
-Sign-off run R14 of release 1.2 gave SIGNOFF PASS, with the spare cells
-in place in every check of the command. The pending list of the sign-off
-configuration is empty.
+Sign-off run R21 of release 1.4 gave SIGNOFF PASS, with the spare cells
+in place in every check of the command. The pending list (tb/pending) is
+empty.
 
 12 Releases
 ===========
@@ -452,6 +470,7 @@ Release  Layout                                      Function at the ports      
 1.1      all-layer ECO on the routed layout of 1.0   adds the SATURATED bits          R11, 8e55363
 1.2      new base layout from RTL, with spare cells  that of release 1.1              R14, 6ba2edc
 1.3      metal-only change on the routed 1.2 layout  adds ERROR_ADDRESS, bit 6       R17, 3d5a406
+1.4      new base layout from RTL, less power        that of release 1.3              R21, bf80050
 =======  ==========================================  ===============================  ====================
 
 12.1 Release 1.1
@@ -581,10 +600,72 @@ The next table gives the views of release 1.3 against those of release
      - Unchanged in content, since the constraints are those of release
        1.2.
 
+12.4 Release 1.4
+----------------
+
+Release 1.4 is a new base layout, built from RTL with the function of
+release 1.3 in its source: ERRORS bit 6 and ERROR_ADDRESS at 0x006
+(Matelasse-CE interface, section 4) now stand in the RTL, so no register,
+port, latency or throughput changes at the ports against release 1.3.
+Every layer changes, since every cell is placed and routed again, and the
+outline, the pins and their order and the LEF abstract are those of
+release 1.0. Its sign-off run R21 passed, and the release run R22 rebuilt
+the same layout from a clean checkout of the release commit and passed
+with ``--release``.
+
+The release recovers power at full load. The lanes lose their real-product
+stage and register four complex partial sums in place of eight partial
+products, the sample operand loads once a path, the output data has a
+gate of its own, and every clock gate is an ICGx5 that drives its
+flip-flops without a buffer behind it (runs R19 and R20). The next table
+gives the power against release 1.3, standard cells at TT over the windows
+of section 10.
+
+=======================  ======================  ======================
+Run                      Release 1.3 (R17)       Release 1.4 (R21)
+=======================  ======================  ======================
+Full load                13.74 mW                11.16 mW
+Partial load             5.29 mW (38.49%)        4.53 mW (40.61%)
+Idle                     0.61 mW (4.41%)         0.55 mW (4.93%)
+Total with the macros    61.84 mW                59.27 mW
+=======================  ======================  ======================
+
+The spare cells keep the plain mix of release 1.2 with one inverter and
+one OR2 fewer, and the six clusters within 20 um of the control registers
+hold four flip-flops and a second AO21, AO22, OA21, NAND2 and NOR2, with a
+free-running leaf of ``clk_core`` within 4.45 um of each (section 13). The
+next table gives the views of release 1.4 against those of release 1.3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - View
+     - Change in release 1.4
+   * - GDS
+     - A new layout in which every layer changes. The signal and supply
+       pins are those of release 1.0.
+   * - LEF abstract
+     - None. It equals the 1.0 LEF.
+   * - Netlists
+     - Written from the new layout, with 26,402 placed cells of the
+       function against 28,192 in release 1.3, and the 619 spare and 132
+       tie cells. ``access_error_seen`` and ``error_address[12:0]`` are now
+       registers of the RTL, and the 97 spare flip-flops are registers
+       that the RTL does not have.
+   * - Liberty models, SS, TT and FF
+     - Written from the new layout, one corner a session. The insertion
+       delay and the arcs of section 9 change, by up to 37.6 ps.
+   * - SPEF, SS, TT and FF
+     - Written from the new layout.
+   * - SDC views
+     - The budgets are set against new reference registers (section 5).
+       The constraints themselves are those of release 1.3.
+
 13 Spare cells
 ==============
 
-Every fix after release 1.2 is to be made on the metal and via layers
+Every fix after release 1.4 is to be made on the metal and via layers
 alone. The layout therefore holds 40 clusters of spare cells, placed after
 detailed placement and before the clock tree, which a later change can
 wire up without moving a cell. The Matelasse-CE specification, section
@@ -595,31 +676,32 @@ wire up without moving a cell. The Matelasse-CE specification, section
 
 The mix is sized from the change of release 1.1, with the XNOR2 weighted up
 for compares. The five clusters of the east column (column 7), beside the
-antenna combiner, hold a third flip-flop for its flags. The next table
-gives the cells of a cluster and of the whole layout, with the inputs that
-are tied high.
+antenna combiner, hold a third flip-flop for its flags. The six clusters
+within 20 um of a control register hold the control-register mix, sized
+from the change of release 1.3. The next table gives the cells of a
+cluster and of the whole layout, with the inputs that are tied high.
 
-=========================  ===================  ======  ================
-Cell                       In a cluster         In all  Inputs tied high
-=========================  ===================  ======  ================
-``SDFHx1_ASAP7_75t_L``     2 (3 in column 7)    85      none
-``INVx1_ASAP7_75t_R``      3                    120     none
-``NAND2x1_ASAP7_75t_R``    1                    40      A, B
-``NOR2x1_ASAP7_75t_R``     1                    40      none
-``AND2x2_ASAP7_75t_R``     1                    40      A, B
-``OR2x2_ASAP7_75t_R``      2                    80      none
-``OR3x1_ASAP7_75t_R``      1                    40      none
-``OR4x1_ASAP7_75t_R``      1                    40      none
-``AO21x1_ASAP7_75t_R``     1                    40      A1, A2
-``OA21x2_ASAP7_75t_R``     1                    40      B
-``AO22x1_ASAP7_75t_R``     1                    40      A1, A2, B1, B2
-``XNOR2x1_ASAP7_75t_R``    1                    40      none
-Spare cells                16 (17 in column 7)  645
-``TIEHIx1_ASAP7_75t_R``    1                    40
-``TIELOx1_ASAP7_75t_R``    3                    120
-=========================  ===================  ======  ================
+=========================  ===================  ================  ======  ================
+Cell                       Plain cluster        Control register  In all  Inputs tied high
+=========================  ===================  ================  ======  ================
+``SDFHx1_ASAP7_75t_L``     2 (3 in column 7)    4                 97      none
+``INVx1_ASAP7_75t_R``      2                    3                 86      none
+``NAND2x1_ASAP7_75t_R``    1                    2                 46      A, B
+``NOR2x1_ASAP7_75t_R``     1                    2                 46      none
+``AND2x2_ASAP7_75t_R``     1                    1                 40      A, B
+``OR2x2_ASAP7_75t_R``      1                    2                 46      none
+``OR3x1_ASAP7_75t_R``      1                    1                 40      none
+``OR4x1_ASAP7_75t_R``      1                    1                 40      none
+``AO21x1_ASAP7_75t_R``     1                    2                 46      A1, A2
+``OA21x2_ASAP7_75t_R``     1                    2                 46      B
+``AO22x1_ASAP7_75t_R``     1                    2                 46      A1, A2, B1, B2
+``XNOR2x1_ASAP7_75t_R``    1                    1                 40      none
+Spare cells                14 (15 in column 7)  23                619
+``TIEHIx1_ASAP7_75t_R``    1                    2                 46
+``TIELOx1_ASAP7_75t_R``    2 (3 in column 7)    3                 86
+=========================  ===================  ================  ======  ================
 
-Figures from run R14, commit 6ba2edc (``make finish``, ``build/layout/6_spares.txt``).
+Figures from run R21, commit bf80050 (``make finish``, ``build/layout/6_spares.txt``).
 
 The flip-flop is the scan flip-flop of the flow, in LVT. It has one output,
 QN, and no reset pin. The gates are RVT, because a metal-only change
@@ -635,23 +717,23 @@ of cluster x<i>y<j> lies at x = 10.145 + 15.9705 i and y = 10.665 +
 17.010 j. Ten grid points fall on a macro or its halo, x0y2 to x0y4 on
 History A, x1y0 to x1y2 on History B, x4y2 on the path table and x6y1 to
 x6y3 on the hop schedule, and their clusters stand on free sites at the
-macro's edge. Every cluster lies within 5.906 um of its grid point (x4y2
-the farthest), and its cells span at most 3.834 um east to west and 4.860
-um north to south. The next table gives the centre of the bounding box of
-each cluster's spare and tie cells, in um from the southwest corner of the
-die.
+macro's edge. Every cluster lies within 6.001 um of its grid point (x6y3
+the farthest), and its cells span at most 5.076 um east to west and 5.130
+um north to south. The control-register clusters are x4y1, x5y0 to x5y2,
+x6y1 and x6y2. The next table gives the centre of the bounding box of each
+cluster's spare and tie cells, in um from the southwest corner of the die.
 
 =====  ===========  ===========  ===========  ===========  ===========  ===========  ===========  ===========
 Row j  i = 0        i = 1        i = 2        i = 3        i = 4        i = 5        i = 6        i = 7
 =====  ===========  ===========  ===========  ===========  ===========  ===========  ===========  ===========
-4      12.7, 78.7   25.8, 80.9   44.5, 79.1   58.8, 80.1   74.2, 78.8   90.6, 77.6   105.9, 78.4  121.8, 78.7
-3      12.5, 61.6   26.2, 61.4   41.8, 61.8   58.4, 60.9   74.2, 62.2   89.9, 60.5   102.0, 60.1  123.7, 61.7
-2      10.2, 43.3   23.5, 43.3   41.7, 44.8   58.0, 45.2   68.3, 44.5   92.8, 44.3   102.2, 44.8  122.3, 44.5
-1      10.3, 27.9   23.2, 27.8   41.6, 30.0   58.6, 25.4   73.9, 26.1   89.4, 26.3   102.0, 27.5  120.4, 26.6
-0      9.8, 10.1    22.7, 10.5   41.8, 11.3   58.9, 10.8   75.7, 10.9   89.4, 10.3   105.8, 10.9  124.3, 11.2
+4      12.7, 78.7   25.8, 78.4   40.7, 78.7   59.1, 79.1   75.4, 78.8   91.0, 78.6   105.3, 79.0  122.0, 78.7
+3      12.5, 61.7   26.3, 61.4   41.3, 62.9   58.7, 61.7   73.7, 62.1   90.3, 61.8   106.0, 67.6  122.4, 61.8
+2      9.3, 42.9    26.1, 46.0   41.9, 44.3   57.0, 44.5   69.9, 44.4   92.2, 42.9   101.9, 44.8  122.0, 44.7
+1      10.2, 27.9   24.2, 27.5   42.1, 27.5   58.9, 27.4   73.8, 27.7   90.0, 28.2   101.2, 27.7  121.7, 26.7
+0      9.8, 10.4    23.7, 11.6   42.4, 10.9   58.6, 10.5   75.0, 9.6    89.9, 10.9   108.2, 10.8  123.2, 10.5
 =====  ===========  ===========  ===========  ===========  ===========  ===========  ===========  ===========
 
-Figures from run R14, commit 6ba2edc (``make finish``, ``build/logs/6_spares.log``).
+Figures from run R21, commit bf80050 (``make finish``, ``build/logs/6_spares.log``).
 
 13.3 Ties and names
 -------------------
@@ -659,8 +741,9 @@ Figures from run R14, commit 6ba2edc (``make finish``, ``build/logs/6_spares.log
 Each input of a spare is tied to the value that does not control its term,
 the inputs of an AND term high and all others low. CLK, D, SE and SI of a
 spare flip-flop are tied low, so it lies on no chain and no clock tree.
-Each tie cell drives at most 12 inputs of its own cluster on a net of its
-own, so no tie net leaves its cluster, and every output is left open.
+Each tie cell drives at most 16 inputs of its own cluster on a net of its
+own (12 up to release 1.3), so no tie net leaves its cluster, and every
+output is left open.
 Every spare and tie cell is FIXED and dont_touch, and so is every tie net.
 The spare stage writes a table of every spare with its master, place,
 orientation and the tie net of each input (``build/layout/6_spares.txt``),
@@ -685,9 +768,12 @@ Tie net             ``spare_x<i>y<j>_high_<n>``, ``spare_x<i>y<j>_low_<n>``
 A metal-only change takes its cells from the complete clusters nearest the
 logic that it changes, from the safe clusters first where its wires allow.
 A safe cluster can lose a kind while every cell still lies within 20 um of
-a complete cluster. On the final layout of run R14 these are x0y3, x0y4,
-x1y1 to x1y3, x2y1 to x2y3, x3y1 to x3y3, x4y0 to x4y4, x5y1 to x5y3 and
-x6y1 to x6y3, and the spare check lists them for every layout.
+a complete cluster. On the final layout of run R21 these are x0y3, x1y1
+to x1y3, x2y1 to x2y3, x3y1 to x3y3, x4y1 to x4y4, x5y1 to x5y3, x6y1 to
+x6y3 and x7y0 to x7y2, and the spare check lists them for every layout. A
+change in the control registers takes its flip-flops from the
+control-register clusters and clocks them from the free-running leaf
+beside each.
 Each used input is cut from its tie net and wired to its function net, the
 output is wired to its loads, and dont_touch is released on the used cells
 and their tie nets. A used flip-flop takes its clock from a fine gate or a
@@ -716,35 +802,35 @@ table gives the figures of the final layout.
 =========================================  ==================================================
 Figure                                     Value
 =========================================  ==================================================
-Spare cells                                645 (85 flip-flops, 560 gates)
-Tie cells                                  160
-Placed cells of the function               28,101
-Placed cells with the spare and tie cells  28,906
-Share of the spare cells                   2.30% (at least 1.5%)
-Share with the tie cells                   2.86% (at most 3%)
-Complete clusters                          40
-Worst distance to a complete cluster       17.47 um (at most 20 um), cell ``_45852_`` at
-                                           (34.07, 71.69 um) from x1y4
-Safe clusters                              22
-Flip-flops behind clock gates              98.91% (5,647 of 5,709), 97.46% with the spares
-SLVT share of cells                        9.04%, 8.79% with the spares
-Sinks of ``clk_core``                      5,630, and 85 spare flip-flops left out
-Flip-flops on the chains                   5,709, and 85 spare flip-flops on no chain
+Spare cells                                619 (97 flip-flops, 522 gates)
+Tie cells                                  132
+Placed cells of the function               26,402
+Placed cells with the spare and tie cells  27,153
+Share of the spare cells                   2.34% (at least 1.5%)
+Share with the tie cells                   2.84% (at most 3%)
+Complete clusters                          40, of them 6 of the control-register mix
+Worst distance to a complete cluster       17.52 um (at most 20 um), port buffer
+                                           ``input1462`` at (98.74, 2.29 um) from x5y0
+Safe clusters                              23
+Flip-flops behind clock gates              98.61% (4,891 of 4,960), 96.72% with the spares
+SLVT share of cells                        10.47%, 10.18% with the spares
+Sinks of ``clk_core``                      4,881, and 97 spare flip-flops left out
+Flip-flops on the chains                   4,960, and 97 spare flip-flops on no chain
 =========================================  ==================================================
 
-Figures from run R14, commit 6ba2edc (``make check-own``, ``build/checks/spares.log``, ``build/checks/cell_shares.log`` and ``build/checks/clock_tree_func_SS.log``, with the placed count of ``build/signoff/matelasse/report.json``).
+Figures from run R21, commit bf80050 (``make check-own``, ``build/checks/spares.log``, ``build/checks/cell_shares.log`` and ``build/checks/clock_tree_func_SS.log``, with the placed count of ``build/signoff/matelasse/report.json``).
 
 The spare check found no spare changed from the spare table in the layouts
 of the clock-tree, routing and repair stages and in the final DEF. Sign-off
-run R14 passed equivalence of the final netlist with the synthesized one,
+run R21 passed equivalence of the final netlist with the synthesized one,
 timing in both modes and its constraint checks with the spare cells in
 place.
 
-In release 1.3 a used spare counts as a cell of the function, since its
+Release 1.3 used spares of the 1.2 layout. There a used spare counts as a cell of the function, since its
 inputs no longer hang on tie nets. Its 14 flip-flops stand on free-running
 leaves of ``clk_core``, so they count as sinks, as flip-flops on chains 4
 and 5, and as ungated in the gated share. The next table gives the figures
-of the 1.3 layout beside those above.
+of the 1.3 layout.
 
 =========================================  ==================================================
 Figure                                     Release 1.3
@@ -762,8 +848,8 @@ Flip-flops on the chains                   5,723, and 71 spare flip-flops on no 
 
 Figures from run R17 (``make eco-check-own``, ``build/eco/checks``).
 
-The channel between the path table and the hop schedule, where the control
-registers stand, is left without a complete cluster within 20 um, so a
-later change there has to draw on clusters about 30 um away, and the next
-base should hold more flip-flops in that channel (Matelasse-CE
-specification, section 13.4).
+The change of release 1.3 left the channel between the path table and the
+hop schedule, where the control registers stood, without a complete
+cluster within 20 um. Release 1.4 therefore holds the control-register mix
+in each cluster within 20 um of a control register (Matelasse-CE
+specification, section 13.3).
