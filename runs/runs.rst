@@ -32,6 +32,13 @@ R16c   none        sign-off checks  +27.2       0        +6.5      0         0  
 R17    3d5a406     sign-off         +27.2       0        +6.5      0         0    6,619      R17-release-1.3-signoff.rst
 R18a   79a0849     release          -           -        -         -         -    -          R18-release-1.3.rst
 R18    25a3799     release          +27.2       0        +6.5      0         0    6,619      R18-release-1.3.rst
+R19    3d5a406     power trace      +27.2       0        +6.5      0         0    6,619      R19-power-trace-and-estimate.rst
+R20a   3783d3d     slack, power     +22.2       0        +7.6      0         0    -          R20-power-recovery.rst
+R20b   f305c68     slack, power     +30.4       0        +8.0      0         0    6,352      R20-power-recovery.rst
+R20c   7631d31     power            +19.4       0        +6.9      0         0    6,335      R20-power-recovery.rst
+R20d   cc74b7e     slack, power     +22.6       0        +5.8      0         0    6,156      R20-power-recovery.rst
+R21a   1281f4d     sign-off         +25.4       0        +5.7      0         0    6,163      R21-release-1.4-signoff.rst
+R21    bf80050     sign-off         +23.4       0        +10.7     0         0    6,189      R21-release-1.4-signoff.rst
 =====  ==========  ===============  ==========  =======  ========  ========  ===  =========  ==========================
 
 R01 was run on working files before the pipeline's last timing changes and
@@ -56,10 +63,17 @@ working files, each a sign-off run without the function checks, and R17
 the recorded sign-off of both configurations with every own script. R18a
 is a release attempt that stopped in the change's sign-off on a missing
 prerequisite of ``make signoff``, and R18 the release run from a clean
-checkout. From R03 on, slacks are sign-off's (extracted,
+checkout. R19 to R21 are release 1.4, a new base from RTL with the 1.3
+function and its power recovery. R19 traced the power runs of R17 on the
+1.3 layout and holds the estimate, R20a to R20d are the runs of the fixes,
+each in a build folder of its own (R20c's slacks are the flow's own timer
+on extracted wires, the sign-off check was not run on it), R21a a sign-off
+run whose own scripts failed on the spare share and two fault cases, and
+R21 the recorded sign-off. From R03 on, slacks are sign-off's (extracted,
 worst of SS and FF for hold), and overflow is global routing's on the real
 capacity.
 
 runs/signoff.csv is written by the sign-off command's ``--record`` option,
-for ``matelasse`` last in run R14 and for ``matelasse-eco`` in run R17, and
-is not edited by hand.
+for ``matelasse`` last in run R21 and for ``matelasse-eco`` in run R17
+(that configuration left the source with release 1.4), and is not edited by
+hand.
