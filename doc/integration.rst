@@ -846,7 +846,7 @@ Sinks of ``clk_core``                      5,644, and 71 spare flip-flops left o
 Flip-flops on the chains                   5,723, and 71 spare flip-flops on no chain
 =========================================  ==================================================
 
-Figures from run R17 (``make eco-check-own``, ``build/eco/checks``).
+Figures from run R17, commit 3d5a406 (``make eco-check-own`` of that commit, ``build/eco/checks``).
 
 The change of release 1.3 left the channel between the path table and the
 hop schedule, where the control registers stood, without a complete
