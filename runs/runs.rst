@@ -39,6 +39,7 @@ R20c   7631d31     power            +19.4       0        +6.9      0         0  
 R20d   cc74b7e     slack, power     +22.6       0        +5.8      0         0    6,156      R20-power-recovery.rst
 R21a   1281f4d     sign-off         +25.4       0        +5.7      0         0    6,163      R21-release-1.4-signoff.rst
 R21    bf80050     sign-off         +23.4       0        +10.7     0         0    6,189      R21-release-1.4-signoff.rst
+R22    42449ae     release          +23.4       0        +10.7     0         0    6,189      R22-release-1.4.rst
 =====  ==========  ===============  ==========  =======  ========  ========  ===  =========  ==========================
 
 R01 was run on working files before the pipeline's last timing changes and
@@ -68,8 +69,8 @@ function and its power recovery. R19 traced the power runs of R17 on the
 1.3 layout and holds the estimate, R20a to R20d are the runs of the fixes,
 each in a build folder of its own (R20c's slacks are the flow's own timer
 on extracted wires, the sign-off check was not run on it), R21a a sign-off
-run whose own scripts failed on the spare share and two fault cases, and
-R21 the recorded sign-off. From R03 on, slacks are sign-off's (extracted,
+run whose own scripts failed on the spare share and two fault cases, R21
+the recorded sign-off and R22 the release run from a clean checkout. From R03 on, slacks are sign-off's (extracted,
 worst of SS and FF for hold), and overflow is global routing's on the real
 capacity.
 
