@@ -610,7 +610,7 @@ port, latency or throughput changes at the ports against release 1.3.
 Every layer changes, since every cell is placed and routed again, and the
 outline, the pins and their order and the LEF abstract are those of
 release 1.0. Its sign-off run R21 passed, and the release run R22 rebuilt
-the same layout from a clean checkout of the release commit and passed
+the same layout from a clean checkout of the release commit 42449ae and passed
 with ``--release``.
 
 The release recovers power at full load. The lanes lose their real-product

@@ -36,6 +36,9 @@ faults among them.
    CI rc 0 after 774 s
    5 passed, 0 failed
 
+CI ran again alone on commit deec886, which adds the records of this run:
+5 passed, 0 failed in 845 s.
+
 Between the recorded run (commit bf80050) and the release commit only
 documents, runs/signoff.csv, the pictures, the floorplan check with its
 planted fault and two spare fault cases changed, none of which the layout

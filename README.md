@@ -229,7 +229,8 @@ checks, the equivalence of the stitched netlist with the RTL, the early
 sign-off on the placed DEF and the floorplan check on a database with
 planted faults, and ends with a count of passed and failed steps. In a
 fresh clone with an empty HOME it gave 5 passed, 0 failed in 12 min 54 s
-on commit 42449ae, beside the release run R22.
+on commit 42449ae beside the release run R22, and in 14 min 5 s alone on
+commit deec886.
 
 `make finish` builds the layout from RTL to GDS (under three minutes on
 four threads), `make views` its hand-off views and checks the LEF against
