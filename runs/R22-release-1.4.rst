@@ -44,6 +44,11 @@ documents, runs/signoff.csv, the pictures, the floorplan check with its
 planted fault and two spare fault cases changed, none of which the layout
 reads.
 
+After the release run, ``make proof-lane-sum`` proved the lane-sum
+survivor equal where the combiner takes the sums on the 1.4 RTL (abc pdr,
+PASS), and ``make proof-lane-sum-fault`` gave its counterexample as it
+must, on commit 6e1d0e5.
+
 Not run: DRC draws beyond the standard one, and the review draw of
 mutants again on the release commit, whose RTL differs from that of the
 draw (commit cc74b7e) by assertions alone.
