@@ -648,78 +648,130 @@ area and A_macros the macro area, the core is::
 
     A_macros = 3 x 351.12 + 361.15 + 4 x 102.14 = 1,823.1 um2
     A_core   = (A_cells + A_macros) / 0.52
-    W        = sqrt(1.5 x A_core)      east to west, to a whole site (0.054 um)
-    H        = W / 1.5                 north to south, to a whole row (0.270 um)
+    W        = sqrt(1.5 x A_core)      east to west, rounded to a whole site (0.054 um)
+    H        = W / 1.5                 north to south, rounded to a whole row (0.270 um)
 
-The netlist of trial placement run R01 has 3,963 um2 of cells, which gives a
-core of 129.22 um by 86.13 um. The figures of this section are given at that
-outline, and the scripts derive them again from each new netlist; the
-signed-off netlist of run R08 has 3,834 um2 of cells and a core of 127.764
-um by 85.050 um. That core was frozen with the abstract of release 1.0,
-and later releases keep it, so a later netlist must fit it at no more
-than 53% and may start below 52%. The netlist of release 1.4 has 3,485 um2
-of cells after its power recovery and starts at 48.8% (run R21). The die is
-the core with an equal margin on all sides for the pins.
+The die is the core with a margin of 2.16 um on every side for the pins.
+The floorplan stage derives the outline again from each netlist, and the
+floorplan check holds the starting utilization within 1% of 52%.
+
+Releases 1.0 to 1.4 kept the core of the release 1.0 netlist, 127.764 um by
+85.050 um (die 11,804 um2), in which the 1.4 netlist started at 48.8% (run
+R21). Release 1.5 sizes the outline from the 1.4 netlist, whose RTL it
+keeps::
+
+    A_cells  = 3,484.9 um2
+    A_core   = (3,484.9 + 1,823.1) / 0.52 = 10,207.7 um2
+    W        = sqrt(1.5 x 10,207.7) = 123.739, so 2,291 sites = 123.714 um
+    H        = 123.714 / 1.5 = 82.476, so 305 rows = 82.350 um
+    die      = 128.034 um x 86.670 um = 11,096.7 um2, start at 52.1%
 
 13.2 Placement
 --------------
 
 Data flows from west to east, and the floorplan follows it, as the drawing
-shows.
+of release 1.5 shows.
 
 ::
 
      north: scan_in, scan_out, scan_en
-     +--------+--------+---+------------------------------------+----------+
-     | HIST A |        |CS0| lane 0                             |          |
-     | (MY)   |        |CS1| lane 1                             | antenna  |
-     +--------+        +---+------------------------------------+ combiner |
-     | input     engine     [PATH TABLE]  control  [HOP SCH]    | rounding | east:
-     west: adc           hop sequencer                          | output   | dac_*
-     |        +--------+---+------------------------------------+ register |
-     |        | HIST B |CS2| lane 2                             |          |
-     |        | (MY)   |CS3| lane 3     register port (clk_reg) |          |
-     +--------+--------+---+------------------------------------+----------+
+     +------+-----+-------+---+----+----------+---------------------------+
+     |HIST A|     |       |CS0|    |PATH TABLE| lane 0            antenna |
+     | (MY) |     |       |CS1|    |  (R0)    | lane 1            combiner|
+     |      |     +-------+---+    +----------+                   rounding| east:
+     +------+     engine    control    hop sequencer              output  | dac_*
+     input        |       |CS2|    | HOP |      lane 2            register|
+     west: adc    |HIST B |CS3|    | SCH |      lane 3                    |
+     |            | (MY)  |   |    | (R0)|  register port (clk_reg)      |
+     +------------+-------+---+----+-----+--------------------------------+
      clk_core    south: reg_*, timebase_hop, rst_*, clk_reg
 
-Two history macros in one column need a core height of at least 98 um with
-the 14 um rule, or 99.6 um with the 15.6 um pin channel. A lower core, such as
-that of run R01, has history copy B placed flush south, one channel east of the
-column of copy A, and the macros east of it move by the same amount. The next
-table places each macro, in um from the core's southwest corner, with its value
-in run R01 in parentheses. x_B is the x of history B, x_S that of the stores
-and x_P that of the path table. The scripts derive all positions from the
-outline and the macros' sizes by query.
+Three macros are 42 um high, History A, History B and the hop schedule, and
+two of them in one column would need 84 um, more than the core's 82.35 um.
+Each therefore takes a column of its own. A column that holds one of them
+has 82.35 - 42 - 14 = 26.35 um left, which takes the path table (21.6 um)
+or one store (16.8 um), but not an abutting pair of stores (33.6 um). The
+four stores, in two abutting pairs, need 2 x 33.6 + 14 = 81.2 um and fill a
+column of their own. The floorplan thus has four macro columns, and the
+path table shares the column of a tall macro. Whichever it joins, the
+columns and their three pin channels take::
 
-===================  ===========  =============================  ====================================  ===================================
-Macro                Orientation  x                              y                                     Pins face
-===================  ===========  =============================  ====================================  ===================================
-History A            MY           0                              H - 42.0 (44.11), flush north         east, input register, lanes 0 and 1
-History B            MY           0, or 8.36 + 15.6 when H is    0, flush south                        east, lanes 2 and 3
-                                  below 99.6 (23.96)
-Coefficient store 0  MY           x_B + 8.36 + 15.6 (47.92)      H - 16.8 (69.31), flush north         east, lane 0
-Coefficient store 1  MY           x_S (47.92)                    H - 33.6 (52.51), abutting store 0    east, lane 1
-Coefficient store 2  MY           x_S (47.92)                    16.8, abutting store 3                east, lane 2
-Coefficient store 3  MY           x_S (47.92)                    0, flush south                        east, lane 3
-Path table           R0           0.49 W, or x_S + 6.08 + 15.6   (H - 21.6) / 2 (32.30)                west, the engine
-                                  if larger (69.61)
-Hop schedule         R0           x_P + 16.72 + 15.6 (101.93)    (H - 42.0) / 2 (22.08)                west, hop sequencer, table access
-===================  ===========  =============================  ====================================  ===================================
+    8.36 + 8.36 + 6.08 + 16.72 + 3 x 15.6 = 86.32 um
 
-Each coefficient store sits at the west end of its lane with its pins toward
-the multiplier, because the store-to-multiplier path is the tightest at the
-SLVT cap. The engine sits between the lane pairs next to the store column, so
-its writes to the four stores are short. Macros abut, or keep at least 14 um
-from an edge and from each other, in orientations R0 or MY only. The pin edge
-of each macro keeps a 15.6 um channel, with room for about five hold buffers a
-pin. The combiner column lies east of the hop schedule, which keeps at least
-one channel from the east edge.
+of the 123.714 um, and leave 37.39 um east of the macros for the ends of
+the lanes and the combiner column. The plan of release 1.4, with the path
+table and the hop schedule in columns of their own, needed 15.6 + 8.36 um
+more and left 13.43 um at this width, less than one channel.
 
-The input pins lie on the west edge below history A, and above history B when
-both stand in the west column. The antenna streams lie on the east edge, the
-register port, the timebase, the resets and ``clk_reg`` on the south edge, with
-``clk_core`` at its west end, and the scan ports on the north edge. Signals are
-routed on M1 to M7.
+The table column stands one pin channel east of the stores and holds the
+hop schedule flush south and the path table flush north, 18.75 um apart,
+both in R0 with their pins west. The hop schedule lies on the south side
+with the hop sequencer and the table access, next to the register port and
+the timebase pins on the south edge. The path table faces the engine, which
+lies in the middle band between the two store pairs, so that the engine's
+reads and its writes to the four stores stay within about 20 um of the
+channel between the store column and the table column. That channel holds
+the pins of the stores on its west side and those of both tables on its
+east side. The engine reads one path-table word and the sequencer one
+schedule word at a time, so the table pins that switch in a step are few.
+Each coefficient store stays at the west end of its lane with its pins
+toward the multiplier, because the store-to-multiplier path is the
+tightest at the SLVT cap, and History A and History B keep their pins toward
+the input register and their lanes.
+
+Two other plans with four columns are placed and routed globally beside it
+(run R23), and the release takes the plan that does best there. The mirror of this plan puts the hop
+schedule flush north and the path table flush south. The third puts the
+path table flush north in the column of History B, in MY with its pins east
+toward the engine, the stores one channel east of it at 56.28 um, and the
+hop schedule alone flush south one channel east of the stores at 77.96 um.
+
+The next table places each macro of the release plan, in um from the core's
+southwest corner. x_B is the x of History B, x_S that of the stores and x_T
+that of the table column. The scripts derive every position from the outline
+and the macros' sizes by query, and place_macro moves a macro by at most one
+M4 track to put its pins on their tracks.
+
+===================  ===========  ==============================  ==========================  ===================================
+Macro                Orientation  x                               y                           Pins face
+===================  ===========  ==============================  ==========================  ===================================
+History A            MY           0                               H - 42.0 = 40.35, flush     east, input register, lanes 0 and 1
+                                                                  north
+History B            MY           x_B = 8.36 + 15.6 = 23.96       0, flush south              east, lanes 2 and 3
+Coefficient store 0  MY           x_S = x_B + 8.36 + 15.6 = 47.92 H - 16.8 = 65.55, flush     east, lane 0
+                                                                  north
+Coefficient store 1  MY           x_S                             H - 33.6 = 48.75            east, lane 1
+Coefficient store 2  MY           x_S                             16.8, abutting store 3      east, lane 2
+Coefficient store 3  MY           x_S                             0, flush south              east, lane 3
+Hop schedule         R0           x_T = x_S + 6.08 + 15.6 = 69.6  0, flush south              west, hop sequencer, table access
+Path table           R0           x_T                             H - 21.6 = 60.75, flush     west, the engine
+                                                                  north
+===================  ===========  ==============================  ==========================  ===================================
+
+Macros abut, or keep at least 14 um from an edge and from each other, in
+orientations R0 or MY only. The 14 um rule keeps taps on the rows beside a
+macro. The two store pairs stand 15.15 um apart, and the middle band
+between them carries the engine and the control logic from the store column
+to the combiner. The pin edge of each macro keeps a 15.6 um channel, with
+room for about five hold buffers a pin, and no pin edge faces the die edge.
+
+The pins keep the names, edges, layers and order along each edge of release
+1.4, whose abstract equals that of release 1.0. The input pins lie on the
+west edge below History A, the antenna streams on the east edge, the register
+port, the timebase, the resets and ``clk_reg`` on the south edge, with
+``clk_core`` at its west end beside its source, and the scan ports on the
+north edge. Each position scales with its edge, from 132.084 to 128.034 um
+east to west and from 89.370 to 86.670 um north to south, and is rounded to
+its routing track (M4 on the west and east edges, M5 on the north and
+south edges). A pin keeps clear of a macro that stands flush against its
+edge, by 1 um beyond the macro, and pins stand at least two tracks (0.096
+um) apart, the least pitch of release 1.0. Where the scaled place breaks
+one of these rules, the pin moves to the nearest track that keeps the order
+with the least total movement. The pin table of release 1.5 is generated
+from the 1.0 table and the placed macros by flow/pin_table.py. Two pins
+move by more than 0.1 um: the highest input pin by 1.31 um south, out from
+under History A, and ``scan_en`` by 1.76 um east, clear of store 0.
+Signals are routed on M1 to M7.
 
 13.3 Spare cells
 ----------------
@@ -793,11 +845,16 @@ like most of the function's cells, because a metal-only change cannot
 alter a threshold.
 
 The clusters stand on a regular grid, one at the centre of each tile of 8
-columns and 5 rows of the core::
+columns and 5 rows of the core, so the grid follows the outline. In the
+core of release 1.5::
 
-    pitch x  = W / 8 = 127.764 / 8 = 15.9705 um
-    pitch y  = H / 5 =  85.050 / 5 = 17.010 um
-    distance = (15.9705 + 17.010) / 2 = 16.49 um
+    pitch x  = W / 8 = 123.714 / 8 = 15.464 um
+    pitch y  = H / 5 =  82.350 / 5 = 16.470 um
+    distance = (15.464 + 16.470) / 2 = 15.97 um
+
+The rest of this section gives the grid of releases 1.2 to 1.4 (pitch
+15.9705 by 17.010 um on the 1.0 core, 16.49 um), where its figures were
+measured.
 
 A point of a tile lies at most that Manhattan distance from the tile's
 centre, so without macros every cell lies within 16.49 um of a cluster. Ten
@@ -1135,6 +1192,27 @@ The supply mesh uses M8 (horizontal) and M9 (vertical), with VDD and VSS
 straps alternating, and its M9 straps are the supply pins of the block. The
 standard cells' M1 rails, doubled on M2, connect to the mesh through via
 stacks. The macros' M4 supply pins are reached by straps over the macros.
+
+The straps of each layer are spread evenly over the core from the outline.
+On each layer VDD and VSS alternate at a half pitch of at most 5.4 um, the
+10.8 um pitch per net of releases 1.0 to 1.4, with the first strap at m
+from the core's low edge and the last at most m from its high edge (m is
+4.0 um on M9 and 2.0 um on M8). For a core edge L the count and pitch are::
+
+    straps  = ceil((L - 2 m) / 5.4) + 1
+    pitch   = 2 (L - 2 m) / (straps - 1), rounded up to 0.008 um
+
+For the core of release 1.5 this gives 23 M9 straps (12 VDD, 11 VSS) at a
+pitch of 10.520 um and 16 M8 straps (8 of each net) at 10.448 um, against
+23 and 16 at 10.8 um on the 1.4 core. The M7 straps under each M9 strap
+follow the M9 pitch. Each macro has a grid of its own for both nets, M5
+straps across its M4 supply pins and M6 and M7 straps above them, joined to
+the M8 straps. The M9 straps, at a pitch wider than the narrower macros,
+can pass over a macro with one net alone, so a macro takes both nets from
+M8, whose pitch brings at least one strap of each net over every macro (the
+lowest, a store, is 16.8 um high against 10.448 + 1.6 um). The block draws about the power of release 1.4 on
+about 6% less area, and the denser straps take up most of the higher
+current density.
 
 The static drop must be at most 2% on each rail (12.6 mV at 0.63 V). The block
 is flat, so the whole budget belongs to this level. The analysis takes 4 mW for each
