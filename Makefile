@@ -371,7 +371,7 @@ check-own-faults: $(LAYOUT_DIR)/7_cts.odb $(LAYOUT_DIR)/5_scan_stitch.odb $(VIEW
 	    --partial tests/cases/power_partial.json --idle tests/cases/power_idle_over.json
 	! python3 scripts/power_ratios.py --full tests/cases/power_full_over.json \
 	    --partial tests/cases/power_partial.json --idle tests/cases/power_idle.json > $(FAULT_DIR)/power_full_over.log
-	grep -F 'FAULT: full-load standard-cell power is 12.5000 mW, over 12.37 mW' $(FAULT_DIR)/power_full_over.log
+	grep -F 'FAULT: full-load standard-cell power is 11.5000 mW, over 11.38 mW' $(FAULT_DIR)/power_full_over.log
 	! python3 scripts/power_ratios.py --full tests/cases/power_full.json \
 	    --partial tests/cases/power_partial.json --idle tests/cases/power_idle_no_macro.json
 	python3 scripts/assertion_faults.py --cases tests/cases/assertion_faults.tsv \

@@ -11,8 +11,8 @@ from pathlib import Path
 
 LIMITS_PCT = {"idle": 15.0, "partial": 45.0}
 
-# Release 1.4 target: 10% below the 13.74 mW of release 1.3
-FULL_LIMIT_MW = 12.37
+# Release 1.5 target: the 11.16 mW of release 1.4 (run R21) plus 2%
+FULL_LIMIT_MW = 11.38
 RUN_TESTS = {"full": "test=workload", "partial": "test=partial", "idle": "test=idle"}
 
 

@@ -16,11 +16,17 @@ def   = "$build/final/matelasse.def"
 gds   = "$build/final/matelasse.gds"
 
 # ----------------------------------------------------------------------------
-# Goals of release 1.4
+# Goals of release 1.5
 # ----------------------------------------------------------------------------
 
-# Power at full load 1.37 mW below the 61.84 mW of release 1.3 (run R17),
-# the saving that takes standard-cell power 10% below its 13.74 mW.
+# Outline at 52% starting utilization of the 1.4 netlist (specification,
+# section 13.1), 5.5% below the 11,804 um2 of releases 1.0 to 1.4
+[[goal]]
+figure = "die_area_um2"
+max    = 11150.0
+
+# Power at full load at most 2% of standard-cell power over release 1.4
+# (59.27 mW with 11.16 mW of standard cells, run R21)
 [[goal]]
 figure = "power_mw"
-max    = 60.47
+max    = 59.49
