@@ -70,7 +70,7 @@ $(LAYOUT_DIR)/$(1).odb: $(STAMP_DIR)/$(1).md5
 	$(LAYOUT) $(LOG_DIR)/$(1).log flow/$(2).tcl > /dev/null || { tail -20 $(LOG_DIR)/$(1).log; exit 1; }
 endef
 
-$(eval $(call layout_stage,1_floorplan,floorplan,flow/abstract_1.0.txt $(NETLIST)))
+$(eval $(call layout_stage,1_floorplan,floorplan,$(PIN_TABLE) $(NETLIST)))
 $(eval $(call layout_stage,2_pdn,pdn,$(LAYOUT_DIR)/1_floorplan.odb))
 $(eval $(call layout_stage,3_scan,scan_swap,$(LAYOUT_DIR)/2_pdn.odb))
 $(eval $(call layout_stage,4_global_place,global_place,$(LAYOUT_DIR)/3_scan.odb))
@@ -80,6 +80,21 @@ $(eval $(call layout_stage,6_place,detail_place,$(LAYOUT_DIR)/5_scan_stitch.odb)
 # Spare-cell clusters, placed before the clock tree and held as they are
 # from there on
 $(eval $(call layout_stage,6_spares,spares,$(LAYOUT_DIR)/6_place.odb))
+
+# The signal pins of the release, from the pin plan (the 1.0 table) at the
+# outline and macros of the floorplan before its pins. The table is
+# committed, and the floorplan fails while its die differs from the table's.
+PIN_PLAN  := flow/abstract_1.0.txt
+PIN_TABLE := flow/pins_1.5.txt
+pin_table  = python3 flow/pin_table.py --plan $(PIN_PLAN) --def $(LAYOUT_DIR)/1_macros.def \
+    $(addprefix --lef ,$(MACRO_LEFS)) --out $(1)
+
+.PHONY: pin-table
+pin-table: $(NETLIST)
+	@mkdir -p $(LAYOUT_DIR) $(LOG_DIR)
+	FLOORPLAN_MACROS_ONLY=1 $(LAYOUT) $(LOG_DIR)/pin_table.log flow/floorplan.tcl > /dev/null \
+	    || { tail -20 $(LOG_DIR)/pin_table.log; exit 1; }
+	$(call pin_table,$(PIN_TABLE))
 
 floorplan: $(LAYOUT_DIR)/1_floorplan.odb
 pdn:       $(LAYOUT_DIR)/2_pdn.odb
@@ -117,12 +132,13 @@ FLOORPLAN_FAULTS := \
     'path_table.u_macro is R180' \
     '5.00 um, neither abutting nor 14 um' \
     'history_memory.u_macro is R0' \
+    'has its pins against the west core edge' \
     'adc_valid is on the north edge' \
     'dac_valid is on the west edge' \
     'dac_valid stands in front of' \
     'breaks after' \
     'supply stripes on M3 to M7' \
-    'starting utilization'
+    'over the target 0.52'
 
 check-floorplan-faults: $(LAYOUT_DIR)/6_place.odb
 	$(LAYOUT) $(LOG_DIR)/floorplan_faults.log tests/cases/floorplan_faults.tcl > /dev/null
@@ -132,6 +148,10 @@ check-floorplan-faults: $(LAYOUT_DIR)/6_place.odb
 	@for fault in $(FLOORPLAN_FAULTS); do \
 	    grep -q -F "$$fault" $(LOG_DIR)/check_floorplan_faults.log || { echo "fault not found: $$fault"; exit 1; }; \
 	done
+	! CHECK_DB=$(LAYOUT_DIR)/floorplan_small.odb $(LAYOUT) $(LOG_DIR)/check_floorplan_small.log \
+	    scripts/check_floorplan.tcl > /dev/null
+	grep -F 'FAULT starting utilization' $(LOG_DIR)/check_floorplan_small.log | grep -F 'under the target'
+	test $$(grep -c FAULT $(LOG_DIR)/check_floorplan_small.log) -eq 1
 
 # ----------------------------------------------------------------------------
 # Clock tree, routing and finishing

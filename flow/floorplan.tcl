@@ -42,7 +42,12 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set site_width [expr {double([$site_master getWidth]) / $dbu}]
 
-lassign $core_size core_width core_height
+# Core from the synthesized area at the starting utilization, 3:2 east
+# to west, the width to a whole site and the height to a whole row.
+set row_height [expr {double([$site_master getHeight]) / $dbu}]
+set core_target [expr {($cell_area + $macro_area) / $start_utilization}]
+set core_width  [format %.3f [expr {round(sqrt($aspect_ratio * $core_target) / $site_width) * $site_width}]]
+set core_height [format %.3f [expr {round($core_width / $aspect_ratio / $row_height) * $row_height}]]
 set die_width   [expr {$core_width + 2 * $core_margin}]
 set die_height  [expr {$core_height + 2 * $core_margin}]
 set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
@@ -108,42 +113,74 @@ set schedule [macros_of schedule]
 
 proc site_ceil {value} { expr {ceil($value / $::site_width - 1e-6) * $::site_width} }
 
-# History copies flush west, copy 0 (lanes 0 and 1) north and copy 1 (lanes
-# 2 and 3) south. Two copies in one column need two macro heights and a
-# channel, so a lower core puts copy 1 flush south one channel east of the
-# column of copy 0, and the macros east of it follow.
-set history_width  [width_of $history_0]
+# Two history copies need 2 x 42 um and a channel in one column, more than
+# the core's height, so copy 0 (lanes 0 and 1) stands flush north in the
+# west column and copy 1 (lanes 2 and 3) flush south in a column east of
+# it.
 set history_height [height_of $history_0]
 if {$core_height >= 2 * $history_height + $macro_channel} {
-    set history_x 0.0
-} else {
-    set history_x [site_ceil [expr {$history_width + $macro_channel}]]
-    puts [format "floorplan: core %.2f um high, history copy 1 moves %.2f um east" $core_height $history_x]
+    error [format "floorplan: core %.2f um high, the history copies would share one column" $core_height]
 }
-put_macro $history_0 0          [expr {$core_height - $history_height}] $orient(history)
-put_macro $history_1 $history_x 0                                       $orient(history)
+put_macro $history_0 0 [expr {$core_height - $history_height}] $orient(history)
+set column_x [site_ceil [expr {[right_of $history_0] + $macro_channel}]]
 
-# Coefficient stores in abutting pairs at the west end of their lanes, one
-# pin channel east of history copy 1.
-set store_x      [site_ceil [expr {[right_of $history_1] + $macro_channel}]]
-set store_height [height_of $store_0]
-put_macro $store_0 $store_x [expr {$core_height - $store_height}]        $orient(store)
-put_macro $store_1 $store_x [expr {[bottom_of $store_0] - $store_height}] $orient(store)
-put_macro $store_3 $store_x 0                                            $orient(store)
-put_macro $store_2 $store_x [top_of $store_3]                            $orient(store)
-if {[bottom_of $store_1] - [top_of $store_2] < $macro_gap} {
-    error [format "floorplan: core %.2f um high, too low for both store pairs" $core_height]
+# Each column stands one pin channel east of the pin edge before it. The
+# hop schedule stands flush south, and the path table flush north.
+proc next_column {insts} {
+    set edge [tcl::mathfunc::max {*}[lmap inst $insts { right_of $inst }]]
+    site_ceil [expr {$edge + $::macro_channel}]
 }
+proc put_stores {x} {
+    set height [height_of $::store_0]
+    put_macro $::store_0 $x [expr {$::core_height - $height}]     $::orient(store)
+    put_macro $::store_1 $x [expr {[bottom_of $::store_0] - $height}] $::orient(store)
+    put_macro $::store_3 $x 0                                      $::orient(store)
+    put_macro $::store_2 $x [top_of $::store_3]                    $::orient(store)
+    if {[bottom_of $::store_1] - [top_of $::store_2] < $::macro_gap} {
+        error [format "floorplan: core %.2f um high, too low for both store pairs" $::core_height]
+    }
+}
+set table_y [expr {$core_height - [height_of $table]}]
 
-# Path table and hop schedule in the middle band, pins west toward the
-# engine and the hop sequencer.
-set store_right [tcl::mathfunc::max {*}[lmap store [macros_of store] { right_of $store }]]
-set table_x [site_ceil [expr {max($core_width * $path_table_share, $store_right + $macro_channel)}]]
-put_macro $table $table_x [expr {($core_height - [height_of $table]) / 2}] $orient(table)
-set schedule_x [site_ceil [expr {[right_of $table] + $macro_channel}]]
-put_macro $schedule $schedule_x [expr {($core_height - [height_of $schedule]) / 2}] $orient(schedule)
-if {[right_of $schedule] + $macro_channel > $core_width} {
-    error "floorplan: the hop schedule leaves no combiner column east of it"
+switch $macro_plan {
+    schedule_south {
+        put_macro $history_1 $column_x 0 $orient(history)
+        put_stores [next_column [list $history_1]]
+        set column_x [next_column [list $store_0]]
+        put_macro $schedule $column_x 0        $orient(schedule)
+        put_macro $table    $column_x $table_y $orient(table)
+        set east_x [tcl::mathfunc::max [right_of $table] [right_of $schedule]]
+    }
+    table_with_history - schedule_east {
+        put_macro $history_1 $column_x 0        $orient(history)
+        put_macro $table     $column_x $table_y $orient(table)
+        put_stores [next_column [list $table]]
+        if {$macro_plan eq "table_with_history"} {
+            put_macro $schedule [next_column [list $store_0]] 0 $orient(schedule)
+            set east_x [right_of $schedule]
+        } else {
+            put_macro $schedule [expr {$core_width - [width_of $schedule]}] 0 $orient(schedule)
+            set east_x [right_of $store_0]
+        }
+    }
+    tables_west {
+        put_macro $table    $column_x $table_y $orient(table)
+        put_macro $schedule [expr {[right_of $table] - [width_of $schedule]}] 0 $orient(schedule)
+        put_macro $history_1 [next_column [list $table]] 0 $orient(history)
+        put_stores [next_column [list $history_1]]
+        set east_x [right_of $store_0]
+    }
+    default { error "floorplan: no macro plan $macro_plan" }
+}
+set table_gap [expr {max([bottom_of $table] - [top_of $schedule], [bottom_of $schedule] - [top_of $table])}]
+if {$table_gap < $macro_gap && [right_of $table] > [lindex [box_um $schedule] 0]
+    && [lindex [box_um $table] 0] < [right_of $schedule]} {
+    error [format "floorplan: core %.2f um high, too low for the path table over the hop schedule" $core_height]
+}
+puts [format "floorplan: macro plan %s, the last column ends at %.2f um, %.2f um short of the east edge" \
+    $macro_plan $east_x [expr {$core_width - $east_x}]]
+if {$core_width - $east_x < 2 * $macro_channel} {
+    error "floorplan: the macros leave no combiner column"
 }
 
 # ----------------------------------------------------------------------------
@@ -159,14 +196,25 @@ tapcell -distance 25 -tapcell_master $tap_master -endcap_master $tap_master \
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# Every signal pin keeps its shape of release 1.0, against which the top
-# was laid out. The table was written from the 1.0 LEF, whose pins
-# place_pins had put on the edges that section 13 of the specification
-# gives.
+# The pin table is generated from this database (make pin-table), before
+# any pin is placed.
+write_def $layout_dir/1_macros.def
+if {[info exists ::env(FLOORPLAN_MACROS_ONLY)]} { exit }
+
+# Every signal pin takes its shape from the pin table of release 1.5, which
+# holds the names, order, edges and layers of the pin plan at the new
+# outline.
 set placed [dict create]
-set table [open $project_dir/flow/abstract_1.0.txt]
+set table [open $pin_table]
 foreach line [split [read $table] "\n"] {
     lassign $line kind name direction use layer x_low y_low x_high y_high
+    if {$kind eq "size"} {
+        lassign $line kind width by height
+        if {abs($width - $die_width) > 0.001 || abs($height - $die_height) > 0.001} {
+            error [format "pin table is for a die of %s x %s um, not %.3f x %.3f um: run make pin-table" \
+                $width $height $die_width $die_height]
+        }
+    }
     if {$kind ne "pin" || $use ne "SIGNAL"} continue
     if {[dict exists $placed $name]} {
         error "pin $name has more than one shape in the table"
@@ -186,6 +234,6 @@ foreach bterm [$block getBTerms] {
         error "port [$bterm getName] has no pin in the table"
     }
 }
-puts "floorplan: [dict size $placed] pins placed from the 1.0 table"
+puts "floorplan: [dict size $placed] pins placed from [file tail $pin_table]"
 
 write_db $layout_dir/1_floorplan.odb

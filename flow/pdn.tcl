@@ -26,6 +26,18 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # own net crosses it. M3 to M6 carry only the pads of those stacks.
 define_pdn_grid -name core -voltage_domains CORE -pins $grid_pin_layer -starts_with POWER
 
+# Strap count and pitch of each mesh layer from the core edge it spans
+set core [[ord::get_db_block] getCoreArea]
+set dbu  [[ord::get_db_block] getDbUnitsPerMicron]
+proc mesh_pitch {length margin} {
+    set straps [expr {int(ceil(($length - 2 * $margin) / $::mesh_half_pitch)) + 1}]
+    set pitch  [expr {ceil(2 * ($length - 2 * $margin) / ($straps - 1) / 0.008 - 1e-9) * 0.008}]
+    list $straps [format %.3f $pitch]
+}
+lassign [mesh_pitch [expr {double([$core dx]) / $dbu}] $mesh_offset_m9] straps_m9 mesh_pitch_m9
+lassign [mesh_pitch [expr {double([$core dy]) / $dbu}] $mesh_offset_m8] straps_m8 mesh_pitch_m8
+puts "pdn: $straps_m9 M9 straps at a pitch of $mesh_pitch_m9 um, $straps_m8 M8 straps at $mesh_pitch_m8 um"
+
 set m7_width 0.544
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
@@ -51,7 +63,6 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # enough cuts before it reaches the M8 straps, which cross every macro with
 # both nets at their pitch. Each master gets its M5 straps centred on its
 # pins, so that none is cut short at an edge.
-set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 foreach master $macro_masters {
     set height [expr {double([[[ord::get_db] findMaster $master] getHeight]) / $dbu}]
     if {$mesh_pitch_m8 + $mesh_width > $height} {

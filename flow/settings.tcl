@@ -75,12 +75,10 @@ set layout_dont_use {
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# The core of release 1.0 is kept, so that the outline and pins of the
-# abstract stay as the top has them. At the 1.0 freeze it was sized from
-# the synthesized area at 52% starting utilization, 3:2 east to west.
+# The core is sized from the synthesized area at 52% starting utilization,
+# 3:2 east to west, and the die adds a margin for the pins on every side.
 set start_utilization 0.52
 set aspect_ratio      1.5
-set core_size         {127.764 85.050}
 set core_margin       2.16
 
 # Macros abut or keep 14 um from each other and from the core edges. The
@@ -89,16 +87,32 @@ set core_margin       2.16
 set macro_gap         14.0
 set macro_channel     15.6
 set macro_halo        1.0
-set path_table_share  0.49
+
+# The three tall macros need a column each, and the path table shares one
+# of them. The release plan puts the path table flush north in the column
+# of history copy 1 and the hop schedule flush south at the east edge; the
+# other three plans were judged at global route and sign-off slack (run
+# R23, specification section 13.2).
+if {[info exists ::env(MACRO_PLAN)]} {
+    set macro_plan $::env(MACRO_PLAN)
+} else {
+    set macro_plan schedule_east
+}
+set table_orientation    [expr {$macro_plan eq "schedule_south" ? "R0" : "MY"}]
+set schedule_orientation [expr {$macro_plan eq "tables_west" ? "MY" : "R0"}]
 
 # Macros by role: master, instance pattern, count and orientation. The kit
 # puts every macro pin on the west edge, so MY turns the pins east.
-set macro_roles {
-    history   fakeram7_256x32   *u_history*       2  MY
-    schedule  fakeram7_256x32   *u_hop_sequencer* 1  R0
-    table     fakeram7_128x64   *u_path_table*    1  R0
-    store     fakeregfile_32x46 *u_lane*          4  MY
-}
+set macro_roles [list \
+    history   fakeram7_256x32   *u_history*       2  MY \
+    schedule  fakeram7_256x32   *u_hop_sequencer* 1  $schedule_orientation \
+    table     fakeram7_128x64   *u_path_table*    1  $table_orientation \
+    store     fakeregfile_32x46 *u_lane*          4  MY]
+
+# Signal pins of release 1.5, from the pin plan by flow/pin_table.py
+set pin_table         $project_dir/flow/pins_1.5.txt
+if {[info exists ::env(PIN_TABLE)]} { set pin_table $::env(PIN_TABLE) }
+set pin_plan          $project_dir/flow/abstract_1.0.txt
 
 set pin_hor_layer     M4
 set pin_ver_layer     M5
@@ -109,13 +123,13 @@ set clock_layers      M4-M7
 # Power grid
 # ----------------------------------------------------------------------------
 
-# Each net's M9 straps, and the M7 stacks under them, repeat every 10.8 um.
-# At 21.6 um the rows between history copy 0 and the stores, fed from one
-# side only, dropped 2.07% on VDD.
+# VDD and VSS straps alternate on M8 and M9 at a half pitch of at most
+# 5.4 um, spread evenly over the core from these end margins. At a half
+# pitch of 10.8 um the rows between history copy 0 and the stores, fed from
+# one side only, dropped 2.07% on VDD (run R03a).
 set rail_width        0.018
 set mesh_width        1.600
-set mesh_pitch_m8     10.800
-set mesh_pitch_m9     10.800
+set mesh_half_pitch   5.400
 set mesh_offset_m8    2.000
 set mesh_offset_m9    4.000
 set grid_pin_layer    M9
@@ -140,10 +154,11 @@ set port_buffer       BUFx3_ASAP7_75t_L
 # Spare cells
 # ----------------------------------------------------------------------------
 
-# One cluster at the centre of each tile of the core, 8 columns by 5 rows.
-# The clusters that fall on a macro or its halo move to its edge.
+# One cluster at the centre of each tile of the core, 8 columns by 5 rows,
+# so the pitch follows the outline. The clusters that fall on a macro or its
+# halo move to its edge.
 set spare_prefix      spare_
-set spare_pitch       {15.9705 17.010}
+set spare_grid        {8 5}
 
 # The scan flop in LVT, and gates by master and count with the inputs of
 # their AND terms, which are tied high; every other input is tied low.

@@ -142,9 +142,10 @@ proc centre {inst} {
 # ----------------------------------------------------------------------------
 
 set core [$block getCoreArea]
-lassign [lmap pitch $spare_pitch { expr {$pitch * $dbu} }] pitch_x pitch_y
-set columns [expr {int(floor(([$core xMax] - [$core xMin]) / $pitch_x + 1e-6))}]
-set rows    [expr {int(floor(([$core yMax] - [$core yMin]) / $pitch_y + 1e-6))}]
+lassign $spare_grid columns rows
+set pitch_x [expr {double([$core xMax] - [$core xMin]) / $columns}]
+set pitch_y [expr {double([$core yMax] - [$core yMin]) / $rows}]
+puts [format "spares: %d by %d tiles of %.4f by %.4f um" $columns $rows [expr {$pitch_x / $dbu}] [expr {$pitch_y / $dbu}]]
 
 set gates {}
 set gate 0

@@ -31,14 +31,14 @@ set cell_area  [[odb::dbDoubleProperty_find $block start_cell_area] getValue]
 set macro_area [[odb::dbDoubleProperty_find $block start_macro_area] getValue]
 set start [expr {($cell_area + $macro_area) / $core_area}]
 
-# The core is the one of release 1.0, sized from its netlist at the target,
-# and the abstract keeps it. A later netlist must still fit it at the
-# target; a smaller one, as after the power recovery of release 1.4, starts
-# below it.
+# The core is sized from the netlist at the target, so a netlist that
+# grows or shrinks after the outline was fixed shows here.
 if {$start > $start_utilization + 0.01} {
-    fault [format "starting utilization %.3f, over the target %.2f of the kept core" $start $start_utilization]
+    fault [format "starting utilization %.3f, over the target %.2f by more than 1%%" $start $start_utilization]
+} elseif {$start < $start_utilization - 0.01} {
+    fault [format "starting utilization %.3f, under the target %.2f by more than 1%%" $start $start_utilization]
 }
-puts [format "floorplan: start utilization %.3f in the core of release 1.0, target %.2f" $start $start_utilization]
+puts [format "floorplan: start utilization %.3f, target %.2f" $start $start_utilization]
 if {abs(double([$core dx]) / [$core dy] - $aspect_ratio) > 0.02} {
     fault [format "core aspect %.3f, target %.2f" [expr {double([$core dx]) / [$core dy]}] $aspect_ratio]
 }
@@ -122,6 +122,16 @@ foreach inst $macros {
             [$other_box yMax] > [$box yMin] && [$other_box yMin] < [$box yMax]} {
             fault "[$other getName] stands in the pin channel of [$inst getName]"
         }
+    }
+}
+
+# No pin edge faces the die edge.
+foreach inst $macros {
+    set box [$inst getBBox]
+    if {[$inst getOrient] eq "MY" && [$core xMax] - [$box xMax] <= round(0.05 * $dbu)} {
+        fault "[$inst getName] has its pins against the east core edge"
+    } elseif {[$inst getOrient] eq "R0" && [$box xMin] - [$core xMin] <= round(0.05 * $dbu)} {
+        fault "[$inst getName] has its pins against the west core edge"
     }
 }
 
