@@ -240,7 +240,7 @@ endef
 $(eval $(call view_set,$(BUILD),))
 VIEWS := $(call views_of,$(BUILD))
 
-views: $(VIEWS) check-abstract-reference
+views: $(VIEWS) check-abstract-pins
 	@for view in $(VIEWS); do test -s $$view || { echo "view $$view is missing or empty"; exit 1; }; done
 	@ls -l $(VIEWS)
 
@@ -360,7 +360,7 @@ ABSTRACT_FAULTS := \
     'the die is'
 
 check-own-faults: $(LAYOUT_DIR)/7_cts.odb $(LAYOUT_DIR)/5_scan_stitch.odb $(VIEW_DIR)/$(TOP).lef $(FINAL_DEF) \
-    check-abstract-reference-fault check-eco-faults
+    check-abstract-pins-faults check-pin-table check-eco-faults
 	@mkdir -p $(FAULT_DIR)
 	FAULT_LAYOUT=$(LAYOUT_DIR)/7_cts.odb FAULT_OUTPUT=$(FAULT_DIR)/clock_tree_faults.odb \
 	    $(LAYOUT) $(FAULT_DIR)/clock_tree_faults.log tests/cases/clock_tree_faults.tcl > /dev/null
@@ -487,29 +487,51 @@ spare-picture: $(FINAL_DEF)
 	    $(addprefix --lef ,$(MACRO_LEFS)) --out doc/images/spares.png
 
 # ----------------------------------------------------------------------------
-# Abstract against release 1.0
+# Abstract against the release 1.5 pin table
 # ----------------------------------------------------------------------------
 
-# The top was laid out against the abstract of release 1.0, so the LEF of a
-# later release must equal it shape for shape. The reference is the table
-# that the same script wrote from the 1.0 LEF, from which the floorplan
-# also places the pins.
-ABSTRACT_REFERENCE := flow/abstract_1.0.txt
-MOVED_PIN          := adc_valid
+# The LEF must have the die and every signal pin shape of the committed pin
+# table, and keep each pin on the edge and layer, and in the order along
+# that edge, that the pin plan gives it. Its supply pins and blockages are
+# held to the layout by scripts/check_abstract.tcl.
+PIN_CHECK      := python3 scripts/abstract_table.py --pins $(PIN_TABLE) --plan $(PIN_PLAN)
+MOVED_PIN      := adc_valid
+SWAPPED_FIRST  := dac_i[0]
+SWAPPED_SECOND := dac_i[1]
 
-.PHONY: check-abstract-reference check-abstract-reference-fault
+.PHONY: check-abstract-pins check-abstract-pins-faults check-pin-table
 
-check-abstract-reference: $(VIEW_DIR)/$(TOP).lef
-	python3 scripts/abstract_table.py $< --reference $(ABSTRACT_REFERENCE)
+check-abstract-pins: $(VIEW_DIR)/$(TOP).lef
+	$(PIN_CHECK) $<
 
-# A copy with one pin shape moved must fail the comparison, which must
-# name that pin.
-check-abstract-reference-fault: $(VIEW_DIR)/$(TOP).lef
+# Each copy must fail with its own fault: the moved pin on its shape alone,
+# the same pin on the north edge on its edge, and two neighbours of the east
+# edge on their order.
+check-abstract-pins-faults: $(VIEW_DIR)/$(TOP).lef
 	@mkdir -p $(FAULT_DIR)
-	python3 tests/cases/moved_pin.py $< $(FAULT_DIR)/moved_pin.lef $(MOVED_PIN)
-	! python3 scripts/abstract_table.py $(FAULT_DIR)/moved_pin.lef --reference $(ABSTRACT_REFERENCE) \
-	    > $(FAULT_DIR)/moved_pin.log
-	grep -E '^FAIL: .*pins changed: $(MOVED_PIN)$$' $(FAULT_DIR)/moved_pin.log
+	python3 tests/cases/pin_faults.py $< $(FAULT_DIR) $(MOVED_PIN) '$(SWAPPED_FIRST)' '$(SWAPPED_SECOND)'
+	! $(PIN_CHECK) $(FAULT_DIR)/moved_pin.lef > $(FAULT_DIR)/moved_pin.log
+	grep -E '^FAULT: pin $(MOVED_PIN) is .* in the LEF, .* in the pin table$$' $(FAULT_DIR)/moved_pin.log
+	test $$(grep -c '^FAULT' $(FAULT_DIR)/moved_pin.log) -eq 1
+	! $(PIN_CHECK) $(FAULT_DIR)/wrong_edge.lef > $(FAULT_DIR)/wrong_edge.log
+	grep -F 'FAULT: pin $(MOVED_PIN) is on the north edge, the plan puts it on the west edge' \
+	    $(FAULT_DIR)/wrong_edge.log
+	! $(PIN_CHECK) $(FAULT_DIR)/swapped_pins.lef > $(FAULT_DIR)/swapped_pins.log
+	grep -F 'FAULT: pins out of order on the east edge, south to north: $(SWAPPED_SECOND) stands before $(SWAPPED_FIRST)' \
+	    $(FAULT_DIR)/swapped_pins.log
+
+# The committed table must be what the generator writes from the floorplan
+# before its pins, which the floorplan stage also writes.
+check-pin-table: $(LAYOUT_DIR)/1_floorplan.odb
+	@mkdir -p $(CHECK_DIR)
+	$(call pin_table,$(CHECK_DIR)/pins_1.5.txt) > $(CHECK_DIR)/pin_table.log
+	@if diff -u $(PIN_TABLE) $(CHECK_DIR)/pins_1.5.txt > $(CHECK_DIR)/pin_table.diff; then \
+	    echo "PASS: $(PIN_TABLE) equals the table written from $(LAYOUT_DIR)/1_macros.def"; \
+	else \
+	    head -20 $(CHECK_DIR)/pin_table.diff; \
+	    echo "FAIL: $(PIN_TABLE) differs from the table written from $(LAYOUT_DIR)/1_macros.def"; \
+	    exit 1; \
+	fi
 
 # ----------------------------------------------------------------------------
 # Metal-only changes on the 1.4 base

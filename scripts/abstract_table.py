@@ -1,10 +1,9 @@
 #!/usr/bin/env python3
 # ============================================================================
-# abstract_table.py  Table of a LEF abstract and its comparison
+# abstract_table.py  Table of a LEF abstract and its pin check
 # ============================================================================
 
 import argparse
-import re
 import sys
 from pathlib import Path
 
@@ -69,13 +68,129 @@ def table_of(lef_path):
     return rows
 
 
+EDGES = ("west", "south", "east", "north")
+ALONG = {"west": "south to north", "east": "south to north", "south": "west to east", "north": "west to east"}
+
+
+def rows_of(path):
+    return [line for line in Path(path).read_text().splitlines() if line.strip() and not line.startswith("#")]
+
+
+def signal_pins(rows, source):
+    size = None
+    pins = {}
+    for row in rows:
+        words = row.split()
+        if words[0] == "size":
+            if len(words) != 4 or words[2] != "BY":
+                sys.exit(f"{source}: size row not understood: {row}")
+            size = (float(words[1]), float(words[3]))
+        elif words[0] == "pin":
+            if len(words) != 9:
+                sys.exit(f"{source}: pin row not understood: {row}")
+            if words[3] == "SIGNAL":
+                box = tuple(round(float(value), 3) for value in words[5:9])
+                pins.setdefault(words[1], []).append((words[2], words[4], box))
+    if size is None or not pins:
+        sys.exit(f"{source}: no size or no signal pins")
+    return size, pins
+
+
+def edge_of(box, width, height):
+    x_low, y_low, x_high, y_high = box
+    if x_low <= 0.0005:
+        return "west", (y_low + y_high) / 2
+    if x_high >= width - 0.0005:
+        return "east", (y_low + y_high) / 2
+    if y_low <= 0.0005:
+        return "south", (x_low + x_high) / 2
+    if y_high >= height - 0.0005:
+        return "north", (x_low + x_high) / 2
+    return None, None
+
+
+def shapes_text(shapes):
+    return ", ".join(f"{direction} {layer} ({' '.join(f'{value:.3f}' for value in box)})"
+                     for direction, layer, box in sorted(shapes))
+
+
+def check_pins(lef, rows, table_path, plan_path):
+    faults = []
+
+    def fault(text):
+        faults.append(text)
+        print(f"FAULT: {text}")
+
+    (width, height), pins = signal_pins(rows, lef)
+    (table_width, table_height), table = signal_pins(rows_of(table_path), table_path)
+    (plan_width, plan_height), plan = signal_pins(rows_of(plan_path), plan_path)
+
+    # Die and shapes of the pin table
+    if abs(width - table_width) > 0.0005 or abs(height - table_height) > 0.0005:
+        fault(f"die is {width:.3f} x {height:.3f} um, the pin table gives {table_width:.3f} x {table_height:.3f} um")
+    for name in sorted(table.keys() - pins.keys()):
+        fault(f"pin {name} of the pin table is not in the LEF")
+    for name in sorted(pins.keys() - table.keys()):
+        fault(f"pin {name} is not in the pin table")
+    for name in sorted(pins.keys() & table.keys()):
+        if sorted(pins[name]) != sorted(table[name]):
+            fault(f"pin {name} is {shapes_text(pins[name])} in the LEF, "
+                  f"{shapes_text(table[name])} in the pin table")
+
+    # Edges and layers of the plan
+    planned = {}
+    for name, shapes in plan.items():
+        edge, position = edge_of(shapes[0][2], plan_width, plan_height)
+        if edge is None:
+            sys.exit(f"{plan_path}: pin {name} stands on no edge")
+        planned[name] = (edge, shapes[0][1], position)
+    for name in sorted(plan.keys() - pins.keys()):
+        fault(f"pin {name} of the plan is not in the LEF")
+    placed = {}
+    for name in sorted(pins):
+        if name not in planned:
+            fault(f"pin {name} is not in the plan")
+            continue
+        plan_edge, plan_layer, _position = planned[name]
+        for _direction, layer, box in pins[name]:
+            edge, position = edge_of(box, width, height)
+            if edge is None:
+                fault(f"pin {name} at ({' '.join(f'{value:.3f}' for value in box)}) stands on no edge")
+            elif edge != plan_edge:
+                fault(f"pin {name} is on the {edge} edge, the plan puts it on the {plan_edge} edge")
+            else:
+                placed.setdefault(name, position)
+            if layer != plan_layer:
+                fault(f"pin {name} is on {layer}, the plan puts it on {plan_layer}")
+
+    # Order along each edge
+    for edge in EDGES:
+        plan_order = sorted((position, name) for name, (plan_edge, _layer, position) in planned.items()
+                            if plan_edge == edge and name in placed)
+        rank = {name: index for index, (_position, name) in enumerate(plan_order)}
+        order = sorted((placed[name], name) for name in rank)
+        for (_position, first), (_next, second) in zip(order, order[1:]):
+            if rank[first] > rank[second]:
+                fault(f"pins out of order on the {edge} edge, {ALONG[edge]}: {first} stands before {second}")
+
+    if faults:
+        count = f"{len(faults)} fault" + ("s" if len(faults) > 1 else "")
+        print(f"FAIL: {lef} differs from the pin table {table_path} or the plan {plan_path}, {count}")
+        sys.exit(1)
+    print(f"PASS: {lef} has the {len(pins)} signal pins of {table_path} on a die of {width:.3f} x {height:.3f} um, "
+          f"on the edges and layers and in the order of {plan_path}")
+
+
 def main():
-    parser = argparse.ArgumentParser(description="Write the table of a LEF abstract, or compare it with a reference")
+    parser = argparse.ArgumentParser(description="Write the table of a LEF abstract, or check its pins against a pin table")
     parser.add_argument("lef")
     parser.add_argument("--write", help="table to write")
     parser.add_argument("--source", default="", help="where the LEF came from, for the table's header")
-    parser.add_argument("--reference", help="table to compare with")
+    parser.add_argument("--pins", help="pin table whose die and signal pin shapes the LEF must have")
+    parser.add_argument("--plan", help="pin plan whose edges, layers and order the LEF must keep")
     args = parser.parse_args()
+    if bool(args.pins) != bool(args.plan):
+        parser.error("--pins and --plan go together")
 
     rows = table_of(args.lef)
     if args.write:
@@ -83,27 +198,8 @@ def main():
                   "# scripts/abstract_table.py from " + (args.source or args.lef)]
         Path(args.write).write_text("\n".join(header + rows) + "\n")
         print(f"abstract_table: {len(rows)} rows written to {args.write}")
-    if not args.reference:
-        return
-
-    reference = [line for line in Path(args.reference).read_text().splitlines() if line and not line.startswith("#")]
-    if rows == reference:
-        pins = len({row.split()[1] for row in rows if row.startswith("pin ")})
-        print(f"PASS: {args.lef} equals the reference abstract, {pins} pins, {len(rows)} rows")
-        return
-    missing = [row for row in reference if row not in rows]
-    extra = [row for row in rows if row not in reference]
-    for row in missing[:20]:
-        print(f"FAULT: reference row missing: {row}")
-    for row in extra[:20]:
-        print(f"FAULT: row not in the reference: {row}")
-    if len(missing) > 20 or len(extra) > 20:
-        print(f"FAULT: {len(missing)} reference rows missing and {len(extra)} rows not in the reference in all")
-    if not missing and not extra:
-        print("FAULT: the rows are the same but in another order")
-    names = sorted({row.split()[1] for row in missing + extra if row.startswith("pin ")})
-    print(f"FAIL: {args.lef} differs from the reference abstract; pins changed: {' '.join(names) or 'none'}")
-    sys.exit(1)
+    if args.pins:
+        check_pins(args.lef, rows, args.pins, args.plan)
 
 
 if __name__ == "__main__":
