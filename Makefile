@@ -534,12 +534,12 @@ check-pin-table: $(LAYOUT_DIR)/1_floorplan.odb
 	fi
 
 # ----------------------------------------------------------------------------
-# Metal-only changes on the 1.4 base
+# Metal-only changes on the 1.5 base
 # ----------------------------------------------------------------------------
 
-# Release 1.4 is the base of the next metal-only change, and a change starts
+# Release 1.5 is the base of the next metal-only change, and a change starts
 # from its final DEF, whose md5 this is.
-BASE_DEF_MD5 := 98f6a5cc
+BASE_DEF_MD5 := da3e2b63
 ECO_BUILD    := $(BUILD)/eco
 
 .PHONY: check-base eco-cones eco-map check-eco-map check-eco-faults

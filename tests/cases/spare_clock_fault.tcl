@@ -8,9 +8,9 @@ read_db $::env(FAULT_LAYOUT)
 set block [ord::get_db_block]
 
 # The clock pin's own net, ahead of the root buffer, reaches the flop about
-# 250 ps before the registers beside spare_x7y2. A coarse gate's output no
-# longer serves: with every gate an ICGx5 it lies within 80 ps of the
-# latest sink.
+# 225 ps before the registers beside spare_x7y2. A coarse gate's output
+# gives too small a fault: with every gate an ICGx5 it lay within 80 ps of
+# the latest sink on the 1.4 layout, and its skew is 96 ps on the 1.5 one.
 set flop [$block findInst spare_x7y2_flop_0]
 set port [$block findBTerm clk_core]
 if {$flop eq "NULL" || $port eq "NULL"} { error "no spare_x7y2_flop_0 or no port clk_core" }

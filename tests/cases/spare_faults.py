@@ -102,10 +102,10 @@ def main():
 
     # The four clusters of the southeast corner go. The cells in that corner
     # then lie two pitches or more from the next clusters, over 30 um, and
-    # the distance bar must break. One corner cluster alone no longer served
-    # on the 1.4 layout, whose corner holds few cells, so that its
-    # neighbours covered it. The hole of an inner cluster would be covered by
-    # its four neighbours to within 16.5 um.
+    # the distance bar must break. One corner cluster alone is covered by its
+    # neighbours, since the corner held few cells on the 1.4 layout and holds
+    # the hop schedule on the 1.5 layout. The hole of an inner cluster would
+    # be covered by its four neighbours to within 16 um.
     corner = max(grid, key=lambda name: grid[name][0] - grid[name][1])
     column, row = map(int, re.match(r".*x(\d+)y(\d+)$", corner).groups())
     clusters = [name for name in grid
@@ -130,7 +130,7 @@ def main():
     (out_dir / "spare_input_floating.def").write_text(text.replace(pin, "", 1))
     print(f"spare_faults: {flop}/CLK left floating")
 
-    # Every cell of the first four clusters is copied in place, 64 spare
+    # Every cell of the first four clusters is copied in place, 56 spare
     # and 12 tie cells, which takes the share with tie cells over 3% and
     # leaves the spares alone near 2.7%.
     copied = sorted(grid)[:4]
@@ -149,8 +149,9 @@ def main():
 
     # A fix uses the XNOR2 of spare_x7y3 as a compare of two combiner flags.
     # Its cluster then lacks that kind, and the cells that only it covered
-    # lie beyond 20 um of a complete cluster. On the 1.4 layout spare_x7y2,
-    # the cluster of earlier releases, is safe, so its neighbours cover it.
+    # lie beyond 20 um of a complete cluster. On the 1.4 and 1.5 layouts
+    # spare_x7y2, the cluster of earlier releases, is safe, so its
+    # neighbours cover it.
     gate = next(name for name, fields in rows.items()
                 if fields[1] == "spare_x7y3" and fields[3].startswith("XNOR2"))
     outputs = re.findall(r"^\s*-\s+(\S+)\s+\(\s*\S+\s+\S+\s*\)\s+\(\s*\\?u_combiner\.\S+\s+QN\s*\)", text, re.M)
