@@ -27,7 +27,11 @@ run of the plan was made. DR-58 to DR-62 come from the review of the three
 RTL changes that the runs of R20 added to the plan (the sample operand
 loaded once a path, the gated output data and the complex partial sums),
 which worked cases through the requirements, the specification and the
-run records alone.
+run records alone. DR-63 to DR-68 come from the review of the floorplan
+plan of release 1.5 (the outline at 52% of the 1.4 netlist, its macro
+columns, pins, mesh pitch and spare grid), which worked cases through the
+requirements and the specification with the plan alone, before its first
+layout run.
 Each row of the next table gives the failing case, its severity, the fix now in
 the Matelasse-CE specification, interface or floorplan script, and the run or
 check that covers it. The last column says which of these covers exist now and
@@ -786,4 +790,71 @@ which come later.
      - low
      - The recorded run R21 gives every check on the final layout.
      - sign-off run R21
+     - now
+   * - DR-63
+     - The plan first written stacked the hop schedule (y 0 to 42) and the
+       path table (y 60.75 to 82.35) in a column at x 69.6 to 86.32, one
+       channel east of the stores. The path table covered the band of
+       store 0 and the hop schedule those of stores 2 and 3, and the four
+       lanes (about 1,900 to 2,200 um2 of cells) did not fit in the channel
+       and floor west of the column, so each lane would be split across a
+       macro, with its coefficient wires at least 33 um long.
+     - high
+     - The release plan puts the path table flush north in the column of
+       History B and the hop schedule flush south against the east edge,
+       so no macro stands between the store pins and the lanes (section
+       13.2). Four plans, the reviewer's with both tables west of History
+       B among them, were placed, routed and timed, and the plan was chosen
+       on measured slack.
+     - run R23 (sign-off slack and clock checks on each plan)
+     - now
+   * - DR-64
+     - The M9 straps, at 10.512 um a net, pass over the store column (x
+       47.92 to 54.0) with VSS alone and over History A with VDD alone, so a
+       macro whose M4 supply pins take their nets from M9 would miss one.
+     - high
+     - None needed in the grid. Each macro has its own grid of M5, M6 and
+       M7 straps for both nets, joined to the M8 straps, and the pdn stage
+       fails unless the M8 pitch brings a strap of each net over the
+       lowest macro. Section 14 now says so.
+     - sign-off grid check (every supply pin on the grid), static drop
+     - now
+   * - DR-65
+     - The stores' pins and the pins of both tables faced one 15.6 um
+       channel, with about 1,235 hold buffers to fit in front of stores 2
+       and 3, and eight displaced spare clusters fixed on those pin edges
+       before hold repair.
+     - medium
+     - The release plan gives every pin edge a channel of its own (section
+       13.2).
+     - hold buffers of each plan at global routing (run R23), floorplan
+       check (no macro in a pin channel)
+     - now
+   * - DR-66
+     - With the pitch rounded down to 0.008 um, the last M9 strap stood
+       4.082 um from the east core edge and the last M8 strap 2.05 um from
+       the north edge, beyond the margins of 4.0 and 2.0 um that section 14
+       states.
+     - low
+     - The pitch is rounded up (10.520 and 10.448 um), which puts the last
+       straps 3.994 and 1.99 um from the edges with every half pitch at or
+       under 5.4 um.
+     - pdn stage log (strap count and pitch), sign-off static drop
+     - now
+   * - DR-67
+     - The core's 305 rows are 1,715.6 M4 tracks, so the macros flush north
+       sit 0.03 um below the edge once their pins are on their tracks,
+       neither abutting nor 14 um away by the letter of the rule.
+     - low
+     - None needed. A gap under one M4 track counts as flush, since no row
+       fits into it, and the floorplan check allows 0.05 um; section 13.2
+       states it.
+     - floorplan check (clearances)
+     - now
+   * - DR-68
+     - The plan said the 1.4 chain would leave 13.8 um at this width; it
+       leaves 13.43 um.
+     - low
+     - Corrected in section 13.2.
+     - none needed
      - now

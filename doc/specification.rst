@@ -675,15 +675,16 @@ of release 1.5 shows.
 ::
 
      north: scan_in, scan_out, scan_en
-     +------+-----+-------+---+----+----------+---------------------------+
-     |HIST A|     |       |CS0|    |PATH TABLE| lane 0            antenna |
-     | (MY) |     |       |CS1|    |  (R0)    | lane 1            combiner|
-     |      |     +-------+---+    +----------+                   rounding| east:
-     +------+     engine    control    hop sequencer              output  | dac_*
-     input        |       |CS2|    | HOP |      lane 2            register|
-     west: adc    |HIST B |CS3|    | SCH |      lane 3                    |
-     |            | (MY)  |   |    | (R0)|  register port (clk_reg)      |
-     +------------+-------+---+----+-----+--------------------------------+
+     +------+------+--------+------+---+---------------------------------+
+     |HIST A|      |  PATH  |      |CS0| lane 0                          |
+     | (MY) |      | TABLE  |engine|CS1| lane 1                  antenna |
+     |      |      | (MY)   |      +---+                         combiner| east:
+     +------+      +--------+    control       hop sequencer    rounding| dac_*
+     input         |HIST B  |      +---+                 +------+ output  |
+     west: adc     | (MY)   |      |CS2| lane 2          | HOP  |         |
+     |             |        |      |CS3| lane 3          | SCH  |         |
+     |             |        |      |   |  register port  | (R0) |         |
+     +-------------+--------+------+---+-----------------+------+---------+
      clk_core    south: reg_*, timebase_hop, rst_*, clk_reg
 
 Three macros are 42 um high, History A, History B and the hop schedule, and
@@ -692,68 +693,81 @@ Each therefore takes a column of its own. A column that holds one of them
 has 82.35 - 42 - 14 = 26.35 um left, which takes the path table (21.6 um)
 or one store (16.8 um), but not an abutting pair of stores (33.6 um). The
 four stores, in two abutting pairs, need 2 x 33.6 + 14 = 81.2 um and fill a
-column of their own. The floorplan thus has four macro columns, and the
-path table shares the column of a tall macro. Whichever it joins, the
-columns and their three pin channels take::
+column of their own. The plan of release 1.4, with the path table and the
+hop schedule in columns of their own in a chain east of the stores, needs
+8.36 + 8.36 + 6.08 + 16.72 + 8.36 + 4 x 15.6 = 110.28 um and leaves 13.43 um
+at this width, less than one channel.
 
-    8.36 + 8.36 + 6.08 + 16.72 + 3 x 15.6 = 86.32 um
+The path table therefore shares the second column with History B, flush
+north above it (18.75 um apart), in MY with its pins east toward the
+engine. The stores follow one channel east of the path table's pins, and
+the hop schedule stands alone flush south against the east edge, in R0 with
+its pins west. The three western columns and their channels take::
 
-of the 123.714 um, and leave 37.39 um east of the macros for the ends of
-the lanes and the combiner column. The plan of release 1.4, with the path
-table and the hop schedule in columns of their own, needed 15.6 + 8.36 um
-more and left 13.43 um at this width, less than one channel.
+    8.36 + 15.6 + 16.72 + 15.6 + 6.08 = 62.36 um
 
-The table column stands one pin channel east of the stores and holds the
-hop schedule flush south and the path table flush north, 18.75 um apart,
-both in R0 with their pins west. The hop schedule lies on the south side
-with the hop sequencer and the table access, next to the register port and
-the timebase pins on the south edge. The path table faces the engine, which
-lies in the middle band between the two store pairs, so that the engine's
-reads and its writes to the four stores stay within about 20 um of the
-channel between the store column and the table column. That channel holds
-the pins of the stores on its west side and those of both tables on its
-east side. The engine reads one path-table word and the sequencer one
-schedule word at a time, so the table pins that switch in a step are few.
-Each coefficient store stays at the west end of its lane with its pins
-toward the multiplier, because the store-to-multiplier path is the
-tightest at the SLVT cap, and History A and History B keep their pins toward
-the input register and their lanes.
+so no macro stands between the store pins and the east edge. The four lane
+bands run 61.35 um east from the store pins, against 47.9 um in release
+1.4, where the path table and the hop schedule stood in them. Every pin
+edge faces a channel of its own: History A and History B face the 15.6 um
+channel and the 24.0 um channel west of the path table and the stores, the
+path table faces the engine in the channel west of the stores, the stores
+face their lanes, and the hop schedule faces the south ends of lanes 2 and
+3, with the hop sequencer and the table access beside it, next to the
+register-port and timebase pins on the south edge. The engine lies between
+the path table and the stores and in the middle band between the store
+pairs, so its reads and its writes to the four stores stay short. Each
+coefficient store stays at the west end of its lane with its pins toward the
+multiplier, because the store-to-multiplier path is the tightest at the SLVT
+cap, and History A and History B keep their pins toward the input register
+and their lanes.
 
-Two other plans with four columns are placed and routed globally beside it
-(run R23), and the release takes the plan that does best there. The mirror of this plan puts the hop
-schedule flush north and the path table flush south. The third puts the
-path table flush north in the column of History B, in MY with its pins east
-toward the engine, the stores one channel east of it at 56.28 um, and the
-hop schedule alone flush south one channel east of the stores at 77.96 um.
+This plan was chosen from four, each placed, routed and timed by the
+sign-off command's slack and clock checks in run R23. The plan first
+written here stacked the hop schedule flush south and the path table flush
+north in a table column one channel east of the stores, which cut lanes 0,
+2 and 3 off from their stores and gave the stores and both tables one
+channel (design review, DR-63 and DR-65). The two others were the path
+table in the column of History B with the hop schedule in the lane bands one
+channel east of the stores, and both tables in a column west of History B,
+with the stores at 80.24 um and the lanes in the last 37.4 um. The plan
+with the hop schedule at the east edge gave the most setup slack at SS
+(+28.3 ps against +18.2 to +23.1 ps), the most hold slack at FF (+11.3 ps
+against +5.4 to +8.3 ps) and the fewest hold buffers after global routing
+(434 against 519 to 541), with no global-routing edge over its capacity.
 
-The next table places each macro of the release plan, in um from the core's
-southwest corner. x_B is the x of History B, x_S that of the stores and x_T
-that of the table column. The scripts derive every position from the outline
-and the macros' sizes by query, and place_macro moves a macro by at most one
-M4 track to put its pins on their tracks.
+The next table places each macro, in um from the core's southwest corner.
+x_B is the x of History B and the path table, and x_S that of the stores.
+The scripts derive every position from the outline and the macros' sizes by
+query, each x rounded up to a whole site, and place_macro moves a macro by
+at most one M4 track to put its pins on their tracks.
 
-===================  ===========  ==============================  ==========================  ===================================
-Macro                Orientation  x                               y                           Pins face
-===================  ===========  ==============================  ==========================  ===================================
-History A            MY           0                               H - 42.0 = 40.35, flush     east, input register, lanes 0 and 1
-                                                                  north
-History B            MY           x_B = 8.36 + 15.6 = 23.96       0, flush south              east, lanes 2 and 3
-Coefficient store 0  MY           x_S = x_B + 8.36 + 15.6 = 47.92 H - 16.8 = 65.55, flush     east, lane 0
-                                                                  north
-Coefficient store 1  MY           x_S                             H - 33.6 = 48.75            east, lane 1
-Coefficient store 2  MY           x_S                             16.8, abutting store 3      east, lane 2
-Coefficient store 3  MY           x_S                             0, flush south              east, lane 3
-Hop schedule         R0           x_T = x_S + 6.08 + 15.6 = 69.6  0, flush south              west, hop sequencer, table access
-Path table           R0           x_T                             H - 21.6 = 60.75, flush     west, the engine
-                                                                  north
-===================  ===========  ==============================  ==========================  ===================================
+===================  ===========  ===================================  ==========================  ===================================
+Macro                Orientation  x                                    y                           Pins face
+===================  ===========  ===================================  ==========================  ===================================
+History A            MY           0                                    H - 42.0 = 40.35, flush     east, input register, lanes 0 and 1
+                                                                       north
+History B            MY           x_B = 8.36 + 15.6 = 23.976           0, flush south              east, lanes 2 and 3
+Path table           MY           x_B                                  H - 21.6 = 60.75, flush     east, the engine
+                                                                       north
+Coefficient store 0  MY           x_S = x_B + 16.72 + 15.6 = 56.322    H - 16.8 = 65.55, flush     east, lane 0
+                                                                       north
+Coefficient store 1  MY           x_S                                  H - 33.6 = 48.75            east, lane 1
+Coefficient store 2  MY           x_S                                  16.8, abutting store 3      east, lane 2
+Coefficient store 3  MY           x_S                                  0, flush south              east, lane 3
+Hop schedule         R0           W - 8.36 = 115.354, flush east       0, flush south              west, hop sequencer, table access
+===================  ===========  ===================================  ==========================  ===================================
 
 Macros abut, or keep at least 14 um from an edge and from each other, in
 orientations R0 or MY only. The 14 um rule keeps taps on the rows beside a
-macro. The two store pairs stand 15.15 um apart, and the middle band
-between them carries the engine and the control logic from the store column
-to the combiner. The pin edge of each macro keeps a 15.6 um channel, with
-room for about five hold buffers a pin, and no pin edge faces the die edge.
+macro. A macro counts as flush when it lies within one M4 track (0.05 um)
+of the core edge, since the core height of 305 rows is not a whole number
+of M4 tracks and place_macro puts the pins on their tracks (History A and
+the path table stand 0.03 um below the north edge, as store 0 does). The
+two store pairs stand 15.15 um apart, and the middle band between them carries the engine
+and the control logic toward the combiner. The pin edge of each macro keeps
+a channel of at least 15.6 um, with room for about five hold buffers a pin,
+and no pin edge faces the die edge.
 
 The pins keep the names, edges, layers and order along each edge of release
 1.4, whose abstract equals that of release 1.0. The input pins lie on the
@@ -768,9 +782,10 @@ edge, by 1 um beyond the macro, and pins stand at least two tracks (0.096
 um) apart, the least pitch of release 1.0. Where the scaled place breaks
 one of these rules, the pin moves to the nearest track that keeps the order
 with the least total movement. The pin table of release 1.5 is generated
-from the 1.0 table and the placed macros by flow/pin_table.py. Two pins
-move by more than 0.1 um: the highest input pin by 1.31 um south, out from
-under History A, and ``scan_en`` by 1.76 um east, clear of store 0.
+from the 1.0 table and the placed macros by flow/pin_table.py. Five pins
+move by more than 0.2 um: ``adc_valid``, the highest input pin, by 1.31 um
+south, clear of History A, ``rst_core_n`` by 1.82 um west, clear of store
+3, and ``scan_in[7:5]`` by 0.36 um east, clear of History A.
 Signals are routed on M1 to M7.
 
 13.3 Spare cells
@@ -1210,9 +1225,9 @@ straps across its M4 supply pins and M6 and M7 straps above them, joined to
 the M8 straps. The M9 straps, at a pitch wider than the narrower macros,
 can pass over a macro with one net alone, so a macro takes both nets from
 M8, whose pitch brings at least one strap of each net over every macro (the
-lowest, a store, is 16.8 um high against 10.448 + 1.6 um). The block draws about the power of release 1.4 on
-about 6% less area, and the denser straps take up most of the higher
-current density.
+lowest, a store, is 16.8 um high against 10.448 + 1.6 um). The block
+draws about the power of release 1.4 on about 6% less area, and the
+denser straps take up part of the higher current density.
 
 The static drop must be at most 2% on each rail (12.6 mV at 0.63 V). The block
 is flat, so the whole budget belongs to this level. The analysis takes 4 mW for each

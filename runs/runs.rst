@@ -40,6 +40,10 @@ R20d   cc74b7e     slack, power     +22.6       0        +5.8      0         0  
 R21a   1281f4d     sign-off         +25.4       0        +5.7      0         0    6,163      R21-release-1.4-signoff.rst
 R21    bf80050     sign-off         +23.4       0        +10.7     0         0    6,189      R21-release-1.4-signoff.rst
 R22    42449ae     release          +23.4       0        +10.7     0         0    6,189      R22-release-1.4.rst
+R23a   98e4b92     slack, clocks    +20.2       0        +5.4      0         0    6,150      R23-macro-plans.rst
+R23b   98e4b92     slack, clocks    +23.1       0        +8.3      0         0    6,172      R23-macro-plans.rst
+R23c   98e4b92     slack, clocks    +28.3       0        +11.3     0         0    6,177      R23-macro-plans.rst
+R23d   98e4b92     slack, clocks    +18.2       0        +8.3      0         0    6,158      R23-macro-plans.rst
 =====  ==========  ===============  ==========  =======  ========  ========  ===  =========  ==========================
 
 R01 was run on working files before the pipeline's last timing changes and
@@ -70,7 +74,12 @@ function and its power recovery. R19 traced the power runs of R17 on the
 each in a build folder of its own (R20c's slacks are the flow's own timer
 on extracted wires, the sign-off check was not run on it), R21a a sign-off
 run whose own scripts failed on the spare share and two fault cases, R21
-the recorded sign-off and R22 the release run from a clean checkout. From R03 on, slacks are sign-off's (extracted,
+the recorded sign-off and R22 the release run from a clean checkout.
+R23a to R23d are the four macro plans of release 1.5 (``schedule_south``,
+``table_with_history``, ``schedule_east`` and ``tables_west``) in its
+outline, each routed in a build folder of its own and judged by the
+sign-off command's slack and clock checks; R23c is the plan of the
+release. From R03 on, slacks are sign-off's (extracted,
 worst of SS and FF for hold), and overflow is global routing's on the real
 capacity.
 

@@ -14,11 +14,5 @@ foreach master {fakeram7_256x32 fakeram7_128x64 fakeregfile_32x46} {
 read_def $::env(DEF)
 
 # The supply mesh covers the whole core, so it is left out of the picture
-# (this session is not saved) to show the cells and macros below it.
-foreach net {VDD VSS} {
-    foreach swire [[[ord::get_db_block] findNet $net] getSWires] {
-        odb::dbSWire_destroy $swire
-    }
-}
-
-save_image -width 720 $::env(PNG)
+# to show the macro plan and the cells below it.
+save_image -width 720 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PNG)
