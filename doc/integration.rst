@@ -13,8 +13,10 @@ hard macro, routed flat on ASAP7 with its eight SRAM macros inside. It runs
 ``clk_core`` at 1.125 GHz and the register port on ``clk_reg`` at 100 MHz,
 and the two clocks are asynchronous. The function is given in the
 Matelasse-CE specification, and the ports, registers and handshake in the
-Matelasse-CE interface. These notes describe release 1.4, a new base
-layout from RTL, which keeps the abstract of release 1.0 (section 12).
+Matelasse-CE interface. These notes describe release 1.5, which keeps the
+RTL of release 1.4 in a smaller outline sized from its netlist, with a new
+macro plan, new pin positions and a new supply mesh pitch, and therefore a
+new LEF abstract (section 12.5).
 
 Measured figures stand in tables, each of which names the run and commit
 that gave it, with the command and the report it was read from.
@@ -23,9 +25,10 @@ that gave it, with the command and the report it was read from.
 ==================
 
 The outline is a rectangle, 3:2 east to west, sized from the synthesized
-area of release 1.0 at 52% starting utilization and kept since
-(Matelasse-CE specification, section 13.1). The netlist of release 1.4
-starts at 48.8% in it.
+area of the 1.4 netlist, whose RTL release 1.5 keeps, at 52% starting
+utilization (Matelasse-CE specification, section 13.1). The netlist starts
+at 52.1% in it. Releases 1.0 to 1.4 kept the larger outline of release 1.0,
+a die of 132.084 x 89.370 um (11,804 um2).
 The core is inset by an equal margin on every side, which holds the pins.
 The abstract has class BLOCK with its origin at the southwest corner of the
 die. The next table gives its size.
@@ -33,35 +36,37 @@ die. The next table gives its size.
 ===========  ===================  ==============================================
 Figure       Value                Source
 ===========  ===================  ==============================================
-Die          132.084 x 89.370 um  SIZE in ``build/views/matelasse.lef``
-Die area     11,804 um2           the same SIZE, against a goal of 12,084 um2
-Core         127.764 x 85.050 um  ``build/logs/1_floorplan.log``
+Die          128.034 x 86.670 um  SIZE in ``build/views/matelasse.lef``
+Die area     11,096.7 um2         the same SIZE, against a goal of 11,150 um2
+Core         123.714 x 82.350 um  ``build/logs/1_floorplan.log``
 Core margin  2.160 um             ``build/logs/1_floorplan.log``
 ===========  ===================  ==============================================
 
-Figures from run R21, commit bf80050 (``make finish views``), unchanged since release 1.0.
+Figures from run R24, commit d87496f (``make finish views``).
 
 Signal pins lie on the die edge, on M4 on the west and east edges and on M5
 on the north and south edges. Each interface keeps to one edge, and no pin
 stands in front of a macro that abuts the core edge. ``clk_core`` stands
 alone at the west end of the south edge, beside its source at the southwest
-corner. The next table gives the span of each group along its edge, in um
-from the southwest corner of the die (y on the west and east edges, x on
-the north and south edges).
+corner. The pins keep the names, edges, layers and order of releases 1.0 to
+1.4, and each position is scaled with its edge (section 12.5). The next
+table gives the span of each group along its edge, in um from the
+southwest corner of the die (y on the west and east edges, x on the north
+and south edges).
 
 ===============  ==========================================  =====  =====  ===================
 Group            Ports                                       Edge   Layer  Span (um)
 ===============  ==========================================  =====  =====  ===================
-Input samples    ``adc_valid``, ``adc_i``, ``adc_q``         west   M4     34.860 to 44.076
-Antenna streams  ``dac_valid``, ``dac_i``, ``dac_q``         east   M4     58.668 to 74.508
-Core clock       ``clk_core``                                south  M5     3.180
-Core reset       ``rst_core_n``                              south  M5     61.164
-Register port    ``reg_*``, ``clk_reg``, ``rst_reg_n``,      south  M5     88.332 to 98.892
+Input samples    ``adc_valid``, ``adc_i``, ``adc_q``         west   M4     33.804 to 41.436
+Antenna streams  ``dac_valid``, ``dac_i``, ``dac_q``         east   M4     56.892 to 72.252
+Core clock       ``clk_core``                                south  M5     3.084
+Core reset       ``rst_core_n``                              south  M5     57.468
+Register port    ``reg_*``, ``clk_reg``, ``rst_reg_n``,      south  M5     85.596 to 95.916
                  ``timebase_hop``
-Scan             ``scan_en``, ``scan_in``, ``scan_out``      north  M5     11.532 to 129.804
+Scan             ``scan_en``, ``scan_in``, ``scan_out``      north  M5     11.532 to 125.820
 ===============  ==========================================  =====  =====  ===================
 
-Figures from run R21, commit bf80050 (``make views``, ``build/views/matelasse.lef``), unchanged since release 1.0.
+Figures from run R24, commit d87496f (``make views``, ``build/views/matelasse.lef``).
 
 The abstract blocks M1 to M9 over the whole outline. The top therefore
 routes nothing across the block and reaches it only at its pins.
@@ -73,19 +78,25 @@ The block has one supply pair, VDD and VSS. Its mesh runs on M8
 (horizontal) and M9 (vertical) with VDD and VSS straps alternating, and the
 M9 straps are the supply pins (Matelasse-CE specification, section 14).
 They run the height of the core, and the top connects its supply onto them.
-The next table gives the pins, with x as the west edge of strap k.
+The straps of each layer are spread evenly over the core of release 1.5,
+so their pitch differs from that of releases 1.0 to 1.4 (10.8 um). The
+next table gives the pins, with x as the west edge of strap k.
 
-===================  ============================================
+===================  ==============================================
 Figure               Value
-===================  ============================================
-VDD pins             12 straps on M9, x = 5.36 + 10.8 k, k = 0 to 11
-VSS pins             11 straps on M9, x = 10.76 + 10.8 k, k = 0 to 10
+===================  ==============================================
+VDD pins             12 straps on M9, x = 5.36 + 10.52 k, k = 0 to 11
+VSS pins             11 straps on M9, x = 10.62 + 10.52 k, k = 0 to 10
 Strap width          1.600 um
-Pitch of each net    10.800 um
-Strap extent in y    2.151 to 87.219 um
-===================  ============================================
+Pitch of each net    10.520 um
+Strap extent in y    2.151 to 84.519 um
+===================  ==============================================
 
-Figures from run R21, commit bf80050 (``make views``, ``build/views/matelasse.lef``), unchanged since release 1.0.
+Figures from run R24, commit d87496f (``make views``, ``build/views/matelasse.lef``).
+
+Below the pins, 16 straps on M8 (8 of each net) run east to west at a
+pitch of 10.448 um, VDD from y = 4.160 um and VSS from y = 9.384 um, as
+the final DEF of run R24 holds them. They are not pins of the abstract.
 
 The static drop must stay within 2% of the supply on each rail. Sign-off
 analyses it at TT with the total power of the full-load run (section 10), in
@@ -93,23 +104,43 @@ which each macro carries 4 mW (single port) or 3 mW (1R1W) beside its
 Liberty power. The analysis took the M9 straps at the pitch above and fed
 each net with an ideal supply over the whole of every M9 pin, not at bump
 positions. The drop of the top from its bumps to these pins adds to the
-figures in the next table.
+figures in the next table, which are estimates, since the macro power
+rests on typical-only, abstract macro views.
 
-=====  =========  ========================  =========  ======================================================================
+=====  =========  ========================  =========  ================================================================================
 Rail   Drop (mV)  Drop (% of 0.70 V at TT)  Limit (%)  Worst place (um)
-=====  =========  ========================  =========  ======================================================================
-VDD    10.38      1.482                     2          flip-flop ``lanes[2].u_lane.read_tap[0]`` beside coefficient store 2 (48.141, 30.510)
-VSS    8.89       1.270                     2          leaf clock buffer behind the coarse gate of lane 1 (57.834, 69.120)
-=====  =========  ========================  =========  ======================================================================
+=====  =========  ========================  =========  ================================================================================
+VDD    7.83       1.118                     2          coefficient store 0, ``lanes[0].u_lane.coefficient_store.u_macro`` (61.522, 76.224)
+VSS    8.79       1.256                     2          clock buffer behind the coarse gate of lane 1, ``clkbuf_3_3__f__05310_`` (66.042, 66.960)
+=====  =========  ========================  =========  ================================================================================
 
-Figures from run R21, commit bf80050 (``signoff run signoff/matelasse.toml``, ir items of ``build/signoff/matelasse/report.json``).
+Figures from run R24, commit d87496f (``signoff run signoff/matelasse.toml``, ir items of ``build/signoff/matelasse/report.json``).
 
-In releases 1.2 and 1.3 the worst place of VDD was the first clock buffer
-behind the coarse gate of lane 3 (24.192, 31.050), a BUFx24 at the west
-edge of History B, in rows that the macro cuts and that draw their current
-from the mesh through the strap crossings alone. The 1.4 tree has no clock
-buffer there, and the worst place lies in the same band of rows at the west
-edge of coefficient store 2.
+The worst point of VSS is a BUFx8 on the gated clock of lane 1, which
+drives the leaf buffer of the read clock of coefficient store 1 and so
+switches in every cycle of a step. It stands 1.5 um east of the store
+column (x 58.482 to 64.562 um), beside the abutment of stores 0 and 1. The
+cell rails take their supply from via stacks under the M9 straps. The VSS
+strap at x = 63.22 um runs over the store column and has stacks only
+between the two store pairs, so the VSS rails of the rows east of stores 0
+and 1 end against the macros and draw their current from the stacks under
+the next VSS strap, 8.5 um east of the buffer, against at most 5.26 um in
+rows that no macro cuts. The VDD rail of the same row has a stack 3.2 um
+away.
+
+The worst point of VDD is coefficient store 0 itself. A macro takes its
+supply from the M8 straps over it through a grid of its own, M5 straps
+across its M4 supply pins with M6 and M7 straps above them. The last VDD
+strap of M8 lies at y = 77.296 um, 7.2 um below the core's north edge, so
+store 0, flush north (y 67.680 to 84.480 um), meets one VDD strap of M8
+and draws its 3 mW through that strap and its one crossing with the M9
+strap at x = 57.96 um, where each of the other stores meets two.
+
+In release 1.4 the worst place of VDD was a flip-flop of lane 2 at the
+west edge of coefficient store 2, at 1.482% (run R21), in rows that the
+macro cuts and that draw their current from the mesh through the strap
+crossings alone. In release 1.5 VSS is the worse rail, and the worst
+point of VDD lies on a macro.
 
 4 Clocks
 ========
@@ -128,12 +159,12 @@ earliest sink at the early derate and to the latest sink at the late derate.
 ======  ==========  =========  ===========
 Corner  Early (ps)  Late (ps)  Spread (ps)
 ======  ==========  =========  ===========
-SS      189.9       252.1      62.2
-TT      142.1       193.4      51.3
-FF      115.2       161.0      45.8
+SS      181.6       242.4      60.8
+TT      136.2       182.3      46.1
+FF      110.6       152.0      41.4
 ======  ==========  =========  ===========
 
-Figures from run R21, commit bf80050 (``make views``, ``report_clock_latency`` in ``build/logs/timing_model_{SS,TT,FF}.log``).
+Figures from run R24, commit d87496f (``make views``, ``report_clock_latency`` in ``build/logs/timing_model_{SS,TT,FF}.log``).
 
 Behind the ``BUFx2_ASAP7_75t_R`` driver that the constraints assume, the
 insertion delay at SS must be at most 350 ps and the skew at most 80 ps at
@@ -144,15 +175,16 @@ beside them.
 ======  =====  =============  ============  =========  ======================
 Corner  Sinks  Earliest (ps)  Latest (ps)   Skew (ps)  Skew with derates (ps)
 ======  =====  =============  ============  =========  ======================
-SS      4,881  263.4          292.2         28.8       68.5
-FF      4,881  151.5          177.7         26.2       48.4
+SS      4,881  255.7          285.8         30.1       67.4
+FF      4,881  146.5          169.8         23.3       44.0
 ======  =====  =============  ============  =========  ======================
 
-Figures from run R21, commit bf80050 (``make check-own``, ``build/checks/clock_tree_func_{SS,FF}.log``).
+Figures from run R24, commit d87496f (``make check-own``, ``build/checks/clock_tree_func_{SS,FF}.log``).
 
 Every clock gate is an ICGx5 that drives its up to 32 flip-flops itself, and
 the leaves aim at a slew of 70 ps at the registers. The largest slew in the
-``clk_core`` tree is 88.3 ps at SS (run R21).
+``clk_core`` tree is 64.3 ps at SS (run R24), against 88.3 ps in release
+1.4 (run R21).
 
 5 Port budgets
 ==============
@@ -188,11 +220,17 @@ latency.
 ============  ==============================================================  =======  =======
 Clock         Reference register (clock pin)                                  SS (ps)  FF (ps)
 ============  ==============================================================  =======  =======
-``clk_core``  ``u_combiner.hold_count[1]$_SDFFE_PP0P_/CLK``                   279.4    163.3
-``clk_reg``   ``u_register_port.request_write_data[10]$_DFFE_PP_/CLK``         109.8    58.6
+``clk_core``  ``u_coefficient_engine.u_cordic.stage[1][50]$_DFFE_PP_/CLK``     272.7    158.9
+``clk_reg``   ``u_register_port.request_write$_DFFE_PP_/CLK``                  109.5    57.2
 ============  ==============================================================  =======  =======
 
-Figures from run R21, commit bf80050 (``make views``, ``build/views/matelasse_func.sdc``, and ``make check-own``, ``build/checks/clock_sinks_func_{SS,FF}.tsv``).
+Figures from run R24, commit d87496f (``make views``, ``build/views/matelasse_func.sdc``, and ``make check-own``, ``build/checks/clock_sinks_func_{SS,FF}.tsv``).
+
+Sign-off holds the clock arrival at each port register to within 5% of the
+period of its mean (44.4 ps for ``clk_core``). In run R24 the largest
+offset was 7.9 ps for ``clk_core``, at ``u_input_port.sample_error``, and
+2.9 ps for ``clk_reg`` at SS, against 13.1 ps in release 1.4 (run R21,
+clocks items of ``build/signoff/matelasse/report.json``).
 
 6 Resets
 ========
@@ -261,7 +299,7 @@ Chain       Clock         Flip-flops
 7           ``clk_reg``   91
 ==========  ============  ==========
 
-Figures from run R21, commit bf80050 (``make finish``, ``build/logs/5_scan_stitch.log``).
+Figures from run R24, commit d87496f (``make finish``, ``build/logs/5_scan_stitch.log``), the same as in release 1.4.
 
 The spare flip-flops of section 13 lie on no chain until a change uses
 them.
@@ -347,21 +385,21 @@ table gives the model figure beside the flat figure at each corner.
 ================  ====================  ================  ================  ================
 Port              Check (ps)            SS, model / flat  TT, model / flat  FF, model / flat
 ================  ====================  ================  ================  ================
-``adc_i[0]``      setup                 -53.3 / -53.3     -60.2 / -60.2     -60.1 / -60.0
-``adc_i[0]``      hold                  134.5 / 134.5     112.8 / 112.7     102.6 / 102.6
-``adc_valid``     setup                 145.3 / 145.3     97.5 / 97.5       71.7 / 71.7
-``adc_valid``     hold                  143.8 / 143.8     110.0 / 110.0     95.9 / 96.0
-``dac_i[0]``      clock-to-output, max  370.9 / 370.7     271.3 / 271.1     214.7 / 214.5
-``dac_i[0]``      clock-to-output, min  316.0 / 316.1     231.9 / 232.0     184.1 / 184.2
-``dac_valid``     clock-to-output, max  374.6 / 374.3     272.5 / 272.4     215.2 / 215.1
-``dac_valid``     clock-to-output, min  319.7 / 319.7     234.7 / 234.8     185.4 / 185.5
-``reg_addr[0]``   setup                 12.1 / 12.1       4.2 / 4.2         1.5 / 1.5
-``reg_addr[0]``   hold                  29.0 / 29.0       27.3 / 27.3       25.0 / 25.0
-``reg_rdata[0]``  clock-to-output, max  195.5 / 195.3     138.3 / 138.1     106.4 / 106.2
-``reg_rdata[0]``  clock-to-output, min  165.3 / 165.3     118.1 / 118.1     90.9 / 90.9
+``adc_i[0]``      setup                 -70.8 / -70.8     -68.7 / -68.7     -63.0 / -63.0
+``adc_i[0]``      hold                  137.4 / 137.4     116.9 / 116.9     103.6 / 103.6
+``adc_valid``     setup                 150.1 / 150.1     92.7 / 92.7       65.9 / 65.9
+``adc_valid``     hold                  152.7 / 152.7     117.3 / 117.3     101.0 / 101.0
+``dac_i[0]``      clock-to-output, max  354.5 / 354.3     258.5 / 258.3     204.3 / 204.1
+``dac_i[0]``      clock-to-output, min  302.8 / 302.9     221.3 / 221.4     175.5 / 175.5
+``dac_valid``     clock-to-output, max  355.9 / 355.6     258.7 / 258.5     203.9 / 203.7
+``dac_valid``     clock-to-output, min  306.1 / 306.1     223.4 / 223.5     176.4 / 176.4
+``reg_addr[0]``   setup                 16.0 / 16.0       7.0 / 7.0         3.8 / 3.8
+``reg_addr[0]``   hold                  24.4 / 24.4       23.7 / 23.7       22.2 / 22.2
+``reg_rdata[0]``  clock-to-output, max  215.0 / 214.7     149.8 / 149.7     113.7 / 113.5
+``reg_rdata[0]``  clock-to-output, min  182.1 / 182.2     128.7 / 128.7     97.9 / 97.9
 ================  ====================  ================  ================  ================
 
-Figures from run R21, commit bf80050 (``make boundary-arcs``, ``build/checks/boundary_arcs/table.txt``). The arcs moved by up to 37.6 ps against releases 1.2 and 1.3 (``dac_valid`` clock-to-output, max, at SS), since the tree and the lane pipeline changed, so a top must take the 1.4 models.
+Figures from run R24, commit d87496f (``make boundary-arcs``, ``build/checks/boundary_arcs/table.txt``). The model lies within 0.3 ps of the flat layout. Against release 1.4 the arcs moved by up to 19.5 ps (``reg_rdata[0]`` clock-to-output, max, at SS, later) and 18.7 ps (``dac_valid`` clock-to-output, max, at SS, earlier), since the outline, the macro plan and the tree changed, so a top must take the 1.5 models.
 
 10 Power
 ========
@@ -380,20 +418,24 @@ ratios against full load.
 =======  =======================  ==========  ===================  =====================  =========  =========
 Run      Window (ns)              Total (mW)  Standard cells (mW)  Macros, estimate (mW)  Ratio (%)  Limit (%)
 =======  =======================  ==========  ===================  =====================  =========  =========
-Full     25,380.8 to 41,040.8     59.27       11.16                48.10
-Partial  25,389.0 to 41,049.0     45.06       4.53                 40.53                  40.61      45
-Idle     8,305.7 to 13,805.7      32.61       0.55                 32.06                  4.93       15
+Full     25,380.8 to 41,040.8     59.11       11.03                48.08
+Partial  25,389.0 to 41,049.0     45.10       4.57                 40.53                  41.42      45
+Idle     8,305.7 to 13,805.7      32.62       0.56                 32.06                  5.03       15
 =======  =======================  ==========  ===================  =====================  =========  =========
 
-Figures from run R21, commit bf80050 (``make check-own``, ``build/signoff/power_{workload,partial,idle}/report.json`` and the output of ``scripts/power_ratios.py``).
+Figures from run R24, commit d87496f (``make check-own``, ``build/signoff/power_{workload,partial,idle}/report.json`` and the output of ``scripts/power_ratios.py``).
 
-Release 1.4 holds standard-cell power at full load to at most 12.37 mW, 10%
-below the 13.74 mW of release 1.3, and its 11.16 mW lie 18.8% below. The
-activity comes from runs without cell delays, so glitch power, which the
-shorter lane pipeline may raise, is in none of these figures. In run R21
-the spare and tie cells draw 0.33 uW and the two free-running leaves added
-beside the control-register clusters 10.5 uW in each of the three runs, as
-the instance table of each run gives
+Release 1.5 holds the total power of the full-load run to at most 59.49
+mW, the 59.27 mW of release 1.4 plus 2% of its 11.16 mW of standard-cell
+power, and gives 59.11 mW. Standard-cell power at full load is 11.03 mW
+against 11.16 mW in release 1.4 (run R21), and the macro power, an
+estimate, is unchanged within 0.03 mW, since the bench makes the same
+accesses. The activity
+comes from runs without cell delays, so glitch power, which the shorter
+lane pipeline of release 1.4 may raise, is in none of these figures. In
+run R24 the spare and tie cells draw 0.34 uW and the three free-running
+leaves added beside the control-register clusters 16.6 uW in each of the
+three runs, as the instance table of each run gives
 (``build/signoff/power_{workload,partial,idle}/power/instances.tsv``).
 
 11 Known limits
@@ -411,17 +453,17 @@ share of the die's windows, as the next table gives.
 ====================================================  ==================
 Figure                                                Value
 ====================================================  ==================
-Windows in the die                                    126
+Windows in the die                                    117
 Windows checked, default draw                         36
 Rules run                                             258
 Markers judged                                        0
-Markers not judged, in rules that stock blocks break  38,673
+Markers not judged, in rules that stock blocks break  42,163
 ====================================================  ==================
 
-Figures from run R21, commit bf80050 (``signoff run signoff/matelasse.toml``, drc items of ``build/signoff/matelasse/report.json``).
+Figures from run R24, commit d87496f (``signoff run signoff/matelasse.toml``, drc items of ``build/signoff/matelasse/report.json``).
 
-Only the default draw was run on the layouts of releases 1.2 and 1.4. On the layout
-of release 1.0 three more draws with other seeds passed with no judged
+Only the default draw was run on the layouts of releases 1.2, 1.4 and
+1.5. On the layout of release 1.0 three more draws with other seeds passed with no judged
 marker as well (run R09), and how far the draws overlap was not counted.
 
 The static drop was analysed with the supplies fed along the whole of each
@@ -430,38 +472,44 @@ M9 pin (section 3), not at bump positions.
 The kit's LEF carries no antenna data and no diode cell, so the router's
 antenna check judges no wire on this kit.
 
-Hold at FF is the tightest margin inside the block, +10.7 ps in sign-off
-(run R21, commit bf80050, slack items of
-``build/signoff/matelasse/report.json``), after the repair on extracted
-wires, which runs where the flow reads less than +7 ps at FF. Before that
-repair the scan wires between the lanes' product registers behind
-different fine gates kept +5.7 ps (run R21a). The models hold the register
-port's input hold at the pins (``reg_addr[0]`` in section 9). With an
-ideal input edge and a minimum input delay of zero, as the models were
-written, the tightest of those inputs on the layout of release 1.0
-(``reg_wdata[27]``) kept +3.4 ps at FF (run R08, commit 715dc6e). No
-figure of that kind was taken from runs R14 or R21. Behind the driver of the
-constraints the hold keeps more. A top that drives the register port
+Hold at FF is the tightest margin inside the block, +8.1 ps in sign-off
+(run R24, commit d87496f, slack items of
+``build/signoff/matelasse/report.json``), on the scan path from
+``lanes[0].u_lane.product_q[14]`` to ``lanes[0].u_lane.partial_q_low[17]``.
+The repair on extracted wires runs where the flow reads less than +7 ps at
+FF. In run R24 the flow read +8.46 ps after routing, so the repair changed
+no cell. In release 1.4 the same repair took hold at FF from +5.7 ps (run
+R21a) to +10.7 ps (run R21). The models hold the register port's input
+hold at the pins (``reg_addr[0]`` in section 9). With an ideal input edge
+and a minimum input delay of zero, as the models were written, the
+tightest of those inputs on the layout of release 1.0 (``reg_wdata[27]``)
+kept +3.4 ps at FF (run R08, commit 715dc6e). No figure of that kind was
+taken from runs R14, R21 or R24. Behind the driver of the constraints the
+hold keeps more. A top that drives the register port
 faster than ``BUFx2_ASAP7_75t_R`` should check that hold with the models.
 
 The share and distance bars of the spare cells (section 13) hold on the
-base layout of release 1.4 alone. Every kind of gate but the inverter has
-one cell in each plain cluster, so the first use of such a kind outside the
-safe clusters leaves cells more than 20 um from a complete cluster, which a
-later release reports rather than repairs.
+base layout of release 1.5 alone. The share with the tie cells is 2.97%,
+8 cells under its bar of 3% (run R24), so a later base with fewer cells
+of the function must give up spare or tie cells. Every kind of gate but
+the inverter has one cell in each plain cluster, so the first use of such
+a kind outside the safe clusters leaves cells more than 20 um from a
+complete cluster, which a later release reports rather than repairs.
 
-Sign-off run R21 of release 1.4 gave SIGNOFF PASS, with the spare cells
+Sign-off run R24 of release 1.5 gave SIGNOFF PASS, with the spare cells
 in place in every check of the command. The pending list (tb/pending) is
 empty.
 
 12 Releases
 ===========
 
-Every release has the outline, the signal pins with their shapes and
-order, and the supply pins of release 1.0. The LEF abstract of each later
-release equals the 1.0 LEF, which ``make views`` compares with a table of
-the 1.0 abstract and fails on any difference, so a top laid out on the 1.0
-abstract keeps it. The next table gives how each release was built.
+Releases 1.0 to 1.4 have the outline, the signal pins with their shapes
+and order, and the supply pins of release 1.0, and the LEF abstract of each
+equals the 1.0 LEF. Release 1.5 has a smaller outline and an abstract of its
+own (section 12.5). ``make views`` holds its LEF to the 1.5 pin table and
+to the edges, layers and order of the 1.0 abstract, and fails on any
+difference, so a top laid out on the 1.0 abstract must be planned again for
+release 1.5. The next table gives how each release was built.
 
 =======  ==========================================  ===============================  ====================
 Release  Layout                                      Function at the ports            Sign-off run, commit
@@ -469,8 +517,9 @@ Release  Layout                                      Function at the ports      
 1.0      base layout from RTL                        bits 5:2 of ERRORS read zero     R08, 715dc6e
 1.1      all-layer ECO on the routed layout of 1.0   adds the SATURATED bits          R11, 8e55363
 1.2      new base layout from RTL, with spare cells  that of release 1.1              R14, 6ba2edc
-1.3      metal-only change on the routed 1.2 layout  adds ERROR_ADDRESS, bit 6       R17, 3d5a406
+1.3      metal-only change on the routed 1.2 layout  adds ERROR_ADDRESS, bit 6        R17, 3d5a406
 1.4      new base layout from RTL, less power        that of release 1.3              R21, bf80050
+1.5      the 1.4 RTL in a smaller outline, new LEF   that of release 1.4              R24, d87496f
 =======  ==========================================  ===============================  ====================
 
 12.1 Release 1.1
@@ -662,10 +711,96 @@ next table gives the views of release 1.4 against those of release 1.3.
      - The budgets are set against new reference registers (section 5).
        The constraints themselves are those of release 1.3.
 
+12.5 Release 1.5
+----------------
+
+Release 1.5 keeps the RTL of release 1.4, so no register, port, latency,
+throughput or output value changes at the ports. Its outline is the one
+that the 52% rule of the Matelasse-CE specification, section 13.1, gives
+for the 1.4 netlist, 6.0% smaller in area than that of releases 1.0 to
+1.4, and it has a new macro plan (specification, section 13.2, chosen in
+run R23). Every layer changes, since every cell is placed and routed
+again. Its recorded sign-off run R24, on commit d87496f, gave SIGNOFF
+PASS, with the LEF held to the 1.5 pin table.
+
+The next table gives the outline and the abstract against release 1.4.
+
+==============================  ====================================  ====================================
+Figure                          Release 1.4 (R21)                     Release 1.5 (R24)
+==============================  ====================================  ====================================
+Die                             132.084 x 89.370 um, 11,804 um2       128.034 x 86.670 um, 11,096.7 um2
+Core                            127.764 x 85.050 um                   123.714 x 82.350 um
+Core margin                     2.160 um                              2.160 um
+Start utilization               48.8%                                 52.1%
+Signal pins                     224, on M4 west and east, M5 north    the same names, edges, layers and
+                                and south                             order, at new positions
+VDD and VSS pins                12 and 11 straps on M9, 1.6 um wide,  12 and 11 straps on M9, 1.6 um wide,
+                                10.8 um pitch                         10.52 um pitch
+Supply strap extent in y        2.151 to 87.219 um                    2.151 to 84.519 um
+==============================  ====================================  ====================================
+
+A top that swaps release 1.4 for release 1.5 must change the following.
+
+* The slot of the block is 4.050 um narrower east to west and 2.700 um
+  shorter north to south, so the east edge moves 4.050 um west and the
+  north edge 2.700 um south.
+* Every signal pin moves with its edge. Its position along the edge is
+  scaled from 132.084 to 128.034 um on the north and south edges and from
+  89.370 to 86.670 um on the west and east edges, and rounded to its track
+  (M4 on the west and east edges, M5 on the north and south edges). Along
+  the edges the west pins move 1.056 to 2.640 um south, the east pins
+  1.776 to 2.256 um south, the south pins 0.096 to 3.696 um west and the
+  north pins up to 3.984 um west.
+* Five pins move further than the scaling to clear a macro that stands
+  flush against their edge, by 1 um beyond it: ``adc_valid`` 1.31 um south
+  of its scaled place, clear of History A, ``rst_core_n`` 1.82 um west,
+  clear of coefficient store 3, and ``scan_in[7:5]`` 0.36 um east, clear of
+  History A, which leaves those three where they stood in release 1.4.
+* The M9 supply straps move and their pitch changes from 10.8 to 10.52 um
+  (section 3). VDD strap k now has its west edge at x = 5.36 + 10.52 k um
+  and VSS strap k at x = 10.62 + 10.52 k um, so the last VDD strap moves
+  from 124.16 to 121.08 um, and the straps end 2.7 um lower.
+* The clock insertion delay and the timing models change (sections 4 and
+  9). At SS the model's insertion delay of ``clk_core`` is 181.6 to 242.4
+  ps, against 189.9 to 252.1 ps in release 1.4, so the top balances its
+  converter registers again.
+
+The next table gives the views of release 1.5 against those of release 1.4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - View
+     - Change in release 1.5
+   * - GDS
+     - A new layout in the smaller outline, in which every layer changes.
+       The macros stand in the plan of release 1.5 and are still empty
+       cells.
+   * - LEF abstract
+     - New. SIZE is 128.034 BY 86.67, the 224 signal pins stand at their
+       1.5 positions with the names, edges, layers and order of release
+       1.4, and the VDD and VSS pins at the pitch of 10.52 um. M1 to M9
+       are blocked over the whole outline, as before.
+   * - Netlists
+     - Written from the new layout, with 25,677 placed cells of the
+       function against 26,402 in release 1.4, and the 628 spare and 134
+       tie cells. The registers of the RTL are those of release 1.4, and
+       the 99 spare flip-flops are registers that the RTL does not have.
+   * - Liberty models, SS, TT and FF
+     - Written from the new layout, one corner a session, with the same
+       pins. The insertion delay and the arcs of section 9 change, by up
+       to 19.5 ps.
+   * - SPEF, SS, TT and FF
+     - Written from the new layout.
+   * - SDC views
+     - The same constraints as in release 1.4. The budgets are set against
+       new reference registers (section 5).
+
 13 Spare cells
 ==============
 
-Every fix after release 1.4 is to be made on the metal and via layers
+Every fix after release 1.5 is to be made on the metal and via layers
 alone. The layout therefore holds 40 clusters of spare cells, placed after
 detailed placement and before the clock tree, which a later change can
 wire up without moving a cell. The Matelasse-CE specification, section
@@ -676,7 +811,7 @@ wire up without moving a cell. The Matelasse-CE specification, section
 
 The mix is sized from the change of release 1.1, with the XNOR2 weighted up
 for compares. The five clusters of the east column (column 7), beside the
-antenna combiner, hold a third flip-flop for its flags. The six clusters
+antenna combiner, hold a third flip-flop for its flags. The seven clusters
 within 20 um of a control register hold the control-register mix, sized
 from the change of release 1.3. The next table gives the cells of a
 cluster and of the whole layout, with the inputs that are tied high.
@@ -684,24 +819,24 @@ cluster and of the whole layout, with the inputs that are tied high.
 =========================  ===================  ================  ======  ================
 Cell                       Plain cluster        Control register  In all  Inputs tied high
 =========================  ===================  ================  ======  ================
-``SDFHx1_ASAP7_75t_L``     2 (3 in column 7)    4                 97      none
-``INVx1_ASAP7_75t_R``      2                    3                 86      none
-``NAND2x1_ASAP7_75t_R``    1                    2                 46      A, B
-``NOR2x1_ASAP7_75t_R``     1                    2                 46      none
+``SDFHx1_ASAP7_75t_L``     2 (3 in column 7)    4                 99      none
+``INVx1_ASAP7_75t_R``      2                    3                 87      none
+``NAND2x1_ASAP7_75t_R``    1                    2                 47      A, B
+``NOR2x1_ASAP7_75t_R``     1                    2                 47      none
 ``AND2x2_ASAP7_75t_R``     1                    1                 40      A, B
-``OR2x2_ASAP7_75t_R``      1                    2                 46      none
+``OR2x2_ASAP7_75t_R``      1                    2                 47      none
 ``OR3x1_ASAP7_75t_R``      1                    1                 40      none
 ``OR4x1_ASAP7_75t_R``      1                    1                 40      none
-``AO21x1_ASAP7_75t_R``     1                    2                 46      A1, A2
-``OA21x2_ASAP7_75t_R``     1                    2                 46      B
-``AO22x1_ASAP7_75t_R``     1                    2                 46      A1, A2, B1, B2
+``AO21x1_ASAP7_75t_R``     1                    2                 47      A1, A2
+``OA21x2_ASAP7_75t_R``     1                    2                 47      B
+``AO22x1_ASAP7_75t_R``     1                    2                 47      A1, A2, B1, B2
 ``XNOR2x1_ASAP7_75t_R``    1                    1                 40      none
-Spare cells                14 (15 in column 7)  23                619
-``TIEHIx1_ASAP7_75t_R``    1                    2                 46
-``TIELOx1_ASAP7_75t_R``    2 (3 in column 7)    3                 86
+Spare cells                14 (15 in column 7)  23                628
+``TIEHIx1_ASAP7_75t_R``    1                    2                 47
+``TIELOx1_ASAP7_75t_R``    2                    3                 87
 =========================  ===================  ================  ======  ================
 
-Figures from run R21, commit bf80050 (``make finish``, ``build/layout/6_spares.txt``).
+Figures from run R24, commit d87496f (``make finish``, ``build/layout/6_spares.txt``). The clusters of column 7 hold two tie-low cells, as they did in release 1.4, whose notes gave three.
 
 The flip-flop is the scan flip-flop of the flow, in LVT. It has one output,
 QN, and no reset pin. The gates are RVT, because a metal-only change
@@ -711,29 +846,30 @@ cannot alter a threshold.
 --------------
 
 The clusters stand on a grid of 8 columns and 5 rows, one at the centre of
-each tile of the core, at a pitch of 15.9705 um east to west and 17.010 um
-north to south. In um from the southwest corner of the die, the grid point
-of cluster x<i>y<j> lies at x = 10.145 + 15.9705 i and y = 10.665 +
-17.010 j. Ten grid points fall on a macro or its halo, x0y2 to x0y4 on
-History A, x1y0 to x1y2 on History B, x4y2 on the path table and x6y1 to
-x6y3 on the hop schedule, and their clusters stand on free sites at the
-macro's edge. Every cluster lies within 6.001 um of its grid point (x6y3
-the farthest), and its cells span at most 5.076 um east to west and 5.130
-um north to south. The control-register clusters are x4y1, x5y0 to x5y2,
-x6y1 and x6y2. The next table gives the centre of the bounding box of each
-cluster's spare and tie cells, in um from the southwest corner of the die.
+each tile of the core, at a pitch of 15.464 um east to west and 16.470 um
+north to south, which follows the outline of release 1.5. In um from the
+southwest corner of the die, the grid point of cluster x<i>y<j> lies at x
+= 9.892 + 15.4642 i and y = 10.395 + 16.470 j. Eleven grid points fall on a
+macro or its halo, x0y2 to x0y4 on History A, x1y0 to x1y2 on History B,
+x1y4 and x2y4 on the path table and x7y0 to x7y2 on the hop schedule, and
+their clusters stand on free sites at the macro's edge. Every cluster lies
+within 5.403 um of its grid point (x2y4 the farthest), and its cells span
+at most 5.184 um east to west and 5.400 um north to south. The
+control-register clusters are x2y1, x2y2, x3y1 to x3y3, x4y1 and x4y2. The
+next table gives the centre of the bounding box of each cluster's spare
+and tie cells, in um from the southwest corner of the die.
 
 =====  ===========  ===========  ===========  ===========  ===========  ===========  ===========  ===========
 Row j  i = 0        i = 1        i = 2        i = 3        i = 4        i = 5        i = 6        i = 7
 =====  ===========  ===========  ===========  ===========  ===========  ===========  ===========  ===========
-4      12.7, 78.7   25.8, 78.4   40.7, 78.7   59.1, 79.1   75.4, 78.8   91.0, 78.6   105.3, 79.0  122.0, 78.7
-3      12.5, 61.7   26.3, 61.4   41.3, 62.9   58.7, 61.7   73.7, 62.1   90.3, 61.8   106.0, 67.6  122.4, 61.8
-2      9.3, 42.9    26.1, 46.0   41.9, 44.3   57.0, 44.5   69.9, 44.4   92.2, 42.9   101.9, 44.8  122.0, 44.7
-1      10.2, 27.9   24.2, 27.5   42.1, 27.5   58.9, 27.4   73.8, 27.7   90.0, 28.2   101.2, 27.7  121.7, 26.7
-0      9.8, 10.4    23.7, 11.6   42.4, 10.9   58.6, 10.5   75.0, 9.6    89.9, 10.9   108.2, 10.8  123.2, 10.5
+4      12.5, 76.3   23.7, 76.1   45.8, 75.9   56.3, 76.3   72.8, 75.6   87.2, 75.5   103.1, 74.8  118.4, 76.3
+3      12.7, 59.8   25.4, 59.8   40.1, 60.5   56.0, 59.3   72.3, 58.3   87.0, 59.9   102.7, 60.2  117.9, 60.3
+2      9.8, 40.6    23.5, 43.3   41.0, 42.5   54.4, 43.7   71.6, 43.5   87.5, 42.9   102.2, 42.9  119.0, 46.3
+1      10.3, 27.8   23.7, 27.9   43.0, 25.9   56.2, 27.0   72.1, 27.5   87.3, 27.8   102.3, 27.1  115.7, 26.3
+0      10.1, 9.9    24.2, 10.3   40.6, 8.6    56.5, 10.5   72.8, 11.2   90.9, 11.7   103.5, 10.1  115.5, 10.3
 =====  ===========  ===========  ===========  ===========  ===========  ===========  ===========  ===========
 
-Figures from run R21, commit bf80050 (``make finish``, ``build/logs/6_spares.log``).
+Figures from run R24, commit d87496f (``make finish``, ``build/logs/6_spares.log``).
 
 13.3 Ties and names
 -------------------
@@ -768,12 +904,14 @@ Tie net             ``spare_x<i>y<j>_high_<n>``, ``spare_x<i>y<j>_low_<n>``
 A metal-only change takes its cells from the complete clusters nearest the
 logic that it changes, from the safe clusters first where its wires allow.
 A safe cluster can lose a kind while every cell still lies within 20 um of
-a complete cluster. On the final layout of run R21 these are x0y3, x1y1
-to x1y3, x2y1 to x2y3, x3y1 to x3y3, x4y1 to x4y4, x5y1 to x5y3, x6y1 to
-x6y3 and x7y0 to x7y2, and the spare check lists them for every layout. A
-change in the control registers takes its flip-flops from the
-control-register clusters and clocks them from the free-running leaf
-beside each.
+a complete cluster. On the final layout of run R24 these are x0y0, x0y2
+to x0y4, x1y1 to x1y4, x2y1 to x2y4, x3y1 to x3y4, x4y1 to x4y3, x5y1 to
+x5y3, x6y0 to x6y3, x7y0 to x7y2 and x7y4, and the spare check lists them
+for every layout. A change in the control registers takes its flip-flops
+from the control-register clusters and clocks them from the free-running
+leaf beside each. The test change of the metal-only flow, which writes
+three bits of SCRATCH, maps onto 22 spares of x3y2 and x4y1 (``make
+check-eco-map``).
 Each used input is cut from its tie net and wired to its function net, the
 output is wired to its loads, and dont_touch is released on the used cells
 and their tie nets. A used flip-flop takes its clock from a fine gate or a
@@ -802,27 +940,28 @@ table gives the figures of the final layout.
 =========================================  ==================================================
 Figure                                     Value
 =========================================  ==================================================
-Spare cells                                619 (97 flip-flops, 522 gates)
-Tie cells                                  132
-Placed cells of the function               26,402
-Placed cells with the spare and tie cells  27,153
-Share of the spare cells                   2.34% (at least 1.5%)
-Share with the tie cells                   2.84% (at most 3%)
-Complete clusters                          40, of them 6 of the control-register mix
-Worst distance to a complete cluster       17.52 um (at most 20 um), port buffer
-                                           ``input1462`` at (98.74, 2.29 um) from x5y0
-Safe clusters                              23
-Flip-flops behind clock gates              98.61% (4,891 of 4,960), 96.72% with the spares
-SLVT share of cells                        10.47%, 10.18% with the spares
-Sinks of ``clk_core``                      4,881, and 97 spare flip-flops left out
-Flip-flops on the chains                   4,960, and 97 spare flip-flops on no chain
+Spare cells                                628 (99 flip-flops, 529 gates)
+Tie cells                                  134
+Placed cells of the function               25,677
+Placed cells with the spare and tie cells  26,439
+Share of the spare cells                   2.45% (at least 1.5%)
+Share with the tie cells                   2.97% (at most 3%)
+Complete clusters                          40, of them 7 of the control-register mix
+Worst distance to a complete cluster       17.87 um (at most 20 um), flip-flop
+                                           ``u_register_port.reg_ack`` at (82.00, 2.57 um)
+                                           from x4y0
+Safe clusters                              30
+Flip-flops behind clock gates              98.61% (4,891 of 4,960), 96.68% with the spares
+SLVT share of cells                        8.28%, 8.04% with the spares
+Sinks of ``clk_core``                      4,881, and 99 spare flip-flops left out
+Flip-flops on the chains                   4,960, and 99 spare flip-flops on no chain
 =========================================  ==================================================
 
-Figures from run R21, commit bf80050 (``make check-own``, ``build/checks/spares.log``, ``build/checks/cell_shares.log`` and ``build/checks/clock_tree_func_SS.log``, with the placed count of ``build/signoff/matelasse/report.json``).
+Figures from run R24, commit d87496f (``make check-own``, ``build/checks/spares.log``, ``build/checks/cell_shares.log`` and ``build/checks/clock_tree_func_SS.log``, with the placed count of ``build/signoff/matelasse/report.json``).
 
 The spare check found no spare changed from the spare table in the layouts
 of the clock-tree, routing and repair stages and in the final DEF. Sign-off
-run R21 passed equivalence of the final netlist with the synthesized one,
+run R24 passed equivalence of the final netlist with the synthesized one,
 timing in both modes and its constraint checks with the spare cells in
 place.
 
@@ -850,6 +989,6 @@ Figures from run R17, commit 3d5a406 (``make eco-check-own`` of that commit, ``b
 
 The change of release 1.3 left the channel between the path table and the
 hop schedule, where the control registers stood, without a complete
-cluster within 20 um. Release 1.4 therefore holds the control-register mix
-in each cluster within 20 um of a control register (Matelasse-CE
-specification, section 13.3).
+cluster within 20 um. Releases 1.4 and 1.5 therefore hold the
+control-register mix in each cluster within 20 um of a control register
+(Matelasse-CE specification, section 13.3).

@@ -791,12 +791,13 @@ Signals are routed on M1 to M7.
 13.3 Spare cells
 ----------------
 
-Release 1.4 is a new base, built from RTL with the function of release
-1.3, and every later fix to it must be made on the metal and via layers
-alone. The layout therefore holds clusters of spare cells, placed after
-detailed placement and before the clock tree, which a later change can
-wire up without moving a cell. Release 1.2, the base of release 1.3, held
-the plain mix in every cluster.
+Release 1.5 is a new base, built from the RTL of release 1.4 in the
+outline of section 13.1, and every later fix to it must be made on the
+metal and via layers alone. The layout therefore holds clusters of spare
+cells, placed after detailed placement and before the clock tree, which a
+later change can wire up without moving a cell. Release 1.4 was built in
+the same way in the core of release 1.0, and release 1.2, the base of
+release 1.3, held the plain mix in every cluster.
 
 The mix is sized from the change of release 1.1, which added 11 flip-flops
 and 96 gates in two places. The saturation flags of the antenna combiner in
@@ -822,7 +823,9 @@ the register block spends fewer clusters there and leaves a complete
 cluster in reach. The power recovery of release 1.4 took the function to
 26,402 placed cells, and with them the share of the spare and tie cells
 over its 3% bar (3.18%, run R21a), so the plain mix gave up one inverter
-and one OR2 of release 1.2, which the control-register clusters keep.
+and one OR2 of release 1.2, which the control-register clusters keep. In
+the smaller core of release 1.5 seven clusters hold the control-register
+mix, and the share with the tie cells is 2.97% (run R24).
 
 =========================  =================  =====================  ==================  ==============================
 Cell                       Plain mix          Control-register mix   Inputs tied high    Typical use
@@ -840,7 +843,7 @@ Cell                       Plain mix          Control-register mix   Inputs tied
 ``AO22x1_ASAP7_75t_R``     1                  2                      A1, A2, B1, B2      two-way select of a field
 ``XNOR2x1_ASAP7_75t_R``    1                  1                      none                compare bit
 ``TIEHIx1_ASAP7_75t_R``    1                  2                                          ties of the cluster
-``TIELOx1_ASAP7_75t_R``    2 (3 in column 7)  3                                          ties of the cluster
+``TIELOx1_ASAP7_75t_R``    2                  3                                          ties of the cluster
 =========================  =================  =====================  ==================  ==============================
 
 A control register is a flip-flop of ``u_control_registers``, and the
@@ -867,28 +870,33 @@ core of release 1.5::
     pitch y  = H / 5 =  82.350 / 5 = 16.470 um
     distance = (15.464 + 16.470) / 2 = 15.97 um
 
-The rest of this section gives the grid of releases 1.2 to 1.4 (pitch
-15.9705 by 17.010 um on the 1.0 core, 16.49 um), where its figures were
-measured.
-
 A point of a tile lies at most that Manhattan distance from the tile's
-centre, so without macros every cell lies within 16.49 um of a cluster. Ten
-of the 40 grid points fall on a macro or its 1 um halo: three on History A,
-three on History B, one on the path table and three on the hop schedule.
-Their clusters are placed on the nearest free sites, at the macro's edge,
-so that the holes which the macros cut into the grid move to their edges.
-With each cluster at its grid point or at that edge, the farthest cell
-position lies against the east halo of the hop schedule, midway between
-rows 2 and 3 (111.4, 50.9 um from the core's southwest corner), 16.8 um
-from the grid points of x7y2 and x7y3. The 3.2 um left to the bar of 20 um
-covers the spread of a cluster over its free sites.
+centre, so without macros every cell lies within 15.97 um of a cluster. In
+the plan of release 1.5 eleven of the 40 grid points fall on a macro or its
+1 um halo: three on History A (x0y2 to x0y4), three on History B (x1y0 to
+x1y2), two on the path table (x1y4 and x2y4) and three on the hop schedule
+(x7y0 to x7y2). Their clusters are placed on the nearest free sites, at the
+macro's edge, so that the holes which the macros cut into the grid move to
+their edges. On the final layout of release 1.5 every cluster lies within
+5.40 um of its grid point, and the farthest cell lies 17.87 um from a
+complete cluster (run R24).
 
-A grid of 7 by 5 tiles (18.252 by 17.010 um, 17.63 um without macros) was
-rejected. Its second column (x = 27.38 um) lies on History B in all three
-lower rows, since the halo reaches y = 43.0 um. With those three clusters
-at the macro's west edge, the cells at its southeast corner lie 19.8 um
-from a cluster, and with them left out, 20.45 um (at 33.6, 16.9 um). Either
-way no room is left for the spread of a cluster.
+Releases 1.2 to 1.4 had the grid of the 1.0 core, at a pitch of 15.9705 by
+17.010 um (16.49 um without macros). Ten of its grid points fell on a
+macro: three on History A, three on History B, one on the path table and
+three on the hop schedule. With each cluster at its grid point or at the
+macro's edge, the farthest cell position lay against the east halo of the
+hop schedule, midway between rows 2 and 3 (111.4, 50.9 um from the core's
+southwest corner), 16.8 um from the grid points of x7y2 and x7y3, which
+left 3.2 um of the bar of 20 um for the spread of a cluster over its free
+sites.
+
+On that core a grid of 7 by 5 tiles (18.252 by 17.010 um, 17.63 um without
+macros) was rejected. Its second column (x = 27.38 um) lay on History B in
+all three lower rows, since the halo reached y = 43.0 um. With those three
+clusters at the macro's west edge, the cells at its southeast corner lay
+19.8 um from a cluster, and with them left out, 20.45 um (at 33.6, 16.9
+um). Either way no room was left for the spread of a cluster.
 
 Four bars hold the final routed layout of the base. The spares must take
 between 1.5% and 3% of the placed cells, the spare cells alone against the
@@ -901,9 +909,9 @@ and macros, less the spare and tie cells, which never count toward the
 function. A cell's distance runs from its centre to the centre of the
 bounding box of a cluster's spare cells. The share is judged on the final
 layout alone, because the stages before the clock tree and its repair hold
-fewer cells (23,586 after the spare stage of release 1.4, where the share
-with the tie cells is 3.18%), and the spare check only reports it there. The distance
-bar holds from the spare stage on.
+fewer cells (23,552 after the spare stage of release 1.5, where the share
+with the tie cells is 3.24%, run R24), and the spare check only reports it
+there. The distance bar holds from the spare stage on.
 
 Every cluster that lies within 20 um of a control register must hold at
 least four unused spare flip-flops and two unused copies of each of AO21,
@@ -916,35 +924,38 @@ The bar of 10 um is the longest stub that the clock rule below allows on
 any leaf.
 
 The next table gives the figures of the final layouts of release 1.2 (run
-R14) and release 1.4 (run R21).
+R14), release 1.4 (run R21) and release 1.5 (run R24).
 
-================================  ===================================  ============================================
-Figure                            Release 1.2                          Release 1.4
-================================  ===================================  ============================================
-Spare cells                       645 (85 flip-flops, 560 gates)       619 (97 flip-flops, 522 gates)
-Tie cells                         160                                  132
-Placed cells of the function      28,101                               26,402
-Share of the spare cells          2.30%                                2.34%
-Share with the tie cells          2.86% (805 cells, 38 below the bar)  2.84% (751 cells, 41 below the bar)
-Complete clusters                 40                                   40
-Worst distance                    17.47 um                             17.52 um
-Safe clusters                     22                                   23
-Control-register clusters                                              6, 0.27 to 15.74 um from a control register
-Nearest free-running leaf                                              1.00 to 4.45 um
-================================  ===================================  ============================================
+================================  ===================================  ============================================  ============================================
+Figure                            Release 1.2                          Release 1.4                                   Release 1.5
+================================  ===================================  ============================================  ============================================
+Spare cells                       645 (85 flip-flops, 560 gates)       619 (97 flip-flops, 522 gates)                628 (99 flip-flops, 529 gates)
+Tie cells                         160                                  132                                           134
+Placed cells of the function      28,101                               26,402                                        25,677
+Share of the spare cells          2.30%                                2.34%                                         2.45%
+Share with the tie cells          2.86% (805 cells, 38 below the bar)  2.84% (751 cells, 41 below the bar)           2.97% (762 cells, 8 below the bar)
+Complete clusters                 40                                   40                                            40
+Worst distance                    17.47 um                             17.52 um                                      17.87 um
+Safe clusters                     22                                   23                                            30
+Control-register clusters                                              6, 0.27 to 15.74 um from a control register   7, 0.67 to 19.71 um from a control register
+Nearest free-running leaf                                              1.00 to 4.45 um                               0.67 to 6.61 um
+================================  ===================================  ============================================  ============================================
 
 Each tie cell drives up to 16 inputs, against 12 in release 1.2, so that
 the control-register mix fits under the bar. On release 1.2 the worst
 distance lay above the 16.8 um of the grid points because the cluster
 centres sit off them, by 2.5 and 2.8 um for x1y4 and x2y4 beside the worst
-cell (31.9, 69.5 um). On release 1.4 the worst cell is a port buffer at
-the south edge (98.7, 2.3 um), 17.52 um from x5y0. A safe cluster is one
-that can lose a kind while every cell still lies within 20 um of a
-complete cluster, and the spare check lists them for every layout. The
-control-register clusters of release 1.4 are x4y1, x5y0 to x5y2, x6y1 and
-x6y2, where the placement of the 1.4 netlist put the control registers;
-section 13.4 had expected x5y1 to x5y3 and x6y1 to x6y3 from the 1.2
-placement.
+cell (31.9, 69.5 um). On release 1.4 the worst cell was a port buffer at
+the south edge (98.7, 2.3 um), 17.52 um from x5y0, and on release 1.5 it is
+the flip-flop ``reg_ack`` of the register port at the south edge (82.00,
+2.57 um), 17.87 um from x4y0. A safe cluster is one that can lose a kind
+while every cell still lies within 20 um of a complete cluster, and the
+spare check lists them for every layout. The control-register clusters of
+release 1.5 are x2y1, x2y2, x3y1 to x3y3, x4y1 and x4y2, where the
+placement of the 1.4 netlist in the 1.5 floorplan put the control
+registers. Those of release 1.4 were x4y1, x5y0 to x5y2, x6y1 and x6y2,
+where section 13.4 had expected x5y1 to x5y3 and x6y1 to x6y3 from the
+1.2 placement.
 
 A later change in the control registers clocks its spare flip-flops from a
 free-running leaf and stitches them behind a flip-flop of the same leaf,
@@ -956,10 +967,13 @@ lie closer to the cluster than to that leaf's buffer move to a new buffer
 of the same master beside the cluster, on the same parent net, and the
 timing repair and legalization that follow take it in. The buffer is
 ``clkbuf_leaf_x<i>y<j>_clk_core`` and its net
-``clknet_leaf_x<i>y<j>_clk_core``. On the final 1.4 layout (run R21) the
-stage added two such leaves, for x5y0 and x6y1, each a BUFx8 with one or
-two flip-flops, and the tree kept 263.4 to 292.2 ps of insertion delay with
-a skew of 28.8 ps at SS and 151.5 to 177.7 ps with 26.2 ps at FF. On a
+``clknet_leaf_x<i>y<j>_clk_core``. On the final 1.5 layout (run R24) the
+stage added three such leaves, for x2y1, x3y1 and x4y1, each a BUFx8 with
+one flip-flop, and the tree kept 255.7 to 285.8 ps of insertion delay with
+a skew of 30.1 ps at SS and 146.5 to 169.8 ps with 23.3 ps at FF. On the
+final 1.4 layout (run R21) it added two, for x5y0 and x6y1, each a BUFx8
+with one or two flip-flops, with 263.4 to 292.2 ps and a skew of 28.8 ps at
+SS and 151.5 to 177.7 ps with 26.2 ps at FF. On a
 trial build with three such leaves, the three buffers drew 17.1 uW at TT,
 13.1 uW of it their internal power and the rest the switching of their
 nets, whose pins and part of whose wire the old leaves drove before, so an
@@ -974,8 +988,8 @@ the output, so one input of that term moves to the cluster's tie net of
 the opposite value: A1 of an AO21 used as a buffer of B and B1 of an AO22
 used as an AND2 of A1 and A2 go to a tie-low net, and A1 of an OA21 used
 as a buffer of B goes to the tie-high net. In a cluster of the plain mix
-the two tie-low cells drive 29 of their 32 inputs and the tie-high cell 11
-of its 16, in column 7 the three tie-low cells drive 33 of 48, and in a
+the two tie-low cells drive 26 of their 32 inputs and the tie-high cell 11
+of its 16, in column 7 the two tie-low cells drive 30 of 32, and in a
 control-register cluster the tie-low cells drive 42 of 48 and the tie-high
 cells 20 of 32. This leaves room for these moves, at most two to a tie-low
 net and one to a tie-high net in the plain mix and four and two in the
@@ -1025,9 +1039,10 @@ antenna data and no diode cell, so the router's antenna check is empty on
 this kit and judges none of the new wires.
 
 A combiner change of the size of release 1.1 (7 flip-flops and 59 gates)
-cannot be held within 20 um. From the middle of the combiner column (119.5,
-42.5 um) four clusters (x7y1 to x7y3 and x6y2) lie within 20 um, with 11
-flip-flops and 56 gates, and from its east edge only x7y2, so such a change
+cannot be held within 20 um. On the layout of release 1.2, from the middle
+of the combiner column (119.5, 42.5 um) four clusters (x7y1 to x7y3 and
+x6y2) lie within 20 um, with 11 flip-flops and 56 gates, and from its east
+edge only x7y2, so such a change
 draws on 4 to 6 clusters, with wires of up to about 42 um. Such a wire adds
 about 7.3 fF, which costs about 25 ps behind an AND2x2 and 47 ps behind a
 NAND2x1 at SS, and about 5 ps more in the wire itself, against the register
@@ -1099,7 +1114,9 @@ and the 1.3 RTL, model and testbench were patches that make applied to a
 copy of the source. A checkout of that commit therefore rebuilds the 1.2
 base from RTL, holds its final DEF to the md5 of release 1.2 (e358fec8)
 and then builds the change, as run R18 did. Section 19 gives its figures.
-Release 1.4 is a new base from RTL whose source holds the 1.3 function.
+Release 1.4 is a new base from RTL whose source holds the 1.3 function,
+and release 1.5 is the 1.4 RTL laid out again in the outline of section
+13.1.
 
 The seven clusters of release 1.3 spent every complete cluster around the
 control registers and left 1,697 cells beyond 20 um of one, the farthest
@@ -1109,13 +1126,14 @@ second copies of the AO21, AO22, OA21, NAND2 and NOR2 in each cluster
 within 20 um of the control registers (x5y1 to x5y3 and x6y1 to x6y3),
 with a free-running leaf of ``clk_core`` beside each.
 
-The next change is made on the routed layout of release 1.4 with the
-scripts in eco/. The 1.4 base is rebuilt by make from its source and
-scripts, and the base check holds its final DEF to the md5 of release 1.4,
-so that the change starts from the taped-out layout. The changed RTL is
-synthesized with the script and constraints of the base, and the
-equivalence check compares that netlist with the changed layout. No stage
-of the base reads the change, so the change cannot reach the base layers.
+The next change is made on the routed layout of release 1.5 with the
+scripts in eco/. The 1.5 base is rebuilt by make from its source and
+scripts, and the base check holds its final DEF to the md5 of release 1.5
+(da3e2b63, run R24), so that the change starts from the taped-out layout.
+The changed RTL is synthesized with the script and constraints of the
+base, and the equivalence check compares that netlist with the changed
+layout. No stage of the base reads the change, so the change cannot reach
+the base layers.
 The stages in the next table carry the change onto the base, each from the
 output of the one before.
 
@@ -1129,12 +1147,12 @@ output of the one before.
    * - Cone extraction
      - ``eco/patch_cells.py``
      - Compares the synthesized netlist of the changed RTL with the
-       netlist of the routed 1.4 base, and reports every register that
+       netlist of the routed 1.5 base, and reports every register that
        the base lacks with its fan-in cone and every register of the base
        that reads more.
    * - Spare map
      - ``eco/spare_map.py``
-     - Holds the logic of the change written on the nets of the 1.4 final
+     - Holds the logic of the change written on the nets of the 1.5 final
        DEF in the kinds of the mix, and maps each of its cells onto a spare
        of the spare table. It writes the spare, the cluster and every wired
        pin of each cell, the base pins that move to a new net and the
@@ -1145,7 +1163,7 @@ output of the one before.
        make compares the map with its committed copy.
    * - Connect
      - ``eco/connect.tcl``
-     - Reads the routed database of the 1.4 base, cuts each used input
+     - Reads the routed database of the 1.5 base, cuts each used input
        from its tie net, releases dont_touch on the used cells and their
        tie nets, and wires the spares and moved pins of the map. It takes
        the cell and net states from eco/change_log.tcl, fails if a cell
@@ -1166,12 +1184,25 @@ output of the one before.
      - Writes the final database, DEF and netlist of the change. The GDS
        is merged from that DEF.
 
-The logic in eco/spare_map.py belongs to one change, because it names
-the nets of one base layout, so each change writes its own. The changed layout is signed
-off with the locked limits in a configuration of its own. Its frozen
+The logic of a change belongs to that change, because it names the nets
+of one base layout, so each change writes its own. The changed layout is
+signed off with the locked limits in a configuration of its own. Its frozen
 table holds the ports, the pins and their order, the outline, the base
 layers, the clock tree and V5 to M9, and its goals allow no cell to be
 added, removed, moved or resized and bound the nets routed again.
+
+A test change, which belongs to no release, keeps the cone extraction and
+the spare map in use on the current base. It adds bits 20:18 of a scratch
+register at control address 0x007, written from the write data and read
+back, on the nets of the 1.5 final DEF. Every existing net that it loads or
+moves must lie on M5 or below, and on this layout that rules out write-data
+bits 2, 4, 5, 7 to 11, 13 to 17 and 21 to 24, so the bits 6:4 of the 1.4
+test change moved to 20:18. The free-running leaves of x2y1 and x3y1 run on
+M6, so the three flip-flops stand in x3y2 and x4y1, and the change takes
+22 spares, 3 flip-flops and 19 gates, 11 in each of the two clusters.
+With x2y2 in place of x4y1, 133 cells would lie beyond 20 um of a complete
+cluster. ``make check-eco-map`` requires the map of the test change to come
+out clean, as it did in run R24.
 
 Release 1.3 showed three points that the next change keeps.
 
@@ -1672,6 +1703,31 @@ Utilization of the routed layout           57.0%, the spares included           
 Share of flip-flops behind gates           98.61% (4,891 of 4,960), 96.72% with spares     run R21, own check
 SLVT share of cells                        10.47%, 10.18% with the spares                  run R21, own check
 Scan chain lengths                         695 x 3, 696 x 4 on clk_core, 91 on clk_reg     run R21, scan shift
+=========================================  ==============================================  ==============================
+
+Release 1.5 lays out the netlist of release 1.4, from the same RTL, in the
+outline that section 13.1 derives from it, with the macro plan of section
+13.2 and the supply straps of section 14. Its figures come from sign-off
+run R24 on commit d87496f. The next table gives those that differ from
+release 1.4. The synthesized netlist, its registers and clock gates, and
+the scan chains are those of release 1.4.
+
+=========================================  ==============================================  ==============================
+Figure                                     Value in release 1.5                            Source
+=========================================  ==============================================  ==============================
+Core outline W x H (um)                    123.714 x 82.350                                run R24, floorplan
+Die outline W x H (um)                     128.034 x 86.670 (11,096.7 um2)                 run R24, sign-off
+Starting utilization                       52.1%                                           run R24, floorplan
+Supply strap pitch per net, M9 and M8      10.520 um (23 straps), 10.448 um (16 straps)    run R24, LEF and final DEF
+Standard-cell and macro area (um2)         4,261 and 1,823, the spares included            run R24, sign-off
+Placed cells after the tree and repair     25,677                                          run R24, own check
+Spare cells and tie cells                  628 (99 flip-flops, 529 gates) and 134          run R24, spare check
+Share of the spare cells                   2.45%, 2.97% with the tie cells                 run R24, spare check
+Worst distance to a complete cluster       17.87 um                                        run R24, spare check
+Utilization of the routed layout           60.3%, the spares included                      run R24, sign-off
+Wire length                                129,985 um                                      run R24, sign-off
+Share of flip-flops behind gates           96.68% with spares, 98.61% without as in 1.4    run R24, own check
+SLVT share of cells                        8.28%, 8.04% with the spares                    run R24, own check
 =========================================  ==============================================  ==============================
 
 The RTL was frozen at the commit that gave run R03 its netlist. Two later

@@ -64,6 +64,9 @@ the hop schedule in the bands of lanes 2 and 3, and its south pins move
 7.9 um to clear it. ``tables_west`` has the shortest wires but puts the four
 lanes and the combiner into the last 37.4 um, with the least slack.
 
-The sign-off checks of this run judged setup, hold and clocks only; power,
+One build of the first plan through the views was made before the review
+of the plan had reported, to test the new LEF check against the pin table;
+its layout was not judged and is not in the table. The sign-off checks of
+this run judged setup, hold and clocks only; power,
 the static drop, DRC and the own scripts were left to the sign-off of the
 chosen plan (run R24).

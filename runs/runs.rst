@@ -44,6 +44,7 @@ R23a   98e4b92     slack, clocks    +20.2       0        +5.4      0         0  
 R23b   98e4b92     slack, clocks    +23.1       0        +8.3      0         0    6,172      R23-macro-plans.rst
 R23c   98e4b92     slack, clocks    +28.3       0        +11.3     0         0    6,177      R23-macro-plans.rst
 R23d   98e4b92     slack, clocks    +18.2       0        +8.3      0         0    6,158      R23-macro-plans.rst
+R24    d87496f     sign-off         +30.9       0        +8.1      0         0    6,142      R24-release-1.5-signoff.rst
 =====  ==========  ===============  ==========  =======  ========  ========  ===  =========  ==========================
 
 R01 was run on working files before the pipeline's last timing changes and
@@ -79,11 +80,12 @@ R23a to R23d are the four macro plans of release 1.5 (``schedule_south``,
 ``table_with_history``, ``schedule_east`` and ``tables_west``) in its
 outline, each routed in a build folder of its own and judged by the
 sign-off command's slack and clock checks; R23c is the plan of the
-release. From R03 on, slacks are sign-off's (extracted,
-worst of SS and FF for hold), and overflow is global routing's on the real
-capacity.
+release. R24 is the recorded sign-off of release 1.5, that plan from a
+clean clone of its commit with every own script. From R03 on, slacks are
+sign-off's (extracted, worst of SS and FF for hold), and overflow is global
+routing's on the real capacity.
 
 runs/signoff.csv is written by the sign-off command's ``--record`` option,
-for ``matelasse`` last in run R21 and for ``matelasse-eco`` in run R17
+for ``matelasse`` last in run R24 and for ``matelasse-eco`` in run R17
 (that configuration left the source with release 1.4), and is not edited by
 hand.

@@ -5,19 +5,19 @@ matelasse,bench_power_from_ns,25380.8
 matelasse,bench_power_to_ns,41040.8
 matelasse,bench_swap_cycles,10
 matelasse,bench_taps_per_sample,32
-matelasse,cell_area_um2,4299.61
-matelasse,core_area_um2,10866.3
-matelasse,die_area_um2,11804.3
+matelasse,cell_area_um2,4261.19
+matelasse,core_area_um2,10187.8
+matelasse,die_area_um2,11096.7
 matelasse,excepted_endpoints,348
 matelasse,exceptions,10
-matelasse,hold_slack_ns,0.01065
+matelasse,hold_slack_ns,0.008121
 matelasse,max_delays_ns,10.8889
 matelasse,period_ns,0.8889
-matelasse,power_mw,59.2651
-matelasse,setup_slack_ns,0.023447
+matelasse,power_mw,59.1135
+matelasse,setup_slack_ns,0.030869
 matelasse,synth_cells,22254
 matelasse,timed_endpoints,21244
-matelasse,wire_length_um,133649
+matelasse,wire_length_um,129985
 matelasse-eco,bench_cycles_per_sample,8
 matelasse-eco,bench_latency_cycles,20
 matelasse-eco,bench_power_from_ns,25380.8
