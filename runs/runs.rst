@@ -45,6 +45,7 @@ R23b   98e4b92     slack, clocks    +23.1       0        +8.3      0         0  
 R23c   98e4b92     slack, clocks    +28.3       0        +11.3     0         0    6,177      R23-macro-plans.rst
 R23d   98e4b92     slack, clocks    +18.2       0        +8.3      0         0    6,158      R23-macro-plans.rst
 R24    d87496f     sign-off         +30.9       0        +8.1      0         0    6,142      R24-release-1.5-signoff.rst
+R25    e5dee5f     release          +30.9       0        +8.1      0         0    6,142      R25-release-1.5.rst
 =====  ==========  ===============  ==========  =======  ========  ========  ===  =========  ==========================
 
 R01 was run on working files before the pipeline's last timing changes and
@@ -81,7 +82,8 @@ R23a to R23d are the four macro plans of release 1.5 (``schedule_south``,
 outline, each routed in a build folder of its own and judged by the
 sign-off command's slack and clock checks; R23c is the plan of the
 release. R24 is the recorded sign-off of release 1.5, that plan from a
-clean clone of its commit with every own script. From R03 on, slacks are
+clean clone of its commit with every own script, and R25 the release run
+from a clean checkout of the release commit. From R03 on, slacks are
 sign-off's (extracted, worst of SS and FF for hold), and overflow is global
 routing's on the real capacity.
 
