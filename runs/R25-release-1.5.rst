@@ -37,6 +37,9 @@ order. The lock (limits, testbench and model) passed.
    CI rc 0 after 811 s
    5 passed, 0 failed
 
+CI ran again alone on commit 5c1a0b4, which adds the records of this
+run: 5 passed, 0 failed in 794 s.
+
 Between the recorded run (commit d87496f) and the release commit only
 documents, the run records, runs/signoff.csv, the spare picture and the
 list of tool steps changed, none of which the layout reads.
