@@ -23,6 +23,8 @@ endif
 FUNC_SDC    := constraints/matelasse_func.sdc
 SDC_FILES   := $(wildcard constraints/*.sdc)
 SETTINGS    := flow/settings.tcl
+PIN_PLAN    := flow/abstract_1.0.txt
+PIN_TABLE   := flow/pins_1.5.txt
 SYNTH_DIR   := $(BUILD)/synth
 LAYOUT_DIR  := $(BUILD)/layout
 LOG_DIR     := $(BUILD)/logs
@@ -84,8 +86,6 @@ $(eval $(call layout_stage,6_spares,spares,$(LAYOUT_DIR)/6_place.odb))
 # The signal pins of the release, from the pin plan (the 1.0 table) at the
 # outline and macros of the floorplan before its pins. The table is
 # committed, and the floorplan fails while its die differs from the table's.
-PIN_PLAN  := flow/abstract_1.0.txt
-PIN_TABLE := flow/pins_1.5.txt
 pin_table  = python3 flow/pin_table.py --plan $(PIN_PLAN) --def $(LAYOUT_DIR)/1_macros.def \
     $(addprefix --lef ,$(MACRO_LEFS)) --out $(1)
 
