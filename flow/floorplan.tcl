@@ -48,6 +48,26 @@ set row_height [expr {double([$site_master getHeight]) / $dbu}]
 set core_target [expr {($cell_area + $macro_area) / $start_utilization}]
 set core_width  [format %.3f [expr {round(sqrt($aspect_ratio * $core_target) / $site_width) * $site_width}]]
 set core_height [format %.3f [expr {round($core_width / $aspect_ratio / $row_height) * $row_height}]]
+
+# The outline of the pin table stays while the netlist starts within the
+# floorplan check's 1% of the target in it, so that the abstract and the
+# pins of that release stay as well. FLOORPLAN_KEEP_OUTLINE keeps it in any
+# case, for a trial netlist.
+set table [open $pin_table]
+if {![regexp -line {^size ([0-9.]+) BY ([0-9.]+)$} [read $table] -> table_die_width table_die_height]} {
+    error "pin table [file tail $pin_table] has no size line"
+}
+close $table
+set table_width  [format %.3f [expr {$table_die_width - 2 * $core_margin}]]
+set table_height [format %.3f [expr {$table_die_height - 2 * $core_margin}]]
+set table_utilization [expr {($cell_area + $macro_area) / ($table_width * $table_height)}]
+if {abs($table_utilization - $start_utilization) <= 0.01 || [info exists ::env(FLOORPLAN_KEEP_OUTLINE)]} {
+    puts [format "floorplan: outline of %s kept, start utilization %.3f in it, derived core %.3f x %.3f um" \
+        [file tail $pin_table] $table_utilization $core_width $core_height]
+    set core_width  $table_width
+    set core_height $table_height
+}
+
 set die_width   [expr {$core_width + 2 * $core_margin}]
 set die_height  [expr {$core_height + 2 * $core_margin}]
 set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
