@@ -20,7 +20,7 @@ ifeq ($(strip $(RTL_FILES)),)
 RTL_FILES := $(sort $(wildcard rtl/*.sv))
 endif
 
-FUNC_SDC    := constraints/matelasse_func.sdc
+FUNC_SDC    := constraints/matelasse_func_1g25.sdc
 SDC_FILES   := $(wildcard constraints/*.sdc)
 SETTINGS    := flow/settings.tcl
 PIN_PLAN    := flow/abstract_1.0.txt
@@ -218,7 +218,7 @@ $(2)/views/$(TOP)_$(1).lib: $(STAMP_DIR)/$(3)timing_model_$(1).md5
 $(2)/views/$(TOP)_$(1).spef: $(2)/views/$(TOP)_$(1).lib ;
 endef
 
-views_of = $(addprefix $(1)/views/$(TOP),.gds .lef .v _physical.v _func.sdc _shift.sdc \
+views_of = $(addprefix $(1)/views/$(TOP),.gds .lef .v _physical.v _func.sdc _func_1g25.sdc _shift.sdc \
     $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef))
 
 view_inputs = flow/views.tcl scripts/check_abstract.tcl $(SETTINGS) $(SDC_FILES) \
@@ -278,13 +278,18 @@ export SIMULATE GATE_SIM_FLAGS
 
 $(FINAL_NETLIST): $(FINAL_DEF) ;
 
-# Insertion delay and skew at SS and FF, in each mode, one corner a run
+# Insertion delay and skew at SS and FF, in the functional mode of each
+# grade and in shift, one corner a run
+CLOCK_CHECK_MODES := func:constraints/matelasse_func.sdc func_1g25:constraints/matelasse_func_1g25.sdc \
+                     shift:constraints/matelasse_shift.sdc
 check-clock-tree: $(FINAL_DEF)
 	@mkdir -p $(CHECK_DIR)
-	@failed=0; for mode in func shift; do for corner in SS FF; do \
-	    log=$(CHECK_DIR)/clock_tree_$${mode}_$$corner.log; \
-	    CHECK_LAYOUT=$(FINAL_DEF) CHECK_SPEF=$(if $(FINAL_SPEF_DIR),$(FINAL_SPEF_DIR)/$$corner.spef) CHECK_MODE=$$mode CHECK_CORNER=$$corner \
-	        CHECK_REPORT=$(CHECK_DIR)/clock_sinks_$${mode}_$$corner.tsv \
+	@failed=0; for entry in $(CLOCK_CHECK_MODES); do for corner in SS FF; do \
+	    tag=$${entry%%:*}; sdc=$${entry#*:}; log=$(CHECK_DIR)/clock_tree_$${tag}_$$corner.log; \
+	    echo "clock tree, $$tag at $$corner ($$sdc)"; \
+	    CHECK_LAYOUT=$(FINAL_DEF) CHECK_SPEF=$(if $(FINAL_SPEF_DIR),$(FINAL_SPEF_DIR)/$$corner.spef) \
+	        CHECK_MODE=$${tag%%_*} CHECK_SDC=$$sdc CHECK_CORNER=$$corner \
+	        CHECK_REPORT=$(CHECK_DIR)/clock_sinks_$${tag}_$$corner.tsv \
 	        $(LAYOUT) $$log scripts/clock_tree_check.tcl > /dev/null || failed=1; \
 	    grep -E '^(FIGURE|FAULT|FAIL|PASS)|Error' $$log; \
 	done; done; test $$failed -eq 0
@@ -316,26 +321,51 @@ check-spares: $(FINAL_DEF)
 	    || { grep -E '^(FIGURE|REPORT|FAULT|FAIL)' $(CHECK_DIR)/spares.log; exit 1; }
 	grep -E '^(spare check|FIGURE|REPORT|worst|safe|control|PASS)' $(CHECK_DIR)/spares.log
 
-# Power of the full, partial and idle runs, one sign-off power run each,
-# side by side
+# Power of the full, partial and idle runs of each grade, one sign-off
+# power run each, the three runs of a grade side by side, with the bench
+# clocked at the grade's period
+GRADES       := matelasse matelasse_1g25
+GRADE_CLOCKS := matelasse:0.8889 matelasse_1g25:0.8
 check-power-ratios: $(FINAL_DEF)
-	@mkdir -p $(SIGNOFF_DIR); pids=""; for run in $(POWER_RUNS); do \
-	    signoff run $(SIGNOFF_CONFIG) --only power -D build=$(BUILD) -D workload=test=$$run -j 4 \
-	        --out $(SIGNOFF_DIR)/power_$$run > $(SIGNOFF_DIR)/power_$$run.log 2>&1 & pids="$$pids $$!"; \
-	done; failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
-	tail -n 2 $(foreach run,$(POWER_RUNS),$(SIGNOFF_DIR)/power_$(run).log); test $$failed -eq 0
-	python3 scripts/power_ratios.py --full $(SIGNOFF_DIR)/power_workload/report.json \
-	    --partial $(SIGNOFF_DIR)/power_partial/report.json --idle $(SIGNOFF_DIR)/power_idle/report.json
+	@mkdir -p $(SIGNOFF_DIR); failed=0; for entry in $(GRADE_CLOCKS); do \
+	    grade=$${entry%%:*}; period=$${entry#*:}; \
+	    pids=""; for run in $(POWER_RUNS); do \
+	        signoff run signoff/$$grade.toml --only power -D build=$(BUILD) \
+	            -D workload="test=$$run +period_ns=$$period" -j 4 \
+	            --out $(SIGNOFF_DIR)/power_$${grade}_$$run > $(SIGNOFF_DIR)/power_$${grade}_$$run.log 2>&1 & \
+	        pids="$$pids $$!"; \
+	    done; for pid in $$pids; do wait $$pid || failed=1; done; \
+	    for run in $(POWER_RUNS); do tail -n 2 $(SIGNOFF_DIR)/power_$${grade}_$$run.log; done; \
+	    python3 scripts/power_ratios.py --grade $$grade --full $(SIGNOFF_DIR)/power_$${grade}_workload/report.json \
+	        --partial $(SIGNOFF_DIR)/power_$${grade}_partial/report.json \
+	        --idle $(SIGNOFF_DIR)/power_$${grade}_idle/report.json || failed=1; \
+	done; test $$failed -eq 0
 
-# Instance power of the three runs by unit and clock-tree level, and by cell
-# class, drive and threshold voltage, after check-power-ratios
+# Instance power of the three runs of one grade by unit and clock-tree
+# level, and by cell class, drive and threshold voltage, after
+# check-power-ratios
+POWER_GRADE ?= matelasse_1g25
 power-trace: $(FINAL_DEF)
 	@mkdir -p $(CHECK_DIR)
 	CHECK_LAYOUT=$(FINAL_DEF) CHECK_REPORT=$(CHECK_DIR)/power_pins.tsv \
 	    $(LAYOUT) $(CHECK_DIR)/power_pins.log scripts/power_netlist.tcl > /dev/null
 	python3 scripts/power_trace.py --pins $(CHECK_DIR)/power_pins.tsv \
-	    $(foreach run,$(POWER_RUNS),--run $(run)=$(SIGNOFF_DIR)/power_$(run)/power/instances.tsv) \
-	    --out $(CHECK_DIR)/power_trace.tsv --classes $(CHECK_DIR)/power_classes.tsv
+	    $(foreach run,$(POWER_RUNS),--run $(run)=$(SIGNOFF_DIR)/power_$(POWER_GRADE)_$(run)/power/instances.tsv) \
+	    --out $(CHECK_DIR)/power_trace_$(POWER_GRADE).tsv --classes $(CHECK_DIR)/power_classes_$(POWER_GRADE).tsv
+
+# Setup endpoints at SS by class of path in each grade, on the final
+# layout with the parasitics of that grade's sign-off run, for the run
+# records
+GRADE_SDCS := matelasse:constraints/matelasse_func.sdc matelasse_1g25:constraints/matelasse_func_1g25.sdc
+path-classes: $(FINAL_DEF)
+	@mkdir -p $(CHECK_DIR); for entry in $(GRADE_SDCS); do grade=$${entry%%:*}; \
+	    CHECK_LAYOUT=$(FINAL_DEF) CHECK_SDC=$${entry#*:} CHECK_SPEF=$(SIGNOFF_DIR)/$$grade/parasitics/SS.spef \
+	        $(LAYOUT) $(CHECK_DIR)/path_classes_$$grade.log scripts/path_classes.tcl > /dev/null \
+	        || { tail -5 $(CHECK_DIR)/path_classes_$$grade.log; exit 1; }; \
+	    grep -A 14 '^path classes:' $(CHECK_DIR)/path_classes_$$grade.log | head -n 15; \
+	done
+
+.PHONY: path-classes
 
 # Every own check runs, and the target fails if any of them failed.
 OWN_CHECKS := check-clock-tree check-cell-shares check-scan-shift check-control-x check-spares check-power-ratios
@@ -385,14 +415,20 @@ check-own-faults: $(LAYOUT_DIR)/7_cts.odb $(LAYOUT_DIR)/5_scan_stitch.odb $(VIEW
 	! python3 scripts/scan_shift.py $(abspath $(FAULT_DIR))/scan_chain_faults.v --out $(abspath $(FAULT_DIR))/scan_shift
 	python3 tests/cases/control_x_faults.py $(LAYOUT_DIR)/5_scan_stitch.v $(FAULT_DIR)/control_x_faults.v
 	! python3 scripts/control_x_check.py $(abspath $(FAULT_DIR))/control_x_faults.v --out $(abspath $(FAULT_DIR))/control_x
-	python3 scripts/power_ratios.py --full tests/cases/power_full.json \
+	python3 scripts/power_ratios.py --grade matelasse --full tests/cases/power_full.json \
 	    --partial tests/cases/power_partial.json --idle tests/cases/power_idle.json
-	! python3 scripts/power_ratios.py --full tests/cases/power_full.json \
+	! python3 scripts/power_ratios.py --grade matelasse --full tests/cases/power_full.json \
 	    --partial tests/cases/power_partial.json --idle tests/cases/power_idle_over.json
-	! python3 scripts/power_ratios.py --full tests/cases/power_full_over.json \
+	! python3 scripts/power_ratios.py --grade matelasse --full tests/cases/power_full_over.json \
 	    --partial tests/cases/power_partial.json --idle tests/cases/power_idle.json > $(FAULT_DIR)/power_full_over.log
-	grep -F 'FAULT: full-load standard-cell power is 11.5000 mW, over 11.38 mW' $(FAULT_DIR)/power_full_over.log
-	! python3 scripts/power_ratios.py --full tests/cases/power_full.json \
+	grep -F 'FAULT: full-load standard-cell power is 11.7000 mW, over 11.6 mW at matelasse' $(FAULT_DIR)/power_full_over.log
+	python3 scripts/power_ratios.py --grade matelasse_1g25 --full tests/cases/power_full_over.json \
+	    --partial tests/cases/power_partial.json --idle tests/cases/power_idle.json
+	! python3 scripts/power_ratios.py --grade matelasse_1g25 --full tests/cases/power_full_over_1g25.json \
+	    --partial tests/cases/power_partial.json --idle tests/cases/power_idle.json > $(FAULT_DIR)/power_full_over_1g25.log
+	grep -F 'FAULT: full-load standard-cell power is 13.1000 mW, over 13.0 mW at matelasse_1g25' \
+	    $(FAULT_DIR)/power_full_over_1g25.log
+	! python3 scripts/power_ratios.py --grade matelasse --full tests/cases/power_full.json \
 	    --partial tests/cases/power_partial.json --idle tests/cases/power_idle_no_macro.json
 	python3 scripts/assertion_faults.py --cases tests/cases/assertion_faults.tsv \
 	    --out $(abspath $(FAULT_DIR))/assertions --jobs 3
@@ -589,13 +625,18 @@ check-eco-faults: $(FINAL_DEF)
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# From a clean build to GDS and the views, then the sign-off command and the
-# own scripts. Everything runs; the target fails if anything failed.
+# From a clean build to GDS and the views, then the sign-off command on
+# both grades side by side, and the own scripts. Everything runs; the
+# target fails if anything failed.
 signoff: finish views
-	@mkdir -p $(SIGNOFF_DIR); failed=0; \
-	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j 6 --out $(SIGNOFF_DIR)/matelasse \
-	    > $(SIGNOFF_DIR)/matelasse.log 2>&1 || failed=1; \
-	grep -E '^(FAIL|ERROR|OPEN|SIGNOFF) ' $(SIGNOFF_DIR)/matelasse.log || tail -n 5 $(SIGNOFF_DIR)/matelasse.log; \
+	@mkdir -p $(SIGNOFF_DIR); failed=0; pids=""; \
+	for grade in $(GRADES); do \
+	    signoff run signoff/$$grade.toml -D build=$(BUILD) -j 6 --out $(SIGNOFF_DIR)/$$grade \
+	        > $(SIGNOFF_DIR)/$$grade.log 2>&1 & pids="$$pids $$!"; \
+	done; for pid in $$pids; do wait $$pid || failed=1; done; \
+	for grade in $(GRADES); do \
+	    grep -E '^(FAIL|ERROR|OPEN|SIGNOFF) ' $(SIGNOFF_DIR)/$$grade.log || tail -n 5 $(SIGNOFF_DIR)/$$grade.log; \
+	done; \
 	for check in check-base check-eco-map check-own check-own-faults; do \
 	    $(MAKE) --no-print-directory $$check || { failed=1; echo "$$check failed"; }; \
 	done; \
@@ -626,8 +667,13 @@ ci-layout: place ci-flow
 
 ci-equivalence: equivalence
 
+# The constraints of both grades on the placed design, and the lock with
+# the limits of the 1.25 GHz grade
 ci-early: ci-flow
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/5_scan_stitch.def -j 4 --out $(BUILD)/signoff/early
+	signoff run signoff/matelasse_1g25.toml --early $(LAYOUT_DIR)/5_scan_stitch.def -j 4 \
+	    --out $(BUILD)/signoff/early_1g25
+	signoff run signoff/matelasse_1g25.toml --only lock --out $(BUILD)/signoff/lock_1g25
 
 ci-floorplan-faults: check-floorplan-faults
 

@@ -14,7 +14,9 @@ if {[info exists ::env(BUILD)]} {
 }
 set synth_netlist $build_dir/synth/matelasse.v
 set layout_dir    $build_dir/layout
-set func_sdc      $project_dir/constraints/matelasse_func.sdc
+# The layout is closed at the 1.25 GHz grade and signed off at both.
+set func_sdc      $project_dir/constraints/matelasse_func_1g25.sdc
+set grade_sdcs    [list $project_dir/constraints/matelasse_func.sdc $func_sdc]
 set shift_sdc     $project_dir/constraints/matelasse_shift.sdc
 file mkdir $layout_dir
 

@@ -106,13 +106,18 @@ foreach master $no_logic {
 
 # The kit has one set of extraction rules, so the SS parasitics serve every
 # corner. They are read before the constraints, whose port budgets follow
-# the extracted tree.
+# the extracted tree. The functional mode has a view for each speed grade,
+# named after the grade's constraints.
 read_spef $view_dir/matelasse_SS.spef
 set ::clock_tree_built 1
-read_sdc -mode func  $func_sdc
-read_sdc -mode shift $shift_sdc
+set view_modes [dict create]
+foreach sdc [concat $grade_sdcs [list $shift_sdc]] {
+    set mode [file rootname [string range [file tail $sdc] [string length matelasse_] end]]
+    dict set view_modes $mode $sdc
+    read_sdc -mode $mode $sdc
+}
 
-foreach mode {func shift} {
+foreach mode [dict keys $view_modes] {
     set sdc $view_dir/matelasse_$mode.sdc
     write_sdc -mode $mode $sdc
     written $sdc

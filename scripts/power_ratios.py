@@ -11,8 +11,9 @@ from pathlib import Path
 
 LIMITS_PCT = {"idle": 15.0, "partial": 45.0}
 
-# Release 1.5 target: the 11.16 mW of release 1.4 (run R21) plus 2%
-FULL_LIMIT_MW = 11.38
+# Release 1.6 targets by grade: the 11.03 mW of release 1.5 (run R24) plus
+# 5% at 1.125 GHz, and scaled by 1.25/1.125 with 6% for sizing at 1.25 GHz
+FULL_LIMIT_MW = {"matelasse": 11.6, "matelasse_1g25": 13.0}
 RUN_TESTS = {"full": "test=workload", "partial": "test=partial", "idle": "test=idle"}
 
 
@@ -56,7 +57,10 @@ def main():
     parser.add_argument("--full", required=True, help="report.json of the full-load run")
     parser.add_argument("--partial", required=True, help="report.json of the partial-load run")
     parser.add_argument("--idle", required=True, help="report.json of the idle run")
+    parser.add_argument("--grade", required=True, choices=sorted(FULL_LIMIT_MW),
+                        help="sign-off configuration of the grade")
     args = parser.parse_args()
+    full_limit = FULL_LIMIT_MW[args.grade]
 
     paths = {"full": args.full, "partial": args.partial, "idle": args.idle}
     if len({Path(path).resolve() for path in paths.values()}) != 3:
@@ -72,8 +76,8 @@ def main():
         raise ReportError("standard-cell power of the full-load run is not positive")
 
     faults = 0
-    if cells["full"] > FULL_LIMIT_MW:
-        print(f"FAULT: full-load standard-cell power is {cells['full']:.4f} mW, over {FULL_LIMIT_MW} mW")
+    if cells["full"] > full_limit:
+        print(f"FAULT: full-load standard-cell power is {cells['full']:.4f} mW, over {full_limit} mW at {args.grade}")
         faults += 1
     for run, limit in LIMITS_PCT.items():
         ratio = 100.0 * cells[run] / cells["full"]

@@ -1,18 +1,6 @@
 # ============================================================================
-# matelasse.common.toml  Modes, macros, scan, power and crossings
+# matelasse.common.toml  Macros, scan, power and crossings of both grades
 # ============================================================================
-
-# ----------------------------------------------------------------------------
-# Modes
-# ----------------------------------------------------------------------------
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/matelasse_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/matelasse_shift.sdc"]
 
 # ----------------------------------------------------------------------------
 # Macros
