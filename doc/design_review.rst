@@ -31,7 +31,12 @@ run records alone. DR-63 to DR-68 come from the review of the floorplan
 plan of release 1.5 (the outline at 52% of the 1.4 netlist, its macro
 columns, pins, mesh pitch and spare grid), which worked cases through the
 requirements and the specification with the plan alone, before its first
-layout run.
+layout run. DR-69 to DR-77 come from the review of the plan of the 1.25 GHz
+grade of release 1.6 (specification, sections 16 and 20), which worked
+cases through the requirements, the architecture plan and the
+specification alone. The trial of run R27 had been placed, routed and
+timed when the review reported, and no sign-off run of the release had
+been made.
 Each row of the next table gives the failing case, its severity, the fix now in
 the Matelasse-CE specification, interface or floorplan script, and the run or
 check that covers it. The last column says which of these covers exist now and
@@ -857,4 +862,94 @@ which come later.
      - low
      - Corrected in section 13.2.
      - none needed
+     - now
+   * - DR-69
+     - The carrier words are those of 140.625 MS/s. At 1.25 GHz a delay word
+       of 1.0 sample on channel 0 gives a phase of 5,301 where the emulated
+       6.4 ns needs 24,431, 105 degrees off. The model shares the table, so
+       the locked testbench cannot see it.
+     - high
+     - No RTL change, since this release changes the RTL only for an 800
+       ps path. The interface (section 9) gives the host's conversion of
+       the delay words at the faster grade, and the item is listed open.
+     - none yet, listed open (no bench case at the faster grade's phases)
+     - later
+   * - DR-70
+     - 255 samples at 156.25 MS/s last 1.63 us, under the 1.8 us of the
+       requirements, and 1.8 us would need 282 history words.
+     - medium
+     - None possible with 256-word history copies. Each grade's range is
+       stated (specification, section 20.1, interface section 9) and the
+       item is listed open.
+     - none needed beyond the documents
+     - now
+   * - DR-71
+     - Both configurations ran the workload at the bench's default 888.9
+       ps, so the faster grade would read the slower grade's activity,
+       power windows and drop, about 5.3 mW of macro power short.
+     - high
+     - The 1.25 GHz configuration and its own power runs pass
+       ``+period_ns=0.8`` to the bench. The sign-off power check failed on
+       the trial without it (the workload's clock against the mode's).
+     - sign-off power check, item period/clk_core, in each configuration
+       (run R28)
+     - now
+   * - DR-72
+     - Section 13.1 said the outline is derived from each netlist, which
+       would move the pins of the 1.5 table and the abstract, and section
+       20.2 quoted a synthesis area that does not give its 52.9%.
+     - medium
+     - The floorplan keeps the pin table's outline while the netlist
+       starts from 51% to 53% in it (section 13.1), and section 20.2 gives
+       the floorplan's terms (3,570.6 + 1,823.1 um2 on 10,187.8 um2).
+     - floorplan log and check, LEF check against the 1.5 pin table
+     - now
+   * - DR-73
+     - No check held setup to +10 ps at SS or hold to +5 ps at FF. A path
+       left at +7 ps would pass sign-off's slack check and miss the target.
+     - medium
+     - Goals on setup_slack_func_SS_ns (at least 0.010) and on
+       hold_slack_func_FF_ns and hold_slack_shift_FF_ns (at least 0.005)
+       in both configurations. The flow's repair margins stay, since the
+       trial kept +29.4 ps of setup after routing.
+     - sign-off goals of each configuration (run R28)
+     - now
+   * - DR-74
+     - A metal-only change on the 1.6 base has the 540 ps register budget
+       of the faster grade. The read select of the first 1.3 trial (+16.6
+       ps at 888.9 ps, DR-43) would miss by 72 ps.
+     - medium
+     - The spare mix stays, since a change is signed off at both grades
+       by its own configuration and its estimate takes the spare delays
+       measured in run R16. Section 13.4 states the budget.
+     - test change mapped on the 1.6 base (check-eco-map); it is not
+       wired, routed or timed, which is listed open
+     - later
+   * - DR-75
+     - The SRAM budget of 469.9 ps divided by 1.05 is 447.5 ps, not 445,
+       and the output's 417 ps is after derating where every other budget
+       is before it.
+     - low
+     - Section 16 gives 448 ps, and 417 ps after derating or 397 ps before
+       it. Section 20.2 gives the mean arrival behind the DAC figure.
+     - none needed
+     - now
+   * - DR-76
+     - The bounds of one core period on the crossings, resets and scan
+       ports tighten by 88.9 ps at 800 ps, and the trial table did not
+       report them.
+     - low
+     - The bounds stay. The path-class report gives them (crossings +612.6
+       ps, resets +425.4 ps, scan ports +312.3 ps after the trial's tree).
+     - path classes of each grade (runs R27 and R28)
+     - now
+   * - DR-77
+     - The plan did not say which hand-off constraints serve which grade,
+       what supply the faster grade draws, or the reset length in cycles
+       at 800 ps.
+     - low
+     - The views hold one functional SDC for each grade, and the
+       integration notes (section 12.6) give the grade for the top. The
+       reset of 40 ns is 50 cycles at 800 ps (section 20.1).
+     - views target (both SDCs written and read back)
      - now

@@ -14,7 +14,7 @@ drives 4 fF. The edge column names the side of the die.
 ================  =========  =====  ============  ===============  ======================================
 Name              Direction  Width  Clock         Edge             Budget
 ================  =========  =====  ============  ===============  ======================================
-``clk_core``      in         1                    south, west end  888.9 ps period
+``clk_core``      in         1                    south, west end  888.9 or 800 ps period (section 9)
 ``clk_reg``       in         1                    south            10 ns period
 ``rst_core_n``    in         1      asynchronous  south            not timed
 ``rst_reg_n``     in         1      asynchronous  south            not timed
@@ -411,3 +411,32 @@ in the next table, or the order is free as stated.
        show.
    * - A write ended by a core reset
      - The location holds the old or the new value (section 7).
+
+9 Speed grades
+==============
+
+The block is signed off with ``clk_core`` at 888.9 ps (1.125 GHz, 140.625
+MS/s per antenna) and at 800 ps (1.25 GHz, 156.25 MS/s). The ports, their
+budgets in ps and every cycle count of this document are the same at both
+grades.
+
+The carrier words are those of 140.625 MS/s at both grades (Matelasse-CE
+specification, section 5.1). At 1.25 GHz a host that emulates a delay of
+t seconds on an antenna writes the delay words as follows, with f the
+carrier of the hop's channel in Hz and F the carrier word in turns per
+sample.
+
+=============  =====================================================================
+Antenna        Delay word
+=============  =====================================================================
+1 to 3         t x 140.625e6 samples. F x D then gives the phase f x t on every
+               channel, and the integer part of these words is not used.
+0              n + r / F, with n = floor(t x 156.25e6) the sample delay and r the
+               fraction of a turn, from 0 to 1, by which the phase f x t exceeds the
+               phase of F x n. The fraction depends on the channel, so a snapshot
+               written this way serves the hops of one channel.
+=============  =====================================================================
+
+Both rules keep the phase within one least significant bit of the 16-bit
+phase, since a step of 2^-24 in the delay word moves F x D by less than
+2^-19 of a turn. The longest delay at 1.25 GHz is 255 samples, 1.63 us.

@@ -652,8 +652,12 @@ area and A_macros the macro area, the core is::
     H        = W / 1.5                 north to south, rounded to a whole row (0.270 um)
 
 The die is the core with a margin of 2.16 um on every side for the pins.
-The floorplan stage derives the outline again from each netlist, and the
-floorplan check holds the starting utilization within 1% of 52%.
+The floorplan stage derives the outline from each netlist, and the
+floorplan check holds the starting utilization within 1% of 52%, from 51%
+to 53%. While the netlist starts inside that band in the outline of the
+release's pin table, the stage keeps that outline, so that the pins and the
+abstract stay. Otherwise it takes the derived outline, which needs a new
+pin table.
 
 Releases 1.0 to 1.4 kept the core of the release 1.0 netlist, 127.764 um by
 85.050 um (die 11,804 um2), in which the 1.4 netlist started at 48.8% (run
@@ -665,6 +669,14 @@ keeps::
     W        = sqrt(1.5 x 10,207.7) = 123.739, so 2,291 sites = 123.714 um
     H        = 123.714 / 1.5 = 82.476, so 305 rows = 82.350 um
     die      = 128.034 um x 86.670 um = 11,096.7 um2, start at 52.1%
+
+Release 1.6 keeps that outline. Its netlist, synthesized for 800 ps
+(section 20), starts inside the band::
+
+    A_cells  = 3,570.6 um2
+    start    = (3,570.6 + 1,823.1) / (123.714 x 82.350) = 52.9%
+
+The rule alone would give a core of 124.740 x 83.160 um.
 
 13.2 Placement
 --------------
@@ -1299,29 +1311,33 @@ launching registers, which shortens the enable path of the gate (section 16).
 =================
 
 The RTL is pipelined to three budgets for logic and wire at SS, counted before
-the 5% data derate. The next table derives them from the period. The clock OCV
-term is 5% of about 260 ps on each of the launch and capture branches below
-their common point. The setup term includes the scan multiplexer, and the
-gate's early clock takes the place of the skew.
+the 5% data derate. The next table derives them from the period of each
+speed grade (section 20). The clock OCV term is 5% of about 260 ps on each of
+the launch and capture branches below their common point. The setup term
+includes the scan multiplexer, and the gate's early clock takes the place of
+the skew.
 
-========================================  ==============  ==========  ==============
-Term (ps)                                 Register path   SRAM path   Gate enable
-========================================  ==============  ==========  ==============
-Period                                    888.9           888.9       888.9
-Setup uncertainty                         -27             -27         -27
-Skew, or the gate's early clock           -80             -80         -175
-Clock OCV below the split                 -26             -26         -26
-Launch clock-to-output, derated           -66             -252        -66
-Setup of the capture register or gate     -34             -34         -43
-Left for the derated data path            655.9           469.9       551.9
-Budget, divided by 1.05                   625             445         525
-========================================  ==============  ==========  ==============
+========================================  ==============  ==============  ==============
+Term (ps), 1.125 GHz / 1.25 GHz           Register path   SRAM path       Gate enable
+========================================  ==============  ==============  ==============
+Period                                    888.9 / 800     888.9 / 800     888.9 / 800
+Setup uncertainty                         -27             -27             -27
+Skew, or the gate's early clock           -80             -80             -175
+Clock OCV below the split                 -26             -26             -26
+Launch clock-to-output, derated           -66             -252            -66
+Setup of the capture register or gate     -34             -34             -43
+Left for the derated data path            655.9 / 567.0   469.9 / 381.0   551.9 / 463.0
+Budget, divided by 1.05                   625 / 540       448 / 363       525 / 441
+========================================  ==============  ==============  ==============
 
 The SRAM budget rests on the derated macro figure of section 8 and is an
 estimate. The enable path of a gate loses its wire as well. Each input port
 goes straight to a flip-flop and each output port comes from one, so the port
 budgets (Matelasse-CE interface, section 1) are spent on wire and buffers
-alone. SLVT cells may make up at most 25% of the cells.
+alone. At 800 ps an output leaves 800 - 27 - 356 = 417 ps after derating,
+or 397 ps before it, counted from the mean clock arrival, for the launching
+flip-flop's lateness against that mean, its clock-to-output and the wire to
+the pin. SLVT cells may make up at most 25% of the cells.
 
 17 Scan
 =======
@@ -1739,3 +1755,124 @@ The changes of release 1.4 rest on the power trace of run R19 and the
 per-register trace of run R20, with their reviews (DR-50 to DR-62). A
 further change of the RTL needs a reason from a report, a review or a
 failing test, which its commit gives.
+
+20 Speed grades
+===============
+
+20.1 Grades
+-----------
+
+From release 1.6 the block has two speed grades on one layout. The faster
+grade serves the converter variant that samples at 156.25 MS/s per antenna,
+one sample per 8 cycles at 1.25 GHz. The next table gives what differs
+between the grades.
+
+===================================  =================================  =================================
+Item                                 1.125 GHz grade                    1.25 GHz grade
+===================================  =================================  =================================
+``clk_core`` period at SS            888.9 ps                           800 ps
+Samples per antenna                  140.625 MS/s                       156.25 MS/s
+Longest path delay, 255 samples      1.81 us                            1.63 us
+Minimum reset length, 40 ns          45 ``clk_core`` cycles             50 ``clk_core`` cycles
+Functional constraints               constraints/matelasse_func.sdc     constraints/matelasse_func_1g25.sdc
+Sign-off configuration               signoff/matelasse.toml             signoff/matelasse_1g25.toml
+Full-load standard-cell power        at most 11.6 mW                    at most 13.0 mW
+Goal on ``power_mw``                 at most 59.7 mW                    at most 66.5 mW
+===================================  =================================  =================================
+
+Everything else is shared: the RTL and its cycle behaviour (latency 20
+cycles, one sample per 8 cycles, 32 taps per sample, the swap within 16
+cycles, the register port and every status bit), the netlist, the layout and
+its abstract, the shift mode, ``clk_reg``, the port budgets in ps, the
+uncertainty, the derates, and the limits on insertion delay (350 ps), skew
+(80 ps), SLVT share, gating, drop and die. The bounds of one core period on
+the crossings, the resets and the scan ports take the grade's period. Both
+configurations hold setup at SS in the functional mode to at least +10 ps
+and hold at FF in both modes to at least +5 ps as goals.
+
+The carrier words of section 5.1 are those of 140.625 MS/s. At the faster
+grade a delay word of D samples lasts D / 156.25 us, while the phase is
+still computed as F(ch) x D with F(ch) in turns per 140.625 MS/s sample,
+so the emulated phase is that of a delay 1.111 times as long. The RTL of
+release 1.6 is that of release 1.5, and a table for 156.25 MS/s is an RTL
+change that this release does not make. The Matelasse-CE interface,
+section 7, gives the host's conversion at the faster grade. The path delay
+is also limited to 255 samples of the faster stream, 1.63 us against the
+1.8 us of the requirements, since the history copies hold 256 samples.
+
+The layout is closed at 800 ps. Synthesis and every repair of the flow read
+the 1.25 GHz constraints, which are tighter than those of the slower grade
+on every setup path. Hold does not depend on the period, since no hold
+check of the functional mode takes it (port minimum delays are zero, and
+the crossings and resets have no hold relation), so the one repair at SS
+and FF serves both grades. A grade is signed off by its own configuration
+on the same build, and its power runs clock the testbench at its own
+period, so that activity, power windows and static drop are the grade's.
+
+20.2 Trial at 800 ps
+--------------------
+
+Run R27 synthesized the 1.5 RTL with the flow's constraints at 800 ps and
+placed it in the 1.5 outline with the flow's repair. Synthesis gave 23,270
+cells (22,262 at 888.9 ps). The floorplan counts 3,570.6 um2 of standard
+cells and 1,823.1 um2 of macros, which start at 5,393.7 / 10,187.8 = 52.9%
+in the 1.5 core, inside the floorplan check's band of 51% to 53% (section
+13.1). The next table gives the worst setup slack at SS of each class of
+path and the count of endpoints under 0, +10 and +30 ps. The trial's
+columns come from the flow's timer on estimated wires, after detailed
+placement with ideal clocks and after the tree and the flow's repair, and
+the first column from the layout of release 1.5 (run R24) timed at 800 ps
+on its extracted wires.
+
+=================  =======================  =======================  =======================
+Class              1.5 layout at 800 ps     Trial, placement         Trial, tree and repair
+                   worst, <0 / <10 / <30    worst, <0 / <10 / <30    worst, <0 / <10 / <30
+=================  =======================  =======================  =======================
+Lane multiplier    -57.3, 166 / 185 / 235   +12.2, 0 / 0 / 66        +20.7, 0 / 0 / 42
+CORDIC             -58.8, 50 / 63 / 79      +37.1                    +21.1, 0 / 0 / 2
+Engine, other      -51.5, 6 / 15 / 47       +47.9                    +52.2
+Combiner           -19.6, 3 / 5 / 8         +57.6                    +66.9
+Control            +9.6, 0 / 1 / 3          +116.4                   +54.0
+SRAM reads         +456.8                   +463.0                   +454.8
+SRAM writes        +147.6                   +263.8                   +181.8
+Gate enables       +149.9                   +256.8                   +119.0
+Timebase input     +90.3                    +204.8                   +116.6
+ADC inputs         +56.5                    +127.5                   +108.8
+DAC outputs        +230.2                   +285.2                   +207.7
+Resets             +460.0                   +717.5                   +425.4
+Scan ports         +284.3                   +527.9                   +312.3
+Crossings          +604.0                   +613.6                   +612.6
+=================  =======================  =======================  =======================
+
+The DAC output flip-flops stand at the east edge. After the tree the worst
+of them (``dac_q[17]``) is clocked 280.5 ps after the clock pin, its
+clock-to-output is 63.2 ps and the wire with its port buffer 124.5 ps, so
+the output arrives 468.2 ps after the edge. The budget counts from the
+mean arrival, here the 238.6 ps of the reference flip-flop with 20.4 ps of
+common-path credit, so the output is required by 675.9 ps and keeps 207.7
+ps. The SRAM outputs are registered at their pins and keep over 450 ps.
+
+20.3 Plan of the grade
+----------------------
+
+The trial shows that the RTL of release 1.5, synthesized for 800 ps,
+reaches the grade with the flow alone. The plan is therefore:
+
+- The RTL stays that of release 1.5. No path of the trial is a reason to
+  move logic, and the pipeline table of section 6.5 is unchanged.
+- Synthesis maps for 800 ps. The lane multiplier's first stage and the
+  CORDIC iterations are the closest classes, and the flow's repair after
+  the tree sizes them and takes SLVT cells within the 25% cap. The trial
+  placed 16.3% SLVT cells after placement.
+- The outline stays that of release 1.5, since the 1.6 netlist starts at
+  52.9% in it, and so do the macro plan of section 13.2, the pins of the
+  1.5 pin table and the abstract. No report shows a macro on a path of
+  the grade.
+- The clock tree is that of release 1.5. The DAC outputs keep about 200 ps
+  of their budget, so the tree needs no branch of its own to the output
+  flip-flops, and the clock pin stays at the southwest corner.
+- The supply mesh and the spare grid follow the outline as in release 1.5.
+  The static drop is judged at the power of each grade's workload.
+- The risk of the plan is power at the slower grade, whose target is 11.6
+  mW against the 11.03 mW of release 1.5, with more SLVT and larger
+  cells for 800 ps.
