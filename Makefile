@@ -570,12 +570,12 @@ check-pin-table: $(LAYOUT_DIR)/1_floorplan.odb
 	fi
 
 # ----------------------------------------------------------------------------
-# Metal-only changes on the 1.5 base
+# Metal-only changes on the 1.6 base
 # ----------------------------------------------------------------------------
 
-# Release 1.5 is the base of the next metal-only change, and a change starts
+# Release 1.6 is the base of the next metal-only change, and a change starts
 # from its final DEF, whose md5 this is.
-BASE_DEF_MD5 := da3e2b63
+BASE_DEF_MD5 := 999c9282
 ECO_BUILD    := $(BUILD)/eco
 
 .PHONY: check-base eco-cones eco-map check-eco-map check-eco-faults
