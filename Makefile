@@ -430,6 +430,12 @@ check-own-faults: $(LAYOUT_DIR)/7_cts.odb $(LAYOUT_DIR)/5_scan_stitch.odb $(VIEW
 	    $(FAULT_DIR)/power_full_over_1g25.log
 	! python3 scripts/power_ratios.py --grade matelasse --full tests/cases/power_full.json \
 	    --partial tests/cases/power_partial.json --idle tests/cases/power_idle_no_macro.json
+	python3 scripts/power_ratios.py --grade matelasse_1g25 --full tests/cases/power_full_period.json \
+	    --partial tests/cases/power_partial.json --idle tests/cases/power_idle.json
+	! python3 scripts/power_ratios.py --grade matelasse_1g25 --full tests/cases/power_full_wrong_run.json \
+	    --partial tests/cases/power_partial.json --idle tests/cases/power_idle.json > $(FAULT_DIR)/power_wrong_run.log
+	grep -F 'did not measure the run test=workload (50.00 mW on the run test=partial +period_ns=0.8' \
+	    $(FAULT_DIR)/power_wrong_run.log
 	python3 scripts/assertion_faults.py --cases tests/cases/assertion_faults.tsv \
 	    --out $(abspath $(FAULT_DIR))/assertions --jobs 3
 	python3 tests/cases/abstract_faults.py $(VIEW_DIR)/$(TOP).lef $(FAULT_DIR)/abstract_faults.lef

@@ -6,6 +6,7 @@
 import argparse
 import json
 import math
+import re
 import sys
 from pathlib import Path
 
@@ -42,7 +43,9 @@ def cell_power(path, test):
     if power.get("status") != "pass":
         raise ReportError(f"{path}: the power check did not pass ({power.get('status')})")
     runs = [item.get("text", "") for item in power.get("items", []) if item.get("name") == "total"]
-    if not runs or f"run {test}," not in runs[0]:
+    # The run is named after its plusargs, so a period given to the bench
+    # follows the test's name.
+    if not runs or not re.search(rf"run {re.escape(test)}( \+\S+)*, ", runs[0]):
         raise ReportError(f"{path}: the power check did not measure the run {test} ({runs[0] if runs else 'no total'})")
     figures = power.get("figures") or report.get("figures", {})
     total = figure(figures, "power_mw", path)
