@@ -10,13 +10,13 @@ instrument. It takes one stream of 12-bit I/Q samples from the converter
 interface and returns four antenna streams, each the sum of eight delayed,
 rotated and scaled paths. The block is one per chip and is delivered as a
 hard macro, routed flat on ASAP7 with its eight SRAM macros inside. It runs
-``clk_core`` at 1.125 GHz and the register port on ``clk_reg`` at 100 MHz,
-and the two clocks are asynchronous. The function is given in the
-Matelasse-CE specification, and the ports, registers and handshake in the
-Matelasse-CE interface. These notes describe release 1.5, which keeps the
-RTL of release 1.4 in a smaller outline sized from its netlist, with a new
-macro plan, new pin positions and a new supply mesh pitch, and therefore a
-new LEF abstract (section 12.5).
+``clk_core`` at 1.125 GHz or at 1.25 GHz, one speed grade each, and the
+register port on ``clk_reg`` at 100 MHz, and the two clocks are
+asynchronous. The function is given in the Matelasse-CE specification, and
+the ports, registers and handshake in the Matelasse-CE interface. These
+notes describe release 1.6, which keeps the RTL, the outline, the macro
+plan, the pins and the LEF abstract of release 1.5, and is laid out again
+for 800 ps and signed off at both grades (section 12.6).
 
 Measured figures stand in tables, each of which names the run and commit
 that gave it, with the command and the report it was read from.
@@ -25,9 +25,10 @@ that gave it, with the command and the report it was read from.
 ==================
 
 The outline is a rectangle, 3:2 east to west, sized from the synthesized
-area of the 1.4 netlist, whose RTL release 1.5 keeps, at 52% starting
-utilization (Matelasse-CE specification, section 13.1). The netlist starts
-at 52.1% in it. Releases 1.0 to 1.4 kept the larger outline of release 1.0,
+area of the 1.4 netlist at 52% starting utilization (Matelasse-CE
+specification, section 13.1), and releases 1.5 and 1.6 share it. The 1.5
+netlist starts at 52.1% in it, and the 1.6 netlist, synthesized for 800
+ps, at 52.9%, inside the band of 51% to 53% in which the outline is kept. Releases 1.0 to 1.4 kept the larger outline of release 1.0,
 a die of 132.084 x 89.370 um (11,804 um2).
 The core is inset by an equal margin on every side, which holds the pins.
 The abstract has class BLOCK with its origin at the southwest corner of the
@@ -42,7 +43,7 @@ Core         123.714 x 82.350 um  ``build/logs/1_floorplan.log``
 Core margin  2.160 um             ``build/logs/1_floorplan.log``
 ===========  ===================  ==============================================
 
-Figures from run R24, commit d87496f (``make finish views``).
+Figures from run R28, commit 652a0ba (``make finish views``), the same as in run R24 of release 1.5.
 
 Signal pins lie on the die edge, on M4 on the west and east edges and on M5
 on the north and south edges. Each interface keeps to one edge, and no pin
@@ -66,7 +67,7 @@ Register port    ``reg_*``, ``clk_reg``, ``rst_reg_n``,      south  M5     85.59
 Scan             ``scan_en``, ``scan_in``, ``scan_out``      north  M5     11.532 to 125.820
 ===============  ==========================================  =====  =====  ===================
 
-Figures from run R24, commit d87496f (``make views``, ``build/views/matelasse.lef``).
+Figures from run R28, commit 652a0ba (``make views``, ``build/views/matelasse.lef``, whose md5 54d96890 equals that of release 1.5).
 
 The abstract blocks M1 to M9 over the whole outline. The top therefore
 routes nothing across the block and reaches it only at its pins.
@@ -92,14 +93,14 @@ Pitch of each net    10.520 um
 Strap extent in y    2.151 to 84.519 um
 ===================  ==============================================
 
-Figures from run R24, commit d87496f (``make views``, ``build/views/matelasse.lef``).
+Figures from run R28, commit 652a0ba (``make views``, ``build/views/matelasse.lef``).
 
 Below the pins, 16 straps on M8 (8 of each net) run east to west at a
 pitch of 10.448 um, VDD from y = 4.160 um and VSS from y = 9.384 um, as
-the final DEF of run R24 holds them. They are not pins of the abstract.
+the final DEFs of runs R24 and R28 hold them. They are not pins of the abstract.
 
 The static drop must stay within 2% of the supply on each rail. Sign-off
-analyses it at TT with the total power of the full-load run (section 10), in
+analyses it at TT with the total power of each grade's full-load run (section 10), in
 which each macro carries 4 mW (single port) or 3 mW (1R1W) beside its
 Liberty power. The analysis took the M9 straps at the pitch above and fed
 each net with an ideal supply over the whole of every M9 pin, not at bump
@@ -107,26 +108,28 @@ positions. The drop of the top from its bumps to these pins adds to the
 figures in the next table, which are estimates, since the macro power
 rests on typical-only, abstract macro views.
 
-=====  =========  ========================  =========  ================================================================================
-Rail   Drop (mV)  Drop (% of 0.70 V at TT)  Limit (%)  Worst place (um)
-=====  =========  ========================  =========  ================================================================================
-VDD    7.83       1.118                     2          coefficient store 0, ``lanes[0].u_lane.coefficient_store.u_macro`` (61.522, 76.224)
-VSS    8.79       1.256                     2          clock buffer behind the coarse gate of lane 1, ``clkbuf_3_3__f__05310_`` (66.042, 66.960)
-=====  =========  ========================  =========  ================================================================================
+=====  =====  =========  ========================  =========  =================================================================================
+Rail   Grade  Drop (mV)  Drop (% of 0.70 V at TT)  Limit (%)  Worst place (um)
+=====  =====  =========  ========================  =========  =================================================================================
+VDD    1.125  7.83       1.119                     2          coefficient store 0, ``lanes[0].u_lane.coefficient_store.u_macro`` (61.522, 76.224)
+VSS    1.125  9.15       1.307                     2          leaf buffer of the gated tree, ``clkbuf_leaf_11__05309_`` (66.042, 17.820)
+VDD    1.25   8.26       1.179                     2          coefficient store 0, ``lanes[0].u_lane.coefficient_store.u_macro`` (61.522, 76.224)
+VSS    1.25   10.16      1.451                     2          leaf buffer of the gated tree, ``clkbuf_leaf_11__05309_`` (66.042, 17.820)
+=====  =====  =========  ========================  =========  =================================================================================
 
-Figures from run R24, commit d87496f (``signoff run signoff/matelasse.toml``, ir items of ``build/signoff/matelasse/report.json``).
+Figures from run R28, commit 652a0ba (``signoff run signoff/matelasse.toml`` and ``signoff/matelasse_1g25.toml``, ir items of ``build/signoff/matelasse/report.json`` and ``build/signoff/matelasse_1g25/report.json``).
 
-The worst point of VSS is a BUFx8 on the gated clock of lane 1, which
-drives the leaf buffer of the read clock of coefficient store 1 and so
-switches in every cycle of a step. It stands 1.5 um east of the store
-column (x 58.482 to 64.562 um), beside the abutment of stores 0 and 1. The
-cell rails take their supply from via stacks under the M9 straps. The VSS
-strap at x = 63.22 um runs over the store column and has stacks only
-between the two store pairs, so the VSS rails of the rows east of stores 0
-and 1 end against the macros and draw their current from the stacks under
-the next VSS strap, 8.5 um east of the buffer, against at most 5.26 um in
-rows that no macro cuts. The VDD rail of the same row has a stack 3.2 um
-away.
+The worst point of VSS is a leaf buffer of a gated branch, 1.5 um east of
+the store column (x 58.482 to 64.562 um), in the row at y = 17.82 um beside
+the top of coefficient store 3. The cell rails take their supply from via
+stacks under the M9 straps. The VSS strap at x = 63.22 um runs over the
+store column, so the VSS rails of the rows east of the stores end against
+the macros and draw their current from the stacks under the next VSS strap,
+8.5 um east of the buffer, against at most 5.26 um in rows that no macro
+cuts. Along that row the drop at 1.25 GHz falls from 10.16 mV at x = 66 um
+to 2.2 mV at x = 74 um. Release 1.5 had its worst VSS point in the same
+column of sites, beside the abutment of stores 0 and 1 (8.79 mV, 1.256%,
+run R24), and the new placement moved it south.
 
 The worst point of VDD is coefficient store 0 itself. A macro takes its
 supply from the M8 straps over it through a grid of its own, M5 straps
@@ -139,8 +142,8 @@ strap at x = 57.96 um, where each of the other stores meets two.
 In release 1.4 the worst place of VDD was a flip-flop of lane 2 at the
 west edge of coefficient store 2, at 1.482% (run R21), in rows that the
 macro cuts and that draw their current from the mesh through the strap
-crossings alone. In release 1.5 VSS is the worse rail, and the worst
-point of VDD lies on a macro.
+crossings alone. In releases 1.5 and 1.6 VSS is the worse rail, and the
+worst point of VDD lies on a macro.
 
 4 Clocks
 ========
@@ -159,12 +162,12 @@ earliest sink at the early derate and to the latest sink at the late derate.
 ======  ==========  =========  ===========
 Corner  Early (ps)  Late (ps)  Spread (ps)
 ======  ==========  =========  ===========
-SS      181.6       242.4      60.8
-TT      136.2       182.3      46.1
-FF      110.6       152.0      41.4
+SS      182.2       247.1      64.9
+TT      137.9       185.3      47.4
+FF      112.1       152.6      40.5
 ======  ==========  =========  ===========
 
-Figures from run R24, commit d87496f (``make views``, ``report_clock_latency`` in ``build/logs/timing_model_{SS,TT,FF}.log``).
+Figures from run R28, commit 652a0ba (``make views``, ``report_clock_latency`` in ``build/logs/timing_model_{SS,TT,FF}.log``). The tree and the models are the same at both grades.
 
 Behind the ``BUFx2_ASAP7_75t_R`` driver that the constraints assume, the
 insertion delay at SS must be at most 350 ps and the skew at most 80 ps at
@@ -175,16 +178,16 @@ beside them.
 ======  =====  =============  ============  =========  ======================
 Corner  Sinks  Earliest (ps)  Latest (ps)   Skew (ps)  Skew with derates (ps)
 ======  =====  =============  ============  =========  ======================
-SS      4,881  255.7          285.8         30.1       67.4
-FF      4,881  146.5          169.8         23.3       44.0
+SS      4,881  250.5          285.9         35.4       71.1
+FF      4,881  144.9          168.8         23.9       43.0
 ======  =====  =============  ============  =========  ======================
 
-Figures from run R24, commit d87496f (``make check-own``, ``build/checks/clock_tree_func_{SS,FF}.log``).
+Figures from run R28, commit 652a0ba (``make check-own``, ``build/checks/clock_tree_func_{SS,FF}.log`` and ``clock_tree_func_1g25_{SS,FF}.log``, which agree).
 
 Every clock gate is an ICGx5 that drives its up to 32 flip-flops itself, and
 the leaves aim at a slew of 70 ps at the registers. The largest slew in the
-``clk_core`` tree is 64.3 ps at SS (run R24), against 88.3 ps in release
-1.4 (run R21).
+``clk_core`` tree is 63.5 ps at SS (run R28), against 64.3 ps in release
+1.5 (run R24).
 
 5 Port budgets
 ==============
@@ -220,17 +223,18 @@ latency.
 ============  ==============================================================  =======  =======
 Clock         Reference register (clock pin)                                  SS (ps)  FF (ps)
 ============  ==============================================================  =======  =======
-``clk_core``  ``u_coefficient_engine.u_cordic.stage[1][50]$_DFFE_PP_/CLK``     272.7    158.9
-``clk_reg``   ``u_register_port.request_write$_DFFE_PP_/CLK``                  109.5    57.2
+``clk_core``  ``u_coefficient_engine.u_cordic.stage[9][32]$_DFFE_PP_/CLK``     268.8    157.9
+``clk_reg``   ``u_register_port.request_write_data[9]$_DFFE_PP_/CLK``          113.5    60.2
 ============  ==============================================================  =======  =======
 
-Figures from run R24, commit d87496f (``make views``, ``build/views/matelasse_func.sdc``, and ``make check-own``, ``build/checks/clock_sinks_func_{SS,FF}.tsv``).
+Figures from run R28, commit 652a0ba (``make views``, ``build/views/matelasse_func_1g25.sdc``, which names the same registers as ``matelasse_func.sdc``, and ``make check-own``, ``build/checks/clock_sinks_func_1g25_{SS,FF}.tsv``).
 
 Sign-off holds the clock arrival at each port register to within 5% of the
-period of its mean (44.4 ps for ``clk_core``). In run R24 the largest
-offset was 7.9 ps for ``clk_core``, at ``u_input_port.sample_error``, and
-2.9 ps for ``clk_reg`` at SS, against 13.1 ps in release 1.4 (run R21,
-clocks items of ``build/signoff/matelasse/report.json``).
+period of its mean, 44.4 ps for ``clk_core`` at 1.125 GHz and 40.0 ps at
+1.25 GHz. In run R28 the largest offset was 11.9 ps for ``clk_core``, at
+``u_input_port.sample_valid``, and 1.8 ps for ``clk_reg`` at SS, against
+7.9 ps in release 1.5 (run R24, clocks items of
+``build/signoff/matelasse_1g25/report.json``).
 
 6 Resets
 ========
@@ -252,7 +256,7 @@ Reset           Minimum length  Outputs at reset by       Reset ends by
 ==============  ==============  ========================  ========================
 
 The minimum length holds for each reset alone and for both together, and
-covers 4 ``clk_reg`` and 45 ``clk_core`` cycles. The core reset clears the schedule, the engine, the pipeline, the output
+covers 4 ``clk_reg`` cycles and 45 ``clk_core`` cycles at 1.125 GHz or 50 at 1.25 GHz. The core reset clears the schedule, the engine, the pipeline, the output
 register, the control registers, ERRORS and the staged low half of the path
 table. It keeps the hop schedule, the path table, the coefficient stores and
 the history. The register side sees the core in reset until no later than
@@ -299,7 +303,7 @@ Chain       Clock         Flip-flops
 7           ``clk_reg``   91
 ==========  ============  ==========
 
-Figures from run R24, commit d87496f (``make finish``, ``build/logs/5_scan_stitch.log``), the same as in release 1.4.
+Figures from run R28, commit 652a0ba (``make finish``, ``build/logs/5_scan_stitch.log``), the same as in releases 1.4 and 1.5.
 
 The spare flip-flops of section 13 lie on no chain until a change uses
 them.
@@ -356,12 +360,15 @@ next table lists the views with what each leaves out or changes.
      - RC by corner. The kit has one set of extraction rules, and the
        three files hold the same parasitics.
    * - SDC
-     - ``matelasse_func.sdc``, ``matelasse_shift.sdc``
-     - func, shift
+     - ``matelasse_func.sdc`` (1.125 GHz), ``matelasse_func_1g25.sdc``
+       (1.25 GHz), ``matelasse_shift.sdc``
+     - func at each grade, shift
      - Ideal clocks. The clocks are propagated, and each budget is tied to
        its reference register (section 5).
 
-The clock-to-output arcs of the Liberty model carry no derate. The top
+The Liberty models are written from the 1.25 GHz constraints and serve
+both grades, since their arcs do not depend on the period. The
+clock-to-output arcs of the Liberty model carry no derate. The top
 applies its own 5% cell derate to the instance of the block, as to its own
 cells, and none to the setup and hold checks of the model, which already
 hold the derates.
@@ -385,21 +392,21 @@ table gives the model figure beside the flat figure at each corner.
 ================  ====================  ================  ================  ================
 Port              Check (ps)            SS, model / flat  TT, model / flat  FF, model / flat
 ================  ====================  ================  ================  ================
-``adc_i[0]``      setup                 -70.8 / -70.8     -68.7 / -68.7     -63.0 / -63.0
-``adc_i[0]``      hold                  137.4 / 137.4     116.9 / 116.9     103.6 / 103.6
-``adc_valid``     setup                 150.1 / 150.1     92.7 / 92.7       65.9 / 65.9
-``adc_valid``     hold                  152.7 / 152.7     117.3 / 117.3     101.0 / 101.0
-``dac_i[0]``      clock-to-output, max  354.5 / 354.3     258.5 / 258.3     204.3 / 204.1
-``dac_i[0]``      clock-to-output, min  302.8 / 302.9     221.3 / 221.4     175.5 / 175.5
-``dac_valid``     clock-to-output, max  355.9 / 355.6     258.7 / 258.5     203.9 / 203.7
-``dac_valid``     clock-to-output, min  306.1 / 306.1     223.4 / 223.5     176.4 / 176.4
-``reg_addr[0]``   setup                 16.0 / 16.0       7.0 / 7.0         3.8 / 3.8
-``reg_addr[0]``   hold                  24.4 / 24.4       23.7 / 23.7       22.2 / 22.2
-``reg_rdata[0]``  clock-to-output, max  215.0 / 214.7     149.8 / 149.7     113.7 / 113.5
-``reg_rdata[0]``  clock-to-output, min  182.1 / 182.2     128.7 / 128.7     97.9 / 97.9
+``adc_i[0]``      setup                 -42.0 / -42.0     -51.3 / -51.3     -52.2 / -52.1
+``adc_i[0]``      hold                  120.7 / 120.7     101.7 / 101.7     93.0 / 93.0
+``adc_valid``     setup                 73.9 / 73.9       41.4 / 41.4       27.4 / 27.4
+``adc_valid``     hold                  133.4 / 133.3     105.8 / 105.8     93.3 / 93.3
+``dac_i[0]``      clock-to-output, max  363.9 / 363.7     264.5 / 264.3     208.8 / 208.5
+``dac_i[0]``      clock-to-output, min  308.9 / 308.9     226.6 / 226.7     179.2 / 179.3
+``dac_valid``     clock-to-output, max  352.9 / 352.7     257.8 / 257.6     204.2 / 203.9
+``dac_valid``     clock-to-output, min  302.8 / 302.8     221.9 / 222.0     175.9 / 175.9
+``reg_addr[0]``   setup                 13.4 / 13.4       4.8 / 4.8         1.3 / 1.3
+``reg_addr[0]``   hold                  28.4 / 28.3       26.5 / 26.5       24.9 / 24.9
+``reg_rdata[0]``  clock-to-output, max  246.0 / 245.8     170.5 / 170.3     127.7 / 127.6
+``reg_rdata[0]``  clock-to-output, min  209.5 / 209.5     146.8 / 146.9     110.8 / 110.8
 ================  ====================  ================  ================  ================
 
-Figures from run R24, commit d87496f (``make boundary-arcs``, ``build/checks/boundary_arcs/table.txt``). The model lies within 0.3 ps of the flat layout. Against release 1.4 the arcs moved by up to 19.5 ps (``reg_rdata[0]`` clock-to-output, max, at SS, later) and 18.7 ps (``dac_valid`` clock-to-output, max, at SS, earlier), since the outline, the macro plan and the tree changed, so a top must take the 1.5 models.
+Figures from run R28, commit 652a0ba (``make boundary-arcs``, ``build/checks/boundary_arcs/table.txt``). The model lies within 0.3 ps of the flat layout. Against release 1.5 the arcs moved by up to 31 ps (``reg_rdata[0]`` clock-to-output, max, at SS, later) and 76 ps (``adc_valid`` setup at SS, lower), since the netlist and its placement changed, so a top must take the 1.6 models.
 
 10 Power
 ========
@@ -412,31 +419,36 @@ tables, schedule and input samples from the same seed. The idle run
 (``idle``) measures after a step has ended and the pipeline has drained,
 with no step active. The limits apply to standard-cell power, the total less
 the macro power. Macro power is an estimate, because the SRAM views are
-typical only and abstract. The next table gives the three runs and the two
-ratios against full load.
+typical only and abstract. Each grade's runs clock the testbench at its
+own period, so the windows in ns differ. The next table gives the three
+runs of each grade and the two ratios against full load.
 
-=======  =======================  ==========  ===================  =====================  =========  =========
-Run      Window (ns)              Total (mW)  Standard cells (mW)  Macros, estimate (mW)  Ratio (%)  Limit (%)
-=======  =======================  ==========  ===================  =====================  =========  =========
-Full     25,380.8 to 41,040.8     59.11       11.03                48.08
-Partial  25,389.0 to 41,049.0     45.10       4.57                 40.53                  41.42      45
-Idle     8,305.7 to 13,805.7      32.62       0.56                 32.06                  5.03       15
-=======  =======================  ==========  ===================  =====================  =========  =========
+=======  =====  =======================  ==========  ===================  =====================  =========  =========
+Run      Grade  Window (ns)              Total (mW)  Standard cells (mW)  Macros, estimate (mW)  Ratio (%)  Limit (%)
+=======  =====  =======================  ==========  ===================  =====================  =========  =========
+Full     1.125  25,380.8 to 41,040.8     59.51       11.44                48.07
+Partial  1.125  25,389.0 to 41,049.0     45.10       4.58                 40.52                  40.04      45
+Idle     1.125  8,305.7 to 13,805.7      32.69       0.63                 32.06                  5.54       15
+Full     1.25   25,290.8 to 39,390.8     62.86       12.69                50.17
+Partial  1.25   25,289.0 to 39,389.0     46.87       5.08                 41.79                  40.00      45
+Idle     1.25   8,115.7 to 13,095.7      33.09       0.69                 32.39                  5.47       15
+=======  =====  =======================  ==========  ===================  =====================  =========  =========
 
-Figures from run R24, commit d87496f (``make check-own``, ``build/signoff/power_{workload,partial,idle}/report.json`` and the output of ``scripts/power_ratios.py``).
+Figures from run R28, commit 652a0ba (``make check-own``, ``build/signoff/power_{matelasse,matelasse_1g25}_{workload,partial,idle}/report.json`` and the output of ``scripts/power_ratios.py``).
 
-Release 1.5 holds the total power of the full-load run to at most 59.49
-mW, the 59.27 mW of release 1.4 plus 2% of its 11.16 mW of standard-cell
-power, and gives 59.11 mW. Standard-cell power at full load is 11.03 mW
-against 11.16 mW in release 1.4 (run R21), and the macro power, an
-estimate, is unchanged within 0.03 mW, since the bench makes the same
-accesses. The activity
-comes from runs without cell delays, so glitch power, which the shorter
-lane pipeline of release 1.4 may raise, is in none of these figures. In
-run R24 the spare and tie cells draw 0.34 uW and the three free-running
-leaves added beside the control-register clusters 16.6 uW in each of the
-three runs, as the instance table of each run gives
-(``build/signoff/power_{workload,partial,idle}/power/instances.tsv``).
+Release 1.6 holds standard-cell power at full load to 11.6 mW at 1.125 GHz,
+the 11.03 mW of release 1.5 plus 5%, and to 13.0 mW at 1.25 GHz, that
+figure scaled by the clock with 6% for sizing. The total goals are 59.7
+and 66.5 mW. At 1.125 GHz the 800 ps netlist draws 0.41 mW more than
+release 1.5, most of it in logic, and at 1.25 GHz each part scales with
+the clock. The macro power, an estimate, scales less than the clock
+(48.07 to 50.17 mW), since part of it is leakage and standby power in the
+macro views. The activity comes from runs without cell delays, so glitch
+power is in none of these figures. In run R28 the spare and tie cells draw
+0.34 uW and the two free-running leaves added beside the control-register
+clusters 11.4 uW at 1.125 GHz and 12.6 uW at 1.25 GHz in each run, as the
+instance table of each run gives
+(``build/signoff/power_*/power/instances.tsv``).
 
 11 Known limits
 ===============
@@ -457,13 +469,13 @@ Windows in the die                                    117
 Windows checked, default draw                         36
 Rules run                                             258
 Markers judged                                        0
-Markers not judged, in rules that stock blocks break  42,163
+Markers not judged, in rules that stock blocks break  41,878
 ====================================================  ==================
 
-Figures from run R24, commit d87496f (``signoff run signoff/matelasse.toml``, drc items of ``build/signoff/matelasse/report.json``).
+Figures from run R28, commit 652a0ba (``signoff run signoff/matelasse_1g25.toml``, drc items of ``build/signoff/matelasse_1g25/report.json``).
 
-Only the default draw was run on the layouts of releases 1.2, 1.4 and
-1.5. On the layout of release 1.0 three more draws with other seeds passed with no judged
+Only the default draw was run on the layouts of releases 1.2, 1.4, 1.5 and
+1.6. On the layout of release 1.0 three more draws with other seeds passed with no judged
 marker as well (run R09), and how far the draws overlap was not counted.
 
 The static drop was analysed with the supplies fed along the whole of each
@@ -472,33 +484,34 @@ M9 pin (section 3), not at bump positions.
 The kit's LEF carries no antenna data and no diode cell, so the router's
 antenna check judges no wire on this kit.
 
-Hold at FF is the tightest margin inside the block, +8.1 ps in sign-off
-(run R24, commit d87496f, slack items of
-``build/signoff/matelasse/report.json``), on the scan path from
-``lanes[0].u_lane.product_q[14]`` to ``lanes[0].u_lane.partial_q_low[17]``.
+Hold at FF is the tightest margin inside the block, +8.2 ps in sign-off
+at both grades (run R28, commit 652a0ba, slack items of
+``build/signoff/matelasse_1g25/report.json``), on the scan path from
+``lanes[1].u_lane.lane_sum_q[17]`` to ``lanes[1].u_lane.path0_product_q[3][15]``.
 The repair on extracted wires runs where the flow reads less than +7 ps at
-FF. In run R24 the flow read +8.46 ps after routing, so the repair changed
-no cell. In release 1.4 the same repair took hold at FF from +5.7 ps (run
+FF. In run R28 the flow read +8.66 ps after routing, so the repair changed
+no cell. The tightest setup margin is +29.4 ps at 1.25 GHz, on the lane
+sum of lane 0. In release 1.4 the same repair took hold at FF from +5.7 ps (run
 R21a) to +10.7 ps (run R21). The models hold the register port's input
 hold at the pins (``reg_addr[0]`` in section 9). With an ideal input edge
 and a minimum input delay of zero, as the models were written, the
 tightest of those inputs on the layout of release 1.0 (``reg_wdata[27]``)
 kept +3.4 ps at FF (run R08, commit 715dc6e). No figure of that kind was
-taken from runs R14, R21 or R24. Behind the driver of the constraints the
+taken from runs R14, R21, R24 or R28. Behind the driver of the constraints the
 hold keeps more. A top that drives the register port
 faster than ``BUFx2_ASAP7_75t_R`` should check that hold with the models.
 
 The share and distance bars of the spare cells (section 13) hold on the
-base layout of release 1.5 alone. The share with the tie cells is 2.97%,
-8 cells under its bar of 3% (run R24), so a later base with fewer cells
-of the function must give up spare or tie cells. Every kind of gate but
+base layout of release 1.6 alone. The share with the tie cells is 2.88%,
+31 cells under its bar of 3% (run R28). Every kind of gate but
 the inverter has one cell in each plain cluster, so the first use of such
 a kind outside the safe clusters leaves cells more than 20 um from a
 complete cluster, which a later release reports rather than repairs.
 
-Sign-off run R24 of release 1.5 gave SIGNOFF PASS, with the spare cells
-in place in every check of the command. The pending list (tb/pending) is
-empty.
+Sign-off run R28 of release 1.6 gave SIGNOFF PASS in both
+configurations, with the spare cells in place in every check of the
+command. The open items of the release, none of them a failing check of
+the command, stand in tb/pending, the one list of open items.
 
 12 Releases
 ===========
@@ -509,7 +522,9 @@ equals the 1.0 LEF. Release 1.5 has a smaller outline and an abstract of its
 own (section 12.5). ``make views`` holds its LEF to the 1.5 pin table and
 to the edges, layers and order of the 1.0 abstract, and fails on any
 difference, so a top laid out on the 1.0 abstract must be planned again for
-release 1.5. The next table gives how each release was built.
+release 1.5. Release 1.6 keeps the LEF of release 1.5, byte for byte, and
+adds the 1.25 GHz grade (section 12.6). The next table gives how each
+release was built.
 
 =======  ==========================================  ===============================  ====================
 Release  Layout                                      Function at the ports            Sign-off run, commit
@@ -520,6 +535,7 @@ Release  Layout                                      Function at the ports      
 1.3      metal-only change on the routed 1.2 layout  adds ERROR_ADDRESS, bit 6        R17, 3d5a406
 1.4      new base layout from RTL, less power        that of release 1.3              R21, bf80050
 1.5      the 1.4 RTL in a smaller outline, new LEF   that of release 1.4              R24, d87496f
+1.6      the 1.5 RTL closed at 800 ps, LEF of 1.5    that of release 1.5, two grades  R28, 652a0ba
 =======  ==========================================  ===============================  ====================
 
 12.1 Release 1.1
@@ -797,10 +813,78 @@ The next table gives the views of release 1.5 against those of release 1.4.
      - The same constraints as in release 1.4. The budgets are set against
        new reference registers (section 5).
 
+12.6 Release 1.6
+----------------
+
+Release 1.6 keeps the RTL of release 1.5, so no register, port, latency,
+throughput or output value changes at the ports. Its netlist is
+synthesized for 800 ps and laid out again in the outline, macro plan, pins
+and mesh of release 1.5, and the one layout is signed off at two speed
+grades (Matelasse-CE specification, section 20). Its recorded sign-off run
+R28, on commit 652a0ba, gave SIGNOFF PASS for both configurations. The
+next table gives what the top sets for each grade.
+
+=====================================  ==================================  ==================================
+Item                                   1.125 GHz grade                     1.25 GHz grade
+=====================================  ==================================  ==================================
+``clk_core`` period                    888.9 ps                            800 ps
+Converter rate                         140.625 MS/s                        156.25 MS/s
+Port budgets                           311, 356, 489 ps and 5 ns           the same
+SDC view                               ``matelasse_func.sdc``              ``matelasse_func_1g25.sdc``
+Shift mode                             ``matelasse_shift.sdc``             the same
+Liberty models and SPEF                ``matelasse_{SS,TT,FF}``            the same files
+Insertion delay of the model, SS       182.2 to 247.1 ps                   the same
+Supply at full load, ``power_mw``      59.51 mW                            62.86 mW
+Longest path delay                     1.81 us                             1.63 us
+=====================================  ==================================  ==================================
+
+Figures from run R28, commit 652a0ba (``make views``, timing model logs, and the power items of both reports).
+
+A top that swaps release 1.5 for release 1.6 changes the following.
+
+* Nothing in its floorplan. The LEF abstract equals that of release 1.5
+  (md5 54d96890), with the same die, pins, supply straps and blockages.
+* The timing models and the SPEF, since every cell is placed and routed
+  again. At SS the insertion delay of ``clk_core`` in the model is 182.2
+  to 247.1 ps, against 181.6 to 242.4 ps in release 1.5, so the top
+  balances its converter registers again.
+* At the 1.25 GHz grade, the functional constraints of that grade, the
+  host's conversion of the delay words (Matelasse-CE interface, section 9)
+  and the supply for 62.86 mW at full load.
+
+The next table gives the views of release 1.6 against those of release 1.5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - View
+     - Change in release 1.6
+   * - GDS
+     - A new layout in the same outline, in which every layer below the
+       supply pins changes. The macros stand where they stood in release
+       1.5 and are still empty cells.
+   * - LEF abstract
+     - Unchanged, byte for byte.
+   * - Netlists
+     - Written from the new layout, with 26,458 placed cells of the
+       function against 25,677 in release 1.5, and the same 628 spare and
+       134 tie cells. The registers are those of release 1.5.
+   * - Liberty models, SS, TT and FF
+     - Written from the new layout with the 1.25 GHz constraints, one
+       corner a session, with the same pins. They serve both grades. The
+       arcs of section 9 change by up to 76 ps.
+   * - SPEF, SS, TT and FF
+     - Written from the new layout.
+   * - SDC views
+     - ``matelasse_func.sdc`` as in release 1.5 and the new
+       ``matelasse_func_1g25.sdc``, the same constraints at 800 ps, both
+       set against the same reference registers (section 5).
+
 13 Spare cells
 ==============
 
-Every fix after release 1.5 is to be made on the metal and via layers
+Every fix after release 1.6 is to be made on the metal and via layers
 alone. The layout therefore holds 40 clusters of spare cells, placed after
 detailed placement and before the clock tree, which a later change can
 wire up without moving a cell. The Matelasse-CE specification, section
@@ -836,7 +920,7 @@ Spare cells                14 (15 in column 7)  23                628
 ``TIELOx1_ASAP7_75t_R``    2                    3                 87
 =========================  ===================  ================  ======  ================
 
-Figures from run R24, commit d87496f (``make finish``, ``build/layout/6_spares.txt``). The clusters of column 7 hold two tie-low cells, as they did in release 1.4, whose notes gave three.
+Figures from run R28, commit 652a0ba (``make finish``, ``build/layout/6_spares.txt``), the same mix as in run R24. The clusters of column 7 hold two tie-low cells, as they did in release 1.4, whose notes gave three.
 
 The flip-flop is the scan flip-flop of the flow, in LVT. It has one output,
 QN, and no reset pin. The gates are RVT, because a metal-only change
@@ -847,14 +931,14 @@ cannot alter a threshold.
 
 The clusters stand on a grid of 8 columns and 5 rows, one at the centre of
 each tile of the core, at a pitch of 15.464 um east to west and 16.470 um
-north to south, which follows the outline of release 1.5. In um from the
+north to south, which follows the outline of releases 1.5 and 1.6. In um from the
 southwest corner of the die, the grid point of cluster x<i>y<j> lies at x
 = 9.892 + 15.4642 i and y = 10.395 + 16.470 j. Eleven grid points fall on a
 macro or its halo, x0y2 to x0y4 on History A, x1y0 to x1y2 on History B,
 x1y4 and x2y4 on the path table and x7y0 to x7y2 on the hop schedule, and
 their clusters stand on free sites at the macro's edge. Every cluster lies
-within 5.403 um of its grid point (x2y4 the farthest), and its cells span
-at most 5.184 um east to west and 5.400 um north to south. The
+within 6.024 um of its grid point (x2y4 the farthest), and its cells span
+at most 5.508 um east to west and 4.590 um north to south. The
 control-register clusters are x2y1, x2y2, x3y1 to x3y3, x4y1 and x4y2. The
 next table gives the centre of the bounding box of each cluster's spare
 and tie cells, in um from the southwest corner of the die.
@@ -862,14 +946,14 @@ and tie cells, in um from the southwest corner of the die.
 =====  ===========  ===========  ===========  ===========  ===========  ===========  ===========  ===========
 Row j  i = 0        i = 1        i = 2        i = 3        i = 4        i = 5        i = 6        i = 7
 =====  ===========  ===========  ===========  ===========  ===========  ===========  ===========  ===========
-4      12.5, 76.3   23.7, 76.1   45.8, 75.9   56.3, 76.3   72.8, 75.6   87.2, 75.5   103.1, 74.8  118.4, 76.3
-3      12.7, 59.8   25.4, 59.8   40.1, 60.5   56.0, 59.3   72.3, 58.3   87.0, 59.9   102.7, 60.2  117.9, 60.3
-2      9.8, 40.6    23.5, 43.3   41.0, 42.5   54.4, 43.7   71.6, 43.5   87.5, 42.9   102.2, 42.9  119.0, 46.3
-1      10.3, 27.8   23.7, 27.9   43.0, 25.9   56.2, 27.0   72.1, 27.5   87.3, 27.8   102.3, 27.1  115.7, 26.3
-0      10.1, 9.9    24.2, 10.3   40.6, 8.6    56.5, 10.5   72.8, 11.2   90.9, 11.7   103.5, 10.1  115.5, 10.3
+4      12.6, 76.1   23.8, 76.3   45.5, 74.9   56.3, 76.3   71.8, 75.6   86.9, 76.7   102.9, 76.4  118.1, 76.3
+3      12.6, 60.1   25.4, 59.8   41.3, 59.8   55.2, 61.3   72.8, 59.9   86.3, 59.5   103.2, 59.8  118.6, 59.8
+2      9.3, 40.5    23.9, 44.7   41.2, 43.5   55.6, 43.5   71.8, 42.1   86.9, 44.4   102.7, 43.3  118.7, 46.4
+1      10.0, 24.7   23.5, 24.0   39.7, 26.3   56.6, 26.9   72.8, 25.6   87.0, 26.6   103.6, 28.8  115.5, 26.5
+0      9.5, 10.8    24.2, 10.3   40.7, 10.1   56.3, 10.1   71.8, 10.4   86.9, 10.3   103.3, 10.5  115.5, 10.3
 =====  ===========  ===========  ===========  ===========  ===========  ===========  ===========  ===========
 
-Figures from run R24, commit d87496f (``make finish``, ``build/logs/6_spares.log``).
+Figures from run R28, commit 652a0ba (``make finish``, ``build/logs/6_spares.log``).
 
 13.3 Ties and names
 -------------------
@@ -904,13 +988,13 @@ Tie net             ``spare_x<i>y<j>_high_<n>``, ``spare_x<i>y<j>_low_<n>``
 A metal-only change takes its cells from the complete clusters nearest the
 logic that it changes, from the safe clusters first where its wires allow.
 A safe cluster can lose a kind while every cell still lies within 20 um of
-a complete cluster. On the final layout of run R24 these are x0y0, x0y2
-to x0y4, x1y1 to x1y4, x2y1 to x2y4, x3y1 to x3y4, x4y1 to x4y3, x5y1 to
-x5y3, x6y0 to x6y3, x7y0 to x7y2 and x7y4, and the spare check lists them
-for every layout. A change in the control registers takes its flip-flops
+a complete cluster. On the final layout of run R28 these are x0y3, x0y4,
+x1y1 to x1y3, x2y1 to x2y4, x3y1 to x3y3, x4y1 to x4y3, x5y1 to x5y3, x6y0
+to x6y3 and x7y0 to x7y2, and the spare check lists them for every
+layout. A change in the control registers takes its flip-flops
 from the control-register clusters and clocks them from the free-running
 leaf beside each. The test change of the metal-only flow, which writes
-three bits of SCRATCH, maps onto 22 spares of x3y2 and x4y1 (``make
+three bits of SCRATCH, maps onto 21 spares of x3y2 and x4y2 (``make
 check-eco-map``).
 Each used input is cut from its tie net and wired to its function net, the
 output is wired to its loads, and dont_touch is released on the used cells
@@ -942,26 +1026,25 @@ Figure                                     Value
 =========================================  ==================================================
 Spare cells                                628 (99 flip-flops, 529 gates)
 Tie cells                                  134
-Placed cells of the function               25,677
-Placed cells with the spare and tie cells  26,439
-Share of the spare cells                   2.45% (at least 1.5%)
-Share with the tie cells                   2.97% (at most 3%)
+Placed cells of the function               26,458
+Placed cells with the spare and tie cells  27,220
+Share of the spare cells                   2.37% (at least 1.5%)
+Share with the tie cells                   2.88% (at most 3%)
 Complete clusters                          40, of them 7 of the control-register mix
-Worst distance to a complete cluster       17.87 um (at most 20 um), flip-flop
-                                           ``u_register_port.reg_ack`` at (82.00, 2.57 um)
-                                           from x4y0
-Safe clusters                              30
+Worst distance to a complete cluster       16.25 um (at most 20 um), hold buffer
+                                           ``hold2976`` at (94.80, 67.64 um) from x6y3
+Safe clusters                              25
 Flip-flops behind clock gates              98.61% (4,891 of 4,960), 96.68% with the spares
-SLVT share of cells                        8.28%, 8.04% with the spares
+SLVT share of cells                        14.07%, 13.67% with the spares
 Sinks of ``clk_core``                      4,881, and 99 spare flip-flops left out
 Flip-flops on the chains                   4,960, and 99 spare flip-flops on no chain
 =========================================  ==================================================
 
-Figures from run R24, commit d87496f (``make check-own``, ``build/checks/spares.log``, ``build/checks/cell_shares.log`` and ``build/checks/clock_tree_func_SS.log``, with the placed count of ``build/signoff/matelasse/report.json``).
+Figures from run R28, commit 652a0ba (``make check-own``, ``build/checks/spares.log``, ``build/checks/cell_shares.log`` and ``build/checks/clock_tree_func_SS.log``, with the placed count of ``build/signoff/matelasse/report.json``).
 
 The spare check found no spare changed from the spare table in the layouts
 of the clock-tree, routing and repair stages and in the final DEF. Sign-off
-run R24 passed equivalence of the final netlist with the synthesized one,
+run R28 passed equivalence of the final netlist with the synthesized one,
 timing in both modes and its constraint checks with the spare cells in
 place.
 

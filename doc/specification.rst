@@ -36,17 +36,17 @@ placed cells. The planned size is the count measured at four lanes (section
 The names in the following table are fixed, because the sign-off limits use
 them.
 
-=====================  ===============  =================================================
+=====================  ===============  ===================================================================
 Item                   Name             Value
-=====================  ===============  =================================================
-Level and top module   ``matelasse``    flat, one sign-off configuration
-Core clock             ``clk_core``     888.9 ps (1.125 GHz) at SS, 0.63 V, 100 C
+=====================  ===============  ===================================================================
+Level and top module   ``matelasse``    flat, one sign-off configuration for each speed grade
+Core clock             ``clk_core``     888.9 ps (1.125 GHz) or 800 ps (1.25 GHz, section 20) at SS, 0.63 V, 100 C
 Register clock         ``clk_reg``      10 ns (100 MHz), asynchronous to ``clk_core``
 Core reset             ``rst_core_n``   active low, asynchronous at the pin
 Register reset         ``rst_reg_n``    active low, asynchronous at the pin
 Functional mode        ``func``         ``scan_en`` = 0 by case analysis
 Scan shift mode        ``shift``        ``scan_en`` = 1, both clocks at 10 ns
-=====================  ===============  =================================================
+=====================  ===============  ===================================================================
 
 Clock uncertainty is 27 ps for setup and 8 ps for hold in both modes, and cells
 and nets carry a 5% OCV derate. Setup is met at SS. Hold is met at SS and FF.
@@ -936,22 +936,23 @@ The bar of 10 um is the longest stub that the clock rule below allows on
 any leaf.
 
 The next table gives the figures of the final layouts of release 1.2 (run
-R14), release 1.4 (run R21) and release 1.5 (run R24).
+R14), release 1.4 (run R21), release 1.5 (run R24) and release 1.6 (run
+R28).
 
-================================  ===================================  ============================================  ============================================
-Figure                            Release 1.2                          Release 1.4                                   Release 1.5
-================================  ===================================  ============================================  ============================================
-Spare cells                       645 (85 flip-flops, 560 gates)       619 (97 flip-flops, 522 gates)                628 (99 flip-flops, 529 gates)
-Tie cells                         160                                  132                                           134
-Placed cells of the function      28,101                               26,402                                        25,677
-Share of the spare cells          2.30%                                2.34%                                         2.45%
-Share with the tie cells          2.86% (805 cells, 38 below the bar)  2.84% (751 cells, 41 below the bar)           2.97% (762 cells, 8 below the bar)
-Complete clusters                 40                                   40                                            40
-Worst distance                    17.47 um                             17.52 um                                      17.87 um
-Safe clusters                     22                                   23                                            30
-Control-register clusters                                              6, 0.27 to 15.74 um from a control register   7, 0.67 to 19.71 um from a control register
-Nearest free-running leaf                                              1.00 to 4.45 um                               0.67 to 6.61 um
-================================  ===================================  ============================================  ============================================
+================================  ===================================  ============================================  ============================================  ============================================
+Figure                            Release 1.2                          Release 1.4                                   Release 1.5                                   Release 1.6
+================================  ===================================  ============================================  ============================================  ============================================
+Spare cells                       645 (85 flip-flops, 560 gates)       619 (97 flip-flops, 522 gates)                628 (99 flip-flops, 529 gates)                628 (99 flip-flops, 529 gates)
+Tie cells                         160                                  132                                           134                                           134
+Placed cells of the function      28,101                               26,402                                        25,677                                        26,458
+Share of the spare cells          2.30%                                2.34%                                         2.45%                                         2.37%
+Share with the tie cells          2.86% (805 cells, 38 below the bar)  2.84% (751 cells, 41 below the bar)           2.97% (762 cells, 8 below the bar)            2.88% (762 cells, 31 below the bar)
+Complete clusters                 40                                   40                                            40                                            40
+Worst distance                    17.47 um                             17.52 um                                      17.87 um                                      16.25 um
+Safe clusters                     22                                   23                                            30                                            25
+Control-register clusters                                              6, 0.27 to 15.74 um from a control register   7, 0.67 to 19.71 um from a control register   7, 1.13 to 18.58 um from a control register
+Nearest free-running leaf                                              1.00 to 4.45 um                               0.67 to 6.61 um                               0.73 to 7.67 um
+================================  ===================================  ============================================  ============================================  ============================================
 
 Each tie cell drives up to 16 inputs, against 12 in release 1.2, so that
 the control-register mix fits under the bar. On release 1.2 the worst
@@ -960,12 +961,14 @@ centres sit off them, by 2.5 and 2.8 um for x1y4 and x2y4 beside the worst
 cell (31.9, 69.5 um). On release 1.4 the worst cell was a port buffer at
 the south edge (98.7, 2.3 um), 17.52 um from x5y0, and on release 1.5 it is
 the flip-flop ``reg_ack`` of the register port at the south edge (82.00,
-2.57 um), 17.87 um from x4y0. A safe cluster is one that can lose a kind
+2.57 um), 17.87 um from x4y0. On release 1.6 it is a hold buffer at (94.80,
+67.64 um), 16.25 um from x6y3. A safe cluster is one that can lose a kind
 while every cell still lies within 20 um of a complete cluster, and the
 spare check lists them for every layout. The control-register clusters of
 release 1.5 are x2y1, x2y2, x3y1 to x3y3, x4y1 and x4y2, where the
 placement of the 1.4 netlist in the 1.5 floorplan put the control
-registers. Those of release 1.4 were x4y1, x5y0 to x5y2, x6y1 and x6y2,
+registers, and release 1.6 has the same seven. Those of release 1.4
+were x4y1, x5y0 to x5y2, x6y1 and x6y2,
 where section 13.4 had expected x5y1 to x5y3 and x6y1 to x6y3 from the
 1.2 placement.
 
@@ -1127,8 +1130,9 @@ copy of the source. A checkout of that commit therefore rebuilds the 1.2
 base from RTL, holds its final DEF to the md5 of release 1.2 (e358fec8)
 and then builds the change, as run R18 did. Section 19 gives its figures.
 Release 1.4 is a new base from RTL whose source holds the 1.3 function,
-and release 1.5 is the 1.4 RTL laid out again in the outline of section
-13.1.
+release 1.5 is the 1.4 RTL laid out again in the outline of section
+13.1, and release 1.6 is the same RTL synthesized and laid out for 800 ps
+(section 20).
 
 The seven clusters of release 1.3 spent every complete cluster around the
 control registers and left 1,697 cells beyond 20 um of one, the farthest
@@ -1138,10 +1142,15 @@ second copies of the AO21, AO22, OA21, NAND2 and NOR2 in each cluster
 within 20 um of the control registers (x5y1 to x5y3 and x6y1 to x6y3),
 with a free-running leaf of ``clk_core`` beside each.
 
-The next change is made on the routed layout of release 1.5 with the
-scripts in eco/. The 1.5 base is rebuilt by make from its source and
-scripts, and the base check holds its final DEF to the md5 of release 1.5
-(da3e2b63, run R24), so that the change starts from the taped-out layout.
+The next change is made on the routed layout of release 1.6 with the
+scripts in eco/. The 1.6 base is rebuilt by make from its source and
+scripts, and the base check holds its final DEF to the md5 of release 1.6
+(999c9282, run R28), so that the change starts from the taped-out layout.
+The base is signed off at both speed grades, so a change must close at 800
+ps, where a register path has 540 ps (section 16) against 625 ps at 888.9
+ps. Its estimate takes the spare delays that run R16 measured at SS, about
+three times those of the cells' tables at light load, and its own sign-off
+configurations judge both grades.
 The changed RTL is synthesized with the script and constraints of the
 base, and the equivalence check compares that netlist with the changed
 layout. No stage of the base reads the change, so the change cannot reach
@@ -1204,17 +1213,21 @@ layers, the clock tree and V5 to M9, and its goals allow no cell to be
 added, removed, moved or resized and bound the nets routed again.
 
 A test change, which belongs to no release, keeps the cone extraction and
-the spare map in use on the current base. It adds bits 20:18 of a scratch
+the spare map in use on the current base. It adds bits 10:8 of a scratch
 register at control address 0x007, written from the write data and read
-back, on the nets of the 1.5 final DEF. Every existing net that it loads or
-moves must lie on M5 or below, and on this layout that rules out write-data
-bits 2, 4, 5, 7 to 11, 13 to 17 and 21 to 24, so the bits 6:4 of the 1.4
-test change moved to 20:18. The free-running leaves of x2y1 and x3y1 run on
-M6, so the three flip-flops stand in x3y2 and x4y1, and the change takes
-22 spares, 3 flip-flops and 19 gates, 11 in each of the two clusters.
-With x2y2 in place of x4y1, 133 cells would lie beyond 20 um of a complete
-cluster. ``make check-eco-map`` requires the map of the test change to come
-out clean, as it did in run R24.
+back, on the nets of the 1.6 final DEF. Every existing net that it loads or
+moves must lie on M5 or below. On this layout only the complements of
+write-data bits 2, 3, 8 to 10, 16, 20, 22 and 25 do, so the bits 20:18 of
+the 1.5 test change moved to 10:8, the only three adjacent bits left. The
+free-running leaves of x3y1, x3y3 and x4y1 run on M6 or M7. The decode and
+bits 8 and 9 stand in x3y2, beside the read-data registers, and bit 10
+takes one cell of each kind that x4y2 holds twice, so that x4y2 stays
+complete. The nearest leaves of both clusters hold no flip-flop that can
+take the scan chain, so the three flip-flops take the free-running leaf 34
+on stubs of 6.6 to 11.2 um. The change takes 21 spares, 3 flip-flops and
+18 gates, and with them used no cell lies beyond 20 um of a complete
+cluster. The map is not wired, routed or timed on the 1.6 base. ``make
+check-eco-map`` requires it to come out clean, as it did in run R28.
 
 Release 1.3 showed three points that the next change keeps.
 
@@ -1275,7 +1288,12 @@ denser straps take up part of the higher current density.
 The static drop must be at most 2% on each rail (12.6 mV at 0.63 V). The block
 is flat, so the whole budget belongs to this level. The analysis takes 4 mW for each
 single-port macro, 3 mW for each 1R1W macro and the standard-cell power of the
-full-load run. The macros alone draw 28 mW, about 44 mA at 0.63 V.
+full-load run. The macros alone draw 28 mW, about 44 mA at 0.63 V. Each
+speed grade is analysed at the power of its own full-load run. On release
+1.6 the worst drop is 1.31% at 1.125 GHz and 1.45% at 1.25 GHz, both on VSS
+at a leaf buffer just east of coefficient store 3, whose rows take VSS from
+the M9 strap 8.5 um further east since the nearer strap stands over the
+store column (run R28).
 
 15 Clocking
 ===========
@@ -1746,6 +1764,25 @@ Share of flip-flops behind gates           96.68% with spares, 98.61% without as
 SLVT share of cells                        8.28%, 8.04% with the spares                    run R24, own check
 =========================================  ==============================================  ==============================
 
+Release 1.6 lays out the RTL of release 1.5, synthesized for 800 ps, in
+the outline, macro plan, pins and mesh of release 1.5, and is signed off at
+both speed grades (section 20). Its figures come from sign-off run R28 on
+commit 652a0ba. The next table gives those that differ from release 1.5.
+
+=========================================  ==============================================  ==============================
+Figure                                     Value in release 1.6                            Source
+=========================================  ==============================================  ==============================
+Synthesized cells                          23,262, of them 4,960 registers                 run R28, sign-off
+Starting utilization in the 1.5 core       52.9%                                           run R28, floorplan
+Standard-cell and macro area (um2)         4,330 and 1,823, the spares included            run R28, sign-off
+Placed cells after the tree and repair     26,458                                          run R28, own check
+Share of the spare cells                   2.37%, 2.88% with the tie cells                 run R28, spare check
+Worst distance to a complete cluster       16.25 um                                        run R28, spare check
+Utilization of the routed layout           61.0%, the spares included                      run R28, sign-off
+Wire length                                132,861 um                                      run R28, sign-off
+SLVT share of cells                        14.07%, 13.67% with the spares                  run R28, own check
+=========================================  ==============================================  ==============================
+
 The RTL was frozen at the commit that gave run R03 its netlist. Two later
 changes, each with its reason from the power trace or an assertion and its
 review (design review, DR-21 and DR-22), hold the registers of disabled
@@ -1876,3 +1913,28 @@ reaches the grade with the flow alone. The plan is therefore:
 - The risk of the plan is power at the slower grade, whose target is 11.6
   mW against the 11.03 mW of release 1.5, with more SLVT and larger
   cells for 800 ps.
+
+20.4 Results
+------------
+
+The recorded run R28 signed off the layout at both grades with the margins
+of the plan. The next table gives the main figures. Section 19 gives the
+figures of the netlist and layout, and run R28 the rest.
+
+==========================================  ==========================  ==========================
+Figure                                      1.125 GHz grade             1.25 GHz grade
+==========================================  ==========================  ==========================
+Setup, func, SS (at least +10 ps)           +118.3 ps                   +29.4 ps
+Hold, func and shift, FF (at least +5 ps)   +8.2 ps                     +8.2 ps
+Insertion delay at SS                       250.5 to 285.9 ps           250.5 to 285.9 ps
+Skew at SS, with derates                    35.4 ps, 71.1 ps            35.4 ps, 71.1 ps
+Standard-cell power at full load            11.44 mW (at most 11.6)     12.69 mW (at most 13.0)
+``power_mw``                                59.51 mW (goal 59.7)        62.86 mW (goal 66.5)
+Partial and idle, of full load              40.04% and 5.54%            40.00% and 5.47%
+Static drop, VSS and VDD                    1.31% and 1.12%             1.45% and 1.18%
+==========================================  ==========================  ==========================
+
+No RTL change was needed, and no attempt beyond the flow alone was made.
+The worst setup path of the faster grade is the lane sum of lane 0, and the
+next the partial products of lane 1, both near +29 ps. Every other class
+keeps more than +50 ps (run R28).

@@ -46,6 +46,9 @@ R23c   98e4b92     slack, clocks    +28.3       0        +11.3     0         0  
 R23d   98e4b92     slack, clocks    +18.2       0        +8.3      0         0    6,158      R23-macro-plans.rst
 R24    d87496f     sign-off         +30.9       0        +8.1      0         0    6,142      R24-release-1.5-signoff.rst
 R25    e5dee5f     release          +30.9       0        +8.1      0         0    6,142      R25-release-1.5.rst
+R26    6803ea6     finish           +30.9       0        +8.1      0         0    6,142      R26-repeat-builds.rst
+R27    none        slack, power     +29.4       0        +8.2      0         0    6,211      R27-trial-800ps.rst
+R28    652a0ba     sign-off         +29.4       0        +8.2      0         0    6,211      R28-release-1.6-signoff.rst
 =====  ==========  ===============  ==========  =======  ========  ========  ===  =========  ==========================
 
 R01 was run on working files before the pipeline's last timing changes and
@@ -83,11 +86,19 @@ outline, each routed in a build folder of its own and judged by the
 sign-off command's slack and clock checks; R23c is the plan of the
 release. R24 is the recorded sign-off of release 1.5, that plan from a
 clean clone of its commit with every own script, and R25 the release run
-from a clean checkout of the release commit. From R03 on, slacks are
+from a clean checkout of the release commit. R26 built one commit twice
+from clean clones and traced the difference of R23c and R24, and its
+layout is that of R24. R27 to R29 are release 1.6, the 1.5 RTL closed at
+800 ps and signed off at both speed grades: R27 the trial at 800 ps on
+working files, whose final DEF equals that of R28, R28 the recorded
+sign-off of both configurations and R29 the release run. From R27 on the
+slacks in the table are those of the 1.25 GHz grade, and the run records
+give the 1.125 GHz figures beside them. From R03 on, slacks are
 sign-off's (extracted, worst of SS and FF for hold), and overflow is global
 routing's on the real capacity.
 
 runs/signoff.csv is written by the sign-off command's ``--record`` option,
-for ``matelasse`` last in run R24 and for ``matelasse-eco`` in run R17
-(that configuration left the source with release 1.4), and is not edited by
-hand.
+for ``matelasse`` and ``matelasse_1g25`` last in run R28, each run in a
+clone of its own whose rows were copied into this file as written, and for
+``matelasse-eco`` in run R17 (that configuration left the source with
+release 1.4). No figure in it is edited by hand.

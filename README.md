@@ -3,33 +3,35 @@
 Matelasse-CE is the narrowband carrier-phase angle emulator of a Bluetooth
 channel-sounding test instrument. It plays the reflector in a
 channel-sounding exchange: it takes the device's tone as 12-bit complex
-baseband at 140.625 MS/s and returns four antenna streams, each the sum of
-eight delayed, rotated and scaled paths. The block is one flat level,
-`matelasse`, on ASAP7 at 1.125 GHz, with eight SRAM macros, and is handed
-to chip integration as a hard macro.
+baseband and returns four antenna streams, each the sum of eight delayed,
+rotated and scaled paths. The block is one flat level, `matelasse`, on
+ASAP7 with eight SRAM macros, and is handed to chip integration as a hard
+macro. It runs one sample per 8 cycles in one of two speed grades:
+1.125 GHz (140.625 MS/s per antenna) or 1.25 GHz (156.25 MS/s).
 
-<img src="doc/images/routed.png" alt="Routed layout of release 1.5" width="480">
+<img src="doc/images/routed.png" alt="Routed layout of release 1.6" width="480">
 
-**Release 1.5 is the 1.4 design in the outline that 52% starting
-utilization gives its netlist: 128.034 x 86.670 um, 11,097 um2, 6.0%
-below the 11,804 um2 of releases 1.0 to 1.4.** The RTL and the function
-are those of release 1.4. The macros stand in a new plan of four columns
-(specification, section 13.2): History A flush north-west, the path table
-above History B in the second column, the four coefficient stores in the
-third, and the hop schedule flush south against the east edge, so that no
-macro stands between the stores and their lanes. The pins keep the names,
-edges, layers and order of release 1.4, at positions scaled with the
-edges, and the LEF is held to the committed 1.5 pin table. Standard-cell
-power at full load is 11.03 mW against 11.16 mW in release 1.4, with
-setup at SS +30.9 ps and hold at FF +8.1 ps.
-**Release 1.5 is commit e5dee5f.** From a clean checkout of that commit beside
-the lock, `make signoff` gave SIGNOFF PASS for `matelasse` in both modes at
-SS, TT and FF (29 checks), with the lock (limits, testbench, model)
-passing, every own script passing and every bad-input case failing as it
-must, and `signoff run signoff/matelasse.toml --release` passed (run R25,
-which rebuilt the final DEF of the recorded sign-off run R24, md5
-da3e2b63).
-tb/pending is empty.
+**Release 1.6 adds the 1.25 GHz speed grade: one layout, closed at 800 ps,
+signed off at 1.125 GHz and at 1.25 GHz.** The RTL, the function, the
+outline (128.034 x 86.670 um), the macro plan, the pins and the LEF are
+those of release 1.5, and the LEF is the same file byte for byte.
+Synthesis and every repair of the flow read the 1.25 GHz constraints, and
+each grade is signed off by its own configuration on the same build
+(specification, section 20). At 1.25 GHz setup at SS keeps +29.4 ps and
+standard-cell power at full load is 12.69 mW. At 1.125 GHz setup keeps
++118.3 ps and standard-cell power is 11.44 mW, against 11.03 mW in release
+1.5. Hold at FF is +8.2 ps at both. The recorded sign-off run R28 on
+commit 652a0ba gave SIGNOFF PASS for `matelasse` and for `matelasse_1g25`
+(28 checks each), with the lock (limits, testbench, model) passing, and
+every own script passed and every bad-input case failed as it must once
+the power-ratio script had been fixed to read runs named with the bench's
+period (run R28). The open items of the release stand in tb/pending.
+
+At the faster grade the carrier words are still those of 140.625 MS/s, so
+the host converts its delay words to get the right phase (interface,
+section 9), and the longest path delay is 1.63 us against the 1.8 us of
+the requirements (design review, DR-69 and DR-70). Both stand open in
+tb/pending.
 
 ## Releases
 
@@ -37,16 +39,17 @@ Each release is rebuilt from a checkout of its commit with `make signoff`,
 which also runs the sign-off command and every own script. The release
 runs R09, R12, R15, R18, R22 and R25 did so from clean checkouts beside the
 lock of their time, and each gave SIGNOFF PASS for every sign-off
-configuration of its commit. Releases 1.0 to 1.4 were not rebuilt again
-for release 1.5. Releases 1.0 to 1.4 share the outline and the abstract of
-release 1.0; release 1.5 has an outline and an abstract of its own.
+configuration of its commit. Releases 1.0 to 1.5 were not rebuilt again
+for release 1.6. Releases 1.0 to 1.4 share the outline and the abstract of
+release 1.0, and releases 1.5 and 1.6 share theirs.
 
-The lock of releases 1.4 and 1.5 holds the testbench and the reference
-model beside the limits, and is the same for both. Every earlier commit
-carries an older testbench and model (1.0 and 1.1 those of 1.0, 1.2 and
-1.3 those of 1.2), and its limits equal the locked ones. The last column
-of the next table gives the lock check of a clean checkout of each commit
-against today's lock.
+Today's lock holds the limits of both grades, the testbench and the
+reference model. The limits of the 1.25 GHz grade joined it with release
+1.6, so every earlier commit lacks that file. Releases 1.4 and 1.5 carry
+today's testbench and model, and the commits of 1.0 to 1.3 older ones (1.0
+and 1.1 those of 1.0, 1.2 and 1.3 those of 1.2). The last column of the
+next table gives the lock check of a clean checkout of each commit against
+today's lock.
 
 | Release | Commit | What it is | Sign-off with the lock of its time | Rebuild | Against today's lock |
 | --- | --- | --- | --- | --- | --- |
@@ -54,183 +57,177 @@ against today's lock.
 | 1.1 | 92b0e13 | SATURATED bits as an all-layer ECO on the routed 1.0 layout, abstract of 1.0 | R11, release run R12: SIGNOFF PASS for both configurations, lock of `matelasse-eco` passed (1 of 1) | checkout 92b0e13, `make signoff` (builds 1.0 and the ECO) | LOCK FAIL, so SIGNOFF FAIL for both configurations |
 | 1.2 | 1f78e19 | tape-out base from RTL with the 1.1 function and spare cells, abstract of 1.0 | R14, release run R15: SIGNOFF PASS, lock passed | checkout 1f78e19, `make signoff` | LOCK FAIL, so SIGNOFF FAIL |
 | 1.3 | 25a3799 | ACCESS_ERROR and ERROR_ADDRESS in metal alone on the 1.2 base, with its spare cells | R17, release run R18: SIGNOFF PASS for both configurations, lock passed | checkout 25a3799, `make signoff` (builds 1.2 and the change) | LOCK FAIL, so SIGNOFF FAIL for both configurations |
-| 1.4 | 42449ae | new base from RTL with the 1.3 function, power recovered, the spare mix of the control registers, abstract of 1.0 | R21, release run R22: SIGNOFF PASS, lock passed (limits, testbench, model) | checkout 42449ae, `make signoff` | LOCK PASS (the lock has not changed since release 1.4) |
-| 1.5 | e5dee5f | the 1.4 design in the outline of its netlist at 52%, new macro plan, pins, mesh and abstract | R24, release run R25: SIGNOFF PASS, lock passed (limits, testbench, model) | checkout e5dee5f, `make signoff` | its own lock |
+| 1.4 | 42449ae | new base from RTL with the 1.3 function, power recovered, the spare mix of the control registers, abstract of 1.0 | R21, release run R22: SIGNOFF PASS, lock passed (limits, testbench, model) | checkout 42449ae, `make signoff` | LOCK FAIL (no 1.25 GHz limits), so SIGNOFF FAIL |
+| 1.5 | e5dee5f | the 1.4 design in the outline of its netlist at 52%, new macro plan, pins, mesh and abstract | R24, release run R25: SIGNOFF PASS, lock passed (limits, testbench, model) | checkout e5dee5f, `make signoff` | LOCK FAIL (no 1.25 GHz limits), so SIGNOFF FAIL |
+| 1.6 | see below | the 1.5 design closed at 800 ps, signed off at 1.125 and 1.25 GHz, LEF of 1.5 | R28, release run R29 | checkout of the release commit, `make signoff` | its own lock |
 
-On 370db6d, 92b0e13, 1f78e19 and 25a3799 `signoff lock` gave the first
-three of the following lines and `signoff run signoff/matelasse.toml
---only lock` the last two (run on release 1.4, with the same lock). On
-92b0e13 and 25a3799 signoff/matelasse_eco.toml gave `FAIL lock 1 of 2
-items passed`, with the same files line, and `SIGNOFF FAIL matelasse-eco
-(not signed off)`.
+On e5dee5f and 42449ae `signoff lock` gives the following lines. On the
+commits of 1.0 to 1.3 the files line also names the testbench and the
+model (`3 of 4 locked files are missing or changed`).
 
-    fail files: 2 of 3 locked files are missing or changed: model/matelasse_model.sv, tb/matelasse_tb.sv
+    fail files: 1 of 4 locked files are missing or changed: signoff/matelasse_1g25.limits.toml
     pass pending: 0 pending rows are not on the locked list
     LOCK FAIL
-    FAIL  lock         2 of 3 items passed, 0 s
-    SIGNOFF FAIL matelasse (not signed off): 0 passed; failed: lock; not run: design, bench, ...
 
-The lock is part of every full sign-off run, so `make signoff` on any of
-those four commits would now end in SIGNOFF FAIL and exit non-zero. With
-the locked limits alone as the lock, as in their release runs, `signoff
-lock` passes on all four, so an earlier release is signed off again
-against that lock, not today's.On 42449ae (release 1.4) `signoff lock` gives `pass files: 0 of 3
-locked files are missing or changed` and `LOCK PASS`.
+The lock is part of every full sign-off run, so `make signoff` on any
+earlier commit now ends in SIGNOFF FAIL. Each was signed off against the
+lock of its time, as its release run records, and is signed off again
+against that lock, not today's.
 
 ## Targets and results
 
-The 1.5 figures come from the recorded sign-off run R24 (commit d87496f),
-which the release run R25 rebuilt from a clean checkout of commit
-e5dee5f to the same final DEF (md5 da3e2b63) and figures. The 1.4
-figures come from run R21, and those of earlier releases stand in the
-README of their commits and in runs/. runs/signoff.csv holds the recorded
-sign-off figures. Power is at TT over each bench run's window, with the
-macros' power an estimate (typical-only, abstract macro views). Spare and
-tie cells are counted apart from the function's cells.
+The 1.6 figures come from the recorded sign-off run R28 (commit 652a0ba,
+final DEF md5 999c9282), the 1.5 figures from run R24, and those of
+earlier releases stand in the README of their commits and in runs/.
+runs/signoff.csv holds the recorded sign-off figures of both grades. Power
+is at TT over each bench run's window, with the bench clocked at the
+grade's period and the macros' power an estimate (typical-only, abstract
+macro views). Spare and tie cells are counted apart from the function's
+cells.
 
-| Target | Requirement | Release 1.5 (R24) | Release 1.4 (R21) |
-| --- | --- | --- | --- |
-| Sign-off command | SIGNOFF PASS | SIGNOFF PASS (28 checks) | SIGNOFF PASS (28 checks) |
-| Die area | <= 11,150 um2 (1.5 goal), <= 12,084 um2 (locked) | 11,097 um2 (128.034 x 86.670 um) | 11,804 um2 (132.084 x 89.370 um) |
-| Start utilization | 52%, within 1% | 52.1% | 48.8% in the kept 1.0 core |
-| Standard-cell power at full load | <= 11.38 mW (1.5) | 11.03 mW | 11.16 mW |
-| Power of the command, `power_mw` | <= 59.49 mW (1.5 goal) | 59.11 mW | 59.27 mW |
-| Partial-load power | <= 45% of full | 4.57 mW, 41.42% | 4.53 mW, 40.61% |
-| Idle power | <= 15% of full | 0.56 mW, 5.03% | 0.55 mW, 4.93% |
-| Setup, func, SS / TT / FF | >= 0, +10 ps at SS | +30.9 / +243.5 / +277.0 ps | +23.4 / +227.6 / +265.7 ps |
-| Hold, func, SS / TT / FF | >= 0, +5 ps at FF | +20.2 / +14.7 / +8.1 ps | +30.5 / +18.7 / +10.7 ps |
-| Setup, shift, SS / TT / FF | >= 0 | +4,464.3 / +4,639.5 / +4,734.2 ps | +4,466.2 / +4,641.4 / +4,735.2 ps |
-| Hold, shift, SS / TT / FF | >= 0, +5 ps at FF | +20.2 / +14.7 / +8.1 ps | +30.5 / +18.7 / +10.7 ps |
-| Port budgets (311, 356, 489 ps, 5 ns) | as written | met; port skew 7.9 ps | met; port skew 13.1 ps |
-| Insertion delay, clk_core, SS / FF | <= 350 ps | 255.7 to 285.8 / 146.5 to 169.8 ps | 263.4 to 292.2 / 151.5 to 177.7 ps |
-| Skew, clk_core, SS / FF | <= 80 ps, derated too | 30.1 / 23.3 ps (67.4 ps with derates at SS) | 28.8 / 26.2 ps (68.5 ps with derates at SS) |
-| Clock-tree slew, worst at SS | reported | 64.3 ps | 88.3 ps |
-| SLVT cells | <= 25% | 8.28% (8.04% with spares) | 10.47% (10.18% with spares) |
-| Flip-flops behind clock gates | >= 85% | 98.61% (4,891 of 4,960; 96.68% with the 99 spare flip-flops) | 98.61% (4,891 of 4,960; 96.72% with the 97 spare flip-flops) |
-| Static IR drop | <= 2% per rail | 1.26% worst rail (VSS; VDD 1.12%) | 1.48% worst rail (VDD) |
-| Operands of disabled lanes and taps held still | held | RTL assertions pass in every bench run | same |
-| Cycles per sample / taps per sample | <= 8 / >= 32 | 8 / 32 | 8 / 32 |
-| Latency at zero delay | <= 24 cycles, one figure | 20 on each of the 32 taps | 20 |
-| Bank swap | <= 16 cycles | 10 | 10 |
-| Coverage, lines / branches | >= 90% | 99.8% / 99.2% | 99.8% / 99.2% |
-| Mutants, all / control | >= 85% / >= 70% | 90% / 85% | 90% / 85% |
-| LEF abstract | equal to the pin table of its release | equal to the 1.5 pin table (224 signal pins) | equal to the 1.0 abstract |
-| Synthesized cells | <= 96,000 (ceiling) | 22,254, of them 4,960 registers | 22,254, of them 4,960 registers |
-| Placed cells of the function | about 48,000 (estimate) | 25,677; see below | 26,402 |
-| Utilization, routed | | 60.3% with spares | 57.0% with spares |
-| Wire length | | 129,985 um | 133,650 um |
-| Boundary arcs, model against flat | within 0.5 ps | within 0.3 ps | within 0.3 ps |
+| Target | Requirement | 1.6 at 1.25 GHz (R28) | 1.6 at 1.125 GHz (R28) | Release 1.5 (R24) |
+| --- | --- | --- | --- | --- |
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS (28 checks) | SIGNOFF PASS (28 checks) | SIGNOFF PASS (28 checks) |
+| Die area | <= 11,650 um2 (1.6 goal), <= 12,084 um2 (locked) | 11,097 um2 (128.034 x 86.670 um) | the same layout | 11,097 um2 |
+| Start utilization | 52%, within 1% | 52.9% in the kept 1.5 core | the same layout | 52.1% |
+| Standard-cell power at full load | <= 13.0 mW / <= 11.6 mW | 12.69 mW | 11.44 mW | 11.03 mW |
+| Power of the command, `power_mw` | <= 66.5 / <= 59.7 mW (1.6 goals) | 62.86 mW | 59.51 mW | 59.11 mW |
+| Partial-load power | <= 45% of full | 5.08 mW, 40.00% | 4.58 mW, 40.04% | 4.57 mW, 41.42% |
+| Idle power | <= 15% of full | 0.69 mW, 5.47% | 0.63 mW, 5.54% | 0.56 mW, 5.03% |
+| Setup, func, SS / TT / FF | >= 0, +10 ps at SS | +29.4 / +152.7 / +184.4 ps | +118.3 / +241.6 / +273.3 ps | +30.9 / +243.5 / +277.0 ps |
+| Hold, func, SS / TT / FF | >= 0, +5 ps at FF | +25.8 / +16.2 / +8.2 ps | +25.8 / +16.2 / +8.2 ps | +20.2 / +14.7 / +8.1 ps |
+| Setup, shift, SS | >= 0 | +4,463.8 ps | +4,463.8 ps | +4,464.3 ps |
+| Hold, shift, FF | >= 0, +5 ps | +8.2 ps | +8.2 ps | +8.1 ps |
+| Port budgets (311, 356, 489 ps, 5 ns) | as written | met; port skew 11.9 ps (at most 40.0) | met; port skew 11.9 ps (at most 44.4) | met; port skew 7.9 ps |
+| Insertion delay, clk_core, SS / FF | <= 350 ps | 250.5 to 285.9 / 144.9 to 168.8 ps | the same tree | 255.7 to 285.8 / 146.5 to 169.8 ps |
+| Skew, clk_core, SS / FF | <= 80 ps, derated too | 35.4 / 23.9 ps (71.1 ps with derates at SS) | the same tree | 30.1 / 23.3 ps (67.4 ps) |
+| Clock-tree slew, worst at SS | reported | 63.5 ps | the same tree | 64.3 ps |
+| SLVT cells | <= 25% | 14.07% (13.67% with spares) | the same layout | 8.28% |
+| Flip-flops behind clock gates | >= 85% | 98.61% (4,891 of 4,960; 96.68% with spares) | the same layout | 98.61% |
+| Static IR drop | <= 2% per rail | 1.45% worst rail (VSS; VDD 1.18%) | 1.31% (VSS; VDD 1.12%) | 1.26% (VSS; VDD 1.12%) |
+| Operands of disabled lanes and taps held still | held | RTL assertions pass in every bench run, 34 planted faults fire | the same | the same |
+| Cycles per sample / taps per sample | <= 8 / >= 32 | 8 / 32 | 8 / 32 | 8 / 32 |
+| Latency at zero delay | <= 24 cycles, one figure | 20 on each of the 32 taps | 20 | 20 |
+| Bank swap | <= 16 cycles | 10 | 10 | 10 |
+| Coverage, lines / branches | >= 90% | 99.8% / 99.2% | the same RTL | 99.8% / 99.2% |
+| Mutants, all / control | >= 85% / >= 70% | 90% / 85% | 90% / 85% | 90% / 85% |
+| LEF abstract | equal to the pin table of its release | equal to the 1.5 pin table and to the 1.5 LEF | the same LEF | equal to the 1.5 pin table |
+| Synthesized cells | <= 96,000 (ceiling) | 23,262, of them 4,960 registers | the same netlist | 22,254 |
+| Placed cells of the function | about 48,000 (estimate) | 26,458; see below | the same layout | 25,677 |
+| Utilization, routed | | 61.0% with spares | the same layout | 60.3% |
+| Wire length | | 132,861 um | the same layout | 129,985 um |
+| Boundary arcs, model against flat | within 0.5 ps | within 0.3 ps | the same models | within 0.3 ps |
 
 The placed count lies far below the requirements' estimate of about
 48,000. Four lanes and eight macros are kept, since five lanes would need
 eleven macros and still fall about 16,500 cells short (specification,
 section 19). The count never includes the spare and tie cells.
 
-Hold at FF fell by 2.6 ps against release 1.4 and setup at SS rose by 7.5
-ps, both within the 10 ps that would call for a diagnosis. The mesh of the
-smaller die has denser straps (10.520 um a net on M9 against 10.8), and
-the worst drop fell from 1.48% to 1.26%.
+The tightest setup paths at 1.25 GHz are the lane sum of lane 0 and the
+partial products of lane 1, both near +29 ps, and every other class of
+path keeps more than +50 ps (run R28 gives the table by class). The
+worst drop lies on VSS at a leaf buffer just east of coefficient store 3,
+where the nearer VSS strap stands over the store column (integration
+notes, section 3).
 
 ## Spare cells
 
-<img src="doc/images/spares.png" alt="Release 1.5 layout with its spare clusters boxed" width="480">
+<img src="doc/images/spares.png" alt="Release 1.6 layout with its spare clusters boxed" width="480">
 
-The picture shows the 1.5 layout with its macros and its 40 spare
+The picture shows the 1.6 layout with its macros and its 40 spare
 clusters boxed (`make spare-picture`). The clusters stand on a grid of 8
-by 5 tiles of the core, 15.464 by 16.470 um (specification, section 13.3).
-The seven clusters within 20 um of a control register (x2y1, x2y2, x3y1 to
-x3y3, x4y1, x4y2) hold four flip-flops and a second AO21, AO22, OA21, NAND2
-and NOR2, with a free-running leaf of `clk_core` within 6.61 um of each.
-The next table gives the figures that scripts/spare_check.py measures on
-each final DEF.
+by 5 tiles of the core, 15.464 by 16.470 um, each within 6.02 um of its
+grid point (specification, section 13.3). The seven clusters within 20 um of a control register (x2y1, x2y2,
+x3y1 to x3y3, x4y1, x4y2) hold four flip-flops and a second AO21, AO22,
+OA21, NAND2 and NOR2, with a free-running leaf of `clk_core` within 7.67
+um of each. The next table gives the figures that scripts/spare_check.py
+measures on each final DEF.
 
-| Figure | Bar | Release 1.5 (R24) | Release 1.4 (R21) |
+| Figure | Bar | Release 1.6 (R28) | Release 1.5 (R24) |
 | --- | --- | --- | --- |
-| Spare cells | | 628 (99 flip-flops, 529 gates) in 40 clusters | 619 (97 flip-flops, 522 gates) in 40 clusters |
-| Tie cells | own to each cluster | 134, up to 16 inputs each | 132, up to 16 inputs each |
-| Share of the function's placed cells | 1.5% to 3% | 2.45%, 2.97% with the tie cells | 2.34%, 2.84% with the tie cells |
-| Worst distance of a placed cell to a complete cluster | <= 20 um | 17.87 um | 17.52 um |
-| Control-register clusters with their mix and a free-running leaf within 10 um | every cluster within 20 um | 7, leaves at 0.67 to 6.61 um | 6, leaves at 1.00 to 4.45 um |
+| Spare cells | | 628 (99 flip-flops, 529 gates) in 40 clusters | 628 (99 flip-flops, 529 gates) in 40 clusters |
+| Tie cells | own to each cluster | 134, up to 16 inputs each | 134, up to 16 inputs each |
+| Share of the function's placed cells | 1.5% to 3% | 2.37%, 2.88% with the tie cells | 2.45%, 2.97% with the tie cells |
+| Worst distance of a placed cell to a complete cluster | <= 20 um | 16.25 um | 17.87 um |
+| Control-register clusters with their mix and a free-running leaf within 10 um | every cluster within 20 um | 7, leaves at 0.73 to 7.67 um | 7, leaves at 0.67 to 6.61 um |
 | Spares changed, floating inputs | none | none, none | none, none |
 
-The share with the tie cells stands 0.03 points under its ceiling of 3%,
-since the smaller outline puts a seventh cluster within reach of the
-control registers and the function has 725 fewer placed cells than in
-release 1.4. The spare flip-flops keep their clock, D, scan-in and
-scan-enable tied low and stand on no chain and no clock tree. The flow of a
-metal-only change (eco/, specification, section 13.4) maps a change onto
-these spares; its test change of three control-register bits
-(SCRATCH[20:18]) takes 22 spares of x3y2 and x4y1 (`make check-eco-map`).
+The spare flip-flops keep their clock, D, scan-in and scan-enable tied low
+and stand on no chain and no clock tree. The flow of a metal-only change
+(eco/, specification, section 13.4) maps a change onto these spares; its
+test change of three control-register bits (SCRATCH[10:8]) takes 21
+spares of x3y2 and x4y2 (`make check-eco-map`). A change on the 1.6 base
+must close at 800 ps, where a register path has 540 ps.
 
 ## Power
 
-The next table gives the three sign-off power runs at TT on the 1.5 layout
-(run R24), with release 1.4 (run R21) in brackets. They load the same
-tables and schedule; the full and partial runs also see the same 2,176
-input samples and differ only in the enables. Standard-cell power is the
-total less the macro power.
+The next table gives the three sign-off power runs at TT on the 1.6 layout
+at each grade (run R28). They load the same tables and schedule; the full
+and partial runs also see the same 2,176 input samples and differ only in
+the enables. Standard-cell power is the total less the macro power.
 
-| Run | Enables | Window (ns) | Total | Standard cells | Macros (estimate) | Ratio to full | Limit |
+| Run | Enables | Grade | Total | Standard cells | Macros (estimate) | Ratio to full | Limit |
 | --- | --- | --- | --- | --- | --- | --- | --- |
-| Full | all antennas, all paths | 25,380.8 to 41,040.8 | 59.11 mW (59.27) | 11.03 mW (11.16) | 48.08 mW | | at most 11.38 mW |
-| Partial | antennas 0 and 1, paths 0 to 3 | 25,389.0 to 41,049.0 | 45.11 mW (45.06) | 4.57 mW (4.53) | 40.54 mW | 41.4% (40.6%) | 45% |
-| Idle | no step active | 8,305.7 to 13,805.7 | 32.62 mW (32.61) | 0.56 mW (0.55) | 32.06 mW | 5.0% (4.9%) | 15% |
+| Full | all antennas, all paths | 1.25 GHz | 62.86 mW | 12.69 mW | 50.17 mW | | at most 13.0 mW |
+| Partial | antennas 0 and 1, paths 0 to 3 | 1.25 GHz | 46.87 mW | 5.08 mW | 41.79 mW | 40.0% | 45% |
+| Idle | no step active | 1.25 GHz | 33.09 mW | 0.69 mW | 32.39 mW | 5.5% | 15% |
+| Full | all antennas, all paths | 1.125 GHz | 59.51 mW | 11.44 mW | 48.07 mW | | at most 11.6 mW |
+| Partial | antennas 0 and 1, paths 0 to 3 | 1.125 GHz | 45.10 mW | 4.58 mW | 40.52 mW | 40.0% | 45% |
+| Idle | no step active | 1.125 GHz | 32.69 mW | 0.63 mW | 32.06 mW | 5.5% | 15% |
 
-By unit, the four lanes fell from 9.14 to 9.01 mW at full load, and by
-level of the tree the logic fell from 5.36 to 5.18 mW, as the shorter
-wires of the smaller die carry less charge (129,985 um of wire against
-133,650). The root of the tree rose from 0.32 to 0.34 mW and the
-flip-flops from 3.70 to 3.77 mW (runs/R24-release-1.5-signoff.rst gives
-both tables). Macro power did not move, since the bench makes the same
-accesses.
+At 1.125 GHz the 800 ps netlist draws 0.41 mW more than release 1.5, of
+which 0.34 mW is logic with larger and faster cells (14.07% SLVT against
+8.28%), so the power_mw goal of release 1.5 (59.49 mW) was reset to 59.7
+mW for this sizing. At 1.25 GHz every part scales close to the clock
+(runs/R28-release-1.6-signoff.rst gives the trace by unit and tree level).
 
 ## What is closed and what is open
 
-Closed in release 1.5: the outline at 52% starting utilization of the 1.4
-netlist with the die-area goal, the macro plan of four columns chosen from
-four placed, routed and timed plans (run R23) after its review (design
-review, DR-63 to DR-68), the pins at their scaled places with the LEF held
-to the committed 1.5 pin table and its bad-input cases (a pin moved, a pin
-on the wrong edge, two pins out of order), the floorplan check at 52%
-within 1% with planted faults on both sides, the mesh and the spare grid
-derived from the outline, the static drop, the power target with both
-ratios, timing in both modes at SS, TT and FF with the port budgets and
-the margins (+10 ps setup at SS, +5 ps hold at FF), insertion, skew and
-derated skew, SLVT and gated shares, DRC and LVS as the sign-off command
-checks them, scan shift through every chain, the four-state check, the
-planted assertion faults, the boundary arcs, the spare mix and the spare
-check at its 20 um bar, the metal-only flow pointed at the 1.5 base with
-its bad-input cases, the hand-off views and the integration notes
-(section 12.5).
+Closed in release 1.6: the 1.25 GHz grade on the layout of the 1.125 GHz
+grade, with its locked limits and its own configuration; the trial at 800
+ps with its paths by class (run R27) and the plan of the grade with its
+review (design review, DR-69 to DR-77); the outline, macro plan, pins and
+LEF of release 1.5 kept under the floorplan's 51% to 53% rule; setup at
+SS to +10 ps and hold at FF to +5 ps as goals of both configurations;
+the power targets and both ratios at each grade's own activity; the
+static drop at each grade with its worst point traced; insertion, skew and
+derated skew; SLVT and gated shares; the spare share and distance; the
+metal-only flow pointed at the 1.6 base with its test change and its
+bad-input cases; the views with one functional SDC for each grade; the
+integration notes (section 12.6); and the cause of the difference between
+runs R23c and R24, which was a pin table of the working tree that the
+Makefile did not track, now fixed, with two builds of one commit giving
+equal DEFs at every stage (run R26).
 
-Open or limited, as the records state:
+Open or limited, as tb/pending lists them (the one list of open items):
 
+- At 1.25 GHz the carrier words are those of 140.625 MS/s, so the host
+  converts its delay words (interface, section 9); a carrier table for
+  156.25 MS/s needs an RTL change that release 1.6 does not make, and no
+  bench case runs the conversion.
+- At 1.25 GHz the longest path delay is 1.63 us, under the 1.8 us of the
+  requirements, since the history holds 256 samples.
 - The power figures come from activity without cell delays, so glitch
-  power is left out (design review, DR-61); no run with delay-annotated
-  activity was made.
-- The review draw of mutants (seed 3, outside sign-off) catches 25 of 30 over all modules and 19 of 20 in control (run R24)
-  on the RTL of releases 1.4 and 1.5, below the bar of 26. Every survivor
-  of both draws changes no port or is equivalent, and each has an RTL
-  assertion with a planted fault or a proof (specification, section 18;
-  `make proof-lane-sum`); the mutant check leaves assertions out, so they
-  still count as survivors there.
-- The share of the spare and tie cells is 2.97%, 0.03 points under its
-  ceiling, so a later base with fewer function cells or another
-  control-register cluster would need a leaner mix.
-- The test change of the metal-only flow takes one net from the output of
-  a synthesized OR3 by its instance name, which holds only while the RTL
-  and synthesis stay as they are; the spare map fails if it changes.
+  power is left out.
+- The review draw of mutants (seed 3, outside sign-off) catches 25 of 30
+  over all modules and 19 of 20 in control (run R24) on the RTL of
+  releases 1.4 to 1.6, below the bar of 26. Every survivor has an RTL
+  assertion with a planted fault or a proof. It was not run again on 1.6,
+  whose RTL is that of 1.5.
+- The test change of the metal-only flow is mapped on the 1.6 base but
+  not wired, routed or timed at 800 ps, and it takes one net from a
+  synthesized OR3 by its instance name.
 - A failed access whose transfer a register reset drops may or may not be
-  captured (interface, section 8); the bench does not place a register
-  reset inside a failed access.
+  captured (interface, section 8); the bench does not place that case.
 - Macro power, the static drop and every figure on a macro path rest on
   typical-only, abstract macro views and are estimates; the macros stay
   empty cells in the GDS.
-- Each DRC draw of the sign-off command covers a part of the die's windows;
-  the standard draw passed on 1.5. The static drop was analysed with the
-  supplies fed at their M9 pins, not at bump positions.
-- Releases 1.0 to 1.3 fail today's lock, whose testbench and model are
-  newer than theirs (see Releases).
+- Each DRC draw of the sign-off command covers 36 of the die's 117
+  windows, and only the standard draw ran on 1.6. The static drop was
+  analysed with the supplies fed at their M9 pins, not at bump positions.
+- The placed count is about 26,500 against the 48,000 of the requirements.
+- Releases 1.0 to 1.5 fail today's lock, which holds the limits of the
+  1.25 GHz grade (see Releases).
 
 ## Use
 
@@ -241,11 +238,11 @@ The test command, which CI runs, is:
 It runs the sign-off command's function checks (lock, design, bench,
 coverage, mutants) on the source, the flow through placement with its
 checks, the equivalence of the stitched netlist with the RTL, the early
-sign-off on the placed DEF and the floorplan check on databases with
-planted faults, and ends with a count of passed and failed steps. In a
-fresh clone with an empty HOME it gave 5 passed, 0 failed in 13 min 11 s
-on commit d87496f beside the recorded sign-off run R24, and in 13 min 31 s
-on the release commit e5dee5f beside the release run R25.
+sign-off of both grades on the placed DEF with the lock of the 1.25 GHz
+configuration, and the floorplan check on databases with planted faults,
+and ends with a count of passed and failed steps. In a
+fresh clone with an empty HOME it gave 5 passed, 0 failed in 16 min 29 s
+on commit 652a0ba beside the recorded sign-off run R28.
 
 `make finish` builds the layout from RTL to GDS (about a minute on four
 threads), `make views` its hand-off views, and checks the LEF against the
@@ -266,10 +263,12 @@ that wire the map on the routed base (eco/connect.tcl, eco/route.tcl with
 eco/splice.py, eco/finish.tcl) stay for that change. Release 1.3 is rebuilt
 with `make signoff` from its own commit, 25a3799. `make signoff` rebuilds
 everything, runs the sign-off command, every own script and every
-bad-input case. `make picture` and `make spare-picture` draw the pictures,
-`make power-trace` splits the power runs by unit, clock-tree level and
-cell class, and `make boundary-arcs` sets the Liberty models beside flat
-timing.
+bad-input case, for both grades. `make picture` and `make spare-picture`
+draw the pictures, `make power-trace POWER_GRADE=matelasse` or
+`matelasse_1g25` splits a grade's power runs by unit, clock-tree level
+and cell class, `make path-classes` gives the setup endpoints at SS of
+each grade by class of path, and `make boundary-arcs` sets the Liberty
+models beside flat timing.
 
 The spare stage (flow/spares.tcl) runs after detailed placement and
 before the clock tree of the base. It finds free sites by query, places
@@ -295,12 +294,12 @@ OpenROAD serve the sign-off command, pictures and the GDS merge.
 | macros/ | simulation models of the SRAM and register-file macros |
 | model/ | bit-exact reference model (locked) |
 | tb/ | self-checking testbench (locked), open items (tb/pending) |
-| constraints/ | SDC for the functional and scan-shift modes |
+| constraints/ | SDC for the functional mode of each grade and the scan-shift mode |
 | eco/ | cone extraction, spare map and its generator, the stages of the metal-only change |
 | tools/ | tool commands, synthesis script, equivalence job |
 | flow/ | layout scripts, one per stage, the views, the pin plan (the 1.0 abstract table), the 1.5 pin table and its generator |
 | scripts/ | the project's own checks and the power trace |
-| signoff/ | sign-off configuration with the goals of release 1.5, locked limits |
+| signoff/ | sign-off configurations of both grades with the goals of release 1.6, locked limits |
 | doc/ | specification, interface, design review, integration notes |
 | runs/ | table of runs and run records |
 | formal/ | proof of a surviving mutant's equivalence at the combiner |
