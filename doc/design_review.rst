@@ -872,7 +872,9 @@ which come later.
      - No RTL change, since this release changes the RTL only for an 800
        ps path. The interface (section 9) gives the host's conversion of
        the delay words at the faster grade, and the item is listed open.
-     - none yet, listed open (no bench case at the faster grade's phases)
+     - ``make check-carrier-conversion`` (the arithmetic of the host's
+       words, with a bad-input case); no bench case at the faster grade,
+       listed open
      - later
    * - DR-70
      - 255 samples at 156.25 MS/s last 1.63 us, under the 1.8 us of the

@@ -437,6 +437,9 @@ Antenna        Delay word
                written this way serves the hops of one channel.
 =============  =====================================================================
 
-Both rules keep the phase within one least significant bit of the 16-bit
-phase, since a step of 2^-24 in the delay word moves F x D by less than
-2^-19 of a turn. The longest delay at 1.25 GHz is 255 samples, 1.63 us.
+A step of 2^-24 in the delay word moves F x D by less than 2^-19 of a
+turn, so both rules set the 16-bit phase to within 1.2 of its least
+significant bits, the truncation of the phase and the rounding of F
+included. Over 20,000 random channels and delays up to 255 samples the
+worst error is 1.118 of them (``make check-carrier-conversion``).
+The longest delay at 1.25 GHz is 255 samples, 1.63 us.
