@@ -1833,7 +1833,7 @@ still computed as F(ch) x D with F(ch) in turns per 140.625 MS/s sample,
 so the emulated phase is that of a delay 1.111 times as long. The RTL of
 release 1.6 is that of release 1.5, and a table for 156.25 MS/s is an RTL
 change that this release does not make. The Matelasse-CE interface,
-section 7, gives the host's conversion at the faster grade. The path delay
+section 9, gives the host's conversion at the faster grade. The path delay
 is also limited to 255 samples of the faster stream, 1.63 us against the
 1.8 us of the requirements, since the history copies hold 256 samples.
 
