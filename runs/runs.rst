@@ -49,6 +49,7 @@ R25    e5dee5f     release          +30.9       0        +8.1      0         0  
 R26    6803ea6     finish           +30.9       0        +8.1      0         0    6,142      R26-repeat-builds.rst
 R27    none        slack, power     +29.4       0        +8.2      0         0    6,211      R27-trial-800ps.rst
 R28    652a0ba     sign-off         +29.4       0        +8.2      0         0    6,211      R28-release-1.6-signoff.rst
+R29    4c72a5d     release          +29.4       0        +8.2      0         0    6,211      R29-release-1.6.rst
 =====  ==========  ===============  ==========  =======  ========  ========  ===  =========  ==========================
 
 R01 was run on working files before the pipeline's last timing changes and

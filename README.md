@@ -20,12 +20,19 @@ each grade is signed off by its own configuration on the same build
 (specification, section 20). At 1.25 GHz setup at SS keeps +29.4 ps and
 standard-cell power at full load is 12.69 mW. At 1.125 GHz setup keeps
 +118.3 ps and standard-cell power is 11.44 mW, against 11.03 mW in release
-1.5. Hold at FF is +8.2 ps at both. The recorded sign-off run R28 on
-commit 652a0ba gave SIGNOFF PASS for `matelasse` and for `matelasse_1g25`
-(28 checks each), with the lock (limits, testbench, model) passing, and
-every own script passed and every bad-input case failed as it must once
-the power-ratio script had been fixed to read runs named with the bench's
-period (run R28). The open items of the release stand in tb/pending.
+1.5. Hold at FF is +8.2 ps at both.
+**Release 1.6 is commit 4c72a5d.** From a clean checkout of that commit
+beside the lock, `make signoff` gave SIGNOFF PASS for `matelasse` and for
+`matelasse_1g25` in both modes at SS, TT and FF (29 checks each), with the
+lock (limits of both grades, testbench, model) passing, every own script
+passing and every bad-input case failing as it must, and `signoff run
+signoff/matelasse.toml --release` and `signoff run
+signoff/matelasse_1g25.toml --release` passed (run R29, which rebuilt the
+final DEF of the recorded sign-off run R28, md5 999c9282). After 4c72a5d
+the landing adds a check of the host's delay words at the faster grade
+(`make check-carrier-conversion`) and the run records, none of them an
+input of the layout or of the sign-off command. The open items of the
+release stand in tb/pending.
 
 At the faster grade the carrier words are still those of 140.625 MS/s, so
 the host converts its delay words to get the right phase (interface,
@@ -37,7 +44,7 @@ tb/pending.
 
 Each release is rebuilt from a checkout of its commit with `make signoff`,
 which also runs the sign-off command and every own script. The release
-runs R09, R12, R15, R18, R22 and R25 did so from clean checkouts beside the
+runs R09, R12, R15, R18, R22, R25 and R29 did so from clean checkouts beside the
 lock of their time, and each gave SIGNOFF PASS for every sign-off
 configuration of its commit. Releases 1.0 to 1.5 were not rebuilt again
 for release 1.6. Releases 1.0 to 1.4 share the outline and the abstract of
@@ -59,7 +66,7 @@ today's lock.
 | 1.3 | 25a3799 | ACCESS_ERROR and ERROR_ADDRESS in metal alone on the 1.2 base, with its spare cells | R17, release run R18: SIGNOFF PASS for both configurations, lock passed | checkout 25a3799, `make signoff` (builds 1.2 and the change) | LOCK FAIL, so SIGNOFF FAIL for both configurations |
 | 1.4 | 42449ae | new base from RTL with the 1.3 function, power recovered, the spare mix of the control registers, abstract of 1.0 | R21, release run R22: SIGNOFF PASS, lock passed (limits, testbench, model) | checkout 42449ae, `make signoff` | LOCK FAIL (no 1.25 GHz limits), so SIGNOFF FAIL |
 | 1.5 | e5dee5f | the 1.4 design in the outline of its netlist at 52%, new macro plan, pins, mesh and abstract | R24, release run R25: SIGNOFF PASS, lock passed (limits, testbench, model) | checkout e5dee5f, `make signoff` | LOCK FAIL (no 1.25 GHz limits), so SIGNOFF FAIL |
-| 1.6 | see below | the 1.5 design closed at 800 ps, signed off at 1.125 and 1.25 GHz, LEF of 1.5 | R28, release run R29 | checkout of the release commit, `make signoff` | its own lock |
+| 1.6 | 4c72a5d | the 1.5 design closed at 800 ps, signed off at 1.125 and 1.25 GHz, LEF of 1.5 | R28, release run R29: SIGNOFF PASS for both configurations, lock passed (limits of both grades, testbench, model) | checkout 4c72a5d, `make signoff` | its own lock |
 
 On e5dee5f and 42449ae `signoff lock` gives the following lines. On the
 commits of 1.0 to 1.3 the files line also names the testbench and the
@@ -242,7 +249,8 @@ sign-off of both grades on the placed DEF with the lock of the 1.25 GHz
 configuration, and the floorplan check on databases with planted faults,
 and ends with a count of passed and failed steps. In a
 fresh clone with an empty HOME it gave 5 passed, 0 failed in 16 min 29 s
-on commit 652a0ba beside the recorded sign-off run R28.
+on commit 652a0ba beside the recorded sign-off run R28, and in 14 min 2 s
+on the release commit 4c72a5d beside the release run R29.
 
 `make finish` builds the layout from RTL to GDS (about a minute on four
 threads), `make views` its hand-off views, and checks the LEF against the
