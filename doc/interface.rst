@@ -151,7 +151,9 @@ Address            Name                Access  Reset     Contents
 0x004              STATUS              R       0         schedule and engine state
 0x005              ERRORS              R, W1C  0         sticky error bits
 0x006              ERROR_ADDRESS       R       0         first failed access (from release 1.3)
-0x007 to 0x03F     reserved                              ``reg_error``
+0x007 to 0x00F     reserved                              ``reg_error``
+0x010              CARRIER             RW      0x0       [0] TABLE, carrier table (from release 1.7)
+0x011 to 0x03F     reserved                              ``reg_error``
 0x400 to 0x4FF     SCHEDULE            RW      kept      hop schedule word n = ``reg_addr[7:0]``
 0x800 to 0x8FF     PATH_TABLE          RW      kept      half of path-table word w = ``reg_addr[7:1]``
 other                                                    ``reg_error``
@@ -239,6 +241,26 @@ was clear.
 
 Releases 1.0 to 1.2 have no ERROR_ADDRESS. There an access to 0x006 ends with
 ``reg_error`` like any reserved address, and bit 6 of ERRORS reads as zero.
+
+CARRIER selects the table of carrier words that each bank fill uses, as the
+next table gives. TABLE resets to 0, so host programs of earlier releases run
+unchanged at 1.125 GHz. A read returns the value last written.
+
+=====  ======  ================================================================
+Bit    Value   Carrier words (Matelasse-CE specification, section 5.1)
+=====  ======  ================================================================
+0      0       140.625 MS/s, for ``clk_core`` at 1.125 GHz
+0      1       156.25 MS/s, for ``clk_core`` at 1.25 GHz
+=====  ======  ================================================================
+
+A write of CARRIER applies from the next bank fill. The fill that START
+begins uses the value of the last CARRIER write before the START write. A
+write during a fill leaves that fill on its table, and the bank keeps that
+table until it is filled again, so the new value reaches the outputs at the
+second swap after the write at the latest. The host therefore writes CARRIER
+before START, and writes it again only with the schedule stopped or where a
+hop on the old table is acceptable. In releases 1.0 to 1.6 an access to 0x010
+ends with ``reg_error``.
 
 The table words are laid out as follows. Their formats are given in the
 Matelasse-CE specification, section 4.
@@ -406,6 +428,13 @@ in the next table, or the order is free as stated.
        register side dropped it (section 7), so ACCESS_ERROR and
        ERROR_ADDRESS may or may not hold it, although the host saw no
        ``reg_error``.
+   * - A write to CARRIER during a fill
+     - The fill goes on with the table it started with, and the write
+       applies from the next fill (Matelasse-CE specification, section 7.2).
+   * - A write to CARRIER in the cycle of a swap
+     - With the swap at edge E and the write taking effect at edge W
+       (section 3), the fill that the swap starts uses the new value for W
+       up to E and the old value for W from E+1 on.
    * - A read of STATUS or ERRORS
      - The value of one cycle. An event during the transfer may or may not
        show.
@@ -420,26 +449,16 @@ MS/s per antenna) and at 800 ps (1.25 GHz, 156.25 MS/s). The ports, their
 budgets in ps and every cycle count of this document are the same at both
 grades.
 
-The carrier words are those of 140.625 MS/s at both grades (Matelasse-CE
-specification, section 5.1). At 1.25 GHz a host that emulates a delay of
-t seconds on an antenna writes the delay words as follows, with f the
-carrier of the hop's channel in Hz and F the carrier word in turns per
-sample.
+At 1.25 GHz the host writes 1 to CARRIER before START, and at 1.125 GHz it
+leaves the reset value 0 (section 4). At either grade a host that emulates a
+delay of t seconds on an antenna then writes the delay word of that antenna
+as t x R, with R the grade's sample rate (140.625e6 or 156.25e6 per second),
+in the 8.24 format of the Matelasse-CE specification, section 4. F x D then
+gives the phase f x t of the hop's carrier f on every channel, to within the
+truncation of the phase and the rounding of F, and the integer part of the
+antenna-0 word is the sample delay. One geometry snapshot therefore serves
+the hops of every channel at both grades. The rule of release 1.6 for
+antenna 0 at the faster grade, whose fraction depended on the channel, is
+retired with release 1.7.
 
-=============  =====================================================================
-Antenna        Delay word
-=============  =====================================================================
-1 to 3         t x 140.625e6 samples. F x D then gives the phase f x t on every
-               channel, and the integer part of these words is not used.
-0              n + r / F, with n = floor(t x 156.25e6) the sample delay and r the
-               fraction of a turn, from 0 to 1, by which the phase f x t exceeds the
-               phase of F x n. The fraction depends on the channel, so a snapshot
-               written this way serves the hops of one channel.
-=============  =====================================================================
-
-A step of 2^-24 in the delay word moves F x D by less than 2^-19 of a
-turn, so both rules set the 16-bit phase to within 1.2 of its least
-significant bits, the truncation of the phase and the rounding of F
-included. Over 20,000 random channels and delays up to 255 samples the
-worst error is 1.118 of them (``make check-carrier-conversion``).
 The longest delay at 1.25 GHz is 255 samples, 1.63 us.

@@ -125,12 +125,20 @@ the angle is emulated by true time delay at the carrier frequency of the hop.
 -------------------------------
 
 The channel ch (0 to 127) of a schedule entry gives the carrier (2402 + ch) MHz.
-The carrier in turns per sample, rounded to 26 fractional bits, is::
+The carrier in turns per sample, rounded to 26 fractional bits, comes from one
+of two tables. The TABLE bit of the CARRIER register (Matelasse-CE interface,
+section 4) selects table 0, for 140.625 MS/s, or table 1, for 156.25 MS/s::
 
-    F(ch) = floor(((2402 + ch) * 2^30 + 1125) / 2250)
+    F(ch)  = floor(((2402 + ch) * 2^30 + 1125) / 2250)     table 0
+    F'(ch) = floor(((2402 + ch) * 2^30 + 1250) / 2500)     table 1
 
-No ties occur. F(0) is 1,146,279,049 and F(127) is 1,206,885,810. The RTL holds
-the 128 values in a constant table built at elaboration.
+No ties occur in either table. F(0) is 1,146,279,049 and F(127) is
+1,206,885,810. F'(0) is 1,031,651,144 and F'(127) is 1,086,197,229. The RTL
+builds both tables of 128 words as constants at elaboration. TABLE resets to 0,
+so a host program of releases 1.0 to 1.6 gets the words of those releases.
+Table 1 serves the 1.25 GHz grade (section 20). Each fill takes the table with
+its entry, so all 32 coefficients of a bank come from one table (section 7.2).
+Below, F stands for the word of the selected table.
 
 For a tap with delay word D (path-table bits 63:32) the phase is the top 16
 fractional bits of F x D, truncated::
@@ -415,6 +423,18 @@ after the edge that samples the swap (edge E of section 7.3). By then the last
 sample that used that bank has read its last coefficient and delay register.
 The last write of a fill after a swap is therefore issued 67 cycles after
 edge E.
+
+The sequencer takes TABLE of the CARRIER register together with the channel
+and snapshot when it reads the entry, and the engine looks up the carrier word
+in the chosen table as the fill starts. A fill therefore uses one table for all
+its taps, and a write of CARRIER during a fill leaves that fill unchanged and
+applies from the next fill. For the fill that a swap starts at edge E (section
+7.3), a write that takes effect at edge E or earlier applies, and one that takes
+effect at E+1 or later applies from the fill after it. The fill of entry 0 that
+START begins takes TABLE three edges after the START write takes effect, so it
+uses the value of the last CARRIER write before the START write. A bank keeps
+the table of its fill until it is filled again, so after a change of TABLE the
+active bank still plays the old table until the next swap.
 
 The engine has priority on the path table, so register accesses do not slow a
 fill. A register access to the path table takes 3 ``clk_core`` cycles when
@@ -1827,15 +1847,15 @@ the crossings, the resets and the scan ports take the grade's period. Both
 configurations hold setup at SS in the functional mode to at least +10 ps
 and hold at FF in both modes to at least +5 ps as goals.
 
-The carrier words of section 5.1 are those of 140.625 MS/s. At the faster
-grade a delay word of D samples lasts D / 156.25 us, while the phase is
-still computed as F(ch) x D with F(ch) in turns per 140.625 MS/s sample,
-so the emulated phase is that of a delay 1.111 times as long. The RTL of
-release 1.6 is that of release 1.5, and a table for 156.25 MS/s is an RTL
-change that this release does not make. The Matelasse-CE interface,
-section 9, gives the host's conversion at the faster grade. The path delay
-is also limited to 255 samples of the faster stream, 1.63 us against the
-1.8 us of the requirements, since the history copies hold 256 samples.
+From release 1.7 the host selects the carrier table of its grade with
+TABLE (section 5.1), table 1 at the faster grade, and writes the delay words of
+every antenna in samples of the grade's rate, the same way on every channel
+(Matelasse-CE interface, section 9). Releases 1.6 and earlier have only table 0,
+so at the faster grade they emulated the phase of a delay 1.111 times as long
+unless the host converted its delay words, and a geometry snapshot then served
+the hops of one channel. The path delay is still limited to 255 samples of the
+faster stream, 1.63 us against the 1.8 us of the requirements, since the
+history copies hold 256 samples.
 
 The layout is closed at 800 ps. Synthesis and every repair of the flow read
 the 1.25 GHz constraints, which are tighter than those of the slower grade
@@ -1938,3 +1958,43 @@ No RTL change was needed, and no attempt beyond the flow alone was made.
 The worst setup path of the faster grade is the lane sum of lane 0, and the
 next the partial products of lane 1, both near +29 ps. Every other class
 keeps more than +50 ps (run R28).
+
+21 Carrier tables
+=================
+
+21.1 Plan
+---------
+
+Release 1.7 adds the carrier table of 156.25 MS/s, so that one host program
+sets the right phase on every channel at both grades. The plan has these
+parts.
+
+- Field. Bit 0 of a new register CARRIER at control address 0x010 is TABLE,
+  reset 0 (Matelasse-CE interface, section 4). Address 0x007 stays reserved,
+  since the 1.6 testbench holds it as an unmapped address and the test
+  change of section 13.4 puts its scratch register there.
+- Timing of a change. The sequencer takes TABLE with the entry's channel when
+  it reads the entry, one edge after the edge E of a swap or three edges
+  after START takes effect, and the engine holds it for the whole fill
+  (section 7.2). A write during a fill changes nothing in that fill. Every
+  bank is therefore filled from one table, and no coefficient mixes them.
+- Table logic. Both tables are built by one constant function at
+  elaboration. The engine's frequency register, which already loads the
+  carrier word in the cycle after the fill start, takes it from a
+  multiplexer of the two tables, so the lookup keeps its own register stage
+  and the fill keeps its 56 and 67 cycles.
+- Cells and power. A trial synthesis at 800 ps gave 23,387 cells, 117 more
+  than release 1.6, with three more registers, and 14.0 um2 more area. The
+  tables are read once a fill, so their switching power is negligible, and
+  their leakage adds well under 0.1 mW at TT to either grade's budget.
+- Outline. The 1.7 netlist starts at 53.1% in the 1.5 core (5,407.7 um2 of
+  cells and macros on 10,187.8 um2), outside the floorplan's band of 51% to
+  53%. The floorplan therefore sizes the core at 52% again: 124.902 x
+  83.160 um, a die of 129.222 x 87.480 um (11,304.3 um2), within the die
+  goal of 11,650 um2. The pin table and the abstract are written anew from
+  the pin plan at that outline, and the macro plan, mesh and spare grid
+  follow it by query as in release 1.5.
+- Everything else is that of release 1.6: the ports, the latency of 20
+  cycles, the swap within 16 cycles, 8 cycles and 32 taps per sample, and
+  every other register.
+
