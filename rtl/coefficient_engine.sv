@@ -13,6 +13,7 @@ module coefficient_engine #(
   input  logic                 fill_start,
   input  logic [6:0]           fill_channel,
   input  logic [1:0]           fill_snapshot,
+  input  logic                 fill_carrier_table,
   input  logic                 fill_bank,
   input  logic                 swap,
   output logic                 fill_done,
@@ -64,19 +65,21 @@ module coefficient_engine #(
   // Carrier frequency table
   // ==========================================================================
 
-  // Carrier of channel c in turns per sample, (2402 + c) * 8 / 1125, rounded
-  // to 26 fractional bits.
-  function automatic logic [CHANNELS-1:0][30:0] carrier_table();
+  // Carrier of channel c in turns per sample, rounded to 26 fractional bits:
+  // (2402 + c) * 8 / 1125 at 140.625 MS/s and (2402 + c) * 8 / 1250 at
+  // 156.25 MS/s. The divisor is the sample rate in units of 62.5 kHz.
+  function automatic logic [CHANNELS-1:0][30:0] carrier_table(int divisor);
     logic [CHANNELS-1:0][30:0] table_value;
     logic [63:0]               numerator;
     for (int channel = 0; channel < CHANNELS; channel++) begin
-      numerator            = (64'(2402 + channel) << 30) + 64'd1125;
-      table_value[channel] = 31'(numerator / 64'd2250);
+      numerator            = (64'(2402 + channel) << 30) + 64'(divisor / 2);
+      table_value[channel] = 31'(numerator / 64'(divisor));
     end
     return table_value;
   endfunction
 
-  localparam logic [CHANNELS-1:0][30:0] CARRIER_FREQUENCY = carrier_table();
+  localparam logic [CHANNELS-1:0][30:0] CARRIER_140M = carrier_table(2250);
+  localparam logic [CHANNELS-1:0][30:0] CARRIER_156M = carrier_table(2500);
 
   // ==========================================================================
   // Engine clock gate
@@ -102,6 +105,7 @@ module coefficient_engine #(
   // ==========================================================================
 
   logic [6:0]  channel;
+  logic        table_select;
   logic [1:0]  snapshot;
   logic        bank;
   logic        frequency_load;
@@ -117,9 +121,10 @@ module coefficient_engine #(
 
   always_ff @(posedge engine_clock) begin
     if (fill_start) begin
-      channel  <= fill_channel;
-      snapshot <= fill_snapshot;
-      bank     <= fill_bank;
+      channel      <= fill_channel;
+      table_select <= fill_carrier_table;
+      snapshot     <= fill_snapshot;
+      bank         <= fill_bank;
     end
   end
 
@@ -137,7 +142,7 @@ module coefficient_engine #(
 
   always_ff @(posedge engine_clock) begin
     if (frequency_load) begin
-      frequency <= CARRIER_FREQUENCY[channel];
+      frequency <= table_select ? CARRIER_156M[channel] : CARRIER_140M[channel];
     end
   end
 

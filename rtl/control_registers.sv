@@ -32,7 +32,8 @@ module control_registers (
   output logic        stop,
   output logic [7:0]  schedule_last,
   output logic [3:0]  antenna_enable,
-  output logic [7:0]  path_enable
+  output logic [7:0]  path_enable,
+  output logic        carrier_table
 );
 
   // ==========================================================================
@@ -56,12 +57,14 @@ module control_registers (
   localparam logic [5:0] ADDRESS_STATUS         = 6'h04;
   localparam logic [5:0] ADDRESS_ERRORS         = 6'h05;
   localparam logic [5:0] ADDRESS_ERROR_ADDRESS  = 6'h06;
+  localparam logic [5:0] ADDRESS_CARRIER        = 6'h10;
 
   logic write_control;
   logic write_schedule_last;
   logic write_antenna_enable;
   logic write_path_enable;
   logic write_errors;
+  logic write_carrier;
   logic address_invalid;
 
   assign write_control        = access && access_write && (access_address == ADDRESS_CONTROL);
@@ -69,7 +72,8 @@ module control_registers (
   assign write_antenna_enable = access && access_write && (access_address == ADDRESS_ANTENNA_ENABLE);
   assign write_path_enable    = access && access_write && (access_address == ADDRESS_PATH_ENABLE);
   assign write_errors         = access && access_write && (access_address == ADDRESS_ERRORS);
-  assign address_invalid      = (access_address > ADDRESS_ERROR_ADDRESS)
+  assign write_carrier        = access && access_write && (access_address == ADDRESS_CARRIER);
+  assign address_invalid      = ((access_address > ADDRESS_ERROR_ADDRESS) && (access_address != ADDRESS_CARRIER))
                              || (access_write && (access_address == ADDRESS_STATUS))
                              || (access_write && (access_address == ADDRESS_ERROR_ADDRESS));
 
@@ -113,6 +117,20 @@ module control_registers (
       path_enable <= 8'hFF;
     end else if (write_path_enable) begin
       path_enable <= access_write_data[7:0];
+    end
+  end
+
+  // ==========================================================================
+  // Carrier table
+  // ==========================================================================
+
+  // The sequencer takes this bit with each entry it reads, so a write
+  // applies from the next fill.
+  always_ff @(posedge clock) begin
+    if (local_reset) begin
+      carrier_table <= 1'b0;
+    end else if (write_carrier) begin
+      carrier_table <= access_write_data[0];
     end
   end
 
@@ -219,6 +237,9 @@ module control_registers (
       end
       ADDRESS_ERROR_ADDRESS: begin
         read_value[12:0] = access_error_seen ? error_address : 13'd0;
+      end
+      ADDRESS_CARRIER: begin
+        read_value[0] = carrier_table;
       end
       default: begin
         read_value = 32'd0;

@@ -15,6 +15,7 @@ module hop_sequencer (
   input  logic [7:0]  schedule_last,
   input  logic [3:0]  antenna_enable,
   input  logic [7:0]  path_enable,
+  input  logic        carrier_table,
   output logic        running,
   output logic        bank_ready,
   output logic        active_bank,
@@ -40,6 +41,7 @@ module hop_sequencer (
   output logic        fill_start,
   output logic [6:0]  fill_channel,
   output logic [1:0]  fill_snapshot,
+  output logic        fill_carrier_table,
   output logic        fill_bank,
   input  logic        fill_done
 );
@@ -224,10 +226,11 @@ module hop_sequencer (
 
   always_ff @(posedge clock) begin
     if (entry_read_issued) begin
-      fill_channel  <= memory_read_data[6:0];
-      fill_snapshot <= memory_read_data[8:7];
-      entry_length  <= memory_read_data[31:16];
-      fill_bank     <= !active_bank;
+      fill_channel       <= memory_read_data[6:0];
+      fill_snapshot      <= memory_read_data[8:7];
+      fill_carrier_table <= carrier_table;
+      entry_length       <= memory_read_data[31:16];
+      fill_bank          <= !active_bank;
     end
   end
 

@@ -164,6 +164,7 @@ module matelasse #(
   logic [7:0] schedule_last;
   logic [3:0] antenna_enable;
   logic [7:0] path_enable;
+  logic       carrier_table;
   logic [3:0] dac_saturated;
 
   control_registers u_control_registers (
@@ -190,7 +191,8 @@ module matelasse #(
     .stop              (stop),
     .schedule_last     (schedule_last),
     .antenna_enable    (antenna_enable),
-    .path_enable       (path_enable)
+    .path_enable       (path_enable),
+    .carrier_table     (carrier_table)
   );
 
   // ==========================================================================
@@ -205,6 +207,7 @@ module matelasse #(
   logic        fill_start;
   logic [6:0]  fill_channel;
   logic [1:0]  fill_snapshot;
+  logic        fill_carrier_table;
   logic        fill_bank;
   logic        fill_done;
 
@@ -217,6 +220,7 @@ module matelasse #(
     .schedule_last       (schedule_last),
     .antenna_enable      (antenna_enable),
     .path_enable         (path_enable),
+    .carrier_table       (carrier_table),
     .running             (running),
     .bank_ready          (bank_ready),
     .active_bank         (active_bank),
@@ -236,6 +240,7 @@ module matelasse #(
     .fill_start          (fill_start),
     .fill_channel        (fill_channel),
     .fill_snapshot       (fill_snapshot),
+    .fill_carrier_table  (fill_carrier_table),
     .fill_bank           (fill_bank),
     .fill_done           (fill_done)
   );
@@ -262,6 +267,7 @@ module matelasse #(
     .fill_start         (fill_start),
     .fill_channel       (fill_channel),
     .fill_snapshot      (fill_snapshot),
+    .fill_carrier_table (fill_carrier_table),
     .fill_bank          (fill_bank),
     .swap               (swap),
     .fill_done          (fill_done),
