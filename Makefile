@@ -24,7 +24,7 @@ FUNC_SDC    := constraints/matelasse_func_1g25.sdc
 SDC_FILES   := $(wildcard constraints/*.sdc)
 SETTINGS    := flow/settings.tcl
 PIN_PLAN    := flow/abstract_1.0.txt
-PIN_TABLE   := flow/pins_1.5.txt
+PIN_TABLE   := flow/pins_1.7.txt
 SYNTH_DIR   := $(BUILD)/synth
 LAYOUT_DIR  := $(BUILD)/layout
 LOG_DIR     := $(BUILD)/logs
@@ -576,8 +576,8 @@ check-abstract-pins-faults: $(VIEW_DIR)/$(TOP).lef
 # before its pins, which the floorplan stage also writes.
 check-pin-table: $(LAYOUT_DIR)/1_floorplan.odb
 	@mkdir -p $(CHECK_DIR)
-	$(call pin_table,$(CHECK_DIR)/pins_1.5.txt) > $(CHECK_DIR)/pin_table.log
-	@if diff -u $(PIN_TABLE) $(CHECK_DIR)/pins_1.5.txt > $(CHECK_DIR)/pin_table.diff; then \
+	$(call pin_table,$(CHECK_DIR)/pins_1.7.txt) > $(CHECK_DIR)/pin_table.log
+	@if diff -u $(PIN_TABLE) $(CHECK_DIR)/pins_1.7.txt > $(CHECK_DIR)/pin_table.diff; then \
 	    echo "PASS: $(PIN_TABLE) equals the table written from $(LAYOUT_DIR)/1_macros.def"; \
 	else \
 	    head -20 $(CHECK_DIR)/pin_table.diff; \

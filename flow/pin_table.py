@@ -145,7 +145,7 @@ def main():
     parser.add_argument("--lef", action="append", default=[], help="macro LEF")
     parser.add_argument("--halo", type=float, default=1.0, help="keep-out beyond a macro at the edge, um")
     parser.add_argument("--gap", type=int, default=2, help="least pitch between pins, in tracks")
-    parser.add_argument("--release", default="1.5")
+    parser.add_argument("--release", default="1.7")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 

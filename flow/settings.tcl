@@ -111,8 +111,8 @@ set macro_roles [list \
     table     fakeram7_128x64   *u_path_table*    1  $table_orientation \
     store     fakeregfile_32x46 *u_lane*          4  MY]
 
-# Signal pins of release 1.5, from the pin plan by flow/pin_table.py
-set pin_table         $project_dir/flow/pins_1.5.txt
+# Signal pins of release 1.7, from the pin plan by flow/pin_table.py
+set pin_table         $project_dir/flow/pins_1.7.txt
 if {[info exists ::env(PIN_TABLE)]} { set pin_table $::env(PIN_TABLE) }
 set pin_plan          $project_dir/flow/abstract_1.0.txt
 
