@@ -36,7 +36,12 @@ grade of release 1.6 (specification, sections 16 and 20), which worked
 cases through the requirements, the architecture plan and the
 specification alone. The trial of run R27 had been placed, routed and
 timed when the review reported, and no sign-off run of the release had
-been made.
+been made. DR-78 to DR-84 come from the review of the plan of release 1.7
+(the carrier table of 156.25 MS/s and the outline at 52% of its netlist,
+specification, section 21), which worked cases through the requirements,
+the architecture plan, the specification and the interface alone. The trial
+of run R30 had been placed, routed and timed when the review reported, and
+its bench cases were being written.
 Each row of the next table gives the failing case, its severity, the fix now in
 the Matelasse-CE specification, interface or floorplan script, and the run or
 check that covers it. The last column says which of these covers exist now and
@@ -869,13 +874,14 @@ which come later.
        6.4 ns needs 24,431, 105 degrees off. The model shares the table, so
        the locked testbench cannot see it.
      - high
-     - No RTL change, since this release changes the RTL only for an 800
-       ps path. The interface (section 9) gives the host's conversion of
-       the delay words at the faster grade, and the item is listed open.
-     - ``make check-carrier-conversion`` (the arithmetic of the host's
-       words, with a bad-input case); no bench case at the faster grade,
-       listed open
-     - later
+     - Release 1.6 made no RTL change and gave the host a conversion of the
+       delay words. Release 1.7 adds the table of 156.25 MS/s, selected by
+       TABLE of CARRIER (specification, sections 5.1 and 21), and the host
+       writes every delay word in samples of its grade (interface, section
+       9).
+     - bench case of 40 channels on one snapshot at 800 ps with TABLE set,
+       recorded failing on the 1.6 RTL (run R30)
+     - now
    * - DR-70
      - 255 samples at 156.25 MS/s last 1.63 us, under the 1.8 us of the
        requirements, and 1.8 us would need 282 history words.
@@ -954,4 +960,68 @@ which come later.
        integration notes (section 12.6) give the grade for the top. The
        reset of 40 ns is 50 cycles at 800 ps (section 20.1).
      - views target (both SDCs written and read back)
+     - now
+   * - DR-78
+     - Section 13.4 called the 1.6 layers taped out and held the base to
+       the 1.6 DEF (999c9282). A 1.7 build from RTL gives another DEF, so
+       the base check fails and the test change names nets of the old
+       layout.
+     - high
+     - Release 1.7 is stated as a new base (sections 13.4 and 21). The base
+       check, the spare table and the test change follow the 1.7 final DEF.
+     - ``make check-base`` and the metal-only test change on the 1.7 base
+     - now
+   * - DR-79
+     - Interface section 3 gave the edge at which a write takes effect for
+       five registers only, so the rule of a CARRIER write at E or E+1 had
+       no W to count from.
+     - medium
+     - CARRIER joins the list of interface section 3.
+     - bench writes of CARRIER placed at W = E and W = E+1
+     - now
+   * - DR-80
+     - After ``rst_core_n`` alone at 1.25 GHz, a host that follows the
+       restart steps of the integration notes leaves TABLE at 0. A delay of
+       100 samples then plays phase 5,825 for 18,350 on channel 0 (291
+       degrees off), and no error bit shows it. The interface also said a
+       read returns the value last written.
+     - medium
+     - The restart steps write CARRIER at the faster grade, section 11.1
+       names TABLE among the registers the core reset clears, and the read
+       rule counts from that reset.
+     - bench check of CARRIER after a core reset
+     - now
+   * - DR-81
+     - The test plan had no case of CARRIER: no write at the swap, no reset
+       value or read-back, no word of table 1, and 0x010 no longer an
+       unmapped address. The model divided by 2250 alone.
+     - medium
+     - The model holds both tables, and the testbench places the cases of
+       section 18.
+     - bench runs ``registers``, ``swaps`` and ``delays``
+     - now
+   * - DR-82
+     - The phase bound of interface section 9 left out the rounding of the
+       delay word. Over 200,000 cases the phase error of words t x 156.25e6
+       at table 1 ran from -1.132 to +0.140 LSB, outside the stated
+       truncation and rounding of F.
+     - low
+     - The bound is -1.157 to +0.157 LSB, with its three terms.
+     - bench phase check of the 40-channel case, within that bound
+     - now
+   * - DR-83
+     - Sections 13.2 and 14 derive macro positions, room and strap pitches
+       for the 1.5 core, which no longer hold at the 1.7 outline.
+     - low
+     - Section 21.2 gives each figure at the 1.7 core. The scripts place
+       by query, so only the documents were stale.
+     - floorplan and power-grid logs of run R30
+     - now
+   * - DR-84
+     - Interface section 6 gave the bound of the crossings as 888.9 ps,
+       while the constraints take the grade's period (800 ps at 1.25
+       GHz).
+     - low
+     - The interface gives one core period of the grade.
+     - sign-off constraint checks of both grades
      - now

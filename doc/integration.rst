@@ -269,7 +269,8 @@ the register port is used in this order:
 #. Repeat any write that ended with ``reg_error``. A path-table word whose
    low half was staged before the reset is written again, low half first.
 #. Write SCHEDULE_LAST, ANTENNA_ENABLE and PATH_ENABLE where they differ
-   from their reset values.
+   from their reset values, and at 1.25 GHz write 1 to CARRIER, since the
+   core reset returns it to the table of 140.625 MS/s.
 #. Write START. A hop strobe 1,024 ``clk_core`` cycles or more after
    ``reg_ack`` of that write rises always finds the first bank ready
    (Matelasse-CE specification, section 7.4).

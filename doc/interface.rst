@@ -119,7 +119,7 @@ the register side within the hold, so ``reg_ack`` without ``reg_error`` always
 carries a response from before the reset.
 
 In each transfer, a write to CONTROL, SCHEDULE_LAST, ANTENNA_ENABLE,
-PATH_ENABLE or ERRORS takes effect at the fourth ``clk_core`` edge after the
+PATH_ENABLE, ERRORS or CARRIER takes effect at the fourth ``clk_core`` edge after the
 edge at which the first synchronizer stage first samples that transfer's
 request level high. The register side raises the level at the ``clk_reg``
 edge that first samples the ``reg_req`` pin high while it is idle and sees
@@ -244,7 +244,8 @@ Releases 1.0 to 1.2 have no ERROR_ADDRESS. There an access to 0x006 ends with
 
 CARRIER selects the table of carrier words that each bank fill uses, as the
 next table gives. TABLE resets to 0, so host programs of earlier releases run
-unchanged at 1.125 GHz. A read returns the value last written.
+unchanged at 1.125 GHz. The core reset returns it to 0, like every control
+register, and a read returns the value last written since then.
 
 =====  ======  ================================================================
 Bit    Value   Carrier words (Matelasse-CE specification, section 5.1)
@@ -325,7 +326,7 @@ one of the schemes in the next table.
      - reset synchronizer, two stages and an output register
 
 The levels and the qualified buses are constrained to a data-path delay of at
-most one ``clk_core`` period (888.9 ps). A qualified bus then settles before
+most one ``clk_core`` period of the grade (888.9 or 800 ps). A qualified bus then settles before
 its level has passed the two synchronizer stages. The reset pins are not timed
 into the first synchronizer stage, because they are asynchronous.
 
@@ -453,9 +454,11 @@ At 1.25 GHz the host writes 1 to CARRIER before START, and at 1.125 GHz it
 leaves the reset value 0 (section 4). At either grade a host that emulates a
 delay of t seconds on an antenna then writes the delay word of that antenna
 as t x R, with R the grade's sample rate (140.625e6 or 156.25e6 per second),
-in the 8.24 format of the Matelasse-CE specification, section 4. F x D then
-gives the phase f x t of the hop's carrier f on every channel, to within the
-truncation of the phase and the rounding of F, and the integer part of the
+in the 8.24 format of the Matelasse-CE specification, section 4, rounded to
+the nearest step. F x D then gives the phase f x t of the hop's carrier f on
+every channel within -1.157 to +0.157 of its least significant bits. The
+truncation of the phase gives up to -1, the rounding of F up to 0.125 either
+way and the rounding of the delay word up to 0.032. The integer part of the
 antenna-0 word is the sample delay. One geometry snapshot therefore serves
 the hops of every channel at both grades. The rule of release 1.6 for
 antenna 0 at the faster grade, whose fraction depended on the channel, is

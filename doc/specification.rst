@@ -569,8 +569,9 @@ step (section 6.1) are ignored and are not errors.
 The core reset ``rst_core_n`` returns the core to its reset state. It clears
 the schedule (stopped, pointer 0, active bank 0), the step, ``bank_ready``,
 ``fill_pending`` and the engine, the valid bits of the pipeline, the output
-register, the control registers to their reset values, ERRORS, the path-table
-staging register and the core side of the register crossing. ERROR_ADDRESS has
+register, the control registers to their reset values (TABLE of CARRIER to
+0), ERRORS, the path-table staging register and the core side of the
+register crossing. ERROR_ADDRESS has
 no reset of its own and reads as zero until a failed access sets ACCESS_ERROR
 again. The tables, the coefficient stores and the history keep their contents.
 While the core is in reset, samples and strobes are ignored, and the register
@@ -1162,11 +1163,13 @@ second copies of the AO21, AO22, OA21, NAND2 and NOR2 in each cluster
 within 20 um of the control registers (x5y1 to x5y3 and x6y1 to x6y3),
 with a free-running leaf of ``clk_core`` beside each.
 
-The next change is made on the routed layout of release 1.6 with the
-scripts in eco/. The 1.6 base is rebuilt by make from its source and
-scripts, and the base check holds its final DEF to the md5 of release 1.6
-(999c9282, run R28), so that the change starts from the taped-out layout.
-The base is signed off at both speed grades, so a change must close at 800
+Release 1.7 is again a new base from RTL, with the carrier tables of
+section 21 and the outline of section 21.2. The next change is made on the
+routed layout of release 1.7 with the scripts in eco/. The 1.7 base is
+rebuilt by make from its source and scripts, and the base check holds its
+final DEF to the md5 in the Makefile's BASE_DEF_MD5, so that the change
+starts from the taped-out layout. The base is signed off at both speed
+grades, so a change must close at 800
 ps, where a register path has 540 ps (section 16) against 625 ps at 888.9
 ps. Its estimate takes the spare delays that run R16 measured at SS, about
 three times those of the cells' tables at light load, and its own sign-off
@@ -1997,4 +2000,33 @@ parts.
 - Everything else is that of release 1.6: the ports, the latency of 20
   cycles, the swap within 16 cycles, 8 cycles and 32 taps per sample, and
   every other register.
+
+21.2 Outline of release 1.7
+---------------------------
+
+The scripts place macros, pins, straps and spare clusters from the outline
+by query, so the figures that sections 13.2, 13.3 and 14 derive for the
+core of release 1.5 (124.902 x 83.160 um against 123.714 x 82.350 um) move
+with it. The next table gives them for the 1.7 core, with H = 83.160 um and
+W = 124.902 um. The x positions of the western columns keep their widths and
+channels.
+
+==========================================  =====================  =====================
+Figure                                      1.5 core               1.7 core
+==========================================  =====================  =====================
+History A, y (H - 42.0)                     40.35 um               41.16 um
+Path table, y (H - 21.6)                    60.75 um               61.56 um
+Coefficient store 0, y (H - 16.8)           65.55 um               66.36 um
+Coefficient store 1, y (H - 33.6)           48.75 um               49.56 um
+Hop schedule, x (W - 8.36)                  115.354 um             116.542 um
+Room left in a 42 um column (H - 56)        26.35 um               27.16 um
+Gap between the store pairs (H - 67.2)      15.15 um               15.96 um
+Lane bands east of the store pins           61.35 um               62.54 um
+M9 straps and pitch per net                 23 at 10.520 um        23 at 10.632 um
+M8 straps and pitch per net                 16 at 10.448 um        16 at 10.560 um
+==========================================  =====================  =====================
+
+The pin table of release 1.7 (flow/pins_1.7.txt) is written by
+flow/pin_table.py from the pin plan at this outline, so every pin keeps the
+edge, layer and order of the plan and the abstract changes with the die.
 
