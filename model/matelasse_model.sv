@@ -37,11 +37,13 @@ package matelasse_model_pkg;
 
   // The functions below stay out of line, because inlining them into every
   // caller of the testbench made its simulator build take many minutes.
-  function automatic longint unsigned carrier_word(int channel);
+  function automatic longint unsigned carrier_word(int channel, bit table_select = 1'b0);
     /*verilator no_inline_task*/
     longint unsigned numerator;
-    numerator = longint'(2402 + channel) * (64'd1 << 30) + 64'd1125;
-    return numerator / 64'd2250;
+    longint unsigned divisor;
+    divisor   = table_select ? 64'd2500 : 64'd2250;
+    numerator = longint'(2402 + channel) * (64'd1 << 30) + divisor / 2;
+    return numerator / divisor;
   endfunction
 
   function automatic int carrier_phase(longint unsigned frequency, logic [31:0] delay);
@@ -163,7 +165,8 @@ package matelasse_model_pkg;
   endfunction
 
   // One bank from a schedule word and the path table
-  function automatic bank_t fill_bank(logic [31:0] entry, logic [63:0] path_table [128]);
+  function automatic bank_t fill_bank(logic [31:0] entry, logic [63:0] path_table [128],
+                                      bit table_select = 1'b0);
     /*verilator no_inline_task*/
     bank_t           bank;
     int              channel;
@@ -174,7 +177,7 @@ package matelasse_model_pkg;
 
     channel   = int'(entry[6:0]);
     snapshot  = int'(entry[8:7]);
-    frequency = carrier_word(channel);
+    frequency = carrier_word(channel, table_select);
     for (int tap = 0; tap < NUM_TAPS; tap++) begin
       word  = path_table[table_address(snapshot, tap >> 2, tap & 3)];
       phase = carrier_phase(frequency, word[63:32]);
@@ -290,13 +293,14 @@ package matelasse_model_pkg;
   localparam logic [11:0] ADDRESS_STATUS        = 12'h004;
   localparam logic [11:0] ADDRESS_ERRORS        = 12'h005;
   localparam logic [11:0] ADDRESS_ERROR_ADDRESS = 12'h006;
+  localparam logic [11:0] ADDRESS_CARRIER       = 12'h010;
   localparam int          ACCESS_ERROR_BIT      = 6;
 
   // An access that the core serves and ends with reg_error
   function automatic bit access_fails(bit write, logic [11:0] address);
     if (address[11:8] == 4'h4 || address[11:8] == 4'h8)
       return 1'b0;
-    if (address > ADDRESS_ERROR_ADDRESS)
+    if (address > ADDRESS_ERROR_ADDRESS && address != ADDRESS_CARRIER)
       return 1'b1;
     return write && (address == ADDRESS_STATUS || address == ADDRESS_ERROR_ADDRESS);
   endfunction

@@ -32,6 +32,7 @@ module matelasse_tb;
   localparam logic [11:0] ADDR_STATUS         = 12'h004;
   localparam logic [11:0] ADDR_ERRORS         = 12'h005;
   localparam logic [11:0] ADDR_ERROR_ADDRESS  = 12'h006;
+  localparam logic [11:0] ADDR_CARRIER        = 12'h010;
   localparam logic [11:0] ADDR_SCHEDULE       = 12'h400;
   localparam logic [11:0] ADDR_PATH_TABLE     = 12'h800;
 
@@ -153,6 +154,8 @@ module matelasse_tb;
     int          length;
     int          entry;
     logic [31:0] word;
+    bit          carrier;
+    longint      taken_at;
 
     function new();
       count    = 1;
@@ -161,6 +164,8 @@ module matelasse_tb;
       length   = 0;
       entry    = 0;
       word     = '0;
+      carrier  = 1'b0;
+      taken_at = -1;
     endfunction
   endclass
 
@@ -178,6 +183,7 @@ module matelasse_tb;
   logic [7:0]  schedule_last;
   logic [3:0]  antenna_enable;
   logic [7:0]  path_enable;
+  bit          carrier_table;
   bit          late_strobe_error;
   bit          sample_error;
   longint      saturation_edge [NUM_ANTENNAS][$];
@@ -323,6 +329,7 @@ module matelasse_tb;
     schedule_last       = 8'd0;
     antenna_enable      = 4'hF;
     path_enable         = 8'hFF;
+    carrier_table       = 1'b0;
     late_strobe_error   = 1'b0;
     sample_error        = 1'b0;
     running             = 1'b0;
@@ -451,19 +458,23 @@ module matelasse_tb;
   // Bank fills
   // ==========================================================================
 
-  function automatic fill_record make_fill(int entry);
+  // taken_at is the edge E by which a CARRIER write must take effect to
+  // reach the fill, or -1 where no write can meet it
+  function automatic fill_record make_fill(int entry, longint taken_at = -1);
     fill_record fill;
-    fill         = new();
-    fill.entry   = entry;
-    fill.word    = schedule_table[entry];
-    fill.length  = int'(fill.word[31:16]);
-    fill.bank[0] = fill_bank(fill.word, path_table);
+    fill          = new();
+    fill.entry    = entry;
+    fill.word     = schedule_table[entry];
+    fill.length   = int'(fill.word[31:16]);
+    fill.carrier  = carrier_table;
+    fill.taken_at = taken_at;
+    fill.bank[0]  = fill_bank(fill.word, path_table, carrier_table);
     return fill;
   endfunction
 
   // A second outcome of a fill, for a table write that meets it
   function automatic void add_alternative(fill_record fill, logic [31:0] word, logic [63:0] table_copy [128]);
-    fill.bank[1]  = fill_bank(word, table_copy);
+    fill.bank[1]  = fill_bank(word, table_copy, fill.carrier);
     fill.alive[1] = 1'b1;
     fill.count    = 2;
   endfunction
@@ -487,6 +498,8 @@ module matelasse_tb;
     result.entry    = fill.entry;
     result.word     = fill.word;
     result.length   = fill.length;
+    result.carrier  = fill.carrier;
+    result.taken_at = fill.taken_at;
     result.count    = 2;
     result.alive[1] = 1'b1;
     for (int c = 0; c < 2; c++)
@@ -554,7 +567,7 @@ module matelasse_tb;
       if (verbose)
         $display("bench: swap at edge %0d, entry %0d, length %0d", e, pending_fill.entry, remaining);
       pointer             = (pointer + 1) % (int'(schedule_last) + 1);
-      pending_fill        = make_fill(pointer);
+      pending_fill        = make_fill(pointer, e - 1);
       not_ready_until     = last_swap_strobe + LATE_MARGIN;
       ready_at            = last_swap_strobe + STROBE_INTERVAL;
     end
@@ -1066,7 +1079,7 @@ module matelasse_tb;
       end else if (data[0]) begin
         running         = 1'b1;
         pointer         = 0;
-        pending_fill    = make_fill(0);
+        pending_fill    = make_fill(0, host_sync_edge + WRITE_EDGES + 3);
         ready_at        = host_ack_edge + STROBE_INTERVAL + 1;
         not_ready_until = 0;
       end
@@ -1082,6 +1095,9 @@ module matelasse_tb;
       if (data[1])
         sample_error = 1'b0;
       note_saturation_clear(data[5:2], host_sync_edge, host_sync_exact);
+    end else if (address == ADDR_CARRIER) begin
+      carrier_table = data[0];
+      retake_carrier(host_sync_edge + WRITE_EDGES, host_sync_exact);
     end else if (address[11:8] == 4'h4) begin
       schedule_table[address[7:0]] = data;
     end else if (address[11:8] == 4'h8) begin
@@ -1089,6 +1105,30 @@ module matelasse_tb;
         staged_low = data;
       else
         path_table[address[7:1]] = {data, staged_low};
+    end
+  endfunction
+
+  // The bench learns of a CARRIER write only at its reg_ack, and a swap
+  // before that may already have begun the pending fill with the old table.
+  // That fill is computed again when the write took effect by the fill's
+  // edge E, and gets both tables when the write's edge is known only to one
+  // cycle.
+  function automatic void retake_carrier(longint effect_edge, bit exact);
+    if (pending_fill.carrier == carrier_table || pending_fill.taken_at < effect_edge - 1)
+      return;
+    if (pending_fill.taken_at == effect_edge - 1 && exact)
+      return;
+    if (pending_fill.count != 1) begin
+      fail($sformatf("bench: CARRIER write at edge %0d meets a fill with two outcomes", effect_edge));
+      return;
+    end
+    if (pending_fill.taken_at >= effect_edge) begin
+      pending_fill.carrier = carrier_table;
+      pending_fill.bank[0] = fill_bank(pending_fill.word, path_table, carrier_table);
+    end else begin
+      pending_fill.bank[1]  = fill_bank(pending_fill.word, path_table, carrier_table);
+      pending_fill.alive[1] = 1'b1;
+      pending_fill.count    = 2;
     end
   endfunction
 
@@ -1708,6 +1748,7 @@ module matelasse_tb;
     check_status();
     check_errors();
     test_swap_races();
+    carrier_changes();
     $display("FIGURE latency_cycles %0d", latency_max);
     $display("FIGURE swap_cycles %0d", swap_cycles_max);
   endtask
@@ -1950,6 +1991,7 @@ module matelasse_tb;
     check_errors();
     carrier_phase_once();
     check_errors();
+    carrier_phase_fast_grade();
     $display("FIGURE latency_cycles %0d", latency_max);
   endtask
 
@@ -2881,6 +2923,7 @@ module matelasse_tb;
     check_register(ADDR_PATH_ENABLE,    32'hFF, "PATH_ENABLE reset");
     check_register(ADDR_ERRORS,         32'h0,  "ERRORS reset");
     check_register(ADDR_ERROR_ADDRESS,  32'h0,  "ERROR_ADDRESS reset");
+    check_register(ADDR_CARRIER,        32'h0,  "CARRIER reset");
     check_status();
     access_error_capture();
 
@@ -3036,8 +3079,100 @@ module matelasse_tb;
     status_pointer_wrap();
     access_errors_at_core_reset();
     check_status();
+    carrier_register();
     $display("FIGURE latency_cycles %0d", latency_max);
     $display("FIGURE swap_cycles %0d", swap_cycles_max);
+  endtask
+
+  // ==========================================================================
+  // CARRIER register
+  // ==========================================================================
+
+  // Addresses that differ from CARRIER in one bit, and its neighbours
+  logic [11:0] carrier_neighbours [8] = '{12'h00F, 12'h011, 12'h030, 12'h050, 12'h090, 12'h110,
+                                         12'h210, 12'hC10};
+
+  // Both tables must give different banks for the fill, or a case that
+  // shows which table the fill took would show nothing
+  function automatic void expect_tables_differ(fill_record fill, string what);
+    bank_t other;
+    bit    same;
+    other = fill_bank(fill.word, path_table, !fill.carrier);
+    same  = 1'b1;
+    for (int tap = 0; tap < NUM_TAPS; tap++)
+      if (other.coef_i[tap] != fill.bank[0].coef_i[tap] || other.coef_q[tap] != fill.bank[0].coef_q[tap])
+        same = 1'b0;
+    if (same)
+      fail($sformatf("bench: %s, entry %0d gives the same bank from both carrier tables", what, fill.entry));
+  endfunction
+
+  // One hop from START to the end of its step, with the fill's table checked
+  task automatic carrier_hop(bit wanted, string what);
+    write_register(ADDR_SCHEDULE,         schedule_word(95, 2, 60));
+    write_register(ADDR_SCHEDULE | 12'd1, schedule_word(96, 0, 60));
+    write_register(ADDR_SCHEDULE_LAST, 32'd1);
+    write_register(ADDR_CONTROL, 32'h1);
+    expect_equal(pending_fill.carrier, wanted, {"bench: table of the fill ", what});
+    expect_tables_differ(pending_fill, what);
+    start_source();
+    wait_ready();
+    strobe_at_slot(5);
+    wait_step_end();
+    write_register(ADDR_CONTROL, 32'h2);
+    stop_source();
+    drain();
+  endtask
+
+  task automatic carrier_register();
+    logic [31:0] data;
+
+    // width, unused bits and read-back
+    check_register(ADDR_CARRIER, 32'h0, "CARRIER before its first write");
+    write_register(ADDR_CARRIER, 32'hFFFF_FFFF);
+    check_register(ADDR_CARRIER, 32'h1, "CARRIER width");
+    write_register(ADDR_CARRIER, 32'hFFFF_FFFE);
+    check_register(ADDR_CARRIER, 32'h0, "CARRIER with bit 0 clear");
+    write_register(ADDR_CARRIER, 32'h8000_0001);
+    check_register(ADDR_CARRIER, 32'h1, "CARRIER TABLE set");
+    check_register(ADDR_SCHEDULE_LAST,  32'(schedule_last),  "SCHEDULE_LAST beside CARRIER");
+    check_register(ADDR_ANTENNA_ENABLE, 32'(antenna_enable), "ANTENNA_ENABLE beside CARRIER");
+    check_register(ADDR_PATH_ENABLE,    32'(path_enable),    "PATH_ENABLE beside CARRIER");
+    check_status();
+    expect_access_error(1'b0, '0, "after CARRIER accesses");
+
+    // the addresses around it stay unmapped
+    foreach (carrier_neighbours[k]) begin
+      failed_access(k[0], carrier_neighbours[k]);
+      expect_access_error(1'b1, {k[0], carrier_neighbours[k]},
+                          $sformatf("%s 0x%03h beside CARRIER", k[0] ? "write" : "read", carrier_neighbours[k]));
+      clear_access_error();
+    end
+    check_register(ADDR_CARRIER, 32'h1, "CARRIER after accesses to its neighbours");
+
+    // a fill at each table, kept over the register reset
+    carrier_hop(1'b1, "at TABLE 1");
+    @(negedge clk_reg);
+    #(real'($urandom % 9000) / 1000.0);
+    rst_reg_n = 1'b0;
+    #(RESET_LENGTH_NS);
+    rst_reg_n = 1'b1;
+    repeat (6) @(negedge clk_reg);
+    check_register(ADDR_CARRIER, 32'h1, "CARRIER kept over the register reset");
+    carrier_hop(1'b1, "after the register reset");
+
+    // cleared by the core reset
+    @(negedge clk_reg);
+    #(real'($urandom % 9000) / 1000.0);
+    rst_core_n = 1'b0;
+    #(RESET_LENGTH_NS);
+    rst_core_n = 1'b1;
+    core_cycles(RESET_RELEASE + 8);
+    repeat (6) @(negedge clk_reg);
+    check_register(ADDR_CARRIER, 32'h0, "CARRIER after the core reset");
+    carrier_hop(1'b0, "after the core reset");
+    read_register(ADDR_CARRIER, data);
+    expect_equal(data, 32'h0, "CARRIER at the end");
+    check_errors();
   endtask
 
   // ==========================================================================
@@ -3265,6 +3400,7 @@ module matelasse_tb;
     check_register(ADDR_PATH_ENABLE,    32'hFF, "PATH_ENABLE after core reset");
     check_register(ADDR_ERRORS,         32'h0,  "ERRORS after core reset");
     check_register(ADDR_ERROR_ADDRESS,  32'h0,  "ERROR_ADDRESS after core reset");
+    check_register(ADDR_CARRIER,        32'h0,  "CARRIER after core reset");
     check_status();
     for (int k = 0; k < 4; k++)
       check_register(ADDR_PATH_TABLE | 12'(k << 3) | 12'd1, path_table[k << 2][63:32], "path table kept");
@@ -3341,6 +3477,8 @@ module matelasse_tb;
     if (reg_side)
       for (int k = 0; k < 4; k++)
         ack_high_at_register_reset(core);
+    if (reg_side)
+      failed_access_dropped(core);
 
     // core reset against reads, path-table commits, new requests and strobes
     if (core && !reg_side) begin
@@ -3451,6 +3589,271 @@ module matelasse_tb;
       else if (antenna == 0)
         $display("bench: antenna outputs turned by %0.4f turn", seen);
     end
+  endtask
+
+  // ==========================================================================
+  // Failed accesses dropped by the register reset
+  // ==========================================================================
+
+  // The register reset falls at a swept time from 38 ns before reg_req rises
+  // to the end of the transfer, and the host drops the request once it sees
+  // the reset. The core may have served the access, so ACCESS_ERROR and
+  // ERROR_ADDRESS may hold it, but only both together, and never where the
+  // core reset fell with it and the request was dropped. The next failed
+  // access is then captured only with the flag clear.
+  task automatic failed_access_dropped(bit core);
+    logic [11:0] address;
+    logic [11:0] later_address;
+    bit          write;
+    bit          acked;
+    bit          error;
+    bit          dropped;
+    bit          served;
+    bit          read_error;
+    real         reset_ns;
+    longint      raise_ps;
+    logic [31:0] errors_data;
+    logic [31:0] address_data;
+    int          count;
+    int          outcomes [3] = '{0, 0, 0};
+
+    for (int step = -38; step <= (transfer_cycles + 2) * 10; step += 6) begin
+      address       = failing_addresses[(step + 38) / 6 % 9];
+      write         = step[1];
+      later_address = failing_addresses[((step + 38) / 6 + 4) % 9];
+      reset_ns      = real'(step + 40) + 0.013 + real'($urandom % 980) / 1000.0;
+      acked         = 1'b0;
+      error         = 1'b0;
+      dropped       = 1'b0;
+      @(negedge clk_reg);
+      fork
+        begin
+          #(reset_ns);
+          rst_reg_n = 1'b0;
+          if (core)
+            rst_core_n = 1'b0;
+          #(RESET_LENGTH_NS);
+          rst_reg_n  = 1'b1;
+          rst_core_n = 1'b1;
+        end
+        begin
+          repeat (4) @(negedge clk_reg);
+          reg_addr  = address;
+          reg_write = write;
+          reg_wdata = $urandom;
+          reg_req   = 1'b1;
+          host_open = 1'b1;
+          raise_ps  = time_ps();
+          count     = 0;
+          while (count < REG_TIMEOUT) begin
+            @(negedge clk_reg);
+            count++;
+            if (!rst_reg_n && !acked) begin
+              reg_req = 1'b0;
+              dropped = 1'b1;
+              break;
+            end
+            if (!acked && reg_ack === 1'b1) begin
+              acked   = 1'b1;
+              error   = reg_error;
+              reg_req = 1'b0;
+            end
+            if (acked && reg_ack === 1'b0)
+              break;
+          end
+          host_open = 1'b0;
+        end
+      join
+      core_cycles(RESET_RELEASE + 8);
+      repeat (6) @(negedge clk_reg);
+
+      // flag and address together
+      reg_access(1'b0, ADDR_ERRORS, 32'd0, errors_data, read_error);
+      reg_access(1'b0, ADDR_ERROR_ADDRESS, 32'd0, address_data, read_error);
+      served = errors_data[ACCESS_ERROR_BIT];
+      outcomes[dropped ? int'(served) : 2]++;
+      expect_equal(address_data, served ? 32'({write, address}) : 32'd0,
+                   $sformatf("ERROR_ADDRESS after a failed access with a register reset %0.1f ns after reg_req, ACCESS_ERROR %0d",
+                             reset_ns - 40.0, served));
+      if (served && dropped && core)
+        fail($sformatf("failed access dropped with a core reset %0.1f ns after reg_req was captured", reset_ns - 40.0));
+      if (!served && !dropped && core_served(raise_ps))
+        fail($sformatf("failed access made %0.1f ns after the core reset rose was not captured",
+                       real'(raise_ps - core_reset_rise_ps) / 1000.0));
+      if (!dropped && !core && !served)
+        fail($sformatf("failed access ended with reg_ack before the register reset, %0.1f ns after reg_req, was not captured",
+                       reset_ns - 40.0));
+      if (acked && !error && !core)
+        fail($sformatf("failed access with a register reset %0.1f ns after reg_req ended without reg_error",
+                       reset_ns - 40.0));
+
+      // a later failed access
+      access_errors.flag  = served;
+      access_errors.first = {write, address};
+      failed_access(1'b1, later_address);
+      expect_access_error(1'b1, served ? {write, address} : {1'b1, later_address},
+                          $sformatf("failed access after one dropped %0.1f ns after reg_req", reset_ns - 40.0));
+      clear_access_error();
+      failed_access(1'b0, later_address);
+      expect_access_error(1'b1, {1'b0, later_address}, "failed access after the clear");
+      clear_access_error();
+    end
+    $display("bench: failed accesses met by the register reset: %0d dropped and not captured, %0d dropped and captured, %0d ended with reg_ack",
+             outcomes[0], outcomes[1], outcomes[2]);
+  endtask
+
+  // ==========================================================================
+  // Carrier phase at the 1.25 GHz grade
+  // ==========================================================================
+
+  localparam real FAST_PERIOD_NS = 0.8;
+  localparam real FAST_RATE_GHZ  = 0.15625;
+  localparam int  FAST_HOPS      = 48;
+  localparam real CORDIC_GAIN    = 1.6467602;
+
+  // The phase limit is about four times the worst error that the formats
+  // allow: 0.0001 turn from rounding an output of magnitude 1630 to 12 bits,
+  // and under 0.00003 from the phase truncation, the carrier word, the delay
+  // word and the CORDIC together. The words of 140.625 MS/s would add 0.111
+  // f t to every tap, most of a turn at these delays.
+  localparam real PHASE_LIMIT = 0.0005;
+  localparam real SIZE_LIMIT  = 0.005;
+
+  // An impulse through eight paths of distinct sample delays, so that each
+  // output holds one path, on 48 channels that share one snapshot. Each
+  // output must turn by -f t of its own tap's delay at the hop's carrier f.
+  task automatic carrier_phase_fast_grade();
+    int     sample_delays [8] = '{0, 2, 3, 5, 8, 12, 17, 23};
+    real    fractions [8]     = '{0.61, 0.27, 0.83, 0.45, 0.09, 0.72, 0.38, 0.94};
+    real    spacing_ns [8]    = '{0.05, -0.08, 0.11, 0.02, -0.13, 0.07, 0.16, -0.04};
+    real    delay_ns [NUM_TAPS];
+    real    gain_turns [NUM_TAPS];
+    real    gain_size [NUM_TAPS];
+    real    angle;
+    int     gain_i;
+    int     gain_q;
+    int     channel;
+    int     channels;
+    bit     channel_seen [128];
+    int     tap;
+    longint at_edge;
+    real    impulse_turns;
+    real    impulse_size;
+    real    wanted;
+    real    error;
+    real    size_error;
+    real    worst;
+    real    hop_worst;
+    int     hop_outside;
+    int     checked;
+    int     outside;
+    int     hops_outside;
+
+    // a clean start at 800 ps
+    stop_source();
+    drain();
+    core_period = FAST_PERIOD_NS;
+    reset_both();
+    repeat (6) @(negedge clk_reg);
+    $display("bench: core clock at %0.4f ns for the carrier phase of the 1.25 GHz grade", core_period);
+
+    // one snapshot, each antenna's delay word t x 156.25e6 samples
+    for (int path = 0; path < NUM_PATHS; path++)
+      for (int antenna = 0; antenna < NUM_ANTENNAS; antenna++) begin
+        tap             = path * NUM_ANTENNAS + antenna;
+        delay_ns[tap]   = (real'(sample_delays[path]) + fractions[path]) / FAST_RATE_GHZ
+                        + real'(antenna) * spacing_ns[path];
+        angle           = 2.0 * PI * (0.137 * real'(path) + 0.291 * real'(antenna));
+        gain_i          = int'(18000.0 * $cos(angle));
+        gain_q          = int'(18000.0 * $sin(angle));
+        gain_turns[tap] = $atan2(real'(gain_q), real'(gain_i)) / (2.0 * PI);
+        gain_size[tap]  = $sqrt(real'(gain_i) ** 2 + real'(gain_q) ** 2);
+        write_path_word(table_address(1, path, antenna),
+                        {32'($rtoi(delay_ns[tap] * FAST_RATE_GHZ * 16777216.0 + 0.5)), 16'(gain_i), 16'(gain_q)});
+      end
+
+    // table 1, then a probe step and the hops
+    write_register(ADDR_CARRIER, 32'h1);
+    check_register(ADDR_CARRIER, 32'h1, "CARRIER at the 1.25 GHz grade");
+    write_register(ADDR_SCHEDULE, schedule_word(0, 1, 1));
+    for (int hop = 1; hop <= FAST_HOPS; hop++)
+      write_register(ADDR_SCHEDULE | 12'(hop), schedule_word((37 * hop + 11) % 128, 1, 32));
+    swap_delay = -1;
+    start_schedule(FAST_HOPS);
+
+    foreach (channel_seen[k])
+      channel_seen[k] = 1'b0;
+    impulse_turns = $atan2(-600.0, 1700.0) / (2.0 * PI);
+    impulse_size  = $sqrt(1700.0 ** 2 + 600.0 ** 2);
+    worst         = 0.0;
+    checked       = 0;
+    outside       = 0;
+    hops_outside  = 0;
+    source_zero   = 1'b1;
+    start_source();
+    for (int hop = 1; hop <= FAST_HOPS; hop++) begin
+      wait_ready();
+      strobe_at_slot(hop % SAMPLE_PERIOD);
+      wait_first_sample();
+      channel = int'(step_fill.word[6:0]);
+      channel_seen[channel] = 1'b1;
+      at_edge = source_edge(2);
+      plan_sample(at_edge, 1700, -600);
+      hop_worst   = 0.0;
+      hop_outside = 0;
+
+      // path p leaves at sample d_p after the impulse
+      for (int path = 0; path < NUM_PATHS; path++) begin
+        wait_edge(at_edge + longint'(sample_delays[path] * SAMPLE_PERIOD + LATENCY - 1));
+        if (dac_valid !== 1'b1) begin
+          fail($sformatf("hop %0d: no output for path %0d at edge %0d", hop, path,
+                         at_edge + longint'(sample_delays[path] * SAMPLE_PERIOD + LATENCY)));
+          continue;
+        end
+        for (int antenna = 0; antenna < NUM_ANTENNAS; antenna++) begin
+          tap    = path * NUM_ANTENNAS + antenna;
+          wanted = impulse_turns + gain_turns[tap] - real'(2402 + channel) * delay_ns[tap] * 1.0e-3;
+          error  = turns_of(dac_i[12*antenna +: 12], dac_q[12*antenna +: 12]) - wanted;
+          error  = error - $floor(error + 0.5);
+          size_error = $sqrt(real'(sign12(dac_i[12*antenna +: 12])) ** 2 + real'(sign12(dac_q[12*antenna +: 12])) ** 2)
+                     / (impulse_size * gain_size[tap] * CORDIC_GAIN / 32768.0) - 1.0;
+          checked++;
+          if (error < 0.0)
+            error = -error;
+          if (size_error < 0.0)
+            size_error = -size_error;
+          if (error > worst)
+            worst = error;
+          if (error > hop_worst)
+            hop_worst = error;
+          if (error > PHASE_LIMIT || size_error > SIZE_LIMIT)
+            hop_outside++;
+        end
+      end
+      if (hop_outside > 0) begin
+        outside += hop_outside;
+        hops_outside++;
+        fail($sformatf("hop %0d, channel %0d (%0d MHz): carrier phase off on %0d of %0d taps, worst %0.4f turn",
+                       hop, channel, 2402 + channel, hop_outside, NUM_TAPS, hop_worst));
+      end
+      wait_step_end();
+    end
+
+    channels = 0;
+    foreach (channel_seen[k])
+      channels += channel_seen[k];
+    if (channels < 40)
+      fail($sformatf("bench: the 1.25 GHz hops cover only %0d channels", channels));
+    $display("bench: 1.25 GHz grade, %0d hops on %0d channels of one snapshot: phase within %0.4f turn on %0d of %0d taps (%0d hops off), worst %0.5f turn",
+             FAST_HOPS, channels, PHASE_LIMIT, checked - outside, checked, hops_outside, worst);
+
+    write_register(ADDR_CONTROL, 32'h2);
+    wait_step_end();
+    stop_source();
+    source_zero = 1'b0;
+    drain();
+    write_register(ADDR_CARRIER, 32'h0);
+    check_errors();
   endtask
 
   // ==========================================================================
@@ -4085,6 +4488,129 @@ module matelasse_tb;
 
     write_register(ADDR_ANTENNA_ENABLE, 32'hF);
     write_register(ADDR_PATH_ENABLE, 32'hFF);
+    write_register(ADDR_CONTROL, 32'h2);
+    wait_step_end();
+    stop_source();
+    drain();
+    check_errors();
+  endtask
+
+  // ==========================================================================
+  // CARRIER writes against fills and swaps
+  // ==========================================================================
+
+  // A CARRIER write placed by the write-timing rule so that it takes effect
+  // at edge W = E - lead around a swap at edge E. The fill that the swap
+  // starts takes the new table for W up to E and the old one from E+1 on.
+  task automatic carrier_write_at_swap(int lead, bit value);
+    longint period_ps;
+    longint offset_ps;
+    longint reg_period_ps;
+    longint sync_edge;
+    longint strobe_edge;
+    int     cycles;
+    bit     old_value;
+    string  what;
+
+    wait_step_end();
+    wait_ready();
+    old_value = carrier_table;
+    what      = $sformatf("CARRIER %0d to %0d at W = E%s%0d", old_value, value, lead > 0 ? "-" : "+",
+                          lead > 0 ? lead : -lead);
+    repeat (2) @(negedge clk_reg);
+
+    // reg_req rises at the clk_reg falling edge cycles periods from now
+    reg_period_ps = longint'(REG_PERIOD_NS * 1000.0);
+    period_ps     = core_edge_ps[edge_count % EDGE_RECORD] - core_edge_ps[(edge_count - 1) % EDGE_RECORD];
+    cycles        = 0;
+    for (int k = 2; k < 40 && cycles == 0; k++) begin
+      offset_ps   = time_ps() + longint'(k) * reg_period_ps + reg_period_ps / 2
+                  - core_edge_ps[edge_count % EDGE_RECORD];
+      sync_edge   = edge_count + offset_ps / period_ps + 1;
+      strobe_edge = sync_edge + WRITE_EDGES + lead - 2;
+      if (offset_ps % period_ps > 10 && offset_ps % period_ps < period_ps - 10
+          && strobe_edge > edge_count + 2)
+        cycles = k;
+    end
+    if (cycles == 0) begin
+      fail($sformatf("bench: no register cycle places the write of %s", what));
+      return;
+    end
+
+    fork
+      begin
+        repeat (cycles - 1) @(negedge clk_reg);
+        write_register(ADDR_CARRIER, 32'(value));
+      end
+      begin
+        while (edge_count + 1 < strobe_edge)
+          @(negedge clk_core);
+        timebase_hop = 1'b1;
+        core_cycles(4);
+        timebase_hop = 1'b0;
+      end
+    join
+    if (host_sync_edge != sync_edge || !host_sync_exact)
+      fail($sformatf("bench: %s, write first seen at edge %0d, planned for %0d", what, host_sync_edge, sync_edge));
+    if (last_hop_edge != strobe_edge || pending_fill.taken_at != strobe_edge + 2)
+      fail($sformatf("bench: %s, strobe at edge %0d did not swap at edge %0d", what, strobe_edge, strobe_edge + 2));
+    expect_equal(pending_fill.carrier, (lead >= 0) ? value : old_value, {"bench: table of the fill, ", what});
+    expect_tables_differ(pending_fill, what);
+    if (verbose)
+      $display("bench: %s, entry %0d filled from table %0d", what, pending_fill.entry, pending_fill.carrier);
+  endtask
+
+  // Writes during fills, a return to the reset value and writes at the
+  // swap edge. The outputs of each step show the table of its fill.
+  task automatic carrier_changes();
+    int leads [6] = '{0, 1, -1, -2, 2, -1};
+
+    write_register(ADDR_SCHEDULE,         schedule_word(7, 0, 50));
+    write_register(ADDR_SCHEDULE | 12'd1, schedule_word(58, 1, 50));
+    write_register(ADDR_SCHEDULE | 12'd2, schedule_word(91, 0, 50));
+    write_register(ADDR_SCHEDULE | 12'd3, schedule_word(124, 1, 50));
+    write_register(ADDR_SCHEDULE_LAST, 32'd3);
+
+    // written before START, then at once after it
+    write_register(ADDR_CARRIER, 32'h1);
+    write_register(ADDR_CONTROL, 32'h1);
+    write_register(ADDR_CARRIER, 32'h0);
+    expect_equal(pending_fill.carrier, 1'b1, "bench: table of the fill that START began");
+    expect_tables_differ(pending_fill, "fill that START began");
+    start_source();
+    wait_ready();
+    strobe_at_slot(1);
+    core_cycles(4);
+    expect_equal(pending_fill.carrier, 1'b0, "bench: table of the fill after the write that followed START");
+
+    // written in the middle and near the end of fills
+    carrier_write_at_swap(-30, 1'b1);
+    carrier_write_at_swap(-60, 1'b0);
+    carrier_write_at_swap(-45, 1'b1);
+    wait_step_end();
+    wait_ready();
+    strobe_at_slot(6);
+
+    // back to the reset value while a step plays
+    core_cycles(200);
+    write_register(ADDR_CARRIER, 32'h0);
+    check_register(ADDR_CARRIER, 32'h0, "CARRIER back at its reset value");
+    for (int hop = 0; hop < 2; hop++) begin
+      wait_step_end();
+      wait_ready();
+      strobe_at_slot(3 + hop);
+    end
+    expect_equal(pending_fill.carrier, 1'b0, "bench: table of the fill after the return to 0");
+
+    // at the swap edge and around it
+    foreach (leads[k])
+      carrier_write_at_swap(leads[k], !carrier_table);
+    for (int hop = 0; hop < 2; hop++) begin
+      wait_step_end();
+      wait_ready();
+      strobe_at_slot(hop);
+    end
+    write_register(ADDR_CARRIER, 32'h0);
     write_register(ADDR_CONTROL, 32'h2);
     wait_step_end();
     stop_source();
