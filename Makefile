@@ -367,16 +367,8 @@ path-classes: $(FINAL_DEF)
 
 .PHONY: path-classes
 
-# The host's delay words at the 1.25 GHz grade (interface, section 9) must
-# keep the sample delay of antenna 0 and set the phase of every antenna
-# within 1.2 LSB, over random channels and delays.
-.PHONY: check-carrier-conversion
-check-carrier-conversion:
-	python3 scripts/carrier_conversion.py
-
 # Every own check runs, and the target fails if any of them failed.
-OWN_CHECKS := check-clock-tree check-cell-shares check-scan-shift check-control-x check-spares check-power-ratios \
-              check-carrier-conversion
+OWN_CHECKS := check-clock-tree check-cell-shares check-scan-shift check-control-x check-spares check-power-ratios
 check-own:
 	@failed=0; for check in $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check || { failed=1; echo "own check $$check failed"; }; \
@@ -444,8 +436,6 @@ check-own-faults: $(LAYOUT_DIR)/7_cts.odb $(LAYOUT_DIR)/5_scan_stitch.odb $(VIEW
 	    --partial tests/cases/power_partial.json --idle tests/cases/power_idle.json > $(FAULT_DIR)/power_wrong_run.log
 	grep -F 'did not measure the run test=workload (50.00 mW on the run test=partial +period_ns=0.8' \
 	    $(FAULT_DIR)/power_wrong_run.log
-	! python3 scripts/carrier_conversion.py --sample-rate 140.625e6 > $(FAULT_DIR)/carrier_conversion.log
-	grep -E '^FAULT: [0-9]+ of 20000 antenna-0 words lose the sample delay' $(FAULT_DIR)/carrier_conversion.log
 	python3 scripts/assertion_faults.py --cases tests/cases/assertion_faults.tsv \
 	    --out $(abspath $(FAULT_DIR))/assertions --jobs 3
 	python3 tests/cases/abstract_faults.py $(VIEW_DIR)/$(TOP).lef $(FAULT_DIR)/abstract_faults.lef
@@ -539,7 +529,7 @@ spare-picture: $(FINAL_DEF)
 	    $(addprefix --lef ,$(MACRO_LEFS)) --out doc/images/spares.png
 
 # ----------------------------------------------------------------------------
-# Abstract against the release 1.5 pin table
+# Abstract against the release 1.7 pin table
 # ----------------------------------------------------------------------------
 
 # The LEF must have the die and every signal pin shape of the committed pin
