@@ -576,15 +576,16 @@ check-pin-table: $(LAYOUT_DIR)/1_floorplan.odb
 	fi
 
 # ----------------------------------------------------------------------------
-# Metal-only changes on the 1.6 base
+# Metal-only changes on the 1.7 base
 # ----------------------------------------------------------------------------
 
-# Release 1.6 is the base of the next metal-only change, and a change starts
+# Release 1.7 is the base of the next metal-only change, and a change starts
 # from its final DEF, whose md5 this is.
-BASE_DEF_MD5 := 999c9282
+BASE_DEF_MD5 := c7b4eef1
 ECO_BUILD    := $(BUILD)/eco
 
-.PHONY: check-base eco-cones eco-map check-eco-map check-eco-faults
+.PHONY: check-base eco-cones eco-map check-eco-map check-eco-faults check-eco-names
+.PHONY: eco-connect eco-route eco-finish check-eco-spares eco-timing eco-test-change
 
 check-base: $(FINAL_DEF)
 	@md5=$$(md5sum $(FINAL_DEF) | cut -c1-8); \
@@ -603,17 +604,21 @@ eco-cones: $(FINAL_NETLIST)
 # Spare map of a change from the final DEF and the spare table of the base.
 # The test change of three control-register bits is the default, and its
 # map must come out clean.
-ECO_LOGIC     ?= tests/cases/spare_map_logic.txt
-ECO_MAP_CONES ?= tests/cases/spare_map_cones.txt
-ECO_MAP       := $(ECO_BUILD)/spare_map.tsv
-ECO_ESTIMATE  := $(ECO_BUILD)/estimate.txt
-SPARE_MAP      = python3 eco/spare_map.py $(FINAL_DEF) --spares $(SPARE_TABLE) --logic $(ECO_LOGIC)
+ECO_TEST_LOGIC := tests/cases/spare_map_logic.txt
+ECO_LOGIC      ?= $(ECO_TEST_LOGIC)
+ECO_MAP_CONES  ?= tests/cases/spare_map_cones.txt
+ECO_MAP        := $(ECO_BUILD)/spare_map.tsv
+ECO_ESTIMATE   := $(ECO_BUILD)/estimate.txt
+SPARE_MAP       = python3 eco/spare_map.py $(FINAL_DEF) --spares $(SPARE_TABLE) --logic $(ECO_LOGIC)
 
-eco-map: $(FINAL_DEF)
+$(eval $(call stamp,eco_map,$(FINAL_DEF) $(SPARE_TABLE) $(ECO_LOGIC) $(ECO_MAP_CONES) eco/spare_map.py))
+$(ECO_MAP): $(STAMP_DIR)/eco_map.md5
 	@mkdir -p $(ECO_BUILD)
 	$(SPARE_MAP) --cones $(ECO_MAP_CONES) --out $(ECO_MAP) --estimate $(ECO_ESTIMATE)
 
-check-eco-map: eco-map
+eco-map: $(ECO_MAP)
+
+check-eco-map: eco-map check-eco-names
 	@echo "PASS: eco/spare_map.py maps $(ECO_LOGIC) onto the spares of $(FINAL_DEF)"
 
 # The base check must fail on a changed DEF, and the map's generator on a
@@ -626,6 +631,92 @@ check-eco-faults: $(FINAL_DEF)
 	! $(SPARE_MAP) --cones tests/cases/spare_map_cones_fault.txt --out $(FAULT_DIR)/spare_map.tsv \
 	    2> $(FAULT_DIR)/spare_map.log
 	grep -F "flip-flops differ from the new registers" $(FAULT_DIR)/spare_map.log
+
+# The logic may name the base only by pins of kept registers and ports, so
+# that it holds through a new synthesis of the same RTL. The RTL is
+# synthesized again in folders of its own, once as the base is and once
+# with the constraints of the other grade, which numbers the gates apart,
+# and every name must be found in both netlists. A copy of the test logic
+# with a register bit that does not exist, a clock leaf of the layout and
+# the decode gate by its instance name must fail on both. That instance is
+# the gate of the base in the first netlist, and its name is refused all
+# the same, since no synthesis keeps it.
+ECO_NAMES_DIR := $(ECO_BUILD)/names
+CHECK_NAMES    = python3 eco/check_names.py
+check-eco-names: $(ECO_LOGIC) $(ECO_TEST_LOGIC)
+	$(MAKE) --no-print-directory synth BUILD=$(ECO_NAMES_DIR)/same > /dev/null
+	$(MAKE) --no-print-directory synth BUILD=$(ECO_NAMES_DIR)/other_grade FUNC_SDC=constraints/matelasse_func.sdc > /dev/null
+	$(CHECK_NAMES) $(ECO_NAMES_DIR)/same/synth/$(TOP).v --logic $(ECO_LOGIC)
+	$(CHECK_NAMES) $(ECO_NAMES_DIR)/other_grade/synth/$(TOP).v --logic $(ECO_LOGIC)
+	@mkdir -p $(FAULT_DIR)
+	sed -e 's/access_write_data\[13\]/access_write_data[33]/' \
+	    -e 's/^gate  high_clear .*/net   high_clear    _27083_\/Y/' $(ECO_TEST_LOGIC) > $(FAULT_DIR)/names_fault.txt
+	echo 'leaf  spare_x3y2  clknet_leaf_31_clk_core' >> $(FAULT_DIR)/names_fault.txt
+	! $(CHECK_NAMES) $(ECO_NAMES_DIR)/same/synth/$(TOP).v --logic $(FAULT_DIR)/names_fault.txt > $(FAULT_DIR)/names_fault.log
+	grep -F 'FAULT: no cell u_table_access.access_write_data[33]$$_DFFE_PP_ (net data_13)' $(FAULT_DIR)/names_fault.log
+	grep -F 'FAULT: _27083_ (AND3x1_ASAP7_75t_R) is not a register that synthesis keeps' $(FAULT_DIR)/names_fault.log
+	grep -F 'FAULT: leaf clknet_leaf_31_clk_core of spare_x3y2 is a net of the layout' $(FAULT_DIR)/names_fault.log
+	! $(CHECK_NAMES) $(ECO_NAMES_DIR)/other_grade/synth/$(TOP).v --logic $(FAULT_DIR)/names_fault.txt \
+	    > $(FAULT_DIR)/names_fault_other_grade.log
+	test $$(grep -c '^FAULT' $(FAULT_DIR)/names_fault_other_grade.log) -eq 3
+
+# Stages of a change on the routed base, each in $(ECO_BUILD) from the one
+# before. The scripts take their folders from BUILD.
+ECO_LAYOUT_DIR := $(ECO_BUILD)/layout
+ECO_LOG_DIR    := $(ECO_BUILD)/logs
+ECO_FINAL_DEF  := $(ECO_BUILD)/final/$(TOP).def
+
+# $(call eco_stage,LOG,SCRIPT)
+eco_stage = BUILD=$(ECO_BUILD) $(LAYOUT) $(ECO_LOG_DIR)/$(1).log eco/$(2).tcl > /dev/null \
+    || { tail -20 $(ECO_LOG_DIR)/$(1).log; exit 1; }
+
+$(eval $(call stamp,eco_connect,$(ECO_MAP) eco/connect.tcl eco/change_log.tcl $(LAYOUT_DIR)/9_finish.odb))
+$(ECO_LAYOUT_DIR)/10_connect.odb: $(STAMP_DIR)/eco_connect.md5
+	@mkdir -p $(ECO_LOG_DIR)
+	ECO_START=$(LAYOUT_DIR)/9_finish.odb ECO_MAP=$(ECO_MAP) $(call eco_stage,10_connect,connect)
+	grep '^connect:' $(ECO_LOG_DIR)/10_connect.log
+
+# Every changed net is routed again, and the router must leave no violation.
+$(eval $(call stamp,eco_route,$(ECO_LAYOUT_DIR)/10_connect.odb eco/route.tcl eco/splice.py))
+$(ECO_LAYOUT_DIR)/11_route.def: $(STAMP_DIR)/eco_route.md5
+	$(call eco_stage,11_route,route)
+	@violations=$$(grep -c 'violation type' $(ECO_LAYOUT_DIR)/11_route_drc.rpt || true); \
+	echo "route: $$(wc -l < $(ECO_LAYOUT_DIR)/10_connect_nets.txt) nets routed again, $$violations violations left"; \
+	test $$violations -eq 0
+	python3 eco/splice.py $(ECO_LAYOUT_DIR)/10_connect.def $(ECO_LAYOUT_DIR)/11_route_scratch.def \
+	    $(ECO_LAYOUT_DIR)/10_connect_nets.txt --pin-order $(ECO_LAYOUT_DIR)/10_connect_pins.txt --out $@
+
+$(eval $(call stamp,eco_finish,$(ECO_LAYOUT_DIR)/11_route.def eco/finish.tcl))
+$(ECO_FINAL_DEF): $(STAMP_DIR)/eco_finish.md5
+	$(call eco_stage,12_finish,finish)
+	$(call merge_gds,$@,$(ECO_BUILD)/final/$(TOP).gds,$(ECO_LOG_DIR)/merge_gds.log)
+
+eco-connect: $(ECO_LAYOUT_DIR)/10_connect.odb
+eco-route:   $(ECO_LAYOUT_DIR)/11_route.def
+eco-finish:  $(ECO_FINAL_DEF)
+
+# The changed layout against the spare table, with the spares of the map
+# listed as used
+ECO_USED := $(ECO_BUILD)/spares_used.txt
+check-eco-spares: $(ECO_FINAL_DEF)
+	awk '!/^#/ && $$1 != "move" { print $$3 }' $(ECO_MAP) > $(ECO_USED)
+	$(SPARE_CHECK) $(ECO_FINAL_DEF) --used $(ECO_USED) > $(ECO_BUILD)/spares.log \
+	    || { grep -E '^(FIGURE|REPORT|FAULT|FAIL)' $(ECO_BUILD)/spares.log; exit 1; }
+	grep -E '^(FIGURE spare_(clusters|distance|cells_beyond)|REPORT|PASS)' $(ECO_BUILD)/spares.log
+
+# Setup and hold of the changed layout at 800 ps, by the sign-off timing on
+# parasitics extracted from its DEF, and at the endpoints of the change
+ECO_SIGNOFF_DIR := $(ECO_BUILD)/signoff
+eco-timing: $(ECO_FINAL_DEF)
+	@mkdir -p $(ECO_SIGNOFF_DIR)
+	signoff run signoff/matelasse_1g25.toml --only slack -D build=$(ECO_BUILD) -j 4 \
+	    --out $(ECO_SIGNOFF_DIR)/slack_1g25 > $(ECO_SIGNOFF_DIR)/slack_1g25.log 2>&1 \
+	    || { tail -5 $(ECO_SIGNOFF_DIR)/slack_1g25.log; exit 1; }
+	grep -E '^(PASS|FAIL|figures)' $(ECO_SIGNOFF_DIR)/slack_1g25.log
+	python3 eco/change_slack.py $(ECO_SIGNOFF_DIR)/slack_1g25/timing --map $(ECO_MAP)
+
+# The test change on the base, from its map to timing
+eco-test-change: check-eco-map eco-finish check-eco-spares eco-timing
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -643,7 +734,7 @@ signoff: finish views
 	for grade in $(GRADES); do \
 	    grep -E '^(FAIL|ERROR|OPEN|SIGNOFF) ' $(SIGNOFF_DIR)/$$grade.log || tail -n 5 $(SIGNOFF_DIR)/$$grade.log; \
 	done; \
-	for check in check-base check-eco-map check-own check-own-faults; do \
+	for check in check-base eco-test-change check-own check-own-faults; do \
 	    $(MAKE) --no-print-directory $$check || { failed=1; echo "$$check failed"; }; \
 	done; \
 	test $$failed -eq 0

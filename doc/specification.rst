@@ -1235,22 +1235,30 @@ table holds the ports, the pins and their order, the outline, the base
 layers, the clock tree and V5 to M9, and its goals allow no cell to be
 added, removed, moved or resized and bound the nets routed again.
 
-A test change, which belongs to no release, keeps the cone extraction and
-the spare map in use on the current base. It adds bits 10:8 of a scratch
-register at control address 0x007, written from the write data and read
-back, on the nets of the 1.6 final DEF. Every existing net that it loads or
-moves must lie on M5 or below. On this layout only the complements of
-write-data bits 2, 3, 8 to 10, 16, 20, 22 and 25 do, so the bits 20:18 of
-the 1.5 test change moved to 10:8, the only three adjacent bits left. The
-free-running leaves of x3y1, x3y3 and x4y1 run on M6 or M7. The decode and
-bits 8 and 9 stand in x3y2, beside the read-data registers, and bit 10
-takes one cell of each kind that x4y2 holds twice, so that x4y2 stays
-complete. The nearest leaves of both clusters hold no flip-flop that can
-take the scan chain, so the three flip-flops take the free-running leaf 34
-on stubs of 6.6 to 11.2 um. The change takes 21 spares, 3 flip-flops and
-18 gates, and with them used no cell lies beyond 20 um of a complete
-cluster. The map is not wired, routed or timed on the 1.6 base. ``make
-check-eco-map`` requires it to come out clean, as it did in run R28.
+A test change, which belongs to no release, keeps the cone extraction, the
+spare map and the stages of the change in use on the current base. It adds
+bits 13:11 of a scratch register at control address 0x007, written from the
+write data and read back, on the nets of the 1.7 final DEF. Every existing
+net that it loads or moves must lie on M5 or below. On this layout the
+write-data nets of bits 10:8, which the 1.6 change used, run on M6 or M7 in
+both polarities, and the bits that pass are 0, 5 to 7, 11 to 16, 19 to 21,
+24, 27 to 29 and 31, so the change takes 13:11. The write flag and address
+bit 3 run on M6 or M7 in their own polarity, so the decode takes the true
+write flag and the base's AND3 of address bits 5:3. The logic names the base
+only by pins of registers that synthesis keeps, and finds that AND3 as the
+one cell of its kind on those nets, since a new synthesis of the same RTL
+numbers its gates afresh. ``make check-eco-names`` synthesizes the RTL again
+as the base is and with the constraints of the other grade, which numbers
+the gates apart, and requires every name in both netlists. The decode and
+the gates of bits 11 and 12 stand in x3y1 beside the address registers, and
+the three flip-flops and the gates of bit 13 in x3y2, on the free-running
+leaf 31 with stubs of 2.1 to 3.7 um, since the nearest leaf of x3y1 has its
+scan enable on M6 or M7. The change takes 23 spares, 3 flip-flops and 20
+gates, routes 48 nets again (23 new, 16 existing and 9 tie nets) on M5 and
+below, and leaves x3y2 complete and no cell beyond 20 um of a complete
+cluster. ``make eco-test-change`` maps, connects, routes and finishes it on
+the routed base and times it at 800 ps with the sign-off command's slack
+check on the changed DEF. Run R31 gives its figures.
 
 Release 1.3 showed three points that the next change keeps.
 

@@ -69,8 +69,6 @@ set eco_signal_layers M2-M5
 set_routing_layers -signal $eco_signal_layers -clock $eco_signal_layers
 global_route -congestion_report_file $layout_dir/11_route_congestion.rpt -verbose
 
-set_thread_count $route_threads
 detailed_route -output_drc $layout_dir/11_route_drc.rpt -verbose 1
-set_thread_count 4
 
 write_def $layout_dir/11_route_scratch.def

@@ -10,16 +10,25 @@ in the kinds that the spare clusters hold. Each line is one of:
     net   NAME PIN                  an existing net by a pin that it drives
                                     or loads, INST/PIN, with :inverted for
                                     the output of an inverter on it
+    gate  NAME KIND PIN ...         the output of the one cell of the base
+                                    of KIND (AND3, OR3 ..) whose inputs are
+                                    the nets of these pins, in any order
     same  REGISTER                  a register whose next state changes with
                                     the same support
     leaf  CLUSTER NET               the clock leaf of a cluster's flip-flops,
-                                    if not the nearest free-running one
+                                    if not the nearest free-running one, by
+                                    its name or by a pin on it, INST/PIN
     cell  FUNCTION KIND CLUSTER OUTPUT PIN=SOURCE ...
 
-A source names a net of a net line, the output of another cell line, or
-"old:INST/PIN" for the net that INST/PIN has in the base, which then moves to
-the cell's output. Unlisted inputs keep their ties. The function of a
-flip-flop is the name of its register.
+A source names a net of a net or gate line, the output of another cell
+line, or "old:INST/PIN" for the net that INST/PIN has in the base, which then
+moves to the cell's output. Unlisted inputs keep their ties. The function of
+a flip-flop is the name of its register.
+
+A logic file names only pins of kept registers and ports, and finds the
+gates between them by gate lines, because a new synthesis of the same RTL
+keeps those names and numbers its gates afresh. eco/check_names.py holds a
+logic file to that.
 """
 
 import argparse
@@ -84,9 +93,10 @@ def read_spares(path):
 
 
 def read_logic(path):
-    """Nets, registers of the same support, clock leaves and cells of a
-    change."""
+    """Nets, gates, registers of the same support, clock leaves and cells of
+    a change."""
     nets = {}
+    gates = {}
     same = set()
     leaves = {}
     cells = []
@@ -96,6 +106,8 @@ def read_logic(path):
             continue
         if fields[0] == "net" and len(fields) == 3:
             nets[fields[1]] = fields[2]
+        elif fields[0] == "gate" and len(fields) >= 4:
+            gates[fields[1]] = (fields[2], fields[3:])
         elif fields[0] == "same" and len(fields) == 2:
             same.add(fields[1])
         elif fields[0] == "leaf" and len(fields) == 3:
@@ -109,7 +121,7 @@ def read_logic(path):
             sys.exit(f"spare_map: {path}:{number}: cannot read: {line}")
     if not cells:
         sys.exit(f"spare_map: {path} holds no cell")
-    return nets, same, leaves, cells
+    return nets, gates, same, leaves, cells
 
 
 def free_running_leaves(places, net_pins, clock):
@@ -154,7 +166,7 @@ def main():
 
     places, pin_net, net_pins, net_layers = read_def(args.def_file)
     spares = read_spares(args.spares)
-    named_nets, same_support, leaves, logic = read_logic(args.logic)
+    named_nets, named_gates, same_support, leaves, logic = read_logic(args.logic)
     top = int(args.top_layer[1:])
     errors = []
 
@@ -181,6 +193,23 @@ def main():
                 return "?"
             net = min(inverters, key=lambda name: len(net_pins[name]))
         return net
+
+    cell_pins = {}
+    for (inst, pin), net in pin_net.items():
+        cell_pins.setdefault(inst, {})[pin] = net
+
+    # A resized gate keeps its function, so the kind matches the master's
+    # name up to its drive.
+    def gate_output(name):
+        kind, references = named_gates[name]
+        inputs = sorted(existing(reference) for reference in references)
+        found = [inst for inst, pins in cell_pins.items()
+                 if places.get(inst, ("",))[0].startswith(kind + "x") and "Y" in pins
+                 and sorted(net for pin, net in pins.items() if pin != "Y") == inputs]
+        if len(found) != 1:
+            errors.append(f"{len(found)} cells of kind {kind} load exactly {', '.join(inputs)} ({name})")
+            return "?"
+        return cell_pins[found[0]]["Y"]
 
     # Spares by cluster and master, in name order
     free = {}
@@ -215,6 +244,8 @@ def main():
                 net = net_name(source)
             elif source in named_nets:
                 net = existing(named_nets[source])
+            elif source in named_gates:
+                net = gate_output(source)
             else:
                 errors.append(f"unknown net {source} ({function})")
                 net = "?"
@@ -239,6 +270,8 @@ def main():
         x = sum(spares[spare]["x"] for _, spare in members) / len(members)
         y = sum(spares[spare]["y"] for _, spare in members) / len(members)
         leaf = leaves.get(cluster)
+        if leaf is not None and "/" in leaf:
+            leaf = existing(leaf)
         if leaf is None:
             # The nearest free-running leaf, by its buffer or a flop
             nearest = None
