@@ -30,7 +30,7 @@ name = "shift"
 sdc  = ["constraints/matelasse_shift.sdc"]
 
 # ----------------------------------------------------------------------------
-# Goals of release 1.6
+# Goals of release 1.7, kept from release 1.6
 # ----------------------------------------------------------------------------
 
 # The die goal of the 1.125 GHz grade, since both grades share the layout
@@ -45,8 +45,8 @@ max    = 11650.0
 figure = "power_mw"
 max    = 66.5
 
-# Margins of release 1.6 at this grade: setup at SS in the functional mode,
-# hold at FF in both modes
+# Margins of releases 1.6 and 1.7 at this grade: setup at SS in the
+# functional mode, hold at FF in both modes
 [[goal]]
 figure = "setup_slack_func_SS_ns"
 min    = 0.010
