@@ -764,12 +764,16 @@ ci-layout: place ci-flow
 
 ci-equivalence: equivalence
 
-# The constraints of both grades on the placed design, and the lock with
-# the limits of the 1.25 GHz grade
+# The constraints of both grades on the placed design, side by side, and the
+# lock with the limits of the 1.25 GHz grade
 ci-early: ci-flow
-	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/5_scan_stitch.def -j 4 --out $(BUILD)/signoff/early
+	@mkdir -p $(BUILD)/signoff; failed=0; \
+	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/5_scan_stitch.def -j 4 --out $(BUILD)/signoff/early \
+	    > $(BUILD)/signoff/early.log 2>&1 & first=$$!; \
 	signoff run signoff/matelasse_1g25.toml --early $(LAYOUT_DIR)/5_scan_stitch.def -j 4 \
-	    --out $(BUILD)/signoff/early_1g25
+	    --out $(BUILD)/signoff/early_1g25 > $(BUILD)/signoff/early_1g25.log 2>&1 & second=$$!; \
+	wait $$first || failed=1; wait $$second || failed=1; \
+	cat $(BUILD)/signoff/early.log $(BUILD)/signoff/early_1g25.log; test $$failed -eq 0
 	signoff run signoff/matelasse_1g25.toml --only lock --out $(BUILD)/signoff/lock_1g25
 
 ci-floorplan-faults: check-floorplan-faults
