@@ -50,6 +50,8 @@ R26    6803ea6     finish           +30.9       0        +8.1      0         0  
 R27    none        slack, power     +29.4       0        +8.2      0         0    6,211      R27-trial-800ps.rst
 R28    652a0ba     sign-off         +29.4       0        +8.2      0         0    6,211      R28-release-1.6-signoff.rst
 R29    4c72a5d     release          +29.4       0        +8.2      0         0    6,211      R29-release-1.6.rst
+R30    none        sign-off checks  +19.2       0        +7.0      0         0    6,227      R30-trial-carrier-tables.rst
+R31    3341286     sign-off         +19.2       0        +7.0      0         0    6,227      R31-release-1.7-signoff.rst
 =====  ==========  ===============  ==========  =======  ========  ========  ===  =========  ==========================
 
 R01 was run on working files before the pipeline's last timing changes and
@@ -92,14 +94,18 @@ from clean clones and traced the difference of R23c and R24, and its
 layout is that of R24. R27 to R29 are release 1.6, the 1.5 RTL closed at
 800 ps and signed off at both speed grades: R27 the trial at 800 ps on
 working files, whose final DEF equals that of R28, R28 the recorded
-sign-off of both configurations and R29 the release run. From R27 on the
+sign-off of both configurations and R29 the release run. R30 to R32 are
+release 1.7, the carrier table of 156.25 MS/s laid out as a new base in the
+52% outline of its netlist: R30 the trial on working files, whose final
+DEF equals that of R31, R31 the recorded sign-off of both configurations
+and R32 the release run. From R27 on the
 slacks in the table are those of the 1.25 GHz grade, and the run records
 give the 1.125 GHz figures beside them. From R03 on, slacks are
 sign-off's (extracted, worst of SS and FF for hold), and overflow is global
 routing's on the real capacity.
 
 runs/signoff.csv is written by the sign-off command's ``--record`` option,
-for ``matelasse`` and ``matelasse_1g25`` last in run R28, each run in a
+for ``matelasse`` and ``matelasse_1g25`` last in run R31, each run in a
 clone of its own whose rows were copied into this file as written, and for
 ``matelasse-eco`` in run R17 (that configuration left the source with
 release 1.4). No figure in it is edited by hand.

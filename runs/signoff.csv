@@ -5,19 +5,19 @@ matelasse,bench_power_from_ns,25380.8
 matelasse,bench_power_to_ns,41040.8
 matelasse,bench_swap_cycles,10
 matelasse,bench_taps_per_sample,32
-matelasse,cell_area_um2,4330.11
-matelasse,core_area_um2,10187.8
-matelasse,die_area_um2,11096.7
+matelasse,cell_area_um2,4346.2
+matelasse,core_area_um2,10386.9
+matelasse,die_area_um2,11304.3
 matelasse,excepted_endpoints,348
 matelasse,exceptions,10
-matelasse,hold_slack_ns,0.008238
+matelasse,hold_slack_ns,0.006973
 matelasse,max_delays_ns,10.8889
 matelasse,period_ns,0.8889
-matelasse,power_mw,59.5085
-matelasse,setup_slack_ns,0.118257
-matelasse,synth_cells,23262
-matelasse,timed_endpoints,21244
-matelasse,wire_length_um,132861
+matelasse,power_mw,59.4589
+matelasse,setup_slack_ns,0.108076
+matelasse,synth_cells,23379
+matelasse,timed_endpoints,21266
+matelasse,wire_length_um,135384
 matelasse-eco,bench_cycles_per_sample,8
 matelasse-eco,bench_latency_cycles,20
 matelasse-eco,bench_power_from_ns,25380.8
@@ -43,16 +43,16 @@ matelasse_1g25,bench_power_from_ns,25380.8
 matelasse_1g25,bench_power_to_ns,41040.8
 matelasse_1g25,bench_swap_cycles,10
 matelasse_1g25,bench_taps_per_sample,32
-matelasse_1g25,cell_area_um2,4330.11
-matelasse_1g25,core_area_um2,10187.8
-matelasse_1g25,die_area_um2,11096.7
+matelasse_1g25,cell_area_um2,4346.2
+matelasse_1g25,core_area_um2,10386.9
+matelasse_1g25,die_area_um2,11304.3
 matelasse_1g25,excepted_endpoints,348
 matelasse_1g25,exceptions,10
-matelasse_1g25,hold_slack_ns,0.008238
+matelasse_1g25,hold_slack_ns,0.006973
 matelasse_1g25,max_delays_ns,10.8
 matelasse_1g25,period_ns,0.8
-matelasse_1g25,power_mw,62.8581
-matelasse_1g25,setup_slack_ns,0.029357
-matelasse_1g25,synth_cells,23262
-matelasse_1g25,timed_endpoints,21244
-matelasse_1g25,wire_length_um,132861
+matelasse_1g25,power_mw,62.8026
+matelasse_1g25,setup_slack_ns,0.019176
+matelasse_1g25,synth_cells,23379
+matelasse_1g25,timed_endpoints,21266
+matelasse_1g25,wire_length_um,135384
