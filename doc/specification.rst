@@ -1255,8 +1255,10 @@ the three flip-flops and the gates of bit 13 in x3y2, on the free-running
 leaf 31 with stubs of 2.1 to 3.7 um, since the nearest leaf of x3y1 has its
 scan enable on M6 or M7. The change takes 23 spares, 3 flip-flops and 20
 gates, routes 48 nets again (23 new, 16 existing and 9 tie nets) on M5 and
-below, and leaves x3y2 complete and no cell beyond 20 um of a complete
-cluster. ``make eco-test-change`` maps, connects, routes and finishes it on
+below, and leaves x3y2 complete in the plain kinds and no cell beyond 20 um
+of a complete cluster. Neither x3y1 nor x3y2 then holds the control-register
+mix, so a later change in the register block takes the other five
+control-register clusters. ``make eco-test-change`` maps, connects, routes and finishes it on
 the routed base and times it at 800 ps with the sign-off command's slack
 check on the changed DEF. Run R31 gives its figures.
 
@@ -1453,6 +1455,24 @@ measured by sign-off or by project scripts.
    * - Formats, CORDIC at full-scale gains and quadrant boundaries, rounding
        and saturation
      - ``arith``
+   * - TABLE set at 800 ps: 48 hops on 48 channels of one geometry snapshot,
+       with delay words of 156.25 MS/s on every antenna, each tap against
+       the model and against the phase and size of its own delay (from
+       release 1.7, DR-69)
+     - ``arith``
+   * - CARRIER written before and after START, during fills, at W = E-2 to
+       E+2 around the swap edge E, and back to 0 while a step plays (from
+       release 1.7)
+     - ``swaps``
+   * - CARRIER's reset value, unused bits and read-back, its neighbouring
+       addresses as unmapped, TABLE kept through a register reset and
+       cleared by a core reset (from release 1.7)
+     - ``registers``
+   * - A failed access across which a register reset falls, at about 24
+       timings: ACCESS_ERROR and ERROR_ADDRESS hold the access together or
+       not at all, as the core served it, and a later failure is captured
+       (from release 1.7)
+     - ``reset_reg``, ``reset_both``
    * - Register map, errors, path-table halves, register accesses against
        the engine and the sequencer, path-table reads across the release
        wait and the first reads of a fill
@@ -1541,6 +1561,26 @@ five remaining survivors there change no port. One of its control mutants,
 the lane-sum condition of lane 1 stuck at 1, is proved equivalent in some
 runs and left undecided after its minute in others, so that count can move
 by one.
+
+On the release 1.7 RTL, with the cases of CARRIER, the sign-off draw
+catches 27 of 30 and 17 of 20, with survivors 7, 17 and 19 over all modules
+and 97, 99 and 109 in control logic, and the review draw catches 25 of 30
+and 18 of 20, with survivors 5, 10, 21, 24 and 31 over all modules and 94
+and 108 in control logic (run R31, and beside it the review draw on commit
+343772b, whose RTL and testbench are those of the run). Each is a mutant of the next table. To
+look for a test that could catch one of them, a differential testbench ran
+each draw's mutated netlist beside the unmutated RTL on the same random
+legal stimulus (loads, START and STOP, enable and CARRIER writes, accesses
+to any address, samples with gaps, missed and off-slot pulses, strobes 100
+to 2,600 cycles apart, and resets of either domain or both at random times)
+and compared every output at every core edge. Over 360 runs from start
+states of all zeros and all ones no survivor changed an output, while the
+same testbench flagged 41 of the 43 mutants that the review draw caught.
+The review draw therefore stays at 25 of 30, and the item stands open.
+Coverage on the 1.7 RTL is 99.78% of lines (898 of 900) and 99.21% of
+branches (376 of 379), with both values of TABLE reached. The testbench of
+release 1.6 on the same RTL reached 896 lines and 374 branches, without the
+CARRIER register and table 1.
 
 The next table gives each survivor of either draw and its fate. Where a
 survivor changes no port, an RTL assertion states the rule that it breaks,
@@ -1814,6 +1854,27 @@ Wire length                                132,861 um                           
 SLVT share of cells                        14.07%, 13.67% with the spares                  run R28, own check
 =========================================  ==============================================  ==============================
 
+Release 1.7 adds the carrier tables of section 21 and is laid out from RTL
+in the outline of section 21.2. Its figures come from sign-off run R31 on
+commit 3341286. The next table gives those that differ from release 1.6.
+
+=========================================  ==============================================  ==============================
+Figure                                     Value in release 1.7                            Source
+=========================================  ==============================================  ==============================
+Synthesized cells                          23,379, of them 4,963 registers                 run R31, sign-off
+Starting utilization                       52.1% in the 1.7 core, 53.1% in the 1.5 core    run R31, floorplan
+Core and die outline W x H (um)            124.902 x 83.160 and 129.222 x 87.480           run R31, floorplan
+Die area                                   11,304.3 um2                                    run R31, sign-off
+Standard-cell and macro area (um2)         4,346 and 1,823, the spares included            run R31, sign-off
+Placed cells after the tree and repair     26,587                                          run R31, own check
+Share of the spare cells                   2.36%, 2.87% with the tie cells                 run R31, spare check
+Worst distance to a complete cluster       16.60 um                                        run R31, spare check
+Utilization of the routed layout           60.0%, the spares included                      run R31, flow
+Wire length                                135,384 um                                      run R31, sign-off
+SLVT share of cells                        17.27%, 16.79% with the spares                  run R31, own check
+Share of flip-flops behind gates           98.59% (4,893 of 4,963)                         run R31, own check
+=========================================  ==============================================  ==============================
+
 The RTL was frozen at the commit that gave run R03 its netlist. Two later
 changes, each with its reason from the power trace or an assertion and its
 review (design review, DR-21 and DR-22), hold the registers of disabled
@@ -2037,4 +2098,34 @@ M8 straps and pitch per net                 16 at 10.448 um        16 at 10.560 
 The pin table of release 1.7 (flow/pins_1.7.txt) is written by
 flow/pin_table.py from the pin plan at this outline, so every pin keeps the
 edge, layer and order of the plan and the abstract changes with the die.
+
+21.3 Results
+------------
+
+The recorded run R31 signed off the layout at both grades. The next table
+gives the main figures. Section 19 gives the figures of the netlist and
+layout, and run R31 the rest.
+
+==========================================  ==========================  ==========================
+Figure                                      1.125 GHz grade             1.25 GHz grade
+==========================================  ==========================  ==========================
+Setup, func, SS (at least +10 ps)           +108.1 ps                   +19.2 ps
+Hold, func and shift, FF (at least +5 ps)   +7.0 ps                     +7.0 ps
+Insertion delay at SS                       247.5 to 281.0 ps           247.5 to 281.0 ps
+Skew at SS, with derates                    33.5 ps, 69.0 ps            33.5 ps, 69.0 ps
+Standard-cell power at full load            11.38 mW (at most 11.6)     12.62 mW (at most 13.0)
+``power_mw``                                59.46 mW (goal 59.7)        62.80 mW (goal 66.5)
+Partial and idle, of full load              41.15% and 5.87%            41.11% and 5.79%
+Static drop, VSS and VDD                    1.295% and 1.294%           1.437% and 1.436%
+==========================================  ==========================  ==========================
+
+The carrier lookup keeps +87.2 ps at 1.25 GHz (run R30), so the tables
+cost no margin of the grade. The tightest setup paths are the partial
+products of lanes 1 and 0, 10.5 ps closer than in release 1.6 after the
+new placement, and every class but the lanes and the CORDIC keeps more
+than +50 ps. The case of 48 channels on one snapshot at 800 ps passes
+with a worst phase error of 0.00010 turn, and it fails on the RTL of
+release 1.6 with taps off by up to half a turn (run R30). The metal-only
+test change on the 1.7 base is wired, routed and timed at 800 ps (run
+R31).
 

@@ -17,7 +17,7 @@ Synthesis and outline
 =====================
 
 Synthesis gave 23,387 cells, 4,963 of them registers, against 23,270 and
-4,960 in release 1.6, and 5,290.2 um2 with the macros against 5,276.2 um2.
+4,960 in release 1.6 (the sign-off command counts 23,379 and 23,262), and 5,290.2 um2 with the macros against 5,276.2 um2.
 The three new registers are TABLE and its copies in the sequencer and the
 engine. The floorplan counted 3,584.6 um2 of cells and 1,823.1 um2 of
 macros, 53.1% of the 1.5 core, which lies outside the band of 51% to 53%

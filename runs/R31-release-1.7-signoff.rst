@@ -56,7 +56,8 @@ the other grade), wired it on the routed base, routed its 48 nets (23 new,
 16 existing and 9 tie nets) on M2 to M5 with no violation, spliced them
 into the base DEF and finished it (258 s in all). The spare check of the
 changed DEF passed with the used spares listed (39 complete clusters,
-worst distance 17.28 um, no cell beyond 20 um). The sign-off command's
+worst distance 17.28 um, no cell beyond 20 um). It reports that x3y1 and
+x3y2 no longer hold the control-register mix, which the change spends. The sign-off command's
 slack check then timed the changed DEF at 800 ps on its own extracted
 wires, and passed, 36 of 36 items. The next table gives the block's worst
 slack and that of the change's own endpoints.
@@ -188,6 +189,12 @@ combiner 0.04 mW more. The engine, which holds the new tables, draws
 0.007 mW more, and the clock root 0.02 mW more on the longer trunk of the
 larger core. The macros draw 48.08 mW and 50.18 mW, so power_mw keeps
 0.24 mW and 3.70 mW to its goals.
+
+A clean clone of b2503f6 (the tools' list of steps on top of 3341286) ran
+``.ci/run`` with an empty HOME beside the own checks of this run and gave
+5 passed, 0 failed in 19 min 17 s. Its two early sign-off runs, 2.5
+minutes each one after the other, now run side by side (commit e99827c,
+2 min 38 s for both in that clone).
 
 Not run: DRC beyond the default draw (36 of the die's 117 windows), power
 with delay-annotated activity, timing of the test change at 1.125 GHz, and
