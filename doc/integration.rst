@@ -961,7 +961,10 @@ starting utilization with a new pin table and a new LEF abstract. The
 macro plan, the supply mesh and the spare grid follow the outline by query
 (Matelasse-CE specification, section 21.2), and every layer changes. Its
 recorded sign-off run R31, on commit 3341286, gave SIGNOFF PASS for both
-configurations, with the LEF held to the 1.7 pin table.
+configurations, with the LEF held to the 1.7 pin table. Release 1.7 is
+commit a92faba, and its release run R32 rebuilt the final DEF of run R31
+(md5 c7b4eef1) from a clean checkout of that commit and passed ``make
+signoff`` and the release runs of both configurations.
 
 The next table gives the new register.
 

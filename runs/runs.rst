@@ -52,6 +52,7 @@ R28    652a0ba     sign-off         +29.4       0        +8.2      0         0  
 R29    4c72a5d     release          +29.4       0        +8.2      0         0    6,211      R29-release-1.6.rst
 R30    none        sign-off checks  +19.2       0        +7.0      0         0    6,227      R30-trial-carrier-tables.rst
 R31    3341286     sign-off         +19.2       0        +7.0      0         0    6,227      R31-release-1.7-signoff.rst
+R32    a92faba     release          +19.2       0        +7.0      0         0    6,227      R32-release-1.7.rst
 =====  ==========  ===============  ==========  =======  ========  ========  ===  =========  ==========================
 
 R01 was run on working files before the pipeline's last timing changes and

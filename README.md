@@ -31,8 +31,14 @@ c7b4eef1), `signoff run` gave SIGNOFF PASS for `matelasse` and for
 and every bad-input case failed as it must. At 1.25 GHz setup at SS keeps
 +19.2 ps and standard-cell power at full load is 12.62 mW; at 1.125 GHz
 setup keeps +108.1 ps and standard-cell power is 11.38 mW. Hold at FF is
-+7.0 ps at both. The release run from a clean checkout of the release
-commit is run R32 (runs/). The open items stand in tb/pending.
++7.0 ps at both.
+**Release 1.7 is commit a92faba.** From a clean checkout of that commit
+beside the lock, `make signoff` gave SIGNOFF PASS for both configurations
+(29 checks each) with every own script, the test change and every bad-input
+case, and `signoff run signoff/matelasse.toml --release` and `signoff run
+signoff/matelasse_1g25.toml --release` passed (run R32, which rebuilt the
+final DEF c7b4eef1 of run R31). After a92faba the landing adds only the
+release run's record and these lines. The open items stand in tb/pending.
 
 The longest path delay at the faster grade stays 1.63 us against the 1.8
 us of the requirements, since the history holds 256 samples (design
@@ -43,7 +49,7 @@ none of its survivors changes an output (specification, section 18).
 
 Each release is rebuilt from a checkout of its commit with `make signoff`,
 which also runs the sign-off command and every own script. The release
-runs R09, R12, R15, R18, R22, R25 and R29 did so from clean checkouts beside
+runs R09, R12, R15, R18, R22, R25, R29 and R32 did so from clean checkouts beside
 the lock of their time, and each gave SIGNOFF PASS for every sign-off
 configuration of its commit. Releases 1.0 to 1.6 were not rebuilt again
 for release 1.7. Releases 1.0 to 1.4 share the outline and the abstract of
@@ -66,7 +72,7 @@ release.
 | 1.4 | 42449ae | new base from RTL with the 1.3 function, power recovered, the spare mix of the control registers, abstract of 1.0 | R21, release run R22: SIGNOFF PASS, lock passed (limits, testbench, model) | checkout 42449ae, `make signoff` | LOCK FAIL (no 1.25 GHz limits), so SIGNOFF FAIL |
 | 1.5 | e5dee5f | the 1.4 design in the outline of its netlist at 52%, new macro plan, pins, mesh and abstract | R24, release run R25: SIGNOFF PASS, lock passed (limits, testbench, model) | checkout e5dee5f, `make signoff` | LOCK FAIL (no 1.25 GHz limits), so SIGNOFF FAIL |
 | 1.6 | 4c72a5d | the 1.5 design closed at 800 ps, signed off at 1.125 and 1.25 GHz, LEF of 1.5 | R28, release run R29: SIGNOFF PASS for both configurations, lock passed (limits of both grades, testbench, model) | checkout 4c72a5d, `make signoff` | LOCK PASS (the two limits files); not rebuilt for 1.7 |
-| 1.7 | release commit (run R32) | carrier table of 156.25 MS/s selected by CARRIER, new base from RTL in the 52% outline of its netlist, new LEF | R31: SIGNOFF PASS for both configurations, lock passed (limits of both grades); release run R32 | checkout of the release commit, `make signoff` | its own lock |
+| 1.7 | a92faba | carrier table of 156.25 MS/s selected by CARRIER, new base from RTL in the 52% outline of its netlist, new LEF | R31, release run R32: SIGNOFF PASS for both configurations, lock passed (limits of both grades) | checkout a92faba, `make signoff` | its own lock |
 
 On the commits of releases 1.0 to 1.5 `signoff lock` gives the following
 lines.
@@ -251,9 +257,10 @@ checks, the equivalence of the stitched netlist with the RTL, the early
 sign-off of both grades on the placed DEF with the lock of the 1.25 GHz
 configuration, and the floorplan check on databases with planted faults,
 and ends with a count of passed and failed steps. In a fresh clone with an
-empty HOME it gave 5 passed, 0 failed in 19 min 17 s on commit b2503f6,
-side by side with the own checks of the recorded sign-off run R31, before
-the two early runs were put side by side (run R31).
+empty HOME it gave 5 passed, 0 failed in 15 min 22 s on the release commit
+a92faba after the release run R32, and 19 min 17 s on b2503f6 beside the own
+checks of the recorded run R31, before its two early runs were put side by
+side.
 
 `make finish` builds the layout from RTL to GDS (about two minutes on four
 threads), `make views` its hand-off views, and checks the LEF against the
