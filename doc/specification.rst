@@ -2129,3 +2129,87 @@ release 1.6 with taps off by up to half a turn (run R30). The metal-only
 test change on the 1.7 base is wired, routed and timed at 800 ps (run
 R31).
 
+
+22 Deep-history derivative
+==========================
+
+22.1 Plan
+---------
+
+The derivative ``matelasse_h512`` holds 512 samples in each history copy, so
+that a path delay reaches 511 samples: 3.27 us at 156.25 MS/s, against 1.63
+us for the base at that rate. It is signed off at 1.25 GHz only, with the
+limits of that grade and a cell ceiling of 56,000. The base ``matelasse``
+stays as released in 1.7, at both grades. The plan has these parts.
+
+- Parameter. ``HISTORY_DEPTH`` of ``matelasse`` (256 by default) sets the
+  depth, and the derivative's top ``matelasse_h512`` instantiates the base's
+  top with 512 as its only content. Every unit is the shared source. The
+  depth sets the width of the write pointer, the step's sample count, the
+  delay registers and the delay that the engine writes, H = log2 of the
+  depth (8 or 9 bits). The base elaborates to the netlist of release 1.7.
+- Address map. A copy of the derivative is two ``fakeram7_256x32`` macros,
+  ten macros in all. History address a (9 bits) lies in the lower macro for
+  a < 256 and in the upper one otherwise, at word a mod 256, so the write
+  pointer runs through the lower macro and then the upper one.
+- Pins. Every pin of both macros comes from a register of its own (chip
+  enable, write enable, address and write data), loaded one edge before an
+  access of that macro and held otherwise. The macro that an access does not
+  use therefore keeps its enable low and its address and data still, and
+  each access enables exactly one macro. The decode is the top address bit,
+  taken at the edge that loads the pins.
+- Slots. The reads keep the edges of the base (2 to 5 after the input
+  register), so the lane timing and the latency of 20 cycles stay. Their
+  pins load at edges 1 to 4 from the address of the base's read register,
+  sample pointer minus delay, now 9 bits. The write moves from edge 1 to
+  edge 6, in the idle slots, with its pins loaded at edge 5 from the sample
+  register, which holds the sample until the next one is taken at least 8
+  cycles later. A path of delay 0 would read the word before it is written,
+  so it takes the sample register itself and enables no macro. The next
+  table gives the slots of one copy.
+
+==========  ====================================  ====================================
+Edge        Base                                  Derivative
+==========  ====================================  ====================================
+1           write of the new sample               pins of the path-0 read
+2 to 5      reads of paths 0 to 3                 reads of paths 0 to 3, pins of the
+                                                  next read or of the write
+3 to 6      sample registers in the lanes         sample registers in the lanes, from
+                                                  the read multiplexer
+6           idle                                  write of the new sample
+==========  ====================================  ====================================
+
+- Read multiplexer. A source register, loaded at each read edge from the
+  decode of the pin stage, selects the lower macro, the upper macro or the
+  sample register for the lane's sample register one edge later. The path
+  from a macro output is the base's (derated 252 ps to the output, a 3:1
+  multiplexer and the wire to the lane), against about 360 ps at 800 ps
+  after uncertainty, skew and OCV (section 16). The select has a full cycle.
+- Delay format. The delay word stays in path-table bits 63:32 and becomes
+  unsigned 9.23 samples. The sample delay is its integer part (bits 63:55) of
+  antenna 0. With 23 fractional bits and the carrier's 26, the 16 phase bits
+  start at bit 33 of the product::
+
+      P = (F * D >> 33) mod 2^16
+
+  The host writes D = round(t x R x 2^23) at either carrier table, with R
+  the sample rate. The product keeps its low 50 bits, and the engine's
+  multiplier and cycle count are those of the base.
+- Sample count. n, the count of samples taken in the step with the current
+  one, saturates at 512, and a path with d >= n reads zero, as in section 6.3.
+- Cells. Each copy adds 72 pin and source registers, one bit to each of its
+  eight delay registers and a wider subtractor, and loses the base's address
+  and read-enable registers. A trial synthesis at 800 ps gave 24,234 cells,
+  847 more than the base's 23,387, with 5,108 registers (145 more) and 3,688
+  um2 of standard-cell area (104 um2 more).
+- Outline. The macros take 5 x 351.12 + 361.15 + 4 x 102.14 = 2,525.3 um2.
+  At 52%, (3,688 + 2,525) / 0.52 = 11,949 um2 of core, 133.9 x 89.3 um at 3:2,
+  and a die of about 138.2 x 93.6 um (12,900 um2) with the pin margin. The
+  pins keep the base's edges and order. Two 42 um macros and a 14 um gap need
+  98 um, more than the core's height, so each tall macro takes a column of
+  its own, and the macro plan is drawn anew for ten macros (section 22.2).
+- Power. The accesses per sample are those of the base, split over two
+  macros, and paths of delay 0 read no macro. The new registers load at most
+  five times a sample. The standard-cell power at full load is expected near
+  13.0 mW against the target of 13.3 mW, and the two more macros add their
+  leakage to ``power_mw``, whose goal is at most 70.0 mW.
