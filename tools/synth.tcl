@@ -1,10 +1,11 @@
 # ============================================================================
-# synth.tcl  Synthesis of matelasse at the slow corner
+# synth.tcl  Synthesis of a level at the slow corner
 # ============================================================================
-# gatesyn tools/synth.tcl OUT_DIR SDC RTL_FILES..
+# gatesyn tools/synth.tcl OUT_DIR SDC RTL_FILES..   (SYNTH_TOP names the level)
 
 lassign $argv out_dir sdc_file
 set rtl_files [lrange $argv 2 end]
+set top [expr {[info exists ::env(SYNTH_TOP)] ? $::env(SYNTH_TOP) : "matelasse"}]
 file mkdir $out_dir
 
 set_thread_count 4
@@ -58,8 +59,8 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
-read_rtl -top matelasse $rtl_files
-link_design matelasse
+read_rtl -top $top $rtl_files
+link_design $top
 read_sdc -read_dir /opt/signoff $sdc_file
 
 # Up to 32 bits share a fine gate. Left to itself, synthesis split the
@@ -73,7 +74,7 @@ set_clock_gating -cells ICGx1_ASAP7_75t_L -max_bits 32
 
 synthesize -stages $out_dir/stages
 write_hints $out_dir/hints
-write_netlist $out_dir/matelasse.v
+write_netlist $out_dir/$top.v
 write_register_record $out_dir/registers.tsv
 
 report_cell_usage
