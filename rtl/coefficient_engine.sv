@@ -3,7 +3,9 @@
 // ============================================================================
 
 module coefficient_engine #(
-  parameter int NUM_LANES = 4
+  parameter int NUM_LANES     = 4,
+  parameter int HISTORY_DEPTH = 256,
+  localparam int HISTORY_BITS = $clog2(HISTORY_DEPTH)
 ) (
   input  logic                 clock,
   input  logic                 reset,
@@ -38,7 +40,7 @@ module coefficient_engine #(
   output logic                 delay_write_enable,
   output logic                 delay_write_bank,
   output logic [2:0]           delay_write_path,
-  output logic [7:0]           delay_write_value
+  output logic [HISTORY_BITS-1:0] delay_write_value
 );
 
   // ==========================================================================
@@ -52,6 +54,10 @@ module coefficient_engine #(
   // first multiplier stage leaves in carry-save form
   localparam int DIGITS       = 16;
   localparam int PRODUCT_ROWS = 4;
+
+  // The delay word holds 32 - HISTORY_BITS fractional bits and the carrier
+  // 26, so the 16 phase bits start 42 - HISTORY_BITS bits up the product.
+  localparam int PHASE_SHIFT = 42 - HISTORY_BITS;
 
   // Cycles from the swap pulse to the first write into the released bank
   localparam int RELEASE_CYCLES = 16;
@@ -332,7 +338,7 @@ module coefficient_engine #(
     if (delay_tap) begin
       delay_write_bank  <= bank;
       delay_write_path  <= capture_tap[4:2];
-      delay_write_value <= capture_word[63:56];
+      delay_write_value <= capture_word[63 -: HISTORY_BITS];
     end
   end
 
@@ -340,8 +346,8 @@ module coefficient_engine #(
   // Phase multiplier
   // ==========================================================================
 
-  // The phase is bits 49:34 of frequency x delay, truncated to the low 50
-  // bits of the product. The first stage selects one row for each radix-4
+  // The phase is the 16 bits of frequency x delay from PHASE_SHIFT up (49:34
+  // for 8.24 delays), truncated to the low 50 bits of the product. The first stage selects one row for each radix-4
   // digit of the delay from the frequency and its triple and reduces the
   // sixteen rows to four in carry-save adders. The second stage adds them.
   function automatic logic [DIGITS-1:0][49:0] product_rows(
@@ -446,7 +452,7 @@ module coefficient_engine #(
   always_ff @(posedge engine_clock) begin
     if (product_valid) begin
       phase      <= 16'((product.row_0 + {product.row_1, 6'd0} + {product.row_2, 19'd0}
-                         + {product.row_3, 28'd0}) >> 34);
+                         + {product.row_3, 28'd0}) >> PHASE_SHIFT);
       phase_gain <= product_gain;
     end
   end

@@ -2,7 +2,10 @@
 // input_port.sv  Converter input register and step state
 // ============================================================================
 
-module input_port (
+module input_port #(
+  parameter int HISTORY_DEPTH = 256,
+  localparam int HISTORY_BITS = $clog2(HISTORY_DEPTH)
+) (
   input  logic        clock,
   input  logic        reset,
   input  logic        scan_enable,
@@ -26,8 +29,8 @@ module input_port (
   output logic        sample_bank,
   output logic [3:0]  sample_antenna_enable,
   output logic [7:0]  sample_path_enable,
-  output logic [7:0]  sample_depth,
-  output logic [7:0]  sample_pointer
+  output logic [HISTORY_BITS-1:0] sample_depth,
+  output logic [HISTORY_BITS-1:0] sample_pointer
 );
 
   // ==========================================================================
@@ -96,9 +99,9 @@ module input_port (
   // Step state
   // ==========================================================================
 
-  logic [15:0] remaining;
-  logic [7:0]  step_depth;
-  logic [7:0]  write_pointer;
+  logic [15:0]             remaining;
+  logic [HISTORY_BITS-1:0] step_depth;
+  logic [HISTORY_BITS-1:0] write_pointer;
   logic        step_bank;
   logic [3:0]  step_antenna_enable;
   logic [7:0]  step_path_enable;
@@ -109,22 +112,22 @@ module input_port (
       step_active   <= 1'b0;
       first_pending <= 1'b0;
       remaining     <= 16'd0;
-      step_depth    <= 8'd0;
+      step_depth    <= '0;
     end else if (swap) begin
       step_active   <= swap_length != 16'd0;
       first_pending <= 1'b1;
       remaining     <= swap_length;
-      step_depth    <= 8'd0;
+      step_depth    <= '0;
     end else if (taken) begin
       step_active   <= remaining != 16'd1;
       first_pending <= 1'b0;
       remaining     <= remaining - 16'd1;
-      step_depth    <= step_depth + {7'd0, step_depth != 8'd255};
+      step_depth    <= step_depth + HISTORY_BITS'(step_depth != HISTORY_BITS'(HISTORY_DEPTH - 1));
     end
   end
 
   // Step cleared by the core reset
-  step_cleared : assert property (@(posedge clock) disable iff (reset) $past(reset) |-> !step_active && remaining == 16'd0 && step_depth == 8'd0);
+  step_cleared : assert property (@(posedge clock) disable iff (reset) $past(reset) |-> !step_active && remaining == 16'd0 && step_depth == '0);
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -140,9 +143,9 @@ module input_port (
 
   always_ff @(posedge clock) begin
     if (reset) begin
-      write_pointer <= 8'd0;
+      write_pointer <= '0;
     end else if (taken) begin
-      write_pointer <= write_pointer + 8'd1;
+      write_pointer <= write_pointer + 1'b1;
     end
   end
 

@@ -3,7 +3,8 @@
 // ============================================================================
 
 module matelasse #(
-  parameter int NUM_LANES = 4
+  parameter int NUM_LANES     = 4,
+  parameter int HISTORY_DEPTH = 256
 ) (
   input  logic        clk_core,
   input  logic        clk_reg,
@@ -41,7 +42,8 @@ module matelasse #(
   output logic [7:0]  scan_out
 );
 
-  localparam int NUM_COPIES = (NUM_LANES + 1) / 2;
+  localparam int NUM_COPIES   = (NUM_LANES + 1) / 2;
+  localparam int HISTORY_BITS = $clog2(HISTORY_DEPTH);
 
   assign scan_out = 8'h00;
 
@@ -256,10 +258,11 @@ module matelasse #(
   logic                 delay_write_enable;
   logic                 delay_write_bank;
   logic [2:0]           delay_write_path;
-  logic [7:0]           delay_write_value;
+  logic [HISTORY_BITS-1:0] delay_write_value;
 
   coefficient_engine #(
-    .NUM_LANES (NUM_LANES)
+    .NUM_LANES     (NUM_LANES),
+    .HISTORY_DEPTH (HISTORY_DEPTH)
   ) u_coefficient_engine (
     .clock              (clk_core),
     .reset              (core_reset),
@@ -297,10 +300,12 @@ module matelasse #(
   logic        sample_bank;
   logic [3:0]  sample_antenna_enable;
   logic [7:0]  sample_path_enable;
-  logic [7:0]  sample_depth;
-  logic [7:0]  sample_pointer;
+  logic [HISTORY_BITS-1:0] sample_depth;
+  logic [HISTORY_BITS-1:0] sample_pointer;
 
-  input_port u_input_port (
+  input_port #(
+    .HISTORY_DEPTH (HISTORY_DEPTH)
+  ) u_input_port (
     .clock                 (clk_core),
     .reset                 (core_reset),
     .scan_enable           (scan_en),
@@ -337,7 +342,8 @@ module matelasse #(
 
   for (genvar copy = 0; copy < NUM_COPIES; copy++) begin : histories
     sample_history #(
-      .COPY (copy)
+      .COPY          (copy),
+      .HISTORY_DEPTH (HISTORY_DEPTH)
     ) u_history (
       .clock                 (clk_core),
       .engine_clock          (engine_clock),
