@@ -1128,8 +1128,8 @@ Delay range at 1.25 GHz     The 256-sample history gives at most 1.63 us of path
                             MS/s, against the 1.8 us of the requirements.
 Glitch power                Power comes from activity without cell delays, so glitch power is not
                             counted.
-Review draw of mutants      The review draw (seed 3) stays below its bar. Its survivors change no
-                            output under any legal stimulus (Matelasse-CE specification, section 18).
+Review draw of mutants      The review draw (seed 3) stays below its bar. No test that catches its
+                            survivors is known (Matelasse-CE specification, section 18).
 Macro estimates             The macro power, the static drop and every figure on a macro path rest on
                             typical-only, abstract macro views.
 DRC windows                 Each DRC draw of the sign-off command covers a part of the die's windows

@@ -1567,16 +1567,10 @@ catches 27 of 30 and 17 of 20, with survivors 7, 17 and 19 over all modules
 and 97, 99 and 109 in control logic, and the review draw catches 25 of 30
 and 18 of 20, with survivors 5, 10, 21, 24 and 31 over all modules and 94
 and 108 in control logic (run R31, and beside it the review draw on commit
-343772b, whose RTL and testbench are those of the run). Each is a mutant of the next table. To
-look for a test that could catch one of them, a differential testbench ran
-each draw's mutated netlist beside the unmutated RTL on the same random
-legal stimulus (loads, START and STOP, enable and CARRIER writes, accesses
-to any address, samples with gaps, missed and off-slot pulses, strobes 100
-to 2,600 cycles apart, and resets of either domain or both at random times)
-and compared every output at every core edge. Over 360 runs from start
-states of all zeros and all ones no survivor changed an output, while the
-same testbench flagged 41 of the 43 mutants that the review draw caught.
-The review draw therefore stays at 25 of 30, and the item stands open.
+343772b, whose RTL and testbench are those of the run). Each is a mutant of the
+next table, where its reasoning is given. No test that catches one of them
+is known, but no proof or committed test shows that none exists, so the
+review draw stays at 25 of 30 and the item stands open.
 Coverage on the 1.7 RTL is 99.78% of lines (898 of 900) and 99.21% of
 branches (376 of 379), with both values of TABLE reached. The testbench of
 release 1.6 on the same RTL reached 896 lines and 374 branches, without the

@@ -229,12 +229,11 @@ Open or limited, as tb/pending lists them (the one list of open items):
   power is left out.
 - The review draw of mutants (seed 3, outside sign-off) catches 25 of 30
   over all modules and 18 of 20 in control on the 1.7 RTL and bench,
-  below the bar of 26. None of its five survivors over all modules changes
-  an output: each was worked through by hand, and a differential bench ran
-  each draw's mutants beside the unmutated RTL over 360 random legal runs
-  with no output difference, while it flagged 41 of the 43 mutants that the
-  draw caught (specification, section 18). No test can therefore catch
-  them, and the sign-off draw, at 27 of 30 and 17 of 20, meets the bar.
+  below the bar of 26. Each of its five survivors over all modules was
+  worked through by hand and found to change no output in the cases
+  traced (specification, section 18). That is not a proof that no test can
+  catch them, and the item stays open. The sign-off draw, at 27 of 30 and
+  17 of 20, meets the bar.
 - Macro power, the static drop and every figure on a macro path rest on
   typical-only, abstract macro views and are estimates; the macros stay
   empty cells in the GDS.
