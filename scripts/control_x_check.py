@@ -33,6 +33,8 @@ def main():
     parser.add_argument("--out", required=True, help="run folder")
     parser.add_argument("--reset-ns", type=float, default=40.0)
     parser.add_argument("--idle-cycles", type=int, default=400, help="clk_reg cycles after reset")
+    parser.add_argument("--top", default="matelasse", help="module of the netlist's level")
+    parser.add_argument("--sdc", default="constraints/matelasse_func.sdc", help="functional constraints of the level")
     args = parser.parse_args()
 
     netlist = Path(args.netlist)
@@ -40,9 +42,14 @@ def main():
         raise CheckError(f"no netlist {netlist}")
     run_dir = Path(args.out)
     run_dir.mkdir(parents=True, exist_ok=True)
-    periods = sdc_periods(PROJECT / "constraints" / "matelasse_func.sdc")
+    periods = sdc_periods(PROJECT / args.sdc)
 
-    files = [cell_models(run_dir), *MACRO_MODELS, netlist, HARNESS]
+    text = HARNESS.read_text()
+    if not re.search(r"^\s*matelasse dut \(", text, re.M):
+        raise CheckError(f"{HARNESS} has no instance 'matelasse dut'")
+    harness = run_dir / HARNESS.name
+    harness.write_text(re.sub(r"^(\s*)matelasse dut \(", rf"\g<1>{args.top} dut (", text, count=1, flags=re.M))
+    files = [cell_models(run_dir), *MACRO_MODELS, netlist, harness]
     plusargs = [
         f"+core_period_ns={periods['core_period'] / 1000.0}",
         f"+reg_period_ns={periods['reg_period'] / 1000.0}",

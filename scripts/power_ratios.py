@@ -13,8 +13,9 @@ from pathlib import Path
 LIMITS_PCT = {"idle": 15.0, "partial": 45.0}
 
 # Release 1.6 targets by grade: the 11.03 mW of release 1.5 (run R24) plus
-# 5% at 1.125 GHz, and scaled by 1.25/1.125 with 6% for sizing at 1.25 GHz
-FULL_LIMIT_MW = {"matelasse": 11.6, "matelasse_1g25": 13.0}
+# 5% at 1.125 GHz, and scaled by 1.25/1.125 with 6% for sizing at 1.25 GHz.
+# The derivative of release 1.8 has a target of its own.
+FULL_LIMIT_MW = {"matelasse": 11.6, "matelasse_1g25": 13.0, "matelasse_h512": 13.3}
 RUN_TESTS = {"full": "test=workload", "partial": "test=partial", "idle": "test=idle"}
 
 

@@ -34,6 +34,8 @@ PHYSICAL = re.compile(r"^(FILLER|DECAP|TAPCELL)")
 
 
 def unit_of(name):
+    # The derivative's top holds the base's top as u_core.
+    name = name[len("u_core."):] if name.startswith("u_core.") else name
     for pattern, label in UNITS:
         match = re.match(pattern, name)
         if match:

@@ -116,6 +116,16 @@ def tied(netlist, cell, pin):
     return driver not in (None, "port") and netlist.master(driver).startswith("TIE")
 
 
+def harness_for(top, run_dir):
+    """The harness, instantiating the netlist's own top module."""
+    text = HARNESS.read_text()
+    if not re.search(r"^\s*matelasse dut \(", text, re.M):
+        raise CheckError(f"{HARNESS} has no instance 'matelasse dut'")
+    harness = Path(run_dir) / HARNESS.name
+    harness.write_text(re.sub(r"^(\s*)matelasse dut \(", rf"\g<1>{top} dut (", text, count=1, flags=re.M))
+    return harness
+
+
 def shift_periods():
     text = SHIFT_SDC.read_text()
     periods = {}
@@ -136,6 +146,7 @@ def main():
     parser.add_argument("netlist", help="stitched or final netlist")
     parser.add_argument("--out", required=True, help="run folder")
     parser.add_argument("--pattern-bits", type=int, default=128)
+    parser.add_argument("--top", default="matelasse", help="module of the netlist's level")
     args = parser.parse_args()
 
     netlist_path = Path(args.netlist)
@@ -194,7 +205,7 @@ def main():
     periods = shift_periods()
     plusargs += [f"+core_period_ns={periods['core_period']}", f"+reg_period_ns={periods['reg_period']}",
                  f"+pattern_bits={args.pattern_bits}"]
-    files = [models, *MACRO_MODELS, netlist_path, HARNESS]
+    files = [models, *MACRO_MODELS, netlist_path, harness_for(args.top, run_dir)]
     log_path = run_dir / "scan_shift.log"
     status, output = simulate(run_dir, files, "scan_shift_tb", plusargs, log_path)
 

@@ -343,7 +343,7 @@ def check(path, table, masters, prefix, final, used):
     # Clusters within reach of a control register, each with its mix of
     # unused spares and the nearest cell of a free-running leaf
     control = [centre(name) for name, component in components.items()
-               if name.startswith(CONTROL_PREFIX) and FLOP.match(component["master"])
+               if name.removeprefix("u_core.").startswith(CONTROL_PREFIX) and FLOP.match(component["master"])
                and component["status"] != "UNPLACED"]
     if not control:
         faults.append(f"no placed flop of the control registers ({CONTROL_PREFIX}*)")
