@@ -465,3 +465,39 @@ antenna 0 at the faster grade, whose fraction depended on the channel, is
 retired with release 1.7.
 
 The longest delay at 1.25 GHz is 255 samples, 1.63 us.
+
+10 Deep-history derivative
+==========================
+
+The derivative ``matelasse_h512`` has the ports, budgets, register map,
+cycle counts and resets of this document. It is signed off at 800 ps only
+(1.25 GHz, 156.25 MS/s per antenna). The next table gives what differs from
+the base.
+
+============================  ==========================  ==========================
+Item                          Base                        Derivative
+============================  ==========================  ==========================
+Samples held per copy         256                         512
+Sample delay d                0 to 255                    0 to 511
+Delay word, PATH_TABLE 63:32  unsigned 8.24 samples       unsigned 9.23 samples
+Sample delay bits             63:56 of antenna 0          63:55 of antenna 0
+Phase                         (F x D >> 34) mod 2^16      (F x D >> 33) mod 2^16
+Sample count n saturates at   256                         512
+Longest delay, 156.25 MS/s    1.63 us                     3.27 us
+Longest delay, 140.625 MS/s   1.81 us                     3.63 us
+Signed-off ``clk_core``       888.9 and 800 ps            800 ps
+============================  ==========================  ==========================
+
+A host that emulates a delay of t seconds on an antenna writes the delay
+word D = t x R x 2^23, rounded to the nearest integer, with R the sample
+rate of the carrier table that CARRIER selects (156.25e6 per second for
+table 1, 140.625e6 for table 0). A path contributes zero until the step
+has taken more samples than its delay, as in the base, so a path of 511
+samples first contributes at the 512th sample of a step. F x D then gives
+the phase f x t within -1.314 to +0.314 of its least significant bits: the
+truncation gives up to -1, the rounding of F up to 0.25 either way at 511
+samples, and the rounding of the delay word up to 0.064.
+
+A host program for the base at 1.25 GHz runs on the derivative once it
+writes its delay words with 23 fractional bits instead of 24, that is the
+base's words shifted right by one bit and rounded.
