@@ -41,7 +41,12 @@ been made. DR-78 to DR-84 come from the review of the plan of release 1.7
 specification, section 21), which worked cases through the requirements,
 the architecture plan, the specification and the interface alone. The trial
 of run R30 had been placed, routed and timed when the review reported, and
-its bench cases were being written.
+its bench cases were being written. DR-85 to DR-93 come from the review of
+the plan of the deep-history derivative of release 1.8 (specification,
+section 22.1), which worked cases through the requirements, the
+architecture plan's section on the derivative, the specification and the
+interface alone. The derivative's RTL had been written and synthesized
+once, and no layout of it had been made.
 Each row of the next table gives the failing case, its severity, the fix now in
 the Matelasse-CE specification, interface or floorplan script, and the run or
 check that covers it. The last column says which of these covers exist now and
@@ -1024,4 +1029,93 @@ which come later.
      - low
      - The interface gives one core period of the grade.
      - sign-off constraint checks of both grades
+     - now
+   * - DR-85
+     - The plan said each pin register loads one edge before an access of
+       its macro and holds otherwise. Read so, a chip enable stays high
+       after its access: with delays 100, 0, 20 and 50 the lower macro
+       reads word 200 again at edge 3, both macros are enabled at edge 4,
+       and an idle macro is accessed every cycle.
+     - medium
+     - The chip-enable registers load at every edge of the history clock
+       and are reset; only write enable, address and data hold, and the
+       read source has a register of its own, loaded at delay 0 too
+       (section 22.1).
+     - RTL assertions ``one_macro_enabled`` and ``macro_still`` with
+       planted faults, and the derivative's bench runs of every path pair
+       with delay 0
+     - now
+   * - DR-86
+     - A sample count of the pointer's 9 bits saturates at 511, so a path
+       of 511 samples in a step of 600 would never contribute.
+     - medium
+     - The register holds n - 1, the samples before the current one, and
+       saturates at 511, so n saturates at 512 (section 22.1). The RTL was
+       so already, and the plan now says it.
+     - derivative bench: delays 511 and 255 in steps longer than 512
+       samples, checked at samples 511 to 513
+     - now
+   * - DR-87
+     - The interface gave only the 8.24 format, 255 samples, both grades
+       and a phase bound of -1.157 to +0.157 LSB, which correct RTL breaks
+       near 511 samples (+0.247 LSB at table 0, channel 12, D =
+       4,286,576,511; -1.249 LSB at table 1, channel 0, D = 4,286,575,689).
+     - medium
+     - Interface section 10 gives the derivative's 9.23 words, 511 samples,
+       800 ps with table 1, and a bound of -1.314 to +0.314 LSB.
+     - derivative bench phase checks at 282 and 511 samples
+     - now
+   * - DR-88
+     - The write and the delay-0 path take the input register at edges 3
+       to 6, so they rely on its holding the sample until the next taken
+       one. A stray ``adc_valid`` in slot 3 that loaded the data would put
+       the wrong sample into the history for the rest of the step.
+     - medium
+     - The plan states that the sample register loads only on a taken
+       sample, as section 6.1 and the RTL have it.
+     - derivative bench run ``samples`` (off-slot pulses in a step with
+       delay-0 and long paths)
+     - now
+   * - DR-89
+     - The plan gave no macro plan for ten macros. No two 42 um macros can
+       share a column (89.3 - 84 = 5.3 um, under the 14 um rule), the five
+       tall macros take at least 97.8 um of the 133.9 um width, and the
+       base's stacked store pair (33.6 um) no longer fits under a tall
+       macro.
+     - medium
+     - The derivative's macro plan is drawn for ten macros and held to the
+       floorplan rules by the floorplan check (section 22.2).
+     - floorplan check of the derivative in CI, and its sign-off placement
+       and macro checks
+     - now
+   * - DR-90
+     - The read path described in the plan left out tap 0 of the second
+       lane, which takes its operand from the memory output through the
+       new multiplexer.
+     - low
+     - The plan names that path with the 363 ps budget.
+     - sign-off setup at SS of the derivative
+     - now
+   * - DR-91
+     - The minimum reset of 45 core cycles is 36 ns at 800 ps.
+     - low
+     - The derivative's minimum is 40 ns, 50 cycles at 800 ps, as at the
+       base's 1.25 GHz grade (section 22.1).
+     - derivative bench resets at 50 cycles (``reset_core``,
+       ``reset_reg``, ``reset_both`` clocked at 800 ps)
+     - now
+   * - DR-92
+     - The targets of 13.3 mW of standard cells and 70.0 mW in all lie in
+       no locked limit, so no check would hold them.
+     - low
+     - The derivative's configuration has a goal of at most 70.0 mW on
+       ``power_mw``, and the project's power script holds 13.3 mW.
+     - sign-off goals and ``check-power-ratios`` of the derivative
+     - now
+   * - DR-93
+     - The die of 138.2 x 93.6 um has an aspect of 1.476, not 3:2.
+     - low
+     - None needed: the core is 3:2 and the die adds the pin margin of
+       2.16 um a side, as in the base. The plan says so.
+     - floorplan check (aspect of the core)
      - now

@@ -488,10 +488,10 @@ Longest delay, 140.625 MS/s   1.81 us                     3.63 us
 Signed-off ``clk_core``       888.9 and 800 ps            800 ps
 ============================  ==========================  ==========================
 
-A host that emulates a delay of t seconds on an antenna writes the delay
-word D = t x R x 2^23, rounded to the nearest integer, with R the sample
-rate of the carrier table that CARRIER selects (156.25e6 per second for
-table 1, 140.625e6 for table 0). A path contributes zero until the step
+As at the base's 1.25 GHz grade, the host writes 1 to CARRIER before START
+(section 9). A host that emulates a delay of t seconds on an antenna then
+writes the delay word D = t x R x 2^23, rounded to the nearest integer,
+with R = 156.25e6 per second, the rate of table 1. A path contributes zero until the step
 has taken more samples than its delay, as in the base, so a path of 511
 samples first contributes at the 512th sample of a step. F x D then gives
 the phase f x t within -1.314 to +0.314 of its least significant bits: the

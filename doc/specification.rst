@@ -2147,20 +2147,24 @@ stays as released in 1.7, at both grades. The plan has these parts.
   a < 256 and in the upper one otherwise, at word a mod 256, so the write
   pointer runs through the lower macro and then the upper one.
 - Pins. Every pin of both macros comes from a register of its own (chip
-  enable, write enable, address and write data), loaded one edge before an
-  access of that macro and held otherwise. The macro that an access does not
-  use therefore keeps its enable low and its address and data still, and
-  each access enables exactly one macro. The decode is the top address bit,
-  taken at the edge that loads the pins.
+  enable, write enable, address and write data). The two chip-enable
+  registers load at every edge of the history clock and are reset, so each
+  enable is high for exactly one edge, that of its access. Write enable,
+  address and data load only for an access of their macro and hold
+  otherwise. The macro that an access does not use therefore keeps its
+  enable low and its other pins still, and each access enables exactly one
+  macro. The decode is the top address bit, taken at the edge that loads
+  the pins.
 - Slots. The reads keep the edges of the base (2 to 5 after the input
   register), so the lane timing and the latency of 20 cycles stay. Their
   pins load at edges 1 to 4 from the address of the base's read register,
   sample pointer minus delay, now 9 bits. The write moves from edge 1 to
   edge 6, in the idle slots, with its pins loaded at edge 5 from the sample
   register, which holds the sample until the next one is taken at least 8
-  cycles later. A path of delay 0 would read the word before it is written,
-  so it takes the sample register itself and enables no macro. The next
-  table gives the slots of one copy.
+  cycles later. The sample register loads only on a taken sample (section
+  6.1), so an ignored ``adc_valid`` leaves it alone. A path of delay 0 would
+  read the word before it is written, so it takes the sample register
+  itself and enables no macro. The next table gives the slots of one copy.
 
 ==========  ====================================  ====================================
 Edge        Base                                  Derivative
@@ -2173,12 +2177,15 @@ Edge        Base                                  Derivative
 6           idle                                  write of the new sample
 ==========  ====================================  ====================================
 
-- Read multiplexer. A source register, loaded at each read edge from the
-  decode of the pin stage, selects the lower macro, the upper macro or the
-  sample register for the lane's sample register one edge later. The path
-  from a macro output is the base's (derated 252 ps to the output, a 3:1
-  multiplexer and the wire to the lane), against about 360 ps at 800 ps
-  after uncertainty, skew and OCV (section 16). The select has a full cycle.
+- Read multiplexer. A source register of its own, loaded at every read's
+  pin edge with delay 0 included and copied at the read edge, selects the
+  lower macro, the upper macro or the sample register for the lane one edge
+  later. That output also feeds tap 0 of the second lane, which takes its
+  operand from the memory output at edge 5 (section 6.1). The path from a
+  macro output is therefore the base's (derated 252 ps to the output and
+  the wire to the lane) with a 3:1 multiplexer, against about 363 ps at 800
+  ps after uncertainty, skew and OCV (section 16). The select has a full
+  cycle.
 - Delay format. The delay word stays in path-table bits 63:32 and becomes
   unsigned 9.23 samples. The sample delay is its integer part (bits 63:55) of
   antenna 0. With 23 fractional bits and the carrier's 26, the 16 phase bits
@@ -2186,11 +2193,16 @@ Edge        Base                                  Derivative
 
       P = (F * D >> 33) mod 2^16
 
-  The host writes D = round(t x R x 2^23) at either carrier table, with R
-  the sample rate. The product keeps its low 50 bits, and the engine's
+  The host writes D = round(t x R x 2^23), with R the sample rate of the
+  selected carrier table. At 800 ps, the only signed-off period, that is
+  table 1 (TABLE = 1, 156.25 MS/s). The product keeps its low 50 bits, and the engine's
   multiplier and cycle count are those of the base.
 - Sample count. n, the count of samples taken in the step with the current
   one, saturates at 512, and a path with d >= n reads zero, as in section 6.3.
+  The register holds n - 1, the samples taken before the current one, which
+  fits the pointer's 9 bits and saturates at 511.
+- Resets. The minimum length of each reset is the 40 ns of section 11.2, 50
+  ``clk_core`` cycles at 800 ps, as at the base's 1.25 GHz grade.
 - Cells. Each copy adds 72 pin and source registers, one bit to each of its
   eight delay registers and a wider subtractor, and loses the base's address
   and read-enable registers. A trial synthesis at 800 ps gave 24,234 cells,
@@ -2198,12 +2210,15 @@ Edge        Base                                  Derivative
   um2 of standard-cell area (104 um2 more).
 - Outline. The macros take 5 x 351.12 + 361.15 + 4 x 102.14 = 2,525.3 um2.
   At 52%, (3,688 + 2,525) / 0.52 = 11,949 um2 of core, 133.9 x 89.3 um at 3:2,
-  and a die of about 138.2 x 93.6 um (12,900 um2) with the pin margin. The
-  pins keep the base's edges and order. Two 42 um macros and a 14 um gap need
+  and a die of about 138.2 x 93.6 um (12,900 um2) with the pin margin of
+  2.16 um a side. As in the base, the core is 3:2 and the die is not quite.
+  The pins keep the base's edges and order. Two 42 um macros and a 14 um gap need
   98 um, more than the core's height, so each tall macro takes a column of
   its own, and the macro plan is drawn anew for ten macros (section 22.2).
 - Power. The accesses per sample are those of the base, split over two
   macros, and paths of delay 0 read no macro. The new registers load at most
   five times a sample. The standard-cell power at full load is expected near
   13.0 mW against the target of 13.3 mW, and the two more macros add their
-  leakage to ``power_mw``, whose goal is at most 70.0 mW.
+  leakage to ``power_mw``, whose goal is at most 70.0 mW. The locked limits
+  hold neither figure, so the derivative's configuration carries the goal
+  on ``power_mw`` and the project's power script the 13.3 mW.
