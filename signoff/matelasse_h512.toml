@@ -29,6 +29,29 @@ name = "shift"
 sdc  = ["constraints/matelasse_shift.sdc"]
 
 # ----------------------------------------------------------------------------
+# Goals of the derivative, release 1.8
+# ----------------------------------------------------------------------------
+
+# Power at full load: at most 13.3 mW of standard cells (the project's power
+# script) and 70.0 mW with the ten macros
+[[goal]]
+figure = "power_mw"
+max    = 70.0
+
+# Margins: setup at SS in the functional mode, hold at FF in both modes
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min    = 0.010
+
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min    = 0.005
+
+[[goal]]
+figure = "hold_slack_shift_FF_ns"
+min    = 0.005
+
+# ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
 
