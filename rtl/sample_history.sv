@@ -341,7 +341,7 @@ module sample_history #(
 
     // One macro at a time, and the pins of each change only with an access
     // of that macro
-    one_macro_enabled : assert property (@(posedge clock) disable iff (reset) !(access_enable[0] && access_enable[1]));
+    one_macro_enabled : assert property (@(posedge clock) disable iff (reset) access_enable[0] |-> !access_enable[1]);
     for (genvar macro = 0; macro < 2; macro++) begin : macro_checks
       macro_still : assert property (@(posedge clock) disable iff (reset)
         $changed({access_write[macro], access_address[macro], access_data[macro]}) |-> access_enable[macro]);
