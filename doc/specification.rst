@@ -2154,7 +2154,12 @@ stays as released in 1.7, at both grades. The plan has these parts.
   otherwise. The macro that an access does not use therefore keeps its
   enable low and its other pins still, and each access enables exactly one
   macro. The decode is the top address bit, taken at the edge that loads
-  the pins.
+  the pins. Each macro also has a clock gate of its own under the copy's
+  history gate, enabled by its chip-enable register (and during reset), so
+  that its clock pin toggles only at its own accesses. The macro's Liberty
+  puts 1.345 pJ on every edge of the clock pin, enabled or not, and the
+  first layout of the derivative, with one gate for both macros of a copy,
+  read 64.0 mW of macro power against 50.2 mW in the base (run R33).
 - Slots. The reads keep the edges of the base (2 to 5 after the input
   register), so the lane timing and the latency of 20 cycles stay. Their
   pins load at edges 1 to 4 from the address of the base's read register,
@@ -2216,7 +2221,8 @@ Edge        Base                                  Derivative
   98 um, more than the core's height, so each tall macro takes a column of
   its own, and the macro plan is drawn anew for ten macros (section 22.2).
 - Power. The accesses per sample are those of the base, split over two
-  macros, and paths of delay 0 read no macro. The new registers load at most
+  macros, and paths of delay 0 read no macro. With a gate for each macro,
+  a copy's two macros together see the clock edges of the base's one. The new registers load at most
   five times a sample. The standard-cell power at full load is expected near
   13.0 mW against the target of 13.3 mW, and the two more macros add their
   leakage to ``power_mw``, whose goal is at most 70.0 mW. The locked limits

@@ -193,13 +193,14 @@ module sample_history #(
   /* verilator lint_off UNUSEDSIGNAL */
   logic [31:0] memory_read_data;
   /* verilator lint_on UNUSEDSIGNAL */
+  logic        memory_clock;
   logic        memory_enable;
   logic        memory_write;
   logic [7:0]  memory_address;
   logic [23:0] memory_write_data;
 
   sram_256x32 history_memory (
-    .clock        (gated_clock),
+    .clock        (memory_clock),
     .chip_enable  (memory_enable),
     .write_enable (memory_write),
     .address      (memory_address),
@@ -224,6 +225,7 @@ module sample_history #(
     end
 
     assign access_pending    = read_enable;
+    assign memory_clock      = gated_clock;
     assign memory_enable     = sample_write | read_enable;
     assign memory_write      = sample_write;
     assign memory_address    = sample_write ? sample_pointer : read_address;
@@ -298,6 +300,20 @@ module sample_history #(
       end
     end
 
+    // Each macro has a clock gate of its own, open only in the cycle before
+    // its access, because the macro's clock pin takes most of its power
+    // whether it is enabled or not.
+    logic [1:0] macro_clock;
+
+    for (genvar macro = 0; macro < 2; macro++) begin : macro_clocks
+      clock_gate macro_clock_gate (
+        .clock       (gated_clock),
+        .enable      (reset | access_enable[macro]),
+        .test_enable (scan_enable),
+        .gated_clock (macro_clock[macro])
+      );
+    end
+
     // The read data of an access is selected in the cycle after its edge,
     // by the source that the access left.
     always_ff @(posedge gated_clock) begin
@@ -308,7 +324,7 @@ module sample_history #(
     end
 
     sram_256x32 upper_memory (
-      .clock        (gated_clock),
+      .clock        (macro_clock[1]),
       .chip_enable  (access_enable[1]),
       .write_enable (access_write[1]),
       .address      (access_address[1]),
@@ -319,6 +335,7 @@ module sample_history #(
     assign read_enable       = 1'b0;
     assign read_address      = '0;
     assign access_pending    = access_enable != 2'd0;
+    assign memory_clock      = macro_clock[0];
     assign memory_enable     = access_enable[0];
     assign memory_write      = access_write[0];
     assign memory_address    = access_address[0];
