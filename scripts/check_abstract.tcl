@@ -7,7 +7,7 @@ source [file join [file dirname [info script]] .. flow settings.tcl]
 set blocked_layers {M1 M2 M3 M4 M5 M6 M7}
 set supply_layer   M9
 
-set lef [expr {[info exists ::env(CHECK_LEF)] ? $::env(CHECK_LEF) : "$build_dir/views/matelasse.lef"}]
+set lef [expr {[info exists ::env(CHECK_LEF)] ? $::env(CHECK_LEF) : "$build_dir/views/$top.lef"}]
 if {![file isfile $lef]} { error "no file $lef" }
 
 read_db $layout_dir/9_finish.odb
@@ -30,10 +30,10 @@ proc box_text {box} {
 set master ""
 foreach library [[ord::get_db] getLibs] {
     if {[file rootname [file tail $lef]] ne [$library getName]} continue
-    set master [$library findMaster matelasse]
+    set master [$library findMaster $top]
 }
 if {$master eq "" || $master eq "NULL"} {
-    error "[file tail $lef] has no macro matelasse"
+    error "[file tail $lef] has no macro $top"
 }
 set die [$block getDieArea]
 set width  [$die dx]
