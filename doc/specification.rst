@@ -2222,7 +2222,17 @@ Edge        Base                                  Derivative
   its own, and the macro plan is drawn anew for ten macros (section 22.2).
 - Power. The accesses per sample are those of the base, split over two
   macros, and paths of delay 0 read no macro. With a gate for each macro,
-  a copy's two macros together see the clock edges of the base's one. The new registers load at most
+  a copy's two macros together see the clock edges of the base's one. The
+  sign-off power adds the IR powers of the limits (4 mW for each
+  single-port macro, 3 mW for each 1R1W macro) to the Liberty power, so
+  the two more macros add a fixed 8 mW: 36 mW against the base's 28 mW.
+  The first layouts read 13.05 mW of standard cells and 21.9 mW of Liberty
+  macro power, 71.0 mW in all. The hop schedule's macro, clocked in every
+  cycle in the base, takes 3.49 mW of it, so the derivative's top also
+  sets ``SCHEDULE_GATE``, which gives that macro a clock gate opened only
+  for its accesses (an entry read after a start or a swap, and register
+  accesses). The base keeps its free-running schedule clock and its
+  netlist. The new registers load at most
   five times a sample. The standard-cell power at full load is expected near
   13.0 mW against the target of 13.3 mW, and the two more macros add their
   leakage to ``power_mw``, whose goal is at most 70.0 mW. The locked limits

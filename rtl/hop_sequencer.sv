@@ -2,9 +2,15 @@
 // hop_sequencer.sv  Hop schedule, bank swap and fill requests
 // ============================================================================
 
-module hop_sequencer (
+module hop_sequencer #(
+  parameter bit SCHEDULE_GATE = 1'b0
+) (
   input  logic        clock,
   input  logic        reset,
+  // Only a gated schedule clock has a test enable.
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic        scan_enable,
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // timebase strobe
   input  logic        timebase_hop,
@@ -185,8 +191,23 @@ module hop_sequencer (
     end
   end
 
+  // With SCHEDULE_GATE the macro's clock runs only in the cycles of its
+  // accesses, since its clock pin takes its power at every edge.
+  logic schedule_clock;
+
+  if (SCHEDULE_GATE) begin : schedule_gate
+    clock_gate schedule_clock_gate (
+      .clock       (clock),
+      .enable      (reset | memory_enable),
+      .test_enable (scan_enable),
+      .gated_clock (schedule_clock)
+    );
+  end else begin : schedule_free
+    assign schedule_clock = clock;
+  end
+
   sram_256x32 u_schedule (
-    .clock        (clock),
+    .clock        (schedule_clock),
     .chip_enable  (memory_enable),
     .write_enable (memory_write),
     .address      (memory_address),

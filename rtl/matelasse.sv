@@ -4,7 +4,8 @@
 
 module matelasse #(
   parameter int NUM_LANES     = 4,
-  parameter int HISTORY_DEPTH = 256
+  parameter int HISTORY_DEPTH = 256,
+  parameter bit SCHEDULE_GATE = 1'b0
 ) (
   input  logic        clk_core,
   input  logic        clk_reg,
@@ -213,9 +214,12 @@ module matelasse #(
   logic        fill_bank;
   logic        fill_done;
 
-  hop_sequencer u_hop_sequencer (
+  hop_sequencer #(
+    .SCHEDULE_GATE (SCHEDULE_GATE)
+  ) u_hop_sequencer (
     .clock               (clk_core),
     .reset               (core_reset),
+    .scan_enable         (scan_en),
     .timebase_hop        (timebase_hop),
     .start               (start),
     .stop                (stop),

@@ -36,8 +36,11 @@ module matelasse_h512 (
   output logic [7:0]  scan_out
 );
 
+  // The schedule macro's clock is gated as well, because the two more
+  // macros take their place in the power budget.
   matelasse #(
-    .HISTORY_DEPTH (512)
+    .HISTORY_DEPTH (512),
+    .SCHEDULE_GATE (1'b1)
   ) u_core (
     .clk_core     (clk_core),
     .clk_reg      (clk_reg),
