@@ -43,13 +43,13 @@ SIMULATE = $(SIM) sim
 EQUIVALENCE_JOB := tools/eqcheck.yaml
 define EQUIVALENCE
 	rm -rf $(1) && mkdir -p $(1)/in
-	$(SYNTH) ref --top matelasse $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out \
+	$(SYNTH) ref --top $(TOP) $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out \
 	    --findings $(1)/in/findings.txt -o $(1)/in/reference.v $(4) > $(1)/reference.log 2>&1
 	perl -0pe 's/,\n\s*scan_out\);/);/; s/^\s*scan_out,\n//m; s/\boutput (\[7:0\] )?scan_out;/wire $$1scan_out;/' \
 	    $(2) > $(1)/in/netlist.v
 	cp -r $(3) $(1)/in/hints
-	sed "s|@LIBERTY_FILES@|[$(subst $(space),$(comma)$(space),$(strip $(foreach lib,$(SLOW_LIBS),'$(lib)')))]|" \
-	    $(EQUIVALENCE_JOB) > $(1)/job.yaml
+	sed -e "s|@LIBERTY_FILES@|[$(subst $(space),$(comma)$(space),$(strip $(foreach lib,$(SLOW_LIBS),'$(lib)')))]|" \
+	    -e "s|@TOP@|$(TOP)|" $(EQUIVALENCE_JOB) > $(1)/job.yaml
 	cd $(1) && $(EQCHECK) --config job.yaml > run.log 2>&1 || { tail -5 run.log; exit 1; }
 	tail -1 $(1)/run.log
 endef
