@@ -12,7 +12,10 @@ package matelasse_model_pkg;
   localparam int NUM_ANTENNAS = 4;
   localparam int NUM_TAPS     = NUM_PATHS * NUM_ANTENNAS;
   localparam int HISTORY      = 256;
-  localparam int COUNT_LIMIT  = 256;
+
+  // Delay words are unsigned fixed point in 32 bits, with as many integer
+  // bits as the history depth needs: 8.24 for 256 samples, 9.23 for 512
+  localparam int DELAY_FRACTION = 24;
 
   // Exact gain range from a sweep over every phase: a stored magnitude up to
   // GAIN_EXACT never saturates, and a gain on an axis up to GAIN_EXACT_AXIS
@@ -46,11 +49,19 @@ package matelasse_model_pkg;
     return numerator / divisor;
   endfunction
 
-  function automatic int carrier_phase(longint unsigned frequency, logic [31:0] delay);
+  // The carrier word has 26 fractional bits, so the 16 phase bits start 10
+  // bits above the delay's fraction
+  function automatic int carrier_phase(longint unsigned frequency, logic [31:0] delay,
+                                       int fraction = DELAY_FRACTION);
     /*verilator no_inline_task*/
     longint unsigned product;
     product = frequency * longint'(delay);
-    return int'((product >> 34) & 64'hFFFF);
+    return int'((product >> (fraction + 10)) & 64'hFFFF);
+  endfunction
+
+  // Whole samples of a delay word, the sample delay on antenna 0
+  function automatic int sample_delay(logic [31:0] delay, int fraction = DELAY_FRACTION);
+    return int'(delay >> fraction);
   endfunction
 
   // ==========================================================================
@@ -166,7 +177,7 @@ package matelasse_model_pkg;
 
   // One bank from a schedule word and the path table
   function automatic bank_t fill_bank(logic [31:0] entry, logic [63:0] path_table [128],
-                                      bit table_select = 1'b0);
+                                      bit table_select = 1'b0, int fraction = DELAY_FRACTION);
     /*verilator no_inline_task*/
     bank_t           bank;
     int              channel;
@@ -180,11 +191,11 @@ package matelasse_model_pkg;
     frequency = carrier_word(channel, table_select);
     for (int tap = 0; tap < NUM_TAPS; tap++) begin
       word  = path_table[table_address(snapshot, tap >> 2, tap & 3)];
-      phase = carrier_phase(frequency, word[63:32]);
+      phase = carrier_phase(frequency, word[63:32], fraction);
       cordic_rotate(sign16(word[31:16]), sign16(word[15:0]), phase,
                     bank.coef_i[tap], bank.coef_q[tap]);
       if ((tap & 3) == 0)
-        bank.delay[tap >> 2] = int'(word[63:56]);
+        bank.delay[tap >> 2] = sample_delay(word[63:32], fraction);
     end
     return bank;
   endfunction
@@ -193,10 +204,11 @@ package matelasse_model_pkg;
   // Sample path
   // ==========================================================================
 
-  // History, write pointer and samples-in-step count of one block
-  class sample_model;
-    int history_i [HISTORY];
-    int history_q [HISTORY];
+  // History, write pointer and samples-in-step count of one block, whose
+  // count saturates at the depth
+  class sample_model #(int DEPTH = HISTORY);
+    int history_i [DEPTH];
+    int history_q [DEPTH];
     int write_pointer;
     int step_count;
 
@@ -205,7 +217,7 @@ package matelasse_model_pkg;
     endfunction
 
     function void reset();
-      for (int i = 0; i < HISTORY; i++) begin
+      for (int i = 0; i < DEPTH; i++) begin
         history_i[i] = 0;
         history_q[i] = 0;
       end
@@ -221,12 +233,12 @@ package matelasse_model_pkg;
     function void store(int sample_i, int sample_q);
       history_i[write_pointer] = sample_i;
       history_q[write_pointer] = sample_q;
-      if (step_count < COUNT_LIMIT)
+      if (step_count < DEPTH)
         step_count++;
     endfunction
 
     function void advance();
-      write_pointer = (write_pointer + 1) % HISTORY;
+      write_pointer = (write_pointer + 1) % DEPTH;
     endfunction
 
     function output_t take(int sample_i, int sample_q, bank_t bank,
@@ -268,7 +280,7 @@ package matelasse_model_pkg;
         for (int path = 0; path < NUM_PATHS; path++) begin
           tap = path * NUM_ANTENNAS + antenna;
           if (antenna_enable[antenna] && path_enable[path] && bank.delay[path] < step_count) begin
-            address   = (write_pointer - bank.delay[path] + HISTORY) % HISTORY;
+            address   = (write_pointer - bank.delay[path] + DEPTH) % DEPTH;
             delayed_i = history_i[address];
             delayed_q = history_q[address];
             sum_i += longint'(delayed_i) * bank.coef_i[tap] - longint'(delayed_q) * bank.coef_q[tap];

@@ -25,6 +25,15 @@ module matelasse_tb;
   localparam int    WRITE_EDGES      = 4;
   localparam int    EDGE_RECORD      = 1024;
 
+  // The derivative holds 512 samples a copy and takes 9.23 delay words
+`ifdef MATELASSE_H512
+  localparam int    HISTORY_DEPTH    = 512;
+`else
+  localparam int    HISTORY_DEPTH    = 256;
+`endif
+  localparam int    DELAY_FRACTION   = 32 - $clog2(HISTORY_DEPTH);
+  localparam logic [31:0] FRACTION_MASK = (32'd1 << DELAY_FRACTION) - 32'd1;
+
   localparam logic [11:0] ADDR_CONTROL        = 12'h000;
   localparam logic [11:0] ADDR_SCHEDULE_LAST  = 12'h001;
   localparam logic [11:0] ADDR_ANTENNA_ENABLE = 12'h002;
@@ -62,7 +71,11 @@ module matelasse_tb;
   logic [7:0]  scan_in;
   logic [7:0]  scan_out;
 
+`ifdef MATELASSE_H512
+  matelasse_h512 dut (
+`else
   matelasse dut (
+`endif
     .clk_core     (clk_core),
     .clk_reg      (clk_reg),
     .rst_core_n   (rst_core_n),
@@ -174,6 +187,7 @@ module matelasse_tb;
     fill_record  fill;
     longint      sample_edge;
     int          taps;
+    int          longest;
   endclass
 
   // tables and registers as written
@@ -225,7 +239,7 @@ module matelasse_tb;
   longint      step_start_edge;
   longint      step_first_sample;
   longint      status_change_edge;
-  sample_model samples;
+  sample_model #(HISTORY_DEPTH) samples;
 
   // core edges, reset window and expected outputs
   longint      edge_count;
@@ -253,6 +267,9 @@ module matelasse_tb;
   longint      window_taps;
   int          window_full_taps;
   int          window_taps_max;
+  int          longest_delay;
+  real         longest_delay_ns;
+  int          recent_longest;
 
   // sample source
   bit          source_on;
@@ -310,6 +327,9 @@ module matelasse_tb;
     window_taps        = 0;
     window_full_taps   = 0;
     window_taps_max    = 0;
+    longest_delay      = -1;
+    longest_delay_ns   = 0.0;
+    recent_longest     = -1;
     source_on          = 1'b0;
     source_spacing     = SAMPLE_PERIOD;
     source_counter     = 0;
@@ -468,13 +488,13 @@ module matelasse_tb;
     fill.length   = int'(fill.word[31:16]);
     fill.carrier  = carrier_table;
     fill.taken_at = taken_at;
-    fill.bank[0]  = fill_bank(fill.word, path_table, carrier_table);
+    fill.bank[0]  = fill_bank(fill.word, path_table, carrier_table, DELAY_FRACTION);
     return fill;
   endfunction
 
   // A second outcome of a fill, for a table write that meets it
   function automatic void add_alternative(fill_record fill, logic [31:0] word, logic [63:0] table_copy [128]);
-    fill.bank[1]  = fill_bank(word, table_copy, fill.carrier);
+    fill.bank[1]  = fill_bank(word, table_copy, fill.carrier, DELAY_FRACTION);
     fill.alive[1] = 1'b1;
     fill.count    = 2;
   endfunction
@@ -645,6 +665,7 @@ module matelasse_tb;
     for (int c = 0; c < step_fill.count; c++)
       item.value[c] = samples.combine(step_fill.bank[c], step_antenna_enable, step_path_enable);
     item.taps = samples.active_taps(step_fill.bank[0], step_antenna_enable, step_path_enable);
+    item.longest = contributing_delay(step_fill.bank[0], step_antenna_enable, step_path_enable);
     samples.advance();
     expected[e + LATENCY] = item;
     taken_edges.push_back(e);
@@ -654,6 +675,28 @@ module matelasse_tb;
       status_change_edge = e;
     end
   endtask
+
+  // Longest delay of a path whose sample and coefficient both reach an
+  // enabled antenna in the sample at the write pointer
+  function automatic int contributing_delay(bank_t bank, logic [3:0] antennas, logic [7:0] paths);
+    int longest;
+    int address;
+    int tap;
+    longest = -1;
+    for (int path = 0; path < NUM_PATHS; path++) begin
+      if (!paths[path] || bank.delay[path] >= samples.step_count || bank.delay[path] <= longest)
+        continue;
+      address = (samples.write_pointer - bank.delay[path] + HISTORY_DEPTH) % HISTORY_DEPTH;
+      if (samples.history_i[address] == 0 && samples.history_q[address] == 0)
+        continue;
+      for (int antenna = 0; antenna < NUM_ANTENNAS; antenna++) begin
+        tap = path * NUM_ANTENNAS + antenna;
+        if (antennas[antenna] && (bank.coef_i[tap] != 0 || bank.coef_q[tap] != 0))
+          longest = bank.delay[path];
+      end
+    end
+    return longest;
+  endfunction
 
   // Times of the recent core edges, which place the first synchronizer
   // edge of each register transfer
@@ -718,6 +761,12 @@ module matelasse_tb;
               end
             end
             note_saturation(e, certain, possible);
+            if (match[0] && item.longest > longest_delay) begin
+              longest_delay    = item.longest;
+              longest_delay_ns = real'(item.longest * SAMPLE_PERIOD) * core_period;
+            end
+            if (match[0] && item.longest > recent_longest)
+              recent_longest = item.longest;
           end
         end
         count_output(e, item.taps);
@@ -1124,9 +1173,9 @@ module matelasse_tb;
     end
     if (pending_fill.taken_at >= effect_edge) begin
       pending_fill.carrier = carrier_table;
-      pending_fill.bank[0] = fill_bank(pending_fill.word, path_table, carrier_table);
+      pending_fill.bank[0] = fill_bank(pending_fill.word, path_table, carrier_table, DELAY_FRACTION);
     end else begin
-      pending_fill.bank[1]  = fill_bank(pending_fill.word, path_table, carrier_table);
+      pending_fill.bank[1]  = fill_bank(pending_fill.word, path_table, carrier_table, DELAY_FRACTION);
       pending_fill.alive[1] = 1'b1;
       pending_fill.count    = 2;
     end
@@ -1200,11 +1249,11 @@ module matelasse_tb;
     longint          offset;
     logic [31:0]     delay;
     frequency = carrier_word(channel);
-    offset    = longint'((phase - carrier_phase(frequency, 32'(whole) << 24)) & 16'hFFFF);
-    offset    = ((offset << 34) + longint'(frequency) - 1) / longint'(frequency);
+    offset    = longint'((phase - carrier_phase(frequency, 32'(whole) << DELAY_FRACTION, DELAY_FRACTION)) & 16'hFFFF);
+    offset    = ((offset << (DELAY_FRACTION + 10)) + longint'(frequency) - 1) / longint'(frequency);
     for (int step = -24; step <= 24; step++) begin
-      delay = (32'(whole) << 24) + 32'(offset + step);
-      if (carrier_phase(frequency, delay) == phase)
+      delay = (32'(whole) << DELAY_FRACTION) + 32'(offset + step);
+      if (carrier_phase(frequency, delay, DELAY_FRACTION) == phase)
         return delay;
     end
     $display("bench: no delay word for phase %0d", phase);
@@ -1227,7 +1276,7 @@ module matelasse_tb;
     logic [31:0] delay_word;
     for (int path = 0; path < NUM_PATHS; path++)
       for (int antenna = 0; antenna < NUM_ANTENNAS; antenna++) begin
-        delay_word = {8'(delays[path]), 24'($urandom)};
+        delay_word = (32'(delays[path]) << DELAY_FRACTION) | (32'($urandom) & FRACTION_MASK);
         if (antenna != 0)
           delay_word = delay_word + 32'($urandom % 32'h0004_0000);
         write_path_word(table_address(snapshot, path, antenna), {delay_word, random_gain(gain_limit)});
@@ -1333,8 +1382,8 @@ module matelasse_tb;
     end
 
     // the prediction took the sample after the strobe edge, so its history word is corrected
-    samples.history_i[(samples.write_pointer + 255) % 256] = candidate_i[found < 0 ? 0 : found];
-    samples.history_q[(samples.write_pointer + 255) % 256] = candidate_q[found < 0 ? 0 : found];
+    samples.history_i[(samples.write_pointer + HISTORY_DEPTH - 1) % HISTORY_DEPTH] = candidate_i[found < 0 ? 0 : found];
+    samples.history_q[(samples.write_pointer + HISTORY_DEPTH - 1) % HISTORY_DEPTH] = candidate_q[found < 0 ? 0 : found];
     if (found >= 0)
       note_saturation(pulse_edge, candidate[found].saturated, candidate[found].saturated);
     expected.delete();
@@ -1365,6 +1414,10 @@ module matelasse_tb;
 
   task automatic finish_run();
     drain();
+
+    // delays beyond the base's history
+    if (longest_delay >= 256)
+      $display("FIGURE path_delay_ns %0.1f", longest_delay_ns);
     if (error_count == 0) begin
       $display("bench: %0d outputs checked, %0d of them saturated, latency %0d to %0d cycles",
                output_count, saturated_outputs, latency_min, latency_max);
@@ -1557,7 +1610,7 @@ module matelasse_tb;
         angle  = real'($urandom % 3600) * 3.14159265358979 / 1800.0;
         gain_i = int'(15000.0 * $cos(angle));
         gain_q = int'(15000.0 * $sin(angle));
-        write_path_word(table_address(3, path, antenna), {8'd0, 24'($urandom), 16'(gain_i), 16'(gain_q)});
+        write_path_word(table_address(3, path, antenna), {32'($urandom) & FRACTION_MASK, 16'(gain_i), 16'(gain_q)});
       end
     for (int entry = 0; entry < 8; entry++)
       write_register(ADDR_SCHEDULE | 12'(entry), schedule_word(11 * entry + 6, 3, 6));
@@ -1642,7 +1695,95 @@ module matelasse_tb;
 
     tap_latency();
     check_errors();
+    if (HISTORY_DEPTH > 256)
+      deep_delays();
     $display("FIGURE latency_cycles %0d", latency_max);
+  endtask
+
+  // ==========================================================================
+  // Delays beyond 255 samples
+  // ==========================================================================
+
+  // The longest delay that reached a checked output since the last call
+  function automatic void expect_longest(int wanted, string what);
+    if (recent_longest != wanted)
+      fail($sformatf("bench: %s, longest delay checked %0d, expected %0d", what, recent_longest, wanted));
+    recent_longest = -1;
+  endfunction
+
+  // From the output of the new step's first sample on
+  task automatic watch_step();
+    wait_first_sample();
+    wait_edge(step_first_sample + LATENCY - 2);
+    recent_longest = -1;
+  endtask
+
+  // Each copy holds two macros, the lower one for addresses below 256.
+  // Steps longer than the history move the write pointer through both
+  // halves of each copy, while paths on either side of 256 read across
+  // the macro boundary at every pointer.
+  task automatic deep_delays();
+    int long_delays [8] = '{0, 255, 256, 257, 282, 300, 510, 511};
+    int below [8]       = '{250, 1, 254, 3, 255, 64, 128, 7};
+    int above [8]       = '{260, 1, 256, 3, 257, 64, 128, 7};
+    int edge_delays [8] = '{511, 256, 300, 1, 255, 2, 257, 0};
+
+    write_register(ADDR_CONTROL, 32'h2);
+    wait_step_end();
+    wait_ready();
+    load_snapshot(0, long_delays);
+    load_snapshot(1, below);
+    load_snapshot(2, above);
+    load_snapshot(3, edge_delays);
+    write_register(ADDR_SCHEDULE,         schedule_word(3, 0, 1300));
+    write_register(ADDR_SCHEDULE | 12'd1, schedule_word(77, 3, 600));
+    write_register(ADDR_SCHEDULE | 12'd2, schedule_word(45, 1, 2000));
+    write_register(ADDR_SCHEDULE | 12'd3, schedule_word(46, 2, 2000));
+    write_register(ADDR_SCHEDULE | 12'd4, schedule_word(47, 1, 400));
+    write_register(ADDR_SCHEDULE_LAST, 32'd4);
+    write_register(ADDR_CONTROL, 32'h1);
+    start_source();
+
+    // n saturates at 512, and delay 511 reads from the 512th sample on
+    wait_ready();
+    strobe_at_slot(2);
+    watch_step();
+    wait_step_end();
+    drain();
+    expect_longest(511, "step of 1,300 samples");
+
+    // delays 300 and 511 read zero from the first sample of the next step,
+    // with the history full of the last step's samples
+    wait_ready();
+    strobe_at_slot(5);
+    watch_step();
+    wait_step_end();
+    drain();
+    expect_longest(511, "step of 600 samples");
+
+    // path 0 from 250 to 260 and back, paths 2 and 4 across 256, each hop
+    // in mid-step
+    wait_ready();
+    strobe_at_slot(1);
+    watch_step();
+    core_cycles(330 * SAMPLE_PERIOD);
+    expect_longest(255, "step below 256");
+    wait_ready();
+    strobe_at_slot(6);
+    watch_step();
+    core_cycles(330 * SAMPLE_PERIOD);
+    expect_longest(260, "hop to above 256");
+    wait_ready();
+    strobe_at_slot(3);
+    watch_step();
+    wait_step_end();
+    drain();
+    expect_longest(255, "hop back below 256");
+    write_register(ADDR_CONTROL, 32'h2);
+    stop_source();
+    drain();
+    check_errors();
+    $display("bench: delays up to %0d samples checked, %0.1f ns", longest_delay, longest_delay_ns);
   endtask
 
   // ==========================================================================
@@ -1851,6 +1992,14 @@ module matelasse_tb;
     expect_equal(carrier_phase(carrier_word(55), 32'h9A3B_7C11), 49009, "model phase, channel 55");
     expect_equal(carrier_phase(carrier_word(127), 32'hFFFF_FFFF), 59244, "model phase, channel 127");
     expect_equal(carrier_phase(carrier_word(0), 32'h0100_0000), 5301, "model phase, channel 0");
+    if (DELAY_FRACTION != 24) begin
+      expect_equal(carrier_phase(carrier_word(55), 32'h9A3B_7C11, DELAY_FRACTION), 32483, "model phase, 9.23, channel 55");
+      expect_equal(carrier_phase(carrier_word(127), 32'hFFFF_FFFF, DELAY_FRACTION), 52952, "model phase, 9.23, channel 127");
+      expect_equal(carrier_phase(carrier_word(0), 32'h0080_0000, DELAY_FRACTION), 5301, "model phase, 9.23, channel 0");
+      expect_equal(carrier_phase(carrier_word(55, 1'b1), 32'h9A3B_7C11, DELAY_FRACTION), 35788, "model phase, 9.23, table 1");
+      expect_equal(sample_delay(32'hFFFF_FFFF, DELAY_FRACTION), 511, "model sample delay, 9.23");
+      expect_equal(sample_delay(32'h8080_0000, DELAY_FRACTION), 257, "model sample delay, 9.23, 257");
+    end
     cordic_raw(12345, -6789, 40000, x, y);
     expect_equal({x, y}, {-32'sd8489, 32'sd21590}, "model CORDIC, quadrant 2");
     cordic_raw(-32768, -32768, 32768, x, y);
@@ -1971,7 +2120,7 @@ module matelasse_tb;
     wait_step_end();
 
     // ties and near-ties, on I and on Q
-    bank = fill_bank(schedule_table[2], path_table);
+    bank = fill_bank(schedule_table[2], path_table, 1'b0, DELAY_FRACTION);
     ties = 0;
     for (int k = 0; k < 40; k++) begin
       if (find_rounding_sample(bank, k[3], remainders[k % 4], k % 4 == 1 || k[4], sample_i, sample_q)
@@ -1992,6 +2141,8 @@ module matelasse_tb;
     carrier_phase_once();
     check_errors();
     carrier_phase_fast_grade();
+    if (HISTORY_DEPTH > 256)
+      carrier_phase_fast_grade(1'b1);
     $display("FIGURE latency_cycles %0d", latency_max);
   endtask
 
@@ -2471,9 +2622,9 @@ module matelasse_tb;
     start_schedule(7);
     check_errors();
     write_register(ADDR_SCHEDULE, schedule_word(SATURATION_CHANNEL, 1, 4000));
-    direction_bank  = fill_bank(schedule_table[1], path_table);
-    boundary_bank   = fill_bank(schedule_table[5], path_table);
-    full_scale_bank = fill_bank(schedule_table[4], path_table);
+    direction_bank  = fill_bank(schedule_table[1], path_table, 1'b0, DELAY_FRACTION);
+    boundary_bank   = fill_bank(schedule_table[5], path_table, 1'b0, DELAY_FRACTION);
+    full_scale_bank = fill_bank(schedule_table[4], path_table, 1'b0, DELAY_FRACTION);
 
     // entry 1, samples at zero unless planned
     source_zero = 1'b1;
@@ -2702,8 +2853,11 @@ module matelasse_tb;
           1: failed_access(1'b1, ADDR_ERROR_ADDRESS);
           default: failed_access(1'b1, failures[0] ? ADDR_STATUS : failing_addresses[failures % 9]);
         endcase
-        if (step_active && !first_pending && host_sync_edge > slot_origin)
-          slots_met[(host_sync_edge - slot_origin) % SAMPLE_PERIOD] = 1'b1;
+        // A swap during the transfer can move slot_origin past its first
+        // edge. The source runs on without a gap, so the slots keep their
+        // phase and the remainder is taken as positive.
+        if (step_active && !first_pending)
+          slots_met[((host_sync_edge - slot_origin) % SAMPLE_PERIOD + SAMPLE_PERIOD) % SAMPLE_PERIOD] = 1'b1;
         failures++;
         case (failures % 4)
           0: check_error_address("ERROR_ADDRESS during steps");
@@ -3097,7 +3251,7 @@ module matelasse_tb;
   function automatic void expect_tables_differ(fill_record fill, string what);
     bank_t other;
     bit    same;
-    other = fill_bank(fill.word, path_table, !fill.carrier);
+    other = fill_bank(fill.word, path_table, !fill.carrier, DELAY_FRACTION);
     same  = 1'b1;
     for (int tap = 0; tap < NUM_TAPS; tap++)
       if (other.coef_i[tap] != fill.bank[0].coef_i[tap] || other.coef_q[tap] != fill.bank[0].coef_q[tap])
@@ -3501,7 +3655,63 @@ module matelasse_tb;
     stop_source();
     drain();
     check_errors();
+    if (HISTORY_DEPTH > 256)
+      deep_reset_in_step(core, reg_side);
     $display("FIGURE latency_cycles %0d", latency_max);
+  endtask
+
+  // A reset in a step whose paths reach past 256 samples, once the count
+  // has saturated and the write pointer has wrapped. After a core reset the
+  // next step reads zero on those paths until its count passes each delay,
+  // while the history still holds the samples from before the reset.
+  task automatic deep_reset_in_step(bit core, bit reg_side);
+    int deep [8] = '{511, 282, 256, 255, 257, 300, 0, 510};
+
+    // The step that the last traffic left runs on until the swap.
+    wait_ready();
+    load_snapshot(1, deep);
+    write_register(ADDR_SCHEDULE,         schedule_word(61, 1, 1500));
+    write_register(ADDR_SCHEDULE | 12'd1, schedule_word(62, 1, 700));
+    write_register(ADDR_SCHEDULE_LAST, 32'd1);
+    write_register(ADDR_CONTROL, 32'h1);
+    resume_source();
+    wait_ready();
+    strobe_at_slot(1);
+    watch_step();
+    core_cycles((600 + $urandom % 100) * SAMPLE_PERIOD + $urandom % SAMPLE_PERIOD);
+    expect_longest(511, "before the reset");
+
+    @(negedge clk_reg);
+    #(real'($urandom % 9000) / 1000.0);
+    if (core)
+      rst_core_n = 1'b0;
+    if (reg_side)
+      rst_reg_n = 1'b0;
+    #(RESET_LENGTH_NS * 0.6);
+    if (core)
+      stop_source();
+    #(RESET_LENGTH_NS * 0.4);
+    rst_core_n = 1'b1;
+    rst_reg_n  = 1'b1;
+    core_cycles(RESET_RELEASE + 40);
+    repeat (6) @(negedge clk_reg);
+
+    // the core starts again from entry 0, the register reset leaves the step
+    if (core) begin
+      write_register(ADDR_SCHEDULE_LAST, 32'd1);
+      write_register(ADDR_CONTROL, 32'h1);
+      start_source();
+      wait_ready();
+      strobe_at_slot(6);
+      watch_step();
+    end
+    core_cycles(600 * SAMPLE_PERIOD);
+    expect_longest(511, core ? "after the core reset" : "across the register reset");
+    write_register(ADDR_CONTROL, 32'h2);
+    wait_step_end();
+    stop_source();
+    drain();
+    check_errors();
   endtask
 
   // ==========================================================================
@@ -3544,7 +3754,7 @@ module matelasse_tb;
     real             error;
     real             magnitude;
 
-    delay_word = 32'h0A00_0000;
+    delay_word = 32'd10 << DELAY_FRACTION;
     for (int tap = 0; tap < NUM_TAPS; tap++)
       write_path_word(table_address(2, tap >> 2, tap & 3),
                       (tap >> 2) == 0 ? {delay_word, 16'sd17000, 16'sd6000} : 64'd0);
@@ -3559,7 +3769,7 @@ module matelasse_tb;
     write_register(ADDR_CONTROL, 32'h1);
     start_source();
     for (int step = 0; step < 2; step++) begin
-      phase[step] = (plain_carrier(step * 10) * longint'(delay_word) >> 34) & 64'hFFFF;
+      phase[step] = (plain_carrier(step * 10) * longint'(delay_word) >> (DELAY_FRACTION + 10)) & 64'hFFFF;
       wait_ready();
       strobe_at_slot(3);
       next_outputs(25, value_i[step], value_q[step]);
@@ -3709,6 +3919,8 @@ module matelasse_tb;
   localparam real FAST_PERIOD_NS = 0.8;
   localparam real FAST_RATE_GHZ  = 0.15625;
   localparam int  FAST_HOPS      = 48;
+  localparam int  DEEP_HOPS      = 8;
+  localparam int  DEEP_LENGTH    = 520;
   localparam real CORDIC_GAIN    = 1.6467602;
 
   // The phase limit is about four times the worst error that the formats
@@ -3722,8 +3934,14 @@ module matelasse_tb;
   // An impulse through eight paths of distinct sample delays, so that each
   // output holds one path, on 48 channels that share one snapshot. Each
   // output must turn by -f t of its own tap's delay at the hop's carrier f.
-  task automatic carrier_phase_fast_grade();
+  // The deep case takes delays from 282 to 511 samples on fewer hops. Its
+  // path 0 stays at delay 0 for the swap probe, and its longest path keeps a
+  // negative antenna spacing to stay below 512.
+  task automatic carrier_phase_fast_grade(bit deep = 1'b0);
     int     sample_delays [8] = '{0, 2, 3, 5, 8, 12, 17, 23};
+    int     deep_delays [8]   = '{0, 282, 300, 351, 402, 460, 510, 511};
+    int     hops;
+    int     length;
     real    fractions [8]     = '{0.61, 0.27, 0.83, 0.45, 0.09, 0.72, 0.38, 0.94};
     real    spacing_ns [8]    = '{0.05, -0.08, 0.11, 0.02, -0.13, 0.07, 0.16, -0.04};
     real    delay_ns [NUM_TAPS];
@@ -3749,6 +3967,11 @@ module matelasse_tb;
     int     outside;
     int     hops_outside;
 
+    hops   = deep ? DEEP_HOPS : FAST_HOPS;
+    length = deep ? DEEP_LENGTH : 32;
+    if (deep)
+      sample_delays = deep_delays;
+
     // a clean start at 800 ps
     stop_source();
     drain();
@@ -3769,17 +3992,17 @@ module matelasse_tb;
         gain_turns[tap] = $atan2(real'(gain_q), real'(gain_i)) / (2.0 * PI);
         gain_size[tap]  = $sqrt(real'(gain_i) ** 2 + real'(gain_q) ** 2);
         write_path_word(table_address(1, path, antenna),
-                        {32'($rtoi(delay_ns[tap] * FAST_RATE_GHZ * 16777216.0 + 0.5)), 16'(gain_i), 16'(gain_q)});
+                        {32'(longint'($floor(delay_ns[tap] * FAST_RATE_GHZ * real'(32'd1 << DELAY_FRACTION) + 0.5))), 16'(gain_i), 16'(gain_q)});
       end
 
     // table 1, then a probe step and the hops
     write_register(ADDR_CARRIER, 32'h1);
     check_register(ADDR_CARRIER, 32'h1, "CARRIER at the 1.25 GHz grade");
     write_register(ADDR_SCHEDULE, schedule_word(0, 1, 1));
-    for (int hop = 1; hop <= FAST_HOPS; hop++)
-      write_register(ADDR_SCHEDULE | 12'(hop), schedule_word((37 * hop + 11) % 128, 1, 32));
+    for (int hop = 1; hop <= hops; hop++)
+      write_register(ADDR_SCHEDULE | 12'(hop), schedule_word((37 * hop + 11) % 128, 1, length));
     swap_delay = -1;
-    start_schedule(FAST_HOPS);
+    start_schedule(hops);
 
     foreach (channel_seen[k])
       channel_seen[k] = 1'b0;
@@ -3791,7 +4014,7 @@ module matelasse_tb;
     hops_outside  = 0;
     source_zero   = 1'b1;
     start_source();
-    for (int hop = 1; hop <= FAST_HOPS; hop++) begin
+    for (int hop = 1; hop <= hops; hop++) begin
       wait_ready();
       strobe_at_slot(hop % SAMPLE_PERIOD);
       wait_first_sample();
@@ -3842,10 +4065,10 @@ module matelasse_tb;
     channels = 0;
     foreach (channel_seen[k])
       channels += channel_seen[k];
-    if (channels < 40)
+    if (channels < (deep ? DEEP_HOPS : 40))
       fail($sformatf("bench: the 1.25 GHz hops cover only %0d channels", channels));
     $display("bench: 1.25 GHz grade, %0d hops on %0d channels of one snapshot: phase within %0.4f turn on %0d of %0d taps (%0d hops off), worst %0.5f turn",
-             FAST_HOPS, channels, PHASE_LIMIT, checked - outside, checked, hops_outside, worst);
+             hops, channels, PHASE_LIMIT, checked - outside, checked, hops_outside, worst);
 
     write_register(ADDR_CONTROL, 32'h2);
     wait_step_end();
