@@ -1,5 +1,5 @@
 # ============================================================================
-# Makefile  Build of matelasse from RTL through placement
+# Makefile  Build of a level from RTL to its hand-off views
 # ============================================================================
 
 SHELL       := /bin/bash
@@ -12,10 +12,33 @@ export BUILD FLOW_HOME
 
 include tools/tools.mk
 
-TOP := matelasse
+# ----------------------------------------------------------------------------
+# Level
+# ----------------------------------------------------------------------------
 
-# RTL as design.json lists it, less the macros' simulation models.
-RTL_FILES ?= $(filter-out macros/%,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null))
+# The base matelasse, or the deep-history derivative matelasse_h512, which
+# make h512-TARGET builds in a folder of its own. The flow scripts take
+# their settings from LEVEL.
+LEVEL ?= matelasse
+export LEVEL
+
+#                             design file      pin table           release
+LEVEL_FILES_matelasse      := design.json      flow/pins_1.7.txt   1.7
+LEVEL_FILES_matelasse_h512 := design_h512.json flow/pins_h512.txt  1.8
+ifeq ($(LEVEL_FILES_$(LEVEL)),)
+$(error no level $(LEVEL))
+endif
+
+TOP         := $(LEVEL)
+DESIGN_FILE := $(word 1,$(LEVEL_FILES_$(LEVEL)))
+PIN_TABLE   := $(word 2,$(LEVEL_FILES_$(LEVEL)))
+PIN_RELEASE := $(word 3,$(LEVEL_FILES_$(LEVEL)))
+
+h512-%:
+	$(MAKE) --no-print-directory LEVEL=matelasse_h512 BUILD=$(BUILD)/h512 $*
+
+# RTL as the level's design file lists it, less the macros' simulation models.
+RTL_FILES ?= $(filter-out macros/%,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))' 2>/dev/null))
 ifeq ($(strip $(RTL_FILES)),)
 RTL_FILES := $(sort $(wildcard rtl/*.sv))
 endif
@@ -24,7 +47,6 @@ FUNC_SDC    := constraints/matelasse_func_1g25.sdc
 SDC_FILES   := $(wildcard constraints/*.sdc)
 SETTINGS    := flow/settings.tcl
 PIN_PLAN    := flow/abstract_1.0.txt
-PIN_TABLE   := flow/pins_1.7.txt
 SYNTH_DIR   := $(BUILD)/synth
 LAYOUT_DIR  := $(BUILD)/layout
 LOG_DIR     := $(BUILD)/logs
@@ -55,7 +77,7 @@ $(eval $(call stamp,synth,tools/synth.tcl tools/tools.mk $(SDC_FILES) $(RTL_FILE
 
 $(NETLIST): $(STAMP_DIR)/synth.md5
 	@mkdir -p $(SYNTH_DIR) $(LOG_DIR)
-	$(SYNTHESIZE) $(SYNTH_DIR) $(FUNC_SDC) $(RTL_FILES) > $(LOG_DIR)/synth.log 2>&1 \
+	SYNTH_TOP=$(TOP) $(SYNTHESIZE) $(SYNTH_DIR) $(FUNC_SDC) $(RTL_FILES) > $(LOG_DIR)/synth.log 2>&1 \
 	    || { tail -20 $(LOG_DIR)/synth.log; exit 1; }
 
 synth: $(NETLIST)
@@ -87,7 +109,7 @@ $(eval $(call layout_stage,6_spares,spares,$(LAYOUT_DIR)/6_place.odb))
 # outline and macros of the floorplan before its pins. The table is
 # committed, and the floorplan fails while its die differs from the table's.
 pin_table  = python3 flow/pin_table.py --plan $(PIN_PLAN) --def $(LAYOUT_DIR)/1_macros.def \
-    $(addprefix --lef ,$(MACRO_LEFS)) --out $(1)
+    $(addprefix --lef ,$(MACRO_LEFS)) --top $(TOP) --release $(PIN_RELEASE) --out $(1)
 
 .PHONY: pin-table
 pin-table: $(NETLIST)
@@ -218,7 +240,9 @@ $(2)/views/$(TOP)_$(1).lib: $(STAMP_DIR)/$(3)timing_model_$(1).md5
 $(2)/views/$(TOP)_$(1).spef: $(2)/views/$(TOP)_$(1).lib ;
 endef
 
-views_of = $(addprefix $(1)/views/$(TOP),.gds .lef .v _physical.v _func.sdc _func_1g25.sdc _shift.sdc \
+VIEW_MODES_matelasse      := func func_1g25 shift
+VIEW_MODES_matelasse_h512 := func_1g25 shift
+views_of = $(addprefix $(1)/views/$(TOP),.gds .lef .v _physical.v $(foreach mode,$(VIEW_MODES_$(LEVEL)),_$(mode).sdc) \
     $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef))
 
 view_inputs = flow/views.tcl scripts/check_abstract.tcl $(SETTINGS) $(SDC_FILES) \
@@ -280,8 +304,10 @@ $(FINAL_NETLIST): $(FINAL_DEF) ;
 
 # Insertion delay and skew at SS and FF, in the functional mode of each
 # grade and in shift, one corner a run
-CLOCK_CHECK_MODES := func:constraints/matelasse_func.sdc func_1g25:constraints/matelasse_func_1g25.sdc \
-                     shift:constraints/matelasse_shift.sdc
+CLOCK_CHECK_MODES_matelasse      := func:constraints/matelasse_func.sdc func_1g25:constraints/matelasse_func_1g25.sdc \
+                                    shift:constraints/matelasse_shift.sdc
+CLOCK_CHECK_MODES_matelasse_h512 := func_1g25:constraints/matelasse_func_1g25.sdc shift:constraints/matelasse_shift.sdc
+CLOCK_CHECK_MODES                := $(CLOCK_CHECK_MODES_$(LEVEL))
 check-clock-tree: $(FINAL_DEF)
 	@mkdir -p $(CHECK_DIR)
 	@failed=0; for entry in $(CLOCK_CHECK_MODES); do for corner in SS FF; do \
@@ -301,10 +327,13 @@ check-cell-shares: $(FINAL_DEF)
 	grep FIGURE $(CHECK_DIR)/cell_shares.log
 
 check-scan-shift: $(FINAL_NETLIST)
-	python3 scripts/scan_shift.py $(abspath $(FINAL_NETLIST)) --out $(abspath $(CHECK_DIR))/scan_shift
+	python3 scripts/scan_shift.py $(abspath $(FINAL_NETLIST)) --top $(TOP) --out $(abspath $(CHECK_DIR))/scan_shift
 
+# The derivative runs at the 1.25 GHz grade alone.
+CONTROL_X_SDC_matelasse_h512 := --sdc constraints/matelasse_func_1g25.sdc
 check-control-x: $(FINAL_NETLIST)
-	python3 scripts/control_x_check.py $(abspath $(FINAL_NETLIST)) --out $(abspath $(CHECK_DIR))/control_x
+	python3 scripts/control_x_check.py $(abspath $(FINAL_NETLIST)) --top $(TOP) $(CONTROL_X_SDC_$(LEVEL)) \
+	    --out $(abspath $(CHECK_DIR))/control_x
 
 # Share, distance and ties of the spare cells on the final DEF, and every
 # spare as the spare stage placed it in each later stage, whose share is
@@ -324,8 +353,12 @@ check-spares: $(FINAL_DEF)
 # Power of the full, partial and idle runs of each grade, one sign-off
 # power run each, the three runs of a grade side by side, with the bench
 # clocked at the grade's period
-GRADES       := matelasse matelasse_1g25
-GRADE_CLOCKS := matelasse:0.8889 matelasse_1g25:0.8
+GRADES_matelasse            := matelasse matelasse_1g25
+GRADES_matelasse_h512       := matelasse_h512
+GRADE_CLOCKS_matelasse      := matelasse:0.8889 matelasse_1g25:0.8
+GRADE_CLOCKS_matelasse_h512 := matelasse_h512:0.8
+GRADES       := $(GRADES_$(LEVEL))
+GRADE_CLOCKS := $(GRADE_CLOCKS_$(LEVEL))
 check-power-ratios: $(FINAL_DEF)
 	@mkdir -p $(SIGNOFF_DIR); failed=0; for entry in $(GRADE_CLOCKS); do \
 	    grade=$${entry%%:*}; period=$${entry#*:}; \
@@ -356,7 +389,9 @@ power-trace: $(FINAL_DEF)
 # Setup endpoints at SS by class of path in each grade, on the final
 # layout with the parasitics of that grade's sign-off run, for the run
 # records
-GRADE_SDCS := matelasse:constraints/matelasse_func.sdc matelasse_1g25:constraints/matelasse_func_1g25.sdc
+GRADE_SDCS_matelasse      := matelasse:constraints/matelasse_func.sdc matelasse_1g25:constraints/matelasse_func_1g25.sdc
+GRADE_SDCS_matelasse_h512 := matelasse_h512:constraints/matelasse_func_1g25.sdc
+GRADE_SDCS                := $(GRADE_SDCS_$(LEVEL))
 path-classes: $(FINAL_DEF)
 	@mkdir -p $(CHECK_DIR); for entry in $(GRADE_SDCS); do grade=$${entry%%:*}; \
 	    CHECK_LAYOUT=$(FINAL_DEF) CHECK_SDC=$${entry#*:} CHECK_SPEF=$(SIGNOFF_DIR)/$$grade/parasitics/SS.spef \
@@ -566,8 +601,8 @@ check-abstract-pins-faults: $(VIEW_DIR)/$(TOP).lef
 # before its pins, which the floorplan stage also writes.
 check-pin-table: $(LAYOUT_DIR)/1_floorplan.odb
 	@mkdir -p $(CHECK_DIR)
-	$(call pin_table,$(CHECK_DIR)/pins_1.7.txt) > $(CHECK_DIR)/pin_table.log
-	@if diff -u $(PIN_TABLE) $(CHECK_DIR)/pins_1.7.txt > $(CHECK_DIR)/pin_table.diff; then \
+	$(call pin_table,$(CHECK_DIR)/$(notdir $(PIN_TABLE))) > $(CHECK_DIR)/pin_table.log
+	@if diff -u $(PIN_TABLE) $(CHECK_DIR)/$(notdir $(PIN_TABLE)) > $(CHECK_DIR)/pin_table.diff; then \
 	    echo "PASS: $(PIN_TABLE) equals the table written from $(LAYOUT_DIR)/1_macros.def"; \
 	else \
 	    head -20 $(CHECK_DIR)/pin_table.diff; \
@@ -725,6 +760,8 @@ eco-test-change: check-eco-map eco-finish check-eco-spares eco-timing
 # From a clean build to GDS and the views, then the sign-off command on
 # both grades side by side, and the own scripts. Everything runs; the
 # target fails if anything failed.
+SIGNOFF_STEPS_matelasse      := check-base eco-test-change check-own check-own-faults
+SIGNOFF_STEPS_matelasse_h512 := check-own
 signoff: finish views
 	@mkdir -p $(SIGNOFF_DIR); failed=0; pids=""; \
 	for grade in $(GRADES); do \
@@ -734,7 +771,7 @@ signoff: finish views
 	for grade in $(GRADES); do \
 	    grep -E '^(FAIL|ERROR|OPEN|SIGNOFF) ' $(SIGNOFF_DIR)/$$grade.log || tail -n 5 $(SIGNOFF_DIR)/$$grade.log; \
 	done; \
-	for check in check-base eco-test-change check-own check-own-faults; do \
+	for check in $(SIGNOFF_STEPS_$(LEVEL)); do \
 	    $(MAKE) --no-print-directory $$check || { failed=1; echo "$$check failed"; }; \
 	done; \
 	test $$failed -eq 0

@@ -98,8 +98,11 @@ while {[gets $table line] >= 0} {
 }
 close $table
 
+# A leaf added for one cluster is left to it, since taking its flops for
+# the next cluster can leave it with none.
 set clock_net [[$block findBTerm clk_core] getNet]
 set added_leaves 0
+set added_nets {}
 foreach cluster $control_clusters {
     set x_low 1e18; set y_low 1e18; set x_high -1e18; set y_high -1e18
     foreach inst [$block getInsts] {
@@ -115,6 +118,7 @@ foreach cluster $control_clusters {
     set nearest {1e18}
     foreach leaf [free_running_leaves $clock_net] {
         lassign $leaf net driver flops
+        if {$net in $added_nets} continue
         foreach inst [list $driver {*}$flops] {
             set reach [distance $point $inst]
             if {$reach < [lindex $nearest 0]} { set nearest [list $reach $net $driver $flops] }
@@ -130,6 +134,7 @@ foreach cluster $control_clusters {
     set buffer [odb::dbInst_create $block [$driver getMaster] clkbuf_leaf_${name}_clk_core]
     set leaf_net [odb::dbNet_create $block clknet_leaf_${name}_clk_core]
     $leaf_net setSigType CLOCK
+    lappend added_nets $leaf_net
     [$buffer findITerm A] connect [[$driver findITerm A] getNet]
     [$buffer findITerm Y] connect $leaf_net
     $buffer setLocation [expr {round([lindex $point 0])}] [expr {round([lindex $point 1])}]

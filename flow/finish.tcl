@@ -65,7 +65,7 @@ puts "finish: $fillers fillers, $taps taps and end cells, every row filled"
 set final_dir $build_dir/final
 file mkdir $final_dir
 write_db  $layout_dir/9_finish.odb
-write_def $final_dir/matelasse.def
+write_def $final_dir/$top.def
 
 # The netlist of the own checks (scan shift, four-state reset run) leaves
 # out the cells that carry no logic.
@@ -75,4 +75,4 @@ foreach inst [$block getInsts] {
         lappend no_logic [[$inst getMaster] getName]
     }
 }
-write_verilog -remove_cells [lsort -unique $no_logic] $final_dir/matelasse.v
+write_verilog -remove_cells [lsort -unique $no_logic] $final_dir/$top.v

@@ -14,7 +14,7 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 }
 read_kit
 read_verilog $synth_netlist
-link_design matelasse
+link_design $top
 read_sdc $func_sdc
 
 set block [ord::get_db_block]
@@ -53,19 +53,25 @@ set core_height [format %.3f [expr {round($core_width / $aspect_ratio / $row_hei
 # floorplan check's 1% of the target in it, so that the abstract and the
 # pins of that release stay as well. FLOORPLAN_KEEP_OUTLINE keeps it in any
 # case, for a trial netlist.
-set table [open $pin_table]
-if {![regexp -line {^size ([0-9.]+) BY ([0-9.]+)$} [read $table] -> table_die_width table_die_height]} {
-    error "pin table [file tail $pin_table] has no size line"
-}
-close $table
-set table_width  [format %.3f [expr {$table_die_width - 2 * $core_margin}]]
-set table_height [format %.3f [expr {$table_die_height - 2 * $core_margin}]]
-set table_utilization [expr {($cell_area + $macro_area) / ($table_width * $table_height)}]
-if {abs($table_utilization - $start_utilization) <= 0.01 || [info exists ::env(FLOORPLAN_KEEP_OUTLINE)]} {
-    puts [format "floorplan: outline of %s kept, start utilization %.3f in it, derived core %.3f x %.3f um" \
-        [file tail $pin_table] $table_utilization $core_width $core_height]
-    set core_width  $table_width
-    set core_height $table_height
+# A level without its pin table yet takes the derived outline, from which
+# make pin-table writes the table.
+if {[file exists $pin_table]} {
+    set table [open $pin_table]
+    if {![regexp -line {^size ([0-9.]+) BY ([0-9.]+)$} [read $table] -> table_die_width table_die_height]} {
+        error "pin table [file tail $pin_table] has no size line"
+    }
+    close $table
+    set table_width  [format %.3f [expr {$table_die_width - 2 * $core_margin}]]
+    set table_height [format %.3f [expr {$table_die_height - 2 * $core_margin}]]
+    set table_utilization [expr {($cell_area + $macro_area) / ($table_width * $table_height)}]
+    if {abs($table_utilization - $start_utilization) <= 0.01 || [info exists ::env(FLOORPLAN_KEEP_OUTLINE)]} {
+        puts [format "floorplan: outline of %s kept, start utilization %.3f in it, derived core %.3f x %.3f um" \
+            [file tail $pin_table] $table_utilization $core_width $core_height]
+        set core_width  $table_width
+        set core_height $table_height
+    }
+} elseif {![info exists ::env(FLOORPLAN_MACROS_ONLY)]} {
+    error "no pin table [file tail $pin_table]: run make pin-table"
 }
 
 set die_width   [expr {$core_width + 2 * $core_margin}]
@@ -102,7 +108,8 @@ proc top_of {inst}    { lindex [box_um $inst] 3 }
 
 # place_macro puts the pins on their tracks, which can move a macro a few
 # nanometres past the core edge; such a macro is stepped back inside.
-proc put_macro {inst x y orientation} {
+proc put_macro {inst x y} {
+    set orientation [orientation_of $inst]
     set core [$::block getCoreArea]
     set x [expr {$::core_margin + $x}]
     set y [expr {$::core_margin + $y}]
@@ -124,9 +131,12 @@ foreach {role master pattern count orientation} $macro_roles {
     if {$found != $count} {
         error "floorplan: $found $role macros ($master $pattern), expected $count"
     }
-    set orient($role) $orientation
 }
-lassign [macros_of history] history_0 history_1
+if {$history_count == 2} {
+    lassign [macros_of history] history_0 history_1
+} else {
+    lassign [macros_of history] history_0 upper_0 history_1 upper_1
+}
 lassign [macros_of store]   store_0 store_1 store_2 store_3
 set table    [macros_of table]
 set schedule [macros_of schedule]
@@ -141,7 +151,7 @@ set history_height [height_of $history_0]
 if {$core_height >= 2 * $history_height + $macro_channel} {
     error [format "floorplan: core %.2f um high, the history copies would share one column" $core_height]
 }
-put_macro $history_0 0 [expr {$core_height - $history_height}] $orient(history)
+put_macro $history_0 0 [expr {$core_height - $history_height}]
 set column_x [site_ceil [expr {[right_of $history_0] + $macro_channel}]]
 
 # Each column stands one pin channel east of the pin edge before it. The
@@ -152,10 +162,10 @@ proc next_column {insts} {
 }
 proc put_stores {x} {
     set height [height_of $::store_0]
-    put_macro $::store_0 $x [expr {$::core_height - $height}]     $::orient(store)
-    put_macro $::store_1 $x [expr {[bottom_of $::store_0] - $height}] $::orient(store)
-    put_macro $::store_3 $x 0                                      $::orient(store)
-    put_macro $::store_2 $x [top_of $::store_3]                    $::orient(store)
+    put_macro $::store_0 $x [expr {$::core_height - $height}]
+    put_macro $::store_1 $x [expr {[bottom_of $::store_0] - $height}]
+    put_macro $::store_3 $x 0
+    put_macro $::store_2 $x [top_of $::store_3]
     if {[bottom_of $::store_1] - [top_of $::store_2] < $::macro_gap} {
         error [format "floorplan: core %.2f um high, too low for both store pairs" $::core_height]
     }
@@ -164,31 +174,53 @@ set table_y [expr {$core_height - [height_of $table]}]
 
 switch $macro_plan {
     schedule_south {
-        put_macro $history_1 $column_x 0 $orient(history)
+        put_macro $history_1 $column_x 0
         put_stores [next_column [list $history_1]]
         set column_x [next_column [list $store_0]]
-        put_macro $schedule $column_x 0        $orient(schedule)
-        put_macro $table    $column_x $table_y $orient(table)
+        put_macro $schedule $column_x 0
+        put_macro $table    $column_x $table_y
         set east_x [tcl::mathfunc::max [right_of $table] [right_of $schedule]]
     }
     table_with_history - schedule_east {
-        put_macro $history_1 $column_x 0        $orient(history)
-        put_macro $table     $column_x $table_y $orient(table)
+        put_macro $history_1 $column_x 0
+        put_macro $table     $column_x $table_y
         put_stores [next_column [list $table]]
         if {$macro_plan eq "table_with_history"} {
-            put_macro $schedule [next_column [list $store_0]] 0 $orient(schedule)
+            put_macro $schedule [next_column [list $store_0]] 0
             set east_x [right_of $schedule]
         } else {
-            put_macro $schedule [expr {$core_width - [width_of $schedule]}] 0 $orient(schedule)
+            put_macro $schedule [expr {$core_width - [width_of $schedule]}] 0
             set east_x [right_of $store_0]
         }
     }
     tables_west {
-        put_macro $table    $column_x $table_y $orient(table)
-        put_macro $schedule [expr {[right_of $table] - [width_of $schedule]}] 0 $orient(schedule)
-        put_macro $history_1 [next_column [list $table]] 0 $orient(history)
+        put_macro $table    $column_x $table_y
+        put_macro $schedule [expr {[right_of $table] - [width_of $schedule]}] 0
+        put_macro $history_1 [next_column [list $table]] 0
         put_stores [next_column [list $history_1]]
         set east_x [right_of $store_0]
+    }
+    history_columns {
+        # Copy 1 stands back to back flush south, the pins of its lower macro
+        # west toward the input port and those of its upper macro east. The
+        # upper macro of copy 0 faces the lower one across the north band.
+        # Stores 0 and 1 abut the back of that macro, and the path table
+        # stands flush south so far east that stores 2 and 3, abutting its
+        # back, keep the gap from the column of copy 0.
+        put_macro $history_1 $column_x 0
+        put_macro $upper_1   [right_of $history_1] 0
+        put_macro $upper_0   [next_column [list $upper_1]] [expr {$core_height - $history_height}]
+        set height [height_of $store_0]
+        put_macro $store_0 [right_of $upper_0] [expr {$core_height - $height}]
+        put_macro $store_1 [right_of $upper_0] [expr {[bottom_of $store_0] - $height}]
+        put_macro $table   [site_ceil [expr {[right_of $upper_0] + $macro_gap - [width_of $table]}]] 0
+        if {[lindex [box_um $table] 0] < [next_column [list $upper_1]]} {
+            error "floorplan: the path table stands in the pin channel of [$upper_1 getName]"
+        }
+        put_macro $store_3 [right_of $table] 0
+        put_macro $store_2 [right_of $table] [top_of $store_3]
+        put_macro $schedule [expr {$core_width - [width_of $schedule]}] 0
+        set east_x [right_of $store_3]
     }
     default { error "floorplan: no macro plan $macro_plan" }
 }

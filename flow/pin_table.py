@@ -145,6 +145,7 @@ def main():
     parser.add_argument("--lef", action="append", default=[], help="macro LEF")
     parser.add_argument("--halo", type=float, default=1.0, help="keep-out beyond a macro at the edge, um")
     parser.add_argument("--gap", type=int, default=2, help="least pitch between pins, in tracks")
+    parser.add_argument("--top", default="matelasse", help="level whose pins the table holds")
     parser.add_argument("--release", default="1.7")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -200,7 +201,7 @@ def main():
               f"{moved:.3f} um, macros at the edge: {names}")
 
     with open(args.out, "w") as table:
-        table.write(f"# Signal pins of matelasse, release {args.release}, one row for each shape, written by\n"
+        table.write(f"# Signal pins of {args.top}, release {args.release}, one row for each shape, written by\n"
                     f"# flow/pin_table.py from the pin plan {Path(args.plan).name} at the outline of\n"
                     f"# {Path(args.def_path).name}: names, edges, order and layers of the plan, each\n"
                     f"# position scaled with its edge and kept clear of the macros at that edge\n")

@@ -1,6 +1,18 @@
 # ============================================================================
-# settings.tcl  Layout settings of matelasse by stage
+# settings.tcl  Layout settings of each level by stage
 # ============================================================================
+
+# ----------------------------------------------------------------------------
+# Level
+# ----------------------------------------------------------------------------
+
+# LEVEL names the top: the base matelasse, or the deep-history derivative
+# matelasse_h512, which holds the base as u_core with four history macros.
+set top [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : "matelasse"}]
+if {$top ni {matelasse matelasse_h512}} {
+    error "settings: no level $top"
+}
+set core_prefix [dict get {matelasse "" matelasse_h512 u_core.} $top]
 
 # ----------------------------------------------------------------------------
 # Paths
@@ -12,11 +24,14 @@ if {[info exists ::env(BUILD)]} {
 } else {
     set build_dir $project_dir/build
 }
-set synth_netlist $build_dir/synth/matelasse.v
+set synth_netlist $build_dir/synth/$top.v
 set layout_dir    $build_dir/layout
-# The layout is closed at the 1.25 GHz grade and signed off at both.
+# The layout is closed at the 1.25 GHz grade. The base is signed off at both
+# grades, the derivative at 1.25 GHz alone.
 set func_sdc      $project_dir/constraints/matelasse_func_1g25.sdc
-set grade_sdcs    [list $project_dir/constraints/matelasse_func.sdc $func_sdc]
+set grade_sdcs    [dict get [list \
+    matelasse      [list $project_dir/constraints/matelasse_func.sdc $func_sdc] \
+    matelasse_h512 [list $func_sdc]] $top]
 set shift_sdc     $project_dir/constraints/matelasse_shift.sdc
 file mkdir $layout_dir
 
@@ -90,29 +105,37 @@ set macro_gap         14.0
 set macro_channel     15.6
 set macro_halo        1.0
 
-# The three tall macros need a column each, and the path table shares one
-# of them. The release plan puts the path table flush north in the column
-# of history copy 1 and the hop schedule flush south at the east edge; the
-# other three plans were judged at global route and sign-off slack (run
-# R23, specification section 13.2).
+# The base's three tall macros need a column each, and the path table shares
+# one of them. Its release plan puts the path table flush north in the
+# column of history copy 1 and the hop schedule flush south at the east edge;
+# the other three plans were judged at global route and sign-off slack (run
+# R23, specification section 13.2). The derivative has five tall macros in
+# five columns: copy 1 back to back in the south, between the two macros of
+# copy 0 in the north, which face each other across the north band.
 if {[info exists ::env(MACRO_PLAN)]} {
     set macro_plan $::env(MACRO_PLAN)
 } else {
-    set macro_plan schedule_east
+    set macro_plan [dict get {matelasse schedule_east matelasse_h512 history_columns} $top]
 }
-set table_orientation    [expr {$macro_plan eq "schedule_south" ? "R0" : "MY"}]
+set table_orientation    [expr {$macro_plan in {schedule_south history_columns} ? "R0" : "MY"}]
 set schedule_orientation [expr {$macro_plan eq "tables_west" ? "MY" : "R0"}]
 
-# Macros by role: master, instance pattern, count and orientation. The kit
-# puts every macro pin on the west edge, so MY turns the pins east.
-set macro_roles [list \
-    history   fakeram7_256x32   *u_history*       2  MY \
-    schedule  fakeram7_256x32   *u_hop_sequencer* 1  $schedule_orientation \
-    table     fakeram7_128x64   *u_path_table*    1  $table_orientation \
-    store     fakeregfile_32x46 *u_lane*          4  MY]
+# History macros of the level, and their orientations in the order of their
+# names: copy 0 lower and upper, then copy 1 lower and upper.
+set history_count       [dict get {matelasse 2 matelasse_h512 4} $top]
+set history_orientation [expr {$macro_plan eq "history_columns" ? {MY R0 R0 MY} : "MY"}]
 
-# Signal pins of release 1.7, from the pin plan by flow/pin_table.py
-set pin_table         $project_dir/flow/pins_1.7.txt
+# Macros by role: master, instance pattern, count and orientation, one for
+# the role or one for each instance in name order. The kit puts every macro
+# pin on the west edge, so MY turns the pins east.
+set macro_roles [list \
+    history   fakeram7_256x32   *u_history*       $history_count  $history_orientation \
+    schedule  fakeram7_256x32   *u_hop_sequencer* 1               $schedule_orientation \
+    table     fakeram7_128x64   *u_path_table*    1               $table_orientation \
+    store     fakeregfile_32x46 *u_lane*          4               MY]
+
+# Signal pins of the level's release, from the pin plan by flow/pin_table.py
+set pin_table         $project_dir/flow/[dict get {matelasse pins_1.7.txt matelasse_h512 pins_h512.txt} $top]
 if {[info exists ::env(PIN_TABLE)]} { set pin_table $::env(PIN_TABLE) }
 set pin_plan          $project_dir/flow/abstract_1.0.txt
 
@@ -190,7 +213,7 @@ set spare_extra_flops {7 1}
 # the legalizer moves the registers after the tree. The plain mix lost an
 # inverter and an OR2 when the power recovery of release 1.4 took the share
 # with the tie cells over 3% (run R21a), and these clusters keep them.
-set spare_control_cells  u_control_registers.*
+set spare_control_cells  ${core_prefix}u_control_registers.*
 set spare_control_reach  21.0
 set spare_control_flops  4
 set spare_control_gates {
@@ -225,7 +248,9 @@ set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_buffers     {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_gate_master ICGx5_ASAP7_75t_L
 set clock_leaf_slew   70.0
-set clock_skew_bound  40.0
+# At a bound of 40 ps the derivative's first routed tree spread 48.4 ps,
+# 83.5 ps with the derates, so its bound is tighter.
+set clock_skew_bound  [dict get {matelasse 40.0 matelasse_h512 30.0} $top]
 set insertion_limit   350.0
 set skew_limit        80.0
 source $project_dir/tools/layout_options.tcl
@@ -308,4 +333,15 @@ proc macros_of {role} {
         return [lmap key [lsort -dictionary [dict keys $found]] { dict get $found $key }]
     }
     error "no macro role $role"
+}
+
+# Planned orientation of a macro instance
+proc orientation_of {inst} {
+    foreach {name master pattern count orientation} $::macro_roles {
+        set index [lsearch -exact [macros_of $name] $inst]
+        if {$index < 0} continue
+        if {[llength $orientation] == 1} { return $orientation }
+        return [lindex $orientation $index]
+    }
+    error "[$inst getName] has no macro role"
 }

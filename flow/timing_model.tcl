@@ -1,5 +1,5 @@
 # ============================================================================
-# timing_model.tcl  Liberty model and SPEF of matelasse at one corner
+# timing_model.tcl  Liberty model and SPEF of a level at one corner
 # ============================================================================
 
 source [file join [file dirname [info script]] settings.tcl]
@@ -62,7 +62,7 @@ source $platform_dir/setRC.tcl
 # The kit has one set of extraction rules, so every corner gets the same RC.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-set spef $view_dir/matelasse_$corner.spef
+set spef $view_dir/${top}_$corner.spef
 write_spef $spef
 read_spef $spef
 
@@ -75,9 +75,9 @@ report_clock_latency
 # Liberty model
 # ----------------------------------------------------------------------------
 
-set library matelasse_$corner
+set library ${top}_$corner
 set model   $view_dir/$library.lib
-write_timing_model -library_name $library -cell_name matelasse $model
+write_timing_model -library_name $library -cell_name $top $model
 
 # The model must read back as one cell with a pin for every signal port.
 read_liberty $model
@@ -85,8 +85,8 @@ set ports 0
 foreach port [[ord::get_db_block] getBTerms] {
     if {[$port getSigType] in {POWER GROUND}} continue
     incr ports
-    if {[get_lib_pins -quiet $library/matelasse/[$port getName]] eq ""} {
+    if {[get_lib_pins -quiet $library/$top/[$port getName]] eq ""} {
         error "timing model: [file tail $model] has no pin [$port getName]"
     }
 }
-puts "timing model: [file tail $model] holds matelasse with all $ports signal pins"
+puts "timing model: [file tail $model] holds $top with all $ports signal pins"

@@ -1,5 +1,5 @@
 # ============================================================================
-# views.tcl  Hand-off GDS, LEF, netlists and constraints of matelasse
+# views.tcl  Hand-off GDS, LEF, netlists and constraints of a level
 # ============================================================================
 
 source [file join [file dirname [info script]] settings.tcl]
@@ -40,8 +40,8 @@ set block [ord::get_db_block]
 # GDS
 # ----------------------------------------------------------------------------
 
-set final_gds $build_dir/final/matelasse.gds
-set gds       $view_dir/matelasse.gds
+set final_gds $build_dir/final/$top.gds
+set gds       $view_dir/$top.gds
 file copy -force $final_gds $gds
 file mtime $gds [clock seconds]
 written $gds
@@ -55,7 +55,7 @@ if {[file size $gds] != [file size $final_gds]} {
 
 # Each layer in use is blocked over the whole outline, so the top routes
 # nothing across the block and joins it only at its pins.
-set lef $view_dir/matelasse.lef
+set lef $view_dir/$top.lef
 write_abstract_lef -bloat_occupied_layers $lef
 written $lef
 read_lef -library $lef
@@ -66,7 +66,7 @@ read_lef -library $lef
 
 # The physical netlist keeps fillers, decaps, taps and supplies for LVS at
 # the top. The logical one leaves out the cells that carry no logic.
-set physical_netlist $view_dir/matelasse_physical.v
+set physical_netlist $view_dir/${top}_physical.v
 write_verilog -include_pwr_gnd $physical_netlist
 written $physical_netlist
 
@@ -77,15 +77,15 @@ foreach inst [$block getInsts] {
     }
 }
 set no_logic [lsort -unique $no_logic]
-set netlist $view_dir/matelasse.v
+set netlist $view_dir/$top.v
 write_verilog -remove_cells $no_logic $netlist
 written $netlist
 
 set physical_text [text_of $physical_netlist]
 set logical_text  [text_of $netlist]
 foreach text [list $physical_text $logical_text] file [list $physical_netlist $netlist] {
-    if {![regexp {\mmodule matelasse\M} $text] || ![regexp {\mendmodule\s*$} $text]} {
-        error "views: [file tail $file] holds no whole module matelasse"
+    if {![regexp "\\mmodule $top\\M" $text] || ![regexp {\mendmodule\s*$} $text]} {
+        error "views: [file tail $file] holds no whole module $top"
     }
 }
 if {[string first $tap_master $physical_text] < 0} {
@@ -108,7 +108,7 @@ foreach master $no_logic {
 # corner. They are read before the constraints, whose port budgets follow
 # the extracted tree. The functional mode has a view for each speed grade,
 # named after the grade's constraints.
-read_spef $view_dir/matelasse_SS.spef
+read_spef $view_dir/${top}_SS.spef
 set ::clock_tree_built 1
 set view_modes [dict create]
 foreach sdc [concat $grade_sdcs [list $shift_sdc]] {
@@ -118,7 +118,7 @@ foreach sdc [concat $grade_sdcs [list $shift_sdc]] {
 }
 
 foreach mode [dict keys $view_modes] {
-    set sdc $view_dir/matelasse_$mode.sdc
+    set sdc $view_dir/${top}_$mode.sdc
     write_sdc -mode $mode $sdc
     written $sdc
     read_sdc -mode ${mode}_view $sdc

@@ -57,8 +57,9 @@ foreach {role master pattern count orientation} $macro_roles {
     }
     foreach inst $found {
         lappend macros $inst
-        if {[$inst getOrient] ne $orientation} {
-            fault "[$inst getName] is [$inst getOrient], its pins should face the logic ($orientation)"
+        set planned [orientation_of $inst]
+        if {[$inst getOrient] ne $planned} {
+            fault "[$inst getName] is [$inst getOrient], its pins should face the logic ($planned)"
         }
     }
 }

@@ -39,9 +39,10 @@ set schedule [macros_of schedule]
 move_macro $schedule [expr {[$core xMax] - 5 * $dbu - [[$schedule getBBox] getDX]}] \
     [lindex [$schedule getLocation] 1] R0
 
-# History copy 1 in R0, its pins toward the copy west of it.
+# The second history macro turned from its plan, its pins away from the
+# logic that it serves.
 set history_1 [lindex [macros_of history] 1]
-move_macro $history_1 {*}[$history_1 getLocation] R0
+move_macro $history_1 {*}[$history_1 getLocation] [expr {[orientation_of $history_1] eq "MY" ? "R0" : "MY"}]
 
 # History copy 0 in R0, its pins against the west edge.
 set history_0 [lindex [macros_of history] 0]
