@@ -757,65 +757,128 @@ eco-test-change: check-eco-map eco-finish check-eco-spares eco-timing
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# From a clean build to GDS and the views, then the sign-off command on
-# both grades side by side, and the own scripts. Everything runs; the
-# target fails if anything failed.
-SIGNOFF_STEPS_matelasse      := check-base eco-test-change check-own check-own-faults
-SIGNOFF_STEPS_matelasse_h512 := check-own
-signoff: finish views
+# The base's synthesized netlist must be that of release 1.7, so that its
+# layout, and with it the final DEF of check-base, stays that of the
+# release.
+BASE_NETLIST_MD5 := e971ab5d
+
+.PHONY: check-base-netlist check-ports check-level-faults
+
+check-base-netlist: $(NETLIST)
+	@md5=$$(md5sum $(NETLIST) | cut -c1-8); \
+	if [ "$$md5" = "$(BASE_NETLIST_MD5)" ]; then echo "PASS: base netlist md5 begins $$md5, that of release 1.7"; \
+	else echo "FAIL: base netlist md5 begins $$md5, not $(BASE_NETLIST_MD5)"; exit 1; fi
+
+# The derivative must have the base's ports, in order, direction and width.
+H512_NETLIST := $(BUILD)/h512/synth/matelasse_h512.v
+check-ports: $(NETLIST)
+	$(MAKE) --no-print-directory h512-synth
+	python3 scripts/port_compare.py $(NETLIST) $(H512_NETLIST)
+
+# The netlist check must fail on a changed copy of the netlist, and the port
+# comparison on a copy of the derivative with one port a bit wider.
+check-level-faults: $(NETLIST)
+	$(MAKE) --no-print-directory h512-synth
+	@mkdir -p $(FAULT_DIR)
+	sed '2s/^/\/\/ changed\n/' $(NETLIST) > $(FAULT_DIR)/netlist_changed.v
+	! $(MAKE) --no-print-directory check-base-netlist NETLIST=$(FAULT_DIR)/netlist_changed.v > $(FAULT_DIR)/netlist.log
+	grep -E '^FAIL: base netlist md5 begins' $(FAULT_DIR)/netlist.log
+	sed 's/^\(\s*input \)\[11:0\] adc_i;/\1[12:0] adc_i;/' $(H512_NETLIST) > $(FAULT_DIR)/ports_wider.v
+	! python3 scripts/port_compare.py $(NETLIST) $(FAULT_DIR)/ports_wider.v > $(FAULT_DIR)/ports.log
+	grep -F 'FAULT: port adc_i is input 13 in matelasse_h512, input 12 in matelasse' $(FAULT_DIR)/ports.log
+
+# From a clean build to GDS and the views, the sign-off command on every
+# configuration side by side, and the own scripts. The base's make signoff
+# also builds the derivative in $(BUILD)/h512 and signs it off, so that it
+# covers all three configurations. Everything runs; the target fails if
+# anything failed.
+SIGNOFF_CONFIGS_matelasse      := matelasse:$(BUILD) matelasse_1g25:$(BUILD) matelasse_h512:$(BUILD)/h512
+SIGNOFF_CONFIGS_matelasse_h512 := matelasse_h512:$(BUILD)
+SIGNOFF_LEVELS_matelasse       := h512-finish h512-views
+SIGNOFF_STEPS_matelasse        := check-base check-base-netlist check-ports eco-test-change check-own \
+                                  check-own-faults check-level-faults h512-level-checks
+SIGNOFF_STEPS_matelasse_h512   := level-checks
+SIGNOFF_THREADS                := 5
+
+# The derivative's own scripts, with its LEF and pin table checks and their
+# bad-input cases
+level-checks: check-own check-abstract-pins-faults check-pin-table check-floorplan
+
+signoff: finish views $(SIGNOFF_LEVELS_$(LEVEL))
 	@mkdir -p $(SIGNOFF_DIR); failed=0; pids=""; \
-	for grade in $(GRADES); do \
-	    signoff run signoff/$$grade.toml -D build=$(BUILD) -j 6 --out $(SIGNOFF_DIR)/$$grade \
-	        > $(SIGNOFF_DIR)/$$grade.log 2>&1 & pids="$$pids $$!"; \
+	for entry in $(SIGNOFF_CONFIGS_$(LEVEL)); do \
+	    config=$${entry%%:*}; \
+	    signoff run signoff/$$config.toml -D build=$${entry#*:} -j $(SIGNOFF_THREADS) --out $(SIGNOFF_DIR)/$$config \
+	        > $(SIGNOFF_DIR)/$$config.log 2>&1 & pids="$$pids $$!"; \
 	done; for pid in $$pids; do wait $$pid || failed=1; done; \
-	for grade in $(GRADES); do \
-	    grep -E '^(FAIL|ERROR|OPEN|SIGNOFF) ' $(SIGNOFF_DIR)/$$grade.log || tail -n 5 $(SIGNOFF_DIR)/$$grade.log; \
+	for entry in $(SIGNOFF_CONFIGS_$(LEVEL)); do \
+	    config=$${entry%%:*}; \
+	    grep -E '^(FAIL|ERROR|OPEN|SIGNOFF) ' $(SIGNOFF_DIR)/$$config.log || tail -n 5 $(SIGNOFF_DIR)/$$config.log; \
 	done; \
 	for check in $(SIGNOFF_STEPS_$(LEVEL)); do \
 	    $(MAKE) --no-print-directory $$check || { failed=1; echo "$$check failed"; }; \
 	done; \
 	test $$failed -eq 0
 
+.PHONY: level-checks
+
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-# The test command of the README. Each step runs even when an earlier one
-# failed, and the last line counts the passed and failed steps.
+# The test command of the README. The function checks of both levels run
+# beside the layout steps, each step runs even when an earlier one failed,
+# and the last line counts the passed and failed steps.
 SIGNOFF_CONFIG := signoff/matelasse.toml
-CI_STEPS := ci-function ci-layout ci-equivalence ci-early ci-floorplan-faults
+CI_STEPS := ci-layout ci-equivalence ci-early ci-floorplan-faults
 
 ci:
-	@mkdir -p $(BUILD); passed=0; failed=0; \
+	@mkdir -p $(BUILD)/signoff; passed=0; failed=0; \
+	$(MAKE) --no-print-directory ci-function > $(BUILD)/signoff/ci_function.log 2>&1 & function=$$!; \
 	for step in $(CI_STEPS); do \
 	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 	    else failed=$$((failed + 1)); echo "CI step $$step failed"; fi; \
 	done; \
+	if wait $$function; then passed=$$((passed + 1)); \
+	else failed=$$((failed + 1)); echo "CI step ci-function failed"; fi; \
+	cat $(BUILD)/signoff/ci_function.log; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
+# The testbench, coverage and mutants of the base and of the derivative,
+# side by side
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/function
-
-ci-layout: place ci-flow
-
-ci-equivalence: equivalence
-
-# The constraints of both grades on the placed design, side by side, and the
-# lock with the limits of the 1.25 GHz grade
-ci-early: ci-flow
 	@mkdir -p $(BUILD)/signoff; failed=0; \
-	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/5_scan_stitch.def -j 4 --out $(BUILD)/signoff/early \
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/function \
+	    > $(BUILD)/signoff/function.log 2>&1 & base=$$!; \
+	signoff run signoff/matelasse_h512.toml --only lock,design,bench,coverage,mutants -j 4 \
+	    --out $(BUILD)/signoff/function_h512 > $(BUILD)/signoff/function_h512.log 2>&1 & derivative=$$!; \
+	wait $$base || failed=1; wait $$derivative || failed=1; \
+	cat $(BUILD)/signoff/function.log $(BUILD)/signoff/function_h512.log; test $$failed -eq 0
+
+ci-layout: place ci-flow h512-place h512-ci-flow
+
+ci-equivalence: equivalence h512-equivalence
+
+# The constraints of the base's two grades and of the derivative on their
+# placed designs, side by side, and the lock with the limits of every
+# configuration
+ci-early: ci-flow h512-ci-flow
+	@mkdir -p $(BUILD)/signoff; failed=0; \
+	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/5_scan_stitch.def -j 3 --out $(BUILD)/signoff/early \
 	    > $(BUILD)/signoff/early.log 2>&1 & first=$$!; \
-	signoff run signoff/matelasse_1g25.toml --early $(LAYOUT_DIR)/5_scan_stitch.def -j 4 \
+	signoff run signoff/matelasse_1g25.toml --early $(LAYOUT_DIR)/5_scan_stitch.def -j 3 \
 	    --out $(BUILD)/signoff/early_1g25 > $(BUILD)/signoff/early_1g25.log 2>&1 & second=$$!; \
-	wait $$first || failed=1; wait $$second || failed=1; \
-	cat $(BUILD)/signoff/early.log $(BUILD)/signoff/early_1g25.log; test $$failed -eq 0
+	signoff run signoff/matelasse_h512.toml --early $(BUILD)/h512/layout/5_scan_stitch.def -j 3 \
+	    --out $(BUILD)/signoff/early_h512 > $(BUILD)/signoff/early_h512.log 2>&1 & third=$$!; \
+	wait $$first || failed=1; wait $$second || failed=1; wait $$third || failed=1; \
+	cat $(BUILD)/signoff/early.log $(BUILD)/signoff/early_1g25.log $(BUILD)/signoff/early_h512.log; \
+	test $$failed -eq 0
 	signoff run signoff/matelasse_1g25.toml --only lock --out $(BUILD)/signoff/lock_1g25
 
-ci-floorplan-faults: check-floorplan-faults
+ci-floorplan-faults: check-floorplan-faults h512-check-floorplan-faults
 
-.PHONY: ci $(CI_STEPS)
+.PHONY: ci ci-function $(CI_STEPS)
 
 clean:
 	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(LOG_DIR) $(STAMP_DIR) $(BUILD)/equivalence $(BUILD)/final \
