@@ -551,17 +551,20 @@ MACRO_LEFS := $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 .PHONY: picture spare-picture
 
 # The routed layout for the README, and the same layout with its spare
-# clusters marked
+# clusters marked, in files of each level
+PICTURE_SUFFIX_matelasse      :=
+PICTURE_SUFFIX_matelasse_h512 := _h512
+PICTURE_SUFFIX                := $(PICTURE_SUFFIX_$(LEVEL))
 picture: $(FINAL_DEF)
 	@mkdir -p doc/images
-	DEF=$(FINAL_DEF) PNG=doc/images/routed.png QT_QPA_PLATFORM=offscreen \
+	DEF=$(FINAL_DEF) PNG=doc/images/routed$(PICTURE_SUFFIX).png QT_QPA_PLATFORM=offscreen \
 	    openroad -exit -no_splash scripts/layout_picture.tcl > $(LOG_DIR)/picture.log 2>&1 \
 	    || { tail -5 $(LOG_DIR)/picture.log; exit 1; }
 
 spare-picture: $(FINAL_DEF)
 	@mkdir -p doc/images
 	$(PYTHON_EXE) scripts/spare_picture.py $(FINAL_DEF) --table $(SPARE_TABLE) \
-	    $(addprefix --lef ,$(MACRO_LEFS)) --out doc/images/spares.png
+	    $(addprefix --lef ,$(MACRO_LEFS)) --out doc/images/spares$(PICTURE_SUFFIX).png
 
 # ----------------------------------------------------------------------------
 # Abstract against the release 1.7 pin table
