@@ -32,6 +32,12 @@ sdc  = ["constraints/matelasse_shift.sdc"]
 # Goals of the derivative, release 1.8
 # ----------------------------------------------------------------------------
 
+# The die of the derivative's own outline, 138.186 x 93.690 um at 52% of its
+# netlist (specification, section 22.2)
+[[goal]]
+figure = "die_area_um2"
+max    = 12947.0
+
 # Power at full load: at most 13.3 mW of standard cells (the project's power
 # script) and 70.0 mW with the ten macros
 [[goal]]
