@@ -2238,3 +2238,61 @@ Edge        Base                                  Derivative
   leakage to ``power_mw``, whose goal is at most 70.0 mW. The locked limits
   hold neither figure, so the derivative's configuration carries the goal
   on ``power_mw`` and the project's power script the 13.3 mW.
+
+22.2 Outline and macro plan
+---------------------------
+
+The derivative's core is sized by the rule of section 13.1 from its own
+netlist. The trial netlist (run R33) gave::
+
+    A_cells  = 3,688.3 um2
+    A_macros = 5 x 351.12 + 361.15 + 4 x 102.14 = 2,525.3 um2
+    A_core   = (3,688.3 + 2,525.3) / 0.52 = 11,949.2 um2
+    W        = sqrt(1.5 x 11,949.2) = 133.88, so 2,479 sites = 133.866 um
+    H        = 133.866 / 1.5 = 89.24, so 331 rows = 89.370 um
+    die      = 138.186 um x 93.690 um = 12,946.6 um2, start at 51.9%
+
+The pin table flow/pins_h512.txt is written by flow/pin_table.py from the
+pin plan at this outline, so every pin keeps the edge, layer and order of
+the base. While a later netlist starts within 1% of 52% in it, the outline
+and the table stay.
+
+Two 42 um macros and the 14 um gap need 98 um, more than the 89.37 um of
+the core, so each of the five 42 um macros has a column of its own. The
+plan ``history_columns`` places them along the data flow. Copy 1 stands back
+to back flush south beside the input pins, the pins of its lower macro
+west toward the input register and those of its upper macro east toward
+lanes 2 and 3. The two macros of copy 0 stand flush north and face each
+other across the north band, in which the pin registers and lanes 0 and 1
+lie. Stores 0 and 1 abut the back of copy 0's upper macro at the west end
+of lanes 0 and 1. The path table stands flush south east of copy 1, and
+stores 2 and 3 abut its back at the west end of lanes 2 and 3, 14.03 um
+below copy 0's upper macro. The hop schedule stands flush south at the
+east edge. The next table gives the positions in um from the core's
+southwest corner, which the floorplan derives by query from the outline
+and the macros' sizes.
+
+==========================  ======  =======  ===============  ============================
+Macro                       Orient  x        y                Pins face
+==========================  ======  =======  ===============  ============================
+Copy 0, lower               MY      0        47.328           east, the north band
+Copy 1, lower               R0      23.976   0                west, the input register
+Copy 1, upper               MY      32.336   0                east, lanes 2 and 3
+Copy 0, upper               R0      56.322   47.328           west, the north band
+Stores 0 and 1              MY      64.682   72.528, 55.728   east, lanes 0 and 1
+Path table                  R0      61.992   0                west, the engine
+Stores 2 and 3              MY      78.712   16.8, 0          east, lanes 2 and 3
+Hop schedule                R0      125.506  0                west
+==========================  ======  =======  ===============  ============================
+
+The macros leave the lanes 49.1 um of the core's width east of the last
+store column, against 62.5 um in the base, and the north band between copy
+0's macros. The supply mesh of section 14 follows the outline: 25 M9 straps
+at a pitch of 10.496 um and 17 M8 straps at 10.672 um per net. The spare
+grid of section 13.3 gives 40 clusters of 16.733 x 17.874 um tiles.
+
+The tree of the derivative is bounded at 30 ps of skew in the flow instead
+of the base's 40 ps. At 40 ps the first routed tree spread 48.4 ps, 83.5 ps
+with the derates (run R33). Copy 0's history gate drives the clock gates of
+its two macros 45 um apart, which the derated skew still shows (section
+22.3).
