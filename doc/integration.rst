@@ -14,12 +14,13 @@ hard macro, routed flat on ASAP7 with its eight SRAM macros inside. It runs
 register port on ``clk_reg`` at 100 MHz, and the two clocks are
 asynchronous. The function is given in the Matelasse-CE specification, and
 the ports, registers and handshake in the Matelasse-CE interface. These
-notes describe release 1.7. It keeps the ports, the cycle behaviour and
-the two speed grades of release 1.6, and adds the CARRIER register, which
-selects the carrier words of each bank fill for the grade's sample rate
-(Matelasse-CE interface, section 4). It is a new base layout from RTL in a
-new outline at 52% starting utilization, with a new pin table and a new
-LEF abstract, and it is signed off at both grades (section 12.7).
+notes describe release 1.8. Its base, ``matelasse``, is release 1.7 unchanged:
+the same netlist and layout, signed off at both grades, with the CARRIER
+register (Matelasse-CE interface, section 4) and the outline, pin table and
+LEF abstract of that release (section 12.7). Release 1.8 adds the
+deep-history derivative ``matelasse_h512``, with 512 samples in each history
+copy and its own outline and abstract, signed off at 1.25 GHz (section 14).
+Sections 2 to 13 describe the base.
 
 Measured figures stand in tables, each of which names the run and commit
 that gave it, with the command and the report it was read from.
@@ -588,8 +589,10 @@ byte, and adds the 1.25 GHz grade (section 12.6). Release 1.7 has a new
 outline and an abstract of its own again (section 12.7). ``make views``
 holds its LEF to the 1.7 pin table and to the edges, layers and order of
 the 1.0 abstract, and fails on any difference, so a top laid out on the 1.5
-or 1.6 abstract must be planned again for release 1.7. The next table gives
-how each release was built.
+or 1.6 abstract must be planned again for release 1.7. Release 1.8 keeps
+the 1.7 base byte for byte and adds the derivative, whose outline and
+abstract are its own (section 14). The next table gives how each release
+was built.
 
 =======  ==============================================  ===============================  ====================
 Release  Layout                                          Function at the ports            Sign-off run, commit
@@ -602,6 +605,8 @@ Release  Layout                                          Function at the ports  
 1.5      the 1.4 RTL in a smaller outline, new LEF       that of release 1.4              R24, d87496f
 1.6      the 1.5 RTL closed at 800 ps, LEF of 1.5        that of release 1.5, two grades  R28, 652a0ba
 1.7      new base from RTL in the 52% outline, new LEF   adds CARRIER, two grades         R31, 3341286
+1.8      the 1.7 base unchanged; the derivative in its   the base's; the derivative's     R31 (base), R34,
+         own 52% outline with its own LEF                9.23 delays, 511 samples         c402d61
 =======  ==============================================  ===============================  ====================
 
 12.1 Release 1.1
@@ -1339,3 +1344,103 @@ hop schedule, where the control registers stood, without a complete
 cluster within 20 um. Releases 1.4 and 1.5 therefore hold the
 control-register mix in each cluster within 20 um of a control register
 (Matelasse-CE specification, section 13.3).
+
+14 Deep-history derivative
+==========================
+
+From release 1.8 the deep-history derivative ``matelasse_h512`` stands beside
+the base. It holds 512 samples in each history copy, in two 256x32 macros a
+copy and ten macros in all, so that a path delay reaches 3.27 us at 156.25
+MS/s (Matelasse-CE specification, section 22). It keeps the base's ports,
+their budgets, the register map, the cycle counts and the resets, and it is
+signed off at 1.25 GHz only. Its hand-off views are built by ``make
+h512-views`` into ``build/h512/views``, with the file names of section 8
+under ``matelasse_h512`` and the functional constraints of the 1.25 GHz grade
+alone. Every figure of this section comes from the recorded sign-off run
+R34.
+
+14.1 Abstract and pins
+----------------------
+
+The outline is sized at 52% of the derivative's own netlist, 3:2 east to
+west, with the base's pin margin. The next table gives the abstract.
+
+===========  ===================  ==============================================
+Figure       Value                Source
+===========  ===================  ==============================================
+Die          138.186 x 93.690 um  SIZE in ``build/h512/views/matelasse_h512.lef``
+Die area     12,946.6 um2         the same SIZE, against a goal of 12,947 um2
+Core         133.866 x 89.370 um  ``build/h512/logs/1_floorplan.log``
+Core margin  2.160 um             ``build/h512/logs/1_floorplan.log``
+===========  ===================  ==============================================
+
+Figures from run R34, commit c402d61 (``make h512-finish h512-views``).
+
+The pins keep the names, edges, layers and order of the base, from the same
+pin plan, with each position scaled to the derivative's die
+(flow/pins_h512.txt). The next table gives the span of the pin centres of
+each group along its edge, in um from the southwest corner of the die.
+
+===============  ==========================================  =====  =====  ===================
+Group            Ports                                       Edge   Layer  Span (um)
+===============  ==========================================  =====  =====  ===================
+Input samples    ``adc_valid``, ``adc_i``, ``adc_q``         west   M4     36.540 to 46.188
+Antenna streams  ``dac_valid``, ``dac_i``, ``dac_q``         east   M4     61.500 to 78.108
+Core clock       ``clk_core``                                south  M5     3.324
+Core reset       ``rst_core_n``                              south  M5     63.132
+Register port    ``reg_*``, ``clk_reg``, ``rst_reg_n``,      south  M5     92.412 to 103.452
+                 ``timebase_hop``
+Scan             ``scan_en``, ``scan_in``, ``scan_out``      north  M5     12.060 to 135.804
+===============  ==========================================  =====  =====  ===================
+
+Figures from run R34, commit c402d61 (``build/h512/views/matelasse_h512.lef``, md5 bf42ef75, which holds the 224 signal pins of flow/pins_h512.txt).
+
+The abstract blocks M1 to M9 over the whole outline, as the base's does.
+
+14.2 Supplies, clocks and power
+-------------------------------
+
+The supply mesh of the base follows the outline: 25 M9 straps at a pitch of
+10.496 um and 17 M8 straps at 10.672 um per net, fed at their M9 pins. The
+next table gives the figures that the top needs.
+
+==========================================  ===============================================
+Figure                                      Value
+==========================================  ===============================================
+Static drop at full load, VSS and VDD       1.460% and 1.379% (at most 2%)
+Insertion delay of ``clk_core``, SS         268.1 to 305.7 ps (at most 350 ps)
+Insertion delay of ``clk_core``, FF         152.2 to 182.0 ps
+Skew at SS, without and with derates        37.6 ps and 78.2 ps (at most 80 ps)
+Setup at SS, hold at FF in both modes       +22.3 ps and +7.0 ps
+Power at full load, all                     67.67 mW (goal at most 70.0 mW)
+Standard cells at full load                 13.14 mW (at most 13.3 mW)
+Macros at full load, estimate               54.54 mW, of them 36.0 mW the IR powers
+                                            of the limits
+Partial and idle, of full load              41.37% and 5.15% (at most 45% and 15%)
+==========================================  ===============================================
+
+Figures from run R34, commit c402d61 (``build/signoff/matelasse_h512/report.json``, ``make h512-check-own``, ``build/h512/checks/clock_tree_func_1g25_SS.log`` and the output of ``scripts/power_ratios.py``).
+
+The derivative's skew with the derates keeps 1.8 ps to its limit. Copy 0's
+history gate drives the clock gates of its two macros, which stand 45 um
+apart on the north edge, and that net sets the earliest sinks. The top's
+clock should reach ``clk_core`` as it does for the base (section 4).
+
+14.3 Host programming
+---------------------
+
+The host programs the derivative as the base at 1.25 GHz, with one
+difference: the delay word of each antenna is t x 156.25e6 x 2^23, rounded,
+in 9.23 format, so that the sample delay is bits 63:55 of the antenna-0
+word and runs from 0 to 511 (Matelasse-CE interface, section 10). It writes
+1 to CARRIER before START. A path of d samples contributes once a step has
+taken more than d samples, so a step must be longer than the longest delay
+for every path to sound.
+
+14.4 Known limits of the derivative
+-----------------------------------
+
+The derivative has the base's open items on glitch power, macro estimates,
+DRC windows and feed points (section 11). It is signed off at 800 ps only.
+Its own outline and abstract differ from the base's, so a top that holds
+the base cannot take the derivative without a new floorplan of its own.

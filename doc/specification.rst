@@ -1572,7 +1572,30 @@ next table, where its reasoning is given. No test that catches one of them
 is known, but no proof or committed test shows that none exists, so the
 review draw stays at 25 of 30 and the item stands open.
 Coverage on the 1.7 RTL is 99.78% of lines (898 of 900) and 99.21% of
-branches (376 of 379), with both values of TABLE reached. The testbench of
+branches (376 of 379), with both values of TABLE reached. On the 1.8 RTL,
+whose parameterized source counts four more lines and four more branches,
+the base's coverage is 902 of 904 lines and 380 of 383 branches, with the
+same two lines and three branches missed.
+
+The derivative's testbench is the base's, compiled with the define
+``MATELASSE_H512`` (its design file's bench define), under which it
+instantiates ``matelasse_h512`` and gives the model a depth of 512 and 9.23
+delays. Every base case runs on it, and its own cases add, inside the
+same twelve runs, paths of 255, 256, 257, 282, 300, 510 and 511 samples in
+a step of 1,300 samples (the count saturating at 512, the pointer wrapping
+through both macros of each copy), a step that starts with delays of 300,
+511 and 256 while the history holds the last step's samples, hops that move
+paths across the macro boundary, the 1.25 GHz phase case at 282 to 511
+samples, and each reset 600 to 700 samples into a step with delays up to
+511. The runs that drive delays of 256 or more print ``FIGURE
+path_delay_ns``, the longest delay checked at an output, 3,270.4 ns. On the
+derivative the sign-off draw catches 27 of 30 and 18 of 20 and the review
+draw (seed 3) 27 of 30 and 17 of 20, and coverage is 923 of 925 lines and
+392 of 395 branches (run R34). Running the bench at 800 ps also showed two
+faults of the bench itself, which the 1.7 bench had never run at that
+period: the ``registers`` case dropped a failed access whose transfer met a
+swap, and 9.23 words of 256 samples or more overflowed a 32-bit integer.
+Both are mended, and the base's run logs are unchanged by the fixes. The testbench of
 release 1.6 on the same RTL reached 896 lines and 374 branches, without the
 CARRIER register and table 1.
 
@@ -1921,7 +1944,8 @@ so at the faster grade they emulated the phase of a delay 1.111 times as long
 unless the host converted its delay words, and a geometry snapshot then served
 the hops of one channel. The path delay is still limited to 255 samples of the
 faster stream, 1.63 us against the 1.8 us of the requirements, since the
-history copies hold 256 samples.
+history copies hold 256 samples. The derivative of section 22 holds 512
+samples a copy and reaches 3.27 us at that rate.
 
 The layout is closed at 800 ps. Synthesis and every repair of the flow read
 the 1.25 GHz constraints, which are tighter than those of the slower grade
@@ -2296,3 +2320,37 @@ of the base's 40 ps. At 40 ps the first routed tree spread 48.4 ps, 83.5 ps
 with the derates (run R33). Copy 0's history gate drives the clock gates of
 its two macros 45 um apart, which the derated skew still shows (section
 22.3).
+
+22.3 Results
+------------
+
+The recorded run R34 signed the derivative off at 1.25 GHz. The next table
+gives its main figures, and run R34 the rest.
+
+==========================================  ===============================
+Figure                                      Derivative at 1.25 GHz
+==========================================  ===============================
+Setup, func, SS (at least +10 ps)           +22.3 ps
+Hold, func and shift, FF (at least +5 ps)   +7.0 ps
+Insertion delay at SS                       268.1 to 305.7 ps
+Skew at SS, with derates                    37.6 ps, 78.2 ps
+Standard-cell power at full load            13.14 mW (at most 13.3)
+``power_mw``                                67.67 mW (goal 70.0)
+Partial and idle, of full load              41.37% and 5.15%
+Static drop, VSS and VDD                    1.460% and 1.379%
+SLVT share, gated flip-flops                11.35%, 98.63%
+Spares with ties, worst distance            2.72%, 17.71 um
+Longest path delay driven and checked       3,270.4 ns (511 samples)
+Coverage, lines and branches                923 of 925, 392 of 395
+Mutants, sign-off draw, all and control     27 of 30, 18 of 20
+==========================================  ===============================
+
+The ports of the derivative's netlist equal the base's in order, direction
+and width (``make check-ports``), and its bench goals are those of the
+base: latency 20, swap 10, 8 cycles and 32 taps per sample. The base
+synthesizes to the netlist of release 1.7 (md5 e971ab5d), so its final DEF
+is that of release 1.7 (md5 c7b4eef1) and its sign-off that of run R31.
+The tightest paths of the derivative are the lanes' partial products, as
+in the base. The history's read multiplexer adds no tight path, and the
+skew with the derates keeps 1.8 ps to its limit, set by the net from copy
+0's history gate to the gates of its two macros (section 22.2).

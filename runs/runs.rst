@@ -53,6 +53,11 @@ R29    4c72a5d     release          +29.4       0        +8.2      0         0  
 R30    none        sign-off checks  +19.2       0        +7.0      0         0    6,227      R30-trial-carrier-tables.rst
 R31    3341286     sign-off         +19.2       0        +7.0      0         0    6,227      R31-release-1.7-signoff.rst
 R32    a92faba     release          +19.2       0        +7.0      0         0    6,227      R32-release-1.7.rst
+R33a   none        sign-off checks  +17.1       0        +8.2      0         0    -          R33-trial-h512.rst
+R33b   none        sign-off checks  +27.7       0        +10.1     0         0    -          R33-trial-h512.rst
+R33c   none        sign-off checks  +22.6       0        +7.7      0         0    -          R33-trial-h512.rst
+R33d   none        sign-off checks  +22.3       0        +7.0      0         0    7,097      R33-trial-h512.rst
+R34    c402d61     sign-off         +22.3       0        +7.0      0         0    7,097      R34-release-1.8-h512-signoff.rst
 =====  ==========  ===============  ==========  =======  ========  ========  ===  =========  ==========================
 
 R01 was run on working files before the pipeline's last timing changes and
@@ -99,14 +104,20 @@ sign-off of both configurations and R29 the release run. R30 to R32 are
 release 1.7, the carrier table of 156.25 MS/s laid out as a new base in the
 52% outline of its netlist: R30 the trial on working files, whose final
 DEF equals that of R31, R31 the recorded sign-off of both configurations
-and R32 the release run. From R27 on the
+and R32 the release run. R33 and R34 are the deep-history derivative
+``matelasse_h512`` of release 1.8 in the 52% outline of its own netlist:
+R33 the trial on working files in four steps, whose last final DEF equals
+that of R34, and R34 the recorded sign-off of the derivative. Their rows
+give the derivative's figures, and the base of release 1.8 is that of R31.
+From R27 on the
 slacks in the table are those of the 1.25 GHz grade, and the run records
 give the 1.125 GHz figures beside them. From R03 on, slacks are
 sign-off's (extracted, worst of SS and FF for hold), and overflow is global
 routing's on the real capacity.
 
 runs/signoff.csv is written by the sign-off command's ``--record`` option,
-for ``matelasse`` and ``matelasse_1g25`` last in run R31, each run in a
+for ``matelasse`` and ``matelasse_1g25`` last in run R31, for
+``matelasse_h512`` in run R34, each run in a
 clone of its own whose rows were copied into this file as written, and for
 ``matelasse-eco`` in run R17 (that configuration left the source with
 release 1.4). No figure in it is edited by hand.

@@ -56,3 +56,23 @@ matelasse_1g25,setup_slack_ns,0.019176
 matelasse_1g25,synth_cells,23379
 matelasse_1g25,timed_endpoints,21266
 matelasse_1g25,wire_length_um,135384
+matelasse_h512,bench_cycles_per_sample,8
+matelasse_h512,bench_latency_cycles,20
+matelasse_h512,bench_path_delay_ns,3270.4
+matelasse_h512,bench_power_from_ns,25290.8
+matelasse_h512,bench_power_to_ns,39390.8
+matelasse_h512,bench_swap_cycles,10
+matelasse_h512,bench_taps_per_sample,32
+matelasse_h512,cell_area_um2,4514.52
+matelasse_h512,core_area_um2,11963.6
+matelasse_h512,die_area_um2,12946.6
+matelasse_h512,excepted_endpoints,348
+matelasse_h512,exceptions,10
+matelasse_h512,hold_slack_ns,0.006996
+matelasse_h512,max_delays_ns,10.8
+matelasse_h512,period_ns,0.8
+matelasse_h512,power_mw,67.6748
+matelasse_h512,setup_slack_ns,0.022329
+matelasse_h512,synth_cells,24127
+matelasse_h512,timed_endpoints,22004
+matelasse_h512,wire_length_um,145719
