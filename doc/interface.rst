@@ -464,7 +464,8 @@ the hops of every channel at both grades. The rule of release 1.6 for
 antenna 0 at the faster grade, whose fraction depended on the channel, is
 retired with release 1.7.
 
-The longest delay at 1.25 GHz is 255 samples, 1.63 us.
+The longest delay at 1.25 GHz is 255 samples, 1.63 us. The derivative of
+section 10 reaches 511 samples, 3.27 us.
 
 10 Deep-history derivative
 ==========================

@@ -33,7 +33,14 @@ here.
    PASS: power at full load and power ratios
 
 The die goal of the derivative (12,947 um2) joined its configuration after
-this run, at commit 68bb4b8; the die of the run is 12,946.6 um2.
+this run, at commit 68bb4b8; the die of the run is 12,946.6 um2. Beside the
+run, ``signoff run signoff/matelasse_h512.toml --only design,bench,mutants
+--seed 3`` on the same clone gave the review draw at 27 of 30 over all
+modules and 17 of 20 in control (311 s), with survivors 4, 22 and 23 over
+all modules (a history copy's ``copy_active`` and one path enable stuck
+at 1, a lane's slot reset lost) and 94, 99 and 101 in control. They were
+not worked through one by one for this release, and none was proved
+equivalent. Both draws meet the bar of 26.
 
 Figures beside release 1.7
 ==========================
