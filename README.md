@@ -267,11 +267,10 @@ the other steps, the flow through placement of both levels with its checks,
 the equivalence of each stitched netlist with its RTL, the early sign-off
 of all three configurations on the placed DEFs with the lock, and the
 floorplan check of both levels on databases with planted faults, and ends
-with a count of passed and failed steps. For release 1.7, in a fresh clone with an
-empty HOME it gave 5 passed, 0 failed in 15 min 22 s on the release commit
-a92faba after the release run R32, and 19 min 17 s on b2503f6 beside the own
-checks of the recorded run R31, before its two early runs were put side by
-side.
+with a count of passed and failed steps. In a fresh clone of commit
+35fd81a with an empty HOME it gave 5 passed, 0 failed in 10 min 55 s,
+with the function checks of both levels side by side (10 min 52 s for
+both) beside the layout steps.
 
 `make finish` builds the base's layout from RTL to GDS (about two minutes
 on four threads), `make views` its hand-off views, and checks the LEF against the
