@@ -1,6 +1,6 @@
-=============================================
+===============================================
 R33  Trial of the deep-history derivative (1.8)
-=============================================
+===============================================
 
 Run R33 synthesized the derivative ``matelasse_h512`` (specification,
 section 22) and laid it out from RTL to GDS in the outline of its own

@@ -1,6 +1,6 @@
-======================================================
+=========================================================
 R34  Release 1.8 sign-off of the derivative, recorded run
-======================================================
+=========================================================
 
 Run R34 is the recorded sign-off of the deep-history derivative
 ``matelasse_h512``. It ran on commit c402d61 in a clean clone beside the
