@@ -20,7 +20,8 @@ register (Matelasse-CE interface, section 4) and the outline, pin table and
 LEF abstract of that release (section 12.7). Release 1.8 adds the
 deep-history derivative ``matelasse_h512``, with 512 samples in each history
 copy and its own outline and abstract, signed off at 1.25 GHz (section 14).
-Sections 2 to 13 describe the base.
+Sections 2 to 13 describe the base. Release 1.8 is commit dad7d51, whose
+release run R35 gave SIGNOFF PASS for all three configurations.
 
 Measured figures stand in tables, each of which names the run and commit
 that gave it, with the command and the report it was read from.
@@ -606,7 +607,7 @@ Release  Layout                                          Function at the ports  
 1.6      the 1.5 RTL closed at 800 ps, LEF of 1.5        that of release 1.5, two grades  R28, 652a0ba
 1.7      new base from RTL in the 52% outline, new LEF   adds CARRIER, two grades         R31, 3341286
 1.8      the 1.7 base unchanged; the derivative in its   the base's; the derivative's     R31 (base), R34,
-         own 52% outline with its own LEF                9.23 delays, 511 samples         c402d61
+         own 52% outline with its own LEF                9.23 delays, 511 samples         c402d61; dad7d51
 =======  ==============================================  ===============================  ====================
 
 12.1 Release 1.1

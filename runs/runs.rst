@@ -58,6 +58,7 @@ R33b   none        sign-off checks  +27.7       0        +10.1     0         0  
 R33c   none        sign-off checks  +22.6       0        +7.7      0         0    -          R33-trial-h512.rst
 R33d   none        sign-off checks  +22.3       0        +7.0      0         0    7,097      R33-trial-h512.rst
 R34    c402d61     sign-off         +22.3       0        +7.0      0         0    7,097      R34-release-1.8-h512-signoff.rst
+R35    dad7d51     release          +22.3       0        +7.0      0         0    7,097      R35-release-1.8.rst
 =====  ==========  ===============  ==========  =======  ========  ========  ===  =========  ==========================
 
 R01 was run on working files before the pipeline's last timing changes and
@@ -107,8 +108,9 @@ DEF equals that of R31, R31 the recorded sign-off of both configurations
 and R32 the release run. R33 and R34 are the deep-history derivative
 ``matelasse_h512`` of release 1.8 in the 52% outline of its own netlist:
 R33 the trial on working files in four steps, whose last final DEF equals
-that of R34, and R34 the recorded sign-off of the derivative. Their rows
-give the derivative's figures, and the base of release 1.8 is that of R31.
+that of R34, R34 the recorded sign-off of the derivative, and R35 the
+release run of all three configurations. Their rows give the derivative's
+figures, and the base of release 1.8 is that of R31.
 From R27 on the
 slacks in the table are those of the 1.25 GHz grade, and the run records
 give the 1.125 GHz figures beside them. From R03 on, slacks are

@@ -34,9 +34,15 @@ In the recorded sign-off run R34 (commit c402d61, final DEF md5 6d8cac74)
 script of the derivative passed. It keeps +22.3 ps of setup at SS and
 +7.0 ps of hold at FF, draws 13.14 mW of standard-cell power and 67.67 mW
 in all at full load, and its testbench drives and checks paths of 511
-samples (bench_max_path_delay_ns 3270.4 ns). The release run from a
-clean checkout of the release commit, for all three configurations, is
-run R35 (runs/). The open items stand in tb/pending.
+samples (bench_max_path_delay_ns 3270.4 ns).
+**Release 1.8 is commit dad7d51.** From a clean checkout of that commit
+beside the lock, `make signoff` gave SIGNOFF PASS for `matelasse`,
+`matelasse_1g25` and `matelasse_h512` (29 checks each) with every own
+script of both levels, the test change and every bad-input case (4,380 s),
+and `signoff run ... --release` passed for all three configurations (run
+R35, which rebuilt the final DEFs c7b4eef1 and 6d8cac74 and the base's
+netlist e971ab5d). After dad7d51 the landing adds only the release run's
+record and these lines. The open items stand in tb/pending.
 
 ## Releases
 
@@ -67,7 +73,7 @@ this release.
 | 1.5 | e5dee5f | the 1.4 design in the outline of its netlist at 52%, new macro plan, pins, mesh and abstract | R24, release run R25: SIGNOFF PASS, lock passed (limits, testbench, model) | checkout e5dee5f, `make signoff` | LOCK FAIL (no 1.25 GHz or derivative limits), so SIGNOFF FAIL |
 | 1.6 | 4c72a5d | the 1.5 design closed at 800 ps, signed off at 1.125 and 1.25 GHz, LEF of 1.5 | R28, release run R29: SIGNOFF PASS for both configurations, lock passed (limits of both grades, testbench, model) | checkout 4c72a5d, `make signoff` | LOCK FAIL (no derivative limits), so SIGNOFF FAIL for both configurations |
 | 1.7 | a92faba | carrier table of 156.25 MS/s selected by CARRIER, new base from RTL in the 52% outline of its netlist, new LEF | R31, release run R32: SIGNOFF PASS for both configurations, lock passed (limits of both grades) | checkout a92faba, `make signoff` | LOCK FAIL (no derivative limits), so SIGNOFF FAIL for both configurations |
-| 1.8 | release commit (run R35) | the 1.7 base unchanged, and the deep-history derivative `matelasse_h512` with its own outline, LEF and macro plan | R31 (base), R34 (derivative): SIGNOFF PASS; release run R35 | checkout of the release commit, `make signoff` (builds both levels) | its own lock |
+| 1.8 | dad7d51 | the 1.7 base unchanged, and the deep-history derivative `matelasse_h512` with its own outline, LEF and macro plan | R31 (base), R34 (derivative), release run R35: SIGNOFF PASS for all three configurations, lock passed (limits of all three) | checkout dad7d51, `make signoff` (builds both levels) | its own lock |
 
 On the commits of releases 1.0 to 1.5 `signoff lock` gives the first pair of
 lines below, and on those of releases 1.6 and 1.7 the second.
