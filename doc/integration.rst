@@ -253,7 +253,9 @@ and 1.8 ps in release 1.6 (run R28).
 
 Both resets are active low and asynchronous at the pins. Each passes a reset
 synchronizer in its own domain and is then applied synchronously, and both
-clocks must run while a reset is asserted. No port accepts a transfer while
+clocks must run while a reset is asserted. Outside a reset, ``clk_reg`` may
+stop while no transfer is open, and ``clk_core`` while the block is idle
+(Matelasse-CE specification, section 12) and no transfer is open. No port accepts a transfer while
 the logic behind it is in reset. The next table gives their timing at the
 pins (Matelasse-CE specification, section 11, and Matelasse-CE interface,
 section 7).

@@ -61,8 +61,8 @@ The register port is a four-phase request and acknowledge handshake on
 ``reg_wdata`` and holds all four until it sees ``reg_ack`` high. It then drops
 ``reg_req``, and it raises the next request only after ``reg_ack`` is low. The
 block raises ``reg_ack`` with ``reg_rdata`` and ``reg_error`` valid, holds them
-while ``reg_req`` stays high and drops ``reg_ack`` after it sees ``reg_req``
-low.
+while ``reg_req`` stays high and drops ``reg_ack`` at the ``clk_reg`` edge
+that samples ``reg_req`` low.
 
 A transfer runs through the steps of the next table.
 
@@ -110,8 +110,9 @@ A transfer runs through the steps of the next table.
      - The core sees the request level fall and drops the done level.
    * - 8
      - ``clk_reg``
-     - The register side sees ``reg_req`` low, drops ``reg_ack`` and
-       accepts the next request once it sees the done level low.
+     - The register side drops ``reg_ack`` at the ``clk_reg`` edge that
+       samples ``reg_req`` low, and accepts the next request once it sees
+       the done level low.
 
 The hold of step 5 covers the race between the response and the core-in-reset
 level. A core reset that clears the response before it is captured is seen by
@@ -188,6 +189,9 @@ Bits     Name            Meaning
 15:8     pointer         the entry being filled, which plays at the next swap
 =======  ==============  ===========================================================
 
+At a swap, pointer, active_bank and bank_ready change at edge E-1 and
+step_active at edge E (Matelasse-CE specification, section 7.3).
+
 The ERRORS fields are listed below. Each bit is set by its error and stays set
 until a write with a 1 in that bit clears it. A 0 leaves the bit unchanged.
 
@@ -201,6 +205,10 @@ Bit    Name            Set by
 6      ACCESS_ERROR    an access that the core ended with ``reg_error`` (from
                        release 1.3)
 =====  ==============  ===========================================================
+
+SAMPLE_ERROR is set at the edge after the one that samples the offending
+``adc_valid`` or the empty slot 0, and LATE_STROBE at edge s+2 for a strobe
+sampled at edge s.
 
 Each SATURATED bit is set when a taken sample finds its antenna enabled in the
 shadowed ``antenna_enable`` and the saturation of the Matelasse-CE
@@ -359,7 +367,9 @@ core finishes an access that it has already latched, and the rest of the core
 is not affected. A request that the host still holds when the register reset
 ends is served as a new transfer, once the register side sees the done level
 low. A write held through the reset can therefore take effect twice, the
-second time as if written again.
+second time as if written again. A host may drop a request that has not
+seen ``reg_ack`` by the sixth ``clk_reg`` edge after ``rst_reg_n`` falls. A
+write so dropped may or may not have taken effect.
 
 After either reset ``dac_valid``, ``reg_ack`` and ``reg_error`` are low and
 none of them is unknown.
@@ -404,7 +414,9 @@ in the next table, or the order is free as stated.
    * - START or STOP taking effect in the cycle that samples a strobe
      - The order is free. The strobe either acts as it would have one
        cycle earlier, before the command, or it is ignored. LATE_STROBE is
-       set only if the strobe acts and finds the idle bank incomplete.
+       set only if the strobe acts and finds the idle bank incomplete. A
+       START or STOP that takes effect at s+1 or s+2 acts after the strobe,
+       as START soon after a swap.
    * - A write to ANTENNA_ENABLE or PATH_ENABLE in the cycle of a swap
      - With the swap at edge E and the write taking effect at edge W (section
        3), the swap shadows the new value for W up to E-2 and the old value

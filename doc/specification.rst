@@ -306,8 +306,9 @@ boundary. Outside a step ``adc_valid`` is ignored, without error.
 A step starts at a bank swap with the length L of its schedule entry. Each taken
 sample decrements the remaining count, and the step ends when the count reaches
 zero. A swap during a step ends that step and starts the next one. A step with L
-= 0 takes no sample. A step ends at the input, so samples taken before its end
-finish and reach ``dac_valid``.
+= 0 takes no sample and ends at once, so step_active stays low and
+``adc_valid`` is ignored without error. A step ends at the input, so samples
+taken before its end finish and reach ``dac_valid``.
 
 The input port counts the samples taken in the step, the current one included,
 as n (saturating at 256). Path p with sample delay d contributes zero to a
@@ -393,7 +394,9 @@ pointer names the entry being filled, which plays at the next swap. At a swap it
 advances to the next entry and returns to 0 after SCHEDULE_LAST. The pointer is
 read at each swap, so SCHEDULE_LAST must be written only while the schedule is
 stopped or with a value not below the pointer. Otherwise the entries that follow
-are not specified.
+are not specified. A swap at edge E advances the pointer by the SCHEDULE_LAST
+of edge E-3, so a write that takes effect at E-2 or later applies from the
+next swap.
 
 START restarts the schedule at entry 0, whether it is running or not. It aborts
 a running fill, discards its pending writes, clears ``bank_ready`` and
@@ -1508,11 +1511,14 @@ measured by sign-off or by project scripts.
 
 The runs do not aim at the wait of a register access behind a fill, which one
 host cannot make long, nor at scan mode, which the scan shift simulation
-covers. From the ports, clearing LATE_STROBE or SAMPLE_ERROR in the cycle
-in which the error recurs cannot be told from clearing it one cycle later,
-so that priority is not shown for those bits. For SATURATED the bench places
-the sample and the clearing write from the write timing of the Matelasse-CE
-interface, section 3, and shows the priority (from release 1.1).
+covers. The Matelasse-CE interface, section 4, gives the edges at which
+LATE_STROBE and SAMPLE_ERROR are set, but no run places a clearing write at
+them: ``registers`` sweeps a clear of SAMPLE_ERROR across an off-slot
+``adc_valid`` and checks only that the outcome changes once, from cleared to
+set, so the priority of the new error is not shown for those bits. For
+SATURATED the bench places the sample and the clearing write from the write
+timing of the Matelasse-CE interface, section 3, and shows the priority (from
+release 1.1).
 
 The placed enable writes of ``swaps`` showed that the 1.1 text of the
 Matelasse-CE interface, section 8, gave the new value for a write that takes

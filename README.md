@@ -256,6 +256,9 @@ Open or limited, as tb/pending lists them (the one list of open items):
   supplies fed at their M9 pins, not at bump positions.
 - The placed count is about 26,600 in the base and 28,000 in the
   derivative, against the 48,000 of the requirements.
+- The bench places no clearing write at the edges at which LATE_STROBE and
+  SAMPLE_ERROR are set (interface, section 4), so the priority of a new
+  error over its clear is not shown for those bits.
 - Releases 1.0 to 1.7 fail today's lock, which holds the limits of the
   1.25 GHz grade and of the derivative (see Releases).
 - The derivative's skew with the derates keeps 1.8 ps to its limit, and
