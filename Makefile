@@ -412,6 +412,8 @@ check-own:
 # Each script must fail on its own bad input, and each RTL assertion must
 # fire on its planted fault. The layout cases start from
 # the tree before routing, since the edits leave new nets without wires.
+# Two buffers ahead of one sink keep the skew at one derate under 80 ps and
+# take the derated skew over it, which must be the clock check's one fault.
 # A fix that uses the XNOR2 of spare_x7y3 must pass the spare check with
 # the cells beyond 20 um reported once that spare is listed as used, and
 # fail while it is not. A control-register cluster of the plain mix, and
@@ -432,6 +434,12 @@ check-own-faults: $(LAYOUT_DIR)/7_cts.odb $(LAYOUT_DIR)/5_scan_stitch.odb $(VIEW
 	! CHECK_LAYOUT=$(FAULT_DIR)/clock_tree_faults.odb $(LAYOUT) $(FAULT_DIR)/clock_tree_check.log \
 	    scripts/clock_tree_check.tcl > /dev/null
 	grep FAULT $(FAULT_DIR)/clock_tree_check.log
+	FAULT_BUFFERS=2 FAULT_LAYOUT=$(LAYOUT_DIR)/7_cts.odb FAULT_OUTPUT=$(FAULT_DIR)/clock_derate_fault.odb \
+	    $(LAYOUT) $(FAULT_DIR)/clock_derate_fault.log tests/cases/clock_tree_faults.tcl > /dev/null
+	! CHECK_LAYOUT=$(FAULT_DIR)/clock_derate_fault.odb $(LAYOUT) $(FAULT_DIR)/clock_derate_check.log \
+	    scripts/clock_tree_check.tcl > /dev/null
+	grep -E '^FAULT: clk_core derated skew .* is over 80 ps' $(FAULT_DIR)/clock_derate_check.log
+	test $$(grep -c '^FAULT' $(FAULT_DIR)/clock_derate_check.log) -eq 1
 	! CHECK_LAYOUT=$(LAYOUT_DIR)/7_cts.odb CHECK_SDC=tests/cases/clock_slew_limit.sdc $(LAYOUT) \
 	    $(FAULT_DIR)/clock_slew_check.log scripts/clock_tree_check.tcl > /dev/null
 	grep -m 3 'FAULT.*slew' $(FAULT_DIR)/clock_slew_check.log

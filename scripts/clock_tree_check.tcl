@@ -195,8 +195,8 @@ puts "FIGURE spare_flops_${tag} $spare_flops"
 
 # Latency is the late arrival of the active edge at the sink, less that
 # edge's time at the source. Skew is the spread of latencies at one derate,
-# since the budgets count clock-path OCV apart from skew. The spread from
-# the earliest early arrival is reported beside it.
+# and the derated skew the spread from the earliest early arrival to the
+# latest late one. Both are judged against the skew limit.
 proc number {value} { expr {[string is double -strict $value] && abs($value) < 1e20} }
 
 if {[info exists ::env(CHECK_REPORT)]} {
@@ -218,7 +218,7 @@ foreach name $clocks {
         }
         set latency [expr {$arrival - $inversion * $half_period}]
         set early [expr {[get_property $pin arrival_min_rise] - $inversion * $half_period}]
-        if {$early < $earliest_early} { set earliest_early $early }
+        if {$early < $earliest_early} { set earliest_early $early; set earliest_early_pin [get_full_name $pin] }
         if {$latency > $latest}  { set latest $latency;  set latest_pin  [get_full_name $pin] }
         if {$latency < $earliest} { set earliest $latency; set earliest_pin [get_full_name $pin] }
         if {[info exists report]} {
@@ -240,23 +240,29 @@ foreach name $clocks {
         if {[number $slew] && $slew > $worst_slew} { set worst_slew $slew; set slew_pin [get_full_name $pin] }
     }
     set skew [expr {$latest - $earliest}]
+    set derated_skew [expr {$latest - $earliest_early}]
     set judged [expr {$name in $judged_clocks}]
     set note [expr {$judged ? "" : " (reported, not judged)"}]
     puts [format "FIGURE %s_%s_latency_max_ps %.1f" $name $tag $latest]
     puts [format "FIGURE %s_%s_latency_min_ps %.1f" $name $tag $earliest]
     puts [format "FIGURE %s_%s_skew_ps %.1f" $name $tag $skew]
-    puts [format "FIGURE %s_%s_skew_with_derates_ps %.1f" $name $tag [expr {$latest - $earliest_early}]]
+    puts [format "FIGURE %s_%s_skew_with_derates_ps %.1f" $name $tag $derated_skew]
     puts [format "FIGURE %s_%s_tree_slew_max_ps %.1f" $name $tag $worst_slew]
-    puts [format "%s: latency %.1f to %.1f ps (limit %.0f), skew %.1f ps (limit %.0f)%s" \
-        $name $earliest $latest $latency_limit $skew $skew_limit $note]
+    puts [format "%s: latency %.1f to %.1f ps (limit %.0f), skew %.1f ps and %.1f ps with the derates (limit %.0f)%s" \
+        $name $earliest $latest $latency_limit $skew $derated_skew $skew_limit $note]
     puts "  latest  $latest_pin"
     puts "  earliest $earliest_pin"
+    puts "  earliest early $earliest_early_pin"
     puts "  slowest edge $slew_pin"
     if {$judged && $latest > $latency_limit} {
         fault [format "%s latency %.1f ps at %s is over %.0f ps" $name $latest $latest_pin $latency_limit]
     }
     if {$judged && $skew > $skew_limit} {
         fault [format "%s skew %.1f ps is over %.0f ps" $name $skew $skew_limit]
+    }
+    if {$judged && $derated_skew > $skew_limit} {
+        fault [format "%s derated skew %.1f ps, from %s early to %s late, is over %.0f ps" \
+            $name $derated_skew $earliest_early_pin $latest_pin $skew_limit]
     }
 
     # Every tree pin against a clock-path slew limit of the constraints
