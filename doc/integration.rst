@@ -181,9 +181,9 @@ Figures from run R31, commit 3341286 (``make views``, ``report_clock_latency`` i
 
 Behind the ``BUFx2_ASAP7_75t_R`` driver that the constraints assume, the
 insertion delay at SS must be at most 350 ps and the skew at most 80 ps at
-each sink, clock gates and macro clock pins included. The next table gives
-both at the late derate, with the spread from the earliest early arrival
-beside them.
+each sink, clock gates and macro clock pins included, both as the spread at
+the late derate and as the spread from the earliest early arrival to the
+latest late one. The next table gives both.
 
 ======  =====  =============  ============  =========  ======================
 Corner  Sinks  Earliest (ps)  Latest (ps)   Skew (ps)  Skew with derates (ps)
@@ -1424,9 +1424,11 @@ Partial and idle, of full load              41.37% and 5.15% (at most 45% and 15
 
 Figures from run R34, commit c402d61 (``build/signoff/matelasse_h512/report.json``, ``make h512-check-own``, ``build/h512/checks/clock_tree_func_1g25_SS.log`` and the output of ``scripts/power_ratios.py``).
 
-The derivative's skew with the derates keeps 1.8 ps to its limit. Copy 0's
-history gate drives the clock gates of its two macros, which stand 45 um
-apart on the north edge, and that net sets the earliest sinks. The top's
+The derivative's skew with the derates keeps 1.8 ps to its limit, from the
+early arrival at the engine's product registers to the late arrival at the
+table-access registers (run R36). Copy 0's history gate drives the clock
+gates of its two macros, which stand 45 um apart on the north edge, and
+that net gives the earliest late arrival. The top's
 clock should reach ``clk_core`` as it does for the base (section 4).
 
 14.3 Host programming

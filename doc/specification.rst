@@ -1342,9 +1342,11 @@ well as the registers. Fine gates sit below them, close to their registers.
 ``clk_reg`` enters on the south edge and feeds a small separate tree near the
 register port.
 
-At SS the insertion delay must be at most 350 ps and the skew at most 80 ps at
-each sink of each clock, flip-flops, gates and macro clock pins included. The
-insertion cap and the gating pull in opposite directions, because each gate
+At SS the insertion delay of ``clk_core`` must be at most 350 ps and its skew
+at most 80 ps at each sink, flip-flops, gates and macro clock pins included.
+The skew is held both as the spread of late arrivals and as the spread from
+the earliest early arrival to the latest late one, at SS and FF in both
+modes; for ``clk_reg`` both are reported without a limit. The insertion cap and the gating pull in opposite directions, because each gate
 adds a stage. The next table gives the planned split of the 350 ps for a
 register behind a coarse and a fine gate, with low-threshold gates.
 
@@ -2324,8 +2326,8 @@ grid of section 13.3 gives 40 clusters of 16.733 x 17.874 um tiles.
 The tree of the derivative is bounded at 30 ps of skew in the flow instead
 of the base's 40 ps. At 40 ps the first routed tree spread 48.4 ps, 83.5 ps
 with the derates (run R33). Copy 0's history gate drives the clock gates of
-its two macros 45 um apart, which the derated skew still shows (section
-22.3).
+its two macros 45 um apart, and that net gives the earliest late arrival
+(section 22.3).
 
 22.3 Results
 ------------
@@ -2357,6 +2359,9 @@ base: latency 20, swap 10, 8 cycles and 32 taps per sample. The base
 synthesizes to the netlist of release 1.7 (md5 e971ab5d), so its final DEF
 is that of release 1.7 (md5 c7b4eef1) and its sign-off that of run R31.
 The tightest paths of the derivative are the lanes' partial products, as
-in the base. The history's read multiplexer adds no tight path, and the
-skew with the derates keeps 1.8 ps to its limit, set by the net from copy
-0's history gate to the gates of its two macros (section 22.2).
+in the base. The history's read multiplexer adds no tight path. The skew's
+earliest sink is the upper macro of copy 0, behind the net from copy 0's
+history gate (section 22.2). The skew with the derates keeps 1.8 ps to its
+limit, from the early arrival at the engine's product registers (227.5 ps)
+to the late arrival at the table-access registers (305.7 ps), as the
+clock-tree check gives it in run R36.

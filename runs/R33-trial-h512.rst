@@ -48,13 +48,15 @@ Steps
 R33a (RTL 96fc39d, one clock gate for both macros of a copy) routed with
 no violation and passed slack and electrical: setup +17.1 ps at SS
 (``lanes[1].u_lane.coefficient_q[8]`` into the partial products), hold
-+8.15 ps at FF in both modes. The own clock check failed: the tree spread
-48.4 ps at SS, 83.5 ps with the derates, over the 80 ps limit. The latest
-sinks were table-access flip-flops behind a fine gate five buffer levels
-below the trunk, the earliest the clock pins of copy 1's macros. The spare
-check also failed, on a free-running leaf 13.31 um from cluster x6y0: the
-tree stage had added a leaf for x6y0 and then taken its only flop for
-x7y0. Power and drop:
++8.15 ps at FF in both modes. The own clock check passed the tree: it then
+judged only the spread at one derate, 48.4 ps at SS against 80 ps, and
+printed the spread with the derates, 83.5 ps, without a limit. That spread
+is over the 80 ps of the skew target, and the check judges it from commit
+ca8e73a on (run R36). The latest sinks were table-access flip-flops behind
+a fine gate five buffer levels below the trunk, the earliest the clock pins
+of copy 1's macros. The spare check failed, on a free-running leaf 13.31 um
+from cluster x6y0: the tree stage had added a leaf for x6y0 and then taken
+its only flop for x7y0. Power and drop:
 
 .. code-block:: text
 

@@ -59,6 +59,7 @@ R33c   none        sign-off checks  +22.6       0        +7.7      0         0  
 R33d   none        sign-off checks  +22.3       0        +7.0      0         0    7,097      R33-trial-h512.rst
 R34    c402d61     sign-off         +22.3       0        +7.0      0         0    7,097      R34-release-1.8-h512-signoff.rst
 R35    dad7d51     release          +22.3       0        +7.0      0         0    7,097      R35-release-1.8.rst
+R36    ca8e73a     sign-off         +22.3       0        +7.0      0         0    7,097      R36-derated-skew-check.rst
 =====  ==========  ===============  ==========  =======  ========  ========  ===  =========  ==========================
 
 R01 was run on working files before the pipeline's last timing changes and
@@ -110,7 +111,9 @@ and R32 the release run. R33 and R34 are the deep-history derivative
 R33 the trial on working files in four steps, whose last final DEF equals
 that of R34, R34 the recorded sign-off of the derivative, and R35 the
 release run of all three configurations. Their rows give the derivative's
-figures, and the base of release 1.8 is that of R31.
+figures, and the base of release 1.8 is that of R31. R36 rebuilt both
+levels with the clock-tree check that judges the skew with the derates, and
+its layouts are those of R31 and R34.
 From R27 on the
 slacks in the table are those of the 1.25 GHz grade, and the run records
 give the 1.125 GHz figures beside them. From R03 on, slacks are

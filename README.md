@@ -41,8 +41,22 @@ beside the lock, `make signoff` gave SIGNOFF PASS for `matelasse`,
 script of both levels, the test change and every bad-input case (4,380 s),
 and `signoff run ... --release` passed for all three configurations (run
 R35, which rebuilt the final DEFs c7b4eef1 and 6d8cac74 and the base's
-netlist e971ab5d). After dad7d51 the landing adds only the release run's
-record and these lines. The open items stand in tb/pending.
+netlist e971ab5d). The release's landing, 243eea5, added to dad7d51 only
+the release run's record and these lines. The open items stand in
+tb/pending.
+
+The RTL and layouts of release 1.8 stand. The documents give the edges of
+STATUS at a swap, of SAMPLE_ERROR and LATE_STROBE, and of the fall of
+`reg_ack` (interface, sections 3 and 4), a request dropped in the register
+reset and START or STOP just after a strobe (sections 7 and 8),
+SCHEDULE_LAST written near a swap and a step of length 0 (specification,
+sections 7.1 and 6.2), and when a clock may stop (integration notes,
+section 6). The clock-tree check judges the skew with the derates against
+80 ps beside the skew at one derate, with a bad-input case of its own. Run
+R36 (commit ca8e73a) rebuilt both levels with it: `make signoff` passed in
+3,090 s with the final DEFs and the base's netlist unchanged, and the skew
+with the derates at SS is 69.0 ps in the base and 78.2 ps in the
+derivative.
 
 ## Releases
 
@@ -115,7 +129,7 @@ Spare and tie cells are counted apart from the function's cells.
 | Hold, shift, FF | >= 0, +5 ps | +7.0 ps | +7.0 ps | +7.0 ps |
 | Port budgets (311, 356, 489 ps, 5 ns) | as written | met; port skew 13.1 ps (at most 40.0) | met; port skew 10.8 ps (at most 40.0) | met; port skew 10.8 ps (at most 44.4) |
 | Insertion delay, clk_core, SS / FF | <= 350 ps | 268.1 to 305.7 / 152.2 to 182.0 ps | 247.5 to 281.0 / 142.6 to 164.6 ps | the same tree |
-| Skew, clk_core, SS / FF | <= 80 ps, derated too | 37.6 / 29.8 ps (78.2 ps with derates at SS) | 33.5 / 22.0 ps (69.0 ps with derates at SS) | the same tree |
+| Skew, clk_core, SS / FF | <= 80 ps, at one derate and with the derates | 37.6 / 29.8 ps (78.2 ps with derates at SS) | 33.5 / 22.0 ps (69.0 ps with derates at SS) | the same tree |
 | Clock-tree slew, worst at SS | reported | 69.5 ps | 64.1 ps | the same tree |
 | SLVT cells | <= 25% | 11.35% (11.05% with spares) | 17.27% (16.79% with spares) | the same layout |
 | Flip-flops behind clock gates | >= 85% | 98.63% (5,038 of 5,108; 96.77% with spares) | 98.59% (4,893 of 4,963; 96.66% with spares) | the same layout |
