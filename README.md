@@ -291,9 +291,9 @@ the equivalence of each stitched netlist with its RTL, the early sign-off
 of all three configurations on the placed DEFs with the lock, and the
 floorplan check of both levels on databases with planted faults, and ends
 with a count of passed and failed steps. In a fresh clone of commit
-35fd81a with an empty HOME it gave 5 passed, 0 failed in 10 min 55 s,
-with the function checks of both levels side by side (10 min 52 s for
-both) beside the layout steps.
+fd83a25 with an empty HOME it gave 5 passed, 0 failed in 9 min 53 s,
+with the function checks of both levels side by side beside the layout
+steps.
 
 `make finish` builds the base's layout from RTL to GDS (about two minutes
 on four threads), `make views` its hand-off views, and checks the LEF against the
